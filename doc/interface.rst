@@ -1,0 +1,371 @@
+Burlap-HARQ interface
+=====================
+
+Burlap-HARQ keeps the soft values of receive codeblocks and the coded bits of transmit
+codeblocks in one banked store. This note gives what is seen at the top ports and the APB
+registers of ``harq_top``, with every rule that a testbench needs. Sizes and the internal
+structure are in the plan (``doc/plan.rst``).
+
+Conventions
+-----------
+
+- Bit and lane 0 are the least significant. A field ``[a:b]`` is a bit range of the word
+  named in its table.
+- An LLR is a two's-complement value, positive for a coded bit that is more likely 0.
+- ``clk`` is the core clock (689.6 ps). Everything but the APB interface is on ``clk``.
+- A *beat* is one cycle in which ``tvalid`` and ``tready`` are both 1. A *packet* is the
+  beats up to and including the one with ``tlast``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``, ``pclk``
+     - in
+     -
+     - core clock, APB clock (asynchronous to each other)
+   * - ``rst_n``, ``presetn``
+     - in
+     -
+     - active-low resets of the core and the APB domain; asserted asynchronously
+   * - ``dm_tdata[383:0]``, ``dm_tvalid``, ``dm_tready``, ``dm_tlast``, ``dm_tuser[8:0]``
+     - in (``tready`` out)
+     - clk
+     - demapper LLRs, 64 a beat
+   * - ``dec_tdata[383:0]``, ``dec_tvalid``, ``dec_tready``, ``dec_tlast``, ``dec_tuser[8:0]``
+     - out (``tready`` in)
+     - clk
+     - combined LLRs to the LDPC decoder, 64 a beat
+   * - ``enc_tdata[127:0]``, ``enc_tvalid``, ``enc_tready``, ``enc_tlast``, ``enc_tuser[8:0]``
+     - in (``tready`` out)
+     - clk
+     - coded bits from the encoder, 128 a beat
+   * - ``mod_tdata[127:0]``, ``mod_tvalid``, ``mod_tready``, ``mod_tlast``, ``mod_tuser[8:0]``
+     - out (``tready`` in)
+     - clk
+     - rate-matched bits to the modulator, 128 a beat
+   * - ``desc_data[127:0]``, ``desc_valid``, ``desc_ready``
+     - in (``ready`` out)
+     - clk
+     - descriptors from the L1 scheduler
+   * - ``spill_data[255:0]``, ``spill_valid``, ``spill_credit``, ``spill_up``, ``spill_peer_up``
+     - out (``credit``, ``peer_up`` in)
+     - clk
+     - spill link to the memory subsystem
+   * - ``fill_data[255:0]``, ``fill_valid``, ``fill_credit``, ``fill_up``, ``fill_peer_up``
+     - in (``credit``, ``up`` out)
+     - clk
+     - fill link from the memory subsystem
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - APB requester signals
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - pclk
+     - APB completer signals
+   * - ``scan_en``, ``scan_in[40:0]``, ``scan_out[40:0]``
+     - in, in, out
+     - clk, pclk
+     - scan; no function in functional mode, where ``scan_en`` must be 0
+
+Streams
+-------
+
+All four streams are AXI4-Stream. ``tuser[0]`` is 1 on the first beat of a packet and
+``tuser[8:1]`` carries the codeblock number on every beat.
+
+- Demapper: LLR ``64b + k`` of a packet is ``dm_tdata[6k+5:6k]`` of beat ``b``. A packet
+  carries the E LLRs of one ``COMBINE`` in transmission order, so it has ``ceil(E/64)``
+  beats, and lanes past the end of the last beat are ignored.
+- Decoder: LLR ``64b + k`` is ``dec_tdata[6k+5:6k]``, the stored 4-bit value sign-extended
+  to 6 bits. Lanes past the end of the last beat are 0.
+- Encoder: bit ``128b + j`` of the circular buffer is ``enc_tdata[j]`` of beat ``b``. A
+  packet carries ``ceil(Ncb/128)`` beats, filler positions included (their value is not
+  used). Bits past Ncb in the last beat are ignored.
+- Modulator: output bit ``128b + j`` is ``mod_tdata[j]``. A packet has ``ceil(E/128)``
+  beats, and bits past E in the last beat are 0.
+
+Descriptors
+-----------
+
+A descriptor is accepted in a cycle with ``desc_valid`` and ``desc_ready`` both 1. Every
+descriptor has ``op = desc_data[3:0]`` and ``cb = desc_data[11:4]`` (the codeblock number,
+0 to 255). Unused bits must be 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 80
+
+   * - op
+     - code
+     - fields
+   * - ``OPEN``
+     - 1
+     - ``[12]`` dir (0 receive soft values, 1 transmit coded bits), ``[20:13]`` base row,
+       ``[35:21]`` Ncb, ``[44:36]`` Zc, ``[45]`` base graph (0 BG1, 1 BG2),
+       ``[59:46]`` F (filler bits)
+   * - ``COMBINE``
+     - 2
+     - ``[13:12]`` RV, ``[31:14]`` E, ``[35:32]`` Qm
+   * - ``TRANSMIT``
+     - 3
+     - ``[13:12]`` RV, ``[31:14]`` E, ``[35:32]`` Qm
+   * - ``SPILL``
+     - 4
+     - none
+   * - ``FILL``
+     - 5
+     - none
+   * - ``RELEASE``
+     - 6
+     - none
+
+Codeblock parameters
+~~~~~~~~~~~~~~~~~~~~
+
+An ``OPEN`` gives the circular buffer length Ncb, the lifting size Zc, the base graph and the
+filler count F of TS 38.212 (NR multiplexing and channel coding), section 5.4.2. With
+``K = 22 Zc`` (BG1) or ``10 Zc`` (BG2), the filler positions of the circular buffer are
+``fs <= p < fe`` with ``fe = K - 2 Zc`` and ``fs = fe - F``. An ``OPEN`` is valid when all of
+these hold, and is otherwise rejected (see Errors):
+
+- Zc is one of the lifting sizes of TS 38.212 table 5.3.2-1, and ``64 <= fs``.
+- ``fe + 64 <= Ncb <= 66 Zc`` (BG1) or ``50 Zc`` (BG2).
+- The codeblock's rows fit: ``base + rows <= 256``, with ``rows = ceil(Ncb / 1024)``
+  for receive and ``ceil(Ncb / 4096)`` for transmit.
+
+``COMBINE`` and ``TRANSMIT`` are valid when the codeblock is open in the matching direction,
+Qm is 1, 2, 4, 6, 8 or 10, and E is a non-zero multiple of Qm below 2^18.
+
+Rate matching
+~~~~~~~~~~~~~
+
+Bit selection and interleaving follow TS 38.212, section 5.4.2, on the stored circular buffer.
+``k0`` is 0 for RV 0, and ``floor(c * Ncb / (n Zc)) * Zc`` with ``n = 66`` and
+``c = 17, 33, 56`` for RV 1, 2, 3 (BG1), or ``n = 50`` and ``c = 13, 25, 43`` (BG2). Selected
+position ``e_k`` is the k-th non-filler position counted cyclically from k0. The E selected
+values are written row by row into Qm rows of ``E/Qm`` and read column by column, so output
+``n`` is ``e`` number ``(n mod Qm) E/Qm + floor(n/Qm)``.
+
+- ``TRANSMIT`` sends the coded bit at each selected position in that order.
+- ``COMBINE`` adds demapper LLR ``n`` to the stored value at the position that ``TRANSMIT``
+  would have read for output ``n``.
+
+Combining
+~~~~~~~~~
+
+Each LLR is first saturated to -16 ... 15, then added to the stored value, and the sum is
+saturated to -8 ... 7 (4 bits). A receive ``OPEN`` clears every position to 0.
+
+When one ``COMBINE`` reaches a position more than once (E above Ncb - F), the additions are
+made in this order: LLRs of one interleaver row in their order in the row, and across rows in
+the order in which the rate dematcher closes their 32-position words. The dematcher closes a
+word at the beat in which its row's cursor leaves it, or when the packet ends, and words
+closed in the same beat go in row order. The reference model (``model/harq_ref.py``)
+implements exactly this order. With E at most Ncb - F no position repeats and the order has
+no effect.
+
+Delivery
+~~~~~~~~
+
+The context entry of a receive codeblock keeps the furthest position combined since its
+``OPEN`` (or restored by ``FILL``). When every combine of a ``COMBINE`` is written back, the
+codeblock is sent to the decoder as one packet: every non-filler position from 0 up to and
+including the furthest, in position order. Filler positions are not sent; the decoder
+inserts them from F. A first transmission at RV 0 with E at most Ncb - F therefore delivers
+exactly E LLRs, and a retransmission delivers every position combined so far.
+
+A ``COMBINE`` that wraps past Ncb - 1 sets the furthest position to Ncb - 1.
+
+Order and hazards
+~~~~~~~~~~~~~~~~~
+
+Descriptors start in issue order, with these exceptions and holds:
+
+- A descriptor waits while an earlier descriptor on the same codeblock is unfinished,
+  whether it is waiting or running.
+- ``OPEN`` and ``FILL`` also wait while any earlier unfinished descriptor uses one of their
+  rows (any codeblock).
+- ``COMBINE``, transmit ``OPEN`` and ``TRANSMIT`` each keep issue order within their kind,
+  because their data streams carry one packet after another. A waiting one holds back later
+  ones of its kind. ``SPILL``, ``FILL``, ``RELEASE`` and receive ``OPEN`` may pass them.
+- A ``COMBINE`` finishes when its packet has been delivered to the decoder, a transmit
+  ``OPEN`` when every encoder write has reached the banks, a ``TRANSMIT`` when its last
+  modulator beat is sent, a receive ``OPEN`` when its rows are cleared in every bank, a
+  ``SPILL`` when its last beat is sent, a ``FILL`` when every write has reached the banks,
+  and a ``RELEASE`` at once.
+
+The outcomes that follow from these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two combines into one word back to back
+     - both additions are made, in request order, as if the first was written before the
+       second was read
+   * - a position reached twice in one ``COMBINE``
+     - added in the order given under Combining
+   * - ``COMBINE`` A during the delivery of an earlier ``COMBINE`` A
+     - the second waits until the first delivery has ended; it then adds to the delivered
+       values
+   * - ``TRANSMIT`` after a transmit ``OPEN`` of the same codeblock
+     - waits until every encoder write has reached the banks, so it reads the new bits
+   * - ``SPILL``, ``FILL`` or ``RELEASE`` of a busy codeblock
+     - waits until the earlier descriptors on it finish
+   * - ``OPEN`` or ``FILL`` whose rows an earlier descriptor still uses
+     - waits until that descriptor finishes; no earlier descriptor ever sees its clear or its
+       writes
+   * - ``COMBINE`` after ``FILL`` of the same codeblock
+     - waits until every fill write has reached the banks
+   * - descriptors of different codeblocks on disjoint rows
+     - free order between kinds; the streams keep issue order within each kind
+
+Errors
+------
+
+A descriptor that is not valid is not executed. It sets ``ERROR.bad_desc``, and a
+``COMBINE``, transmit ``OPEN`` or ``TRANSMIT`` among them still takes its place in its
+kind's order: the matching demapper or encoder packet is accepted and dropped, and a
+rejected ``TRANSMIT`` sends nothing. A ``COMBINE`` of a codeblock marked invalid by an
+interrupted ``FILL`` is treated the same way and sets ``ERROR.invalid_cb``.
+
+Stream checks, for the demapper and the encoder alike:
+
+- After a core reset every beat is dropped until one with ``tuser[0] = 1``.
+- A packet whose codeblock does not match the oldest waiting descriptor of its kind is
+  dropped up to and including its ``tlast``, sets ``ERROR.dm_cb`` or ``ERROR.enc_cb``, and
+  the descriptor goes on waiting.
+- A packet whose ``tlast`` comes before or after the length that its descriptor gives sets
+  ``ERROR.dm_len`` or ``ERROR.enc_len``. When it is short, the descriptor ends with the data
+  it has. When it is long, the extra beats are dropped up to and including ``tlast``.
+
+``ERROR_CB`` holds the codeblock of the most recent error.
+
+Spill and fill links
+--------------------
+
+Both links carry 256-bit beats with credit flow control. The sender sends a beat only while
+it holds a credit and spends one a beat. The receiver returns one credit a cycle on its
+``credit`` output for each beat it has taken out of its buffer. Each side drives its ``up``
+output (``spill_up`` for our side of the spill link, ``fill_up`` for the fill link) and reads
+the other side's on ``peer_up``.
+
+- ``up`` is 0 while the core is in reset and for at least 4 cycles after, then 1.
+- While either side is down, both hold zero credits. A sender drops any partial transfer and
+  a receiver discards any partial transfer and credits that arrive.
+- When both are up, the receiver grants its full depth, one credit a cycle. Our fill
+  receiver's depth is ``FILL_DEPTH`` (at most 16 beats).
+- Every transfer starts with a header beat: ``[7:0]`` codeblock, ``[8]`` dir, ``[31:16]``
+  number of data words W, ``[47:32]`` delivery length (furthest position plus one, 0 for a
+  transmit codeblock). Data beat ``j`` carries word ``2j`` in ``[127:0]`` and word
+  ``2j+1`` in ``[255:128]``. W is ``ceil(Ncb/32)`` (receive) or ``ceil(Ncb/128)``
+  (transmit), so a transfer has ``1 + ceil(W/2)`` beats. Stored word ``i`` holds positions
+  ``32i`` to ``32i+31`` as 4-bit values (position ``32i+m`` in bits ``[4m+3:4m]``) or
+  positions ``128i`` to ``128i+127`` as bits.
+- ``SPILL`` sends the codeblock's header and words. If the link goes down during it, the
+  ``SPILL`` starts again from its header once the link is up.
+- ``FILL`` takes one transfer from the fill link into the (open) codeblock's rows and sets its
+  delivery length from the header. A header whose codeblock, dir or W differs from the
+  codeblock's context sets ``ERROR.fill_hdr`` and the transfer is discarded. If the link goes
+  down during it, the ``FILL`` ends, ``ERROR.fill_cut`` is set and the codeblock is marked
+  invalid until the next ``OPEN`` or a complete ``FILL``.
+
+APB registers
+-------------
+
+APB accesses take at least two ``pclk`` cycles; ``apb_pready`` rises when the access is
+complete. Core registers are reached through a four-phase crossing and take a few core
+cycles more. An access to a core register while the core is in reset completes with
+``apb_pslverr = 1`` (reads return 0), and so does an access to an unmapped address or a
+write to a read-only register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 10 58
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4851_0001
+     - identification, answered in the APB domain (works while the core is in reset)
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` descriptor unit idle, ``[1]`` spill link up (both sides), ``[2]`` fill link up,
+       ``[3]`` demapper stream aligned, ``[4]`` encoder stream aligned
+   * - 0x008
+     - ``ERROR``
+     - RW1C
+     - 0
+     - ``[0]`` bad_desc, ``[1]`` dm_len, ``[2]`` dm_cb, ``[3]`` enc_len, ``[4]`` enc_cb,
+       ``[5]`` fill_hdr, ``[6]`` fill_cut, ``[7]`` invalid_cb
+   * - 0x00C
+     - ``ERROR_CB``
+     - RO
+     - 0
+     - ``[7:0]`` codeblock of the most recent error
+   * - 0x010
+     - ``FILL_DEPTH``
+     - RW
+     - 16
+     - ``[4:0]`` credits granted on the fill link, 1 to 16 (other values are stored as 16);
+       taken at the next link-up
+   * - 0x014
+     - ``DONE_COUNT``
+     - RO
+     - 0
+     - ``[31:0]`` descriptors finished since the core reset, wrapping
+   * - 0x018
+     - ``SCRATCH``
+     - RW
+     - 0
+     - ``[31:0]`` free for software
+
+``FILL_DEPTH`` and ``SCRATCH`` are the core's configuration and keep their values through an
+APB reset alone.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - outcome
+   * - core reset (``rst_n`` low)
+     - every ready, valid, credit and up output is low from the first ``clk`` edge with
+       ``rst_n`` low until some cycles after it is released. All codeblocks become free
+       and unopened, all descriptors are lost, errors and counters clear, configuration
+       returns to its reset value. The descriptor port is ready again about 260 cycles
+       after the release, when the context table is initialised. Both input streams then
+       realign as under Errors. An APB access to a core register completes with
+       ``apb_pslverr`` during the reset, and an access that was waiting when it came
+       completes with ``apb_pslverr``.
+   * - APB reset alone (``presetn`` low)
+     - ``apb_pready`` and ``apb_pslverr`` are low during it; an access in progress is
+       abandoned and never reaches the core later. Core registers keep their values and the
+       core keeps running.
+   * - both
+     - as for a core reset, and the APB side as for an APB reset
+   * - first access after a reset
+     - an APB access that starts in the first ``pclk`` cycle after ``presetn`` rises
+       completes normally; a descriptor or beat offered in the first cycle with its
+       ``ready`` high is accepted
