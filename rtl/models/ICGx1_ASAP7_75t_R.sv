@@ -1,0 +1,17 @@
+// Simulation model of the kit's clock gate, enable latched while the clock is low.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input logic ENA,
+  input logic SE,
+  input logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
