@@ -1,0 +1,16 @@
+# SYNTHESIS, LAYOUT, SIMULATION, EQUIVALENCE
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+VIEW_TOOL ?= openroad
+
+# THREADS
+# At most two runs go side by side on the shared machine, each with this many threads.
+FLOW_THREADS ?= 8
+
+# COMMAND LINES
+SYNTH_EFFORT ?= medium
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+PNR = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_init -no_splash -exit
+VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads 2 -no_init -no_splash -exit
