@@ -299,6 +299,9 @@ class Outcome:
     error_cb: int = 0
     done_count: int = 0
     log: list = field(default_factory=list)
+    dm_left: int = 0
+    enc_left: int = 0
+    fill_left: int = 0
 
 
 def decode_descriptor(word):
@@ -343,6 +346,14 @@ class HarqModel:
         self.values = bytearray(ROWS * BANKS * VALUES_PER_WORD)
         self.known = bytearray(ROWS * BANKS)
         self.contexts = {}
+        self.demapper = StreamInput((), DM_CB, DM_LEN)
+        self.encoder = StreamInput((), ENC_CB, ENC_LEN)
+        self.fill = []
+        self.fill_next = 0
+        self.error = 0
+        self.error_cb = 0
+        self.done_count = 0
+        self.descriptors = 0
 
     # store access
     def _require_written(self, base, words):
@@ -385,14 +396,22 @@ class HarqModel:
 
     # execution
     def run(self, descriptors, dm_beats=(), enc_beats=(), fill_beats=()):
+        """Append the beats to the input streams and execute the descriptors.
+
+        The outcome holds the output beats of this call and the registers so far.
+        """
         outcome = Outcome()
         errors = []
-        demapper = StreamInput(dm_beats, DM_CB, DM_LEN)
-        encoder = StreamInput(enc_beats, ENC_CB, ENC_LEN)
-        fill = list(fill_beats)
-        fill_next = 0
+        demapper = self.demapper
+        encoder = self.encoder
+        demapper.beats.extend(dm_beats)
+        encoder.beats.extend(enc_beats)
+        fill = self.fill
+        fill.extend(fill_beats)
 
-        for number, word in enumerate(descriptors):
+        for word in descriptors:
+            number = self.descriptors
+            self.descriptors += 1
             fields = decode_descriptor(word)
             op = fields["op"]
             cb = fields["cb"]
@@ -473,6 +492,7 @@ class HarqModel:
                     entry["rejected"] = "not open"
                 else:
                     codeblock = context.codeblock
+                    fill_next = self.fill_next
                     if fill_next >= len(fill):
                         raise ValueError("fill link ran out of beats")
                     header = fill[fill_next]
@@ -481,7 +501,7 @@ class HarqModel:
                     transfer = fill[fill_next:fill_next + count]
                     if len(transfer) != count:
                         raise ValueError("fill link ran out of beats")
-                    fill_next += count
+                    self.fill_next = fill_next + count
                     entry["in_beats"] = count
                     if (header & 0xFF) != cb or (header >> 8) & 1 != codeblock.direction or words != codeblock.words:
                         errors.append((FILL_HDR, cb))
@@ -506,15 +526,20 @@ class HarqModel:
 
             if entry["rejected"]:
                 errors.append((BAD_DESC, cb))
-            outcome.done_count = (outcome.done_count + 1) & 0xFFFFFFFF
+            self.done_count = (self.done_count + 1) & 0xFFFFFFFF
             outcome.log.append(entry)
 
-        for bit, cb in errors:
-            outcome.error |= bit
-            outcome.error_cb = cb
+            for bit, error_cb in errors:
+                self.error |= bit
+                self.error_cb = error_cb
+            errors.clear()
+
+        outcome.error = self.error
+        outcome.error_cb = self.error_cb
+        outcome.done_count = self.done_count
         outcome.dm_left = demapper.remaining()
         outcome.enc_left = encoder.remaining()
-        outcome.fill_left = len(fill) - fill_next
+        outcome.fill_left = len(fill) - self.fill_next
         return outcome
 
     def _deliver(self, cb, context):

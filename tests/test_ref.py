@@ -313,3 +313,59 @@ def test_descriptor_fields():
                       "graph": 1, "fillers": 448}
     fields = ref.decode_descriptor(ref.encode_rate(ref.TRANSMIT, 9, 3, 262143, 10))
     assert fields == {"op": 3, "cb": 9, "rv": 3, "e": 262143, "qm": 10}
+
+
+# GENERATED CASES
+GENERATOR = Path(__file__).resolve().parent / "gen_cases.py"
+CASES = Path(__file__).resolve().parent / "cases"
+
+
+def generate(*arguments):
+    import subprocess
+
+    return subprocess.run([sys.executable, str(GENERATOR), *arguments], capture_output=True, text=True)
+
+
+def test_generator_is_reproducible(tmp_path):
+    first, second = tmp_path / "first", tmp_path / "second"
+    assert generate("--out", str(first)).returncode == 0
+    assert generate("--out", str(second)).returncode == 0
+    names = sorted(path.relative_to(first) for path in first.rglob("*") if path.is_file())
+    assert names == sorted(path.relative_to(second) for path in second.rglob("*") if path.is_file())
+    for name in names:
+        assert (first / name).read_bytes() == (second / name).read_bytes(), name
+
+
+def test_committed_cases_are_current():
+    result = generate("--check", "--out", str(CASES))
+    assert result.returncode == 0, result.stdout
+
+
+def test_check_fails_on_a_changed_case(tmp_path):
+    import shutil
+
+    copy = tmp_path / "cases"
+    shutil.copytree(CASES, copy)
+    result_file = copy / "errors" / "result.hex"
+    lines = result_file.read_text().splitlines()
+    lines[0] = "0000001f"
+    result_file.write_text("\n".join(lines) + "\n")
+    (copy / "order" / "extra.hex").write_text("0\n")
+    result = generate("--check", "--out", str(copy))
+    assert result.returncode == 1
+    assert "errors/result.hex: differs" in result.stdout
+    assert "order/extra.hex: missing on one side" in result.stdout
+
+
+def test_case_files_have_the_stated_widths():
+    widths = {"desc": 32, "dm": 99, "enc": 35, "fill": 64, "dec": 99, "mod": 35, "spill": 64,
+              "count": 8, "result": 8, "window": 8}
+    for folder in sorted(path for path in CASES.iterdir() if path.is_dir()):
+        counts = [int(line, 16) for line in (folder / "count.hex").read_text().split()]
+        for index, name in enumerate(("desc", "dm", "enc", "fill", "dec", "mod", "spill")):
+            lines = (folder / f"{name}.hex").read_text().split()
+            assert len(lines) == counts[index], (folder.name, name)
+        for path in folder.glob("*.hex"):
+            for line in path.read_text().split():
+                assert len(line) == widths[path.stem], (folder.name, path.name)
+                int(line, 16)
