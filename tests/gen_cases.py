@@ -199,7 +199,8 @@ class Case:
 
 # CASES
 def workload():
-    case = Case("workload", "steady first transmissions at RV 0 with TRANSMITs and encoder writes")
+    case = Case("workload", "30 COMBINEs at RV 0 (E 9984, Qm 8, BG1 Zc 384 Ncb 25344 F 448) over 8 row ranges, "
+                "29 TRANSMITs of E 19968 at Qm 8 and 9 transmit OPENs")
     rx_base = [25 * k for k in range(8)]
     tx_base = [200 + 7 * k for k in range(8)]
     full = dict(ncb=25344, zc=384, graph=BG1, fillers=448)
@@ -245,7 +246,8 @@ def workload():
 
 
 def retx():
-    case = Case("retx", "retransmissions at RV 2, 3 and 1 whose deliveries are longer than E")
+    case = Case("retx", "3 codeblocks of the workload size combined at RV 0, 2, 3 and 1 (E 9984, Qm 4); "
+                "the later deliveries are longer than E")
     full = dict(ncb=25344, zc=384, graph=BG1, fillers=448)
     codeblocks = (3, 4, 5)
     for index, cb in enumerate(codeblocks):
@@ -257,7 +259,8 @@ def retx():
 
 
 def txqm():
-    case = Case("txqm", "TRANSMITs at Qm 1, 2, 8 and 10, with cursors aligned on one bank and on one slice")
+    case = Case("txqm", "TRANSMITs at Qm 1, 2, 8 and 10; E/Qm of 4096 puts every row cursor on one bank, "
+                "2048 on one slice")
     aligned = case.open(1, TX, 0, 24576, 384, BG1, 0)
     case.open(2, TX, 8, 25344, 384, BG1, 448)
     case.open(3, TX, 16, 12800, 256, BG2, 96)
@@ -276,7 +279,8 @@ def txqm():
 
 
 def repeat():
-    case = Case("repeat", "E above Ncb - F with saturating LLRs, added in word-close order")
+    case = Case("repeat", "E above Ncb - F with saturating LLRs: the review's Qm 2, Ncb 12672, E 28160 case "
+                "and ten COMBINEs on three small codeblocks at every Qm")
     # the review's case: position 100 takes 0, +15, -8 and ends at 7
     case.open(9, RX, 0, 12672, 192, BG1, 0)
     values = case.llrs(28160, "saturating")
