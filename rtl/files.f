@@ -1,0 +1,11 @@
+rtl/harq_pkg.sv
+rtl/harq_sync.sv
+rtl/harq_clock_gate.sv
+rtl/harq_sram_256x128.sv
+rtl/harq_sram_256x64.sv
+rtl/harq_reset_sync.sv
+rtl/harq_slice_port.sv
+rtl/harq_tx_write.sv
+rtl/harq_link.sv
+rtl/harq_apb.sv
+rtl/harq_top.sv

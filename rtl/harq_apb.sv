@@ -1,0 +1,238 @@
+// APB completer, four-phase crossing to the core clock and the core registers.
+module harq_apb
+  import harq_pkg::*;
+(
+  // APB DOMAIN
+  input logic pclk,
+  input logic presetn,                      // APB reset, synchronized to pclk
+  input logic pclk_core_rst_n,              // core reset, synchronized to pclk
+  input logic apb_psel,
+  input logic apb_penable,
+  input logic apb_pwrite,
+  input logic [11:0] apb_paddr,
+  input logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic apb_pready,
+  output logic apb_pslverr,
+
+  // CORE DOMAIN
+  input logic clk,
+  input logic rst_n,                        // core reset, synchronized to clk
+  input logic clk_apb_rst_n,                // APB reset, synchronized to clk
+  input logic [4:0] status,
+  input logic [ERR_W-1:0] error_set,
+  input logic [CB_W-1:0] desc_error_cb,     // bad_desc, invalid_cb
+  input logic [CB_W-1:0] dm_error_cb,       // dm_len, dm_cb
+  input logic [CB_W-1:0] enc_error_cb,      // enc_len, enc_cb
+  input logic [CB_W-1:0] link_error_cb,     // fill_hdr, fill_cut
+  input logic done_count_inc,
+  output logic [4:0] fill_depth
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4851_0001;
+
+  // REGISTER MAP
+  localparam logic [2:0] REG_ID = 3'd0;
+  localparam logic [2:0] REG_STATUS = 3'd1;
+  localparam logic [2:0] REG_ERROR = 3'd2;
+  localparam logic [2:0] REG_ERROR_CB = 3'd3;
+  localparam logic [2:0] REG_FILL_DEPTH = 3'd4;
+  localparam logic [2:0] REG_DONE_COUNT = 3'd5;
+  localparam logic [2:0] REG_SCRATCH = 3'd6;
+
+  // ==========================================================================================
+  // APB SIDE
+  // ==========================================================================================
+
+  logic [2:0] index;
+  logic mapped;
+  logic read_only;
+  logic started;                            // a core access is open
+  logic request;
+  logic acknowledge_seen;
+  logic pready_q;
+  logic pslverr_q;
+  logic [31:0] prdata_q;
+  logic [2:0] held_index;
+  logic held_write;
+  logic [31:0] held_wdata;
+  logic [31:0] core_rdata;
+  logic new_access;
+  logic answer_local;
+  logic answer_core;
+  logic answer_reset;
+  logic begin_core;
+  logic acknowledge;
+
+  assign index = apb_paddr[4:2];
+  assign mapped = apb_paddr[11:5] == '0 && apb_paddr[1:0] == 2'b00 && index != 3'd7;
+  assign read_only = index == REG_ID || index == REG_STATUS || index == REG_ERROR_CB || index == REG_DONE_COUNT;
+
+  // An access is taken in its setup phase, or in its access phase when the setup fell in the
+  // last cycle of a reset, so an access that starts right after the reset is still served.
+  assign new_access = apb_psel && !pready_q && !started;
+  assign answer_local = new_access && (!mapped || (apb_pwrite && read_only) || index == REG_ID);
+  assign answer_reset = (new_access && !answer_local && !pclk_core_rst_n) || (started && !pclk_core_rst_n);
+  assign begin_core = new_access && !answer_local && pclk_core_rst_n;
+  assign answer_core = started && request && acknowledge_seen && pclk_core_rst_n;
+
+  // HELD ACCESS
+  // Not reset: the core reads these only while the request is high.
+  always_ff @(posedge pclk)
+    if (begin_core) begin
+      held_index <= index;
+      held_write <= apb_pwrite;
+      held_wdata <= apb_pwdata;
+    end
+
+  // REQUEST
+  // The request rises only after the acknowledge of the last access has fallen, and is reset
+  // by both resets.
+  always_ff @(posedge pclk)
+    if (!presetn || !pclk_core_rst_n) begin
+      started <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      if (begin_core)
+        started <= 1'b1;
+      else if (answer_core)
+        started <= 1'b0;
+
+      if (answer_core)
+        request <= 1'b0;
+      else if (started && !acknowledge_seen)
+        request <= 1'b1;
+    end
+
+  harq_sync u_acknowledge_sync (
+    .clk(pclk),
+    .clear_n(1'b1),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  // RESPONSE
+  always_ff @(posedge pclk)
+    if (!presetn) begin
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
+    end else begin
+      pready_q <= answer_local || answer_reset || answer_core;
+      pslverr_q <= answer_reset || (answer_local && !(mapped && index == REG_ID && !apb_pwrite));
+    end
+
+  always_ff @(posedge pclk)
+    if (answer_local || answer_reset || answer_core)
+      prdata_q <= (answer_core && !held_write) ? core_rdata : (answer_local && mapped && !apb_pwrite) ? ID_VALUE : '0;
+
+  // Ready and error fall with the reset itself, before the first pclk edge.
+  assign apb_pready = pready_q && presetn;
+  assign apb_pslverr = pslverr_q && presetn;
+  assign apb_prdata = prdata_q;
+
+  // Answers fall in the requester's access phase.
+  always_ff @(posedge pclk)
+    if (presetn)
+      assert (!pready_q || (apb_psel && apb_penable));
+
+  // ==========================================================================================
+  // CORE SIDE
+  // ==========================================================================================
+
+  logic request_seen;
+  logic armed;
+  logic perform;
+
+  harq_sync u_request_sync (
+    .clk(clk),
+    .clear_n(1'b1),
+    .d(request),
+    .q(request_seen)
+  );
+
+  // A request is taken only after the core side has seen it low since its own reset, so a
+  // request that an APB or core reset has already withdrawn is never performed.
+  always_ff @(posedge clk)
+    if (!rst_n || !clk_apb_rst_n) begin
+      armed <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_seen)
+        armed <= 1'b1;
+
+      if (perform)
+        acknowledge <= 1'b1;
+      else if (!request_seen)
+        acknowledge <= 1'b0;
+    end
+
+  // The resets also block the access combinationally, because the registers above only
+  // take them at the next edge.
+  assign perform = armed && request_seen && !acknowledge && rst_n && clk_apb_rst_n;
+
+  // CORE REGISTERS
+  logic [ERR_W-1:0] error;
+  logic [CB_W-1:0] error_cb;
+  logic [31:0] done_count;
+  logic [31:0] scratch;
+  logic write_error;
+  logic write_depth;
+  logic write_scratch;
+
+  assign write_error = perform && held_write && held_index == REG_ERROR;
+  assign write_depth = perform && held_write && held_index == REG_FILL_DEPTH;
+  assign write_scratch = perform && held_write && held_index == REG_SCRATCH;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      error <= '0;
+    else
+      error <= (error & ~(write_error ? held_wdata[ERR_W-1:0] : '0)) | error_set;
+
+  // Of errors in one cycle, the last unit in this order names the codeblock.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      error_cb <= '0;
+    else if (error_set[ERR_FILL_HDR] || error_set[ERR_FILL_CUT])
+      error_cb <= link_error_cb;
+    else if (error_set[ERR_ENC_LEN] || error_set[ERR_ENC_CB])
+      error_cb <= enc_error_cb;
+    else if (error_set[ERR_DM_LEN] || error_set[ERR_DM_CB])
+      error_cb <= dm_error_cb;
+    else if (error_set[ERR_BAD_DESC] || error_set[ERR_INVALID_CB])
+      error_cb <= desc_error_cb;
+
+  // Values outside 1 to 16 are stored as 16.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fill_depth <= 5'd16;
+    else if (write_depth)
+      fill_depth <= (held_wdata >= 32'd1 && held_wdata <= 32'd16) ? held_wdata[4:0] : 5'd16;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      scratch <= '0;
+    else if (write_scratch)
+      scratch <= held_wdata;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      done_count <= '0;
+    else if (done_count_inc)
+      done_count <= done_count + 1'b1;
+
+  // READ DATA
+  // Held until the next access, so the APB side can take it once the acknowledge arrives.
+  always_ff @(posedge clk)
+    if (perform)
+      case (held_index)
+        REG_STATUS: core_rdata <= 32'(status);
+        REG_ERROR: core_rdata <= 32'(error);
+        REG_ERROR_CB: core_rdata <= 32'(error_cb);
+        REG_FILL_DEPTH: core_rdata <= 32'(fill_depth);
+        REG_DONE_COUNT: core_rdata <= done_count;
+        REG_SCRATCH: core_rdata <= scratch;
+        default: core_rdata <= '0;
+      endcase
+
+endmodule

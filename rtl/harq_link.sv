@@ -1,0 +1,584 @@
+// Spill sender and fill receiver of the two credit links to the memory subsystem.
+module harq_link
+  import harq_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+
+  // JOBS
+  input link_job_t link_job,
+  input logic link_job_valid,
+  output logic link_job_ready,
+  output logic link_done,
+  output logic link_done_fill,
+  output logic link_fill_ok,
+  output logic [LEN_W-1:0] link_fill_len,
+  output logic link_fill_cut,
+
+  // SPILL READS
+  output logic [SLICES-1:0] sp_valid,
+  input logic [SLICES-1:0] sp_ready,
+  output logic [SLICES-1:0][ADDR_W-1:0] sp_addr,
+  output logic [SLICES-1:0][TAG_W-2:0] sp_tag,
+  input logic [SLICES-1:0] sp_rsp_valid,
+  input logic [SLICES-1:0][TAG_W-2:0] sp_rsp_tag,
+  input logic [SLICES-1:0][WORD_W-1:0] sp_rsp_data,
+
+  // FILL WRITES
+  output logic [SLICES-1:0] fw_valid,
+  input logic [SLICES-1:0] fw_ready,
+  output logic [SLICES-1:0][ADDR_W-1:0] fw_addr,
+  output logic [SLICES-1:0][1:0] fw_slot,
+  output logic [SLICES-1:0][WORD_W-1:0] fw_data,
+  input logic [SLICES-1:0][SLOTS*COUNT_W-1:0] rep_wr,
+
+  // LINKS
+  output logic [2*WORD_W-1:0] spill_data,
+  output logic spill_valid,
+  input logic spill_credit,
+  output logic spill_up,
+  input logic spill_peer_up,
+  input logic [2*WORD_W-1:0] fill_data,
+  input logic fill_valid,
+  output logic fill_credit,
+  output logic fill_up,
+  input logic fill_peer_up,
+
+  // REGISTERS
+  input logic [4:0] fill_depth,
+  output logic spill_link_up,
+  output logic fill_link_up,
+  output logic err_fill_hdr,
+  output logic err_fill_cut,
+  output logic [CB_W-1:0] err_code_cb
+);
+
+  localparam int BEAT_W = 2 * WORD_W;
+  localparam int SPILL_SLOTS = 16;          // reorder buffer words
+  localparam int FILL_SLOTS = 16;           // fill buffer beats, the largest FILL_DEPTH
+  localparam int FILL_PTR_W = $clog2(FILL_SLOTS) + 1;
+  localparam int CURSOR_W = RXWORDS_W - 2;
+  localparam int UP_DELAY = 4;
+  localparam logic [1:0] FILL_SLOT = 2'd2;  // a FILL ends only after its writes land, so one slot serves
+
+  // LOCAL UP
+  logic [2:0] up_count;
+  logic local_up;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      up_count <= '0;
+    else if (up_count != 3'(UP_DELAY))
+      up_count <= up_count + 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      local_up <= 1'b0;
+    else
+      local_up <= up_count == 3'(UP_DELAY);
+
+  assign spill_up = local_up;
+  assign fill_up = local_up;
+
+  // LINK INPUT REGISTERS
+  logic spill_credit_q;
+  logic spill_peer_up_q;
+  logic fill_valid_q;
+  logic fill_peer_up_q;
+  logic [BEAT_W-1:0] fill_data_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      spill_credit_q <= 1'b0;
+      spill_peer_up_q <= 1'b0;
+      fill_valid_q <= 1'b0;
+      fill_peer_up_q <= 1'b0;
+    end else begin
+      spill_credit_q <= spill_credit;
+      spill_peer_up_q <= spill_peer_up;
+      fill_valid_q <= fill_valid;
+      fill_peer_up_q <= fill_peer_up;
+    end
+
+  always_ff @(posedge clk)
+    if (fill_valid)
+      fill_data_q <= fill_data;
+
+  logic spill_link;
+  logic fill_link;
+  logic fill_link_was;
+  logic fill_link_fall;
+
+  assign spill_link = local_up && spill_peer_up_q;
+  assign fill_link = local_up && fill_peer_up_q;
+  assign spill_link_up = spill_link;
+  assign fill_link_up = fill_link;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fill_link_was <= 1'b0;
+    else
+      fill_link_was <= fill_link;
+
+  assign fill_link_fall = fill_link_was && !fill_link;
+
+  // JOB INTAKE
+  link_job_t job;
+  logic job_waiting;
+  logic spill_busy;
+  logic fill_busy;
+  logic spill_start;
+  logic fill_start;
+
+  assign link_job_ready = !job_waiting;
+  assign spill_start = job_waiting && !job.fill && !spill_busy;
+  assign fill_start = job_waiting && job.fill && !fill_busy;
+
+  always_ff @(posedge clk)
+    if (link_job_valid && link_job_ready)
+      job <= link_job;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      job_waiting <= 1'b0;
+    else if (link_job_valid && link_job_ready)
+      job_waiting <= 1'b1;
+    else if (spill_start || fill_start)
+      job_waiting <= 1'b0;
+
+  // ==========================================================================================
+  // SPILL
+  // ==========================================================================================
+
+  logic [CB_W-1:0] spill_cb;
+  logic spill_dir;
+  logic [ROW_W-1:0] spill_base;
+  logic [RXWORDS_W-1:0] spill_words;
+  logic [LEN_W-1:0] spill_len;
+  logic spill_header_sent;
+  logic spill_draining;
+  logic [RXWORDS_W-1:0] spill_next;        // next word to send, always even
+  logic [7:0] spill_credits;
+  logic [SPILL_SLOTS-1:0] slot_pending;
+  logic [SPILL_SLOTS-1:0] slot_full;
+  logic [SPILL_SLOTS-1:0][WORD_W-1:0] reorder;
+  logic [SLICES-1:0][CURSOR_W-1:0] read_cursor;
+  logic [SLICES-1:0][RXWORDS_W-1:0] read_word;
+  logic [SLICES-1:0] read_take;
+  logic spill_restart;
+  logic spill_send_header;
+  logic spill_send_data;
+  logic spill_finish;
+  logic [3:0] low_slot;
+  logic [3:0] high_slot;
+  logic high_present;
+  logic beat_ready;
+  logic last_beat;
+
+  // SPILL JOB
+  always_ff @(posedge clk)
+    if (spill_start) begin
+      spill_cb <= job.cb;
+      spill_dir <= job.dir;
+      spill_base <= job.base;
+      spill_words <= job.words;
+      spill_len <= job.deliver_len;
+    end
+
+  // A cut after the header makes the partner drop the transfer, so the words are read again
+  // from the first. Reads in flight are waited for before the buffer is cleared.
+  assign spill_restart = spill_busy && spill_header_sent && !spill_link;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      spill_busy <= 1'b0;
+      spill_header_sent <= 1'b0;
+      spill_draining <= 1'b0;
+      spill_next <= '0;
+    end else begin
+      if (spill_start)
+        spill_busy <= 1'b1;
+      else if (spill_finish)
+        spill_busy <= 1'b0;
+
+      if (spill_restart || spill_finish || spill_start)
+        spill_header_sent <= 1'b0;
+      else if (spill_send_header)
+        spill_header_sent <= 1'b1;
+
+      if (spill_restart)
+        spill_draining <= 1'b1;
+      else if (slot_pending == '0)
+        spill_draining <= 1'b0;
+
+      if (spill_restart || spill_start)
+        spill_next <= '0;
+      else if (spill_send_data)
+        spill_next <= spill_next + RXWORDS_W'(2);
+    end
+
+  // SPILL READS
+  // Word i lies in slice i[1:0], so each slice reads every fourth word with its own cursor.
+  // A word's buffer entry is i mod 16, which is free again once the word before it in that
+  // entry has been sent.
+  for (genvar s = 0; s < SLICES; s++) begin : g_spill_read
+    assign read_word[s] = {read_cursor[s], 2'(s)};
+    assign sp_valid[s] = spill_busy && !spill_draining && !spill_restart && read_word[s] < spill_words
+                         && !slot_pending[read_word[s][3:0]] && !slot_full[read_word[s][3:0]];
+    assign read_take[s] = sp_valid[s] && sp_ready[s];
+    assign sp_addr[s] = {spill_base + ROW_W'(read_cursor[s][CURSOR_W-1:BANK_W]), read_cursor[s][BANK_W-1:0]};
+    assign sp_tag[s] = (TAG_W-1)'(read_word[s][3:0]);
+
+    always_ff @(posedge clk)
+      if (!rst_n || spill_start || (spill_draining && slot_pending == '0))
+        read_cursor[s] <= '0;
+      else if (read_take[s])
+        read_cursor[s] <= read_cursor[s] + 1'b1;
+  end
+
+  // REORDER BUFFER
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLICES; s++)
+      if (sp_rsp_valid[s])
+        reorder[sp_rsp_tag[s][3:0]] <= sp_rsp_data[s];
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      slot_pending <= '0;
+      slot_full <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (read_take[s])
+          slot_pending[read_word[s][3:0]] <= 1'b1;
+        if (sp_rsp_valid[s]) begin
+          slot_pending[sp_rsp_tag[s][3:0]] <= 1'b0;
+          slot_full[sp_rsp_tag[s][3:0]] <= 1'b1;
+        end
+      end
+      if (spill_send_data) begin
+        slot_full[low_slot] <= 1'b0;
+        slot_full[high_slot] <= 1'b0;
+      end
+      if (spill_draining && slot_pending == '0)
+        slot_full <= '0;
+    end
+
+  // SPILL SENDER
+  assign low_slot = spill_next[3:0];
+  assign high_slot = spill_next[3:0] + 1'b1;
+  assign high_present = spill_next + 1'b1 < spill_words;
+  assign beat_ready = slot_full[low_slot] && (slot_full[high_slot] || !high_present);
+  assign last_beat = spill_next + RXWORDS_W'(2) >= spill_words;
+
+  assign spill_send_header = spill_busy && !spill_header_sent && !spill_draining && spill_link
+                             && spill_credits != 0;
+  assign spill_send_data = spill_busy && spill_header_sent && spill_link && spill_credits != 0
+                           && beat_ready;
+  assign spill_finish = (spill_send_data && last_beat) || (spill_send_header && spill_words == 0);
+
+  always_ff @(posedge clk)
+    if (!spill_link)
+      spill_credits <= '0;
+    else
+      spill_credits <= spill_credits + 8'(spill_credit_q) - 8'(spill_send_header || spill_send_data);
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      spill_valid <= 1'b0;
+    else
+      spill_valid <= spill_send_header || spill_send_data;
+
+  always_ff @(posedge clk)
+    if (spill_send_header)
+      spill_data <= {(BEAT_W-48)'(0), spill_len, (16-RXWORDS_W)'(0), spill_words, 7'd0, spill_dir, spill_cb};
+    else if (spill_send_data)
+      spill_data <= {high_present ? reorder[high_slot] : WORD_W'(0), reorder[low_slot]};
+
+  // ==========================================================================================
+  // FILL
+  // ==========================================================================================
+
+  // FILL BUFFER
+  // Pointers carry a wrap bit. The receiver keeps the end of the last complete transfer, so a
+  // cut drops only the partial transfer behind it.
+  logic [FILL_SLOTS-1:0][BEAT_W-1:0] fill_buffer;
+  logic [FILL_PTR_W-1:0] fill_write;
+  logic [FILL_PTR_W-1:0] fill_read;
+  logic [FILL_PTR_W-1:0] fill_commit;
+  logic [FILL_PTR_W-1:0] fill_held;
+  logic [15:0] incoming_left;               // data beats still to come in this transfer
+  logic fill_push;
+  logic fill_pop;
+  logic incoming_end;
+  logic [15:0] header_beats;
+
+  assign fill_push = fill_valid_q && fill_link;
+  assign fill_held = fill_write - fill_read;
+  assign header_beats = 16'((17'(fill_data_q[31:16]) + 17'd1) >> 1);
+  assign incoming_end = fill_push && (incoming_left == 16'd1 || (incoming_left == 16'd0 && header_beats == 16'd0));
+
+  always_ff @(posedge clk)
+    if (fill_push)
+      fill_buffer[fill_write[FILL_PTR_W-2:0]] <= fill_data_q;
+
+  // FILL CREDITS
+  logic [4:0] depth;
+  logic [FILL_PTR_W-1:0] outstanding;       // credits granted and not yet used
+  logic grant;
+
+  always_ff @(posedge clk)
+    if (fill_link && !fill_link_was)
+      depth <= fill_depth;
+
+  assign grant = fill_link && fill_link_was && 6'(fill_held) + 6'(outstanding) < 6'(depth);
+
+  always_ff @(posedge clk)
+    if (!rst_n || !fill_link)
+      outstanding <= '0;
+    else
+      outstanding <= outstanding + FILL_PTR_W'(grant) - FILL_PTR_W'(fill_push);
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fill_credit <= 1'b0;
+    else
+      fill_credit <= grant;
+
+  // FILL READER
+  typedef enum logic [2:0] {
+    READ_IDLE,
+    READ_HEADER,
+    READ_DATA,
+    READ_DISCARD,
+    READ_LANDING
+  } read_state_t;
+
+  read_state_t read_state;
+  logic [CB_W-1:0] fill_cb;
+  logic fill_dir;
+  logic [ROW_W-1:0] fill_base;
+  logic [RXWORDS_W-1:0] fill_words;
+  logic [LEN_W-1:0] fill_len;
+  logic [15:0] read_left;                   // data beats still to take from the buffer
+  logic [RXWORDS_W-1:0] fill_word;          // first word of the beat at the buffer head
+  logic reading_partial;                    // the head transfer has not been received whole
+  logic fill_cut;
+  logic low_sent;
+  logic high_sent;
+  logic [BEAT_W-1:0] head;
+  logic head_present;
+  logic header_match;
+  logic header_take;
+  logic write_high;
+  logic [SLICES-1:0] write_take;
+  logic low_done;
+  logic high_done;
+  logic beat_written;
+  logic cut_now;
+  logic [SLICES-1:0][7:0] issued;
+  logic [SLICES-1:0][7:0] landed;
+  logic all_landed;
+  logic fill_finish;
+  logic [1:0] low_slice;
+  logic [1:0] high_slice;
+
+  assign head = fill_buffer[fill_read[FILL_PTR_W-2:0]];
+  assign head_present = fill_held != 0;
+  assign header_match = head[CB_W-1:0] == fill_cb && head[8] == fill_dir && head[31:16] == 16'(fill_words);
+  assign header_take = read_state == READ_HEADER && head_present && !cut_now;
+
+  // A cut ends the FILL when the transfer at the buffer head was still coming in, or when
+  // the FILL still waits for a header and no complete transfer is buffered.
+  assign cut_now = fill_link_fall && ((read_state == READ_DATA && reading_partial)
+                                      || (read_state == READ_HEADER && fill_commit == fill_read));
+
+  // BEAT WRITES
+  assign low_slice = {fill_word[1], 1'b0};
+  assign high_slice = {fill_word[1], 1'b1};
+  assign write_high = fill_word + 1'b1 < fill_words;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_fill_write
+    assign fw_valid[s] = read_state == READ_DATA && head_present && !cut_now
+                         && ((2'(s) == low_slice && !low_sent) || (2'(s) == high_slice && write_high && !high_sent));
+    assign fw_addr[s] = {fill_base + ROW_W'(fill_word[RXWORDS_W-1:5]), fill_word[4:2]};
+    assign fw_slot[s] = FILL_SLOT;
+    assign fw_data[s] = s % 2 == 0 ? head[WORD_W-1:0] : head[BEAT_W-1:WORD_W];
+    assign write_take[s] = fw_valid[s] && fw_ready[s];
+
+    always_ff @(posedge clk)
+      if (!rst_n || fill_start)
+        issued[s] <= '0;
+      else if (write_take[s])
+        issued[s] <= issued[s] + 1'b1;
+
+    always_ff @(posedge clk)
+      if (!rst_n || fill_start)
+        landed[s] <= '0;
+      else
+        landed[s] <= landed[s] + 8'(rep_wr[s][4*FILL_SLOT +: COUNT_W]);
+  end
+
+  assign low_done = low_sent || write_take[low_slice];
+  assign high_done = high_sent || write_take[high_slice] || !write_high;
+  assign beat_written = read_state == READ_DATA && head_present && !cut_now && low_done && high_done;
+  assign all_landed = issued == landed;
+
+  assign fill_pop = header_take || beat_written || (read_state == READ_DISCARD && head_present);
+  assign fill_finish = (header_take && !header_match) || (read_state == READ_LANDING && all_landed);
+
+  always_ff @(posedge clk)
+    if (fill_start) begin
+      fill_cb <= job.cb;
+      fill_dir <= job.dir;
+      fill_base <= job.base;
+      fill_words <= job.words;
+    end
+
+  always_ff @(posedge clk)
+    if (header_take)
+      fill_len <= head[47:32];
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      read_state <= READ_IDLE;
+      read_left <= '0;
+      fill_word <= '0;
+      low_sent <= 1'b0;
+      high_sent <= 1'b0;
+      fill_cut <= 1'b0;
+    end else begin
+      case (read_state)
+        READ_IDLE:
+          if (fill_start) begin
+            read_state <= READ_HEADER;
+            fill_cut <= 1'b0;
+          end
+        READ_HEADER:
+          if (cut_now) begin
+            read_state <= READ_LANDING;
+            fill_cut <= 1'b1;
+          end else if (header_take) begin
+            read_left <= header_beats;
+            fill_word <= '0;
+            if (!header_match)
+              read_state <= header_beats == 0 ? READ_IDLE : READ_DISCARD;
+            else
+              read_state <= header_beats == 0 ? READ_LANDING : READ_DATA;
+          end
+        READ_DATA:
+          if (cut_now) begin
+            read_state <= READ_LANDING;
+            fill_cut <= 1'b1;
+          end else if (beat_written) begin
+            read_left <= read_left - 1'b1;
+            fill_word <= fill_word + RXWORDS_W'(2);
+            if (read_left == 16'd1)
+              read_state <= READ_LANDING;
+          end
+        READ_DISCARD:
+          if (fill_link_fall && reading_partial)
+            read_state <= READ_IDLE;
+          else if (head_present) begin
+            read_left <= read_left - 1'b1;
+            if (read_left == 16'd1)
+              read_state <= READ_IDLE;
+          end
+        READ_LANDING:
+          if (all_landed)
+            read_state <= READ_IDLE;
+        default:
+          read_state <= READ_IDLE;
+      endcase
+
+      if (beat_written || cut_now) begin
+        low_sent <= 1'b0;
+        high_sent <= 1'b0;
+      end else begin
+        if (write_take[low_slice])
+          low_sent <= 1'b1;
+        if (write_take[high_slice])
+          high_sent <= 1'b1;
+      end
+    end
+
+  // A discarded transfer is still dropped beat by beat after the FILL has ended, and a
+  // later FILL waits for the reader.
+  assign fill_busy = read_state != READ_IDLE;
+
+  // TRANSFER BOUNDARIES
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      fill_write <= '0;
+      fill_read <= '0;
+      fill_commit <= '0;
+      incoming_left <= '0;
+      reading_partial <= 1'b0;
+    end else begin
+      if (fill_link_fall && reading_partial) begin
+        fill_write <= fill_read + FILL_PTR_W'(fill_pop);
+        fill_commit <= fill_read + FILL_PTR_W'(fill_pop);
+      end else if (fill_link_fall) begin
+        fill_write <= fill_commit;
+      end else if (fill_push) begin
+        fill_write <= fill_write + 1'b1;
+        if (incoming_end)
+          fill_commit <= fill_write + 1'b1;
+      end
+
+      if (fill_pop)
+        fill_read <= fill_read + 1'b1;
+
+      if (fill_link_fall || incoming_end)
+        incoming_left <= '0;
+      else if (fill_push)
+        incoming_left <= incoming_left == 0 ? header_beats : incoming_left - 1'b1;
+
+      if (fill_link_fall || incoming_end || read_state == READ_IDLE)
+        reading_partial <= 1'b0;
+      else if (header_take && fill_commit == fill_read)
+        reading_partial <= 1'b1;
+    end
+
+  // ==========================================================================================
+  // DONE AND ERRORS
+  // ==========================================================================================
+
+  // A spill and a fill may end in the same cycle. The fill is reported first and the spill
+  // in the next cycle, since a fill cannot end twice in a row.
+  logic spill_owed;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      link_done <= 1'b0;
+      link_done_fill <= 1'b0;
+      spill_owed <= 1'b0;
+      err_fill_hdr <= 1'b0;
+      err_fill_cut <= 1'b0;
+    end else begin
+      link_done <= fill_finish || spill_finish || spill_owed;
+      link_done_fill <= fill_finish;
+      spill_owed <= fill_finish && (spill_finish || spill_owed);
+      err_fill_hdr <= header_take && !header_match;
+      err_fill_cut <= cut_now;
+    end
+
+  always_ff @(posedge clk)
+    if (fill_finish) begin
+      link_fill_ok <= read_state == READ_LANDING && !fill_cut;
+      link_fill_cut <= fill_cut;
+    end
+
+  always_ff @(posedge clk)
+    if (header_take || cut_now)
+      err_code_cb <= fill_cb;
+
+  assign link_fill_len = fill_len;
+
+  // CHECKS
+  always_ff @(posedge clk)
+    if (rst_n) begin
+      assert (!fill_push || fill_held < FILL_PTR_W'(FILL_SLOTS));
+      assert (spill_credits != 8'hff || !spill_credit_q);
+    end
+
+endmodule
