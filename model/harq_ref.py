@@ -387,6 +387,8 @@ class HarqModel:
             data |= self.values[offset + m] << (4 * m)
         return data
 
+    # Word i lies at cell (base + i div 32) * 32 + i mod 32 = base * 32 + i, so a codeblock's
+    # positions are consecutive nibbles from its base row.
     def soft_value(self, codeblock, position):
         return signed(self.values[codeblock.base * BANKS * VALUES_PER_WORD + position], 4)
 

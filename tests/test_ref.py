@@ -369,3 +369,13 @@ def test_case_files_have_the_stated_widths():
             for line in path.read_text().split():
                 assert len(line) == widths[path.stem], (folder.name, path.name)
                 int(line, 16)
+
+
+def test_positions_follow_word_address():
+    model = ref.HarqModel()
+    codeblock = ref.Codeblock(ref.SEND, 40, 25344, 384, 0, 0)
+    model.write_word(40, 37, 1 << 77)
+    row, bank = ref.word_address(40, 37)
+    assert (row, bank) == (41, 5)
+    assert model.coded_bit(codeblock, 37 * 128 + 77) == 1
+    assert sum(model.coded_bit(codeblock, p) for p in range(36 * 128, 39 * 128)) == 1
