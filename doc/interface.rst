@@ -167,9 +167,11 @@ saturated to -8 ... 7 (4 bits). A receive ``OPEN`` clears every position to 0.
 
 When one ``COMBINE`` reaches a position more than once (E above Ncb - F), the additions are
 made in this order: LLRs of one interleaver row in their order in the row, and across rows in
-the order in which the rate dematcher closes their 32-position words. The dematcher closes a
-word at the beat in which its row's cursor leaves it, or when the packet ends, and words
-closed in the same beat go in row order. The reference model (``model/harq_ref.py``)
+the order in which the rate dematcher closes their 32-position words. A row's word closes in
+the beat that carries the row's last LLR in that word when the row's next LLR lies in another
+word (the next position, a filler jump or the wrap). The word that holds a row's final LLR
+closes with the packet's last beat. Words closed in the same beat go in row order, and an
+LLR takes effect when its word closes. The reference model (``model/harq_ref.py``)
 implements exactly this order. With E at most Ncb - F no position repeats and the order has
 no effect.
 
@@ -183,7 +185,9 @@ including the furthest, in position order. Filler positions are not sent; the de
 inserts them from F. A first transmission at RV 0 with E at most Ncb - F therefore delivers
 exactly E LLRs, and a retransmission delivers every position combined so far.
 
-A ``COMBINE`` that wraps past Ncb - 1 sets the furthest position to Ncb - 1.
+A ``COMBINE`` that wraps past Ncb - 1 sets the furthest position to Ncb - 1. The furthest
+position is updated from the descriptor's E when the ``COMBINE`` starts, so a short packet
+(see Errors) still extends it as if the packet had been whole.
 
 Order and hazards
 ~~~~~~~~~~~~~~~~~
@@ -250,7 +254,14 @@ Stream checks, for the demapper and the encoder alike:
   ``ERROR.dm_len`` or ``ERROR.enc_len``. When it is short, the descriptor ends with the data
   it has. When it is long, the extra beats are dropped up to and including ``tlast``.
 
-``ERROR_CB`` holds the codeblock of the most recent error.
+``ERROR_CB`` holds the codeblock of the most recent error (for a packet with the wrong
+codeblock, the packet's). A rejected ``COMBINE`` or transmit ``OPEN`` still takes a packet of
+``ceil(E/64)`` or ``ceil(Ncb/128)`` beats, checked against its codeblock like any other.
+``SPILL``, ``FILL`` and ``RELEASE`` of a codeblock that is not open, and unknown op codes, are
+rejected. An ``OPEN`` of an open codeblock replaces its context. A ``COMBINE`` of an invalid
+codeblock sets only ``invalid_cb``. ``DONE_COUNT`` counts every accepted descriptor,
+rejected ones included. Encoder bits past Ncb and at filler positions are stored and spilled
+as they came.
 
 Spill and fill links
 --------------------
@@ -270,14 +281,17 @@ the other side's on ``peer_up``.
   number of data words W, ``[47:32]`` delivery length (furthest position plus one, 0 for a
   transmit codeblock). Data beat ``j`` carries word ``2j`` in ``[127:0]`` and word
   ``2j+1`` in ``[255:128]``. W is ``ceil(Ncb/32)`` (receive) or ``ceil(Ncb/128)``
-  (transmit), so a transfer has ``1 + ceil(W/2)`` beats. Stored word ``i`` holds positions
+  (transmit), so a transfer has ``1 + ceil(W/2)`` beats, and for odd W the upper half of the last beat is 0. Stored word ``i``
+  holds positions
   ``32i`` to ``32i+31`` as 4-bit values (position ``32i+m`` in bits ``[4m+3:4m]``) or
   positions ``128i`` to ``128i+127`` as bits.
 - ``SPILL`` sends the codeblock's header and words. If the link goes down during it, the
   ``SPILL`` starts again from its header once the link is up.
 - ``FILL`` takes one transfer from the fill link into the (open) codeblock's rows and sets its
   delivery length from the header. A header whose codeblock, dir or W differs from the
-  codeblock's context sets ``ERROR.fill_hdr`` and the transfer is discarded. If the link goes
+  codeblock's context sets ``ERROR.fill_hdr``, the transfer (header and ``ceil(W/2)`` data
+  beats by the header's W) is discarded, the ``FILL`` finishes and the codeblock is left as
+  it was. If the link goes
   down during it, the ``FILL`` ends, ``ERROR.fill_cut`` is set and the codeblock is marked
   invalid until the next ``OPEN`` or a complete ``FILL``.
 
