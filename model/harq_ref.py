@@ -459,8 +459,9 @@ class HarqModel:
                         cell = origin + position
                         total = saturate(signed(self.values[cell], 4) + addend, -8, 7)
                         self.values[cell] = total & 0xF
-                        if position > context.furthest:
-                            context.furthest = position
+                    # The block moves the delivery length at dispatch, from the descriptor's E.
+                    reached = max(output_positions(codeblock, rv, e, qm))
+                    context.furthest = max(context.furthest, reached)
                     delivered = self._deliver(cb, context)
                     outcome.dec.extend(delivered)
                     entry["out_beats"] = len(delivered)
