@@ -1,0 +1,94 @@
+include tools/tools.mk
+
+BUILD ?= build
+FLOW_PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export FLOW_PLATFORM_DIR
+FLOW_RTL ?= $(shell cat rtl/files.f)
+KIT_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM
+KIT_LEF = $(FLOW_PLATFORM_DIR)/lef
+
+# STAGE KEYS
+# A stage's key is a hash of its inputs' contents, the key of the stage before it and its
+# settings. The stage reruns when no stamp of that key exists, whatever the files' dates.
+stage_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
+define run_step
+	@mkdir -p $(@D)
+	@echo "$(1): $(2)"
+	@$(3) > $(dir $(@D))$(1).log 2>&1 || (tail -20 $(dir $(@D))$(1).log; exit 1)
+endef
+define stamp
+	@rm -f $(@D)/$(1).*
+	@touch $@
+endef
+# SYNTHESIS LIBRARIES
+SYNTH_VTS = RVT LVT SLVT
+SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VTS),$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_CELL_LEFS = $(foreach flavor,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(2)/synth.v SYNTH_REPORTS=$(BUILD)/$(2)/synth \
+  SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(3:%=$(KIT_LIB)/%.lib)" \
+  SYNTH_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(SYNTH_CELL_LEFS)" \
+  SYNTH_MACRO_LEFS="$(3:%=$(KIT_LEF)/%.lef)" SYNTH_BLACKBOXES="$(4)" SYNTH_RTL="$(FLOW_RTL)" \
+  SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff
+
+# SLICE
+SLICE = $(BUILD)/slice
+SLICE_COMMON = flow/flow.mk tools/tools.mk flow/common/platform.tcl flow/slice/settings.tcl
+SLICE_SYNTH_KEY := $(call stage_key,$(FLOW_RTL) tools/synth.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SYNTH_EFFORT) $(FLOW_RTL))
+SLICE_FLOORPLAN_KEY := $(call stage_key,flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl \
+  flow/slice/harq_slice.pins flow/common/pins.tcl flow/common/scan.tcl $(SLICE_COMMON),$(SLICE_SYNTH_KEY))
+SLICE_PDN_KEY := $(call stage_key,flow/slice/pdn.tcl $(SLICE_COMMON),$(SLICE_FLOORPLAN_KEY))
+SLICE_PLACE_KEY := $(call stage_key,flow/slice/place.tcl flow/common/scan.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_PDN_KEY))
+SLICE_ABSTRACT_KEY := $(call stage_key,flow/common/abstract.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_PLACE_KEY))
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-abstract slice-picture
+slice-synth: $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY)
+slice-floorplan: $(SLICE)/stamps/floorplan.$(SLICE_FLOORPLAN_KEY)
+slice-pdn: $(SLICE)/stamps/pdn.$(SLICE_PDN_KEY)
+slice-place: $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
+slice-abstract: $(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY)
+
+$(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY):
+	$(call run_step,synth,harq_slice,$(call synth_env,harq_slice,slice,fakeram_256x128,) $(SYNTH))
+	$(call stamp,synth)
+	@grep -m1 "cells" $(SLICE)/synth/cells.txt
+
+$(SLICE)/stamps/floorplan.$(SLICE_FLOORPLAN_KEY): $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY)
+	$(call run_step,floorplan,harq_slice,FLOW_BUILD=$(SLICE) $(PNR) flow/slice/floorplan.tcl)
+	$(call stamp,floorplan)
+
+$(SLICE)/stamps/pdn.$(SLICE_PDN_KEY): $(SLICE)/stamps/floorplan.$(SLICE_FLOORPLAN_KEY)
+	$(call run_step,pdn,harq_slice,FLOW_BUILD=$(SLICE) $(PNR) flow/slice/pdn.tcl)
+	$(call stamp,pdn)
+
+$(SLICE)/stamps/place.$(SLICE_PLACE_KEY): $(SLICE)/stamps/pdn.$(SLICE_PDN_KEY)
+	$(call run_step,place,harq_slice,FLOW_BUILD=$(SLICE) $(PNR) flow/slice/place.tcl)
+	$(call stamp,place)
+	@grep "^worst slack\|^tns\|^Design area" $(SLICE)/place.log
+
+# One session a corner: with several corners loaded, every view takes the slow clock-to-output.
+$(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY): $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
+	$(call run_step,abstract_slow,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_CORNER=slow $(PNR) flow/common/abstract.tcl)
+	$(call run_step,abstract_fast,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_CORNER=fast $(PNR) flow/common/abstract.tcl)
+	$(call run_step,abstract_typical,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_CORNER=typical $(PNR) flow/common/abstract.tcl)
+	$(call stamp,abstract)
+
+slice-picture: slice-place
+	FLOW_DEF=$(SLICE)/place.def FLOW_IMAGE=$(SLICE)/place.png $(VIEW) flow/common/picture.tcl > $(SLICE)/picture.log 2>&1
+
+# FLOORPLAN CHECK
+.PHONY: slice-check-floorplan check-floorplan-case
+slice-check-floorplan: slice-place
+	python3 scripts/check_floorplan.py --level slice --def $(SLICE)/place.def --settings flow/slice/settings.tcl
+
+# The check must catch a south row whose first macro was left in R0, with its pins against the slice edge.
+check-floorplan-case:
+	@if python3 scripts/check_floorplan.py --level slice --def tests/cases/floorplan/slice_flipped_macro.def \
+	  --settings flow/slice/settings.tcl > $(BUILD)/check_floorplan_case.log; then \
+	  echo "check-floorplan-case: the flipped macro was not caught"; exit 1; fi
+	@grep -q "^FAIL orientation: row at 13.23 um is R0,R0,MY,R0" $(BUILD)/check_floorplan_case.log || \
+	  (cat $(BUILD)/check_floorplan_case.log; echo "check-floorplan-case: failed for another reason"; exit 1)
+	@echo "check-floorplan-case: the flipped macro is caught"

@@ -1,0 +1,46 @@
+# BANK MACROS
+# Two rows of four, in two facing pairs a row with the pairs back to back. The macro's pins
+# are on its west edge in R0, so the orientations turn every pin edge to its pair's channel,
+# and the north row is flipped so that address and control pins face the slice's middle.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / $units}]
+set core_y0 [expr {[$core yMin] / $units}]
+set core_x1 [expr {[$core xMax] / $units}]
+set core_y1 [expr {[$core yMax] / $units}]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $macro_masters 0]} continue
+  regexp {\[(\d+)} [$inst getName] -> index
+  lappend banks [list $index [$inst getName] $inst]
+}
+set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != 8} {
+  error "macros: found [llength $banks] bank macros, the floorplan has places for 8"
+}
+
+set master [[lindex $banks 0 2] getMaster]
+set macro_width [expr {[$master getWidth] / $units}]
+set macro_height [expr {[$master getHeight] / $units}]
+set channel [expr {($core_x1 - $core_x0 - 4 * $macro_width) / 2}]
+set columns [list $core_x0 [expr {$core_x0 + $macro_width + $channel}] \
+  [expr {$core_x0 + 2 * $macro_width + $channel}] [expr {$core_x1 - $macro_width}]]
+set south_y [expr {$core_y0 + $south_strip_rows * $row_height}]
+set north_y [expr {$south_y + $macro_height}]
+set north_limit [expr {$core_y1 - $north_strip_share * ($core_y1 - $core_y0 + 2 * $core_margin_y)}]
+if {$north_y + $macro_height > $north_limit} {
+  error "macros: north row reaches [expr {$north_y + $macro_height}] um, above the keep-out at $north_limit um"
+}
+puts [format "macros: channels %.2f um, rows at %.2f and %.2f um, keep-out above %.2f um" \
+  $channel $south_y $north_y $north_limit]
+
+set places {}
+foreach column $columns orientation {MY R0 MY R0} { lappend places [list $column $south_y $orientation] }
+foreach column $columns orientation {R180 MX R180 MX} { lappend places [list $column $north_y $orientation] }
+foreach bank $banks place $places {
+  lassign $place x y orientation
+  place_macro -macro_name [lindex $bank 1] -location [list $x $y] -orientation $orientation -exact
+  [lindex $bank 2] setPlacementStatus FIRM
+}

@@ -1,0 +1,36 @@
+set design harq_slice
+set macro_masters {fakeram_256x128}
+set flow_corners {slow}
+
+# FLOORPLAN
+# The width takes four macros and two 49 um channels; the height two macro rows, the
+# south strip of port registers and the north strip that revision B gives up.
+set row_height 0.270
+set site_width 0.054
+set core_sites 3052
+set core_rows 688
+set core_margin_x [expr {4 * $site_width}]
+set core_margin_y $row_height
+set north_strip_share 0.025
+set south_strip_rows 48
+set macro_halo 1.0
+set target_utilization 0.63
+
+# PINS
+set pin_file flow/slice/harq_slice.pins
+set pin_depth 0.288
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# POWER GRID
+set rail_pitch 0.54
+set m5_strap {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+
+# PLACEMENT
+set place_density 0.68
+set scan_chains 8
+# Synchronizer stages stay plain flops, off the chains.
+set scan_keep_off {g_stage\\?\[\d+\\?\]\.g_\w+\.u_flop$}
