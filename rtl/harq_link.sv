@@ -310,7 +310,7 @@ module harq_link
   logic fill_push;
   logic fill_pop;
   logic incoming_end;
-  logic [15:0] header_beats;
+  logic [15:0] header_beats;                // data beats of the header coming in
 
   assign fill_push = fill_valid_q && fill_link;
   assign fill_held = fill_write - fill_read;
@@ -369,6 +369,7 @@ module harq_link
   logic head_present;
   logic header_match;
   logic header_take;
+  logic [15:0] head_beats;                  // data beats of the header at the buffer head
   logic write_high;
   logic [SLICES-1:0] write_take;
   logic low_done;
@@ -386,6 +387,7 @@ module harq_link
   assign head_present = fill_held != 0;
   assign header_match = head[CB_W-1:0] == fill_cb && head[8] == fill_dir && head[31:16] == 16'(fill_words);
   assign header_take = read_state == READ_HEADER && head_present && !cut_now;
+  assign head_beats = 16'((17'(head[31:16]) + 17'd1) >> 1);
 
   // A cut ends the FILL when the transfer at the buffer head was still coming in, or when
   // the FILL still waits for a header and no complete transfer is buffered.
@@ -458,12 +460,12 @@ module harq_link
             read_state <= READ_LANDING;
             fill_cut <= 1'b1;
           end else if (header_take) begin
-            read_left <= header_beats;
+            read_left <= head_beats;
             fill_word <= '0;
             if (!header_match)
-              read_state <= header_beats == 0 ? READ_IDLE : READ_DISCARD;
+              read_state <= head_beats == 0 ? READ_IDLE : READ_DISCARD;
             else
-              read_state <= header_beats == 0 ? READ_LANDING : READ_DATA;
+              read_state <= head_beats == 0 ? READ_LANDING : READ_DATA;
           end
         READ_DATA:
           if (cut_now) begin
