@@ -4,6 +4,8 @@ BUILD ?= build
 FLOW_PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 export FLOW_PLATFORM_DIR
 FLOW_RTL ?= $(shell cat rtl/files.f)
+SLICE_RTL ?= $(FLOW_RTL)
+TOP_RTL ?= $(FLOW_RTL)
 KIT_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM
 KIT_LEF = $(FLOW_PLATFORM_DIR)/lef
 
@@ -31,13 +33,13 @@ synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(2)/synth.v SYNTH_REPORTS=$(B
   SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(3:%=$(KIT_LIB)/%.lib)" \
   SYNTH_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(SYNTH_CELL_LEFS)" \
-  SYNTH_MACRO_LEFS="$(3:%=$(KIT_LEF)/%.lef)" SYNTH_BLACKBOXES="$(4)" SYNTH_RTL="$(FLOW_RTL)" \
+  SYNTH_MACRO_LEFS="$(3:%=$(KIT_LEF)/%.lef)" SYNTH_BLACKBOXES="$(4)" SYNTH_RTL="$(5)" \
   SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff
 
 # SLICE
 SLICE = $(BUILD)/slice
 SLICE_COMMON = flow/flow.mk tools/tools.mk flow/common/platform.tcl flow/slice/settings.tcl
-SLICE_SYNTH_KEY := $(call stage_key,$(FLOW_RTL) tools/synth.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SYNTH_EFFORT) $(FLOW_RTL))
+SLICE_SYNTH_KEY := $(call stage_key,$(SLICE_RTL) tools/synth.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SYNTH_EFFORT) $(SLICE_RTL))
 SLICE_FLOORPLAN_KEY := $(call stage_key,flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl \
   flow/slice/harq_slice.pins flow/common/pins.tcl flow/common/scan.tcl $(SLICE_COMMON),$(SLICE_SYNTH_KEY))
 SLICE_PDN_KEY := $(call stage_key,flow/slice/pdn.tcl $(SLICE_COMMON),$(SLICE_FLOORPLAN_KEY))
@@ -52,7 +54,7 @@ slice-place: $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
 slice-abstract: $(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY)
 
 $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY):
-	$(call run_step,synth,harq_slice,$(call synth_env,harq_slice,slice,fakeram_256x128,) $(SYNTH))
+	$(call run_step,synth,harq_slice,$(call synth_env,harq_slice,slice,fakeram_256x128,,$(SLICE_RTL)) $(SYNTH))
 	$(call stamp,synth)
 	@grep -m1 "cells" $(SLICE)/synth/cells.txt
 
@@ -76,8 +78,47 @@ $(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY): $(SLICE)/stamps/place.$(SLICE_PL
 	$(call run_step,abstract_typical,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_CORNER=typical $(PNR) flow/common/abstract.tcl)
 	$(call stamp,abstract)
 
-slice-picture: slice-place
+slice-picture:
 	FLOW_DEF=$(SLICE)/place.def FLOW_IMAGE=$(SLICE)/place.png $(VIEW) flow/common/picture.tcl > $(SLICE)/picture.log 2>&1
+
+# TOP
+# The top is built on the slice's abstract: its LEF and one Liberty view a corner.
+TOP = $(BUILD)/top
+TOP_COMMON = flow/flow.mk tools/tools.mk flow/common/platform.tcl flow/top/settings.tcl
+TOP_SYNTH_KEY := $(call stage_key,$(TOP_RTL) tools/synth.tcl constraints/harq_top.sdc $(TOP_COMMON),$(SYNTH_EFFORT) $(TOP_RTL))
+TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl \
+  flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY))
+TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY))
+TOP_ENV = FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE)
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture
+top-synth: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
+top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
+top-pdn: $(TOP)/stamps/pdn.$(TOP_PDN_KEY)
+top-place: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+
+$(TOP)/stamps/synth.$(TOP_SYNTH_KEY):
+	$(call run_step,synth,harq_top,$(call synth_env,harq_top,top,fakeram_256x64,harq_slice,$(TOP_RTL)) $(SYNTH))
+	$(call stamp,synth)
+	@grep -m1 "cells" $(TOP)/synth/cells.txt
+
+$(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP)/stamps/synth.$(TOP_SYNTH_KEY) $(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY)
+	$(call run_step,floorplan,harq_top,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
+	$(call stamp,floorplan)
+
+$(TOP)/stamps/pdn.$(TOP_PDN_KEY): $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
+	$(call run_step,pdn,harq_top,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
+	$(call stamp,pdn)
+
+$(TOP)/stamps/place.$(TOP_PLACE_KEY): $(TOP)/stamps/pdn.$(TOP_PDN_KEY)
+	$(call run_step,place,harq_top,$(TOP_ENV) $(PNR) flow/top/place.tcl)
+	$(call stamp,place)
+	@grep "^worst slack\|^tns\|^Design area" $(TOP)/place.log
+
+top-picture:
+	FLOW_DEF=$(TOP)/place.def FLOW_IMAGE=$(TOP)/place.png FLOW_LEFS=$(SLICE)/harq_slice.lef \
+	  $(VIEW) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
 
 # FLOORPLAN CHECK
 .PHONY: slice-check-floorplan check-floorplan-case

@@ -9,10 +9,11 @@ foreach lef [concat [glob $lef_dir/fakeram_256x*.lef] [expr {[info exists ::env(
 read_def $::env(FLOW_DEF)
 
 # PICTURE
-# The grid's wires would cover the cells, so this session drops them before drawing.
+# The grid's wires and pins would cover the cells, so this session drops them before drawing.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    foreach pin [$net getBTerms] { odb::dbBTerm_destroy $pin }
   }
 }
 save_image -resolution 0.1 $::env(FLOW_IMAGE)

@@ -56,19 +56,25 @@ proc place_ordered_pins {file spans depth {keep_away {}}} {
   set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set die_box [list [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] \
     [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
+  set groups {}
   dict for {edge pins} [read_pin_order $file] {
+    foreach pin $pins { dict lappend groups [list $edge [lindex $pin 1]] $pin }
+  }
+  # Pins that share an edge and a layer list are spread over the edge's whole span.
+  set used {}
+  dict for {group pins} $groups {
+    set edge [lindex $group 0]
     lassign [dict get $spans $edge] from to
     set count [llength $pins]
     set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0}]
-    set used {}
     set index 0
     foreach pin $pins {
       lassign $pin name layers
       set layer [lindex $layers [expr {$index % [llength $layers]}]]
       set away [expr {[dict exists $keep_away $layer] ? [dict get $keep_away $layer] : {}}]
-      set taken [expr {[dict exists $used $layer] ? [dict get $used $layer] : {}}]
+      set taken [expr {[dict exists $used "$edge $layer"] ? [dict get $used "$edge $layer"] : {}}]
       lassign [free_track [edge_tracks $layer $edge] [expr {$from + $index * $step}] $taken $away] track place
-      dict set used $layer $track 1
+      dict set used "$edge $layer" $track 1
       set width [[[ord::get_db_tech] findLayer $layer] getWidth]
       set width [expr {$width / $units}]
       switch $edge {

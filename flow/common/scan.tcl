@@ -60,13 +60,15 @@ proc swap_scan_flops {enable_port keep_off} {
 
 # Chains of equal length by location: columns of flops from west to east, each walked in
 # bands from south to north, turning at each band, so that a chain stays inside its column.
-proc stitch_scan_chains {chains scan_in scan_out} {
+# Chains take the port bits from first on; with a list of members only those flops join.
+proc stitch_scan_chains {chains first scan_in scan_out {members {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} continue
+    if {[llength $members] && ![dict exists $members [$inst getName]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }
@@ -74,9 +76,10 @@ proc stitch_scan_chains {chains scan_in scan_out} {
   set total [llength $flops]
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-    set column [lsort -integer -index 2 [lrange $flops $first $last]]
+    set start_flop [expr {$chain * $total / $chains}]
+    set last_flop [expr {($chain + 1) * $total / $chains - 1}]
+    set column [lsort -integer -index 2 [lrange $flops $start_flop $last_flop]]
+    set bit [expr {$first + $chain}]
     set band_size [expr {max(1, int(sqrt([llength $column])))}]
     set ordered {}
     for {set start 0} {$start < [llength $column]} {incr start $band_size} {
@@ -85,10 +88,10 @@ proc stitch_scan_chains {chains scan_in scan_out} {
       lappend ordered {*}$band
     }
 
-    set previous [[$block findBTerm "$scan_in\[$chain\]"] getNet]
+    set previous [[$block findBTerm "$scan_in\[$bit\]"] getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "$scan_in\[$chain\]"]
-      [$block findBTerm "$scan_in\[$chain\]"] connect $previous
+      set previous [odb::dbNet_create $block "$scan_in\[$bit\]"]
+      [$block findBTerm "$scan_in\[$bit\]"] connect $previous
     }
     foreach flop $ordered {
       set inst [lindex $flop 0]
@@ -100,7 +103,7 @@ proc stitch_scan_chains {chains scan_in scan_out} {
         $qn connect $previous
       }
     }
-    set port [$block findBTerm "$scan_out\[$chain\]"]
+    set port [$block findBTerm "$scan_out\[$bit\]"]
     set old [$port getNet]
     $port disconnect
     if {$old ne "NULL"} { remove_dead_drivers $old }
@@ -109,4 +112,13 @@ proc stitch_scan_chains {chains scan_in scan_out} {
   }
   puts "scan: $chains chains of [join $lengths {, }] flops"
   return $lengths
+}
+
+# Names of the registers that a clock drives, for chains of one domain.
+proc clock_members {clock} {
+  set members {}
+  foreach register [all_registers -clock $clock -cells] {
+    dict set members [[sta::sta_to_db_inst $register] getName] 1
+  }
+  return $members
 }

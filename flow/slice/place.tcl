@@ -12,7 +12,7 @@ global_placement -timing_driven -density $place_density -random_seed 1
 
 # SCAN CHAINS
 # Chains are stitched on the cells' first places, so each runs through one column of the slice.
-stitch_scan_chains $scan_chains scan_in scan_out
+stitch_scan_chains $scan_chains 0 scan_in scan_out
 
 # PLACEMENT AND REPAIR
 global_placement -incremental -timing_driven -density $place_density

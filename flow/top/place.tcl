@@ -1,0 +1,37 @@
+source flow/top/settings.tcl
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+set build $::env(FLOW_BUILD)
+read_db $build/pdn.odb
+read_sdc constraints/$design.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed 1
+
+# SCAN CHAINS
+# The band's chains keep to one clock each: eight on clk, one through the APB registers on pclk.
+set apb_flops [clock_members pclk]
+set core_flops [clock_members clk]
+stitch_scan_chains $scan_core_chains $scan_core_first scan_in scan_out $core_flops
+stitch_scan_chains 1 $scan_apb_chain scan_in scan_out $apb_flops
+
+# PLACEMENT AND REPAIR
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement
+
+# RESULTS
+estimate_parasitics -placement
+write_db $build/place.odb
+write_def $build/place.def
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/place_hold.rpt

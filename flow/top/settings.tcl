@@ -1,0 +1,50 @@
+set design harq_top
+set slice_master harq_slice
+set context_master fakeram_256x64
+set macro_masters [list $context_master $slice_master]
+set slice_views [expr {[info exists ::env(FLOW_SLICE)] ? $::env(FLOW_SLICE) : "build/slice"}]
+set macro_lefs [dict create $slice_master $slice_views/$slice_master.lef]
+set macro_libs [dict create $slice_master [dict create slow $slice_views/${slice_master}_slow.lib \
+  fast $slice_views/${slice_master}_fast.lib typical $slice_views/${slice_master}_typical.lib]]
+set flow_corners {slow}
+
+# FLOORPLAN
+# Four slices in a row along the north edge with equal channels between them and at the die
+# edges, over a south band of about 64 um for the shared logic and the context macros.
+set row_height 0.270
+set site_width 0.054
+set core_sites 12956
+set core_rows 928
+set core_margin_x [expr {4 * $site_width}]
+set core_margin_y $row_height
+set band_height 64.0
+set slice_count 4
+set slice_halo 4.0
+set context_channel 20.0
+set context_y 8.1
+set macro_halo 1.0
+
+# PINS
+set pin_file flow/top/harq_top.pins
+set pin_depth 0.384
+set band_pin_span {1.0 62.0}
+set north_pin_span {190.0 510.0}
+set south_pin_span {230.0 470.0}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER GRID
+set rail_pitch 0.54
+set m5_strap {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set m8_strap {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
+set m9_strap {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
+
+# PLACEMENT
+set place_density 0.55
+set scan_core_chains 8
+set scan_core_first 32
+set scan_apb_chain 40
+set scan_keep_off {g_stage\\?\[\d+\\?\]\.g_\w+\.u_flop$}
