@@ -19,7 +19,8 @@ module harq_tx_cursor
   output logic active,
   output logic [7:0] word,
   output logic [6:0] lo,
-  output logic [7:0] len
+  output logic [7:0] len,
+  output logic final_chunk
 );
 
   logic [POS_W-1:0] pos;
@@ -29,7 +30,6 @@ module harq_tx_cursor
   logic [POS_W-1:0] segment_last;
   logic ends_in_word;
   logic [7:0] word_len;
-  logic final_chunk;
 
   // CHUNK OF THE CURRENT POSITION
   assign segment_last = low ? fs_last : ncb_last;

@@ -51,7 +51,7 @@ module harq_tx_match
   endfunction
 
   function automatic int lines_of(int r);
-    return r < 4 ? 4 : 2;
+    return r == 0 ? 8 : r < 4 ? 4 : 2;
   endfunction
 
   function automatic int depth_of(int r);
@@ -128,6 +128,9 @@ module harq_tx_match
   assign tx_job_ready = !setup_valid;
   assign take_job = setup_valid && divide_done && !fetch_busy && !send_full;
 
+  // The next job's cursors load in the cycle in which the last one issues its final
+  // chunk, so that a single cursor at Qm 1 issues a read every cycle across jobs.
+
   always_ff @(posedge clk) begin
     if (tx_job_valid && tx_job_ready)
       setup_job <= tx_job;
@@ -187,6 +190,7 @@ module harq_tx_match
   logic [ROW_COUNT-1:0][7:0] cursor_word;
   logic [ROW_COUNT-1:0][6:0] cursor_lo;
   logic [ROW_COUNT-1:0][7:0] cursor_len;
+  logic [ROW_COUNT-1:0] cursor_final;
   logic [ROW_COUNT-1:0] grant;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_cursor
@@ -210,11 +214,12 @@ module harq_tx_match
       .active(active[r]),
       .word(cursor_word[r]),
       .lo(cursor_lo[r]),
-      .len(cursor_len[r])
+      .len(cursor_len[r]),
+      .final_chunk(cursor_final[r])
     );
   end
 
-  assign fetch_busy = |active;
+  assign fetch_busy = |(active & ~(grant & cursor_final));
 
   // READ ISSUE
   logic [SLICES-1:0] pool_free;
@@ -328,9 +333,9 @@ module harq_tx_match
   // EXTRACTORS
   // Extractor x moves the chunks of rows x, x + 2, ... from the pool into their rings:
   // select (reserving ring space), read and rotate, write.
-  logic [ROW_COUNT-1:0][9:0] reserved;
-  logic [ROW_COUNT-1:0][9:0] present;
-  logic [ROW_COUNT-1:0][8:0] write_pos;
+  logic [ROW_COUNT-1:0][10:0] reserved;
+  logic [ROW_COUNT-1:0][10:0] present;
+  logic [ROW_COUNT-1:0][9:0] write_pos;
   logic [ROW_COUNT-1:0] extract_ready;
   logic [1:0] select_valid;
   logic [1:0][ROW_W_IDX-1:0] select_row;
@@ -338,31 +343,47 @@ module harq_tx_match
   logic [1:0][ROW_W_IDX-1:0] pick_row;
   logic [1:0][6:0] pick_lo;
   logic [1:0][7:0] pick_len;
-  logic [1:0][8:0] pick_pos;
+  logic [1:0][9:0] pick_pos;
   logic [1:0] land_valid;
   logic [1:0][ROW_W_IDX-1:0] land_row;
-  logic [1:0][8:0] land_pos;
+  logic [1:0][9:0] land_pos;
   logic [1:0][7:0] land_len;
   logic [1:0][WORD_W-1:0] land_data;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_ready
     assign extract_ready[r] = chunk_valid[r] && filled[chunk_tag[r]]
-                              && {2'b0, reserved[r]} + {4'b0, chunk_len[r]} <= 12'(128 * lines_of(r));
+                              && {1'b0, reserved[r]} + {4'b0, chunk_len[r]} <= 12'(128 * lines_of(r));
   end
+
+  // Round-robin from the row after the last one served, so that rows with deep rings
+  // cannot hold off a row that is about to run dry.
+  localparam int SHARE = ROW_COUNT / 2;
+  logic [1:0][$clog2(SHARE)-1:0] last_served;
 
   always_comb begin
     chunk_pop = '0;
     for (int x = 0; x < 2; x++) begin
       select_valid[x] = 1'b0;
       select_row[x] = '0;
-      for (int r = ROW_COUNT - 2 + x; r >= 0; r -= 2)
-        if (extract_ready[r]) begin
+      for (int k = SHARE; k >= 1; k--) begin
+        automatic int slot = (int'(last_served[x]) + k) % SHARE;
+        if (extract_ready[2 * slot + x]) begin
           select_valid[x] = 1'b1;
-          select_row[x] = ROW_W_IDX'(r);
+          select_row[x] = ROW_W_IDX'(2 * slot + x);
         end
+      end
       if (select_valid[x])
         chunk_pop[select_row[x]] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_served <= '0;
+    else
+      for (int x = 0; x < 2; x++)
+        if (select_valid[x])
+          last_served[x] <= ($clog2(SHARE))'(select_row[x] >> 1);
   end
 
   for (genvar x = 0; x < 2; x++) begin : g_extract
@@ -470,7 +491,7 @@ module harq_tx_match
   logic load_beat;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_enough
-    assign enough[r] = present[r] >= {2'b0, take[r]};
+    assign enough[r] = present[r] >= {3'b0, take[r]};
   end
 
   assign fire = loaded && tokens < ($clog2(TOKENS+1))'(TOKENS) && &enough;
@@ -524,7 +545,7 @@ module harq_tx_match
   // count as present from the cycle after they are written.
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_count
     localparam int X = r % 2;
-    localparam logic [8:0] MASK = 9'(128 * lines_of(r) - 1);
+    localparam logic [9:0] MASK = 10'(128 * lines_of(r) - 1);
     logic [7:0] reserve;
     logic [7:0] arrive;
     logic [7:0] leave;
@@ -539,27 +560,27 @@ module harq_tx_match
         present[r] <= '0;
         write_pos[r] <= '0;
       end else begin
-        reserved[r] <= reserved[r] + 10'(reserve) - 10'(leave);
-        present[r] <= present[r] + 10'(arrive) - 10'(leave);
-        write_pos[r] <= (write_pos[r] + 9'(reserve)) & MASK;
+        reserved[r] <= reserved[r] + 11'(reserve) - 11'(leave);
+        present[r] <= present[r] + 11'(arrive) - 11'(leave);
+        write_pos[r] <= (write_pos[r] + 10'(reserve)) & MASK;
       end
     end
   end
 
   // RINGS
-  logic [ROW_COUNT-1:0][8:0] read_pos;
+  logic [ROW_COUNT-1:0][9:0] read_pos;
   logic [FLAT_W-1:0] row_bits_flat;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_ring
     localparam int X = r % 2;
     localparam int POS_BITS = 7 + $clog2(lines_of(r));
-    localparam logic [8:0] MASK = 9'(128 * lines_of(r) - 1);
+    localparam logic [9:0] MASK = 10'(128 * lines_of(r) - 1);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         read_pos[r] <= '0;
       else if (fire)
-        read_pos[r] <= (read_pos[r] + 9'(take[r])) & MASK;
+        read_pos[r] <= (read_pos[r] + 10'(take[r])) & MASK;
     end
 
     harq_tx_ring #(

@@ -1,6 +1,6 @@
 // Bit ring of one interleaver row: chunks land at the write position, beats take from the read position.
 module harq_tx_ring #(
-  parameter int LINES = 2,                // 128-bit lines, 2 or 4
+  parameter int LINES = 2,                // 128-bit lines, a power of two
   parameter int TAKE = 128,               // most bits one beat takes
   localparam int POS_W = 7 + $clog2(LINES)
 ) (
@@ -28,7 +28,7 @@ module harq_tx_ring #(
   // line when it does not fit.
   logic [LINE_W-1:0] write_line;
   logic [LINE_W-1:0] write_next;
-  logic [8:0] write_end;
+  logic [8:0] write_end;                  // offset plus length, up to 255
 
   assign write_line = write_pos[7 +: LINE_W];
   assign write_next = write_line + LINE_W'(1);
