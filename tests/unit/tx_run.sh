@@ -1,0 +1,22 @@
+#!/bin/sh
+# Lint and run the transmit unit benches; build products go to build/tx.
+set -e
+cd "$(dirname "$0")/../.."
+out=build/tx
+mkdir -p $out
+common="rtl/harq_pkg.sv"
+match="rtl/harq_tx_queue.sv rtl/harq_tx_cursor.sv rtl/harq_tx_divide.sv rtl/harq_tx_pool.sv rtl/harq_tx_ring.sv rtl/harq_tx_interleave.sv rtl/harq_tx_match.sv"
+
+verilator --lint-only -Wall -Wno-UNUSEDPARAM $common rtl/harq_tx_write.sv --top-module harq_tx_write
+verilator --lint-only -Wall -Wno-UNUSEDPARAM $common $match --top-module harq_tx_match
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_write_tb \
+  -Mdir $out/write_obj $common rtl/harq_tx_write.sv tests/unit/tx_write_tb.sv > $out/write_build.log
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_match_tb \
+  -Mdir $out/match_obj $common $match tests/unit/tx_match_tb.sv > $out/match_build.log
+
+seed=${1:-1}
+$out/write_obj/Vtx_write_tb +verilator+seed+$seed | tee $out/write.log
+$out/match_obj/Vtx_match_tb +verilator+seed+$seed | tee $out/match.log
+grep -q "BENCH PASS" $out/write.log
+grep -q "BENCH PASS" $out/match.log
