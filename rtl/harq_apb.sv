@@ -70,9 +70,11 @@ module harq_apb
 
   // An access is taken in its setup phase, or in its access phase when the setup fell in the
   // last cycle of a reset, so an access that starts right after the reset is still served.
+  // A core reset clears an open core access, which is then taken again and answered with
+  // an error.
   assign new_access = apb_psel && !pready_q && !started;
   assign answer_local = new_access && (!mapped || (apb_pwrite && read_only) || index == REG_ID);
-  assign answer_reset = (new_access && !answer_local && !pclk_core_rst_n) || (started && !pclk_core_rst_n);
+  assign answer_reset = new_access && !answer_local && !pclk_core_rst_n;
   assign begin_core = new_access && !answer_local && pclk_core_rst_n;
   assign answer_core = started && request && acknowledge_seen && pclk_core_rst_n;
 
