@@ -6,6 +6,13 @@ rtl/harq_sram_256x64.sv
 rtl/harq_reset_sync.sv
 rtl/harq_slice_port.sv
 rtl/harq_tx_write.sv
+rtl/harq_tx_cursor.sv
+rtl/harq_tx_queue.sv
+rtl/harq_tx_ring.sv
+rtl/harq_tx_divide.sv
+rtl/harq_tx_interleave.sv
+rtl/harq_tx_pool.sv
+rtl/harq_tx_match.sv
 rtl/harq_link.sv
 rtl/harq_apb.sv
 rtl/harq_top.sv

@@ -299,16 +299,27 @@ module harq_top
     .err_code_cb(enc_err_code_cb),
     .aligned(enc_aligned)
   );
-  // harq_tx_match is not in the tree yet; its outputs are held at zero.
-  assign tx_job_ready = '0;
-  assign tr_valid = '0;
-  assign tr_addr = '0;
-  assign tr_tag = '0;
-  assign mod_tdata = '0;
-  assign mod_tvalid_unit = '0;
-  assign mod_tlast = '0;
-  assign mod_tuser = '0;
-  assign tx_done = '0;
+
+  harq_tx_match u_tx_match (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .tx_job(tx_job),
+    .tx_job_valid(tx_job_valid),
+    .tx_job_ready(tx_job_ready),
+    .tr_valid(tr_valid),
+    .tr_ready(tr_ready),
+    .tr_addr(tr_addr),
+    .tr_tag(tr_tag),
+    .tr_rsp_valid(tr_rsp_valid),
+    .tr_rsp_tag(tr_rsp_tag),
+    .tr_rsp_data(tr_rsp_data),
+    .mod_tdata(mod_tdata),
+    .mod_tvalid(mod_tvalid_unit),
+    .mod_tready(mod_tready),
+    .mod_tlast(mod_tlast),
+    .mod_tuser(mod_tuser),
+    .tx_done(tx_done)
+  );
 
   // ==========================================================================================
   // SPILL AND FILL
