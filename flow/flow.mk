@@ -121,9 +121,13 @@ top-picture:
 	  $(VIEW) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
 
 # FLOORPLAN CHECK
-.PHONY: slice-check-floorplan check-floorplan-case
+.PHONY: slice-check-floorplan top-check-floorplan check-floorplan-case
 slice-check-floorplan: slice-place
 	python3 scripts/check_floorplan.py --level slice --def $(SLICE)/place.def --settings flow/slice/settings.tcl
+
+top-check-floorplan: top-place
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/place.def --settings flow/top/settings.tcl \
+	  --lef $(SLICE)/harq_slice.lef
 
 # The check must catch a south row whose first macro was left in R0, with its pins against the slice edge.
 check-floorplan-case:

@@ -8,6 +8,7 @@ import re
 import sys
 
 PLATFORM = os.environ.get("FLOW_PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+SLVT_LIMIT = 0.32
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -141,6 +142,19 @@ def check_utilization(design, sizes, targets, revision, failures, figures):
     limit = targets["utilization"]
     if limit is not None and utilization > limit[revision] + 1e-9:
         failures.append(f"utilization: {100 * utilization:.2f}% over the target of {100 * limit[revision]:.0f}%")
+
+
+def check_thresholds(design, failures, figures):
+    flavors = {"R": 0, "L": 0, "SL": 0}
+    for component in design["components"].values():
+        match = re.search(r"_ASAP7_75t_(R|L|SL)$", component["master"])
+        if match and not component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+            flavors[match.group(1)] += 1
+    cells = sum(flavors.values())
+    share = flavors["SL"] / cells if cells else 0.0
+    figures["slvt_pct"] = round(100 * share, 2)
+    if share > SLVT_LIMIT:
+        failures.append(f"thresholds: {100 * share:.2f}% of the cells are SLVT, over {100 * SLVT_LIMIT:.0f}%")
 
 
 def check_macros(design, targets, revision, failures, figures):
@@ -328,6 +342,7 @@ def main():
     else:
         check_top_macros(design, sizes, targets, failures, figures)
     check_pins(design, targets, failures)
+    check_thresholds(design, failures, figures)
     check_layers(design, settings, targets, failures)
     check_chains(design, targets, failures, figures)
 
