@@ -349,6 +349,8 @@ module harq_tx_match
   logic [1:0][9:0] land_pos;
   logic [1:0][7:0] land_len;
   logic [1:0][WORD_W-1:0] land_data;
+  logic [1:0][127:0] land_first;
+  logic [1:0][127:0] land_second;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_ready
     assign extract_ready[r] = chunk_valid[r] && filled[chunk_tag[r]]
@@ -427,6 +429,18 @@ module harq_tx_match
         land_data[x] <= rotated[WORD_W-1:0];
       end
     end
+
+    // A chunk covers offsets from its position up to its end, running into the next
+    // line when the end passes 128; all rings of the extractor share these masks.
+    logic [8:0] land_end;
+    logic [127:0] from_start;
+    logic [127:0] below_end;
+
+    assign land_end = {2'b0, land_pos[x][6:0]} + {1'b0, land_len[x]};
+    assign from_start = ~((128'd1 << land_pos[x][6:0]) - 128'd1);
+    assign below_end = land_end[8:7] != 2'd0 ? '1 : (128'd1 << land_end[6:0]) - 128'd1;
+    assign land_first[x] = from_start & below_end;
+    assign land_second[x] = land_end[8:7] != 2'd0 ? (128'd1 << land_end[6:0]) - 128'd1 : '0;
   end
 
   // SEND QUEUE
@@ -589,8 +603,9 @@ module harq_tx_match
     ) u_ring (
       .clk,
       .write(land_valid[X] && land_row[X] == ROW_W_IDX'(r)),
-      .write_pos(land_pos[X][POS_BITS-1:0]),
-      .write_len(land_len[X]),
+      .write_line(land_pos[X][POS_BITS-1:7]),
+      .first_mask(land_first[X]),
+      .second_mask(land_second[X]),
       .write_data(land_data[X]),
       .read(fire),
       .read_pos(read_pos[r][POS_BITS-1:0]),

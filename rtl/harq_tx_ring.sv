@@ -8,8 +8,9 @@ module harq_tx_ring #(
 
   // LANDING CHUNK
   input logic write,
-  input logic [POS_W-1:0] write_pos,
-  input logic [7:0] write_len,
+  input logic [POS_W-8:0] write_line,     // line of the chunk's first bit
+  input logic [127:0] first_mask,         // offsets written in that line
+  input logic [127:0] second_mask,        // offsets written in the line after it
   input logic [127:0] write_data,         // already rotated to the line offsets
 
   // BEAT
@@ -24,21 +25,14 @@ module harq_tx_ring #(
   logic [LINES-1:0][127:0] lines;
 
   // WRITE
-  // A chunk fills offsets from write_pos of its first line and runs on into the next
-  // line when it does not fit.
-  logic [LINE_W-1:0] write_line;
   logic [LINE_W-1:0] write_next;
-  logic [8:0] write_end;                  // offset plus length, up to 255
 
-  assign write_line = write_pos[7 +: LINE_W];
   assign write_next = write_line + LINE_W'(1);
-  assign write_end = {2'b0, write_pos[6:0]} + {1'b0, write_len};
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++)
       for (int k = 0; k < 128; k++)
-        if (write && ((LINE_W'(l) == write_line && 9'(k) >= {2'b0, write_pos[6:0]} && 9'(k) < write_end)
-                      || (LINE_W'(l) == write_next && 9'(k + 128) < write_end)))
+        if (write && ((LINE_W'(l) == write_line && first_mask[k]) || (LINE_W'(l) == write_next && second_mask[k])))
           lines[l][k] <= write_data[k];
   end
 
