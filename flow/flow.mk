@@ -86,7 +86,7 @@ slice-picture:
 TOP = $(BUILD)/top
 TOP_COMMON = flow/flow.mk tools/tools.mk flow/common/platform.tcl flow/top/settings.tcl
 TOP_SYNTH_KEY := $(call stage_key,$(TOP_RTL) tools/synth.tcl constraints/harq_top.sdc $(TOP_COMMON),$(SYNTH_EFFORT) $(TOP_RTL))
-TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl \
+TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/pins.tcl \
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY))
 TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY))

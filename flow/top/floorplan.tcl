@@ -21,6 +21,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS
 source flow/top/macros.tcl
+source flow/top/regions.tcl
 
 # ROWS AND TAPS
 # The wide halo beside the slices removes the rows from the channels between them, and row

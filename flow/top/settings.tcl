@@ -23,6 +23,9 @@ set slice_halo 4.0
 set context_channel 20.0
 set context_y 8.1
 set macro_halo 1.0
+set port_strip_height 16.0
+# Cells of slice s's port: everything under g_slice[s] but the slice itself.
+set slice_port_pattern {^g_slice\\?\[%d\\?\]\.(?!u_slice\M)}
 
 # PINS
 set pin_file flow/top/harq_top.pins
