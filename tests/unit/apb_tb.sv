@@ -11,7 +11,15 @@ module apb_tb;
   int errors = 0;
   int seed = 1;
 
-  always #0.3448 clk = ~clk;
+  real clk_half = 0.3448;                   // +clk_ns=N runs the core clock at another period
+
+  initial begin
+    real clk_ns;
+    if ($value$plusargs("clk_ns=%f", clk_ns))
+      clk_half = clk_ns / 2.0;
+  end
+
+  always #(clk_half) clk = ~clk;
   always #5 pclk = ~pclk;
 
   // ==========================================================================================
@@ -77,13 +85,19 @@ module apb_tb;
   // A core access is performed only for the access the bench has open, and never once a
   // reset has abandoned it.
   bit access_open = 1'b0;
+  bit abandoned = 1'b0;
   int performed = 0;
+
+  always @(negedge presetn) begin
+    access_open = 1'b0;
+    abandoned = 1'b1;
+  end
 
   always @(posedge clk)
     if (dut.perform) begin
       performed++;
       if (!access_open || !presetn || !rst_n) begin
-        $error("core access performed with no access open");
+        $error("core access performed with no access open: open %0d presetn %0d rst_n %0d", access_open, presetn, rst_n);
         errors++;
       end
     end
@@ -124,6 +138,7 @@ module apb_tb;
     rdata = 'x;
     if (!(apb_psel && !apb_penable))
       @(negedge pclk);
+    abandoned = !presetn;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -132,16 +147,16 @@ module apb_tb;
     access_open = 1'b1;
     @(negedge pclk);
     apb_penable = 1'b1;
-    while (!apb_pready && presetn) begin
+    while (!apb_pready && !abandoned) begin
       @(negedge pclk);
       n++;
-      if (n > 50) begin
+      if (n > 50 + 40 * int'(clk_half)) begin
         $error("access to %h not answered", addr);
         errors++;
         break;
       end
     end
-    if (presetn && apb_pready) begin
+    if (!abandoned && apb_pready) begin
       rdata = apb_prdata;
       err = apb_pslverr;
       done = 1'b1;
@@ -345,7 +360,7 @@ module apb_tb;
     // The write may have reached the core or not, but never reaches it afterwards; the
     // configuration stays, and an access in the first pclk cycle after the reset completes.
     write_expect(12'h010, 32'd7);
-    for (int delay = 0; delay < 40; delay += 1) begin
+    for (int delay = 0; delay < 64; delay += 1) begin
       logic [31:0] value;
       bit flag;
       bit ok;
@@ -356,7 +371,8 @@ module apb_tb;
         apb(1'b1, 12'h018, 32'hC000_0000 + 32'(delay), value, flag, ok);
         begin
           @(posedge apb_psel);
-          #(0.7 * delay);
+          repeat (delay) @(posedge clk);
+          #0.1;
           presetn = 1'b0;
           wait_pclk(2 + delay % 3);
           presetn = 1'b1;
@@ -375,6 +391,34 @@ module apb_tb;
       check(performed == 0, "core access after an abandoned write");
       read_expect(12'h018, value);
       read_expect(12'h010, 32'd7);
+    end
+
+    // SHORT APB RESETS IN MID-ACCESS
+    // A pulse shorter than a pclk period still abandons the write for good.
+    for (int delay = 0; delay < 64; delay += 1) begin
+      logic [31:0] value;
+      bit flag;
+      bit ok;
+      logic [31:0] previous;
+      previous = 32'hD000_0000 + 32'(delay);
+      write_expect(12'h018, previous);
+      fork
+        apb(1'b1, 12'h018, 32'hE000_0000 + 32'(delay), value, flag, ok);
+        begin
+          @(posedge apb_psel);
+          repeat (delay) @(posedge clk);
+          #0.1;
+          presetn = 1'b0;
+          #(0.3 + 1.3 * (delay % 7));
+          presetn = 1'b1;
+        end
+      join
+      performed = 0;
+      wait_pclk(10);
+      check(performed == 0, "core access after a short APB reset");
+      apb(1'b0, 12'h018, 32'h0, value, flag, ok);
+      check(ok && !flag && (value == previous || value == 32'hE000_0000 + 32'(delay)),
+            $sformatf("read after a short APB reset: %h err %0d", value, flag));
     end
 
     // AN APB RESET WHILE PREADY IS HIGH
