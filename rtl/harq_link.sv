@@ -164,6 +164,7 @@ module harq_link
   logic [SPILL_SLOTS-1:0][WORD_W-1:0] reorder;
   logic [SLICES-1:0][CURSOR_W-1:0] read_cursor;
   logic [SLICES-1:0][RXWORDS_W-1:0] read_word;
+  logic [SLICES-1:0][ROW_W-1:0] read_row;   // base + cursor / 8, kept so the address comes from registers
   logic [SLICES-1:0] read_take;
   logic spill_restart;
   logic spill_send_header;
@@ -226,7 +227,7 @@ module harq_link
     assign sp_valid[s] = spill_busy && !spill_draining && !spill_restart && read_word[s] < spill_words
                          && !slot_pending[read_word[s][3:0]] && !slot_full[read_word[s][3:0]];
     assign read_take[s] = sp_valid[s] && sp_ready[s];
-    assign sp_addr[s] = {spill_base + ROW_W'(read_cursor[s][CURSOR_W-1:BANK_W]), read_cursor[s][BANK_W-1:0]};
+    assign sp_addr[s] = {read_row[s], read_cursor[s][BANK_W-1:0]};
     assign sp_tag[s] = (TAG_W-1)'(read_word[s][3:0]);
 
     always_ff @(posedge clk)
@@ -234,6 +235,14 @@ module harq_link
         read_cursor[s] <= '0;
       else if (read_take[s])
         read_cursor[s] <= read_cursor[s] + 1'b1;
+
+    always_ff @(posedge clk)
+      if (spill_start)
+        read_row[s] <= job.base;
+      else if (spill_draining && slot_pending == '0)
+        read_row[s] <= spill_base;
+      else if (read_take[s] && read_cursor[s][BANK_W-1:0] == '1)
+        read_row[s] <= read_row[s] + 1'b1;
   end
 
   // REORDER BUFFER
@@ -306,16 +315,15 @@ module harq_link
   logic [FILL_PTR_W-1:0] fill_read;
   logic [FILL_PTR_W-1:0] fill_commit;
   logic [FILL_PTR_W-1:0] fill_held;
-  logic [15:0] incoming_left;               // data beats still to come in this transfer
+  logic [15:0] incoming_left;               // words still to come in this transfer
   logic fill_push;
   logic fill_pop;
   logic incoming_end;
-  logic [15:0] header_beats;                // data beats of the header coming in
 
   assign fill_push = fill_valid_q && fill_link;
   assign fill_held = fill_write - fill_read;
-  assign header_beats = 16'((17'(fill_data_q[31:16]) + 17'd1) >> 1);
-  assign incoming_end = fill_push && (incoming_left == 16'd1 || (incoming_left == 16'd0 && header_beats == 16'd0));
+  // Counting words rather than beats keeps an adder off the header's path.
+  assign incoming_end = fill_push && (incoming_left == 0 ? fill_data_q[31:16] == 16'd0 : incoming_left <= 16'd2);
 
   always_ff @(posedge clk)
     if (fill_push)
@@ -359,8 +367,9 @@ module harq_link
   logic [ROW_W-1:0] fill_base;
   logic [RXWORDS_W-1:0] fill_words;
   logic [LEN_W-1:0] fill_len;
-  logic [15:0] read_left;                   // data beats still to take from the buffer
+  logic [15:0] read_left;                   // words still to take from the buffer
   logic [RXWORDS_W-1:0] fill_word;          // first word of the beat at the buffer head
+  logic [ROW_W-1:0] fill_row;               // base + fill_word / 32
   logic reading_partial;                    // the head transfer has not been received whole
   logic fill_cut;
   logic low_sent;
@@ -369,7 +378,6 @@ module harq_link
   logic head_present;
   logic header_match;
   logic header_take;
-  logic [15:0] head_beats;                  // data beats of the header at the buffer head
   logic write_high;
   logic [SLICES-1:0] write_take;
   logic low_done;
@@ -383,11 +391,26 @@ module harq_link
   logic [1:0] low_slice;
   logic [1:0] high_slice;
 
-  assign head = fill_buffer[fill_read[FILL_PTR_W-2:0]];
+  // HEAD REGISTER
+  // The head register always holds the beat at the read pointer, so the engine and the
+  // slice writes work from a register rather than through the buffer's read multiplexer.
+  // A pop loads the next entry, or the beat being written into it in the same cycle.
+  logic [FILL_PTR_W-1:0] fill_read_next;    // fill_read + 1
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fill_read_next <= FILL_PTR_W'(1);
+    else if (fill_pop)
+      fill_read_next <= fill_read_next + 1'b1;
+
+  always_ff @(posedge clk)
+    if (fill_pop)
+      head <= (fill_push && fill_write == fill_read_next) ? fill_data_q : fill_buffer[fill_read_next[FILL_PTR_W-2:0]];
+    else if (fill_push && fill_write == fill_read)
+      head <= fill_data_q;
   assign head_present = fill_held != 0;
   assign header_match = head[CB_W-1:0] == fill_cb && head[8] == fill_dir && head[31:16] == 16'(fill_words);
   assign header_take = read_state == READ_HEADER && head_present && !cut_now;
-  assign head_beats = 16'((17'(head[31:16]) + 17'd1) >> 1);
 
   // A cut ends the FILL when the transfer at the buffer head was still coming in, or when
   // the FILL still waits for a header and no complete transfer is buffered.
@@ -402,7 +425,7 @@ module harq_link
   for (genvar s = 0; s < SLICES; s++) begin : g_fill_write
     assign fw_valid[s] = read_state == READ_DATA && head_present && !cut_now
                          && ((2'(s) == low_slice && !low_sent) || (2'(s) == high_slice && write_high && !high_sent));
-    assign fw_addr[s] = {fill_base + ROW_W'(fill_word[RXWORDS_W-1:5]), fill_word[4:2]};
+    assign fw_addr[s] = {fill_row, fill_word[4:2]};
     assign fw_slot[s] = FILL_SLOT;
     assign fw_data[s] = s % 2 == 0 ? head[WORD_W-1:0] : head[BEAT_W-1:WORD_W];
     assign write_take[s] = fw_valid[s] && fw_ready[s];
@@ -444,6 +467,7 @@ module harq_link
     if (!rst_n) begin
       read_state <= READ_IDLE;
       read_left <= '0;
+      fill_row <= '0;
       fill_word <= '0;
       low_sent <= 1'b0;
       high_sent <= 1'b0;
@@ -460,29 +484,32 @@ module harq_link
             read_state <= READ_LANDING;
             fill_cut <= 1'b1;
           end else if (header_take) begin
-            read_left <= head_beats;
+            read_left <= head[31:16];
             fill_word <= '0;
+            fill_row <= fill_base;
             if (!header_match)
-              read_state <= head_beats == 0 ? READ_IDLE : READ_DISCARD;
+              read_state <= head[31:16] == 0 ? READ_IDLE : READ_DISCARD;
             else
-              read_state <= head_beats == 0 ? READ_LANDING : READ_DATA;
+              read_state <= head[31:16] == 0 ? READ_LANDING : READ_DATA;
           end
         READ_DATA:
           if (cut_now) begin
             read_state <= READ_LANDING;
             fill_cut <= 1'b1;
           end else if (beat_written) begin
-            read_left <= read_left - 1'b1;
+            read_left <= read_left - 16'd2;
             fill_word <= fill_word + RXWORDS_W'(2);
-            if (read_left == 16'd1)
+            if (fill_word[4:1] == '1)
+              fill_row <= fill_row + 1'b1;
+            if (read_left <= 16'd2)
               read_state <= READ_LANDING;
           end
         READ_DISCARD:
           if (fill_link_fall && reading_partial)
             read_state <= READ_IDLE;
           else if (head_present) begin
-            read_left <= read_left - 1'b1;
-            if (read_left == 16'd1)
+            read_left <= read_left - 16'd2;
+            if (read_left <= 16'd2)
               read_state <= READ_IDLE;
           end
         READ_LANDING:
@@ -533,7 +560,7 @@ module harq_link
       if (fill_link_fall || incoming_end)
         incoming_left <= '0;
       else if (fill_push)
-        incoming_left <= incoming_left == 0 ? header_beats : incoming_left - 1'b1;
+        incoming_left <= incoming_left == 0 ? fill_data_q[31:16] : incoming_left - 16'd2;
 
       if (fill_link_fall || incoming_end || read_state == READ_IDLE)
         reading_partial <= 1'b0;
