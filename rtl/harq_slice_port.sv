@@ -101,6 +101,10 @@ module harq_slice_port
   input logic slice_done_clear
 );
 
+  // PLACEMENT
+  // A channel's credit counter sits by its unit and its stage registers are spread along the
+  // band towards the slice; only the merge registers (merge_*) belong under the slice.
+
   // CREDIT SHARES
   // Each slice input queue has PORT_CREDITS entries. A port fed by several units splits
   // them into fixed shares, so a request that waits at the merge always has a queue entry.
@@ -327,10 +331,10 @@ module harq_slice_port
   // bounds the entries, since every request in the band holds one of its credits.
   localparam int SP_PTR_W = $clog2(SP_CREDITS);
 
-  logic [SP_CREDITS-1:0][RD_REQ_W-1:0] sp_queue;
-  logic [SP_PTR_W-1:0] sp_head;
-  logic [SP_PTR_W-1:0] sp_tail;
-  logic [CREDIT_W-1:0] sp_queued;
+  logic [SP_CREDITS-1:0][RD_REQ_W-1:0] merge_sp_queue;
+  logic [SP_PTR_W-1:0] merge_sp_head;
+  logic [SP_PTR_W-1:0] merge_sp_tail;
+  logic [CREDIT_W-1:0] merge_sp_queued;
   logic sp_push;
   logic sp_pop;
 
@@ -338,19 +342,19 @@ module harq_slice_port
 
   always_ff @(posedge clk)
     if (sp_push)
-      sp_queue[sp_tail] <= sp_pipe[MIDDLE_STAGES-1];
+      merge_sp_queue[merge_sp_tail] <= sp_pipe[MIDDLE_STAGES-1];
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      sp_head <= '0;
-      sp_tail <= '0;
-      sp_queued <= '0;
+      merge_sp_head <= '0;
+      merge_sp_tail <= '0;
+      merge_sp_queued <= '0;
     end else begin
       if (sp_push)
-        sp_tail <= sp_tail == SP_PTR_W'(SP_CREDITS - 1) ? '0 : sp_tail + 1'b1;
+        merge_sp_tail <= merge_sp_tail == SP_PTR_W'(SP_CREDITS - 1) ? '0 : merge_sp_tail + 1'b1;
       if (sp_pop)
-        sp_head <= sp_head == SP_PTR_W'(SP_CREDITS - 1) ? '0 : sp_head + 1'b1;
-      sp_queued <= sp_queued + CREDIT_W'(sp_push) - CREDIT_W'(sp_pop);
+        merge_sp_head <= merge_sp_head == SP_PTR_W'(SP_CREDITS - 1) ? '0 : merge_sp_head + 1'b1;
+      merge_sp_queued <= merge_sp_queued + CREDIT_W'(sp_push) - CREDIT_W'(sp_pop);
     end
 
   // READ MERGE
@@ -358,32 +362,32 @@ module harq_slice_port
   // units in turn among those with requests in the slice; the shares stay exact whatever
   // order the slice serves its queue in.
   logic dl_sent;
-  logic [CREDIT_W-1:0] dl_held;
-  logic [CREDIT_W-1:0] sp_held;
-  logic rd_turn_sp;
+  logic [CREDIT_W-1:0] merge_dl_held;
+  logic [CREDIT_W-1:0] merge_sp_held;
+  logic merge_rd_turn_sp;
   logic rd_credit;
 
   assign dl_sent = dl_pipe_valid[WEST_STAGES-1];
-  assign sp_pop = !dl_sent && sp_queued != 0;
+  assign sp_pop = !dl_sent && merge_sp_queued != 0;
 
   assign slice_rd_valid = dl_sent || sp_pop;
-  assign slice_rd_addr = dl_sent ? dl_pipe[WEST_STAGES-1][RD_REQ_W-1 -: ADDR_W] : sp_queue[sp_head][RD_REQ_W-1 -: ADDR_W];
-  assign slice_rd_tag = dl_sent ? {1'b0, dl_pipe[WEST_STAGES-1][TAG_W-2:0]} : {1'b1, sp_queue[sp_head][TAG_W-2:0]};
+  assign slice_rd_addr = dl_sent ? dl_pipe[WEST_STAGES-1][RD_REQ_W-1 -: ADDR_W] : merge_sp_queue[merge_sp_head][RD_REQ_W-1 -: ADDR_W];
+  assign slice_rd_tag = dl_sent ? {1'b0, dl_pipe[WEST_STAGES-1][TAG_W-2:0]} : {1'b1, merge_sp_queue[merge_sp_head][TAG_W-2:0]};
 
   assign rd_credit = slice_rd_credit && settled;
-  assign sp_credit_back = rd_credit && sp_held != 0 && (rd_turn_sp || dl_held == 0);
+  assign sp_credit_back = rd_credit && merge_sp_held != 0 && (merge_rd_turn_sp || merge_dl_held == 0);
   assign dl_credit_back = rd_credit && !sp_credit_back;
 
   always_ff @(posedge clk)
     if (!rst_n || !settled) begin
-      dl_held <= '0;
-      sp_held <= '0;
-      rd_turn_sp <= 1'b0;
+      merge_dl_held <= '0;
+      merge_sp_held <= '0;
+      merge_rd_turn_sp <= 1'b0;
     end else begin
-      dl_held <= dl_held + CREDIT_W'(dl_sent) - CREDIT_W'(dl_credit_back);
-      sp_held <= sp_held + CREDIT_W'(sp_pop) - CREDIT_W'(sp_credit_back);
+      merge_dl_held <= merge_dl_held + CREDIT_W'(dl_sent) - CREDIT_W'(dl_credit_back);
+      merge_sp_held <= merge_sp_held + CREDIT_W'(sp_pop) - CREDIT_W'(sp_credit_back);
       if (rd_credit)
-        rd_turn_sp <= !sp_credit_back;
+        merge_rd_turn_sp <= !sp_credit_back;
     end
 
   // CLEAR CHANNEL
@@ -513,16 +517,16 @@ module harq_slice_port
   localparam int EW_PTR_W = $clog2(EW_CREDITS);
   localparam int FW_PTR_W = $clog2(FW_CREDITS);
 
-  logic [EW_CREDITS-1:0][WR_REQ_W-1:0] ew_queue;
-  logic [EW_PTR_W-1:0] ew_head;
-  logic [EW_PTR_W-1:0] ew_tail;
-  logic [CREDIT_W-1:0] ew_queued;
+  logic [EW_CREDITS-1:0][WR_REQ_W-1:0] merge_ew_queue;
+  logic [EW_PTR_W-1:0] merge_ew_head;
+  logic [EW_PTR_W-1:0] merge_ew_tail;
+  logic [CREDIT_W-1:0] merge_ew_queued;
   logic ew_push;
   logic ew_pop;
-  logic [FW_CREDITS-1:0][WR_REQ_W-1:0] fw_queue;
-  logic [FW_PTR_W-1:0] fw_head;
-  logic [FW_PTR_W-1:0] fw_tail;
-  logic [CREDIT_W-1:0] fw_queued;
+  logic [FW_CREDITS-1:0][WR_REQ_W-1:0] merge_fw_queue;
+  logic [FW_PTR_W-1:0] merge_fw_head;
+  logic [FW_PTR_W-1:0] merge_fw_tail;
+  logic [CREDIT_W-1:0] merge_fw_queued;
   logic fw_push;
   logic fw_pop;
 
@@ -531,36 +535,36 @@ module harq_slice_port
 
   always_ff @(posedge clk)
     if (ew_push)
-      ew_queue[ew_tail] <= ew_pipe[EAST_STAGES-1];
+      merge_ew_queue[merge_ew_tail] <= ew_pipe[EAST_STAGES-1];
 
   always_ff @(posedge clk)
     if (fw_push)
-      fw_queue[fw_tail] <= fw_pipe[MIDDLE_STAGES-1];
+      merge_fw_queue[merge_fw_tail] <= fw_pipe[MIDDLE_STAGES-1];
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      ew_head <= '0;
-      ew_tail <= '0;
-      ew_queued <= '0;
+      merge_ew_head <= '0;
+      merge_ew_tail <= '0;
+      merge_ew_queued <= '0;
     end else begin
       if (ew_push)
-        ew_tail <= ew_tail == EW_PTR_W'(EW_CREDITS - 1) ? '0 : ew_tail + 1'b1;
+        merge_ew_tail <= merge_ew_tail == EW_PTR_W'(EW_CREDITS - 1) ? '0 : merge_ew_tail + 1'b1;
       if (ew_pop)
-        ew_head <= ew_head == EW_PTR_W'(EW_CREDITS - 1) ? '0 : ew_head + 1'b1;
-      ew_queued <= ew_queued + CREDIT_W'(ew_push) - CREDIT_W'(ew_pop);
+        merge_ew_head <= merge_ew_head == EW_PTR_W'(EW_CREDITS - 1) ? '0 : merge_ew_head + 1'b1;
+      merge_ew_queued <= merge_ew_queued + CREDIT_W'(ew_push) - CREDIT_W'(ew_pop);
     end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      fw_head <= '0;
-      fw_tail <= '0;
-      fw_queued <= '0;
+      merge_fw_head <= '0;
+      merge_fw_tail <= '0;
+      merge_fw_queued <= '0;
     end else begin
       if (fw_push)
-        fw_tail <= fw_tail == FW_PTR_W'(FW_CREDITS - 1) ? '0 : fw_tail + 1'b1;
+        merge_fw_tail <= merge_fw_tail == FW_PTR_W'(FW_CREDITS - 1) ? '0 : merge_fw_tail + 1'b1;
       if (fw_pop)
-        fw_head <= fw_head == FW_PTR_W'(FW_CREDITS - 1) ? '0 : fw_head + 1'b1;
-      fw_queued <= fw_queued + CREDIT_W'(fw_push) - CREDIT_W'(fw_pop);
+        merge_fw_head <= merge_fw_head == FW_PTR_W'(FW_CREDITS - 1) ? '0 : merge_fw_head + 1'b1;
+      merge_fw_queued <= merge_fw_queued + CREDIT_W'(fw_push) - CREDIT_W'(fw_pop);
     end
 
   // WRITE MERGE
@@ -568,19 +572,19 @@ module harq_slice_port
   // the three units in turn, as for reads.
   logic cl_sent;
   logic [WR_REQ_W-1:0] wr_request;
-  logic [CREDIT_W-1:0] cl_held;
-  logic [CREDIT_W-1:0] ew_held;
-  logic [CREDIT_W-1:0] fw_held;
-  logic [1:0] wr_turn;                     // 0 clear, 1 encoder, 2 fill first
+  logic [CREDIT_W-1:0] merge_cl_held;
+  logic [CREDIT_W-1:0] merge_ew_held;
+  logic [CREDIT_W-1:0] merge_fw_held;
+  logic [1:0] merge_wr_turn;                     // 0 clear, 1 encoder, 2 fill first
   logic wr_credit;
   logic cl_first;
   logic ew_first;
   logic fw_first;
 
   assign cl_sent = cl_pipe_valid[MIDDLE_STAGES-1];
-  assign ew_pop = !cl_sent && ew_queued != 0;
-  assign fw_pop = !cl_sent && ew_queued == 0 && fw_queued != 0;
-  assign wr_request = ew_pop ? ew_queue[ew_head] : fw_queue[fw_head];
+  assign ew_pop = !cl_sent && merge_ew_queued != 0;
+  assign fw_pop = !cl_sent && merge_ew_queued == 0 && merge_fw_queued != 0;
+  assign wr_request = ew_pop ? merge_ew_queue[merge_ew_head] : merge_fw_queue[merge_fw_head];
 
   assign slice_wr_valid = cl_sent || ew_pop || fw_pop;
   assign slice_wr_op = cl_sent ? WR_CLEAR : WR_WRITE;
@@ -589,8 +593,8 @@ module harq_slice_port
   assign slice_wr_data = cl_sent ? WORD_W'(cl_pipe[MIDDLE_STAGES-1][7:0]) : wr_request[WORD_W-1:0];
 
   assign wr_credit = slice_wr_credit && settled;
-  assign cl_first = cl_held != 0 && (wr_turn == 2'd0 || (wr_turn == 2'd1 && ew_held == 0 && fw_held == 0) || (wr_turn == 2'd2 && fw_held == 0));
-  assign ew_first = ew_held != 0 && !cl_first && (wr_turn != 2'd2 || fw_held == 0);
+  assign cl_first = merge_cl_held != 0 && (merge_wr_turn == 2'd0 || (merge_wr_turn == 2'd1 && merge_ew_held == 0 && merge_fw_held == 0) || (merge_wr_turn == 2'd2 && merge_fw_held == 0));
+  assign ew_first = merge_ew_held != 0 && !cl_first && (merge_wr_turn != 2'd2 || merge_fw_held == 0);
   assign fw_first = !cl_first && !ew_first;
   assign cl_credit_back = wr_credit && cl_first;
   assign ew_credit_back = wr_credit && ew_first;
@@ -598,16 +602,16 @@ module harq_slice_port
 
   always_ff @(posedge clk)
     if (!rst_n || !settled) begin
-      cl_held <= '0;
-      ew_held <= '0;
-      fw_held <= '0;
-      wr_turn <= 2'd0;
+      merge_cl_held <= '0;
+      merge_ew_held <= '0;
+      merge_fw_held <= '0;
+      merge_wr_turn <= 2'd0;
     end else begin
-      cl_held <= cl_held + CREDIT_W'(cl_sent) - CREDIT_W'(cl_credit_back);
-      ew_held <= ew_held + CREDIT_W'(ew_pop) - CREDIT_W'(ew_credit_back);
-      fw_held <= fw_held + CREDIT_W'(fw_pop) - CREDIT_W'(fw_credit_back);
+      merge_cl_held <= merge_cl_held + CREDIT_W'(cl_sent) - CREDIT_W'(cl_credit_back);
+      merge_ew_held <= merge_ew_held + CREDIT_W'(ew_pop) - CREDIT_W'(ew_credit_back);
+      merge_fw_held <= merge_fw_held + CREDIT_W'(fw_pop) - CREDIT_W'(fw_credit_back);
       if (wr_credit)
-        wr_turn <= cl_first ? 2'd1 : ew_first ? 2'd2 : 2'd0;
+        merge_wr_turn <= cl_first ? 2'd1 : ew_first ? 2'd2 : 2'd0;
     end
 
   // READ RESPONSES
@@ -698,11 +702,11 @@ module harq_slice_port
   // The shares keep every waiting queue within its size.
   always_ff @(posedge clk)
     if (rst_n && settled) begin
-      assert (sp_queued <= CREDIT_W'(SP_CREDITS));
-      assert (ew_queued <= CREDIT_W'(EW_CREDITS));
-      assert (fw_queued <= CREDIT_W'(FW_CREDITS));
-      assert (!slice_rd_credit || dl_held != 0 || sp_held != 0);
-      assert (!slice_wr_credit || cl_held != 0 || ew_held != 0 || fw_held != 0);
+      assert (merge_sp_queued <= CREDIT_W'(SP_CREDITS));
+      assert (merge_ew_queued <= CREDIT_W'(EW_CREDITS));
+      assert (merge_fw_queued <= CREDIT_W'(FW_CREDITS));
+      assert (!slice_rd_credit || merge_dl_held != 0 || merge_sp_held != 0);
+      assert (!slice_wr_credit || merge_cl_held != 0 || merge_ew_held != 0 || merge_fw_held != 0);
     end
 
 endmodule

@@ -1,0 +1,262 @@
+// Smoke bench of the top: reset outputs, ID, one receive OPEN, one COMBINE and its delivery.
+`timescale 1ns / 1ps
+
+module top_smoke_tb;
+  import harq_pkg::*;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  int errors = 0;
+  int seed = 1;
+  longint cycle = 0;
+
+  always #0.3448 clk = ~clk;
+  always #5 pclk = ~pclk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================================
+  // DUT
+  // ==========================================================================================
+
+  logic [DM_LLRS*LLR_W-1:0] dm_tdata = '0;
+  logic dm_tvalid = 1'b0;
+  logic dm_tready;
+  logic dm_tlast = 1'b0;
+  logic [USER_W-1:0] dm_tuser = '0;
+  logic [DM_LLRS*LLR_W-1:0] dec_tdata;
+  logic dec_tvalid;
+  logic dec_tready = 1'b1;
+  logic dec_tlast;
+  logic [USER_W-1:0] dec_tuser;
+  logic [WORD_W-1:0] enc_tdata = '0;
+  logic enc_tvalid = 1'b0;
+  logic enc_tready;
+  logic enc_tlast = 1'b0;
+  logic [USER_W-1:0] enc_tuser = '0;
+  logic [WORD_W-1:0] mod_tdata;
+  logic mod_tvalid;
+  logic mod_tready = 1'b1;
+  logic mod_tlast;
+  logic [USER_W-1:0] mod_tuser;
+  logic [127:0] desc_data = '0;
+  logic desc_valid = 1'b0;
+  logic desc_ready;
+  logic [2*WORD_W-1:0] spill_data;
+  logic spill_valid;
+  logic spill_credit = 1'b0;
+  logic spill_up;
+  logic spill_peer_up = 1'b0;
+  logic [2*WORD_W-1:0] fill_data = '0;
+  logic fill_valid = 1'b0;
+  logic fill_credit;
+  logic fill_up;
+  logic fill_peer_up = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic [40:0] scan_in = '0;
+  logic [40:0] scan_out;
+
+  harq_top dut (.*);
+
+  // ==========================================================================================
+  // CHECKS
+  // ==========================================================================================
+
+  task automatic check(bit condition, string what);
+    if (!condition) begin
+      $error("%s", what);
+      errors++;
+    end
+  endtask
+
+  logic [6:0] handshake_outputs;
+
+  assign handshake_outputs = {dm_tready, dec_tvalid, enc_tready, mod_tvalid, desc_ready, spill_valid, fill_credit};
+
+  // Every ready, valid, credit and up output is low in a core reset, from its start.
+  always @(negedge rst_n) begin
+    #0.01;
+    check(handshake_outputs == '0 && !spill_up && !fill_up, "handshake output high at the start of a core reset");
+  end
+
+  always @(posedge clk)
+    if (!rst_n)
+      check(handshake_outputs == '0 && !spill_up && !fill_up, "handshake output high in a core reset");
+
+  // ==========================================================================================
+  // APB
+  // ==========================================================================================
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] rdata, output bit err);
+    int n = 0;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    while (!apb_pready && n < 50) begin
+      @(negedge pclk);
+      n++;
+    end
+    check(apb_pready, $sformatf("APB read of %h not answered", addr));
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // ==========================================================================================
+  // STIMULUS
+  // ==========================================================================================
+
+  localparam int CB = 3;
+  localparam int BASE = 5;
+  localparam int ZC = 16;
+  localparam int NCB = 50 * ZC;             // BG2, full buffer
+  localparam int E = 256;
+  localparam int QM = 2;
+
+  logic signed [LLR_W-1:0] llr [E];
+  logic signed [LLR_W-1:0] delivered [$];
+  int packets = 0;
+  bit first_seen = 1'b0;
+
+  task automatic send_descriptor(logic [127:0] data);
+    int n = 0;
+    @(negedge clk);
+    desc_data = data;
+    desc_valid = 1'b1;
+    while (!desc_ready && n < 2000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(desc_ready, "descriptor not taken");
+    @(negedge clk);
+    desc_valid = 1'b0;
+  endtask
+
+  // DECODER SINK
+  always @(posedge clk)
+    if (dec_tvalid && dec_tready) begin
+      check(dec_tuser[8:1] == CB, $sformatf("decoder beat of codeblock %0d", dec_tuser[8:1]));
+      check(dec_tuser[0] == (delivered.size() == 0 && !first_seen), "first-beat flag");
+      first_seen = 1'b1;
+      for (int k = 0; k < DM_LLRS; k++)
+        delivered.push_back(dec_tdata[LLR_W*k +: LLR_W]);
+      if (dec_tlast)
+        packets++;
+    end
+
+  function automatic int saturate(int value, int low, int high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  initial begin
+    logic [31:0] rdata;
+    bit err;
+    int n;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int i = 0; i < E; i++)
+      llr[i] = LLR_W'($urandom);
+
+    // RESET
+    #3;
+    check(handshake_outputs == '0 && !spill_up && !fill_up, "handshake output high before the first edge");
+    repeat (10) @(negedge clk);
+    presetn = 1'b1;
+    repeat (3) @(negedge pclk);
+    apb_read(12'h000, rdata, err);
+    check(!err && rdata == 32'h4851_0001, $sformatf("ID in a core reset: %h", rdata));
+    apb_read(12'h004, rdata, err);
+    check(err && rdata == 0, "STATUS in a core reset without an error");
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge pclk);
+
+    // BRING-UP
+    n = 0;
+    while (!desc_ready && n < 2000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(desc_ready, "desc_ready not up after the reset");
+    $display("desc_ready %0d cycles after the reset", n);
+    apb_read(12'h000, rdata, err);
+    check(!err && rdata == 32'h4851_0001, "ID");
+    apb_read(12'h004, rdata, err);
+    check(!err && rdata[0], $sformatf("STATUS %h", rdata));
+
+    // OPEN AND COMBINE
+    send_descriptor({68'd0, 14'd0, 1'b1, 9'(ZC), 15'(NCB), 8'(BASE), 1'b0, 8'(CB), OP_OPEN});
+    send_descriptor({92'd0, 4'(QM), 18'(E), 2'd0, 8'(CB), OP_COMBINE});
+
+    for (int b = 0; b < E / DM_LLRS; b++) begin
+      @(negedge clk);
+      dm_tvalid = 1'b1;
+      for (int k = 0; k < DM_LLRS; k++)
+        dm_tdata[LLR_W*k +: LLR_W] = llr[DM_LLRS*b + k];
+      dm_tuser = {8'(CB), b == 0};
+      dm_tlast = b == E / DM_LLRS - 1;
+      n = 0;
+      while (!dm_tready && n < 5000) begin
+        @(negedge clk);
+        n++;
+      end
+      check(dm_tready, $sformatf("demapper beat %0d not taken", b));
+    end
+    @(negedge clk);
+    dm_tvalid = 1'b0;
+    dm_tlast = 1'b0;
+
+    // DELIVERY
+    n = 0;
+    while (packets == 0 && n < 20000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(packets == 1, "no decoder packet");
+    check(delivered.size() == E, $sformatf("decoder packet of %0d LLRs", delivered.size()));
+    for (int p = 0; p < E && p < delivered.size(); p++) begin
+      int source = p < E / QM ? QM * p : QM * (p - E / QM) + 1;
+      int expected = saturate(saturate(int'(llr[source]), -16, 15), -8, 7);
+      if (int'(delivered[p]) != expected) begin
+        $error("position %0d: %0d, expected %0d", p, delivered[p], expected);
+        errors++;
+        break;
+      end
+    end
+    repeat (50) @(negedge clk);
+    apb_read(12'h008, rdata, err);
+    check(!err && rdata == 0, $sformatf("ERROR %h", rdata));
+    apb_read(12'h014, rdata, err);
+    check(!err && rdata == 2, $sformatf("DONE_COUNT %0d", rdata));
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
