@@ -246,20 +246,32 @@ module harq_top
   // ==========================================================================================
   // RECEIVE PATH
   // ==========================================================================================
-  // harq_rx_dematch is not in the tree yet; its outputs are held at zero.
-  assign dm_tready_unit = '0;
-  assign rx_job_ready = '0;
-  assign cmb_valid = '0;
-  assign cmb_addr = '0;
-  assign cmb_slot = '0;
-  assign cmb_data = '0;
-  assign deliver_job = '0;
-  assign deliver_job_valid = '0;
-  assign rx_skip = '0;
-  assign dm_err_len = '0;
-  assign dm_err_cb = '0;
-  assign dm_err_code_cb = '0;
-  assign dm_aligned = '0;
+
+  harq_rx_dematch u_rx_dematch (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .dm_tdata(dm_tdata),
+    .dm_tvalid(dm_tvalid),
+    .dm_tready(dm_tready_unit),
+    .dm_tlast(dm_tlast),
+    .dm_tuser(dm_tuser),
+    .rx_job(rx_job),
+    .rx_job_valid(rx_job_valid),
+    .rx_job_ready(rx_job_ready),
+    .cmb_valid(cmb_valid),
+    .cmb_ready(cmb_ready),
+    .cmb_addr(cmb_addr),
+    .cmb_slot(cmb_slot),
+    .cmb_data(cmb_data),
+    .deliver_job(deliver_job),
+    .deliver_job_valid(deliver_job_valid),
+    .deliver_job_ready(deliver_job_ready),
+    .rx_skip(rx_skip),
+    .err_len(dm_err_len),
+    .err_cb(dm_err_cb),
+    .err_code_cb(dm_err_code_cb),
+    .aligned(dm_aligned)
+  );
   // harq_rx_deliver is not in the tree yet; its outputs are held at zero.
   assign deliver_job_ready = '0;
   assign dl_valid = '0;
