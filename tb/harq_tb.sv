@@ -1121,9 +1121,15 @@ module harq_tb;
   bit background_error;
   int background_status;
 
+  bit background_busy;
+
   task automatic background_access(input bit write, input logic [11:0] address, input logic [31:0] data);
+    background_busy = 1'b1;
     fork
-      u_apb.access(write, address, data, background_data, background_error, background_status);
+      begin
+        u_apb.access(write, address, data, background_data, background_error, background_status);
+        background_busy = 1'b0;
+      end
     join_none
   endtask
 
@@ -1175,6 +1181,7 @@ module harq_tb;
         @(posedge apb_psel);
         #(2.0);
         apb_reset_pulse();
+        wait (!background_busy);
         if (background_status != 1) fail("apb_reset: the write cut in its setup phase was not abandoned");
         reg_expect(REG_SCRATCH, 32'h5ca7_c40e, "apb_reset: SCRATCH in the first access after a reset in a setup phase");
         wait_cycles(1500);
@@ -1186,6 +1193,7 @@ module harq_tb;
         #(2.0);
         if (apb_pready === 1'b1) fail("apb_reset: the write completed before the reset could cut it");
         apb_reset_pulse();
+        wait (!background_busy);
         if (background_status != 1) fail("apb_reset: the write cut in its access phase was not abandoned");
         reg_read(REG_SCRATCH, first_value);
         if (first_value !== 32'h5ca7_c40e && first_value !== 32'hbad0_0002)
@@ -1199,6 +1207,8 @@ module harq_tb;
         @(posedge apb_penable);
         #(1.0);
         apb_reset_pulse();
+        wait (!background_busy);
+        if (background_status != 1) fail("apb_reset: the read cut in its access phase was not abandoned");
         reg_expect(REG_ID, ID_VALUE, "apb_reset: ID after a reset in a read");
         reg_write(REG_SCRATCH, 32'h0123_4567);
         reg_expect(REG_SCRATCH, 32'h0123_4567, "apb_reset: SCRATCH written after the resets");
@@ -1214,7 +1224,7 @@ module harq_tb;
     @(posedge apb_psel);
     #(1.0);
     rst_n = 1'b0;
-    wait (u_apb.in_access == 1'b0);
+    wait (!background_busy);
     if (background_status != 0) fail("apb_reset: the access cut by a core reset never completed");
     else if (!background_error || background_data !== 32'h0)
       fail($sformatf("apb_reset: access cut by a core reset ended with pslverr %b data %h",
