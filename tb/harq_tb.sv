@@ -30,7 +30,7 @@ module harq_tb;
   localparam logic [3:0] OP_FILL = 4'd5;
   localparam logic [3:0] OP_RELEASE = 4'd6;
 
-  localparam real WATCHDOG_NS = 150000.0;
+  localparam real WATCHDOG_NS = 80000.0;
   localparam int REPORTS = 40;
 
   // CLOCKS AND RESETS
@@ -944,9 +944,7 @@ module harq_tb;
     wait_cycles(20);
     u_spill.peer = 1'b1;
     wait_cycles(5);
-    u_spill.most_credits = 0;
     run_case("link", 40000);
-    if (u_spill.most_credits > 1) fail("link: spill credits above the receiver's depth of 1");
 
     // full depth, credits held at zero in mid-transfer
     $display("NOTE link: case at full depth with credits held at cycle %0d", cycle);

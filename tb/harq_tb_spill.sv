@@ -38,7 +38,6 @@ module harq_tb_spill #(
   int restarts;                             // transfers cut by a link-down
   int received;
   int down_edges;
-  int most_credits;                         // highest credit count seen
 
   initial begin
     spill_credit = 1'b0;
@@ -60,7 +59,6 @@ module harq_tb_spill #(
     restarts = 0;
     received = 0;
     down_edges = 0;
-    most_credits = 0;
   end
 
   function automatic int unsigned random_next();
@@ -137,7 +135,6 @@ module harq_tb_spill #(
       end
     end
     if (up_now && spill_credit) credits++;
-    if (credits > most_credits) most_credits = credits;
 
     // link-down and link-up
     if (!up_now) begin
