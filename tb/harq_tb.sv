@@ -1108,6 +1108,15 @@ module harq_tb;
     if (value !== 32'h0) fail($sformatf("core_reset: SCRATCH reads %h in the first access after the reset", value));
     wait_streams(20000, "case after_reset");
     check_end("case after_reset");
+
+    // codeblock 4 was open only before the reset, so its COMBINE is rejected and its packet dropped
+    u_desc.push(rate_descriptor(OP_COMBINE, 4, 64));
+    u_dm.push(1'b1, {8'd4, 1'b1}, '0);
+    expected_done++;
+    expected_error[ERR_BAD_DESC] = 1'b1;
+    wait_streams(3000, "core_reset: COMBINE of a codeblock opened before the reset");
+    check_end("core_reset: COMBINE of a codeblock opened before the reset");
+    reg_expect(REG_ERROR_CB, 32'd4, "core_reset: ERROR_CB after a COMBINE of a codeblock opened before the reset");
     reg_expect(REG_SCRATCH, 32'h0, "core_reset: SCRATCH after the reset");
     reg_expect(REG_FILL_DEPTH, 32'd16, "core_reset: FILL_DEPTH after the reset");
     $display("NOTE desc_ready rose %0d cycles after the release", first_ready_cycle - released);
