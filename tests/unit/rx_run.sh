@@ -3,14 +3,24 @@
 set -e
 cd "$(dirname "$0")/../.."
 out=build/rx_unit
-cases=$(python3 tests/unit/rx_vectors.py --out $out)
+python3 tests/unit/rx_vectors.py --out $out > $out/cases.txt
+cases=$(sed -n 1p $out/cases.txt)
+deliver_cases=$(sed -n 2p $out/cases.txt)
 rtl="rtl/harq_pkg.sv rtl/harq_rx_skid.sv rtl/harq_rx_rotate.sv rtl/harq_rx_span.sv rtl/harq_rx_store.sv rtl/harq_rx_dematch.sv"
-verilator --binary --timing -j 2 -CFLAGS -O0 --output-split 20000 -Wno-fatal -Wno-lint -Wno-style --top-module rx_dematch_tb \
+verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module rx_dematch_tb \
   -Mdir $out/dematch_obj -o rx_dematch_tb $rtl tests/unit/rx_dematch_tb.sv > $out/dematch_build.log 2>&1
 status=0
 for c in $cases; do
   $out/dematch_obj/rx_dematch_tb +case=$out/$c > $out/dematch_$c.log 2>&1 || true
   grep -E "^(PASS|FAIL|RATE|REQUESTS)" $out/dematch_$c.log | head -12
   grep -q "^PASS" $out/dematch_$c.log || status=1
+done
+rtl="rtl/harq_pkg.sv rtl/harq_rx_skid.sv rtl/harq_rx_rotate.sv rtl/harq_rx_walk.sv rtl/harq_rx_deliver.sv"
+verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module rx_deliver_tb \
+  -Mdir $out/deliver_obj -o rx_deliver_tb $rtl tests/unit/rx_deliver_tb.sv > $out/deliver_build.log 2>&1
+for c in $deliver_cases; do
+  $out/deliver_obj/rx_deliver_tb +case=$out/$c > $out/deliver_$c.log 2>&1 || true
+  grep -E "^(PASS|FAIL|RATE)" $out/deliver_$c.log | head -12
+  grep -q "^PASS" $out/deliver_$c.log || status=1
 done
 exit $status

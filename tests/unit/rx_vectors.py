@@ -297,8 +297,117 @@ def build(folder):
     return [case.name for case in cases]
 
 
+class DeliverCase:
+    """Delivery jobs over a preloaded store, and the decoder packets they must give."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.jobs = []
+        self.words = {}
+        self.beats = []
+        self.used_rows = 0
+        self.full_rate = 0
+        self.ready_percent = 100
+        self.latency = 16        # largest read latency of the slice model
+        self.early = 0           # reports sent before the job
+
+    def job(self, ncb, fillers, length=None, fs=None):
+        rng = self.rng
+        if fs is None:
+            fs = rng.randint(64, max(64, ncb - fillers - 64))
+        fe = fs + fillers
+        rows = -(-ncb // 1024)
+        base = self.used_rows
+        self.used_rows += rows
+        if length is None:
+            length = rng.choice([ncb, rng.randint(fe + 1, ncb), rng.randint(1, fs)])
+        words = -(-length // LANES)
+        buf = Buffer(ncb, fs, fe, base)
+        counts = [0, 0, 0, 0]
+        values = []
+        for word in range(-(-ncb // LANES)):
+            lanes = [rng.randint(-8, 7) for _ in range(LANES)]
+            key = buf.address(word)
+            self.words[key] = lanes
+            if word < words:
+                counts[key[0]] += rng.randint(1, 3)
+        for p in range(length):
+            if not fs <= p < fe:
+                values.append(self.words[buf.address(p // LANES)][p % LANES])
+        cb = len(self.jobs) % 256
+        slot = len(self.jobs) % 4
+        issued = 0
+        for s_ in range(4):
+            issued |= counts[s_] << (16 * s_)
+        record = dict(cb=cb, slot=slot, discard=0, base=base, fs=fs, fe=fe, deliver_len=length,
+                      issued=issued)
+        self.jobs.append(pack(DELIVER_FIELDS, record))
+        count = -(-len(values) // LLRS)
+        for b in range(count):
+            data = 0
+            for k, v in enumerate(values[b * LLRS:(b + 1) * LLRS]):
+                data |= (v & 0x3F) << (6 * k)
+            self.beats.append((int(b == count - 1), (cb << 1) | int(b == 0), data))
+
+    def write(self, folder):
+        path = os.path.join(folder, self.name)
+        os.makedirs(path, exist_ok=True)
+        with open(os.path.join(path, "jobs.hex"), "w") as f:
+            for record in self.jobs:
+                f.write(f"{record:033x}\n")
+        with open(os.path.join(path, "store.hex"), "w") as f:
+            for (s_, addr), lanes in sorted(self.words.items()):
+                value = 0
+                for m, v in enumerate(lanes):
+                    value |= (v & 0xF) << (4 * m)
+                f.write(f"{s_:01x}{addr:03x}{value:032x}\n")
+        with open(os.path.join(path, "beats.hex"), "w") as f:
+            for last, user, data in self.beats:
+                f.write(f"{(last << 9 | user):03x}{data:096x}\n")
+        with open(os.path.join(path, "meta.hex"), "w") as f:
+            for value in (len(self.jobs), len(self.words), len(self.beats), self.full_rate,
+                          self.ready_percent, self.latency, self.early):
+                f.write(f"{value:08x}\n")
+
+
+def build_deliver(folder):
+    cases = []
+
+    case = DeliverCase("deliver_rate", 21)
+    case.full_rate = 1
+    for _ in range(10):
+        ncb = case.rng.randint(4000, 12000)
+        case.job(ncb, case.rng.choice([0, 17, 40, 333]), length=ncb)
+    cases.append(case)
+
+    case = DeliverCase("deliver_lengths", 22)
+    case.latency = 40
+    case.early = 1
+    for fillers in (0, 1, 5, 31, 32, 33, 64, 100, 517):
+        for _ in range(2):
+            case.job(case.rng.randint(300, 3000), fillers)
+    case.job(1000, 10, length=37)
+    case.job(1000, 10, length=64)
+    case.job(1000, 10, fs=96, length=200)
+    case.job(1000, 32, fs=96, length=129)
+    cases.append(case)
+
+    case = DeliverCase("deliver_backpressure", 23)
+    case.ready_percent = 35
+    case.latency = 30
+    for _ in range(8):
+        case.job(case.rng.randint(300, 5000), case.rng.choice([0, 9, 50, 200]))
+    cases.append(case)
+
+    for case in cases:
+        case.write(folder)
+    return [case.name for case in cases]
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/rx_unit")
     args = parser.parse_args()
     print(" ".join(build(args.out)))
+    print(" ".join(build_deliver(args.out)))
