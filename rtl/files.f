@@ -10,6 +10,8 @@ rtl/harq_rx_span.sv
 rtl/harq_rx_rotate.sv
 rtl/harq_rx_store.sv
 rtl/harq_rx_dematch.sv
+rtl/harq_rx_walk.sv
+rtl/harq_rx_deliver.sv
 rtl/harq_tx_write.sv
 rtl/harq_tx_cursor.sv
 rtl/harq_tx_queue.sv

@@ -272,17 +272,29 @@ module harq_top
     .err_code_cb(dm_err_code_cb),
     .aligned(dm_aligned)
   );
-  // harq_rx_deliver is not in the tree yet; its outputs are held at zero.
-  assign deliver_job_ready = '0;
-  assign dl_valid = '0;
-  assign dl_addr = '0;
-  assign dl_tag = '0;
-  assign dec_tdata = '0;
-  assign dec_tvalid_unit = '0;
-  assign dec_tlast = '0;
-  assign dec_tuser = '0;
-  assign deliver_done = '0;
-  assign deliver_done_slot = '0;
+
+  harq_rx_deliver u_rx_deliver (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .deliver_job(deliver_job),
+    .deliver_job_valid(deliver_job_valid),
+    .deliver_job_ready(deliver_job_ready),
+    .rep_cmb(rep_cmb),
+    .dl_valid(dl_valid),
+    .dl_ready(dl_ready),
+    .dl_addr(dl_addr),
+    .dl_tag(dl_tag),
+    .dl_rsp_valid(dl_rsp_valid),
+    .dl_rsp_tag(dl_rsp_tag),
+    .dl_rsp_data(dl_rsp_data),
+    .dec_tdata(dec_tdata),
+    .dec_tvalid(dec_tvalid_unit),
+    .dec_tready(dec_tready),
+    .dec_tlast(dec_tlast),
+    .dec_tuser(dec_tuser),
+    .deliver_done(deliver_done),
+    .deliver_done_slot(deliver_done_slot)
+  );
 
   // ==========================================================================================
   // TRANSMIT PATH
