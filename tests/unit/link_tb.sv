@@ -106,17 +106,32 @@ module link_tb;
     logic [1:0] slice_wr_slot;
     logic [ADDR_W-1:0] slice_wr_addr;
     logic [WORD_W-1:0] slice_wr_data;
+    logic cmb_valid_bg;
+    logic cmb_ready_bg;
+    logic [ADDR_W-1:0] cmb_addr_bg;
+    logic [1:0] cmb_slot_bg;
+    logic tr_valid_bg;
+    logic tr_ready_bg;
+    logic [ADDR_W-1:0] tr_addr_bg;
+    logic [TAG_W-1:0] tr_tag_bg;
+    logic tr_rsp_valid_bg;
+    logic [TAG_W-1:0] tr_rsp_tag_bg;
+    logic [WORD_W-1:0] tr_rsp_data_bg;
+    logic [SLOTS*COUNT_W-1:0] rep_cmb_bg;
     logic slice_cmb_credit = 1'b0;
     logic slice_rd_credit = 1'b0;
     logic slice_tr_credit = 1'b0;
     logic slice_wr_credit = 1'b0;
     logic slice_rsp0_valid = 1'b0;
+    logic slice_rsp1_valid = 1'b0;
+    logic [TAG_W-1:0] slice_rsp1_tag;
+    logic [WORD_W-1:0] slice_rsp1_data;
+    logic [SLOTS*COUNT_W-1:0] slice_done_cmb = '0;
     logic [TAG_W-1:0] slice_rsp0_tag;
     logic [WORD_W-1:0] slice_rsp0_data;
     logic [SLOTS*COUNT_W-1:0] slice_done_wr = '0;
     logic slice_done_clear = 1'b0;
     logic [7:0] fw_rep;
-    logic unused_outputs;
 
     harq_slice_port #(
       .WEST_STAGES(WEST),
@@ -125,11 +140,11 @@ module link_tb;
     ) u_port (
       .clk(clk),
       .rst_n(rst_n),
-      .cmb_valid(1'b0),
-      .cmb_ready(),
-      .cmb_addr('0),
-      .cmb_slot('0),
-      .cmb_data('0),
+      .cmb_valid(cmb_valid_bg),
+      .cmb_ready(cmb_ready_bg),
+      .cmb_addr(cmb_addr_bg),
+      .cmb_slot(cmb_slot_bg),
+      .cmb_data({LANES{5'(s + 1)}}),
       .dl_valid(dl_valid[s]),
       .dl_ready(dl_ready[s]),
       .dl_addr(dl_addr[s]),
@@ -138,10 +153,10 @@ module link_tb;
       .sp_ready(sp_ready[s]),
       .sp_addr(sp_addr[s]),
       .sp_tag(sp_tag[s]),
-      .tr_valid(1'b0),
-      .tr_ready(),
-      .tr_addr('0),
-      .tr_tag('0),
+      .tr_valid(tr_valid_bg),
+      .tr_ready(tr_ready_bg),
+      .tr_addr(tr_addr_bg),
+      .tr_tag(tr_tag_bg),
       .ew_valid(ew_valid[s]),
       .ew_ready(ew_ready[s]),
       .ew_addr(ew_addr[s]),
@@ -162,10 +177,10 @@ module link_tb;
       .sp_rsp_valid(sp_rsp_valid[s]),
       .sp_rsp_tag(sp_rsp_tag[s]),
       .sp_rsp_data(sp_rsp_data[s]),
-      .tr_rsp_valid(),
-      .tr_rsp_tag(),
-      .tr_rsp_data(),
-      .rep_cmb(),
+      .tr_rsp_valid(tr_rsp_valid_bg),
+      .tr_rsp_tag(tr_rsp_tag_bg),
+      .tr_rsp_data(tr_rsp_data_bg),
+      .rep_cmb(rep_cmb_bg),
       .ew_rep_wr(ew_rep[s]),
       .fw_rep_wr(fw_rep),
       .rep_clear(rep_clear[s]),
@@ -192,10 +207,10 @@ module link_tb;
       .slice_rsp0_valid(slice_rsp0_valid),
       .slice_rsp0_tag(slice_rsp0_tag),
       .slice_rsp0_data(slice_rsp0_data),
-      .slice_rsp1_valid(1'b0),
-      .slice_rsp1_tag('0),
-      .slice_rsp1_data('0),
-      .slice_done_cmb('0),
+      .slice_rsp1_valid(slice_rsp1_valid),
+      .slice_rsp1_tag(slice_rsp1_tag),
+      .slice_rsp1_data(slice_rsp1_data),
+      .slice_done_cmb(slice_done_cmb),
       .slice_done_wr(slice_done_wr),
       .slice_done_clear(slice_done_clear)
     );
@@ -227,34 +242,56 @@ module link_tb;
     } landing_t;
 
     read_t reads [$];
+    read_t matcher_reads [$];
     write_t writes [$];
+    logic [1:0] combines [$];
     response_t responses [$];
+    response_t matcher_responses [$];
     landing_t landings [$];
+    landing_t combine_landings [$];
     int stall = 0;                           // cycles in which the queues hand nothing on
+    logic [1:0] slice_reset_pipe = '0;       // the slice's own reset registers
 
     always @(posedge clk) begin
       automatic logic [SLOTS*COUNT_W-1:0] done = '0;
+      automatic logic [SLOTS*COUNT_W-1:0] combined = '0;
       automatic bit clear_done = 1'b0;
-      if (!slice_rst_n) begin
+      slice_reset_pipe <= {slice_reset_pipe[0], slice_rst_n};
+      if (!slice_reset_pipe[1]) begin
         reads.delete();
+        matcher_reads.delete();
         writes.delete();
+        combines.delete();
         responses.delete();
+        matcher_responses.delete();
         landings.delete();
+        combine_landings.delete();
+        slice_cmb_credit <= 1'b0;
+        slice_tr_credit <= 1'b0;
+        slice_rsp1_valid <= 1'b0;
+        slice_done_cmb <= '0;
         slice_rd_credit <= 1'b0;
         slice_wr_credit <= 1'b0;
         slice_rsp0_valid <= 1'b0;
         slice_done_wr <= '0;
         slice_done_clear <= 1'b0;
       end else begin
-        if (slice_cmb_valid || slice_tr_valid) begin
-          $error("slice %0d: request on an unused port", s);
-          errors++;
+        if (slice_cmb_valid) begin
+          combines.push_back(slice_cmb_slot);
+          if (slice_cmb_data !== {LANES{5'(s + 1)}} || slice_cmb_addr[ADDR_W-1 -: ROW_W] < 8'd100
+              || slice_cmb_addr[ADDR_W-1 -: ROW_W] > 8'd107) begin
+            $error("slice %0d: combine request corrupted", s);
+            errors++;
+          end
         end
+        if (slice_tr_valid)
+          matcher_reads.push_back('{slice_tr_addr, slice_tr_tag});
         if (slice_rd_valid)
           reads.push_back('{slice_rd_addr, slice_rd_tag});
         if (slice_wr_valid)
           writes.push_back('{slice_wr_op, slice_wr_slot, slice_wr_addr, slice_wr_data});
-        if (reads.size() > PORT_CREDITS || writes.size() > PORT_CREDITS) begin
+        if (reads.size() > PORT_CREDITS || writes.size() > PORT_CREDITS || combines.size() > PORT_CREDITS
+            || matcher_reads.size() > PORT_CREDITS) begin
           $error("slice %0d: input queue overrun", s);
           errors++;
         end
@@ -270,6 +307,34 @@ module link_tb;
           responses.push_back('{cycle + 2 + $urandom % 10, r.tag, store[s][r.addr]});
           slice_rd_credit <= 1'b1;
         end
+
+        slice_cmb_credit <= 1'b0;
+        if (combines.size() != 0 && stall == 0 && $urandom % 3 != 0) begin
+          combine_landings.push_back('{cycle + 3 + $urandom % 6, combines.pop_front(), 1'b0});
+          slice_cmb_credit <= 1'b1;
+        end
+
+        slice_tr_credit <= 1'b0;
+        if (matcher_reads.size() != 0 && stall == 0 && $urandom % 3 != 0) begin
+          automatic read_t r = matcher_reads.pop_front();
+          matcher_responses.push_back('{cycle + 2 + $urandom % 10, r.tag, store[s][r.addr]});
+          slice_tr_credit <= 1'b1;
+        end
+
+        slice_rsp1_valid <= 1'b0;
+        if (matcher_responses.size() != 0 && matcher_responses[0].due <= cycle) begin
+          automatic response_t r = matcher_responses.pop_front();
+          slice_rsp1_valid <= 1'b1;
+          slice_rsp1_tag <= r.tag;
+          slice_rsp1_data <= r.data;
+        end
+
+        for (int i = combine_landings.size() - 1; i >= 0; i--)
+          if (combine_landings[i].due <= cycle) begin
+            combined[4*combine_landings[i].slot +: 4] = combined[4*combine_landings[i].slot +: 4] + 1'b1;
+            combine_landings.delete(i);
+          end
+        slice_done_cmb <= combined;
 
         slice_wr_credit <= 1'b0;
         if (writes.size() != 0 && stall == 0 && $urandom % 3 != 0) begin
@@ -301,7 +366,6 @@ module link_tb;
       end
     end
 
-    assign unused_outputs = ^{slice_cmb_addr, slice_cmb_slot, slice_cmb_data, slice_tr_addr, slice_tr_tag};
 
     // BACKGROUND TRAFFIC
     // Delivery reads of rows 100 to 107 and encoder writes to rows 150 to 157 of this slice,
@@ -311,18 +375,86 @@ module link_tb;
     logic [WORD_W-1:0] dl_expect [32];
     logic [4:0] dl_next_tag = '0;
     bit cl_sent = 1'b0;
+    int clears_done = 0;
+    int cmb_sent [SLOTS];
+    int cmb_done [SLOTS];
+    int tr_outstanding = 0;
+    int cmb_total = 0;                       // requests taken since the reset, per channel
+    int dl_total = 0;
+    int tr_total = 0;
+    int ew_total = 0;
+
+    function automatic bit settled();
+      bit quiet = dl_outstanding == 0 && ew_outstanding == 0 && tr_outstanding == 0 && clears_done == int'(cl_sent);
+      for (int k = 0; k < SLOTS; k++)
+        quiet &= cmb_sent[k] == cmb_done[k];
+      quiet &= cmb_total >= 20 && dl_total >= 20 && tr_total >= 20 && ew_total >= 20;
+      if (!quiet)
+        $display("slice %0d: delivery %0d, encoder %0d, matcher %0d outstanding, clears %0d of %0d, combines %p of %p, totals %0d %0d %0d %0d",
+                 s, dl_outstanding, ew_outstanding, tr_outstanding, clears_done, cl_sent, cmb_done, cmb_sent,
+                 cmb_total, dl_total, tr_total, ew_total);
+      return quiet;
+    endfunction
+    logic [WORD_W-1:0] tr_expect [64];
+    logic [5:0] tr_next_tag = '0;
 
     always @(posedge clk) begin
       if (!rst_n) begin
         dl_valid[s] <= 1'b0;
         ew_valid[s] <= 1'b0;
         cl_valid[s] <= 1'b0;
+        cmb_valid_bg <= 1'b0;
+        tr_valid_bg <= 1'b0;
         dl_outstanding = 0;
         ew_outstanding = 0;
+        tr_outstanding = 0;
+        cmb_total = 0;
+        dl_total = 0;
+        tr_total = 0;
+        ew_total = 0;
         cl_sent = 1'b0;
+        clears_done = 0;
+        for (int k = 0; k < SLOTS; k++) begin
+          cmb_sent[k] = 0;
+          cmb_done[k] = 0;
+        end
       end else begin
+        if (rep_clear[s])
+          clears_done++;
+        if (cmb_valid_bg && cmb_ready_bg) begin
+          cmb_sent[cmb_slot_bg]++;
+          cmb_total++;
+        end
+        for (int k = 0; k < SLOTS; k++)
+          cmb_done[k] += int'(rep_cmb_bg[4*k +: 4]);
+        if (!(cmb_valid_bg && !cmb_ready_bg)) begin
+          cmb_valid_bg <= background && $urandom % 2 == 0;
+          cmb_addr_bg <= {8'd100 + 8'($urandom % 8), 3'($urandom)};
+          cmb_slot_bg <= 2'($urandom);
+        end
+        if (tr_valid_bg && tr_ready_bg) begin
+          tr_outstanding++;
+          tr_total++;
+          tr_next_tag <= tr_next_tag + 1'b1;
+        end
+        if (tr_rsp_valid_bg) begin
+          tr_outstanding--;
+          if (tr_rsp_data_bg !== tr_expect[tr_rsp_tag_bg]) begin
+            $error("slice %0d: rate-matcher read %0d returned wrong data", s, tr_rsp_tag_bg);
+            errors++;
+          end
+        end
+        if (!(tr_valid_bg && !tr_ready_bg)) begin
+          automatic logic [ADDR_W-1:0] a = {8'd100 + 8'($urandom % 8), 3'($urandom)};
+          automatic logic [5:0] t = tr_next_tag + ((tr_valid_bg && tr_ready_bg) ? 1'b1 : 1'b0);
+          tr_valid_bg <= background && tr_outstanding < 40 && $urandom % 2 == 0;
+          tr_addr_bg <= a;
+          tr_tag_bg <= t;
+          tr_expect[t] = store[s][a];
+        end
         if (dl_valid[s] && dl_ready[s]) begin
           dl_outstanding++;
+          dl_total++;
           dl_next_tag <= dl_next_tag + 1'b1;
         end
         if (dl_rsp_valid[s]) begin
@@ -332,8 +464,10 @@ module link_tb;
             errors++;
           end
         end
-        if (ew_valid[s] && ew_ready[s])
+        if (ew_valid[s] && ew_ready[s]) begin
           ew_outstanding++;
+          ew_total++;
+        end
         ew_outstanding -= ew_rep[s][3:0];
         if (cl_valid[s] && cl_ready[s])
           cl_valid[s] <= 1'b0;
@@ -469,10 +603,10 @@ module link_tb;
     repeat (n) @(negedge clk);
   endtask
 
-  task automatic reset_all();
+  task automatic reset_all(int cycles = 5);
     @(negedge clk);
     rst_n = 1'b0;
-    wait_cycles(5);
+    wait_cycles(cycles);
     rst_n = 1'b1;
     wait_cycles(1);
   endtask
@@ -641,7 +775,9 @@ module link_tb;
       end
     join
     background = 1'b0;
-    wait_cycles(100);
+    wait_cycles(200);
+    check(g_slice[0].settled() && g_slice[1].settled() && g_slice[2].settled() && g_slice[3].settled(),
+          "background traffic not all answered");
 
     // FILL HEADER MISMATCH
     // The transfer is discarded and the FILL ends with fill_ok 0; the next one is taken.
@@ -778,15 +914,22 @@ module link_tb;
     queue_transfer(27, 1'b0, 792, 3, 0);
     send_job(1'b0, 26, 1'b0, 10, 792, 3);
     send_job(1'b1, 27, 1'b0, 60, 792, 0);
+    // A short reset with traffic on every port: what the slices sent before their own reset
+    // must not reach the units after theirs.
+    background = 1'b1;
     wait_cycles(150);
     fill_peer = 1'b0;
-    reset_all();
+    reset_all(2);
     fill_queue.delete();
     wait_cycles(2);
     fill_peer = 1'b1;
     wait_cycles(30);
-    run_spill(28, 1'b1, 150, 20, 0);
-    run_fill(29, 1'b1, 160, 21, 0, 0);
+    run_spill(28, 1'b1, 170, 20, 0);
+    run_fill(29, 1'b1, 180, 21, 0, 0);
+    background = 1'b0;
+    wait_cycles(200);
+    check(g_slice[0].settled() && g_slice[1].settled() && g_slice[2].settled() && g_slice[3].settled(),
+          "background traffic not all answered after the reset");
 
     if (errors == 0)
       $display("BENCH PASS");
