@@ -14,33 +14,38 @@ module harq_tx_cursor
   input logic [POS_W-1:0] fs_last,       // fs - 1
   input logic [POS_W-1:0] ncb_last,      // Ncb - 1
 
-  // CHUNK
+  // RUN
   input logic grant,
+  input logic [1:0] lead_drop,            // the smallest lead of the active rows, taken off every lead
   output logic active,
+  output logic [1:0] lead,                // half-words of the row issued ahead of the slowest row
   output logic [7:0] word,
   output logic [6:0] lo,
   output logic [7:0] len,
-  output logic final_chunk
+  output logic final_run
 );
 
   logic [POS_W-1:0] pos;
   logic low;                              // in the segment below the fillers
   logic [E_W-1:0] left;
+  logic [5:0] issued_low;                 // row bits issued, modulo 64
 
   logic [POS_W-1:0] segment_last;
   logic ends_in_word;
   logic [7:0] word_len;
+  logic [7:0] issued_end;                 // at most 63 + 128
 
-  // CHUNK OF THE CURRENT POSITION
+  // RUN AT THE CURRENT POSITION
   assign segment_last = low ? fs_last : ncb_last;
   assign ends_in_word = segment_last[POS_W-1:7] == pos[POS_W-1:7];
   assign word_len = ends_in_word ? {1'b0, segment_last[6:0]} - {1'b0, pos[6:0]} + 8'd1
                                  : 8'd128 - {1'b0, pos[6:0]};
-  assign final_chunk = left[E_W-1:8] == '0 && left[7:0] <= word_len;
-  assign len = final_chunk ? left[7:0] : word_len;
+  assign final_run = left[E_W-1:8] == '0 && left[7:0] <= word_len;
+  assign len = final_run ? left[7:0] : word_len;
   assign word = pos[14:7];
   assign lo = pos[6:0];
   assign active = left != '0;
+  assign issued_end = {2'b0, issued_low} + len;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -54,13 +59,25 @@ module harq_tx_cursor
     end
   end
 
+  // Rows issue in the order of the half-word of the row that their next run starts in, so
+  // the lead counts whole half-words; it never passes 2 because only a row with the
+  // smallest lead issues and one run covers at most two half-words.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       left <= '0;
-    else if (load)
+      issued_low <= '0;
+      lead <= '0;
+    end else if (load) begin
       left <= load_bits;
-    else if (grant)
-      left <= left - E_W'(len);
+      issued_low <= '0;
+      lead <= '0;
+    end else begin
+      if (grant) begin
+        left <= left - E_W'(len);
+        issued_low <= issued_end[5:0];
+      end
+      lead <= lead + (grant ? issued_end[7:6] : 2'd0) - lead_drop;
+    end
   end
 
 endmodule

@@ -1,33 +1,35 @@
 // TX interleave network: places each row's bits of a beat at every Qm-th output bit.
-module harq_tx_interleave #(
-  parameter int ROWS = 10,
-  parameter int FLAT_W = 358,
-  parameter int COMBOS = 12,
-  parameter int QM_OF [COMBOS] = '{1, 2, 4, 6, 6, 6, 8, 10, 10, 10, 10, 10},
-  parameter int OFFSET_OF [COMBOS] = '{0, 0, 0, 0, 2, 4, 0, 0, 2, 4, 6, 8},
-  parameter int ROW_BASE [ROWS] = '{0, 128, 192, 224, 256, 278, 300, 316, 332, 345}
+module harq_tx_interleave
+  import harq_pkg::*;
+  import harq_tx_pkg::*;
+#(
+  localparam int VIEW_W = 128 + (MAX_ROWS - 1) * 64
 ) (
-  input logic [$clog2(COMBOS)-1:0] combo,
-  input logic [FLAT_W-1:0] rows,
+  input logic [COMBO_W-1:0] combo,
+  input logic [VIEW_W-1:0] rows,          // row 0 bits 0-127, then bits 0-63 of rows 1 to 9
   output logic [127:0] beat
 );
 
-  // Output bit j of a beat whose first bit is row o goes to row (o + j) mod Qm, and it is
-  // that row's i-th bit of the beat, counted from the row's first bit in the beat.
+  // Each row's bits of a 64-bit beat group sit at bits 0-63 of its store (0-127 for row 0 at
+  // Qm 1). Combo c is beat m of a group at one Qm, and its first output bit belongs to row
+  // o = 128 m mod Qm; output bit j then takes row (o + j) mod Qm at the row's start in the
+  // beat plus the count of that row's earlier bits in the beat.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic int source(int c, int j);
-    int q = QM_OF[c];
-    int o = OFFSET_OF[c];
+    int q = harq_tx_qm_of(c);
+    int m = harq_tx_beat_of(c);
+    int o = (128 * m) % q;
     int r = (o + j) % q;
     int i = (o + j) / q - (r < o ? 1 : 0);
-    return ROW_BASE[r] + i;
+    int bit_index = harq_tx_start_of(c, r) + i;
+    return r == 0 ? bit_index : 128 + 64 * (r - 1) + bit_index;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     beat = '0;
     for (int c = 0; c < COMBOS; c++)
-      if (combo == ($clog2(COMBOS))'(c))
+      if (combo == COMBO_W'(c))
         for (int j = 0; j < 128; j++)
           beat[j] = rows[source(c, j)];
   end

@@ -1,6 +1,7 @@
 // Rate matcher: reads a stored transmit codeblock row by row and sends the interleaved bits.
 module harq_tx_match
   import harq_pkg::*;
+  import harq_tx_pkg::*;
 (
   input logic clk,
   input logic rst_n,
@@ -29,92 +30,20 @@ module harq_tx_match
 );
 
   localparam int ROW_COUNT = MAX_ROWS;
-  localparam int POOL_ENTRIES = 12;        // per slice
-  localparam int TOKENS = 5;               // beats between the fire decision and the modulator
-  localparam int COMBOS = 12;
-  localparam int COMBO_W = $clog2(COMBOS);
-  localparam int CHUNK_W = 2 + 8 + 7 + TAG_W;
+  localparam int ROW_INDEX_W = $clog2(ROW_COUNT);
+  localparam int POOL_ENTRIES = 28;       // one read a cycle over a round trip of 24 cycles
+  localparam int POOL_INDEX_W = $clog2(POOL_ENTRIES);
+  localparam int TOKENS = 3;              // beats between the fire decision and the modulator
   localparam int BEATS_W = E_W - 7 + 1;
-  localparam int ROW_W_IDX = $clog2(ROW_COUNT);
+  localparam int FILL_W = 11;             // signed fill of a row store
+  localparam int VIEW_W = 128 + (ROW_COUNT - 1) * 64;
+  localparam int RUN_W = ADDR_W + 2 + ROW_INDEX_W + 7 + 8 + 1;
+  localparam int META_W = ROW_INDEX_W + 7 + 8 + 1;
 
-  // Most bits a row gives one beat (at the smallest Qm that has the row), ring lines,
-  // and chunk queue depth, by row.
-  function automatic int take_of(int r);
-    case (r)
-      0: return 128;
-      1: return 64;
-      2, 3: return 32;
-      4, 5: return 22;
-      6, 7: return 16;
-      default: return 13;
-    endcase
-  endfunction
-
-  function automatic int lines_of(int r);
-    return r == 0 ? 8 : r < 4 ? 4 : 2;
-  endfunction
-
-  function automatic int depth_of(int r);
-    case (r)
-      0: return 32;
-      1: return 16;
-      2, 3, 4, 5: return 8;
-      default: return 4;
-    endcase
-  endfunction
-
-  function automatic int base_of(int r);
-    int sum = 0;
-    for (int q = 0; q < r; q++)
-      sum += take_of(q);
-    return sum;
-  endfunction
-
-  localparam int FLAT_W = base_of(ROW_COUNT);
-
-  // Bits of row r in a beat whose first output bit belongs to row o.
-  function automatic logic [7:0] share(int r, logic [QM_W-1:0] qm, logic [QM_W-1:0] o);
-    logic [QM_W-1:0] first;
-    case (qm)
-      4'd1: return r < 1 ? 8'd128 : 8'd0;
-      4'd2: return r < 2 ? 8'd64 : 8'd0;
-      4'd4: return r < 4 ? 8'd32 : 8'd0;
-      4'd8: return r < 8 ? 8'd16 : 8'd0;
-      4'd6: begin
-        first = QM_W'(r) >= o ? QM_W'(r) - o : QM_W'(r) + 4'd6 - o;
-        return r < 6 ? (first < 4'd2 ? 8'd22 : 8'd21) : 8'd0;
-      end
-      default: begin
-        first = QM_W'(r) >= o ? QM_W'(r) - o : QM_W'(r) + 4'd10 - o;
-        return first < 4'd8 ? 8'd13 : 8'd12;
-      end
-    endcase
-  endfunction
-
-  function automatic logic [COMBO_W-1:0] combo_of(logic [QM_W-1:0] qm, logic [QM_W-2:0] half_offset);
-    case (qm)
-      4'd1: return 4'd0;
-      4'd2: return 4'd1;
-      4'd4: return 4'd2;
-      4'd6: return 4'd3 + COMBO_W'(half_offset);
-      4'd8: return 4'd6;
-      default: return 4'd7 + COMBO_W'(half_offset);
-    endcase
-  endfunction
-
-  function automatic logic [3:0] cap_of(logic [QM_W-1:0] qm);
-    case (qm)
-      4'd1: return 4'd12;
-      4'd2: return 4'd6;
-      4'd4: return 4'd3;
-      4'd6: return 4'd2;
-      default: return 4'd1;
-    endcase
-  endfunction
-
-  function automatic logic [E_W-1:0] smaller(logic [E_W-1:0] bits, logic [7:0] beat_bits);
-    return bits < E_W'(beat_bits) ? bits : E_W'(beat_bits);
-  endfunction
+  // Each row store holds two words, so that a row takes its next word at any time while it
+  // gives its current one to the beats; one word and a group would give the rows only half
+  // of that time, and at Qm 6 to 10 the one landing port could not keep up.
+  localparam int STORE_W = 256;
 
   // SETUP
   tx_job_t setup_job;
@@ -129,7 +58,7 @@ module harq_tx_match
   assign take_job = setup_valid && divide_done && !fetch_busy && !send_full;
 
   // The next job's cursors load in the cycle in which the last one issues its final
-  // chunk, so that a single cursor at Qm 1 issues a read every cycle across jobs.
+  // run, so that a single cursor at Qm 1 issues a read every cycle across jobs.
 
   always_ff @(posedge clk) begin
     if (tx_job_valid && tx_job_ready)
@@ -161,8 +90,7 @@ module harq_tx_match
   logic [POS_W-1:0] fetch_fe;
   logic [POS_W-1:0] fetch_fs_last;
   logic [POS_W-1:0] fetch_ncb_last;
-  logic [3:0] fetch_cap;
-  logic [1:0] fetch_gen;
+  logic first_run;
 
   assign load_rows = take_job && !setup_job.discard;
 
@@ -172,26 +100,18 @@ module harq_tx_match
       fetch_fe <= setup_job.fe;
       fetch_fs_last <= setup_job.fs - POS_W'(1);
       fetch_ncb_last <= setup_job.ncb - POS_W'(1);
-      fetch_cap <= cap_of(setup_job.qm);
     end
-  end
-
-  // Chunks carry the generation of the job they were fetched for, so that only the
-  // fetching job's own entries count against its per-slice shares.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      fetch_gen <= '0;
-    else if (load_rows)
-      fetch_gen <= fetch_gen + 2'd1;
   end
 
   // CURSORS
   logic [ROW_COUNT-1:0] active;
+  logic [ROW_COUNT-1:0][1:0] lead;
   logic [ROW_COUNT-1:0][7:0] cursor_word;
   logic [ROW_COUNT-1:0][6:0] cursor_lo;
   logic [ROW_COUNT-1:0][7:0] cursor_len;
   logic [ROW_COUNT-1:0] cursor_final;
   logic [ROW_COUNT-1:0] grant;
+  logic [1:0] lead_drop;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_cursor
     logic [POS_W-1:0] start;
@@ -211,237 +131,141 @@ module harq_tx_match
       .fs_last(fetch_fs_last),
       .ncb_last(fetch_ncb_last),
       .grant(grant[r]),
+      .lead_drop,
       .active(active[r]),
+      .lead(lead[r]),
       .word(cursor_word[r]),
       .lo(cursor_lo[r]),
       .len(cursor_len[r]),
-      .final_chunk(cursor_final[r])
+      .final_run(cursor_final[r])
     );
   end
 
   assign fetch_busy = |(active & ~(grant & cursor_final));
 
-  // READ ISSUE
-  logic [SLICES-1:0] pool_free;
-  logic [SLICES-1:0][3:0] pool_free_index;
-  logic [SLICES-1:0] allocate;
-  logic [SLICES-1:0][ROW_W_IDX-1:0] granted_row;
-  logic [ROW_COUNT-1:0] queue_full;
-  logic [ROW_COUNT-1:0][SLICES-1:0][3:0] held;
+  // RUN ORDER
+  // The active row with the smallest lead goes next, the lowest row first, so that no row
+  // runs more than a half-word ahead of another; every run then finds room in its row store.
+  logic [ROW_COUNT-1:0] at_zero;
+  logic [ROW_COUNT-1:0] at_one;
+  logic [ROW_COUNT-1:0] eligible;
+  logic [ROW_COUNT-1:0] pick;
+  logic runs_full;
+  logic advance;
+  logic [RUN_W-1:0] run_in;
 
-  always_comb begin
-    grant = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      allocate[s] = 1'b0;
-      granted_row[s] = '0;
-      for (int r = ROW_COUNT - 1; r >= 0; r--)
-        if (active[r] && cursor_word[r][1:0] == 2'(s) && !queue_full[r] && held[r][s] < fetch_cap) begin
-          allocate[s] = 1'b1;
-          granted_row[s] = ROW_W_IDX'(r);
-        end
-      allocate[s] = allocate[s] && pool_free[s] && (!tr_valid[s] || tr_ready[s]);
-      if (allocate[s])
-        grant[granted_row[s]] = 1'b1;
-    end
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_lead
+    assign at_zero[r] = active[r] && lead[r] == 2'd0;
+    assign at_one[r] = active[r] && lead[r] == 2'd1;
   end
 
+  assign lead_drop = |at_zero ? 2'd0 : |at_one ? 2'd1 : |active ? 2'd2 : 2'd0;
+  assign eligible = |at_zero ? at_zero : |at_one ? at_one : active;
+  assign pick = eligible & ~(eligible - ROW_COUNT'(1));
+  assign advance = |active && !runs_full;
+  assign grant = advance ? pick : '0;
+
+  always_comb begin
+    run_in = '0;
+    for (int r = 0; r < ROW_COUNT; r++)
+      if (pick[r])
+        run_in = {fetch_base + ROW_W'(cursor_word[r][7:5]), cursor_word[r][4:2], cursor_word[r][1:0],
+                  ROW_INDEX_W'(r), cursor_lo[r], cursor_len[r], first_run};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_run <= 1'b0;
+    else if (load_rows)
+      first_run <= 1'b1;
+    else if (advance)
+      first_run <= 1'b0;
+  end
+
+  // RUN QUEUE
+  logic run_valid;
+  logic [RUN_W-1:0] run;
+  logic [ADDR_W-1:0] run_addr;
+  logic [1:0] run_slice;
+  logic [META_W-1:0] run_meta;
+  logic issue;
+
+  harq_tx_queue #(
+    .WIDTH(RUN_W),
+    .DEPTH(2)
+  ) u_runs (
+    .clk,
+    .rst_n,
+    .push(advance),
+    .push_data(run_in),
+    .pop(issue),
+    .head_valid(run_valid),
+    .head(run),
+    .full(runs_full)
+  );
+
+  assign {run_addr, run_slice, run_meta} = run;
+
+  // READ ISSUE
+  logic pool_space;
+  logic [POOL_INDEX_W-1:0] pool_tail;
+
+  assign issue = run_valid && pool_space && (!tr_valid[run_slice] || tr_ready[run_slice]);
+
   for (genvar s = 0; s < SLICES; s++) begin : g_issue
+    logic issue_here;
+
+    assign issue_here = issue && run_slice == 2'(s);
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         tr_valid[s] <= 1'b0;
-      else if (allocate[s])
+      else if (issue_here)
         tr_valid[s] <= 1'b1;
       else if (tr_ready[s])
         tr_valid[s] <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
-      if (allocate[s]) begin
-        tr_addr[s] <= {fetch_base + ROW_W'(cursor_word[granted_row[s]][7:5]), cursor_word[granted_row[s]][4:2]};
-        tr_tag[s] <= {2'(s), pool_free_index[s]};
+      if (issue_here) begin
+        tr_addr[s] <= run_addr;
+        tr_tag[s] <= TAG_W'(pool_tail);
       end
     end
   end
 
   // POOL
-  logic [2**TAG_W-1:0] filled;
-  logic [1:0] pool_read;
-  logic [1:0][TAG_W-1:0] pool_read_tag;
-  logic [1:0][WORD_W-1:0] pool_read_data;
+  logic extract;
+  logic head_valid;
+  logic head_filled;
+  logic [META_W-1:0] head_meta;
+  logic [WORD_W-1:0] head_data;
+  logic [ROW_INDEX_W-1:0] head_row;
+  logic [6:0] head_lo;
+  logic [7:0] head_len;
+  logic head_first;
 
   harq_tx_pool #(
     .ENTRIES(POOL_ENTRIES),
-    .READERS(2)
+    .META_W(META_W)
   ) u_pool (
     .clk,
     .rst_n,
-    .allocate,
-    .free(pool_free),
-    .free_index(pool_free_index),
+    .allocate(issue),
+    .allocate_meta(run_meta),
+    .space(pool_space),
+    .tail(pool_tail),
     .rsp_valid(tr_rsp_valid),
     .rsp_tag(tr_rsp_tag),
     .rsp_data(tr_rsp_data),
-    .filled,
-    .read(pool_read),
-    .read_tag(pool_read_tag),
-    .read_data(pool_read_data)
+    .release_head(extract),
+    .head_valid,
+    .head_filled,
+    .head_meta,
+    .head_data
   );
 
-  // CHUNK QUEUES
-  // Each row's chunks leave in the order they were issued, whatever the order of the
-  // responses.
-  logic [ROW_COUNT-1:0] chunk_valid;
-  logic [ROW_COUNT-1:0][CHUNK_W-1:0] chunk;
-  logic [ROW_COUNT-1:0] chunk_pop;
-  logic [ROW_COUNT-1:0][1:0] chunk_gen;
-  logic [ROW_COUNT-1:0][7:0] chunk_len;
-  logic [ROW_COUNT-1:0][6:0] chunk_lo;
-  logic [ROW_COUNT-1:0][TAG_W-1:0] chunk_tag;
-
-  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_queue
-    logic [1:0] slice;
-
-    assign slice = cursor_word[r][1:0];
-
-    harq_tx_queue #(
-      .WIDTH(CHUNK_W),
-      .DEPTH(depth_of(r))
-    ) u_queue (
-      .clk,
-      .rst_n,
-      .push(grant[r]),
-      .push_data({fetch_gen, cursor_len[r], cursor_lo[r], slice, pool_free_index[slice]}),
-      .pop(chunk_pop[r]),
-      .head_valid(chunk_valid[r]),
-      .head(chunk[r]),
-      .full(queue_full[r])
-    );
-
-    assign {chunk_gen[r], chunk_len[r], chunk_lo[r], chunk_tag[r]} = chunk[r];
-
-    for (genvar s = 0; s < SLICES; s++) begin : g_held
-      always_ff @(posedge clk) begin
-        if (!rst_n || load_rows)
-          held[r][s] <= '0;
-        else
-          held[r][s] <= held[r][s] + 4'(grant[r] && slice == 2'(s))
-                        - 4'(chunk_pop[r] && chunk_gen[r] == fetch_gen && chunk_tag[r][5:4] == 2'(s));
-      end
-    end
-  end
-
-  // EXTRACTORS
-  // Extractor x moves the chunks of rows x, x + 2, ... from the pool into their rings:
-  // select (reserving ring space), read and rotate, write.
-  logic [ROW_COUNT-1:0][10:0] reserved;
-  logic [ROW_COUNT-1:0][10:0] present;
-  logic [ROW_COUNT-1:0][9:0] write_pos;
-  logic [ROW_COUNT-1:0] extract_ready;
-  logic [1:0] select_valid;
-  logic [1:0][ROW_W_IDX-1:0] select_row;
-  logic [1:0] pick_valid;
-  logic [1:0][ROW_W_IDX-1:0] pick_row;
-  logic [1:0][6:0] pick_lo;
-  logic [1:0][7:0] pick_len;
-  logic [1:0][9:0] pick_pos;
-  logic [1:0] land_valid;
-  logic [1:0][ROW_W_IDX-1:0] land_row;
-  logic [1:0][9:0] land_pos;
-  logic [1:0][7:0] land_len;
-  logic [1:0][WORD_W-1:0] land_data;
-  logic [1:0][127:0] land_first;
-  logic [1:0][127:0] land_second;
-
-  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_ready
-    assign extract_ready[r] = chunk_valid[r] && filled[chunk_tag[r]]
-                              && {1'b0, reserved[r]} + {4'b0, chunk_len[r]} <= 12'(128 * lines_of(r));
-  end
-
-  // Round-robin from the row after the last one served, so that rows with deep rings
-  // cannot hold off a row that is about to run dry.
-  localparam int SHARE = ROW_COUNT / 2;
-  logic [1:0][$clog2(SHARE)-1:0] last_served;
-
-  always_comb begin
-    chunk_pop = '0;
-    for (int x = 0; x < 2; x++) begin
-      select_valid[x] = 1'b0;
-      select_row[x] = '0;
-      for (int k = SHARE; k >= 1; k--) begin
-        automatic int slot = (int'(last_served[x]) + k) % SHARE;
-        if (extract_ready[2 * slot + x]) begin
-          select_valid[x] = 1'b1;
-          select_row[x] = ROW_W_IDX'(2 * slot + x);
-        end
-      end
-      if (select_valid[x])
-        chunk_pop[select_row[x]] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      last_served <= '0;
-    else
-      for (int x = 0; x < 2; x++)
-        if (select_valid[x])
-          last_served[x] <= ($clog2(SHARE))'(select_row[x] >> 1);
-  end
-
-  for (genvar x = 0; x < 2; x++) begin : g_extract
-    logic [6:0] rotation;
-    logic [255:0] doubled;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [255:0] rotated;                // the low half is the rotated word
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pick_valid[x] <= 1'b0;
-        land_valid[x] <= 1'b0;
-      end else begin
-        pick_valid[x] <= select_valid[x];
-        land_valid[x] <= pick_valid[x];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (select_valid[x]) begin
-        pick_row[x] <= select_row[x];
-        pool_read_tag[x] <= chunk_tag[select_row[x]];
-        pick_lo[x] <= chunk_lo[select_row[x]];
-        pick_len[x] <= chunk_len[select_row[x]];
-        pick_pos[x] <= write_pos[select_row[x]];
-      end
-    end
-
-    // Bit lo of the word goes to the ring offset of the write position.
-    assign pool_read[x] = pick_valid[x];
-    assign rotation = pick_pos[x][6:0] - pick_lo[x];
-    assign doubled = {pool_read_data[x], pool_read_data[x]};
-    assign rotated = doubled >> (7'd0 - rotation);
-
-    always_ff @(posedge clk) begin
-      if (pick_valid[x]) begin
-        land_row[x] <= pick_row[x];
-        land_pos[x] <= pick_pos[x];
-        land_len[x] <= pick_len[x];
-        land_data[x] <= rotated[WORD_W-1:0];
-      end
-    end
-
-    // A chunk covers offsets from its position up to its end, running into the next
-    // line when the end passes 128; all rings of the extractor share these masks.
-    logic [8:0] land_end;
-    logic [127:0] from_start;
-    logic [127:0] below_end;
-
-    assign land_end = {2'b0, land_pos[x][6:0]} + {1'b0, land_len[x]};
-    assign from_start = ~((128'd1 << land_pos[x][6:0]) - 128'd1);
-    assign below_end = land_end[8:7] != 2'd0 ? '1 : (128'd1 << land_end[6:0]) - 128'd1;
-    assign land_first[x] = from_start & below_end;
-    assign land_second[x] = land_end[8:7] != 2'd0 ? (128'd1 << land_end[6:0]) - 128'd1 : '0;
-  end
+  assign {head_row, head_lo, head_len, head_first} = head_meta;
 
   // SEND QUEUE
   typedef struct packed {
@@ -450,6 +274,7 @@ module harq_tx_match
     logic [QM_W-1:0] qm;
     logic [E_W-1:0] bits;
     logic [BEATS_W-1:0] beats;
+    logic [6:0] tail_bits;                // bits in the last beat, 0 for a full one
   } send_t;
 
   send_t [3:0] send_store;
@@ -470,7 +295,8 @@ module harq_tx_match
         discard: setup_job.discard,
         qm: setup_job.qm,
         bits: row_bits,
-        beats: BEATS_W'(setup_job.e[E_W-1:7]) + BEATS_W'(setup_job.e[6:0] != '0)
+        beats: BEATS_W'(setup_job.e[E_W-1:7]) + BEATS_W'(setup_job.e[6:0] != '0),
+        tail_bits: setup_job.e[6:0]
       };
   end
 
@@ -484,44 +310,112 @@ module harq_tx_match
     end
   end
 
+  // JOB PADDING
+  // A job's rows begin at a group boundary, so every row store skips the bits that take a
+  // job's last group up to its full size.
+  logic [6:0] pad_in;
+  logic pad_valid;
+  logic [6:0] pad_next;
+  logic [6:0] pad_current;
+  logic pad_full;
+
+  assign pad_in = setup_job.qm == 4'd1 ? 7'd0 - row_bits[6:0] : {1'b0, 6'd0 - row_bits[5:0]};
+
+  harq_tx_queue #(
+    .WIDTH(7),
+    .DEPTH(4)
+  ) u_pads (
+    .clk,
+    .rst_n,
+    .push(load_rows),
+    .push_data(pad_in),
+    .pop(extract && head_first),
+    .head_valid(pad_valid),
+    .head(pad_next),
+    .full(pad_full)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pad_current <= '0;
+    else if (extract && head_first)
+      pad_current <= pad_next;
+  end
+
   // BEAT CONTROL
   logic loaded;
   logic [CB_W-1:0] beat_cb;
-  logic [QM_W-1:0] beat_qm;
-  logic [QM_W-1:0] beat_offset;
-  logic [QM_W-1:0] next_offset;
+  logic [COMBO_W-1:0] beat_first_combo;
+  logic [2:0] beat_group;                 // beats in a group, minus one
+  logic [2:0] beat_index;
+  logic beat_word;                        // a group is 128 bits (Qm 1)
+  logic [ROW_COUNT-1:0] beat_rows;
   logic [BEATS_W-1:0] beats_left;
   logic beat_first;
-  logic [ROW_COUNT-1:0][E_W-1:0] remaining;
-  logic [ROW_COUNT-1:0][7:0] take;
-  logic [ROW_COUNT-1:0] enough;
+  logic [6:0] beat_tail_bits;
+  logic [E_W-1:0] group_left;             // bits of each row from the group start to the job end
+  logic [ROW_COUNT-1:0][7:0] need;
   logic [$clog2(TOKENS+1)-1:0] tokens;
   logic fire;
   logic last_beat;
+  logic group_end;
+  logic shift;
   logic discard_done;
   logic accept;
   send_t candidate;
   logic candidate_valid;
   logic load_beat;
+  logic [FILL_W-1:0] fill [ROW_COUNT];
+  logic [ROW_COUNT-1:0] enough;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_enough
-    assign enough[r] = present[r] >= {3'b0, take[r]};
+    assign enough[r] = $signed(fill[r]) >= $signed({3'b0, need[r]}) || !beat_rows[r];
   end
 
   assign fire = loaded && tokens < ($clog2(TOKENS+1))'(TOKENS) && &enough;
   assign last_beat = beats_left == BEATS_W'(1);
+  assign group_end = beat_index == beat_group || last_beat;
+  assign shift = fire && group_end;
   assign discard_done = !loaded && send_count != '0 && head_job.discard && tokens == '0;
   assign send_pop = (fire && last_beat) || discard_done;
   assign candidate = (fire && last_beat) ? next_job : head_job;
   assign candidate_valid = (fire && last_beat) ? send_count >= 3'd2 : (!loaded && send_count != '0);
   assign load_beat = candidate_valid && !candidate.discard;
 
-  always_comb
-    case (beat_qm)
-      4'd6: next_offset = beat_offset >= 4'd4 ? beat_offset - 4'd4 : beat_offset + 4'd2;
-      4'd10: next_offset = beat_offset >= 4'd2 ? beat_offset - 4'd2 : beat_offset + 4'd8;
-      default: next_offset = '0;
-    endcase
+  // The next beat's need of each row: the group's bits up to and including that beat, or
+  // all that is left of the row in the job's last group.
+  logic [COMBO_W-1:0] next_first_combo;
+  logic [2:0] next_index;
+  logic [E_W-1:0] next_left;
+  logic [QM_W-1:0] next_qm;
+  logic [ROW_COUNT-1:0][7:0] next_through;
+
+  assign next_qm = candidate.qm;
+
+  always_comb begin
+    if (load_beat) begin
+      next_first_combo = COMBO_W'(next_qm == 4'd1 ? 0 : next_qm == 4'd2 ? 1 : next_qm == 4'd4 ? 2 :
+                                  next_qm == 4'd6 ? 4 : next_qm == 4'd8 ? 7 : 11);
+      next_index = '0;
+      next_left = candidate.bits;
+    end else if (group_end) begin
+      next_first_combo = beat_first_combo;
+      next_index = '0;
+      next_left = group_left - (beat_word ? E_W'(128) : E_W'(64));
+    end else begin
+      next_first_combo = beat_first_combo;
+      next_index = beat_index + 3'd1;
+      next_left = group_left;
+    end
+  end
+
+  always_comb begin
+    next_through = '0;
+    for (int c = 0; c < COMBOS; c++)
+      if (next_first_combo + COMBO_W'(next_index) == COMBO_W'(c))
+        for (int r = 0; r < ROW_COUNT; r++)
+          next_through[r] = 8'(harq_tx_through_of(c, r));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -533,132 +427,172 @@ module harq_tx_match
   end
 
   always_ff @(posedge clk) begin
+    if (load_beat || fire) begin
+      beat_first_combo <= next_first_combo;
+      beat_index <= next_index;
+      group_left <= next_left;
+      for (int r = 0; r < ROW_COUNT; r++)
+        need[r] <= next_left < E_W'(next_through[r]) ? next_left[7:0] : next_through[r];
+    end
     if (load_beat) begin
       beat_cb <= candidate.cb;
-      beat_qm <= candidate.qm;
-      beat_offset <= '0;
+      beat_group <= next_qm == 4'd4 ? 3'd1 : next_qm == 4'd6 ? 3'd2 : next_qm == 4'd8 ? 3'd3 :
+                    next_qm == 4'd10 ? 3'd4 : 3'd0;
+      beat_word <= next_qm == 4'd1;
+      for (int r = 0; r < ROW_COUNT; r++)
+        beat_rows[r] <= QM_W'(r) < next_qm;
       beats_left <= candidate.beats;
       beat_first <= 1'b1;
-      for (int r = 0; r < ROW_COUNT; r++) begin
-        remaining[r] <= QM_W'(r) < candidate.qm ? candidate.bits : '0;
-        take[r] <= QM_W'(r) < candidate.qm ? 8'(smaller(candidate.bits, share(r, candidate.qm, '0))) : 8'd0;
-      end
+      beat_tail_bits <= candidate.tail_bits;
     end else if (fire) begin
-      beat_offset <= next_offset;
       beats_left <= beats_left - BEATS_W'(1);
       beat_first <= 1'b0;
-      for (int r = 0; r < ROW_COUNT; r++) begin
-        remaining[r] <= remaining[r] - E_W'(take[r]);
-        take[r] <= 8'(smaller(remaining[r] - E_W'(take[r]), share(r, beat_qm, next_offset)));
-      end
     end
   end
 
-  // RING COUNTERS
-  // Space is reserved when a chunk is selected and returned when a beat fires; bits
-  // count as present from the cycle after they are written.
-  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_count
-    localparam int X = r % 2;
-    localparam logic [9:0] MASK = 10'(128 * lines_of(r) - 1);
-    logic [7:0] reserve;
-    logic [7:0] arrive;
-    logic [7:0] leave;
+  // EXTRACTION
+  // A run and a beat both reach the row stores one cycle after the cycle that decides them,
+  // so the fills count every decided run and group shift, and a run decided in the cycle of
+  // a shift lands at positions counted after that shift.
+  logic [FILL_W-1:0] row_fill;
+  logic [FILL_W-1:0] job_base;
+  logic [FILL_W-1:0] run_base;
+  logic [FILL_W-1:0] group_bits;
+  logic [FILL_W-1:0] run_end;
+  logic room;
+  logic [6:0] rotation;
+  logic [255:0] doubled;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] rotated;                  // the high half is the rotated word
+  /* verilator lint_on UNUSEDSIGNAL */
 
-    assign reserve = select_valid[X] && select_row[X] == ROW_W_IDX'(r) ? chunk_len[r] : 8'd0;
-    assign arrive = land_valid[X] && land_row[X] == ROW_W_IDX'(r) ? land_len[X] : 8'd0;
-    assign leave = fire ? take[r] : 8'd0;
+  assign row_fill = fill[head_row];
+  assign job_base = fill[0] + FILL_W'(pad_current);
+  assign run_base = head_first ? job_base : row_fill;
+  assign group_bits = beat_word ? FILL_W'(128) : FILL_W'(64);
+  assign run_end = run_base + FILL_W'(head_len);
+  assign room = $signed(run_end) <= $signed(FILL_W'(STORE_W) + (shift ? group_bits : '0));
+  assign extract = head_valid && head_filled && room;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        reserved[r] <= '0;
-        present[r] <= '0;
-        write_pos[r] <= '0;
-      end else begin
-        reserved[r] <= reserved[r] + 11'(reserve) - 11'(leave);
-        present[r] <= present[r] + 11'(arrive) - 11'(leave);
-        write_pos[r] <= (write_pos[r] + 10'(reserve)) & MASK;
-      end
-    end
-  end
+  // Bit lo of the word goes to the store offset of the run's start, modulo 128.
+  assign rotation = run_base[6:0] - head_lo;
+  assign doubled = {head_data, head_data};
+  assign rotated = doubled << rotation;
 
-  // RINGS
-  logic [ROW_COUNT-1:0][9:0] read_pos;
-  logic [FLAT_W-1:0] row_bits_flat;
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_fill
+    logic [FILL_W-1:0] start;
+    logic [FILL_W-1:0] after;
 
-  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_ring
-    localparam int X = r % 2;
-    localparam int POS_BITS = 7 + $clog2(lines_of(r));
-    localparam logic [9:0] MASK = 10'(128 * lines_of(r) - 1);
+    assign start = extract && head_first ? job_base : fill[r];
+    assign after = start - (shift ? group_bits : '0) + (extract && head_row == ROW_INDEX_W'(r) ? FILL_W'(head_len) : '0);
 
+    // Rows that no job uses sink with every group, so they stop at -128; row 0 goes at
+    // most one group below zero, after a job's last beat.
     always_ff @(posedge clk) begin
       if (!rst_n)
-        read_pos[r] <= '0;
-      else if (fire)
-        read_pos[r] <= (read_pos[r] + 10'(take[r])) & MASK;
+        fill[r] <= '0;
+      else
+        fill[r] <= $signed(after) < -128 ? -FILL_W'(128) : after;
     end
+  end
 
-    harq_tx_ring #(
-      .LINES(lines_of(r)),
-      .TAKE(take_of(r))
-    ) u_ring (
+  // LANDING
+  logic land_valid;
+  logic [ROW_INDEX_W-1:0] land_row;
+  logic [7:0] land_pos;
+  logic [8:0] land_end;
+  logic land_half;
+  logic [WORD_W-1:0] land_data;
+  logic [WORD_W-1:0] land_word;
+  logic [255:0] land_mask;
+  logic store_shift;
+  logic store_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+      store_shift <= 1'b0;
+    end else begin
+      land_valid <= extract;
+      store_shift <= shift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (extract) begin
+      land_row <= head_row;
+      land_pos <= 8'(run_base - (shift ? group_bits : '0));
+      land_end <= 9'(run_end - (shift ? group_bits : '0));
+      land_half <= shift && !beat_word;
+      land_data <= rotated[255:128];
+    end
+    if (shift)
+      store_word <= beat_word;
+  end
+
+  // A run placed in the cycle of a 64-bit group shift lands 64 positions lower than its rotation.
+  assign land_word = land_half ? {land_data[63:0], land_data[127:64]} : land_data;
+
+  always_comb
+    for (int k = 0; k < 256; k++)
+      land_mask[k] = 9'(k) >= {1'b0, land_pos} && 9'(k) < land_end;
+
+  // ROW STORES
+  logic [VIEW_W-1:0] view;
+
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_row
+    localparam int VIEW = r == 0 ? 128 : 64;
+    localparam int BASE = r == 0 ? 0 : 128 + 64 * (r - 1);
+
+    harq_tx_row #(
+      .WIDTH(STORE_W),
+      .VIEW(VIEW)
+    ) u_row (
       .clk,
-      .write(land_valid[X] && land_row[X] == ROW_W_IDX'(r)),
-      .write_line(land_pos[X][POS_BITS-1:7]),
-      .first_mask(land_first[X]),
-      .second_mask(land_second[X]),
-      .write_data(land_data[X]),
-      .read(fire),
-      .read_pos(read_pos[r][POS_BITS-1:0]),
-      .read_take(take[r]),
-      .bits(row_bits_flat[base_of(r) +: take_of(r)])
+      .write(land_valid && land_row == ROW_INDEX_W'(r)),
+      .mask(land_mask),
+      .data(land_word),
+      .shift(store_shift),
+      .shift_word(store_word),
+      .bits(view[BASE +: VIEW])
     );
   end
 
   // BEAT PIPELINE
-  logic read_valid;
-  logic read_last;
-  logic [USER_W-1:0] read_user;
-  logic [COMBO_W-1:0] read_combo;
   logic place_valid;
   logic place_last;
   logic [USER_W-1:0] place_user;
   logic [COMBO_W-1:0] place_combo;
+  logic [6:0] place_tail_bits;
   logic [WORD_W-1:0] placed;
+  logic [WORD_W-1:0] beat_mask;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
+    if (!rst_n)
       place_valid <= 1'b0;
-    end else begin
-      read_valid <= fire;
-      place_valid <= read_valid;
-    end
+    else
+      place_valid <= fire;
   end
 
   always_ff @(posedge clk) begin
     if (fire) begin
-      read_last <= last_beat;
-      read_user <= {beat_cb, beat_first};
-      read_combo <= combo_of(beat_qm, beat_offset[QM_W-1:1]);
-    end
-    if (read_valid) begin
-      place_last <= read_last;
-      place_user <= read_user;
-      place_combo <= read_combo;
+      place_last <= last_beat;
+      place_user <= {beat_cb, beat_first};
+      place_combo <= beat_first_combo + COMBO_W'(beat_index);
+      place_tail_bits <= last_beat ? beat_tail_bits : '0;
     end
   end
 
-  harq_tx_interleave #(
-    .ROWS(ROW_COUNT),
-    .FLAT_W(FLAT_W),
-    .COMBOS(COMBOS),
-    .ROW_BASE('{base_of(0), base_of(1), base_of(2), base_of(3), base_of(4),
-                base_of(5), base_of(6), base_of(7), base_of(8), base_of(9)})
-  ) u_interleave (
+  harq_tx_interleave u_interleave (
     .combo(place_combo),
-    .rows(row_bits_flat),
+    .rows(view),
     .beat(placed)
   );
+
+  // Bits past E in the last beat are 0.
+  always_comb
+    for (int j = 0; j < 128; j++)
+      beat_mask[j] = place_tail_bits == '0 || 7'(j) < place_tail_bits;
 
   // OUTPUT
   // Beats are fired only against free tokens, so the queue never overflows and the
@@ -672,7 +606,7 @@ module harq_tx_match
     .clk,
     .rst_n,
     .push(place_valid),
-    .push_data({place_last, place_user, placed}),
+    .push_data({place_last, place_user, placed & beat_mask}),
     .pop(mod_tvalid && mod_tready),
     .head_valid(mod_tvalid),
     .head({mod_tlast, mod_tuser, mod_tdata}),
@@ -693,5 +627,11 @@ module harq_tx_match
 
   // Tokens bound the queue; a push into a full queue would lose a beat.
   assert property (@(posedge clk) disable iff (!rst_n) !(place_valid && out_full && !accept));
+
+  // The pad queue holds one entry a job in the send queue, so it never fills.
+  assert property (@(posedge clk) disable iff (!rst_n) !(load_rows && pad_full));
+
+  // A job's first run finds its padding queued.
+  assert property (@(posedge clk) disable iff (!rst_n) !(extract && head_first && !pad_valid));
 
 endmodule

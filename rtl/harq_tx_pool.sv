@@ -1,105 +1,95 @@
-// Shared read buffers of the rate matcher, one partition per slice, with tag allocation.
+// Read buffers of the rate matcher, allocated and freed in issue order, with each run's record.
 module harq_tx_pool
   import harq_pkg::*;
 #(
-  parameter int ENTRIES = 12,             // entries per slice, at most 16
-  parameter int READERS = 2
+  parameter int ENTRIES = 28,
+  parameter int META_W = 20,
+  localparam int INDEX_W = $clog2(ENTRIES)
 ) (
   input logic clk,
   input logic rst_n,
 
   // ALLOCATION
-  input logic [SLICES-1:0] allocate,
-  output logic [SLICES-1:0] free,
-  output logic [SLICES-1:0][3:0] free_index,
+  input logic allocate,
+  input logic [META_W-1:0] allocate_meta,
+  output logic space,
+  output logic [INDEX_W-1:0] tail,
 
   // RESPONSES
   input logic [SLICES-1:0] rsp_valid,
   input logic [SLICES-1:0][TAG_W-1:0] rsp_tag,
   input logic [SLICES-1:0][WORD_W-1:0] rsp_data,
-  output logic [2**TAG_W-1:0] filled,      // by tag {slice, index}
 
-  // READS, EACH FREEING ITS ENTRY
-  input logic [READERS-1:0] read,
-  input logic [READERS-1:0][TAG_W-1:0] read_tag,
-  output logic [READERS-1:0][WORD_W-1:0] read_data
+  // OLDEST ENTRY
+  input logic release_head,
+  output logic head_valid,
+  output logic head_filled,
+  output logic [META_W-1:0] head_meta,
+  output logic [WORD_W-1:0] head_data
 );
 
-  logic [SLICES-1:0] landed;
-  logic [SLICES-1:0][3:0] landed_index;
-  logic [SLICES-1:0][WORD_W-1:0] landed_data;
-  logic [SLICES-1:0][ENTRIES-1:0] busy;
-  logic [SLICES-1:0][ENTRIES-1:0] ready_data;
-  logic [SLICES-1:0][ENTRIES-1:0][WORD_W-1:0] data;
+  logic [INDEX_W:0] count;
+  logic [ENTRIES-1:0] head;               // one-hot
+  logic [ENTRIES-1:0] filled;
+  logic [ENTRIES-1:0][WORD_W-1:0] data;
+  logic [ENTRIES-1:0][META_W-1:0] meta;   // oldest first
 
-  // RESPONSE REGISTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      landed <= '0;
-    else
-      landed <= rsp_valid;
-  end
+  assign space = count != (INDEX_W + 1)'(ENTRIES);
+  assign head_valid = count != '0;
+  assign head_filled = |(head & filled);
+  assign head_meta = meta[0];
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++)
-      if (rsp_valid[s]) begin
-        landed_index[s] <= rsp_tag[s][3:0];
-        landed_data[s] <= rsp_data[s];
-      end
-  end
-
-  // FIRST FREE ENTRY
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      free[s] = 1'b0;
-      free_index[s] = '0;
-      for (int i = ENTRIES - 1; i >= 0; i--)
-        if (!busy[s][i]) begin
-          free[s] = 1'b1;
-          free_index[s] = 4'(i);
-        end
-    end
-  end
-
-  // ENTRY STATE
+  // ORDER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= '0;
-      ready_data <= '0;
+      count <= '0;
+      tail <= '0;
+      head <= ENTRIES'(1);
     end else begin
-      for (int s = 0; s < SLICES; s++)
-        for (int i = 0; i < ENTRIES; i++) begin
-          if (allocate[s] && free_index[s] == 4'(i)) begin
-            busy[s][i] <= 1'b1;
-            ready_data[s][i] <= 1'b0;
-          end else begin
-            for (int r = 0; r < READERS; r++)
-              if (read[r] && read_tag[r] == TAG_W'(16 * s + i))
-                busy[s][i] <= 1'b0;
-            if (landed[s] && landed_index[s] == 4'(i))
-              ready_data[s][i] <= 1'b1;
-          end
-        end
+      count <= count + (INDEX_W + 1)'(allocate) - (INDEX_W + 1)'(release_head);
+      if (allocate)
+        tail <= tail == INDEX_W'(ENTRIES - 1) ? '0 : tail + INDEX_W'(1);
+      if (release_head)
+        head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
+    end
+  end
+
+  // RECORDS
+  // The records shift towards entry 0 as the oldest leaves, so the oldest needs no read mux.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++)
+      if (allocate && (INDEX_W + 1)'(e) == count - (INDEX_W + 1)'(release_head))
+        meta[e] <= allocate_meta;
+      else if (release_head && e < ENTRIES - 1)
+        meta[e] <= meta[e + 1];
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (release_head && head[e])
+          filled[e] <= 1'b0;
+        for (int s = 0; s < SLICES; s++)
+          if (rsp_valid[s] && rsp_tag[s] == TAG_W'(e))
+            filled[e] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++)
-      for (int i = 0; i < ENTRIES; i++)
-        if (landed[s] && landed_index[s] == 4'(i))
-          data[s][i] <= landed_data[s];
+    for (int e = 0; e < ENTRIES; e++)
+      for (int s = 0; s < SLICES; s++)
+        if (rsp_valid[s] && rsp_tag[s] == TAG_W'(e))
+          data[e] <= rsp_data[s];
   end
 
   always_comb begin
-    filled = '0;
-    for (int s = 0; s < SLICES; s++)
-      for (int i = 0; i < ENTRIES; i++)
-        filled[16 * s + i] = ready_data[s][i];
+    head_data = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      head_data = head_data | (head[e] ? data[e] : '0);
   end
-
-  // READ PORTS
-  always_comb
-    for (int r = 0; r < READERS; r++)
-      read_data[r] = data[read_tag[r][5:4]][read_tag[r][3:0]];
 
 endmodule

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=build/tx
 mkdir -p $out
 common="rtl/harq_pkg.sv"
-match="rtl/harq_tx_queue.sv rtl/harq_tx_cursor.sv rtl/harq_tx_divide.sv rtl/harq_tx_pool.sv rtl/harq_tx_ring.sv rtl/harq_tx_interleave.sv rtl/harq_tx_match.sv"
+match="rtl/harq_tx_pkg.sv rtl/harq_tx_queue.sv rtl/harq_tx_cursor.sv rtl/harq_tx_divide.sv rtl/harq_tx_pool.sv rtl/harq_tx_row.sv rtl/harq_tx_interleave.sv rtl/harq_tx_match.sv"
 
 verilator --lint-only -Wall -Wno-UNUSEDPARAM $common rtl/harq_tx_write.sv --top-module harq_tx_write
 verilator --lint-only -Wall -Wno-UNUSEDPARAM $common $match --top-module harq_tx_match
