@@ -139,8 +139,11 @@ these hold, and is otherwise rejected (see Errors):
 
 - Zc is one of the lifting sizes of TS 38.212 table 5.3.2-1, and ``64 <= fs``.
 - ``fe + 64 <= Ncb <= 66 Zc`` (BG1) or ``50 Zc`` (BG2).
-- The codeblock's rows fit: ``base + rows <= 256``, with ``rows = ceil(Ncb / 1024)``
-  for receive and ``ceil(Ncb / 4096)`` for transmit.
+- The codeblock's rows fit: ``base + rows <= 256``, with ``rows = ceil(W/32)`` and W the
+  codeblock's number of words (see Spill and fill links).
+
+A receive codeblock keeps only its ``L = Ncb - F`` non-filler values. They are numbered by
+their *index* ``u``, which is the position for ``p < fs`` and ``p - F`` for ``p >= fe``.
 
 ``COMBINE`` and ``TRANSMIT`` are valid when the codeblock is open in the matching direction,
 Qm is 1, 2, 4, 6, 8 or 10, and E is a non-zero multiple of Qm below 2^18.
@@ -278,13 +281,13 @@ the other side's on ``peer_up``.
 - When both are up, the receiver grants its full depth, one credit a cycle. Our fill
   receiver's depth is ``FILL_DEPTH`` (at most 16 beats).
 - Every transfer starts with a header beat: ``[7:0]`` codeblock, ``[8]`` dir, ``[31:16]``
-  number of data words W, ``[47:32]`` delivery length (furthest position plus one, 0 for a
-  transmit codeblock). Data beat ``j`` carries word ``2j`` in ``[127:0]`` and word
-  ``2j+1`` in ``[255:128]``. W is ``ceil(Ncb/32)`` (receive) or ``ceil(Ncb/128)``
-  (transmit), so a transfer has ``1 + ceil(W/2)`` beats, and for odd W the upper half of the last beat is 0. Stored word ``i``
-  holds positions
-  ``32i`` to ``32i+31`` as 4-bit values (position ``32i+m`` in bits ``[4m+3:4m]``) or
-  positions ``128i`` to ``128i+127`` as bits.
+  number of data words W, ``[47:32]`` delivery length (the number of values delivered, 0
+  for a transmit codeblock). Data beat ``j`` carries word ``2j`` in ``[127:0]`` and word
+  ``2j+1`` in ``[255:128]``. W is ``ceil(L/32)`` (receive) or ``ceil(Ncb/128)``
+  (transmit), so a transfer has ``1 + ceil(W/2)`` beats, and for odd W the upper half of the
+  last beat is 0. A receive word ``i`` holds the values of indices ``32i`` to ``32i+31``
+  (index ``32i+m`` in bits ``[4m+3:4m]``, 0 past L), and a transmit word ``i`` holds positions
+  ``128i`` to ``128i+127`` as bits.
 - ``SPILL`` sends the codeblock's header and words. If the link goes down during it, the
   ``SPILL`` starts again from its header once the link is up.
 - ``FILL`` takes one transfer from the fill link into the (open) codeblock's rows and sets its

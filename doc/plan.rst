@@ -44,8 +44,13 @@ The slice is hardened once and placed four times. ``BANKS`` is 8 (the accepted r
 Store
 -----
 
-- A word is 32 soft values of 4 bits (position ``32i+m`` in bits ``[4m+3:4m]`` of word i)
-  or 128 coded bits (position ``128i+j`` in bit j).
+- A receive word is 32 soft values of 4 bits and a transmit word 128 coded bits. A receive
+  codeblock stores only its ``L = Ncb - F`` non-filler values, by index ``u`` (the position
+  with the fillers taken out), so index ``32i+m`` is bits ``[4m+3:4m]`` of word i. A
+  transmit codeblock stores every position, fillers included, with position ``128i+j`` in
+  bit j of word i. Because the receive store holds no fillers, the dematcher's cursors meet
+  no filler jump, only the wrap from ``L - 1`` to 0, and delivery is a plain read of words
+  0 onward.
 - Word i of a codeblock lies in global bank ``g = i mod 32``, which is slice ``i[1:0]`` and
   bank ``i[4:2]`` of that slice, at row ``base + floor(i/32)``. Sequential access visits
   the slices in turn, and a codeblock owns the same rows in every bank.
@@ -69,7 +74,10 @@ Descriptor unit (``harq_desc``)
   and while the context table is being initialised after a reset.
 
   The row start of row ``i`` is k0 advanced by ``i E/Qm`` non-filler positions, wrapping at
-  Ncb. The unit computes one row start a few cycles after the last, so a descriptor takes
+  Ncb. For an rx job it is given as an index, ``(u0 + i E/Qm) mod L`` with u0 the index of
+  the first non-filler position from k0, the job's ``ncb`` field carries L, ``fs`` and
+  ``fe`` are both L (no fillers in index space), and the delivery length counts values.
+  A tx job gives positions. The unit computes one row start a few cycles after the last, so a descriptor takes
   some tens of cycles. It works ahead on the next descriptor while the engines run, so a
   ``COMBINE`` or ``TRANSMIT`` with E of at least 4,096 follows the previous one with no idle
   beat on its stream.
@@ -101,18 +109,18 @@ Rate dematcher (``harq_rx_dematch``)
   Takes an rx job and its demapper packet and turns it into combine requests, one per word
   touched, on four per-slice channels. Each beat is split into its Qm interleaver rows
   (row ``r`` takes LLRs ``n`` with ``n mod Qm = r``, so 64/Qm of them rounded up or down
-  for Qm 6 and 10). Each row has a cursor that places its LLRs at consecutive non-filler
-  positions from its row start, wrapping at Ncb, saturated to 5 bits, and collects the
-  addends of the word it is in. A word is closed when the cursor leaves it, at a filler
-  jump, at the wrap and at the end of the packet, and becomes a combine request: slice-local
+  for Qm 6 and 10). Each row has a cursor that places its LLRs at consecutive indices from
+  its row start, wrapping from L - 1 to 0, saturated to 5 bits, and collects the addends of
+  the word it is in. A word is closed when the cursor leaves it, at the wrap and at the end
+  of the packet, and becomes a combine request: slice-local
   address, slot, and 32 addends of 5 bits (lane m in bits ``[5m+4:5m]``, 0 for lanes that no
   LLR reached).
 
   Requests to one slice keep the order of ``doc/interface.rst`` (Combining). When E exceeds
   Ncb - F (positions repeat) the dematcher issues requests in that order even if it must
   stall the demapper. Otherwise requests to different words may be issued in any order.
-  At the end of a packet it passes a delivery job (the rx job's cb, slot, base row, fs,
-  fe, delivery length, and the number of requests issued to each slice) to the delivery
+  At the end of a packet it passes a delivery job (the rx job's cb, slot, base row,
+  delivery length, and the number of requests issued to each slice) to the delivery
   engine. The stream checks of ``doc/interface.rst`` (Errors) are made here.
 
   The demapper stream is accepted at one beat a cycle while rx jobs are waiting. The
@@ -122,9 +130,10 @@ Rate dematcher (``harq_rx_dematch``)
 Delivery engine (``harq_rx_deliver``)
   Holds up to four delivery jobs (one a slot). A job starts when each slice's write-back
   count for its slot (from ``done_cmb``) has reached the number issued. It then reads words
-  0 up to the one that holds the last delivered position, two words a cycle over the slices'
-  ``rd_`` ports, drops the filler positions, packs the rest to 64 LLRs a beat, sign-extends
-  them to 6 bits and sends the decoder packet. Reads carry a tag that names a slot of the
+  0 up to ``ceil(length/32) - 1`` in order, two words a cycle over the slices' ``rd_``
+  ports, sign-extends the values to 6 bits and sends them as the decoder packet, 64 a beat,
+  with the lanes past the length at 0. No packing is needed, since the store holds no
+  fillers. Reads carry a tag that names a slot of the
   engine's reorder buffer, and a read is issued only with a free slot, since responses
   have no ready. When the last beat is sent it pulses done with the slot, and the slot's
   counts are cleared.

@@ -82,8 +82,10 @@ class Codeblock:
 
     @property
     def words(self):
-        per_word = VALUES_PER_WORD if self.direction == RECEIVE else BITS_PER_WORD
-        return ceil_div(self.ncb, per_word)
+        # A receive codeblock stores only its non-filler values, in index order.
+        if self.direction == RECEIVE:
+            return ceil_div(self.nonfiller, VALUES_PER_WORD)
+        return ceil_div(self.ncb, BITS_PER_WORD)
 
     @property
     def rows(self):
@@ -158,8 +160,9 @@ def output_positions(codeblock, rv, e, qm):
 def combine_order(codeblock, rv, e, qm, available):
     """(n, position) pairs of one COMBINE in the order the store adds them.
 
-    A row's run of LLRs in one word ends where the row's next LLR lies in another word or
-    after a filler jump or the wrap, and is added in the beat of its last LLR. A row's last
+    A receive word holds 32 consecutive non-filler values, so a row's run of LLRs in one word
+    ends where the row's next LLR lies in another word or after the wrap, and is added in the
+    beat of its last LLR. A row's last
     run, and every run cut off by a short packet, is added in the packet's last beat. Runs
     added in one beat go in row order.
     """
@@ -177,8 +180,9 @@ def combine_order(codeblock, rv, e, qm, available):
             run.append((n, position))
             if j + 1 == per_row:
                 continue
-            following = selected[row * per_row + j + 1]
-            if following == position + 1 and following // VALUES_PER_WORD == position // VALUES_PER_WORD:
+            index = codeblock.index(position)
+            following = codeblock.index(selected[row * per_row + j + 1])
+            if following == index + 1 and following // VALUES_PER_WORD == index // VALUES_PER_WORD:
                 continue
             runs.append((n // LLRS_PER_BEAT, row, run))
             run = []
@@ -389,8 +393,8 @@ class HarqModel:
 
     # Word i lies at cell (base + i div 32) * 32 + i mod 32 = base * 32 + i, so a codeblock's
     # positions are consecutive nibbles from its base row.
-    def soft_value(self, codeblock, position):
-        return signed(self.values[codeblock.base * BANKS * VALUES_PER_WORD + position], 4)
+    def soft_value(self, codeblock, index):
+        return signed(self.values[codeblock.base * BANKS * VALUES_PER_WORD + index], 4)
 
     def coded_bit(self, codeblock, position):
         nibble = self.values[codeblock.base * BANKS * VALUES_PER_WORD + position // 4]
@@ -456,12 +460,12 @@ class HarqModel:
                     origin = codeblock.base * BANKS * VALUES_PER_WORD
                     for n, position in combine_order(codeblock, rv, e, qm, available):
                         addend = saturate(llrs[n], -16, 15)
-                        cell = origin + position
+                        cell = origin + codeblock.index(position)
                         total = saturate(signed(self.values[cell], 4) + addend, -8, 7)
                         self.values[cell] = total & 0xF
                     # The block moves the delivery length at dispatch, from the descriptor's E.
                     reached = max(output_positions(codeblock, rv, e, qm))
-                    context.furthest = max(context.furthest, reached)
+                    context.furthest = max(context.furthest, codeblock.index(reached))
                     delivered = self._deliver(cb, context)
                     outcome.dec.extend(delivered)
                     entry["out_beats"] = len(delivered)
@@ -548,8 +552,7 @@ class HarqModel:
     def _deliver(self, cb, context):
         codeblock = context.codeblock
         self._require_written(codeblock.base, range(context.furthest // VALUES_PER_WORD + 1))
-        values = [self.soft_value(codeblock, p) for p in range(context.furthest + 1)
-                  if not codeblock.is_filler(p)]
+        values = [self.soft_value(codeblock, index) for index in range(context.furthest + 1)]
         return pack_llrs(values, cb)
 
     def _spill(self, cb, context):

@@ -132,14 +132,19 @@ class Case:
         return self.issue(ref.encode_plain(ref.RELEASE, cb))
 
     def transfer(self, cb, codeblock, delivery):
-        """A fill transfer made up here: random values at non-filler positions, 0 elsewhere."""
+        """A fill transfer made up here: random values up to the codeblock's length, 0 past it.
+
+        A receive word holds 32 non-filler values in index order, a transmit word 128 bits.
+        """
         words = codeblock.words
+        receive = codeblock.direction == ref.RECEIVE
+        length = codeblock.nonfiller if receive else codeblock.ncb
         data = []
         for index in range(words):
             word = 0
             for m in range(32):
-                position = 32 * index + m
-                if position < codeblock.ncb and not codeblock.is_filler(position):
+                first = 32 * index + m if receive else 128 * index + 4 * m
+                if first < length:
                     word |= self.rng.randrange(16) << (4 * m)
             data.append(word)
         data.append(0)

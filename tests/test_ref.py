@@ -206,7 +206,7 @@ def test_delivery_first_transmission_is_e():
     values = [rng.randrange(-32, 32) for _ in range(9984)]
     model, outcome = run_combines(FULL_BG1, 0, [(0, 9984, 8, values)])
     assert len(outcome.dec) == 156
-    assert model.contexts[0].furthest == 10431
+    assert model.contexts[0].furthest == 9983
     delivered = ref.unpack_llrs(outcome.dec, 9984)
     positions = ref.output_positions(FULL_BG1, 0, 9984, 8)
     by_position = {p: ref.saturate(ref.saturate(v, -16, 15), -8, 7) for p, v in zip(positions, values)}
@@ -221,7 +221,8 @@ def test_delivery_prefix_grows_and_wraps():
     sizes = [entry.get("out_beats") for entry in outcome.log[1:]]
     # RV2 ends at e 12672 + 9983 - 448 fillers before it, so position 22655
     assert sizes == [156, ref.ceil_div(22656 - 448, 64), ref.ceil_div(25344 - 448, 64)]
-    assert model.contexts[0].furthest == 25343
+    # Receive values are stored in index order, so the wrap takes the index to Ncb - F - 1
+    assert model.contexts[0].furthest == 25343 - 448
 
 
 def test_delivery_beats_format():
@@ -251,7 +252,7 @@ def test_stream_checks():
     assert outcome.error == ref.DM_CB | ref.DM_LEN
     assert [entry.get("in_beats") for entry in outcome.log[1:]] == [2, 1, 2]
     assert outcome.done_count == 4
-    assert model.soft_value(codeblock, 0) == 3 and model.soft_value(codeblock, 167) == 2
+    assert model.soft_value(codeblock, 0) == 3 and model.soft_value(codeblock, codeblock.index(167)) == 2
 
 
 def test_rejected_descriptors_keep_their_packets():
@@ -282,9 +283,9 @@ def test_spill_fill_round_trip():
     values = [rng.randrange(-32, 32) for _ in range(300)]
     model, outcome = run_combines(codeblock, 12, [(0, 300, 6, values)])
     spill = model.run([ref.encode_plain(ref.SPILL, 12)]).spill
-    assert len(spill) == 1 + 13
-    assert spill[0] == 12 | 25 << 16 | (outcome_furthest(model, 12) + 1) << 32
-    assert spill[-1] >> 128 == 0
+    # 760 non-filler values make 24 words, two a beat
+    assert len(spill) == 1 + 12
+    assert spill[0] == 12 | 24 << 16 | (outcome_furthest(model, 12) + 1) << 32
     moved = receive(800, 16, 1, 40, base=100)
     second = ref.HarqModel()
     result = second.run([ref.encode_open(12, moved), ref.encode_plain(ref.FILL, 12),
@@ -360,7 +361,7 @@ def test_check_fails_on_a_changed_case(tmp_path):
 def test_case_files_have_the_stated_widths():
     widths = {"desc": 32, "dm": 99, "enc": 35, "fill": 64, "dec": 99, "mod": 35, "spill": 64,
               "count": 8, "result": 8, "window": 8}
-    for folder in sorted(path for path in CASES.iterdir() if path.is_dir()):
+    for folder in sorted(path for path in CASES.iterdir() if (path / "count.hex").exists()):
         counts = [int(line, 16) for line in (folder / "count.hex").read_text().split()]
         for index, name in enumerate(("desc", "dm", "enc", "fill", "dec", "mod", "spill")):
             lines = (folder / f"{name}.hex").read_text().split()

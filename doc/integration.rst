@@ -1,0 +1,75 @@
+Integration notes
+=================
+
+Burlap-HARQ is delivered as one hardened top, ``harq_top``, which holds four placed copies
+of the hardened slice ``harq_slice``. Chip integration sees only the top's ports, which
+``doc/interface.rst`` specifies. This note lists what the surrounding design must provide.
+
+Clocks
+------
+
+- ``clk`` is the core clock, 689.6 ps (1.45 GHz). Every stream, the descriptor port and both
+  credit links are on it, with the budgets of the specification's limits: demapper 310 ps,
+  decoder 275 ps, encoder 245 ps, modulator 310 ps, descriptors 245 ps, spill and fill
+  345 ps, each for inputs and outputs alike, counted from the mean clock arrival at the
+  block's port registers.
+- ``pclk`` is the APB clock, 10 ns, asynchronous to ``clk``. APB signals have 4 ns each way.
+- In scan shift both clocks run at 100 MHz with ``scan_en`` at 1.
+- Every port is characterised with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+
+Resets
+------
+
+- ``rst_n`` and ``presetn`` may be asserted asynchronously at any time. Each is released
+  inside the block through its own synchronizer, so the release need not be timed.
+- Hold ``rst_n`` low for at least 4 ``clk`` cycles. The descriptor port stays not ready
+  for about 260 cycles after the release while the context table is initialised.
+- A core reset alone loses every codeblock. The scheduler must reopen or refill them.
+- An APB reset alone leaves the core running and its configuration unchanged.
+
+Bring-up
+--------
+
+1. Release ``presetn`` and ``rst_n`` in either order.
+2. Optionally write ``FILL_DEPTH`` before the fill link comes up.
+3. Raise the memory subsystem's ``spill_peer_up`` and ``fill_peer_up``. Each link grants
+   credits once both sides are up; ``STATUS`` shows the links' state.
+4. Wait for ``desc_ready`` and issue descriptors.
+
+The demapper and encoder may be running when the core leaves reset: the block drops beats
+until the first beat of a packet (``tuser[0]``). Downstream, a decoder or modulator packet
+cut by a reset ends without ``tlast``; the next packet starts with ``tuser[0]`` set, so the
+partial one can be discarded.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - side
+     - layer
+     - ports
+   * - west
+     - M4, M6
+     - demapper (M4) and decoder (M6), within the south band's height
+   * - east
+     - M4, M6
+     - encoder and modulator, within the south band's height
+   * - north
+     - M7
+     - spill and fill links
+   * - south
+     - M4, M6
+     - descriptors, APB, clocks, resets, scan
+
+The pin-order files of both levels are in ``flow/``; a revision that changes the outline keeps
+the west, east and south pins' coordinates and the north pins' order.
+
+Power
+-----
+
+The top carries power on M8 and M9 over the whole die. The specification's static IR-drop
+limit of 3% is shared as 1.5% within the slices and 1.5% at the top, with each SRAM assumed
+to draw 3.5 mW.
