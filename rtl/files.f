@@ -1,4 +1,5 @@
 rtl/harq_pkg.sv
+rtl/harq_tx_pkg.sv
 rtl/harq_sync.sv
 rtl/harq_clock_gate.sv
 rtl/harq_sram_256x128.sv
@@ -13,12 +14,12 @@ rtl/harq_rx_dematch.sv
 rtl/harq_rx_walk.sv
 rtl/harq_rx_deliver.sv
 rtl/harq_tx_write.sv
-rtl/harq_tx_cursor.sv
 rtl/harq_tx_queue.sv
-rtl/harq_tx_ring.sv
+rtl/harq_tx_cursor.sv
 rtl/harq_tx_divide.sv
-rtl/harq_tx_interleave.sv
 rtl/harq_tx_pool.sv
+rtl/harq_tx_row.sv
+rtl/harq_tx_interleave.sv
 rtl/harq_tx_match.sv
 rtl/harq_link.sv
 rtl/harq_apb.sv
