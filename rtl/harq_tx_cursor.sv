@@ -9,6 +9,8 @@ module harq_tx_cursor
   input logic load,
   input logic [POS_W-1:0] load_pos,      // a non-filler position
   input logic load_low,                   // load_pos is below the fillers
+  input logic load_ends,                  // load_pos is in the last word of its segment
+  input logic [7:0] load_word_len,        // bits from load_pos to the end of its word or segment
   input logic [E_W-1:0] load_bits,
   input logic [POS_W-1:0] fe,
   input logic [POS_W-1:0] fs_last,       // fs - 1
@@ -31,31 +33,47 @@ module harq_tx_cursor
   logic [5:0] issued_low;                 // row bits issued, modulo 64
 
   logic [POS_W-1:0] segment_last;
-  logic ends_in_word;
-  logic [7:0] word_len;
+  logic ends_in_word;                     // the segment ends in the current word
+  logic [7:0] word_len;                   // bits from pos to the end of its word or segment
+  logic jump_ends;
+  logic wrap_ends;
+  logic step_ends;
   logic [7:0] issued_end;                 // at most 63 + 128
 
   // RUN AT THE CURRENT POSITION
   assign segment_last = low ? fs_last : ncb_last;
-  assign ends_in_word = segment_last[POS_W-1:7] == pos[POS_W-1:7];
-  assign word_len = ends_in_word ? {1'b0, segment_last[6:0]} - {1'b0, pos[6:0]} + 8'd1
-                                 : 8'd128 - {1'b0, pos[6:0]};
   assign final_run = left[E_W-1:8] == '0 && left[7:0] <= word_len;
   assign len = final_run ? left[7:0] : word_len;
   assign word = pos[14:7];
   assign lo = pos[6:0];
-  assign active = left != '0;
   assign issued_end = {2'b0, issued_low} + len;
+
+  // The segment's end and the word's length are worked out ahead for each next position,
+  // so that the run's length and whether it is the row's last come from registers.
+  assign jump_ends = ncb_last[POS_W-1:7] == fe[POS_W-1:7];
+  assign wrap_ends = fs_last[POS_W-1:7] == '0;
+  assign step_ends = segment_last[POS_W-1:7] == pos[POS_W-1:7] + 8'd1;
 
   always_ff @(posedge clk) begin
     if (load) begin
       pos <= load_pos;
       low <= load_low;
+      ends_in_word <= load_ends;
+      word_len <= load_word_len;
+    end else if (grant && ends_in_word && low) begin
+      pos <= fe;
+      low <= 1'b0;
+      ends_in_word <= jump_ends;
+      word_len <= jump_ends ? {1'b0, ncb_last[6:0]} - {1'b0, fe[6:0]} + 8'd1 : 8'd128 - {1'b0, fe[6:0]};
     end else if (grant && ends_in_word) begin
-      pos <= low ? fe : '0;
-      low <= !low;
+      pos <= '0;
+      low <= 1'b1;
+      ends_in_word <= wrap_ends;
+      word_len <= wrap_ends ? {1'b0, fs_last[6:0]} + 8'd1 : 8'd128;
     end else if (grant) begin
       pos <= {pos[POS_W-1:7] + 8'd1, 7'd0};
+      ends_in_word <= step_ends;
+      word_len <= step_ends ? {1'b0, segment_last[6:0]} + 8'd1 : 8'd128;
     end
   end
 
@@ -64,15 +82,18 @@ module harq_tx_cursor
   // smallest lead issues and one run covers at most two half-words.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      active <= 1'b0;
       left <= '0;
       issued_low <= '0;
       lead <= '0;
     end else if (load) begin
+      active <= load_bits != '0;
       left <= load_bits;
       issued_low <= '0;
       lead <= '0;
     end else begin
       if (grant) begin
+        active <= !final_run;
         left <= left - E_W'(len);
         issued_low <= issued_end[5:0];
       end

@@ -5,7 +5,7 @@ module harq_tx_interleave
 #(
   localparam int VIEW_W = 128 + (MAX_ROWS - 1) * 64
 ) (
-  input logic [COMBO_W-1:0] combo,
+  input logic [COMBOS-1:0] combo,         // one-hot
   input logic [VIEW_W-1:0] rows,          // row 0 bits 0-127, then bits 0-63 of rows 1 to 9
   output logic [127:0] beat
 );
@@ -29,9 +29,8 @@ module harq_tx_interleave
   always_comb begin
     beat = '0;
     for (int c = 0; c < COMBOS; c++)
-      if (combo == COMBO_W'(c))
-        for (int j = 0; j < 128; j++)
-          beat[j] = rows[source(c, j)];
+      for (int j = 0; j < 128; j++)
+        beat[j] = beat[j] || (combo[c] && rows[source(c, j)]);
   end
 
 endmodule

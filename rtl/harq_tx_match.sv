@@ -42,7 +42,7 @@ module harq_tx_match
 
   // Each row store holds two words, so that a row takes its next word at any time while it
   // gives its current one to the beats; one word and a group would give the rows only half
-  // of that time, and at Qm 6 to 10 the one landing port could not keep up.
+  // of that time, and at Qm 4 to 10 the one landing port could not keep up.
   localparam int STORE_W = 256;
 
   // SETUP
@@ -116,16 +116,25 @@ module harq_tx_match
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_cursor
     logic [POS_W-1:0] start;
     logic [POS_W-1:0] row_start;
+    logic start_low;
+    logic [POS_W-1:0] start_segment_last;
+    logic start_ends;
 
     assign row_start = setup_job.row_start[POS_W*r +: POS_W];
     assign start = (row_start >= setup_job.fs && row_start < setup_job.fe) ? setup_job.fe : row_start;
+    assign start_low = start < setup_job.fs;
+    assign start_segment_last = start_low ? setup_job.fs - POS_W'(1) : setup_job.ncb - POS_W'(1);
+    assign start_ends = start_segment_last[POS_W-1:7] == start[POS_W-1:7];
 
     harq_tx_cursor u_cursor (
       .clk,
       .rst_n,
       .load(load_rows),
       .load_pos(start),
-      .load_low(start < setup_job.fs),
+      .load_low(start_low),
+      .load_ends(start_ends),
+      .load_word_len(start_ends ? {1'b0, start_segment_last[6:0]} - {1'b0, start[6:0]} + 8'd1
+                                : 8'd128 - {1'b0, start[6:0]}),
       .load_bits(QM_W'(r) < setup_job.qm ? row_bits : '0),
       .fe(fetch_fe),
       .fs_last(fetch_fs_last),
@@ -141,7 +150,18 @@ module harq_tx_match
     );
   end
 
-  assign fetch_busy = |(active & ~(grant & cursor_final));
+  // With two rows or more active, one stays active after this cycle's run; a single row is
+  // always the one picked, so the job ends when it advances with its final run.
+  logic single_active;
+
+  always_comb begin
+    single_active = 1'b0;
+    for (int r = 0; r < ROW_COUNT; r++)
+      if (active == ROW_COUNT'(1) << r)
+        single_active = 1'b1;
+  end
+
+  assign fetch_busy = |active && !(single_active && advance && |(active & cursor_final));
 
   // RUN ORDER
   // The active row with the smallest lead goes next, the lowest row first, so that no row
@@ -382,40 +402,45 @@ module harq_tx_match
   assign candidate_valid = (fire && last_beat) ? send_count >= 3'd2 : (!loaded && send_count != '0);
   assign load_beat = candidate_valid && !candidate.discard;
 
-  // The next beat's need of each row: the group's bits up to and including that beat, or
-  // all that is left of the row in the job's last group.
-  logic [COMBO_W-1:0] next_first_combo;
-  logic [2:0] next_index;
-  logic [E_W-1:0] next_left;
-  logic [QM_W-1:0] next_qm;
-  logic [ROW_COUNT-1:0][7:0] next_through;
+  // The need of each row for the next beat: the group's bits up to and including that
+  // beat, or all that is left of the row in the job's last group. Both the job's next beat
+  // and a new job's first beat are worked out ahead, so that the fire decision only chooses.
+  typedef logic [ROW_COUNT-1:0][7:0] need_t;
 
-  assign next_qm = candidate.qm;
+  function automatic logic [COMBO_W-1:0] first_combo(logic [QM_W-1:0] qm);
+    case (qm)
+      4'd1: return COMBO_W'(harq_tx_first_of(1));
+      4'd2: return COMBO_W'(harq_tx_first_of(2));
+      4'd4: return COMBO_W'(harq_tx_first_of(4));
+      4'd6: return COMBO_W'(harq_tx_first_of(6));
+      4'd8: return COMBO_W'(harq_tx_first_of(8));
+      default: return COMBO_W'(harq_tx_first_of(10));
+    endcase
+  endfunction
 
-  always_comb begin
-    if (load_beat) begin
-      next_first_combo = COMBO_W'(next_qm == 4'd1 ? 0 : next_qm == 4'd2 ? 1 : next_qm == 4'd4 ? 2 :
-                                  next_qm == 4'd6 ? 4 : next_qm == 4'd8 ? 7 : 11);
-      next_index = '0;
-      next_left = candidate.bits;
-    end else if (group_end) begin
-      next_first_combo = beat_first_combo;
-      next_index = '0;
-      next_left = group_left - (beat_word ? E_W'(128) : E_W'(64));
-    end else begin
-      next_first_combo = beat_first_combo;
-      next_index = beat_index + 3'd1;
-      next_left = group_left;
-    end
-  end
-
-  always_comb begin
-    next_through = '0;
+  function automatic need_t need_of(logic [COMBO_W-1:0] combo, logic [E_W-1:0] left);
+    need_t through = '0;
+    need_t result;
     for (int c = 0; c < COMBOS; c++)
-      if (next_first_combo + COMBO_W'(next_index) == COMBO_W'(c))
+      if (combo == COMBO_W'(c))
         for (int r = 0; r < ROW_COUNT; r++)
-          next_through[r] = 8'(harq_tx_through_of(c, r));
-  end
+          through[r] = 8'(harq_tx_through_of(c, r));
+    for (int r = 0; r < ROW_COUNT; r++)
+      result[r] = left < E_W'(through[r]) ? left[7:0] : through[r];
+    return result;
+  endfunction
+
+  logic [2:0] step_index;
+  logic [E_W-1:0] step_left;
+  need_t step_need;
+  need_t head_need;
+  need_t next_need;
+
+  assign step_index = group_end ? 3'd0 : beat_index + 3'd1;
+  assign step_left = group_end ? group_left - (beat_word ? E_W'(128) : E_W'(64)) : group_left;
+  assign step_need = need_of(beat_first_combo + COMBO_W'(step_index), step_left);
+  assign head_need = need_of(first_combo(head_job.qm), head_job.bits);
+  assign next_need = need_of(first_combo(next_job.qm), next_job.bits);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -427,26 +452,26 @@ module harq_tx_match
   end
 
   always_ff @(posedge clk) begin
-    if (load_beat || fire) begin
-      beat_first_combo <= next_first_combo;
-      beat_index <= next_index;
-      group_left <= next_left;
-      for (int r = 0; r < ROW_COUNT; r++)
-        need[r] <= next_left < E_W'(next_through[r]) ? next_left[7:0] : next_through[r];
-    end
     if (load_beat) begin
       beat_cb <= candidate.cb;
-      beat_group <= next_qm == 4'd4 ? 3'd1 : next_qm == 4'd6 ? 3'd2 : next_qm == 4'd8 ? 3'd3 :
-                    next_qm == 4'd10 ? 3'd4 : 3'd0;
-      beat_word <= next_qm == 4'd1;
+      beat_first_combo <= first_combo(candidate.qm);
+      beat_group <= candidate.qm == 4'd4 ? 3'd1 : candidate.qm == 4'd6 ? 3'd2 : candidate.qm == 4'd8 ? 3'd3 :
+                    candidate.qm == 4'd10 ? 3'd4 : 3'd0;
+      beat_word <= candidate.qm == 4'd1;
       for (int r = 0; r < ROW_COUNT; r++)
-        beat_rows[r] <= QM_W'(r) < next_qm;
+        beat_rows[r] <= QM_W'(r) < candidate.qm;
       beats_left <= candidate.beats;
       beat_first <= 1'b1;
       beat_tail_bits <= candidate.tail_bits;
+      beat_index <= '0;
+      group_left <= candidate.bits;
+      need <= fire ? next_need : head_need;
     end else if (fire) begin
       beats_left <= beats_left - BEATS_W'(1);
       beat_first <= 1'b0;
+      beat_index <= step_index;
+      group_left <= step_left;
+      need <= step_need;
     end
   end
 
@@ -454,90 +479,126 @@ module harq_tx_match
   // A run and a beat both reach the row stores one cycle after the cycle that decides them,
   // so the fills count every decided run and group shift, and a run decided in the cycle of
   // a shift lands at positions counted after that shift.
-  logic [FILL_W-1:0] row_fill;
+  logic [7:0] row_fill;
   logic [FILL_W-1:0] job_base;
-  logic [FILL_W-1:0] run_base;
+  logic [7:0] run_base;                   // a run's fill from the frame, at most 255
   logic [FILL_W-1:0] group_bits;
-  logic [FILL_W-1:0] run_end;
-  logic room;
+  logic room_kept;                        // room for the run without a group shift
+  logic room_shifted;                     // and with one in this cycle
+  logic extract_kept;
+  logic extract_shifted;
   logic [6:0] rotation;
-  logic [255:0] doubled;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [255:0] rotated;                  // the high half is the rotated word
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign row_fill = fill[head_row];
+  // Rows that no job uses sink with every group, so they stop at -128; row 0 goes at
+  // most one group below zero, after a job's last beat.
+  function automatic logic [FILL_W-1:0] floor(logic [FILL_W-1:0] value);
+    return $signed(value) < -128 ? -FILL_W'(128) : value;
+  endfunction
+
+  assign row_fill = fill[head_row][7:0];
   assign job_base = fill[0] + FILL_W'(pad_current);
-  assign run_base = head_first ? job_base : row_fill;
+  assign run_base = head_first ? job_base[7:0] : row_fill;
   assign group_bits = beat_word ? FILL_W'(128) : FILL_W'(64);
-  assign run_end = run_base + FILL_W'(head_len);
-  assign room = $signed(run_end) <= $signed(FILL_W'(STORE_W) + (shift ? group_bits : '0));
-  assign extract = head_valid && head_filled && room;
+  // Each row's room is compared against the head run's length ahead of the row choice.
+  logic [FILL_W-1:0] kept_limit;
+  logic [FILL_W-1:0] shifted_limit;
+  logic [ROW_COUNT-1:0] row_kept;
+  logic [ROW_COUNT-1:0] row_shifted;
 
-  // Bit lo of the word goes to the store offset of the run's start, modulo 128.
-  assign rotation = run_base[6:0] - head_lo;
-  assign doubled = {head_data, head_data};
-  assign rotated = doubled << rotation;
+  assign kept_limit = FILL_W'(STORE_W) - FILL_W'(head_len);
+  assign shifted_limit = kept_limit + group_bits;
 
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_room
+    assign row_kept[r] = $signed(fill[r]) <= $signed(kept_limit);
+    assign row_shifted[r] = $signed(fill[r]) <= $signed(shifted_limit);
+  end
+
+  assign room_kept = head_first ? $signed(job_base) <= $signed(kept_limit) : row_kept[head_row];
+  assign room_shifted = head_first ? $signed(job_base) <= $signed(shifted_limit) : row_shifted[head_row];
+  assign extract_kept = head_valid && head_filled && room_kept;
+  assign extract_shifted = head_valid && head_filled && room_shifted;
+  assign extract = shift ? extract_shifted : extract_kept;
+
+  // Bit lo of the word goes to the ring position of the run's start, modulo 128.
+  assign rotation = {frame[0], 6'd0} + run_base[6:0] - head_lo;
+
+  // The four outcomes of shift and run are worked out ahead, and the fire decision chooses.
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_fill
-    logic [FILL_W-1:0] start;
-    logic [FILL_W-1:0] after;
+    logic [FILL_W-1:0] with_run;
+    logic [FILL_W-1:0] kept;
+    logic [FILL_W-1:0] kept_run;
+    logic [FILL_W-1:0] shifted;
+    logic [FILL_W-1:0] shifted_run;
 
-    assign start = extract && head_first ? job_base : fill[r];
-    assign after = start - (shift ? group_bits : '0) + (extract && head_row == ROW_INDEX_W'(r) ? FILL_W'(head_len) : '0);
+    assign with_run = (head_first ? job_base : fill[r]) + (head_row == ROW_INDEX_W'(r) ? FILL_W'(head_len) : '0);
+    assign kept = fill[r];
+    assign kept_run = with_run;
+    assign shifted = floor(fill[r] - group_bits);
+    assign shifted_run = floor(with_run - group_bits);
 
-    // Rows that no job uses sink with every group, so they stop at -128; row 0 goes at
-    // most one group below zero, after a job's last beat.
     always_ff @(posedge clk) begin
       if (!rst_n)
         fill[r] <= '0;
+      else if (shift)
+        fill[r] <= extract_shifted ? shifted_run : shifted;
       else
-        fill[r] <= $signed(after) < -128 ? -FILL_W'(128) : after;
+        fill[r] <= extract_kept ? kept_run : kept;
     end
   end
 
   // LANDING
+  // The rows are rings of 256 bits, and a beat group starts at a quarter of the ring, so
+  // a group end only moves the frame; a run's ring position is the frame before the shift
+  // of its cycle plus its fill, whatever that shift.
+  logic [1:0] frame;
   logic land_valid;
   logic [ROW_INDEX_W-1:0] land_row;
   logic [7:0] land_pos;
-  logic [8:0] land_end;
-  logic land_half;
   logic [WORD_W-1:0] land_data;
-  logic [WORD_W-1:0] land_word;
+  logic [6:0] land_rotation;
+  logic [255:0] land_doubled;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] land_rotated;             // the high half is the rotated word
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0] land_end;
+  logic [7:0] run_position;               // ring position of the run's first bit
   logic [255:0] land_mask;
-  logic store_shift;
-  logic store_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid <= 1'b0;
-      store_shift <= 1'b0;
+      frame <= '0;
     end else begin
       land_valid <= extract;
-      store_shift <= shift;
+      if (shift)
+        frame <= frame + (beat_word ? 2'd2 : 2'd1);
     end
   end
 
+  assign run_position = {frame, 6'd0} + run_base;
+
+  // Landing registers load every cycle; land_valid says whether they hold a run.
   always_ff @(posedge clk) begin
-    if (extract) begin
-      land_row <= head_row;
-      land_pos <= 8'(run_base - (shift ? group_bits : '0));
-      land_end <= 9'(run_end - (shift ? group_bits : '0));
-      land_half <= shift && !beat_word;
-      land_data <= rotated[255:128];
-    end
-    if (shift)
-      store_word <= beat_word;
+    land_row <= head_row;
+    land_pos <= run_position;
+    land_end <= {1'b0, run_position} + {1'b0, head_len};
+    land_data <= head_data;
+    land_rotation <= rotation;
   end
 
-  // A run placed in the cycle of a 64-bit group shift lands 64 positions lower than its rotation.
-  assign land_word = land_half ? {land_data[63:0], land_data[127:64]} : land_data;
+  // The word is rotated in the landing cycle, from registers, to keep the pool's read mux
+  // and the rotator apart.
+  assign land_doubled = {land_data, land_data};
+  assign land_rotated = land_doubled << land_rotation;
 
+  // The run may wrap from position 255 to 0.
   always_comb
     for (int k = 0; k < 256; k++)
-      land_mask[k] = 9'(k) >= {1'b0, land_pos} && 9'(k) < land_end;
+      land_mask[k] = land_end[8] ? 8'(k) >= land_pos || 8'(k) < land_end[7:0]
+                                 : 8'(k) >= land_pos && 8'(k) < land_end[7:0];
 
   // ROW STORES
+  logic [ROW_COUNT-1:0][3:0] place_frame; // one-hot, a copy for each row
   logic [VIEW_W-1:0] view;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_row
@@ -545,15 +606,13 @@ module harq_tx_match
     localparam int BASE = r == 0 ? 0 : 128 + 64 * (r - 1);
 
     harq_tx_row #(
-      .WIDTH(STORE_W),
       .VIEW(VIEW)
     ) u_row (
       .clk,
       .write(land_valid && land_row == ROW_INDEX_W'(r)),
       .mask(land_mask),
-      .data(land_word),
-      .shift(store_shift),
-      .shift_word(store_word),
+      .data(land_rotated[255:128]),
+      .frame(place_frame[r]),
       .bits(view[BASE +: VIEW])
     );
   end
@@ -562,7 +621,7 @@ module harq_tx_match
   logic place_valid;
   logic place_last;
   logic [USER_W-1:0] place_user;
-  logic [COMBO_W-1:0] place_combo;
+  logic [COMBOS-1:0] place_combo;         // one-hot
   logic [6:0] place_tail_bits;
   logic [WORD_W-1:0] placed;
   logic [WORD_W-1:0] beat_mask;
@@ -574,13 +633,14 @@ module harq_tx_match
       place_valid <= fire;
   end
 
+  // Place registers load every cycle; place_valid says whether they hold a beat.
   always_ff @(posedge clk) begin
-    if (fire) begin
-      place_last <= last_beat;
-      place_user <= {beat_cb, beat_first};
-      place_combo <= beat_first_combo + COMBO_W'(beat_index);
-      place_tail_bits <= last_beat ? beat_tail_bits : '0;
-    end
+    place_last <= last_beat;
+    place_user <= {beat_cb, beat_first};
+    place_combo <= COMBOS'(1) << (beat_first_combo + COMBO_W'(beat_index));
+    for (int r = 0; r < ROW_COUNT; r++)
+      place_frame[r] <= 4'(1) << frame;
+    place_tail_bits <= last_beat ? beat_tail_bits : '0;
   end
 
   harq_tx_interleave u_interleave (
@@ -595,23 +655,48 @@ module harq_tx_match
       beat_mask[j] = place_tail_bits == '0 || 7'(j) < place_tail_bits;
 
   // OUTPUT
-  // Beats are fired only against free tokens, so the queue never overflows and the
-  // modulator's ready reaches no register but the output stage.
-  logic out_full;
+  // Every placed beat is written into a two-entry buffer, and the output register takes the
+  // oldest beat not yet sent, from the buffer or straight from the push. The choice rests on
+  // registers, so the modulator's ready reaches the output register as its load enable only.
+  localparam int OUT_W = 1 + USER_W + WORD_W;
 
-  harq_tx_queue #(
-    .WIDTH(1 + USER_W + WORD_W),
-    .DEPTH(TOKENS - 1)
-  ) u_output (
-    .clk,
-    .rst_n,
-    .push(place_valid),
-    .push_data({place_last, place_user, placed & beat_mask}),
-    .pop(mod_tvalid && mod_tready),
-    .head_valid(mod_tvalid),
-    .head({mod_tlast, mod_tuser, mod_tdata}),
-    .full(out_full)
-  );
+  logic [1:0][OUT_W-1:0] out_store;
+  logic out_write;                        // buffer entry of the next push
+  logic out_read;                         // buffer entry of the oldest beat behind the output
+  logic [1:0] out_count;                  // beats in the buffer behind the output
+  logic out_load;
+  logic [OUT_W-1:0] out_push;
+  logic [OUT_W-1:0] out_next;
+  logic out_next_valid;
+
+  assign out_push = {place_last, place_user, placed & beat_mask};
+  assign out_next_valid = out_count != '0 || place_valid;
+  assign out_next = out_count != '0 ? out_store[out_read] : out_push;
+  assign out_load = !mod_tvalid || mod_tready;
+
+  always_ff @(posedge clk) begin
+    if (place_valid)
+      out_store[out_write] <= out_push;
+    if (out_load && out_next_valid)
+      {mod_tlast, mod_tuser, mod_tdata} <= out_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mod_tvalid <= 1'b0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+      out_count <= '0;
+    end else begin
+      if (out_load)
+        mod_tvalid <= out_next_valid;
+      if (place_valid)
+        out_write <= !out_write;
+      if (out_load && out_next_valid)
+        out_read <= !out_read;
+      out_count <= out_count + 2'(place_valid) - 2'(out_load && out_next_valid);
+    end
+  end
 
   assign accept = mod_tvalid && mod_tready;
 
@@ -625,8 +710,8 @@ module harq_tx_match
     end
   end
 
-  // Tokens bound the queue; a push into a full queue would lose a beat.
-  assert property (@(posedge clk) disable iff (!rst_n) !(place_valid && out_full && !accept));
+  // Tokens bound the buffer; a push into a full buffer would lose a beat.
+  assert property (@(posedge clk) disable iff (!rst_n) !(place_valid && out_count == 2'd2));
 
   // The pad queue holds one entry a job in the send queue, so it never fills.
   assert property (@(posedge clk) disable iff (!rst_n) !(load_rows && pad_full));

@@ -32,12 +32,14 @@ module harq_tx_pool
   logic [ENTRIES-1:0] head;               // one-hot
   logic [ENTRIES-1:0] filled;
   logic [ENTRIES-1:0][WORD_W-1:0] data;
-  logic [ENTRIES-1:0][META_W-1:0] meta;   // oldest first
+  logic [ENTRIES-1:0] head_next;
+  logic [ENTRIES-1:0][META_W-1:0] meta;
+  logic [META_W-1:0] meta_next;
 
   assign space = count != (INDEX_W + 1)'(ENTRIES);
   assign head_valid = count != '0;
   assign head_filled = |(head & filled);
-  assign head_meta = meta[0];
+  assign head_next = {head[ENTRIES-2:0], head[ENTRIES-1]};
 
   // ORDER
   always_ff @(posedge clk) begin
@@ -50,18 +52,29 @@ module harq_tx_pool
       if (allocate)
         tail <= tail == INDEX_W'(ENTRIES - 1) ? '0 : tail + INDEX_W'(1);
       if (release_head)
-        head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
+        head <= head_next;
     end
   end
 
   // RECORDS
-  // The records shift towards entry 0 as the oldest leaves, so the oldest needs no read mux.
+  // The oldest record is held in a register of its own, loaded from the entry behind it as
+  // it leaves, so that the extraction decision reads no mux.
   always_ff @(posedge clk) begin
+    if (allocate)
+      meta[tail] <= allocate_meta;
+  end
+
+  always_comb begin
+    meta_next = '0;
     for (int e = 0; e < ENTRIES; e++)
-      if (allocate && (INDEX_W + 1)'(e) == count - (INDEX_W + 1)'(release_head))
-        meta[e] <= allocate_meta;
-      else if (release_head && e < ENTRIES - 1)
-        meta[e] <= meta[e + 1];
+      meta_next = meta_next | (head_next[e] ? meta[e] : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_head)
+      head_meta <= count == (INDEX_W + 1)'(1) ? allocate_meta : meta_next;
+    else if (count == '0)
+      head_meta <= allocate_meta;
   end
 
   // DATA

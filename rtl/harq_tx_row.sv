@@ -1,35 +1,30 @@
-// Bit store of one interleaver row: the row's next bits from bit 0, moved down as beats use them.
+// Bit ring of one interleaver row: runs land at their positions, beats read from the frame.
 module harq_tx_row #(
-  parameter int WIDTH = 256,
   parameter int VIEW = 64                 // bits the interleave network reads
 ) (
   input logic clk,
 
   // LANDING RUN
   input logic write,
-  input logic [WIDTH-1:0] mask,           // positions the run covers
+  input logic [255:0] mask,               // ring positions the run covers
   input logic [127:0] data,               // rotated to the positions, modulo 128
 
-  // BEAT GROUP END
-  input logic shift,
-  input logic shift_word,                 // by 128 bits, else by 64
-
+  // BEAT
+  input logic [3:0] frame,                // one-hot quarter of the ring where the beat's group starts
   output logic [VIEW-1:0] bits
 );
 
-  logic [WIDTH-1:0] store;
+  logic [255:0] ring;
 
-  // A run lands after the group's bits have moved down, at positions counted from the new bit 0.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < WIDTH; k++)
+    for (int k = 0; k < 256; k++)
       if (write && mask[k])
-        store[k] <= data[k % 128];
-      else if (shift && shift_word && k + 128 < WIDTH)
-        store[k] <= store[k + 128];
-      else if (shift && !shift_word && k + 64 < WIDTH)
-        store[k] <= store[k + 64];
+        ring[k] <= data[k % 128];
   end
 
-  assign bits = store[VIEW-1:0];
+  always_comb
+    for (int i = 0; i < VIEW; i++)
+      bits[i] = (frame[0] && ring[i]) || (frame[1] && ring[(64 + i) % 256])
+                || (frame[2] && ring[(128 + i) % 256]) || (frame[3] && ring[(192 + i) % 256]);
 
 endmodule
