@@ -1,0 +1,36 @@
+include = "signoff/harq_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "harq_slice"
+lef = "build/slice/harq_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/harq_slice_slow.lib", fast = "build/slice/harq_slice_fast.lib", typical = "build/slice/harq_slice_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/harq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/harq_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
