@@ -7,11 +7,9 @@ rtl/harq_sram_256x64.sv
 rtl/harq_reset_sync.sv
 rtl/harq_slice_port.sv
 rtl/harq_rx_skid.sv
-rtl/harq_rx_span.sv
 rtl/harq_rx_rotate.sv
-rtl/harq_rx_store.sv
+rtl/harq_rx_queue.sv
 rtl/harq_rx_dematch.sv
-rtl/harq_rx_walk.sv
 rtl/harq_rx_deliver.sv
 rtl/harq_tx_write.sv
 rtl/harq_tx_queue.sv

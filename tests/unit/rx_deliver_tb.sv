@@ -205,8 +205,8 @@ module rx_deliver_tb;
 
   always @(posedge clk) begin
     if ($test$plusargs("idle") && rst_n && first_beat >= 0 && beat_next < beat_count && !(dec_tvalid && dec_tready))
-      $display("IDLE %0d beat %0d gen %b ptr %0d/%0d/%0d pack %b q %0d res %0d used %0d %0d %0d %0d complete %b", cycle, beat_next,
-               dut.gen_active, dut.gen_ptr, dut.pack_ptr, dut.wr_ptr, dut.pack_active, dut.queue_count, dut.reserved,
+      $display("IDLE %0d beat %0d gen %b ptr %0d/%0d/%0d out %b used %0d %0d %0d %0d complete %b", cycle, beat_next,
+               dut.gen_active, dut.gen_ptr, dut.out_ptr, dut.wr_ptr, dut.out_active,
                dut.used[0], dut.used[1], dut.used[2], dut.used[3], dut.complete);
   end
 

@@ -213,18 +213,14 @@ module rx_dematch_tb;
 
   // TRACE
   always @(posedge clk) begin
-    if ($test$plusargs("trace") && rst_n && cycle < 200)
-      $display("%0d tv %b tr %b seen %b next %0d | st %0d hv %b first %b cb %0d jv %b jcb %0d acc %b drop %b eoj %b b1v %b go1 %b dj %b",
-               cycle, dm_tvalid, dm_tready, beat_ready_seen, beat_next, dut.state, dut.head_valid, dut.head_first, dut.head_cb, dut.job_valid, dut.job_cb,
-               dut.accept, dut.drop, dut.end_of_job, dut.b1_valid, dut.go1, deliver_job_valid);
-  end
-
-  always @(posedge clk) begin
     if ($test$plusargs("stalls") && rst_n && dut.head_valid && !dut.head_take)
-      $display("STALL %0d state %0d job %b b1 %b fits %b dstall %b beat %0d/%0d qm %b | c6 %0d c8 %0d c2 %0d | ready %b slices %b %b", cycle, dut.state,
-               dut.job_valid, dut.b1_valid, dut.store_fits, dut.deliver_stall, dut.beat_index, dut.job_beats, dut.job_qm,
-               dut.g_store[6].u_store.count, dut.g_store[8].u_store.count, dut.g_store[2].u_store.count,
-               dut.head_ready, dut.head_slice[6], dut.head_slice[8]);
+      $display("STALL %0d state %0d job %b qm %b second %b room %b lag %b free %h beat left %0d",
+               cycle, dut.state, dut.job_valid, dut.job_qm, dut.second, dut.room, dut.lag_ok,
+               dut.free, dut.beats_left);
+    if ($test$plusargs("queues") && rst_n)
+      $display("Q %0d go %b free %h push %b/%b pop %b hv %b hs %h cmb %b/%b", cycle, dut.pass_go,
+               dut.free, dut.push_a, dut.push_b, dut.pop, dut.head_valid_q, dut.head_slice,
+               cmb_valid, cmb_ready);
   end
 
   // CHECK

@@ -2,10 +2,18 @@
 
 Writes one folder per case under the output folder: jobs, beats, the expected store words
 and request counts, the expected error pulses, and for delivery the expected decoder beats.
+A receive codeblock is addressed by index (its position with the fillers taken out), so a
+job gives L = Ncb - F, the row starts as indices and the number of values to deliver.
 """
 import argparse
 import os
 import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+import harq_ref as ref  # noqa: E402
 
 LLRS = 64
 LANES = 32
@@ -30,40 +38,23 @@ def sat(value, low, high):
     return max(low, min(high, value))
 
 
-class Buffer:
-    """A receive codeblock's circular buffer geometry."""
-
-    def __init__(self, ncb, fs, fe, base):
-        self.ncb, self.fs, self.fe, self.base = ncb, fs, fe, base
-
-    @property
-    def nonfiller(self):
-        return self.ncb - (self.fe - self.fs)
-
-    def position(self, index):
-        return index if index < self.fs else index + self.fe - self.fs
-
-    def index(self, position):
-        if position < self.fs:
-            return position
-        if position < self.fe:
-            return self.fs
-        return position - (self.fe - self.fs)
-
-    def address(self, word):
-        return word % 4, ((self.base + word // 32) << 3) | ((word >> 2) & 7)
+def address(base, word):
+    return word % 4, ((base + word // 32) << 3) | ((word >> 2) & 7)
 
 
-def rows_of(buf, k0, e, qm):
-    """Positions of each interleaver row, from k0."""
-    start = buf.index(k0)
+def row_indices(length, start, e, qm):
+    """Indices of each interleaver row from the first index start."""
     per_row = e // qm
-    return [[buf.position((start + r * per_row + j) % buf.nonfiller) for j in range(per_row)]
-            for r in range(qm)]
+    return [[(start + r * per_row + j) % length for j in range(per_row)] for r in range(qm)]
 
 
-def combine_runs(buf, rows, qm, received):
-    """Runs of one COMBINE in the order the store adds them: (beat, row, [(n, position)])."""
+def combine_runs(rows, qm, received):
+    """Runs of one COMBINE in the store's order: (beat, row, [(n, index)]).
+
+    A run ends where the row's next LLR lies in another word or after the wrap, and is added
+    in the beat of its last LLR; a row's last run, and any run cut off by a short packet, in
+    the packet's last beat; runs of one beat in row order.
+    """
     per_row = len(rows[0])
     last_beat = (received - 1) // LLRS
     runs = []
@@ -73,12 +64,12 @@ def combine_runs(buf, rows, qm, received):
             n = j * qm + r
             if n >= received:
                 break
-            p = rows[r][j]
-            run.append((n, p))
+            u = rows[r][j]
+            run.append((n, u))
             if j + 1 == per_row:
                 continue
-            q = rows[r][j + 1]
-            if q == p + 1 and q // LANES == p // LANES:
+            following = rows[r][j + 1]
+            if following == u + 1 and following // LANES == u // LANES:
                 continue
             runs.append((n // LLRS, r, run))
             run = []
@@ -88,6 +79,24 @@ def combine_runs(buf, rows, qm, received):
     return runs
 
 
+def check_against_model():
+    """combine_runs in index space gives the reference model's order on real codeblocks."""
+    rng = random.Random(7)
+    codeblocks = [ref.Codeblock(ref.RECEIVE, 0, 25344, 384, 0, 448),
+                  ref.Codeblock(ref.RECEIVE, 0, 3000, 64, 0, 100),
+                  ref.Codeblock(ref.RECEIVE, 0, 1000, 40, 1, 60)]
+    for codeblock in codeblocks:
+        for rv in range(4):
+            for qm in QMS:
+                e = qm * rng.randint(1, 2 * codeblock.nonfiller // qm)
+                available = rng.choice([e, min(e, LLRS * rng.randint(1, -(-e // LLRS)))])
+                expected = [(n, codeblock.index(p))
+                            for n, p in ref.combine_order(codeblock, rv, e, qm, available)]
+                rows = row_indices(codeblock.nonfiller, codeblock.first_index(rv), e, qm)
+                got = [pair for _, _, run in combine_runs(rows, qm, available) for pair in run]
+                assert got == expected, (codeblock, rv, e, qm)
+
+
 class Case:
     def __init__(self, name, seed):
         self.name = name
@@ -95,7 +104,6 @@ class Case:
         self.jobs = []          # (record, delay)
         self.beats = []         # (delay, last, user, data)
         self.store = {}         # (slice, addr) -> 32 signed values
-        self.touched = set()
         self.issued = []        # per delivered job: four counts
         self.deliveries = []    # (cb, slot, deliver_len)
         self.errors = []        # (kind, code): 1 err_len, 2 err_cb, 3 rx_skip
@@ -106,40 +114,34 @@ class Case:
         self.cb = 0
         self.trace = []
 
-    def new_buffer(self, ncb, fillers, fs=None):
-        rng = self.rng
-        if fs is None:
-            fs = rng.randint(64, max(64, ncb - fillers - 64))
-        fe = fs + fillers
-        assert fs >= 64 and ncb - fe >= 64
-        rows = -(-ncb // 1024)
+    def new_buffer(self, length):
+        rows = -(-length // 1024)
         assert self.used_rows + rows <= 256
-        buf = Buffer(ncb, fs, fe, self.used_rows)
+        base = self.used_rows
         self.used_rows += rows
-        for word in range(-(-ncb // LANES)):
-            key = buf.address(word)
-            self.store.setdefault(key, [0] * LANES)
-            self.touched.add(key)
-        return buf
+        for word in range(-(-length // LANES)):
+            self.store.setdefault(address(base, word), [0] * LANES)
+        return base, length
 
-    def combine(self, buf, e, qm, k0=None, llrs=None, job_delay=0, beat_delay=None,
-                discard=False, received_beats=None, extra_beats=0, cb=None):
+    def combine(self, buf, e, qm, start=None, llrs=None, job_delay=0, beat_delay=None,
+                discard=False, received_beats=None, extra_beats=0, cb=None, deliver_len=None):
         rng = self.rng
-        if k0 is None:
-            k0 = rng.randrange(buf.ncb)
-        rows = rows_of(buf, k0, e, qm)
+        base, length = buf
+        if start is None:
+            start = rng.randrange(length)
+        rows = row_indices(length, start, e, qm)
         if llrs is None:
             llrs = [rng.randint(-32, 31) for _ in range(e)]
         cb = self.cb if cb is None else cb
         self.cb = (self.cb + 1) % 256
         slot = self.slot
         self.slot = (self.slot + 1) % 4
-        furthest = max(p for row in rows for p in row)
-        record = dict(cb=cb, slot=slot, discard=int(discard), base=buf.base, ncb=buf.ncb,
-                      fs=buf.fs, fe=buf.fe, qm=qm, e=e, deliver_len=furthest + 1, row_start=0)
+        if deliver_len is None:
+            deliver_len = max(u for row in rows for u in row) + 1
+        record = dict(cb=cb, slot=slot, discard=int(discard), base=base, ncb=length,
+                      fs=length, fe=length, qm=qm, e=e, deliver_len=deliver_len, row_start=0)
         for r in range(10):
-            start = rows[r][0] if r < qm else 0
-            record["row_start"] |= start << (15 * r)
+            record["row_start"] |= (rows[r][0] if r < qm else 0) << (15 * r)
         self.jobs.append((pack(JOB_FIELDS, record), job_delay))
 
         expected = -(-e // LLRS)
@@ -161,17 +163,16 @@ class Case:
             return
         received = min(e, sent * LLRS)
         counts = [0, 0, 0, 0]
-        for beat, row, run in combine_runs(buf, rows, qm, received):
-            word = run[0][1] // LANES
-            key = buf.address(word)
-            self.trace.append((beat, row, key, [(p % LANES, sat(llrs[n], -16, 15)) for n, p in run]))
+        for beat, row, run in combine_runs(rows, qm, received):
+            key = address(base, run[0][1] // LANES)
+            self.trace.append((beat, row, key, [(u % LANES, sat(llrs[n], -16, 15)) for n, u in run]))
             counts[key[0]] += 1
             values = self.store[key]
-            for n, p in run:
-                lane = p % LANES
+            for n, u in run:
+                lane = u % LANES
                 values[lane] = sat(values[lane] + sat(llrs[n], -16, 15), -8, 7)
         self.issued.append(counts)
-        self.deliveries.append((cb, slot, furthest + 1))
+        self.deliveries.append((cb, slot, deliver_len))
 
     def stray(self, count, cb=0xEE, first=False, last_at_end=True):
         """Beats of no job: before the first packet after reset, or a packet of another cb."""
@@ -189,7 +190,7 @@ class Case:
         with open(os.path.join(path, "beats.hex"), "w") as f:
             for delay, last, user, data in self.beats:
                 f.write(f"{delay:02x}{(last << 9 | user):03x}{data:096x}\n")
-        keys = sorted(self.touched)
+        keys = sorted(self.store)
         with open(os.path.join(path, "store.hex"), "w") as f:
             for s, addr in keys:
                 value = 0
@@ -213,45 +214,62 @@ class Case:
 
 def random_buffer(case, large=True):
     rng = case.rng
-    if large:
-        ncb = rng.randint(2000, 12000)
-    else:
-        ncb = rng.randint(200, 900)
-    fillers = rng.choice([0, rng.randint(1, 40), rng.randint(40, 600)])
-    fillers = min(fillers, ncb - 200)
-    return case.new_buffer(ncb, fillers)
+    length = rng.randint(2000, 12000) if large else rng.randint(128, 900)
+    return case.new_buffer(length)
 
 
 def build(folder):
     cases = []
 
-    # every Qm, positions never repeat, full rate and back to back
+    # every Qm from index 0 as at RV 0, indices never repeat, full rate and back to back
     case = Case("qm_all", 1)
     case.full_rate = 1
     for qm in QMS:
         for _ in range(3):
             buf = random_buffer(case)
-            top = buf.nonfiller // qm
+            top = buf[1] // qm
+            e = qm * case.rng.randint(max(1, 300 // qm), top)
+            case.combine(buf, e, qm, start=0)
+    cases.append(case)
+
+    # the same from any index: rows may wrap, each wrap costs a cycle
+    case = Case("qm_any", 7)
+    for qm in QMS:
+        for _ in range(3):
+            buf = random_buffer(case)
+            top = buf[1] // qm
             e = qm * case.rng.randint(max(1, 300 // qm), top)
             case.combine(buf, e, qm)
     cases.append(case)
 
-    # all rows close in one slice in the same beat: E/Qm a multiple of 128, k0 = 0
+    # all rows close in one slice in the same beat: E/Qm a multiple of 128 from index 0
     case = Case("aligned", 2)
     case.full_rate = 1
-    for qm in (10, 8, 6, 4, 10, 10):
-        ncb = 12800 + 64
-        buf = case.new_buffer(ncb, 0, fs=6400)
-        e = qm * 128 * (ncb // (qm * 128))
-        case.combine(buf, e, qm, k0=0)
+    for qm in (10, 8, 6, 4, 2, 1, 10, 10):
+        buf = case.new_buffer(12800 + 64)
+        e = qm * 128 * (buf[1] // (qm * 128))
+        case.combine(buf, e, qm, start=0)
     cases.append(case)
 
-    # positions repeat: order of the adds decides the saturated sums
+    # indices repeat: the order of the adds decides the saturated sums
     case = Case("repeat", 3)
     for qm in QMS + (10, 2, 1):
         buf = random_buffer(case, large=False)
-        e = qm * case.rng.randint(buf.nonfiller // qm + 1, 3 * buf.nonfiller // qm + 2)
-        case.combine(buf, e, qm)
+        e = qm * case.rng.randint(buf[1] // qm + 1, 3 * buf[1] // qm + 2)
+        case.combine(buf, e, qm, deliver_len=buf[1])
+    for qm in (4, 10):
+        buf = random_buffer(case, large=False)
+        llrs = [case.rng.choice([-32, -20, 31, 25]) for _ in range(qm * (2 * buf[1] // qm))]
+        case.combine(buf, len(llrs), qm, llrs=llrs, deliver_len=buf[1])
+    cases.append(case)
+
+    # rows that wrap inside a beat, without repeats
+    case = Case("wrap", 6)
+    for qm in QMS:
+        for _ in range(2):
+            buf = case.new_buffer(case.rng.randint(300, 900))
+            e = qm * case.rng.randint(max(1, 200 // qm), buf[1] // qm)
+            case.combine(buf, e, qm, start=case.rng.randrange(buf[1] - 80, buf[1]))
     cases.append(case)
 
     # stream checks and discard jobs
@@ -271,6 +289,10 @@ def build(folder):
     case.combine(buf, 8 * 120, 8, beat_delay=lambda b: b % 3)
     buf = random_buffer(case)
     case.combine(buf, 64 * 5, 1)                          # last beat full
+    buf = random_buffer(case)
+    case.combine(buf, 10 * 7, 10)                         # two beats, rows ending in the first
+    buf = random_buffer(case)
+    case.combine(buf, 6, 6)                               # one beat of six LLRs
     cases.append(case)
 
     # slices not always ready
@@ -278,10 +300,10 @@ def build(folder):
     case.ready_percent = 40
     for qm in QMS:
         buf = random_buffer(case)
-        e = qm * case.rng.randint(50, buf.nonfiller // qm)
+        e = qm * case.rng.randint(50, buf[1] // qm)
         case.combine(buf, e, qm)
     buf = random_buffer(case, large=False)
-    case.combine(buf, 10 * 400, 10)
+    case.combine(buf, 10 * 400, 10, deliver_len=buf[1])
     cases.append(case)
 
     # one job of each Qm, for tracing
@@ -312,36 +334,31 @@ class DeliverCase:
         self.latency = 16        # largest read latency of the slice model
         self.early = 0           # reports sent before the job
 
-    def job(self, ncb, fillers, length=None, fs=None):
+    def job(self, length, deliver_len=None):
         rng = self.rng
-        if fs is None:
-            fs = rng.randint(64, max(64, ncb - fillers - 64))
-        fe = fs + fillers
-        rows = -(-ncb // 1024)
+        rows = -(-length // 1024)
         base = self.used_rows
         self.used_rows += rows
-        if length is None:
-            length = rng.choice([ncb, rng.randint(fe + 1, ncb), rng.randint(1, fs)])
-        words = -(-length // LANES)
-        buf = Buffer(ncb, fs, fe, base)
+        if deliver_len is None:
+            deliver_len = rng.choice([length, rng.randint(1, length)])
+        words = -(-deliver_len // LANES)
         counts = [0, 0, 0, 0]
-        values = []
-        for word in range(-(-ncb // LANES)):
+        for word in range(-(-length // LANES)):
             lanes = [rng.randint(-8, 7) for _ in range(LANES)]
-            key = buf.address(word)
+            if word == length // LANES:
+                lanes = [v if word * LANES + m < length else 0 for m, v in enumerate(lanes)]
+            key = address(base, word)
             self.words[key] = lanes
             if word < words:
                 counts[key[0]] += rng.randint(1, 3)
-        for p in range(length):
-            if not fs <= p < fe:
-                values.append(self.words[buf.address(p // LANES)][p % LANES])
+        values = [self.words[address(base, u // LANES)][u % LANES] for u in range(deliver_len)]
         cb = len(self.jobs) % 256
         slot = len(self.jobs) % 4
         issued = 0
-        for s_ in range(4):
-            issued |= counts[s_] << (16 * s_)
-        record = dict(cb=cb, slot=slot, discard=0, base=base, fs=fs, fe=fe, deliver_len=length,
-                      issued=issued)
+        for s in range(4):
+            issued |= counts[s] << (16 * s)
+        record = dict(cb=cb, slot=slot, discard=0, base=base, fs=0, fe=0,
+                      deliver_len=deliver_len, issued=issued)
         self.jobs.append(pack(DELIVER_FIELDS, record))
         count = -(-len(values) // LLRS)
         for b in range(count):
@@ -357,11 +374,11 @@ class DeliverCase:
             for record in self.jobs:
                 f.write(f"{record:033x}\n")
         with open(os.path.join(path, "store.hex"), "w") as f:
-            for (s_, addr), lanes in sorted(self.words.items()):
+            for (s, addr), lanes in sorted(self.words.items()):
                 value = 0
                 for m, v in enumerate(lanes):
                     value |= (v & 0xF) << (4 * m)
-                f.write(f"{s_:01x}{addr:03x}{value:032x}\n")
+                f.write(f"{s:01x}{addr:03x}{value:032x}\n")
         with open(os.path.join(path, "beats.hex"), "w") as f:
             for last, user, data in self.beats:
                 f.write(f"{(last << 9 | user):03x}{data:096x}\n")
@@ -374,30 +391,29 @@ class DeliverCase:
 def build_deliver(folder):
     cases = []
 
+    # back-to-back packets at the round trip the reorder buffers are sized for
     case = DeliverCase("deliver_rate", 21)
     case.full_rate = 1
+    case.latency = 20
     for _ in range(10):
-        ncb = case.rng.randint(4000, 12000)
-        case.job(ncb, case.rng.choice([0, 17, 40, 333]), length=ncb)
+        length = case.rng.randint(4000, 12000)
+        case.job(length, deliver_len=case.rng.choice([length, case.rng.randint(2000, length)]))
     cases.append(case)
 
     case = DeliverCase("deliver_lengths", 22)
     case.latency = 40
     case.early = 1
-    for fillers in (0, 1, 5, 31, 32, 33, 64, 100, 517):
-        for _ in range(2):
-            case.job(case.rng.randint(300, 3000), fillers)
-    case.job(1000, 10, length=37)
-    case.job(1000, 10, length=64)
-    case.job(1000, 10, fs=96, length=200)
-    case.job(1000, 32, fs=96, length=129)
+    for length in (1, 31, 32, 33, 63, 64, 65, 95, 96, 127, 128, 129, 1000, 3001):
+        case.job(max(length, 200), deliver_len=length)
+    for _ in range(6):
+        case.job(case.rng.randint(300, 3000))
     cases.append(case)
 
     case = DeliverCase("deliver_backpressure", 23)
     case.ready_percent = 35
     case.latency = 30
     for _ in range(8):
-        case.job(case.rng.randint(300, 5000), case.rng.choice([0, 9, 50, 200]))
+        case.job(case.rng.randint(300, 5000))
     cases.append(case)
 
     for case in cases:
@@ -409,5 +425,6 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/rx_unit")
     args = parser.parse_args()
+    check_against_model()
     print(" ".join(build(args.out)))
     print(" ".join(build_deliver(args.out)))
