@@ -46,7 +46,15 @@ module harq_tx_cursor
   assign len = final_run ? left[7:0] : word_len;
   assign word = pos[14:7];
   assign lo = pos[6:0];
-  assign issued_end = {2'b0, issued_low} + len;
+  // Both lengths are summed ahead, and the final run empties the row.
+  logic [7:0] issued_word_end;
+  logic [7:0] issued_left_end;
+  logic [E_W-1:0] left_after_word;
+
+  assign issued_word_end = {2'b0, issued_low} + word_len;
+  assign issued_left_end = {2'b0, issued_low} + left[7:0];
+  assign issued_end = final_run ? issued_left_end : issued_word_end;
+  assign left_after_word = left - E_W'(word_len);
 
   // The segment's end and the word's length are worked out ahead for each next position,
   // so that the run's length and whether it is the row's last come from registers.
@@ -94,7 +102,7 @@ module harq_tx_cursor
     end else begin
       if (grant) begin
         active <= !final_run;
-        left <= left - E_W'(len);
+        left <= final_run ? '0 : left_after_word;
         issued_low <= issued_end[5:0];
       end
       lead <= lead + (grant ? issued_end[7:6] : 2'd0) - lead_drop;

@@ -35,7 +35,7 @@ module harq_tx_match
   localparam int POOL_INDEX_W = $clog2(POOL_ENTRIES);
   localparam int TOKENS = 3;              // beats between the fire decision and the modulator
   localparam int BEATS_W = E_W - 7 + 1;
-  localparam int FILL_W = 11;             // signed fill of a row store
+  localparam int FILL_W = 11;             // signed free space of a row store
   localparam int VIEW_W = 128 + (ROW_COUNT - 1) * 64;
   localparam int RUN_W = ADDR_W + 2 + ROW_INDEX_W + 7 + 8 + 1;
   localparam int META_W = ROW_INDEX_W + 7 + 8 + 1;
@@ -94,6 +94,17 @@ module harq_tx_match
 
   assign load_rows = take_job && !setup_job.discard;
 
+  // Row 0 loads with the job and rows 1 to 9 a cycle later, from the same setup registers,
+  // to halve the load's fanout. Row 0 issues first in any case, so the order is unchanged.
+  logic load_rest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      load_rest <= 1'b0;
+    else
+      load_rest <= load_rows;
+  end
+
   always_ff @(posedge clk) begin
     if (load_rows) begin
       fetch_base <= setup_job.base;
@@ -114,27 +125,41 @@ module harq_tx_match
   logic [1:0] lead_drop;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_cursor
-    logic [POS_W-1:0] start;
     logic [POS_W-1:0] row_start;
+    logic in_fillers;
     logic start_low;
+    logic [POS_W-1:0] start;
     logic [POS_W-1:0] start_segment_last;
     logic start_ends;
+    logic [7:0] start_word_len;
 
     assign row_start = setup_job.row_start[POS_W*r +: POS_W];
-    assign start = (row_start >= setup_job.fs && row_start < setup_job.fe) ? setup_job.fe : row_start;
-    assign start_low = start < setup_job.fs;
+
+    // The start's segment and word length are taken over the two cycles after the job
+    // reaches the setup registers; the division keeps it there for E_W cycles before it loads.
+    always_ff @(posedge clk) begin
+      in_fillers <= row_start >= setup_job.fs && row_start < setup_job.fe;
+      start_low <= row_start < setup_job.fs;
+    end
+
+    assign start = in_fillers ? setup_job.fe : row_start;
     assign start_segment_last = start_low ? setup_job.fs - POS_W'(1) : setup_job.ncb - POS_W'(1);
-    assign start_ends = start_segment_last[POS_W-1:7] == start[POS_W-1:7];
+
+    always_ff @(posedge clk) begin
+      start_ends <= start_segment_last[POS_W-1:7] == start[POS_W-1:7];
+      start_word_len <= start_segment_last[POS_W-1:7] == start[POS_W-1:7]
+                        ? {1'b0, start_segment_last[6:0]} - {1'b0, start[6:0]} + 8'd1
+                        : 8'd128 - {1'b0, start[6:0]};
+    end
 
     harq_tx_cursor u_cursor (
       .clk,
       .rst_n,
-      .load(load_rows),
+      .load(r == 0 ? load_rows : load_rest),
       .load_pos(start),
       .load_low(start_low),
       .load_ends(start_ends),
-      .load_word_len(start_ends ? {1'b0, start_segment_last[6:0]} - {1'b0, start[6:0]} + 8'd1
-                                : 8'd128 - {1'b0, start[6:0]}),
+      .load_word_len(start_word_len),
       .load_bits(QM_W'(r) < setup_job.qm ? row_bits : '0),
       .fe(fetch_fe),
       .fs_last(fetch_fs_last),
@@ -161,7 +186,7 @@ module harq_tx_match
         single_active = 1'b1;
   end
 
-  assign fetch_busy = |active && !(single_active && advance && |(active & cursor_final));
+  assign fetch_busy = load_rest || (|active && !(single_active && advance && |(active & cursor_final)));
 
   // RUN ORDER
   // The active row with the smallest lead goes next, the lowest row first, so that no row
@@ -293,6 +318,7 @@ module harq_tx_match
     logic discard;
     logic [QM_W-1:0] qm;
     logic [E_W-1:0] bits;
+    logic bits_small;                     // bits below 128
     logic [BEATS_W-1:0] beats;
     logic [6:0] tail_bits;                // bits in the last beat, 0 for a full one
   } send_t;
@@ -315,6 +341,7 @@ module harq_tx_match
         discard: setup_job.discard,
         qm: setup_job.qm,
         bits: row_bits,
+        bits_small: row_bits < E_W'(128),
         beats: BEATS_W'(setup_job.e[E_W-1:7]) + BEATS_W'(setup_job.e[6:0] != '0),
         tail_bits: setup_job.e[6:0]
       };
@@ -374,7 +401,7 @@ module harq_tx_match
   logic beat_first;
   logic [6:0] beat_tail_bits;
   logic [E_W-1:0] group_left;             // bits of each row from the group start to the job end
-  logic [ROW_COUNT-1:0][7:0] need;
+  logic [ROW_COUNT-1:0][8:0] need_room;   // the most space a row may have for the next beat
   logic [$clog2(TOKENS+1)-1:0] tokens;
   logic fire;
   logic last_beat;
@@ -382,14 +409,16 @@ module harq_tx_match
   logic shift;
   logic discard_done;
   logic accept;
-  send_t candidate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  send_t candidate;                       // its first need comes from head_job and next_job
+  /* verilator lint_on UNUSEDSIGNAL */
   logic candidate_valid;
   logic load_beat;
-  logic [FILL_W-1:0] fill [ROW_COUNT];
+  logic [FILL_W-1:0] space [ROW_COUNT];  // free bits of each row store from its frame
   logic [ROW_COUNT-1:0] enough;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_enough
-    assign enough[r] = $signed(fill[r]) >= $signed({3'b0, need[r]}) || !beat_rows[r];
+    assign enough[r] = $signed(space[r]) <= $signed({2'b0, need_room[r]}) || !beat_rows[r];
   end
 
   assign fire = loaded && tokens < ($clog2(TOKENS+1))'(TOKENS) && &enough;
@@ -402,10 +431,11 @@ module harq_tx_match
   assign candidate_valid = (fire && last_beat) ? send_count >= 3'd2 : (!loaded && send_count != '0);
   assign load_beat = candidate_valid && !candidate.discard;
 
-  // The need of each row for the next beat: the group's bits up to and including that
-  // beat, or all that is left of the row in the job's last group. Both the job's next beat
-  // and a new job's first beat are worked out ahead, so that the fire decision only chooses.
-  typedef logic [ROW_COUNT-1:0][7:0] need_t;
+  // The room of each row for the next beat is the store less its need: the group's bits up
+  // to and including that beat, or all that is left of the row in the job's last group.
+  // Both the job's next beat and a new job's first beat are worked out ahead, so that the
+  // fire decision only chooses.
+  typedef logic [ROW_COUNT-1:0][8:0] room_t;
 
   function automatic logic [COMBO_W-1:0] first_combo(logic [QM_W-1:0] qm);
     case (qm)
@@ -418,29 +448,42 @@ module harq_tx_match
     endcase
   endfunction
 
-  function automatic need_t need_of(logic [COMBO_W-1:0] combo, logic [E_W-1:0] left);
-    need_t through = '0;
-    need_t result;
+  function automatic room_t room_of(logic [COMBO_W-1:0] combo, logic [E_W-1:0] left);
+    room_t result = '0;
+    logic [8:0] left_room;
+    left_room = 9'(STORE_W) - {1'b0, left[7:0]};
     for (int c = 0; c < COMBOS; c++)
       if (combo == COMBO_W'(c))
         for (int r = 0; r < ROW_COUNT; r++)
-          through[r] = 8'(harq_tx_through_of(c, r));
-    for (int r = 0; r < ROW_COUNT; r++)
-      result[r] = left < E_W'(through[r]) ? left[7:0] : through[r];
+          result[r] = left < E_W'(harq_tx_through_of(c, r)) ? left_room : 9'(STORE_W - harq_tx_through_of(c, r));
+    return result;
+  endfunction
+
+  // A job's first beat needs each used row's share of beat 0, or all the row's bits if fewer.
+  function automatic room_t first_room_of(logic [QM_W-1:0] qm, logic below_128, logic [7:0] bits);
+    room_t result = '0;
+    logic [8:0] bits_room;
+    bits_room = 9'(STORE_W) - {1'b0, bits};
+    for (int q = 1; q <= 10; q++)
+      if (q == 1 || q == 2 || q == 4 || q == 6 || q == 8 || q == 10)
+        if (qm == QM_W'(q))
+          for (int r = 0; r < q; r++)
+            result[r] = below_128 && bits < 8'(harq_tx_share_of(q, 0, r)) ? bits_room
+                                                                         : 9'(STORE_W - harq_tx_share_of(q, 0, r));
     return result;
   endfunction
 
   logic [2:0] step_index;
   logic [E_W-1:0] step_left;
-  need_t step_need;
-  need_t head_need;
-  need_t next_need;
+  room_t step_room;
+  room_t head_room;
+  room_t next_room;
 
   assign step_index = group_end ? 3'd0 : beat_index + 3'd1;
   assign step_left = group_end ? group_left - (beat_word ? E_W'(128) : E_W'(64)) : group_left;
-  assign step_need = need_of(beat_first_combo + COMBO_W'(step_index), step_left);
-  assign head_need = need_of(first_combo(head_job.qm), head_job.bits);
-  assign next_need = need_of(first_combo(next_job.qm), next_job.bits);
+  assign step_room = room_of(beat_first_combo + COMBO_W'(step_index), step_left);
+  assign head_room = first_room_of(head_job.qm, head_job.bits_small, head_job.bits[7:0]);
+  assign next_room = first_room_of(next_job.qm, next_job.bits_small, next_job.bits[7:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -465,84 +508,90 @@ module harq_tx_match
       beat_tail_bits <= candidate.tail_bits;
       beat_index <= '0;
       group_left <= candidate.bits;
-      need <= fire ? next_need : head_need;
+      need_room <= fire ? next_room : head_room;
     end else if (fire) begin
       beats_left <= beats_left - BEATS_W'(1);
       beat_first <= 1'b0;
       beat_index <= step_index;
       group_left <= step_left;
-      need <= step_need;
+      need_room <= step_room;
     end
   end
 
   // EXTRACTION
   // A run and a beat both reach the row stores one cycle after the cycle that decides them,
-  // so the fills count every decided run and group shift, and a run decided in the cycle of
-  // a shift lands at positions counted after that shift.
-  logic [7:0] row_fill;
-  logic [FILL_W-1:0] job_base;
-  logic [7:0] run_base;                   // a run's fill from the frame, at most 255
+  // so the free space below counts every decided run and group shift, and a run decided in
+  // the cycle of a shift lands at positions counted after that shift. Each row keeps its
+  // free space rather than its fill, so the room check is a compare of registers.
   logic [FILL_W-1:0] group_bits;
+  logic [FILL_W-1:0] job_space;           // row space at the start of the head run's job
+  logic [FILL_W-1:0] job_claim;           // the head run and its job's padding
+  logic [FILL_W-1:0] shifted_claim;       // the head run, less a group shifted out now
+  logic [ROW_COUNT-1:0][FILL_W-1:0] row_less;
+  logic [FILL_W-1:0] job_less;
+  logic [ROW_COUNT-1:0] row_kept;
+  logic [ROW_COUNT-1:0] row_shifted;
+  logic job_kept;
+  logic job_shifted;
   logic room_kept;                        // room for the run without a group shift
   logic room_shifted;                     // and with one in this cycle
   logic extract_kept;
   logic extract_shifted;
+  logic [7:0] run_base;                   // the run's start from the frame, at most 255
   logic [6:0] rotation;
 
-  // Rows that no job uses sink with every group, so they stop at -128; row 0 goes at
-  // most one group below zero, after a job's last beat.
-  function automatic logic [FILL_W-1:0] floor(logic [FILL_W-1:0] value);
-    return $signed(value) < -128 ? -FILL_W'(128) : value;
+  // Rows that no job uses gain space with every group, so they stop at 384; row 0 gains at
+  // most one group above the full store, after a job's last beat.
+  function automatic logic [FILL_W-1:0] ceiling(logic [FILL_W-1:0] value);
+    return $signed(value) > 384 ? FILL_W'(384) : value;
   endfunction
 
-  assign row_fill = fill[head_row][7:0];
-  assign job_base = fill[0] + FILL_W'(pad_current);
-  assign run_base = head_first ? job_base[7:0] : row_fill;
-  assign group_bits = beat_word ? FILL_W'(128) : FILL_W'(64);
-  // Each row's room is compared against the head run's length ahead of the row choice.
-  logic [FILL_W-1:0] kept_limit;
-  logic [FILL_W-1:0] shifted_limit;
-  logic [ROW_COUNT-1:0] row_kept;
-  logic [ROW_COUNT-1:0] row_shifted;
+  function automatic logic covers(logic [FILL_W-1:0] free, logic [FILL_W-1:0] claim);
+    return $signed(free) >= $signed(claim);
+  endfunction
 
-  assign kept_limit = FILL_W'(STORE_W) - FILL_W'(head_len);
-  assign shifted_limit = kept_limit + group_bits;
+  assign group_bits = beat_word ? FILL_W'(128) : FILL_W'(64);
+  assign job_space = space[0] - FILL_W'(pad_current);
+  assign job_claim = FILL_W'(head_len) + FILL_W'(pad_current);
+  assign shifted_claim = FILL_W'(head_len) - group_bits;
+  assign job_less = space[0] - job_claim;
+  assign job_kept = covers(space[0], job_claim);
+  assign job_shifted = covers(space[0], job_claim - group_bits);
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_room
-    assign row_kept[r] = $signed(fill[r]) <= $signed(kept_limit);
-    assign row_shifted[r] = $signed(fill[r]) <= $signed(shifted_limit);
+    assign row_less[r] = space[r] - FILL_W'(head_len);
+    assign row_kept[r] = covers(space[r], FILL_W'(head_len));
+    assign row_shifted[r] = covers(space[r], shifted_claim);
   end
 
-  assign room_kept = head_first ? $signed(job_base) <= $signed(kept_limit) : row_kept[head_row];
-  assign room_shifted = head_first ? $signed(job_base) <= $signed(shifted_limit) : row_shifted[head_row];
+  assign room_kept = head_first ? job_kept : row_kept[head_row];
+  assign room_shifted = head_first ? job_shifted : row_shifted[head_row];
   assign extract_kept = head_valid && head_filled && room_kept;
   assign extract_shifted = head_valid && head_filled && room_shifted;
   assign extract = shift ? extract_shifted : extract_kept;
 
   // Bit lo of the word goes to the ring position of the run's start, modulo 128.
+  assign run_base = 8'd0 - (head_first ? job_space[7:0] : space[head_row][7:0]);
   assign rotation = {frame[0], 6'd0} + run_base[6:0] - head_lo;
 
   // The four outcomes of shift and run are worked out ahead, and the fire decision chooses.
-  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_fill
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_space
     logic [FILL_W-1:0] with_run;
-    logic [FILL_W-1:0] kept;
-    logic [FILL_W-1:0] kept_run;
     logic [FILL_W-1:0] shifted;
     logic [FILL_W-1:0] shifted_run;
 
-    assign with_run = (head_first ? job_base : fill[r]) + (head_row == ROW_INDEX_W'(r) ? FILL_W'(head_len) : '0);
-    assign kept = fill[r];
-    assign kept_run = with_run;
-    assign shifted = floor(fill[r] - group_bits);
-    assign shifted_run = floor(with_run - group_bits);
+    assign with_run = head_row == ROW_INDEX_W'(r) ? (head_first ? job_less : row_less[r])
+                                                  : (head_first ? job_space : space[r]);
+    assign shifted = ceiling(space[r] + group_bits);
+    assign shifted_run = ceiling(with_run + group_bits);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
-        fill[r] <= '0;
+        space[r] <= FILL_W'(STORE_W);
       else if (shift)
-        fill[r] <= extract_shifted ? shifted_run : shifted;
-      else
-        fill[r] <= extract_kept ? kept_run : kept;
+        space[r] <= extract_shifted ? shifted_run : shifted;
+      else if (extract_kept)
+        space[r] <= with_run;
     end
   end
 
@@ -591,11 +640,33 @@ module harq_tx_match
   assign land_doubled = {land_data, land_data};
   assign land_rotated = land_doubled << land_rotation;
 
-  // The run may wrap from position 255 to 0.
+  // The run may wrap from position 255 to 0. The bounds are decoded by their high and low
+  // halves, so that each position's compare is two gates deep.
+  logic [15:0] from_high;                 // position's high half above the start's
+  logic [15:0] at_high;
+  logic [15:0] from_low;                  // position's low half at or above the start's
+  logic [15:0] below_high;
+  logic [15:0] end_high;
+  logic [15:0] below_low;
+  logic [255:0] from_start;
+  logic [255:0] below_end;
+
   always_comb
-    for (int k = 0; k < 256; k++)
-      land_mask[k] = land_end[8] ? 8'(k) >= land_pos || 8'(k) < land_end[7:0]
-                                 : 8'(k) >= land_pos && 8'(k) < land_end[7:0];
+    for (int h = 0; h < 16; h++) begin
+      from_high[h] = 4'(h) > land_pos[7:4];
+      at_high[h] = 4'(h) == land_pos[7:4];
+      from_low[h] = 4'(h) >= land_pos[3:0];
+      below_high[h] = 4'(h) < land_end[7:4];
+      end_high[h] = 4'(h) == land_end[7:4];
+      below_low[h] = 4'(h) < land_end[3:0];
+    end
+
+  always_comb
+    for (int k = 0; k < 256; k++) begin
+      from_start[k] = from_high[k / 16] || (at_high[k / 16] && from_low[k % 16]);
+      below_end[k] = below_high[k / 16] || (end_high[k / 16] && below_low[k % 16]);
+      land_mask[k] = land_end[8] ? from_start[k] || below_end[k] : from_start[k] && below_end[k];
+    end
 
   // ROW STORES
   logic [ROW_COUNT-1:0][3:0] place_frame; // one-hot, a copy for each row
@@ -715,6 +786,19 @@ module harq_tx_match
 
   // The pad queue holds one entry a job in the send queue, so it never fills.
   assert property (@(posedge clk) disable iff (!rst_n) !(load_rows && pad_full));
+
+  // The start registers follow the setup registers two cycles late, so no job loads in the
+  // two cycles after it arrives.
+  logic [1:0] setup_arrived;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      setup_arrived <= '0;
+    else
+      setup_arrived <= {setup_arrived[0], tx_job_valid && tx_job_ready};
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(take_job && |setup_arrived));
 
   // A job's first run finds its padding queued.
   assert property (@(posedge clk) disable iff (!rst_n) !(extract && head_first && !pad_valid));
