@@ -136,6 +136,37 @@ module harq_rx_dematch
     return '0;
   endfunction
 
+  // What a row does in a pass, worked out one pass ahead from the cursor it will have.
+  typedef struct packed {
+    logic active;
+    logic split;                            // the LLRs run past L - 1: a second pass follows
+    logic exact;                            // the last LLR lands on L - 1
+    logic [COUNT_W7-1:0] low;               // LLRs low to high - 1 are placed
+    logic [COUNT_W7-1:0] high;
+    logic [1:0] group_first;
+    logic [1:0] group_last;
+    logic word_end;                         // the last LLR ends its word or meets the wrap
+  } plan_t;
+
+  function automatic plan_t plan_of(logic [4:0] lane, logic [COUNT_W7-1:0] count,
+                                    logic [COUNT_W7-1:0] distance, logic near_wrap,
+                                    logic second_pass, logic below, logic [COUNT_W7-1:0] skip_count);
+    plan_t plan;
+    logic [COUNT_W7-1:0] first_lane;
+    logic [COUNT_W7-1:0] end_lane;
+    plan.active = second_pass ? below : count != '0;
+    plan.split = !second_pass && near_wrap && count > distance;
+    plan.exact = !second_pass && near_wrap && count == distance;
+    plan.low = second_pass ? skip_count : '0;
+    plan.high = !plan.active ? '0 : plan.split ? distance : count;
+    first_lane = COUNT_W7'(lane) + plan.low;
+    end_lane = COUNT_W7'(lane) + plan.high;
+    plan.group_first = first_lane[6:5];
+    plan.group_last = plan.active ? 2'((end_lane - 1'b1) >> 5) : 2'd0;
+    plan.word_end = plan.exact || end_lane[4:0] == 5'd0;
+    return plan;
+  endfunction
+
   // ==========================================================================================
   // INPUT SKID
   // ==========================================================================================
@@ -203,7 +234,6 @@ module harq_rx_dematch
   logic job_discard;
   logic [ROW_W-1:0] job_base;
   logic [POS_W-1:0] job_length;             // L, non-filler values
-  logic [CURSOR_W-1:0] job_near;            // L - 64
   logic job_ordered;
   logic [5:0] job_qm;                       // one-hot: Qm 1, 2, 4, 6, 8, 10
   logic [LEN_W-1:0] job_deliver_len;
@@ -324,7 +354,6 @@ module harq_rx_dematch
       job_discard <= pending.discard;
       job_base <= pending.base;
       job_length <= pending.ncb;
-      job_near <= CURSOR_W'(pending.ncb) - CURSOR_W'(64);
       job_ordered <= pending.e > E_W'(pending.ncb);
       job_qm <= pending_qm;
       job_deliver_len <= pending.deliver_len;
@@ -349,8 +378,7 @@ module harq_rx_dematch
   // places those up to L - 1 in a first pass, and the rest in a second pass with the cursor
   // at its position minus L, so that the second pass uses the same rotation and lane masks.
   logic [ROWS_USED-1:0][CURSOR_W-1:0] cursor;
-  logic [ROWS_USED-1:0] near;               // L - cursor is 64 or less
-  logic [ROWS_USED-1:0][COUNT_W7-1:0] skip;
+  logic [ROWS_USED-1:0][CURSOR_W:0] remaining;   // L - cursor, so the wrap needs no compare
   logic [ROWS_USED-1:0][COUNT_W7-1:0] count;
   logic [ROWS_USED-1:0][COUNT_W7-1:0] count_after;
 
@@ -368,34 +396,42 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][CURSOR_W-1:0] cursor_next;
   logic [ROWS_USED-1:0] open_valid;         // the row has an open word at its cursor
 
+  plan_t [ROWS_USED-1:0] plan;
+  logic [ROWS_USED-1:0][COUNT_W7-1:0] load_count;
+  logic [ROWS_USED-1:0][COUNT_W7-1:0] load_count_after;
+  logic [ROWS_USED-1:0][COUNT_W7-1:0] beat_count_after;
+
+  // Counts of the job's first two beats, and of the beat after the next one. Each is worked
+  // out on its own, so that the load and beat selects come after the dividers.
   always_comb begin
     for (int r = 0; r < ROWS_USED; r++) begin
-      logic [COUNT_W7-1:0] distance;
-      logic [COUNT_W7-1:0] first_lane;      // only its group is used
-      logic [COUNT_W7-1:0] end_lane;
-      logic [1:0] group_first;
+      load_count[r] = row_count(pending_qm, '0,
+                                (pending_beats_left == '0) ? pending_last_count : 7'd64, r);
+      load_count_after[r] = row_count(pending_qm, phase_step(pending_qm, '0),
+                                      (pending_beats_left == BEAT_W'(1)) ? pending_last_count : 7'd64, r);
+      beat_count_after[r] = row_count(job_qm, phase_step(job_qm, phase_after),
+                                      (beats_left == BEAT_W'(2)) ? last_count : 7'd64, r);
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < ROWS_USED; r++) begin
       logic [CURSOR_W-1:0] sum;
       logic [CURSOR_W-6:0] word_base;
 
       final_beat[r] = !last_beat && count[r] != '0 && count_after[r] == '0;
-      distance = COUNT_W7'(job_length) - COUNT_W7'(cursor[r]);
-      active[r] = second ? cursor[r][CURSOR_W-1] : count[r] != '0;
-      split[r] = !second && near[r] && count[r] > distance;
-      exact[r] = !second && near[r] && count[r] == distance;
-      low[r] = second ? skip[r] : '0;
-      high[r] = !active[r] ? '0 : split[r] ? distance : count[r];
+      active[r] = plan[r].active;
+      split[r] = plan[r].split;
+      exact[r] = plan[r].exact;
+      low[r] = plan[r].low;
+      high[r] = plan[r].high;
+      group_last[r] = plan[r].group_last;
       end_here[r] = end_beat && (second ? cursor[r][CURSOR_W-1] : !split[r]);
-
-      first_lane = COUNT_W7'(cursor[r][4:0]) + low[r];
-      end_lane = COUNT_W7'(cursor[r][4:0]) + high[r];
-      group_first = first_lane[6:5];
-      group_last[r] = active[r] ? 2'((end_lane - 1'b1) >> 5) : 2'd0;
-      close_last[r] = end_here[r] || split[r]
-                   || (!final_beat[r] && (exact[r] || end_lane[4:0] == 5'd0));
+      close_last[r] = end_here[r] || split[r] || (!final_beat[r] && plan[r].word_end);
 
       close[r][3] = 1'b0;
       for (int k = 0; k < 3; k++) begin
-        close[r][k] = active[r] && 2'(k) >= group_first && 2'(k) <= group_last[r]
+        close[r][k] = active[r] && 2'(k) >= plan[r].group_first && 2'(k) <= group_last[r]
                    && (2'(k) < group_last[r] || close_last[r]);
       end
       if (!active[r]) begin
@@ -427,27 +463,53 @@ module harq_rx_dematch
   always_ff @(posedge clk) begin
     if (load_job) begin
       for (int r = 0; r < ROWS_USED; r++) begin
-        cursor[r] <= (r < int'(pending.qm)) ? CURSOR_W'(pending.row_start[POS_W*r +: POS_W]) : '0;
-        near[r] <= r < int'(pending.qm)
-                && CURSOR_W'(pending.row_start[POS_W*r +: POS_W]) >= CURSOR_W'(pending.ncb) - CURSOR_W'(64);
-        skip[r] <= '0;
-        count[r] <= row_count(pending_qm, '0, (pending_beats_left == '0) ? pending_last_count : 7'd64, r);
-        count_after[r] <= row_count(pending_qm, phase_step(pending_qm, '0),
-                                    (pending_beats_left == BEAT_W'(1)) ? pending_last_count : 7'd64, r);
+        logic [CURSOR_W-1:0] start;
+        logic [COUNT_W7-1:0] first_count;
+        logic start_near;
+        start = (r < int'(pending.qm)) ? CURSOR_W'(pending.row_start[POS_W*r +: POS_W]) : '0;
+        first_count = load_count[r];
+        start_near = r < int'(pending.qm) && start >= CURSOR_W'(pending.ncb) - CURSOR_W'(64);
+        cursor[r] <= start;
+        remaining[r] <= (CURSOR_W + 1)'(pending.ncb) - (CURSOR_W + 1)'(start);
+        count[r] <= first_count;
+        count_after[r] <= load_count_after[r];
+        plan[r] <= plan_of(start[4:0], first_count, COUNT_W7'(pending.ncb) - COUNT_W7'(start),
+                           start_near, 1'b0, 1'b0, '0);
       end
       second <= 1'b0;
     end else if (pass_go && !job_discard) begin
       for (int r = 0; r < ROWS_USED; r++) begin
+        logic [CURSOR_W:0] remaining_next;
+        logic [4:0] lane_next;
+        logic near_next;
+        logic [COUNT_W7-1:0] skip_next;
+        logic [COUNT_W7-1:0] count_next;
+        if (!active[r]) begin
+          remaining_next = remaining[r];
+          lane_next = cursor[r][4:0];
+        end else if (split[r]) begin
+          remaining_next = remaining[r] + (CURSOR_W + 1)'(job_length);
+          lane_next = cursor[r][4:0] - job_length[4:0];
+        end else if (exact[r] && !final_beat[r]) begin
+          remaining_next = (CURSOR_W + 1)'(job_length);
+          lane_next = '0;
+        end else begin
+          remaining_next = remaining[r] - (CURSOR_W + 1)'(count[r]) + (CURSOR_W + 1)'(final_beat[r]);
+          lane_next = cursor[r][4:0] + 5'(count[r]) - 5'(final_beat[r]);
+        end
+        near_next = remaining_next[CURSOR_W:7] == '0 && remaining_next[6:0] <= 7'd64;
+        skip_next = split[r] ? high[r] : '0;
+        count_next = (need_second && !second) ? count[r] : count_after[r];
         cursor[r] <= cursor_next[r];
-        near[r] <= !cursor_next[r][CURSOR_W-1] && $signed(cursor_next[r]) >= $signed(job_near);
-        skip[r] <= split[r] ? high[r] : '0;
+        remaining[r] <= remaining_next;
         if (beat_go) begin
           count[r] <= count_after[r];
-          count_after[r] <= row_count(job_qm, phase_step(job_qm, phase_after),
-                                      (beats_left == BEAT_W'(2)) ? last_count : 7'd64, r);
+          count_after[r] <= beat_count_after[r];
         end
+        plan[r] <= plan_of(lane_next, count_next, remaining_next[6:0], near_next,
+                           need_second && !second, split[r], skip_next);
       end
-      second <= need_second;
+      second <= need_second && !second;
     end
   end
 
@@ -557,6 +619,9 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][1:0] slice_b;
   logic [ROWS_USED-1:0][1:0] free;
   logic [ROWS_USED-1:0] room;
+  logic [ROWS_USED-1:0][1:0] pushes;
+  logic [ROWS_USED-1:0] push_first;
+  logic [ROWS_USED-1:0] push_second;
 
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
@@ -587,13 +652,21 @@ module harq_rx_dematch
         x_entry = {slot_addr[q / 2][k_two], job_slot, slot_data[q / 2][k_two]};
         x_slice = word[q / 2][k_two][1:0];
       end
-      push_a[q] = row_write && (x_valid || y_valid);
-      push_b[q] = row_write && x_valid && y_valid;
-      room[q] = 2'(x_valid) + 2'(y_valid) <= free[q];
+      pushes[q] = 2'(x_valid) + 2'(y_valid);
+      push_first[q] = x_valid || y_valid;
+      push_second[q] = x_valid && y_valid;
       entry_a[q] = x_valid ? x_entry : y_entry;
       slice_a[q] = x_valid ? x_slice : y_slice;
       entry_b[q] = y_entry;
       slice_b[q] = y_slice;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < ROWS_USED; q++) begin
+      room[q] = pushes[q] <= free[q];
+      push_a[q] = row_write && push_first[q];
+      push_b[q] = row_write && push_second[q];
     end
   end
 
