@@ -1,0 +1,1188 @@
+// Descriptor unit: in-flight table, ordering holds, parameter checks and engine jobs.
+module harq_desc
+  import harq_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input logic [127:0] desc_data,              // bits 127:68 are unused by every op
+  /* verilator lint_on UNUSEDSIGNAL */
+  input logic desc_valid,
+  output logic desc_ready,
+
+  output rx_job_t rx_job,
+  output logic rx_job_valid,
+  input logic rx_job_ready,
+  input logic deliver_done,
+  input logic [1:0] deliver_done_slot,
+  input logic rx_skip,
+
+  output txw_job_t txw_job,
+  output logic txw_job_valid,
+  input logic txw_job_ready,
+  input logic txw_done,
+
+  output tx_job_t tx_job,
+  output logic tx_job_valid,
+  input logic tx_job_ready,
+  input logic tx_done,
+
+  output link_job_t link_job,
+  output logic link_job_valid,
+  input logic link_job_ready,
+  input logic link_done,
+  input logic link_done_fill,
+  input logic link_fill_ok,
+  input logic [15:0] link_fill_len,
+  input logic link_fill_cut,
+
+  output logic [3:0] cl_valid,
+  input logic [3:0] cl_ready,
+  output logic [7:0] cl_row,
+  output logic [7:0] cl_count,
+  input logic [3:0] clear_done,
+
+  output logic err_bad_desc,
+  output logic err_invalid_cb,
+  output logic [7:0] err_cb,
+  output logic idle,
+  output logic done_count_inc
+);
+
+  localparam int ENTRIES = 8;
+  localparam int INDEX_W = 3;
+
+  // Context entry, low word: {8'b0, rows, F, BG, Zc, Ncb, base, dir}
+  // Context entry, high word: {46'b0, delivery length, state}
+  localparam logic [1:0] CTX_FREE = 2'd0;
+  localparam logic [1:0] CTX_OPEN = 2'd1;
+  localparam logic [1:0] CTX_INVALID = 2'd2;
+
+  typedef struct packed {
+    logic [7:0] spare;
+    logic [7:0] rows;
+    logic [F_W-1:0] f;
+    logic bg;
+    logic [ZC_W-1:0] zc;
+    logic [POS_W-1:0] ncb;
+    logic [ROW_W-1:0] base;
+    logic dir;
+  } context_low_t;
+
+  typedef struct packed {
+    logic [45:0] spare;
+    logic [LEN_W-1:0] deliver_len;
+    logic [1:0] state;
+  } context_high_t;
+
+  // Entry kinds that keep issue order among themselves
+  localparam logic [1:0] KIND_OTHER = 2'd0;
+  localparam logic [1:0] KIND_COMBINE = 2'd1;
+  localparam logic [1:0] KIND_TX_OPEN = 2'd2;
+  localparam logic [1:0] KIND_TRANSMIT = 2'd3;
+
+  // ==========================================================================================
+  // CONTEXT TABLE PORT
+  // ==========================================================================================
+
+  logic init_busy;
+  logic [7:0] init_addr;
+
+  logic request_fill;
+  logic request_calc;
+  logic request_fetch_write;
+  logic request_fetch_read;
+  logic request_insert_read;
+  logic grant_fill;
+  logic grant_calc;
+  logic grant_fetch_write;
+  logic grant_fetch_read;
+  logic grant_insert_read;
+
+  logic [7:0] fill_write_cb;
+  context_high_t fill_write_high;
+  logic [7:0] calc_write_cb;
+  context_high_t calc_write_high;
+  logic [7:0] fetch_cb;
+  context_low_t fetch_write_low;
+  context_high_t fetch_write_high;
+  logic fetch_write_both;
+  logic [7:0] insert_cb;
+
+  // Fixed priority: reset fill, then writes that finish descriptors, then reads.
+  assign grant_fill = !init_busy && request_fill;
+  assign grant_calc = !init_busy && !request_fill && request_calc;
+  assign grant_fetch_write = !init_busy && !request_fill && !request_calc && request_fetch_write;
+  assign grant_fetch_read = !init_busy && !request_fill && !request_calc && !request_fetch_write
+                          && request_fetch_read;
+  assign grant_insert_read = !init_busy && !request_fill && !request_calc && !request_fetch_write
+                           && !request_fetch_read && request_insert_read;
+
+  logic port_read;
+  logic port_write_low;
+  logic port_write_high;
+  logic [7:0] port_addr;
+  logic [127:0] port_data;
+  logic [127:0] context_data;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      port_read <= 1'b0;
+      port_write_low <= 1'b0;
+      port_write_high <= 1'b0;
+    end else begin
+      port_read <= grant_fetch_read || grant_insert_read;
+      port_write_low <= grant_fetch_write && fetch_write_both;
+      port_write_high <= init_busy || grant_fill || grant_calc || grant_fetch_write;
+    end
+
+  always_ff @(posedge clk) begin
+    if (init_busy)
+      port_addr <= init_addr;
+    else if (grant_fill)
+      port_addr <= fill_write_cb;
+    else if (grant_calc)
+      port_addr <= calc_write_cb;
+    else if (grant_fetch_write || grant_fetch_read)
+      port_addr <= fetch_cb;
+    else
+      port_addr <= insert_cb;
+
+    if (init_busy)
+      port_data <= '0;
+    else if (grant_fill)
+      port_data <= {fill_write_high, 64'b0};
+    else if (grant_calc)
+      port_data <= {calc_write_high, 64'b0};
+    else
+      port_data <= {fetch_write_high, fetch_write_low};
+  end
+
+  harq_context u_context (
+    .clk(clk),
+    .read(port_read),
+    .write_low(port_write_low),
+    .write_high(port_write_high),
+    .addr(port_addr),
+    .write_data(port_data),
+    .read_data(context_data)
+  );
+
+  // Every codeblock starts free: the high words are written with zeros after a reset.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      init_busy <= 1'b1;
+      init_addr <= '0;
+    end else if (init_busy) begin
+      init_addr <= init_addr + 1'b1;
+      if (init_addr == 8'hff)
+        init_busy <= 1'b0;
+    end
+
+  // ==========================================================================================
+  // TABLE
+  // ==========================================================================================
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_started;
+  logic [ENTRIES-1:0] entry_bad;
+  logic [ENTRIES-1:0] entry_latest;             // youngest valid OPEN of its codeblock
+  logic [ENTRIES-1:0][3:0] entry_op;
+  logic [ENTRIES-1:0][1:0] entry_kind;
+  logic [ENTRIES-1:0][7:0] entry_cb;
+  logic [ENTRIES-1:0][7:0] entry_first;
+  logic [ENTRIES-1:0][7:0] entry_rows;
+  logic [ENTRIES-1:0][55:0] entry_payload;      // OPEN: context low word; else descriptor [67:12]
+  logic [ENTRIES-1:0][ENTRIES-1:0] entry_depend;
+  logic [ENTRIES-1:0][ENTRIES-1:0] entry_order;
+
+  logic [ENTRIES-1:0] finish;                   // entries that end this cycle
+  logic [ENTRIES-1:0] allocate;
+  logic [ENTRIES-1:0] start;
+
+  // ==========================================================================================
+  // INSERTION
+  // ==========================================================================================
+
+  typedef enum logic [3:0] {
+    INSERT_IDLE,
+    INSERT_CHECK,
+    INSERT_SIZE,
+    INSERT_FIT,
+    INSERT_ROWS,
+    INSERT_READ,
+    INSERT_WAIT,
+    INSERT_DATA,
+    INSERT_WRITE
+  } insert_state_t;
+
+  insert_state_t insert_state;
+  logic [67:0] desc;
+  logic insert_stale;
+  logic [1:0] insert_wait;
+  logic insert_drop;                            // unknown op: rejected at once
+
+  logic [3:0] desc_op;
+  logic desc_dir;
+  logic [ROW_W-1:0] desc_base;
+  logic [POS_W-1:0] desc_ncb;
+  logic [ZC_W-1:0] desc_zc;
+  logic desc_bg;
+  logic [F_W-1:0] desc_f;
+
+  assign desc_op = desc[3:0];
+  assign insert_cb = desc[11:4];
+  assign desc_dir = desc[12];
+  assign desc_base = desc[20:13];
+  assign desc_ncb = desc[35:21];
+  assign desc_zc = desc[44:36];
+  assign desc_bg = desc[45];
+  assign desc_f = desc[59:46];
+
+  always_ff @(posedge clk)
+    if (desc_valid && desc_ready)
+      desc <= desc_data[67:0];
+
+  // LIFTING SIZES
+  // The lifting sizes are a 2^j with a in {2, 3, 5, 7, 9, 11, 13, 15}, up to 384.
+  function automatic logic lifting_size(input logic [ZC_W-1:0] zc);
+    logic [ZC_W-1:0] odd;
+    odd = '0;
+    for (int b = 0; b < ZC_W; b++)
+      if (zc[b] && (zc & ((ZC_W'(1) << b) - 1'b1)) == '0)
+        odd = zc >> b;
+    lifting_size = zc >= 9'd2 && zc <= 9'd384 && odd <= 9'd15;
+  endfunction
+
+  // OPEN CHECK
+  logic [POS_W:0] check_fe;
+  logic [POS_W+1:0] check_max;
+  logic check_zc;
+  logic [POS_W:0] check_length;                 // Ncb - F, negative when F is too large
+  logic [POS_W:0] check_fs;
+  logic [RXWORDS_W:0] check_words;
+  logic check_bounds;
+  logic [8:0] check_rows;
+  logic check_ok;
+
+  always_ff @(posedge clk) begin
+    if (insert_state == INSERT_CHECK) begin
+      check_fe <= desc_bg ? (POS_W+1)'(desc_zc) << 3 : ((POS_W+1)'(desc_zc) << 4) + ((POS_W+1)'(desc_zc) << 2);
+      check_max <= desc_bg ? ((POS_W+2)'(desc_zc) << 5) + ((POS_W+2)'(desc_zc) << 4) + ((POS_W+2)'(desc_zc) << 1)
+                           : ((POS_W+2)'(desc_zc) << 6) + ((POS_W+2)'(desc_zc) << 1);
+      check_zc <= lifting_size(desc_zc);
+      check_length <= (POS_W+1)'(desc_ncb) - (POS_W+1)'(desc_f);
+    end
+    if (insert_state == INSERT_SIZE) begin
+      check_fs <= check_fe - (POS_W+1)'(desc_f);
+      check_words <= desc_dir ? (RXWORDS_W+1)'(({1'b0, desc_ncb} + 16'd127) >> 7)
+                              : (RXWORDS_W+1)'((check_length + (POS_W+1)'(31)) >> 5);
+      check_bounds <= check_zc && !check_length[POS_W]
+                   && check_fe + (POS_W+1)'(64) <= (POS_W+1)'(desc_ncb)
+                   && (POS_W+2)'(desc_ncb) <= check_max;
+    end
+    if (insert_state == INSERT_FIT) begin
+      check_rows <= 9'((check_words + (RXWORDS_W+1)'(31)) >> 5);
+      check_ok <= check_bounds && !check_fs[POS_W] && check_fs >= (POS_W+1)'(64);
+    end
+  end
+
+  logic check_fits;
+
+  assign check_fits = 9'(desc_base) + check_rows <= 9'd256;
+
+  // ROWS OF A NEW DESCRIPTOR
+  // Those of the youngest valid OPEN of its codeblock in the table, else the context's.
+  context_low_t read_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_high_t read_high;                     // spare bits are written as zeros
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0] insert_first;
+  logic [7:0] insert_rows;
+  logic insert_bad;
+
+  assign read_low = context_data[63:0];
+  assign read_high = context_data[127:64];
+
+  always_ff @(posedge clk)
+    if (insert_state == INSERT_ROWS) begin
+      insert_first <= desc_base;
+      insert_rows <= check_rows[7:0];
+      insert_bad <= !(check_ok && check_fits);
+      if (!(check_ok && check_fits))
+        insert_rows <= '0;
+    end else if (insert_state == INSERT_DATA) begin
+      insert_bad <= 1'b0;
+      insert_first <= read_low.base;
+      insert_rows <= read_high.state == CTX_FREE ? '0 : read_low.rows;
+      for (int j = 0; j < ENTRIES; j++)
+        if (entry_valid[j] && entry_latest[j] && entry_cb[j] == insert_cb) begin
+          insert_first <= entry_first[j];
+          insert_rows <= entry_rows[j];
+        end
+    end
+
+  // A context write to the same codeblock while the read is on its way makes it stale.
+  logic context_write_hit;
+
+  assign context_write_hit = (grant_fill && fill_write_cb == insert_cb)
+                          || (grant_calc && calc_write_cb == insert_cb)
+                          || (grant_fetch_write && fetch_cb == insert_cb);
+
+  assign request_insert_read = insert_state == INSERT_READ;
+  assign insert_drop = insert_state == INSERT_CHECK && (desc_op == 4'd0 || desc_op > OP_RELEASE);
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      insert_state <= INSERT_IDLE;
+      insert_stale <= 1'b0;
+      insert_wait <= '0;
+    end else
+      case (insert_state)
+        INSERT_IDLE:
+          if (desc_valid && desc_ready)
+            insert_state <= INSERT_CHECK;
+        INSERT_CHECK:
+          if (insert_drop)
+            insert_state <= INSERT_IDLE;
+          else if (desc_op == OP_OPEN)
+            insert_state <= INSERT_SIZE;
+          else
+            insert_state <= INSERT_READ;
+        INSERT_SIZE:
+          insert_state <= INSERT_FIT;
+        INSERT_FIT:
+          insert_state <= INSERT_ROWS;
+        INSERT_ROWS:
+          insert_state <= INSERT_WRITE;
+        INSERT_READ:
+          if (grant_insert_read) begin
+            insert_state <= INSERT_WAIT;
+            insert_stale <= 1'b0;
+            insert_wait <= 2'd2;
+          end
+        INSERT_WAIT: begin
+          insert_stale <= insert_stale || context_write_hit;
+          insert_wait <= insert_wait - 1'b1;
+          if (insert_wait == 2'd1)
+            insert_state <= INSERT_DATA;
+        end
+        INSERT_DATA:
+          if (insert_stale || context_write_hit)
+            insert_state <= INSERT_READ;
+          else
+            insert_state <= INSERT_WRITE;
+        default:
+          insert_state <= INSERT_IDLE;
+      endcase
+
+  // ALLOCATION
+  logic [INDEX_W-1:0] free_index;
+
+  always_comb begin
+    free_index = '0;
+    for (int j = ENTRIES - 1; j >= 0; j--)
+      if (!entry_valid[j])
+        free_index = INDEX_W'(j);
+  end
+
+  logic [1:0] insert_kind;
+  logic insert_holds;                           // waits for every earlier user of its rows
+
+  always_comb begin
+    insert_kind = KIND_OTHER;
+    if (desc_op == OP_COMBINE)
+      insert_kind = KIND_COMBINE;
+    else if (desc_op == OP_TRANSMIT)
+      insert_kind = KIND_TRANSMIT;
+    else if (desc_op == OP_OPEN && desc_dir)
+      insert_kind = KIND_TX_OPEN;
+  end
+
+  assign insert_holds = (desc_op == OP_OPEN && !insert_bad) || desc_op == OP_FILL;
+
+  always_comb begin
+    allocate = '0;
+    if (insert_state == INSERT_WRITE)
+      allocate[free_index] = 1'b1;
+  end
+
+  logic [ENTRIES-1:0] insert_depend;
+  logic [ENTRIES-1:0] insert_order;
+
+  always_comb
+    for (int j = 0; j < ENTRIES; j++) begin
+      insert_depend[j] = entry_valid[j]
+                       && (entry_cb[j] == insert_cb
+                           || (insert_holds && insert_rows != '0 && entry_rows[j] != '0
+                               && 9'(entry_first[j]) + 9'(entry_rows[j]) > 9'(insert_first)
+                               && 9'(insert_first) + 9'(insert_rows) > 9'(entry_first[j])));
+      insert_order[j] = entry_valid[j] && insert_kind != KIND_OTHER && entry_kind[j] == insert_kind;
+    end
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (allocate[j]) begin
+        entry_op[j] <= desc_op;
+        entry_kind[j] <= insert_kind;
+        entry_cb[j] <= insert_cb;
+        entry_bad[j] <= insert_bad;
+        entry_first[j] <= insert_first;
+        entry_rows[j] <= insert_rows;
+        entry_depend[j] <= insert_depend;
+        entry_order[j] <= insert_order;
+        if (desc_op == OP_OPEN)
+          entry_payload[j] <= {insert_rows, desc_f, desc_bg, desc_zc, desc_ncb, desc_base, desc_dir};
+        else
+          entry_payload[j] <= desc[67:12];
+      end
+      // A new entry is younger than every other, so nobody waits for it.
+      for (int i = 0; i < ENTRIES; i++)
+        if (allocate[j] && i != j) begin
+          entry_depend[i][j] <= 1'b0;
+          entry_order[i][j] <= 1'b0;
+        end
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_started <= '0;
+      entry_latest <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~finish) | allocate;
+      entry_started <= (entry_started | start) & ~allocate;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (allocate[j])
+          entry_latest[j] <= desc_op == OP_OPEN && !insert_bad;
+        else if (allocate != '0 && desc_op == OP_OPEN && !insert_bad && entry_cb[j] == insert_cb)
+          entry_latest[j] <= 1'b0;
+      end
+    end
+
+  // ==========================================================================================
+  // START SELECTION
+  // ==========================================================================================
+
+  typedef enum logic [3:0] {
+    FETCH_IDLE,
+    FETCH_READ,
+    FETCH_WAIT,
+    FETCH_DATA,
+    FETCH_SIZE,
+    FETCH_WORDS,
+    FETCH_ACT,
+    FETCH_WRITE,
+    FETCH_CALC
+  } fetch_state_t;
+
+  fetch_state_t fetch_state;
+
+  logic rx_out_busy;
+  logic tx_out_busy;
+  logic txw_out_busy;
+  logic link_out_busy;
+  logic clear_busy;
+  logic combine_busy;                           // a COMBINE in the fetch or calculation
+  logic transmit_busy;
+  logic [SLOTS-1:0] slot_busy;
+
+  logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0] ready;
+
+  assign waiting = entry_valid & ~entry_started;
+
+  always_comb
+    for (int i = 0; i < ENTRIES; i++) begin
+      ready[i] = waiting[i]
+               && (entry_depend[i] & entry_valid) == '0
+               && (entry_order[i] & waiting) == '0;
+      case (entry_op[i])
+        OP_COMBINE: ready[i] = ready[i] && !rx_out_busy && !combine_busy && slot_busy != '1;
+        OP_TRANSMIT: ready[i] = ready[i] && !tx_out_busy && !transmit_busy;
+        OP_OPEN: ready[i] = ready[i] && (entry_payload[i][0] ? !txw_out_busy : !clear_busy);
+        OP_SPILL,
+        OP_FILL: ready[i] = ready[i] && !link_out_busy;
+        default: ;
+      endcase
+    end
+
+  // Round robin from the entry after the last one started
+  logic [INDEX_W-1:0] turn;
+  logic [INDEX_W-1:0] pick;
+  logic pick_any;
+
+  always_comb begin
+    pick = '0;
+    pick_any = 1'b0;
+    for (int k = ENTRIES - 1; k >= 0; k--)
+      if (ready[INDEX_W'(32'(turn) + k)]) begin
+        pick = INDEX_W'(32'(turn) + k);
+        pick_any = 1'b1;
+      end
+  end
+
+  always_comb begin
+    start = '0;
+    if (fetch_state == FETCH_IDLE && pick_any)
+      start[pick] = 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      turn <= '0;
+    else if (start != '0)
+      turn <= pick + 1'b1;
+
+  // ==========================================================================================
+  // FETCH AND EVALUATION
+  // ==========================================================================================
+
+  logic [INDEX_W-1:0] fetch_index;
+  logic [3:0] fetch_op;
+  logic fetch_bad;
+  logic [23:0] fetch_payload;            // RV, E and Qm
+  context_low_t fetch_low;
+  logic [1:0] fetch_state_code;
+  logic [LEN_W-1:0] fetch_len;
+  logic [1:0] fetch_wait;
+
+  logic [POS_W-1:0] fetch_fe;
+  logic [POS_W-1:0] fetch_fs;
+  logic [POS_W-1:0] fetch_length;
+  logic [TXWORDS_W-1:0] fetch_tx_words;
+  logic [RXWORDS_W-1:0] fetch_rx_words;
+
+  logic [1:0] fetch_rv;
+  logic [E_W-1:0] fetch_e;
+  logic [QM_W-1:0] fetch_qm;
+
+  assign fetch_rv = fetch_payload[1:0];
+  assign fetch_e = fetch_payload[19:2];
+  assign fetch_qm = fetch_payload[23:20];
+
+  logic calc_busy;
+  logic calc_start;
+  logic calc_done;
+  logic calc_bad;
+  logic [MAX_ROWS*POS_W-1:0] calc_row_start;
+  logic [LEN_W-1:0] calc_len;
+
+  logic open_state;
+  logic invalid_state;
+  logic free_state;
+
+  assign open_state = fetch_state_code == CTX_OPEN;
+  assign invalid_state = fetch_state_code == CTX_INVALID;
+  assign free_state = !open_state && !invalid_state;
+
+  logic fetch_rx_ok;
+  logic fetch_tx_ok;
+
+  assign fetch_rx_ok = open_state && !fetch_low.dir;
+  assign fetch_tx_ok = open_state && fetch_low.dir;
+
+  assign request_fetch_read = fetch_state == FETCH_READ;
+  assign request_fetch_write = fetch_state == FETCH_WRITE;
+  assign calc_start = fetch_state == FETCH_CALC && !calc_busy && !calc_done;
+
+  always_ff @(posedge clk)
+    if (start != '0) begin
+      fetch_index <= pick;
+      fetch_op <= entry_op[pick];
+      fetch_cb <= entry_cb[pick];
+      fetch_bad <= entry_bad[pick];
+      fetch_payload <= entry_payload[pick][23:0];
+    end
+
+  always_ff @(posedge clk) begin
+    if (fetch_state == FETCH_IDLE && start != '0 && entry_op[pick] == OP_OPEN) begin
+      fetch_low <= {8'b0, entry_payload[pick]};
+      fetch_state_code <= CTX_FREE;
+      fetch_len <= '0;
+    end else if (fetch_state == FETCH_DATA) begin
+      fetch_low <= read_low;
+      fetch_state_code <= read_high.state;
+      fetch_len <= read_high.deliver_len;
+    end
+    if (fetch_state == FETCH_SIZE) begin
+      fetch_fe <= fetch_low.bg ? POS_W'(fetch_low.zc) << 3 : (POS_W'(fetch_low.zc) << 4) + (POS_W'(fetch_low.zc) << 2);
+      fetch_length <= fetch_low.ncb - POS_W'(fetch_low.f);
+      fetch_tx_words <= TXWORDS_W'(({1'b0, fetch_low.ncb} + 16'd127) >> 7);
+    end
+    if (fetch_state == FETCH_WORDS) begin
+      fetch_fs <= fetch_fe - POS_W'(fetch_low.f);
+      fetch_rx_words <= RXWORDS_W'(({1'b0, fetch_length} + 16'd31) >> 5);
+    end
+  end
+
+  // WRITE OF AN OPEN OR A RELEASE
+  assign fetch_write_both = fetch_op == OP_OPEN;
+  assign fetch_write_low = fetch_low;
+
+  always_comb begin
+    fetch_write_high = '0;
+    if (fetch_op == OP_OPEN)
+      fetch_write_high.state = CTX_OPEN;
+  end
+
+  // ACTIONS
+  logic fetch_finish;                           // the fetched entry ends now
+  logic fetch_reject;
+  logic fetch_reject_invalid;
+  logic fetch_to_rx;
+  logic fetch_to_tx;
+  logic fetch_to_txw;
+  logic fetch_to_link;
+  logic fetch_to_clear;
+
+  always_comb begin
+    fetch_finish = 1'b0;
+    fetch_reject = 1'b0;
+    fetch_reject_invalid = 1'b0;
+    fetch_to_rx = 1'b0;
+    fetch_to_tx = 1'b0;
+    fetch_to_txw = 1'b0;
+    fetch_to_link = 1'b0;
+    fetch_to_clear = 1'b0;
+    if (fetch_state == FETCH_ACT)
+      case (fetch_op)
+        OP_OPEN:
+          if (fetch_bad) begin
+            fetch_reject = 1'b1;
+            fetch_to_txw = fetch_low.dir;
+            fetch_finish = !fetch_low.dir;
+          end
+        OP_COMBINE:
+          if (!fetch_rx_ok) begin
+            fetch_reject = !(invalid_state && !fetch_low.dir);
+            fetch_reject_invalid = invalid_state && !fetch_low.dir;
+            fetch_to_rx = 1'b1;
+          end
+        OP_TRANSMIT:
+          if (!fetch_tx_ok) begin
+            fetch_reject = !(invalid_state && fetch_low.dir);
+            fetch_reject_invalid = invalid_state && fetch_low.dir;
+            fetch_to_tx = 1'b1;
+          end
+        OP_SPILL: begin
+          fetch_reject = free_state;
+          fetch_reject_invalid = invalid_state;
+          fetch_finish = !open_state;
+          fetch_to_link = open_state;
+        end
+        OP_FILL: begin
+          fetch_reject = free_state;
+          fetch_finish = free_state;
+          fetch_to_link = !free_state;
+        end
+        OP_RELEASE: begin
+          fetch_reject = free_state;
+          fetch_finish = free_state;
+        end
+        default: begin
+          fetch_reject = 1'b1;
+          fetch_finish = 1'b1;
+        end
+      endcase
+    if (fetch_state == FETCH_WRITE && grant_fetch_write) begin
+      fetch_finish = fetch_op == OP_RELEASE;
+      fetch_to_clear = fetch_op == OP_OPEN && !fetch_low.dir;
+      fetch_to_txw = fetch_op == OP_OPEN && fetch_low.dir;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fetch_state <= FETCH_IDLE;
+    else
+      case (fetch_state)
+        FETCH_IDLE:
+          if (start != '0)
+            fetch_state <= entry_op[pick] == OP_OPEN ? FETCH_SIZE : FETCH_READ;
+        FETCH_READ:
+          if (grant_fetch_read)
+            fetch_state <= FETCH_WAIT;
+        FETCH_WAIT:
+          if (fetch_wait == 2'd1)
+            fetch_state <= FETCH_DATA;
+        FETCH_DATA:
+          fetch_state <= FETCH_SIZE;
+        FETCH_SIZE:
+          fetch_state <= FETCH_WORDS;
+        FETCH_WORDS:
+          fetch_state <= FETCH_ACT;
+        FETCH_ACT:
+          if ((fetch_op == OP_OPEN && !fetch_bad) || (fetch_op == OP_RELEASE && !free_state))
+            fetch_state <= FETCH_WRITE;
+          else if ((fetch_op == OP_COMBINE && fetch_rx_ok) || (fetch_op == OP_TRANSMIT && fetch_tx_ok))
+            fetch_state <= FETCH_CALC;
+          else
+            fetch_state <= FETCH_IDLE;
+        FETCH_WRITE:
+          if (grant_fetch_write)
+            fetch_state <= FETCH_IDLE;
+        FETCH_CALC:
+          if (calc_start)
+            fetch_state <= FETCH_IDLE;
+        default:
+          fetch_state <= FETCH_IDLE;
+      endcase
+
+  always_ff @(posedge clk)
+    if (grant_fetch_read)
+      fetch_wait <= 2'd2;
+    else if (fetch_state == FETCH_WAIT)
+      fetch_wait <= fetch_wait - 1'b1;
+
+  // ==========================================================================================
+  // CALCULATION
+  // ==========================================================================================
+
+  logic [INDEX_W-1:0] calc_index;
+  logic calc_rx;
+  logic [7:0] calc_cb;
+  logic [ROW_W-1:0] calc_base;
+  logic [POS_W-1:0] calc_ncb;
+  logic [POS_W-1:0] calc_fs;
+  logic [POS_W-1:0] calc_fe;
+  logic [POS_W-1:0] calc_length;
+  logic [E_W-1:0] calc_e;
+  logic [QM_W-1:0] calc_qm;
+
+  always_ff @(posedge clk)
+    if (calc_start) begin
+      calc_index <= fetch_index;
+      calc_rx <= fetch_op == OP_COMBINE;
+      calc_cb <= fetch_cb;
+      calc_base <= fetch_low.base;
+      calc_ncb <= fetch_low.ncb;
+      calc_fs <= fetch_fs;
+      calc_fe <= fetch_fe;
+      calc_length <= fetch_length;
+      calc_e <= fetch_e;
+      calc_qm <= fetch_qm;
+    end
+
+  harq_desc_calc u_calc (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(calc_start),
+    .rx(fetch_op == OP_COMBINE),
+    .rv(fetch_rv),
+    .e(fetch_e),
+    .qm(fetch_qm),
+    .ncb(fetch_low.ncb),
+    .zc(fetch_low.zc),
+    .bg(fetch_low.bg),
+    .f(fetch_low.f),
+    .fs(fetch_fs),
+    .fe(fetch_fe),
+    .length(fetch_length),
+    .old_len(fetch_len),
+    .busy(calc_busy),
+    .done(calc_done),
+    .bad(calc_bad),
+    .row_start(calc_row_start),
+    .deliver_len(calc_len)
+  );
+
+  logic calc_job_rx;                            // a COMBINE job leaves the calculation
+  logic calc_job_tx;
+
+  assign calc_job_rx = calc_done && calc_rx;
+  assign calc_job_tx = calc_done && !calc_rx;
+
+  // Free combine slot, lowest first
+  logic [1:0] free_slot;
+
+  always_comb begin
+    free_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (!slot_busy[s])
+        free_slot = 2'(s);
+  end
+
+  // The delivery length is written back when the COMBINE starts, so a short packet still
+  // extends it.
+  logic calc_write_pending;
+
+  assign request_calc = calc_write_pending;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      calc_write_pending <= 1'b0;
+    else if (calc_job_rx && !calc_bad)
+      calc_write_pending <= 1'b1;
+    else if (grant_calc)
+      calc_write_pending <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (calc_job_rx) begin
+      calc_write_cb <= calc_cb;
+      calc_write_high <= '0;
+      calc_write_high.state <= CTX_OPEN;
+      calc_write_high.deliver_len <= calc_len;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      combine_busy <= 1'b0;
+      transmit_busy <= 1'b0;
+    end else begin
+      if (start != '0 && entry_op[pick] == OP_COMBINE)
+        combine_busy <= 1'b1;
+      else if (fetch_to_rx || calc_job_rx)
+        combine_busy <= 1'b0;
+      if (start != '0 && entry_op[pick] == OP_TRANSMIT)
+        transmit_busy <= 1'b1;
+      else if (fetch_to_tx || calc_job_tx)
+        transmit_busy <= 1'b0;
+    end
+
+  // ==========================================================================================
+  // ENGINE JOBS
+  // ==========================================================================================
+
+  // RX JOB
+  logic load_rx;
+
+  assign load_rx = fetch_to_rx || calc_job_rx;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      rx_job_valid <= 1'b0;
+    else if (load_rx)
+      rx_job_valid <= 1'b1;
+    else if (rx_job_ready)
+      rx_job_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (fetch_to_rx) begin
+      rx_job <= '0;
+      rx_job.cb <= fetch_cb;
+      rx_job.discard <= 1'b1;
+      rx_job.e <= fetch_e;
+    end else if (calc_job_rx) begin
+      rx_job <= '0;
+      rx_job.cb <= calc_cb;
+      rx_job.e <= calc_e;
+      rx_job.discard <= calc_bad;
+      if (!calc_bad) begin
+        rx_job.slot <= free_slot;
+        rx_job.base <= calc_base;
+        rx_job.ncb <= calc_length;
+        rx_job.fs <= calc_length;
+        rx_job.fe <= calc_length;
+        rx_job.qm <= calc_qm;
+        rx_job.row_start <= calc_row_start;
+        rx_job.deliver_len <= calc_len;
+      end
+    end
+
+  assign rx_out_busy = rx_job_valid;
+
+  // TX JOB
+  logic load_tx;
+
+  assign load_tx = fetch_to_tx || calc_job_tx;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      tx_job_valid <= 1'b0;
+    else if (load_tx)
+      tx_job_valid <= 1'b1;
+    else if (tx_job_ready)
+      tx_job_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (fetch_to_tx) begin
+      tx_job <= '0;
+      tx_job.cb <= fetch_cb;
+      tx_job.discard <= 1'b1;
+    end else if (calc_job_tx) begin
+      tx_job <= '0;
+      tx_job.cb <= calc_cb;
+      tx_job.discard <= calc_bad;
+      if (!calc_bad) begin
+        tx_job.base <= calc_base;
+        tx_job.ncb <= calc_ncb;
+        tx_job.fs <= calc_fs;
+        tx_job.fe <= calc_fe;
+        tx_job.qm <= calc_qm;
+        tx_job.e <= calc_e;
+        tx_job.row_start <= calc_row_start;
+      end
+    end
+
+  assign tx_out_busy = tx_job_valid;
+
+  // ENCODER WRITE JOB
+  logic txw_slot;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      txw_job_valid <= 1'b0;
+      txw_slot <= 1'b0;
+    end else if (fetch_to_txw) begin
+      txw_job_valid <= 1'b1;
+      if (!fetch_bad)
+        txw_slot <= !txw_slot;
+    end else if (txw_job_ready)
+      txw_job_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (fetch_to_txw) begin
+      txw_job.cb <= fetch_cb;
+      txw_job.slot <= txw_slot;
+      txw_job.discard <= fetch_bad;
+      txw_job.base <= fetch_low.base;
+      txw_job.words <= fetch_tx_words;
+    end
+
+  assign txw_out_busy = txw_job_valid;
+
+  // LINK JOB
+  always_ff @(posedge clk)
+    if (!rst_n)
+      link_job_valid <= 1'b0;
+    else if (fetch_to_link)
+      link_job_valid <= 1'b1;
+    else if (link_job_ready)
+      link_job_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (fetch_to_link) begin
+      link_job.fill <= fetch_op == OP_FILL;
+      link_job.cb <= fetch_cb;
+      link_job.dir <= fetch_low.dir;
+      link_job.base <= fetch_low.base;
+      link_job.words <= fetch_low.dir ? RXWORDS_W'(fetch_tx_words) : fetch_rx_words;
+      link_job.deliver_len <= fetch_len;
+    end
+
+  assign link_out_busy = link_job_valid;
+
+  // CLEAR
+  logic [INDEX_W-1:0] clear_index;
+  logic [3:0] clear_seen;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      cl_valid <= '0;
+      clear_busy <= 1'b0;
+      clear_seen <= '0;
+    end else begin
+      if (fetch_to_clear) begin
+        cl_valid <= '1;
+        clear_busy <= 1'b1;
+        clear_seen <= '0;
+      end else begin
+        cl_valid <= cl_valid & ~cl_ready;
+        clear_seen <= clear_seen | clear_done;
+        if ((clear_seen | clear_done) == '1)
+          clear_busy <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (fetch_to_clear) begin
+      clear_index <= fetch_index;
+      cl_row <= fetch_low.base;
+      cl_count <= fetch_low.rows;
+    end
+
+  logic clear_finish;
+
+  assign clear_finish = clear_busy && (clear_seen | clear_done) == '1;
+
+  // ==========================================================================================
+  // DONE MESSAGES
+  // ==========================================================================================
+
+  logic [INDEX_W-1:0] skip_head;
+  logic [INDEX_W-1:0] txw_head;
+  logic [INDEX_W-1:0] tx_head;
+  logic [INDEX_W-1:0] spill_head;
+  logic [INDEX_W-1:0] fill_head;
+  logic spill_end;
+  logic fill_end;
+
+  assign spill_end = link_done && !link_done_fill;
+  assign fill_end = link_done && link_done_fill;
+
+  harq_desc_order u_skip_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(fetch_to_rx || (calc_job_rx && calc_bad)),
+    .push_index(fetch_to_rx ? fetch_index : calc_index),
+    .pop(rx_skip),
+    .head(skip_head)
+  );
+
+  harq_desc_order u_txw_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(fetch_to_txw),
+    .push_index(fetch_index),
+    .pop(txw_done),
+    .head(txw_head)
+  );
+
+  harq_desc_order u_tx_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(load_tx),
+    .push_index(fetch_to_tx ? fetch_index : calc_index),
+    .pop(tx_done),
+    .head(tx_head)
+  );
+
+  harq_desc_order u_spill_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(fetch_to_link && fetch_op == OP_SPILL),
+    .push_index(fetch_index),
+    .pop(spill_end),
+    .head(spill_head)
+  );
+
+  harq_desc_order u_fill_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(fetch_to_link && fetch_op == OP_FILL),
+    .push_index(fetch_index),
+    .pop(fill_end),
+    .head(fill_head)
+  );
+
+  // COMBINE SLOTS
+  logic [SLOTS-1:0][INDEX_W-1:0] slot_entry;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      slot_busy <= '0;
+    else
+      for (int s = 0; s < SLOTS; s++)
+        if (calc_job_rx && !calc_bad && free_slot == 2'(s))
+          slot_busy[s] <= 1'b1;
+        else if (deliver_done && deliver_done_slot == 2'(s))
+          slot_busy[s] <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (calc_job_rx && !calc_bad)
+      slot_entry[free_slot] <= calc_index;
+
+  // FILL OUTCOME
+  // A filled codeblock becomes open with the header's length, and a cut one invalid. The
+  // FILL ends when that write is made, so that no later descriptor reads the old state.
+  logic fill_write_pending;
+  logic [INDEX_W-1:0] fill_write_index;
+
+  assign request_fill = fill_write_pending;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fill_write_pending <= 1'b0;
+    else if (fill_end && (link_fill_ok || link_fill_cut))
+      fill_write_pending <= 1'b1;
+    else if (grant_fill)
+      fill_write_pending <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (fill_end) begin
+      fill_write_index <= fill_head;
+      fill_write_cb <= entry_cb[fill_head];
+      fill_write_high <= '0;
+      fill_write_high.state <= link_fill_ok ? CTX_OPEN : CTX_INVALID;
+      fill_write_high.deliver_len <= link_fill_ok ? link_fill_len : '0;
+    end
+
+  // FINISHED ENTRIES
+  always_comb begin
+    finish = '0;
+    if (fetch_finish)
+      finish[fetch_index] = 1'b1;
+    if (deliver_done)
+      finish[slot_entry[deliver_done_slot]] = 1'b1;
+    if (rx_skip)
+      finish[skip_head] = 1'b1;
+    if (txw_done)
+      finish[txw_head] = 1'b1;
+    if (tx_done)
+      finish[tx_head] = 1'b1;
+    if (spill_end)
+      finish[spill_head] = 1'b1;
+    if (fill_end && !link_fill_ok && !link_fill_cut)
+      finish[fill_head] = 1'b1;
+    if (grant_fill)
+      finish[fill_write_index] = 1'b1;
+    if (clear_finish)
+      finish[clear_index] = 1'b1;
+  end
+
+  // ==========================================================================================
+  // STATUS AND ERRORS
+  // ==========================================================================================
+
+  logic [3:0] done_pending;
+  logic [3:0] done_new;
+
+  always_comb begin
+    done_new = 4'(insert_drop);
+    for (int j = 0; j < ENTRIES; j++)
+      done_new = done_new + 4'(finish[j]);
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      done_pending <= '0;
+      done_count_inc <= 1'b0;
+    end else begin
+      done_pending <= done_pending + done_new - 4'(done_pending != '0);
+      done_count_inc <= done_pending != '0;
+    end
+
+  logic [ENTRIES-1:0] valid_next;
+  logic insert_idle_next;
+
+  assign valid_next = (entry_valid & ~finish) | allocate;
+  assign insert_idle_next = insert_state == INSERT_WRITE || insert_drop
+                         || (insert_state == INSERT_IDLE && !(desc_valid && desc_ready));
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      desc_ready <= 1'b0;
+      idle <= 1'b0;
+    end else begin
+      desc_ready <= !init_busy && insert_idle_next && valid_next != '1;
+      idle <= valid_next == '0 && insert_idle_next;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      err_bad_desc <= 1'b0;
+      err_invalid_cb <= 1'b0;
+    end else begin
+      err_bad_desc <= insert_drop || fetch_reject || (calc_done && calc_bad);
+      err_invalid_cb <= fetch_reject_invalid;
+    end
+
+  always_ff @(posedge clk)
+    if (calc_done && calc_bad)
+      err_cb <= calc_cb;
+    else if (fetch_reject || fetch_reject_invalid)
+      err_cb <= fetch_cb;
+    else if (insert_drop)
+      err_cb <= insert_cb;
+
+  // CHECKS
+  always_ff @(posedge clk)
+    if (rst_n) begin
+      assert (!deliver_done || slot_busy[deliver_done_slot]);
+      assert (clear_done == '0 || clear_busy);
+      assert (!fill_end || !fill_write_pending);
+    end
+
+endmodule
