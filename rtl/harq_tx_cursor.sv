@@ -13,8 +13,13 @@ module harq_tx_cursor
   input logic [7:0] load_word_len,        // bits from load_pos to the end of its word or segment
   input logic [E_W-1:0] load_bits,
   input logic [POS_W-1:0] fe,
-  input logic [POS_W-1:0] fs_last,       // fs - 1
-  input logic [POS_W-1:0] ncb_last,      // Ncb - 1
+  input logic [POS_W-8:0] fs_last_word,  // word of fs - 1
+  input logic [POS_W-8:0] ncb_last_word, // word of Ncb - 1
+  input logic [7:0] fs_tail,              // bits of the word of fs - 1 below fs
+  input logic [7:0] ncb_tail,             // bits of the word of Ncb - 1 below Ncb
+  input logic jump_ends,                  // fe is in the last word of the buffer
+  input logic [7:0] jump_len,             // bits from fe to the end of its word or the buffer
+  input logic wrap_ends,                  // the fillers start in word 0
 
   // RUN
   input logic grant,
@@ -32,16 +37,14 @@ module harq_tx_cursor
   logic [E_W-1:0] left;
   logic [5:0] issued_low;                 // row bits issued, modulo 64
 
-  logic [POS_W-1:0] segment_last;
+  logic [POS_W-8:0] segment_last_word;
   logic ends_in_word;                     // the segment ends in the current word
   logic [7:0] word_len;                   // bits from pos to the end of its word or segment
-  logic jump_ends;
-  logic wrap_ends;
   logic step_ends;
   logic [7:0] issued_end;                 // at most 63 + 128
 
   // RUN AT THE CURRENT POSITION
-  assign segment_last = low ? fs_last : ncb_last;
+  assign segment_last_word = low ? fs_last_word : ncb_last_word;
   assign final_run = left[E_W-1:8] == '0 && left[7:0] <= word_len;
   assign len = final_run ? left[7:0] : word_len;
   assign word = pos[14:7];
@@ -58,9 +61,7 @@ module harq_tx_cursor
 
   // The segment's end and the word's length are worked out ahead for each next position,
   // so that the run's length and whether it is the row's last come from registers.
-  assign jump_ends = ncb_last[POS_W-1:7] == fe[POS_W-1:7];
-  assign wrap_ends = fs_last[POS_W-1:7] == '0;
-  assign step_ends = segment_last[POS_W-1:7] == pos[POS_W-1:7] + 8'd1;
+  assign step_ends = segment_last_word == pos[POS_W-1:7] + 8'd1;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -72,16 +73,16 @@ module harq_tx_cursor
       pos <= fe;
       low <= 1'b0;
       ends_in_word <= jump_ends;
-      word_len <= jump_ends ? {1'b0, ncb_last[6:0]} - {1'b0, fe[6:0]} + 8'd1 : 8'd128 - {1'b0, fe[6:0]};
+      word_len <= jump_len;
     end else if (grant && ends_in_word) begin
       pos <= '0;
       low <= 1'b1;
       ends_in_word <= wrap_ends;
-      word_len <= wrap_ends ? {1'b0, fs_last[6:0]} + 8'd1 : 8'd128;
+      word_len <= wrap_ends ? fs_tail : 8'd128;
     end else if (grant) begin
       pos <= {pos[POS_W-1:7] + 8'd1, 7'd0};
       ends_in_word <= step_ends;
-      word_len <= step_ends ? {1'b0, segment_last[6:0]} + 8'd1 : 8'd128;
+      word_len <= step_ends ? (low ? fs_tail : ncb_tail) : 8'd128;
     end
   end
 

@@ -88,8 +88,15 @@ module harq_tx_match
   logic load_rows;
   logic [ROW_W-1:0] fetch_base;
   logic [POS_W-1:0] fetch_fe;
-  logic [POS_W-1:0] fetch_fs_last;
-  logic [POS_W-1:0] fetch_ncb_last;
+  logic [POS_W-8:0] fetch_fs_last_word;
+  logic [POS_W-8:0] fetch_ncb_last_word;
+  logic [7:0] fetch_fs_tail;
+  logic [7:0] fetch_ncb_tail;
+  logic fetch_jump_ends;
+  logic [7:0] fetch_jump_len;
+  logic fetch_wrap_ends;
+  logic [POS_W-1:0] fs_last;
+  logic [POS_W-1:0] ncb_last;
   logic first_run;
 
   assign load_rows = take_job && !setup_job.discard;
@@ -105,12 +112,23 @@ module harq_tx_match
       load_rest <= load_rows;
   end
 
+  // The segment ends of the job, shared by the cursors
+  assign fs_last = setup_job.fs - POS_W'(1);
+  assign ncb_last = setup_job.ncb - POS_W'(1);
+
   always_ff @(posedge clk) begin
     if (load_rows) begin
       fetch_base <= setup_job.base;
       fetch_fe <= setup_job.fe;
-      fetch_fs_last <= setup_job.fs - POS_W'(1);
-      fetch_ncb_last <= setup_job.ncb - POS_W'(1);
+      fetch_fs_last_word <= fs_last[POS_W-1:7];
+      fetch_ncb_last_word <= ncb_last[POS_W-1:7];
+      fetch_fs_tail <= {1'b0, fs_last[6:0]} + 8'd1;
+      fetch_ncb_tail <= {1'b0, ncb_last[6:0]} + 8'd1;
+      fetch_jump_ends <= ncb_last[POS_W-1:7] == setup_job.fe[POS_W-1:7];
+      fetch_jump_len <= ncb_last[POS_W-1:7] == setup_job.fe[POS_W-1:7]
+                        ? {1'b0, ncb_last[6:0]} - {1'b0, setup_job.fe[6:0]} + 8'd1
+                        : 8'd128 - {1'b0, setup_job.fe[6:0]};
+      fetch_wrap_ends <= fs_last[POS_W-1:7] == '0;
     end
   end
 
@@ -143,7 +161,7 @@ module harq_tx_match
     end
 
     assign start = in_fillers ? setup_job.fe : row_start;
-    assign start_segment_last = start_low ? setup_job.fs - POS_W'(1) : setup_job.ncb - POS_W'(1);
+    assign start_segment_last = start_low ? fs_last : ncb_last;
 
     always_ff @(posedge clk) begin
       start_ends <= start_segment_last[POS_W-1:7] == start[POS_W-1:7];
@@ -162,8 +180,13 @@ module harq_tx_match
       .load_word_len(start_word_len),
       .load_bits(QM_W'(r) < setup_job.qm ? row_bits : '0),
       .fe(fetch_fe),
-      .fs_last(fetch_fs_last),
-      .ncb_last(fetch_ncb_last),
+      .fs_last_word(fetch_fs_last_word),
+      .ncb_last_word(fetch_ncb_last_word),
+      .fs_tail(fetch_fs_tail),
+      .ncb_tail(fetch_ncb_tail),
+      .jump_ends(fetch_jump_ends),
+      .jump_len(fetch_jump_len),
+      .wrap_ends(fetch_wrap_ends),
       .grant(grant[r]),
       .lead_drop,
       .active(active[r]),
@@ -206,6 +229,7 @@ module harq_tx_match
 
   assign lead_drop = |at_zero ? 2'd0 : |at_one ? 2'd1 : |active ? 2'd2 : 2'd0;
   assign eligible = |at_zero ? at_zero : |at_one ? at_one : active;
+
   assign pick = eligible & ~(eligible - ROW_COUNT'(1));
   assign advance = |active && !runs_full;
   assign grant = advance ? pick : '0;

@@ -221,7 +221,8 @@ module tx_match_tb;
     rst_n <= 1'b1;
   endtask
 
-  // Back-to-back jobs at one Qm with every row starting on the same slice and bit.
+  // Back-to-back jobs at one Qm with every row starting on the same slice and bit. Aligned
+  // jobs must send a beat every cycle from the first beat to the last, across the jobs.
   task automatic measure(string name, int index, int qm, int e, int count);
     restart();
     for (int n = 0; n < count; n++)
@@ -230,6 +231,19 @@ module tx_match_tb;
     $display("FIGURE %s qm %0d e %0d jobs %0d beats %0d cycles %0d bits_per_cycle %0.1f", name, qm, e,
              count, beats_seen, last_beat_cycle - first_beat_cycle + 1,
              real'(job_bits) / real'(last_beat_cycle - first_beat_cycle + 1));
+    if (name == "aligned" && last_beat_cycle - first_beat_cycle + 1 != beats_seen)
+      $error("aligned qm %0d: %0d beats took %0d cycles", qm, beats_seen, last_beat_cycle - first_beat_cycle + 1);
+  endtask
+
+  // Back-to-back aligned jobs of E 4096 that change Qm, reported and not required.
+  task automatic measure_mixed();
+    int mixed_qms[6] = '{1, 2, 4, 8, 2, 1};
+    restart();
+    for (int n = 0; n < 6; n++)
+      add_job(0, n, 0, mixed_qms[n], 4096, 1'b0);
+    run_until_done(200000);
+    $display("FIGURE aligned_qm_changes e 4096 jobs 6 beats %0d cycles %0d bits_per_cycle %0.1f", beats_seen,
+             last_beat_cycle - first_beat_cycle + 1, real'(job_bits) / real'(last_beat_cycle - first_beat_cycle + 1));
   endtask
 
   initial begin
@@ -281,6 +295,9 @@ module tx_match_tb;
     measure("aligned", 0, 6, 12288, 3);
     measure("aligned", 0, 8, 16384, 3);
     measure("aligned", 0, 10, 20480, 3);
+    measure("aligned", 0, 1, 4096, 4);
+    measure("aligned", 0, 8, 4096, 4);
+    measure_mixed();
     measure("unaligned", 1, 1, 16384, 3);
     measure("unaligned", 1, 10, 16380, 3);
 
