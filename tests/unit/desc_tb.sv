@@ -347,6 +347,43 @@ module desc_tb;
     fill_len_next = 16'd0;
   endtask
 
+  // LATENCY OF ONE DESCRIPTOR
+  // From the cycle a descriptor is taken to the cycle its job is offered, on an idle unit.
+  task automatic measure(logic [127:0] d, string name);
+    int taken;
+    @(negedge clk);
+    desc_data = d;
+    desc_valid = 1'b1;
+    @(posedge clk);
+    while (!desc_ready)
+      @(posedge clk);
+    taken = cycle;
+    @(negedge clk);
+    desc_valid = 1'b0;
+    issued++;
+    while (!(rx_job_valid || tx_job_valid || txw_job_valid || link_job_valid || cl_valid != '0))
+      @(posedge clk);
+    $display("latency of %s: %0d cycles", name, cycle - taken);
+    wait_idle();
+  endtask
+
+  task automatic run_latency();
+    send(open_desc(8'd90, 1'b0, 8'd0, 25344, 384, 1'b0, 448));
+    send(open_desc(8'd91, 1'b1, 8'd30, 25344, 384, 1'b0, 448));
+    wait_idle();
+    measure(rate_desc(OP_COMBINE, 8'd90, 0, 9984, 2), "COMBINE, RV 0, Qm 2");
+    measure(rate_desc(OP_COMBINE, 8'd90, 2, 9984, 2), "COMBINE, RV 2, Qm 2");
+    measure(rate_desc(OP_COMBINE, 8'd90, 3, 200000, 10), "COMBINE, RV 3, Qm 10, E 200,000");
+    measure(rate_desc(OP_TRANSMIT, 8'd91, 1, 9984, 6), "TRANSMIT, RV 1, Qm 6");
+    measure(rate_desc(OP_TRANSMIT, 8'd91, 1, 9980, 10), "TRANSMIT, RV 1, Qm 10");
+    measure(plain_desc(OP_SPILL, 8'd91), "SPILL");
+    measure(open_desc(8'd92, 1'b0, 8'd60, 25344, 384, 1'b0, 448), "receive OPEN");
+    send(plain_desc(OP_RELEASE, 8'd90));
+    send(plain_desc(OP_RELEASE, 8'd91));
+    send(plain_desc(OP_RELEASE, 8'd92));
+    wait_idle();
+  endtask
+
   // ORDERING CASES
   // FILL 7, COMBINE 7, COMBINE 8: COMBINE 8 must not overtake COMBINE 7 on the stream.
   task automatic run_fill_then_combines();
@@ -515,6 +552,7 @@ module desc_tb;
     while (!desc_ready)
       @(posedge clk);
     $display("descriptor port ready %0d cycles after reset", cycle - 5);
+    run_latency();
     run_values();
     run_fill_then_combines();
     run_release_reopen();
