@@ -207,7 +207,7 @@ Descriptors start in issue order, with these exceptions and holds:
 - A ``COMBINE`` finishes when its packet has been delivered to the decoder, a transmit
   ``OPEN`` when every encoder write has reached the banks, a ``TRANSMIT`` when its last
   modulator beat is sent, a receive ``OPEN`` when its rows are cleared in every bank, a
-  ``SPILL`` when its last beat is sent, a ``FILL`` when every write has reached the banks,
+  ``SPILL`` when its last beat is sent and every spill credit has come back, a ``FILL`` when every write has reached the banks,
   and a ``RELEASE`` at once.
 
 The outcomes that follow from these rules:
@@ -261,8 +261,12 @@ Stream checks, for the demapper and the encoder alike:
 codeblock, the packet's). A rejected ``COMBINE`` or transmit ``OPEN`` still takes a packet of
 ``ceil(E/64)`` or ``ceil(Ncb/128)`` beats, checked against its codeblock like any other.
 ``SPILL``, ``FILL`` and ``RELEASE`` of a codeblock that is not open, and unknown op codes, are
-rejected. An ``OPEN`` of an open codeblock replaces its context. A ``COMBINE`` of an invalid
-codeblock sets only ``invalid_cb``. ``DONE_COUNT`` counts every accepted descriptor,
+rejected. An ``OPEN`` of an open codeblock replaces its context. A ``COMBINE`` or
+``TRANSMIT`` of an invalid codeblock is dropped like a rejected one and sets only
+``invalid_cb``, a ``SPILL`` of it is rejected with only ``invalid_cb``, and ``FILL`` and
+``RELEASE`` of it are carried out. A rejected ``OPEN`` changes nothing. Software must
+``RELEASE`` a codeblock before it opens another on the same rows; the block holds the
+``OPEN`` until earlier descriptors on those rows finish, but does not refuse it. ``DONE_COUNT`` counts every accepted descriptor,
 rejected ones included. Encoder bits past Ncb and at filler positions are stored and spilled
 as they came.
 
@@ -288,15 +292,18 @@ the other side's on ``peer_up``.
   last beat is 0. A receive word ``i`` holds the values of indices ``32i`` to ``32i+31``
   (index ``32i+m`` in bits ``[4m+3:4m]``, 0 past L), and a transmit word ``i`` holds positions
   ``128i`` to ``128i+127`` as bits.
-- ``SPILL`` sends the codeblock's header and words. If the link goes down during it, the
-  ``SPILL`` starts again from its header once the link is up.
+- ``SPILL`` sends the codeblock's header and words. If the link goes down before the
+  ``SPILL`` has finished (last beat sent and every credit back), it starts again from its
+  header once the link is up. The memory subsystem can therefore see a complete transfer
+  twice, and must keep the last complete one.
 - ``FILL`` takes one transfer from the fill link into the (open) codeblock's rows and sets its
   delivery length from the header. A header whose codeblock, dir or W differs from the
   codeblock's context sets ``ERROR.fill_hdr``, the transfer (header and ``ceil(W/2)`` data
   beats by the header's W) is discarded, the ``FILL`` finishes and the codeblock is left as
-  it was. If the link goes
-  down during it, the ``FILL`` ends, ``ERROR.fill_cut`` is set and the codeblock is marked
-  invalid until the next ``OPEN`` or a complete ``FILL``.
+  it was. If the link goes down while the ``FILL`` runs and before its last data beat is
+  taken, the ``FILL`` ends once the writes it issued have landed, ``ERROR.fill_cut`` is set
+  and the codeblock is marked invalid until the next ``OPEN`` or a complete ``FILL``. A
+  ``FILL`` that starts while the link is down waits for it.
 
 APB registers
 -------------
