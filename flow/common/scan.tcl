@@ -59,7 +59,8 @@ proc swap_scan_flops {enable_port keep_off} {
 }
 
 # Chains of equal length by location: columns of flops from west to east, each walked in
-# bands from south to north, turning at each band, so that a chain stays inside its column.
+# bands of rows from south to north, turning at each band, so that a chain stays inside its
+# column and each wire joins neighbours.
 # Chains take the port bits from first on; with a list of members only those flops join.
 proc stitch_scan_chains {chains first scan_in scan_out {members {}}} {
   set block [ord::get_db_block]
@@ -74,19 +75,26 @@ proc stitch_scan_chains {chains first scan_in scan_out {members {}}} {
   }
   set flops [lsort -integer -index 1 $flops]
   set total [llength $flops]
+  # Bands of 20 rows: a chain crosses an empty stretch, such as a slice, once.
+  set band_height [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set start_flop [expr {$chain * $total / $chains}]
     set last_flop [expr {($chain + 1) * $total / $chains - 1}]
     set column [lsort -integer -index 2 [lrange $flops $start_flop $last_flop]]
-    set bit [expr {$first + $chain}]
-    set band_size [expr {max(1, int(sqrt([llength $column])))}]
-    set ordered {}
-    for {set start 0} {$start < [llength $column]} {incr start $band_size} {
-      set band [lsort -integer -index 1 [lrange $column $start [expr {$start + $band_size - 1}]]]
-      if {($start / $band_size) % 2} { set band [lreverse $band] }
-      lappend ordered {*}$band
+    set bands {}
+    foreach flop $column {
+      dict lappend bands [expr {[lindex $flop 2] / $band_height}] $flop
     }
+    set ordered {}
+    set turn 0
+    foreach band [lsort -integer [dict keys $bands]] {
+      set row [lsort -integer -index 1 [dict get $bands $band]]
+      if {$turn % 2} { set row [lreverse $row] }
+      lappend ordered {*}$row
+      incr turn
+    }
+    set bit [expr {$first + $chain}]
 
     set previous [[$block findBTerm "$scan_in\[$bit\]"] getNet]
     if {$previous eq "NULL"} {

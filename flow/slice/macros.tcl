@@ -29,7 +29,9 @@ set columns [list $core_x0 [expr {$core_x0 + $macro_width + $channel}] \
   [expr {$core_x0 + 2 * $macro_width + $channel}] [expr {$core_x1 - $macro_width}]]
 set south_y [expr {$core_y0 + $south_strip_rows * $row_height}]
 set north_y [expr {$south_y + $macro_height}]
-set north_limit [expr {$core_y1 - $north_strip_share * ($core_y1 - $core_y0 + 2 * $core_margin_y)}]
+set die [$block getDieArea]
+set die_height [expr {([$die yMax] - [$die yMin]) / $units}]
+set north_limit [expr {[$die yMax] / $units - $north_strip_share * $die_height}]
 if {$north_y + $macro_height > $north_limit} {
   error "macros: north row reaches [expr {$north_y + $macro_height}] um, above the keep-out at $north_limit um"
 }

@@ -27,7 +27,7 @@ set master [[lindex $slices 0 2] getMaster]
 set slice_width [expr {[$master getWidth] / $units}]
 set slice_height [expr {[$master getHeight] / $units}]
 set channel [expr {($die_width - $slice_count * $slice_width) / ($slice_count + 1)}]
-set slice_y [expr {floor(($core_y1 - $slice_height) / $row_height) * $row_height}]
+set slice_y [expr {floor(($core_y1 - $north_strip_rows * $row_height - $slice_height) / $row_height) * $row_height}]
 set track_grid 0.144
 foreach slice $slices {
   set x [expr {$channel + [lindex $slice 0] * ($slice_width + $channel)}]

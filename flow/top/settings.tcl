@@ -14,18 +14,22 @@ set flow_corners {slow}
 set row_height 0.270
 set site_width 0.054
 set core_sites 12956
-set core_rows 928
+set core_rows 988
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
 set band_height 64.0
 set slice_count 4
 set slice_halo 4.0
+# Rows above the slices hold the link ports' registers next to their north pins, since
+# nothing can be placed over the slices on the 200 um way down to the band.
+set north_strip_rows 20
 set context_channel 20.0
 set context_y 8.1
 set macro_halo 1.0
 set port_strip_height 16.0
 # Cells of slice s's port: everything under g_slice[s] but the slice itself.
 set slice_port_pattern {^g_slice\\?\[%d\\?\]\.(?!u_slice\M)}
+set link_port_pattern {^(spill|fill)_}
 
 # PINS
 set pin_file flow/top/harq_top.pins
