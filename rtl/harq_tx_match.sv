@@ -31,11 +31,11 @@ module harq_tx_match
 
   localparam int ROW_COUNT = MAX_ROWS;
   localparam int ROW_INDEX_W = $clog2(ROW_COUNT);
-  localparam int POOL_ENTRIES = 28;       // one read a cycle over a round trip of 24 cycles
+  localparam int POOL_ENTRIES = 28;       // one read a cycle over a 24-cycle round trip and 4 own cycles
   localparam int POOL_INDEX_W = $clog2(POOL_ENTRIES);
   localparam int TOKENS = 3;              // beats between the fire decision and the modulator
   localparam int BEATS_W = E_W - 7 + 1;
-  localparam int FILL_W = 11;             // signed free space of a row store
+  localparam int SPACE_W = 11;            // signed free space of a row store
   localparam int VIEW_W = 128 + (ROW_COUNT - 1) * 64;
   localparam int RUN_W = ADDR_W + 2 + ROW_INDEX_W + 7 + 8 + 1;
   localparam int META_W = ROW_INDEX_W + 7 + 8 + 1;
@@ -438,7 +438,7 @@ module harq_tx_match
   /* verilator lint_on UNUSEDSIGNAL */
   logic candidate_valid;
   logic load_beat;
-  logic [FILL_W-1:0] space [ROW_COUNT];  // free bits of each row store from its frame
+  logic [SPACE_W-1:0] space [ROW_COUNT];  // free bits of each row store from its frame
   logic [ROW_COUNT-1:0] enough;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_enough
@@ -547,12 +547,12 @@ module harq_tx_match
   // so the free space below counts every decided run and group shift, and a run decided in
   // the cycle of a shift lands at positions counted after that shift. Each row keeps its
   // free space rather than its fill, so the room check is a compare of registers.
-  logic [FILL_W-1:0] group_bits;
-  logic [FILL_W-1:0] job_space;           // row space at the start of the head run's job
-  logic [FILL_W-1:0] job_claim;           // the head run and its job's padding
-  logic [FILL_W-1:0] shifted_claim;       // the head run, less a group shifted out now
-  logic [ROW_COUNT-1:0][FILL_W-1:0] row_less;
-  logic [FILL_W-1:0] job_less;
+  logic [SPACE_W-1:0] group_bits;
+  logic [SPACE_W-1:0] job_space;           // row space at the start of the head run's job
+  logic [SPACE_W-1:0] job_claim;           // the head run and its job's padding
+  logic [SPACE_W-1:0] shifted_claim;       // the head run, less a group shifted out now
+  logic [ROW_COUNT-1:0][SPACE_W-1:0] row_less;
+  logic [SPACE_W-1:0] job_less;
   logic [ROW_COUNT-1:0] row_kept;
   logic [ROW_COUNT-1:0] row_shifted;
   logic job_kept;
@@ -566,25 +566,25 @@ module harq_tx_match
 
   // Rows that no job uses gain space with every group, so they stop at 384; row 0 gains at
   // most one group above the full store, after a job's last beat.
-  function automatic logic [FILL_W-1:0] ceiling(logic [FILL_W-1:0] value);
-    return $signed(value) > 384 ? FILL_W'(384) : value;
+  function automatic logic [SPACE_W-1:0] ceiling(logic [SPACE_W-1:0] value);
+    return $signed(value) > 384 ? SPACE_W'(384) : value;
   endfunction
 
-  function automatic logic covers(logic [FILL_W-1:0] free, logic [FILL_W-1:0] claim);
+  function automatic logic covers(logic [SPACE_W-1:0] free, logic [SPACE_W-1:0] claim);
     return $signed(free) >= $signed(claim);
   endfunction
 
-  assign group_bits = beat_word ? FILL_W'(128) : FILL_W'(64);
-  assign job_space = space[0] - FILL_W'(pad_current);
-  assign job_claim = FILL_W'(head_len) + FILL_W'(pad_current);
-  assign shifted_claim = FILL_W'(head_len) - group_bits;
+  assign group_bits = beat_word ? SPACE_W'(128) : SPACE_W'(64);
+  assign job_space = space[0] - SPACE_W'(pad_current);
+  assign job_claim = SPACE_W'(head_len) + SPACE_W'(pad_current);
+  assign shifted_claim = SPACE_W'(head_len) - group_bits;
   assign job_less = space[0] - job_claim;
   assign job_kept = covers(space[0], job_claim);
   assign job_shifted = covers(space[0], job_claim - group_bits);
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_room
-    assign row_less[r] = space[r] - FILL_W'(head_len);
-    assign row_kept[r] = covers(space[r], FILL_W'(head_len));
+    assign row_less[r] = space[r] - SPACE_W'(head_len);
+    assign row_kept[r] = covers(space[r], SPACE_W'(head_len));
     assign row_shifted[r] = covers(space[r], shifted_claim);
   end
 
@@ -600,9 +600,9 @@ module harq_tx_match
 
   // The four outcomes of shift and run are worked out ahead, and the fire decision chooses.
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_space
-    logic [FILL_W-1:0] with_run;
-    logic [FILL_W-1:0] shifted;
-    logic [FILL_W-1:0] shifted_run;
+    logic [SPACE_W-1:0] with_run;
+    logic [SPACE_W-1:0] shifted;
+    logic [SPACE_W-1:0] shifted_run;
 
     assign with_run = head_row == ROW_INDEX_W'(r) ? (head_first ? job_less : row_less[r])
                                                   : (head_first ? job_space : space[r]);
@@ -611,7 +611,7 @@ module harq_tx_match
 
     always_ff @(posedge clk) begin
       if (!rst_n)
-        space[r] <= FILL_W'(STORE_W);
+        space[r] <= SPACE_W'(STORE_W);
       else if (shift)
         space[r] <= extract_shifted ? shifted_run : shifted;
       else if (extract_kept)
