@@ -927,6 +927,7 @@ module harq_tb;
   task automatic run_link();
     int header;
     int waited;
+    int restarts;
     logic [31:0] status;
     run_start();
 
@@ -1030,6 +1031,32 @@ module harq_tb;
     b_fill(11, 0, header);
     b_transmit(11, 1536);
     wait_until_done(8000, "link: after the complete FILL");
+
+    // link-down after the last beat of a SPILL but before its credits are back
+    $display("NOTE link: link-down before the credits of a complete spill are back at cycle %0d", cycle);
+    u_spill.depth = 8;
+    u_spill.drain_mode = 2;
+    u_spill.peer = 1'b0;
+    wait_cycles(20);
+    u_spill.peer = 1'b1;
+    wait_cycles(10);
+    restarts = u_spill.restarts;
+    b_open(12, 1'b1, 16, 1024);
+    b_spill(12);
+    waited = 0;
+    while (!(u_spill.next == u_spill.count && u_spill.left == 0) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 3000) report_progress("link: the short spill never arrived");
+    wait_cycles(20);
+    u_spill.peer = 1'b0;
+    wait_cycles(40);
+    u_spill.drain_mode = 0;
+    u_spill.peer = 1'b1;
+    wait_until_done(3000, "link: spill sent again");
+    if (u_spill.restarts != restarts + 1)
+      fail("link: a spill whose credits were not back was not sent again after the link-down");
     check_end("link: bench-built cuts");
   endtask
 

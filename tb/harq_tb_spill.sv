@@ -36,6 +36,8 @@ module harq_tb_spill #(
   int start;                                // header index of the transfer in progress
   int left;                                 // beats still to come in it, 0 between transfers
   int restarts;                             // transfers cut by a link-down
+  int last_start;                           // header index of the last complete transfer
+  bit unsettled;                            // its credits are not all back, so a link-down resends it
   int received;
   int down_edges;
 
@@ -57,6 +59,8 @@ module harq_tb_spill #(
     start = 0;
     left = 0;
     restarts = 0;
+    last_start = 0;
+    unsettled = 1'b0;
     received = 0;
     down_edges = 0;
   end
@@ -90,6 +94,7 @@ module harq_tb_spill #(
     next = 0;
     left = 0;
     restarts = 0;
+    unsettled = 1'b0;
   endtask
 
   task automatic report(input string what);
@@ -102,6 +107,10 @@ module harq_tb_spill #(
     bit up_now;
     up_now = judge && spill_peer_up && spill_up === 1'b1;
     if (judge && $isunknown({spill_valid, spill_up})) report("spill_valid or spill_up unknown");
+
+    // A SPILL finishes once every credit is back, so the block sends it again if the link
+    // drops before that.
+    if (up_now && unsettled && occupancy == 0 && to_grant == 0) unsettled = 1'b0;
 
     // beat
     if (judge && spill_valid === 1'b1) begin
@@ -118,6 +127,7 @@ module harq_tb_spill #(
           if (left == 0) begin
             start = next;
             left = transfer_beats(expected[next]);
+            unsettled = 1'b0;
           end
           if (spill_data !== expected[next]) begin
             report($sformatf("beat %0d (%0d of its transfer) differs", next, next - start));
@@ -127,6 +137,10 @@ module harq_tb_spill #(
             end
           end
           left--;
+          if (left == 0) begin
+            last_start = start;
+            unsettled = 1'b1;
+          end
         end
         next++;
         credits--;
@@ -141,6 +155,10 @@ module harq_tb_spill #(
       if (link_up && left > 0) begin
         next = start;
         left = 0;
+        restarts++;
+      end else if (link_up && unsettled) begin
+        next = last_start;
+        unsettled = 1'b0;
         restarts++;
       end
       credits = 0;
