@@ -14,7 +14,7 @@ set flow_corners {slow}
 set row_height 0.270
 set site_width 0.054
 set core_sites 12956
-set core_rows 988
+set core_rows 996
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
 set band_height 64.0
