@@ -5,6 +5,16 @@ rtl/harq_clock_gate.sv
 rtl/harq_sram_256x128.sv
 rtl/harq_sram_256x64.sv
 rtl/harq_reset_sync.sv
+rtl/harq_combine.sv
+rtl/harq_slice_fifo.sv
+rtl/harq_slice_permit.sv
+rtl/harq_slice_steer.sv
+rtl/harq_bank.sv
+rtl/harq_slice.sv
+rtl/harq_context.sv
+rtl/harq_desc_order.sv
+rtl/harq_desc_calc.sv
+rtl/harq_desc.sv
 rtl/harq_slice_port.sv
 rtl/harq_rx_skid.sv
 rtl/harq_rx_rotate.sv

@@ -84,7 +84,7 @@ module harq_bank
   logic grant_wr;
   logic grant_clear;
 
-  harq_slice_fifo #(.WIDTH(CMB_ENTRY_W), .DEPTH(CMB_DEPTH)) u_cmb_queue (
+  harq_slice_fifo #(.WIDTH(CMB_ENTRY_W), .DEPTH(CMB_DEPTH), .FAST_W(ROW_W)) u_cmb_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -95,7 +95,7 @@ module harq_bank
     .head({cmb_head_row, cmb_head_slot, cmb_head_addends})
   );
 
-  harq_slice_fifo #(.WIDTH(READ_ENTRY_W), .DEPTH(READ_DEPTH)) u_rd_queue (
+  harq_slice_fifo #(.WIDTH(READ_ENTRY_W), .DEPTH(READ_DEPTH), .FAST_W(ROW_W)) u_rd_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -106,7 +106,7 @@ module harq_bank
     .head({rd_head_row, rd_head_tag})
   );
 
-  harq_slice_fifo #(.WIDTH(READ_ENTRY_W), .DEPTH(READ_DEPTH)) u_tr_queue (
+  harq_slice_fifo #(.WIDTH(READ_ENTRY_W), .DEPTH(READ_DEPTH), .FAST_W(ROW_W)) u_tr_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -117,7 +117,7 @@ module harq_bank
     .head({tr_head_row, tr_head_tag})
   );
 
-  harq_slice_fifo #(.WIDTH(WRITE_ENTRY_W), .DEPTH(WRITE_DEPTH)) u_wr_queue (
+  harq_slice_fifo #(.WIDTH(WRITE_ENTRY_W), .DEPTH(WRITE_DEPTH), .FAST_W(ROW_W)) u_wr_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

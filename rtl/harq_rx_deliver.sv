@@ -29,12 +29,13 @@ module harq_rx_deliver
   output logic [1:0] deliver_done_slot
 );
 
-  // Reads in flight per slice. Two words a cycle give each slice a read every other cycle,
-  // and a ring entry is held for the round trip of about 20 cycles plus the request,
-  // response and output registers, so 12 entries cover 24 cycles. One more covers a job
-  // that ends on a single word, after which its slice pair is read in two cycles running.
-  localparam int RING = 13;
-  localparam int RING_W = 4;
+  // Reads in flight per slice. A slice gets a read every other cycle, and a ring entry is held
+  // from the issue to the beat that takes its word: one cycle in the request register, ten
+  // through the slice port and the slice (eleven for the slice with two band stages), one in
+  // the ring. Eight entries cover 16 cycles, which leaves two cycles of bank waits before the
+  // stream slows down.
+  localparam int RING = 8;
+  localparam int RING_W = 3;
 
   function automatic logic [RING_W-1:0] ring_next(logic [RING_W-1:0] index);
     return (index == RING_W'(RING - 1)) ? '0 : index + 1'b1;
@@ -47,7 +48,6 @@ module harq_rx_deliver
   logic [SLOTS-1:0][CB_W-1:0] job_cb;
   logic [SLOTS-1:0][ROW_W-1:0] job_base;
   logic [SLOTS-1:0][LEN_W-1:0] job_len;
-  logic [SLOTS-1:0][SLICES-1:0][ISSUED_W-1:0] job_issued;
   logic [SLOTS-1:0][1:0] order;               // slots in arrival order
   logic [2:0] wr_ptr;
   logic [2:0] gen_ptr;
@@ -83,33 +83,34 @@ module harq_rx_deliver
       job_cb[deliver_job.slot] <= deliver_job.cb;
       job_base[deliver_job.slot] <= deliver_job.base;
       job_len[deliver_job.slot] <= deliver_job.deliver_len;
-      job_issued[deliver_job.slot] <= deliver_job.issued;
       order[wr_ptr[1:0]] <= deliver_job.slot;
     end
   end
 
-  // Written-back combines of each slot, counted from the slot's last delivery on, since a
-  // job's reports can come before the job itself.
-  logic [SLICES-1:0][SLOTS-1:0][ISSUED_W-1:0] written;
+  // Each slot keeps written-back combines minus issued ones, counted from the slot's last
+  // delivery on. Reports can come before their job, whose counts are taken off when it lands.
+  logic [SLICES-1:0][SLOTS-1:0][ISSUED_W-1:0] balance;
   logic [SLOTS-1:0] complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written <= '0;
+      balance <= '0;
       complete <= '0;
     end else begin
       for (int t = 0; t < SLOTS; t++) begin
         for (int s = 0; s < SLICES; s++) begin
+          logic [ISSUED_W-1:0] issued;
+          issued = (job_take && deliver_job.slot == 2'(t)) ? deliver_job.issued[ISSUED_W*s +: ISSUED_W] : '0;
           if (last_sent && order[done_ptr[1:0]] == 2'(t)) begin
-            written[s][t] <= '0;
+            balance[s][t] <= '0;
           end else begin
-            written[s][t] <= written[s][t] + ISSUED_W'(rep_cmb[s][COUNT_W*t +: COUNT_W]);
+            balance[s][t] <= balance[s][t] + ISSUED_W'(rep_cmb[s][COUNT_W*t +: COUNT_W]) - issued;
           end
         end
         // A job that lands in the slot this cycle is compared from the next cycle on.
         complete[t] <= !(job_take && deliver_job.slot == 2'(t));
         for (int s = 0; s < SLICES; s++) begin
-          if (written[s][t] != job_issued[t][s]) complete[t] <= 1'b0;
+          if (balance[s][t] != '0) complete[t] <= 1'b0;
         end
       end
     end
@@ -120,11 +121,12 @@ module harq_rx_deliver
   // ==========================================================================================
 
   // Words go out in pairs, 2b and 2b + 1, so a beat's words sit in slices 0 and 1 or 2 and 3.
+  localparam int PAIR_W = RXWORDS_W - 1;
+
   logic gen_active;
-  logic [RXWORDS_W-1:0] gen_word;
+  logic [PAIR_W-1:0] gen_pair;
   logic [1:0] gen_slot;
-  logic [RXWORDS_W-1:0] gen_last;
-  logic gen_single;
+  logic gen_single;                           // the last pair holds one word
   logic gen_end;
   logic [1:0] next_gen_slot;
   logic next_gen_ready;
@@ -134,38 +136,43 @@ module harq_rx_deliver
   logic [SLICES-1:0] issue;
   logic [SLICES-1:0][RING_W-1:0] alloc_ptr;
 
+  function automatic logic [PAIR_W-1:0] last_pair(logic [LEN_W-1:0] length);
+    return PAIR_W'((length - 1'b1) >> 6);
+  endfunction
+
+  function automatic logic single_word(logic [5:0] length_low);
+    return length_low != '0 && length_low <= 6'd32;
+  endfunction
+
   assign gen_slot = order[gen_ptr[1:0]];
   assign next_gen_slot = order[gen_ptr[1:0] + 2'd1];
   assign next_gen_ready = (gen_ptr + 3'd1 != wr_ptr) && complete[next_gen_slot];
-  assign gen_last = RXWORDS_W'((job_len[gen_slot] - 1'b1) >> 5);
-  assign gen_single = gen_word == gen_last;
-  assign gen_end = gen_single || gen_word + 1'b1 == gen_last;
+  assign gen_end = gen_pair == last_pair(job_len[gen_slot]);
+  assign gen_single = gen_end && single_word(job_len[gen_slot][5:0]);
 
   always_comb begin
-    logic [1:0] low;
     logic go;
     for (int s = 0; s < SLICES; s++) begin
-      slice_free[s] = (!dl_valid[s] || dl_ready[s]) && used[s] < (RING_W + 1)'(RING);
+      slice_free[s] = (!dl_valid[s] || dl_ready[s]) && used[s] != (RING_W + 1)'(RING);
     end
-    low = gen_word[1:0];
-    go = gen_active && slice_free[low] && (gen_single || slice_free[low + 1'b1]);
+    go = gen_active && slice_free[{gen_pair[0], 1'b0}] && (gen_single || slice_free[{gen_pair[0], 1'b1}]);
     issue = '0;
-    issue[low] = go;
-    issue[low + 1'b1] = go && !gen_single;
+    issue[{gen_pair[0], 1'b0}] = go;
+    issue[{gen_pair[0], 1'b1}] = go && !gen_single;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gen_active <= 1'b0;
       gen_ptr <= '0;
-      gen_word <= '0;
+      gen_pair <= '0;
     end else begin
       if (gen_active && (|issue) && gen_end) begin
         gen_ptr <= gen_ptr + 1'b1;
         gen_active <= next_gen_ready;
-        gen_word <= '0;
+        gen_pair <= '0;
       end else if (gen_active && (|issue)) begin
-        gen_word <= gen_word + RXWORDS_W'(2);
+        gen_pair <= gen_pair + 1'b1;
       end else if (!gen_active && gen_ptr != wr_ptr && complete[gen_slot]) begin
         gen_active <= 1'b1;
       end
@@ -181,7 +188,7 @@ module harq_rx_deliver
       for (int s = 0; s < SLICES; s++) begin
         if (issue[s]) begin
           dl_valid[s] <= 1'b1;
-          alloc_ptr[s] <= ring_next(alloc_ptr[s]);
+          alloc_ptr[s] <= alloc_ptr[s] + 1'b1;
         end else if (dl_ready[s]) begin
           dl_valid[s] <= 1'b0;
         end
@@ -193,7 +200,7 @@ module harq_rx_deliver
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (issue[s]) begin
-        dl_addr[s] <= {job_base[gen_slot] + ROW_W'(gen_word[RXWORDS_W-1:5]), gen_word[4:2]};
+        dl_addr[s] <= {job_base[gen_slot] + ROW_W'(gen_pair[PAIR_W-1:4]), gen_pair[3:1]};
         dl_tag[s] <= (TAG_W - 1)'(alloc_ptr[s]);
       end
     end
@@ -219,14 +226,14 @@ module harq_rx_deliver
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         for (int e = 0; e < RING; e++) begin
-          if (dl_rsp_valid[s] && dl_rsp_tag[s] == (TAG_W - 1)'(e)) begin
+          if (dl_rsp_valid[s] && dl_rsp_tag[s][RING_W-1:0] == RING_W'(e)) begin
             ring_valid[s][e] <= 1'b1;
           end else if (consumed[s] && head_ptr[s] == RING_W'(e)) begin
             ring_valid[s][e] <= 1'b0;
           end
         end
         if (consumed[s]) begin
-          head_ptr[s] <= ring_next(head_ptr[s]);
+          head_ptr[s] <= head_ptr[s] + 1'b1;
         end
       end
     end
@@ -237,9 +244,8 @@ module harq_rx_deliver
   // ==========================================================================================
 
   logic out_active;
-  logic [RXWORDS_W-1:0] out_word;
+  logic [PAIR_W-1:0] out_pair;
   logic [1:0] out_slot;
-  logic [RXWORDS_W-1:0] out_last;
   logic out_single;
   logic out_end;
   logic [SLICES-1:0] head_ready;
@@ -247,36 +253,32 @@ module harq_rx_deliver
   logic beat_ready;
   logic load;
   logic [2*WORD_W-1:0] beat_soft;
-  logic [DM_LLRS*LLR_W-1:0] beat_data;
+  logic [2*WORD_W-1:0] out_soft;              // the decoder lanes before sign extension
 
   assign out_slot = order[out_ptr[1:0]];
-  assign out_last = RXWORDS_W'((job_len[out_slot] - 1'b1) >> 5);
-  assign out_single = out_word == out_last;
-  assign out_end = out_single || out_word + 1'b1 == out_last;
+  assign out_end = out_pair == last_pair(job_len[out_slot]);
+  assign out_single = out_end && single_word(job_len[out_slot][5:0]);
 
   always_comb begin
-    logic [1:0] low;
     logic [5:0] remainder;
     for (int s = 0; s < SLICES; s++) begin
       head_ready[s] = ring_valid[s][head_ptr[s]];
       head_word[s] = ring_data[s][head_ptr[s]];
     end
-    low = out_word[1:0];
-    beat_ready = out_active && head_ready[low] && (out_single || head_ready[low + 1'b1]);
+    beat_ready = out_active && head_ready[{out_pair[0], 1'b0}]
+              && (out_single || head_ready[{out_pair[0], 1'b1}]);
     load = beat_ready && (!dec_tvalid || dec_tready);
     consumed = '0;
-    consumed[low] = load;
-    consumed[low + 1'b1] = load && !out_single;
+    consumed[{out_pair[0], 1'b0}] = load;
+    consumed[{out_pair[0], 1'b1}] = load && !out_single;
 
     // lanes past the length are 0
-    beat_soft = {head_word[low + 1'b1], head_word[low]};
+    beat_soft = out_pair[0] ? {head_word[3], head_word[2]} : {head_word[1], head_word[0]};
     remainder = job_len[out_slot][5:0];
     for (int k = 0; k < DM_LLRS; k++) begin
       if (out_end && remainder != 6'd0 && 6'(k) >= remainder) begin
         beat_soft[SOFT_W*k +: SOFT_W] = '0;
       end
-      beat_data[LLR_W*k +: LLR_W] = {{(LLR_W - SOFT_W){beat_soft[SOFT_W*k + SOFT_W - 1]}},
-                                     beat_soft[SOFT_W*k +: SOFT_W]};
     end
   end
 
@@ -284,14 +286,14 @@ module harq_rx_deliver
     if (!rst_n) begin
       out_active <= 1'b0;
       out_ptr <= '0;
-      out_word <= '0;
+      out_pair <= '0;
     end else begin
       if (load && out_end) begin
         out_ptr <= out_ptr + 1'b1;
         out_active <= out_ptr + 3'd1 != wr_ptr;
-        out_word <= '0;
+        out_pair <= '0;
       end else if (load) begin
-        out_word <= out_word + RXWORDS_W'(2);
+        out_pair <= out_pair + 1'b1;
       end else if (!out_active && out_ptr != wr_ptr) begin
         out_active <= 1'b1;
       end
@@ -299,6 +301,7 @@ module harq_rx_deliver
   end
 
   // OUTPUT REGISTERS
+  // The two sign bits of each decoder lane come from the flop of its top soft bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_tvalid <= 1'b0;
@@ -311,9 +314,16 @@ module harq_rx_deliver
 
   always_ff @(posedge clk) begin
     if (load) begin
-      dec_tdata <= beat_data;
+      out_soft <= beat_soft;
       dec_tlast <= out_end;
-      dec_tuser <= {job_cb[out_slot], out_word == '0};
+      dec_tuser <= {job_cb[out_slot], out_pair == '0};
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < DM_LLRS; k++) begin
+      dec_tdata[LLR_W*k +: LLR_W] = {{(LLR_W - SOFT_W){out_soft[SOFT_W*k + SOFT_W - 1]}},
+                                     out_soft[SOFT_W*k +: SOFT_W]};
     end
   end
 

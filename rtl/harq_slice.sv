@@ -230,6 +230,7 @@ module harq_slice
     .WIDTH(WRITE_ENTRY_W),
     .BANKS(BANKS),
     .STEER_W(WRITE_ENTRY_W - 1),
+    .HEAD_W(1),
     .BANK_DEPTH(WRITE_DEPTH)
   ) u_wr_steer (
     .clk(clk),

@@ -2,6 +2,7 @@
 module harq_slice_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
+  parameter int FAST_W = 0,                // top bits of the head served from a register
   localparam int COUNT_W = $clog2(DEPTH + 1),
   localparam int PTR_W = DEPTH > 1 ? $clog2(DEPTH) : 1
 ) (
@@ -20,6 +21,10 @@ module harq_slice_fifo #(
   logic [WIDTH-1:0] entry [DEPTH];
 
   // POINTERS
+  logic [PTR_W-1:0] read_next;
+
+  assign read_next = read_ptr == PTR_W'(DEPTH - 1) ? '0 : read_ptr + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -29,8 +34,11 @@ module harq_slice_fifo #(
       if (push)
         write_ptr <= write_ptr == PTR_W'(DEPTH - 1) ? '0 : write_ptr + 1'b1;
       if (pop)
-        read_ptr <= read_ptr == PTR_W'(DEPTH - 1) ? '0 : read_ptr + 1'b1;
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+        read_ptr <= read_next;
+      if (push && !pop)
+        count <= count + 1'b1;
+      else if (pop && !push)
+        count <= count - 1'b1;
     end
   end
 
@@ -52,7 +60,24 @@ module harq_slice_fifo #(
     assign entry[i] = stored;
   end
 
-  assign head = entry[read_ptr];
+  // HEAD
+  // The top FAST_W bits of the head come from a register that follows the read pointer, so
+  // that the decisions taken on them start at a flop rather than behind the entry multiplexer.
+  if (FAST_W > 0) begin : g_fast
+    logic [FAST_W-1:0] fast;
+    logic [FAST_W-1:0] stay_head;
+    logic [FAST_W-1:0] pop_head;
+
+    assign stay_head = count == '0 ? push_data[WIDTH-1 -: FAST_W] : fast;
+    assign pop_head = count == COUNT_W'(1) ? push_data[WIDTH-1 -: FAST_W] : entry[read_next][WIDTH-1 -: FAST_W];
+
+    always_ff @(posedge clk)
+      fast <= pop ? pop_head : stay_head;
+
+    assign head = {fast, entry[read_ptr][WIDTH-FAST_W-1:0]};
+  end else begin : g_plain
+    assign head = entry[read_ptr];
+  end
 
   // CHECKS
   a_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_W'(DEPTH)));

@@ -5,6 +5,7 @@ module harq_slice_steer
   parameter int WIDTH = 8,
   parameter int BANKS = 8,
   parameter int STEER_W = WIDTH,            // low bits of an entry that go on to a bank
+  parameter int HEAD_W = 0,                // top bits of an entry that steering decides on
   parameter int BANK_DEPTH = 2,            // entries of each bank's queue for this port
   localparam int ROOM_W = $clog2(BANK_DEPTH + 1)
 ) (
@@ -30,7 +31,7 @@ module harq_slice_steer
   logic [$clog2(PORT_CREDITS + 1)-1:0] queued;
   logic [BANK_W-1:0] head_bank;
 
-  harq_slice_fifo #(.WIDTH(BANK_W + WIDTH), .DEPTH(PORT_CREDITS)) u_queue (
+  harq_slice_fifo #(.WIDTH(BANK_W + WIDTH), .DEPTH(PORT_CREDITS), .FAST_W(BANK_W + HEAD_W)) u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -53,11 +54,17 @@ module harq_slice_steer
   for (genvar b = 0; b < BANKS; b++) begin : g_room
     assign room_left[b] = room[b] != '0;
 
+    logic handed;
+
+    assign handed = take && target[b] && !head_broadcast;
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         room[b] <= ROOM_W'(BANK_DEPTH);
-      else
-        room[b] <= room[b] + ROOM_W'(bank_pop[b]) - ROOM_W'(take && target[b] && !head_broadcast);
+      else if (bank_pop[b] && !handed)
+        room[b] <= room[b] + 1'b1;
+      else if (handed && !bank_pop[b])
+        room[b] <= room[b] - 1'b1;
     end
   end
 

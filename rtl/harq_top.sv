@@ -224,24 +224,45 @@ module harq_top
   // ==========================================================================================
   // DESCRIPTOR UNIT
   // ==========================================================================================
-  // harq_desc is not in the tree yet; its outputs are held at zero.
-  assign desc_ready_unit = '0;
-  assign rx_job = '0;
-  assign rx_job_valid = '0;
-  assign txw_job = '0;
-  assign txw_job_valid = '0;
-  assign tx_job = '0;
-  assign tx_job_valid = '0;
-  assign link_job = '0;
-  assign link_job_valid = '0;
-  assign cl_valid = '0;
-  assign cl_row = '0;
-  assign cl_count = '0;
-  assign err_bad_desc = '0;
-  assign err_invalid_cb = '0;
-  assign desc_err_cb = '0;
-  assign desc_idle = '0;
-  assign done_count_inc = '0;
+  harq_desc u_desc (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .desc_data(desc_data),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready_unit),
+    .rx_job(rx_job),
+    .rx_job_valid(rx_job_valid),
+    .rx_job_ready(rx_job_ready),
+    .deliver_done(deliver_done),
+    .deliver_done_slot(deliver_done_slot),
+    .rx_skip(rx_skip),
+    .txw_job(txw_job),
+    .txw_job_valid(txw_job_valid),
+    .txw_job_ready(txw_job_ready),
+    .txw_done(txw_done),
+    .tx_job(tx_job),
+    .tx_job_valid(tx_job_valid),
+    .tx_job_ready(tx_job_ready),
+    .tx_done(tx_done),
+    .link_job(link_job),
+    .link_job_valid(link_job_valid),
+    .link_job_ready(link_job_ready),
+    .link_done(link_done),
+    .link_done_fill(link_done_fill),
+    .link_fill_ok(link_fill_ok),
+    .link_fill_len(link_fill_len),
+    .link_fill_cut(link_fill_cut),
+    .cl_valid(cl_valid),
+    .cl_ready(cl_ready),
+    .cl_row(cl_row),
+    .cl_count(cl_count),
+    .clear_done(clear_done),
+    .err_bad_desc(err_bad_desc),
+    .err_invalid_cb(err_invalid_cb),
+    .err_cb(desc_err_cb),
+    .idle(desc_idle),
+    .done_count_inc(done_count_inc)
+  );
 
   // ==========================================================================================
   // RECEIVE PATH
@@ -551,21 +572,42 @@ module harq_top
     // Each write engine sees only the reports of its own two write slots.
     assign ew_rep_wr[s] = {(2*COUNT_W)'(0), ew_rep_low};
     assign fw_rep_wr[s] = {fw_rep_high, (2*COUNT_W)'(0)};
-    // harq_slice is not in the tree yet; its outputs are held at zero.
-    assign slice_cmb_credit = '0;
-    assign slice_rd_credit = '0;
-    assign slice_tr_credit = '0;
-    assign slice_wr_credit = '0;
-    assign slice_rsp0_valid = '0;
-    assign slice_rsp0_tag = '0;
-    assign slice_rsp0_data = '0;
-    assign slice_rsp1_valid = '0;
-    assign slice_rsp1_tag = '0;
-    assign slice_rsp1_data = '0;
-    assign slice_done_cmb = '0;
-    assign slice_done_wr = '0;
-    assign slice_done_clear = '0;
-    assign scan_out[8*s +: 8] = '0;
+
+    harq_slice u_slice (
+      .clk(clk),
+      .rst_n(slice_rst_n),
+      .scan_en(scan_en),
+      .scan_in(scan_in[8*s +: 8]),
+      .scan_out(scan_out[8*s +: 8]),
+      .cmb_valid(slice_cmb_valid),
+      .cmb_addr(slice_cmb_addr),
+      .cmb_slot(slice_cmb_slot),
+      .cmb_data(slice_cmb_data),
+      .cmb_credit(slice_cmb_credit),
+      .rd_valid(slice_rd_valid),
+      .rd_addr(slice_rd_addr),
+      .rd_tag(slice_rd_tag),
+      .rd_credit(slice_rd_credit),
+      .tr_valid(slice_tr_valid),
+      .tr_addr(slice_tr_addr),
+      .tr_tag(slice_tr_tag),
+      .tr_credit(slice_tr_credit),
+      .wr_valid(slice_wr_valid),
+      .wr_op(slice_wr_op),
+      .wr_slot(slice_wr_slot),
+      .wr_addr(slice_wr_addr),
+      .wr_data(slice_wr_data),
+      .wr_credit(slice_wr_credit),
+      .rsp0_valid(slice_rsp0_valid),
+      .rsp0_tag(slice_rsp0_tag),
+      .rsp0_data(slice_rsp0_data),
+      .rsp1_valid(slice_rsp1_valid),
+      .rsp1_tag(slice_rsp1_tag),
+      .rsp1_data(slice_rsp1_data),
+      .done_cmb(slice_done_cmb),
+      .done_wr(slice_done_wr),
+      .done_clear(slice_done_clear)
+    );
   end
 
   // The band's own chains are stitched in the layout.

@@ -9,4 +9,4 @@ verilator --binary --timing -j 2 -Wno-fatal --top-module desc_tb --Mdir "$out" -
   rtl/harq_pkg.sv rtl/models/fakeram_256x64.v rtl/harq_sram_256x64.sv rtl/harq_context.sv \
   rtl/harq_desc_order.sv rtl/harq_desc_calc.sv rtl/harq_desc.sv tests/unit/desc_tb.sv > "$out/build.log"
 "$out/desc_tb" "$@" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -q "^BENCH PASS"
+grep -v "^- " "$out/run.log" | tail -1 | grep -q "^BENCH PASS"

@@ -145,7 +145,8 @@ module rx_deliver_tb;
       if (rst_n && dl_valid[s] && dl_ready[s]) begin
         read_t r;
         int owner;
-        r.due = cycle + ((full_rate != 0) ? latency : $urandom_range(latency, 4));
+        // the slice with two band stages answers a cycle later
+        r.due = cycle + ((full_rate != 0) ? latency : $urandom_range(latency, 4)) + ((s == 3) ? 1 : 0);
         r.tag = dl_tag[s];
         r.addr = dl_addr[s];
         pending[s].push_back(r);

@@ -391,9 +391,18 @@ class DeliverCase:
 def build_deliver(folder):
     cases = []
 
-    # back-to-back packets at the round trip the reorder buffers are sized for
+    # back-to-back packets at the round trip the reorder rings are sized for: nine cycles from
+    # request to response through the slice port and the slice, and two of bank waits
     case = DeliverCase("deliver_rate", 21)
     case.full_rate = 1
+    case.latency = 11
+    for _ in range(10):
+        length = case.rng.randint(4000, 12000)
+        case.job(length, deliver_len=case.rng.choice([length, case.rng.randint(2000, length)]))
+    cases.append(case)
+
+    # the same packets over a round trip longer than the rings cover
+    case = DeliverCase("deliver_far", 21)
     case.latency = 20
     for _ in range(10):
         length = case.rng.randint(4000, 12000)

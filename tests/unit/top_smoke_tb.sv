@@ -232,8 +232,8 @@ module top_smoke_tb;
     check(packets == 1, "no decoder packet");
     check(delivered.size() == E, $sformatf("decoder packet of %0d LLRs", delivered.size()));
     for (int p = 0; p < E && p < delivered.size(); p++) begin
-      int source = p < E / QM ? QM * p : QM * (p - E / QM) + 1;
-      int expected = saturate(saturate(int'(llr[source]), -16, 15), -8, 7);
+      automatic int source = p < E / QM ? QM * p : QM * (p - E / QM) + 1;
+      automatic int expected = saturate(saturate(int'(llr[source]), -16, 15), -8, 7);
       if (int'(delivered[p]) != expected) begin
         $error("position %0d: %0d, expected %0d", p, delivered[p], expected);
         errors++;
