@@ -1,12 +1,13 @@
 #!/bin/sh
 # Build the bench in Verilator and run it; with no arguments all twelve runs, else the runs named.
-# RTL_FILES names another file list for the design (default rtl/files.f).
+# RTL_FILES names another file list for the design (default rtl/files.f), TB_OUT another build folder.
 set -e
 RTL_FILES=${RTL_FILES:-}
 cd "$(dirname "$0")/.."
 rtl=${RTL_FILES:-rtl/files.f}
 out=build/tb/verilator
 [ -n "$RTL_FILES" ] && out=build/tb/verilator-$(basename $(dirname $RTL_FILES))
+out=${TB_OUT:-$out}
 runs=${*:-workload retx txqm repeat qmall order link errors stalls core_reset apb_reset registers}
 mkdir -p $out
 
