@@ -1,49 +1,57 @@
 #!/bin/bash
-# Runs every landing check in order and ends with a pass/fail count.
+# Runs every landing check and ends with a pass/fail count.
 set -u
 cd "$(dirname "$0")/.."
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
-passed=0
-failed=0
-failures=()
-
+# Each step writes its log and a verdict file, so that the two groups below can run side by side.
 step() {
   local name=$1
   shift
   local started=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
+    echo "PASS $name ($((SECONDS - started)) s)" | tee "$log_dir/$name.verdict"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - started)) s)"
+    echo "FAIL $name ($((SECONDS - started)) s)" | tee "$log_dir/$name.verdict"
     tail -25 "$log_dir/$name.log" | sed 's/^/  | /'
   fi
 }
 
-# REFERENCE MODEL AND CASES
-step reference make test-ref
-step cases make check-cases
-
-# FUNCTION AT BOTH LEVELS
-step function_slice make signoff-function LEVEL=harq_slice
-step function_top make signoff-function LEVEL=harq_top
+# FUNCTION
+# The reference model, the cases and the function group of sign-off at both levels.
+function_checks() {
+  step reference make test-ref
+  step cases make check-cases
+  step function_slice make signoff-function LEVEL=harq_slice
+  step function_top make signoff-function LEVEL=harq_top
+}
 
 # FLOW AT FULL SIZE
-step flow_slice make slice-place
-step floorplan_slice make slice-check-floorplan
-step floorplan_check_case make check-floorplan-case
-step early_slice make signoff-early LEVEL=harq_slice
-step flow_top make top-place
-step floorplan_top make top-check-floorplan
-step early_top make signoff-early LEVEL=harq_top
+# The slice first, then the top on the slice's abstract.
+flow_checks() {
+  step flow_slice make slice-place
+  step floorplan_slice make slice-check-floorplan
+  step floorplan_check_case make check-floorplan-case
+  step early_slice make signoff-early LEVEL=harq_slice
+  step flow_top make top-place
+  step floorplan_top make top-check-floorplan
+  step early_top make signoff-early LEVEL=harq_top
+}
 
+function_checks > "$log_dir/function.out" 2>&1 &
+function_pid=$!
+flow_checks > "$log_dir/flow.out" 2>&1 &
+flow_pid=$!
+wait $function_pid $flow_pid
+cat "$log_dir/function.out" "$log_dir/flow.out"
+
+passed=$(cat "$log_dir"/*.verdict | grep -c '^PASS')
+failed=$(cat "$log_dir"/*.verdict | grep -c '^FAIL')
 echo
 if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+  echo "failed: $(grep -l '^FAIL' "$log_dir"/*.verdict | xargs -n1 basename | sed 's/\.verdict//' | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
