@@ -77,10 +77,12 @@ module harq_desc
   } context_high_t;
 
   // Entry kinds that keep issue order among themselves
-  localparam logic [1:0] KIND_OTHER = 2'd0;
-  localparam logic [1:0] KIND_COMBINE = 2'd1;
-  localparam logic [1:0] KIND_TX_OPEN = 2'd2;
-  localparam logic [1:0] KIND_TRANSMIT = 2'd3;
+  localparam logic [2:0] KIND_OTHER = 3'd0;
+  localparam logic [2:0] KIND_COMBINE = 3'd1;
+  localparam logic [2:0] KIND_TX_OPEN = 3'd2;
+  localparam logic [2:0] KIND_TRANSMIT = 3'd3;
+  localparam logic [2:0] KIND_SPILL = 3'd4;
+  localparam logic [2:0] KIND_FILL = 3'd5;
 
   // ==========================================================================================
   // CONTEXT TABLE PORT
@@ -189,7 +191,7 @@ module harq_desc
   logic [ENTRIES-1:0] entry_bad;
   logic [ENTRIES-1:0] entry_latest;             // youngest valid OPEN of its codeblock
   logic [ENTRIES-1:0][3:0] entry_op;
-  logic [ENTRIES-1:0][1:0] entry_kind;
+  logic [ENTRIES-1:0][2:0] entry_kind;
   logic [ENTRIES-1:0][7:0] entry_cb;
   logic [ENTRIES-1:0][7:0] entry_first;
   logic [ENTRIES-1:0][7:0] entry_rows;
@@ -387,7 +389,7 @@ module harq_desc
         free_index = INDEX_W'(j);
   end
 
-  logic [1:0] insert_kind;
+  logic [2:0] insert_kind;
   logic insert_holds;                           // waits for every earlier user of its rows
 
   always_comb begin
@@ -398,6 +400,10 @@ module harq_desc
       insert_kind = KIND_TRANSMIT;
     else if (desc_op == OP_OPEN && desc_dir)
       insert_kind = KIND_TX_OPEN;
+    else if (desc_op == OP_SPILL)
+      insert_kind = KIND_SPILL;
+    else if (desc_op == OP_FILL)
+      insert_kind = KIND_FILL;
   end
 
   assign insert_holds = (desc_op == OP_OPEN && !insert_bad) || desc_op == OP_FILL;
