@@ -28,7 +28,9 @@ set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the netlist against the RTL; they leave the
+# netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 write_netlist $netlist
 
 # REPORTS
