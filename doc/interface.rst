@@ -201,9 +201,10 @@ Descriptors start in issue order, with these exceptions and holds:
   whether it is waiting or running.
 - ``OPEN`` and ``FILL`` also wait while any earlier unfinished descriptor uses one of their
   rows (any codeblock).
-- ``COMBINE``, transmit ``OPEN`` and ``TRANSMIT`` each keep issue order within their kind,
-  because their data streams carry one packet after another. A waiting one holds back later
-  ones of its kind. ``SPILL``, ``FILL``, ``RELEASE`` and receive ``OPEN`` may pass them.
+- ``COMBINE``, transmit ``OPEN``, ``TRANSMIT``, ``SPILL`` and ``FILL`` each keep issue order
+  within their kind, because their data streams and links carry one packet or transfer
+  after another. A waiting one holds back later ones of its kind and no others, so
+  ``RELEASE``, receive ``OPEN`` and descriptors of another kind may pass it.
 - A ``COMBINE`` finishes when its packet has been delivered to the decoder, a transmit
   ``OPEN`` when every encoder write has reached the banks, a ``TRANSMIT`` when its last
   modulator beat is sent, a receive ``OPEN`` when its rows are cleared in every bank, a
@@ -235,8 +236,11 @@ The outcomes that follow from these rules:
        writes
    * - ``COMBINE`` after ``FILL`` of the same codeblock
      - waits until every fill write has reached the banks
+   * - two ``SPILL`` or two ``FILL`` descriptors of different codeblocks, the first waiting
+       for its codeblock
+     - the second waits as well, and each link carries the transfers in issue order
    * - descriptors of different codeblocks on disjoint rows
-     - free order between kinds; the streams keep issue order within each kind
+     - free order between kinds; the streams and links keep issue order within each kind
 
 Errors
 ------
