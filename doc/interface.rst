@@ -286,8 +286,10 @@ the other side's on ``peer_up``.
 - ``up`` is 0 while the core is in reset and for at least 4 cycles after, then 1.
 - While either side is down, both hold zero credits. A sender drops any partial transfer and
   a receiver discards any partial transfer and credits that arrive.
-- When both are up, the receiver grants its full depth, one credit a cycle. Our fill
-  receiver's depth is ``FILL_DEPTH`` (at most 16 beats).
+- When both are up, the receiver grants its full depth, one credit a cycle in consecutive
+  cycles. Our fill receiver's depth is ``FILL_DEPTH`` (at most 16 beats). Our spill sender
+  takes the length of that first run of credits as the memory's depth (at most 255), and
+  sends nothing until the run has ended.
 - Every transfer starts with a header beat: ``[7:0]`` codeblock, ``[8]`` dir, ``[31:16]``
   number of data words W, ``[47:32]`` delivery length (the number of values delivered, 0
   for a transmit codeblock). Data beat ``j`` carries word ``2j`` in ``[127:0]`` and word
@@ -296,10 +298,11 @@ the other side's on ``peer_up``.
   last beat is 0. A receive word ``i`` holds the values of indices ``32i`` to ``32i+31``
   (index ``32i+m`` in bits ``[4m+3:4m]``, 0 past L), and a transmit word ``i`` holds positions
   ``128i`` to ``128i+127`` as bits.
-- ``SPILL`` sends the codeblock's header and words. If the link goes down before the
-  ``SPILL`` has finished (last beat sent and every credit back), it starts again from its
-  header once the link is up. The memory subsystem can therefore see a complete transfer
-  twice, and must keep the last complete one.
+- ``SPILL`` sends the codeblock's header and words. It has finished when its last beat is
+  sent and every credit is back, that is when the sender holds the memory's full depth
+  again. If the link goes down before that, it starts again from its header once the link
+  is up. The memory subsystem can therefore see a complete transfer twice, and must keep
+  the last complete one.
 - ``FILL`` takes one transfer from the fill link into the (open) codeblock's rows and sets its
   delivery length from the header. A header whose codeblock, dir or W differs from the
   codeblock's context sets ``ERROR.fill_hdr``, the transfer (header and ``ceil(W/2)`` data

@@ -156,9 +156,12 @@ module harq_link
   logic [RXWORDS_W-1:0] spill_words;
   logic [LEN_W-1:0] spill_len;
   logic spill_header_sent;
+  logic spill_sent_all;                    // last beat sent, credits still out
   logic spill_draining;
   logic [RXWORDS_W-1:0] spill_next;        // next word to send, always even
   logic [7:0] spill_credits;
+  logic [7:0] spill_depth;                 // the memory's depth, learnt at link-up
+  logic spill_ramped;                      // the link-up run of credits has ended
   logic [SPILL_SLOTS-1:0] slot_pending;
   logic [SPILL_SLOTS-1:0] slot_full;
   logic [SPILL_SLOTS-1:0][WORD_W-1:0] reorder;
@@ -194,6 +197,7 @@ module harq_link
     if (!rst_n) begin
       spill_busy <= 1'b0;
       spill_header_sent <= 1'b0;
+      spill_sent_all <= 1'b0;
       spill_draining <= 1'b0;
       spill_next <= '0;
     end else begin
@@ -206,6 +210,11 @@ module harq_link
         spill_header_sent <= 1'b0;
       else if (spill_send_header)
         spill_header_sent <= 1'b1;
+
+      if (spill_restart || spill_finish || spill_start)
+        spill_sent_all <= 1'b0;
+      else if ((spill_send_data && last_beat) || (spill_send_header && spill_words == 0))
+        spill_sent_all <= 1'b1;
 
       if (spill_restart)
         spill_draining <= 1'b1;
@@ -280,16 +289,32 @@ module harq_link
   assign last_beat = spill_next + RXWORDS_W'(2) >= spill_words;
 
   assign spill_send_header = spill_busy && !spill_header_sent && !spill_draining && spill_link
-                             && spill_credits != 0;
-  assign spill_send_data = spill_busy && spill_header_sent && spill_link && spill_credits != 0
-                           && beat_ready;
-  assign spill_finish = (spill_send_data && last_beat) || (spill_send_header && spill_words == 0);
+                             && spill_ramped && spill_credits != 0;
+  assign spill_send_data = spill_busy && spill_header_sent && !spill_sent_all && spill_link
+                           && spill_credits != 0 && beat_ready;
+
+  // The memory may still lose beats it holds in its buffer, so a SPILL ends only when every
+  // credit is back, and a link-down before that sends it again.
+  assign spill_finish = spill_busy && spill_sent_all && spill_link && spill_credits == spill_depth;
 
   always_ff @(posedge clk)
     if (!spill_link)
       spill_credits <= '0;
     else
       spill_credits <= spill_credits + 8'(spill_credit_q) - 8'(spill_send_header || spill_send_data);
+
+  // SPILL DEPTH
+  // The memory grants its depth one credit a cycle at link-up. Nothing is sent until that
+  // run ends, so its length is the depth.
+  always_ff @(posedge clk)
+    if (!rst_n || !spill_link)
+      spill_ramped <= 1'b0;
+    else if (spill_credits != 0 && !spill_credit_q)
+      spill_ramped <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!spill_ramped)
+      spill_depth <= spill_credits;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -608,6 +633,7 @@ module harq_link
     if (rst_n) begin
       assert (!fill_push || fill_held < FILL_PTR_W'(FILL_SLOTS));
       assert (spill_credits != 8'hff || !spill_credit_q);
+      assert (!spill_ramped || spill_credits <= spill_depth);
     end
 
 endmodule
