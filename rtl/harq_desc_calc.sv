@@ -170,12 +170,16 @@ module harq_desc_calc
   assign product_steps = qm_odd == 2'd1 ? 3'd5 : qm_odd == 2'd2 ? 3'd4 : 3'd0;
 
   logic [E_W-1:0] row_length;
+  logic [E_W+2:0] wide_product;
   logic multiple_ok;
 
+  // The product times the odd part wraps back to E modulo 2^18 for every E, so the check
+  // is made without the wrap: only an exact multiple gives E back.
   assign row_length = qm_odd == 2'd0 ? shifted_e : product;
+  assign wide_product = (E_W+3)'(product);
   assign multiple_ok = qm_odd == 2'd0 ? 1'b1
-                     : qm_odd == 2'd1 ? (product + (product << 1)) == shifted_e
-                     : (product + (product << 2)) == shifted_e;
+                     : qm_odd == 2'd1 ? (wide_product + (wide_product << 1)) == (E_W+3)'(shifted_e)
+                     : (wide_product + (wide_product << 2)) == (E_W+3)'(shifted_e);
 
   // NORMALISATION
   function automatic logic [4:0] top_bit(input logic [E_W-1:0] value);
