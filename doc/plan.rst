@@ -10,9 +10,12 @@ On transmit, the encoder writes 128 coded bits a cycle and the rate matcher read
 redundancy version back, interleaves it and sends 128 bits a cycle to the modulator. Idle
 codeblocks are spilled to the memory subsystem over a credit link and filled back.
 
-This plan is the specification of the block. What is seen at the ports and registers is in
-``doc/interface.rst``; this note gives the structure, the internal interfaces, and the sizes
-and budgets with their derivations.
+This plan is the specification of the block. What is seen at the ports and registers is
+specified in the companion note *Burlap-HARQ interface*. This plan gives the structure, the
+internal interfaces, the floorplan and clocking, and the sizes and budgets with their
+derivations. Figures that rest on the SRAMs' typical-only timing view are estimates.
+Measured figures name the run that made them, and the derivations below were checked
+against the RTL at commit 99611af.
 
 Levels
 ------
@@ -28,7 +31,7 @@ Levels
    * - slice
      - ``harq_slice``
      - ``BANKS`` banks, each a ``fakeram_256x128`` behind ``harq_sram_256x128`` with its
-       arbiter, write queue and combine unit; port registers and request steering
+       arbiter, write queue and combine unit, with the port registers and request steering
      - 58,000 instances
    * - top
      - ``harq_top``
@@ -39,7 +42,9 @@ Levels
 
 The slice is hardened once and placed four times. ``BANKS`` is 8 (the accepted range is 4 to
 12), which gives NB = 32 banks, 32 store macros and 34 macros in all. Sign-off fits about
-110,000 synthesized cells a level, so neither level can be flattened into the other.
+110,000 synthesized cells a level, so neither level can be flattened into the other. The
+slice's first run on its RTL synthesized to 39,512 cells, 17,931 of them registers. The top
+is far over its estimate (see Known weaknesses).
 
 Store
 -----
@@ -55,8 +60,14 @@ Store
   bank ``i[4:2]`` of that slice, at row ``base + floor(i/32)``. Sequential access visits
   the slices in turn, and a codeblock owns the same rows in every bank.
 - The slice-local address of a word is ``{row[7:0], bank[2:0]}`` (11 bits).
-- A receive codeblock of the largest size (BG1, Zc 384, Ncb 25,344) has 792 words, so 25
-  rows; a transmit one has 198 words, so 7 rows. The 256 rows hold ten of the first kind.
+- A receive codeblock of the largest size (BG1, Zc 384, Ncb 25,344, F 448) has
+  ``ceil(24,896/32) = 778`` words, so 25 rows. A transmit one has 198 words, so 7 rows.
+  The 256 rows hold ten of the first kind.
+
+At the sustained rate the store serves, each cycle, 2 combines (a read and a write-back
+each), 2 delivery reads, 1 encoder write and 1 rate-matcher read. These 8 accesses use a
+quarter of the 32 banks' single ports. The rest serves spill, fill, clears, partial words and
+bursts.
 
 Units and their interfaces
 --------------------------
@@ -65,22 +76,31 @@ Every channel between units is valid/ready unless it is called a pulse. Widths a
 ``rtl/harq_pkg.sv``.
 
 Descriptor unit (``harq_desc``)
-  Takes descriptors, checks them (``doc/interface.rst``, Codeblock parameters), reads and
+  Takes descriptors, checks them (*Burlap-HARQ interface*, Codeblock parameters), reads and
   writes the context table, computes k0, the filler range, the Qm row starts and the
   delivery length, and starts the engines. It keeps a table of eight unfinished
   descriptors. Each entry holds op, codeblock, row range and a running flag, and a
-  descriptor starts only when no earlier entry blocks it under the rules of
-  ``doc/interface.rst`` (Order and hazards). ``desc_ready`` is low while the table is full
-  and while the context table is being initialised after a reset.
+  descriptor starts only when no earlier entry blocks it under the rules of the interface
+  note (Order and hazards). ``desc_ready`` is low while the table is full and while the
+  context table is being initialised after a reset (255 cycles in the unit bench
+  ``desc_tb``).
 
   The row start of row ``i`` is k0 advanced by ``i E/Qm`` non-filler positions, wrapping at
   Ncb. For an rx job it is given as an index, ``(u0 + i E/Qm) mod L`` with u0 the index of
   the first non-filler position from k0, the job's ``ncb`` field carries L, ``fs`` and
   ``fe`` are both L (no fillers in index space), and the delivery length counts values.
-  A tx job gives positions. The unit computes one row start a few cycles after the last, so a descriptor takes
-  some tens of cycles. It works ahead on the next descriptor while the engines run, so a
-  ``COMBINE`` or ``TRANSMIT`` with E of at least 4,096 follows the previous one with no idle
-  beat on its stream.
+  A tx job gives positions.
+
+  One calculation unit (``harq_desc_calc``) serves every ``COMBINE`` and ``TRANSMIT``. By
+  its states it takes ``11 + Qm`` cycles when E/Qm is below L (21 at Qm 10). That is 6
+  for k0 and E/Qm, one for each row start, and four to normalise, find the origin, finish
+  and hand the job over. Each further step of reducing E/Qm modulo L adds a cycle. The context read before
+  it takes about 8 cycles and may overlap the previous calculation. The unit bench
+  ``desc_tb`` (commit 99611af) measures 29 to 37 cycles from acceptance to job. A
+  ``COMBINE`` or ``TRANSMIT`` starts only when the one before it of its kind has left the
+  calculation, so a stream of one kind runs without idle beats while each packet is at
+  least about 30 beats long at Qm 10 (E of 1,920 for ``COMBINE``, 3,840 for
+  ``TRANSMIT``). When both kinds run, they share the calculation (see Known weaknesses).
 
   Engine jobs:
 
@@ -116,16 +136,16 @@ Rate dematcher (``harq_rx_dematch``)
   address, slot, and 32 addends of 5 bits (lane m in bits ``[5m+4:5m]``, 0 for lanes that no
   LLR reached).
 
-  Requests to one slice keep the order of ``doc/interface.rst`` (Combining). When E exceeds
+  Requests to one slice keep the order of the interface note (Combining). When E exceeds
   Ncb - F (positions repeat) the dematcher issues requests in that order even if it must
   stall the demapper. Otherwise requests to different words may be issued in any order.
   At the end of a packet it passes a delivery job (the rx job's cb, slot, base row,
   delivery length, and the number of requests issued to each slice) to the delivery
-  engine. The stream checks of ``doc/interface.rst`` (Errors) are made here.
+  engine. The stream checks of the interface note (Errors) are made here.
 
-  The demapper stream is accepted at one beat a cycle while rx jobs are waiting. The
-  per-slice request queues are sized so that the worst alignment of the Qm cursors on one
-  slice does not stop the stream (Sizes and depths below).
+  The demapper stream is accepted at one beat a cycle while rx jobs are waiting. Closed
+  words wait in one queue a row before a per-slice arbiter, which serves a full queue
+  first (Sizes and depths).
 
 Delivery engine (``harq_rx_deliver``)
   Holds up to four delivery jobs (one a slot). A job starts when each slice's write-back
@@ -133,10 +153,9 @@ Delivery engine (``harq_rx_deliver``)
   0 up to ``ceil(length/32) - 1`` in order, two words a cycle over the slices' ``rd_``
   ports, sign-extends the values to 6 bits and sends them as the decoder packet, 64 a beat,
   with the lanes past the length at 0. No packing is needed, since the store holds no
-  fillers. Reads carry a tag that names a slot of the
-  engine's reorder buffer, and a read is issued only with a free slot, since responses
-  have no ready. When the last beat is sent it pulses done with the slot, and the slot's
-  counts are cleared.
+  fillers. Reads carry a tag that names an entry of the slice's reorder ring, and a read
+  is issued only with a free entry, since responses have no ready. When the last beat is
+  sent it pulses done with the slot, and the slot's counts are cleared.
 
 Encoder write engine (``harq_tx_write``)
   Takes a tx write job and its encoder packet and writes beat j as word j, one word a cycle,
@@ -153,29 +172,34 @@ Rate matcher (``harq_tx_match``)
   at Ncb.
 
 Spill and fill engine (``harq_link``)
-  Runs the two credit links of ``doc/interface.rst`` (Spill and fill links). A spill reads
-  the codeblock's words over the ``rd_`` ports, two a beat, with tags into its own buffer.
-  A fill writes two words a beat over the ``wr_`` ports with write slot 2 or 3 and finishes
-  when ``done_wr`` has counted them.
+  Runs the two credit links of the interface note (Spill and fill links). A spill reads
+  the codeblock's words over the ``rd_`` ports, two a beat, with tags into its own 16-word
+  reorder buffer. A fill takes beats into a 16-beat buffer, writes two words a beat over
+  the ``wr_`` ports with write slot 2 and finishes when ``done_wr`` has counted them.
 
 Slice port (``harq_slice_port``, one a slice)
   The band's registers and credit counters for one slice. It merges the units' channels
-  into the slice's ports: ``cmb_`` from the dematcher; ``rd_`` from delivery (tag bit 5 = 0)
-  and spill (tag bit 5 = 1), delivery first; ``tr_`` from the rate matcher; ``wr_`` from
-  clears, encoder writes and fill writes, in that priority. It splits ``rsp0_`` by tag bit
-  5 and passes ``rsp1_`` and ``done_`` on. Each of the slice's four input ports has 8
-  credits, which the counter holds from reset. The parameter ``STAGES`` sets the number of
-  register stages between the units and the slice edge, so that no net runs more than about
-  250 um between registers.
+  into the slice's ports. ``cmb_`` comes from the dematcher and ``tr_`` from the rate
+  matcher. ``rd_`` takes delivery reads (tag bit 5 = 0) ahead of spill reads (tag bit 5 =
+  1), and ``wr_`` takes clears, encoder writes and fill writes in that priority. It splits ``rsp0_`` by tag bit
+  5 and passes ``rsp1_`` and ``done_`` on. Each slice input port has 8 credits, shared out
+  among the units that feed it (Sizes and depths). The parameters ``WEST_STAGES``,
+  ``MIDDLE_STAGES`` and ``EAST_STAGES`` set the register stages of the receive, middle and
+  transmit channels between the units and the slice edge, so that no net runs more than
+  about 250 um between registers (Timing budget). For 16 cycles after a reset the port
+  keeps its request channels closed and drops what comes back, because the slice leaves
+  reset later than the band.
 
 APB (``harq_apb``)
   The APB completer in the ``pclk`` domain, the four-phase crossing and the core registers
-  of ``doc/interface.rst``.
+  of the interface note.
 
 Slice (``harq_slice``)
   Port registers and input queues of 8 entries for each of ``cmb_``, ``rd_``, ``tr_`` and
-  ``wr_``; steering of each request to its bank; ``BANKS`` banks; response and report
-  collection. A queue returns a credit a cycle for each entry it hands on.
+  ``wr_``, steering of each request to its bank, ``BANKS`` banks, and the collection of
+  responses and reports. A queue returns a credit a cycle for each entry it hands on. A round-robin
+  permit lets one bank a cycle finish a read of each kind, so the responses of one kind
+  never meet.
 
 Bank (``harq_bank``)
   One ``harq_sram_256x128`` and its arbiter, request queues, write queue and combine unit.
@@ -208,7 +232,7 @@ Slice ports
      - rate-matcher read
    * - ``wr_valid``, ``wr_op[1:0]``, ``wr_slot[1:0]``, ``wr_addr[10:0]``, ``wr_data[127:0]``
      - in
-     - ``wr_op`` 0 writes ``wr_data`` at ``wr_addr``; ``wr_op`` 1 clears rows
+     - ``wr_op`` 0 writes ``wr_data`` at ``wr_addr``, and ``wr_op`` 1 clears rows
        ``wr_addr[10:3]`` to ``wr_addr[10:3] + wr_data[7:0] - 1`` in every bank
    * - ``cmb_credit``, ``rd_credit``, ``tr_credit``, ``wr_credit``
      - out
@@ -233,6 +257,213 @@ Slice ports
      - clock, synchronous reset from the top, scan
 
 Every input is registered at the slice edge and every output comes from a register.
+
+Sizes and depths
+----------------
+
+Read round trip
+~~~~~~~~~~~~~~~
+
+Most depths follow from the round trip of a read. We count it from the cycle in which a
+unit's request register offers a read to the cycle in which the response reaches the unit,
+with no waits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - register
+     - cycles
+   * - band stage towards the slice
+     - 1 or 2
+   * - slice port register
+     - 1
+   * - slice input queue
+     - 1
+   * - steering register
+     - 1
+   * - bank queue and read request
+     - 1
+   * - bank's permit register, then grant
+     - 1
+   * - macro read
+     - 1
+   * - capture register beside the macro
+     - 1
+   * - slice response register
+     - 1
+   * - band stage back
+     - 1 or 2
+   * - total
+     - 10 or 12
+
+Slice 3 has two stages on the receive channels and slice 0 two on the transmit channels, so
+the farthest slice answers in 12 cycles. A read waits longer when it queues behind other
+reads at the same slice (one response of each kind a cycle) or behind a write-back, which
+always takes its bank.
+
+Buffers and queues
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 44 20
+
+   * - buffer
+     - size
+     - derivation
+     - enough?
+   * - rate matcher read pool
+     - 28 words
+     - At one read a cycle the pool holds one entry for every cycle of the loop. The
+       farthest slice answers in 12 cycles, a read can wait up to 9 more behind the other
+       cursors' reads at one slice at Qm 10 (finding R2), and write-backs take a few, which
+       makes 24. The rate matcher's own 4 cycles make 28.
+     - yes
+   * - delivery reorder rings
+     - 8 words a slice
+     - Two words a cycle over four slices is one read every other cycle a slice. An entry
+       is held 1 + 10 + 1 cycles (request register, round trip, ring), 14 for slice 3, so
+       6 or 7 entries cover the unloaded loop and 8 leave 4 cycles of bank waits (2 for
+       slice 3).
+     - marginal
+   * - dematcher row queues
+     - 3 (rows 0, 1), 2 (rows 2 to 9)
+     - The average load is 2 requests a beat over four slices. When all Qm rows close a
+       word in one slice in one beat (E/Qm a multiple of 128 from index 0), the last row
+       served at Qm 10 waits 9 cycles and closes about 2 more words meanwhile, so it needs
+       3 entries.
+     - no
+   * - bank combine queue
+     - 3
+     - An entry comes back 4 cycles after steering takes it. A bank does one combine every
+       2 cycles (read and write-back), which needs 2 entries.
+     - yes
+   * - bank read queues (each kind)
+     - 4
+     - Through the permit an entry comes back after 5 cycles, so 4 entries give one bank
+       0.8 reads a cycle. Reads in order spread over 8 banks.
+     - yes
+   * - bank write queue
+     - 2
+     - 4-cycle loop, so 0.5 writes a cycle to one bank. Writes in order visit a bank once
+       in 32 words.
+     - yes
+   * - slice input queues
+     - 8 a port
+     - One entry for each credit (below).
+     - yes
+   * - fill buffer
+     - 16 beats
+     - Equal to the largest ``FILL_DEPTH``, so every granted credit has a place. At one
+       beat a cycle 16 credits cover a loop of 16 cycles through the memory subsystem.
+     - yes
+   * - spill reorder buffer
+     - 16 words
+     - 16 words over a loop of about 12 cycles allow 1.3 words a cycle, more than the
+       spill's share of the read ports allows (below).
+     - yes
+   * - descriptor table
+     - 8
+     - Up to 4 ``COMBINE`` (one a combine slot), 3 ``TRANSMIT`` (running, in the rate
+       matcher's setup register, in the job register) and one other.
+     - yes
+   * - combine slots
+     - 4
+     - One ``COMBINE`` delivering, one combining and one in the job register, and one
+       spare so that a slow decoder does not stop the demapper at once.
+     - yes
+
+The credits of each slice input port equal its queue's 8 entries. The loop of a credit runs
+from the unit's take through the band stages, the slice's port register and input queue,
+the credit register and the band stages back, which is 6 cycles with one stage each way and
+8 with two. A port that several units feed shares its credits out in fixed parts, so a
+request waiting at the merge always has a queue entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 12 22 24
+
+   * - port
+     - unit
+     - credits
+     - loop (cycles)
+     - rate it allows (a cycle)
+     - rate needed (a cycle)
+   * - ``cmb_``
+     - rate dematcher
+     - 8
+     - 6 to 8
+     - 1
+     - 0.5 average, 1 in bursts
+   * - ``tr_``
+     - rate matcher
+     - 8
+     - 6 to 8
+     - 1
+     - 0.25 average, 1 in bursts
+   * - ``rd_``
+     - delivery
+     - 6
+     - 6 to 8
+     - 0.75 to 1
+     - 0.5
+   * - ``rd_``
+     - spill
+     - 2
+     - 7 (merge queue)
+     - 0.29
+     - 0.5 at one beat a cycle
+   * - ``wr_``
+     - clears
+     - 1
+     - 6
+     - 0.17
+     - one command an ``OPEN``
+   * - ``wr_``
+     - encoder writes
+     - 4
+     - 7 to 9
+     - 0.44 to 0.57
+     - 0.25
+   * - ``wr_``
+     - fill writes
+     - 3
+     - 7
+     - 0.43
+     - 0.5 at one beat a cycle
+
+These shares leave the receive and transmit datapaths room at every slice, but not the
+link engine. A beat carries two words for two slices, so a full-rate fill needs half a write a cycle at
+each slice and gets 0.43, and the spill gets 0.29 reads a cycle a slice. The fill therefore
+runs at up to 0.86 beats a cycle and the spill at about 0.57. The specification states no
+link rate, so we keep these as limits (Known weaknesses).
+
+Measured against these derivations (commit 99611af):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - unit bench ``tx_match_tb``, every read at 24 cycles, all cursors on one slice
+     - 128 bits a cycle at every Qm
+   * - unit bench ``tx_match_tb``, unaligned Qm 10, E 16,380
+     - 121.6 bits a cycle
+   * - unit bench ``rx_dematch_tb``, case ``aligned``
+     - 1,584 beats in 1,748 cycles (58 LLRs a cycle), fails
+   * - unit bench ``rx_dematch_tb``, case ``qm_all``
+     - 1,234 beats in 1,247 cycles, 13 idle cycles over 18 packets back to back, fails
+   * - unit bench ``rx_deliver_tb``, case ``deliver_rate`` (11-cycle reads)
+     - 864 beats in 869 cycles, fails on 5 idle cycles
+   * - unit bench ``slice_tb``
+     - 60 reads of one bank in 82 cycles (0.73 a cycle), 60 combines into one bank in
+       125 cycles
+   * - bench ``workload``
+     - 62.6 combined LLRs and 124.7 sent bits a cycle, below the specification's 64 and 128
+   * - bench ``txqm``
+     - each ``TRANSMIT`` between 121.9 bits a cycle (the first at Qm 10) and 128
 
 Clocks and resets
 -----------------
@@ -263,3 +494,396 @@ Clocks and resets
   synchronized into the other domain. The held address and data are not reset.
 - Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at
   100 MHz.
+- Both clocks enter on the south edge near the middle of the die (``clk`` at about
+  x = 362 um), beside the descriptor unit and the context macros. The core tree fans out
+  along the band and up to each slice's ``clk`` pin, which sits near the middle of the
+  slice's south edge (about 86 um from its west corner). Clock trees use M4 to M7 at the
+  top and M4 to M6 in the slice, with M5's resistance for their estimate.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates are ``harq_clock_gate``, the kit's ICG with ``scan_en`` on its test enable, so
+every gate is open in ``shift`` and every flop shifts. They are used only in the slice, on
+the port registers, steering registers, queue entries, the bank pipeline's stages and the
+response registers. The slice's first run holds 194 of them. The band uses load enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - ports
+     - clock
+     - flops
+   * - 8 a slice
+     - slice ``scan_in[7:0]`` and ``scan_out[7:0]``, top bits ``8s`` to ``8s+7`` for slice s
+     - ``clk``
+     - 17,931 in 8 chains of 2,241 or 2,242 (slice's first run)
+   * - 8 core chains at the top
+     - top ``scan_in[39:32]``, ``scan_out[39:32]``
+     - ``clk``
+     - not yet measured
+   * - 1 APB chain at the top
+     - top ``scan_in[40]``, ``scan_out[40]``
+     - ``pclk``
+     - not yet measured
+
+Plain flops become scan flops after the floorplan and are stitched after the first
+placement, in columns from west to east so that each chain joins neighbours. The kit's scan
+flop has only an inverting output, so every stage of a chain inverts. The stages of
+``harq_sync``, the reset synchronizers' included, stay plain flops off the chains, so no
+chain ends on a synchronizer's first stage. At 100 MHz a slice chain of 2,242 flops loads in 22.4 us.
+
+Timing budget
+-------------
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner a path between two flops has this much for its logic and wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - ps
+   * - period
+     - 689.6
+   * - setup uncertainty
+     - -21.0
+   * - clock-to-Q, about 80 ps at SS, 5% late derate
+     - -84
+   * - setup of a plain flop, about 20 ps
+     - -20
+   * - scan flop's extra setup
+     - -18
+   * - left for logic and wire, derated
+     - 546.6
+   * - left for logic and wire before the 5% derate
+     - 520
+
+The slice's first run on its RTL met 690 ps at synthesis with 6 ps to spare by the layout
+estimate, and placed with +20.8 ps worst slack on estimated wires. Its latest path is the
+bank's adder with its forwarding multiplexer.
+
+Macro paths
+~~~~~~~~~~~
+
+The macros' clock-to-Q is 218 ps in their typical-only view, which the constraints raise by
+10% to 239.8 ps. The macro's output goes straight into the capture register beside it,
+which then has 668.6 - 239.8 - 38 = 390.8 ps for a wire of a few microns, and the adder
+works from that register in the next cycle. On the input side the macro's setup is 50 ps,
+so a path from a flop through the arbiter to the address has 668.6 - 84 - 50 = 534.6 ps,
+509 ps before derate. Both figures are estimates, since they rest on the typical view.
+
+Band register stages
+~~~~~~~~~~~~~~~~~~~~
+
+The slices sit at x = 7.8, 180.9, 354.0 and 527.0 um, 165.2 um wide, so their port strips
+are centred at about 90, 263, 437 and 610 um. Taking the receive units within the band's
+west 100 um (centre about 50 um), the transmit units within its east 100 um (about 650 um)
+and the descriptor, link and clear logic at the middle (350 um), the stages of
+``harq_top`` split each run into nets of at most about 193 um, plus up to 30 um across the
+band's height:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - slice
+     - west (receive) stages and longest net
+     - middle stages and longest net
+     - east (transmit) stages and longest net
+   * - 0
+     - 1, 20 um
+     - 1, 130 um
+     - 2, 187 um
+   * - 1
+     - 1, 107 um
+     - 1, 43 um
+     - 1, 193 um
+   * - 2
+     - 1, 193 um
+     - 1, 43 um
+     - 1, 107 um
+   * - 3
+     - 2, 187 um
+     - 1, 130 um
+     - 1, 20 um
+
+A buffered net of 250 um fits easily in 520 ps. These lengths are estimates, since the top
+has not been placed. They also assume that each stage register stands along the band
+between its unit and its slice, which the floorplan does not yet do (Known weaknesses).
+
+Port budgets
+~~~~~~~~~~~~
+
+The specification's budgets are the outside's share of a cycle, counted from the mean clock
+arrival at the port registers. What is left inside, after the 21 ps uncertainty, must hold
+one register and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - interface
+     - budget (ps)
+     - left inside (ps)
+     - where the register is
+   * - demapper in
+     - 310
+     - 358.6
+     - band, west end
+   * - decoder out
+     - 275
+     - 393.6
+     - band, west end
+   * - encoder in
+     - 245
+     - 423.6
+     - band, east end
+   * - modulator out
+     - 310
+     - 358.6
+     - band, east end
+   * - descriptors
+     - 245
+     - 423.6
+     - band, middle
+   * - spill and fill
+     - 345
+     - 323.6
+     - rows above the slices
+   * - APB
+     - 4,000 of 10,000
+     - 5,979
+     - band, middle
+   * - scan, in ``shift``
+     - 2,500 of 10,000
+     - 7,479
+     - chain ends
+
+The slice's own port budget gives the band 55% of the period (379.3 ps) for the run from
+its last stage register, which stands under the slice, to the slice pin. The slice keeps
+689.6 - 21 - 379.3 = 289.3 ps between its pins and its port registers in the south strip,
+within 26 um of the pins. Ready and credit outputs keep their interface's figure.
+
+Floorplan
+---------
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - level
+     - die (um)
+     - derivation
+   * - slice
+     - 165.24 x 199.26
+     - Four 16.72 um macros and two 48.96 um channels make the 164.81 um wide core
+       (3,052 sites), with 0.22 um margins. A south strip of 96 rows (25.92 um), two macro
+       rows of 84 um, a north strip of 4.80 um and 0.27 um margins make the height (736
+       rows).
+   * - top
+     - 700.06 x 269.46
+     - Four slices and five channels of 7.82 um make the width (12,956 sites). The band
+       (64.5 um), the slices (199.26 um) and 20 rows (5.4 um) above them for the link
+       registers make the height (996 rows).
+
+Channels are ``(700.06 - 4 x 165.24) / 5 = 7.82`` um between the slices and at the die
+edges, within the specification's 12 um. The slices' origins sit on the 0.144 um grid that
+the M3 and M5 tracks of both levels share, so the slice pins lie on the top's tracks. The
+slices stand at y = 64.53 um, which leaves the band 64.5 um. The outline is 2.60:1.
+
+The south strip of each slice holds its port registers and steering, and its 96 rows keep
+the first placed netlist under 63% utilization. The slice's first run placed 20,507 um2 of
+cells and macros in a core of 32,751 um2, which is 63%.
+
+In the band, the rate dematcher and delivery engine are at the west end by the demapper
+and decoder pins, the encoder write engine and rate matcher at the east end, and the
+descriptor unit, APB and clock entry in the middle by the south pins. The two context
+macros (16.72 x 42 um) stand at y = 8.1 um on either side of a 20 um channel at the die's
+middle, the west one in MY and the east one in R0, so that both pin edges face the
+descriptor unit between them. Each slice port is held to a 16 um strip under its slice.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The bank macro's pins are all on its west edge in R0 (finding R9). Each slice holds two rows
+of four at x = 0.22, 65.90, 82.62 and 148.30 um. From west to east the south row (y =
+26.19 um) is MY, R0, MY, R0 and the north row (y = 110.19 um) is R180, MX, R180, MX. The
+macros of a pair then face each other across a 48.96 um channel, which holds both banks'
+queues, arbiters and combine units, the middle pair stands back to back, and the north row
+turns its address and control pins towards the slice's middle. A 1 um halo surrounds every
+macro.
+
+Pins
+~~~~
+
+Pins are spread evenly over each edge's span in the order of the pin-order files
+(``flow/top/harq_top.pins``, ``flow/slice/harq_slice.pins``), each on the nearest free track
+of its layer. M5 pins keep 0.1 um clear of each pair of M5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 28 8 14 12 16
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - span (um)
+     - pitch (um)
+     - tracks a pin
+   * - west
+     - M4
+     - demapper
+     - 396
+     - 1 to 62
+     - 0.154
+     - 3.2
+   * - west
+     - M6
+     - decoder
+     - 396
+     - 1 to 62
+     - 0.154
+     - 2.4
+   * - east
+     - M4
+     - encoder
+     - 140
+     - 1 to 62
+     - 0.439
+     - 9.1
+   * - east
+     - M6
+     - modulator
+     - 140
+     - 1 to 62
+     - 0.439
+     - 6.9
+   * - north
+     - M7
+     - spill and fill links
+     - 520
+     - 190 to 510
+     - 0.617
+     - 9.6
+   * - south
+     - M5
+     - slice chains 0 to 15, descriptors, clocks, resets, APB, ``scan_en``, chains 16 to 40
+     - 298
+     - 230 to 470
+     - 0.808
+     - 16.8
+   * - slice south
+     - M3, M5
+     - every slice port, alternating layers
+     - 680
+     - 2 to 163.24
+     - 0.475 a layer
+     - 13.2 (M3), 9.9 (M5)
+
+Track pitches are 0.036 um on M3, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The
+west and east pins stay within the band's height. With ``tuser`` on the demapper stream
+the west edge carries 792 pins (the review counted 782). On M4 alone they would stand
+0.077 um apart, 1.6 tracks a pin, and split between M4 and M6 they get 3.2 and 2.4 tracks
+(finding R10). Spill and fill nets cross the slices on M7, which the slices do not use.
+
+Revision B
+~~~~~~~~~~
+
+Revision B keeps the frozen netlist and takes 2.5% of the slice's height, 4.98 um, off
+the north edge. The slice's die becomes at most 194.28 um high, 717 rows (194.13 um) on the
+row grid, and the top's north edge comes down by the same amount. The slice's port
+registers, macros and south pins stay where they are, the top's west, east and south pins
+keep their coordinates, and the north pins keep their order. The first placed slice would
+use 20,507 um2 of a 31,905 um2 core, 64.3%, within the specification's 66%. The north
+strip of revision A is meant to make this possible, but as placed it does not (Known
+weaknesses).
+
+Power grid and IR drop
+----------------------
+
+The specification allows 3% static drop on each rail. Since the drops of the two levels
+add, we give 1.5% to the slice and 1.5% to the top, which is 9.45 mV each at 0.63 V. Each
+SRAM is taken to draw 3.5 mW, which sign-off adds to its Liberty. A slice's eight banks
+draw 28 mW (44 mA), and the top carries four slices and its two context macros (7 mW)
+beside the band's own cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - level
+     - layer
+     - grid as the flow builds it
+   * - slice
+     - M1, M2
+     - rails 0.018 um wide on the rows' supply pins
+   * - slice
+     - M5
+     - straps 0.12 um wide, VDD and VSS 0.072 um apart, every 5.4 um, over the macros,
+       with vias to the macros' M4 supply bars
+   * - slice
+     - M6
+     - straps 0.288 um wide, 0.096 um apart, every 5.4 um. They are the slice's supply pins
+   * - top
+     - M1, M2, M5, M6
+     - as in the slice, in the band only (the slices' obstructions keep these layers off
+       them)
+   * - top
+     - M7
+     - straps 0.544 um wide every 10.8 um over the whole die, with vias to the slices' M6
+       pins
+   * - top
+     - M8, M9
+     - straps 1.6 um wide every 10.8 um over the whole die. The M9 straps are the top's
+       supply pins
+
+The drop of either level is not yet measured.
+
+Known weaknesses
+----------------
+
+These come from the derivations above and from the runs named in them. Each stays until a
+run shows it fixed.
+
+- The top's cell count is far over the specification's limit of 70,000 cells (about
+  160,000 by estimate). Sign-off fits about 110,000 a level. The figure is being measured.
+- The dematcher's row queues do not cover the aligned case. The unit bench's ``aligned``
+  case runs at 58 LLRs a cycle, and ``qm_all`` loses 13 cycles over 18 packets.
+- The delivery rings leave 2 cycles of bank waits for slice 3, and the unit bench loses 5
+  decoder cycles in 869 at an 11-cycle read.
+- At Qm 10 the rate matcher sends 121.6 to 121.9 bits a cycle although its pool covers the
+  round trip, so the cause lies elsewhere in it. The bench ``workload`` measures 62.6
+  combined LLRs and 124.7 sent bits a cycle. Neither shortfall is diagnosed yet.
+- One calculation unit serves both kinds of descriptor. At Qm 10 with E 4,096 on both
+  streams, two ``TRANSMIT`` (64 modulator beats) need about 58 cycles for their own context
+  reads and calculations. A ``COMBINE``'s 21 cycles of calculation fit beside them only
+  while they read their contexts, so the modulator can lose up to about 15 cycles in 79.
+  This is derived and not yet measured, since no bench case runs such short packets back
+  to back.
+- The slice port regions of ``flow/top/regions.tcl`` hold every cell of a slice port,
+  stage registers and credit counters included, in the strip under its slice. The band
+  stages then give no relief, and the ``ready`` of a far slice's credit counter reaches
+  its unit's logic over about 560 um in the same cycle. Only the merge registers belong
+  under the slice.
+- The link registers stand in the rows above the slices, so a link net runs about 200 um
+  across the slices and up to 160 um along the band without a register, beyond the plan's
+  250 um.
+- Revision B's row-aligned die (194.13 um) ends below the top of the north macro row
+  (194.19 um), and a 194.28 um die would leave the macros 0.09 um from its edge, inside
+  the core margin and the 1 um halo. The macros must come down by at least 1.33 um (5
+  rows) in revision A, which its south strip of 96 rows allows, and the keep-out check in
+  ``flow/slice/macros.tcl`` must count the core margin and halo.
+- The outline is 2.60:1 rather than the planned 2.8:1, because the slice grew to 199.26 um
+  for the 63% utilization. It is fixed at RTL freeze.
+- The fill runs at up to 0.86 beats a cycle and the spill at about 0.57. The specification
+  states no link rate.
