@@ -2,10 +2,17 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, and a second
-review of the plan followed. Each finding below was shown with a failing case. The table
-keeps the case, its severity, what changed in the plan (now ``doc/plan.rst`` and
-``doc/interface.rst``), and the test or run that covers it. Bench runs are named by their
-``+test`` plusarg (``tb/README.rst``).
+review of the plan followed. Each finding below was shown with a failing case. Rows R1 to
+R10 come from the first review and S1 to S6 from the second. Rows P1 to P4 are faults that
+later work on the design found, reviewed in the same way. The table keeps the case, its
+severity, what changed in the specification (*Burlap-HARQ plan* and *Burlap-HARQ
+interface*), and the test or run that covers it.
+
+Bench runs are named by their ``+test`` plusarg (*Top-level testbench*, Runs), and a run
+that fails at present is listed with its cause in ``tb/pending``. Unit benches are in
+``tests/unit/`` and the Murphi models in ``model/``. The models check the rules within the
+sizes that their constants give, and no result of them is recorded yet. Figures name the
+commit of the run that made them.
 
 .. list-table::
    :header-rows: 1
@@ -23,21 +30,29 @@ keeps the case, its severity, what changed in the plan (now ``doc/plan.rst`` and
        TRANSMITs.
      - COMBINE, transmit OPEN and TRANSMIT keep issue order within their kind; only SPILL,
        FILL, RELEASE and receive OPEN may pass.
-     - bench ``order``; message model (``model/messages.m``)
+     - bench ``order`` (FILL 7, COMBINE 7, COMBINE 8, and TRANSMITs among transmit OPENs,
+       one waiting on its encoder writes), message model ``model/messages.m``, unit bench
+       ``desc_tb`` (jobs of each kind in issue order)
    * - R2
      - high
      - TRANSMIT at Qm 1 or 2: two words per cursor cannot cover a read round trip of 7 to
        11 cycles. With Qm 8 and E 16,384 all eight cursors ask one slice in one beat.
      - The cursors share one read pool sized from the worst round trip and from Qm requests
        queued at one port; the delivery engine's buffer follows the same rule.
-     - bench ``txqm`` (sent rate at Qm 1, 2, 8, 10 and the aligned case), ``workload``
+     - bench ``txqm`` (rate of each TRANSMIT at Qm 1, 2, 8 and 10, with E/Qm 4,096 putting
+       every cursor on one bank), unit bench ``tx_match_tb`` (every read at 24 cycles, all
+       cursors on one slice), unit bench ``rx_deliver_tb`` (case ``deliver_rate``). At
+       commit 99611af the first Qm 10 TRANSMIT of ``txqm`` sends 121.9 bits a cycle and
+       ``deliver_rate`` loses 5 decoder cycles, both listed as weaknesses in the plan
    * - R3
      - high
      - BG1, Zc 384, Ncb 25,344, E 11,264: delivering the whole buffer takes 396 beats for
        176 combined, so the combine rate falls to 28 LLRs a cycle.
      - Delivery sends positions 0 up to the furthest combined since OPEN. Rates are stated
        for the datapaths and their workload, with the limit for a long retransmission.
-     - bench ``workload`` (FIGURE lines), ``retx`` (reports its rate)
+     - bench ``workload`` (its two FIGURE lines, 62.6 and 124.7 at commit 99611af against
+       the specification's 64 and 128) and ``retx`` (37.0 LLRs a cycle, the limit for long
+       deliveries)
    * - R4
      - high
      - RELEASE 3, OPEN 12 on the same rows, COMBINE 12 at once: a combine reaches a row
@@ -46,54 +61,66 @@ keeps the case, its severity, what changed in the plan (now ``doc/plan.rst`` and
      - Slices report written-back combines and clear done. A receive OPEN holds its
        codeblock until every slice has cleared; delivery or spill starts only when every
        combine sent has been reported.
-     - bank model (``model/bank.m``); bench ``order`` and ``workload``
+     - bank model ``model/bank.m`` (with the hold rules kept by its environment), message
+       model (the holds), bench ``order`` (RELEASE 42, OPEN 43 on its rows, COMBINE 43 at
+       once) and ``workload`` (deliveries under transmit load)
    * - R5
      - medium
      - Qm 2, Ncb 12,672, E 28,160: position 100 gets 0, +15 and -8; a standard-order model
        gives -1 and the bank, in word-close order, gives 7.
      - Repeated positions are added in the order their words close, rows in row order
        within a beat; the reference model follows that order.
-     - bench ``repeat``; ``tests/test_ref.py``
+     - bench ``repeat`` (the review's case and ten COMBINEs with repeats at every Qm), the
+       reference model's tests ``tests/test_ref.py``, unit bench ``rx_dematch_tb`` (case
+       ``repeat``)
    * - R6
      - high
      - Core reset alone during a FILL at full rate: credits are lost (hang) or returned twice
        (overrun), and the partner keeps a partial codeblock.
      - Each link has an up signal in each direction; credits are zero while either side is
        down, partial transfers are dropped, and a header beat carries codeblock and length.
-     - message model; bench ``link`` and ``core_reset``
+     - bench ``link`` (memory-side cuts in mid-spill and mid-fill) and ``core_reset`` (a
+       SPILL stalled and a FILL part-sent at the reset), unit bench ``link_tb``, message
+       model. The model resets only the memory side as ``make model`` runs it, since its
+       switch for our side's reset is off
    * - R7
      - high
      - After one APB write both toggles are 1; presetn alone returns the request toggle to
        0 and the core writes register 0 again.
      - A four-phase request and acknowledge, idle at reset on both sides, reset by both
        resets; held data not reset by presetn.
-     - bench ``apb_reset`` and ``core_reset``
+     - bench ``apb_reset`` (``presetn`` alone in each phase of an access, then an access in
+       the first cycle) and ``core_reset``, unit bench ``apb_tb``
    * - R8
      - high
      - rst_n after 100 of 300 beats of COMBINE 5 with the demapper not reset: every later
        codeblock is 200 beats out of step.
      - Replaced by S2 below: input streams carry a first-beat flag and the codeblock in
        ``tuser``; output packets flag their first beat.
-     - bench ``core_reset``
+     - bench ``core_reset`` (case ``after_reset``)
    * - R9
      - medium
      - The fakeram's pins are all on its west edge; an unflipped row leaves 16 of 32
        macros without pin access.
      - South row MY, R0, MY, R0 and north row R180, MX, R180, MX, west to east.
-     - floorplan check (``scripts/check_floorplan.py``)
+     - floorplan check ``scripts/check_floorplan.py`` on the placed slice, and the same
+       check seen to fail on ``tests/cases/floorplan/slice_flipped_macro.def``
    * - R10
      - medium
      - 782 demapper and decoder pins in the band's 64 um fit only 666 at two M4 tracks a
        pin.
      - Demapper pins on M4 and decoder pins on M6, all within the band's height.
-     - floorplan check
+     - floorplan check of the top's pin sides and layers. The top has no recorded
+       placement yet, so the check has not run
    * - S1
      - high
      - TRANSMIT A, RELEASE A, receive OPEN B at A's base row while the modulator stalls: the
        OPEN passes and its clear zeroes rows that TRANSMIT A still reads.
      - OPEN and FILL wait while any earlier unfinished descriptor, waiting or running, uses
        one of their rows; the same-codeblock rule counts waiting descriptors too.
-     - bench ``order``; message model
+     - bench ``order`` (TRANSMIT 40, RELEASE 40, OPEN 41 on its rows, issued while the
+       TRANSMIT runs), message model (rows held against later OPEN and FILL). No run stalls
+       the modulator during this case
    * - S2
      - high
      - A core reset between demapper packets: dropping through the next tlast drops a whole
@@ -102,14 +129,17 @@ keeps the case, its severity, what changed in the plan (now ``doc/plan.rst`` and
      - ``dm_tuser`` and ``enc_tuser`` carry a first-beat flag and the codeblock. After a
        reset beats are dropped only until a first beat; a packet whose codeblock differs
        from its descriptor is dropped.
-     - bench ``core_reset`` (``after_reset`` case) and ``errors``
+     - bench ``core_reset`` (case ``after_reset``, led by packet remainders) and
+       ``errors`` (a packet of another codeblock), unit bench ``rx_dematch_tb`` (case
+       ``errors``)
    * - S3
      - high
      - FILL A then COMBINE A: the last fill write waits in a bank queue, the combine read
        of that word goes first, and the fill write then erases the sum.
      - Slices report landed writes per write slot on ``done_wr``; FILL and transmit OPEN
        finish only when every write is reported.
-     - bench ``order`` and ``link``
+     - bench ``order`` (FILL 7 then COMBINE 7, a TRANSMIT waiting on its encoder writes)
+       and ``link``, message model
    * - S4
      - high
      - A slice's total write-back count reaches COMBINE A's total through COMBINE B's
@@ -117,7 +147,8 @@ keeps the case, its severity, what changed in the plan (now ``doc/plan.rst`` and
        addends.
      - Combine requests carry one of four slots, and ``done_cmb`` reports a count for each
        slot.
-     - bench ``workload`` and ``stalls``
+     - bench ``workload`` and ``stalls``, unit bench ``rx_deliver_tb`` (fails on any read
+       before its job's combines are all reported)
    * - S5
      - high
      - A memory-side reset in mid-FILL: the FILL never finishes and every later COMBINE
@@ -125,10 +156,57 @@ keeps the case, its severity, what changed in the plan (now ``doc/plan.rst`` and
      - An interrupted SPILL restarts from its header; an interrupted FILL ends with
        ``ERROR.fill_cut`` and marks the codeblock invalid, and a COMBINE of an invalid
        codeblock drops its packet.
-     - bench ``link``; message model
+     - bench ``link`` (a memory-side cut in mid-fill, then a COMBINE dropped with
+       ``invalid_cb`` and a complete FILL), unit bench ``link_tb``, message model
    * - S6
      - medium
      - BG1, Zc 384, F 448, E 9,984: delivering fillers takes 163 decoder beats for 156
        demapper beats, so the sustained rate is 61.3 LLRs a cycle.
      - Filler positions are not sent to the decoder. The workload uses F 448.
-     - bench ``workload``
+     - bench ``workload`` (F 448, decoder packets of E values), the reference model's
+       test of first-transmission delivery
+   * - P1
+     - medium
+     - BG1, Zc 384, F 440 stored with its fillers. The filler run covers positions 7,240 to
+       7,679, so a row's LLRs in one beat can lie on both sides of it. Since fillers are
+       not delivered (S6), every decoder beat after the run starts 24 values into a stored
+       word and spans three words. Each cursor needs a filler jump and delivery a
+       repacker, the largest part of the receive logic in a top already over its cell
+       limit (P3).
+     - A receive codeblock stores only its ``L = Ncb - F`` values, by index. Cursors wrap
+       at L, delivery reads words in order, and a receive transfer carries
+       ``W = ceil(L/32)`` words.
+     - the reference model's tests (word layout, spill and fill round trip), bench
+       ``qmall`` (both base graphs, with fillers), ``workload`` and ``link``, unit bench
+       ``rx_dematch_tb``
+   * - P2
+     - high
+     - SPILL A sends its last beat and is taken as finished, RELEASE A and OPEN B on A's
+       rows follow, and the memory side drops the link before it has taken A's last
+       beats. The memory discards the partial transfer, and A's values are lost (found by
+       the message model).
+     - A SPILL finishes when its last beat is sent and every spill credit has come back.
+       A link drop before that restarts it from its header, and the memory keeps the last
+       complete transfer.
+     - message model (a SPILL ends with all credits back), bench ``link`` (a cut in
+       mid-spill, and a link-down after the last beat of a SPILL whose credits are held,
+       sent again in full), unit bench ``link_tb`` (a spill restarted after two cuts)
+   * - P3
+     - high
+     - The top's cell count is far over the specification's limit of 70,000 cells. It is
+       estimated at about 160,000, which is also beyond the 110,000 cells that sign-off
+       fits in one level.
+     - Open and being worked on. The synthesized figure is being measured. P1 took out
+       part of the receive logic.
+     - sign-off's cell limit in the top's configuration. No run of it is recorded yet
+   * - P4
+     - medium
+     - One calculation unit serves every COMBINE and TRANSMIT, at 29 to 37 cycles from
+       acceptance to job (unit bench ``desc_tb``, commit 99611af). At Qm 10 with E about
+       4,096 on both streams, two TRANSMITs (64 modulator beats) need about 58 cycles for
+       their context reads and calculations, and a COMBINE's 21 cycles of calculation
+       between them can leave the modulator idle for up to about 15 cycles in 79.
+     - Open. The plan states the bound for one kind (packets of at least about 30 beats at
+       Qm 10) and lists the shared case as a weakness.
+     - unit bench ``desc_tb`` measures the latency. No bench case runs short packets of
+       both kinds back to back, so the rate loss is not yet covered
