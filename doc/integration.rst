@@ -3,7 +3,7 @@ Integration notes
 
 Burlap-HARQ is delivered as one hardened top, ``harq_top``, which holds four placed copies
 of the hardened slice ``harq_slice``. Chip integration sees only the top's ports, which
-``doc/interface.rst`` specifies. This note lists what the surrounding design must provide.
+*Burlap-HARQ interface* specifies. This note lists what the surrounding design must provide.
 
 Clocks
 ------
@@ -46,23 +46,38 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 65
+   :widths: 12 10 48 30
 
    * - side
      - layer
      - ports
+     - place
    * - west
-     - M4, M6
-     - demapper (M4) and decoder (M6), within the south band's height
+     - M4
+     - demapper (``dm_``)
+     - within the south band, 1 to 62 um from the south edge
+   * - west
+     - M6
+     - decoder (``dec_``)
+     - within the south band, 1 to 62 um from the south edge
    * - east
-     - M4, M6
-     - encoder and modulator, within the south band's height
+     - M4
+     - encoder (``enc_``)
+     - within the south band, 1 to 62 um from the south edge
+   * - east
+     - M6
+     - modulator (``mod_``)
+     - within the south band, 1 to 62 um from the south edge
    * - north
      - M7
      - spill and fill links
+     - 190 to 510 um from the west edge
    * - south
-     - M4, M6
-     - descriptors, APB, clocks, resets, scan
+     - M5
+     - ``scan_in[15:0]`` and ``scan_out[15:0]``, descriptors, ``rst_n``, ``clk``,
+       ``pclk``, ``presetn``, APB, ``scan_en``, ``scan_in[40:16]`` and ``scan_out[40:16]``,
+       in that order from west to east
+     - 230 to 470 um from the west edge
 
 The pin-order files of both levels are in ``flow/``; a revision that changes the outline keeps
 the west, east and south pins' coordinates and the north pins' order.
