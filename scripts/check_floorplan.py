@@ -157,7 +157,7 @@ def check_thresholds(design, failures, figures):
         failures.append(f"thresholds: {100 * share:.2f}% of the cells are SLVT, over {100 * SLVT_LIMIT:.0f}%")
 
 
-def check_macros(design, targets, revision, failures, figures):
+def check_macros(design, settings, targets, revision, failures, figures):
     die = design["die"]
     height = die[3] - die[1]
     macros = [(name, c) for name, c in design["components"].items() if c["master"] == targets.get("macro")]
@@ -174,10 +174,20 @@ def check_macros(design, targets, revision, failures, figures):
         width, tall = sizes[targets["macro"]]
         top = max(c["at"][1] + tall for _, c in macros)
         if keepout and keepout[revision]:
-            limit = die[3] - keepout[revision] * height
+            # The cut die keeps the core margin, on the row grid, and the macros keep their halo inside it.
+            rows = design.get("rows")
+            if not rows:
+                failures.append("keep-out: the DEF has no rows")
+                return
+            cut = die[3] - keepout[revision] * height
+            margin = die[3] - rows[3]
+            last_row = rows[1] + int((cut - margin - rows[1]) / design["row_height"] + 1e-6) * design["row_height"]
+            limit = last_row - float(settings.get("macro_halo", 0))
             figures["macro_top_um"] = round(top, 3)
+            figures["keepout_limit_um"] = round(limit, 3)
             if top > limit + 1e-6:
-                failures.append(f"keep-out: macros reach {top:.3f} um, above the north strip from {limit:.3f} um")
+                failures.append(f"keep-out: macros reach {top:.3f} um, above {limit:.3f} um, where their halo "
+                                f"would pass the last row of the die cut at {cut:.3f} um")
         rows = {}
         for name, component in macros:
             rows.setdefault(round(component["at"][1], 3), []).append(component)
@@ -331,6 +341,7 @@ def main():
         pitch = sorted(set(ys))
         row_height = (pitch[1] - pitch[0]) if len(pitch) > 1 else 0
         design["rows"] = [min(xs) / units, min(ys) / units, max(xs) / units, (max(ys) + row_height) / units]
+        design["row_height"] = row_height / units
     settings = read_settings(arguments.settings)
     sizes = lef_sizes()
     failures, figures = [], {}
@@ -338,7 +349,7 @@ def main():
     if targets["utilization"]:
         check_utilization(design, sizes, targets, arguments.revision, failures, figures)
     if arguments.level == "slice":
-        check_macros(design, targets, arguments.revision, failures, figures)
+        check_macros(design, settings, targets, arguments.revision, failures, figures)
     else:
         check_top_macros(design, sizes, targets, failures, figures)
     check_pins(design, targets, failures)

@@ -4,8 +4,9 @@ set flow_corners {slow}
 
 # FLOORPLAN
 # The width takes four macros and two 49 um channels; the height two macro rows, the
-# south strip of port registers and the north strip that revision B gives up. The south
-# strip's 96 rows keep the first placed netlist (38,621 cells) under 63% utilization.
+# south strip of port registers and the north strip that revision B gives up, which keep the
+# first placed netlist under 63% utilization. The south strip's 91 rows leave the north
+# row and its halo under the last row of revision B's die.
 set row_height 0.270
 set site_width 0.054
 set core_sites 3052
@@ -13,7 +14,7 @@ set core_rows 736
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
 set north_strip_share 0.025
-set south_strip_rows 96
+set south_strip_rows 91
 set macro_halo 1.0
 set target_utilization 0.63
 
