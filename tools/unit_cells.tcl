@@ -14,8 +14,11 @@ read_lef -library {*}$::env(SYNTH_CELL_LEFS) {*}$::env(SYNTH_MACRO_LEFS)
 
 # UNITS
 # Each unit is built where it stands, with the times of the whole design, so that its cells
-# can be counted apart while the totals stay close to those of the flat build.
-set_keep_hierarchy -in_place {*}$::env(UNIT_MODULES)
+# can be counted apart while the totals stay close to those of the flat build. Without
+# units the build is flat, as in the flow.
+if {$::env(UNIT_MODULES) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(UNIT_MODULES)
+}
 
 # SOURCES
 set_register_policy keep
