@@ -14,3 +14,4 @@ SYNTH_EFFORT ?= medium
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads 2 -no_init -no_splash -exit
+EQUIV = tools/equiv.sh
