@@ -88,20 +88,20 @@ slice-picture:
 # The placed netlist against the RTL, with scan_en held low. The scan outputs come off both
 # sides, since the RTL ties them low and the layout stitches the chains to them.
 EQUIV_WALL_S ?= 1800
-equiv_env = EQUIV_TOP=$(1) EQUIV_DIR=$(BUILD)/$(2)/eqcheck EQUIV_NETLIST=$(BUILD)/$(2)/$(3)_equiv.v \
+equiv_env = EQUIV_TOP=$(1) EQUIV_DIR=$(BUILD)/$(2)/equiv EQUIV_NETLIST=$(BUILD)/$(2)/$(3)_equiv.v \
   EQUIV_STAGES=$(BUILD)/$(2)/synth/stages EQUIV_RTL="$(4)" EQUIV_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
   EQUIV_MACRO_LIBS="$(5:%=$(KIT_LIB)/%.lib)" EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 \
   EQUIV_REMOVED_PORTS=scan_out EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S)
 
-.PHONY: slice-eqcheck
-slice-eqcheck: slice-place
+.PHONY: slice-equiv
+slice-equiv: slice-place
 	@echo "equiv_netlist: harq_slice"
 	@FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_NETLIST=$(SLICE)/place_equiv.v \
 	  $(PNR) flow/common/equiv_netlist.tcl > $(SLICE)/equiv_netlist.log 2>&1 || (tail -20 $(SLICE)/equiv_netlist.log; exit 1)
-	@echo "eqcheck: harq_slice"
-	@$(call equiv_env,harq_slice,slice,place,$(SLICE_RTL),fakeram_256x128) $(EQUIV) > $(SLICE)/eqcheck.log 2>&1 || \
-	  (tail -30 $(SLICE)/eqcheck.log; exit 1)
-	@tail -2 $(SLICE)/eqcheck.log
+	@echo "equivalence: harq_slice"
+	@$(call equiv_env,harq_slice,slice,place,$(SLICE_RTL),fakeram_256x128) $(EQUIV) > $(SLICE)/equiv.log 2>&1 || \
+	  (tail -30 $(SLICE)/equiv.log; exit 1)
+	@tail -2 $(SLICE)/equiv.log
 
 # TOP
 # The top is built on the slice's abstract: its LEF and one Liberty view a corner.
