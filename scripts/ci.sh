@@ -35,6 +35,7 @@ flow_checks() {
   step floorplan_slice make slice-check-floorplan
   step floorplan_check_case make check-floorplan-case
   step early_slice make signoff-early LEVEL=harq_slice
+  step equiv_slice make slice-equiv
   step flow_top make top-place
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
