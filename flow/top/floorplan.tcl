@@ -35,6 +35,31 @@ source flow/top/pins.tcl
 # SCAN FLOPS
 swap_scan_flops scan_en $scan_keep_off
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of each clock gate that it infers low. Every clock gate
+# takes scan_en instead, so that shift clocks the flops behind it.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set joined 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set test_enable [$gate findITerm SE]
+  set tie [$test_enable getNet]
+  if {$tie eq $scan_enable} continue
+  set tied 0
+  foreach pin [$tie getITerms] {
+    if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} { set tied 1 }
+  }
+  if {!$tied} {
+    error "clock gates: the test enable of [$gate getName] is neither scan_en nor tied low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  remove_dead_drivers $tie
+  incr joined
+}
+puts "clock gates: $joined test enables joined to scan_en"
+
 # RESULTS
 write_db $build/floorplan.odb
 write_def $build/floorplan.def
