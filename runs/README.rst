@@ -18,3 +18,27 @@ after the stage, macros excluded. A dash means the stage does not measure the fi
      - overflow
      - DRC
      - area (um2)
+   * - slice-place-1
+     - placement
+     - +20.8
+     - 0.0
+     - -5.7
+     - 0
+     - -
+     - 9,271
+   * - slice-place-2
+     - placement
+     - +30.3
+     - 0.0
+     - -5.8
+     - 0
+     - -
+     - 9,234
+   * - slice-equiv-1
+     - equivalence
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
