@@ -565,8 +565,10 @@ At the slow corner a path between two flops has this much for its logic and wire
      - 520
 
 The slice's first run on its RTL met 690 ps at synthesis with 6 ps to spare by the layout
-estimate, and placed with +20.8 ps worst slack on estimated wires. Its latest path is the
-bank's adder with its forwarding multiplexer.
+estimate, and placed with +20.8 ps worst slack on estimated wires (run slice-place-1), and
+with +30.3 ps once the macro rows came down for revision B (slice-place-2). Its latest
+paths are the bank's adder with its forwarding multiplexer and the slot counts of the
+write reports.
 
 Macro paths
 ~~~~~~~~~~~
@@ -686,8 +688,8 @@ Outline and channels
    * - slice
      - 165.24 x 199.26
      - Four 16.72 um macros and two 48.96 um channels make the 164.81 um wide core
-       (3,052 sites), with 0.22 um margins. A south strip of 96 rows (25.92 um), two macro
-       rows of 84 um, a north strip of 4.80 um and 0.27 um margins make the height (736
+       (3,052 sites), with 0.22 um margins. A south strip of 91 rows (24.57 um), two macro
+       rows of 84 um, a north strip of 6.15 um and 0.27 um margins make the height (736
        rows).
    * - top
      - 700.06 x 269.46
@@ -700,9 +702,11 @@ edges, within the specification's 12 um. The slices' origins sit on the 0.144 um
 the M3 and M5 tracks of both levels share, so the slice pins lie on the top's tracks. The
 slices stand at y = 64.53 um, which leaves the band 64.5 um. The outline is 2.60:1.
 
-The south strip of each slice holds its port registers and steering, and its 96 rows keep
-the first placed netlist under 63% utilization. The slice's first run placed 20,507 um2 of
-cells and macros in a core of 32,751 um2, which is 63%.
+The south strip of each slice holds its port registers and steering. With the north strip
+the core height keeps the first placed netlist under 63% utilization: run slice-place-2
+placed 20,470 um2 of cells and macros in a core of 32,751 um2, which is 62.5%. The south
+strip has 91 rows so that the north macro row and its halo end under the last row of
+revision B's die (Revision B).
 
 In the band, the rate dematcher and delivery engine are at the west end by the demapper
 and decoder pins, the encoder write engine and rate matcher at the east end, and the
@@ -716,7 +720,7 @@ Macro placement
 
 The bank macro's pins are all on its west edge in R0 (finding R9). Each slice holds two rows
 of four at x = 0.22, 65.90, 82.62 and 148.30 um. From west to east the south row (y =
-26.19 um) is MY, R0, MY, R0 and the north row (y = 110.19 um) is R180, MX, R180, MX. The
+24.84 um) is MY, R0, MY, R0 and the north row (y = 108.84 um) is R180, MX, R180, MX. The
 macros of a pair then face each other across a 48.96 um channel, which holds both banks'
 queues, arbiters and combine units, the middle pair stands back to back, and the north row
 turns its address and control pins towards the slice's middle. A 1 um halo surrounds every
@@ -804,9 +808,10 @@ the north edge. The slice's die becomes at most 194.28 um high, 717 rows (194.13
 row grid, and the top's north edge comes down by the same amount. The slice's port
 registers, macros and south pins stay where they are, the top's west, east and south pins
 keep their coordinates, and the north pins keep their order. The first placed slice would
-use 20,507 um2 of a 31,905 um2 core, 64.3%, within the specification's 66%. The north
-strip of revision A is meant to make this possible, but as placed it does not (Known
-weaknesses).
+use 20,470 um2 of a 31,905 um2 core, 64.2%, within the specification's 66%. Revision B's
+last row ends at 193.86 um, so the north macro row and its 1 um halo must end at
+192.86 um at the most. In revision A the row ends at 192.84 um, and both the floorplan
+script and the floorplan check hold it to that limit.
 
 Power grid and IR drop
 ----------------------
@@ -878,11 +883,6 @@ run shows it fixed.
 - The link registers stand in the rows above the slices, so a link net runs about 200 um
   across the slices and up to 160 um along the band without a register, beyond the plan's
   250 um.
-- Revision B's row-aligned die (194.13 um) ends below the top of the north macro row
-  (194.19 um), and a 194.28 um die would leave the macros 0.09 um from its edge, inside
-  the core margin and the 1 um halo. The macros must come down by at least 1.33 um (5
-  rows) in revision A, which its south strip of 96 rows allows, and the keep-out check in
-  ``flow/slice/macros.tcl`` must count the core margin and halo.
 - The outline is 2.60:1 rather than the planned 2.8:1, because the slice grew to 199.26 um
   for the 63% utilization. It is fixed at RTL freeze.
 - The fill runs at up to 0.86 beats a cycle and the spill at about 0.57. The specification
