@@ -28,7 +28,7 @@ gate feeds, so the check is seen to fail on a bad input.
 
 The reference has one x, from ``harq_slice_fifo``, whose three-entry queue is read through
 a 2-bit pointer that never reaches 3. The proof therefore lets an x of the RTL take any
-value (``golden_x: dont_care``), and the verdict line says so.
+value in the netlist, and its verdict says so.
 
 What the proof leaves out: the scan path (``scan_en`` is held at 0, so shifting is not
 covered), the form of the clock gates' controls, and clock crossings, which the slice has

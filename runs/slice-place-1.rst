@@ -28,8 +28,8 @@ Results
    * - utilization, SLVT share
      - 62.62%, 3.96%
    * - global route
-     - 0 overflow after five rounds; 10.7% of the die above 100% of what detailed routing
-       fills with ease, 122% at the worst spot (93.5, 79.8) um
+     - 0 overflow after five rounds; demand above the comfortable capacity on 10.7% of the
+       die, 122% of it at the worst spot (93.5, 79.8) um
 
 The slack is the flow's own report at the slow corner with the SDC as committed: scan flops
 in place of every plain flop, the 194 clock gates with their enables timed against the

@@ -43,7 +43,7 @@ Results
    * - global route: overflow, wire
      - 0, 671,984 um
      - 0, 668,323 um
-   * - die above 100% of easy fill, worst spot
+   * - die above the comfortable capacity, worst spot
      - 10.7%, 122%
      - 10.6%, 122% at (68.4, 136.8) um
 
@@ -65,8 +65,9 @@ and the north fifth of each channel and the two ends of the south strip stay alm
 since the north row's pins sit near the slice's middle and the south strip's logic gathers
 under the channels. The densest places are at the macros' pin edges, where each bank's
 queues and arbiter meet its macro's pins (the worst spot lies just inside the west pin edge
-of the north macro in the second column). The global route ends with no overflow, but a tenth of the die asks for
-more than detailed routing fills with ease, so detailed routing may take several rounds.
+of the north macro in the second column). The global route ends with no overflow, but a
+tenth of the die asks for more than the comfortable capacity, so detailed routing may take
+several rounds.
 
 Instance counts for ``BANKS``
 -----------------------------
