@@ -30,10 +30,11 @@ module harq_rx_deliver
 );
 
   // Reads in flight per slice. A slice gets a read every other cycle, and a ring entry is held
-  // from the issue to the beat that takes its word: one cycle in the request register, ten
-  // through the slice port and the slice (eleven for the slice with two band stages), one in
-  // the ring. Eight entries cover 16 cycles, which leaves two cycles of bank waits before the
-  // stream slows down.
+  // from the issue to the beat that takes its word: one cycle in the request register, then
+  // ten cycles through the slice port and the slice, or twelve for the slice with two band
+  // stages each way. A word that arrives for the head of its ring goes straight to the beat,
+  // and an entry that a beat takes is reissued in the same cycle, so eight entries cover 16
+  // cycles and leave three cycles of bank waits before the stream slows down.
   localparam int RING = 8;
   localparam int RING_W = 3;
 
@@ -153,7 +154,7 @@ module harq_rx_deliver
   always_comb begin
     logic go;
     for (int s = 0; s < SLICES; s++) begin
-      slice_free[s] = (!dl_valid[s] || dl_ready[s]) && used[s] != (RING_W + 1)'(RING);
+      slice_free[s] = (!dl_valid[s] || dl_ready[s]) && (used[s] != (RING_W + 1)'(RING) || consumed[s]);
     end
     go = gen_active && slice_free[{gen_pair[0], 1'b0}] && (gen_single || slice_free[{gen_pair[0], 1'b1}]);
     issue = '0;
@@ -226,10 +227,10 @@ module harq_rx_deliver
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         for (int e = 0; e < RING; e++) begin
-          if (dl_rsp_valid[s] && dl_rsp_tag[s][RING_W-1:0] == RING_W'(e)) begin
-            ring_valid[s][e] <= 1'b1;
-          end else if (consumed[s] && head_ptr[s] == RING_W'(e)) begin
+          if (consumed[s] && head_ptr[s] == RING_W'(e)) begin
             ring_valid[s][e] <= 1'b0;
+          end else if (dl_rsp_valid[s] && dl_rsp_tag[s][RING_W-1:0] == RING_W'(e)) begin
+            ring_valid[s][e] <= 1'b1;
           end
         end
         if (consumed[s]) begin
@@ -262,11 +263,16 @@ module harq_rx_deliver
   always_comb begin
     logic [5:0] remainder;
     for (int s = 0; s < SLICES; s++) begin
-      head_ready[s] = ring_valid[s][head_ptr[s]];
-      head_word[s] = ring_data[s][head_ptr[s]];
+      logic arriving;
+      arriving = dl_rsp_valid[s] && dl_rsp_tag[s][RING_W-1:0] == head_ptr[s];
+      head_ready[s] = ring_valid[s][head_ptr[s]] || arriving;
+      head_word[s] = ring_valid[s][head_ptr[s]] ? ring_data[s][head_ptr[s]] : dl_rsp_data[s];
     end
+    // A packet's first beat waits for the second, whose words come from the other two
+    // slices, so that a slower slice costs the start of the packet and not a gap inside it.
     beat_ready = out_active && head_ready[{out_pair[0], 1'b0}]
-              && (out_single || head_ready[{out_pair[0], 1'b1}]);
+              && (out_single || head_ready[{out_pair[0], 1'b1}])
+              && (out_pair != '0 || out_end || (head_ready[2] && head_ready[3]));
     load = beat_ready && (!dec_tvalid || dec_tready);
     consumed = '0;
     consumed[{out_pair[0], 1'b0}] = load;
