@@ -33,8 +33,8 @@ module harq_rx_dematch
 );
 
   localparam int ROWS_USED = MAX_ROWS;
+  localparam int QUEUE_DEPTH = 2;
   localparam int MODES = 12;
-  localparam int STAMP_W = 6;
   localparam int BEAT_W = E_W - 5;
   localparam int CURSOR_W = POS_W + 1;      // signed: below 0 between the two passes of a wrap
   localparam int COUNT_W7 = 7;
@@ -55,10 +55,6 @@ module harq_rx_dematch
 
   function automatic int row_groups(int row);
     return (row == 0) ? 3 : 2;
-  endfunction
-
-  function automatic int queue_depth(int queue);
-    return (queue < 2) ? 3 : 2;
   endfunction
 
   // Deinterleaving modes: Qm 1, 2, 4, 6 at phase 0/2/4, 8, 10 at phase 0/2/4/6/8.
@@ -199,25 +195,15 @@ module harq_rx_dematch
   // JOBS
   // ==========================================================================================
 
+  // The job is taken from the descriptor unit's register when its packet is about to start,
+  // and the unit works out the next job meanwhile.
   rx_job_t pending;
   logic pending_valid;
   logic load_job;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
-      rx_job_ready <= 1'b0;
-    end else begin
-      pending_valid <= (pending_valid && !load_job) || (rx_job_valid && rx_job_ready);
-      rx_job_ready <= !((pending_valid && !load_job) || (rx_job_valid && rx_job_ready));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rx_job_valid && rx_job_ready) begin
-      pending <= rx_job;
-    end
-  end
+  assign pending = rx_job;
+  assign pending_valid = rx_job_valid;
+  assign rx_job_ready = !job_valid || end_of_job;
 
   logic [5:0] pending_qm;
   logic [BEAT_W-1:0] pending_beats_left;
@@ -293,7 +279,7 @@ module harq_rx_dematch
   assign head_take = beat_go || drop;
   assign head_first_packet = (state == IDLE) || (state == ALIGN && head_first);
   assign end_of_job = beat_go && end_beat;
-  assign load_job = pending_valid && (!job_valid || end_of_job);
+  assign load_job = pending_valid && rx_job_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -609,8 +595,6 @@ module harq_rx_dematch
     end
   end
 
-  logic [STAMP_W-1:0] beat_stamp;
-  logic [STAMP_W-1:0] current;
   logic [ROWS_USED-1:0] push_a;
   logic [ROWS_USED-1:0] push_b;
   logic [ROWS_USED-1:0][ENTRY_W-1:0] entry_a;
@@ -664,22 +648,25 @@ module harq_rx_dematch
 
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
-      room[q] = pushes[q] <= free[q];
+      room[q] = pushes[q] <= free[q] + 2'(pop[q]);
       push_a[q] = row_write && push_first[q];
       push_b[q] = row_write && push_second[q];
     end
   end
 
   logic [ROWS_USED-1:0] head_valid_q;
-  logic [ROWS_USED-1:0] head_ordered;
-  logic [ROWS_USED-1:0] head_current;
   logic [ROWS_USED-1:0][1:0] head_slice;
   logic [ROWS_USED-1:0][ENTRY_W-1:0] head_entry;
-  logic [ROWS_USED-1:0][SLICES-1:0] holds_current;
+  logic [ROWS_USED-1:0][SLICES-1:0] holds;
   logic [ROWS_USED-1:0] pop;
 
+  // Two entries a row. When all Qm rows close a word into one slice in the same beat, the
+  // slice takes them one a cycle in row order, so the last row's word leaves Qm cycles
+  // later. Each row closes a word every Qm/2 beats (32 LLRs at 64/Qm a beat), so the
+  // last row holds that word and the next one, and its third word arrives in the cycle
+  // that the first one leaves, which the pop makes room for.
   for (genvar q = 0; q < ROWS_USED; q++) begin : g_queue
-    harq_rx_queue #(.DEPTH(queue_depth(q)), .WIDTH(ENTRY_W), .STAMP_W(STAMP_W)) u_queue (
+    harq_rx_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(ENTRY_W)) u_queue (
       .clk(clk),
       .rst_n(rst_n),
       .push_a(push_a[q]),
@@ -688,16 +675,11 @@ module harq_rx_dematch
       .data_b(entry_b[q]),
       .slice_a(slice_a[q]),
       .slice_b(slice_b[q]),
-      .ordered(job_ordered),
-      .stamp(beat_stamp),
       .free(free[q]),
-      .current(current),
       .head_valid(head_valid_q[q]),
-      .head_ordered(head_ordered[q]),
-      .head_current(head_current[q]),
       .head_slice(head_slice[q]),
       .head_data(head_entry[q]),
-      .holds_current(holds_current[q]),
+      .holds(holds[q]),
       .pop(pop[q])
     );
   end
@@ -706,29 +688,31 @@ module harq_rx_dematch
   // ORDER
   // ==========================================================================================
 
-  // When positions repeat, every beat's words carry the beat's stamp. A stamp is issued once
-  // its beat has been placed, and within it the lower rows go first on each slice.
-  logic [STAMP_W-1:0] stamp_lag;
+  // When positions repeat, a beat is placed only once the queues have emptied, and its
+  // words leave after its last pass, lower rows first on each slice. A word of a lower row
+  // that waits behind another word of its row still holds back the higher rows.
   logic lag_ok;
-  logic current_complete;
-  logic any_current;
+  logic drained;
+  logic order_hold;                         // words of a repeating job are queued
+  logic issue_hold;
 
-  assign stamp_lag = beat_stamp - current;
-  assign lag_ok = !job_ordered || !stamp_lag[STAMP_W-1];
-  assign current_complete = current != beat_stamp;
-  assign any_current = |holds_current;
+  always_comb begin
+    drained = 1'b1;
+    for (int q = 0; q < ROWS_USED; q++) begin
+      if (free[q] + 2'(pop[q]) != 2'(QUEUE_DEPTH)) drained = 1'b0;
+    end
+  end
+
+  assign lag_ok = !job_ordered || second || drained;
+  assign issue_hold = job_ordered && second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_stamp <= '0;
-      current <= '0;
-    end else begin
-      if (beat_go && !job_discard && job_ordered) begin
-        beat_stamp <= beat_stamp + 1'b1;
-      end
-      if (current_complete && !any_current) begin
-        current <= current + 1'b1;
-      end
+      order_hold <= 1'b0;
+    end else if (row_write && job_ordered) begin
+      order_hold <= 1'b1;
+    end else if (drained) begin
+      order_hold <= 1'b0;
     end
   end
 
@@ -828,14 +812,13 @@ module harq_rx_dematch
       logic [ROWS_USED-1:0] pick;
       blocked = 1'b0;
       for (int q = 0; q < ROWS_USED; q++) begin
-        eligible[q] = head_valid_q[q] && head_slice[q] == 2'(s)
-                   && (!head_ordered[q] || (head_current[q] && current_complete && !blocked));
-        urgent[q] = eligible[q] && free[q] == 2'd0;
-        blocked = blocked || holds_current[q][s];
+        eligible[q] = head_valid_q[q] && head_slice[q] == 2'(s) && !(order_hold && blocked);
+        urgent[q] = eligible[q] && free[q] == 2'd0 && !order_hold;
+        blocked = blocked || holds[q][s];
       end
       pick = (|urgent) ? urgent : eligible;
       grant[s] = pick & ~(pick - 1'b1);
-      if (cmb_valid[s] && !cmb_ready[s]) begin
+      if ((cmb_valid[s] && !cmb_ready[s]) || issue_hold) begin
         grant[s] = '0;
       end
       pop = pop | grant[s];

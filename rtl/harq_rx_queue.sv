@@ -3,8 +3,7 @@ module harq_rx_queue
   import harq_pkg::*;
 #(
   parameter int DEPTH = 2,
-  parameter int WIDTH = 8,
-  parameter int STAMP_W = 6
+  parameter int WIDTH = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -16,18 +15,13 @@ module harq_rx_queue
   input  logic [WIDTH-1:0] data_b,
   input  logic [1:0] slice_a,
   input  logic [1:0] slice_b,
-  input  logic ordered,
-  input  logic [STAMP_W-1:0] stamp,
   output logic [1:0] free,
 
   // head
-  input  logic [STAMP_W-1:0] current,
   output logic head_valid,
-  output logic head_ordered,
-  output logic head_current,
   output logic [1:0] head_slice,
   output logic [WIDTH-1:0] head_data,
-  output logic [SLICES-1:0] holds_current,   // an ordered entry of the current stamp, by slice
+  output logic [SLICES-1:0] holds,          // some entry is bound for this slice
   input  logic pop
 );
 
@@ -39,8 +33,6 @@ module harq_rx_queue
 
   logic [DEPTH-1:0][WIDTH-1:0] data;
   logic [DEPTH-1:0][1:0] slice;
-  logic [DEPTH-1:0][STAMP_W-1:0] entry_stamp;
-  logic [DEPTH-1:0] entry_ordered;
   logic [DEPTH-1:0] valid;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] second_ptr;
@@ -81,13 +73,9 @@ module harq_rx_queue
       if (push_a && write_ptr == PTR_W'(e)) begin
         data[e] <= data_a;
         slice[e] <= slice_a;
-        entry_stamp[e] <= stamp;
-        entry_ordered[e] <= ordered;
       end else if (push_b && second_ptr == PTR_W'(e)) begin
         data[e] <= data_b;
         slice[e] <= slice_b;
-        entry_stamp[e] <= stamp;
-        entry_ordered[e] <= ordered;
       end
     end
   end
@@ -95,22 +83,21 @@ module harq_rx_queue
   // HEAD
   always_comb begin
     head_valid = valid[read_ptr];
-    head_ordered = entry_ordered[read_ptr];
-    head_current = entry_stamp[read_ptr] == current;
     head_slice = slice[read_ptr];
     head_data = data[read_ptr];
-    holds_current = '0;
+    holds = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (valid[e] && entry_ordered[e] && entry_stamp[e] == current) begin
-        holds_current[slice[e]] = 1'b1;
+      if (valid[e]) begin
+        holds[slice[e]] = 1'b1;
       end
     end
   end
 
   // CHECKS
+  // A pop frees its entry for a push in the same cycle.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (2'(push_a) + 2'(push_b) <= free);
+      assert (2'(push_a) + 2'(push_b) <= free + 2'(pop));
       assert (!push_b || push_a);
       assert (!pop || head_valid);
     end
