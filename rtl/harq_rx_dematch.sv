@@ -38,7 +38,7 @@ module harq_rx_dematch
   localparam int BEAT_W = E_W - 5;
   localparam int CURSOR_W = POS_W + 1;      // signed: below 0 between the two passes of a wrap
   localparam int COUNT_W7 = 7;
-  localparam int BEAT_BITS = DM_LLRS * LLR_W + USER_W + 1;
+  localparam int BEAT_BITS = DM_LLRS * ADDEND_W + USER_W + 1;
   localparam int ENTRY_W = ADDR_W + 2 + CMB_W;
 
   // Largest share of a beat each row can take: row 0 at Qm 1, row 1 at Qm 2 and so on.
@@ -167,18 +167,26 @@ module harq_rx_dematch
   // INPUT SKID
   // ==========================================================================================
 
+  // The LLRs are saturated to 5 bits on the way in, so the skid holds a bit less.
+  logic [DM_LLRS-1:0][ADDEND_W-1:0] saturated;
   logic [BEAT_BITS-1:0] head_bits;
   logic head_valid;
   logic head_take;
-  logic [DM_LLRS*LLR_W-1:0] head_data;
+  logic [DM_LLRS-1:0][ADDEND_W-1:0] addend;
   logic head_first;
   logic [CB_W-1:0] head_cb;
   logic head_last;
 
+  always_comb begin
+    for (int k = 0; k < DM_LLRS; k++) begin
+      saturated[k] = saturate(dm_tdata[LLR_W*k +: LLR_W]);
+    end
+  end
+
   harq_rx_skid #(.WIDTH(BEAT_BITS)) u_input (
     .clk(clk),
     .rst_n(rst_n),
-    .in_data({dm_tlast, dm_tuser, dm_tdata}),
+    .in_data({dm_tlast, dm_tuser, saturated}),
     .in_valid(dm_tvalid),
     .in_ready(dm_tready),
     .out_data(head_bits),
@@ -186,9 +194,9 @@ module harq_rx_dematch
     .out_ready(head_take)
   );
 
-  assign head_data = head_bits[DM_LLRS*LLR_W-1:0];
-  assign head_first = head_bits[DM_LLRS*LLR_W];
-  assign head_cb = head_bits[DM_LLRS*LLR_W+1 +: CB_W];
+  assign addend = head_bits[DM_LLRS*ADDEND_W-1:0];
+  assign head_first = head_bits[DM_LLRS*ADDEND_W];
+  assign head_cb = head_bits[DM_LLRS*ADDEND_W+1 +: CB_W];
   assign head_last = head_bits[BEAT_BITS-1];
 
   // ==========================================================================================
@@ -502,14 +510,6 @@ module harq_rx_dematch
   // ==========================================================================================
   // DEINTERLEAVING, ROTATION AND OPEN WORDS
   // ==========================================================================================
-
-  logic [DM_LLRS-1:0][ADDEND_W-1:0] addend;
-
-  always_comb begin
-    for (int k = 0; k < DM_LLRS; k++) begin
-      addend[k] = saturate(head_data[LLR_W*k +: LLR_W]);
-    end
-  end
 
   logic [ROWS_USED-1:0][3:0][CMB_W-1:0] slot_data;
   logic row_write;
