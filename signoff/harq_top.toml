@@ -21,6 +21,13 @@ lef = "build/slice/harq_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "build/slice/harq_slice_slow.lib", fast = "build/slice/harq_slice_fast.lib", typical = "build/slice/harq_slice_typical.lib" }
 
+# The scan ports keep their shift budget in func mode too, where a false path takes them out.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/harq_top.sdc"]
