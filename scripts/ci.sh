@@ -7,16 +7,33 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
 # Each step writes its log and a verdict file, so that the two groups below can run side by side.
+# A failing step whose name is a row of signoff/pending is a listed miss; a listed step that
+# passes fails, because its row must then be removed.
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
 step() {
   local name=$1
   shift
   local started=$SECONDS
+  local verdict
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - started)) s)" | tee "$log_dir/$name.verdict"
+    if listed "$name"; then
+      verdict="FAIL $name ($((SECONDS - started)) s): passes, but signoff/pending still lists it"
+    else
+      verdict="PASS $name ($((SECONDS - started)) s)"
+    fi
+  elif listed "$name"; then
+    verdict="LISTED $name ($((SECONDS - started)) s): $(grep "^$name[[:space:]]" signoff/pending | sed "s/^$name[[:space:]]*//")"
   else
-    echo "FAIL $name ($((SECONDS - started)) s)" | tee "$log_dir/$name.verdict"
-    tail -25 "$log_dir/$name.log" | sed 's/^/  | /'
+    verdict="FAIL $name ($((SECONDS - started)) s)"
   fi
+  echo "$verdict" | tee "$log_dir/$name.verdict"
+  case $verdict in
+    PASS*) ;;
+    *) tail -25 "$log_dir/$name.log" | sed 's/^/  | /' ;;
+  esac
 }
 
 # FUNCTION
@@ -49,10 +66,11 @@ wait $function_pid $flow_pid
 cat "$log_dir/function.out" "$log_dir/flow.out"
 
 passed=$(cat "$log_dir"/*.verdict | grep -c '^PASS')
+listed_count=$(cat "$log_dir"/*.verdict | grep -c '^LISTED')
 failed=$(cat "$log_dir"/*.verdict | grep -c '^FAIL')
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: $(grep -l '^FAIL' "$log_dir"/*.verdict | xargs -n1 basename | sed 's/\.verdict//' | tr '\n' ' ')"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $listed_count listed in signoff/pending, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
