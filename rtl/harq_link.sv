@@ -294,8 +294,11 @@ module harq_link
                            && spill_credits != 0 && beat_ready;
 
   // The memory may still lose beats it holds in its buffer, so a SPILL ends only when every
-  // credit is back, and a link-down before that sends it again.
-  assign spill_finish = spill_busy && spill_sent_all && spill_link && spill_credits == spill_depth;
+  // credit is back, and a link-down before that sends it again. A credit counts as back in
+  // the cycle it reaches the input register, the cycle in which the memory saw the link up
+  // as it sent it.
+  assign spill_finish = spill_busy && spill_sent_all && spill_link
+                        && spill_credits + 8'(spill_credit_q) == spill_depth;
 
   always_ff @(posedge clk)
     if (!spill_link)
