@@ -928,6 +928,7 @@ module harq_tb;
     int header;
     int waited;
     int restarts;
+    logic [255:0] foreign;                  // fill header of another codeblock
     logic [31:0] status;
     run_start();
 
@@ -1057,6 +1058,73 @@ module harq_tb;
     wait_until_done(3000, "link: spill sent again");
     if (u_spill.restarts != restarts + 1)
       fail("link: a spill whose credits were not back was not sent again after the link-down");
+
+    // link-down around the return of a spill's last credit
+    // The block must send the spill again when, and only when, the receiver still counts it
+    // as unsettled.
+    $display("NOTE link: link-down as the last spill credit comes back at cycle %0d", cycle);
+    restarts = u_spill.restarts;
+    for (int offset = 0; offset < 4; offset++) begin
+      u_spill.drain_mode = 2;
+      b_spill(12);
+      waited = 0;
+      while (!(u_spill.next == u_spill.count && u_spill.left == 0) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 3000) report_progress("link: a short spill never arrived");
+      u_spill.drain_mode = 0;
+      waited = 0;
+      while (u_spill.occupancy > 2 && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (offset) @(posedge clk);
+      u_spill.peer = 1'b0;
+      wait_cycles(20);
+      u_spill.peer = 1'b1;
+      wait_until_done(3000, "link: spill around its last credit");
+    end
+    // the sweep must see both outcomes, or it no longer straddles the last credit
+    if (u_spill.restarts - restarts < 1 || u_spill.restarts - restarts > 3)
+      fail($sformatf("link: %0d of 4 spills sent again around their last credit, expected 1 to 3",
+                     u_spill.restarts - restarts));
+    $display("NOTE link: %0d of 4 spills sent again around their last credit", u_spill.restarts - restarts);
+
+    // fill-link cut while a FILL discards a transfer of another codeblock
+    $display("NOTE link: cut while a foreign fill transfer is discarded at cycle %0d", cycle);
+    b_open(13, 1'b0, 20, 3072);
+    b_fill(13, 600, header);
+    b_combine(13, 1024);
+    b_spill(13);
+    wait_until_done(5000, "link: codeblock 13 before the foreign transfer");
+    u_desc.push(plain_descriptor(OP_FILL, 13));
+    expected_done++;
+    expected_error[ERR_FILL_HDR] = 1'b1;
+    header = u_fill.count;
+    foreign = link_header(13, 300);
+    foreign[7:0] = 8'd14;
+    u_fill.push(foreign);
+    for (int j = 0; j < words_of(13) / 2; j++) u_fill.push({random_word(), random_word()});
+    u_fill.stop_at = header + 10;
+    waited = 0;
+    while (u_fill.next != header + 10 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 3000) report_progress("link: the foreign transfer never started");
+    wait_cycles(20);
+    u_fill.peer = 1'b0;
+    wait_cycles(30);
+    u_fill.peer = 1'b1;
+    u_fill.stop_at = 4096;
+    wait_idle("link: after the cut foreign transfer");
+    reg_expect(REG_ERROR_CB, 32'd13, "link: ERROR_CB after the cut foreign transfer");
+    b_spill(13);
+    b_fill(13, 2500, header);
+    b_combine(13, 2048);
+    b_spill(13);
+    wait_until_done(8000, "link: FILL after the cut foreign transfer");
     check_end("link: bench-built cuts");
   endtask
 
@@ -1146,6 +1214,14 @@ module harq_tb;
     reg_expect(REG_ERROR_CB, 32'd4, "core_reset: ERROR_CB after a COMBINE of a codeblock opened before the reset");
     reg_expect(REG_SCRATCH, 32'h0, "core_reset: SCRATCH after the reset");
     reg_expect(REG_FILL_DEPTH, 32'd16, "core_reset: FILL_DEPTH after the reset");
+
+    // the fill link after a reset in mid-fill: a whole FILL, its COMBINE and a SPILL to read it back
+    b_open(7, 1'b0, 60, 3072);
+    b_fill(7, 1200, header);
+    b_combine(7, 1024);
+    b_spill(7);
+    wait_streams(5000, "core_reset: FILL after the reset");
+    check_end("core_reset: FILL after the reset");
     $display("NOTE desc_ready rose %0d cycles after the release", first_ready_cycle - released);
   endtask
 
