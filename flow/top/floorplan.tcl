@@ -21,7 +21,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS
 source flow/top/macros.tcl
-source flow/top/regions.tcl
 
 # ROWS AND TAPS
 # The wide halo beside the slices removes the rows from the channels between them, and row
@@ -59,6 +58,11 @@ foreach gate [$block getInsts] {
   incr joined
 }
 puts "clock gates: $joined test enables joined to scan_en"
+
+# REGIONS
+# The scan swap makes every flop anew, which drops it from any group, so the regions are
+# filled only once the flops are final.
+source flow/top/regions.tcl
 
 # RESULTS
 write_db $build/floorplan.odb
