@@ -203,15 +203,25 @@ module harq_rx_dematch
   // JOBS
   // ==========================================================================================
 
-  // The job is taken from the descriptor unit's register when its packet is about to start,
-  // and the unit works out the next job meanwhile.
   rx_job_t pending;
   logic pending_valid;
   logic load_job;
 
-  assign pending = rx_job;
-  assign pending_valid = rx_job_valid;
-  assign rx_job_ready = !job_valid || end_of_job;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      rx_job_ready <= 1'b0;
+    end else begin
+      pending_valid <= (pending_valid && !load_job) || (rx_job_valid && rx_job_ready);
+      rx_job_ready <= !((pending_valid && !load_job) || (rx_job_valid && rx_job_ready));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_job_valid && rx_job_ready) begin
+      pending <= rx_job;
+    end
+  end
 
   logic [5:0] pending_qm;
   logic [BEAT_W-1:0] pending_beats_left;
@@ -287,7 +297,7 @@ module harq_rx_dematch
   assign head_take = beat_go || drop;
   assign head_first_packet = (state == IDLE) || (state == ALIGN && head_first);
   assign end_of_job = beat_go && end_beat;
-  assign load_job = pending_valid && rx_job_ready;
+  assign load_job = pending_valid && (!job_valid || end_of_job);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
