@@ -435,6 +435,7 @@ def errors():
     # bad descriptors: Qm, E, lifting size, rows, direction
     case.combine(80, 0, 300, 3)
     case.transmit(81, 0, 100, 6)
+    case.transmit(81, 0, 1002, 10)
     case.open(82, RX, 4, 2000, 17, BG1, 0)
     case.open(83, TX, 4, 2000, 17, BG1, 0)
     case.open(84, RX, 250, 25344, 384, BG1, 448)
