@@ -42,3 +42,83 @@ after the stage, macros excluded. A dash means the stage does not measure the fi
      - -
      - -
      - -
+   * - top-synth-1
+     - synthesis
+     - -857.8
+     - -6,254.5
+     - -
+     - -
+     - -
+     - 28,582
+   * - top-cells-units
+     - synthesis
+     - -633.5
+     - -
+     - -
+     - -
+     - -
+     - 29,668
+   * - top-cells-units-gated
+     - synthesis
+     - -499.1
+     - -
+     - -
+     - -
+     - -
+     - 25,972
+   * - top-cells-gated
+     - synthesis
+     - -948.4
+     - -
+     - -
+     - -
+     - -
+     - 25,480
+   * - top-place-1
+     - placement, stopped
+     - -
+     - -
+     - -
+     - 0.096
+     - -
+     - 31,857
+   * - top-place-2
+     - placement
+     - -1,062.9
+     - -903.3
+     - +12.5
+     - 0.099
+     - -
+     - 34,586
+   * - top-place-band84-1
+     - placement
+     - -682.1
+     - -685.1
+     - +10.5
+     - 0.096
+     - -
+     - 34,372
+   * - top-place-band84-gated-1
+     - placement
+     - -465.5
+     - -1,012.6
+     - -4.6
+     - 0.089
+     - -
+     - 31,424
+   * - top-place-band84-2
+     - placement
+     - -1,649.4
+     - -1,117.4
+     - +15.9
+     - 0.100
+     - -
+     - 35,085
+   * - top-place-band84-gated-2
+     - placement
+     - -701.2
+     - -1,632.2
+     - -6.0
+     - 0.099
+     - -
+     - 31,496
