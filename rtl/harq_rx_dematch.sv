@@ -591,11 +591,22 @@ module harq_rx_dematch
   // ROW QUEUES
   // ==========================================================================================
 
-  // Queue q takes row q's closed words, except at Qm 1, where row 0's word w goes to queue
-  // w mod 4, and at Qm 2, where row r's word w goes to queue 2r + w mod 2. Those rows close a
-  // word every beat, and a queue that fills at the rate it drains never recovers from a lost
-  // grant.
+  // Queue q takes row q's closed words, except at Qm 1 and 2, where rows 0 and 1 close a
+  // word every pass and spread them over queues 0 to 3. The queues they use alternate from
+  // pass to pass, so that each takes a word every other pass, because a queue that fills at
+  // the rate it drains never recovers from a lost grant. At Qm 1 row 0's words go to
+  // queues 0, 1 and 2 and then to 2, 3 and 0. At Qm 2 row r's words go to queues 2r and
+  // 2r + 1 and then to 2r + 1 and 2r.
   logic [ROWS_USED-1:0][3:0][ADDR_W-1:0] slot_addr;
+  logic flip;                               // the other set of queues at Qm 1 and 2
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flip <= 1'b0;
+    end else if (row_write) begin
+      flip <= !flip;
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < ROWS_USED; r++) begin
@@ -617,42 +628,73 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0] push_first;
   logic [ROWS_USED-1:0] push_second;
 
+  typedef struct packed {
+    logic valid;
+    logic [1:0] slice;
+    logic [ENTRY_W-1:0] entry;
+  } closed_t;
+
+  closed_t [ROWS_USED-1:0][2:0] closed;     // the word of row r's group k
+
+  always_comb begin
+    for (int r = 0; r < ROWS_USED; r++) begin
+      for (int k = 0; k < 3; k++) begin
+        closed[r][k].valid = close[r][k];
+        closed[r][k].slice = word[r][k][1:0];
+        closed[r][k].entry = {slot_addr[r][k], job_slot, slot_data[r][k]};
+      end
+    end
+  end
+
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
-      logic x_valid;
-      logic y_valid;
-      logic [ENTRY_W-1:0] x_entry;
-      logic [ENTRY_W-1:0] y_entry;
-      logic [1:0] x_slice;
-      logic [1:0] y_slice;
-      logic [1:0] k_one;
-      logic [1:0] k_two;
-      k_one = 2'(q) - word[0][0][1:0];
-      k_two = {1'b0, 1'(q) ^ word[q / 2][0][0]};
-      x_valid = close[q][0];
-      y_valid = close[q][1];
-      x_entry = {slot_addr[q][0], job_slot, slot_data[q][0]};
-      y_entry = {slot_addr[q][1], job_slot, slot_data[q][1]};
-      x_slice = word[q][0][1:0];
-      y_slice = word[q][1][1:0];
+      closed_t x;
+      closed_t y;
+      x = closed[q][0];
+      y = closed[q][1];
       if (q < 4 && job_qm[0]) begin
-        x_valid = close[0][k_one];
-        y_valid = 1'b0;
-        x_entry = {slot_addr[0][k_one], job_slot, slot_data[0][k_one]};
-        x_slice = word[0][k_one][1:0];
+        y.valid = 1'b0;
+        case (q)
+          0: x = flip ? closed[0][2] : closed[0][0];
+          1: begin
+            x = closed[0][1];
+            x.valid = x.valid && !flip;
+          end
+          2: x = flip ? closed[0][0] : closed[0][2];
+          default: begin
+            x = closed[0][1];
+            x.valid = x.valid && flip;
+          end
+        endcase
       end else if (q < 4 && job_qm[1]) begin
-        x_valid = close[q / 2][k_two];
-        y_valid = 1'b0;
-        x_entry = {slot_addr[q / 2][k_two], job_slot, slot_data[q / 2][k_two]};
-        x_slice = word[q / 2][k_two][1:0];
+        case (q)
+          0: begin
+            x.valid = x.valid && !flip;
+            y.valid = y.valid && flip;
+          end
+          1: begin
+            x = flip ? closed[0][0] : closed[0][1];
+            y.valid = 1'b0;
+          end
+          2: begin
+            x = closed[1][0];
+            x.valid = x.valid && !flip;
+            y = closed[1][1];
+            y.valid = y.valid && flip;
+          end
+          default: begin
+            x = flip ? closed[1][0] : closed[1][1];
+            y.valid = 1'b0;
+          end
+        endcase
       end
-      pushes[q] = 2'(x_valid) + 2'(y_valid);
-      push_first[q] = x_valid || y_valid;
-      push_second[q] = x_valid && y_valid;
-      entry_a[q] = x_valid ? x_entry : y_entry;
-      slice_a[q] = x_valid ? x_slice : y_slice;
-      entry_b[q] = y_entry;
-      slice_b[q] = y_slice;
+      pushes[q] = 2'(x.valid) + 2'(y.valid);
+      push_first[q] = x.valid;
+      push_second[q] = y.valid;
+      entry_a[q] = x.entry;
+      slice_a[q] = x.slice;
+      entry_b[q] = y.entry;
+      slice_b[q] = y.slice;
     end
   end
 

@@ -8,7 +8,7 @@ module harq_rx_queue
   input  logic clk,
   input  logic rst_n,
 
-  // push A goes in first, push B only with A
+  // push A goes in ahead of push B
   input  logic push_a,
   input  logic push_b,
   input  logic [WIDTH-1:0] data_a,
@@ -36,9 +36,11 @@ module harq_rx_queue
   logic [DEPTH-1:0] valid;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] second_ptr;
+  logic [PTR_W-1:0] b_ptr;
   logic [PTR_W-1:0] read_ptr;
 
   assign second_ptr = step(write_ptr);
+  assign b_ptr = push_a ? second_ptr : write_ptr;
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -48,9 +50,9 @@ module harq_rx_queue
       free <= 2'(DEPTH);
       valid <= '0;
     end else begin
-      if (push_b) begin
+      if (push_a && push_b) begin
         write_ptr <= step(second_ptr);
-      end else if (push_a) begin
+      end else if (push_a || push_b) begin
         write_ptr <= second_ptr;
       end
       if (pop) begin
@@ -58,7 +60,7 @@ module harq_rx_queue
       end
       free <= free - 2'(push_a) - 2'(push_b) + 2'(pop);
       for (int e = 0; e < DEPTH; e++) begin
-        if ((push_a && write_ptr == PTR_W'(e)) || (push_b && second_ptr == PTR_W'(e))) begin
+        if ((push_a && write_ptr == PTR_W'(e)) || (push_b && b_ptr == PTR_W'(e))) begin
           valid[e] <= 1'b1;
         end else if (pop && read_ptr == PTR_W'(e)) begin
           valid[e] <= 1'b0;
@@ -73,7 +75,7 @@ module harq_rx_queue
       if (push_a && write_ptr == PTR_W'(e)) begin
         data[e] <= data_a;
         slice[e] <= slice_a;
-      end else if (push_b && second_ptr == PTR_W'(e)) begin
+      end else if (push_b && b_ptr == PTR_W'(e)) begin
         data[e] <= data_b;
         slice[e] <= slice_b;
       end
@@ -98,7 +100,6 @@ module harq_rx_queue
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (2'(push_a) + 2'(push_b) <= free + 2'(pop));
-      assert (!push_b || push_a);
       assert (!pop || head_valid);
     end
   end
