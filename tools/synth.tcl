@@ -27,11 +27,25 @@ link_design $top
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# CLOCK GATES
+# A level that names a gate cell infers clock gates in place of hold multiplexers. Their test
+# enable is tied low here and joined to scan_en at the floorplan.
+set clock_gate $::env(SYNTH_CLOCK_GATE)
+if {$clock_gate ne ""} {
+  unset_dont_use $clock_gate
+  set_clock_gating -cells $clock_gate
+}
+
 # SYNTHESIS
 # The inner stages guide the equivalence check of the netlist against the RTL; they leave the
 # netlist as it is.
 synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 write_netlist $netlist
+
+# The equivalence check needs the gates' own hints beside the stages.
+if {$clock_gate ne ""} {
+  write_hints $reports/hints
+}
 
 # REPORTS
 report_cell_usage -flat > $reports/cells.txt

@@ -11,7 +11,8 @@ FLOW_THREADS ?= 8
 
 # COMMAND LINES
 SYNTH_EFFORT ?= medium
-SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads 2 -no_init -no_splash -exit
 EQUIV = tools/equiv.sh
