@@ -13,8 +13,10 @@ KIT_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM
 KIT_LEF = $(FLOW_PLATFORM_DIR)/lef
 
 # STAGE KEYS
-# A stage's key is a hash of its inputs' contents, the key of the stage before it and its
-# settings. The stage reruns when no stamp of that key exists, whatever the files' dates.
+# A stage's key is a hash of the contents of the files that it reads, the key of the stage before
+# it and its own settings, written out as it runs them. The stage reruns when no stamp of that key
+# exists, whatever the files' dates. Neither this file nor another level's settings enter a key,
+# so that a change to the top leaves the slice's stages as they are.
 stage_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 define run_step
 	@mkdir -p $(@D)
@@ -33,21 +35,29 @@ SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VTS),$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_n
 SYNTH_CELL_LEFS = $(foreach flavor,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(2)/synth.v SYNTH_REPORTS=$(BUILD)/$(2)/synth \
-  SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(3:%=$(KIT_LIB)/%.lib)" \
   SYNTH_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(SYNTH_CELL_LEFS)" \
   SYNTH_MACRO_LEFS="$(3:%=$(KIT_LEF)/%.lef)" SYNTH_BLACKBOXES="$(4)" SYNTH_RTL="$(5)" \
-  SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff
+  SYNTH_CLOCK_GATE=$(6) SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff
+
+# CLOCK GATES
+# The top infers clock gates in place of its registers' hold multiplexers, which saved about
+# 42,000 of its 199,000 cells in run top-synth-1. The slice instantiates its own gates where they
+# pay, and inferring more there saved 1.7%, so it infers none.
+SLICE_CLOCK_GATE =
+TOP_CLOCK_GATE = ICGx1_ASAP7_75t_R
 
 # SLICE
 SLICE = $(BUILD)/slice
-SLICE_COMMON = flow/flow.mk tools/tools.mk flow/common/platform.tcl flow/slice/settings.tcl
-SLICE_SYNTH_KEY := $(call stage_key,$(SLICE_RTL) tools/synth.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SYNTH_EFFORT) $(SLICE_RTL))
+SLICE_COMMON = flow/common/platform.tcl flow/slice/settings.tcl
+SLICE_SYNTH_ENV = $(call synth_env,harq_slice,slice,fakeram_256x128,,$(SLICE_RTL),$(SLICE_CLOCK_GATE))
+SLICE_SYNTH_KEY := $(call stage_key,$(SLICE_RTL) $(SYNTH_SCRIPT) constraints/harq_slice.sdc $(SLICE_COMMON),$(SYNTH) $(SLICE_SYNTH_ENV))
 SLICE_FLOORPLAN_KEY := $(call stage_key,flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl \
-  flow/slice/harq_slice.pins flow/common/pins.tcl flow/common/scan.tcl $(SLICE_COMMON),$(SLICE_SYNTH_KEY))
-SLICE_PDN_KEY := $(call stage_key,flow/slice/pdn.tcl $(SLICE_COMMON),$(SLICE_FLOORPLAN_KEY))
-SLICE_PLACE_KEY := $(call stage_key,flow/slice/place.tcl flow/common/scan.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_PDN_KEY))
-SLICE_ABSTRACT_KEY := $(call stage_key,flow/common/abstract.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_PLACE_KEY))
+  flow/slice/harq_slice.pins flow/common/pins.tcl flow/common/scan.tcl $(SLICE_COMMON),$(SLICE_SYNTH_KEY) $(PNR_TOOL))
+SLICE_PDN_KEY := $(call stage_key,flow/slice/pdn.tcl $(SLICE_COMMON),$(SLICE_FLOORPLAN_KEY) $(PNR_TOOL))
+SLICE_PLACE_KEY := $(call stage_key,flow/slice/place.tcl flow/common/scan.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_PDN_KEY) $(PNR_TOOL))
+SLICE_ABSTRACT_KEY := $(call stage_key,flow/common/abstract.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_PLACE_KEY) $(PNR_TOOL))
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-abstract slice-picture
 slice-synth: $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY)
@@ -57,7 +67,7 @@ slice-place: $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
 slice-abstract: $(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY)
 
 $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY):
-	$(call run_step,synth,harq_slice,$(call synth_env,harq_slice,slice,fakeram_256x128,,$(SLICE_RTL)) $(SYNTH))
+	$(call run_step,synth,harq_slice,$(SLICE_SYNTH_ENV) SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH))
 	$(call stamp,synth)
 	@grep -m1 "cells" $(SLICE)/synth/cells.txt
 
@@ -106,12 +116,13 @@ slice-equiv: slice-place
 # TOP
 # The top is built on the slice's abstract: its LEF and one Liberty view a corner.
 TOP = $(BUILD)/top
-TOP_COMMON = flow/flow.mk tools/tools.mk flow/common/platform.tcl flow/top/settings.tcl
-TOP_SYNTH_KEY := $(call stage_key,$(TOP_RTL) tools/synth.tcl constraints/harq_top.sdc $(TOP_COMMON),$(SYNTH_EFFORT) $(TOP_RTL))
+TOP_COMMON = flow/common/platform.tcl flow/top/settings.tcl
+TOP_SYNTH_ENV = $(call synth_env,harq_top,top,fakeram_256x64,harq_slice,$(TOP_RTL),$(TOP_CLOCK_GATE))
+TOP_SYNTH_KEY := $(call stage_key,$(TOP_RTL) $(SYNTH_SCRIPT) constraints/harq_top.sdc $(TOP_COMMON),$(SYNTH) $(TOP_SYNTH_ENV))
 TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/pins.tcl \
-  flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY))
-TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY))
-TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY))
+  flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY) $(PNR_TOOL))
+TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY) $(PNR_TOOL))
+TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY) $(PNR_TOOL))
 TOP_ENV = FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-picture
@@ -121,7 +132,7 @@ top-pdn: $(TOP)/stamps/pdn.$(TOP_PDN_KEY)
 top-place: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY):
-	$(call run_step,synth,harq_top,$(call synth_env,harq_top,top,fakeram_256x64,harq_slice,$(TOP_RTL)) $(SYNTH))
+	$(call run_step,synth,harq_top,$(TOP_SYNTH_ENV) SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH))
 	$(call stamp,synth)
 	@grep -m1 "cells" $(TOP)/synth/cells.txt
 
