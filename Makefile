@@ -57,3 +57,29 @@ signoff-early:
 
 ci:
 	scripts/ci.sh
+
+# GATE-LEVEL SCAN SHIFT
+# The level's placed netlist, with its chains and scan ports, simulated on the kit's cell
+# models. The shift test loads and unloads every chain with scan_en at 1. The case target
+# breaks a copy of the netlist and passes only when the check fails for that reason. The
+# script takes the level as an argument; the top joins when its placed netlist is stable,
+# with the slice's netlist as a block.
+GATE = $(BUILD)/gate
+GATE_SIM = tools/gate_sim.sh
+SLICE_GATE = $(GATE)/slice
+SLICE_GATE_NETLIST = $(SLICE_GATE)/place.v
+SLICE_SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --level slice --netlist $(SLICE_GATE_NETLIST) \
+  --model rtl/models/fakeram_256x128.v --simulator $(GATE_SIM) --out $(SLICE_GATE)/scan_shift
+
+$(SLICE_GATE_NETLIST): $(SLICE)/stamps/place.$(SLICE_PLACE_KEY) flow/common/sim_netlist.tcl
+	@mkdir -p $(@D)
+	@FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_NETLIST=$@ $(PNR) flow/common/sim_netlist.tcl \
+	  > $(SLICE_GATE)/netlist.log 2>&1 || (tail -20 $(SLICE_GATE)/netlist.log; exit 1)
+
+.PHONY: slice-scan-shift slice-scan-shift-case
+slice-scan-shift: $(SLICE_GATE_NETLIST)
+	$(SLICE_SCAN_SHIFT)
+
+slice-scan-shift-case: $(SLICE_GATE_NETLIST)
+	$(SLICE_SCAN_SHIFT) --broken enable_cut
+	$(SLICE_SCAN_SHIFT) --broken swap

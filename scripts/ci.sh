@@ -53,6 +53,8 @@ flow_checks() {
   step floorplan_check_case make check-floorplan-case
   step early_slice make signoff-early LEVEL=harq_slice
   step equiv_slice make slice-equiv
+  step scan_shift_slice make slice-scan-shift
+  step scan_shift_case_slice make slice-scan-shift-case
   step flow_top make top-place
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
