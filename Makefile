@@ -58,11 +58,12 @@ signoff-early:
 ci:
 	scripts/ci.sh
 
-# GATE-LEVEL SCAN SHIFT
-# The level's placed netlist, with its chains and scan ports, simulated on the kit's cell
-# models. The shift test loads and unloads every chain with scan_en at 1. The case target
-# breaks a copy of the netlist and passes only when the check fails for that reason. The
-# script takes the level as an argument; the top joins when its placed netlist is stable,
+# GATE-LEVEL SCAN SHIFT AND X CHECK
+# Both simulate the level's placed netlist, with its chains and scan ports, on the kit's cell
+# models. The shift test loads and unloads every chain with scan_en at 1. The X check runs the
+# level in four states from an unknown start through its reset and a few requests. Each case
+# target breaks a copy of the netlist and passes only when its check fails for that reason.
+# The scripts take the level as an argument; the top joins when its placed netlist is stable,
 # with the slice's netlist as a block.
 GATE = $(BUILD)/gate
 GATE_SIM = tools/gate_sim.sh
@@ -70,16 +71,25 @@ SLICE_GATE = $(GATE)/slice
 SLICE_GATE_NETLIST = $(SLICE_GATE)/place.v
 SLICE_SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --level slice --netlist $(SLICE_GATE_NETLIST) \
   --model rtl/models/fakeram_256x128.v --simulator $(GATE_SIM) --out $(SLICE_GATE)/scan_shift
+SLICE_XCHECK = $(PYTHON) scripts/xcheck.py --level slice --netlist $(SLICE_GATE_NETLIST) \
+  --model rtl/models/fakeram_256x128.v --bench tests/xcheck/harq_slice_xcheck_tb.sv \
+  --bench-source rtl/harq_pkg.sv --reset rst_n --simulator $(GATE_SIM) --out $(SLICE_GATE)/xcheck
 
 $(SLICE_GATE_NETLIST): $(SLICE)/stamps/place.$(SLICE_PLACE_KEY) flow/common/sim_netlist.tcl
 	@mkdir -p $(@D)
 	@FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_NETLIST=$@ $(PNR) flow/common/sim_netlist.tcl \
 	  > $(SLICE_GATE)/netlist.log 2>&1 || (tail -20 $(SLICE_GATE)/netlist.log; exit 1)
 
-.PHONY: slice-scan-shift slice-scan-shift-case
+.PHONY: slice-scan-shift slice-scan-shift-case slice-xcheck slice-xcheck-case
 slice-scan-shift: $(SLICE_GATE_NETLIST)
 	$(SLICE_SCAN_SHIFT)
 
 slice-scan-shift-case: $(SLICE_GATE_NETLIST)
 	$(SLICE_SCAN_SHIFT) --broken enable_cut
 	$(SLICE_SCAN_SHIFT) --broken swap
+
+slice-xcheck: $(SLICE_GATE_NETLIST)
+	$(SLICE_XCHECK)
+
+slice-xcheck-case: $(SLICE_GATE_NETLIST)
+	$(SLICE_XCHECK) --broken reset_cut

@@ -55,6 +55,8 @@ flow_checks() {
   step equiv_slice make slice-equiv
   step scan_shift_slice make slice-scan-shift
   step scan_shift_case_slice make slice-scan-shift-case
+  step xcheck_slice make slice-xcheck
+  step xcheck_case_slice make slice-xcheck-case
   step flow_top make top-place
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
