@@ -42,6 +42,14 @@ after the stage, macros excluded. A dash means the stage does not measure the fi
      - -
      - -
      - -
+   * - slice-gate-1
+     - scan shift and X check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - top-synth-1
      - synthesis
      - -857.8
