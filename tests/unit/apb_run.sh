@@ -1,16 +1,16 @@
 #!/bin/sh
-# Lint the APB registers and run their bench; build products go to build/apb.
+# Lint the APB registers and run their bench; build products go to build/apb, or to UNIT_OUT.
 set -e
 seeds=${*:-1 2}
 cd "$(dirname "$0")/../.."
-out=build/apb
+out=${UNIT_OUT:-build/apb}
 mkdir -p $out
 cells="rtl/models/DFFASRHQNx1_ASAP7_75t_R.sv rtl/models/DFFHQNx1_ASAP7_75t_R.sv"
 units="rtl/harq_pkg.sv rtl/harq_sync.sv rtl/harq_reset_sync.sv rtl/harq_apb.sv"
 
 verilator --lint-only -Wall -Wno-UNUSEDPARAM $cells $units --top-module harq_apb
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module apb_tb \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module apb_tb \
   -Mdir $out/obj $cells $units tests/unit/apb_tb.sv > $out/build.log
 
 # The slow core clock makes the crossing's return to idle visible to the bench.

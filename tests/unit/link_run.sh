@@ -1,9 +1,9 @@
 #!/bin/sh
-# Lint the link engine and slice port, and run the link bench; build products go to build/link.
+# Lint the link engine and slice port, and run the link bench; build products go to build/link, or to UNIT_OUT.
 set -e
 seeds=${*:-1 2 3 4}
 cd "$(dirname "$0")/../.."
-out=build/link
+out=${UNIT_OUT:-build/link}
 mkdir -p $out
 common="rtl/harq_pkg.sv"
 units="rtl/harq_slice_port.sv rtl/harq_link.sv"
@@ -15,7 +15,7 @@ for stages in "1 1 1" "2 3 1" "1 2 3"; do
     $common rtl/harq_slice_port.sv --top-module harq_slice_port
 done
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module link_tb \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module link_tb \
   -Mdir $out/obj $common $units tests/unit/link_tb.sv > $out/build.log
 
 for seed in $seeds; do
