@@ -146,8 +146,10 @@ module harq_desc
       port_addr <= fill_write_cb;
     else if (grant_calc)
       port_addr <= calc_write_cb;
-    else if (grant_fetch_write || grant_fetch_read)
+    else if (grant_fetch_write)
       port_addr <= fetch_cb;
+    else if (grant_fetch_read)
+      port_addr <= fetch_read_cb;
     else
       port_addr <= insert_cb;
 
@@ -473,6 +475,7 @@ module harq_desc
 
   typedef enum logic [3:0] {
     FETCH_IDLE,
+    FETCH_LOAD,
     FETCH_READ,
     FETCH_WAIT,
     FETCH_DATA,
@@ -535,6 +538,18 @@ module harq_desc
       start[pick] = 1'b1;
   end
 
+  // Entry kinds as one-hot vectors, so that a start sets the busy flags without a select
+  logic [ENTRIES-1:0] entry_is_combine;
+  logic [ENTRIES-1:0] entry_is_transmit;
+  logic [ENTRIES-1:0] entry_is_open;
+
+  always_comb
+    for (int j = 0; j < ENTRIES; j++) begin
+      entry_is_combine[j] = entry_op[j] == OP_COMBINE;
+      entry_is_transmit[j] = entry_op[j] == OP_TRANSMIT;
+      entry_is_open[j] = entry_op[j] == OP_OPEN;
+    end
+
   always_ff @(posedge clk)
     if (!rst_n)
       turn <= '0;
@@ -589,22 +604,83 @@ module harq_desc
   assign fetch_rx_ok = open_state && !fetch_low.dir;
   assign fetch_tx_ok = open_state && fetch_low.dir;
 
-  assign request_fetch_read = fetch_state == FETCH_READ;
+  // PICKED ENTRY
+  // The pick is registered one-hot and its entry read through an AND-OR in the next cycle,
+  // which also asks for the context read.
+  logic [ENTRIES-1:0] fetch_pick;
+  logic [3:0] pick_op;
+  logic [7:0] pick_cb;
+  logic pick_bad;
+  logic [55:0] pick_payload;
+  logic pick_open;
+
+  // Both load in every idle cycle, which keeps the pick off their enables.
+  always_ff @(posedge clk)
+    if (fetch_state == FETCH_IDLE) begin
+      fetch_pick <= start;
+      fetch_index <= pick;
+    end
+
+  always_comb begin
+    pick_op = '0;
+    pick_cb = '0;
+    pick_bad = 1'b0;
+    pick_payload = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      pick_op = pick_op | (entry_op[j] & {4{fetch_pick[j]}});
+      pick_cb = pick_cb | (entry_cb[j] & {8{fetch_pick[j]}});
+      pick_bad = pick_bad | (entry_bad[j] & fetch_pick[j]);
+      pick_payload = pick_payload | (entry_payload[j] & {56{fetch_pick[j]}});
+    end
+  end
+
+  assign pick_open = (fetch_pick & entry_is_open) != '0;
+
+  logic [7:0] fetch_read_cb;
+
+  assign fetch_read_cb = fetch_state == FETCH_LOAD ? pick_cb : fetch_cb;
+  assign request_fetch_read = (fetch_state == FETCH_LOAD && !pick_open) || fetch_state == FETCH_READ;
   assign request_fetch_write = fetch_state == FETCH_WRITE;
   assign calc_start = fetch_state == FETCH_CALC && !calc_busy && !calc_done;
 
+  // K0 NUMERATOR
+  // k0 = floor(c Ncb / (n Zc)) Zc. c Ncb is summed from shifted copies of Ncb over two
+  // cycles, two terms at a time.
+  localparam int NUM_W = POS_W + 6;
+
+  logic [NUM_W-1:0] wide_ncb;
+  logic [3:0][NUM_W-1:0] numerator_terms;
+  logic [NUM_W-1:0] numerator_high;
+  logic [NUM_W-1:0] numerator_low;
+  logic [NUM_W-1:0] fetch_numerator;
+  logic [POS_W-1:0] fetch_divisor;
+
+  assign wide_ncb = NUM_W'(fetch_low.ncb);
+
+  always_comb begin
+    numerator_terms = '0;
+    case ({fetch_low.bg, fetch_rv})
+      3'b001: numerator_terms = {NUM_W'(0), NUM_W'(0), wide_ncb, wide_ncb << 4};                 // 17
+      3'b010: numerator_terms = {NUM_W'(0), NUM_W'(0), wide_ncb, wide_ncb << 5};                 // 33
+      3'b011: numerator_terms = {NUM_W'(0), wide_ncb << 3, wide_ncb << 4, wide_ncb << 5};        // 56
+      3'b101: numerator_terms = {NUM_W'(0), wide_ncb, wide_ncb << 2, wide_ncb << 3};             // 13
+      3'b110: numerator_terms = {NUM_W'(0), wide_ncb, wide_ncb << 3, wide_ncb << 4};             // 25
+      3'b111: numerator_terms = {wide_ncb, wide_ncb << 1, wide_ncb << 3, wide_ncb << 5};         // 43
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk)
-    if (start != '0) begin
-      fetch_index <= pick;
-      fetch_op <= entry_op[pick];
-      fetch_cb <= entry_cb[pick];
-      fetch_bad <= entry_bad[pick];
-      fetch_payload <= entry_payload[pick][23:0];
+    if (fetch_state == FETCH_LOAD) begin
+      fetch_op <= pick_op;
+      fetch_cb <= pick_cb;
+      fetch_bad <= pick_bad;
+      fetch_payload <= pick_payload[23:0];
     end
 
   always_ff @(posedge clk) begin
-    if (fetch_state == FETCH_IDLE && start != '0 && entry_op[pick] == OP_OPEN) begin
-      fetch_low <= {8'b0, entry_payload[pick]};
+    if (fetch_state == FETCH_LOAD && pick_open) begin
+      fetch_low <= {8'b0, pick_payload};
       fetch_state_code <= CTX_FREE;
       fetch_len <= '0;
     end else if (fetch_state == FETCH_DATA) begin
@@ -616,10 +692,15 @@ module harq_desc
       fetch_fe <= fetch_low.bg ? POS_W'(fetch_low.zc) << 3 : (POS_W'(fetch_low.zc) << 4) + (POS_W'(fetch_low.zc) << 2);
       fetch_length <= fetch_low.ncb - POS_W'(fetch_low.f);
       fetch_tx_words <= TXWORDS_W'(({1'b0, fetch_low.ncb} + 16'd127) >> 7);
+      fetch_divisor <= fetch_low.bg ? (POS_W'(fetch_low.zc) << 5) + (POS_W'(fetch_low.zc) << 4) + (POS_W'(fetch_low.zc) << 1)
+                                    : (POS_W'(fetch_low.zc) << 6) + (POS_W'(fetch_low.zc) << 1);
+      numerator_high <= numerator_terms[0] + numerator_terms[1];
+      numerator_low <= numerator_terms[2] + numerator_terms[3];
     end
     if (fetch_state == FETCH_WORDS) begin
       fetch_fs <= fetch_fe - POS_W'(fetch_low.f);
       fetch_rx_words <= RXWORDS_W'(({1'b0, fetch_length} + 16'd31) >> 5);
+      fetch_numerator <= numerator_high + numerator_low;
     end
   end
 
@@ -706,7 +787,14 @@ module harq_desc
       case (fetch_state)
         FETCH_IDLE:
           if (start != '0)
-            fetch_state <= entry_op[pick] == OP_OPEN ? FETCH_SIZE : FETCH_READ;
+            fetch_state <= FETCH_LOAD;
+        FETCH_LOAD:
+          if (pick_open)
+            fetch_state <= FETCH_SIZE;
+          else if (grant_fetch_read)
+            fetch_state <= FETCH_WAIT;
+          else
+            fetch_state <= FETCH_READ;
         FETCH_READ:
           if (grant_fetch_read)
             fetch_state <= FETCH_WAIT;
@@ -776,12 +864,11 @@ module harq_desc
     .rst_n(rst_n),
     .start(calc_start),
     .rx(fetch_op == OP_COMBINE),
-    .rv(fetch_rv),
     .e(fetch_e),
     .qm(fetch_qm),
-    .ncb(fetch_low.ncb),
+    .numerator(fetch_numerator),
+    .divisor(fetch_divisor),
     .zc(fetch_low.zc),
-    .bg(fetch_low.bg),
     .f(fetch_low.f),
     .fs(fetch_fs),
     .fe(fetch_fe),
@@ -837,11 +924,11 @@ module harq_desc
       combine_busy <= 1'b0;
       transmit_busy <= 1'b0;
     end else begin
-      if (start != '0 && entry_op[pick] == OP_COMBINE)
+      if ((start & entry_is_combine) != '0)
         combine_busy <= 1'b1;
       else if (fetch_to_rx || calc_job_rx)
         combine_busy <= 1'b0;
-      if (start != '0 && entry_op[pick] == OP_TRANSMIT)
+      if ((start & entry_is_transmit) != '0)
         transmit_busy <= 1'b1;
       else if (fetch_to_tx || calc_job_tx)
         transmit_busy <= 1'b0;
@@ -1132,28 +1219,39 @@ module harq_desc
   // STATUS AND ERRORS
   // ==========================================================================================
 
+  // DONE COUNT
+  // Each source ends a different entry, so the sources are counted, a cycle later, rather
+  // than the entries.
+  localparam int SOURCES = 10;
+
+  logic [SOURCES-1:0] done_source;
+  logic [SOURCES-1:0] done_source_q;
   logic [3:0] done_pending;
   logic [3:0] done_new;
 
+  assign done_source = {insert_drop, fetch_finish, deliver_done, rx_skip, txw_done, tx_done, spill_end,
+                        fill_end && !link_fill_ok && !link_fill_cut, grant_fill, clear_finish};
+
   always_comb begin
-    done_new = 4'(insert_drop);
-    for (int j = 0; j < ENTRIES; j++)
-      done_new = done_new + 4'(finish[j]);
+    done_new = '0;
+    for (int j = 0; j < SOURCES; j++)
+      done_new = done_new + 4'(done_source_q[j]);
   end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
+      done_source_q <= '0;
       done_pending <= '0;
       done_count_inc <= 1'b0;
     end else begin
+      done_source_q <= done_source;
       done_pending <= done_pending + done_new - 4'(done_pending != '0);
       done_count_inc <= done_pending != '0;
     end
 
-  logic [ENTRIES-1:0] valid_next;
+  // An entry that ends in this cycle frees its place a cycle later.
   logic insert_idle_next;
 
-  assign valid_next = (entry_valid & ~finish) | allocate;
   assign insert_idle_next = insert_state == INSERT_WRITE || insert_drop
                          || (insert_state == INSERT_IDLE && !(desc_valid && desc_ready));
 
@@ -1162,8 +1260,8 @@ module harq_desc
       desc_ready <= 1'b0;
       idle <= 1'b0;
     end else begin
-      desc_ready <= !init_busy && insert_idle_next && valid_next != '1;
-      idle <= valid_next == '0 && insert_idle_next;
+      desc_ready <= !init_busy && insert_idle_next && (entry_valid | allocate) != '1;
+      idle <= entry_valid == '0 && allocate == '0 && insert_idle_next;
     end
 
   always_ff @(posedge clk)
@@ -1189,6 +1287,7 @@ module harq_desc
       assert (!deliver_done || slot_busy[deliver_done_slot]);
       assert (clear_done == '0 || clear_busy);
       assert (!fill_end || !fill_write_pending);
+      assert ($countones(done_source) == $countones(finish) + 32'(insert_drop));
     end
 
 endmodule

@@ -1,17 +1,18 @@
 // Bit selection of one COMBINE or TRANSMIT: k0, interleaver row starts and delivery length.
 module harq_desc_calc
   import harq_pkg::*;
-(
+#(
+  parameter int NUM_W = POS_W + 6               // k0 numerator c Ncb, with c at most 56
+) (
   input logic clk,
   input logic rst_n,
   input logic start,
   input logic rx,                               // row starts as indices (COMBINE) or positions
-  input logic [1:0] rv,
   input logic [E_W-1:0] e,
   input logic [QM_W-1:0] qm,
-  input logic [POS_W-1:0] ncb,
+  input logic [NUM_W-1:0] numerator,            // c Ncb of the RV's k0
+  input logic [POS_W-1:0] divisor,              // n Zc of the base graph
   input logic [ZC_W-1:0] zc,
-  input logic bg,
   input logic [F_W-1:0] f,
   input logic [POS_W-1:0] fs,
   input logic [POS_W-1:0] fe,
@@ -36,36 +37,6 @@ module harq_desc_calc
 
   state_t state;
 
-  // INPUTS
-  logic job_rx;
-  logic [1:0] job_rv;
-  logic [E_W-1:0] job_e;
-  logic [QM_W-1:0] job_qm;
-  logic [POS_W-1:0] job_ncb;
-  logic [ZC_W-1:0] job_zc;
-  logic job_bg;
-  logic [F_W-1:0] job_f;
-  logic [POS_W-1:0] job_fs;
-  logic [POS_W-1:0] job_fe;
-  logic [POS_W-1:0] job_length;
-  logic [LEN_W-1:0] job_old_len;
-
-  always_ff @(posedge clk)
-    if (start) begin
-      job_rx <= rx;
-      job_rv <= rv;
-      job_e <= e;
-      job_qm <= qm;
-      job_ncb <= ncb;
-      job_zc <= zc;
-      job_bg <= bg;
-      job_f <= f;
-      job_fs <= fs;
-      job_fe <= fe;
-      job_length <= length;
-      job_old_len <= old_len;
-    end
-
   // QM DECODE
   // E/Qm is E shifted by the power of two in Qm, then divided exactly by its odd part.
   logic [1:0] qm_shift;
@@ -76,7 +47,7 @@ module harq_desc_calc
     qm_shift = '0;
     qm_odd = '0;
     qm_ok = 1'b1;
-    case (job_qm)
+    case (qm)
       4'd1: qm_shift = 2'd0;
       4'd2: qm_shift = 2'd1;
       4'd4: qm_shift = 2'd2;
@@ -93,36 +64,50 @@ module harq_desc_calc
     endcase
   end
 
+  // NORMALISATION
+  function automatic logic [4:0] top_bit(input logic [E_W-1:0] value);
+    top_bit = '0;
+    for (int b = 0; b < E_W; b++)
+      if (value[b])
+        top_bit = 5'(b);
+  endfunction
+
+  // INPUTS
+  // E is shifted and checked as it is taken, so that the steps below start from registers.
+  logic job_rx;
+  logic [E_W-1:0] job_e;
+  logic [QM_W-1:0] job_qm;
+  logic [1:0] job_odd;
+  logic job_shape_ok;                           // Qm allowed, E a multiple of its power of two, E not 0
   logic [E_W-1:0] shifted_e;
-  logic low_bits_clear;
+  logic [NUM_W-1:0] job_numerator;
+  logic [POS_W-1:0] job_divisor;
+  logic [ZC_W-1:0] job_zc;
+  logic [F_W-1:0] job_f;
+  logic [POS_W-1:0] job_fs;
+  logic [POS_W-1:0] job_fe;
+  logic [POS_W-1:0] job_length;
+  logic [4:0] length_top;
+  logic [LEN_W-1:0] job_old_len;
 
-  assign shifted_e = job_e >> qm_shift;
-  assign low_bits_clear = (job_e & ((E_W'(1) << qm_shift) - E_W'(1))) == '0;
-
-  // K0 NUMERATOR AND DIVISOR
-  // k0 = floor(c Ncb / (n Zc)) Zc, with c at most 56, so the quotient has six bits.
-  localparam int NUM_W = POS_W + 6;
-
-  logic [NUM_W-1:0] numerator;
-  logic [NUM_W-1:0] wide_ncb;
-  logic [POS_W-1:0] divisor;
-
-  assign wide_ncb = NUM_W'(job_ncb);
-
-  always_comb begin
-    case ({job_bg, job_rv})
-      3'b001: numerator = (wide_ncb << 4) + wide_ncb;
-      3'b010: numerator = (wide_ncb << 5) + wide_ncb;
-      3'b011: numerator = (wide_ncb << 5) + (wide_ncb << 4) + (wide_ncb << 3);
-      3'b101: numerator = (wide_ncb << 3) + (wide_ncb << 2) + wide_ncb;
-      3'b110: numerator = (wide_ncb << 4) + (wide_ncb << 3) + wide_ncb;
-      3'b111: numerator = (wide_ncb << 5) + (wide_ncb << 3) + (wide_ncb << 1) + wide_ncb;
-      default: numerator = '0;
-    endcase
-  end
-
-  assign divisor = job_bg ? (POS_W'(job_zc) << 5) + (POS_W'(job_zc) << 4) + (POS_W'(job_zc) << 1)
-                          : (POS_W'(job_zc) << 6) + (POS_W'(job_zc) << 1);
+  always_ff @(posedge clk)
+    if (start) begin
+      job_rx <= rx;
+      job_e <= e;
+      job_qm <= qm;
+      job_odd <= qm_odd;
+      job_shape_ok <= qm_ok && (e & ((E_W'(1) << qm_shift) - E_W'(1))) == '0 && e != '0;
+      shifted_e <= e >> qm_shift;
+      job_numerator <= numerator;
+      job_divisor <= divisor;
+      job_zc <= zc;
+      job_f <= f;
+      job_fs <= fs;
+      job_fe <= fe;
+      job_length <= length;
+      length_top <= top_bit(E_W'(length));
+      job_old_len <= old_len;
+    end
 
   // DATAPATH REGISTERS
   logic [NUM_W-1:0] remainder;
@@ -138,17 +123,21 @@ module harq_desc_calc
   logic [4:0] shift_count;
 
   logic [POS_W-1:0] index;
+  logic [POS_W:0] step_back;                    // quotient - length, negative
   logic [3:0] row;
   logic [POS_W-1:0] origin;
+  logic [E_W:0] reach;                          // origin + E
+  logic e_covers;                               // E reaches every index
 
   // MULTIPLICATION BY THE INVERSE
   // An exact multiple of 3 or 5 is divided by multiplying with the inverse modulo 2^18
-  // (0x2AAAB and 0x0CCCD), one shift-and-add a cycle.
+  // (0x2AAAB and 0x0CCCD), one shift-and-add a cycle. The product is at most 0x15555 or
+  // 0xCCCC exactly when E/2^j is such a multiple, which is the check of E.
   logic [E_W-1:0] product_next;
 
   always_comb begin
     product_next = product;
-    if (qm_odd == 2'd1)
+    if (job_odd == 2'd1)
       case (product_step)
         3'd0: product_next = shifted_e + (shifted_e << 2);
         3'd1: product_next = product + (product << 4);
@@ -166,55 +155,45 @@ module harq_desc_calc
   end
 
   logic [2:0] product_steps;
-
-  assign product_steps = qm_odd == 2'd1 ? 3'd5 : qm_odd == 2'd2 ? 3'd4 : 3'd0;
-
   logic [E_W-1:0] row_length;
-  logic [E_W+2:0] wide_product;
   logic multiple_ok;
 
-  // The product times the odd part wraps back to E modulo 2^18 for every E, so the check
-  // is made without the wrap: only an exact multiple gives E back.
-  assign row_length = qm_odd == 2'd0 ? shifted_e : product;
-  assign wide_product = (E_W+3)'(product);
-  assign multiple_ok = qm_odd == 2'd0 ? 1'b1
-                     : qm_odd == 2'd1 ? (wide_product + (wide_product << 1)) == (E_W+3)'(shifted_e)
-                     : (wide_product + (wide_product << 2)) == (E_W+3)'(shifted_e);
+  assign product_steps = job_odd == 2'd1 ? 3'd5 : job_odd == 2'd2 ? 3'd4 : 3'd0;
+  assign row_length = job_odd == 2'd0 ? shifted_e : product;
+  assign multiple_ok = job_odd == 2'd0 ? 1'b1
+                     : job_odd == 2'd1 ? quotient <= E_W'(18'h15555)
+                     : quotient <= E_W'(18'h0cccc);
 
-  // NORMALISATION
-  function automatic logic [4:0] top_bit(input logic [E_W-1:0] value);
-    top_bit = '0;
-    for (int b = 0; b < E_W; b++)
-      if (value[b])
-        top_bit = 5'(b);
-  endfunction
-
-  logic [4:0] length_top;
   logic [4:0] quotient_top;
   logic [4:0] first_shift;
 
-  assign length_top = top_bit(E_W'(job_length));
-  assign quotient_top = top_bit(row_length);
+  assign quotient_top = top_bit(quotient);
   assign first_shift = quotient_top > length_top ? quotient_top - length_top : '0;
 
   // ROW STEP
-  logic [POS_W:0] index_sum;
+  // Both sums are formed at once and the one without a wrap past Ncb - F is kept.
+  logic [POS_W-1:0] index_sum;
   logic [POS_W:0] index_wrapped;
   logic [POS_W-1:0] index_next;
   logic [POS_W-1:0] position;
 
-  assign index_sum = {1'b0, index} + {1'b0, quotient[POS_W-1:0]};
-  assign index_wrapped = index_sum - {1'b0, job_length};
-  assign index_next = index_wrapped[POS_W] ? index_sum[POS_W-1:0] : index_wrapped[POS_W-1:0];
+  assign index_sum = index + quotient[POS_W-1:0];
+  assign index_wrapped = {1'b0, index} + step_back;
+  assign index_next = index_wrapped[POS_W] ? index_sum : index_wrapped[POS_W-1:0];
   assign position = job_rx || index < job_fs ? index : index + POS_W'(job_f);
 
   // DELIVERY LENGTH
-  logic [E_W:0] reach;
+  // The new length is min(origin + E, Ncb - F), at least the old one.
+  logic reach_over;
+  logic reach_above_old;
+  logic length_above_old;
   logic [LEN_W-1:0] new_len;
 
-  assign reach = (E_W+1)'(origin) + (E_W+1)'(job_e);
-  assign new_len = (job_e >= E_W'(job_length)) || (reach > (E_W+1)'(job_length))
-                 ? LEN_W'(job_length) : LEN_W'(reach);
+  assign reach_over = e_covers || reach > (E_W+1)'(job_length);
+  assign reach_above_old = reach > (E_W+1)'(job_old_len);
+  assign length_above_old = LEN_W'(job_length) > job_old_len;
+  assign new_len = reach_over ? (length_above_old ? LEN_W'(job_length) : job_old_len)
+                              : (reach_above_old ? LEN_W'(reach) : job_old_len);
 
   // SEQUENCE
   always_ff @(posedge clk)
@@ -254,15 +233,10 @@ module harq_desc_calc
         end
       DIVIDE: begin
         if (bit_count == 3'd5) begin
-          remainder <= numerator;
-          divisor_shifted <= NUM_W'(divisor) << 5;
+          remainder <= job_numerator;
+          divisor_shifted <= NUM_W'(job_divisor) << 5;
           zc_shifted <= POS_W'(job_zc) << 5;
-        end
-        if (product_step != product_steps) begin
-          product <= product_next;
-          product_step <= product_step + 1'b1;
-        end
-        if (bit_count != 3'd5) begin
+        end else begin
           if (divisor_shifted <= remainder) begin
             remainder <= remainder - divisor_shifted;
             k0 <= k0 + zc_shifted;
@@ -270,12 +244,18 @@ module harq_desc_calc
           divisor_shifted <= divisor_shifted >> 1;
           zc_shifted <= zc_shifted >> 1;
         end
+        if (product_step != product_steps) begin
+          product <= product_next;
+          product_step <= product_step + 1'b1;
+        end
+        // The product has taken its last step by the last cycle here.
+        if (bit_count == '0)
+          quotient <= row_length;
         bit_count <= bit_count - 1'b1;
       end
       NORMALISE: begin
         if (divisor_shifted <= remainder)
           k0 <= k0 + zc_shifted;
-        quotient <= row_length;
         length_shifted <= (E_W+1)'(job_length) << first_shift;
         shift_count <= first_shift;
       end
@@ -299,6 +279,8 @@ module harq_desc_calc
           index <= job_fs;
         else
           index <= k0 - POS_W'(job_f);
+        step_back <= {1'b0, quotient[POS_W-1:0]} - {1'b0, job_length};
+        e_covers <= job_e >= E_W'(job_length);
         row <= '0;
         row_start <= '0;
       end
@@ -307,11 +289,10 @@ module harq_desc_calc
         index <= index_next;
         row <= row + 1'b1;
         if (row == '0)
-          deliver_len <= new_len;
+          reach <= (E_W+1)'(origin) + (E_W+1)'(job_e);
       end
       FINISH:
-        if (job_old_len > deliver_len)
-          deliver_len <= job_old_len;
+        deliver_len <= new_len;
       default: ;
     endcase
   end
@@ -324,6 +305,6 @@ module harq_desc_calc
 
   always_ff @(posedge clk)
     if (state == NORMALISE)
-      bad <= !qm_ok || !low_bits_clear || !multiple_ok || job_e == '0;
+      bad <= !job_shape_ok || !multiple_ok;
 
 endmodule

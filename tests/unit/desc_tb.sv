@@ -439,6 +439,30 @@ module desc_tb;
     wait_idle();
   endtask
 
+  // SPILL 33 and FILL 33 wait behind TRANSMIT 33. SPILL 34 and FILL 34 must wait behind
+  // them, since each link carries its transfers in issue order.
+  task automatic run_link_order();
+    int start_cycle;
+    send(open_desc(8'd33, 1'b1, 8'd200, 4224, 64, 1'b0, 300));
+    send(open_desc(8'd34, 1'b0, 8'd210, 4224, 64, 1'b0, 300));
+    wait_idle();
+    start_cycle = cycle;
+    tx_latency = 300;
+    send(rate_desc(OP_TRANSMIT, 8'd33, 0, 4000, 4));
+    send(plain_desc(OP_SPILL, 8'd33));
+    send(plain_desc(OP_SPILL, 8'd34));
+    send(plain_desc(OP_FILL, 8'd33));
+    send(plain_desc(OP_FILL, 8'd34));
+    wait_idle();
+    tx_latency = 0;
+    check(find(link_log, 8'd33, start_cycle) > tx_end_cycle[33], "SPILL 33 started before TRANSMIT 33 ended");
+    check(find(link_log, 8'd34, start_cycle) > find(link_log, 8'd33, start_cycle),
+          "a link job of codeblock 34 overtook the waiting SPILL and FILL of codeblock 33");
+    send(plain_desc(OP_RELEASE, 8'd33));
+    send(plain_desc(OP_RELEASE, 8'd34));
+    wait_idle();
+  endtask
+
   // A cut FILL leaves the codeblock invalid: its COMBINE becomes a discard job.
   task automatic run_cut_fill();
     int first_job;
@@ -557,6 +581,7 @@ module desc_tb;
     run_fill_then_combines();
     run_release_reopen();
     run_open_passes();
+    run_link_order();
     run_cut_fill();
     run_rejects();
     run_random(300);
