@@ -92,6 +92,17 @@ module harq_rx_deliver
   // delivery on. Reports can come before their job, whose counts are taken off when it lands.
   logic [SLICES-1:0][SLOTS-1:0][ISSUED_W-1:0] balance;
   logic [SLOTS-1:0] complete;
+  logic [SLICES-1:0][SLOTS*COUNT_W-1:0] reported;
+
+  // The reports come from slice ports along the whole band, so they are registered here
+  // before they are counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reported <= '0;
+    end else begin
+      reported <= rep_cmb;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +116,7 @@ module harq_rx_deliver
           if (last_sent && order[done_ptr[1:0]] == 2'(t)) begin
             balance[s][t] <= '0;
           end else begin
-            balance[s][t] <= balance[s][t] + ISSUED_W'(rep_cmb[s][COUNT_W*t +: COUNT_W]) - issued;
+            balance[s][t] <= balance[s][t] + ISSUED_W'(reported[s][COUNT_W*t +: COUNT_W]) - issued;
           end
         end
         // A job that lands in the slot this cycle is compared from the next cycle on.
