@@ -149,6 +149,8 @@ module harq_rx_dematch
                                     logic second_pass, logic below, logic [COUNT_W7-1:0] skip_count);
     plan_t plan;
     logic [COUNT_W7-1:0] first_lane;
+    logic [COUNT_W7-1:0] end_count;
+    logic [COUNT_W7-1:0] end_distance;
     logic [COUNT_W7-1:0] end_lane;
     plan.active = second_pass ? below : count != '0;
     plan.split = !second_pass && near_wrap && count > distance;
@@ -156,7 +158,11 @@ module harq_rx_dematch
     plan.low = second_pass ? skip_count : '0;
     plan.high = !plan.active ? '0 : plan.split ? distance : count;
     first_lane = COUNT_W7'(lane) + plan.low;
-    end_lane = COUNT_W7'(lane) + plan.high;
+
+    // both ends are summed ahead of the split decision
+    end_count = COUNT_W7'(lane) + count;
+    end_distance = COUNT_W7'(lane) + distance;
+    end_lane = plan.split ? end_distance : end_count;
     plan.group_first = first_lane[6:5];
     plan.group_last = plan.active ? 2'((end_lane - 1'b1) >> 5) : 2'd0;
     plan.word_end = plan.exact || end_lane[4:0] == 5'd0;
@@ -383,6 +389,7 @@ module harq_rx_dematch
   // at its position minus L, so that the second pass uses the same rotation and lane masks.
   logic [ROWS_USED-1:0][CURSOR_W-1:0] cursor;
   logic [ROWS_USED-1:0][CURSOR_W:0] remaining;   // L - cursor, so the wrap needs no compare
+  logic [ROWS_USED-1:0] in_reach;           // remaining is below 256
   logic [ROWS_USED-1:0][COUNT_W7-1:0] count;
   logic [ROWS_USED-1:0][COUNT_W7-1:0] count_after;
 
@@ -475,6 +482,7 @@ module harq_rx_dematch
         start_near = r < int'(pending.qm) && start >= CURSOR_W'(pending.ncb) - CURSOR_W'(64);
         cursor[r] <= start;
         remaining[r] <= (CURSOR_W + 1)'(pending.ncb) - (CURSOR_W + 1)'(start);
+        in_reach[r] <= CURSOR_W'(pending.ncb) - start < CURSOR_W'(256);
         count[r] <= first_count;
         count_after[r] <= load_count_after[r];
         plan[r] <= plan_of(start[4:0], first_count, COUNT_W7'(pending.ncb) - COUNT_W7'(start),
@@ -484,6 +492,7 @@ module harq_rx_dematch
     end else if (pass_go && !job_discard) begin
       for (int r = 0; r < ROWS_USED; r++) begin
         logic [CURSOR_W:0] remaining_next;
+        logic [8:0] low_next;
         logic [4:0] lane_next;
         logic near_next;
         logic [COUNT_W7-1:0] skip_next;
@@ -501,7 +510,19 @@ module harq_rx_dematch
           remaining_next = remaining[r] - (CURSOR_W + 1)'(count[r]) + (CURSOR_W + 1)'(final_beat[r]);
           lane_next = cursor[r][4:0] + 5'(count[r]) - 5'(final_beat[r]);
         end
-        near_next = remaining_next[CURSOR_W:7] == '0 && remaining_next[6:0] <= 7'd64;
+        // The wrap comes within a beat only when remaining is below 256 before the pass,
+        // so a flag kept from the pass before and the low byte decide it, and the carry
+        // through the upper bits is left out of the plan. After a split or a wrap the row
+        // is at least L >= 128 from its next wrap (fs >= 64 and Ncb >= fe + 64).
+        low_next = {1'b0, remaining[r][7:0]} - 9'(count[r]) + 9'(final_beat[r]);
+        if (!active[r]) begin
+          near_next = in_reach[r] && remaining[r][7:0] <= 8'd64;
+        end else if (split[r] || (exact[r] && !final_beat[r])) begin
+          near_next = 1'b0;
+        end else begin
+          near_next = in_reach[r] && low_next <= 9'd64;
+        end
+        in_reach[r] <= remaining_next[CURSOR_W:8] == '0;
         skip_next = split[r] ? high[r] : '0;
         count_next = (need_second && !second) ? count[r] : count_after[r];
         cursor[r] <= cursor_next[r];
@@ -700,7 +721,7 @@ module harq_rx_dematch
 
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
-      room[q] = pushes[q] <= free[q] + 2'(pop[q]);
+      room[q] = pushes[q] <= free[q] + 2'(pop_sure[q]);
       push_a[q] = row_write && push_first[q];
       push_b[q] = row_write && push_second[q];
     end
@@ -711,6 +732,7 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][ENTRY_W-1:0] head_entry;
   logic [ROWS_USED-1:0][SLICES-1:0] holds;
   logic [ROWS_USED-1:0] pop;
+  logic [ROWS_USED-1:0] pop_sure;           // a full queue whose head leaves this cycle
 
   // Two entries a row. When all Qm rows close a word into one slice in the same beat, the
   // slice takes them one a cycle in row order, so the last row's word leaves Qm cycles
@@ -751,7 +773,7 @@ module harq_rx_dematch
   always_comb begin
     drained = 1'b1;
     for (int q = 0; q < ROWS_USED; q++) begin
-      if (free[q] + 2'(pop[q]) != 2'(QUEUE_DEPTH)) drained = 1'b0;
+      if (free[q] != 2'(QUEUE_DEPTH)) drained = 1'b0;
     end
   end
 
@@ -853,7 +875,23 @@ module harq_rx_dematch
   // ==========================================================================================
 
   // A full queue goes first, so that the row served last in an aligned burst catches up.
+  // The lowest full queue of a slice is therefore granted whenever the slice's output
+  // register frees, and that is known early enough to let its pop make room for a push.
   logic [SLICES-1:0][ROWS_USED-1:0] grant;
+
+  always_comb begin
+    pop_sure = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      logic taken;
+      taken = (cmb_valid[s] && !cmb_ready[s]) || issue_hold || order_hold;
+      for (int q = 0; q < ROWS_USED; q++) begin
+        if (free[q] == 2'd0 && head_slice[q] == 2'(s)) begin
+          pop_sure[q] = !taken;
+          taken = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     pop = '0;
