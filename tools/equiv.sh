@@ -18,7 +18,11 @@ removed_args=()
 for port in $EQUIV_REMOVED_PORTS; do
   removed_args+=(--remove-port "$port")
 done
-gatesyn ref --top "$EQUIV_TOP" "${library_args[@]}" "${removed_args[@]}" --threads "$EQUIV_THREADS" \
+box_args=()
+for module in ${EQUIV_BLACKBOXES:-}; do
+  box_args+=(--blackbox "$module")
+done
+gatesyn ref --top "$EQUIV_TOP" "${library_args[@]}" "${removed_args[@]}" "${box_args[@]}" --threads "$EQUIV_THREADS" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQUIV_RTL
 if grep -q '^stop' "$work/in/findings.txt"; then
   grep '^stop' "$work/in/findings.txt"
@@ -46,6 +50,28 @@ constants=""
 for pair in $EQUIV_CONSTANTS; do
   constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
 done
+
+# With several clocks the guard against new pulses and crossings can't run, so it is off and
+# the log says so. Crossings are left to the sign-off's own check.
+extra_keys=""
+set -- $EQUIV_CLOCKS
+if [ $# -gt 1 ]; then
+  echo "control_rule: off, for the clocks $EQUIV_CLOCKS"
+  extra_keys="control_rule: off"
+fi
+
+# Keys that the hints ask for, such as clock_gates: as_enables after inferred clock gating.
+hints_file=$(realpath "$EQUIV_STAGES")/hints.lec
+if [ ! -f "$hints_file" ]; then
+  echo "no hints in $EQUIV_STAGES"
+  exit 4
+fi
+newline=$'\n'
+while read -r key; do
+  echo "$key, as the hints ask"
+  extra_keys="$extra_keys${extra_keys:+$newline}$key"
+done < <(sed -n 's/^# the job needs //p' "$hints_file")
+
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -63,6 +89,7 @@ threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_WALL_S
 report_json: report.json
 log_file: eqcheck.log
+$extra_keys
 EOF
 
 # PROOF

@@ -16,3 +16,4 @@ SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads 2 -no_init -no_splash -exit
 EQUIV = tools/equiv.sh
+UNIT_PATHS = $(PNR) tools/unit_paths.tcl
