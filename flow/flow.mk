@@ -99,9 +99,9 @@ slice-picture:
 # sides, since the RTL ties them low and the layout stitches the chains to them.
 EQUIV_WALL_S ?= 1800
 equiv_env = EQUIV_TOP=$(1) EQUIV_DIR=$(BUILD)/$(2)/equiv EQUIV_NETLIST=$(BUILD)/$(2)/$(3)_equiv.v \
-  EQUIV_STAGES=$(BUILD)/$(2)/synth/stages EQUIV_RTL="$(4)" EQUIV_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
-  EQUIV_MACRO_LIBS="$(5:%=$(KIT_LIB)/%.lib)" EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 \
-  EQUIV_REMOVED_PORTS=scan_out EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S)
+  EQUIV_STAGES=$(BUILD)/$(2)/synth/$(8) EQUIV_RTL="$(4)" EQUIV_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
+  EQUIV_MACRO_LIBS="$(5:%=$(KIT_LIB)/%.lib)" EQUIV_CLOCKS="$(6)" EQUIV_BLACKBOXES="$(7)" \
+  EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVED_PORTS=scan_out EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S)
 
 .PHONY: slice-equiv
 slice-equiv: slice-place
@@ -109,7 +109,7 @@ slice-equiv: slice-place
 	@FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_NETLIST=$(SLICE)/place_equiv.v \
 	  $(PNR) flow/common/equiv_netlist.tcl > $(SLICE)/equiv_netlist.log 2>&1 || (tail -20 $(SLICE)/equiv_netlist.log; exit 1)
 	@echo "equivalence: harq_slice"
-	@$(call equiv_env,harq_slice,slice,place,$(SLICE_RTL),fakeram_256x128) $(EQUIV) > $(SLICE)/equiv.log 2>&1 || \
+	@$(call equiv_env,harq_slice,slice,place,$(SLICE_RTL),fakeram_256x128,clk,,stages) $(EQUIV) > $(SLICE)/equiv.log 2>&1 || \
 	  (tail -30 $(SLICE)/equiv.log; exit 1)
 	@tail -2 $(SLICE)/equiv.log
 
@@ -119,10 +119,10 @@ TOP = $(BUILD)/top
 TOP_COMMON = flow/common/platform.tcl flow/top/settings.tcl
 TOP_SYNTH_ENV = $(call synth_env,harq_top,top,fakeram_256x64,harq_slice,$(TOP_RTL),$(TOP_CLOCK_GATE))
 TOP_SYNTH_KEY := $(call stage_key,$(TOP_RTL) $(SYNTH_SCRIPT) constraints/harq_top.sdc $(TOP_COMMON),$(SYNTH) $(TOP_SYNTH_ENV))
-TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/pins.tcl \
+TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/band.tcl flow/top/pins.tcl \
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY) $(PNR_TOOL))
 TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY) $(PNR_TOOL))
-TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY) $(PNR_TOOL))
+TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY) $(PNR_TOOL))
 TOP_ENV = FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-picture
@@ -152,6 +152,27 @@ $(TOP)/stamps/place.$(TOP_PLACE_KEY): $(TOP)/stamps/pdn.$(TOP_PDN_KEY)
 top-picture:
 	FLOW_DEF=$(TOP)/place.def FLOW_IMAGE=$(TOP)/place.png FLOW_LEFS=$(SLICE)/harq_slice.lef \
 	  $(VIEW) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+
+# WORST PATHS BY UNIT
+# Each unit's failing ends at placement, their total negative slack and the worst path, for the
+# owners of the RTL.
+.PHONY: top-units
+top-units: top-place
+	@$(TOP_ENV) FLOW_LEVEL=top FLOW_STAGE=place $(UNIT_PATHS) > $(TOP)/units.log 2>&1 || (tail -20 $(TOP)/units.log; exit 1)
+	@cat $(TOP)/place_units.txt
+
+# TOP EQUIVALENCE
+# The placed netlist against the RTL with the slices as black boxes, compared at their pins.
+# Both clocks are named. The gated build's hints hold the stages and the gates' own hints.
+.PHONY: top-equiv
+top-equiv: top-place
+	@echo "equiv_netlist: harq_top"
+	@$(TOP_ENV) FLOW_LEVEL=top FLOW_STAGE=place FLOW_NETLIST=$(TOP)/place_equiv.v \
+	  $(PNR) flow/common/equiv_netlist.tcl > $(TOP)/equiv_netlist.log 2>&1 || (tail -20 $(TOP)/equiv_netlist.log; exit 1)
+	@echo "equivalence: harq_top"
+	@$(call equiv_env,harq_top,top,place,$(TOP_RTL),fakeram_256x64,clk pclk,harq_slice,hints) \
+	  $(EQUIV) > $(TOP)/equiv.log 2>&1 || (tail -30 $(TOP)/equiv.log; exit 1)
+	@tail -2 $(TOP)/equiv.log
 
 # FLOORPLAN CHECK
 .PHONY: slice-check-floorplan top-check-floorplan check-floorplan-case

@@ -26,7 +26,8 @@ set north_strip_rows 20
 set context_channel 20.0
 set context_y 8.1
 set macro_halo 1.0
-set port_strip_height 16.0
+# Slice port regions take the logic that serves a port alone up to this many levels back.
+set port_logic_depth 16
 # Cells of slice s's port: everything under g_slice[s] but the slice itself.
 set slice_port_pattern {^g_slice\\?\[%d\\?\]\.(?!u_slice\M)}
 set link_port_pattern {^(spill|fill)_}
@@ -50,7 +51,9 @@ set m8_strap {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
 set m9_strap {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
 
 # PLACEMENT
-set place_density 0.55
+# The placer's target density is the band's fill at the floorplan with this much over it, so
+# that cells spread over the whole band and leave room for the repairs that placement makes.
+set place_density_margin 0.05
 set scan_core_chains 8
 set scan_core_first 32
 set scan_apb_chain 40
