@@ -58,6 +58,7 @@ flow_checks() {
   step xcheck_slice make slice-xcheck
   step xcheck_case_slice make slice-xcheck-case
   step flow_top make top-place
+  step equiv_top make top-equiv
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
 }
