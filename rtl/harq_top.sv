@@ -620,16 +620,49 @@ module harq_top
   // RESET GATE
   // ==========================================================================================
 
-  // The units reset their outputs at the first clk edge of the reset, so the synchronizer's
-  // asynchronously cleared output holds every handshake output low before that edge.
-  assign dm_tready = dm_tready_unit && core_rst_n;
-  assign dec_tvalid = dec_tvalid_unit && core_rst_n;
-  assign enc_tready = enc_tready_unit && core_rst_n;
-  assign mod_tvalid = mod_tvalid_unit && core_rst_n;
-  assign desc_ready = desc_ready_unit && core_rst_n;
-  assign spill_valid = spill_valid_unit && core_rst_n;
-  assign spill_up = spill_up_unit && core_rst_n;
-  assign fill_credit = fill_credit_unit && core_rst_n;
-  assign fill_up = fill_up_unit && core_rst_n;
+  // The units reset their outputs at the first clk edge of a core reset. Before that edge the
+  // handshake outputs are held low by a gate behind their last register. Each group of pins
+  // has its own gate flop, so that the gate's net stays short: it takes the synchronized
+  // reset one cycle later and is cleared at once by rst_n. Every gated output comes straight
+  // from a unit register that resets to 0, so it is still 0 in the cycle before the gate
+  // opens, and the gate never hides a transfer that the unit counts.
+  localparam int GATE_NORTH = 0;      // spill and fill links
+  localparam int GATE_WEST = 1;       // demapper and decoder
+  localparam int GATE_EAST = 2;       // encoder and modulator
+  localparam int GATE_SOUTH = 3;      // descriptors
+  localparam int GATES = 4;
+
+  logic [GATES-1:0] gate_open;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate
+    harq_sync #(
+      .STAGES(1),
+      .CLEAR(1'b1)
+    ) u_gate (
+      .clk(clk),
+      .clear_n(rst_n),
+      .d(core_rst_n),
+      .q(gate_open[g])
+    );
+  end
+
+  assign dm_tready = dm_tready_unit && gate_open[GATE_WEST];
+  assign dec_tvalid = dec_tvalid_unit && gate_open[GATE_WEST];
+  assign enc_tready = enc_tready_unit && gate_open[GATE_EAST];
+  assign mod_tvalid = mod_tvalid_unit && gate_open[GATE_EAST];
+  assign desc_ready = desc_ready_unit && gate_open[GATE_SOUTH];
+  assign spill_valid = spill_valid_unit && gate_open[GATE_NORTH];
+  assign spill_up = spill_up_unit && gate_open[GATE_NORTH];
+  assign fill_credit = fill_credit_unit && gate_open[GATE_NORTH];
+  assign fill_up = fill_up_unit && gate_open[GATE_NORTH];
+
+  // CHECKS
+  always_ff @(posedge clk)
+    if (core_rst_n) begin
+      assert (gate_open[GATE_WEST] || !(dm_tready_unit || dec_tvalid_unit));
+      assert (gate_open[GATE_EAST] || !(enc_tready_unit || mod_tvalid_unit));
+      assert (gate_open[GATE_SOUTH] || !desc_ready_unit);
+      assert (gate_open[GATE_NORTH] || !(spill_valid_unit || spill_up_unit || fill_credit_unit || fill_up_unit));
+    end
 
 endmodule
