@@ -54,7 +54,8 @@ module harq_link
 );
 
   localparam int BEAT_W = 2 * WORD_W;
-  localparam int SPILL_SLOTS = 16;          // reorder buffer words
+  localparam int SPILL_SLOTS = 16;          // reorder buffer words, a multiple of the slices
+  localparam int SPILL_SLOT_W = $clog2(SPILL_SLOTS);
   localparam int FILL_SLOTS = 16;           // fill buffer beats, the largest FILL_DEPTH
   localparam int FILL_PTR_W = $clog2(FILL_SLOTS) + 1;
   localparam int CURSOR_W = RXWORDS_W - 2;
@@ -77,15 +78,33 @@ module harq_link
     else
       local_up <= up_count == 3'(UP_DELAY);
 
-  assign spill_up = local_up;
-  assign fill_up = local_up;
-
-  // LINK INPUT REGISTERS
+  // PORT REGISTERS
+  // Each link pin has its own register in the rows above the slices, and each net down to
+  // the band runs between that register and a second one in the band. Beats, credits and
+  // up levels pass the same two stages, so each arrives with the level it was sent under.
+  logic spill_credit_port;
+  logic spill_peer_up_port;
+  logic fill_valid_port;
+  logic fill_peer_up_port;
+  logic [BEAT_W-1:0] fill_data_port;
   logic spill_credit_q;
   logic spill_peer_up_q;
   logic fill_valid_q;
   logic fill_peer_up_q;
   logic [BEAT_W-1:0] fill_data_q;
+  logic spill_valid_q;
+  logic [BEAT_W-1:0] spill_data_q;
+  logic fill_credit_q;
+
+  always_ff @(posedge clk) begin
+    spill_credit_port <= spill_credit;
+    spill_peer_up_port <= spill_peer_up;
+    fill_valid_port <= fill_valid;
+    fill_peer_up_port <= fill_peer_up;
+    fill_data_port <= fill_data;
+    fill_data_q <= fill_data_port;
+    spill_data <= spill_data_q;
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -93,16 +112,20 @@ module harq_link
       spill_peer_up_q <= 1'b0;
       fill_valid_q <= 1'b0;
       fill_peer_up_q <= 1'b0;
+      spill_valid <= 1'b0;
+      spill_up <= 1'b0;
+      fill_credit <= 1'b0;
+      fill_up <= 1'b0;
     end else begin
-      spill_credit_q <= spill_credit;
-      spill_peer_up_q <= spill_peer_up;
-      fill_valid_q <= fill_valid;
-      fill_peer_up_q <= fill_peer_up;
+      spill_credit_q <= spill_credit_port;
+      spill_peer_up_q <= spill_peer_up_port;
+      fill_valid_q <= fill_valid_port;
+      fill_peer_up_q <= fill_peer_up_port;
+      spill_valid <= spill_valid_q;
+      spill_up <= local_up;
+      fill_credit <= fill_credit_q;
+      fill_up <= local_up;
     end
-
-  always_ff @(posedge clk)
-    if (fill_valid)
-      fill_data_q <= fill_data;
 
   logic spill_link;
   logic fill_link;
@@ -159,6 +182,7 @@ module harq_link
   logic spill_sent_all;                    // last beat sent, credits still out
   logic spill_draining;
   logic [RXWORDS_W-1:0] spill_next;        // next word to send, always even
+  logic [RXWORDS_W:0] spill_left;          // words still to send
   logic [7:0] spill_credits;
   logic [7:0] spill_depth;                 // the memory's depth, learnt at link-up
   logic spill_ramped;                      // the link-up run of credits has ended
@@ -167,14 +191,16 @@ module harq_link
   logic [SPILL_SLOTS-1:0][WORD_W-1:0] reorder;
   logic [SLICES-1:0][CURSOR_W-1:0] read_cursor;
   logic [SLICES-1:0][RXWORDS_W-1:0] read_word;
+  logic [SLICES-1:0][SPILL_SLOT_W-1:0] read_slot;
   logic [SLICES-1:0][ROW_W-1:0] read_row;   // base + cursor / 8, kept so the address comes from registers
+  logic [SLICES-1:0] read_more;             // the slice still has words to read
   logic [SLICES-1:0] read_take;
   logic spill_restart;
+  logic spill_rewind;
   logic spill_send_header;
   logic spill_send_data;
   logic spill_finish;
-  logic [3:0] low_slot;
-  logic [3:0] high_slot;
+  logic [SPILL_SLOT_W-2:0] send_pair;
   logic high_present;
   logic beat_ready;
   logic last_beat;
@@ -192,6 +218,7 @@ module harq_link
   // A cut after the header makes the partner drop the transfer, so the words are read again
   // from the first. Reads in flight are waited for before the buffer is cleared.
   assign spill_restart = spill_busy && spill_header_sent && !spill_link;
+  assign spill_rewind = spill_draining && slot_pending == '0;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -200,6 +227,7 @@ module harq_link
       spill_sent_all <= 1'b0;
       spill_draining <= 1'b0;
       spill_next <= '0;
+      spill_left <= '0;
     end else begin
       if (spill_start)
         spill_busy <= 1'b1;
@@ -225,68 +253,105 @@ module harq_link
         spill_next <= '0;
       else if (spill_send_data)
         spill_next <= spill_next + RXWORDS_W'(2);
+
+      if (spill_start)
+        spill_left <= (RXWORDS_W+1)'(job.words);
+      else if (spill_restart)
+        spill_left <= (RXWORDS_W+1)'(spill_words);
+      else if (spill_send_data)
+        spill_left <= spill_left - (RXWORDS_W+1)'(2);
     end
 
   // SPILL READS
   // Word i lies in slice i[1:0], so each slice reads every fourth word with its own cursor.
-  // A word's buffer entry is i mod 16, which is free again once the word before it in that
-  // entry has been sent.
+  // A word's buffer entry is i mod SPILL_SLOTS, which only that slice writes, and which is
+  // free again once the word before it in that entry has been sent.
   for (genvar s = 0; s < SLICES; s++) begin : g_spill_read
+    logic [RXWORDS_W-1:0] word_after;      // the slice's next word after this one
+
     assign read_word[s] = {read_cursor[s], 2'(s)};
-    assign sp_valid[s] = spill_busy && !spill_draining && !spill_restart && read_word[s] < spill_words
-                         && !slot_pending[read_word[s][3:0]] && !slot_full[read_word[s][3:0]];
+    assign read_slot[s] = read_word[s][SPILL_SLOT_W-1:0];
+    assign word_after = read_word[s] + RXWORDS_W'(SLICES);
+    assign sp_valid[s] = read_more[s] && !spill_draining && !spill_restart
+                         && !slot_pending[read_slot[s]] && !slot_full[read_slot[s]];
     assign read_take[s] = sp_valid[s] && sp_ready[s];
     assign sp_addr[s] = {read_row[s], read_cursor[s][BANK_W-1:0]};
-    assign sp_tag[s] = (TAG_W-1)'(read_word[s][3:0]);
+    assign sp_tag[s] = (TAG_W-1)'(read_slot[s]);
 
     always_ff @(posedge clk)
-      if (!rst_n || spill_start || (spill_draining && slot_pending == '0))
+      if (!rst_n || spill_start || spill_rewind)
         read_cursor[s] <= '0;
       else if (read_take[s])
         read_cursor[s] <= read_cursor[s] + 1'b1;
 
     always_ff @(posedge clk)
+      if (!rst_n || spill_finish)
+        read_more[s] <= 1'b0;
+      else if (spill_start)
+        read_more[s] <= RXWORDS_W'(s) < job.words;
+      else if (spill_rewind)
+        read_more[s] <= RXWORDS_W'(s) < spill_words;
+      else if (read_take[s])
+        read_more[s] <= word_after < spill_words;
+
+    always_ff @(posedge clk)
       if (spill_start)
         read_row[s] <= job.base;
-      else if (spill_draining && slot_pending == '0)
+      else if (spill_rewind)
         read_row[s] <= spill_base;
       else if (read_take[s] && read_cursor[s][BANK_W-1:0] == '1)
         read_row[s] <= read_row[s] + 1'b1;
   end
 
   // REORDER BUFFER
-  always_ff @(posedge clk)
-    for (int s = 0; s < SLICES; s++)
-      if (sp_rsp_valid[s])
-        reorder[sp_rsp_tag[s][3:0]] <= sp_rsp_data[s];
+  for (genvar k = 0; k < SPILL_SLOTS; k++) begin : g_reorder
+    localparam int SLICE = k % SLICES;
+    logic response;
 
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      slot_pending <= '0;
-      slot_full <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (read_take[s])
-          slot_pending[read_word[s][3:0]] <= 1'b1;
-        if (sp_rsp_valid[s]) begin
-          slot_pending[sp_rsp_tag[s][3:0]] <= 1'b0;
-          slot_full[sp_rsp_tag[s][3:0]] <= 1'b1;
-        end
+    assign response = sp_rsp_valid[SLICE] && sp_rsp_tag[SLICE][SPILL_SLOT_W-1:0] == SPILL_SLOT_W'(k);
+
+    always_ff @(posedge clk)
+      if (response)
+        reorder[k] <= sp_rsp_data[SLICE];
+
+    always_ff @(posedge clk)
+      if (!rst_n) begin
+        slot_pending[k] <= 1'b0;
+        slot_full[k] <= 1'b0;
+      end else begin
+        if (read_take[SLICE] && read_slot[SLICE] == SPILL_SLOT_W'(k))
+          slot_pending[k] <= 1'b1;
+        else if (response)
+          slot_pending[k] <= 1'b0;
+
+        if (spill_rewind)
+          slot_full[k] <= 1'b0;
+        else if (response)
+          slot_full[k] <= 1'b1;
+        else if (spill_send_data && send_pair == (SPILL_SLOT_W-1)'(k / 2))
+          slot_full[k] <= 1'b0;
       end
-      if (spill_send_data) begin
-        slot_full[low_slot] <= 1'b0;
-        slot_full[high_slot] <= 1'b0;
-      end
-      if (spill_draining && slot_pending == '0)
-        slot_full <= '0;
-    end
+  end
 
   // SPILL SENDER
-  assign low_slot = spill_next[3:0];
-  assign high_slot = spill_next[3:0] + 1'b1;
-  assign high_present = spill_next + 1'b1 < spill_words;
-  assign beat_ready = slot_full[low_slot] && (slot_full[high_slot] || !high_present);
-  assign last_beat = spill_next + RXWORDS_W'(2) >= spill_words;
+  // A beat takes an even and the next odd entry, so each half of it is chosen among half of
+  // the entries.
+  logic [SPILL_SLOTS/2-1:0][WORD_W-1:0] reorder_low;
+  logic [SPILL_SLOTS/2-1:0][WORD_W-1:0] reorder_high;
+  logic [SPILL_SLOTS/2-1:0] full_low;
+  logic [SPILL_SLOTS/2-1:0] full_high;
+
+  for (genvar p = 0; p < SPILL_SLOTS / 2; p++) begin : g_pair
+    assign reorder_low[p] = reorder[2*p];
+    assign reorder_high[p] = reorder[2*p+1];
+    assign full_low[p] = slot_full[2*p];
+    assign full_high[p] = slot_full[2*p+1];
+  end
+
+  assign send_pair = spill_next[SPILL_SLOT_W-1:1];
+  assign high_present = spill_left > (RXWORDS_W+1)'(1);
+  assign beat_ready = full_low[send_pair] && (full_high[send_pair] || !high_present);
+  assign last_beat = spill_left <= (RXWORDS_W+1)'(2);
 
   assign spill_send_header = spill_busy && !spill_header_sent && !spill_draining && spill_link
                              && spill_ramped && spill_credits != 0;
@@ -295,8 +360,8 @@ module harq_link
 
   // The memory may still lose beats it holds in its buffer, so a SPILL ends only when every
   // credit is back, and a link-down before that sends it again. A credit counts as back in
-  // the cycle it reaches the input register, the cycle in which the memory saw the link up
-  // as it sent it.
+  // the cycle it reaches the band's input register, the cycle in which the memory saw the
+  // link up as it sent it.
   assign spill_finish = spill_busy && spill_sent_all && spill_link
                         && spill_credits + 8'(spill_credit_q) == spill_depth;
 
@@ -319,17 +384,19 @@ module harq_link
     if (!spill_ramped)
       spill_depth <= spill_credits;
 
+  // The beat register in the band loads every cycle, and its contents count only with
+  // spill_valid.
   always_ff @(posedge clk)
     if (!rst_n)
-      spill_valid <= 1'b0;
+      spill_valid_q <= 1'b0;
     else
-      spill_valid <= spill_send_header || spill_send_data;
+      spill_valid_q <= spill_send_header || spill_send_data;
 
   always_ff @(posedge clk)
     if (spill_send_header)
-      spill_data <= {(BEAT_W-48)'(0), spill_len, (16-RXWORDS_W)'(0), spill_words, 7'd0, spill_dir, spill_cb};
-    else if (spill_send_data)
-      spill_data <= {high_present ? reorder[high_slot] : WORD_W'(0), reorder[low_slot]};
+      spill_data_q <= {(BEAT_W-48)'(0), spill_len, (16-RXWORDS_W)'(0), spill_words, 7'd0, spill_dir, spill_cb};
+    else
+      spill_data_q <= {high_present ? reorder_high[send_pair] : WORD_W'(0), reorder_low[send_pair]};
 
   // ==========================================================================================
   // FILL
@@ -376,9 +443,9 @@ module harq_link
 
   always_ff @(posedge clk)
     if (!rst_n)
-      fill_credit <= 1'b0;
+      fill_credit_q <= 1'b0;
     else
-      fill_credit <= grant;
+      fill_credit_q <= grant;
 
   // FILL READER
   typedef enum logic [2:0] {
@@ -419,24 +486,11 @@ module harq_link
   logic [1:0] low_slice;
   logic [1:0] high_slice;
 
-  // HEAD REGISTER
-  // The head register always holds the beat at the read pointer, so the engine and the
-  // slice writes work from a register rather than through the buffer's read multiplexer.
-  // A pop loads the next entry, or the beat being written into it in the same cycle.
-  logic [FILL_PTR_W-1:0] fill_read_next;    // fill_read + 1
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      fill_read_next <= FILL_PTR_W'(1);
-    else if (fill_pop)
-      fill_read_next <= fill_read_next + 1'b1;
-
-  always_ff @(posedge clk)
-    if (fill_pop)
-      head <= (fill_push && fill_write == fill_read_next) ? fill_data_q : fill_buffer[fill_read_next[FILL_PTR_W-2:0]];
-    else if (fill_push && fill_write == fill_read)
-      head <= fill_data_q;
-  assign head_present = fill_held != 0;
+  // BUFFER HEAD
+  // The slice writes take the head beat straight from the buffer, whose read pointer is a
+  // register, and register it at the slice ports.
+  assign head = fill_buffer[fill_read[FILL_PTR_W-2:0]];
+  assign head_present = fill_write != fill_read;
   assign header_match = head[CB_W-1:0] == fill_cb && head[8] == fill_dir && head[31:16] == 16'(fill_words);
   assign header_take = read_state == READ_HEADER && head_present && !cut_now;
 
@@ -448,7 +502,7 @@ module harq_link
   // BEAT WRITES
   assign low_slice = {fill_word[1], 1'b0};
   assign high_slice = {fill_word[1], 1'b1};
-  assign write_high = fill_word + 1'b1 < fill_words;
+  assign write_high = read_left > 16'd1;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_fill_write
     assign fw_valid[s] = read_state == READ_DATA && head_present && !cut_now
@@ -635,6 +689,7 @@ module harq_link
   always_ff @(posedge clk)
     if (rst_n) begin
       assert (!fill_push || fill_held < FILL_PTR_W'(FILL_SLOTS));
+      assert (!(read_state == READ_DATA && head_present) || read_left == 16'(fill_words) - 16'(fill_word));
       assert (spill_credits != 8'hff || !spill_credit_q);
       assert (!spill_ramped || spill_credits <= spill_depth);
     end

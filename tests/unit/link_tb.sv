@@ -568,8 +568,8 @@ module link_tb;
 
   assign fill_peer_up = fill_peer;
 
-  // Our side sees the partner's up through a register, so a credit may still come in the
-  // two cycles after the partner went down.
+  // Our side sees the partner's up through two registers and sends its credits through two,
+  // so a credit may still come in the three cycles after the partner went down.
   int fill_down_cycles = 0;
 
   always @(posedge clk) begin
@@ -577,7 +577,7 @@ module link_tb;
     fill_down_cycles <= fill_peer ? 0 : fill_down_cycles + 1;
     if (!(fill_up && fill_peer)) begin
       fill_granted = 0;
-      if (fill_credit && fill_down_cycles >= 2) begin
+      if (fill_credit && fill_down_cycles >= 4) begin
         $error("fill credit while the link is down");
         errors++;
       end
