@@ -26,11 +26,21 @@ module harq_tx_interleave
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Each output bit's source is a constant of its combo, so the network is built from
+  // fixed taps rather than a loop that synthesis unrolls.
+  logic [COMBOS-1:0][127:0] pick;
+
+  for (genvar c = 0; c < COMBOS; c++) begin : g_combo
+    for (genvar j = 0; j < 128; j++) begin : g_bit
+      localparam int SOURCE = source(c, j);
+      assign pick[c][j] = combo[c] && rows[SOURCE];
+    end
+  end
+
   always_comb begin
     beat = '0;
     for (int c = 0; c < COMBOS; c++)
-      for (int j = 0; j < 128; j++)
-        beat[j] = beat[j] || (combo[c] && rows[source(c, j)]);
+      beat = beat | pick[c];
   end
 
 endmodule

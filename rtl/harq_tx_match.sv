@@ -472,14 +472,25 @@ module harq_tx_match
     endcase
   endfunction
 
-  function automatic room_t room_of(logic [COMBO_W-1:0] combo, logic [E_W-1:0] left);
+  // Bits of each row through each combo's beat, as constants.
+  logic [COMBOS-1:0][ROW_COUNT-1:0][8:0] through_table;
+
+  for (genvar c = 0; c < COMBOS; c++) begin : g_through_combo
+    for (genvar r = 0; r < ROW_COUNT; r++) begin : g_through_row
+      localparam int THROUGH = harq_tx_through_of(c, r);
+      assign through_table[c][r] = 9'(THROUGH);
+    end
+  end
+
+  function automatic room_t room_of(logic [COMBO_W-1:0] combo, logic [E_W-1:0] left,
+                                    logic [COMBOS-1:0][ROW_COUNT-1:0][8:0] through);
     room_t result = '0;
     logic [8:0] left_room;
     left_room = 9'(STORE_W) - {1'b0, left[7:0]};
     for (int c = 0; c < COMBOS; c++)
       if (combo == COMBO_W'(c))
         for (int r = 0; r < ROW_COUNT; r++)
-          result[r] = left < E_W'(harq_tx_through_of(c, r)) ? left_room : 9'(STORE_W - harq_tx_through_of(c, r));
+          result[r] = left < E_W'(through[c][r]) ? left_room : 9'(STORE_W) - through[c][r];
     return result;
   endfunction
 
@@ -505,7 +516,7 @@ module harq_tx_match
 
   assign step_index = group_end ? 3'd0 : beat_index + 3'd1;
   assign step_left = group_end ? group_left - (beat_word ? E_W'(128) : E_W'(64)) : group_left;
-  assign step_room = room_of(beat_first_combo + COMBO_W'(step_index), step_left);
+  assign step_room = room_of(beat_first_combo + COMBO_W'(step_index), step_left, through_table);
   assign head_room = first_room_of(head_job.qm, head_job.bits_small, head_job.bits[7:0]);
   assign next_room = first_room_of(next_job.qm, next_job.bits_small, next_job.bits[7:0]);
 
