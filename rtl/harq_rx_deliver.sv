@@ -90,7 +90,13 @@ module harq_rx_deliver
 
   // Each slot keeps written-back combines minus issued ones, counted from the slot's last
   // delivery on. Reports can come before their job, whose counts are taken off when it lands.
-  logic [SLICES-1:0][SLOTS-1:0][ISSUED_W-1:0] balance;
+  // A COMBINE issues at most E/32 + E/L + 2 Qm requests (one a word that a row enters, and
+  // one more at each wrap and row end), under 10,300 for E < 2^18 and L >= 128. Its rows
+  // run through consecutive words between wraps, which share them out over the slices, so
+  // one slice gets under 4,700. A balance of 13 bits therefore reads 0 only when it is 0.
+  localparam int BALANCE_W = 13;
+
+  logic [SLICES-1:0][SLOTS-1:0][BALANCE_W-1:0] balance;
   logic [SLOTS-1:0] complete;
   logic [SLICES-1:0][SLOTS*COUNT_W-1:0] reported;
 
@@ -111,12 +117,12 @@ module harq_rx_deliver
     end else begin
       for (int t = 0; t < SLOTS; t++) begin
         for (int s = 0; s < SLICES; s++) begin
-          logic [ISSUED_W-1:0] issued;
-          issued = (job_take && deliver_job.slot == 2'(t)) ? deliver_job.issued[ISSUED_W*s +: ISSUED_W] : '0;
+          logic [BALANCE_W-1:0] issued;
+          issued = (job_take && deliver_job.slot == 2'(t)) ? deliver_job.issued[ISSUED_W*s +: BALANCE_W] : '0;
           if (last_sent && order[done_ptr[1:0]] == 2'(t)) begin
             balance[s][t] <= '0;
           end else begin
-            balance[s][t] <= balance[s][t] + ISSUED_W'(reported[s][COUNT_W*t +: COUNT_W]) - issued;
+            balance[s][t] <= balance[s][t] + BALANCE_W'(reported[s][COUNT_W*t +: COUNT_W]) - issued;
           end
         end
         // A job that lands in the slot this cycle is compared from the next cycle on.
