@@ -287,7 +287,7 @@ the other side's on ``peer_up``.
 - While either side is down, both hold zero credits. A sender drops any partial transfer and
   a receiver discards any partial transfer and credits that arrive.
 - When both are up, the receiver grants its full depth, one credit a cycle in consecutive
-  cycles. Our fill receiver's depth is ``FILL_DEPTH`` (at most 16 beats). Our spill sender
+  cycles. Our fill receiver's depth is ``FILL_DEPTH`` (at most 8 beats). Our spill sender
   takes the length of that first run of credits as the memory's depth (at most 255), and
   sends nothing until the run has ended.
 - Every transfer starts with a header beat: ``[7:0]`` codeblock, ``[8]`` dir, ``[31:16]``
@@ -311,6 +311,14 @@ the other side's on ``peer_up``.
   taken, the ``FILL`` ends once the writes it issued have landed, ``ERROR.fill_cut`` is set
   and the codeblock is marked invalid until the next ``OPEN`` or a complete ``FILL``. A
   ``FILL`` that starts while the link is down waits for it.
+
+The fill buffer holds 8 beats because more would not make a ``FILL`` faster. A fill beat
+goes to two slices, and each slice takes at most 3 fill writes in 7 cycles, so a ``FILL``
+runs at up to 0.86 beats a cycle. A credit on ``fill_credit`` in cycle c comes back to
+the memory in cycle c + k + 6 at the earliest when the memory sends its beat in cycle
+c + k. Eight credits therefore keep the full rate for any memory that sends a beat within
+3 cycles of a credit (8 / 9 beats a cycle). A slower memory gets 8 / (k + 6) beats a
+cycle. Neither link has a stated rate.
 
 APB registers
 -------------
@@ -355,8 +363,8 @@ write to a read-only register.
    * - 0x010
      - ``FILL_DEPTH``
      - RW
-     - 16
-     - ``[4:0]`` credits granted on the fill link, 1 to 16 (other values are stored as 16);
+     - 8
+     - ``[3:0]`` credits granted on the fill link, 1 to 8 (other values are stored as 8);
        taken at the next link-up
    * - 0x014
      - ``DONE_COUNT``
@@ -382,8 +390,8 @@ Resets
    * - event
      - outcome
    * - core reset (``rst_n`` low)
-     - every ready, valid, credit and up output is low from the first ``clk`` edge with
-       ``rst_n`` low until some cycles after it is released. All codeblocks become free
+     - every ready, valid, credit and up output is low as soon as ``rst_n`` is low, before
+       any ``clk`` edge, until some cycles after it is released. All codeblocks become free
        and unopened, all descriptors are lost, errors and counters clear, configuration
        returns to its reset value. The descriptor port is ready again about 260 cycles
        after the release, when the context table is initialised. Both input streams then

@@ -26,10 +26,11 @@ module harq_apb
   input logic [CB_W-1:0] enc_error_cb,      // enc_len, enc_cb
   input logic [CB_W-1:0] link_error_cb,     // fill_hdr, fill_cut
   input logic done_count_inc,
-  output logic [4:0] fill_depth
+  output logic [3:0] fill_depth
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4851_0001;
+  localparam logic [3:0] DEPTH_MAX = 4'd8;    // the link's fill buffer
 
   // REGISTER MAP
   localparam logic [2:0] REG_ID = 3'd0;
@@ -204,12 +205,12 @@ module harq_apb
     else if (error_set[ERR_BAD_DESC] || error_set[ERR_INVALID_CB])
       error_cb <= desc_error_cb;
 
-  // Values outside 1 to 16 are stored as 16.
+  // Values outside 1 to DEPTH_MAX are stored as DEPTH_MAX.
   always_ff @(posedge clk)
     if (!rst_n)
-      fill_depth <= 5'd16;
+      fill_depth <= DEPTH_MAX;
     else if (write_depth)
-      fill_depth <= (held_wdata >= 32'd1 && held_wdata <= 32'd16) ? held_wdata[4:0] : 5'd16;
+      fill_depth <= (held_wdata >= 32'd1 && held_wdata <= 32'(DEPTH_MAX)) ? held_wdata[3:0] : DEPTH_MAX;
 
   always_ff @(posedge clk)
     if (!rst_n)

@@ -45,7 +45,7 @@ module harq_link
   input logic fill_peer_up,
 
   // REGISTERS
-  input logic [4:0] fill_depth,
+  input logic [3:0] fill_depth,
   output logic spill_link_up,
   output logic fill_link_up,
   output logic err_fill_hdr,
@@ -54,9 +54,9 @@ module harq_link
 );
 
   localparam int BEAT_W = 2 * WORD_W;
-  localparam int SPILL_SLOTS = 16;          // reorder buffer words, a multiple of the slices
+  localparam int SPILL_SLOTS = 8;           // reorder buffer words, a multiple of the slices
   localparam int SPILL_SLOT_W = $clog2(SPILL_SLOTS);
-  localparam int FILL_SLOTS = 16;           // fill buffer beats, the largest FILL_DEPTH
+  localparam int FILL_SLOTS = 8;            // fill buffer beats, the largest FILL_DEPTH
   localparam int FILL_PTR_W = $clog2(FILL_SLOTS) + 1;
   localparam int CURSOR_W = RXWORDS_W - 2;
   localparam int UP_DELAY = 4;
@@ -425,7 +425,7 @@ module harq_link
       fill_buffer[fill_write[FILL_PTR_W-2:0]] <= fill_data_q;
 
   // FILL CREDITS
-  logic [4:0] depth;
+  logic [3:0] depth;
   logic [FILL_PTR_W-1:0] outstanding;       // credits granted and not yet used
   logic grant;
 
@@ -433,7 +433,7 @@ module harq_link
     if (fill_link && !fill_link_was)
       depth <= fill_depth;
 
-  assign grant = fill_link && fill_link_was && 6'(fill_held) + 6'(outstanding) < 6'(depth);
+  assign grant = fill_link && fill_link_was && 5'(fill_held) + 5'(outstanding) < 5'(depth);
 
   always_ff @(posedge clk)
     if (!rst_n || !fill_link)

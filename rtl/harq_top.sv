@@ -161,7 +161,7 @@ module harq_top
   logic err_fill_hdr;
   logic err_fill_cut;
   logic [CB_W-1:0] link_err_code_cb;
-  logic [4:0] fill_depth;
+  logic [3:0] fill_depth;
   logic [ERR_W-1:0] error_set;
 
   // PER-SLICE CHANNELS

@@ -8,6 +8,7 @@ module harq_tb;
   localparam logic [11:0] REG_ERROR = 12'h008;
   localparam logic [11:0] REG_ERROR_CB = 12'h00C;
   localparam logic [11:0] REG_FILL_DEPTH = 12'h010;
+  localparam int FILL_DEPTH_MAX = 8;
   localparam logic [11:0] REG_DONE_COUNT = 12'h014;
   localparam logic [11:0] REG_SCRATCH = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h4851_0001;
@@ -934,10 +935,10 @@ module harq_tb;
 
     // depth 1 on both links
     wait_cycles(300);
-    expect_fill_credits(16, "FILL_DEPTH at reset");
+    expect_fill_credits(FILL_DEPTH_MAX, "FILL_DEPTH at reset");
     reg_write(REG_FILL_DEPTH, 32'd1);
     reg_expect(REG_FILL_DEPTH, 32'd1, "FILL_DEPTH");
-    expect_fill_credits(16, "FILL_DEPTH before the next link-up");
+    expect_fill_credits(FILL_DEPTH_MAX, "FILL_DEPTH before the next link-up");
     cycle_fill_link();
     expect_fill_credits(1, "FILL_DEPTH 1 after link-up");
     u_fill.depth_limit = 1;
@@ -950,7 +951,7 @@ module harq_tb;
 
     // full depth, credits held at zero in mid-transfer
     $display("NOTE link: case at full depth with credits held at cycle %0d", cycle);
-    u_fill.depth_limit = 16;
+    u_fill.depth_limit = FILL_DEPTH_MAX;
     u_spill.depth = 16;
     reset_between_cases();
     u_spill.drain_mode = 2;
@@ -1191,7 +1192,7 @@ module harq_tb;
     u_spill.restart();
     u_spill.drain_mode = 0;
     u_spill.depth = 16;
-    u_fill.depth_limit = 16;
+    u_fill.depth_limit = FILL_DEPTH_MAX;
     model_clear();
     load_case("after_reset", ok);
     if (!ok) return;
@@ -1213,7 +1214,7 @@ module harq_tb;
     check_end("core_reset: COMBINE of a codeblock opened before the reset");
     reg_expect(REG_ERROR_CB, 32'd4, "core_reset: ERROR_CB after a COMBINE of a codeblock opened before the reset");
     reg_expect(REG_SCRATCH, 32'h0, "core_reset: SCRATCH after the reset");
-    reg_expect(REG_FILL_DEPTH, 32'd16, "core_reset: FILL_DEPTH after the reset");
+    reg_expect(REG_FILL_DEPTH, FILL_DEPTH_MAX, "core_reset: FILL_DEPTH after the reset");
 
     // the fill link after a reset in mid-fill: a whole FILL, its COMBINE and a SPILL to read it back
     b_open(7, 1'b0, 60, 3072);
@@ -1276,7 +1277,7 @@ module harq_tb;
       traffic_while_busy();
       begin
         reg_write(REG_SCRATCH, 32'h5ca7_c40e);
-        reg_write(REG_FILL_DEPTH, 32'd9);
+        reg_write(REG_FILL_DEPTH, 32'd5);
         reg_expect(REG_SCRATCH, 32'h5ca7_c40e, "apb_reset: SCRATCH");
 
         // reset with the bus idle
@@ -1284,7 +1285,7 @@ module harq_tb;
         #(2.3);
         apb_reset_pulse();
         reg_expect(REG_SCRATCH, 32'h5ca7_c40e, "apb_reset: SCRATCH in the first access after an idle reset");
-        reg_expect(REG_FILL_DEPTH, 32'd9, "apb_reset: FILL_DEPTH after an idle reset");
+        reg_expect(REG_FILL_DEPTH, 32'd5, "apb_reset: FILL_DEPTH after an idle reset");
 
         // reset in the setup phase of a write
         background_access(1'b1, REG_SCRATCH, 32'hbad0_0001);
@@ -1310,7 +1311,7 @@ module harq_tb;
           fail($sformatf("apb_reset: SCRATCH reads %h after a reset in an access phase", first_value));
         wait_cycles(1500);
         reg_expect(REG_SCRATCH, first_value, "apb_reset: SCRATCH long after a reset in an access phase");
-        reg_expect(REG_FILL_DEPTH, 32'd9, "apb_reset: FILL_DEPTH after a reset in an access phase");
+        reg_expect(REG_FILL_DEPTH, 32'd5, "apb_reset: FILL_DEPTH after a reset in an access phase");
 
         // reset in a read
         background_access(1'b0, REG_DONE_COUNT, 32'h0);
@@ -1327,7 +1328,7 @@ module harq_tb;
     join
     wait_until_done(20000, "apb_reset: core traffic");
     check_end("apb_reset: core traffic");
-    reg_expect(REG_FILL_DEPTH, 32'd9, "apb_reset: FILL_DEPTH at the end");
+    reg_expect(REG_FILL_DEPTH, 32'd5, "apb_reset: FILL_DEPTH at the end");
 
     // core reset while an access waits
     background_access(1'b0, REG_SCRATCH, 32'h0);
@@ -1343,7 +1344,7 @@ module harq_tb;
     core_reset_release();
     wait_cycles(400);
     reg_expect(REG_SCRATCH, 32'h0, "apb_reset: SCRATCH after the core reset");
-    reg_expect(REG_FILL_DEPTH, 32'd16, "apb_reset: FILL_DEPTH after the core reset");
+    reg_expect(REG_FILL_DEPTH, FILL_DEPTH_MAX, "apb_reset: FILL_DEPTH after the core reset");
   endtask
 
   // REGISTERS
@@ -1358,7 +1359,7 @@ module harq_tb;
     reg_expect(REG_STATUS, 32'h0000_0007, "registers: STATUS after reset");
     reg_expect(REG_ERROR, 32'h0, "registers: ERROR after reset");
     reg_expect(REG_ERROR_CB, 32'h0, "registers: ERROR_CB after reset");
-    reg_expect(REG_FILL_DEPTH, 32'd16, "registers: FILL_DEPTH after reset");
+    reg_expect(REG_FILL_DEPTH, FILL_DEPTH_MAX, "registers: FILL_DEPTH after reset");
     reg_expect(REG_DONE_COUNT, 32'h0, "registers: DONE_COUNT after reset");
     reg_expect(REG_SCRATCH, 32'h0, "registers: SCRATCH after reset");
 
@@ -1368,17 +1369,20 @@ module harq_tb;
       reg_write(REG_SCRATCH, patterns[i]);
       reg_expect(REG_SCRATCH, patterns[i], "registers: SCRATCH");
     end
-    for (int depth = 1; depth <= 16; depth++) begin
+    for (int depth = 1; depth <= FILL_DEPTH_MAX; depth++) begin
       reg_write(REG_FILL_DEPTH, depth);
       reg_expect(REG_FILL_DEPTH, depth, "registers: FILL_DEPTH");
     end
     reg_write(REG_FILL_DEPTH, 32'd0);
-    reg_expect(REG_FILL_DEPTH, 32'd16, "registers: FILL_DEPTH written 0");
+    reg_expect(REG_FILL_DEPTH, FILL_DEPTH_MAX, "registers: FILL_DEPTH written 0");
+    reg_write(REG_FILL_DEPTH, 32'd5);
+    reg_write(REG_FILL_DEPTH, FILL_DEPTH_MAX + 1);
+    reg_expect(REG_FILL_DEPTH, FILL_DEPTH_MAX, "registers: FILL_DEPTH written one past its largest value");
     reg_write(REG_FILL_DEPTH, 32'd5);
     reg_write(REG_FILL_DEPTH, 32'd17);
-    reg_expect(REG_FILL_DEPTH, 32'd16, "registers: FILL_DEPTH written 17");
+    reg_expect(REG_FILL_DEPTH, FILL_DEPTH_MAX, "registers: FILL_DEPTH written 17");
     reg_write(REG_FILL_DEPTH, 32'd31);
-    reg_expect(REG_FILL_DEPTH, 32'd16, "registers: FILL_DEPTH written 31");
+    reg_expect(REG_FILL_DEPTH, FILL_DEPTH_MAX, "registers: FILL_DEPTH written 31");
     reg_write(REG_FILL_DEPTH, 32'd6);
     cycle_fill_link();
     expect_fill_credits(6, "registers: FILL_DEPTH 6 after link-up");

@@ -48,7 +48,7 @@ module harq_tb_fill #(
     peer = 1'b1;
     gap_percent = 0;
     stop_at = DEPTH;
-    depth_limit = 16;
+    depth_limit = 8;
     random_state = 32'h000f_1111;
     link_up = 1'b0;
     credits = 0;

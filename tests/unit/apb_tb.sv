@@ -51,7 +51,7 @@ module apb_tb;
   logic [CB_W-1:0] enc_error_cb = 8'd33;
   logic [CB_W-1:0] link_error_cb = 8'd44;
   logic done_count_inc = 1'b0;
-  logic [4:0] fill_depth;
+  logic [3:0] fill_depth;
 
   harq_apb dut (
     .pclk(pclk),
@@ -226,24 +226,29 @@ module apb_tb;
     read_expect(12'h004, 32'h15);
     read_expect(12'h008, 32'h0);
     read_expect(12'h00C, 32'h0);
-    read_expect(12'h010, 32'd16);
+    read_expect(12'h010, 32'd8);
     read_expect(12'h014, 32'h0);
     read_expect(12'h018, 32'h0);
     write_expect(12'h018, 32'hDEAD_BEEF);
     read_expect(12'h018, 32'hDEAD_BEEF);
-    check(fill_depth == 5'd16, "fill_depth after reset");
+    check(fill_depth == 4'd8, "fill_depth after reset");
     write_expect(12'h010, 32'd5);
     read_expect(12'h010, 32'd5);
-    check(fill_depth == 5'd5, "fill_depth output");
+    check(fill_depth == 4'd5, "fill_depth output");
     write_expect(12'h010, 32'd1);
     read_expect(12'h010, 32'd1);
     write_expect(12'h010, 32'd0);
-    read_expect(12'h010, 32'd16);
-    write_expect(12'h010, 32'd17);
-    read_expect(12'h010, 32'd16);
-    write_expect(12'h010, 32'h8000_0003);
-    read_expect(12'h010, 32'd16);
+    read_expect(12'h010, 32'd8);
+    write_expect(12'h010, 32'd8);
+    read_expect(12'h010, 32'd8);
+    write_expect(12'h010, 32'd3);
     write_expect(12'h010, 32'd9);
+    read_expect(12'h010, 32'd8);
+    write_expect(12'h010, 32'd17);
+    read_expect(12'h010, 32'd8);
+    write_expect(12'h010, 32'h8000_0003);
+    read_expect(12'h010, 32'd8);
+    write_expect(12'h010, 32'd6);
 
     // ERRORS AND THEIR CODEBLOCK
     pulse_error(ERR_DM_CB);
@@ -324,7 +329,7 @@ module apb_tb;
     rst_n = 1'b1;
     wait_pclk(3);
     read_expect(12'h018, 32'h0);
-    read_expect(12'h010, 32'd16);
+    read_expect(12'h010, 32'd8);
     read_expect(12'h014, 32'd0);
 
     // CORE RESET ALONE IN MID-ACCESS, AT EACH POINT OF THE HANDSHAKE

@@ -52,7 +52,7 @@ module link_tb;
   logic fill_credit;
   logic fill_up;
   logic fill_peer_up;
-  logic [4:0] fill_depth = 5'd16;
+  logic [3:0] fill_depth = 4'd8;
   logic spill_link_up;
   logic fill_link_up;
   logic err_fill_hdr;
@@ -752,7 +752,7 @@ module link_tb;
 
     // BRING-UP AT FULL DEPTH
     wait_cycles(40);
-    check(fill_credits_seen == 16, $sformatf("%0d fill credits at depth 16", fill_credits_seen));
+    check(fill_credits_seen == 8, $sformatf("%0d fill credits at depth 8", fill_credits_seen));
     check(spill_link_up && fill_link_up, "links not up");
 
     // PLAIN TRANSFERS
@@ -836,7 +836,7 @@ module link_tb;
     // The partial transfer is dropped at the cut and a later FILL takes the next transfer.
     queue_transfer(30, 1'b0, 100, 0, 0);
     wait_cycles(60);
-    check(dut.fill_held == 16, $sformatf("%0d beats buffered ahead of the FILL", dut.fill_held));
+    check(dut.fill_held == 8, $sformatf("%0d beats buffered ahead of the FILL", dut.fill_held));
     fill_peer = 1'b0;
     wait_cycles(3);
     check(dut.fill_held == 0, "partial transfer kept after a cut");
@@ -854,13 +854,13 @@ module link_tb;
     wait_cycles(5);
 
     // BRING-UP AT DEPTH 1 WITH A COMPLETE TRANSFER BUFFERED
-    fill_depth = 5'd1;
+    fill_depth = 4'd1;
     fill_credits_seen = 0;
     fill_peer = 1'b1;
     wait_cycles(40);
     check(fill_credits_seen == 1, $sformatf("%0d fill credits at depth 1", fill_credits_seen));
     run_fill(22, 1'b1, 120, 9, 0, 5);
-    fill_depth = 5'd16;
+    fill_depth = 4'd8;
     fill_peer = 1'b0;
     wait_cycles(3);
     fill_peer = 1'b1;
