@@ -3,7 +3,7 @@
 const
   TABLE: 3;                   -- in-flight descriptors
   ROWS: 2;
-  DEPTH: 2;                   -- credits of each link
+  DEPTH: 2;                   -- credits of the fill link, the largest depth of the spill link
   SPILL_BEATS: 1;             -- data beats of a spill transfer after its header
   FILL_BEATS: 1;              -- data beats of a fill transfer after its header
   SLOTS: 2;                   -- combine slots
@@ -17,11 +17,12 @@ type
   count_t: 0..TABLE;
   writer_t: 0..TABLE;         -- TABLE: a finished descriptor
   credit_t: 0..DEPTH;
+  depth_t: 1..DEPTH;
   place_t: 0..DEPTH-1;
   beat_count_t: 0..FILL_BEATS+1;
 
   op_t: enum { OPEN, COMBINE, TRANSMIT, SPILL, FILL, RELEASE };
-  kind_t: enum { K_COMBINE, K_TXOPEN, K_TRANSMIT, K_OTHER };
+  kind_t: enum { K_COMBINE, K_TXOPEN, K_TRANSMIT, K_SPILL, K_FILL, K_OTHER };
   dir_t: enum { RX, TX };
   rows_t: array [row_t] of boolean;
 
@@ -83,6 +84,10 @@ var
   spill_up: boolean;
   spill_peer_up: boolean;
   spill_credits: credit_t;
+  spill_depth: depth_t;                   -- memory: its buffer's depth, chosen at each link-up
+  spill_ramp: credit_t;                   -- memory: link-up credits still to grant
+  spill_ramped: boolean;                  -- sender: the link-up run of credits has ended
+  spill_learnt: depth_t;                  -- sender: the length of that run
   spill_wire: fifo_t;                     -- beats in flight or in the memory's buffer
   spill_sent: beat_count_t;               -- beats of the running SPILL's transfer sent
   spill_taken: beat_count_t;              -- beats of the current transfer the memory has taken
@@ -106,6 +111,8 @@ begin
   if e.op = COMBINE then return K_COMBINE; endif;
   if e.op = TRANSMIT then return K_TRANSMIT; endif;
   if e.op = OPEN & e.dir = TX then return K_TXOPEN; endif;
+  if e.op = SPILL then return K_SPILL; endif;
+  if e.op = FILL then return K_FILL; endif;
   return K_OTHER;
 end;
 
@@ -375,9 +382,9 @@ end;
 
 -- LINK HELPERS
 
-procedure Push(var f: fifo_t; k: beat_kind_t; c: cb_t);
+procedure Push(var f: fifo_t; k: beat_kind_t; c: cb_t; depth: credit_t);
 begin
-  assert f.count < DEPTH "a beat arrives at a full receiver buffer";
+  assert f.count < depth "a beat arrives at a full receiver buffer";
   f.beats[f.count].kind := k;
   if k = HEADER then
     f.beats[f.count].cb := c;
@@ -428,6 +435,9 @@ var i: count_t;
 begin
   assert !spill_lost "a finished SPILL's transfer is dropped by the memory";
   spill_credits := 0;
+  spill_ramp := 0;
+  spill_ramped := false;
+  undefine spill_learnt;
   Flush(spill_wire);
   spill_taken := 0;
   i := RunningSpill();
@@ -485,6 +495,9 @@ begin
   endfor;
   spill_up := false;
   spill_credits := 0;
+  spill_ramp := 0;
+  spill_ramped := false;
+  undefine spill_learnt;
   Flush(spill_wire);
   undefine spill_sent;
   spill_taken := 0;
@@ -503,6 +516,7 @@ startstate "reset"
 begin
   Reset();
   spill_peer_up := false;
+  undefine spill_depth;
   fill_peer_up := false;
 end;
 
@@ -647,6 +661,7 @@ ruleset i: index_t do
     Oldest(i, SPILL, QUEUED) & !Busy(SPILL)
   ==>
   begin
+    assert !exists j: index_t do j < i & table[j].op = SPILL endexists "a SPILL goes ahead of an earlier one";
     ReadBegin(i);
     table[i].phase := ACTIVE;
     spill_sent := 0;
@@ -654,22 +669,24 @@ ruleset i: index_t do
 
   rule "spill sends a beat"
     i < count & table[i].op = SPILL & table[i].phase = ACTIVE
-    & spill_up & spill_peer_up & spill_credits > 0 & spill_sent < SPILL_BEATS + 1
+    & spill_up & spill_peer_up & spill_ramped & spill_credits > 0 & spill_sent < SPILL_BEATS + 1
   ==>
   begin
     spill_credits := spill_credits - 1;
     if spill_sent = 0 then
-      Push(spill_wire, HEADER, table[i].cb);
+      Push(spill_wire, HEADER, table[i].cb, spill_depth);
     else
-      Push(spill_wire, DATA, table[i].cb);
+      Push(spill_wire, DATA, table[i].cb, spill_depth);
     endif;
     spill_sent := spill_sent + 1;
   end;
 
-  -- The SPILL ends when the memory has taken every beat, that is when all credits are back.
+  -- The SPILL ends when the memory has taken every beat, that is when the sender holds the
+  -- depth that it learnt at link-up again.
   rule "spill done"
     i < count & table[i].op = SPILL & table[i].phase = ACTIVE
-    & spill_sent = SPILL_BEATS + 1 & spill_credits = DEPTH
+    & spill_up & spill_peer_up & spill_ramped
+    & spill_sent = SPILL_BEATS + 1 & spill_credits = spill_learnt
   ==>
   begin
     spill_lost := spill_taken != 0 | spill_wire.count != 0;
@@ -700,6 +717,21 @@ begin
   spill_credits := spill_credits + 1;
 end;
 
+-- The memory grants its depth one credit a cycle after link-up, and the sender takes the
+-- length of that run as the depth. It sees the run end with the last credit, since the
+-- memory grants its depth in consecutive cycles and nothing is sent before.
+rule "memory grants a link-up credit"
+  spill_up & spill_peer_up & spill_ramp > 0
+==>
+begin
+  spill_credits := spill_credits + 1;
+  spill_ramp := spill_ramp - 1;
+  if spill_ramp = 0 then
+    spill_ramped := true;
+    spill_learnt := spill_credits;
+  endif;
+end;
+
 -- MEMORY FILL SENDER
 
 -- The memory sends a codeblock only while a FILL of it is issued. A header of another
@@ -711,7 +743,7 @@ ruleset c: cb_t do
   ==>
   begin
     fill_credits := fill_credits - 1;
-    Push(fill_wire, HEADER, c);
+    Push(fill_wire, HEADER, c, DEPTH);
     fill_sent := 1;
     fill_source := c;
   end;
@@ -722,7 +754,7 @@ rule "memory sends a fill data beat"
 ==>
 begin
   fill_credits := fill_credits - 1;
-  Push(fill_wire, DATA, fill_source);
+  Push(fill_wire, DATA, fill_source, DEPTH);
   if fill_sent = FILL_BEATS then
     fill_sent := 0;
     undefine fill_source;
@@ -752,6 +784,7 @@ ruleset i: index_t do
     Oldest(i, FILL, QUEUED) & !Busy(FILL) & !fill_skip
   ==>
   begin
+    assert !exists j: index_t do j < i & table[j].op = FILL endexists "a FILL goes ahead of an earlier one";
     table[i].phase := ACTIVE;
     fill_parse := P_HEADER;
     fill_beats := 0;
@@ -818,7 +851,7 @@ rule "our side comes up"
 begin
   if !spill_up then
     spill_up := true;
-    if spill_peer_up then spill_credits := DEPTH; endif;
+    if spill_peer_up then spill_ramp := spill_depth; endif;
   endif;
   if !fill_up then
     fill_up := true;
@@ -826,12 +859,15 @@ begin
   endif;
 end;
 
-rule "memory spill side comes up"
-  !spill_peer_up
-==>
-begin
-  spill_peer_up := true;
-  if spill_up then spill_credits := DEPTH; endif;
+ruleset d: depth_t do
+  rule "memory spill side comes up"
+    !spill_peer_up
+  ==>
+  begin
+    spill_peer_up := true;
+    spill_depth := d;
+    if spill_up then spill_ramp := d; endif;
+  end;
 end;
 
 rule "memory fill side comes up"
@@ -850,6 +886,7 @@ rule "memory spill side resets"
 begin
   spill_peer_up := false;
   SpillDrop();
+  undefine spill_depth;
 end;
 
 rule "memory fill side resets"
@@ -871,10 +908,16 @@ end;
 -- PROPERTIES
 
 invariant "spill credits are conserved"
-  (spill_up & spill_peer_up) -> spill_credits + spill_wire.count = DEPTH;
+  (spill_up & spill_peer_up) -> spill_credits + spill_wire.count + spill_ramp = spill_depth;
+
+invariant "the spill sender learns the memory's depth"
+  spill_ramped -> (spill_up & spill_peer_up & spill_learnt = spill_depth);
+
+invariant "no spill beat before the depth is learnt"
+  !spill_ramped -> (spill_wire.count = 0 & spill_taken = 0);
 
 invariant "no spill credits while the link is down"
-  !(spill_up & spill_peer_up) -> (spill_credits = 0 & spill_wire.count = 0);
+  !(spill_up & spill_peer_up) -> (spill_credits = 0 & spill_wire.count = 0 & spill_ramp = 0);
 
 invariant "fill credits are conserved"
   (fill_up & fill_peer_up) -> fill_credits + fill_wire.count = DEPTH;
