@@ -34,7 +34,9 @@ module harq_rx_deliver
   // ten cycles through the slice port and the slice, or twelve for the slice with two band
   // stages each way. A word that arrives for the head of its ring goes straight to the beat,
   // and an entry that a beat takes is reissued in the same cycle, so eight entries cover 16
-  // cycles and leave three cycles of bank waits before the stream slows down.
+  // cycles and leave three cycles of bank waits on the slowest slice before the stream slows
+  // down. A packet that starts on the two slices that ended the one before takes one of
+  // them.
   localparam int RING = 8;
   localparam int RING_W = 3;
 
