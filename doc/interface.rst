@@ -312,13 +312,12 @@ the other side's on ``peer_up``.
   and the codeblock is marked invalid until the next ``OPEN`` or a complete ``FILL``. A
   ``FILL`` that starts while the link is down waits for it.
 
-The fill buffer holds 8 beats because more would not make a ``FILL`` faster. A fill beat
-goes to two slices, and each slice takes at most 3 fill writes in 7 cycles, so a ``FILL``
-runs at up to 0.86 beats a cycle. A credit on ``fill_credit`` in cycle c comes back to
-the memory in cycle c + k + 6 at the earliest when the memory sends its beat in cycle
-c + k. Eight credits therefore keep the full rate for any memory that sends a beat within
-3 cycles of a credit (8 / 9 beats a cycle). A slower memory gets 8 / (k + 6) beats a
-cycle. Neither link has a stated rate.
+``FILL_DEPTH`` is at most 8. A fill beat goes to two slices, and each slice takes at most
+3 fill writes in 7 cycles, so a ``FILL`` runs at up to 0.86 beats a cycle. When the memory
+sends a beat k cycles after it saw a credit on ``fill_credit``, the buffer place of that
+beat is credited again k + 6 cycles after the first credit at the earliest. Eight credits
+therefore keep the full rate while k is at most 3 (8/9 beats a cycle), and a slower memory
+gets 8/(k + 6) beats a cycle. Neither link has a stated rate.
 
 APB registers
 -------------
