@@ -285,7 +285,9 @@ module harq_desc_calc
         row_start <= '0;
       end
       ROW_STARTS: begin
-        row_start[POS_W*row +: POS_W] <= position;
+        for (int r = 0; r < MAX_ROWS; r++)
+          if (row == 4'(r))
+            row_start[POS_W*r +: POS_W] <= position;
         index <= index_next;
         row <= row + 1'b1;
         if (row == '0)
