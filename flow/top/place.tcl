@@ -91,6 +91,16 @@ repair_design
 repair_timing -setup -repair_tns 100
 join_new_cells
 detailed_placement
+
+# REPAIR AFTER LEGALIZATION
+# Legalizing cost the paths that cross the slices about 300 ps (repair ended at -498 ps and the
+# legal placement stood at -801 ps in run top-place-6). A second repair on the legal placement
+# wins back part of that.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+join_new_cells
+detailed_placement
 optimize_mirroring
 check_placement
 
