@@ -107,6 +107,7 @@ module harq_desc
   logic [7:0] calc_write_cb;
   context_high_t calc_write_high;
   logic [7:0] fetch_cb;
+  logic [7:0] fetch_read_cb;                    // the picked entry's, or the fetched one's
   context_low_t fetch_write_low;
   context_high_t fetch_write_high;
   logic fetch_write_both;
@@ -636,8 +637,6 @@ module harq_desc
 
   assign pick_open = (fetch_pick & entry_is_open) != '0;
 
-  logic [7:0] fetch_read_cb;
-
   assign fetch_read_cb = fetch_state == FETCH_LOAD ? pick_cb : fetch_cb;
   assign request_fetch_read = (fetch_state == FETCH_LOAD && !pick_open) || fetch_state == FETCH_READ;
   assign request_fetch_write = fetch_state == FETCH_WRITE;
@@ -1164,8 +1163,9 @@ module harq_desc
           slot_busy[s] <= 1'b0;
 
   always_ff @(posedge clk)
-    if (calc_job_rx && !calc_bad)
-      slot_entry[free_slot] <= calc_index;
+    for (int s = 0; s < SLOTS; s++)
+      if (calc_job_rx && !calc_bad && free_slot == 2'(s))
+        slot_entry[s] <= calc_index;
 
   // FILL OUTCOME
   // A filled codeblock becomes open with the header's length, and a cut one invalid. The

@@ -16,9 +16,11 @@ module harq_desc_order (
   assign head = index[read_pointer[2:0]];
   assign empty = write_pointer == read_pointer;
 
-  always_ff @(posedge clk)
-    if (push)
-      index[write_pointer[2:0]] <= push_index;
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    always_ff @(posedge clk)
+      if (push && write_pointer[2:0] == 3'(k))
+        index[k] <= push_index;
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin

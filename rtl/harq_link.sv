@@ -420,9 +420,11 @@ module harq_link
   // Counting words rather than beats keeps an adder off the header's path.
   assign incoming_end = fill_push && (incoming_left == 0 ? fill_data_q[31:16] == 16'd0 : incoming_left <= 16'd2);
 
-  always_ff @(posedge clk)
-    if (fill_push)
-      fill_buffer[fill_write[FILL_PTR_W-2:0]] <= fill_data_q;
+  for (genvar k = 0; k < FILL_SLOTS; k++) begin : g_fill_entry
+    always_ff @(posedge clk)
+      if (fill_push && fill_write[FILL_PTR_W-2:0] == (FILL_PTR_W-1)'(k))
+        fill_buffer[k] <= fill_data_q;
+  end
 
   // FILL CREDITS
   logic [3:0] depth;
