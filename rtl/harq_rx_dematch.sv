@@ -719,6 +719,8 @@ module harq_rx_dematch
     end
   end
 
+  logic [ROWS_USED-1:0] pop_sure;           // a full queue whose head leaves this cycle
+
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
       room[q] = pushes[q] <= free[q] + 2'(pop_sure[q]);
@@ -732,7 +734,6 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][ENTRY_W-1:0] head_entry;
   logic [ROWS_USED-1:0][SLICES-1:0] holds;
   logic [ROWS_USED-1:0] pop;
-  logic [ROWS_USED-1:0] pop_sure;           // a full queue whose head leaves this cycle
 
   // Two entries a row. When all Qm rows close a word into one slice in the same beat, the
   // slice takes them one a cycle in row order, so the last row's word leaves Qm cycles

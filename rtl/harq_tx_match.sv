@@ -209,6 +209,8 @@ module harq_tx_match
         single_active = 1'b1;
   end
 
+  logic advance;
+
   assign fetch_busy = load_rest || (|active && !(single_active && advance && |(active & cursor_final)));
 
   // RUN ORDER
@@ -219,7 +221,6 @@ module harq_tx_match
   logic [ROW_COUNT-1:0] eligible;
   logic [ROW_COUNT-1:0] pick;
   logic runs_full;
-  logic advance;
   logic [RUN_W-1:0] run_in;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_lead
@@ -607,6 +608,9 @@ module harq_tx_match
 
   // Bit lo of the word goes to the ring position of the run's start, modulo 128.
   assign run_base = 8'd0 - (head_first ? job_space[7:0] : space[head_row][7:0]);
+
+  logic [1:0] frame;
+
   assign rotation = {frame[0], 6'd0} + run_base[6:0] - head_lo;
 
   // The four outcomes of shift and run are worked out ahead, and the fire decision chooses.
@@ -634,7 +638,6 @@ module harq_tx_match
   // The rows are rings of 256 bits, and a beat group starts at a quarter of the ring, so
   // a group end only moves the frame; a run's ring position is the frame before the shift
   // of its cycle plus its fill, whatever that shift.
-  logic [1:0] frame;
   logic land_valid;
   logic [ROW_INDEX_W-1:0] land_row;
   logic [7:0] land_pos;
