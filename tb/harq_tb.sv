@@ -817,6 +817,41 @@ module harq_tb;
     expected_done++;
   endtask
 
+  // A COMBINE at RV 0 over Qm rows of a codeblock just opened, without fillers. The order of
+  // the additions to a repeated position must not matter: with E up to 7 Ncb the LLRs are
+  // -1, 0 or 1 and no sum saturates, and above that they are 0 or 1 and a sum saturates only
+  // upwards.
+  task automatic b_combine_rows(input int cb, input int e, input int qm);
+    logic [127:0] descriptor;
+    logic [383:0] data;
+    int beats;
+    int p;
+    int n;
+    int value;
+    int position;
+    descriptor = rate_descriptor(OP_COMBINE, cb, e);
+    descriptor[35:32] = 4'(qm);
+    u_desc.push(descriptor);
+    expected_done++;
+    beats = (e + 63) / 64;
+    p = slot_base(cb);
+    for (int b = 0; b < beats; b++) begin
+      for (int k = 0; k < 64; k++) begin
+        n = 64 * b + k;
+        value = e > 7 * cb_ncb[cb] ? int'(data_next() % 2) : int'(data_next() % 3) - 1;
+        data[6*k +: 6] = 6'(value);
+        if (n < e) begin
+          position = ((n % qm) * (e / qm) + n / qm) % cb_ncb[cb];
+          image_soft[p + position] = 4'(saturate(int'(signed'(image_soft[p + position])) + value, -8, 7));
+        end
+      end
+      u_dm.push(b == beats - 1, {8'(cb), b == 0}, data);
+    end
+    if (e >= cb_ncb[cb]) cb_furthest[cb] = cb_ncb[cb] - 1;
+    else if (e - 1 > cb_furthest[cb]) cb_furthest[cb] = e - 1;
+    b_deliver(cb);
+  endtask
+
   task automatic wait_until_done(input int limit, input string what);
     wait_streams(limit, what);
   endtask
@@ -903,6 +938,27 @@ module harq_tb;
     run_case(name, 20000);
   endtask
 
+  // The repeat case, then built COMBINEs whose rows wrap the circular buffer three times or
+  // more: rows on one word, so every combine meets the one before in its bank, and rows two
+  // words apart, so that a word's next combine follows two cycles behind.
+  task automatic run_repeat();
+    run_start();
+    run_case("repeat", 20000);
+    reset_between_cases();
+    b_open(40, 1'b0, 0, 1280);
+    b_open(41, 1'b0, 2, 1280);
+    b_open(42, 1'b0, 4, 1280);
+    b_open(43, 1'b0, 6, 1280);
+    b_open(44, 1'b0, 8, 1280);
+    b_combine_rows(40, 7680, 2);
+    b_combine_rows(41, 7808, 2);
+    b_combine_rows(42, 5120, 4);
+    b_combine_rows(43, 5376, 4);
+    b_combine_rows(44, 15360, 4);
+    wait_until_done(20000, "repeat: rows that wrap");
+    check_end("repeat: rows that wrap");
+  endtask
+
   task automatic run_stalls();
     run_start();
     set_stalls(35);
@@ -930,6 +986,7 @@ module harq_tb;
     int waited;
     int restarts;
     logic [255:0] foreign;                  // fill header of another codeblock
+    int spill_before;
     logic [31:0] status;
     run_start();
 
@@ -1126,6 +1183,24 @@ module harq_tb;
     b_combine(13, 2048);
     b_spill(13);
     wait_until_done(8000, "link: FILL after the cut foreign transfer");
+
+    // a FILL whose transfer comes only once a later SPILL of another codeblock has started
+    $display("NOTE link: FILL transfer held back behind a SPILL at cycle %0d", cycle);
+    b_open(15, 1'b0, 24, 3072);
+    u_fill.stop_at = u_fill.count;
+    b_fill(15, 1800, header);
+    spill_before = u_spill.count;
+    b_spill(13);
+    waited = 0;
+    while (u_spill.next <= spill_before && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 3000) report_progress("link: the SPILL behind the held FILL never started");
+    u_fill.stop_at = 4096;
+    b_combine(15, 1024);
+    b_spill(15);
+    wait_until_done(8000, "link: FILL held back behind a SPILL");
     check_end("link: bench-built cuts");
   endtask
 
@@ -1345,6 +1420,21 @@ module harq_tb;
     wait_cycles(400);
     reg_expect(REG_SCRATCH, 32'h0, "apb_reset: SCRATCH after the core reset");
     reg_expect(REG_FILL_DEPTH, FILL_DEPTH_MAX, "apb_reset: FILL_DEPTH after the core reset");
+
+    // A short core reset just after a write has reached the core. The core leaves the reset
+    // while the APB side still holds its request, which must not be performed a second time.
+    background_access(1'b1, REG_SCRATCH, 32'hbad0_0003);
+    @(posedge apb_penable);
+    @(posedge pclk);
+    #(4.0);
+    rst_n = 1'b0;
+    core_reset_release();
+    wait (!background_busy);
+    if (background_status != 0) fail("apb_reset: the write cut by a short core reset never completed");
+    else if (!background_error)
+      fail("apb_reset: the write cut by a short core reset ended without pslverr");
+    wait_cycles(400);
+    reg_expect(REG_SCRATCH, 32'h0, "apb_reset: SCRATCH after a short core reset behind a write");
   endtask
 
   // REGISTERS
@@ -1462,7 +1552,7 @@ module harq_tb;
       "workload": run_workload();
       "retx": run_retx();
       "txqm": run_txqm();
-      "repeat": run_plain("repeat");
+      "repeat": run_repeat();
       "qmall": run_plain("qmall");
       "order": run_plain("order");
       "link": run_link();
