@@ -41,18 +41,108 @@ module tx_match_tb;
   int reads;
   bit [63:0] tags_out [SLICES];
 
+  // SLICE MODEL
+  // The read takes the band stages and the slice's port register, input queue, steering and
+  // bank queue before its permit, and the permit register, macro, capture register, response
+  // register and band stages after it. One bank a slice is permitted a cycle and a bank reads
+  // at most 4 cycles in 5. With combine traffic every slice takes a combine every other
+  // cycle, to its banks in turn; a combine starts in a cycle in which its bank has no permit
+  // and keeps reads off the bank for the 3 cycles after. Each slice port holds 8 credits,
+  // freed as a read leaves the slice's input queue for a bank queue of 4.
+  bit slice_model;
+  bit combine_traffic;
+  typedef struct {
+    int permit_at;                        // earliest permit
+    int queued_at;                        // leaves the input queue, at the earliest
+    bit credit_back;                      // its credit is on its way back
+    logic [TAG_W-1:0] tag;
+    logic [ADDR_W-1:0] addr;
+  } pending_t;
+  pending_t pending [SLICES][$];
+  int credits [SLICES];
+  int credit_due [SLICES][$];
+  int bank_free [SLICES][BANKS];          // first cycle without a combine
+  bit [3:0] bank_reads [SLICES][BANKS];   // permits of the 4 cycles before
+  int combine_due [SLICES][BANKS];        // combines waiting for a bank
+  int combine_next [SLICES];
+  int pool_peak;
+  int latency_peak;
+  int taken_at [SLICES][2**TAG_W];
+
+  function automatic int stages(int s);
+    return s == 0 ? 2 : 1;
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (rst_n && int'(dut.u_pool.count) > pool_peak)
+      pool_peak = int'(dut.u_pool.count);
+    for (int s = 0; s < SLICES; s++)
+      if (rst_n && tr_rsp_valid[s] && cycle - taken_at[s][tr_rsp_tag[s]] > latency_peak)
+        latency_peak = cycle - taken_at[s][tr_rsp_tag[s]];
     for (int s = 0; s < SLICES; s++) begin
       automatic int best = -1;
       if (rst_n && tr_valid[s] && tr_ready[s]) begin
         if (tags_out[s][tr_tag[s]])
           $error("tag %0d reused on slice %0d while its read is in flight", tr_tag[s], s);
         tags_out[s][tr_tag[s]] = 1'b1;
-        due[s].push_back(cycle + (fixed_latency ? max_latency : $urandom_range(2, max_latency)));
-        due_tag[s].push_back(tr_tag[s]);
-        due_addr[s].push_back(tr_addr[s]);
+        taken_at[s][tr_tag[s]] = cycle;
         reads++;
+        if (slice_model) begin
+          pending[s].push_back('{permit_at: cycle + stages(s) + 4, queued_at: cycle + stages(s) + 2,
+                                 credit_back: 0, tag: tr_tag[s], addr: tr_addr[s]});
+          credits[s]--;
+        end else begin
+          due[s].push_back(cycle + (fixed_latency ? max_latency : $urandom_range(2, max_latency)));
+          due_tag[s].push_back(tr_tag[s]);
+          due_addr[s].push_back(tr_addr[s]);
+        end
+      end
+      if (slice_model) begin
+        automatic int granted = -1;
+        automatic int waiting [BANKS] = '{default: 0};
+        // Credits
+        foreach (pending[s][i]) begin
+          automatic int bank = int'(pending[s][i].addr[BANK_W-1:0]);
+          if (pending[s][i].credit_back == 0 && cycle >= pending[s][i].queued_at && waiting[bank] < 4) begin
+            pending[s][i].credit_back = 1;
+            credit_due[s].push_back(cycle + stages(s));
+          end
+          if (cycle >= pending[s][i].queued_at)
+            waiting[bank]++;
+        end
+        // Permit, oldest eligible read
+        foreach (pending[s][i]) begin
+          automatic int bank = int'(pending[s][i].addr[BANK_W-1:0]);
+          if (granted < 0 && cycle >= pending[s][i].permit_at && cycle >= bank_free[s][bank]
+              && !(&bank_reads[s][bank]))
+            granted = i;
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          automatic bit read_here = granted >= 0 && int'(pending[s][granted].addr[BANK_W-1:0]) == b;
+          if (!read_here && combine_due[s][b] != 0 && cycle >= bank_free[s][b]) begin
+            combine_due[s][b]--;
+            bank_free[s][b] = cycle + 4;
+          end
+          bank_reads[s][b] = {bank_reads[s][b][2:0], read_here};
+        end
+        if (combine_traffic && cycle % 2 == 0) begin
+          combine_due[s][combine_next[s]]++;
+          combine_next[s] = (combine_next[s] + 1) % BANKS;
+        end
+        if (granted >= 0) begin
+          if (pending[s][granted].credit_back == 0)
+            credit_due[s].push_back(cycle + stages(s));
+          due[s].push_back(cycle + 3 + stages(s));
+          due_tag[s].push_back(pending[s][granted].tag);
+          due_addr[s].push_back(pending[s][granted].addr);
+          pending[s].delete(granted);
+        end
+        for (int i = credit_due[s].size() - 1; i >= 0; i--)
+          if (credit_due[s][i] <= cycle) begin
+            credits[s]++;
+            credit_due[s].delete(i);
+          end
       end
       for (int i = 0; i < due[s].size(); i++)
         if (due[s][i] <= cycle && (best < 0 || due[s][i] < due[s][best]))
@@ -66,7 +156,8 @@ module tx_match_tb;
         due_tag[s].delete(best);
         due_addr[s].delete(best);
       end
-      tr_ready[s] <= random_tr_ready ? $urandom_range(0, 3) != 0 : 1'b1;
+      tr_ready[s] <= (random_tr_ready ? $urandom_range(0, 3) != 0 : 1'b1)
+                     && (!slice_model || credits[s] > 0);
     end
     mod_tready <= random_mod_ready ? $urandom_range(0, 3) != 0 : 1'b1;
   end
@@ -218,6 +309,10 @@ module tx_match_tb;
     beats_seen = 0;
     done_count = 0;
     jobs_sent = 0;
+    pool_peak = 0;
+    latency_peak = 0;
+    for (int s = 0; s < SLICES; s++)
+      credits[s] = PORT_CREDITS;
     rst_n <= 1'b1;
   endtask
 
@@ -228,9 +323,9 @@ module tx_match_tb;
     for (int n = 0; n < count; n++)
       add_job(index, n, 0, qm, e, 1'b0);
     run_until_done(200000);
-    $display("FIGURE %s qm %0d e %0d jobs %0d beats %0d cycles %0d bits_per_cycle %0.1f", name, qm, e,
-             count, beats_seen, last_beat_cycle - first_beat_cycle + 1,
-             real'(job_bits) / real'(last_beat_cycle - first_beat_cycle + 1));
+    $display("FIGURE %s qm %0d e %0d jobs %0d beats %0d cycles %0d bits_per_cycle %0.1f pool_peak %0d latency_peak %0d",
+             name, qm, e, count, beats_seen, last_beat_cycle - first_beat_cycle + 1,
+             real'(job_bits) / real'(last_beat_cycle - first_beat_cycle + 1), pool_peak, latency_peak);
     if (name == "aligned" && last_beat_cycle - first_beat_cycle + 1 != beats_seen)
       $error("aligned qm %0d: %0d beats took %0d cycles", qm, beats_seen, last_beat_cycle - first_beat_cycle + 1);
   endtask
@@ -300,6 +395,21 @@ module tx_match_tb;
     measure_mixed();
     measure("unaligned", 1, 1, 16384, 3);
     measure("unaligned", 1, 10, 16380, 3);
+
+    // Rates on the slice model with every slice taking combines at the full rate
+    fixed_latency = 1'b0;
+    slice_model = 1'b1;
+    combine_traffic = 1'b1;
+    measure("combine", 0, 1, 16384, 3);
+    measure("combine", 0, 2, 16384, 3);
+    measure("combine", 0, 4, 16384, 3);
+    measure("combine", 0, 8, 16384, 3);
+    measure("combine", 0, 10, 20480, 3);
+    measure("combine", 0, 10, 40960, 2);
+    measure("combine", 1, 10, 16380, 3);
+    measure("combine", 1, 2, 16384, 3);
+    slice_model = 1'b0;
+    combine_traffic = 1'b0;
 
     $display("BENCH PASS");
     $finish;
