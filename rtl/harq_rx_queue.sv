@@ -25,68 +25,61 @@ module harq_rx_queue
   input  logic pop
 );
 
-  localparam int PTR_W = (DEPTH > 2) ? 2 : 1;
-
-  function automatic logic [PTR_W-1:0] step(logic [PTR_W-1:0] index);
-    return (index == PTR_W'(DEPTH - 1)) ? '0 : index + 1'b1;
-  endfunction
-
+  // The head is always entry 0: a pop moves every entry down by one, and pushes fill the
+  // first free entries after that move, so no read multiplexer stands before the arbiters.
   logic [DEPTH-1:0][WIDTH-1:0] data;
   logic [DEPTH-1:0][1:0] slice;
   logic [DEPTH-1:0] valid;
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] second_ptr;
-  logic [PTR_W-1:0] b_ptr;
-  logic [PTR_W-1:0] read_ptr;
+  logic [DEPTH-1:0] moved;                  // valid after the pop
+  logic [DEPTH-1:0] first_free;
+  logic [DEPTH-1:0] take_a;
+  logic [DEPTH-1:0] take_b;
 
-  assign second_ptr = step(write_ptr);
-  assign b_ptr = push_a ? second_ptr : write_ptr;
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      moved[e] = pop ? (e + 1 < DEPTH && valid[(e + 1) % DEPTH]) : valid[e];
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      first_free[e] = !moved[e] && (e == 0 || moved[(e + DEPTH - 1) % DEPTH]);
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      take_a[e] = push_a && first_free[e];
+      take_b[e] = push_b && (push_a ? (e > 0 && first_free[(e + DEPTH - 1) % DEPTH]) : first_free[e]);
+    end
+  end
 
-  // POINTERS
+  // OCCUPANCY
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
       free <= 2'(DEPTH);
       valid <= '0;
     end else begin
-      if (push_a && push_b) begin
-        write_ptr <= step(second_ptr);
-      end else if (push_a || push_b) begin
-        write_ptr <= second_ptr;
-      end
-      if (pop) begin
-        read_ptr <= step(read_ptr);
-      end
       free <= free - 2'(push_a) - 2'(push_b) + 2'(pop);
-      for (int e = 0; e < DEPTH; e++) begin
-        if ((push_a && write_ptr == PTR_W'(e)) || (push_b && b_ptr == PTR_W'(e))) begin
-          valid[e] <= 1'b1;
-        end else if (pop && read_ptr == PTR_W'(e)) begin
-          valid[e] <= 1'b0;
-        end
-      end
+      valid <= moved | take_a | take_b;
     end
   end
 
   // ENTRIES
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (push_a && write_ptr == PTR_W'(e)) begin
+      if (take_a[e]) begin
         data[e] <= data_a;
         slice[e] <= slice_a;
-      end else if (push_b && b_ptr == PTR_W'(e)) begin
+      end else if (take_b[e]) begin
         data[e] <= data_b;
         slice[e] <= slice_b;
+      end else if (pop && e + 1 < DEPTH) begin
+        data[e] <= data[(e + 1) % DEPTH];
+        slice[e] <= slice[(e + 1) % DEPTH];
       end
     end
   end
 
   // HEAD
   always_comb begin
-    head_valid = valid[read_ptr];
-    head_slice = slice[read_ptr];
-    head_data = data[read_ptr];
+    head_valid = valid[0];
+    head_slice = slice[0];
+    head_data = data[0];
     holds = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (valid[e]) begin

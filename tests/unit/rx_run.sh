@@ -2,7 +2,7 @@
 # Receive-path unit benches: vectors, then each case in the simulator.
 set -e
 cd "$(dirname "$0")/../.."
-out=${1:-build/rx2/unit}
+out=${UNIT_OUT:-${1:-build/rx2/unit}}
 mkdir -p $out
 python3 tests/unit/rx_vectors.py --out $out > $out/cases.txt
 cases=$(sed -n 1p $out/cases.txt)
