@@ -130,3 +130,75 @@ after the stage, macros excluded. A dash means the stage does not measure the fi
      - 0.099
      - -
      - 31,496
+   * - top-synth-2
+     - synthesis
+     - -1,096.1
+     - -6,616.0
+     - -
+     - -
+     - -
+     - 26,418
+   * - top-place-3
+     - placement
+     - -850.7
+     - -2,499.3
+     - not read
+     - 0.098
+     - -
+     - 30,849
+   * - top-place-4
+     - placement
+     - -817.5
+     - -1,982.0
+     - not read
+     - 0.098
+     - -
+     - 30,920
+   * - top-place-4-free
+     - placement
+     - -608.6
+     - -1,370.0
+     - -5.8
+     - 0.098
+     - -
+     - 30,719
+   * - top-place-5
+     - placement
+     - -672.6
+     - -1,298.9
+     - -5.6
+     - 0.098
+     - -
+     - 30,931
+   * - top-synth-3
+     - synthesis
+     - -706.9
+     - -4,495.9
+     - -
+     - -
+     - -
+     - 26,443
+   * - top-place-6
+     - placement
+     - -801.3
+     - -906.8
+     - -5.7
+     - 0.099
+     - -
+     - 30,912
+   * - top-place-7
+     - placement
+     - -679.9
+     - -844.7
+     - -5.7
+     - 0.099
+     - -
+     - 31,012
+   * - top-equiv-1
+     - equivalence
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
