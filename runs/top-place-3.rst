@@ -38,7 +38,7 @@ Slack is at the slow corner with wires estimated from placement and ideal clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 32 17 17 17 17
 
    * - figure
      - top-place-3
