@@ -314,11 +314,15 @@ Buffers and queues
      - derivation
      - enough?
    * - rate matcher read pool
-     - 28 words
-     - At one read a cycle the pool holds one entry for every cycle of the loop. The
-       farthest slice answers in 12 cycles, a read can wait up to 9 more behind the other
-       cursors' reads at one slice at Qm 10 (finding R2), and write-backs take a few, which
-       makes 24. The rate matcher's own 4 cycles make 28.
+     - 20 words
+     - At one read a cycle the pool holds one entry for every cycle of the loop, which is
+       the round trip and 3 cycles of the rate matcher's own (request register, response
+       write, extraction). The farthest slice answers in 12 cycles. Cursors aligned on one
+       bank at Qm 10 (finding R2) reach it one a cycle, and a bank reads at most 4 cycles
+       in 5, so the last of 10 reads waits 2 more. A combine that takes the bank first
+       holds it for 3 more, which makes 17 and 20 entries. The unit bench's slice model
+       with every slice combining at the full rate peaks at 18 entries (round trip 16),
+       and the top bench's runs at 14 to 17.
      - yes
    * - delivery reorder rings
      - 8 words a slice

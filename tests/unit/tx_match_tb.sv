@@ -27,7 +27,7 @@ module tx_match_tb;
   harq_tx_match dut (.*);
 
   // SETTINGS
-  int max_latency = 24;
+  int max_latency = 16;                   // a round trip of 17 at the rate matcher
   bit fixed_latency;
   bit random_tr_ready;
   bit random_mod_ready;
