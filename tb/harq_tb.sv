@@ -852,6 +852,54 @@ module harq_tb;
     b_deliver(cb);
   endtask
 
+  // An OPEN of a BG1 codeblock at the largest lifting size with fillers, and a TRANSMIT at
+  // RV 1 and Qm 1 whose k0 falls among the fillers, so that it starts at the first position
+  // after them. Ncb is no multiple of 128, so the last word is partial. The codeblock's bits
+  // are kept here, since the image holds smaller codeblocks.
+  task automatic b_transmit_after_fillers(input int cb, input int base, input int e);
+    localparam int NCB = 24128;
+    localparam int WORDS = (NCB + 127) / 128;
+    localparam int ZC = 384;
+    localparam int FILLERS = 1536;
+    logic bits [128 * WORDS];
+    logic [127:0] descriptor;
+    logic [127:0] data;
+    int fe;
+    int fs;
+    int position;
+    int beats;
+    fe = 20 * ZC;
+    fs = fe - FILLERS;
+    descriptor = open_descriptor(cb, 1'b1, base, NCB);
+    descriptor[44:36] = 9'(ZC);
+    descriptor[45] = 1'b0;
+    descriptor[59:46] = 14'(FILLERS);
+    u_desc.push(descriptor);
+    expected_done++;
+    for (int b = 0; b < WORDS; b++) begin
+      data = random_word();
+      u_enc.push(b == WORDS - 1, {8'(cb), b == 0}, data);
+      for (int j = 0; j < 128; j++) bits[128 * b + j] = data[j];
+    end
+
+    descriptor = rate_descriptor(OP_TRANSMIT, cb, e);
+    descriptor[13:12] = 2'd1;
+    u_desc.push(descriptor);
+    expected_done++;
+    position = 17 * NCB / (66 * ZC) * ZC;
+    if (position < fs || position >= fe) fail("b_transmit_after_fillers: k0 is not among the fillers");
+    beats = (e + 127) / 128;
+    for (int b = 0; b < beats; b++) begin
+      data = '0;
+      for (int j = 0; j < 128 && 128 * b + j < e; j++) begin
+        if (position >= fs && position < fe) position = fe;
+        data[j] = bits[position];
+        position = position + 1 == NCB ? 0 : position + 1;
+      end
+      u_mod.push(b == beats - 1, {8'(cb), b == 0}, data);
+    end
+  endtask
+
   task automatic wait_until_done(input int limit, input string what);
     wait_streams(limit, what);
   endtask
@@ -931,6 +979,11 @@ module harq_tb;
     end
     if (transmits > 0) $display("FIGURE txqm_sent_bits_per_cycle %0.3f", sent_rate(0, transmits - 1));
     else fail("txqm: no modulator packet was sent");
+
+    reset_between_cases();
+    b_transmit_after_fillers(50, 0, 4096);
+    wait_until_done(20000, "txqm: TRANSMIT from after the fillers");
+    check_end("txqm: TRANSMIT from after the fillers");
   endtask
 
   task automatic run_plain(input string name);
