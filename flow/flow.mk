@@ -57,13 +57,25 @@ SLICE_FLOORPLAN_KEY := $(call stage_key,flow/slice/floorplan.tcl flow/slice/macr
   flow/slice/harq_slice.pins flow/common/pins.tcl flow/common/scan.tcl $(SLICE_COMMON),$(SLICE_SYNTH_KEY) $(PNR_TOOL))
 SLICE_PDN_KEY := $(call stage_key,flow/slice/pdn.tcl $(SLICE_COMMON),$(SLICE_FLOORPLAN_KEY) $(PNR_TOOL))
 SLICE_PLACE_KEY := $(call stage_key,flow/slice/place.tcl flow/common/scan.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_PDN_KEY) $(PNR_TOOL))
-SLICE_ABSTRACT_KEY := $(call stage_key,flow/common/abstract.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_PLACE_KEY) $(PNR_TOOL))
+SLICE_LATE = flow/slice/route_settings.tcl flow/common/constraints.tcl flow/common/report.tcl constraints/harq_slice.sdc $(SLICE_COMMON)
+SLICE_CTS_KEY := $(call stage_key,flow/slice/cts.tcl $(SLICE_LATE),$(SLICE_PLACE_KEY) $(PNR_TOOL))
+SLICE_GRT_KEY := $(call stage_key,flow/slice/grt.tcl $(SLICE_LATE),$(SLICE_CTS_KEY) $(PNR_TOOL))
+SLICE_ROUTE_KEY := $(call stage_key,flow/slice/route.tcl $(SLICE_LATE),$(SLICE_GRT_KEY) $(PNR_TOOL))
+SLICE_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(SLICE_LATE),$(SLICE_ROUTE_KEY) $(PNR_TOOL))
+# The abstract comes from the placed database, or from the routed one with SLICE_ABSTRACT_SOURCE=final.
+SLICE_ABSTRACT_SOURCE ?= place
+SLICE_ABSTRACT_SOURCE_KEY = $(if $(filter final,$(SLICE_ABSTRACT_SOURCE)),$(SLICE_FINAL_KEY),$(SLICE_PLACE_KEY))
+SLICE_ABSTRACT_KEY := $(call stage_key,flow/common/abstract.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_ABSTRACT_SOURCE_KEY) $(PNR_TOOL))
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-abstract slice-picture
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-final slice-abstract slice-picture
 slice-synth: $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY)
 slice-floorplan: $(SLICE)/stamps/floorplan.$(SLICE_FLOORPLAN_KEY)
 slice-pdn: $(SLICE)/stamps/pdn.$(SLICE_PDN_KEY)
 slice-place: $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
+slice-cts: $(SLICE)/stamps/cts.$(SLICE_CTS_KEY)
+slice-grt: $(SLICE)/stamps/grt.$(SLICE_GRT_KEY)
+slice-route: $(SLICE)/stamps/route.$(SLICE_ROUTE_KEY)
+slice-final: $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
 slice-abstract: $(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY)
 
 $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY):
@@ -84,11 +96,43 @@ $(SLICE)/stamps/place.$(SLICE_PLACE_KEY): $(SLICE)/stamps/pdn.$(SLICE_PDN_KEY)
 	$(call stamp,place)
 	@grep "^worst slack\|^tns\|^Design area" $(SLICE)/place.log
 
+$(SLICE)/stamps/cts.$(SLICE_CTS_KEY): $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
+	$(call run_step,cts,harq_slice,FLOW_BUILD=$(SLICE) $(PNR) flow/slice/cts.tcl)
+	$(call stamp,cts)
+	@grep "^cts \|^port registers" $(SLICE)/cts.log
+
+$(SLICE)/stamps/grt.$(SLICE_GRT_KEY): $(SLICE)/stamps/cts.$(SLICE_CTS_KEY)
+	$(call run_step,grt,harq_slice,FLOW_BUILD=$(SLICE) $(PNR) flow/slice/grt.tcl)
+	$(call stamp,grt)
+	@grep "^grt \|GRT-9010\|GRT-9011" $(SLICE)/grt.log
+
+# Creating $(SLICE)/route.stop ends a detailed route that has stopped converging.
+$(SLICE)/stamps/route.$(SLICE_ROUTE_KEY): $(SLICE)/stamps/grt.$(SLICE_GRT_KEY)
+	$(call run_step,route,harq_slice,FLOW_BUILD=$(SLICE) $(PNR) flow/slice/route.tcl)
+	$(call stamp,route)
+	@grep "^route violations" $(SLICE)/route.log
+
+# The GDS is streamed by KLayout's Python module. The kit ships the fakeram macros without a
+# layout, so they stay empty cells in the GDS.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS = $(GDS_PYTHON) flow/common/gds.py
+FLOW_GDS_FILES = $(foreach flavor,R L SL,$(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef
+$(SLICE)/stamps/final.$(SLICE_FINAL_KEY): $(SLICE)/stamps/route.$(SLICE_ROUTE_KEY)
+	$(call run_step,final,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice $(PNR) flow/common/final.tcl)
+	$(call run_step,gds,harq_slice,$(GDS) --def $(SLICE)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(SLICE_LEFS) --gds $(FLOW_GDS_FILES) --allow-empty 'fakeram_*' --out $(SLICE)/final.gds)
+	$(call stamp,final)
+	@grep "^final \|^port registers" $(SLICE)/final.log
+	@tail -1 $(SLICE)/gds.log
+
 # One session a corner: with several corners loaded, every view takes the slow clock-to-output.
-$(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY): $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
-	$(call run_step,abstract_slow,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_CORNER=slow $(PNR) flow/common/abstract.tcl)
-	$(call run_step,abstract_fast,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_CORNER=fast $(PNR) flow/common/abstract.tcl)
-	$(call run_step,abstract_typical,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_CORNER=typical $(PNR) flow/common/abstract.tcl)
+SLICE_ABSTRACT_ENV = FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=$(SLICE_ABSTRACT_SOURCE) \
+  $(if $(filter final,$(SLICE_ABSTRACT_SOURCE)),FLOW_SPEF=$(SLICE)/final.spef)
+$(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY): $(SLICE)/stamps/$(SLICE_ABSTRACT_SOURCE).$(SLICE_ABSTRACT_SOURCE_KEY)
+	$(call run_step,abstract_slow,harq_slice,$(SLICE_ABSTRACT_ENV) FLOW_CORNER=slow $(PNR) flow/common/abstract.tcl)
+	$(call run_step,abstract_fast,harq_slice,$(SLICE_ABSTRACT_ENV) FLOW_CORNER=fast $(PNR) flow/common/abstract.tcl)
+	$(call run_step,abstract_typical,harq_slice,$(SLICE_ABSTRACT_ENV) FLOW_CORNER=typical $(PNR) flow/common/abstract.tcl)
 	$(call stamp,abstract)
 
 slice-picture:
