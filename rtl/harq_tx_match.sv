@@ -639,7 +639,6 @@ module harq_tx_match
   // a group end only moves the frame; a run's ring position is the frame before the shift
   // of its cycle plus its fill, whatever that shift.
   logic land_valid;
-  logic [ROW_INDEX_W-1:0] land_row;
   logic [7:0] land_pos;
   logic [WORD_W-1:0] land_data;
   logic [6:0] land_rotation;
@@ -666,7 +665,6 @@ module harq_tx_match
 
   // Landing registers load every cycle; land_valid says whether they hold a run.
   always_ff @(posedge clk) begin
-    land_row <= head_row;
     land_pos <= run_position;
     land_end <= {1'b0, run_position} + {1'b0, head_len};
     land_data <= head_data;
@@ -707,8 +705,29 @@ module harq_tx_match
     end
 
   // ROW STORES
+  // The landing row's ring is read back and the run merged into it here, once for all rows,
+  // so that a row's only write enable is its landing and its bits need no input mux of their own.
   logic [ROW_COUNT-1:0][3:0] place_frame; // one-hot, a copy for each row
   logic [VIEW_W-1:0] view;
+  logic [ROW_COUNT-1:0][255:0] rings;
+  logic [ROW_COUNT-1:0] land_rows;        // landing row, one-hot
+  logic [255:0] land_ring;
+  logic [255:0] land_merged;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROW_COUNT; r++)
+      land_rows[r] <= head_row == ROW_INDEX_W'(r);
+  end
+
+  always_comb begin
+    land_ring = '0;
+    for (int r = 0; r < ROW_COUNT; r++)
+      land_ring = land_ring | (land_rows[r] ? rings[r] : '0);
+  end
+
+  always_comb
+    for (int k = 0; k < 256; k++)
+      land_merged[k] = land_mask[k] ? land_rotated[128 + k % 128] : land_ring[k];
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_row
     localparam int VIEW = r == 0 ? 128 : 64;
@@ -718,9 +737,9 @@ module harq_tx_match
       .VIEW(VIEW)
     ) u_row (
       .clk,
-      .write(land_valid && land_row == ROW_INDEX_W'(r)),
-      .mask(land_mask),
-      .data(land_rotated[255:128]),
+      .write(land_valid && land_rows[r]),
+      .data(land_merged),
+      .ring(rings[r]),
       .frame(place_frame[r]),
       .bits(view[BASE +: VIEW])
     );

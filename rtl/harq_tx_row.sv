@@ -1,4 +1,4 @@
-// Bit ring of one interleaver row: runs land at their positions, beats read from the frame.
+// Bit ring of one interleaver row: written whole when a run lands, read by beats from the frame.
 module harq_tx_row #(
   parameter int VIEW = 64                 // bits the interleave network reads
 ) (
@@ -6,20 +6,17 @@ module harq_tx_row #(
 
   // LANDING RUN
   input logic write,
-  input logic [255:0] mask,               // ring positions the run covers
-  input logic [127:0] data,               // rotated to the positions, modulo 128
+  input logic [255:0] data,               // the ring with the run merged in
+  output logic [255:0] ring,
 
   // BEAT
   input logic [3:0] frame,                // one-hot quarter of the ring where the beat's group starts
   output logic [VIEW-1:0] bits
 );
 
-  logic [255:0] ring;
-
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 256; k++)
-      if (write && mask[k])
-        ring[k] <= data[k % 128];
+    if (write)
+      ring <= data;
   end
 
   always_comb
