@@ -74,9 +74,18 @@ module harq_top
   // Slices 0 to 3 run west to east. The receive units sit at the west end of the band, the
   // transmit units at the east end and the descriptor unit, links and registers in the
   // middle. Each channel gets enough registers that no net runs more than about 250 um.
-  localparam int WEST_STAGES [SLICES] = '{1, 1, 1, 2};
-  localparam int MIDDLE_STAGES [SLICES] = '{1, 1, 1, 1};
-  localparam int EAST_STAGES [SLICES] = '{2, 1, 1, 1};
+  // Request chains end in a register at the slice edge. A return chain starts with one
+  // there, unless its unit is close enough to take the slice's output straight.
+  localparam int WEST_STAGES [SLICES] = '{1, 1, 2, 3};
+  localparam int MIDDLE_STAGES [SLICES] = '{2, 1, 1, 2};
+  localparam int EAST_STAGES [SLICES] = '{3, 2, 1, 1};
+  localparam int WEST_RETURN_STAGES [SLICES] = '{0, 1, 2, 3};
+  localparam int MIDDLE_RETURN_STAGES [SLICES] = '{2, 1, 1, 2};
+  localparam int EAST_RETURN_STAGES [SLICES] = '{3, 2, 1, 0};
+
+  // A fill writes slices 0 and 1 in one beat and 2 and 3 in the next, so their write slots
+  // alternate in that order.
+  localparam bit MIDDLE_WRITE_PHASE [SLICES] = '{1'b0, 1'b0, 1'b1, 1'b1};
 
   // ==========================================================================================
   // RESETS
@@ -490,7 +499,11 @@ module harq_top
     harq_slice_port #(
       .WEST_STAGES(WEST_STAGES[s]),
       .MIDDLE_STAGES(MIDDLE_STAGES[s]),
-      .EAST_STAGES(EAST_STAGES[s])
+      .EAST_STAGES(EAST_STAGES[s]),
+      .WEST_RETURN_STAGES(WEST_RETURN_STAGES[s]),
+      .MIDDLE_RETURN_STAGES(MIDDLE_RETURN_STAGES[s]),
+      .EAST_RETURN_STAGES(EAST_RETURN_STAGES[s]),
+      .MIDDLE_WRITE_PHASE(MIDDLE_WRITE_PHASE[s])
     ) u_port (
       .clk(clk),
       .rst_n(core_rst_n),
