@@ -142,42 +142,90 @@ module harq_tx_match
   logic [ROW_COUNT-1:0] grant;
   logic [1:0] lead_drop;
 
-  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_cursor
-    logic [POS_W-1:0] row_start;
-    logic in_fillers;
-    logic start_low;
+  // ROW STARTS
+  // Each row start's segment and word length are worked out for two rows a cycle, in two
+  // steps over the six cycles after the job reaches the setup registers. The division keeps
+  // the job there for as long, so every row's values are ready when it loads.
+  localparam int PAIRS = ROW_COUNT / 2;
+
+  logic [2:0] first_pair;                 // rows in the first step, PAIRS when idle
+  logic [2:0] second_pair;
+  logic [ROW_COUNT-1:0][POS_W-1:0] row_starts;
+  logic [ROW_COUNT-1:0] row_fillers;      // the start is among the fillers
+  logic [ROW_COUNT-1:0] row_low;
+  logic [ROW_COUNT-1:0] row_ends;
+  logic [ROW_COUNT-1:0][7:0] row_word_len;
+  logic [ROW_COUNT-1:0][POS_W-1:0] row_first;
+
+  assign row_starts = setup_job.row_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_pair <= 3'(PAIRS);
+      second_pair <= 3'(PAIRS);
+    end else begin
+      if (tx_job_valid && tx_job_ready)
+        first_pair <= '0;
+      else if (first_pair != 3'(PAIRS))
+        first_pair <= first_pair + 3'd1;
+      second_pair <= first_pair;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_start
+    logic [POS_W-1:0] first_start;
+    logic [POS_W-1:0] second_start;
     logic [POS_W-1:0] start;
-    logic [POS_W-1:0] start_segment_last;
-    logic start_ends;
-    logic [7:0] start_word_len;
+    logic [POS_W-1:0] segment_last;
+    logic second_fillers;
+    logic second_low;
 
-    assign row_start = setup_job.row_start[POS_W*r +: POS_W];
-
-    // The start's segment and word length are taken over the two cycles after the job
-    // reaches the setup registers; the division keeps it there for E_W cycles before it loads.
-    always_ff @(posedge clk) begin
-      in_fillers <= row_start >= setup_job.fs && row_start < setup_job.fe;
-      start_low <= row_start < setup_job.fs;
+    always_comb begin
+      first_start = '0;
+      second_start = '0;
+      second_fillers = 1'b0;
+      second_low = 1'b0;
+      for (int p = 0; p < PAIRS; p++) begin
+        if (first_pair == 3'(p))
+          first_start = row_starts[2 * p + h];
+        if (second_pair == 3'(p)) begin
+          second_start = row_starts[2 * p + h];
+          second_fillers = row_fillers[2 * p + h];
+          second_low = row_low[2 * p + h];
+        end
+      end
     end
 
-    assign start = in_fillers ? setup_job.fe : row_start;
-    assign start_segment_last = start_low ? fs_last : ncb_last;
+    assign start = second_fillers ? setup_job.fe : second_start;
+    assign segment_last = second_low ? fs_last : ncb_last;
 
     always_ff @(posedge clk) begin
-      start_ends <= start_segment_last[POS_W-1:7] == start[POS_W-1:7];
-      start_word_len <= start_segment_last[POS_W-1:7] == start[POS_W-1:7]
-                        ? {1'b0, start_segment_last[6:0]} - {1'b0, start[6:0]} + 8'd1
-                        : 8'd128 - {1'b0, start[6:0]};
+      for (int p = 0; p < PAIRS; p++) begin
+        if (first_pair == 3'(p)) begin
+          row_fillers[2 * p + h] <= first_start >= setup_job.fs && first_start < setup_job.fe;
+          row_low[2 * p + h] <= first_start < setup_job.fs;
+        end
+        if (second_pair == 3'(p)) begin
+          row_ends[2 * p + h] <= segment_last[POS_W-1:7] == start[POS_W-1:7];
+          row_word_len[2 * p + h] <= segment_last[POS_W-1:7] == start[POS_W-1:7]
+                                     ? {1'b0, segment_last[6:0]} - {1'b0, start[6:0]} + 8'd1
+                                     : 8'd128 - {1'b0, start[6:0]};
+        end
+      end
     end
+  end
+
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_cursor
+    assign row_first[r] = row_fillers[r] ? setup_job.fe : row_starts[r];
 
     harq_tx_cursor u_cursor (
       .clk,
       .rst_n,
       .load(r == 0 ? load_rows : load_rest),
-      .load_pos(start),
-      .load_low(start_low),
-      .load_ends(start_ends),
-      .load_word_len(start_word_len),
+      .load_pos(row_first[r]),
+      .load_low(row_low[r]),
+      .load_ends(row_ends[r]),
+      .load_word_len(row_word_len[r]),
       .load_bits(QM_W'(r) < setup_job.qm ? row_bits : '0),
       .fe(fetch_fe),
       .fs_last_word(fetch_fs_last_word),
@@ -483,15 +531,16 @@ module harq_tx_match
     end
   end
 
+  // The combo picks each row's constant first, so that a row needs one compare.
   function automatic room_t room_of(logic [COMBO_W-1:0] combo, logic [E_W-1:0] left,
                                     logic [COMBOS-1:0][ROW_COUNT-1:0][8:0] through);
-    room_t result = '0;
+    room_t result;
+    logic [ROW_COUNT-1:0][8:0] picked;
     logic [8:0] left_room;
     left_room = 9'(STORE_W) - {1'b0, left[7:0]};
-    for (int c = 0; c < COMBOS; c++)
-      if (combo == COMBO_W'(c))
-        for (int r = 0; r < ROW_COUNT; r++)
-          result[r] = left < E_W'(through[c][r]) ? left_room : 9'(STORE_W) - through[c][r];
+    picked = through[combo];
+    for (int r = 0; r < ROW_COUNT; r++)
+      result[r] = left < E_W'(picked[r]) ? left_room : 9'(STORE_W) - picked[r];
     return result;
   endfunction
 
@@ -844,18 +893,9 @@ module harq_tx_match
   // The pad queue holds one entry a job in the send queue, so it never fills.
   assert property (@(posedge clk) disable iff (!rst_n) !(load_rows && pad_full));
 
-  // The start registers follow the setup registers two cycles late, so no job loads in the
-  // two cycles after it arrives.
-  logic [1:0] setup_arrived;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      setup_arrived <= '0;
-    else
-      setup_arrived <= {setup_arrived[0], tx_job_valid && tx_job_ready};
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(take_job && |setup_arrived));
+  // No job loads before its rows' starts are worked out.
+  assert property (@(posedge clk) disable iff (!rst_n) !(take_job && (first_pair != 3'(PAIRS)
+                                                                       || second_pair != 3'(PAIRS))));
 
   // A job's first run finds its padding queued.
   assert property (@(posedge clk) disable iff (!rst_n) !(extract && head_first && !pad_valid));
