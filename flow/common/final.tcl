@@ -18,6 +18,7 @@ read_flow_constraints $design 1
 report_corner_figures final
 report_clock_figures final
 report_port_skew clk
+report_clock_slew slow
 report_limit_figures final
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 1 > $build/final_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $build/final_hold.rpt

@@ -27,6 +27,20 @@ proc report_clock_figures {stage} {
   }
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 60 ps at the typical corner. The flow loads only the
+# slow and fast corners, so it prints the slowest edges at the slow one.
+proc report_clock_slew {corner} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text { report_slews -scenes $corner $pin }
+    if {![regexp {\^ [0-9.]+:([0-9.]+)} $text -> late]} { error "clock slew: no rising slew at [get_full_name $pin]" }
+    lappend slews [list $late [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  puts "clock pin slew $corner: [llength $slews] pins, worst [join [lrange $slews 0 2] {, }] ps"
+}
+
 # LIMITS
 proc report_limit_figures {stage} {
   puts "$stage limits:"

@@ -16,7 +16,8 @@ detailed_placement
 # CLOCK TREE
 # The macros' clock pins stay on the clock net, and the tree builder balances them with the
 # registers (run slice-cts-1).
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean arrival, so the constraints are read again.
@@ -45,6 +46,7 @@ report_corner_figures cts
 report_clock_figures cts
 report_macro_clocks $macro_masters $clock_pin
 report_port_skew clk
+report_clock_slew slow
 report_limit_figures cts
 report_buffer_tree scan_en
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 1 > $build/cts_setup.rpt

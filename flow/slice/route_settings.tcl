@@ -8,6 +8,10 @@ set flow_corners {slow fast}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
+# Leaf clusters are held to 45 um, so that none reaches across a macro. One that did left two
+# flops 40 um from their leaf buffer, at 61 ps of clock slew at TT, over sign-off's 60 ps
+# (run slice-route-2).
+set clock_cluster_diameter 45
 set clock_pin clk
 
 # REPAIR
