@@ -312,6 +312,18 @@ module harq_tb;
     reset_at_last_edge <= !rst_n;
   end
 
+  // The interface note has these outputs low as soon as rst_n is low, before any clk edge,
+  // so they are also sampled a tenth of a cycle after rst_n falls.
+  always @(negedge rst_n) begin
+    #(period_ns * 0.1);
+    if (judge && !rst_n &&
+        {dm_tready, enc_tready, desc_ready, dec_tvalid, mod_tvalid, spill_valid, spill_up, fill_credit,
+         fill_up} !== 9'b0)
+      fail($sformatf("core reset: dm_tready %b enc_tready %b desc_ready %b dec_tvalid %b mod_tvalid %b spill_valid %b spill_up %b fill_credit %b fill_up %b before the first edge",
+                     dm_tready, enc_tready, desc_ready, dec_tvalid, mod_tvalid, spill_valid, spill_up,
+                     fill_credit, fill_up));
+  end
+
   // RESETS
   task automatic core_reset_assert();
     @(posedge clk);
@@ -1254,6 +1266,24 @@ module harq_tb;
     b_combine(15, 1024);
     b_spill(15);
     wait_until_done(8000, "link: FILL held back behind a SPILL");
+
+    // FILLs two at a time, so that the descriptor unit's queue of fill jobs holds two. A
+    // single FILL between the pairs moves the older of a pair to every place of the queue.
+    $display("NOTE link: FILLs two at a time at cycle %0d", cycle);
+    b_open(16, 1'b0, 30, 640);
+    b_open(17, 1'b0, 31, 640);
+    for (int round = 0; round < 9; round++) begin
+      u_fill.stop_at = u_fill.count;
+      b_fill(16, 100 + 50 * round, header);
+      if (round != 4) b_fill(17, 600 - 50 * round, header);
+      wait_cycles(100);
+      u_fill.stop_at = 4096;
+      wait_until_done(3000, "link: FILLs two at a time");
+    end
+    b_combine(16, 64);
+    b_spill(16);
+    b_spill(17);
+    wait_until_done(3000, "link: codeblocks after the FILLs two at a time");
     check_end("link: bench-built cuts");
   endtask
 
