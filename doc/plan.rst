@@ -314,15 +314,15 @@ Buffers and queues
      - derivation
      - enough?
    * - rate matcher read pool
-     - 20 words
+     - 22 words
      - At one read a cycle the pool holds one entry for every cycle of the loop, which is
        the round trip and 3 cycles of the rate matcher's own (request register, response
-       write, extraction). The farthest slice answers in 12 cycles. Cursors aligned on one
-       bank at Qm 10 (finding R2) reach it one a cycle, and a bank reads at most 4 cycles
-       in 5, so the last of 10 reads waits 2 more. A combine that takes the bank first
-       holds it for 3 more, which makes 17 and 20 entries. The unit bench's slice model
-       with every slice combining at the full rate peaks at 18 entries (round trip 16),
-       and the top bench's runs at 14 to 17.
+       write, extraction). The farthest slice answers in 14 cycles, with three band stages
+       each way. Cursors aligned on one bank at Qm 10 (finding R2) reach it one a cycle,
+       and a bank reads at most 4 cycles in 5, so the last of 10 reads waits 2 more. A
+       combine that takes the bank first holds it for 3 more, which makes 19 and 22
+       entries. The unit bench's slice model with every slice combining at the full rate
+       peaks at 20 entries (round trip 18), and the top bench's runs at 16 to 19.
      - yes
    * - delivery reorder rings
      - 8 words a slice

@@ -31,7 +31,7 @@ module harq_tx_match
 
   localparam int ROW_COUNT = MAX_ROWS;
   localparam int ROW_INDEX_W = $clog2(ROW_COUNT);
-  localparam int POOL_ENTRIES = 20;       // one read a cycle over a 17-cycle round trip and 3 own cycles
+  localparam int POOL_ENTRIES = 22;       // one read a cycle over a 19-cycle round trip and 3 own cycles
   localparam int POOL_INDEX_W = $clog2(POOL_ENTRIES);
   localparam int TOKENS = 3;              // beats between the fire decision and the modulator
   localparam int BEATS_W = E_W - 7 + 1;

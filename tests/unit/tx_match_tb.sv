@@ -27,7 +27,7 @@ module tx_match_tb;
   harq_tx_match dut (.*);
 
   // SETTINGS
-  int max_latency = 16;                   // a round trip of 17 at the rate matcher
+  int max_latency = 18;                   // a round trip of 19 at the rate matcher
   bit fixed_latency;
   bit random_tr_ready;
   bit random_mod_ready;
@@ -69,8 +69,13 @@ module tx_match_tb;
   int latency_peak;
   int taken_at [SLICES][2**TAG_W];
 
-  function automatic int stages(int s);
-    return s == 0 ? 2 : 1;
+  // Band stages of the top's slice ports, slices 0 to 3 from the west
+  function automatic int request_stages(int s);
+    return s == 0 ? 3 : s == 1 ? 2 : 1;
+  endfunction
+
+  function automatic int return_stages(int s);
+    return 3 - s;
   endfunction
 
   always @(posedge clk) begin
@@ -89,7 +94,7 @@ module tx_match_tb;
         taken_at[s][tr_tag[s]] = cycle;
         reads++;
         if (slice_model) begin
-          pending[s].push_back('{permit_at: cycle + stages(s) + 4, queued_at: cycle + stages(s) + 2,
+          pending[s].push_back('{permit_at: cycle + request_stages(s) + 4, queued_at: cycle + request_stages(s) + 2,
                                  credit_back: 0, tag: tr_tag[s], addr: tr_addr[s]});
           credits[s]--;
         end else begin
@@ -106,7 +111,7 @@ module tx_match_tb;
           automatic int bank = int'(pending[s][i].addr[BANK_W-1:0]);
           if (pending[s][i].credit_back == 0 && cycle >= pending[s][i].queued_at && waiting[bank] < 4) begin
             pending[s][i].credit_back = 1;
-            credit_due[s].push_back(cycle + stages(s));
+            credit_due[s].push_back(cycle + return_stages(s));
           end
           if (cycle >= pending[s][i].queued_at)
             waiting[bank]++;
@@ -132,8 +137,8 @@ module tx_match_tb;
         end
         if (granted >= 0) begin
           if (pending[s][granted].credit_back == 0)
-            credit_due[s].push_back(cycle + stages(s));
-          due[s].push_back(cycle + 3 + stages(s));
+            credit_due[s].push_back(cycle + return_stages(s));
+          due[s].push_back(cycle + 3 + return_stages(s));
           due_tag[s].push_back(pending[s][granted].tag);
           due_addr[s].push_back(pending[s][granted].addr);
           pending[s].delete(granted);
