@@ -78,7 +78,7 @@ Every channel between units is valid/ready unless it is called a pulse. Widths a
 Descriptor unit (``harq_desc``)
   Takes descriptors, checks them (*Burlap-HARQ interface*, Codeblock parameters), reads and
   writes the context table, computes k0, the filler range, the Qm row starts and the
-  delivery length, and starts the engines. It keeps a table of eight unfinished
+  delivery length, and starts the engines. It keeps a table of twelve unfinished
   descriptors. Each entry holds op, codeblock, row range and a running flag, and a
   descriptor starts only when no earlier entry blocks it under the rules of the interface
   note (Order and hazards). ``desc_ready`` is low while the table is full and while the
@@ -368,9 +368,14 @@ Buffers and queues
        spill's share of the read ports allows (below).
      - yes
    * - descriptor table
-     - 8
-     - Up to 4 ``COMBINE`` (one a combine slot), 3 ``TRANSMIT`` (running, in the rate
-       matcher's setup register, in the job register) and one other.
+     - 12
+     - Up to 4 ``COMBINE`` (one a combine slot), 4 ``TRANSMIT`` (sending, reading, in the
+       rate matcher's setup register and in the job register), a receive ``OPEN`` clearing
+       and a transmit ``OPEN`` writing, and 2 held on a hazard, such as a ``RELEASE`` behind
+       its codeblock's ``TRANSMIT`` and an ``OPEN`` behind the same rows. With 8 entries the
+       bench's workload run (RTL of commit d9d9394) held 3 ``TRANSMIT``, 2 ``COMBINE``, a
+       clearing ``OPEN`` and such a pair, and the next ``COMBINE`` waited at the port, so
+       the demapper stream stood for 31 cycles.
      - yes
    * - combine slots
      - 4

@@ -50,8 +50,8 @@ module harq_desc
   output logic done_count_inc
 );
 
-  localparam int ENTRIES = 8;
-  localparam int INDEX_W = 3;
+  localparam int ENTRIES = 12;                  // 4 COMBINE, 4 TRANSMIT, 2 OPEN, 2 held on a hazard
+  localparam int INDEX_W = $clog2(ENTRIES);
 
   // Context entry, low word: {8'b0, rows, F, BG, Zc, Ncb, base, dir}
   // Context entry, high word: {46'b0, delivery length, state}
@@ -194,11 +194,10 @@ module harq_desc
   logic [ENTRIES-1:0] entry_bad;
   logic [ENTRIES-1:0] entry_latest;             // youngest valid OPEN of its codeblock
   logic [ENTRIES-1:0][3:0] entry_op;
-  logic [ENTRIES-1:0][2:0] entry_kind;
   logic [ENTRIES-1:0][7:0] entry_cb;
   logic [ENTRIES-1:0][7:0] entry_first;
   logic [ENTRIES-1:0][7:0] entry_rows;
-  logic [ENTRIES-1:0][55:0] entry_payload;      // OPEN: context low word; else descriptor [67:12]
+  logic [ENTRIES-1:0][39:0] entry_payload;      // OPEN: F, BG, Zc, Ncb and dir; else RV, E and Qm
   logic [ENTRIES-1:0][ENTRIES-1:0] entry_depend;
   logic [ENTRIES-1:0][ENTRIES-1:0] entry_order;
 
@@ -392,22 +391,24 @@ module harq_desc
         free_index = INDEX_W'(j);
   end
 
+  function automatic logic [2:0] kind_of(input logic [3:0] op, input logic dir);
+    kind_of = KIND_OTHER;
+    if (op == OP_COMBINE)
+      kind_of = KIND_COMBINE;
+    else if (op == OP_TRANSMIT)
+      kind_of = KIND_TRANSMIT;
+    else if (op == OP_OPEN && dir)
+      kind_of = KIND_TX_OPEN;
+    else if (op == OP_SPILL)
+      kind_of = KIND_SPILL;
+    else if (op == OP_FILL)
+      kind_of = KIND_FILL;
+  endfunction
+
   logic [2:0] insert_kind;
   logic insert_holds;                           // waits for every earlier user of its rows
 
-  always_comb begin
-    insert_kind = KIND_OTHER;
-    if (desc_op == OP_COMBINE)
-      insert_kind = KIND_COMBINE;
-    else if (desc_op == OP_TRANSMIT)
-      insert_kind = KIND_TRANSMIT;
-    else if (desc_op == OP_OPEN && desc_dir)
-      insert_kind = KIND_TX_OPEN;
-    else if (desc_op == OP_SPILL)
-      insert_kind = KIND_SPILL;
-    else if (desc_op == OP_FILL)
-      insert_kind = KIND_FILL;
-  end
+  assign insert_kind = kind_of(desc_op, desc_dir);
 
   assign insert_holds = (desc_op == OP_OPEN && !insert_bad) || desc_op == OP_FILL;
 
@@ -427,14 +428,14 @@ module harq_desc
                            || (insert_holds && insert_rows != '0 && entry_rows[j] != '0
                                && 9'(entry_first[j]) + 9'(entry_rows[j]) > 9'(insert_first)
                                && 9'(insert_first) + 9'(insert_rows) > 9'(entry_first[j])));
-      insert_order[j] = entry_valid[j] && insert_kind != KIND_OTHER && entry_kind[j] == insert_kind;
+      insert_order[j] = entry_valid[j] && insert_kind != KIND_OTHER
+                      && kind_of(entry_op[j], entry_payload[j][0]) == insert_kind;
     end
 
   always_ff @(posedge clk)
     for (int j = 0; j < ENTRIES; j++) begin
       if (allocate[j]) begin
         entry_op[j] <= desc_op;
-        entry_kind[j] <= insert_kind;
         entry_cb[j] <= insert_cb;
         entry_bad[j] <= insert_bad;
         entry_first[j] <= insert_first;
@@ -442,9 +443,9 @@ module harq_desc
         entry_depend[j] <= insert_depend;
         entry_order[j] <= insert_order;
         if (desc_op == OP_OPEN)
-          entry_payload[j] <= {insert_rows, desc_f, desc_bg, desc_zc, desc_ncb, desc_base, desc_dir};
+          entry_payload[j] <= {desc_f, desc_bg, desc_zc, desc_ncb, desc_dir};
         else
-          entry_payload[j] <= desc[67:12];
+          entry_payload[j] <= 40'(desc[35:12]);
       end
       // A new entry is younger than every other, so nobody waits for it.
       for (int i = 0; i < ENTRIES; i++)
@@ -527,8 +528,8 @@ module harq_desc
     pick = '0;
     pick_any = 1'b0;
     for (int k = ENTRIES - 1; k >= 0; k--)
-      if (ready[INDEX_W'(32'(turn) + k)]) begin
-        pick = INDEX_W'(32'(turn) + k);
+      if (ready[(32'(turn) + k) % ENTRIES]) begin
+        pick = INDEX_W'((32'(turn) + k) % ENTRIES);
         pick_any = 1'b1;
       end
   end
@@ -555,7 +556,7 @@ module harq_desc
     if (!rst_n)
       turn <= '0;
     else if (start != '0)
-      turn <= pick + 1'b1;
+      turn <= 32'(pick) == ENTRIES - 1 ? '0 : pick + 1'b1;
 
   // ==========================================================================================
   // FETCH AND EVALUATION
@@ -612,7 +613,9 @@ module harq_desc
   logic [3:0] pick_op;
   logic [7:0] pick_cb;
   logic pick_bad;
-  logic [55:0] pick_payload;
+  logic [7:0] pick_first;
+  logic [7:0] pick_rows;
+  logic [39:0] pick_payload;
   logic pick_open;
 
   // Both load in every idle cycle, which keeps the pick off their enables.
@@ -626,12 +629,16 @@ module harq_desc
     pick_op = '0;
     pick_cb = '0;
     pick_bad = 1'b0;
+    pick_first = '0;
+    pick_rows = '0;
     pick_payload = '0;
     for (int j = 0; j < ENTRIES; j++) begin
       pick_op = pick_op | (entry_op[j] & {4{fetch_pick[j]}});
       pick_cb = pick_cb | (entry_cb[j] & {8{fetch_pick[j]}});
       pick_bad = pick_bad | (entry_bad[j] & fetch_pick[j]);
-      pick_payload = pick_payload | (entry_payload[j] & {56{fetch_pick[j]}});
+      pick_first = pick_first | (entry_first[j] & {8{fetch_pick[j]}});
+      pick_rows = pick_rows | (entry_rows[j] & {8{fetch_pick[j]}});
+      pick_payload = pick_payload | (entry_payload[j] & {40{fetch_pick[j]}});
     end
   end
 
@@ -679,7 +686,7 @@ module harq_desc
 
   always_ff @(posedge clk) begin
     if (fetch_state == FETCH_LOAD && pick_open) begin
-      fetch_low <= {8'b0, pick_payload};
+      fetch_low <= {8'b0, pick_rows, pick_payload[39:1], pick_first, pick_payload[0]};
       fetch_state_code <= CTX_FREE;
       fetch_len <= '0;
     end else if (fetch_state == FETCH_DATA) begin
@@ -1104,7 +1111,7 @@ module harq_desc
   assign spill_end = link_done && !link_done_fill;
   assign fill_end = link_done && link_done_fill;
 
-  harq_desc_order u_skip_order (
+  harq_desc_order #(.PLACES(ENTRIES)) u_skip_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(fetch_to_rx || (calc_job_rx && calc_bad)),
@@ -1113,7 +1120,7 @@ module harq_desc
     .head(skip_head)
   );
 
-  harq_desc_order u_txw_order (
+  harq_desc_order #(.PLACES(ENTRIES)) u_txw_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(fetch_to_txw),
@@ -1122,7 +1129,7 @@ module harq_desc
     .head(txw_head)
   );
 
-  harq_desc_order u_tx_order (
+  harq_desc_order #(.PLACES(ENTRIES)) u_tx_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(load_tx),
@@ -1131,7 +1138,7 @@ module harq_desc
     .head(tx_head)
   );
 
-  harq_desc_order u_spill_order (
+  harq_desc_order #(.PLACES(ENTRIES)) u_spill_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(fetch_to_link && fetch_op == OP_SPILL),
@@ -1140,7 +1147,7 @@ module harq_desc
     .head(spill_head)
   );
 
-  harq_desc_order u_fill_order (
+  harq_desc_order #(.PLACES(ENTRIES)) u_fill_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(fetch_to_link && fetch_op == OP_FILL),
@@ -1226,7 +1233,7 @@ module harq_desc
 
   logic [SOURCES-1:0] done_source;
   logic [SOURCES-1:0] done_source_q;
-  logic [3:0] done_pending;
+  logic [4:0] done_pending;
   logic [3:0] done_new;
 
   assign done_source = {insert_drop, fetch_finish, deliver_done, rx_skip, txw_done, tx_done, spill_end,
@@ -1245,7 +1252,7 @@ module harq_desc
       done_count_inc <= 1'b0;
     end else begin
       done_source_q <= done_source;
-      done_pending <= done_pending + done_new - 4'(done_pending != '0);
+      done_pending <= done_pending + 5'(done_new) - 5'(done_pending != '0);
       done_count_inc <= done_pending != '0;
     end
 
@@ -1288,6 +1295,7 @@ module harq_desc
       assert (clear_done == '0 || clear_busy);
       assert (!fill_end || !fill_write_pending);
       assert ($countones(done_source) == $countones(finish) + 32'(insert_drop));
+      assert (6'(done_pending) + 6'(done_new) - 6'(done_pending != '0) < 6'd32);
     end
 
 endmodule

@@ -1,24 +1,31 @@
 // Table indices of the jobs handed to one engine, oldest first.
-module harq_desc_order (
+module harq_desc_order #(
+  parameter int PLACES = 8,                     // one for each table entry
+  parameter int INDEX_W = $clog2(PLACES)
+) (
   input logic clk,
   input logic rst_n,
   input logic push,
-  input logic [2:0] push_index,
+  input logic [INDEX_W-1:0] push_index,
   input logic pop,
-  output logic [2:0] head
+  output logic [INDEX_W-1:0] head
 );
 
-  logic [7:0][2:0] index;
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
+  logic [PLACES-1:0][INDEX_W-1:0] index;
+  logic [INDEX_W-1:0] write_pointer;
+  logic [INDEX_W-1:0] read_pointer;
+  logic write_lap;                              // pointers' wrap counts, modulo 2
+  logic read_lap;
   logic empty;
+  logic full;
 
-  assign head = index[read_pointer[2:0]];
-  assign empty = write_pointer == read_pointer;
+  assign head = index[read_pointer];
+  assign empty = write_pointer == read_pointer && write_lap == read_lap;
+  assign full = write_pointer == read_pointer && write_lap != read_lap;
 
-  for (genvar k = 0; k < 8; k++) begin : g_entry
+  for (genvar k = 0; k < PLACES; k++) begin : g_entry
     always_ff @(posedge clk)
-      if (push && write_pointer[2:0] == 3'(k))
+      if (push && write_pointer == INDEX_W'(k))
         index[k] <= push_index;
   end
 
@@ -26,16 +33,26 @@ module harq_desc_order (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      write_lap <= 1'b0;
+      read_lap <= 1'b0;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
-      if (pop)
-        read_pointer <= read_pointer + 1'b1;
+      if (push) begin
+        write_pointer <= 32'(write_pointer) == PLACES - 1 ? '0 : write_pointer + 1'b1;
+        if (32'(write_pointer) == PLACES - 1)
+          write_lap <= !write_lap;
+      end
+      if (pop) begin
+        read_pointer <= 32'(read_pointer) == PLACES - 1 ? '0 : read_pointer + 1'b1;
+        if (32'(read_pointer) == PLACES - 1)
+          read_lap <= !read_lap;
+      end
     end
 
-  // A done pulse with no job of its engine outstanding
+  // A done pulse with no job of its engine outstanding, or a job more than the table holds
   always_ff @(posedge clk)
-    if (rst_n)
+    if (rst_n) begin
       assert (!pop || !empty);
+      assert (!push || pop || !full);
+    end
 
 endmodule

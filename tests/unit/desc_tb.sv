@@ -463,6 +463,41 @@ module desc_tb;
     wait_idle();
   endtask
 
+  // COMBINEs keep flowing while eight descriptors are held: three slow TRANSMITs, a second
+  // TRANSMIT of one of them, the RELEASE of another, an OPEN on its rows and two SPILLs.
+  task automatic run_held_table();
+    int start_cycle;
+    int rx_before;
+    send(open_desc(8'd80, 1'b1, 8'd150, 4224, 64, 1'b0, 300));
+    send(open_desc(8'd81, 1'b1, 8'd160, 4224, 64, 1'b0, 300));
+    send(open_desc(8'd82, 1'b1, 8'd170, 4224, 64, 1'b0, 300));
+    send(open_desc(8'd83, 1'b0, 8'd180, 4224, 64, 1'b0, 300));
+    send(open_desc(8'd84, 1'b0, 8'd190, 4224, 64, 1'b0, 300));
+    wait_idle();
+    start_cycle = cycle;
+    rx_before = rx_log.size();
+    tx_latency = 400;
+    send(rate_desc(OP_TRANSMIT, 8'd80, 0, 4000, 4));
+    send(rate_desc(OP_TRANSMIT, 8'd81, 0, 4000, 4));
+    send(rate_desc(OP_TRANSMIT, 8'd82, 0, 4000, 4));
+    send(rate_desc(OP_TRANSMIT, 8'd81, 1, 4000, 4));
+    send(plain_desc(OP_RELEASE, 8'd80));
+    send(open_desc(8'd85, 1'b1, 8'd150, 4224, 64, 1'b0, 300));
+    send(plain_desc(OP_SPILL, 8'd81));
+    send(plain_desc(OP_SPILL, 8'd82));
+    for (int n = 0; n < 6; n++)
+      send(rate_desc(OP_COMBINE, n % 2 == 0 ? 8'd83 : 8'd84, 0, 1000, 2));
+    wait_idle();
+    tx_latency = 0;
+    check(rx_log.size() == rx_before + 6, "held table: COMBINEs missing");
+    check(rx_log.size() == rx_before + 6 && rx_log[rx_before + 5].cycle < tx_end_cycle[80],
+          "held table: the COMBINEs waited for the first TRANSMIT to end");
+    check(find(link_log, 8'd81, start_cycle) > tx_end_cycle[81], "held table: SPILL 81 started before both TRANSMITs ended");
+    for (int cb = 81; cb <= 85; cb++)
+      send(plain_desc(OP_RELEASE, 8'(cb)));
+    wait_idle();
+  endtask
+
   // A cut FILL leaves the codeblock invalid: its COMBINE becomes a discard job.
   task automatic run_cut_fill();
     int first_job;
@@ -582,6 +617,7 @@ module desc_tb;
     run_release_reopen();
     run_open_passes();
     run_link_order();
+    run_held_table();
     run_cut_fill();
     run_rejects();
     run_random(300);
