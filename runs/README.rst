@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something has a record beside this table. Stage is the last stage
 that the run reached. Slack is at the slow corner, in ps, as the stage's own timer reports
-it (placement figures use estimated wires, so they are estimates). Area is the cell area
-after the stage, macros excluded. A dash means the stage does not measure the figure.
+it (placement figures use estimated wires, so they are estimates), and hold from the clock
+tree on is the worse of the slow and fast corners. Overflow after routing counts the gcell
+edges over the global route's reduced capacity. Area is the cell area after the stage,
+macros excluded. A dash means the stage does not measure the figure.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,30 @@ after the stage, macros excluded. A dash means the stage does not measure the fi
      - -
      - -
      - -
+   * - slice-cts-1
+     - clock tree
+     - +0.3
+     - 0.0
+     - +9.7
+     - -
+     - -
+     - 10,146
+   * - slice-route-1
+     - final
+     - +7.0
+     - 0.0
+     - +1.6
+     - 1,418
+     - 0
+     - 10,672
+   * - slice-route-2
+     - final
+     - +24.5
+     - 0.0
+     - +11.0
+     - 14
+     - 0
+     - 10,975
    * - slice-gate-1
      - scan shift and X check
      - -
