@@ -62,8 +62,8 @@ SLICE_CTS_KEY := $(call stage_key,flow/slice/cts.tcl $(SLICE_LATE),$(SLICE_PLACE
 SLICE_GRT_KEY := $(call stage_key,flow/slice/grt.tcl $(SLICE_LATE),$(SLICE_CTS_KEY) $(PNR_TOOL))
 SLICE_ROUTE_KEY := $(call stage_key,flow/slice/route.tcl $(SLICE_LATE),$(SLICE_GRT_KEY) $(PNR_TOOL))
 SLICE_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(SLICE_LATE),$(SLICE_ROUTE_KEY) $(PNR_TOOL))
-# The abstract comes from the placed database, or from the routed one with SLICE_ABSTRACT_SOURCE=final.
-SLICE_ABSTRACT_SOURCE ?= place
+# The abstract comes from the routed database, or from the placed one with SLICE_ABSTRACT_SOURCE=place.
+SLICE_ABSTRACT_SOURCE ?= final
 SLICE_ABSTRACT_SOURCE_KEY = $(if $(filter final,$(SLICE_ABSTRACT_SOURCE)),$(SLICE_FINAL_KEY),$(SLICE_PLACE_KEY))
 SLICE_ABSTRACT_KEY := $(call stage_key,flow/common/abstract.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_ABSTRACT_SOURCE_KEY) $(PNR_TOOL))
 
@@ -148,12 +148,14 @@ equiv_env = EQUIV_TOP=$(1) EQUIV_DIR=$(BUILD)/$(2)/equiv EQUIV_NETLIST=$(BUILD)/
   EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVED_PORTS=scan_out EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S)
 
 .PHONY: slice-equiv
-slice-equiv: slice-place
+# The last netlist of the slice's flow, the routed one, is proved against the RTL.
+SLICE_EQUIV_STAGE ?= final
+slice-equiv: slice-$(SLICE_EQUIV_STAGE)
 	@echo "equiv_netlist: harq_slice"
-	@FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=place FLOW_NETLIST=$(SLICE)/place_equiv.v \
+	@FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=$(SLICE_EQUIV_STAGE) FLOW_NETLIST=$(SLICE)/$(SLICE_EQUIV_STAGE)_equiv.v \
 	  $(PNR) flow/common/equiv_netlist.tcl > $(SLICE)/equiv_netlist.log 2>&1 || (tail -20 $(SLICE)/equiv_netlist.log; exit 1)
 	@echo "equivalence: harq_slice"
-	@$(call equiv_env,harq_slice,slice,place,$(SLICE_RTL),fakeram_256x128,clk,,stages) $(EQUIV) > $(SLICE)/equiv.log 2>&1 || \
+	@$(call equiv_env,harq_slice,slice,$(SLICE_EQUIV_STAGE),$(SLICE_RTL),fakeram_256x128,clk,,stages) $(EQUIV) > $(SLICE)/equiv.log 2>&1 || \
 	  (tail -30 $(SLICE)/equiv.log; exit 1)
 	@tail -2 $(SLICE)/equiv.log
 
@@ -226,6 +228,20 @@ slice-check-floorplan: slice-place
 top-check-floorplan: top-place
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/place.def --settings flow/top/settings.tcl \
 	  --lef $(SLICE)/harq_slice.lef
+
+# SLACK CHECK
+# The routed slice's corner figures, as its final stage prints them after extraction.
+.PHONY: slice-check-slack check-slack-case
+slice-check-slack: slice-final
+	python3 scripts/check_slack.py $(SLICE)/final.log --stage final
+
+# The check must catch a negative hold slack at the fast corner.
+check-slack-case:
+	@if python3 scripts/check_slack.py tests/cases/flow/final_negative_hold.log --stage final > $(BUILD)/check_slack_case.log; then \
+	  echo "check-slack-case: the negative slack was not caught"; exit 1; fi
+	@grep -q "^FAIL fast hold: -3.2 ps" $(BUILD)/check_slack_case.log || \
+	  (cat $(BUILD)/check_slack_case.log; echo "check-slack-case: failed for another reason"; exit 1)
+	@echo "check-slack-case: the negative slack is caught"
 
 # The check must catch a south row whose first macro was left in R0, with its pins against the slice edge.
 check-floorplan-case:

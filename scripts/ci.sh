@@ -46,17 +46,20 @@ function_checks() {
 }
 
 # FLOW AT FULL SIZE
-# The slice first, then the top on the slice's abstract.
+# The slice first, to its routed database, then the top on the slice's routed abstract.
 flow_checks() {
   step flow_slice make slice-place
   step floorplan_slice make slice-check-floorplan
   step floorplan_check_case make check-floorplan-case
   step early_slice make signoff-early LEVEL=harq_slice
-  step equiv_slice make slice-equiv
   step scan_shift_slice make slice-scan-shift
   step scan_shift_case_slice make slice-scan-shift-case
   step xcheck_slice make slice-xcheck
   step xcheck_case_slice make slice-xcheck-case
+  step route_slice make slice-final
+  step slack_slice make slice-check-slack
+  step slack_check_case make check-slack-case
+  step equiv_slice make slice-equiv
   step flow_top make top-place
   step equiv_top make top-equiv
   step floorplan_top make top-check-floorplan
