@@ -103,13 +103,12 @@ module harq_desc
   logic grant_insert_read;
 
   logic [7:0] fill_write_cb;
-  context_high_t fill_write_high;
+  logic fill_write_ok;                          // open, else invalid
+  logic [LEN_W-1:0] fill_write_len;
   logic [7:0] calc_write_cb;
-  context_high_t calc_write_high;
+  logic [LEN_W-1:0] calc_write_len;
   logic [7:0] fetch_cb;
   logic [7:0] fetch_read_cb;                    // the picked entry's, or the fetched one's
-  context_low_t fetch_write_low;
-  context_high_t fetch_write_high;
   logic fetch_write_both;
   logic [7:0] insert_cb;
 
@@ -126,7 +125,9 @@ module harq_desc
   logic port_write_low;
   logic port_write_high;
   logic [7:0] port_addr;
-  logic [127:0] port_data;
+  logic [55:0] port_low;                        // context low word below its spare bits
+  logic [LEN_W-1:0] port_len;
+  logic [1:0] port_state;
   logic [127:0] context_data;
 
   always_ff @(posedge clk)
@@ -154,14 +155,20 @@ module harq_desc
     else
       port_addr <= insert_cb;
 
-    if (init_busy)
-      port_data <= '0;
-    else if (grant_fill)
-      port_data <= {fill_write_high, 64'b0};
-    else if (grant_calc)
-      port_data <= {calc_write_high, 64'b0};
-    else
-      port_data <= {fetch_write_high, fetch_write_low};
+    if (init_busy) begin
+      port_len <= '0;
+      port_state <= CTX_FREE;
+    end else if (grant_fill) begin
+      port_len <= fill_write_len;
+      port_state <= fill_write_ok ? CTX_OPEN : CTX_INVALID;
+    end else if (grant_calc) begin
+      port_len <= calc_write_len;
+      port_state <= CTX_OPEN;
+    end else begin
+      port_low <= fetch_low[55:0];
+      port_len <= '0;
+      port_state <= fetch_op == OP_OPEN ? CTX_OPEN : CTX_FREE;
+    end
   end
 
   harq_context u_context (
@@ -170,7 +177,7 @@ module harq_desc
     .write_low(port_write_low),
     .write_high(port_write_high),
     .addr(port_addr),
-    .write_data(port_data),
+    .write_data({46'b0, port_len, port_state, 8'b0, port_low}),
     .read_data(context_data)
   );
 
@@ -712,13 +719,6 @@ module harq_desc
 
   // WRITE OF AN OPEN OR A RELEASE
   assign fetch_write_both = fetch_op == OP_OPEN;
-  assign fetch_write_low = fetch_low;
-
-  always_comb begin
-    fetch_write_high = '0;
-    if (fetch_op == OP_OPEN)
-      fetch_write_high.state = CTX_OPEN;
-  end
 
   // ACTIONS
   logic fetch_finish;                           // the fetched entry ends now
@@ -920,9 +920,7 @@ module harq_desc
   always_ff @(posedge clk)
     if (calc_job_rx) begin
       calc_write_cb <= calc_cb;
-      calc_write_high <= '0;
-      calc_write_high.state <= CTX_OPEN;
-      calc_write_high.deliver_len <= calc_len;
+      calc_write_len <= calc_len;
     end
 
   always_ff @(posedge clk)
@@ -1194,9 +1192,8 @@ module harq_desc
     if (fill_end) begin
       fill_write_index <= fill_head;
       fill_write_cb <= entry_cb[fill_head];
-      fill_write_high <= '0;
-      fill_write_high.state <= link_fill_ok ? CTX_OPEN : CTX_INVALID;
-      fill_write_high.deliver_len <= link_fill_ok ? link_fill_len : '0;
+      fill_write_ok <= link_fill_ok;
+      fill_write_len <= link_fill_ok ? link_fill_len : '0;
     end
 
   // FINISHED ENTRIES
