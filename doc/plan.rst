@@ -91,12 +91,17 @@ Descriptor unit (``harq_desc``)
   ``fe`` are both L (no fillers in index space), and the delivery length counts values.
   A tx job gives positions.
 
-  One calculation unit (``harq_desc_calc``) serves every ``COMBINE`` and ``TRANSMIT``. By
-  its states it takes ``11 + Qm`` cycles when E/Qm is below L (21 at Qm 10). That is 6
-  for k0 and E/Qm, one for each row start, and four to normalise, find the origin, finish
-  and hand the job over. Each further step of reducing E/Qm modulo L adds a cycle. The context read before
-  it takes about 8 cycles and may overlap the previous calculation. The unit bench
-  ``desc_tb`` (commit 99611af) measures 29 to 37 cycles from acceptance to job. A
+  One calculation unit (``harq_desc_calc``) serves every ``COMBINE`` and ``TRANSMIT``. It is
+  pipelined so that every step starts from registers: the context fetch sums the k0
+  numerator c Ncb and the divisor n Zc two terms a cycle, E is shifted and checked as the
+  calculation takes it, and the row step forms both of its sums at once. By its states the
+  calculation takes ``11 + Qm`` cycles when E/Qm is below L (21 at Qm 10). That is 6 for
+  k0 and E/Qm, one each to normalise, reduce and find the origin, one for each row start,
+  and one each to finish and hand the job over. Each further step of reducing E/Qm modulo L
+  adds a cycle. The next descriptor is picked into a register a cycle before its context
+  read, which takes about 8 cycles and may overlap the previous calculation. The unit bench
+  ``desc_tb`` measures 29 to 37 cycles from acceptance to job, at commit 99611af and again
+  after the pipelining (commit ee4f742), whose unit synthesis closes at 523 ps. A
   ``COMBINE`` or ``TRANSMIT`` starts only when the one before it of its kind has left the
   calculation, so a stream of one kind runs without idle beats while each packet is at
   least about 30 beats long at Qm 10 (E of 1,920 for ``COMBINE``, 3,840 for
@@ -144,8 +149,8 @@ Rate dematcher (``harq_rx_dematch``)
   engine. The stream checks of the interface note (Errors) are made here.
 
   The demapper stream is accepted at one beat a cycle while rx jobs are waiting. Closed
-  words wait in one queue a row before a per-slice arbiter, which serves a full queue
-  first (Sizes and depths).
+  words wait in a queue of two entries a row before a per-slice arbiter, which serves a full
+  queue first (Sizes and depths).
 
 Delivery engine (``harq_rx_deliver``)
   Holds up to four delivery jobs (one a slot). A job starts when each slice's write-back
@@ -169,26 +174,40 @@ Rate matcher (``harq_tx_match``)
   and a shared pool of read buffers. Each beat takes 128/Qm bits from each row (rounded for
   Qm 6 and 10, the rows' share following the output index) and interleaves them: output bit
   n is the next bit of row ``n mod Qm``. Filler positions are skipped and the cursor wraps
-  at Ncb.
+  at Ncb. The pool holds 22 words (Sizes and depths). Each row keeps a store of 256 bits, a
+  ring of two words, so that a row can take its next word while its current one goes to
+  the beats.
 
 Spill and fill engine (``harq_link``)
   Runs the two credit links of the interface note (Spill and fill links). A spill reads
-  the codeblock's words over the ``rd_`` ports, two a beat, with tags into its own 16-word
-  reorder buffer. A fill takes beats into a 16-beat buffer, writes two words a beat over
-  the ``wr_`` ports with write slot 2 and finishes when ``done_wr`` has counted them.
+  the codeblock's words over the ``rd_`` ports, two a beat, with tags into its own reorder
+  buffer of 8 words. Each slice reads its own words with its own cursor, and each of its 2
+  entries is written by that slice alone. A fill takes beats into a buffer of 8 beats (the
+  largest ``FILL_DEPTH``), writes two words a beat over the ``wr_`` ports with write slot 2
+  and finishes when ``done_wr`` has counted them. Every link pin has a plain register in the
+  rows above the slices and a second one in the band, so beats, credits and up levels pass
+  the same two stages each way (commit a8f541c). The spill sender learns the memory's depth
+  from the run of credits after link-up (interface note, Spill and fill links).
 
 Slice port (``harq_slice_port``, one a slice)
   The band's registers and credit counters for one slice. It merges the units' channels
   into the slice's ports. ``cmb_`` comes from the dematcher and ``tr_`` from the rate
   matcher. ``rd_`` takes delivery reads (tag bit 5 = 0) ahead of spill reads (tag bit 5 =
-  1), and ``wr_`` takes clears, encoder writes and fill writes in that priority. It splits ``rsp0_`` by tag bit
-  5 and passes ``rsp1_`` and ``done_`` on. Each slice input port has 8 credits, shared out
-  among the units that feed it (Sizes and depths). The parameters ``WEST_STAGES``,
-  ``MIDDLE_STAGES`` and ``EAST_STAGES`` set the register stages of the receive, middle and
-  transmit channels between the units and the slice edge, so that no net runs more than
-  about 250 um between registers (Timing budget). For 16 cycles after a reset the port
-  keeps its request channels closed and drops what comes back, because the slice leaves
-  reset later than the band.
+  1), which wait in a queue of 2 entries while delivery reads take the port. ``wr_`` takes
+  encoder writes from the east and, from the middle, clears ahead of fill writes. The two
+  sides are taken only in cycles of opposite parity, chosen so that their requests reach
+  the write merge in different cycles, so the merge is a plain multiplexer with no queue.
+  The port splits ``rsp0_`` by tag bit 5 after the slice edge and passes ``rsp1_`` and
+  ``done_`` on. Each slice input port has 8 credits, shared out among the units that feed
+  it, and the credits that the slice returns on a merged port are handed to its units in
+  turn (Sizes and depths).
+
+  Each channel group (receive from the west, link and descriptor unit from the middle,
+  transmit from the east) has its own register stages towards the slice and back, set per
+  slice in ``harq_top`` so that no net runs more than about 250 um between registers
+  (Timing budget, Band register stages). A request chain ends in a register at the slice
+  edge. For 16 cycles after a reset the port keeps its request channels closed and drops
+  what comes back, because the slice leaves reset later than the band.
 
 APB (``harq_apb``)
   The APB completer in the ``pclk`` domain, the four-phase crossing and the core registers
@@ -274,8 +293,8 @@ with no waits:
 
    * - register
      - cycles
-   * - band stage towards the slice
-     - 1 or 2
+   * - band stages towards the slice, the edge register included
+     - 1 to 3
    * - slice port register
      - 1
    * - slice input queue
@@ -292,15 +311,43 @@ with no waits:
      - 1
    * - slice response register
      - 1
-   * - band stage back
-     - 1 or 2
+   * - band stages back
+     - 0 to 3
    * - total
-     - 10 or 12
+     - 9 to 14
 
-Slice 3 has two stages on the receive channels and slice 0 two on the transmit channels, so
-the farthest slice answers in 12 cycles. A read waits longer when it queues behind other
-reads at the same slice (one response of each kind a cycle) or behind a write-back, which
-always takes its bank.
+The stages of each channel group (Band register stages) give these unloaded round trips, in
+cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - slice
+     - receive (delivery reads)
+     - middle (spill reads)
+     - transmit (rate-matcher reads)
+   * - 0
+     - 9
+     - 12
+     - 14
+   * - 1
+     - 10
+     - 10
+     - 12
+   * - 2
+     - 12
+     - 10
+     - 10
+   * - 3
+     - 14
+     - 12
+     - 9
+
+The farthest slice therefore answers in 14 cycles on the receive and transmit channels,
+where it answered in 12 before the stages were set per channel (commit d391dfa). A read
+waits longer when it queues behind other reads at the same slice (one response of each kind
+a cycle) or behind a write-back, which always takes its bank.
 
 Buffers and queues
 ~~~~~~~~~~~~~~~~~~
@@ -327,17 +374,20 @@ Buffers and queues
    * - delivery reorder rings
      - 8 words a slice
      - Two words a cycle over four slices is one read every other cycle a slice. An entry
-       is held 1 + 10 + 1 cycles (request register, round trip, ring), 14 for slice 3, so
-       6 or 7 entries cover the unloaded loop and 8 leave 4 cycles of bank waits (2 for
-       slice 3).
-     - marginal
+       is held from its issue to the beat that takes its word, which is the request
+       register and the round trip, 10 to 15 cycles. A word for the ring's head goes
+       straight to the beat and a taken entry is reissued in the same cycle, so 8 entries
+       cover 16 cycles. That leaves slice 3 (round trip 14) one cycle of bank waits, and
+       none when a packet starts on the slices that ended the one before. With the round
+       trip of 12 before commit d391dfa the margin was 3 cycles.
+     - marginal for slice 3
    * - dematcher row queues
-     - 3 (rows 0, 1), 2 (rows 2 to 9)
+     - 2 a row
      - The average load is 2 requests a beat over four slices. When all Qm rows close a
-       word in one slice in one beat (E/Qm a multiple of 128 from index 0), the last row
-       served at Qm 10 waits 9 cycles and closes about 2 more words meanwhile, so it needs
-       3 entries.
-     - no
+       word in one slice in one beat (E/Qm a multiple of 128 from index 0), the rows are
+       served one a cycle. A queue's room counts the pop of its head in the same cycle, so
+       two entries a row carry that case (commit 6f2fa20).
+     - yes for the aligned case, but ``qm_all`` loses 8 cycles (below)
    * - bank combine queue
      - 3
      - An entry comes back 4 cycles after steering takes it. A bank does one combine every
@@ -358,15 +408,19 @@ Buffers and queues
      - One entry for each credit (below).
      - yes
    * - fill buffer
-     - 16 beats
-     - Equal to the largest ``FILL_DEPTH``, so every granted credit has a place. At one
-       beat a cycle 16 credits cover a loop of 16 cycles through the memory subsystem.
+     - 8 beats
+     - Equal to the largest ``FILL_DEPTH``, so every granted credit has a place. A place
+       is credited again k + 6 cycles after the memory saw the credit that it used, when
+       the memory answers in k cycles (interface note, Spill and fill links). Eight
+       credits allow 8/(k + 6) beats a cycle, which covers the 0.8 beats a cycle that the
+       slice ports give a fill (below) while k is at most 4.
      - yes
    * - spill reorder buffer
-     - 16 words
-     - 16 words over a loop of about 12 cycles allow 1.3 words a cycle, more than the
-       spill's share of the read ports allows (below).
-     - yes
+     - 8 words, 2 a slice
+     - An entry is held for the read's round trip on the middle channels, 10 to 12
+       cycles, so each slice gives about 0.17 words a cycle. A beat takes a word from two
+       slices, so the spill runs at about 0.33 beats a cycle (commit bbdec6c).
+     - no stated rate
    * - descriptor table
      - 12
      - Up to 4 ``COMBINE`` (one a combine slot), 4 ``TRANSMIT`` (sending, reading, in the
@@ -385,94 +439,111 @@ Buffers and queues
 
 The credits of each slice input port equal its queue's 8 entries. The loop of a credit runs
 from the unit's take through the band stages, the slice's port register and input queue,
-the credit register and the band stages back, which is 6 cycles with one stage each way and
-8 with two. A port that several units feed shares its credits out in fixed parts, so a
-request waiting at the merge always has a queue entry.
+the credit register and the band stages back, which is the channel's request and return
+stages and 4 cycles more, 5 to 10 cycles. A port that several units feed shares its credits
+out in fixed parts, so a request waiting at the merge always has a queue entry, and the
+credits that the slice returns go to the units in turn. A write side takes at most one
+request in two cycles and may wait a cycle for its parity, and with both write sides busy
+each runs on the longer of the two loops and one cycle more. The last column is the unit
+bench ``port_tb`` at full rate (seed 1, RTL of commit d391dfa), with every source valid,
+clears off and the slice handing on every cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 10 12 22 24
+   :widths: 12 14 8 12 14 18 22
 
    * - port
      - unit
      - credits
-     - loop (cycles)
+     - loop, slices 0 to 3 (cycles)
      - rate it allows (a cycle)
      - rate needed (a cycle)
+     - ``port_tb``, slices 0 to 3
    * - ``cmb_``
      - rate dematcher
      - 8
-     - 6 to 8
-     - 1
+     - 5, 6, 8, 10
+     - 1, 1, 1, 0.8
      - 0.5 average, 1 in bursts
+     - 1.0, 1.0, 1.0, 0.80
    * - ``tr_``
      - rate matcher
      - 8
-     - 6 to 8
-     - 1
+     - 10, 8, 6, 5
+     - 0.8, 1, 1, 1
      - 0.25 average, 1 in bursts
+     - 0.80, 1.0, 1.0, 1.0
    * - ``rd_``
      - delivery
      - 6
-     - 6 to 8
-     - 0.75 to 1
+     - 5, 6, 8, 10
+     - 0.6 to 1
      - 0.5
+     - 1.0, 1.0, 0.60, 0.54
    * - ``rd_``
      - spill
      - 2
-     - 7 (merge queue)
-     - 0.29
+     - 8, 6, 6, 8 and the merge queue
+     - what delivery leaves
      - 0.5 at one beat a cycle
-   * - ``wr_``
-     - clears
-     - 1
-     - 6
-     - 0.17
-     - one command an ``OPEN``
+     - 0, 0, 0.40, 0.31
    * - ``wr_``
      - encoder writes
      - 4
-     - 7 to 9
-     - 0.44 to 0.57
+     - 11, 9, 7, 9
+     - 0.36 to 0.5
      - 0.25
+     - 0.40, 0.50, 0.50, 0.50
    * - ``wr_``
-     - fill writes
-     - 3
-     - 7
-     - 0.43
-     - 0.5 at one beat a cycle
+     - clears and fill writes
+     - 4
+     - 11, 9, 7, 9
+     - 0.36 to 0.5
+     - 0.5 at one fill beat a cycle
+     - 0.40, 0.50, 0.50, 0.50 (fill writes)
 
 These shares leave the receive and transmit datapaths room at every slice, but not the
-link engine. A beat carries two words for two slices, so a full-rate fill needs half a write a cycle at
-each slice and gets 0.43, and the spill gets 0.29 reads a cycle a slice. The fill therefore
-runs at up to 0.86 beats a cycle and the spill at about 0.57. The specification states no
-link rate, so we keep these as limits (Known weaknesses).
+link engine. A beat carries two words for two slices, so a full-rate fill needs half a write
+a cycle at each slice. Slice 0 gives it 0.40 beside full-rate encoder writes, so the fill
+runs at up to 0.8 beats a cycle. The spill runs at about 0.33 beats a cycle, which its
+reorder buffer sets. The specification states no link rate, so we keep these as limits
+(Known weaknesses). The 8 credits of ``cmb_`` at slice 3 and of ``tr_`` at slice 0 no
+longer cover their loops of 10 cycles, so bursts to those slices run at 0.8 requests a cycle.
 
-Measured against these derivations (commit 99611af):
+Measured against these derivations:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 14 46
 
    * - run
+     - commit
      - result
-   * - unit bench ``tx_match_tb``, every read at 24 cycles, all cursors on one slice
-     - 128 bits a cycle at every Qm
-   * - unit bench ``tx_match_tb``, unaligned Qm 10, E 16,380
-     - 121.6 bits a cycle
    * - unit bench ``rx_dematch_tb``, case ``aligned``
-     - 1,584 beats in 1,748 cycles (58 LLRs a cycle), fails
+     - 6f2fa20
+     - 1,584 beats in 1,584 cycles
    * - unit bench ``rx_dematch_tb``, case ``qm_all``
-     - 1,234 beats in 1,247 cycles, 13 idle cycles over 18 packets back to back, fails
+     - 0616091
+     - 8 idle cycles over 18 packets back to back, at job ends where every row closes its
+       last words together
    * - unit bench ``rx_deliver_tb``, case ``deliver_rate`` (11-cycle reads)
-     - 864 beats in 869 cycles, fails on 5 idle cycles
+     - a6aa6c4
+     - 864 beats in 864 cycles. With 12-cycle reads it idles 4 cycles at packet starts
+       (commit 528cbeb). It was not run at 14 cycles.
+   * - unit bench ``tx_match_tb``, slice model with every slice combining at the full rate
+     - 3382fcb
+     - the read pool peaks at 20 of 22 entries (round trip 18)
    * - unit bench ``slice_tb``
+     - 99611af
      - 60 reads of one bank in 82 cycles (0.73 a cycle), 60 combines into one bank in
        125 cycles
    * - bench ``workload``
-     - 62.6 combined LLRs and 124.7 sent bits a cycle, below the specification's 64 and 128
+     - 56a281b
+     - 64.000 combined LLRs and 124.703 sent bits a cycle, against the specification's 64
+       and 128
    * - bench ``txqm``
-     - each ``TRANSMIT`` between 121.9 bits a cycle (the first at Qm 10) and 128
+     - 3382fcb
+     - 110.198 bits a cycle over all its TRANSMITs
 
 Clocks and resets
 -----------------
