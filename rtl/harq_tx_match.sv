@@ -148,8 +148,8 @@ module harq_tx_match
   // the job there for as long, so every row's values are ready when it loads.
   localparam int PAIRS = ROW_COUNT / 2;
 
-  logic [2:0] first_pair;                 // rows in the first step, PAIRS when idle
-  logic [2:0] second_pair;
+  logic [PAIRS-1:0] first_pair;           // rows in the first step, one-hot
+  logic [PAIRS-1:0] second_pair;
   logic [ROW_COUNT-1:0][POS_W-1:0] row_starts;
   logic [ROW_COUNT-1:0] row_fillers;      // the start is among the fillers
   logic [ROW_COUNT-1:0] row_low;
@@ -161,57 +161,48 @@ module harq_tx_match
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_pair <= 3'(PAIRS);
-      second_pair <= 3'(PAIRS);
+      first_pair <= '0;
+      second_pair <= '0;
     end else begin
-      if (tx_job_valid && tx_job_ready)
-        first_pair <= '0;
-      else if (first_pair != 3'(PAIRS))
-        first_pair <= first_pair + 3'd1;
+      first_pair <= tx_job_valid && tx_job_ready ? PAIRS'(1) : first_pair << 1;
       second_pair <= first_pair;
     end
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_start
     logic [POS_W-1:0] first_start;
-    logic [POS_W-1:0] second_start;
+    logic [POS_W-1:0] pair_start;         // the row's start between the steps
+    logic pair_fillers;
+    logic pair_low;
     logic [POS_W-1:0] start;
     logic [POS_W-1:0] segment_last;
-    logic second_fillers;
-    logic second_low;
 
     always_comb begin
       first_start = '0;
-      second_start = '0;
-      second_fillers = 1'b0;
-      second_low = 1'b0;
-      for (int p = 0; p < PAIRS; p++) begin
-        if (first_pair == 3'(p))
-          first_start = row_starts[2 * p + h];
-        if (second_pair == 3'(p)) begin
-          second_start = row_starts[2 * p + h];
-          second_fillers = row_fillers[2 * p + h];
-          second_low = row_low[2 * p + h];
-        end
-      end
+      for (int p = 0; p < PAIRS; p++)
+        if (first_pair[p])
+          first_start = first_start | row_starts[2 * p + h];
     end
 
-    assign start = second_fillers ? setup_job.fe : second_start;
-    assign segment_last = second_low ? fs_last : ncb_last;
+    always_ff @(posedge clk) begin
+      pair_start <= first_start;
+      pair_fillers <= first_start >= setup_job.fs && first_start < setup_job.fe;
+      pair_low <= first_start < setup_job.fs;
+    end
+
+    assign start = pair_fillers ? setup_job.fe : pair_start;
+    assign segment_last = pair_low ? fs_last : ncb_last;
 
     always_ff @(posedge clk) begin
-      for (int p = 0; p < PAIRS; p++) begin
-        if (first_pair == 3'(p)) begin
-          row_fillers[2 * p + h] <= first_start >= setup_job.fs && first_start < setup_job.fe;
-          row_low[2 * p + h] <= first_start < setup_job.fs;
-        end
-        if (second_pair == 3'(p)) begin
+      for (int p = 0; p < PAIRS; p++)
+        if (second_pair[p]) begin
+          row_fillers[2 * p + h] <= pair_fillers;
+          row_low[2 * p + h] <= pair_low;
           row_ends[2 * p + h] <= segment_last[POS_W-1:7] == start[POS_W-1:7];
           row_word_len[2 * p + h] <= segment_last[POS_W-1:7] == start[POS_W-1:7]
                                      ? {1'b0, segment_last[6:0]} - {1'b0, start[6:0]} + 8'd1
                                      : 8'd128 - {1'b0, start[6:0]};
         end
-      end
     end
   end
 
@@ -894,8 +885,7 @@ module harq_tx_match
   assert property (@(posedge clk) disable iff (!rst_n) !(load_rows && pad_full));
 
   // No job loads before its rows' starts are worked out.
-  assert property (@(posedge clk) disable iff (!rst_n) !(take_job && (first_pair != 3'(PAIRS)
-                                                                       || second_pair != 3'(PAIRS))));
+  assert property (@(posedge clk) disable iff (!rst_n) !(take_job && (|first_pair || |second_pair)));
 
   // A job's first run finds its padding queued.
   assert property (@(posedge clk) disable iff (!rst_n) !(extract && head_first && !pad_valid));
