@@ -570,6 +570,13 @@ Clocks and resets
   other register takes the synchronized reset synchronously, so all of them can be scan
   flops.
 - The slices take the synchronized core reset through the slice ports' registers.
+- The units clear their handshake outputs at the first ``clk`` edge of a core reset. Before
+  that edge, a gate behind the last register holds every ready, valid, credit and up output
+  low. Each side of the die (links north, demapper and decoder west, encoder and modulator
+  east, descriptors south) has a gate flop of its own, which takes the synchronized core
+  reset a cycle later and is cleared at once by ``rst_n``, so that each gate net stays
+  short (commit 442d3a1). Every gated output comes straight from a unit register that
+  resets to 0, and an assertion in the top checks that it is 0 while its gate is closed.
 - The crossing's request and acknowledge registers are reset by both resets, each
   synchronized into the other domain. The held address and data are not reset.
 - Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at
@@ -580,13 +587,39 @@ Clocks and resets
   slice's south edge (about 86 um from its west corner). Clock trees use M4 to M7 at the
   top and M4 to M6 in the slice, with M5's resistance for their estimate.
 
+Slice clock tree
+~~~~~~~~~~~~~~~~
+
+The slice's tree is built on the placed slice with LVT buffers and a skew bound of 25 ps.
+The eight bank macros stay on the clock net, so the tree builder gives each macro a leaf
+buffer of its own on a branch that it shares with registers, and the macros are clocked
+within the registers' spread (run slice-cts-1: 283.0 to 334.4 ps at the slow corner,
+against 303.3 to 325.1 ps for the registers). The other trial hung each macro on a copy of
+the nearest register leaf, 8 to 92 um away, and clocked the macros up to 110 ps after the
+latest register.
+
+Leaf clusters are held to 45 um across, so that no cluster reaches across a macro. With the
+tree builder's own cluster size two flops of bank 1 west of the macros shared a leaf with ten
+flops 40 um east of them and had 61 ps of clock slew at TT, against sign-off's 60 ps (run
+slice-route-2). With the bound the routed slice has 1,970 clock buffers in 9 levels, 303.2
+to 322.4 ps of latency by the tree builder's estimate and a worst clock pin slew of 40.3 ps
+at the slow corner after extraction. Sign-off's clock group passes on it: the port
+registers lie within 12.0 ps of their mean arrival against a window of 34.5 ps, and the
+skew is 47.9 ps at TT. The top's tree is not built yet.
+
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Clock gates are ``harq_clock_gate``, the kit's ICG with ``scan_en`` on its test enable, so
-every gate is open in ``shift`` and every flop shifts. They are used only in the slice, on
-the port registers, steering registers, queue entries, the bank pipeline's stages and the
-response registers. The slice's first run holds 194 of them. The band uses load enables.
+In the slice, clock gates are ``harq_clock_gate``, the kit's ICG with ``scan_en`` on its
+test enable, so every gate is open in ``shift`` and every flop shifts. The RTL places them
+on the port registers, steering registers, queue entries, the bank pipeline's stages and
+the response registers, 194 in all. At the top, synthesis infers gates (``ICGx1_ASAP7_75t_R``)
+in place of the registers' hold multiplexers, and the floorplan joins the test enable of
+every inferred gate to ``scan_en``. The flow names the gate cell for the top alone
+(``flow/flow.mk``). Gating saves about 42,000 of the top's 199,000 cells (run
+top-synth-1) but only 1.7% of the slice's, which already gates where it pays. Run
+top-synth-3 (RTL of commit 0616091) infers 6,074 gates, with 35,184 register bits behind
+them.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +681,10 @@ The slice's first run on its RTL met 690 ps at synthesis with 6 ps to spare by t
 estimate, and placed with +20.8 ps worst slack on estimated wires (run slice-place-1), and
 with +30.3 ps once the macro rows came down for revision B (slice-place-2). Its latest
 paths are the bank's adder with its forwarding multiplexer and the slot counts of the
-write reports.
+write reports. Routed and extracted, the slice has +24.5 ps of setup slack at the slow
+corner and +11.0 ps of hold slack at the fast one (run slice-route-2). Sign-off's slack and
+electrical groups pass on it, with +28.9 ps of setup at SS and +10.0 ps of hold at FF. The
+top placed at -679.9 ps with estimated wires (Known weaknesses).
 
 Macro paths
 ~~~~~~~~~~~
@@ -663,41 +699,44 @@ so a path from a flop through the arbiter to the address has 668.6 - 84 - 50 = 5
 Band register stages
 ~~~~~~~~~~~~~~~~~~~~
 
-The slices sit at x = 7.8, 180.9, 354.0 and 527.0 um, 165.2 um wide, so their port strips
-are centred at about 90, 263, 437 and 610 um. Taking the receive units within the band's
-west 100 um (centre about 50 um), the transmit units within its east 100 um (about 650 um)
-and the descriptor, link and clear logic at the middle (350 um), the stages of
-``harq_top`` split each run into nets of at most about 193 um, plus up to 30 um across the
-band's height:
+The slices sit at x = 7.8, 180.9, 354.0 and 527.0 um, 165.2 um wide, and each slice's pins
+are grouped by channel in the order of its pin-order file. Taking the receive units at about
+50 um, the transmit units at about 650 um and the descriptor unit, link and clear logic at
+the middle (350 um), ``harq_top`` gives each channel group a register about every 250 um
+towards the slice and back (commit d391dfa). Every request chain ends in a register at the
+slice edge. A return chain of no stages takes the slice's own output registers straight to
+a unit within about 70 um. Stages towards the slice and back:
 
 .. list-table::
    :header-rows: 1
    :widths: 10 30 30 30
 
    * - slice
-     - west (receive) stages and longest net
-     - middle stages and longest net
-     - east (transmit) stages and longest net
+     - west (receive)
+     - middle (link, clears, descriptor unit)
+     - east (transmit)
    * - 0
-     - 1, 20 um
-     - 1, 130 um
-     - 2, 187 um
+     - 1, 0
+     - 2, 2
+     - 3, 3
    * - 1
-     - 1, 107 um
-     - 1, 43 um
-     - 1, 193 um
+     - 1, 1
+     - 1, 1
+     - 2, 2
    * - 2
-     - 1, 193 um
-     - 1, 43 um
-     - 1, 107 um
+     - 2, 2
+     - 1, 1
+     - 1, 1
    * - 3
-     - 2, 187 um
-     - 1, 130 um
-     - 1, 20 um
+     - 3, 3
+     - 2, 2
+     - 1, 0
 
-A buffered net of 250 um fits easily in 520 ps. These lengths are estimates, since the top
-has not been placed. They also assume that each stage register stands along the band
-between its unit and its slice, which the floorplan does not yet do (Known weaknesses).
+A buffered net of 250 um fits easily in 520 ps. The registers at the slice's pins are held
+under the slice (Floorplan), and the placer puts the other stages along the band. These
+stages have not been placed yet. The last placement of the top (top-place-7) ran on the
+RTL of commit 0616091, with one or two stages each way, and there the delivery engine read
+slice 2's responses 413 um away in one cycle.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -783,28 +822,47 @@ the M3 and M5 tracks of both levels share, so the slice pins lie on the top's tr
 slices stand at y = 64.53 um, which leaves the band 64.5 um. The outline is 2.60:1.
 
 The south strip of each slice holds its port registers and steering. With the north strip
-the core height keeps the first placed netlist under 63% utilization: run slice-place-2
-placed 20,470 um2 of cells and macros in a core of 32,751 um2, which is 62.5%. The south
-strip has 91 rows so that the north macro row and its halo end under the last row of
-revision B's die (Revision B).
+the core height keeps the placed netlist under 63% utilization: run slice-place-2 placed
+20,470 um2 of cells and macros in a core of 32,751 um2, which is 62.5%, and so did the
+floorplan with the lowered south row (slice-route-1). Routing raises it to 67.8%, because
+hold repair adds 20,617 buffers, 4.0 points of it (run slice-route-2, Known weaknesses).
+The south strip has 91 rows so that the north macro row and its halo end under the last
+row of revision B's die (Revision B).
 
 In the band, the rate dematcher and delivery engine are at the west end by the demapper
 and decoder pins, the encoder write engine and rate matcher at the east end, and the
 descriptor unit, APB and clock entry in the middle by the south pins. The two context
 macros (16.72 x 42 um) stand at y = 8.1 um on either side of a 20 um channel at the die's
 middle, the west one in MY and the east one in R0, so that both pin edges face the
-descriptor unit between them. Each slice port is held to a 16 um strip under its slice.
+descriptor unit between them.
+
+Each slice port's registers at the slice's pins, with the logic and clock gates that serve
+them alone, are held in a region under the slice. It spans the slice and takes as many rows
+as its cells need at the band's fill measured at the floorplan (29 rows in runs top-place-5
+and top-place-7). The other registers of a slice port, such as the credit counters that the
+units read, are left to the placer. The 20 rows above the slices hold the link pins'
+registers, their clock gates and hold logic, and the buffers that repair puts between them
+and the pins. The placer's target density is the band's fill plus 0.05, so that it packs
+the band as densely as its cells need (67.6% fill in top-place-7).
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The bank macro's pins are all on its west edge in R0 (finding R9). Each slice holds two rows
 of four at x = 0.22, 65.90, 82.62 and 148.30 um. From west to east the south row (y =
-24.84 um) is MY, R0, MY, R0 and the north row (y = 108.84 um) is R180, MX, R180, MX. The
+24.768 um) is MY, R0, MY, R0 and the north row (y = 108.84 um) is R180, MX, R180, MX. The
 macros of a pair then face each other across a 48.96 um channel, which holds both banks'
 queues, arbiters and combine units, the middle pair stands back to back, and the north row
 turns its address and control pins towards the slice's middle. A 1 um halo surrounds every
 macro.
+
+The macro's signal pins are M4 stubs that the router reaches only along an M4 track. At
+y = 24.84 um every pin of the south row lay half a track off, and none of its 1,068 pins
+had an access point (run slice-route-1). The floorplan script therefore lowers each row to
+the nearest place that puts its pins on the tracks. The south row comes down a track and a
+half, to 24.768 um, since the facing M4 obstructions of the two rows must abut or stand the
+72 nm spacing of wide M4 apart. The flipped north row is on the tracks already, and its top
+stays at 192.84 um (Revision B).
 
 Pins
 ~~~~
@@ -880,6 +938,20 @@ the west edge carries 792 pins (the review counted 782). On M4 alone they would 
 0.077 um apart, 1.6 tracks a pin, and split between M4 and M6 they get 3.2 and 2.4 tracks
 (finding R10). Spill and fill nets cross the slices on M7, which the slices do not use.
 
+Routing
+~~~~~~~
+
+The slice routes signals on M2 to M6 and its clock on M4 to M6. Global routing takes 20% of
+the capacity of M2 to M5 and 10% of M6, where the power straps already take tracks. With no
+cut on M6 the global route nearly cleared, but detailed routing started from about 8,300
+violations and took ten times as long (run slice-route-2). The routed slice has no router
+violation and no signal wire above M6, and 14 gcell edges stay over the reduced capacity,
+all with free tracks. Its hot spots are the macros' pin edges that face the two channels.
+
+The top routes signals on M2 to M7. It has not been routed. The router's routability check
+on top-place-7 finds 22% of the die, nearly all of the band, asking for more than its
+tracks (Known weaknesses).
+
 Revision B
 ~~~~~~~~~~
 
@@ -888,7 +960,9 @@ the north edge. The slice's die becomes at most 194.28 um high, 717 rows (194.13
 row grid, and the top's north edge comes down by the same amount. The slice's port
 registers, macros and south pins stay where they are, the top's west, east and south pins
 keep their coordinates, and the north pins keep their order. The first placed slice would
-use 20,470 um2 of a 31,905 um2 core, 64.2%, within the specification's 66%. Revision B's
+use 20,470 um2 of a 31,905 um2 core, 64.2%, within the specification's 66%. The routed
+slice's cells and macros (67.8% of revision A's core, run slice-route-2) would fill about
+70% of it, over that limit (Known weaknesses). Revision B's
 last row ends at 193.86 um, so the north macro row and its 1 um halo must end at
 192.86 um at the most. In revision A the row ends at 192.84 um, and both the floorplan
 script and the floorplan check hold it to that limit.
