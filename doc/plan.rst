@@ -1014,30 +1014,70 @@ Known weaknesses
 These come from the derivations above and from the runs named in them. Each stays until a
 run shows it fixed.
 
-- The top's cell count is far over the specification's limit of 70,000 cells (about
-  160,000 by estimate). Sign-off fits about 110,000 a level. The figure is being measured.
-- The dematcher's row queues do not cover the aligned case. The unit bench's ``aligned``
-  case runs at 58 LLRs a cycle, and ``qm_all`` loses 13 cycles over 18 packets.
-- The delivery rings leave 2 cycles of bank waits for slice 3, and the unit bench loses 5
-  decoder cycles in 869 at an 11-cycle read.
-- At Qm 10 the rate matcher sends 121.6 to 121.9 bits a cycle although its pool covers the
-  round trip, so the cause lies elsewhere in it. The bench ``workload`` measures 62.6
-  combined LLRs and 124.7 sent bits a cycle. Neither shortfall is diagnosed yet.
+- The top is far over its size. Synthesis with inferred clock gates gives 153,221 cells on
+  the RTL of commit 0616091 (run top-synth-3), against the 105,000 that sign-off's size
+  check passes, the specification's 70,000 and this plan's estimate of 35,000 instances.
+  Sign-off fits about 110,000 a level. Unit synthesis since then took the link from 20,596
+  to 9,570 cells (commits a8f541c, bbdec6c), the four slice ports from 20,028 to 15,131
+  (d391dfa) and the rate matcher from 39,367 to 32,227 (344b937 to 3382fcb), while the
+  descriptor unit grew to 11,933 (56a281b). The whole top has not been synthesized again.
+- The top does not meet timing or route as placed. Run top-place-7 (RTL of commit 0616091)
+  placed at -679.9 ps and -844.7 ns with 8,191 failing ends, and the router's routability
+  check finds 22% of the die, nearly all of the band, asking for more than 100% of its
+  tracks, with the worst spot at 732% just inside slice 2's south edge. The rate
+  dematcher (4,629 failing ends, -468.8 ps), the descriptor unit (-361.8 ps) and the rate
+  matcher (-321.7 ps) miss inside the units. The worst two groups, the spill path across
+  the slices (-679.9 ps) and the outputs held low in reset (-671.0 ps), were changed in
+  the RTL afterwards (commits a8f541c and 442d3a1), and the band stages of commit d391dfa
+  came later too. None of these has been placed yet.
+- The slice's utilization is 62.5% placed but 67.8% after routing, over the
+  specification's 63%, because hold repair adds 20,617 buffers (run slice-route-2). Most
+  of them pad scan inputs of flops behind different clock gates, since the chains are
+  stitched by location. In revision B the same cells would fill about 70% of the core,
+  over the specification's 66%. Stitching the chains along the gates' groups and a hold
+  margin just under zero in the last repair were not tried.
+- The routed slice's hold slack at sign-off is +10.0 ps at the fast corner (run
+  slice-route-2). Flat timing at the top was 4 to 6 ps worse than a block alone on this
+  kit, so the margin is thin.
+- The sent rate is below the specification's 128 bits a cycle. The bench ``workload``
+  sends 124.703 (commit 56a281b) and ``txqm`` 110.198 over all its TRANSMITs (commit
+  3382fcb). No run record diagnoses the loss.
+- The rate dematcher still stalls at job ends. The unit bench's ``qm_all`` case loses 8
+  cycles over 18 packets back to back, where every row closes its last words together
+  (commit 0616091).
+- The delivery rings leave slice 3, whose round trip is now 14 cycles, one cycle of bank
+  waits, and none at a packet start on the slices that ended the one before (Sizes and
+  depths). The unit bench's ``deliver_rate`` case idles 4 cycles at packet starts with
+  12-cycle reads (commit 528cbeb) and has not been run at 14. The bench ``workload``
+  nonetheless combines 64.000 LLRs a cycle (commit 56a281b).
+- The 8 credits of ``cmb_`` at slice 3 and of ``tr_`` at slice 0 cover a loop of 8 cycles,
+  and the band stages made those loops 10, so bursts to those slices run at 0.8 requests a
+  cycle (unit bench ``port_tb``). The average need is 0.5 and 0.25.
 - One calculation unit serves both kinds of descriptor. At Qm 10 with E 4,096 on both
   streams, two ``TRANSMIT`` (64 modulator beats) need about 58 cycles for their own context
   reads and calculations. A ``COMBINE``'s 21 cycles of calculation fit beside them only
   while they read their contexts, so the modulator can lose up to about 15 cycles in 79.
   This is derived and not yet measured, since no bench case runs such short packets back
   to back.
-- The slice port regions of ``flow/top/regions.tcl`` hold every cell of a slice port,
-  stage registers and credit counters included, in the strip under its slice. The band
-  stages then give no relief, and the ``ready`` of a far slice's credit counter reaches
-  its unit's logic over about 560 um in the same cycle. Only the merge registers belong
-  under the slice.
-- The link registers stand in the rows above the slices, so a link net runs about 200 um
-  across the slices and up to 160 um along the band without a register, beyond the plan's
-  250 um.
 - The outline is 2.60:1 rather than the planned 2.8:1, because the slice grew to 199.26 um
   for the 63% utilization. It is fixed at RTL freeze.
-- The fill runs at up to 0.86 beats a cycle and the spill at about 0.57. The specification
-  states no link rate.
+- The fill runs at up to 0.8 beats a cycle beside full-rate encoder writes, and the spill
+  at about 0.33, which its reorder buffer of 2 words a slice sets (Sizes and depths). The
+  specification states no link rate.
+
+Runs have fixed these earlier entries:
+
+- The dematcher's aligned case now runs at the full rate, 1,584 beats in 1,584 cycles
+  (commit 6f2fa20), with two-entry row queues whose room counts the same cycle's pop.
+- The delivery engine takes a word straight from its response and reissues the entry in
+  the same cycle (commit 59d0c49), and ``deliver_rate`` sends 864 beats in 864 cycles
+  (commit a6aa6c4).
+- The combined rate reaches 64.000 LLRs a cycle in the bench ``workload`` since the
+  descriptor table holds 12 entries rather than 8 (commit 56a281b). With 8 the next
+  ``COMBINE`` waited at the port and the rate was 63.474 (commit d9d9394).
+- The slice port regions hold only the registers at the slice's pins and the cells that
+  serve them alone, 29 rows at the band's fill, and no longer every stage and credit
+  counter (commit 565bb07, run top-place-5).
+- Every link pin has a register in the rows above the slices and a second one in the band
+  (commit a8f541c), so the nets across the slices run from register to register with no
+  logic. This is not yet placed.
