@@ -43,8 +43,12 @@ Levels
 The slice is hardened once and placed four times. ``BANKS`` is 8 (the accepted range is 4 to
 12), which gives NB = 32 banks, 32 store macros and 34 macros in all. Sign-off fits about
 110,000 synthesized cells a level, so neither level can be flattened into the other. The
-slice's first run on its RTL synthesized to 39,512 cells, 17,931 of them registers. The top
-is far over its estimate (see Known weaknesses).
+slice's first run on its RTL synthesized to 39,512 cells, 17,931 of them registers, and
+placed 48,309 instances (run slice-place-2). A linear estimate from that count puts 10 banks
+nearest 58,000 placed instances. We keep 8, because with 10 or 12 banks NB is no power of
+two and every unit that forms an address would need a division by NB at each cursor start
+and a modulo counter at each step, in a top already over its cell count (run record *Banks
+per slice*). The top is far over its estimate (see Known weaknesses).
 
 Store
 -----
