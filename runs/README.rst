@@ -228,3 +228,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - tx-match-cells-1
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,341
