@@ -3,16 +3,22 @@ Design review
 
 The plan was reviewed against the requirements before design work started, and a second
 review of the plan followed. Each finding below was shown with a failing case. Rows R1 to
-R10 come from the first review and S1 to S6 from the second. Rows P1 to P4 are faults that
-later work on the design found, reviewed in the same way. The table keeps the case, its
+R10 come from the first review and S1 to S6 from the second. Rows P1 to P7 are faults and
+decisions that later work on the design found, reviewed in the same way. The table keeps the case, its
 severity, what changed in the specification (*Burlap-HARQ plan* and *Burlap-HARQ
 interface*), and the test or run that covers it.
 
 Bench runs are named by their ``+test`` plusarg (*Top-level testbench*, Runs), and a run
 that fails at present is listed with its cause in ``tb/pending``. Unit benches are in
 ``tests/unit/`` and the Murphi models in ``model/``. The models check the rules within the
-sizes that their constants give, and no result of them is recorded yet. Figures name the
-commit of the run that made them.
+sizes that their constants give. ``make model`` ran the bank model (as of commit c12eadf)
+through 9,685,272 states in 174 s, and the message model after the SPILL and FILL order
+change of commit da91ff6 through 31,513,122 states in 146 s, both with no error. Sign-off's
+mutation check catches 26 of 30 mutants and 19 of 20 control mutants at the top (RTL of
+commit 87eb254), and 26 of 30 and 20 of 20 in the slice (slice RTL of commit 17b5484,
+unchanged since), above its bars of 85% and 70%. The slice's run left four survivors, in a
+bank's write-back register, the write steering's room count and a read queue's head, for
+which no better test is recorded yet. Figures name the commit of the run that made them.
 
 .. list-table::
    :header-rows: 1
@@ -40,19 +46,22 @@ commit of the run that made them.
      - The cursors share one read pool sized from the worst round trip and from Qm requests
        queued at one port; the delivery engine's buffer follows the same rule.
      - bench ``txqm`` (rate of each TRANSMIT at Qm 1, 2, 8 and 10, with E/Qm 4,096 putting
-       every cursor on one bank), unit bench ``tx_match_tb`` (every read at 24 cycles, all
-       cursors on one slice), unit bench ``rx_deliver_tb`` (case ``deliver_rate``). At
-       commit 99611af the first Qm 10 TRANSMIT of ``txqm`` sends 121.9 bits a cycle and
-       ``deliver_rate`` loses 5 decoder cycles, both listed as weaknesses in the plan
+       every cursor on one bank), unit bench ``tx_match_tb`` (a slice model with the band
+       stages and every slice combining at the full rate, all cursors on one slice), unit
+       bench ``rx_deliver_tb`` (case ``deliver_rate``). The read pool holds 22 entries for
+       a worst round trip of 19 cycles (commit 3382fcb). ``txqm`` sends 110.198 bits a
+       cycle over all its TRANSMITs (commit 3382fcb), below 128, and is listed as a
+       weakness in the plan. ``deliver_rate`` sends 864 beats in 864 cycles (commit
+       a6aa6c4) with 11-cycle reads, and was not run at the farthest slice's 14
    * - R3
      - high
      - BG1, Zc 384, Ncb 25,344, E 11,264: delivering the whole buffer takes 396 beats for
        176 combined, so the combine rate falls to 28 LLRs a cycle.
      - Delivery sends positions 0 up to the furthest combined since OPEN. Rates are stated
        for the datapaths and their workload, with the limit for a long retransmission.
-     - bench ``workload`` (its two FIGURE lines, 62.6 and 124.7 at commit 99611af against
-       the specification's 64 and 128) and ``retx`` (37.0 LLRs a cycle, the limit for long
-       deliveries)
+     - bench ``workload`` (its two FIGURE lines, 64.000 and 124.703 at commit 56a281b
+       against the specification's 64 and 128, the sent rate open) and ``retx`` (37.0 LLRs
+       a cycle at commit 99611af, the limit for long deliveries)
    * - R4
      - high
      - RELEASE 3, OPEN 12 on the same rows, COMBINE 12 at once: a combine reaches a row
@@ -61,9 +70,9 @@ commit of the run that made them.
      - Slices report written-back combines and clear done. A receive OPEN holds its
        codeblock until every slice has cleared; delivery or spill starts only when every
        combine sent has been reported.
-     - bank model ``model/bank.m`` (with the hold rules kept by its environment), message
-       model (the holds), bench ``order`` (RELEASE 42, OPEN 43 on its rows, COMBINE 43 at
-       once) and ``workload`` (deliveries under transmit load)
+     - bank model ``model/bank.m`` (with the hold rules kept by its environment, no error
+       in 9,685,272 states), message model (the holds), bench ``order`` (RELEASE 42, OPEN
+       43 on its rows, COMBINE 43 at once) and ``workload`` (deliveries under transmit load)
    * - R5
      - medium
      - Qm 2, Ncb 12,672, E 28,160: position 100 gets 0, +15 and -8; a standard-order model
@@ -110,8 +119,8 @@ commit of the run that made them.
      - 782 demapper and decoder pins in the band's 64 um fit only 666 at two M4 tracks a
        pin.
      - Demapper pins on M4 and decoder pins on M6, all within the band's height.
-     - floorplan check of the top's pin sides and layers. The top has no recorded
-       placement yet, so the check has not run
+     - floorplan check of the top's pin sides and layers, which passes on the placed top
+       (runs top-place-2 and top-place-7)
    * - S1
      - high
      - TRANSMIT A, RELEASE A, receive OPEN B at A's base row while the modulator stalls: the
@@ -196,13 +205,17 @@ commit of the run that made them.
      - The top's cell count is far over the specification's limit of 70,000 cells. It is
        estimated at about 160,000, which is also beyond the 110,000 cells that sign-off
        fits in one level.
-     - Open and being worked on. The synthesized figure is being measured. P1 took out
-       part of the receive logic.
-     - sign-off's cell limit in the top's configuration. No run of it is recorded yet
+     - Open. Synthesis gives 198,975 cells (run top-synth-1) and 153,221 with clock gates
+       inferred at the top (run top-synth-3, RTL of commit 0616091), 1.46 times the size
+       check's 105,000. P1 took out part of the receive logic, and the link, slice ports
+       and rate matcher have shrunk since by unit synthesis (plan, Known weaknesses).
+     - sign-off's size check in the top's configuration, of which no run is recorded. The
+       run records *Top cell count by unit* and *Clock gates at the top only* count
+       the cells
    * - P4
      - medium
      - One calculation unit serves every COMBINE and TRANSMIT, at 29 to 37 cycles from
-       acceptance to job (unit bench ``desc_tb``, commit 99611af). At Qm 10 with E about
+       acceptance to job (unit bench ``desc_tb``, commits 99611af and ee4f742). At Qm 10 with E about
        4,096 on both streams, two TRANSMITs (64 modulator beats) need about 58 cycles for
        their context reads and calculations, and a COMBINE's 21 cycles of calculation
        between them can leave the modulator idle for up to about 15 cycles in 79.
@@ -210,3 +223,40 @@ commit of the run that made them.
        Qm 10) and lists the shared case as a weakness.
      - unit bench ``desc_tb`` measures the latency. No bench case runs short packets of
        both kinds back to back, so the rate loss is not yet covered
+   * - P5
+     - low
+     - ``BANKS`` is to be set after the first synthesis so that a slice comes nearest
+       58,000 placed instances. With 8 banks the slice places 48,309 (run slice-place-2),
+       and a linear estimate from that one count puts 10 banks at about 57,700.
+     - 8 kept. With 10 or 12 banks NB is 40 or 48, so every unit that forms an address
+       needs a division by NB at each cursor start and a modulo counter at each step, in a
+       top already over its cell count (P3). Of the counts whose NB is a power of two, 8
+       comes nearest. The store's capacity is unchanged.
+     - run record *Banks per slice*. No other bank count was synthesized
+   * - P6
+     - high
+     - FILL A waits on its codeblock and FILL B of another codeblock passes it. The fill
+       link carries transfers in issue order, so B takes the transfer that the memory sends
+       for A. Likewise a SPILL that passes a waiting SPILL leaves the spill link out of
+       issue order. Found by the bench's ``link`` run.
+     - SPILL and FILL each keep issue order within their kind, in the descriptor unit and
+       in the interface note (Order and hazards). The message model takes the same rule,
+       and each of its engines checks that no earlier descriptor of its kind is waiting
+       when it takes a job (commit da91ff6).
+     - bench ``link`` (a FILL held behind a later SPILL, commit 87eb254, and FILLs two at a
+       time on two codeblocks, commit c43a621), unit bench ``desc_tb`` (SPILL and FILL of
+       another codeblock behind a waiting SPILL and FILL, which fails when they pass,
+       commit ee4f742), message model (no error in 31,513,122 states, and each new check
+       seen to fail with its rule taken out)
+   * - P7
+     - medium
+     - TRANSMIT of E 100 at Qm 6. The check that E is a multiple of Qm compared modulo
+       2^18 and passed every E, so the block sent a modulator packet for a descriptor that
+       the specification rejects. Found by the bench's ``errors`` run.
+     - E/Qm is E shifted by the power of two in Qm and multiplied by the inverse of its odd
+       part modulo 2^18, and the check no longer wraps. Commit e0b1018 multiplied the
+       product back in a wider sum, and since commit ee4f742 the product must be at most
+       0x15555 (Qm 6) or 0xCCCC (Qm 10), which holds exactly for a multiple.
+     - bench ``errors`` (rejected TRANSMITs of E 100 at Qm 6 and of E 1,002 at Qm 10, the
+       second added in commit abba428 so that the run also fails when the check passes
+       every E), which passes
