@@ -537,6 +537,15 @@ Measured against these derivations:
    * - unit bench ``tx_match_tb``, slice model with every slice combining at the full rate
      - 3382fcb
      - the read pool peaks at 20 of 22 entries (round trip 18)
+   * - unit bench ``tx_match_tb``, all cursors aligned on one bank, Qm 1 to 10 (seed 1)
+     - bd76ed4
+     - 128.0 bits a cycle at every Qm, the pool peaking at 21 of 22 entries with reads
+       of up to 19 cycles
+   * - unit bench ``tx_match_tb``, unaligned and mixed jobs (seed 1)
+     - bd76ed4
+     - 121.6 bits a cycle at Qm 10 and E 16,380 (120.7 with every slice combining), 127.0
+       at Qm 1, 123.5 over six aligned jobs that change Qm, 115.1 over twelve mixed
+       unaligned jobs
    * - unit bench ``slice_tb``
      - 99611af
      - 60 reads of one bank in 82 cycles (0.73 a cycle), 60 combines into one bank in
@@ -1045,7 +1054,10 @@ run shows it fixed.
   kit, so the margin is thin.
 - The sent rate is below the specification's 128 bits a cycle. The bench ``workload``
   sends 124.703 (commit 56a281b) and ``txqm`` 110.198 over all its TRANSMITs (commit
-  3382fcb). No run record diagnoses the loss.
+  3382fcb). The rate matcher's unit bench reaches 128.0 with aligned cursors at every Qm,
+  but 121.6 at Qm 10 with E 16,380 and 115.1 over mixed unaligned jobs (RTL of commit
+  bd76ed4), although its pool covers the round trip. The loss therefore lies in the rate
+  matcher's handling of unaligned rows and of job changes. No run record diagnoses it.
 - The rate dematcher still stalls at job ends. The unit bench's ``qm_all`` case loses 8
   cycles over 18 packets back to back, where every row closes its last words together
   (commit 0616091).
