@@ -1056,8 +1056,9 @@ run shows it fixed.
   sends 124.703 (commit 56a281b) and ``txqm`` 110.198 over all its TRANSMITs (commit
   3382fcb). The rate matcher's unit bench reaches 128.0 with aligned cursors at every Qm,
   but 121.6 at Qm 10 with E 16,380 and 115.1 over mixed unaligned jobs (RTL of commit
-  bd76ed4), although its pool covers the round trip. The loss therefore lies in the rate
-  matcher's handling of unaligned rows and of job changes. No run record diagnoses it.
+  bd76ed4), although its pool covers the round trip. The workload's TRANSMITs (Qm 8, E
+  19,968) also have rows that do not start on word boundaries and follow one another, but
+  no run record diagnoses the loss in either bench.
 - The rate dematcher still stalls at job ends. The unit bench's ``qm_all`` case loses 8
   cycles over 18 packets back to back, where every row closes its last words together
   (commit 0616091).
