@@ -31,10 +31,27 @@ Bring-up
 --------
 
 1. Release ``presetn`` and ``rst_n`` in either order.
-2. Optionally write ``FILL_DEPTH`` before the fill link comes up.
+2. Optionally write ``FILL_DEPTH`` (1 to 8 beats, 8 after reset) before the fill link comes
+   up. A new value is taken at the next link-up.
 3. Raise the memory subsystem's ``spill_peer_up`` and ``fill_peer_up``. Each link grants
    credits once both sides are up; ``STATUS`` shows the links' state.
 4. Wait for ``desc_ready`` and issue descriptors.
+
+Memory subsystem
+----------------
+
+The spill receiver must grant its whole depth (1 to 255 beats) in consecutive cycles, one
+credit a cycle, as soon as both sides of the spill link are up. The block takes the length
+of that first run of credits as the depth and sends nothing until the run has ended. A gap
+in the run ends it early, so the block learns too small a depth. It then counts a SPILL as
+finished while the memory still holds some of its beats, and a link-down at that point
+loses them. The receiver returns one credit for each beat that it takes out of its buffer.
+
+A SPILL cut by a link-down before every credit is back is sent again from its header, so
+the memory can see a complete transfer twice and must keep the last one. The fill sender
+sends a beat only on a credit and starts every transfer with its header. With
+``FILL_DEPTH`` at 8, a fill keeps the rate that the store gives it (about 0.8 beats a
+cycle) while the memory sends each beat within 4 cycles of seeing its credit.
 
 The demapper and encoder may be running when the core leaves reset: the block drops beats
 until the first beat of a packet (``tuser[0]``). Downstream, a decoder or modulator packet
