@@ -312,12 +312,13 @@ the other side's on ``peer_up``.
   and the codeblock is marked invalid until the next ``OPEN`` or a complete ``FILL``. A
   ``FILL`` that starts while the link is down waits for it.
 
-``FILL_DEPTH`` is at most 8. A fill beat goes to two slices, and each slice takes at most
-3 fill writes in 7 cycles, so a ``FILL`` runs at up to 0.86 beats a cycle. When the memory
-sends a beat k cycles after it saw a credit on ``fill_credit``, the buffer place of that
-beat is credited again k + 6 cycles after the first credit at the earliest. Eight credits
-therefore keep the full rate while k is at most 3 (8/9 beats a cycle), and a slower memory
-gets 8/(k + 6) beats a cycle. Neither link has a stated rate.
+``FILL_DEPTH`` is at most 8. A fill beat goes to two slices, and a slice takes a fill write
+at most every other cycle, from 4 write credits that it shares with clears. With encoder
+writes at the full rate beside it, a ``FILL`` runs at up to 0.8 beats a cycle (the plan,
+Sizes and depths). When the memory sends a beat k cycles after it saw a credit on
+``fill_credit``, the buffer place of that beat is credited again k + 6 cycles after the
+first credit at the earliest. Eight credits therefore allow 8/(k + 6) beats a cycle, which
+keeps that rate while k is at most 4. Neither link has a stated rate.
 
 APB registers
 -------------
