@@ -198,7 +198,9 @@ Order and hazards
 Descriptors start in issue order, with these exceptions and holds:
 
 - A descriptor waits while an earlier descriptor on the same codeblock is unfinished,
-  whether it is waiting or running.
+  whether it is waiting or running. The one exception is a ``TRANSMIT`` behind an earlier
+  ``TRANSMIT`` of its codeblock, which only keeps their kind's order (below), because
+  neither writes the store.
 - ``OPEN`` and ``FILL`` also wait while any earlier unfinished descriptor uses one of their
   rows (any codeblock).
 - ``COMBINE``, transmit ``OPEN``, ``TRANSMIT``, ``SPILL`` and ``FILL`` each keep issue order
@@ -227,6 +229,10 @@ The outcomes that follow from these rules:
    * - ``COMBINE`` A during the delivery of an earlier ``COMBINE`` A
      - the second waits until the first delivery has ended; it then adds to the delivered
        values
+   * - two ``TRANSMIT`` descriptors of one codeblock
+     - the second starts once the first has started, and its packet follows the first's on
+       the modulator stream. A later descriptor of another op on the codeblock waits for
+       both to finish
    * - ``TRANSMIT`` after a transmit ``OPEN`` of the same codeblock
      - waits until every encoder write has reached the banks, so it reads the new bits
    * - ``SPILL``, ``FILL`` or ``RELEASE`` of a busy codeblock

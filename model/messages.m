@@ -203,7 +203,10 @@ begin
   k := Kind(table[i]);
   for j: index_t do
     if j < i then
-      if table[j].cb = table[i].cb then return false; endif;
+      -- A TRANSMIT follows an earlier one of its codeblock by kind order alone.
+      if table[j].cb = table[i].cb & !(table[i].op = TRANSMIT & table[j].op = TRANSMIT) then
+        return false;
+      endif;
       if ((table[i].op = OPEN & !table[i].bad) | table[i].op = FILL) & Overlap(table[j].rows, table[i].rows) then
         return false;
       endif;

@@ -428,10 +428,16 @@ module harq_desc
   logic [ENTRIES-1:0] insert_depend;
   logic [ENTRIES-1:0] insert_order;
 
+  // A TRANSMIT follows an earlier one of its codeblock in kind order alone, since neither
+  // writes the store.
+  logic insert_transmit;
+
+  assign insert_transmit = desc_op == OP_TRANSMIT;
+
   always_comb
     for (int j = 0; j < ENTRIES; j++) begin
       insert_depend[j] = entry_valid[j]
-                       && (entry_cb[j] == insert_cb
+                       && ((entry_cb[j] == insert_cb && !(insert_transmit && entry_op[j] == OP_TRANSMIT))
                            || (insert_holds && insert_rows != '0 && entry_rows[j] != '0
                                && 9'(entry_first[j]) + 9'(entry_rows[j]) > 9'(insert_first)
                                && 9'(insert_first) + 9'(insert_rows) > 9'(entry_first[j])));

@@ -76,6 +76,7 @@ module desc_tb;
   record_t link_log[$];
   int fill_end_cycle[256];
   int tx_end_cycle[256];
+  int tx_ends[$];                               // end cycles of every TRANSMIT
   int clear_cycle[256];
   rx_job_t last_rx;
   tx_job_t last_tx;
@@ -129,6 +130,7 @@ module desc_tb;
         tx_wait = 0;
         tx_done <= 1'b1;
         tx_end_cycle[tx_queue[0].cb] = cycle;
+        tx_ends.push_back(cycle);
         void'(tx_queue.pop_front());
       end else
         tx_wait = tx_wait - 1;
@@ -498,6 +500,36 @@ module desc_tb;
     wait_idle();
   endtask
 
+  // Two TRANSMITs of one codeblock: the second starts once the first has, and the SPILL
+  // behind them waits for both to end.
+  task automatic run_transmit_pair();
+    int start_cycle;
+    int tx_before;
+    int ends_before;
+    send(open_desc(8'd86, 1'b1, 8'd100, 4224, 64, 1'b0, 300));
+    wait_idle();
+    start_cycle = cycle;
+    tx_before = tx_log.size();
+    ends_before = tx_ends.size();
+    tx_latency = 300;
+    send(rate_desc(OP_TRANSMIT, 8'd86, 0, 4000, 4));
+    send(rate_desc(OP_TRANSMIT, 8'd86, 2, 4000, 4));
+    send(plain_desc(OP_SPILL, 8'd86));
+    wait_idle();
+    tx_latency = 0;
+    if (tx_log.size() != tx_before + 2 || tx_ends.size() != ends_before + 2)
+      check(1'b0, "TRANSMIT pair: jobs missing");
+    else begin
+      check(!tx_log[tx_before + 1].discard, "TRANSMIT pair: the second was discarded");
+      check(tx_log[tx_before + 1].cycle < tx_ends[ends_before],
+            "TRANSMIT pair: the second waited for the first to end");
+      check(find(link_log, 8'd86, start_cycle) > tx_ends[ends_before + 1],
+            "TRANSMIT pair: the SPILL started before both ended");
+    end
+    send(plain_desc(OP_RELEASE, 8'd86));
+    wait_idle();
+  endtask
+
   // A cut FILL leaves the codeblock invalid: its COMBINE becomes a discard job.
   task automatic run_cut_fill();
     int first_job;
@@ -618,6 +650,7 @@ module desc_tb;
     run_open_passes();
     run_link_order();
     run_held_table();
+    run_transmit_pair();
     run_cut_fill();
     run_rejects();
     run_random(300);
