@@ -109,8 +109,8 @@ module harq_slice_port
   // The registers that meet the slice's pins stand under the slice: the request chains' last
   // registers (edge_*), the credit split of the merged ports and the first register of each
   // return chain. The other band_* registers are spread along the band, and the credit
-  // counters and write phases stand by their units. A return chain of no stages leads the
-  // slice's own output registers straight to a unit close by.
+  // counters, settled flags and write phases stand by their units. A return chain of no
+  // stages leads the slice's own output registers straight to a unit close by.
 
   // CREDIT SHARES
   // Each slice input queue has PORT_CREDITS entries. A port fed by several units splits
@@ -352,13 +352,21 @@ module harq_slice_port
   // WEST END
   // ==========================================================================================
 
+  // Each end keeps its own copy of the settled flag, so that ready comes from local flops.
   logic [CREDIT_W-1:0] cmb_credits;
   logic [CREDIT_W-1:0] dl_credits;
+  logic west_settled;
   logic cmb_take;
   logic dl_take;
 
-  assign cmb_ready = west_end.settled && cmb_credits != 0;
-  assign dl_ready = west_end.settled && dl_credits != 0;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      west_settled <= 1'b0;
+    else
+      west_settled <= west_end.settled;
+
+  assign cmb_ready = west_settled && cmb_credits != 0;
+  assign dl_ready = west_settled && dl_credits != 0;
   assign cmb_take = cmb_valid && cmb_ready;
   assign dl_take = dl_valid && dl_ready;
 
@@ -383,19 +391,23 @@ module harq_slice_port
   // byte of the data, and carries the fill's other bits to save their multiplexers.
   logic [CREDIT_W-1:0] sp_credits;
   logic [CREDIT_W-1:0] middle_write_credits;
+  logic middle_settled;
   logic middle_phase;
   logic sp_take;
   logic cl_take;
   logic fw_take;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
+      middle_settled <= 1'b0;
       middle_phase <= 1'b0;
-    else
+    end else begin
+      middle_settled <= middle_end.settled;
       middle_phase <= !middle_phase;
+    end
 
-  assign sp_ready = middle_end.settled && sp_credits != 0;
-  assign cl_ready = middle_end.settled && middle_write_credits != 0 && middle_phase == MIDDLE_WRITE_PHASE;
+  assign sp_ready = middle_settled && sp_credits != 0;
+  assign cl_ready = middle_settled && middle_write_credits != 0 && middle_phase == MIDDLE_WRITE_PHASE;
   assign fw_ready = cl_ready && !cl_valid;
   assign sp_take = sp_valid && sp_ready;
   assign cl_take = cl_valid && cl_ready;
@@ -421,18 +433,22 @@ module harq_slice_port
 
   logic [CREDIT_W-1:0] tr_credits;
   logic [CREDIT_W-1:0] ew_credits;
+  logic east_settled;
   logic east_phase;
   logic tr_take;
   logic ew_take;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
+      east_settled <= 1'b0;
       east_phase <= 1'b0;
-    else
+    end else begin
+      east_settled <= east_end.settled;
       east_phase <= !east_phase;
+    end
 
-  assign tr_ready = east_end.settled && tr_credits != 0;
-  assign ew_ready = east_end.settled && ew_credits != 0 && east_phase == EAST_WRITE_PHASE;
+  assign tr_ready = east_settled && tr_credits != 0;
+  assign ew_ready = east_settled && ew_credits != 0 && east_phase == EAST_WRITE_PHASE;
   assign tr_take = tr_valid && tr_ready;
   assign ew_take = ew_valid && ew_ready;
 
