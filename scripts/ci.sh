@@ -64,6 +64,11 @@ flow_checks() {
   step equiv_top make top-equiv
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
+
+  # UNIT BENCHES
+  for unit in slice desc rx tx link apb port; do
+    step unit_$unit sh tests/unit/${unit}_run.sh
+  done
 }
 
 function_checks > "$log_dir/function.out" 2>&1 &
