@@ -76,6 +76,14 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - slice-signoff-1
+     - sign-off
+     - +28.9
+     - 0.0
+     - +10.0
+     - -
+     - 0
+     - 10,867
    * - top-synth-1
      - synthesis
      - -857.8
