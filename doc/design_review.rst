@@ -13,7 +13,9 @@ that fails at present is listed with its cause in ``tb/pending``. Unit benches a
 ``tests/unit/`` and the Murphi models in ``model/``. The models check the rules within the
 sizes that their constants give. ``make model`` ran the bank model (as of commit c12eadf)
 through 9,685,272 states in 174 s, and the message model after the SPILL and FILL order
-change of commit da91ff6 through 31,513,122 states in 146 s, both with no error. Sign-off's
+change of commit da91ff6 through 31,513,122 states in 146 s, both with no error. After the
+TRANSMIT start rule of commit b459648 the message model passes at 32,054,130 states in
+236 s. Sign-off's
 mutation check catches 26 of 30 mutants and 19 of 20 control mutants at the top (RTL of
 commit 87eb254), and 26 of 30 and 20 of 20 in the slice (slice RTL of commit 17b5484,
 unchanged since), above its bars of 85% and 70%. The slice's run left four survivors, in a
@@ -49,8 +51,8 @@ which no better test is recorded yet. Figures name the commit of the run that ma
        every cursor on one bank), unit bench ``tx_match_tb`` (a slice model with the band
        stages and every slice combining at the full rate, all cursors on one slice), unit
        bench ``rx_deliver_tb`` (case ``deliver_rate``). The read pool holds 22 entries for
-       a worst round trip of 19 cycles (commit 3382fcb). ``txqm`` sends 110.198 bits a
-       cycle over all its TRANSMITs (commit 3382fcb), below 128, and is listed as a
+       a worst round trip of 19 cycles (commit 3382fcb). ``txqm`` sends 124.099 bits a
+       cycle over all its TRANSMITs (commit b459648), below 128, and is listed as a
        weakness in the plan. ``deliver_rate`` sends 864 beats in 864 cycles (commit
        a6aa6c4) with 11-cycle reads, and was not run at the farthest slice's 14
    * - R3
@@ -59,7 +61,7 @@ which no better test is recorded yet. Figures name the commit of the run that ma
        176 combined, so the combine rate falls to 28 LLRs a cycle.
      - Delivery sends positions 0 up to the furthest combined since OPEN. Rates are stated
        for the datapaths and their workload, with the limit for a long retransmission.
-     - bench ``workload`` (its two FIGURE lines, 64.000 and 124.703 at commit 56a281b
+     - bench ``workload`` (its two FIGURE lines, 64.000 and 124.735 at commit b459648
        against the specification's 64 and 128, the sent rate open) and ``retx`` (37.0 LLRs
        a cycle at commit 99611af, the limit for long deliveries)
    * - R4
@@ -208,7 +210,8 @@ which no better test is recorded yet. Figures name the commit of the run that ma
      - Open. Synthesis gives 198,975 cells (run top-synth-1) and 153,221 with clock gates
        inferred at the top (run top-synth-3, RTL of commit 0616091), 1.46 times the size
        check's 105,000. P1 took out part of the receive logic, and the link, slice ports
-       and rate matcher have shrunk since by unit synthesis (plan, Known weaknesses).
+       and rate matcher have shrunk since. The CI run ``flow_top`` named in sign-off's open
+       list (commit 9cbf2b0) gives 136,186 cells, still over 105,000.
      - sign-off's size check in the top's configuration, of which no run is recorded. The
        run records *Top cell count by unit* and *Clock gates at the top only* count
        the cells

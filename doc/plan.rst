@@ -15,7 +15,7 @@ specified in the companion note *Burlap-HARQ interface*. This plan gives the str
 internal interfaces, the floorplan and clocking, and the sizes and budgets with their
 derivations. Figures that rest on the SRAMs' typical-only timing view are estimates.
 Measured figures name the run that made them, and the derivations below were checked
-against the RTL at commit 99611af.
+against the RTL at commit 09c58e6.
 
 Levels
 ------
@@ -551,12 +551,13 @@ Measured against these derivations:
      - 60 reads of one bank in 82 cycles (0.73 a cycle), 60 combines into one bank in
        125 cycles
    * - bench ``workload``
-     - 56a281b
-     - 64.000 combined LLRs and 124.703 sent bits a cycle, against the specification's 64
+     - b459648
+     - 64.000 combined LLRs and 124.735 sent bits a cycle, against the specification's 64
        and 128
    * - bench ``txqm``
-     - 3382fcb
-     - 110.198 bits a cycle over all its TRANSMITs
+     - b459648
+     - 124.099 bits a cycle over all its TRANSMITs (110.198 at commit 3382fcb, before a
+       TRANSMIT could start behind a running TRANSMIT of its codeblock)
 
 Clocks and resets
 -----------------
@@ -697,7 +698,10 @@ paths are the bank's adder with its forwarding multiplexer and the slot counts o
 write reports. Routed and extracted, the slice has +24.5 ps of setup slack at the slow
 corner and +11.0 ps of hold slack at the fast one (run slice-route-2). Sign-off's slack and
 electrical groups pass on it, with +28.9 ps of setup at SS and +10.0 ps of hold at FF. The
-top placed at -679.9 ps with estimated wires (Known weaknesses).
+first whole sign-off of the routed slice (run slice-signoff-1) passed 27 of its 28 checks,
+timing, DRC, LVS, routing, power and IR drop among them. Its one miss is the record check,
+because no recorded figures exist yet. The top placed at -679.9 ps with estimated wires
+(Known weaknesses).
 
 Macro paths
 ~~~~~~~~~~~
@@ -1033,7 +1037,9 @@ run shows it fixed.
   Sign-off fits about 110,000 a level. Unit synthesis since then took the link from 20,596
   to 9,570 cells (commits a8f541c, bbdec6c), the four slice ports from 20,028 to 15,131
   (d391dfa) and the rate matcher from 39,367 to 32,227 (344b937 to 3382fcb), while the
-  descriptor unit grew to 11,933 (56a281b). The whole top has not been synthesized again.
+  descriptor unit grew to 11,568 (b459648). The CI run ``flow_top`` that the open list of
+  sign-off names (commit 9cbf2b0) synthesized 136,186 cells with inferred clock gates, still
+  over 105,000. No run record of it is kept.
 - The top does not meet timing or route as placed. Run top-place-7 (RTL of commit 0616091)
   placed at -679.9 ps and -844.7 ns with 8,191 failing ends, and the router's routability
   check finds 22% of the die, nearly all of the band, asking for more than 100% of its
@@ -1042,7 +1048,9 @@ run shows it fixed.
   matcher (-321.7 ps) miss inside the units. The worst two groups, the spill path across
   the slices (-679.9 ps) and the outputs held low in reset (-671.0 ps), were changed in
   the RTL afterwards (commits a8f541c and 442d3a1), and the band stages of commit d391dfa
-  came later too. None of these has been placed yet.
+  came later too. The CI run ``flow_top`` named in the open list (commit 9cbf2b0) placed
+  the later RTL at -387.1 ps with estimated wires. No run record of that placement is kept,
+  and none has been routed.
 - The slice's utilization is 62.5% placed but 67.8% after routing, over the
   specification's 63%, because hold repair adds 20,617 buffers (run slice-route-2). Most
   of them pad scan inputs of flops behind different clock gates, since the chains are
@@ -1053,12 +1061,14 @@ run shows it fixed.
   slice-route-2). Flat timing at the top was 4 to 6 ps worse than a block alone on this
   kit, so the margin is thin.
 - The sent rate is below the specification's 128 bits a cycle. The bench ``workload``
-  sends 124.703 (commit 56a281b) and ``txqm`` 110.198 over all its TRANSMITs (commit
-  3382fcb). The rate matcher's unit bench reaches 128.0 with aligned cursors at every Qm,
+  sends 124.735 and ``txqm`` 124.099 over all its TRANSMITs (commit b459648). The rate
+  matcher's unit bench reaches 128.0 with aligned cursors at every Qm,
   but 121.6 at Qm 10 with E 16,380 and 115.1 over mixed unaligned jobs (RTL of commit
   bd76ed4), although its pool covers the round trip. The workload's TRANSMITs (Qm 8, E
-  19,968) also have rows that do not start on word boundaries and follow one another, but
-  no run record diagnoses the loss in either bench.
+  19,968) also have rows that do not start on word boundaries and follow one another. The
+  open list of sign-off (commit 9cbf2b0) gives the cause as structural: the rate matcher
+  lands one read run a cycle, so a row boundary inside a word costs a whole cycle. No run
+  record measures that cost.
 - The rate dematcher still stalls at job ends. The unit bench's ``qm_all`` case loses 8
   cycles over 18 packets back to back, where every row closes its last words together
   (commit 0616091).
