@@ -13,7 +13,11 @@ help:
 	@echo "make cases              regenerate tests/cases from the reference model"
 	@echo "make bench              every bench run on the RTL"
 	@echo "make slice-place        the slice from synthesis to placement"
-	@echo "make top-place          the top from synthesis to placement"
+	@echo "make slice-final        the slice through routing: final DEF, GDS, netlist and SPEF"
+	@echo "make slice-abstract     the slice's LEF and one Liberty view a corner for the top"
+	@echo "make top-place          the top from synthesis to placement, on the slice's abstract"
+	@echo "make slice-equiv        equivalence of the slice's routed netlist with the RTL"
+	@echo "make top-equiv          equivalence of the top's placed netlist with the RTL"
 
 # MODELS
 # Each model must finish within five minutes; a longer one is cut down, not waited for.

@@ -244,3 +244,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - 5,341
+   * - ci-9cbf2b0
+     - top placement, slice final
+     - -389.4 (top), +24.5 (slice)
+     - -579.0 (top), 0.0 (slice)
+     - +11.0 (slice, fast)
+     - -
+     - 0 (slice)
+     - -
