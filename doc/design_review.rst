@@ -210,8 +210,7 @@ which no better test is recorded yet. Figures name the commit of the run that ma
      - Open. Synthesis gives 198,975 cells (run top-synth-1) and 153,221 with clock gates
        inferred at the top (run top-synth-3, RTL of commit 0616091), 1.46 times the size
        check's 105,000. P1 took out part of the receive logic, and the link, slice ports
-       and rate matcher have shrunk since. The CI run ``flow_top`` named in sign-off's open
-       list (commit 9cbf2b0) gives 136,186 cells, still over 105,000.
+       and rate matcher have shrunk since. CI run ``ci-9cbf2b0`` gives 135,841 cells, still over 105,000.
      - sign-off's size check in the top's configuration, of which no run is recorded. The
        run records *Top cell count by unit* and *Clock gates at the top only* count
        the cells

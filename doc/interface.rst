@@ -4,7 +4,7 @@ Burlap-HARQ interface
 Burlap-HARQ keeps the soft values of receive codeblocks and the coded bits of transmit
 codeblocks in one banked store. This note gives what is seen at the top ports and the APB
 registers of ``harq_top``, with every rule that a testbench needs. Sizes and the internal
-structure are in the plan (``doc/plan.rst``).
+structure are in the plan, Burlap-HARQ plan.
 
 Conventions
 -----------

@@ -1037,9 +1037,9 @@ run shows it fixed.
   Sign-off fits about 110,000 a level. Unit synthesis since then took the link from 20,596
   to 9,570 cells (commits a8f541c, bbdec6c), the four slice ports from 20,028 to 15,131
   (d391dfa) and the rate matcher from 39,367 to 32,227 (344b937 to 3382fcb), while the
-  descriptor unit grew to 11,568 (b459648). The CI run ``flow_top`` that the open list of
-  sign-off names (commit 9cbf2b0) synthesized 136,186 cells with inferred clock gates, still
-  over 105,000. No run record of it is kept.
+  descriptor unit grew to 11,568 (b459648). CI run ``ci-9cbf2b0`` (record *ci-9cbf2b0*)
+  synthesized 135,841 cells with inferred clock gates, still
+  over 105,000.
 - The top does not meet timing or route as placed. Run top-place-7 (RTL of commit 0616091)
   placed at -679.9 ps and -844.7 ns with 8,191 failing ends, and the router's routability
   check finds 22% of the die, nearly all of the band, asking for more than 100% of its
@@ -1048,9 +1048,8 @@ run shows it fixed.
   matcher (-321.7 ps) miss inside the units. The worst two groups, the spill path across
   the slices (-679.9 ps) and the outputs held low in reset (-671.0 ps), were changed in
   the RTL afterwards (commits a8f541c and 442d3a1), and the band stages of commit d391dfa
-  came later too. The CI run ``flow_top`` named in the open list (commit 9cbf2b0) placed
-  the later RTL at -387.1 ps with estimated wires. No run record of that placement is kept,
-  and none has been routed.
+  came later too. CI run ``ci-9cbf2b0`` placed the later RTL
+  at -389.4 ps with estimated wires, and no placement has been routed.
 - The slice's utilization is 62.5% placed but 67.8% after routing, over the
   specification's 63%, because hold repair adds 20,617 buffers (run slice-route-2). Most
   of them pad scan inputs of flops behind different clock gates, since the chains are
