@@ -260,3 +260,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0 (slice)
      - -
+   * - top-place-8
+     - top placement
+     - -389.4
+     - -579.0
+     - -
+     - -
+     - -
+     - -
