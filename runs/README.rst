@@ -92,6 +92,14 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0
      - 10,867
+   * - slice-signoff-3
+     - sign-off, pass
+     - +28.9
+     - 0.0
+     - +10.0
+     - -
+     - 0
+     - 10,867
    * - top-synth-1
      - synthesis
      - -857.8
