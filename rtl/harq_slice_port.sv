@@ -413,13 +413,21 @@ module harq_slice_port
   assign cl_take = cl_valid && cl_ready;
   assign fw_take = fw_valid && fw_ready;
 
+  // The fill's write valid comes late from the link, so both sums are formed from registers
+  // alone and the take only selects between them.
+  logic [CREDIT_W-1:0] middle_write_kept;
+  logic [CREDIT_W-1:0] middle_write_spent;
+
+  assign middle_write_kept = middle_write_credits + CREDIT_W'(middle_end.middle_write_credit);
+  assign middle_write_spent = middle_write_credits - CREDIT_W'(1) + CREDIT_W'(middle_end.middle_write_credit);
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       sp_credits <= CREDIT_W'(SP_CREDITS);
       middle_write_credits <= CREDIT_W'(MIDDLE_WRITE_CREDITS);
     end else begin
       sp_credits <= sp_credits - CREDIT_W'(sp_take) + CREDIT_W'(middle_end.sp_credit);
-      middle_write_credits <= middle_write_credits - CREDIT_W'(cl_take || fw_take) + CREDIT_W'(middle_end.middle_write_credit);
+      middle_write_credits <= (cl_take || fw_take) ? middle_write_spent : middle_write_kept;
     end
 
   assign band_middle[0] = '{reset_n: rst_n, sp_valid: sp_take, middle_write_valid: cl_take || fw_take};

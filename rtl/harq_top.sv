@@ -77,7 +77,7 @@ module harq_top
   // Request chains end in a register at the slice edge. A return chain starts with one
   // there, unless its unit is close enough to take the slice's output straight.
   localparam int WEST_STAGES [SLICES] = '{1, 1, 2, 3};
-  localparam int MIDDLE_STAGES [SLICES] = '{2, 1, 1, 2};
+  localparam int MIDDLE_STAGES [SLICES] = '{2, 2, 2, 2};
   localparam int EAST_STAGES [SLICES] = '{3, 2, 1, 1};
   localparam int WEST_RETURN_STAGES [SLICES] = '{0, 1, 2, 3};
   localparam int MIDDLE_RETURN_STAGES [SLICES] = '{2, 1, 1, 2};

@@ -6,7 +6,7 @@ module port_tb;
 
   // The four slices' stages, as the top gives them.
   localparam int WEST [SLICES] = '{1, 1, 2, 3};
-  localparam int MIDDLE [SLICES] = '{2, 1, 1, 2};
+  localparam int MIDDLE [SLICES] = '{2, 2, 2, 2};
   localparam int EAST [SLICES] = '{3, 2, 1, 1};
   localparam int WEST_RETURN [SLICES] = '{0, 1, 2, 3};
   localparam int MIDDLE_RETURN [SLICES] = '{2, 1, 1, 2};
