@@ -91,22 +91,33 @@ module harq_rx_dematch
     return llr[ADDEND_W-1:0];
   endfunction
 
-  // LLRs of a row in a beat of n LLRs whose first LLR belongs to row phase.
-  function automatic logic [COUNT_W7-1:0] row_count(logic [5:0] qm, logic [3:0] phase,
-                                                   logic [COUNT_W7-1:0] n, int row);
-    logic [COUNT_W7-1:0] offset;
-    logic [COUNT_W7-1:0] span;
+  // LLRs of a row in a full beat of one mode.
+  function automatic logic [COUNT_W7-1:0] full_count(logic [MODES-1:0] mode, int row);
     logic [COUNT_W7-1:0] count;
     int q;
+    int offset;
     count = '0;
-    for (int i = 0; i < 6; i++) begin
-      q = (i == 0) ? 1 : (i == 1) ? 2 : (i == 2) ? 4 : (i == 3) ? 6 : (i == 4) ? 8 : 10;
-      if (qm[i] && row < q) begin
-        offset = COUNT_W7'((row + q - int'(phase)) % q);
-        span = (n > offset) ? n - offset : '0;
-        count = COUNT_W7'((int'(span) + q - 1) / q);
-      end
+    for (int m = 0; m < MODES; m++) begin
+      q = mode_qm(m);
+      offset = (row + q - mode_phase(m)) % q;
+      if (mode[m] && row < q) count = count | COUNT_W7'((DM_LLRS - offset + q - 1) / q);
     end
+    return count;
+  endfunction
+
+  // LLRs of a row in the last beat of n LLRs. E is a multiple of Qm, so the beat ends on
+  // the last row and row r takes floor((n + r) / Qm) of them.
+  function automatic logic [COUNT_W7-1:0] final_count_of(logic [5:0] qm, logic [COUNT_W7-1:0] n, int row);
+    logic [COUNT_W7:0] sum;
+    logic [COUNT_W7-1:0] count;
+    sum = {1'b0, n} + (COUNT_W7 + 1)'(row);
+    count = '0;
+    if (qm[0] && row < 1) count = sum[COUNT_W7-1:0];
+    if (qm[1] && row < 2) count = COUNT_W7'(sum >> 1);
+    if (qm[2] && row < 4) count = COUNT_W7'(sum >> 2);
+    if (qm[3] && row < 6) count = COUNT_W7'(sum / 6);
+    if (qm[4] && row < 8) count = COUNT_W7'(sum >> 3);
+    if (qm[5]) count = COUNT_W7'(sum / 10);
     return count;
   endfunction
 
@@ -209,34 +220,81 @@ module harq_rx_dematch
   // JOBS
   // ==========================================================================================
 
-  rx_job_t pending;
+  // The next job waits here. Its row distances and last-beat counts are worked out in the
+  // cycle after it arrives, so that loading it selects only registered values.
+  typedef struct packed {
+    logic [CB_W-1:0] cb;
+    logic [1:0] slot;
+    logic discard;
+    logic [ROW_W-1:0] base;
+    logic [POS_W-1:0] ncb;
+    logic ordered;                          // E above L: positions repeat
+    logic [5:0] qm;                         // one-hot: Qm 1, 2, 4, 6, 8, 10
+    logic [BEAT_W-1:0] beats_left;
+    logic single;                           // one beat
+    logic double;                           // two beats
+    logic [LEN_W-1:0] deliver_len;
+    logic [COUNT_W7-1:0] last_count;        // LLRs in the last beat
+    logic [ROWS_USED-1:0][POS_W-1:0] start;
+  } prepared_t;
+
+  prepared_t pending;
+  prepared_t prepared;
   logic pending_valid;
+  logic pending_fresh;                      // taken last cycle, distances not yet ready
+  logic [ROWS_USED-1:0][POS_W-1:0] pending_remaining;
+  logic [ROWS_USED-1:0][COUNT_W7-1:0] pending_final_count;
   logic load_job;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
+      pending_fresh <= 1'b0;
       rx_job_ready <= 1'b0;
     end else begin
+      pending_fresh <= rx_job_valid && rx_job_ready;
       pending_valid <= (pending_valid && !load_job) || (rx_job_valid && rx_job_ready);
       rx_job_ready <= !((pending_valid && !load_job) || (rx_job_valid && rx_job_ready));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rx_job_valid && rx_job_ready) begin
-      pending <= rx_job;
+  always_comb begin
+    logic [E_W-7:0] e_beats;
+    logic e_whole;                          // the last beat is full
+    logic [COUNT_W7-1:0] e_last;
+    e_beats = rx_job.e[E_W-1:6];
+    e_whole = rx_job.e[5:0] == 6'd0;
+    e_last = {e_whole, rx_job.e[5:0]};
+    prepared.cb = rx_job.cb;
+    prepared.slot = rx_job.slot;
+    prepared.discard = rx_job.discard;
+    prepared.base = rx_job.base;
+    prepared.ncb = rx_job.ncb;
+    prepared.ordered = rx_job.e > E_W'(rx_job.ncb);
+    prepared.qm = {rx_job.qm == QM_W'(10), rx_job.qm == QM_W'(8), rx_job.qm == QM_W'(6),
+                   rx_job.qm == QM_W'(4), rx_job.qm == QM_W'(2), rx_job.qm == QM_W'(1)};
+    prepared.beats_left = BEAT_W'((rx_job.e - 1'b1) >> 6);
+    prepared.single = e_whole ? e_beats == (E_W - 6)'(1) : e_beats == '0;
+    prepared.double = e_whole ? e_beats == (E_W - 6)'(2) : e_beats == (E_W - 6)'(1);
+    prepared.deliver_len = rx_job.deliver_len;
+    prepared.last_count = e_last;
+    for (int r = 0; r < ROWS_USED; r++) begin
+      prepared.start[r] = (r < int'(rx_job.qm)) ? rx_job.row_start[POS_W*r +: POS_W] : '0;
     end
   end
 
-  logic [5:0] pending_qm;
-  logic [BEAT_W-1:0] pending_beats_left;
-  logic [COUNT_W7-1:0] pending_last_count;
+  always_ff @(posedge clk) begin
+    if (rx_job_valid && rx_job_ready) begin
+      pending <= prepared;
+    end
+  end
 
-  assign pending_qm = {pending.qm == QM_W'(10), pending.qm == QM_W'(8), pending.qm == QM_W'(6),
-                       pending.qm == QM_W'(4), pending.qm == QM_W'(2), pending.qm == QM_W'(1)};
-  assign pending_beats_left = BEAT_W'((pending.e - 1'b1) >> 6);
-  assign pending_last_count = {pending.e[5:0] == 6'd0, pending.e[5:0]};
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS_USED; r++) begin
+      pending_remaining[r] <= pending.ncb - pending.start[r];
+      pending_final_count[r] <= final_count_of(pending.qm, pending.last_count, r);
+    end
+  end
 
   logic job_valid;
   logic [CB_W-1:0] job_cb;
@@ -249,9 +307,10 @@ module harq_rx_dematch
   logic [LEN_W-1:0] job_deliver_len;
   logic [BEAT_W-1:0] beats_left;            // beats after this one
   logic last_beat;
-  logic [COUNT_W7-1:0] last_count;
+  logic [ROWS_USED-1:0][COUNT_W7-1:0] final_count;  // LLRs of each row in the last beat
   logic [3:0] phase_after;                  // row of the next beat's first LLR
   logic [MODES-1:0] mode;                   // Qm and phase of this beat
+  logic [ROWS_USED-1:0][MODES-1:0] row_mode;  // a copy a row for the deinterleaving
   logic second;                             // second pass of a beat in which a row wraps
 
   // ==========================================================================================
@@ -303,7 +362,7 @@ module harq_rx_dematch
   assign head_take = beat_go || drop;
   assign head_first_packet = (state == IDLE) || (state == ALIGN && head_first);
   assign end_of_job = beat_go && end_beat;
-  assign load_job = pending_valid && (!job_valid || end_of_job);
+  assign load_job = pending_valid && !pending_fresh && (!job_valid || end_of_job);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -364,19 +423,21 @@ module harq_rx_dematch
       job_discard <= pending.discard;
       job_base <= pending.base;
       job_length <= pending.ncb;
-      job_ordered <= pending.e > E_W'(pending.ncb);
-      job_qm <= pending_qm;
+      job_ordered <= pending.ordered;
+      job_qm <= pending.qm;
       job_deliver_len <= pending.deliver_len;
-      beats_left <= pending_beats_left;
-      last_beat <= pending_beats_left == '0;
-      last_count <= pending_last_count;
-      phase_after <= phase_step(pending_qm, '0);
-      mode <= mode_of(pending_qm, '0);
+      beats_left <= pending.beats_left;
+      last_beat <= pending.single;
+      final_count <= pending_final_count;
+      phase_after <= phase_step(pending.qm, '0);
+      mode <= mode_of(pending.qm, '0);
+      row_mode <= {ROWS_USED{mode_of(pending.qm, '0)}};
     end else if (beat_go) begin
       beats_left <= beats_left - 1'b1;
       last_beat <= beats_left == BEAT_W'(1);
       phase_after <= phase_step(job_qm, phase_after);
       mode <= mode_of(job_qm, phase_after);
+      row_mode <= {ROWS_USED{mode_of(job_qm, phase_after)}};
     end
   end
 
@@ -388,6 +449,7 @@ module harq_rx_dematch
   // places those up to L - 1 in a first pass, and the rest in a second pass with the cursor
   // at its position minus L, so that the second pass uses the same rotation and lane masks.
   logic [ROWS_USED-1:0][CURSOR_W-1:0] cursor;
+  logic [ROWS_USED-1:0][4:0] shift;         // a copy of the cursor's lane for the rotation
   logic [ROWS_USED-1:0][CURSOR_W:0] remaining;   // L - cursor, so the wrap needs no compare
   logic [ROWS_USED-1:0] in_reach;           // remaining is below 256
   logic [ROWS_USED-1:0][COUNT_W7-1:0] count;
@@ -398,7 +460,7 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][COUNT_W7-1:0] high;
   logic [ROWS_USED-1:0] split;
   logic [ROWS_USED-1:0] exact;
-  logic [ROWS_USED-1:0] final_beat;         // the row's last LLR of the job is in this beat
+  logic [ROWS_USED-1:0] final_beat;         // the row's last LLR comes before the job's last beat
   logic [ROWS_USED-1:0] end_here;
   logic [ROWS_USED-1:0] close_last;
   logic [ROWS_USED-1:0][1:0] group_last;
@@ -408,29 +470,18 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0] open_valid;         // the row has an open word at its cursor
 
   plan_t [ROWS_USED-1:0] plan;
-  logic [ROWS_USED-1:0][COUNT_W7-1:0] load_count;
-  logic [ROWS_USED-1:0][COUNT_W7-1:0] load_count_after;
-  logic [ROWS_USED-1:0][COUNT_W7-1:0] beat_count_after;
+  logic [MODES-1:0] mode_after;
 
-  // Counts of the job's first two beats, and of the beat after the next one. Each is worked
-  // out on its own, so that the load and beat selects come after the dividers.
-  always_comb begin
-    for (int r = 0; r < ROWS_USED; r++) begin
-      load_count[r] = row_count(pending_qm, '0,
-                                (pending_beats_left == '0) ? pending_last_count : 7'd64, r);
-      load_count_after[r] = row_count(pending_qm, phase_step(pending_qm, '0),
-                                      (pending_beats_left == BEAT_W'(1)) ? pending_last_count : 7'd64, r);
-      beat_count_after[r] = row_count(job_qm, phase_step(job_qm, phase_after),
-                                      (beats_left == BEAT_W'(2)) ? last_count : 7'd64, r);
-    end
-  end
+  // Count of the beat after the next one: a full beat's share by its mode, or the job's
+  // last-beat count.
+  assign mode_after = mode_of(job_qm, phase_step(job_qm, phase_after));
 
   always_comb begin
     for (int r = 0; r < ROWS_USED; r++) begin
       logic [CURSOR_W-1:0] sum;
+      logic [7:0] low_sum;
       logic [CURSOR_W-6:0] word_base;
 
-      final_beat[r] = !last_beat && count[r] != '0 && count_after[r] == '0;
       active[r] = plan[r].active;
       split[r] = plan[r].split;
       exact[r] = plan[r].exact;
@@ -455,8 +506,10 @@ module harq_rx_dematch
       end
 
       // A row whose last LLR ends a word or meets the wrap keeps its cursor in that word,
-      // because the word stays open until the packet ends.
-      sum = cursor[r] + CURSOR_W'(count[r]) - CURSOR_W'(final_beat[r]);
+      // because the word stays open until the packet ends. The low seven bits are summed
+      // first and only their carry reaches the word index.
+      low_sum = 8'(cursor[r][6:0]) + 8'(count[r]) - 8'(final_beat[r]);
+      sum = {cursor[r][CURSOR_W-1:7] + (CURSOR_W - 7)'(low_sum[7]), low_sum[6:0]};
       if (!active[r]) begin
         cursor_next[r] = cursor[r];
       end else if (split[r]) begin
@@ -474,24 +527,26 @@ module harq_rx_dematch
   always_ff @(posedge clk) begin
     if (load_job) begin
       for (int r = 0; r < ROWS_USED; r++) begin
-        logic [CURSOR_W-1:0] start;
         logic [COUNT_W7-1:0] first_count;
-        logic start_near;
-        start = (r < int'(pending.qm)) ? CURSOR_W'(pending.row_start[POS_W*r +: POS_W]) : '0;
-        first_count = load_count[r];
-        start_near = r < int'(pending.qm) && start >= CURSOR_W'(pending.ncb) - CURSOR_W'(64);
-        cursor[r] <= start;
-        remaining[r] <= (CURSOR_W + 1)'(pending.ncb) - (CURSOR_W + 1)'(start);
-        in_reach[r] <= CURSOR_W'(pending.ncb) - start < CURSOR_W'(256);
+        logic [COUNT_W7-1:0] second_count;
+        first_count = pending.single ? pending_final_count[r] : full_count(mode_of(pending.qm, '0), r);
+        second_count = pending.double ? pending_final_count[r]
+                                      : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
+        cursor[r] <= CURSOR_W'(pending.start[r]);
+        shift[r] <= pending.start[r][4:0];
+        remaining[r] <= (CURSOR_W + 1)'(pending_remaining[r]);
+        in_reach[r] <= pending_remaining[r] < POS_W'(256);
         count[r] <= first_count;
-        count_after[r] <= load_count_after[r];
-        plan[r] <= plan_of(start[4:0], first_count, COUNT_W7'(pending.ncb) - COUNT_W7'(start),
-                           start_near, 1'b0, 1'b0, '0);
+        count_after[r] <= second_count;
+        final_beat[r] <= !pending.single && first_count != '0 && second_count == '0;
+        plan[r] <= plan_of(pending.start[r][4:0], first_count, pending_remaining[r][COUNT_W7-1:0],
+                           pending_remaining[r] <= POS_W'(64), 1'b0, 1'b0, '0);
       end
       second <= 1'b0;
     end else if (pass_go && !job_discard) begin
       for (int r = 0; r < ROWS_USED; r++) begin
         logic [CURSOR_W:0] remaining_next;
+        logic [7:0] low_left;
         logic [8:0] low_next;
         logic [4:0] lane_next;
         logic near_next;
@@ -507,7 +562,8 @@ module harq_rx_dematch
           remaining_next = (CURSOR_W + 1)'(job_length);
           lane_next = '0;
         end else begin
-          remaining_next = remaining[r] - (CURSOR_W + 1)'(count[r]) + (CURSOR_W + 1)'(final_beat[r]);
+          low_left = {1'b1, remaining[r][6:0]} - 8'(count[r]) + 8'(final_beat[r]);
+          remaining_next = {remaining[r][CURSOR_W:7] - (CURSOR_W - 6)'(!low_left[7]), low_left[6:0]};
           lane_next = cursor[r][4:0] + 5'(count[r]) - 5'(final_beat[r]);
         end
         // The wrap comes within a beat only when remaining is below 256 before the pass,
@@ -526,10 +582,14 @@ module harq_rx_dematch
         skip_next = split[r] ? high[r] : '0;
         count_next = (need_second && !second) ? count[r] : count_after[r];
         cursor[r] <= cursor_next[r];
+        shift[r] <= cursor_next[r][4:0];
         remaining[r] <= remaining_next;
         if (beat_go) begin
+          logic [COUNT_W7-1:0] third_count;
+          third_count = (beats_left == BEAT_W'(2)) ? final_count[r] : full_count(mode_after, r);
           count[r] <= count_after[r];
-          count_after[r] <= beat_count_after[r];
+          count_after[r] <= third_count;
+          final_beat[r] <= beats_left != BEAT_W'(1) && count_after[r] != '0 && third_count == '0;
         end
         plan[r] <= plan_of(lane_next, count_next, remaining_next[6:0], near_next,
                            need_second && !second, split[r], skip_next);
@@ -561,7 +621,7 @@ module harq_rx_dematch
       for (int j = 0; j < LANES_R; j++) begin
         row_data[j] = '0;
         for (int m = 0; m < MODES; m++) begin
-          if (mode[m] && source_lane(m, r, j) >= 0) begin
+          if (row_mode[r][m] && source_lane(m, r, j) >= 0) begin
             row_data[j] = row_data[j] | addend[source_lane(m, r, j)];
           end
         end
@@ -573,7 +633,7 @@ module harq_rx_dematch
 
     harq_rx_rotate #(.LANES_IN(LANES_R), .LANE_W(ADDEND_W)) u_rotate (
       .data_in(row_data),
-      .amount(cursor[r][4:0]),
+      .amount(shift[r]),
       .data_out(window)
     );
 
@@ -746,6 +806,8 @@ module harq_rx_dematch
       .rst_n(rst_n),
       .push_a(push_a[q]),
       .push_b(push_b[q]),
+      .offer_a(push_first[q]),
+      .offer_b(push_second[q]),
       .data_a(entry_a[q]),
       .data_b(entry_b[q]),
       .slice_a(slice_a[q]),

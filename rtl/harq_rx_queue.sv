@@ -11,6 +11,8 @@ module harq_rx_queue
   // push A goes in ahead of push B
   input  logic push_a,
   input  logic push_b,
+  input  logic offer_a,                     // push A if the cycle goes ahead
+  input  logic offer_b,
   input  logic [WIDTH-1:0] data_a,
   input  logic [WIDTH-1:0] data_b,
   input  logic [1:0] slice_a,
@@ -34,6 +36,8 @@ module harq_rx_queue
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] take_a;
   logic [DEPTH-1:0] take_b;
+  logic [DEPTH-1:0] write_a;
+  logic [DEPTH-1:0] write_b;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -45,6 +49,13 @@ module harq_rx_queue
     for (int e = 0; e < DEPTH; e++) begin
       take_a[e] = push_a && first_free[e];
       take_b[e] = push_b && (push_a ? (e > 0 && first_free[(e + DEPTH - 1) % DEPTH]) : first_free[e]);
+    end
+    // An offered word is written into its free entry whether or not the push is made, since
+    // no entry that is valid after the pop is touched. This keeps the late push decision
+    // off the entries' enables.
+    for (int e = 0; e < DEPTH; e++) begin
+      write_a[e] = offer_a && first_free[e];
+      write_b[e] = offer_b && (offer_a ? (e > 0 && first_free[(e + DEPTH - 1) % DEPTH]) : first_free[e]);
     end
   end
 
@@ -62,10 +73,10 @@ module harq_rx_queue
   // ENTRIES
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (take_a[e]) begin
+      if (write_a[e]) begin
         data[e] <= data_a;
         slice[e] <= slice_a;
-      end else if (take_b[e]) begin
+      end else if (write_b[e]) begin
         data[e] <= data_b;
         slice[e] <= slice_b;
       end else if (pop && e + 1 < DEPTH) begin
@@ -94,6 +105,8 @@ module harq_rx_queue
     if (rst_n) begin
       assert (2'(push_a) + 2'(push_b) <= free + 2'(pop));
       assert (!pop || head_valid);
+      assert (!push_a || offer_a);
+      assert (!push_b || offer_b);
     end
   end
 
