@@ -45,7 +45,6 @@ module harq_tx_cursor
 
   // RUN AT THE CURRENT POSITION
   assign segment_last_word = low ? fs_last_word : ncb_last_word;
-  assign final_run = left[E_W-1:8] == '0 && left[7:0] <= word_len;
   assign len = final_run ? left[7:0] : word_len;
   assign word = pos[14:7];
   assign lo = pos[6:0];
@@ -63,6 +62,28 @@ module harq_tx_cursor
   // so that the run's length and whether it is the row's last come from registers.
   assign step_ends = segment_last_word == pos[POS_W-1:7] + 8'd1;
 
+  logic [7:0] ends_len;                   // word_len after the segment's last word
+  logic [7:0] tail_len;                   // word_len of the segment's last word
+  logic [7:0] step_word_len;              // word_len after a run that is not the final one
+
+  assign ends_len = low ? jump_len : wrap_ends ? fs_tail : 8'd128;
+  assign tail_len = low ? fs_tail : ncb_tail;
+  assign step_word_len = ends_in_word ? ends_len : step_ends ? tail_len : 8'd128;
+
+  // The next final-run flag compares the bits left with each candidate length at once,
+  // so that the compare does not wait for the segment-end decode of the next position.
+  logic left_high_zero;
+  logic within_ends;
+  logic within_tail;
+  logic within_word;
+  logic step_final;
+
+  assign left_high_zero = left_after_word[E_W-1:8] == '0;
+  assign within_ends = left_after_word[7:0] <= ends_len;
+  assign within_tail = left_after_word[7:0] <= tail_len;
+  assign within_word = left_after_word[7:0] <= 8'd128;
+  assign step_final = left_high_zero && (ends_in_word ? within_ends : step_ends ? within_tail : within_word);
+
   always_ff @(posedge clk) begin
     if (load) begin
       pos <= load_pos;
@@ -73,17 +94,26 @@ module harq_tx_cursor
       pos <= fe;
       low <= 1'b0;
       ends_in_word <= jump_ends;
-      word_len <= jump_len;
+      word_len <= step_word_len;
     end else if (grant && ends_in_word) begin
       pos <= '0;
       low <= 1'b1;
       ends_in_word <= wrap_ends;
-      word_len <= wrap_ends ? fs_tail : 8'd128;
+      word_len <= step_word_len;
     end else if (grant) begin
       pos <= {pos[POS_W-1:7] + 8'd1, 7'd0};
       ends_in_word <= step_ends;
-      word_len <= step_ends ? (low ? fs_tail : ncb_tail) : 8'd128;
+      word_len <= step_word_len;
     end
+  end
+
+  // The final-run flag is a register of its own, so that the job's load decision, which
+  // enables the cursors' registers, does not wait for the compare.
+  always_ff @(posedge clk) begin
+    if (load)
+      final_run <= load_bits[E_W-1:8] == '0 && load_bits[7:0] <= load_word_len;
+    else if (grant)
+      final_run <= step_final;
   end
 
   // Rows issue in the order of the half-word of the row that their next run starts in, so

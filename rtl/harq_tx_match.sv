@@ -60,10 +60,19 @@ module harq_tx_match
   // The next job's cursors load in the cycle in which the last one issues its final
   // run, so that a single cursor at Qm 1 issues a read every cycle across jobs.
 
-  always_ff @(posedge clk) begin
-    if (tx_job_valid && tx_job_ready)
-      setup_job <= tx_job;
-  end
+  // Registers written whole have a clock gate of their own. Its test enable is tied low here
+  // and joined to scan_en at the floorplan, as for the clock gates that synthesis infers.
+  logic setup_clk;
+
+  harq_clock_gate u_setup_gate (
+    .clk,
+    .enable(tx_job_valid && tx_job_ready),
+    .scan_en(1'b0),
+    .gated_clk(setup_clk)
+  );
+
+  always_ff @(posedge setup_clk)
+    setup_job <= tx_job;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -335,12 +344,24 @@ module harq_tx_match
         tr_valid[s] <= 1'b0;
     end
 
-    always_ff @(posedge clk) begin
-      if (issue_here) begin
-        tr_addr[s] <= run_addr;
-        tr_tag[s] <= TAG_W'(pool_tail);
-      end
+    logic request_clk;
+    logic [ADDR_W-1:0] addr_held;
+    logic [TAG_W-1:0] tag_held;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(issue_here),
+      .scan_en(1'b0),
+      .gated_clk(request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      addr_held <= run_addr;
+      tag_held <= TAG_W'(pool_tail);
     end
+
+    assign tr_addr[s] = addr_held;
+    assign tr_tag[s] = tag_held;
   end
 
   // POOL
@@ -398,17 +419,36 @@ module harq_tx_match
   assign head_job = send_store[send_head];
   assign next_job = send_store[send_head + 2'd1];
 
-  always_ff @(posedge clk) begin
-    if (take_job)
-      send_store[send_head + send_count[1:0]] <= '{
-        cb: setup_job.cb,
-        discard: setup_job.discard,
-        qm: setup_job.qm,
-        bits: row_bits,
-        bits_small: row_bits < E_W'(128),
-        beats: BEATS_W'(setup_job.e[E_W-1:7]) + BEATS_W'(setup_job.e[6:0] != '0),
-        tail_bits: setup_job.e[6:0]
-      };
+  send_t send_in;
+  logic [1:0] send_tail;
+
+  assign send_tail = send_head + send_count[1:0];
+  assign send_in = '{
+    cb: setup_job.cb,
+    discard: setup_job.discard,
+    qm: setup_job.qm,
+    bits: row_bits,
+    bits_small: row_bits < E_W'(128),
+    beats: BEATS_W'(setup_job.e[E_W-1:7]) + BEATS_W'(setup_job.e[6:0] != '0),
+    tail_bits: setup_job.e[6:0]
+  };
+
+  for (genvar k = 0; k < 4; k++) begin : g_send
+    logic entry_clk;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(take_job && send_tail == 2'(k)),
+      .scan_en(1'b0),
+      .gated_clk(entry_clk)
+    );
+
+    send_t held;
+
+    always_ff @(posedge entry_clk)
+      held <= send_in;
+
+    assign send_store[k] = held;
   end
 
   always_ff @(posedge clk) begin
@@ -842,12 +882,35 @@ module harq_tx_match
   assign out_next = out_count != '0 ? out_store[out_read] : out_push;
   assign out_load = !mod_tvalid || mod_tready;
 
-  always_ff @(posedge clk) begin
-    if (place_valid)
-      out_store[out_write] <= out_push;
-    if (out_load && out_next_valid)
-      {mod_tlast, mod_tuser, mod_tdata} <= out_next;
+  for (genvar k = 0; k < 2; k++) begin : g_out
+    logic entry_clk;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(place_valid && out_write == 1'(k)),
+      .scan_en(1'b0),
+      .gated_clk(entry_clk)
+    );
+
+    logic [OUT_W-1:0] held;
+
+    always_ff @(posedge entry_clk)
+      held <= out_push;
+
+    assign out_store[k] = held;
   end
+
+  logic mod_clk;
+
+  harq_clock_gate u_mod_gate (
+    .clk,
+    .enable(out_load && out_next_valid),
+    .scan_en(1'b0),
+    .gated_clk(mod_clk)
+  );
+
+  always_ff @(posedge mod_clk)
+    {mod_tlast, mod_tuser, mod_tdata} <= out_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -56,14 +56,56 @@ module harq_tx_pool
     end
   end
 
-  // RECORDS
-  // The oldest record is held in a register of its own, loaded from the entry behind it as
-  // it leaves, so that the extraction decision reads no mux.
-  always_ff @(posedge clk) begin
-    if (allocate)
-      meta[tail] <= allocate_meta;
+  // ENTRIES
+  // Each entry's record and word have a clock gate of their own, as every bit of them is
+  // written at once.
+  // The test enable is tied low here and joined to scan_en at the floorplan, as for the
+  // clock gates that synthesis infers.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic meta_clk;
+    logic data_clk;
+    logic [SLICES-1:0] hit;
+    logic [WORD_W-1:0] word;
+
+    harq_clock_gate u_meta_gate (
+      .clk,
+      .enable(allocate && tail == INDEX_W'(e)),
+      .scan_en(1'b0),
+      .gated_clk(meta_clk)
+    );
+
+    logic [META_W-1:0] meta_held;
+    logic [WORD_W-1:0] data_held;
+
+    always_ff @(posedge meta_clk)
+      meta_held <= allocate_meta;
+
+    assign meta[e] = meta_held;
+
+    always_comb begin
+      word = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        hit[s] = rsp_valid[s] && rsp_tag[s] == TAG_W'(e);
+        word = word | (hit[s] ? rsp_data[s] : '0);
+      end
+    end
+
+    harq_clock_gate u_data_gate (
+      .clk,
+      .enable(|hit),
+      .scan_en(1'b0),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk)
+      data_held <= word;
+
+    assign data[e] = data_held;
   end
 
+  // OLDEST RECORD
+  // The oldest record is held in a register of its own, loaded from the entry behind it as
+  // it leaves, so that the extraction decision reads no mux.
   always_comb begin
     meta_next = '0;
     for (int e = 0; e < ENTRIES; e++)
@@ -77,7 +119,7 @@ module harq_tx_pool
       head_meta <= allocate_meta;
   end
 
-  // DATA
+  // FILLED FLAGS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
@@ -92,13 +134,7 @@ module harq_tx_pool
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++)
-      for (int s = 0; s < SLICES; s++)
-        if (rsp_valid[s] && rsp_tag[s] == TAG_W'(e))
-          data[e] <= rsp_data[s];
-  end
-
+  // OLDEST WORD
   always_comb begin
     head_data = '0;
     for (int e = 0; e < ENTRIES; e++)

@@ -28,9 +28,26 @@ module harq_tx_queue #(
   assign from_store = pop && !store_empty;
   assign to_head = push && store_empty && (!head_valid || pop);
 
+  // Each entry has a clock gate of its own, with its test enable joined to scan_en at the
+  // floorplan.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_store
+    logic entry_clk;
+    logic [WIDTH-1:0] held;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(push && !to_head && write_index == INDEX_W'(k)),
+      .scan_en(1'b0),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      held <= push_data;
+
+    assign store[k] = held;
+  end
+
   always_ff @(posedge clk) begin
-    if (push && !to_head)
-      store[write_index] <= push_data;
     if (to_head)
       head <= push_data;
     else if (from_store)

@@ -14,10 +14,20 @@ module harq_tx_row #(
   output logic [VIEW-1:0] bits
 );
 
-  always_ff @(posedge clk) begin
-    if (write)
-      ring <= data;
-  end
+  // One clock gate takes the whole ring, since a landing writes every bit.
+  // The test enable is tied low here and joined to scan_en at the floorplan, as for the
+  // clock gates that synthesis infers.
+  logic ring_clk;
+
+  harq_clock_gate u_gate (
+    .clk,
+    .enable(write),
+    .scan_en(1'b0),
+    .gated_clk(ring_clk)
+  );
+
+  always_ff @(posedge ring_clk)
+    ring <= data;
 
   always_comb
     for (int i = 0; i < VIEW; i++)

@@ -44,7 +44,10 @@ module harq_tx_write
 
   // INPUT SKID
   // The port flops are the skid entries themselves, so the stream is registered at the
-  // edge and enc_tready only has to count entries.
+  // edge and enc_tready only has to count entries. The next enc_tready takes a beat as
+  // pushed whenever enc_tready is high, so that it rests on registers alone and not on
+  // the input enc_tvalid. A cycle without a beat can then hold enc_tready low for one cycle
+  // while one entry is still free, which never stops a stream that keeps enc_tvalid high.
   logic [SKID-1:0][WORD_W-1:0] skid_data;
   logic [SKID-1:0] skid_last;
   logic [SKID-1:0][USER_W-1:0] skid_user;
@@ -64,12 +67,31 @@ module harq_tx_write
   assign skid_push = enc_tvalid && enc_tready;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_write_index] <= enc_tdata;
-      skid_last[skid_write_index] <= enc_tlast;
-      skid_user[skid_write_index] <= enc_tuser;
+  // Each entry is written whole, so it takes one clock gate.
+  // The test enable is tied low here and joined to scan_en at the floorplan, as for the
+  // clock gates that synthesis infers.
+  for (genvar k = 0; k < SKID; k++) begin : g_skid
+    logic entry_clk;
+    logic [WORD_W-1:0] data_held;
+    logic last_held;
+    logic [USER_W-1:0] user_held;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(skid_push && skid_write_index == 1'(k)),
+      .scan_en(1'b0),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_held <= enc_tdata;
+      last_held <= enc_tlast;
+      user_held <= enc_tuser;
     end
+
+    assign skid_data[k] = data_held;
+    assign skid_last[k] = last_held;
+    assign skid_user[k] = user_held;
   end
 
   always_ff @(posedge clk) begin
@@ -82,7 +104,7 @@ module harq_tx_write
       skid_count <= skid_count_next;
       skid_write_index <= skid_write_index ^ skid_push;
       skid_read_index <= skid_read_index ^ skid_pop;
-      enc_tready <= skid_count_next < 2'(SKID);
+      enc_tready <= skid_count + 2'(enc_tready) - 2'(skid_pop) < 2'(SKID);
     end
   end
 
@@ -234,13 +256,27 @@ module harq_tx_write
         ew_valid[s] <= 1'b0;
     end
 
-    always_ff @(posedge clk) begin
-      if (beat_take && writing && target == 2'(s)) begin
-        ew_addr[s] <= {sel_base + ROW_W'(sel_index[TXWORDS_W-1:5]), sel_index[4:2]};
-        ew_slot[s] <= {1'b0, sel_slot};
-        ew_data[s] <= head_data;
-      end
+    logic write_clk;
+    logic [ADDR_W-1:0] addr_held;
+    logic [1:0] slot_held;
+    logic [WORD_W-1:0] data_held;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(beat_take && writing && target == 2'(s)),
+      .scan_en(1'b0),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      addr_held <= {sel_base + ROW_W'(sel_index[TXWORDS_W-1:5]), sel_index[4:2]};
+      slot_held <= {1'b0, sel_slot};
+      data_held <= head_data;
     end
+
+    assign ew_addr[s] = addr_held;
+    assign ew_slot[s] = slot_held;
+    assign ew_data[s] = data_held;
   end
 
   // LANDED WRITES

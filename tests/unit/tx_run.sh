@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../.."
 out=build/tx
 mkdir -p $out
-common="rtl/harq_pkg.sv"
+common="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv"
 match="rtl/harq_tx_pkg.sv rtl/harq_tx_queue.sv rtl/harq_tx_cursor.sv rtl/harq_tx_divide.sv rtl/harq_tx_pool.sv rtl/harq_tx_row.sv rtl/harq_tx_interleave.sv rtl/harq_tx_match.sv"
 
 verilator --lint-only -Wall -Wno-UNUSEDPARAM $common rtl/harq_tx_write.sv --top-module harq_tx_write
