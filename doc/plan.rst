@@ -104,8 +104,10 @@ Descriptor unit (``harq_desc``)
   and one each to finish and hand the job over. Each further step of reducing E/Qm modulo L
   adds a cycle. The next descriptor is picked into a register a cycle before its context
   read, which takes about 8 cycles and may overlap the previous calculation. The unit bench
-  ``desc_tb`` measures 29 to 37 cycles from acceptance to job, at commit 99611af and again
-  after the pipelining (commit ee4f742), whose unit synthesis closes at 523 ps. A
+  ``desc_tb`` measured 29 to 37 cycles from acceptance to job at commit 99611af and again
+  after the pipelining (commit ee4f742), whose unit synthesis closes at 523 ps. The start
+  selection now reads a registered eligibility, so an entry starts a cycle after nothing
+  blocks it, and the bench measures 30 to 38 cycles. A
   ``COMBINE`` or ``TRANSMIT`` starts only when the one before it of its kind has left the
   calculation, so a stream of one kind runs without idle beats while each packet is at
   least about 30 beats long at Qm 10 (E of 1,920 for ``COMBINE``, 3,840 for

@@ -211,6 +211,7 @@ module harq_desc
   logic [ENTRIES-1:0] finish;                   // entries that end this cycle
   logic [ENTRIES-1:0] allocate;
   logic [ENTRIES-1:0] start;
+  logic [ENTRIES-1:0] begun;                    // the started entry, a cycle after its start
 
   // ==========================================================================================
   // INSERTION
@@ -475,7 +476,7 @@ module harq_desc
       entry_latest <= '0;
     end else begin
       entry_valid <= (entry_valid & ~finish) | allocate;
-      entry_started <= (entry_started | start) & ~allocate;
+      entry_started <= (entry_started | begun) & ~allocate;
       for (int j = 0; j < ENTRIES; j++) begin
         if (allocate[j])
           entry_latest[j] <= desc_op == OP_OPEN && !insert_bad;
@@ -517,11 +518,23 @@ module harq_desc
 
   assign waiting = entry_valid & ~entry_started;
 
+  // Eligibility is registered, so an entry may start a cycle after nothing blocks it. Blocking
+  // entries only ever go away and a start keeps the fetch busy for several cycles, so the
+  // delay never lets a blocked entry start. The engines' busy flags apply as they stand.
+  logic [ENTRIES-1:0] eligible;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      eligible <= '0;
+    else
+      for (int i = 0; i < ENTRIES; i++)
+        eligible[i] <= waiting[i]
+                    && (entry_depend[i] & entry_valid) == '0
+                    && (entry_order[i] & waiting) == '0;
+
   always_comb
     for (int i = 0; i < ENTRIES; i++) begin
-      ready[i] = waiting[i]
-               && (entry_depend[i] & entry_valid) == '0
-               && (entry_order[i] & waiting) == '0;
+      ready[i] = eligible[i];
       case (entry_op[i])
         OP_COMBINE: ready[i] = ready[i] && !rx_out_busy && !combine_busy && slot_busy != '1;
         OP_TRANSMIT: ready[i] = ready[i] && !tx_out_busy && !transmit_busy;
@@ -534,17 +547,25 @@ module harq_desc
 
   // Round robin from the entry after the last one started
   logic [INDEX_W-1:0] turn;
+  logic [ENTRIES-1:0] later;                    // entries from the turn on
   logic [INDEX_W-1:0] pick;
   logic pick_any;
+
+  always_comb
+    for (int k = 0; k < ENTRIES; k++)
+      later[k] = INDEX_W'(k) >= turn;
 
   always_comb begin
     pick = '0;
     pick_any = 1'b0;
     for (int k = ENTRIES - 1; k >= 0; k--)
-      if (ready[(32'(turn) + k) % ENTRIES]) begin
-        pick = INDEX_W'((32'(turn) + k) % ENTRIES);
+      if (ready[k]) begin
+        pick = INDEX_W'(k);
         pick_any = 1'b1;
       end
+    for (int k = ENTRIES - 1; k >= 0; k--)
+      if (ready[k] && later[k])
+        pick = INDEX_W'(k);
   end
 
   always_comb begin
@@ -564,12 +585,6 @@ module harq_desc
       entry_is_transmit[j] = entry_op[j] == OP_TRANSMIT;
       entry_is_open[j] = entry_op[j] == OP_OPEN;
     end
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      turn <= '0;
-    else if (start != '0)
-      turn <= 32'(pick) == ENTRIES - 1 ? '0 : pick + 1'b1;
 
   // ==========================================================================================
   // FETCH AND EVALUATION
@@ -602,7 +617,10 @@ module harq_desc
   logic calc_start;
   logic calc_done;
   logic calc_bad;
-  logic [MAX_ROWS*POS_W-1:0] calc_row_start;
+  logic calc_rows_clear;
+  logic calc_row_write;
+  logic [3:0] calc_row;
+  logic [POS_W-1:0] calc_position;
   logic [LEN_W-1:0] calc_len;
 
   logic open_state;
@@ -637,6 +655,16 @@ module harq_desc
       fetch_pick <= start;
       fetch_index <= pick;
     end
+
+  // The started flag, the turn and the busy flags follow from the registered pick. No entry
+  // starts while the fetch is busy, so nothing reads them in the cycle between.
+  assign begun = fetch_state == FETCH_LOAD ? fetch_pick : '0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      turn <= '0;
+    else if (fetch_state == FETCH_LOAD)
+      turn <= 32'(fetch_index) == ENTRIES - 1 ? '0 : fetch_index + 1'b1;
 
   always_comb begin
     pick_op = '0;
@@ -849,26 +877,12 @@ module harq_desc
   logic [INDEX_W-1:0] calc_index;
   logic calc_rx;
   logic [7:0] calc_cb;
-  logic [ROW_W-1:0] calc_base;
-  logic [POS_W-1:0] calc_ncb;
-  logic [POS_W-1:0] calc_fs;
-  logic [POS_W-1:0] calc_fe;
-  logic [POS_W-1:0] calc_length;
-  logic [E_W-1:0] calc_e;
-  logic [QM_W-1:0] calc_qm;
 
   always_ff @(posedge clk)
     if (calc_start) begin
       calc_index <= fetch_index;
       calc_rx <= fetch_op == OP_COMBINE;
       calc_cb <= fetch_cb;
-      calc_base <= fetch_low.base;
-      calc_ncb <= fetch_low.ncb;
-      calc_fs <= fetch_fs;
-      calc_fe <= fetch_fe;
-      calc_length <= fetch_length;
-      calc_e <= fetch_e;
-      calc_qm <= fetch_qm;
     end
 
   harq_desc_calc u_calc (
@@ -889,7 +903,10 @@ module harq_desc
     .busy(calc_busy),
     .done(calc_done),
     .bad(calc_bad),
-    .row_start(calc_row_start),
+    .rows_clear(calc_rows_clear),
+    .row_write(calc_row_write),
+    .row_index(calc_row),
+    .row_position(calc_position),
     .deliver_len(calc_len)
   );
 
@@ -934,11 +951,11 @@ module harq_desc
       combine_busy <= 1'b0;
       transmit_busy <= 1'b0;
     end else begin
-      if ((start & entry_is_combine) != '0)
+      if ((begun & entry_is_combine) != '0)
         combine_busy <= 1'b1;
       else if (fetch_to_rx || calc_job_rx)
         combine_busy <= 1'b0;
-      if ((start & entry_is_transmit) != '0)
+      if ((begun & entry_is_transmit) != '0)
         transmit_busy <= 1'b1;
       else if (fetch_to_tx || calc_job_tx)
         transmit_busy <= 1'b0;
@@ -961,28 +978,72 @@ module harq_desc
     else if (rx_job_ready)
       rx_job_valid <= 1'b0;
 
-  always_ff @(posedge clk)
+  // The job is free while a COMBINE is fetched and calculated, so it takes the fields as the
+  // calculation starts and the row starts as they are found.
+  logic calc_start_rx;
+  logic calc_start_tx;
+
+  assign calc_start_rx = calc_start && fetch_op == OP_COMBINE;
+  assign calc_start_tx = calc_start && fetch_op != OP_COMBINE;
+
+  logic [7:0] rx_cb;
+  logic [1:0] rx_slot;
+  logic rx_discard;
+  logic [ROW_W-1:0] rx_base;
+  logic [POS_W-1:0] rx_length;                  // also fs and fe: no fillers in index space
+  logic [QM_W-1:0] rx_qm;
+  logic [E_W-1:0] rx_e;
+  logic [MAX_ROWS*POS_W-1:0] rx_rows;
+  logic [LEN_W-1:0] rx_len;
+
+  always_ff @(posedge clk) begin
     if (fetch_to_rx) begin
-      rx_job <= '0;
-      rx_job.cb <= fetch_cb;
-      rx_job.discard <= 1'b1;
-      rx_job.e <= fetch_e;
+      rx_cb <= fetch_cb;
+      rx_discard <= 1'b1;
+      rx_e <= fetch_e;
+      rx_slot <= '0;
+      rx_base <= '0;
+      rx_length <= '0;
+      rx_qm <= '0;
+      rx_len <= '0;
+    end else if (calc_start_rx) begin
+      rx_cb <= fetch_cb;
+      rx_e <= fetch_e;
+      rx_base <= fetch_low.base;
+      rx_length <= fetch_length;
+      rx_qm <= fetch_qm;
     end else if (calc_job_rx) begin
-      rx_job <= '0;
-      rx_job.cb <= calc_cb;
-      rx_job.e <= calc_e;
-      rx_job.discard <= calc_bad;
-      if (!calc_bad) begin
-        rx_job.slot <= free_slot;
-        rx_job.base <= calc_base;
-        rx_job.ncb <= calc_length;
-        rx_job.fs <= calc_length;
-        rx_job.fe <= calc_length;
-        rx_job.qm <= calc_qm;
-        rx_job.row_start <= calc_row_start;
-        rx_job.deliver_len <= calc_len;
+      rx_discard <= calc_bad;
+      rx_slot <= calc_bad ? '0 : free_slot;
+      rx_len <= calc_bad ? '0 : calc_len;
+      if (calc_bad) begin
+        rx_base <= '0;
+        rx_length <= '0;
+        rx_qm <= '0;
       end
     end
+
+    if (fetch_to_rx || (calc_rows_clear && calc_rx))
+      rx_rows <= '0;
+    else if (calc_row_write && calc_rx)
+      for (int r = 0; r < MAX_ROWS; r++)
+        if (calc_row == 4'(r))
+          rx_rows[POS_W*r +: POS_W] <= calc_position;
+  end
+
+  always_comb begin
+    rx_job.cb = rx_cb;
+    rx_job.slot = rx_slot;
+    rx_job.discard = rx_discard;
+    rx_job.base = rx_base;
+    rx_job.ncb = rx_length;
+    rx_job.fs = rx_length;
+    rx_job.fe = rx_length;
+    rx_job.qm = rx_qm;
+    rx_job.e = rx_e;
+    rx_job.row_start = rx_rows;
+    rx_job.deliver_len = rx_len;
+  end
 
   assign rx_out_busy = rx_job_valid;
 
@@ -999,25 +1060,37 @@ module harq_desc
     else if (tx_job_ready)
       tx_job_valid <= 1'b0;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (fetch_to_tx) begin
-      tx_job <= '0;
       tx_job.cb <= fetch_cb;
       tx_job.discard <= 1'b1;
-    end else if (calc_job_tx) begin
-      tx_job <= '0;
-      tx_job.cb <= calc_cb;
+    end else if (calc_start_tx) begin
+      tx_job.cb <= fetch_cb;
+      tx_job.base <= fetch_low.base;
+      tx_job.ncb <= fetch_low.ncb;
+      tx_job.fs <= fetch_fs;
+      tx_job.fe <= fetch_fe;
+      tx_job.qm <= fetch_qm;
+      tx_job.e <= fetch_e;
+    end else if (calc_job_tx)
       tx_job.discard <= calc_bad;
-      if (!calc_bad) begin
-        tx_job.base <= calc_base;
-        tx_job.ncb <= calc_ncb;
-        tx_job.fs <= calc_fs;
-        tx_job.fe <= calc_fe;
-        tx_job.qm <= calc_qm;
-        tx_job.e <= calc_e;
-        tx_job.row_start <= calc_row_start;
-      end
+
+    if (fetch_to_tx || (calc_job_tx && calc_bad)) begin
+      tx_job.base <= '0;
+      tx_job.ncb <= '0;
+      tx_job.fs <= '0;
+      tx_job.fe <= '0;
+      tx_job.qm <= '0;
+      tx_job.e <= '0;
     end
+
+    if (fetch_to_tx || (calc_rows_clear && !calc_rx))
+      tx_job.row_start <= '0;
+    else if (calc_row_write && !calc_rx)
+      for (int r = 0; r < MAX_ROWS; r++)
+        if (calc_row == 4'(r))
+          tx_job.row_start[POS_W*r +: POS_W] <= calc_position;
+  end
 
   assign tx_out_busy = tx_job_valid;
 
@@ -1299,6 +1372,17 @@ module harq_desc
       assert (!fill_end || !fill_write_pending);
       assert ($countones(done_source) == $countones(finish) + 32'(insert_drop));
       assert (6'(done_pending) + 6'(done_new) - 6'(done_pending != '0) < 6'd32);
+    end
+
+  // A start from the registered eligibility is one that nothing blocks now, and the job that
+  // the calculation fills is not waiting for its engine.
+  always_ff @(posedge clk)
+    if (rst_n) begin
+      for (int i = 0; i < ENTRIES; i++)
+        assert (!start[i] || (waiting[i] && (entry_depend[i] & entry_valid) == '0
+                              && (entry_order[i] & waiting) == '0));
+      assert (!(calc_start_rx || ((calc_rows_clear || calc_row_write) && calc_rx)) || !rx_job_valid);
+      assert (!(calc_start_tx || ((calc_rows_clear || calc_row_write) && !calc_rx)) || !tx_job_valid);
     end
 
 endmodule

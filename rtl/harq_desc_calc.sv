@@ -21,7 +21,10 @@ module harq_desc_calc
   output logic busy,
   output logic done,
   output logic bad,                             // Qm or E not allowed
-  output logic [MAX_ROWS*POS_W-1:0] row_start,
+  output logic rows_clear,                      // the job's row starts go to zero
+  output logic row_write,                       // row start of row row_index, unless bad
+  output logic [3:0] row_index,
+  output logic [POS_W-1:0] row_position,
   output logic [LEN_W-1:0] deliver_len
 );
 
@@ -80,7 +83,6 @@ module harq_desc_calc
   logic [1:0] job_odd;
   logic job_shape_ok;                           // Qm allowed, E a multiple of its power of two, E not 0
   logic [E_W-1:0] shifted_e;
-  logic [NUM_W-1:0] job_numerator;
   logic [POS_W-1:0] job_divisor;
   logic [ZC_W-1:0] job_zc;
   logic [F_W-1:0] job_f;
@@ -98,7 +100,6 @@ module harq_desc_calc
       job_odd <= qm_odd;
       job_shape_ok <= qm_ok && (e & ((E_W'(1) << qm_shift) - E_W'(1))) == '0 && e != '0;
       shifted_e <= e >> qm_shift;
-      job_numerator <= numerator;
       job_divisor <= divisor;
       job_zc <= zc;
       job_f <= f;
@@ -110,15 +111,14 @@ module harq_desc_calc
     end
 
   // DATAPATH REGISTERS
-  logic [NUM_W-1:0] remainder;
-  logic [NUM_W-1:0] divisor_shifted;
-  logic [POS_W-1:0] zc_shifted;
+  logic [POS_W-1:0] partial;                    // division remainder, below n Zc
+  logic [5:0] numerator_low;                    // numerator bits still to bring down
+  logic quotient_bit;                           // last k0 quotient bit, added a cycle later
   logic [POS_W-1:0] k0;
   logic [2:0] bit_count;
 
   logic [E_W-1:0] quotient;                     // E/Qm, then reduced modulo Ncb - F
-  logic [E_W-1:0] product;
-  logic [2:0] product_step;
+  logic [4:0] quotient_top;
   logic [E_W:0] length_shifted;
   logic [4:0] shift_count;
 
@@ -126,48 +126,76 @@ module harq_desc_calc
   logic [POS_W:0] step_back;                    // quotient - length, negative
   logic [3:0] row;
   logic [POS_W-1:0] origin;
+  logic k0_below_fs;
+  logic k0_below_fe;
+  logic [POS_W-1:0] k0_less_f;
   logic [E_W:0] reach;                          // origin + E
   logic e_covers;                               // E reaches every index
 
+  // K0 DIVISION
+  // The remainder is shifted up against n Zc, so that each step is one compare of POS_W + 1
+  // bits. c Ncb is below 64 n Zc, which leaves six quotient bits.
+  logic [POS_W:0] partial_up;
+  logic [POS_W+1:0] partial_less;
+  logic partial_fits;
+
+  assign partial_up = {partial, numerator_low[5]};
+  assign partial_less = {1'b0, partial_up} - {2'b0, job_divisor};
+  assign partial_fits = !partial_less[POS_W+1];
+
   // MULTIPLICATION BY THE INVERSE
   // An exact multiple of 3 or 5 is divided by multiplying with the inverse modulo 2^18
-  // (0x2AAAB and 0x0CCCD), one shift-and-add a cycle. The product is at most 0x15555 or
+  // (0x2AAAB and 0x0CCCD) in four shift-and-add steps. The product is at most 0x15555 or
   // 0xCCCC exactly when E/2^j is such a multiple, which is the check of E.
-  logic [E_W-1:0] product_next;
+  // Each step adds its low half in one cycle and its high half with that carry in the next,
+  // so that the high half of a step runs beside the low half of the one after.
+  localparam int HALF = E_W / 2;
 
-  always_comb begin
-    product_next = product;
-    if (job_odd == 2'd1)
-      case (product_step)
-        3'd0: product_next = shifted_e + (shifted_e << 2);
-        3'd1: product_next = product + (product << 4);
-        3'd2: product_next = product + (product << 8);
-        3'd3: product_next = product + (shifted_e << 16);
-        default: product_next = shifted_e + (product << 1);
-      endcase
-    else
-      case (product_step)
-        3'd0: product_next = shifted_e + (shifted_e << 1);
-        3'd1: product_next = product + (product << 4);
-        3'd2: product_next = product + (product << 8);
-        default: product_next = shifted_e + (product << 2);
-      endcase
-  end
+  logic [HALF-1:0] product_low;                 // low half of the newest step
+  logic [HALF-1:0] product_low_last;            // low half of the step before
+  logic [HALF-1:0] product_high;
+  logic product_carry;
+  logic [1:0] low_step;
+  logic [1:0] high_step;
+  logic [E_W-1:0] low_source;
+  logic [E_W-1:0] high_source;
+  logic [HALF-1:0] low_shifted;
+  logic [HALF-1:0] high_shifted;
+  logic [HALF:0] low_sum;
+  logic [HALF-1:0] high_sum;
 
-  logic [2:0] product_steps;
+  // Steps: e + e << 2 (e + e << 1 for 5), p + p << 4, p + p << 8, e + p << 1 (e + p << 2).
+  function automatic logic [E_W-1:0] step_shift(input logic [1:0] step, input logic odd_five,
+                                                input logic [E_W-1:0] value);
+    case (step)
+      2'd0: step_shift = odd_five ? value << 1 : value << 2;
+      2'd1: step_shift = value << 4;
+      2'd2: step_shift = value << 8;
+      default: step_shift = odd_five ? value << 2 : value << 1;
+    endcase
+  endfunction
+
+  assign low_source = low_step == 2'd0 ? shifted_e : {{HALF{1'b0}}, product_low};
+  assign high_source = high_step == 2'd0 ? shifted_e : {product_high, product_low_last};
+  assign low_shifted = HALF'(step_shift(low_step, job_odd == 2'd2, low_source));
+  assign high_shifted = HALF'(step_shift(high_step, job_odd == 2'd2, high_source) >> HALF);
+  assign low_sum = (low_step == 2'd1 || low_step == 2'd2 ? {1'b0, product_low} : {1'b0, shifted_e[HALF-1:0]})
+                 + {1'b0, low_shifted};
+  // The last step for 3 also adds e << 17, which flips the top bit by the low bit of e.
+  assign high_sum = ((high_step == 2'd1 || high_step == 2'd2 ? product_high : shifted_e[E_W-1:HALF])
+                     + high_shifted + HALF'(product_carry))
+                  ^ {high_step == 2'd3 && job_odd == 2'd1 && shifted_e[0], {(HALF-1){1'b0}}};
+
   logic [E_W-1:0] row_length;
   logic multiple_ok;
 
-  assign product_steps = job_odd == 2'd1 ? 3'd5 : job_odd == 2'd2 ? 3'd4 : 3'd0;
-  assign row_length = job_odd == 2'd0 ? shifted_e : product;
+  assign row_length = job_odd == 2'd0 ? shifted_e : {product_high, product_low_last};
   assign multiple_ok = job_odd == 2'd0 ? 1'b1
                      : job_odd == 2'd1 ? quotient <= E_W'(18'h15555)
                      : quotient <= E_W'(18'h0cccc);
 
-  logic [4:0] quotient_top;
   logic [4:0] first_shift;
 
-  assign quotient_top = top_bit(quotient);
   assign first_shift = quotient_top > length_top ? quotient_top - length_top : '0;
 
   // ROW STEP
@@ -223,39 +251,58 @@ module harq_desc_calc
 
   assign busy = state != IDLE;
 
+  // ROW STARTS
+  // They are written straight into the job, which is free while its kind is calculated, a
+  // cycle after they are found, which is still before the job is handed over.
+  assign rows_clear = state == ORIGIN;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      row_write <= 1'b0;
+    else
+      row_write <= state == ROW_STARTS && !bad;
+
+  always_ff @(posedge clk)
+    if (state == ROW_STARTS) begin
+      row_index <= row;
+      row_position <= position;
+    end
+
   always_ff @(posedge clk) begin
     case (state)
       IDLE:
         if (start) begin
           bit_count <= 3'd5;
-          product_step <= '0;
+          partial <= numerator[NUM_W-1:6];
+          numerator_low <= numerator[5:0];
+          quotient_bit <= 1'b0;
           k0 <= '0;
+          low_step <= 2'd0;
+          high_step <= 2'd3;
         end
       DIVIDE: begin
-        if (bit_count == 3'd5) begin
-          remainder <= job_numerator;
-          divisor_shifted <= NUM_W'(job_divisor) << 5;
-          zc_shifted <= POS_W'(job_zc) << 5;
-        end else begin
-          if (divisor_shifted <= remainder) begin
-            remainder <= remainder - divisor_shifted;
-            k0 <= k0 + zc_shifted;
-          end
-          divisor_shifted <= divisor_shifted >> 1;
-          zc_shifted <= zc_shifted >> 1;
+        partial <= partial_fits ? partial_less[POS_W-1:0] : partial_up[POS_W-1:0];
+        numerator_low <= numerator_low << 1;
+        quotient_bit <= partial_fits;
+        k0 <= (k0 << 1) + (quotient_bit ? POS_W'(job_zc) : '0);
+        if (bit_count >= 3'd2) begin
+          product_low <= low_sum[HALF-1:0];
+          product_carry <= low_sum[HALF];
         end
-        if (product_step != product_steps) begin
-          product <= product_next;
-          product_step <= product_step + 1'b1;
-        end
+        product_low_last <= product_low;
+        low_step <= low_step + 1'b1;
+        high_step <= high_step + 1'b1;
+        if (bit_count <= 3'd4 && bit_count != '0)
+          product_high <= high_sum;
         // The product has taken its last step by the last cycle here.
-        if (bit_count == '0)
+        if (bit_count == '0) begin
           quotient <= row_length;
+          quotient_top <= top_bit(row_length);
+        end
         bit_count <= bit_count - 1'b1;
       end
       NORMALISE: begin
-        if (divisor_shifted <= remainder)
-          k0 <= k0 + zc_shifted;
+        k0 <= (k0 << 1) + (quotient_bit ? POS_W'(job_zc) : '0);
         length_shifted <= (E_W+1)'(job_length) << first_shift;
         shift_count <= first_shift;
       end
@@ -264,30 +311,29 @@ module harq_desc_calc
           quotient <= quotient - E_W'(length_shifted);
         length_shifted <= length_shifted >> 1;
         shift_count <= shift_count - 1'b1;
+        k0_below_fs <= k0 < job_fs;
+        k0_below_fe <= k0 < job_fe;
+        k0_less_f <= k0 - POS_W'(job_f);
       end
       ORIGIN: begin
         // A k0 among the fillers starts at the first position after them.
-        if (k0 < job_fs)
+        if (k0_below_fs)
           origin <= k0;
-        else if (k0 < job_fe)
+        else if (k0_below_fe)
           origin <= job_fs;
         else
-          origin <= k0 - POS_W'(job_f);
-        if (k0 < job_fs)
+          origin <= k0_less_f;
+        if (k0_below_fs)
           index <= k0;
-        else if (k0 < job_fe)
+        else if (k0_below_fe)
           index <= job_fs;
         else
-          index <= k0 - POS_W'(job_f);
+          index <= k0_less_f;
         step_back <= {1'b0, quotient[POS_W-1:0]} - {1'b0, job_length};
         e_covers <= job_e >= E_W'(job_length);
         row <= '0;
-        row_start <= '0;
       end
       ROW_STARTS: begin
-        for (int r = 0; r < MAX_ROWS; r++)
-          if (row == 4'(r))
-            row_start[POS_W*r +: POS_W] <= position;
         index <= index_next;
         row <= row + 1'b1;
         if (row == '0)

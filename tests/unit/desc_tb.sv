@@ -530,6 +530,26 @@ module desc_tb;
     wait_idle();
   endtask
 
+  // A rejected transmit OPEN that waits behind a TRANSMIT of its codeblock stays rejected
+  // while later descriptors pass through the insertion.
+  task automatic run_bad_open_waits();
+    int start_cycle;
+    int txw_before;
+    send(open_desc(8'd90, 1'b1, 8'd100, 4224, 64, 1'b0, 300));
+    wait_idle();
+    start_cycle = cycle;
+    txw_before = txw_log.size();
+    tx_latency = 300;
+    send(rate_desc(OP_TRANSMIT, 8'd90, 0, 4000, 4));
+    send(open_desc(8'd90, 1'b1, 8'd100, 4224, 17, 1'b0, 300));
+    send(plain_desc(OP_RELEASE, 8'd90));
+    wait_idle();
+    tx_latency = 0;
+    check(txw_log.size() == txw_before + 1 && txw_log[txw_before].cb == 8'd90
+          && txw_log[txw_before].discard && txw_log[txw_before].cycle > start_cycle,
+          "rejected OPEN behind a TRANSMIT gave no discard encoder job");
+  endtask
+
   // A cut FILL leaves the codeblock invalid: its COMBINE becomes a discard job.
   task automatic run_cut_fill();
     int first_job;
@@ -651,6 +671,7 @@ module desc_tb;
     run_link_order();
     run_held_table();
     run_transmit_pair();
+    run_bad_open_waits();
     run_cut_fill();
     run_rejects();
     run_random(300);
