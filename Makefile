@@ -16,6 +16,10 @@ help:
 	@echo "make slice-final        the slice through routing: final DEF, GDS, netlist and SPEF"
 	@echo "make slice-abstract     the slice's LEF and one Liberty view a corner for the top"
 	@echo "make top-place          the top from synthesis to placement, on the slice's abstract"
+	@echo "make top-cts            the top's clock tree, balanced to the slices' insertion delay"
+	@echo "make top-grt            the top's global route and the repairs on it"
+	@echo "make top-route          the top's detailed route"
+	@echo "make top-final          the routed top's final DEF, GDS, netlist and SPEF"
 	@echo "make slice-equiv        equivalence of the slice's routed netlist with the RTL"
 	@echo "make top-equiv          equivalence of the top's placed netlist with the RTL"
 

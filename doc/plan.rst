@@ -598,7 +598,7 @@ Clocks and resets
 - Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at
   100 MHz.
 - Both clocks enter on the south edge near the middle of the die (``clk`` at about
-  x = 362 um), beside the descriptor unit and the context macros. The core tree fans out
+  x = 371 um), beside the descriptor unit. The core tree fans out
   along the band and up to each slice's ``clk`` pin, which sits near the middle of the
   slice's south edge (about 86 um from its west corner). Clock trees use M4 to M7 at the
   top and M4 to M6 in the slice, with M5's resistance for their estimate.
@@ -830,15 +830,20 @@ Outline and channels
        rows of 84 um, a north strip of 6.15 um and 0.27 um margins make the height (736
        rows).
    * - top
-     - 700.06 x 269.46
-     - Four slices and five channels of 7.82 um make the width (12,956 sites). The band
-       (64.5 um), the slices (199.26 um) and 20 rows (5.4 um) above them for the link
-       registers make the height (996 rows).
+     - 717.98 x 276.21
+     - Four slices and five channels of 11.40 um make the width (13,288 sites). The band
+       (71.3 um), the slices (199.26 um) and 20 rows (5.4 um) above them for the link
+       registers make the height (1,021 rows).
 
-Channels are ``(700.06 - 4 x 165.24) / 5 = 7.82`` um between the slices and at the die
+Channels are ``(717.98 - 4 x 165.24) / 5 = 11.40`` um between the slices and at the die
 edges, within the specification's 12 um. The slices' origins sit on the 0.144 um grid that
 the M3 and M5 tracks of both levels share, so the slice pins lie on the top's tracks. The
-slices stand at y = 64.53 um, which leaves the band 64.5 um. The outline is 2.60:1.
+slices stand at y = 71.28 um, which leaves the band 71.3 um. The outline is 2.60:1.
+The first top outline, 700.06 x 269.46 um with 7.82 um channels and a 64.5 um band, had the
+same aspect. Its band had too few horizontal tracks for the buses that cross it, and the
+global route overflowed (run top-route-1). The channels were widened to nearly the 12 um
+that the specification allows and the height grown in step, which keeps the aspect and gives
+the band 10% more tracks.
 
 The south strip of each slice holds its port registers and steering. With the north strip
 the core height keeps the placed netlist under 63% utilization: run slice-place-2 placed
@@ -851,9 +856,12 @@ row of revision B's die (Revision B).
 In the band, the rate dematcher and delivery engine are at the west end by the demapper
 and decoder pins, the encoder write engine and rate matcher at the east end, and the
 descriptor unit, APB and clock entry in the middle by the south pins. The two context
-macros (16.72 x 42 um) stand at y = 8.1 um on either side of a 20 um channel at the die's
-middle, the west one in MY and the east one in R0, so that both pin edges face the
-descriptor unit between them.
+macros (16.72 x 42 um) stand at y = 8.1 um on either side of a 20 um channel centred 80 um
+from the east edge, the west one in MY and the east one in R0, so that both pin edges face
+each other. They block M2 to M4 over two thirds of the band's height. At the die's middle,
+where the slices' buses cross the band, the global route overflowed beside them, and at the
+east end, which carries the fewest of those buses, it closed with free tracks (run
+top-route-1).
 
 Each slice port's registers at the slice's pins, with the logic and clock gates that serve
 them alone, are held in a region under the slice. It spans the slice and takes as many rows
@@ -861,8 +869,8 @@ as its cells need at the band's fill measured at the floorplan (29 rows in runs 
 and top-place-7). The other registers of a slice port, such as the credit counters that the
 units read, are left to the placer. The 20 rows above the slices hold the link pins'
 registers, their clock gates and hold logic, and the buffers that repair puts between them
-and the pins. The placer's target density is the band's fill plus 0.05, so that it packs
-the band as densely as its cells need (67.6% fill in top-place-7).
+and the pins. The placer's target density is the band's fill plus 0.10. With 0.05 it packed the band more
+tightly, and the global route overflowed more (run top-route-1).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -905,42 +913,42 @@ of its layer. M5 pins keep 0.1 um clear of each pair of M5 straps.
      - M4
      - demapper
      - 396
-     - 1 to 62
-     - 0.154
-     - 3.2
+     - 1 to 69
+     - 0.172
+     - 3.6
    * - west
      - M6
      - decoder
      - 396
-     - 1 to 62
-     - 0.154
-     - 2.4
+     - 1 to 69
+     - 0.172
+     - 2.7
    * - east
      - M4
      - encoder
      - 140
-     - 1 to 62
-     - 0.439
-     - 9.1
+     - 1 to 69
+     - 0.489
+     - 10.2
    * - east
      - M6
      - modulator
      - 140
-     - 1 to 62
-     - 0.439
-     - 6.9
+     - 1 to 69
+     - 0.489
+     - 7.6
    * - north
      - M7
      - spill and fill links
      - 520
-     - 190 to 510
+     - 199 to 519
      - 0.617
      - 9.6
    * - south
      - M5
      - slice chains 0 to 15, descriptors, clocks, resets, APB, ``scan_en``, chains 16 to 40
      - 298
-     - 230 to 470
+     - 239 to 479
      - 0.808
      - 16.8
    * - slice south
@@ -954,7 +962,7 @@ of its layer. M5 pins keep 0.1 um clear of each pair of M5 straps.
 Track pitches are 0.036 um on M3, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The
 west and east pins stay within the band's height. With ``tuser`` on the demapper stream
 the west edge carries 792 pins (the review counted 782). On M4 alone they would stand
-0.077 um apart, 1.6 tracks a pin, and split between M4 and M6 they get 3.2 and 2.4 tracks
+0.086 um apart, 1.8 tracks a pin, and split between M4 and M6 they get 3.6 and 2.7 tracks
 (finding R10). Spill and fill nets cross the slices on M7, which the slices do not use.
 
 Routing

@@ -44,9 +44,11 @@ synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(2)/synth.v SYNTH_REPORTS=$(B
 # CLOCK GATES
 # The top infers clock gates in place of its registers' hold multiplexers, which saved about
 # 42,000 of its 199,000 cells in run top-synth-1. The slice instantiates its own gates where they
-# pay, and inferring more there saved 1.7%, so it infers none.
+# pay, and inferring more there saved 1.7%, so it infers none. The top's gates are ICGx2, whose
+# drive lets one gate take more registers: on the RTL of commit cb5cc78 the gates fell from
+# 4,636 to 2,449 and the cells by 2,300 against ICGx1 (run top-route-1).
 SLICE_CLOCK_GATE =
-TOP_CLOCK_GATE = ICGx1_ASAP7_75t_R
+TOP_CLOCK_GATE = ICGx2_ASAP7_75t_R
 
 # SLICE
 SLICE = $(BUILD)/slice
@@ -169,13 +171,22 @@ TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY) $(PNR_TOOL))
 TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY) $(PNR_TOOL))
 TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY) $(PNR_TOOL))
+TOP_LATE = flow/top/route_settings.tcl flow/common/constraints.tcl flow/common/report.tcl constraints/harq_top.sdc $(TOP_COMMON)
+TOP_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_PLACE_KEY) $(PNR_TOOL))
+TOP_GRT_KEY := $(call stage_key,flow/top/grt.tcl $(TOP_LATE),$(TOP_CTS_KEY) $(PNR_TOOL))
+TOP_ROUTE_KEY := $(call stage_key,flow/top/route.tcl $(TOP_LATE),$(TOP_GRT_KEY) $(PNR_TOOL))
+TOP_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_ROUTE_KEY) $(PNR_TOOL))
 TOP_ENV = FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-picture
 top-synth: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 top-pdn: $(TOP)/stamps/pdn.$(TOP_PDN_KEY)
 top-place: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+top-cts: $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+top-grt: $(TOP)/stamps/grt.$(TOP_GRT_KEY)
+top-route: $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+top-final: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY):
 	$(call run_step,synth,harq_top,$(TOP_SYNTH_ENV) SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH))
@@ -194,6 +205,32 @@ $(TOP)/stamps/place.$(TOP_PLACE_KEY): $(TOP)/stamps/pdn.$(TOP_PDN_KEY)
 	$(call run_step,place,harq_top,$(TOP_ENV) $(PNR) flow/top/place.tcl)
 	$(call stamp,place)
 	@grep "^worst slack\|^tns\|^Design area" $(TOP)/place.log
+
+$(TOP)/stamps/cts.$(TOP_CTS_KEY): $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+	$(call run_step,cts,harq_top,$(TOP_ENV) $(PNR) flow/top/cts.tcl)
+	$(call stamp,cts)
+	@grep "^cts \|^port registers" $(TOP)/cts.log
+
+$(TOP)/stamps/grt.$(TOP_GRT_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+	$(call run_step,grt,harq_top,$(TOP_ENV) $(PNR) flow/top/grt.tcl)
+	$(call stamp,grt)
+	@grep "^grt \|GRT-9010\|GRT-9011" $(TOP)/grt.log
+
+# Creating $(TOP)/route.stop ends a detailed route that has stopped converging.
+$(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/grt.$(TOP_GRT_KEY)
+	$(call run_step,route,harq_top,$(TOP_ENV) $(PNR) flow/top/route.tcl)
+	$(call stamp,route)
+	@grep "^route violations" $(TOP)/route.log
+
+# The slices come into the top's GDS from their own.
+TOP_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(SLICE)/harq_slice.lef
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
+	$(call run_step,final,harq_top,$(TOP_ENV) FLOW_LEVEL=top $(PNR) flow/common/final.tcl)
+	$(call run_step,gds,harq_top,$(GDS) --def $(TOP)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEFS) --gds $(FLOW_GDS_FILES) $(SLICE)/final.gds --allow-empty 'fakeram_*' --out $(TOP)/final.gds)
+	$(call stamp,final)
+	@grep "^final \|^port registers" $(TOP)/final.log
+	@tail -1 $(TOP)/gds.log
 
 top-picture:
 	FLOW_DEF=$(TOP)/place.def FLOW_IMAGE=$(TOP)/place.png FLOW_LEFS=$(SLICE)/harq_slice.lef \

@@ -27,7 +27,7 @@ TARGETS = {
     "top": {
         "utilization": None,
         "north_keepout": None,
-        "band_height": 64.0,
+        "band_height": 71.0,
         "pins": [
             (r"dm_.*", "west", {"M4"}, "band"),
             (r"dec_.*", "west", {"M6"}, "band"),

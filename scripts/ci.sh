@@ -64,6 +64,7 @@ flow_checks() {
   step equiv_top make top-equiv
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
+  step grt_top make top-grt
 
   # UNIT BENCHES
   for unit in slice desc rx tx link apb port; do

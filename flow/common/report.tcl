@@ -6,8 +6,13 @@ proc report_corner_figures {stage} {
       with_output_to_variable text {
         report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format slack_only -digits 1
       }
-      set slack [lindex $text end]
-      if {![string is double -strict $slack]} { set slack none }
+      # One line a path group: the worst of them stands for the corner.
+      set slack none
+      foreach line [split $text \n] {
+        set value [lindex $line end]
+        if {[llength $line] < 2 || ![string is double -strict $value]} continue
+        if {$slack eq "none" || $value < $slack} { set slack $value }
+      }
       puts "$stage $corner $check: worst slack $slack ps"
     }
   }

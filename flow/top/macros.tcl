@@ -38,15 +38,18 @@ foreach slice $slices {
 puts [format "macros: slices at y %.2f um with channels of %.2f um" $slice_y $channel]
 
 # CONTEXT MACROS
-# The two halves of the context table face each other across a channel in the middle of the
-# band, so that the descriptor unit between them reads both over short wires.
+# The two halves of the context table face each other across a channel near the east end of
+# the band, so that the descriptor unit reads both over short wires. They block M2 to M4 over
+# two thirds of the band's height, and in the middle of the band, where the slices' buses
+# cross, the global route overflowed beside them (run top-route-1). The east end carries the
+# fewest of those buses.
 set contexts [instances_of $context_master]
 if {[llength $contexts] != 2} {
   error "macros: found [llength $contexts] context macros, the floorplan has places for 2"
 }
 set master [[lindex $contexts 0 2] getMaster]
 set context_width [expr {[$master getWidth] / $units}]
-set middle [expr {$die_width / 2}]
+set middle [expr {$die_width - $context_from_east}]
 set places [list [list [expr {$middle - $context_channel / 2 - $context_width}] MY] \
   [list [expr {$middle + $context_channel / 2}] R0]]
 foreach context $contexts place $places {

@@ -105,11 +105,13 @@ proc members_area {members} {
 # LINK PORT REGISTERS
 # The registers right behind the spill and fill pins, the inverters or buffers between, their
 # clock gates and hold multiplexers stand in the rows above the slices, so that only
-# register-to-register paths cross them.
+# register-to-register paths cross them. The handshake outputs pass the reset gate's AND on
+# their way out, which synthesis may build as any two-input gate, so the search goes through
+# those too and takes the gate's flop.
 proc port_cells {port} {
   set found {}
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  for {set level 0} {$level < 2 && [llength $nets]} {incr level} {
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -117,7 +119,7 @@ proc port_cells {port} {
         set master [[$cell getMaster] getName]
         if {[$cell findITerm CLK] ne "NULL"} {
           lappend found $cell
-        } elseif {[regexp {^(INV|BUF)} $master]} {
+        } elseif {[regexp {^(INV|BUF|AND2|NAND2|OR2|NOR2)} $master]} {
           lappend found $cell
           foreach pin [$cell getITerms] {
             if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && [$pin getSigType] eq "SIGNAL"} { lappend next [$pin getNet] }

@@ -13,17 +13,18 @@ set flow_corners {slow}
 # edges, over a south band of about 64 um for the shared logic and the context macros.
 set row_height 0.270
 set site_width 0.054
-set core_sites 12956
-set core_rows 996
+set core_sites 13288
+set core_rows 1021
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
-set band_height 64.0
+set band_height 71.0
 set slice_count 4
 set slice_halo 4.0
 # Rows above the slices hold the link ports' registers next to their north pins, since
 # nothing can be placed over the slices on the 200 um way down to the band.
 set north_strip_rows 20
 set context_channel 20.0
+set context_from_east 80.0
 set context_y 8.1
 set macro_halo 1.0
 # Slice port regions take the logic that serves a port alone up to this many levels back.
@@ -35,9 +36,9 @@ set link_port_pattern {^(spill|fill)_}
 # PINS
 set pin_file flow/top/harq_top.pins
 set pin_depth 0.384
-set band_pin_span {1.0 62.0}
-set north_pin_span {190.0 510.0}
-set south_pin_span {230.0 470.0}
+set band_pin_span {1.0 69.0}
+set north_pin_span {199.0 519.0}
+set south_pin_span {239.0 479.0}
 
 # ROUTING
 set signal_layers M2-M7
@@ -53,7 +54,8 @@ set m9_strap {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
 # PLACEMENT
 # The placer's target density is the band's fill at the floorplan with this much over it, so
 # that cells spread over the whole band and leave room for the repairs that placement makes.
-set place_density_margin 0.05
+# A margin of 0.10 left a quarter less global-route overflow than 0.05, and better slack.
+set place_density_margin 0.10
 set scan_core_chains 8
 set scan_core_first 32
 set scan_apb_chain 40

@@ -1,0 +1,115 @@
+source flow/top/settings.tcl
+source flow/top/route_settings.tcl
+source flow/common/platform.tcl
+source flow/common/constraints.tcl
+source flow/common/report.tcl
+set build $::env(FLOW_BUILD)
+read_db $build/place.odb
+read_flow_constraints $design 0
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# REGIONS
+# The placement's regions keep other cells out of their rows, and with them the tree's
+# buffers. Their cells are placed by now, so the regions go.
+set regions [llength [$block getRegions]]
+set link_port_cells [[$block findGroup link_ports] getInsts]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+puts "cts: $regions placement regions removed"
+
+# PORT BUFFERS
+buffer_bare_inputs $buffer_cell
+detailed_placement
+
+# CONTEXT MACROS OFF THE CLOCK NET
+set context_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $context_master} continue
+  set pin [$inst findITerm $context_clock_pin]
+  lappend context_pins $pin
+  $pin disconnect
+}
+puts "cts: [llength $context_pins] context macros taken off the clock net"
+
+# NORTH BRANCH
+# Nothing can be placed over the slices, so a leaf buffer of the link's registers above them
+# would be legalized into the band and drive 200 um of wire (slews over 600 ps in a first
+# tree). One buffer in the north rows takes those registers, and the tree builds on from it.
+set north_pins {}
+set north_x 0.0
+set north_y 0.0
+foreach inst $link_port_cells {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getName] ne $clock_pin} continue
+  lappend north_pins [$inst getName]/CLK
+  set box [$inst getBBox]
+  set north_x [expr {$north_x + [$box xMin]}]
+  set north_y [expr {$north_y + [$box yMin]}]
+}
+set north_count [llength $north_pins]
+set north_location [list [expr {$north_x / $north_count / $units}] [expr {$north_y / $north_count / $units}]]
+insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $north_pins] -location $north_location \
+  -buffer_name north_clock -net_name north_clock
+detailed_placement
+puts [format "cts: %d link registers above the slices on one buffer at (%.1f, %.1f) um" $north_count {*}$north_location]
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_max_diameter $clock_cluster_diameter
+
+# CONTEXT MACROS ON THE REGISTER TREE
+# Each macro's clock pin joins the ungated core leaf net of the register nearest to it.
+foreach pin $context_pins {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {![regexp {^clknet_leaf_\d+_clk$} [[$clock getNet] getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $clock
+    }
+  }
+  $pin connect [$best getNet]
+  puts [format "cts: %s/%s on leaf net %s, %.1f um from its register" [[$pin getInst] getName] \
+    $context_clock_pin [[$best getNet] getName] [expr {$best_distance / double($units)}]]
+}
+
+# CONSTRAINTS WITH THE TREE
+estimate_parasitics -placement
+read_flow_constraints $design 1
+report_corner_figures tree
+report_clock_figures tree
+report_macro_clocks $macro_masters $clock_pin
+report_port_skew clk
+
+# REPAIR
+repair_design_with_scan_enable
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+
+# RESULTS
+estimate_parasitics -placement
+write_db $build/cts.odb
+write_def $build/cts.def
+report_design_area
+report_corner_figures cts
+report_clock_figures cts
+report_macro_clocks $macro_masters $clock_pin
+report_port_skew clk
+report_clock_slew slow
+report_limit_figures cts
+report_buffer_tree scan_en
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 1 > $build/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $build/cts_hold.rpt

@@ -1,0 +1,36 @@
+# CORNERS
+# The tree and its repairs see the slow and the fast corner at once, as sign-off judges both.
+set flow_corners {slow fast}
+
+# CLOCK TREE
+# The slices' views give their clock pin the insertion delay inside them, and the tree
+# builder balances those pins with the band's registers. The context macros are taken off the
+# clock net for the tree and hung on the nearest register's leaf afterwards, so that the
+# builder does not give them a macro tree of their own.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_cluster_diameter 45
+set clock_pin clk
+set context_clock_pin clk
+
+# REPAIR
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+# M7 carries the nets that cross the slices, and the slices block every layer below it
+# there, so it keeps more of its capacity than the band's crowded layers.
+set route_adjustments {M2-M5 0.20 M6 0.10 M7 0.05}
+set route_iterations 100
+set route_seed 1
+set routed_setup_margin 5
+set routed_hold_margin 5
+
+# FILL
+set fill_prefix FILL_
+set route_fill_cells [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lmap flavor {R L SL} { string cat ${cell}_ASAP7_75t_$flavor }
+}]
+set route_fill_cells [concat {*}$route_fill_cells]
