@@ -276,3 +276,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - top-route-1
+     - top global route
+     - -193.9
+     - -303.8
+     - -15.1 (fast)
+     - 0 (27,104 tracks over the reduced capacity, all free)
+     - -
+     - 29,382
