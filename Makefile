@@ -4,7 +4,7 @@ BUILD ?= build
 
 include flow/flow.mk
 
-.PHONY: help model test-ref cases check-cases bench signoff-function signoff-early ci
+.PHONY: help model test-ref cases check-cases bench signoff-function signoff-early ci signoff
 
 help:
 	@echo "make ci                 the landing checks (what CI runs)"
@@ -21,6 +21,7 @@ help:
 	@echo "make top-route          the top's detailed route"
 	@echo "make top-final          the routed top's final DEF, GDS, netlist and SPEF"
 	@echo "make slice-equiv        equivalence of the slice's routed netlist with the RTL"
+	@echo "make signoff            every level from RTL to GDS, then the whole sign-off and own checks"
 	@echo "make top-equiv          equivalence of the top's placed netlist with the RTL"
 
 # MODELS
@@ -65,6 +66,20 @@ signoff-early:
 
 ci:
 	scripts/ci.sh
+
+# WHOLE SIGN-OFF
+# Every level is built to GDS, the slice first, and each gets a whole sign-off run of its own,
+# one after the other, with the project's own checks of the targets that the command does not
+# measure. A run's failures are the next work.
+SIGNOFF_JOBS ?= 4
+signoff: slice-final slice-abstract top-final
+	@status=0; \
+	python3 scripts/check_floorplan.py --level slice --def $(SLICE)/final.def --settings flow/slice/settings.tcl || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/harq_slice.toml --out $(BUILD)/signoff/harq_slice || status=1; \
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/final.def --settings flow/top/settings.tcl \
+	  --lef $(SLICE)/harq_slice.lef || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/harq_top.toml --out $(BUILD)/signoff/harq_top || status=1; \
+	exit $$status
 
 # GATE-LEVEL SCAN SHIFT AND X CHECK
 # Both simulate the level's placed netlist, with its chains and scan ports, on the kit's cell

@@ -266,6 +266,13 @@ top-check-floorplan: top-place
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/place.def --settings flow/top/settings.tcl \
 	  --lef $(SLICE)/harq_slice.lef
 
+# ROUTED TARGETS
+# The routed slice against the floorplan and scan targets again, utilization included, with the
+# cells that timing repair and the clock tree added.
+.PHONY: slice-check-final
+slice-check-final: slice-final
+	python3 scripts/check_floorplan.py --level slice --def $(SLICE)/final.def --settings flow/slice/settings.tcl
+
 # SLACK CHECK
 # The routed slice's corner figures, as its final stage prints them after extraction.
 .PHONY: slice-check-slack check-slack-case

@@ -58,6 +58,7 @@ flow_checks() {
   step xcheck_case_slice make slice-xcheck-case
   step route_slice make slice-final
   step slack_slice make slice-check-slack
+  step slice_utilization make slice-check-final
   step slack_check_case make check-slack-case
   step equiv_slice make slice-equiv
   step flow_top make top-place
