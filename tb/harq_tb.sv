@@ -1024,10 +1024,23 @@ module harq_tb;
     check_end("repeat: rows that wrap");
   endtask
 
+  // The stalls case, then COMBINEs whose deliveries run beside SPILLs of other codeblocks with
+  // the stalls still on, so that a delivery read and a spill read meet in one bank of a slice
+  // in many relative phases, one behind the other or in the same cycle.
+  localparam int STALL_ROUNDS = 32;
+
   task automatic run_stalls();
     run_start();
     set_stalls(35);
     run_case("stalls", 20000);
+    for (int k = 0; k < STALL_ROUNDS; k++) begin
+      b_open(100 + k, 1'b0, 40 + 3 * k, 3072);
+      b_combine(100 + k, 3072);
+      if (k > 0) b_spill(99 + k);
+    end
+    b_spill(99 + STALL_ROUNDS);
+    wait_until_done(60000, "stalls: deliveries beside spills");
+    check_end("stalls: deliveries beside spills");
   endtask
 
   // LINK
