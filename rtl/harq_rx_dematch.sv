@@ -105,20 +105,15 @@ module harq_rx_dematch
     return count;
   endfunction
 
-  // LLRs of a row in the last beat of n LLRs. E is a multiple of Qm, so the beat ends on
-  // the last row and row r takes floor((n + r) / Qm) of them.
-  function automatic logic [COUNT_W7-1:0] final_count_of(logic [5:0] qm, logic [COUNT_W7-1:0] n, int row);
-    logic [COUNT_W7:0] sum;
-    logic [COUNT_W7-1:0] count;
-    sum = {1'b0, n} + (COUNT_W7 + 1)'(row);
-    count = '0;
-    if (qm[0] && row < 1) count = sum[COUNT_W7-1:0];
-    if (qm[1] && row < 2) count = COUNT_W7'(sum >> 1);
-    if (qm[2] && row < 4) count = COUNT_W7'(sum >> 2);
-    if (qm[3] && row < 6) count = COUNT_W7'(sum / 6);
-    if (qm[4] && row < 8) count = COUNT_W7'(sum >> 3);
-    if (qm[5]) count = COUNT_W7'(sum / 10);
-    return count;
+  function automatic int qm_value(int index);
+    case (index)
+      0: return 1;
+      1: return 2;
+      2: return 4;
+      3: return 6;
+      4: return 8;
+      default: return 10;
+    endcase
   endfunction
 
   function automatic logic [MODES-1:0] mode_of(logic [5:0] qm, logic [3:0] phase);
@@ -148,35 +143,29 @@ module harq_rx_dematch
     logic active;
     logic split;                            // the LLRs run past L - 1: a second pass follows
     logic exact;                            // the last LLR lands on L - 1
-    logic [COUNT_W7-1:0] low;               // LLRs low to high - 1 are placed
-    logic [COUNT_W7-1:0] high;
+    logic [COUNT_W7-1:0] distance;          // LLRs up to the wrap, where it splits
     logic [1:0] group_first;
     logic [1:0] group_last;
     logic word_end;                         // the last LLR ends its word or meets the wrap
   } plan_t;
 
+  // First pass of a job. Its ends are known ahead of the split: at the wrap the last LLR
+  // lies in word (Ncb - 1) div 32 and ends a word when Ncb is a multiple of 32.
   function automatic plan_t plan_of(logic [4:0] lane, logic [COUNT_W7-1:0] count,
                                     logic [COUNT_W7-1:0] distance, logic near_wrap,
-                                    logic second_pass, logic below, logic [COUNT_W7-1:0] skip_count);
+                                    logic [1:0] wrap_group, logic wrap_end);
     plan_t plan;
-    logic [COUNT_W7-1:0] first_lane;
     logic [COUNT_W7-1:0] end_count;
-    logic [COUNT_W7-1:0] end_distance;
-    logic [COUNT_W7-1:0] end_lane;
-    plan.active = second_pass ? below : count != '0;
-    plan.split = !second_pass && near_wrap && count > distance;
-    plan.exact = !second_pass && near_wrap && count == distance;
-    plan.low = second_pass ? skip_count : '0;
-    plan.high = !plan.active ? '0 : plan.split ? distance : count;
-    first_lane = COUNT_W7'(lane) + plan.low;
-
-    // both ends are summed ahead of the split decision
+    plan = '0;
     end_count = COUNT_W7'(lane) + count;
-    end_distance = COUNT_W7'(lane) + distance;
-    end_lane = plan.split ? end_distance : end_count;
-    plan.group_first = first_lane[6:5];
-    plan.group_last = plan.active ? 2'((end_lane - 1'b1) >> 5) : 2'd0;
-    plan.word_end = plan.exact || end_lane[4:0] == 5'd0;
+    plan.active = count != '0;
+    plan.split = near_wrap && count > distance;
+    plan.exact = near_wrap && count == distance;
+    plan.distance = distance;
+    if (plan.active) begin
+      plan.group_last = plan.split ? wrap_group : 2'((end_count - 1'b1) >> 5);
+    end
+    plan.word_end = plan.exact || (plan.split ? wrap_end : end_count[4:0] == 5'd0);
     return plan;
   endfunction
 
@@ -220,15 +209,17 @@ module harq_rx_dematch
   // JOBS
   // ==========================================================================================
 
-  // The next job waits here. Its row distances and last-beat counts are worked out in the
-  // cycle after it arrives, so that loading it selects only registered values.
+  // The next job waits here. Its row distances, last-beat counts and first plans are worked
+  // out in the cycle after it arrives, so that loading it selects only registered values. The
+  // plan of a job of one beat needs its last-beat counts, so that job waits a cycle more.
   typedef struct packed {
     logic [CB_W-1:0] cb;
     logic [1:0] slot;
     logic discard;
     logic [ROW_W-1:0] base;
     logic [POS_W-1:0] ncb;
-    logic ordered;                          // E above L: positions repeat
+    logic e_over;                           // E at or above 2^15
+    logic [POS_W-1:0] e_low;
     logic [5:0] qm;                         // one-hot: Qm 1, 2, 4, 6, 8, 10
     logic [BEAT_W-1:0] beats_left;
     logic single;                           // one beat
@@ -242,17 +233,26 @@ module harq_rx_dematch
   prepared_t prepared;
   logic pending_valid;
   logic pending_fresh;                      // taken last cycle, distances not yet ready
+  logic pending_second;                     // taken two cycles ago
+  logic pending_ordered;
   logic [ROWS_USED-1:0][POS_W-1:0] pending_remaining;
+  logic [ROWS_USED-1:0] pending_reach;      // within 256 of the wrap
   logic [ROWS_USED-1:0][COUNT_W7-1:0] pending_final_count;
+  logic [ROWS_USED-1:0][COUNT_W7-1:0] first_count;
+  logic [ROWS_USED-1:0][COUNT_W7-1:0] pending_second_count;
+  logic [ROWS_USED-1:0] pending_first_final;  // the row's only LLRs are in the first beat
+  plan_t [ROWS_USED-1:0] pending_plan;
   logic load_job;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_fresh <= 1'b0;
+      pending_second <= 1'b0;
       rx_job_ready <= 1'b0;
     end else begin
       pending_fresh <= rx_job_valid && rx_job_ready;
+      pending_second <= pending_fresh;
       pending_valid <= (pending_valid && !load_job) || (rx_job_valid && rx_job_ready);
       rx_job_ready <= !((pending_valid && !load_job) || (rx_job_valid && rx_job_ready));
     end
@@ -270,7 +270,8 @@ module harq_rx_dematch
     prepared.discard = rx_job.discard;
     prepared.base = rx_job.base;
     prepared.ncb = rx_job.ncb;
-    prepared.ordered = rx_job.e > E_W'(rx_job.ncb);
+    prepared.e_over = rx_job.e[E_W-1:POS_W] != '0;
+    prepared.e_low = rx_job.e[POS_W-1:0];
     prepared.qm = {rx_job.qm == QM_W'(10), rx_job.qm == QM_W'(8), rx_job.qm == QM_W'(6),
                    rx_job.qm == QM_W'(4), rx_job.qm == QM_W'(2), rx_job.qm == QM_W'(1)};
     prepared.beats_left = BEAT_W'((rx_job.e - 1'b1) >> 6);
@@ -289,10 +290,68 @@ module harq_rx_dematch
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Last-beat share: row r of n LLRs takes (n + r) div Qm, which is n div Qm, and one more
+  // when n mod Qm + r reaches Qm. One table of n serves every row.
+  logic [5:0][COUNT_W7-1:0] tail_quotient;  // by Qm 1, 2, 4, 6, 8, 10
+  logic [5:0][COUNT_W7-1:0] tail_quotient_up;
+  logic [5:0][3:0] tail_remainder;
+
+  always_comb begin
+    tail_quotient = '0;
+    tail_quotient_up = '0;
+    tail_remainder = '0;
+    for (int v = 1; v <= DM_LLRS; v++) begin
+      if (pending.last_count == COUNT_W7'(v)) begin
+        for (int i = 0; i < 6; i++) begin
+          tail_quotient[i] = COUNT_W7'(v / qm_value(i));
+          tail_quotient_up[i] = COUNT_W7'(v / qm_value(i) + 1);
+          tail_remainder[i] = 4'(v % qm_value(i));
+        end
+      end
+    end
+  end
+
+  always_comb begin
     for (int r = 0; r < ROWS_USED; r++) begin
+      first_count[r] = pending.single ? pending_final_count[r] : full_count(mode_of(pending.qm, '0), r);
+    end
+  end
+
+  // The wrap is compared with the start, word by word of 64 and of 256, ahead of the
+  // distance: Ncb - start is at most 64 when the upper bits are equal, or one apart with
+  // the lower bits of the start at or above those of Ncb (above them for 256).
+  always_ff @(posedge clk) begin
+    logic [POS_W-7:0] ncb_high_less;
+    logic [POS_W-9:0] ncb_top_less;
+    logic [1:0] ncb_last_group;
+    ncb_high_less = pending.ncb[POS_W-1:6] - 1'b1;
+    ncb_top_less = pending.ncb[POS_W-1:8] - 1'b1;
+    ncb_last_group = pending.ncb[6:5] - 2'(pending.ncb[4:0] == 5'd0);
+    pending_ordered <= pending.e_over || pending.e_low > pending.ncb;
+    for (int r = 0; r < ROWS_USED; r++) begin
+      logic [COUNT_W7-1:0] tail;
+      logic [COUNT_W7-1:0] second_count;
+      logic near;
+      logic reach;
+      tail = '0;
+      for (int i = 0; i < 6; i++) begin
+        if (pending.qm[i] && r < qm_value(i)) begin
+          tail = tail | ((tail_remainder[i] >= 4'(qm_value(i) - r)) ? tail_quotient_up[i] : tail_quotient[i]);
+        end
+      end
+      near = pending.start[r][POS_W-1:6] == pending.ncb[POS_W-1:6]
+          || (pending.start[r][POS_W-1:6] == ncb_high_less && pending.start[r][5:0] >= pending.ncb[5:0]);
+      reach = pending.start[r][POS_W-1:8] == pending.ncb[POS_W-1:8]
+           || (pending.start[r][POS_W-1:8] == ncb_top_less && pending.start[r][7:0] > pending.ncb[7:0]);
+      second_count = pending.double ? tail : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
       pending_remaining[r] <= pending.ncb - pending.start[r];
-      pending_final_count[r] <= final_count_of(pending.qm, pending.last_count, r);
+      pending_reach[r] <= reach;
+      pending_final_count[r] <= tail;
+      pending_second_count[r] <= second_count;
+      pending_first_final[r] <= !pending.single && second_count == '0;
+      pending_plan[r] <= plan_of(pending.start[r][4:0], first_count[r],
+                                 pending.ncb[COUNT_W7-1:0] - pending.start[r][COUNT_W7-1:0], near,
+                                 ncb_last_group - pending.start[r][6:5], pending.ncb[4:0] == 5'd0);
     end
   end
 
@@ -309,7 +368,8 @@ module harq_rx_dematch
   logic last_beat;
   logic [ROWS_USED-1:0][COUNT_W7-1:0] final_count;  // LLRs of each row in the last beat
   logic [3:0] phase_after;                  // row of the next beat's first LLR
-  logic [MODES-1:0] mode;                   // Qm and phase of this beat
+  logic [MODES-1:0] mode_after;             // Qm and phase of the beat after the next one
+  logic beats_two;                          // two beats after this one
   logic [ROWS_USED-1:0][MODES-1:0] row_mode;  // a copy a row for the deinterleaving
   logic second;                             // second pass of a beat in which a row wraps
 
@@ -362,7 +422,8 @@ module harq_rx_dematch
   assign head_take = beat_go || drop;
   assign head_first_packet = (state == IDLE) || (state == ALIGN && head_first);
   assign end_of_job = beat_go && end_beat;
-  assign load_job = pending_valid && !pending_fresh && (!job_valid || end_of_job);
+  assign load_job = pending_valid && !pending_fresh && !(pending_second && pending.single)
+                    && (!job_valid || end_of_job);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -423,20 +484,22 @@ module harq_rx_dematch
       job_discard <= pending.discard;
       job_base <= pending.base;
       job_length <= pending.ncb;
-      job_ordered <= pending.ordered;
+      job_ordered <= pending_ordered;
       job_qm <= pending.qm;
       job_deliver_len <= pending.deliver_len;
       beats_left <= pending.beats_left;
       last_beat <= pending.single;
       final_count <= pending_final_count;
       phase_after <= phase_step(pending.qm, '0);
-      mode <= mode_of(pending.qm, '0);
+      mode_after <= mode_of(pending.qm, phase_step(pending.qm, phase_step(pending.qm, '0)));
+      beats_two <= pending.beats_left == BEAT_W'(2);
       row_mode <= {ROWS_USED{mode_of(pending.qm, '0)}};
     end else if (beat_go) begin
       beats_left <= beats_left - 1'b1;
       last_beat <= beats_left == BEAT_W'(1);
       phase_after <= phase_step(job_qm, phase_after);
-      mode <= mode_of(job_qm, phase_after);
+      mode_after <= mode_of(job_qm, phase_step(job_qm, phase_step(job_qm, phase_after)));
+      beats_two <= beats_left == BEAT_W'(3);
       row_mode <= {ROWS_USED{mode_of(job_qm, phase_after)}};
     end
   end
@@ -447,7 +510,7 @@ module harq_rx_dematch
 
   // A cursor is the index of the row's next LLR. A row whose LLRs run past L - 1 in a beat
   // places those up to L - 1 in a first pass, and the rest in a second pass with the cursor
-  // at its position minus L, so that the second pass uses the same rotation and lane masks.
+  // at its position minus L, and the same rotation places them from index 0 on.
   logic [ROWS_USED-1:0][CURSOR_W-1:0] cursor;
   logic [ROWS_USED-1:0][4:0] shift;         // a copy of the cursor's lane for the rotation
   logic [ROWS_USED-1:0][CURSOR_W:0] remaining;   // L - cursor, so the wrap needs no compare
@@ -456,8 +519,6 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][COUNT_W7-1:0] count_after;
 
   logic [ROWS_USED-1:0] active;
-  logic [ROWS_USED-1:0][COUNT_W7-1:0] low;
-  logic [ROWS_USED-1:0][COUNT_W7-1:0] high;
   logic [ROWS_USED-1:0] split;
   logic [ROWS_USED-1:0] exact;
   logic [ROWS_USED-1:0] final_beat;         // the row's last LLR comes before the job's last beat
@@ -467,14 +528,17 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][3:0] close;         // slot 3 is never used; it pads the Qm 1 routing
   logic [ROWS_USED-1:0][3:0][RXWORDS_W-1:0] word;
   logic [ROWS_USED-1:0][CURSOR_W-1:0] cursor_next;
+  // Each row's LLRs from its count on, or from the wrap in a splitting pass, are cut before
+  // the rotation: lanes past the end of the last beat are ignored, and those past the wrap
+  // are placed by the second pass. There the LLRs before index 0 fall in groups that the
+  // pass does not close, so they need no cut.
+  logic [ROWS_USED-1:0][DM_LLRS-1:0] cut;   // lanes of each row kept out of the pass
+  logic [ROWS_USED-1:0][COUNT_W7-1:0] step;       // count less the kept LLR of a final beat
+  logic [ROWS_USED-1:0][COUNT_W7:0] reach_now;    // step and count: a second pass follows
+  logic [ROWS_USED-1:0][COUNT_W7:0] reach_after;  // step and the next beat's count
   logic [ROWS_USED-1:0] open_valid;         // the row has an open word at its cursor
 
   plan_t [ROWS_USED-1:0] plan;
-  logic [MODES-1:0] mode_after;
-
-  // Count of the beat after the next one: a full beat's share by its mode, or the job's
-  // last-beat count.
-  assign mode_after = mode_of(job_qm, phase_step(job_qm, phase_after));
 
   always_comb begin
     for (int r = 0; r < ROWS_USED; r++) begin
@@ -485,8 +549,6 @@ module harq_rx_dematch
       active[r] = plan[r].active;
       split[r] = plan[r].split;
       exact[r] = plan[r].exact;
-      low[r] = plan[r].low;
-      high[r] = plan[r].high;
       group_last[r] = plan[r].group_last;
       end_here[r] = end_beat && (second ? cursor[r][CURSOR_W-1] : !split[r]);
       close_last[r] = end_here[r] || split[r] || (!final_beat[r] && plan[r].word_end);
@@ -508,12 +570,12 @@ module harq_rx_dematch
       // A row whose last LLR ends a word or meets the wrap keeps its cursor in that word,
       // because the word stays open until the packet ends. The low seven bits are summed
       // first and only their carry reaches the word index.
-      low_sum = 8'(cursor[r][6:0]) + 8'(count[r]) - 8'(final_beat[r]);
+      low_sum = 8'(cursor[r][6:0]) + 8'(step[r]);
       sum = {cursor[r][CURSOR_W-1:7] + (CURSOR_W - 7)'(low_sum[7]), low_sum[6:0]};
       if (!active[r]) begin
         cursor_next[r] = cursor[r];
       end else if (split[r]) begin
-        cursor_next[r] = cursor[r] - CURSOR_W'(job_length);
+        cursor_next[r] = -CURSOR_W'(remaining[r]);
       end else if (exact[r] && !final_beat[r]) begin
         cursor_next[r] = '0;
       end else begin
@@ -522,79 +584,157 @@ module harq_rx_dematch
     end
   end
 
-  assign need_second = |split;
+  // A second pass follows when any row splits. The flag is kept with the plans.
+  logic split_any;
+  logic first_split;
+  logic [ROWS_USED-1:0] row_split_any;      // copies a row, to keep the fanout local
+  logic [ROWS_USED-1:0] row_second;
+
+  assign need_second = split_any;
+
+  always_comb begin
+    first_split = 1'b0;
+    for (int r = 0; r < ROWS_USED; r++) begin
+      first_split = first_split || pending_plan[r].split;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load_job) begin
       for (int r = 0; r < ROWS_USED; r++) begin
-        logic [COUNT_W7-1:0] first_count;
-        logic [COUNT_W7-1:0] second_count;
-        first_count = pending.single ? pending_final_count[r] : full_count(mode_of(pending.qm, '0), r);
-        second_count = pending.double ? pending_final_count[r]
-                                      : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
+        logic [COUNT_W7-1:0] first_step;
+        logic first_final;
+        first_final = pending_first_final[r] && first_count[r] != '0;
+        first_step = first_count[r] - COUNT_W7'(first_final);
         cursor[r] <= CURSOR_W'(pending.start[r]);
         shift[r] <= pending.start[r][4:0];
         remaining[r] <= (CURSOR_W + 1)'(pending_remaining[r]);
-        in_reach[r] <= pending_remaining[r] < POS_W'(256);
-        count[r] <= first_count;
-        count_after[r] <= second_count;
-        final_beat[r] <= !pending.single && first_count != '0 && second_count == '0;
-        plan[r] <= plan_of(pending.start[r][4:0], first_count, pending_remaining[r][COUNT_W7-1:0],
-                           pending_remaining[r] <= POS_W'(64), 1'b0, 1'b0, '0);
+        in_reach[r] <= pending_reach[r];
+        count[r] <= first_count[r];
+        count_after[r] <= pending_second_count[r];
+        final_beat[r] <= first_final;
+        step[r] <= first_step;
+        reach_now[r] <= {first_count[r], 1'b0} - (COUNT_W7 + 1)'(first_final);
+        reach_after[r] <= first_final ? (COUNT_W7 + 1)'(first_step)
+                                      : (COUNT_W7 + 1)'(first_count[r]) + (COUNT_W7 + 1)'(pending_second_count[r]);
+        plan[r] <= pending_plan[r];
+        for (int j = 0; j < row_lanes(r); j++) begin
+          cut[r][j] <= pending_plan[r].split ? COUNT_W7'(j) >= pending_remaining[r][COUNT_W7-1:0]
+                                             : COUNT_W7'(j) >= first_count[r];
+        end
       end
+      split_any <= first_split;
+      row_split_any <= {ROWS_USED{first_split}};
+      row_second <= '0;
       second <= 1'b0;
     end else if (pass_go && !job_discard) begin
+      logic next_split;
+      next_split = 1'b0;
       for (int r = 0; r < ROWS_USED; r++) begin
+        logic wrap;                         // exact: the cursor goes to 0
+        logic second_next;
+        logic [COUNT_W7-1:0] count_next;
+        logic [COUNT_W7-1:0] moved;         // the cursor's step in this pass
+        logic [COUNT_W7:0] reach;           // moved and the next pass's count
+        logic [COUNT_W7:0] lane_sum;
+        logic [COUNT_W7:0] end_sum;
+        logic [COUNT_W7:0] wrap_end;
+        logic [1:0] carried;                // words the cursor moves on
         logic [CURSOR_W:0] remaining_next;
         logic [7:0] low_left;
-        logic [8:0] low_next;
-        logic [4:0] lane_next;
-        logic near_next;
-        logic [COUNT_W7-1:0] skip_next;
-        logic [COUNT_W7-1:0] count_next;
+        logic [CURSOR_W-8:0] remaining_top;
+        logic [8:0] wrap_sum;
+        logic in_reach_next;
+        logic [4:0] split_lane;
+        logic [COUNT_W7-1:0] split_end;
+        plan_t next;
+
+        wrap = active[r] && !split[r] && exact[r] && !final_beat[r];
+        second_next = row_split_any[r] && !row_second[r];
+        count_next = second_next ? count[r] : count_after[r];
+        moved = active[r] ? step[r] : '0;
+        reach = !active[r] ? (COUNT_W7 + 1)'(count_next) : second_next ? reach_now[r] : reach_after[r];
+
+        // The plan of a cursor that moves on or stays. The wrap comes within a beat only
+        // when remaining is below 256 before the pass, so a flag kept from the pass before
+        // and the low byte decide it. Its ends are counted from the cursor's lane.
+        lane_sum = (COUNT_W7 + 1)'(cursor[r][4:0]) + (COUNT_W7 + 1)'(moved);
+        end_sum = (COUNT_W7 + 1)'(cursor[r][4:0]) + reach - 1'b1;
+        wrap_end = (COUNT_W7 + 1)'(cursor[r][4:0]) + (COUNT_W7 + 1)'(remaining[r][COUNT_W7-1:0]) - 1'b1;
+        carried = lane_sum[6:5];
+        next = '0;
+        next.active = second_next ? split[r] : count_next != '0;
+        next.split = !second_next && in_reach[r] && remaining[r][7:0] < 8'(reach);
+        next.exact = !second_next && in_reach[r] && remaining[r][7:0] == 8'(reach);
+        next.distance = remaining[r][COUNT_W7-1:0] - moved;
+        if (next.active) begin
+          next.group_last = next.split ? 2'(wrap_end[7:5] - 3'(carried)) : 2'(end_sum[7:5] - 3'(carried));
+        end
+        next.word_end = next.exact || (next.split ? job_length[4:0] == 5'd0 : end_sum[4:0] == 5'd31);
+
+        // After a split or a wrap the row is at least L >= 128 from its next wrap (fs >= 64
+        // and Ncb >= fe + 64), so the next pass neither splits nor ends exactly.
+        split_lane = -remaining[r][4:0];
+        split_end = COUNT_W7'(split_lane) + count[r];
+        wrap_sum = {1'b0, job_length[7:0]} + 9'(remaining[r][COUNT_W7-1:0]);
+        remaining_top = remaining[r][CURSOR_W:8];
         if (!active[r]) begin
           remaining_next = remaining[r];
-          lane_next = cursor[r][4:0];
+          in_reach_next = in_reach[r];
         end else if (split[r]) begin
-          remaining_next = remaining[r] + (CURSOR_W + 1)'(job_length);
-          lane_next = cursor[r][4:0] - job_length[4:0];
-        end else if (exact[r] && !final_beat[r]) begin
+          remaining_next = {2'b0, job_length} + (CURSOR_W + 1)'(remaining[r][COUNT_W7-1:0]);
+          in_reach_next = job_length[POS_W-1:8] == '0 && !wrap_sum[8];
+          next = '0;
+          next.active = 1'b1;
+          next.group_first = (remaining[r][COUNT_W7-1:0] > COUNT_W7'(32)) ? 2'd2 : 2'd1;
+          next.group_last = 2'((split_end - 1'b1) >> 5);
+          next.word_end = split_end[4:0] == 5'd0;
+        end else if (wrap) begin
           remaining_next = (CURSOR_W + 1)'(job_length);
-          lane_next = '0;
+          in_reach_next = job_length[POS_W-1:8] == '0;
+          next.split = 1'b0;
+          next.exact = 1'b0;
+          next.group_last = next.active ? 2'((count_next - 1'b1) >> 5) : 2'd0;
+          next.word_end = count_next[4:0] == 5'd0;
         end else begin
-          low_left = {1'b1, remaining[r][6:0]} - 8'(count[r]) + 8'(final_beat[r]);
+          low_left = {1'b1, remaining[r][6:0]} - 8'(step[r]);
           remaining_next = {remaining[r][CURSOR_W:7] - (CURSOR_W - 6)'(!low_left[7]), low_left[6:0]};
-          lane_next = cursor[r][4:0] + 5'(count[r]) - 5'(final_beat[r]);
+          in_reach_next = remaining_top == '0 || (remaining_top == (CURSOR_W - 7)'(1) && remaining[r][7:0] < 8'(step[r]));
         end
-        // The wrap comes within a beat only when remaining is below 256 before the pass,
-        // so a flag kept from the pass before and the low byte decide it, and the carry
-        // through the upper bits is left out of the plan. After a split or a wrap the row
-        // is at least L >= 128 from its next wrap (fs >= 64 and Ncb >= fe + 64).
-        low_next = {1'b0, remaining[r][7:0]} - 9'(count[r]) + 9'(final_beat[r]);
-        if (!active[r]) begin
-          near_next = in_reach[r] && remaining[r][7:0] <= 8'd64;
-        end else if (split[r] || (exact[r] && !final_beat[r])) begin
-          near_next = 1'b0;
-        end else begin
-          near_next = in_reach[r] && low_next <= 9'd64;
-        end
-        in_reach[r] <= remaining_next[CURSOR_W:8] == '0;
-        skip_next = split[r] ? high[r] : '0;
-        count_next = (need_second && !second) ? count[r] : count_after[r];
+
+        in_reach[r] <= in_reach_next;
         cursor[r] <= cursor_next[r];
         shift[r] <= cursor_next[r][4:0];
         remaining[r] <= remaining_next;
         if (beat_go) begin
           logic [COUNT_W7-1:0] third_count;
-          third_count = (beats_left == BEAT_W'(2)) ? final_count[r] : full_count(mode_after, r);
+          logic third_final;
+          logic [COUNT_W7-1:0] third_step;
+          logic [COUNT_W7-1:0] after_less;
+          // A row of the job's Qm takes at least 6 LLRs of a full beat, so a zero third
+          // count comes only from the last beat's share.
+          third_count = beats_two ? final_count[r] : full_count(mode_after, r);
+          third_final = count_after[r] != '0 && third_count == '0;
+          after_less = count_after[r] - 1'b1;
+          third_step = third_final ? after_less : count_after[r];
           count[r] <= count_after[r];
           count_after[r] <= third_count;
-          final_beat[r] <= beats_left != BEAT_W'(1) && count_after[r] != '0 && third_count == '0;
+          final_beat[r] <= third_final;
+          step[r] <= third_step;
+          reach_now[r] <= {count_after[r], 1'b0} - (COUNT_W7 + 1)'(third_final);
+          reach_after[r] <= third_final ? (COUNT_W7 + 1)'(after_less)
+                                        : (COUNT_W7 + 1)'(count_after[r]) + (COUNT_W7 + 1)'(third_count);
         end
-        plan[r] <= plan_of(lane_next, count_next, remaining_next[6:0], near_next,
-                           need_second && !second, split[r], skip_next);
+        next_split = next_split || next.split;
+        plan[r] <= next;
+        for (int j = 0; j < row_lanes(r); j++) begin
+          cut[r][j] <= next.split ? COUNT_W7'(j) >= next.distance : COUNT_W7'(j) >= count_next;
+        end
       end
       second <= need_second && !second;
+      split_any <= next_split;
+      row_second <= {ROWS_USED{need_second && !second}};
+      row_split_any <= {ROWS_USED{next_split}};
     end
   end
 
@@ -616,7 +756,6 @@ module harq_rx_dematch
     logic [LANES-1:0][ADDEND_W-1:0] open_data;
     logic [2:0][LANES-1:0][ADDEND_W-1:0] group;
 
-    // lanes of this pass only
     always_comb begin
       for (int j = 0; j < LANES_R; j++) begin
         row_data[j] = '0;
@@ -625,7 +764,7 @@ module harq_rx_dematch
             row_data[j] = row_data[j] | addend[source_lane(m, r, j)];
           end
         end
-        if (COUNT_W7'(j) < low[r] || COUNT_W7'(j) >= high[r]) begin
+        if (cut[r][j]) begin
           row_data[j] = '0;
         end
       end
@@ -701,9 +840,10 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0] push_b;
   logic [ROWS_USED-1:0][ENTRY_W-1:0] entry_a;
   logic [ROWS_USED-1:0][ENTRY_W-1:0] entry_b;
-  logic [ROWS_USED-1:0][1:0] slice_a;
-  logic [ROWS_USED-1:0][1:0] slice_b;
+  logic [ROWS_USED-1:0][SLICES-1:0] slice_a;  // one-hot
+  logic [ROWS_USED-1:0][SLICES-1:0] slice_b;
   logic [ROWS_USED-1:0][1:0] free;
+  logic [ROWS_USED-1:0] full;
   logic [ROWS_USED-1:0] room;
   logic [ROWS_USED-1:0][1:0] pushes;
   logic [ROWS_USED-1:0] push_first;
@@ -711,7 +851,7 @@ module harq_rx_dematch
 
   typedef struct packed {
     logic valid;
-    logic [1:0] slice;
+    logic [SLICES-1:0] slice;
     logic [ENTRY_W-1:0] entry;
   } closed_t;
 
@@ -721,7 +861,7 @@ module harq_rx_dematch
     for (int r = 0; r < ROWS_USED; r++) begin
       for (int k = 0; k < 3; k++) begin
         closed[r][k].valid = close[r][k];
-        closed[r][k].slice = word[r][k][1:0];
+        closed[r][k].slice = SLICES'(1) << word[r][k][1:0];
         closed[r][k].entry = {slot_addr[r][k], job_slot, slot_data[r][k]};
       end
     end
@@ -789,8 +929,7 @@ module harq_rx_dematch
     end
   end
 
-  logic [ROWS_USED-1:0] head_valid_q;
-  logic [ROWS_USED-1:0][1:0] head_slice;
+  logic [ROWS_USED-1:0][SLICES-1:0] head_for;
   logic [ROWS_USED-1:0][ENTRY_W-1:0] head_entry;
   logic [ROWS_USED-1:0][SLICES-1:0] holds;
   logic [ROWS_USED-1:0] pop;
@@ -813,8 +952,8 @@ module harq_rx_dematch
       .slice_a(slice_a[q]),
       .slice_b(slice_b[q]),
       .free(free[q]),
-      .head_valid(head_valid_q[q]),
-      .head_slice(head_slice[q]),
+      .full(full[q]),
+      .head_for(head_for[q]),
       .head_data(head_entry[q]),
       .holds(holds[q]),
       .pop(pop[q])
@@ -860,12 +999,9 @@ module harq_rx_dematch
   logic deliver_ok;
   logic count_valid;
   logic count_end;
-  logic [ROWS_USED-1:0] count_a;
-  logic [ROWS_USED-1:0] count_b;
-  logic [ROWS_USED-1:0][1:0] count_slice_a;
-  logic [ROWS_USED-1:0][1:0] count_slice_b;
+  logic [SLICES-1:0][ROWS_USED-1:0] counted; // a word offered to each slice, by queue
   logic [SLICES-1:0][ISSUED_W-1:0] job_issued;
-  logic [SLICES-1:0][4:0] pass_issued;
+  logic [SLICES-1:0][3:0] pass_issued;
 
   assign deliver_ok = !(count_valid && count_end) && (!deliver_job_valid || deliver_job_ready);
   assign ready_to_take = job_discard || ((&room) && lag_ok && (!end_beat || deliver_ok));
@@ -878,12 +1014,15 @@ module harq_rx_dematch
     end
   end
 
+  // The offers are counted, and only the cycles in which the pass went ahead are added. The
+  // two words that a queue is offered are consecutive, so they go to different slices.
   always_ff @(posedge clk) begin
     count_end <= end_of_job;
-    count_a <= push_a;
-    count_b <= push_b;
-    count_slice_a <= slice_a;
-    count_slice_b <= slice_b;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < ROWS_USED; q++) begin
+        counted[s][q] <= (push_first[q] && slice_a[q][s]) || (push_second[q] && slice_b[q][s]);
+      end
+    end
     if (end_of_job && !job_discard) begin
       deliver_job.cb <= job_cb;
       deliver_job.slot <= job_slot;
@@ -894,10 +1033,9 @@ module harq_rx_dematch
 
   always_comb begin
     pass_issued = '0;
-    for (int q = 0; q < ROWS_USED; q++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        pass_issued[s] = pass_issued[s] + 5'(count_a[q] && count_slice_a[q] == 2'(s))
-                                        + 5'(count_b[q] && count_slice_b[q] == 2'(s));
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < ROWS_USED; q++) begin
+        pass_issued[s] = pass_issued[s] + 4'(counted[s][q]);
       end
     end
   end
@@ -940,39 +1078,40 @@ module harq_rx_dematch
   // A full queue goes first, so that the row served last in an aligned burst catches up.
   // The lowest full queue of a slice is therefore granted whenever the slice's output
   // register frees, and that is known early enough to let its pop make room for a push.
+  // While words of a repeating job are queued, a slice takes only the lowest queue that
+  // holds a word for it, once that word is at its head. The data is picked by the choice
+  // before the stall, which only holds the output register.
   logic [SLICES-1:0][ROWS_USED-1:0] grant;
+  logic [SLICES-1:0][ROWS_USED-1:0] pick;
 
   always_comb begin
     pop_sure = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      logic taken;
-      taken = (cmb_valid[s] && !cmb_ready[s]) || issue_hold || order_hold;
-      for (int q = 0; q < ROWS_USED; q++) begin
-        if (free[q] == 2'd0 && head_slice[q] == 2'(s)) begin
-          pop_sure[q] = !taken;
-          taken = 1'b1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
     pop = '0;
     for (int s = 0; s < SLICES; s++) begin
-      logic blocked;
+      logic stall;
       logic [ROWS_USED-1:0] eligible;
       logic [ROWS_USED-1:0] urgent;
-      logic [ROWS_USED-1:0] pick;
-      blocked = 1'b0;
+      logic [ROWS_USED-1:0] holder;
+      logic [ROWS_USED-1:0] first_urgent;
+      logic [ROWS_USED-1:0] first_eligible;
+      logic [ROWS_USED-1:0] first_holder;
+      stall = (cmb_valid[s] && !cmb_ready[s]) || issue_hold;
       for (int q = 0; q < ROWS_USED; q++) begin
-        eligible[q] = head_valid_q[q] && head_slice[q] == 2'(s) && !(order_hold && blocked);
-        urgent[q] = eligible[q] && free[q] == 2'd0 && !order_hold;
-        blocked = blocked || holds[q][s];
+        eligible[q] = head_for[q][s];
+        urgent[q] = head_for[q][s] && full[q];
+        holder[q] = holds[q][s];
       end
-      pick = (|urgent) ? urgent : eligible;
-      grant[s] = pick & ~(pick - 1'b1);
-      if ((cmb_valid[s] && !cmb_ready[s]) || issue_hold) begin
-        grant[s] = '0;
+      first_urgent = urgent & ~(urgent - 1'b1);
+      first_eligible = eligible & ~(eligible - 1'b1);
+      first_holder = holder & ~(holder - 1'b1);
+      if (order_hold) begin
+        pick[s] = first_holder & eligible;
+      end else begin
+        pick[s] = (|urgent) ? first_urgent : first_eligible;
+      end
+      grant[s] = stall ? '0 : pick[s];
+      if (!stall && !order_hold) begin
+        pop_sure = pop_sure | first_urgent;
       end
       pop = pop | grant[s];
     end
@@ -998,7 +1137,7 @@ module harq_rx_dematch
         logic [ENTRY_W-1:0] picked;
         picked = '0;
         for (int q = 0; q < ROWS_USED; q++) begin
-          picked = picked | (grant[s][q] ? head_entry[q] : '0);
+          picked = picked | (pick[s][q] ? head_entry[q] : '0);
         end
         {cmb_addr[s], cmb_slot[s], cmb_data[s]} <= picked;
       end

@@ -15,13 +15,13 @@ module harq_rx_queue
   input  logic offer_b,
   input  logic [WIDTH-1:0] data_a,
   input  logic [WIDTH-1:0] data_b,
-  input  logic [1:0] slice_a,
-  input  logic [1:0] slice_b,
+  input  logic [SLICES-1:0] slice_a,        // one-hot
+  input  logic [SLICES-1:0] slice_b,
   output logic [1:0] free,
+  output logic full,                        // free is 0
 
   // head
-  output logic head_valid,
-  output logic [1:0] head_slice,
+  output logic [SLICES-1:0] head_for,       // the head is valid and bound for this slice
   output logic [WIDTH-1:0] head_data,
   output logic [SLICES-1:0] holds,          // some entry is bound for this slice
   input  logic pop
@@ -30,7 +30,7 @@ module harq_rx_queue
   // The head is always entry 0: a pop moves every entry down by one, and pushes fill the
   // first free entries after that move, so no read multiplexer stands before the arbiters.
   logic [DEPTH-1:0][WIDTH-1:0] data;
-  logic [DEPTH-1:0][1:0] slice;
+  logic [DEPTH-1:0][SLICES-1:0] slice;
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] moved;                  // valid after the pop
   logic [DEPTH-1:0] first_free;
@@ -63,9 +63,11 @@ module harq_rx_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= 2'(DEPTH);
+      full <= 1'b0;
       valid <= '0;
     end else begin
       free <= free - 2'(push_a) - 2'(push_b) + 2'(pop);
+      full <= free - 2'(push_a) - 2'(push_b) + 2'(pop) == 2'd0;
       valid <= moved | take_a | take_b;
     end
   end
@@ -88,25 +90,26 @@ module harq_rx_queue
 
   // HEAD
   always_comb begin
-    head_valid = valid[0];
-    head_slice = slice[0];
+    head_for = valid[0] ? slice[0] : '0;
     head_data = data[0];
     holds = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (valid[e]) begin
-        holds[slice[e]] = 1'b1;
+        holds = holds | slice[e];
       end
     end
   end
 
   // CHECKS
-  // A pop frees its entry for a push in the same cycle.
+  // A pop frees its entry for a push in the same cycle. The two words offered together are
+  // consecutive, so they go to different slices, which the issued counts rely on.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (2'(push_a) + 2'(push_b) <= free + 2'(pop));
-      assert (!pop || head_valid);
+      assert (!pop || valid[0]);
       assert (!push_a || offer_a);
       assert (!push_b || offer_b);
+      assert (!(offer_a && offer_b) || (slice_a & slice_b) == '0);
     end
   end
 

@@ -218,8 +218,8 @@ module rx_dematch_tb;
                cycle, dut.state, dut.job_valid, dut.job_qm, dut.second, dut.room, dut.lag_ok,
                dut.free, dut.beats_left);
     if ($test$plusargs("queues") && rst_n)
-      $display("Q %0d go %b free %h push %b/%b pop %b hv %b hs %h cmb %b/%b", cycle, dut.pass_go,
-               dut.free, dut.push_a, dut.push_b, dut.pop, dut.head_valid_q, dut.head_slice,
+      $display("Q %0d go %b free %h push %b/%b pop %b head %h cmb %b/%b", cycle, dut.pass_go,
+               dut.free, dut.push_a, dut.push_b, dut.pop, dut.head_for,
                cmb_valid, cmb_ready);
   end
 
