@@ -154,7 +154,9 @@ Rate dematcher (``harq_rx_dematch``)
   delivery length, and the number of requests issued to each slice) to the delivery
   engine. The stream checks of the interface note (Errors) are made here.
 
-  The demapper stream is accepted at one beat a cycle while rx jobs are waiting. Closed
+  The demapper stream is accepted at one beat a cycle while rx jobs are waiting. A job is
+  loaded two cycles after its handshake with the descriptor unit, three for a packet of one
+  beat, since its plan is prepared a stage ahead. Closed
   words wait in a queue of two entries a row before a per-slice arbiter, which serves a full
   queue first (Sizes and depths).
 
@@ -856,7 +858,7 @@ row of revision B's die (Revision B).
 In the band, the rate dematcher and delivery engine are at the west end by the demapper
 and decoder pins, the encoder write engine and rate matcher at the east end, and the
 descriptor unit, APB and clock entry in the middle by the south pins. The two context
-macros (16.72 x 42 um) stand at y = 8.1 um on either side of a 20 um channel centred 80 um
+macros (16.72 x 42 um) stand at y = 8.64 um, on the M4 track grid that their pins need, on either side of a 20 um channel centred 80 um
 from the east edge, the west one in MY and the east one in R0, so that both pin edges face
 each other. They block M2 to M4 over two thirds of the band's height. At the die's middle,
 where the slices' buses cross the band, the global route overflowed beside them, and at the
