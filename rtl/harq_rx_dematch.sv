@@ -533,6 +533,11 @@ module harq_rx_dematch
   // are placed by the second pass. There the LLRs before index 0 fall in groups that the
   // pass does not close, so they need no cut.
   logic [ROWS_USED-1:0][DM_LLRS-1:0] cut;   // lanes of each row kept out of the pass
+
+  // Lanes from the given one up, as a mask; none when it is 64 or more.
+  function automatic logic [DM_LLRS-1:0] lanes_from(logic [COUNT_W7-1:0] first);
+    return ~((DM_LLRS'(1) << first) - DM_LLRS'(1));
+  endfunction
   logic [ROWS_USED-1:0][COUNT_W7-1:0] step;       // count less the kept LLR of a final beat
   logic [ROWS_USED-1:0][COUNT_W7:0] reach_now;    // step and count: a second pass follows
   logic [ROWS_USED-1:0][COUNT_W7:0] reach_after;  // step and the next beat's count
@@ -618,10 +623,7 @@ module harq_rx_dematch
         reach_after[r] <= first_final ? (COUNT_W7 + 1)'(first_step)
                                       : (COUNT_W7 + 1)'(first_count[r]) + (COUNT_W7 + 1)'(pending_second_count[r]);
         plan[r] <= pending_plan[r];
-        for (int j = 0; j < row_lanes(r); j++) begin
-          cut[r][j] <= pending_plan[r].split ? COUNT_W7'(j) >= pending_remaining[r][COUNT_W7-1:0]
-                                             : COUNT_W7'(j) >= first_count[r];
-        end
+        cut[r] <= lanes_from(pending_plan[r].split ? pending_remaining[r][COUNT_W7-1:0] : first_count[r]);
       end
       split_any <= first_split;
       row_split_any <= {ROWS_USED{first_split}};
@@ -727,9 +729,7 @@ module harq_rx_dematch
         end
         next_split = next_split || next.split;
         plan[r] <= next;
-        for (int j = 0; j < row_lanes(r); j++) begin
-          cut[r][j] <= next.split ? COUNT_W7'(j) >= next.distance : COUNT_W7'(j) >= count_next;
-        end
+        cut[r] <= lanes_from(next.split ? next.distance : count_next);
       end
       second <= need_second && !second;
       split_any <= next_split;
