@@ -284,3 +284,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (27,104 tracks over the reduced capacity, all free)
      - -
      - 29,382
+   * - top-route-2
+     - top detailed route, 1,363 violations
+     - -143.4 (global route)
+     - -342.7 (global route)
+     - +0.5 (fast, global route)
+     - 0 (43,815 tracks over the reduced capacity, all free)
+     - 1,363
+     - 29,449

@@ -1,0 +1,61 @@
+top-route-2
+===========
+
+The top's first detailed route (``make top-route``, 6 threads), on the RTL of commit e19867a
+with the scripts of commit b0e79fb and the context macros at y = 8.64 um (the setting of
+commit d2a2b9f). It ran beside other work and took 38 minutes from the slice's clock tree on,
+31 of them in detailed routing.
+
+A first attempt with the macros at y = 8.1 um stopped at once::
+
+   [ERROR DRT-0073] No access point for u_desc.u_context.u_low.u_macro/rd_out[0] (fakeram_256x64).
+   224 pins have none ... 224 pins of blocks lie on no track of their layer
+
+The macro's M4 pins sit 0.06 um above its origin, and at y = 8.1 um none of them lay on the
+0.048 um M4 grid. At 8.64 um, which is on that grid and on the rows, every pin has access.
+
+Global route and repairs
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-1
+     - top-route-2
+   * - synthesized cells
+     - 128,103
+     - 128,103
+   * - slow setup after the global route
+     - -193.9 ps, TNS -303.8 ns
+     - -143.4 ps, TNS -342.7 ns
+   * - fast hold after the global route
+     - -15.1 ps
+     - +0.5 ps
+   * - gcell edges over the reduced capacity
+     - 27,104 tracks, all free
+     - 43,815 tracks, all free
+
+Detailed route
+--------------
+
+The router stopped after 16 rounds with 1,363 violations, after falling to 984 on the way::
+
+   [WARNING DRT-9910] 1363 violations are left after 16 rounds; this call does not close the route.
+   Violations left: 342 Lef58EolKeepOut on M2, 240 Lef58EolKeepOut on M4, 128 Short on M2,
+   121 Lef58SpacingEndOfLine on M2, 77 Lef58SpacingEndOfLine on M4, 74 DeadEnd, 66 Metal Spacing on M5 ...
+     22 at ( 108.04 4.39 ) - ( 108.88 5.69 ): more nets than tracks
+     21 at ( 113.97 65.47 ) - ( 115.18 66.17 ): more nets than tracks
+   Cells under those on the low layers: 79 ICGx2_ASAP7_75t_R, 26 SDFHx1_ASAP7_75t_R, 7 ICGx1_ASAP7_75t_R ...
+
+The stage then failed in extraction, which keeps no parasitics with shorts in the layout
+(RCX-0577), so the top has no routed timing and no GDS.
+
+The violations gather in the west of the band, 100 to 120 um from the west edge, where the
+receive units meet the demapper and decoder pins, and on the low layers above clock gates.
+An ICGx2 has more pins in less width than the flops that it clocks, and the inferred gates
+stand in clusters beside their registers. What we would try next, in this order: leave the
+clock gates a site of padding (set_placement_padding on the ICG masters) before the detailed
+placement, give the west end more room by lowering the band's density there, and take cells
+out of the receive units. None of these has run. Timing is also far from met (-143 ps after
+the global route), so the route would need a second pass in any case.
