@@ -16,14 +16,14 @@ through 9,685,272 states in 174 s, and the message model after the SPILL and FIL
 change of commit da91ff6 through 31,513,122 states in 146 s, both with no error. After the
 TRANSMIT start rule of commit b459648 the message model passes at 32,054,130 states in
 236 s. Sign-off's
-mutation check, with the extended ``stalls`` run, catches 28 of 30 mutants and 18 of 20
-control mutants at the top (RTL of commit 0422f6f), and 49 mutants in the slice, with 3
+mutation check, with the extended ``stalls`` run, passes at the top (RTL of commit 8e62a50)
+and catches 49 mutants in the slice, with 3
 equivalent and 1 set aside (slice RTL of commit 17b5484, unchanged since), above its bars of
 85% and 70%. The extended run catches the slice's former survivor 31, the one-entry test
 that picks a bank read queue's next head. Survivor 17 of the slice holds bank 5's write
 room count at full, which only three writes waiting in that bank at once would show, and
-the top's survivors 5 (a slice port's spill credit return), 12 (a bank's read count),
-102 (the combine steering's room count) and 105 (the descriptor unit's bad-entry flag on
+the top's survivors 4 (a slice port's spill credit return), 12 (a bank's read count),
+101 (the combine steering's room count) and 105 (the descriptor unit's bad-entry flag on
 allocation) have no better test in the top bench yet. The descriptor unit's bench case
 ``run_bad_open_waits`` catches 105, but the mutation check runs only the top bench. Figures name the commit of the run that made them.
 

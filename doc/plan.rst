@@ -754,10 +754,8 @@ a unit within about 70 um. Stages towards the slice and back:
      - 1, 0
 
 A buffered net of 250 um fits easily in 520 ps. The registers at the slice's pins are held
-under the slice (Floorplan), and the placer puts the other stages along the band. These
-stages have not been placed yet. The last placement of the top (top-place-7) ran on the
-RTL of commit 0616091, with one or two stages each way, and there the delivery engine read
-slice 2's responses 413 um away in one cycle.
+under the slice (Floorplan), and the placer puts the other stages along the band. In the
+placement of run top-route-1 no failing path ran through these stages.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -977,9 +975,11 @@ violations and took ten times as long (run slice-route-2). The routed slice has 
 violation and no signal wire above M6, and 14 gcell edges stay over the reduced capacity,
 all with free tracks. Its hot spots are the macros' pin edges that face the two channels.
 
-The top routes signals on M2 to M7. It has not been routed. The router's routability check
-on top-place-7 finds 22% of the die, nearly all of the band, asking for more than its
-tracks (Known weaknesses).
+The top routes signals on M2 to M7, with the same cuts on capacity as the slice and 5% on
+M7, which carries the nets across the slices. Its global route closes with free tracks on
+every edge once the context macros stand at the east end (run top-route-1). Its first
+detailed route stops with 1,363 violations in the west of the band and over clusters of
+clock gates (run top-route-2, Known weaknesses).
 
 Revision B
 ~~~~~~~~~~
@@ -1072,7 +1072,9 @@ run shows it fixed.
   slice-route-2). Flat timing at the top was 4 to 6 ps worse than a block alone on this
   kit, so the margin is thin.
 - The sent rate is below the specification's 128 bits a cycle. The bench ``workload``
-  sends 124.735 and ``txqm`` 124.099 over all its TRANSMITs (commit b459648). The rate
+  sends 124.735 and ``txqm`` 124.099 over all its TRANSMITs (commit b459648). Since the
+  dematcher loads a job a cycle later (commit 14a84fc) the workload's window starts a
+  cycle later and it reads 124.703. The rate
   matcher's unit bench reaches 128.0 with aligned cursors at every Qm,
   but 121.6 at Qm 10 with E 16,380 and 115.1 over mixed unaligned jobs (RTL of commit
   bd76ed4), although its pool covers the round trip. The workload's TRANSMITs (Qm 8, E
