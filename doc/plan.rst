@@ -1043,25 +1043,24 @@ Known weaknesses
 These come from the derivations above and from the runs named in them. Each stays until a
 run shows it fixed.
 
-- The top is far over its size. Synthesis with inferred clock gates gives 153,221 cells on
-  the RTL of commit 0616091 (run top-synth-3), against the 105,000 that sign-off's size
-  check passes, the specification's 70,000 and this plan's estimate of 35,000 instances.
-  Sign-off fits about 110,000 a level. Unit synthesis since then took the link from 20,596
-  to 9,570 cells (commits a8f541c, bbdec6c), the four slice ports from 20,028 to 15,131
-  (d391dfa) and the rate matcher from 39,367 to 32,227 (344b937 to 3382fcb), while the
-  descriptor unit grew to 11,568 (b459648). CI run ``ci-9cbf2b0`` (record *ci-9cbf2b0*)
-  synthesized 135,841 cells with inferred clock gates, still
-  over 105,000.
-- The top does not meet timing or route as placed. Run top-place-7 (RTL of commit 0616091)
-  placed at -679.9 ps and -844.7 ns with 8,191 failing ends, and the router's routability
-  check finds 22% of the die, nearly all of the band, asking for more than 100% of its
-  tracks, with the worst spot at 732% just inside slice 2's south edge. The rate
-  dematcher (4,629 failing ends, -468.8 ps), the descriptor unit (-361.8 ps) and the rate
-  matcher (-321.7 ps) miss inside the units. The worst two groups, the spill path across
-  the slices (-679.9 ps) and the outputs held low in reset (-671.0 ps), were changed in
-  the RTL afterwards (commits a8f541c and 442d3a1), and the band stages of commit d391dfa
-  came later too. CI run ``ci-9cbf2b0`` placed the later RTL
-  at -389.4 ps with estimated wires, and no placement has been routed.
+- The top is far over its size. CI run ``ci-0d23bd8`` synthesizes 124,707 cells, against
+  the 105,000 that sign-off's size check passes, the specification's 70,000 and this plan's
+  estimate of 35,000 instances. Sign-off fits about 110,000 a level. The count fell from
+  153,221 (run top-synth-3) through unit work on the link, the slice ports, the rate matcher
+  and the dematcher, and with ICGx2 for the inferred clock gates (run top-route-1). Explicit
+  clock gates on registers that are written whole took the rate matcher from 37,042 to
+  31,382 cells (commit 212f662), where synthesis had inferred one gate for about six flops;
+  the other units have not had that change.
+- The top does not meet timing or route. CI run ``ci-0d23bd8`` places it at -170.5 ps and
+  -60.4 ns, and the global route with its repairs reads -241.2 ps and -240.9 ns. Placements
+  of nearly the same RTL range from -78.7 to -174 ps, so a single placement moves a unit's
+  worst path by 50 to 100 ps. The worst paths are a slice's response register 533 um from
+  the decoder output register, the dematcher's plan and cut logic, the rate matcher's landing
+  rotation and the spill data across the slices. After the global route the clock tree also
+  leaves up to about 70 ps of skew between neighbouring band registers that the placement's
+  estimate put within 5 ps, because the routed clock wires are longer than estimated. The
+  detailed route stops with 1,363 violations in the west of the band and over clusters of
+  clock gates (run top-route-2).
 - The slice's utilization is 62.5% placed but 67.8% after routing, over the
   specification's 63%, because hold repair adds 20,617 buffers (run slice-route-2). Most
   of them pad scan inputs of flops behind different clock gates, since the chains are
