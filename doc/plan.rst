@@ -1056,9 +1056,10 @@ run shows it fixed.
   of nearly the same RTL range from -78.7 to -174 ps, so a single placement moves a unit's
   worst path by 50 to 100 ps. The worst paths are a slice's response register 533 um from
   the decoder output register, the dematcher's plan and cut logic, the rate matcher's landing
-  rotation and the spill data across the slices. After the global route the clock tree also
-  leaves up to about 70 ps of skew between neighbouring band registers that the placement's
-  estimate put within 5 ps, because the routed clock wires are longer than estimated. The
+  rotation and the spill data across the slices. After the global route the late clock
+  arrivals of four neighbouring band registers that we sampled spread over 61 ps, where the
+  placement's estimate put them within 6 ps, because the routed clock wires are longer than
+  estimated (run top-route-1's database). The
   detailed route stops with 1,363 violations in the west of the band and over clusters of
   clock gates (run top-route-2).
 - The slice's utilization is 62.5% placed but 67.8% after routing, over the
