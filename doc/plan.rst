@@ -1058,7 +1058,7 @@ run shows it fixed.
   the decoder output register, the dematcher's plan and cut logic, the rate matcher's landing
   rotation and the spill data across the slices. After the global route the late clock
   arrivals of four neighbouring band registers that we sampled spread over 61 ps, where the
-  placement's estimate put them within 6 ps, because the routed clock wires are longer than
+  placement's estimate put them within 13 ps, because the routed clock wires are longer than
   estimated (run top-route-1's database). The
   detailed route stops with 1,363 violations in the west of the band and over clusters of
   clock gates (run top-route-2).
