@@ -57,5 +57,9 @@ An ICGx2 has more pins in less width than the flops that it clocks, and the infe
 stand in clusters beside their registers. What we would try next, in this order: leave the
 clock gates a site of padding (set_placement_padding on the ICG masters) before the detailed
 placement, give the west end more room by lowering the band's density there, and take cells
-out of the receive units. None of these has run. Timing is also far from met (-143 ps after
+out of the receive units. The first was tried on commit fcf5bbb with one site of padding
+on every ICG master at global placement: the global route left 7,092 tracks over the
+reduced capacity instead of 43,815, but its slow setup fell to -742.2 ps, and the detailed
+route stood at 1,930 violations in round 11, where this run had 1,314. We stopped it there
+and kept the flow without padding. The other two have not run. Timing is also far from met (-143 ps after
 the global route), so the route would need a second pass in any case.
