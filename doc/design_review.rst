@@ -267,3 +267,28 @@ allocation) have no better test in the top bench yet. The descriptor unit's benc
      - bench ``errors`` (rejected TRANSMITs of E 100 at Qm 6 and of E 1,002 at Qm 10, the
        second added in commit abba428 so that the run also fails when the check passes
        every E), which passes
+   * - P8
+     - high
+     - Global route of the top with the context macros in the middle of the band. They block
+       M2 to M4 over 42 of the band's 64.5 um where the slices' buses cross, and 5,417 nets
+       had to cross the middle against 4,345 tracks, so the route could not finish.
+       Found by the top's first global route.
+     - The macros stand 80 um from the east edge, where the fewest buses cross, and the top
+       widened to 717.98 x 276.21 um with 11.40 um channels at the same 2.60:1, which gives
+       the band 71.3 um.
+     - runs top-route-1 (global route with free tracks on every edge) and ``ci-0d23bd8``
+       (step ``grt_top``)
+   * - P9
+     - high
+     - Detailed route with the context macros at y = 8.1 um. Their M4 pins then lie off the
+       0.048 um M4 grid, and the router finds access to none of their 224 pins (DRT-0073).
+       Found by the top's first detailed route.
+     - The macros stand at y = 8.64 um, on the M4 grid and on the rows.
+     - run top-route-2, in which every pin had access
+   * - P10
+     - medium
+     - Mutation check on the dematcher of commit ecaf2ce. Its loops over 64 lanes inside the
+       loops over rows took the check's elaborator past its unroll limit, so the check could
+       not read the RTL and failed. Found by CI on commit d2a2b9f.
+     - The lane cut masks are written as a shifted mask (commit 8e62a50).
+     - CI run ``ci-0d23bd8`` (step ``function_top``)
