@@ -21,6 +21,7 @@ help:
 	@echo "make top-route          the top's detailed route"
 	@echo "make top-final          the routed top's final DEF, GDS, netlist and SPEF"
 	@echo "make slice-equiv        equivalence of the slice's routed netlist with the RTL"
+	@echo "make top-scan-shift     shift through the top's 41 chains on its placed netlist, slices included"
 	@echo "make signoff            every level from RTL to GDS, then the whole sign-off and own checks"
 	@echo "make top-equiv          equivalence of the top's placed netlist with the RTL"
 
@@ -116,3 +117,24 @@ slice-xcheck: $(SLICE_GATE_NETLIST)
 
 slice-xcheck-case: $(SLICE_GATE_NETLIST)
 	$(SLICE_XCHECK) --broken reset_cut
+
+# The top's chains run through the slices, whose routed netlist stands in as a block. The
+# broken copies break the top's own chains.
+TOP_GATE = $(GATE)/top
+TOP_GATE_NETLIST = $(TOP_GATE)/place.v
+TOP_SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --level top --netlist $(TOP_GATE_NETLIST) --block $(SLICE)/final.v \
+  --model rtl/models/fakeram_256x128.v --model rtl/models/fakeram_256x64.v --clock clk --clock pclk \
+  --simulator $(GATE_SIM) --out $(TOP_GATE)/scan_shift
+
+$(TOP_GATE_NETLIST): $(TOP)/stamps/place.$(TOP_PLACE_KEY) flow/common/sim_netlist.tcl
+	@mkdir -p $(@D)
+	@FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE) FLOW_LEVEL=top FLOW_STAGE=place FLOW_NETLIST=$@ $(PNR) flow/common/sim_netlist.tcl \
+	  > $(TOP_GATE)/netlist.log 2>&1 || (tail -20 $(TOP_GATE)/netlist.log; exit 1)
+
+.PHONY: top-scan-shift top-scan-shift-case
+top-scan-shift: $(TOP_GATE_NETLIST) slice-final
+	$(TOP_SCAN_SHIFT)
+
+top-scan-shift-case: $(TOP_GATE_NETLIST) slice-final
+	$(TOP_SCAN_SHIFT) --broken enable_cut
+	$(TOP_SCAN_SHIFT) --broken swap

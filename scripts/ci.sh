@@ -63,6 +63,8 @@ flow_checks() {
   step equiv_slice make slice-equiv
   step flow_top make top-place
   step equiv_top make top-equiv
+  step scan_shift_top make top-scan-shift
+  step scan_shift_case_top make top-scan-shift-case
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
   step grt_top make top-grt

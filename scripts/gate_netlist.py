@@ -196,6 +196,7 @@ class Design:
         self.top = top
         self.parent = {}
         self.cells = []
+        self.own_cells = set()                # cells of the top module itself, not of its blocks
         self.flatten(top, "", {})
         self.loads = {}
         for cell in self.cells:
@@ -248,6 +249,8 @@ class Design:
                         for index, bit in enumerate(reversed(bits)):
                             cell["pins"][f"{pin}[{index}]"] = bit
                 self.cells.append(cell)
+                if not prefix:
+                    self.own_cells.add(path)
 
     def port_bits(self, name):
         return [self.find(bit) for bit in declared_bits(name, self.modules[self.top]["ranges"].get(name))]

@@ -162,19 +162,28 @@ def broken_copy(arguments, folder):
     if failures or len(chains) < 2:
         raise gate_netlist.NetlistError("the netlist's own chains must trace before a copy is broken")
     text = open(arguments.netlist).read()
-    first = chains[0]["flops"][len(chains[0]["flops"]) // 2]
+    # Only flops of the level's own netlist are broken; a block's chains pass through flops
+    # that the copy does not hold.
+    own = [chain for chain in chains if chain["flops"][len(chain["flops"]) // 2] in design.own_cells]
+    if len(own) < 2:
+        raise gate_netlist.NetlistError("fewer than two chains have flops in the level's own netlist")
+    first_chain, second_chain = own[0], own[1]
+    first = first_chain["flops"][len(first_chain["flops"]) // 2]
     if arguments.broken == "enable_cut":
         text = gate_netlist.rewire(text, first, "SE", "")
-        expected = "chain 0: first wrong or unknown bit"
-        print(f"broken copy: scan enable of {first} (chain 0, flop {len(chains[0]['flops']) // 2 + 1}) left open")
+        expected = f"chain {first_chain['index']}: first wrong or unknown bit"
+        print(f"broken copy: scan enable of {first} (chain {first_chain['index']}, "
+              f"flop {len(first_chain['flops']) // 2 + 1}) left open")
     else:
-        second = chains[1]["flops"][len(chains[1]["flops"]) // 2]
+        second = second_chain["flops"][len(second_chain["flops"]) // 2]
         first_net = gate_netlist.connection(text, first, "SI")
         second_net = gate_netlist.connection(text, second, "SI")
         text = gate_netlist.rewire(text, first, "SI", second_net)
         text = gate_netlist.rewire(text, second, "SI", first_net)
-        expected = "chain 0: from scan_in[0] ends at scan_out[1]"
-        print(f"broken copy: scan inputs of {first} (chain 0) and {second} (chain 1) swapped")
+        expected = (f"chain {first_chain['index']}: from scan_in[{first_chain['index']}] "
+                    f"ends at scan_out[{second_chain['index']}]")
+        print(f"broken copy: scan inputs of {first} (chain {first_chain['index']}) and {second} "
+              f"(chain {second_chain['index']}) swapped")
     os.makedirs(folder, exist_ok=True)
     path = os.path.join(folder, "broken.v")
     with open(path, "w") as copy:
