@@ -631,7 +631,7 @@ Clock gating and scan
 In the slice, clock gates are ``harq_clock_gate``, the kit's ICG with ``scan_en`` on its
 test enable, so every gate is open in ``shift`` and every flop shifts. The RTL places them
 on the port registers, steering registers, queue entries, the bank pipeline's stages and
-the response registers, 194 in all. At the top, synthesis infers gates (``ICGx1_ASAP7_75t_R``)
+the response registers, 194 in all. At the top, synthesis infers gates (``ICGx2_ASAP7_75t_R``)
 in place of the registers' hold multiplexers, and the floorplan joins the test enable of
 every inferred gate to ``scan_en``. The flow names the gate cell for the top alone
 (``flow/flow.mk``). Gating saves about 42,000 of the top's 199,000 cells (run
@@ -654,17 +654,21 @@ them.
    * - 8 core chains at the top
      - top ``scan_in[39:32]``, ``scan_out[39:32]``
      - ``clk``
-     - not yet measured
+     - 37,179 in 8 chains of 4,647 or 4,648 (CI run ``ci-0d23bd8``'s build)
    * - 1 APB chain at the top
      - top ``scan_in[40]``, ``scan_out[40]``
      - ``pclk``
-     - not yet measured
+     - 72 (the same build)
 
 Plain flops become scan flops after the floorplan and are stitched after the first
 placement, in columns from west to east so that each chain joins neighbours. The kit's scan
 flop has only an inverting output, so every stage of a chain inverts. The stages of
 ``harq_sync``, the reset synchronizers' included, stay plain flops off the chains, so no
-chain ends on a synchronizer's first stage. At 100 MHz a slice chain of 2,242 flops loads in 22.4 us.
+chain ends on a synchronizer's first stage. At 100 MHz a slice chain of 2,242 flops loads in 22.4 us,
+and a core chain of the top, 4,648 flops, in 46.5 us. The scan shift test (``make
+top-scan-shift``) shifts a pattern through all 41 of the top's chains on its placed
+netlist, with the slices' routed netlist inside, and on the build of CI run ``ci-0d23bd8``
+found no wrong bit.
 
 Timing budget
 -------------

@@ -300,3 +300,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (top, 15,418 tracks over the reduced capacity, all free)
      - 0 (slice)
      - 29,232 (top, global route)
+   * - ci-8968694
+     - top global route, slice final
+     - -170.5 (top placed), -241.2 (top global route)
+     - -60.4 (top placed), -240.9 (top global route)
+     - -4.8 (top, fast, global route)
+     - 0 (top, 15,418 tracks over the reduced capacity, all free)
+     - 0 (slice)
+     - 29,232 (top, global route)
