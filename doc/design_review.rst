@@ -281,7 +281,7 @@ allocation) have no better test in the top bench yet. The descriptor unit's benc
    * - P9
      - high
      - Detailed route with the context macros at y = 8.1 um. Their M4 pins then lie off the
-       0.048 um M4 grid, and the router finds access to none of their 224 pins (DRT-0073).
+       0.048 um M4 grid, and the router finds access to none of their 224 pins.
        Found by the top's first detailed route.
      - The macros stand at y = 8.64 um, on the M4 grid and on the rows.
      - run top-route-2, in which every pin had access

@@ -10,7 +10,7 @@ Clock tree
 
 A first tree on the placement of commit 365ef87 gave the link registers above the slices
 leaf buffers that were legalized into the band, 200 um below them, with clock slews of up to
-648 ps (CTS-0915) and a latency spread of 172 to 677 ps. The placement regions keep other cells
+648 ps and a latency spread of 172 to 677 ps. The placement regions keep other cells
 out of their rows, the tree's buffers included. With the regions taken off before the tree
 and the 516 link registers on one buffer of their own in the north rows, the largest slew at
 a register fell to 33 ps and the tree's own skew to 33 ps. The slices' clock pins reach
@@ -21,11 +21,9 @@ Global route
 ------------
 
 The first global route (RTL as in commit 5030f5b, outline 700.06 x 269.46 um) stopped with
-GRT-0116::
-
-   [WARNING GRT-1285] 5417 nets must cross the edge of the area from (221.7, 0.0) to
-   (360.2, 269.5) um, but at these settings the router counts 4345 tracks across it ...
-   Macros there: g_slice\[1\].u_slice, g_slice\[2\].u_slice, u_desc.u_context.u_high.u_macro ...
+congestion: 5,417 nets had to cross the edges of the middle of the die (x = 221.7 to 360.2 um),
+where the router counted 4,345 tracks, beside slices 1 and 2 and the context macros. The
+router's own lines are among the log excerpts in ``tools/logs``.
 
 Summing the congestion report by 25 x 10 um tiles put nearly all of its overflow (up to 6,113
 tracks a tile) in the 75 um around the two context macros in the middle of the band. They
@@ -49,8 +47,8 @@ placements with a quick global route on each showed the cause:
      - routes, all edges with free tracks
 
 With the macros at the east end the full stage (clock tree and repairs, RTL of commit
-cb5cc78) still overflowed in the west half, where the receive units sit (GRT-1286: 2,768 nets
-across 2,781 tracks, 54,055 tracks over in all). Three more changes closed it:
+cb5cc78) still overflowed in the west half, where the receive units sit (2,768 nets across
+2,781 tracks at the edge of the west third, 54,055 tracks over in all). Three more changes closed it:
 
 - The channels grew from 7.82 um to 11.40 um, within the specification's 12 um, and the
   height grew with the width, which keeps the outline at 2.60:1 (717.98 x 276.21 um) and the
@@ -77,8 +75,8 @@ across 2,781 tracks, 54,055 tracks over in all). Three more changes closed it:
      - -174.1 ps / -108.0 ns
      - -78.7 ps / -17.3 ns
    * - global route
-     - failed (GRT-0116)
-     - failed (GRT-0116)
+     - failed, congestion
+     - failed, congestion
      - routed, 27,104 tracks over the reduced capacity, all with free tracks
    * - slow setup after the global route
      - -
@@ -95,7 +93,7 @@ What is still wrong
 The global route's slack is far below the placed one. Its worst paths have 150 ps of clock
 skew between neighbouring band registers: the tree is 12 to 13 buffers deep, with a latency of
 about 680 ps, and the tree builder reported that its skew limit of 25 ps was smaller than the
-71 ps that it keeps back for legalizing and routing (CTS-0911). Detailed routing has not been
+71 ps that it keeps back for legalizing and routing. Detailed routing has not been
 started, since timing is far from met. The figures with the corner groups were read by a
 separate timing session on the stage's database, because the stage's own corner lines took
 the last path group (pclk) rather than the worst; that report is fixed.

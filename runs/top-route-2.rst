@@ -6,10 +6,8 @@ with the scripts of commit b0e79fb and the context macros at y = 8.64 um (the se
 commit d2a2b9f). It ran beside other work and took 38 minutes from the slice's clock tree on,
 31 of them in detailed routing.
 
-A first attempt with the macros at y = 8.1 um stopped at once::
-
-   [ERROR DRT-0073] No access point for u_desc.u_context.u_low.u_macro/rd_out[0] (fakeram_256x64).
-   224 pins have none ... 224 pins of blocks lie on no track of their layer
+A first attempt with the macros at y = 8.1 um stopped at once: the router found no access
+point for any of the context macros' 224 pins, none of which lay on a track of its layer.
 
 The macro's M4 pins sit 0.06 um above its origin, and at y = 8.1 um none of them lay on the
 0.048 um M4 grid. At 8.64 um, which is on that grid and on the rows, every pin has access.
@@ -39,17 +37,15 @@ Global route and repairs
 Detailed route
 --------------
 
-The router stopped after 16 rounds with 1,363 violations, after falling to 984 on the way::
+The router stopped after 16 rounds with 1,363 violations, after falling to 984 on the way.
+Most are end-of-line keep-out and spacing faults on M2 and M4 (342 and 240 keep-out, 121 and
+77 end-of-line spacing) and 128 shorts on M2. Its worst places, with 16 to 22 faults each,
+have more nets than tracks at about x = 103 to 115 um, and the cells under them on the low
+layers are mostly clock gates (79 ICGx2 and 7 ICGx1) and 26 scan flops. The router's lines
+are among the log excerpts in ``tools/logs``.
 
-   [WARNING DRT-9910] 1363 violations are left after 16 rounds; this call does not close the route.
-   Violations left: 342 Lef58EolKeepOut on M2, 240 Lef58EolKeepOut on M4, 128 Short on M2,
-   121 Lef58SpacingEndOfLine on M2, 77 Lef58SpacingEndOfLine on M4, 74 DeadEnd, 66 Metal Spacing on M5 ...
-     22 at ( 108.04 4.39 ) - ( 108.88 5.69 ): more nets than tracks
-     21 at ( 113.97 65.47 ) - ( 115.18 66.17 ): more nets than tracks
-   Cells under those on the low layers: 79 ICGx2_ASAP7_75t_R, 26 SDFHx1_ASAP7_75t_R, 7 ICGx1_ASAP7_75t_R ...
-
-The stage then failed in extraction, which keeps no parasitics with shorts in the layout
-(RCX-0577), so the top has no routed timing and no GDS.
+The stage then failed in extraction, which keeps no parasitics while the layout has shorts,
+so the top has no routed timing and no GDS.
 
 The violations gather in the west of the band, 100 to 120 um from the west edge, where the
 receive units meet the demapper and decoder pins, and on the low layers above clock gates.

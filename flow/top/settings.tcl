@@ -26,8 +26,8 @@ set north_strip_rows 20
 set context_channel 20.0
 set context_from_east 80.0
 # The context macros' M4 pins sit 0.06 um above their origin, so the origin must lie on the
-# 0.048 um M4 grid, or the router finds no access to any of them (DRT-0073 at y = 8.1 um,
-# run top-route-2). 8.64 um is on both that grid and the rows.
+# 0.048 um M4 grid, or the router finds no access to any of them (at y = 8.1 um in run
+# top-route-2). 8.64 um is on both that grid and the rows.
 set context_y 8.64
 set macro_halo 1.0
 # Slice port regions take the logic that serves a port alone up to this many levels back.
