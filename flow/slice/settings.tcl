@@ -3,13 +3,13 @@ set macro_masters {fakeram_256x128}
 set flow_corners {slow}
 
 # FLOORPLAN
-# The width takes four macros and two 49 um channels; the height two macro rows, the
-# south strip of port registers and the north strip that revision B gives up, which keep the
-# first placed netlist under 63% utilization. The south strip's 91 rows leave the north
-# row and its halo under the last row of revision B's die.
+# The height takes two macro rows, the south strip of port registers and the north strip that
+# revision B gives up. The width takes four macros and two channels of about 56 um, and sets
+# the routed slice, with its clock tree and hold buffers, at 63% utilization. The south
+# strip's 91 rows leave the north row and its halo under the last row of revision B's die.
 set row_height 0.270
 set site_width 0.054
-set core_sites 3052
+set core_sites 3320
 set core_rows 736
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height

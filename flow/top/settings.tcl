@@ -13,7 +13,7 @@ set flow_corners {slow}
 # edges, over a south band of about 64 um for the shared logic and the context macros.
 set row_height 0.270
 set site_width 0.054
-set core_sites 13288
+set core_sites 14360
 set core_rows 1021
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
@@ -40,8 +40,8 @@ set link_port_pattern {^(spill|fill)_}
 set pin_file flow/top/harq_top.pins
 set pin_depth 0.384
 set band_pin_span {1.0 69.0}
-set north_pin_span {199.0 519.0}
-set south_pin_span {239.0 479.0}
+set north_pin_span {228.0 548.0}
+set south_pin_span {268.0 508.0}
 
 # ROUTING
 set signal_layers M2-M7
