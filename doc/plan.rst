@@ -724,7 +724,7 @@ so a path from a flop through the arbiter to the address has 668.6 - 84 - 50 = 5
 Band register stages
 ~~~~~~~~~~~~~~~~~~~~
 
-The slices sit at x = 7.8, 180.9, 354.0 and 527.0 um, 165.2 um wide, and each slice's pins
+The slices sit at x = 11.4, 202.5, 393.7 and 584.8 um, 179.7 um wide, and each slice's pins
 are grouped by channel in the order of its pin-order file. Taking the receive units at about
 50 um, the transmit units at about 650 um and the descriptor unit, link and clear logic at
 the middle (350 um), ``harq_top`` gives each channel group a register about every 250 um
@@ -828,34 +828,35 @@ Outline and channels
      - die (um)
      - derivation
    * - slice
-     - 165.24 x 199.26
-     - Four 16.72 um macros and two 48.96 um channels make the 164.81 um wide core
-       (3,052 sites), with 0.22 um margins. A south strip of 91 rows (24.57 um), two macro
+     - 179.71 x 199.26
+     - Four 16.72 um macros and two 56.20 um channels make the 179.28 um wide core
+       (3,320 sites), with 0.22 um margins, sized for 63% utilization after routing. A south strip of 91 rows (24.57 um), two macro
        rows of 84 um, a north strip of 6.15 um and 0.27 um margins make the height (736
        rows).
    * - top
-     - 717.98 x 276.21
-     - Four slices and five channels of 11.40 um make the width (13,288 sites). The band
+     - 775.87 x 276.21
+     - Four slices and five channels of 11.40 um make the width (14,360 sites). The band
        (71.3 um), the slices (199.26 um) and 20 rows (5.4 um) above them for the link
        registers make the height (1,021 rows).
 
-Channels are ``(717.98 - 4 x 165.24) / 5 = 11.40`` um between the slices and at the die
+Channels are ``(775.87 - 4 x 179.71) / 5 = 11.40`` um between the slices and at the die
 edges, within the specification's 12 um. The slices' origins sit on the 0.144 um grid that
 the M3 and M5 tracks of both levels share, so the slice pins lie on the top's tracks. The
-slices stand at y = 71.28 um, which leaves the band 71.3 um. The outline is 2.60:1.
+slices stand at y = 71.28 um, which leaves the band 71.3 um. The outline is 2.81:1.
 The first top outline, 700.06 x 269.46 um with 7.82 um channels and a 64.5 um band, had the
 same aspect. Its band had too few horizontal tracks for the buses that cross it, and the
 global route overflowed (run top-route-1). The channels were widened to nearly the 12 um
 that the specification allows and the height grown in step, which keeps the aspect and gives
 the band 10% more tracks.
 
-The south strip of each slice holds its port registers and steering. With the north strip
-the core height keeps the placed netlist under 63% utilization: run slice-place-2 placed
-20,470 um2 of cells and macros in a core of 32,751 um2, which is 62.5%, and so did the
-floorplan with the lowered south row (slice-route-1). Routing raises it to 67.8%, because
-hold repair adds 20,617 buffers, 4.0 points of it (run slice-route-2, Known weaknesses).
-The south strip has 91 rows so that the north macro row and its halo end under the last
-row of revision B's die (Revision B).
+The south strip of each slice holds its port registers and steering. The slice's height
+follows from its macro rows and strips, so its width sets the utilization. The first width,
+3,052 sites, held the placed netlist at 62.5%, but routing raised it to 67.8%, because hold
+repair adds about 20,600 buffers, most of them on scan inputs (run slice-route-2). The core
+was therefore widened by 268 sites to 3,320, and the routed slice now fills 62.0% of it (run
+slice-route-3). The wider slice also brings the top's outline to the planned aspect. The
+south strip has 91 rows so that the north macro row and its halo end under the last row of
+revision B's die (Revision B).
 
 In the band, the rate dematcher and delivery engine are at the west end by the demapper
 and decoder pins, the encoder write engine and rate matcher at the east end, and the
@@ -1066,12 +1067,6 @@ run shows it fixed.
   estimated (run top-route-1's database). The
   detailed route stops with 1,363 violations in the west of the band and over clusters of
   clock gates (run top-route-2).
-- The slice's utilization is 62.5% placed but 67.8% after routing, over the
-  specification's 63%, because hold repair adds 20,617 buffers (run slice-route-2). Most
-  of them pad scan inputs of flops behind different clock gates, since the chains are
-  stitched by location. In revision B the same cells would fill about 70% of the core,
-  over the specification's 66%. Stitching the chains along the gates' groups and a hold
-  margin just under zero in the last repair were not tried.
 - The routed slice's hold slack at sign-off is +10.0 ps at the fast corner (run
   slice-route-2). Flat timing at the top was 4 to 6 ps worse than a block alone on this
   kit, so the margin is thin.
@@ -1103,8 +1098,6 @@ run shows it fixed.
   while they read their contexts, so the modulator can lose up to about 15 cycles in 79.
   This is derived and not yet measured, since no bench case runs such short packets back
   to back.
-- The outline is 2.60:1 rather than the planned 2.8:1, because the slice grew to 199.26 um
-  for the 63% utilization. It is fixed at RTL freeze.
 - The fill runs at up to 0.8 beats a cycle beside full-rate encoder writes, and the spill
   at about 0.33, which its reorder buffer of 2 words a slice sets (Sizes and depths). The
   specification states no link rate.

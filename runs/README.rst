@@ -100,6 +100,22 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0
      - 10,867
+   * - slice-route-3
+     - final
+     - +13.0
+     - 0.0
+     - +9.6
+     - 1
+     - 0
+     - 10,860
+   * - slice-signoff-4
+     - sign-off, record failed
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
    * - top-synth-1
      - synthesis
      - -857.8

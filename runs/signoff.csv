@@ -16,9 +16,9 @@ harq_slice,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_slice,bench_txqm_sent_bits_per_cycle,124.099
 harq_slice,bench_window_end_ns,3429.4
 harq_slice,bench_window_start_ns,611
-harq_slice,cell_area_um2,10867.4
-harq_slice,core_area_um2,32750.6
-harq_slice,die_area_um2,32925.7
+harq_slice,cell_area_um2,10733
+harq_slice,core_area_um2,35626.5
+harq_slice,die_area_um2,35809.4
 harq_slice,excepted_endpoints,16
 harq_slice,exceptions,3
 harq_slice,hold_slack_ns,0.00999
