@@ -105,9 +105,9 @@ macros excluded. A dash means the stage does not measure the figure.
      - +13.0
      - 0.0
      - +9.6
-     - 1
+     - 10
      - 0
-     - 10,860
+     - 10,733
    * - slice-signoff-4
      - sign-off, record failed
      - +22.4
