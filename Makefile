@@ -55,7 +55,7 @@ bench:
 # SIGN-OFF, FUNCTION GROUP
 # A run that ends in SIGNOFF FAIL exits 1; OPEN and PARTIAL, with every miss listed, exit 0.
 LEVEL ?= harq_top
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/$(LEVEL).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function/$(LEVEL)
 

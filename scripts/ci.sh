@@ -37,7 +37,8 @@ step() {
 }
 
 # FUNCTION
-# The reference model, the cases and the function group of sign-off at both levels.
+# The reference model, the cases and sign-off's lock, design, bench, coverage and mutation
+# checks at both levels.
 function_checks() {
   step reference make test-ref
   step cases make check-cases
