@@ -24,6 +24,8 @@ help:
 	@echo "make top-scan-shift     shift through the top's 41 chains on its placed netlist, slices included"
 	@echo "make signoff            every level from RTL to GDS, then the whole sign-off and own checks"
 	@echo "make top-equiv          equivalence of the top's placed netlist with the RTL"
+	@echo "make flat-timing        both levels' routed netlists and SPEF timed as one design, both modes and corners"
+	@echo "make flat-timing-estimate  the same on the top's estimated wires of FLAT_TOP_STAGE (place by default)"
 
 # MODELS
 # Each model must finish within five minutes; a longer one is cut down, not waited for.
@@ -71,7 +73,7 @@ ci:
 # WHOLE SIGN-OFF
 # Every level is built to GDS, the slice first, and each gets a whole sign-off run of its own,
 # one after the other, with the project's own checks of the targets that the command does not
-# measure. A run's failures are the next work.
+# measure and the flat timing of both levels. A run's failures are the next work.
 SIGNOFF_JOBS ?= 4
 signoff: slice-final slice-abstract top-final
 	@status=0; \
@@ -80,6 +82,7 @@ signoff: slice-final slice-abstract top-final
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/final.def --settings flow/top/settings.tcl \
 	  --lef $(SLICE)/harq_slice.lef || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_top.toml --out $(BUILD)/signoff/harq_top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
 # GATE-LEVEL SCAN SHIFT AND X CHECK

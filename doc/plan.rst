@@ -814,6 +814,79 @@ its last stage register, which stands under the slice, to the slice pin. The sli
 689.6 - 21 - 379.3 = 289.3 ps between its pins and its port registers in the south strip,
 within 26 um of the pins. Ready and credit outputs keep their interface's figure.
 
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times each level on its own, the top with the slice's abstract. We also time both
+levels as one design, so that the top's clock tree and wires are seen inside the slices and
+the slices' own paths are seen from the top. ``make flat-timing`` links the top's routed
+netlist with the slice's routed netlist in each of the four copies, reads the slice's SPEF
+once for each copy under its instance name and the top's SPEF for the rest, and times each
+mode at the slow and the fast corner in a session of its own, because with several corners
+loaded the views and latencies mix. The constraints are the top's, as sign-off reads them,
+with the slice's derates on its bank macros added. The run fails when a netlist or SPEF is
+missing, when a driver with switching loads has no parasitics, when a corner's figure is
+missing from a log, or when any slack is negative. Each session also prints the worst hold
+between two registers of one copy, the worst setup and hold through each copy's pins, and the
+same figures for the slice timed alone.
+
+In the flat design the port budgets count from the mean clock arrival over every register,
+the slices' included, while the top's own timing counts its own registers. On the clock tree
+below that mean is 513.7 ps at SS and 311.3 ps at FF, against 516.3 and 303.1 ps, so a port
+path can read up to 8 ps apart in the two.
+
+Until the top is routed, ``make flat-timing-estimate`` takes the netlist of one of the top's
+stages (``FLAT_TOP_STAGE``, placement by default) with wires estimated from it, and marks every
+figure as an estimate. The placed top has no clock tree, so that run keeps every clock ideal,
+the slices' too, and its hold figures say nothing about the trees. On the top of commit
+29e1c7d with the routed slice, in ps (estimates, and resting on the macros' typical view):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - placed top, ideal clocks
+     - top after its clock tree
+     - slice alone
+   * - setup, SS, ``func``
+     - -135.4
+     - -109.3
+     - +13.0
+   * - hold, SS
+     - -5.8
+     - +11.1
+     - +18.5
+   * - setup, FF, ``func``
+     - +124.2
+     - +83.1
+     - +149.5
+   * - hold, FF
+     - -6.6
+     - +3.6
+     - +9.6
+   * - setup, SS, ``shift``
+     - +144.6
+     - +218.7
+     - +6,970.8
+   * - hold inside each slice, SS
+     - +35.4
+     - +18.5
+     - +18.5
+   * - hold inside each slice, FF
+     - +14.8
+     - +9.6
+     - +9.6
+
+Hold in both modes reads the same. On the clock tree the worst setup path runs from slice 0's
+response tag register to the delivery engine's row register, as in the top's own timing
+(-109.9 ps with the abstract). Hold inside each slice reads the same flat as alone at both
+corners, on the same pair of registers. The pair shares the slice's tree down to its seventh
+buffer, and reconvergence pessimism removal takes out the shared part, the top's tree
+included, so only the slew at the slice's clock pin changes, and that moved no figure by
+0.1 ps. Through the slices' pins the worst hold is +14.3 ps at FF (slice 1). The routed top
+has not been timed flat, since it has no SPEF yet.
+
 Floorplan
 ---------
 
@@ -1074,7 +1147,9 @@ run shows it fixed.
   margin just under zero in the last repair were not tried.
 - The routed slice's hold slack at sign-off is +10.0 ps at the fast corner (run
   slice-route-2). Flat timing at the top was 4 to 6 ps worse than a block alone on this
-  kit, so the margin is thin.
+  kit, so the margin is thin. Flat timing on the top's clock tree with estimated wires reads
+  the same hold inside the slices as the slice alone (Flat timing), but the routed top has not
+  been timed flat.
 - The sent rate is below the specification's 128 bits a cycle. The bench ``workload``
   sends 124.735 and ``txqm`` 124.099 over all its TRANSMITs (commit b459648). Since the
   dematcher loads a job a cycle later (commit 14a84fc) the workload's window starts a

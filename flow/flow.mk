@@ -295,3 +295,60 @@ check-floorplan-case:
 	@grep -q "^FAIL orientation: row at 13.23 um is R0,R0,MY,R0" $(BUILD)/check_floorplan_case.log || \
 	  (cat $(BUILD)/check_floorplan_case.log; echo "check-floorplan-case: failed for another reason"; exit 1)
 	@echo "check-floorplan-case: the flipped macro is caught"
+
+# FLAT TIMING
+# The top's netlist with the routed slice's netlist in each of its four copies, each copy with
+# the slice's SPEF under its instance name and the top with its own. Each corner and mode is a
+# session of its own, since with several corners loaded the views and latencies mix. The slice
+# is also timed alone, so that hold inside it compares with the flat figure.
+FLAT = $(BUILD)/flat
+FLAT_CORNERS = slow fast
+FLAT_MODES = func shift
+flat_logs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(1)_$(mode)_$(corner).log))
+define flat_sessions
+	@mkdir -p $(FLAT)
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  echo "flat timing: $(1) $$mode $$corner"; \
+	  log=$(FLAT)/$(1)_$${mode}_$$corner.log; \
+	  FLOW_SLICE=$(SLICE) FLOW_FLAT=$(FLAT) FLOW_CORNER=$$corner FLOW_MODE=$$mode $(2) \
+	    $(PNR) flow/common/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "ESTIMATE\|IDEAL\|parasitics:\|mean arrival\|worst slack" $$log; \
+	done; done
+endef
+
+# The routed top. Its final SPEF must exist: the target does not build the top.
+FLAT_TOP = FLOW_TOP_NETLIST=$(TOP)/final.v FLOW_TOP_SPEF=$(TOP)/final.spef
+.PHONY: flat-timing flat-timing-estimate flat-timing-case
+flat-timing: slice-final
+	$(call flat_sessions,flat,$(FLAT_TOP))
+	$(call flat_sessions,alone)
+	$(PYTHON) scripts/check_slack.py $(call flat_logs,flat) --stage flat_func --stage flat_shift
+
+# Before the top is routed, its netlist and wires estimated from one of its stages stand in,
+# and every figure is marked as an estimate. A placed top has no clock tree, so the clocks
+# then stay ideal, in the slice timed alone too.
+FLAT_TOP_STAGE ?= place
+FLAT_IDEAL = $(if $(filter place,$(FLAT_TOP_STAGE)),1,0)
+FLAT_ESTIMATE_TAG = flat_estimate$(if $(filter 1,$(FLAT_IDEAL)),_ideal)
+FLAT_ESTIMATE = FLOW_TOP_NETLIST=$(FLAT)/top_$(FLAT_TOP_STAGE).v FLOW_TOP_SPEF=$(FLAT)/top_$(FLAT_TOP_STAGE).spef \
+  FLOW_TOP_ESTIMATE=1 FLOW_IDEAL_CLOCKS=$(FLAT_IDEAL)
+flat-timing-estimate: slice-final top-$(FLAT_TOP_STAGE)
+	@mkdir -p $(FLAT)
+	@echo "flat estimate: top $(FLAT_TOP_STAGE)"
+	@$(TOP_ENV) FLOW_STAGE=$(FLAT_TOP_STAGE) FLOW_FLAT=$(FLAT) $(PNR) flow/common/flat_estimate.tcl \
+	  > $(FLAT)/estimate_$(FLAT_TOP_STAGE).log 2>&1 || (tail -20 $(FLAT)/estimate_$(FLAT_TOP_STAGE).log; exit 1)
+	$(call flat_sessions,$(FLAT_ESTIMATE_TAG),$(FLAT_ESTIMATE))
+	$(call flat_sessions,alone$(if $(filter 1,$(FLAT_IDEAL)),_ideal),FLOW_IDEAL_CLOCKS=$(FLAT_IDEAL))
+	$(PYTHON) scripts/check_slack.py $(call flat_logs,$(FLAT_ESTIMATE_TAG)) \
+	  --stage $(FLAT_ESTIMATE_TAG)_func --stage $(FLAT_ESTIMATE_TAG)_shift
+
+# The script must stop on a missing top SPEF, before it times anything. The slice's netlist
+# stands in for the top's, so that the SPEF is the only input missing.
+flat-timing-case: slice-final
+	@mkdir -p $(FLAT)
+	@if FLOW_SLICE=$(SLICE) FLOW_FLAT=$(FLAT) FLOW_CORNER=slow FLOW_MODE=func FLOW_TOP_NETLIST=$(SLICE)/final.v \
+	  FLOW_TOP_SPEF=$(FLAT)/missing.spef $(PNR) flow/common/flat_timing.tcl > $(FLAT)/case_missing_spef.log 2>&1; then \
+	  echo "flat-timing-case: the missing SPEF was not caught"; exit 1; fi
+	@grep -q "flat timing: missing $(FLAT)/missing.spef$$" $(FLAT)/case_missing_spef.log || \
+	  (cat $(FLAT)/case_missing_spef.log; echo "flat-timing-case: failed for another reason"; exit 1)
+	@echo "flat-timing-case: the missing SPEF is caught"
