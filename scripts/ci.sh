@@ -61,6 +61,7 @@ flow_checks() {
   step slack_slice make slice-check-slack
   step slice_utilization make slice-check-final
   step slack_check_case make check-slack-case
+  step flat_timing_case make flat-timing-case
   step equiv_slice make slice-equiv
   step flow_top make top-place
   step equiv_top make top-equiv
