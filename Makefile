@@ -87,8 +87,7 @@ signoff: slice-final slice-abstract top-final
 # models. The shift test loads and unloads every chain with scan_en at 1. The X check runs the
 # level in four states from an unknown start through its reset and a few requests. Each case
 # target breaks a copy of the netlist and passes only when its check fails for that reason.
-# The scripts take the level as an argument; the top joins when its placed netlist is stable,
-# with the slice's netlist as a block.
+# The top runs with the slice's routed netlist as a block.
 GATE = $(BUILD)/gate
 GATE_SIM = tools/gate_sim.sh
 SLICE_GATE = $(GATE)/slice
@@ -138,3 +137,18 @@ top-scan-shift: $(TOP_GATE_NETLIST) slice-final
 top-scan-shift-case: $(TOP_GATE_NETLIST) slice-final
 	$(TOP_SCAN_SHIFT) --broken enable_cut
 	$(TOP_SCAN_SHIFT) --broken swap
+
+# The top's X check runs both clocks, both resets and the APB side. A stream's tuser is
+# checked only while its tvalid is high. The broken copy cuts the core reset in the gate that
+# holds dec_tvalid low in a reset.
+TOP_XCHECK = $(PYTHON) scripts/xcheck.py --level top --netlist $(TOP_GATE_NETLIST) --block $(SLICE)/final.v \
+  --model rtl/models/fakeram_256x128.v --model rtl/models/fakeram_256x64.v \
+  --bench tests/xcheck/harq_top_xcheck_tb.sv --bench-source rtl/harq_pkg.sv --reset rst_n \
+  --sideband dec_tuser:dec_tvalid --sideband mod_tuser:mod_tvalid --simulator $(GATE_SIM) --out $(TOP_GATE)/xcheck
+
+.PHONY: top-xcheck top-xcheck-case
+top-xcheck: $(TOP_GATE_NETLIST) slice-final
+	$(TOP_XCHECK)
+
+top-xcheck-case: $(TOP_GATE_NETLIST) slice-final
+	$(TOP_XCHECK) --broken reset_cut --break-output dec_tvalid

@@ -15,17 +15,20 @@ sizes that their constants give. ``make model`` ran the bank model (as of commit
 through 9,685,272 states in 174 s, and the message model after the SPILL and FILL order
 change of commit da91ff6 through 31,513,122 states in 146 s, both with no error. After the
 TRANSMIT start rule of commit b459648 the message model passes at 32,054,130 states in
-236 s. Sign-off's
-mutation check, with the extended ``stalls`` run, passes at the top (RTL of commit 8e62a50)
-and catches 49 mutants in the slice, with 3
-equivalent and 1 set aside (slice RTL of commit 17b5484, unchanged since), above its bars of
-85% and 70%. The extended run catches the slice's former survivor 31, the one-entry test
-that picks a bank read queue's next head. Survivor 17 of the slice holds bank 5's write
-room count at full, which only three writes waiting in that bank at once would show, and
-the top's survivors 4 (a slice port's spill credit return), 12 (a bank's read count),
-101 (the combine steering's room count) and 105 (the descriptor unit's bad-entry flag on
-allocation) have no better test in the top bench yet. The descriptor unit's bench case
-``run_bad_open_waits`` catches 105, but the mutation check runs only the top bench. Figures name the commit of the run that made them.
+236 s.
+
+Sign-off's mutation check, with the extended ``stalls`` run, passes at the top with four
+survivors (RTL of commit 29e1c7d) and catches 49 mutants in the slice, with 3 equivalent, 1
+set aside and one survivor (slice RTL of commit 17b5484, unchanged since), above its bars
+of 85% and 70%. The extended run catches the slice's former survivor 31, the one-entry test
+that picks a bank read queue's next head. The five survivors change behaviour that the top
+bench does not reach, and rows M1 to M5 give for each the change, what it breaks and the
+unit bench case that catches it. The check runs only the top bench, so it still counts them
+as survivors. We saw each new case fail on the mutant and pass on the RTL. For 101 the
+mutant was the check's own mutated netlist of the top with the top's smoke bench. For 4, 12
+and 17 it was the mutant's change written into a copy of its module outside the repository,
+in bank 7 alone for 12 and in bank 5 of the write steering alone for 17. No survivor was
+found equivalent. Figures name the commit of the run that made them.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +295,52 @@ allocation) have no better test in the top bench yet. The descriptor unit's benc
        not read the RTL and failed. Found by CI on commit d2a2b9f.
      - The lane cut masks are written as a shifted mask (commit 8e62a50).
      - CI run ``ci-0d23bd8`` (step ``function_top``)
+   * - M1
+     - low
+     - Slice mutant 17 holds bank 5's write room count at its reset value of 2. While
+       combines wait in the bank no write is granted, the two write queue entries fill, and
+       the third write is still handed on and overwrites the first, so that write never
+       lands or is reported.
+     - No design change. Case ``writes behind combines``: 12 combines and then 4 writes to
+       each bank in turn, with every word read back.
+     - unit bench ``slice_tb``, which passes, and which reports requests still open from
+       bank 5 on and words read back as 0 with the change
+   * - M2
+     - low
+     - Top mutant 4 sticks ``edge_dl_held == 0`` at 1 in slice 0's port, so every read
+       credit that the slice returns goes to spill reads while any are in the slice. The
+       credits then no longer go to the two units in turn (*Burlap-HARQ plan*, Units and
+       their interfaces), and delivery reads can starve while spill reads wait in the slice.
+     - No design change. Phase ``share`` of the port bench: delivery and spill reads always
+       offered, the slice model handing on one read every fourth cycle, and each unit must
+       take at least a third of the reads.
+     - unit bench ``port_tb`` (seeds 1 and 2: 100 delivery and 100 spill reads at every
+       slice, 0 and 200 with the change)
+   * - M3
+     - low
+     - Top mutant 12 sticks bit 2 of ``rd_count + rd_push`` at 0 in bank 7 of slice 0. A
+       delivery read queue that fills to 4 entries with no grant then computes a next count
+       of 0, asks for no permit again and never drains, so the slice hangs.
+     - No design change. Case ``reads behind combines in every bank``: a combine, then a
+       delivery read and two rate-matcher reads of the same bank, at gaps of 0 to 5 cycles,
+       in each bank.
+     - unit bench ``slice_tb``, which passes, and which hangs in that case with the change
+   * - M4
+     - low
+     - Top mutant 101 sticks ``bank_pop[1]`` at 0 in ``!bank_pop[b]`` of slice 1's combine
+       steering. A hand and a pop in one cycle then lower the room count, which can fall to 1,
+       so the bank takes one combine every 4 cycles, where its queue of 3 is sized for one
+       every 2 (*Burlap-HARQ plan*, Buffers and queues). Results stay exact.
+     - No design change. The top's smoke bench sends COMBINEs at Qm 2, 4 and 8 with E/Qm
+       1,024, so that every row closes a word of the same bank in the same beat, and
+       requires one demapper beat a cycle from beat 16 on.
+     - unit bench ``top_smoke_tb`` (seeds 1 and 2: 112 cycles for beats 16 to 127 at Qm 8,
+       117 on the mutated netlist)
+   * - M5
+     - low
+     - Top mutant 105 inverts ``allocate[1]`` as the condition that loads the descriptor
+       unit's bad-entry flag of entry 1. The flag then takes the verdict of each descriptor
+       inserted into another entry, and a descriptor waiting in entry 1 can take a later
+       one's.
+     - No design change and no new case.
+     - unit bench ``desc_tb``, case ``run_bad_open_waits``

@@ -15,24 +15,42 @@ CONTROL = re.compile(r"(valid|ready|credit|_up$|^up$|done|tlast|tuser|slverr|pre
 BUFFERS = ("BUF", "HB", "INV", "CKINV")
 
 
-def control_outputs(design):
-    module = design.modules[design.top]
+def port_bits(design, port):
+    bits = design.modules[design.top]["ranges"].get(port)
+    return gate_netlist.declared_bits(port, bits)[::-1] if bits else [port]
+
+
+def control_outputs(design, sideband=()):
     names = []
     for port in design.ports("output"):
-        if CONTROL.search(port):
-            bits = module["ranges"].get(port)
-            names.extend(gate_netlist.declared_bits(port, bits)[::-1] if bits else [port])
+        if CONTROL.search(port) and port not in sideband:
+            names.extend(port_bits(design, port))
     return names
 
 
+# A sideband output, such as a stream's tuser, only has to be known while its valid is high.
+def sideband_outputs(design, sideband):
+    outputs = design.ports("output")
+    pairs = []
+    for port, valid in sideband.items():
+        if port not in outputs or valid not in outputs:
+            raise ValueError(f"--sideband {port}:{valid} names a port that the netlist lacks")
+        pairs.extend((bit, valid) for bit in port_bits(design, port))
+    return pairs
+
+
 # BENCH FILES
-def write_level(folder, design, control):
+def write_level(folder, design, control, sideband):
     with open(os.path.join(folder, "xcheck_control.sv"), "w") as package:
         package.write("// Written by scripts/xcheck.py from the netlist's outputs.\n")
         package.write("package xcheck_control;\n")
         package.write(f"  localparam int CONTROL_BITS = {len(control)};\n")
         names = ",\n    ".join(f'"{name}"' for name in control)
         package.write(f"  localparam string CONTROL_NAMES [CONTROL_BITS] = '{{\n    {names}\n  }};\n")
+        if sideband:
+            package.write(f"  localparam int SIDEBAND_BITS = {len(sideband)};\n")
+            names = ",\n    ".join(f'"{name}"' for name, _ in sideband)
+            package.write(f"  localparam string SIDEBAND_NAMES [SIDEBAND_BITS] = '{{\n    {names}\n  }};\n")
         package.write("endpackage\n")
 
     module = design.modules[design.top]
@@ -43,12 +61,18 @@ def write_level(folder, design, control):
         declarations.append(f"  {module['directions'][port]} logic {width}{port}")
         connections.append(f"    .{port}({port})")
     declarations.append(f"  output logic [{len(control) - 1}:0] control")
+    if sideband:
+        declarations.append(f"  output logic [{len(sideband) - 1}:0] sideband")
+        declarations.append(f"  output logic [{len(sideband) - 1}:0] sideband_valid")
     with open(os.path.join(folder, "xcheck_dut.sv"), "w") as wrapper:
         wrapper.write("// Written by scripts/xcheck.py from the netlist's ports.\n")
         wrapper.write("module xcheck_dut (\n" + ",\n".join(declarations) + "\n);\n\n")
         wrapper.write(f"  {design.top} u_level (\n" + ",\n".join(connections) + "\n  );\n\n")
         for index, name in enumerate(control):
             wrapper.write(f"  assign control[{index}] = {name};\n")
+        for index, (name, valid) in enumerate(sideband):
+            wrapper.write(f"  assign sideband[{index}] = {name};\n")
+            wrapper.write(f"  assign sideband_valid[{index}] = {valid};\n")
         wrapper.write("\nendmodule\n")
 
 
@@ -56,10 +80,13 @@ def write_level(folder, design, control):
 def run_check(arguments, netlist, folder, models, failures_seen):
     os.makedirs(folder, exist_ok=True)
     design = gate_netlist.Design([netlist] + arguments.block)
-    control = control_outputs(design)
+    control = control_outputs(design, arguments.sideband)
+    sideband = sideband_outputs(design, arguments.sideband)
     print(f"netlist: {netlist}, top {design.top}, {len(design.cells)} cells")
     ports = sorted({name.split("[")[0] for name in control})
     print(f"control outputs: {len(control)} bits of {', '.join(ports)}")
+    for port, valid in arguments.sideband.items():
+        print(f"sideband: {port} while {valid} is high")
     others = [port for port in design.ports("output") if not CONTROL.search(port)]
     print(f"not checked: {', '.join(others) or 'none'}")
     if not control:
@@ -67,7 +94,7 @@ def run_check(arguments, netlist, folder, models, failures_seen):
         failures_seen.append("the netlist has no control output")
         return False
 
-    write_level(folder, design, control)
+    write_level(folder, design, control, sideband)
     file_list = os.path.join(folder, "files.f")
     with open(file_list, "w") as files:
         for path in models + arguments.model + [netlist] + arguments.block:
@@ -105,21 +132,29 @@ def reset_nets(design, outputs, port):
             master = cell["master"]
             if pin == "A" and master.startswith(BUFFERS):
                 frontier.append(design.find(cell["pins"]["Y"]))
-            elif pin == "D" and "CLK" in cell["pins"]:
+            elif pin in ("D", "RESETN", "SETN") and "CLK" in cell["pins"]:
+                # a synchronizer cleared by the reset carries it too
                 for output in outputs.get(master, ()):
                     frontier.append(design.find(cell["pins"][output]))
     return nets
 
 
-def reset_pin_of(design, outputs, drivers, resets, output):
-    # The input nearest to the output's register that takes the reset.
+def reset_pin_of(design, outputs, drivers, resets, output, through_gate=False):
+    # The input nearest to the output's register that takes the reset, or with through_gate
+    # the input of a gate between the register and the output.
     net = design.find(output)
     while net in drivers and drivers[net]["master"].startswith(BUFFERS):
         net = design.find(drivers[net]["pins"]["A"])
     flop = drivers.get(net)
-    if flop is None or "CLK" not in flop["pins"]:
+    if flop is None:
         return None
-    frontier, seen = [(design.find(flop["pins"]["D"]), 0)], set()
+    if "CLK" in flop["pins"]:
+        start = design.find(flop["pins"]["D"])
+    elif through_gate:
+        start = net
+    else:
+        return None
+    frontier, seen = [(start, 0)], set()
     while frontier:
         net, depth = frontier.pop(0)
         cell = drivers.get(net)
@@ -144,15 +179,20 @@ def broken_copy(arguments, folder, models):
             if pin in cell["pins"]:
                 drivers[design.find(cell["pins"][pin])] = cell
     resets = reset_nets(design, outputs, arguments.reset)
-    for output in control_outputs(design):
-        found = reset_pin_of(design, outputs, drivers, resets, output)
+    candidates = control_outputs(design, arguments.sideband)
+    if arguments.break_output:
+        candidates = [name for name in candidates if name.split("[")[0] == arguments.break_output]
+        if not candidates:
+            raise gate_netlist.NetlistError(f"{arguments.break_output} is not a control output")
+    for output in candidates:
+        found = reset_pin_of(design, outputs, drivers, resets, output, bool(arguments.break_output))
         if found:
             break
     else:
         raise gate_netlist.NetlistError(f"no control output's register takes {arguments.reset}")
     instance, pin = found
     text = gate_netlist.rewire(open(arguments.netlist).read(), instance, pin, "")
-    print(f"broken copy: pin {pin} of {instance}, which takes the reset into the register of {output}, left open")
+    print(f"broken copy: pin {pin} of {instance}, which takes the reset on the way to {output}, left open")
     os.makedirs(folder, exist_ok=True)
     path = os.path.join(folder, "broken.v")
     with open(path, "w") as copy:
@@ -169,11 +209,16 @@ def main():
     parser.add_argument("--bench", required=True, help="the level's four-state bench")
     parser.add_argument("--bench-source", action="append", default=[], help="package that the bench imports")
     parser.add_argument("--reset", default="rst_n", help="reset port that the broken copy cuts")
+    parser.add_argument("--sideband", action="append", default=[], metavar="PORT:VALID",
+                        help="output checked only while the valid output is high")
     parser.add_argument("--simulator", required=True, help="hook that runs the simulator on a file list")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--break-output", metavar="PORT",
+                        help="control output whose reset the broken copy cuts, through a gate if need be")
     parser.add_argument("--broken", choices=["reset_cut"],
                         help="pass only if the check fails on a copy of the netlist broken this way")
     arguments = parser.parse_args()
+    arguments.sideband = dict(pair.split(":", 1) for pair in arguments.sideband)
 
     print(f"level: {arguments.level}")
     failures = []

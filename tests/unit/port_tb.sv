@@ -23,8 +23,9 @@ module port_tb;
 
   // MODES
   // random: every source and the slice at random rates; full: every source always valid and
-  // the slice handing on every cycle, clears off; idle: no new requests.
-  typedef enum {MODE_RANDOM, MODE_FULL, MODE_IDLE} mode_t;
+  // the slice handing on every cycle, clears off; share: only delivery and spill reads, always
+  // valid, with the slice handing on every fourth cycle; idle: no new requests.
+  typedef enum {MODE_RANDOM, MODE_FULL, MODE_SHARE, MODE_IDLE} mode_t;
   mode_t mode = MODE_IDLE;
   bit stale = 1'b0;                         // slice models send stale returns until their reset
 
@@ -228,12 +229,12 @@ module port_tb;
           cmb_data <= {5{$urandom}};
         end
         if (!(dl_valid && !dl_ready)) begin
-          dl_valid <= offer(40);
+          dl_valid <= offer(40) || mode == MODE_SHARE;
           dl_addr <= ADDR_W'($urandom);
           dl_tag <= 5'($urandom);
         end
         if (!(sp_valid && !sp_ready)) begin
-          sp_valid <= offer(30);
+          sp_valid <= offer(30) || mode == MODE_SHARE;
           sp_addr <= ADDR_W'($urandom);
           sp_tag <= 5'($urandom);
         end
@@ -306,6 +307,8 @@ module port_tb;
         stall <= 1 + $urandom % 40;
 
     function automatic bit serve();
+      if (mode == MODE_SHARE)
+        return cycle % 4 == 0;
       return mode == MODE_FULL || (stall == 0 && $urandom % 100 >= 35);
     endfunction
 
@@ -543,6 +546,8 @@ module port_tb;
 
   int full_takes [SLICES][7];
   int full_cycles;
+  localparam int SHARE_CYCLES = 800;
+  int share_takes [SLICES][3];
 
   task automatic drain();
     mode = MODE_IDLE;
@@ -605,6 +610,27 @@ module port_tb;
     end
     drain();
 
+    // Delivery and spill reads both wait in a slow slice, so every credit that it returns
+    // goes to one of two units that hold reads there, and they must get them in turn.
+    mode = MODE_SHARE;
+    repeat (100) @(posedge clk);
+    begin
+      int taken_before [SLICES][7];
+      taken_before[0] = g_slice[0].takes;
+      taken_before[1] = g_slice[1].takes;
+      taken_before[2] = g_slice[2].takes;
+      taken_before[3] = g_slice[3].takes;
+      repeat (SHARE_CYCLES) @(posedge clk);
+      for (int c = 1; c <= 2; c++) begin
+        share_takes[0][c] = g_slice[0].takes[c] - taken_before[0][c];
+        share_takes[1][c] = g_slice[1].takes[c] - taken_before[1][c];
+        share_takes[2][c] = g_slice[2].takes[c] - taken_before[2][c];
+        share_takes[3][c] = g_slice[3].takes[c] - taken_before[3][c];
+      end
+    end
+    drain();
+    check_credits_home();
+
     // Core reset in mid-traffic, with the slices sending stale returns until their reset.
     mode = MODE_RANDOM;
     repeat (500) @(posedge clk);
@@ -665,6 +691,12 @@ module port_tb;
       $display("FIGURE slice%0d_checked requests %0d returns %0d", s, g_checked(s, 0), g_checked(s, 1));
       if (g_checked(s, 0) < 1000 || g_checked(s, 1) < 1000)
         fail($sformatf("slice %0d: too few requests or returns checked", s));
+      // Credits handed back in turn give each of the two read units about half.
+      $display("FIGURE slice%0d_read_share delivery %0d spill %0d", s, share_takes[s][1], share_takes[s][2]);
+      if (3 * share_takes[s][1] < share_takes[s][1] + share_takes[s][2]
+          || 3 * share_takes[s][2] < share_takes[s][1] + share_takes[s][2])
+        fail($sformatf("slice %0d: reads shared %0d delivery to %0d spill in a slow slice", s, share_takes[s][1],
+                       share_takes[s][2]));
       for (int c = 0; c < 7; c++) begin
         automatic real rate = real'(full_takes[s][c]) / real'(full_cycles);
         $display("FIGURE slice%0d_%s request_cycles %0d to %0d full_rate %0.3f least %0.3f", s, names[c],

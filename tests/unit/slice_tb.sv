@@ -494,6 +494,18 @@ module slice_tb;
     end
     settle("reads behind combines in one bank");
 
+    // the same in every bank, so that each bank's delivery read queue fills while rate-matcher
+    // reads and the write-backs hold its port
+    for (int b = 0; b < BANKS; b++)
+      for (int gap = 0; gap < 6; gap++) begin
+        send_combine(word(12, b), 0, random_addends());
+        repeat (gap) @(posedge clk);
+        send_read(1'b0, word(13, b));
+        send_read(1'b1, word(14, b));
+        send_read(1'b1, word(15, b));
+      end
+    settle("reads behind combines in every bank");
+
     // reads of every bank finish together and leave one response of each kind a cycle
     for (int b = 0; b < BANKS; b++)
       send_write(word(20, b), b % 4, random_word());
@@ -523,6 +535,18 @@ module slice_tb;
     settle("write then clear", 1);
     check_words(word(50, 0), word(50, 7));
     settle("after write then clear");
+
+    // writes wait while combines hold their bank, and the third must stay in the port queue
+    // while two fill the bank's write queue
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 12; i++)
+        send_combine(word(52 + i % 3, b), i % 4, random_addends());
+      for (int i = 0; i < 4; i++)
+        send_write(word(56 + i, b), i % 4, random_word());
+      settle($sformatf("writes behind combines in bank %0d", b));
+    end
+    check_words(word(52, 0), word(59, 7));
+    settle("after writes behind combines");
 
     expect_adds("directed cases", near_adds, far_adds, both_adds);
 

@@ -1,4 +1,4 @@
-// Smoke bench of the top: reset outputs, ID, one receive OPEN, one COMBINE and its delivery.
+// Smoke bench of the top: reset outputs, ID, a COMBINE and its delivery, and COMBINEs whose rows meet in one bank.
 `timescale 1ns / 1ps
 
 module top_smoke_tb;
@@ -130,9 +130,18 @@ module top_smoke_tb;
   localparam int E = 256;
   localparam int QM = 2;
 
+  localparam int ALIGNED_CB = 7;
+  localparam int ALIGNED_BASE = 20;
+  localparam int ALIGNED_ROWS = 9;
+  localparam int ALIGNED_ZC = 128;
+  localparam int ALIGNED_NCB = 66 * ALIGNED_ZC;   // BG1, fe 2560, no fillers
+  localparam int ALIGNED_QM [3] = '{2, 4, 8};
+  localparam int ALIGNED_WARMUP = 16;       // beats before the rate is measured, past the job's start
+
   logic signed [LLR_W-1:0] llr [E];
   logic signed [LLR_W-1:0] delivered [$];
   int packets = 0;
+  int sink_cb = CB;
   bit first_seen = 1'b0;
 
   task automatic send_descriptor(logic [127:0] data);
@@ -152,7 +161,7 @@ module top_smoke_tb;
   // DECODER SINK
   always @(posedge clk)
     if (dec_tvalid && dec_tready) begin
-      check(dec_tuser[8:1] == CB, $sformatf("decoder beat of codeblock %0d", dec_tuser[8:1]));
+      check(dec_tuser[8:1] == sink_cb, $sformatf("decoder beat of codeblock %0d", dec_tuser[8:1]));
       check(dec_tuser[0] == (delivered.size() == 0 && !first_seen), "first-beat flag");
       first_seen = 1'b1;
       for (int k = 0; k < DM_LLRS; k++)
@@ -164,6 +173,52 @@ module top_smoke_tb;
   function automatic int saturate(int value, int low, int high);
     return value < low ? low : value > high ? high : value;
   endfunction
+
+  // With E/Qm 1024 every row starts on a word of global bank 0 and the rows close their
+  // words in the same beats, so each bank in turn takes Qm combines at once. E is below Ncb,
+  // so the demapper stream must run at one beat a cycle.
+  task automatic combine_aligned(int cb, int qm);
+    int e = 1024 * qm;
+    int beats = e / DM_LLRS;
+    longint start = 0;
+    int cycles;
+    int n;
+    send_descriptor({92'd0, 4'(qm), 18'(e), 2'd0, 8'(cb), OP_COMBINE});
+    packets = 0;
+    delivered.delete();
+    first_seen = 1'b0;
+    sink_cb = cb;
+    for (int b = 0; b < beats; b++) begin
+      @(negedge clk);
+      dm_tvalid = 1'b1;
+      for (int k = 0; k < DM_LLRS; k++)
+        dm_tdata[LLR_W*k +: LLR_W] = LLR_W'($urandom_range(2)) - 1'b1;
+      dm_tuser = {8'(cb), b == 0};
+      dm_tlast = b == beats - 1;
+      n = 0;
+      while (!dm_tready && n < 5000) begin
+        @(negedge clk);
+        n++;
+      end
+      check(dm_tready, $sformatf("aligned beat %0d not taken", b));
+      if (b == ALIGNED_WARMUP)
+        start = cycle;
+    end
+    cycles = int'(cycle - start) + 1;
+    $display("RATE rows aligned on one bank at Qm %0d: demapper beats %0d to %0d in %0d cycles", qm, ALIGNED_WARMUP,
+             beats - 1, cycles);
+    check(cycles == beats - ALIGNED_WARMUP, $sformatf("rows aligned on one bank at Qm %0d: beats %0d to %0d took %0d cycles",
+                                                      qm, ALIGNED_WARMUP, beats - 1, cycles));
+    @(negedge clk);
+    dm_tvalid = 1'b0;
+    dm_tlast = 1'b0;
+    n = 0;
+    while (packets == 0 && n < 20000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(packets == 1 && delivered.size() == e, $sformatf("aligned delivery of %0d LLRs", delivered.size()));
+  endtask
 
   initial begin
     logic [31:0] rdata;
@@ -240,11 +295,21 @@ module top_smoke_tb;
         break;
       end
     end
+
+    // ROWS ALIGNED ON ONE BANK
+    // The OPENs go first, so that their clears are over before the COMBINEs start.
+    foreach (ALIGNED_QM[k])
+      send_descriptor({68'd0, 14'd0, 1'b0, 9'(ALIGNED_ZC), 15'(ALIGNED_NCB), 8'(ALIGNED_BASE + ALIGNED_ROWS * k), 1'b0,
+                       8'(ALIGNED_CB + k), OP_OPEN});
+    repeat (200) @(negedge clk);
+    foreach (ALIGNED_QM[k])
+      combine_aligned(ALIGNED_CB + k, ALIGNED_QM[k]);
+
     repeat (50) @(negedge clk);
     apb_read(12'h008, rdata, err);
     check(!err && rdata == 0, $sformatf("ERROR %h", rdata));
     apb_read(12'h014, rdata, err);
-    check(!err && rdata == 2, $sformatf("DONE_COUNT %0d", rdata));
+    check(!err && rdata == 2 + 2 * $size(ALIGNED_QM), $sformatf("DONE_COUNT %0d", rdata));
 
     if (errors == 0)
       $display("BENCH PASS");
