@@ -308,3 +308,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (top, 15,418 tracks over the reduced capacity, all free)
      - 0 (slice)
      - 29,232 (top, global route)
+   * - top-route-3
+     - top final, GDS
+     - -136.2
+     - -122.8
+     - +4.7 (fast)
+     - 0 (9,215 tracks over the reduced capacity, all free)
+     - 0
+     - 29,675

@@ -8,6 +8,7 @@ read_db $build/place.odb
 read_flow_constraints $design 0
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $clock_gate_masters -left $clock_gate_padding -right $clock_gate_padding
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -58,7 +59,7 @@ puts [format "cts: %d link registers above the slices on one buffer at (%.1f, %.
 
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr $clock_spacing_levels
 
 # CONTEXT MACROS ON THE REGISTER TREE
 # Each macro's clock pin joins the ungated core leaf net of the register nearest to it.

@@ -8,6 +8,7 @@ read_db $build/cts.odb
 read_flow_constraints $design 1
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $clock_gate_masters -left $clock_gate_padding -right $clock_gate_padding
 foreach {layers adjustment} $route_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
 
 # GLOBAL ROUTE

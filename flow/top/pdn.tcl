@@ -29,8 +29,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# Each slice's M6 straps are its supply pins; the top's M7 straps drop onto them.
-define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo {0 0 0 0}
+# Each slice's M6 straps are its supply pins; the top's M7 straps drop onto them. The band's
+# M5 and M6 straps end a macro halo below the slices, where the rows end, so that the router
+# can step round a strap that lies under one of the slices' M5 pins (run top-route-3).
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo [list 0 $macro_halo 0 0]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # CONTEXT MACROS

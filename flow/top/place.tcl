@@ -90,6 +90,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 join_new_cells
+set_placement_padding -masters $clock_gate_masters -left $clock_gate_padding -right $clock_gate_padding
 detailed_placement
 
 # REPAIR AFTER LEGALIZATION

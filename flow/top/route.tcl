@@ -8,13 +8,40 @@ read_db $build/grt.odb
 read_flow_constraints $design 1
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $clock_gate_masters -left $clock_gate_padding -right $clock_gate_padding
 
 # DETAILED ROUTE
 # A run that stops converging is ended by creating the stop file; the stage then fails on
-# the violations that are left.
+# the violations that are left, and keeps its database for a look at them.
+proc violations_in {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+proc route_while_gaining {build} {
+  set left ""
+  for {set call 1} {$call <= $::route_calls} {incr call} {
+    detailed_route -output_drc $build/route_drc.rpt -or_seed $::route_seed -droute_stop_file $build/route.stop \
+      -drc_report_iter_step 8 -verbose 1
+    set count [violations_in $build/route_drc.rpt]
+    puts "route call $call: $count violations"
+    if {$count == 0 || [file exists $build/route.stop] || ($left ne "" && $count >= $left)} { return $count }
+    set left $count
+  }
+  return $count
+}
+
+proc stop_on_violations {build count} {
+  if {$count == 0} return
+  write_db $build/route.odb
+  write_def $build/route.def
+  error "route: $count violations are left"
+}
+
 file delete $build/route.stop
-detailed_route -output_drc $build/route_drc.rpt -or_seed $route_seed -droute_stop_file $build/route.stop \
-  -drc_report_iter_step 8 -verbose 1
+stop_on_violations $build [route_while_gaining $build]
 
 # REPAIR ON ROUTED WIRES
 # Hold moves by up to 12 ps between global and detailed routes, so the routed design is
@@ -34,13 +61,11 @@ detailed_placement
 filler_placement -prefix $fill_prefix $route_fill_cells
 check_placement
 global_route -end_incremental
-detailed_route -output_drc $build/route_drc.rpt -or_seed $route_seed -droute_stop_file $build/route.stop -verbose 1
+route_while_gaining $build
 
 # VIOLATIONS
 detailed_route -check_only -output_drc $build/route_drc.rpt
-set report [open $build/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+set violations [violations_in $build/route_drc.rpt]
 
 # RESULTS
 write_db $build/route.odb

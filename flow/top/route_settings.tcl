@@ -12,6 +12,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_cluster_diameter 45
 set clock_pin clk
+# Double spacing stays on the root nets alone. On the upper half of the levels, the tree
+# builder's default, its 3,096 nets took the horizontal tracks that the dematcher's buses
+# need in the west of the band, and the detailed route there could not close (run top-route-3).
+set clock_spacing_levels root_only
 set context_clock_pin clk
 
 # REPAIR
@@ -25,6 +29,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set route_adjustments {M2-M5 0.20 M6 0.10 M7 0.05}
 set route_iterations 100
 set route_seed 1
+# A detailed route call ends once its count of violations stops falling, and a further call
+# goes on from its wires. Calls repeat while they gain, up to this many.
+set route_calls 4
 set routed_setup_margin 5
 set routed_hold_margin 5
 
