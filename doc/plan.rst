@@ -988,17 +988,60 @@ clock gates (run top-route-2, Known weaknesses).
 Revision B
 ~~~~~~~~~~
 
-Revision B keeps the frozen netlist and takes 2.5% of the slice's height, 4.98 um, off
-the north edge. The slice's die becomes at most 194.28 um high, 717 rows (194.13 um) on the
-row grid, and the top's north edge comes down by the same amount. The slice's port
-registers, macros and south pins stay where they are, the top's west, east and south pins
-keep their coordinates, and the north pins keep their order. The first placed slice would
-use 20,470 um2 of a 31,905 um2 core, 64.2%, within the specification's 66%. The routed
-slice's cells and macros (67.8% of revision A's core, run slice-route-2) would fill about
-70% of it, over that limit (Known weaknesses). Revision B's
-last row ends at 193.86 um, so the north macro row and its 1 um halo must end at
-192.86 um at the most. In revision A the row ends at 192.84 um, and both the floorplan
-script and the floorplan check hold it to that limit.
+Revision B keeps the frozen netlist and takes 2.5% of the slice's height off its north edge.
+That is 4.98 um of revision A's 199.26 um, and on the 0.27 um row grid the slice gives up 19
+rows (5.13 um). The top's die gives up the same 19 rows at its north edge. Its slices, band,
+context macros and the pins of its west, east and south edges keep their places, and only
+the north pins come down, in their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 14 18 18
+
+   * - level
+     - die, revision A (um)
+     - die, revision B (um)
+     - core rows
+     - utilization, A
+     - utilization, B
+   * - slice
+     - 179.71 x 199.26
+     - 179.71 x 194.13
+     - 736, 717
+     - 57.6% placed, 62.0% routed
+     - 58.9% placed, 63.2% routed
+   * - top
+     - 775.87 x 276.21 (2.81:1)
+     - 775.87 x 271.08 (2.86:1)
+     - 1,021, 1,002
+     - not a target
+     - not a target
+
+Utilization counts cells and macros over the core, and the slice's figures are from run
+slice-revb-1. Revision B's routed slice stays within the specification's 66%, and revision
+A's within its 63%. Revision B's last row ends at 193.86 um, so the north macro row and its
+1 um halo must end at 192.86 um at the most. The row ends at 192.84 um in both revisions,
+and the floorplan script and the floorplan check hold it to that limit.
+
+Revision B is built by the same scripts with ``FLOW_REVISION=B``, which changes the
+outline, in build folders of its own. The frozen netlist is the logic of revision A's final
+layout: the synthesized netlist with its scan chains and with the cones that timing repair
+rebuilt, but without buffers, since revision B builds its own clock tree and repairs again.
+Every cell starts at its place in revision A, which lies inside revision B's core, and the
+slice's 661 port registers stay fixed there in revision A's sizes. Revision B's timing
+repairs swap no pins and so rebuild no logic. We tried two simpler ways first (run
+slice-revb-1). A fresh placement with new chains changed the scan input of 17,543 registers,
+and revision A's chains on a fresh placement overflowed the global route.
+
+``scripts/check_floorplan.py --revision B`` holds every west, east and south pin and every
+macro to its coordinates in revision A's DEF and the north pins to their order. Sign-off's
+``[frozen]`` table holds revision B's ports, logic, pin order and, in the slice, pin shapes
+to revision A's final layout.
+
+The slice's revision B is signed off (run slice-revb-1). The top's revision B has only been
+placed, on revision A's placement, because revision A's top is not yet routed (run
+top-revb-place-1). Its setup slack there was -105.7 ps, against -135.4 ps for revision A's
+placement in the same build.
 
 Power grid and IR drop
 ----------------------
@@ -1069,9 +1112,9 @@ run shows it fixed.
 - The slice's utilization is 62.5% placed but 67.8% after routing, over the
   specification's 63%, because hold repair adds 20,617 buffers (run slice-route-2). Most
   of them pad scan inputs of flops behind different clock gates, since the chains are
-  stitched by location. In revision B the same cells would fill about 70% of the core,
-  over the specification's 66%. Stitching the chains along the gates' groups and a hold
-  margin just under zero in the last repair were not tried.
+  stitched by location. Stitching the chains along the gates' groups and a hold margin just
+  under zero in the last repair were not tried. Revision B's routed slice fills 63.2% of its
+  core, within the specification's 66% (run slice-revb-1).
 - The routed slice's hold slack at sign-off is +10.0 ps at the fast corner (run
   slice-route-2). Flat timing at the top was 4 to 6 ps worse than a block alone on this
   kit, so the margin is thin.

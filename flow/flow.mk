@@ -295,3 +295,199 @@ check-floorplan-case:
 	@grep -q "^FAIL orientation: row at 13.23 um is R0,R0,MY,R0" $(BUILD)/check_floorplan_case.log || \
 	  (cat $(BUILD)/check_floorplan_case.log; echo "check-floorplan-case: failed for another reason"; exit 1)
 	@echo "check-floorplan-case: the flipped macro is caught"
+
+# REVISION B
+# Revision B lays out revision A's frozen netlist again, in folders of its own, in an outline
+# that gives up the north strip. FLOW_REVISION=B changes the outline. The frozen netlist is
+# revision A's layout's, with its scan chains and the logic that repair rebuilt, but without
+# buffers, since revision B places, builds its tree and repairs again. Revision B's cells start
+# where revision A has them, and the slice's port registers stay there. The stage that takes
+# them from revision A reads its final layout, so that the logic matches the one that sign-off
+# holds revision B to. The keys chain from revision A's.
+SLICE_REVB = $(BUILD)/slice_revb
+SLICE_REVB_ENV = FLOW_REVISION=B FLOW_BUILD=$(SLICE_REVB)
+SLICE_REVB_FROZEN_KEY := $(call stage_key,flow/common/frozen.tcl flow/common/report.tcl constraints/harq_slice.sdc \
+  $(SLICE_COMMON),$(SLICE_FINAL_KEY) $(PNR_TOOL))
+SLICE_REVB_FLOORPLAN_KEY := $(call stage_key,flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl \
+  flow/slice/harq_slice.pins flow/common/pins.tcl flow/common/scan.tcl flow/common/revision.tcl $(SLICE_COMMON),$(SLICE_REVB_FROZEN_KEY) $(PNR_TOOL) B)
+SLICE_REVB_PDN_KEY := $(call stage_key,flow/slice/pdn.tcl $(SLICE_COMMON),$(SLICE_REVB_FLOORPLAN_KEY) $(PNR_TOOL))
+SLICE_REVB_PLACE_KEY := $(call stage_key,flow/slice/place.tcl flow/common/scan.tcl flow/common/revision.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_REVB_PDN_KEY) $(PNR_TOOL))
+SLICE_REVB_CTS_KEY := $(call stage_key,flow/slice/cts.tcl $(SLICE_LATE),$(SLICE_REVB_PLACE_KEY) $(PNR_TOOL))
+SLICE_REVB_GRT_KEY := $(call stage_key,flow/slice/grt.tcl $(SLICE_LATE),$(SLICE_REVB_CTS_KEY) $(PNR_TOOL))
+SLICE_REVB_ROUTE_KEY := $(call stage_key,flow/slice/route.tcl $(SLICE_LATE),$(SLICE_REVB_GRT_KEY) $(PNR_TOOL))
+SLICE_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(SLICE_LATE),$(SLICE_REVB_ROUTE_KEY) $(PNR_TOOL))
+SLICE_REVB_ABSTRACT_KEY := $(call stage_key,flow/common/abstract.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_REVB_FINAL_KEY) $(PNR_TOOL))
+
+.PHONY: slice-revb-frozen slice-revb-floorplan slice-revb-pdn slice-revb-place slice-revb-cts slice-revb-grt \
+  slice-revb-route slice-revb-final slice-revb-abstract
+slice-revb-frozen: $(SLICE_REVB)/stamps/frozen.$(SLICE_REVB_FROZEN_KEY)
+slice-revb-floorplan: $(SLICE_REVB)/stamps/floorplan.$(SLICE_REVB_FLOORPLAN_KEY)
+slice-revb-pdn: $(SLICE_REVB)/stamps/pdn.$(SLICE_REVB_PDN_KEY)
+slice-revb-place: $(SLICE_REVB)/stamps/place.$(SLICE_REVB_PLACE_KEY)
+slice-revb-cts: $(SLICE_REVB)/stamps/cts.$(SLICE_REVB_CTS_KEY)
+slice-revb-grt: $(SLICE_REVB)/stamps/grt.$(SLICE_REVB_GRT_KEY)
+slice-revb-route: $(SLICE_REVB)/stamps/route.$(SLICE_REVB_ROUTE_KEY)
+slice-revb-final: $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY)
+slice-revb-abstract: $(SLICE_REVB)/stamps/abstract.$(SLICE_REVB_ABSTRACT_KEY)
+
+$(SLICE_REVB)/stamps/frozen.$(SLICE_REVB_FROZEN_KEY): $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
+	$(call run_step,frozen,harq_slice B,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice FLOW_STAGE=final \
+	  FLOW_FROZEN=$(SLICE_REVB)/frozen.tcl FLOW_NETLIST=$(SLICE_REVB)/frozen.v $(PNR) flow/common/frozen.tcl)
+	$(call stamp,frozen)
+	@grep "^frozen: " $(SLICE_REVB)/frozen.log
+
+$(SLICE_REVB)/stamps/floorplan.$(SLICE_REVB_FLOORPLAN_KEY): $(SLICE_REVB)/stamps/frozen.$(SLICE_REVB_FROZEN_KEY)
+	$(call run_step,floorplan,harq_slice B,$(SLICE_REVB_ENV) $(PNR) flow/slice/floorplan.tcl)
+	$(call stamp,floorplan)
+
+$(SLICE_REVB)/stamps/pdn.$(SLICE_REVB_PDN_KEY): $(SLICE_REVB)/stamps/floorplan.$(SLICE_REVB_FLOORPLAN_KEY)
+	$(call run_step,pdn,harq_slice B,$(SLICE_REVB_ENV) $(PNR) flow/slice/pdn.tcl)
+	$(call stamp,pdn)
+
+$(SLICE_REVB)/stamps/place.$(SLICE_REVB_PLACE_KEY): $(SLICE_REVB)/stamps/pdn.$(SLICE_REVB_PDN_KEY)
+	$(call run_step,place,harq_slice B,$(SLICE_REVB_ENV) $(PNR) flow/slice/place.tcl)
+	$(call stamp,place)
+	@grep "^worst slack\|^tns\|^Design area" $(SLICE_REVB)/place.log
+
+$(SLICE_REVB)/stamps/cts.$(SLICE_REVB_CTS_KEY): $(SLICE_REVB)/stamps/place.$(SLICE_REVB_PLACE_KEY)
+	$(call run_step,cts,harq_slice B,$(SLICE_REVB_ENV) $(PNR) flow/slice/cts.tcl)
+	$(call stamp,cts)
+	@grep "^cts \|^port registers" $(SLICE_REVB)/cts.log
+
+$(SLICE_REVB)/stamps/grt.$(SLICE_REVB_GRT_KEY): $(SLICE_REVB)/stamps/cts.$(SLICE_REVB_CTS_KEY)
+	$(call run_step,grt,harq_slice B,$(SLICE_REVB_ENV) $(PNR) flow/slice/grt.tcl)
+	$(call stamp,grt)
+	@grep "^grt \|GRT-9010\|GRT-9011" $(SLICE_REVB)/grt.log
+
+# Creating $(SLICE_REVB)/route.stop ends a detailed route that has stopped converging.
+$(SLICE_REVB)/stamps/route.$(SLICE_REVB_ROUTE_KEY): $(SLICE_REVB)/stamps/grt.$(SLICE_REVB_GRT_KEY)
+	$(call run_step,route,harq_slice B,$(SLICE_REVB_ENV) $(PNR) flow/slice/route.tcl)
+	$(call stamp,route)
+	@grep "^route violations" $(SLICE_REVB)/route.log
+
+$(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY): $(SLICE_REVB)/stamps/route.$(SLICE_REVB_ROUTE_KEY)
+	$(call run_step,final,harq_slice B,$(SLICE_REVB_ENV) FLOW_LEVEL=slice $(PNR) flow/common/final.tcl)
+	$(call run_step,gds,harq_slice B,$(GDS) --def $(SLICE_REVB)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(SLICE_LEFS) --gds $(FLOW_GDS_FILES) --allow-empty 'fakeram_*' --out $(SLICE_REVB)/final.gds)
+	$(call stamp,final)
+	@grep "^final \|^port registers" $(SLICE_REVB)/final.log
+	@tail -1 $(SLICE_REVB)/gds.log
+
+SLICE_REVB_ABSTRACT_ENV = $(SLICE_REVB_ENV) FLOW_LEVEL=slice FLOW_STAGE=final FLOW_SPEF=$(SLICE_REVB)/final.spef
+$(SLICE_REVB)/stamps/abstract.$(SLICE_REVB_ABSTRACT_KEY): $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY)
+	$(call run_step,abstract_slow,harq_slice B,$(SLICE_REVB_ABSTRACT_ENV) FLOW_CORNER=slow $(PNR) flow/common/abstract.tcl)
+	$(call run_step,abstract_fast,harq_slice B,$(SLICE_REVB_ABSTRACT_ENV) FLOW_CORNER=fast $(PNR) flow/common/abstract.tcl)
+	$(call run_step,abstract_typical,harq_slice B,$(SLICE_REVB_ABSTRACT_ENV) FLOW_CORNER=typical $(PNR) flow/common/abstract.tcl)
+	$(call stamp,abstract)
+
+# The top's revision B stands on revision B's slice abstract. It takes revision A's final
+# layout, or its placement with TOP_REVB_FROZEN_SOURCE=place while revision A's top has no
+# final layout. The logic of a placement lacks what the later repairs rebuild, so a revision B
+# built on it is for checking the stages alone.
+TOP_REVB = $(BUILD)/top_revb
+TOP_REVB_ENV = FLOW_REVISION=B FLOW_BUILD=$(TOP_REVB) FLOW_SLICE=$(SLICE_REVB)
+TOP_REVB_FROZEN_SOURCE ?= final
+TOP_REVB_FROZEN_SOURCE_KEY = $(if $(filter final,$(TOP_REVB_FROZEN_SOURCE)),$(TOP_FINAL_KEY),$(TOP_PLACE_KEY))
+TOP_REVB_FROZEN_KEY := $(call stage_key,flow/common/frozen.tcl flow/common/report.tcl constraints/harq_top.sdc \
+  $(TOP_COMMON),$(TOP_REVB_FROZEN_SOURCE_KEY) $(PNR_TOOL))
+TOP_REVB_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/band.tcl flow/top/pins.tcl \
+  flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_REVB_FROZEN_KEY) $(SLICE_REVB_ABSTRACT_KEY) $(PNR_TOOL) B)
+TOP_REVB_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_REVB_FLOORPLAN_KEY) $(PNR_TOOL))
+TOP_REVB_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/common/scan.tcl flow/common/revision.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_REVB_PDN_KEY) $(PNR_TOOL))
+TOP_REVB_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_REVB_PLACE_KEY) $(PNR_TOOL))
+TOP_REVB_GRT_KEY := $(call stage_key,flow/top/grt.tcl $(TOP_LATE),$(TOP_REVB_CTS_KEY) $(PNR_TOOL))
+TOP_REVB_ROUTE_KEY := $(call stage_key,flow/top/route.tcl $(TOP_LATE),$(TOP_REVB_GRT_KEY) $(PNR_TOOL))
+TOP_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_REVB_ROUTE_KEY) $(PNR_TOOL))
+
+.PHONY: top-revb-frozen top-revb-floorplan top-revb-pdn top-revb-place top-revb-cts top-revb-grt top-revb-route top-revb-final
+top-revb-frozen: $(TOP_REVB)/stamps/frozen.$(TOP_REVB_FROZEN_KEY)
+top-revb-floorplan: $(TOP_REVB)/stamps/floorplan.$(TOP_REVB_FLOORPLAN_KEY)
+top-revb-pdn: $(TOP_REVB)/stamps/pdn.$(TOP_REVB_PDN_KEY)
+top-revb-place: $(TOP_REVB)/stamps/place.$(TOP_REVB_PLACE_KEY)
+top-revb-cts: $(TOP_REVB)/stamps/cts.$(TOP_REVB_CTS_KEY)
+top-revb-grt: $(TOP_REVB)/stamps/grt.$(TOP_REVB_GRT_KEY)
+top-revb-route: $(TOP_REVB)/stamps/route.$(TOP_REVB_ROUTE_KEY)
+top-revb-final: $(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY)
+
+$(TOP_REVB)/stamps/frozen.$(TOP_REVB_FROZEN_KEY): $(TOP)/stamps/$(TOP_REVB_FROZEN_SOURCE).$(TOP_REVB_FROZEN_SOURCE_KEY)
+	$(call run_step,frozen,harq_top B,$(TOP_ENV) FLOW_LEVEL=top FLOW_STAGE=$(TOP_REVB_FROZEN_SOURCE) \
+	  FLOW_FROZEN=$(TOP_REVB)/frozen.tcl FLOW_NETLIST=$(TOP_REVB)/frozen.v $(PNR) flow/common/frozen.tcl)
+	$(call stamp,frozen)
+	@grep "^frozen: " $(TOP_REVB)/frozen.log
+
+$(TOP_REVB)/stamps/floorplan.$(TOP_REVB_FLOORPLAN_KEY): $(TOP_REVB)/stamps/frozen.$(TOP_REVB_FROZEN_KEY) \
+  $(SLICE_REVB)/stamps/abstract.$(SLICE_REVB_ABSTRACT_KEY)
+	$(call run_step,floorplan,harq_top B,$(TOP_REVB_ENV) $(PNR) flow/top/floorplan.tcl)
+	$(call stamp,floorplan)
+
+$(TOP_REVB)/stamps/pdn.$(TOP_REVB_PDN_KEY): $(TOP_REVB)/stamps/floorplan.$(TOP_REVB_FLOORPLAN_KEY)
+	$(call run_step,pdn,harq_top B,$(TOP_REVB_ENV) $(PNR) flow/top/pdn.tcl)
+	$(call stamp,pdn)
+
+$(TOP_REVB)/stamps/place.$(TOP_REVB_PLACE_KEY): $(TOP_REVB)/stamps/pdn.$(TOP_REVB_PDN_KEY)
+	$(call run_step,place,harq_top B,$(TOP_REVB_ENV) $(PNR) flow/top/place.tcl)
+	$(call stamp,place)
+	@grep "^worst slack\|^tns\|^Design area" $(TOP_REVB)/place.log
+
+$(TOP_REVB)/stamps/cts.$(TOP_REVB_CTS_KEY): $(TOP_REVB)/stamps/place.$(TOP_REVB_PLACE_KEY)
+	$(call run_step,cts,harq_top B,$(TOP_REVB_ENV) $(PNR) flow/top/cts.tcl)
+	$(call stamp,cts)
+	@grep "^cts \|^port registers" $(TOP_REVB)/cts.log
+
+$(TOP_REVB)/stamps/grt.$(TOP_REVB_GRT_KEY): $(TOP_REVB)/stamps/cts.$(TOP_REVB_CTS_KEY)
+	$(call run_step,grt,harq_top B,$(TOP_REVB_ENV) $(PNR) flow/top/grt.tcl)
+	$(call stamp,grt)
+	@grep "^grt \|GRT-9010\|GRT-9011" $(TOP_REVB)/grt.log
+
+# Creating $(TOP_REVB)/route.stop ends a detailed route that has stopped converging.
+$(TOP_REVB)/stamps/route.$(TOP_REVB_ROUTE_KEY): $(TOP_REVB)/stamps/grt.$(TOP_REVB_GRT_KEY)
+	$(call run_step,route,harq_top B,$(TOP_REVB_ENV) $(PNR) flow/top/route.tcl)
+	$(call stamp,route)
+	@grep "^route violations" $(TOP_REVB)/route.log
+
+TOP_REVB_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(SLICE_REVB)/harq_slice.lef
+$(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY): $(TOP_REVB)/stamps/route.$(TOP_REVB_ROUTE_KEY) $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY)
+	$(call run_step,final,harq_top B,$(TOP_REVB_ENV) FLOW_LEVEL=top $(PNR) flow/common/final.tcl)
+	$(call run_step,gds,harq_top B,$(GDS) --def $(TOP_REVB)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_REVB_LEFS) --gds $(FLOW_GDS_FILES) $(SLICE_REVB)/final.gds --allow-empty 'fakeram_*' --out $(TOP_REVB)/final.gds)
+	$(call stamp,final)
+	@grep "^final \|^port registers" $(TOP_REVB)/final.log
+	@tail -1 $(TOP_REVB)/gds.log
+
+# REVISION B FLOORPLAN CHECKS
+# Revision B against the floorplan targets at its own utilization limit, with its west, east
+# and south pins and its macros held to revision A's places and its north pins to their order.
+# The placed checks compare with revision A's floorplan, where pins and macros are set, the
+# routed one with revision A's final layout.
+.PHONY: slice-revb-check-floorplan slice-revb-check-final top-revb-check-floorplan check-floorplan-revb-case
+slice-revb-check-floorplan: slice-revb-place slice-floorplan
+	python3 scripts/check_floorplan.py --level slice --revision B --def $(SLICE_REVB)/place.def \
+	  --settings flow/slice/settings.tcl --reference $(SLICE)/floorplan.def
+
+slice-revb-check-final: slice-revb-final
+	python3 scripts/check_floorplan.py --level slice --revision B --def $(SLICE_REVB)/final.def \
+	  --settings flow/slice/settings.tcl --reference $(SLICE)/final.def
+
+top-revb-check-floorplan: top-revb-place top-floorplan
+	python3 scripts/check_floorplan.py --level top --revision B --def $(TOP_REVB)/place.def \
+	  --settings flow/top/settings.tcl --lef $(SLICE_REVB)/harq_slice.lef --reference $(TOP)/floorplan.def
+
+# The check must catch a south pin of the slice moved by 0.288 um, and two north pins of the
+# top in each other's places.
+check-floorplan-revb-case:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py --level slice --revision B --def tests/cases/floorplan/slice_revb_moved_pin.def \
+	  --reference tests/cases/floorplan/slice_revb_reference.def --settings flow/slice/settings.tcl \
+	  > $(BUILD)/check_floorplan_revb_case.log; then \
+	  echo "check-floorplan-revb-case: the moved pin was not caught"; exit 1; fi
+	@grep -q "^FAIL pin moved: rd_credit is at (80.763, 0.144) um on M5, at (80.475, 0.144) um on M5 in revision A" \
+	  $(BUILD)/check_floorplan_revb_case.log || \
+	  (cat $(BUILD)/check_floorplan_revb_case.log; echo "check-floorplan-revb-case: failed for another reason"; exit 1)
+	@if python3 scripts/check_floorplan.py --level top --revision B --def tests/cases/floorplan/top_revb_swapped_north.def \
+	  --reference tests/cases/floorplan/top_revb_reference.def --settings flow/top/settings.tcl \
+	  > $(BUILD)/check_floorplan_revb_case.log; then \
+	  echo "check-floorplan-revb-case: the swapped north pins were not caught"; exit 1; fi
+	@grep -q "^FAIL pin order: the north edge has spill_data\[1\] where revision A has spill_data\[0\]" \
+	  $(BUILD)/check_floorplan_revb_case.log || \
+	  (cat $(BUILD)/check_floorplan_revb_case.log; echo "check-floorplan-revb-case: failed for another reason"; exit 1)
+	@echo "check-floorplan-revb-case: the moved pin and the swapped north pins are caught"

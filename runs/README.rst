@@ -308,3 +308,19 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (top, 15,418 tracks over the reduced capacity, all free)
      - 0 (slice)
      - 29,232 (top, global route)
+   * - slice-revb-1
+     - revision B sign-off, pass
+     - +15.8
+     - 0.0
+     - +10.7
+     - 3
+     - 0
+     - 10,565
+   * - top-revb-place-1
+     - revision B top placement
+     - -105.7
+     - -39.2
+     - -
+     - -
+     - -
+     - 25,486

@@ -10,6 +10,7 @@ import sys
 PLATFORM = os.environ.get("FLOW_PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 SLVT_LIMIT = 0.32
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+BACKSLASH = "\\"
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 # TARGETS BY LEVEL
@@ -22,6 +23,7 @@ TARGETS = {
         "supply_top": "M6",
         "chains": 8,
         "macro": "fakeram_256x128",
+        "macros": ["fakeram_256x128"],
         "rows": [["MY", "R0", "MY", "R0"], ["R180", "MX", "R180", "MX"]],
     },
     "top": {
@@ -39,6 +41,7 @@ TARGETS = {
         "supply_top": "M9",
         "chains": 41,
         "channel": 12.0,
+        "macros": ["harq_slice", "fakeram_256x64"],
     },
 }
 
@@ -247,6 +250,52 @@ def check_pins(design, targets, failures):
             failures.append(f"pins: {port} at y {pin['at'][1]:.3f} um lies above the south band")
 
 
+def check_revision(design, reference, targets, failures, figures):
+    """Revision B against revision A: pins of the west, east and south edges and every macro
+    in the same place, and the north pins in the same order."""
+    die, reference_die = design["die"], reference["die"]
+    signal_pins = {name: pin for name, pin in design["pins"].items() if name not in ("VDD", "VSS")}
+    reference_pins = {name: pin for name, pin in reference["pins"].items() if name not in ("VDD", "VSS")}
+    for name in sorted(set(reference_pins) ^ set(signal_pins)):
+        side = "revision A" if name in reference_pins else "revision B"
+        failures.append(f"pin set: {name.replace(BACKSLASH, '')} is only in {side}")
+    north, reference_north, compared = [], [], 0
+    for name in sorted(set(reference_pins) & set(signal_pins)):
+        pin, before = signal_pins[name], reference_pins[name]
+        port = name.replace(BACKSLASH, "")
+        if pin["at"] is None or before["at"] is None:
+            failures.append(f"pin moved: {port} is not placed in both revisions")
+            continue
+        edge, reference_edge = pin_edge(pin["at"], die), pin_edge(before["at"], reference_die)
+        if reference_edge == "north":
+            reference_north.append((before["at"][0], port))
+            if edge == "north":
+                north.append((pin["at"][0], port))
+            else:
+                failures.append(f"pin moved: {port} left the north edge for the {edge} edge")
+            continue
+        compared += 1
+        if pin["at"] != before["at"] or pin["layer"] != before["layer"]:
+            failures.append(f"pin moved: {port} is at ({pin['at'][0]:.3f}, {pin['at'][1]:.3f}) um on {pin['layer']}, "
+                            f"at ({before['at'][0]:.3f}, {before['at'][1]:.3f}) um on {before['layer']} in revision A")
+    order = [port for _, port in sorted(north)]
+    reference_order = [port for _, port in sorted(reference_north)]
+    if order != reference_order:
+        first = next((a, b) for a, b in zip(order + [None], reference_order + [None]) if a != b)
+        failures.append(f"pin order: the north edge has {first[0]} where revision A has {first[1]}")
+    figures["fixed_pins_compared"] = compared
+    figures["north_pins_compared"] = len(reference_order)
+
+    for name, component in sorted(reference["components"].items()):
+        if component["master"] not in targets["macros"]:
+            continue
+        now = design["components"].get(name)
+        if now is None or now.get("at") != component.get("at") or now.get("orient") != component.get("orient"):
+            where = f"({now['at'][0]:.3f}, {now['at'][1]:.3f}) um {now['orient']}" if now and now.get("at") else "nowhere"
+            failures.append(f"macro moved: {name} is at {where}, at ({component['at'][0]:.3f}, "
+                            f"{component['at'][1]:.3f}) um {component['orient']} in revision A")
+
+
 def check_layers(design, settings, targets, failures):
     for key in ("signal_layers", "clock_layers"):
         if key not in settings:
@@ -328,6 +377,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--revision", choices=["A", "B"], default="A")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--reference", help="revision A's DEF, against which revision B's pins and macros are held")
     arguments = parser.parse_args()
     extra_lefs = arguments.lef
 
@@ -356,6 +406,11 @@ def main():
     check_thresholds(design, failures, figures)
     check_layers(design, settings, targets, failures)
     check_chains(design, targets, failures, figures)
+    if arguments.revision == "B":
+        if arguments.reference:
+            check_revision(design, read_def(arguments.reference), targets, failures, figures)
+        else:
+            failures.append("revision: revision B is held to revision A's DEF, and none was given")
 
     for key, value in figures.items():
         print(f"FIGURE {key} {value}")

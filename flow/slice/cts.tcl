@@ -30,9 +30,9 @@ report_port_skew clk
 
 # REPAIR
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement

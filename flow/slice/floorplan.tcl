@@ -5,7 +5,8 @@ source flow/common/scan.tcl
 set build $::env(FLOW_BUILD)
 
 # NETLIST
-read_verilog $build/synth.v
+# Revision B reads revision A's frozen netlist.
+read_verilog $build/[dict get {A synth.v B frozen.v} $revision]
 link_design $design
 read_sdc constraints/$design.sdc
 set_dont_use $dont_use_cells
@@ -32,6 +33,13 @@ source flow/slice/pins.tcl
 
 # SCAN FLOPS
 swap_scan_flops scan_en $scan_keep_off
+
+# REVISION B PORT REGISTERS
+if {$revision eq "B"} {
+  source flow/common/revision.tcl
+  source $build/frozen.tcl
+  fix_frozen_registers $frozen_port_registers
+}
 
 # RESULTS
 write_db $build/floorplan.odb

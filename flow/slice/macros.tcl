@@ -29,12 +29,7 @@ set columns [list $core_x0 [expr {$core_x0 + $macro_width + $channel}] \
   [expr {$core_x0 + 2 * $macro_width + $channel}] [expr {$core_x1 - $macro_width}]]
 set south_y [expr {$core_y0 + $south_strip_rows * $row_height}]
 set north_y [expr {$south_y + $macro_height}]
-# Revision B cuts the die at the north strip, and its last row ends a core margin below that
-# cut, so the north row and its halo must end under revision B's last row.
-set die [$block getDieArea]
-set die_height [expr {([$die yMax] - [$die yMin]) / $units}]
-set revision_b_top [expr {[$die yMax] / $units - $north_strip_share * $die_height}]
-set revision_b_rows [expr {int(($revision_b_top - $core_y0 - $core_margin_y) / $row_height)}]
+# The north row and its halo must end under revision B's last row.
 set north_limit [expr {$core_y0 + $revision_b_rows * $row_height - $macro_halo}]
 if {$north_y + $macro_height > $north_limit + 1e-6} {
   error "macros: north row reaches [expr {$north_y + $macro_height}] um, above the keep-out at $north_limit um"

@@ -28,7 +28,7 @@ report_corner_figures route-first
 remove_fillers
 global_route -start_incremental
 unset_dont_use $hold_cells
-repair_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
+repair_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin {*}$repair_options
 set_dont_use $hold_cells
 detailed_placement
 filler_placement -prefix $fill_prefix $route_fill_cells

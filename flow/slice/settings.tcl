@@ -18,6 +18,17 @@ set south_strip_rows 91
 set macro_halo 1.0
 set target_utilization 0.63
 
+# REVISION
+# Revision B gives up the north strip. Its core loses the whole rows that cover the strip's
+# share of revision A's die height.
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "A"}]
+if {$revision ni {A B}} { error "settings: revision $revision is neither A nor B" }
+set revision_b_rows [expr {$core_rows - int(ceil($north_strip_share * ($core_rows * $row_height + 2 * $core_margin_y) / $row_height))}]
+if {$revision eq "B"} { set core_rows $revision_b_rows }
+# Revision B's timing repairs swap no pins, which also keeps them from rebuilding logic, so
+# that the logic stays frozen.
+set repair_options [dict get {A {} B -skip_pin_swap} $revision]
+
 # PINS
 set pin_file flow/slice/harq_slice.pins
 set pin_depth 0.288

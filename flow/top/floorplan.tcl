@@ -5,7 +5,8 @@ source flow/common/scan.tcl
 set build $::env(FLOW_BUILD)
 
 # NETLIST
-read_verilog $build/synth.v
+# Revision B reads revision A's frozen netlist.
+read_verilog $build/[dict get {A synth.v B frozen.v} $revision]
 link_design $design
 read_sdc constraints/$design.sdc
 set_dont_use $dont_use_cells

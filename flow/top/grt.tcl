@@ -20,15 +20,15 @@ report_corner_figures grt-first
 # Hold buffers and the routes that they move take setup slack, so a second round repairs setup
 # and hold together on the updated routes.
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_figures grt-hold
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement

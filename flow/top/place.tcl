@@ -74,21 +74,37 @@ puts [format "place: the band's cells take %.0f of %.0f um2 of free rows (%.1f%%
   $cells $free [expr {100 * $fill}] $place_density]
 
 # FIRST PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed 1
+# Revision B starts every cell where revision A's placement has it. Those of the rows above
+# the slices come down with the north edge, by the height that the slices lose.
+if {$revision eq "B"} {
+  source flow/common/revision.tcl
+  source $build/frozen.tcl
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} { set slice_top [expr {[[$inst getBBox] yMax] / $units}] }
+  }
+  set cut [expr {$revision_b_cut_rows * $row_height}]
+  place_as_frozen $frozen_places [expr {$slice_top + $cut}] $cut
+} else {
+  global_placement -timing_driven -density $place_density -random_seed 1
+}
 join_new_cells
 
 # SCAN CHAINS
 # The band's chains keep to one clock each: eight on clk, one through the APB registers on pclk.
-set apb_flops [clock_members pclk]
-set core_flops [clock_members clk]
-stitch_scan_chains $scan_core_chains $scan_core_first scan_in scan_out $core_flops
-stitch_scan_chains 1 $scan_apb_chain scan_in scan_out $apb_flops
+# Revision B's netlist comes with revision A's chains.
+if {$revision eq "A"} {
+  set apb_flops [clock_members pclk]
+  set core_flops [clock_members clk]
+  stitch_scan_chains $scan_core_chains $scan_core_first scan_in scan_out $core_flops
+  stitch_scan_chains 1 $scan_apb_chain scan_in scan_out $apb_flops
+}
 
 # PLACEMENT AND REPAIR
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$repair_options
 join_new_cells
 detailed_placement
 
@@ -98,7 +114,7 @@ detailed_placement
 # wins back part of that.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$repair_options
 join_new_cells
 detailed_placement
 optimize_mirroring

@@ -1,8 +1,13 @@
 set design harq_top
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "A"}]
+if {$revision ni {A B}} { error "settings: revision $revision is neither A nor B" }
+# Revision B's timing repairs swap no pins, which also keeps them from rebuilding logic, so
+# that the logic stays frozen.
+set repair_options [dict get {A {} B -skip_pin_swap} $revision]
 set slice_master harq_slice
 set context_master fakeram_256x64
 set macro_masters [list $context_master $slice_master]
-set slice_views [expr {[info exists ::env(FLOW_SLICE)] ? $::env(FLOW_SLICE) : "build/slice"}]
+set slice_views [expr {[info exists ::env(FLOW_SLICE)] ? $::env(FLOW_SLICE) : [dict get {A build/slice B build/slice_revb} $revision]}]
 set macro_lefs [dict create $slice_master $slice_views/$slice_master.lef]
 set macro_libs [dict create $slice_master [dict create slow $slice_views/${slice_master}_slow.lib \
   fast $slice_views/${slice_master}_fast.lib typical $slice_views/${slice_master}_typical.lib]]
@@ -15,6 +20,10 @@ set row_height 0.270
 set site_width 0.054
 set core_sites 14360
 set core_rows 1021
+# Revision B's slices are 19 rows lower, and the die gives up the same height at its north
+# edge, so that the slices, the band and the pins of the other edges keep their places.
+set revision_b_cut_rows 19
+if {$revision eq "B"} { set core_rows [expr {$core_rows - $revision_b_cut_rows}] }
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
 set band_height 71.0
