@@ -332,3 +332,19 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (9,215 tracks over the reduced capacity, all free)
      - 0
      - 29,675
+   * - slice-revb-1
+     - revision B sign-off, pass
+     - +15.8
+     - 0.0
+     - +10.7
+     - 3
+     - 0
+     - 10,565
+   * - top-revb-place-1
+     - revision B top placement
+     - -105.7
+     - -39.2
+     - -
+     - -
+     - -
+     - 25,486
