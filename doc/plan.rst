@@ -380,15 +380,16 @@ Buffers and queues
        peaks at 20 entries (round trip 18), and the top bench's runs at 16 to 19.
      - yes
    * - delivery reorder rings
-     - 8 words a slice
+     - 10 words a slice
      - Two words a cycle over four slices is one read every other cycle a slice. An entry
-       is held from its issue to the beat that takes its word, which is the request
-       register and the round trip, 10 to 15 cycles. A word for the ring's head goes
-       straight to the beat and a taken entry is reissued in the same cycle, so 8 entries
-       cover 16 cycles. That leaves slice 3 (round trip 14) one cycle of bank waits, and
-       none when a packet starts on the slices that ended the one before. With the round
-       trip of 12 before commit d391dfa the margin was 3 cycles.
-     - marginal for slice 3
+       is held from its issue to the cycle after the beat that takes its word: the request
+       register, the round trip, a cycle in the entry, since a response is only written
+       into its entry, and a cycle before the entry is issued again, 12 to 17 cycles. Ten
+       entries cover 20 cycles. That leaves slice 3 (round trip 14) three cycles of bank
+       waits inside a packet and one when a packet starts on the slices that ended the one
+       before. The unit bench's ``deliver_rate`` case runs without an idle cycle with slice 3
+       answering in 15 cycles and idles 4 cycles at packet starts at 16.
+     - yes, one cycle at packet starts
    * - dematcher row queues
      - 2 a row
      - The average load is 2 requests a beat over four slices. When all Qm rows close a
@@ -1089,11 +1090,9 @@ run shows it fixed.
 - The rate dematcher still stalls at job ends. The unit bench's ``qm_all`` case loses 8
   cycles over 18 packets back to back, where every row closes its last words together
   (commit 0616091).
-- The delivery rings leave slice 3, whose round trip is now 14 cycles, one cycle of bank
-  waits, and none at a packet start on the slices that ended the one before (Sizes and
-  depths). The unit bench's ``deliver_rate`` case idles 4 cycles at packet starts with
-  12-cycle reads (commit 528cbeb) and has not been run at 14. The bench ``workload``
-  nonetheless combines 64.000 LLRs a cycle (commit 56a281b).
+- The delivery rings leave slice 3, whose round trip is 14 cycles, one cycle of bank waits
+  at a packet start on the slices that ended the one before (Sizes and depths). A band
+  stage more on slice 3's receive channels would use it up.
 - The 8 credits of ``cmb_`` at slice 3 and of ``tr_`` at slice 0 cover a loop of 8 cycles,
   and the band stages made those loops 10, so bursts to those slices run at 0.8 requests a
   cycle (unit bench ``port_tb``). The average need is 0.5 and 0.25.

@@ -11,9 +11,11 @@ module rx_deliver_tb;
   always #1 clk = !clk;
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
+  // The reset ends at a falling edge, so that no gated register sees it change at its own edge.
   initial begin
     repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
   end
 
   // DUT
@@ -64,6 +66,7 @@ module rx_deliver_tb;
     ready_percent = meta[4];
     latency = meta[5];
     early = meta[6];
+    void'($value$plusargs("latency=%d", latency));
     $readmemh({folder, "/jobs.hex"}, jobs, 0, job_count - 1);
     $readmemh({folder, "/store.hex"}, words, 0, word_count - 1);
     $readmemh({folder, "/beats.hex"}, beats, 0, beat_count - 1);
@@ -209,6 +212,28 @@ module rx_deliver_tb;
       $display("IDLE %0d beat %0d gen %b ptr %0d/%0d/%0d out %b used %0d %0d %0d %0d complete %b", cycle, beat_next,
                dut.gen_active, dut.gen_ptr, dut.out_ptr, dut.wr_ptr, dut.out_active,
                dut.used[0], dut.used[1], dut.used[2], dut.used[3], dut.complete);
+  end
+
+  // RING STATE
+  // Each ring's head is one-hot, and the beat sources name the heads of the beat's slices.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (!$onehot(dut.head[s])) begin
+          $display("FAIL head of slice %0d is %b", s, dut.head[s]);
+          failures++;
+        end
+      end
+      for (int h = 0; h < 2; h++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (dut.source[h][c] != (dut.out_pair ? {dut.head[2 + h], {$bits(dut.head[0]){1'b0}}}
+                                                : {{$bits(dut.head[0]){1'b0}}, dut.head[h]})) begin
+            $display("FAIL beat source %0d.%0d is %b", h, c, dut.source[h][c]);
+            failures++;
+          end
+        end
+      end
+    end
   end
 
   // CHECK

@@ -16,8 +16,8 @@ for c in $cases; do
   grep -E "^(PASS|FAIL|RATE|REQUESTS)" $out/dematch_$c.log | head -12
   grep -q "^PASS" $out/dematch_$c.log || status=1
 done
-rtl="rtl/harq_pkg.sv rtl/harq_rx_deliver.sv"
-verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module rx_deliver_tb \
+rtl="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv rtl/harq_rx_deliver.sv"
+verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --assert --top-module rx_deliver_tb \
   -Mdir $out/deliver_obj -o rx_deliver_tb $rtl tests/unit/rx_deliver_tb.sv > $out/deliver_build.log 2>&1
 for c in $deliver_cases; do
   $out/deliver_obj/rx_deliver_tb +case=$out/$c > $out/deliver_$c.log 2>&1 || true

@@ -391,11 +391,11 @@ class DeliverCase:
 def build_deliver(folder):
     cases = []
 
-    # back-to-back packets at the round trip the reorder rings are sized for: nine cycles from
-    # request to response through the slice port and the slice, and two of bank waits
+    # back-to-back packets at the round trip of the slowest slice: the model answers slice 3
+    # in 14 cycles from the request register, as slice 3 does through its band stages
     case = DeliverCase("deliver_rate", 21)
     case.full_rate = 1
-    case.latency = 11
+    case.latency = 12
     for _ in range(10):
         length = case.rng.randint(4000, 12000)
         case.job(length, deliver_len=case.rng.choice([length, case.rng.randint(2000, length)]))
@@ -416,6 +416,14 @@ def build_deliver(folder):
         case.job(max(length, 200), deliver_len=length)
     for _ in range(6):
         case.job(case.rng.randint(300, 3000))
+    cases.append(case)
+
+    # packets of three words end with a pair of one word and send no read to slice 3, so
+    # their first beat must not wait for slice 3
+    case = DeliverCase("deliver_short", 24)
+    case.latency = 11
+    for length in (96, 65):
+        case.job(200, deliver_len=length)
     cases.append(case)
 
     case = DeliverCase("deliver_backpressure", 23)
