@@ -193,9 +193,11 @@ Spill and fill engine (``harq_link``)
   entries is written by that slice alone. A fill takes beats into a buffer of 8 beats (the
   largest ``FILL_DEPTH``), writes two words a beat over the ``wr_`` ports with write slot 2
   and finishes when ``done_wr`` has counted them. Every link pin has a plain register in the
-  rows above the slices and a second one in the band, so beats, credits and up levels pass
-  the same two stages each way (commit a8f541c). The spill sender learns the memory's depth
-  from the run of credits after link-up (interface note, Spill and fill links).
+  rows above the slices and a second one in the band, so fill beats, spill credits and up
+  levels pass the same two stages (commit a8f541c). Spill beats pass a third register in the
+  band, and a beat still in the band when the link is seen down is dropped there, so beats
+  stop at the pins as soon after a link-down as with two stages. The spill sender learns the
+  memory's depth from the run of credits after link-up (interface note, Spill and fill links).
 
 Slice port (``harq_slice_port``, one a slice)
   The band's registers and credit counters for one slice. It merges the units' channels

@@ -268,41 +268,49 @@ module harq_desc
   endfunction
 
   // OPEN CHECK
-  logic [POS_W:0] check_fe;
+  // FE is kept as FE + 64 and FE - 64, so that the bounds and the filler check below are
+  // plain compares.
+  logic [POS_W:0] check_fe_high;                // FE + 64
+  logic [POS_W+1:0] check_fe_low;               // FE - 64, negative for small Zc
   logic [POS_W+1:0] check_max;
   logic check_zc;
   logic [POS_W:0] check_length;                 // Ncb - F, negative when F is too large
-  logic [POS_W:0] check_fs;
+  logic [8:0] check_room;                       // rows from the base to the end of the store
+  logic check_fs_ok;                            // FE - F at least 64
   logic [RXWORDS_W:0] check_words;
-  logic check_bounds;
+  logic check_fe_fits;                          // FE + 64 at most Ncb
+  logic check_max_fits;                         // Ncb at most the largest for Zc and BG
   logic [8:0] check_rows;
   logic check_ok;
 
   always_ff @(posedge clk) begin
     if (insert_state == INSERT_CHECK) begin
-      check_fe <= desc_bg ? (POS_W+1)'(desc_zc) << 3 : ((POS_W+1)'(desc_zc) << 4) + ((POS_W+1)'(desc_zc) << 2);
+      check_fe_high <= desc_bg ? ((POS_W+1)'(desc_zc) << 3) + (POS_W+1)'(64)
+                               : ((POS_W+1)'(desc_zc) << 4) + ((POS_W+1)'(desc_zc) << 2) + (POS_W+1)'(64);
+      check_fe_low <= desc_bg ? ((POS_W+2)'(desc_zc) << 3) - (POS_W+2)'(64)
+                              : ((POS_W+2)'(desc_zc) << 4) + ((POS_W+2)'(desc_zc) << 2) - (POS_W+2)'(64);
       check_max <= desc_bg ? ((POS_W+2)'(desc_zc) << 5) + ((POS_W+2)'(desc_zc) << 4) + ((POS_W+2)'(desc_zc) << 1)
                            : ((POS_W+2)'(desc_zc) << 6) + ((POS_W+2)'(desc_zc) << 1);
       check_zc <= lifting_size(desc_zc);
       check_length <= (POS_W+1)'(desc_ncb) - (POS_W+1)'(desc_f);
+      check_room <= 9'd256 - 9'(desc_base);
     end
     if (insert_state == INSERT_SIZE) begin
-      check_fs <= check_fe - (POS_W+1)'(desc_f);
+      check_fs_ok <= !check_fe_low[POS_W+1] && check_fe_low[POS_W:0] >= (POS_W+1)'(desc_f);
       check_words <= desc_dir ? (RXWORDS_W+1)'(({1'b0, desc_ncb} + 16'd127) >> 7)
                               : (RXWORDS_W+1)'((check_length + (POS_W+1)'(31)) >> 5);
-      check_bounds <= check_zc && !check_length[POS_W]
-                   && check_fe + (POS_W+1)'(64) <= (POS_W+1)'(desc_ncb)
-                   && (POS_W+2)'(desc_ncb) <= check_max;
+      check_fe_fits <= check_fe_high <= (POS_W+1)'(desc_ncb);
+      check_max_fits <= (POS_W+2)'(desc_ncb) <= check_max;
     end
     if (insert_state == INSERT_FIT) begin
       check_rows <= 9'((check_words + (RXWORDS_W+1)'(31)) >> 5);
-      check_ok <= check_bounds && !check_fs[POS_W] && check_fs >= (POS_W+1)'(64);
+      check_ok <= check_zc && !check_length[POS_W] && check_fe_fits && check_max_fits && check_fs_ok;
     end
   end
 
   logic check_fits;
 
-  assign check_fits = 9'(desc_base) + check_rows <= 9'd256;
+  assign check_fits = check_rows <= check_room;
 
   // ROWS OF A NEW DESCRIPTOR
   // Those of the youngest valid OPEN of its codeblock in the table, else the context's.
@@ -317,6 +325,22 @@ module harq_desc
   assign read_low = context_data[63:0];
   assign read_high = context_data[127:64];
 
+  // At most one valid entry is the latest OPEN of a codeblock, so its rows are read through
+  // an AND-OR.
+  logic [ENTRIES-1:0] latest_match;
+  logic [7:0] latest_first;
+  logic [7:0] latest_rows;
+
+  always_comb begin
+    latest_first = '0;
+    latest_rows = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      latest_match[j] = entry_valid[j] && entry_latest[j] && entry_cb[j] == insert_cb;
+      latest_first = latest_first | (entry_first[j] & {8{latest_match[j]}});
+      latest_rows = latest_rows | (entry_rows[j] & {8{latest_match[j]}});
+    end
+  end
+
   always_ff @(posedge clk)
     if (insert_state == INSERT_ROWS) begin
       insert_first <= desc_base;
@@ -326,13 +350,13 @@ module harq_desc
         insert_rows <= '0;
     end else if (insert_state == INSERT_DATA) begin
       insert_bad <= 1'b0;
-      insert_first <= read_low.base;
-      insert_rows <= read_high.state == CTX_FREE ? '0 : read_low.rows;
-      for (int j = 0; j < ENTRIES; j++)
-        if (entry_valid[j] && entry_latest[j] && entry_cb[j] == insert_cb) begin
-          insert_first <= entry_first[j];
-          insert_rows <= entry_rows[j];
-        end
+      if (latest_match != '0) begin
+        insert_first <= latest_first;
+        insert_rows <= latest_rows;
+      end else begin
+        insert_first <= read_low.base;
+        insert_rows <= read_high.state == CTX_FREE ? '0 : read_low.rows;
+      end
     end
 
   // A context write to the same codeblock while the read is on its way makes it stale.
@@ -446,20 +470,51 @@ module harq_desc
                       && kind_of(entry_op[j], entry_payload[j][0]) == insert_kind;
     end
 
+  // An entry's fields are written whole as it is allocated, so each entry takes one clock
+  // gate. The test enables are tied low here and joined to scan_en at the floorplan, as for
+  // the clock gates that synthesis infers.
+  logic [39:0] insert_payload;
+
+  assign insert_payload = desc_op == OP_OPEN ? {desc_f, desc_bg, desc_zc, desc_ncb, desc_dir} : 40'(desc[35:12]);
+
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
+    logic entry_clk;
+    logic [3:0] op_held;
+    logic [7:0] cb_held;
+    logic bad_held;
+    logic [7:0] first_held;
+    logic [7:0] rows_held;
+    logic [39:0] payload_held;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(allocate[j]),
+      .scan_en(1'b0),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      op_held <= desc_op;
+      cb_held <= insert_cb;
+      bad_held <= insert_bad;
+      first_held <= insert_first;
+      rows_held <= insert_rows;
+      payload_held <= insert_payload;
+    end
+
+    assign entry_op[j] = op_held;
+    assign entry_cb[j] = cb_held;
+    assign entry_bad[j] = bad_held;
+    assign entry_first[j] = first_held;
+    assign entry_rows[j] = rows_held;
+    assign entry_payload[j] = payload_held;
+  end
+
   always_ff @(posedge clk)
     for (int j = 0; j < ENTRIES; j++) begin
       if (allocate[j]) begin
-        entry_op[j] <= desc_op;
-        entry_cb[j] <= insert_cb;
-        entry_bad[j] <= insert_bad;
-        entry_first[j] <= insert_first;
-        entry_rows[j] <= insert_rows;
         entry_depend[j] <= insert_depend;
         entry_order[j] <= insert_order;
-        if (desc_op == OP_OPEN)
-          entry_payload[j] <= {desc_f, desc_bg, desc_zc, desc_ncb, desc_dir};
-        else
-          entry_payload[j] <= 40'(desc[35:12]);
       end
       // A new entry is younger than every other, so nobody waits for it.
       for (int i = 0; i < ENTRIES; i++)
@@ -692,7 +747,7 @@ module harq_desc
 
   // K0 NUMERATOR
   // k0 = floor(c Ncb / (n Zc)) Zc. c Ncb is summed from shifted copies of Ncb over two
-  // cycles, two terms at a time.
+  // cycles, two terms at a time, and n Zc takes its last term in the second cycle.
   localparam int NUM_W = POS_W + 6;
 
   logic [NUM_W-1:0] wide_ncb;
@@ -739,8 +794,8 @@ module harq_desc
       fetch_fe <= fetch_low.bg ? POS_W'(fetch_low.zc) << 3 : (POS_W'(fetch_low.zc) << 4) + (POS_W'(fetch_low.zc) << 2);
       fetch_length <= fetch_low.ncb - POS_W'(fetch_low.f);
       fetch_tx_words <= TXWORDS_W'(({1'b0, fetch_low.ncb} + 16'd127) >> 7);
-      fetch_divisor <= fetch_low.bg ? (POS_W'(fetch_low.zc) << 5) + (POS_W'(fetch_low.zc) << 4) + (POS_W'(fetch_low.zc) << 1)
-                                    : (POS_W'(fetch_low.zc) << 6) + (POS_W'(fetch_low.zc) << 1);
+      fetch_divisor <= fetch_low.bg ? (POS_W'(fetch_low.zc) << 5) + (POS_W'(fetch_low.zc) << 4)
+                                    : POS_W'(fetch_low.zc) << 6;
       numerator_high <= numerator_terms[0] + numerator_terms[1];
       numerator_low <= numerator_terms[2] + numerator_terms[3];
     end
@@ -748,6 +803,7 @@ module harq_desc
       fetch_fs <= fetch_fe - POS_W'(fetch_low.f);
       fetch_rx_words <= RXWORDS_W'(({1'b0, fetch_length} + 16'd31) >> 5);
       fetch_numerator <= numerator_high + numerator_low;
+      fetch_divisor <= fetch_divisor + (POS_W'(fetch_low.zc) << 1);
     end
   end
 
@@ -965,6 +1021,9 @@ module harq_desc
   // ENGINE JOBS
   // ==========================================================================================
 
+  // The flops have an inverted output only, so the wide job registers hold the complement
+  // and the engines take their copies of a job with no inverters.
+
   // RX JOB
   logic load_rx;
 
@@ -993,7 +1052,7 @@ module harq_desc
   logic [POS_W-1:0] rx_length;                  // also fs and fe: no fillers in index space
   logic [QM_W-1:0] rx_qm;
   logic [E_W-1:0] rx_e;
-  logic [MAX_ROWS*POS_W-1:0] rx_rows;
+  logic [MAX_ROWS*POS_W-1:0] rx_rows_inverted;
   logic [LEN_W-1:0] rx_len;
 
   always_ff @(posedge clk) begin
@@ -1024,11 +1083,11 @@ module harq_desc
     end
 
     if (fetch_to_rx || (calc_rows_clear && calc_rx))
-      rx_rows <= '0;
+      rx_rows_inverted <= '1;
     else if (calc_row_write && calc_rx)
       for (int r = 0; r < MAX_ROWS; r++)
         if (calc_row == 4'(r))
-          rx_rows[POS_W*r +: POS_W] <= calc_position;
+          rx_rows_inverted[POS_W*r +: POS_W] <= ~calc_position;
   end
 
   always_comb begin
@@ -1041,13 +1100,14 @@ module harq_desc
     rx_job.fe = rx_length;
     rx_job.qm = rx_qm;
     rx_job.e = rx_e;
-    rx_job.row_start = rx_rows;
+    rx_job.row_start = ~rx_rows_inverted;
     rx_job.deliver_len = rx_len;
   end
 
   assign rx_out_busy = rx_job_valid;
 
   // TX JOB
+  tx_job_t tx_job_inverted;
   logic load_tx;
 
   assign load_tx = fetch_to_tx || calc_job_tx;
@@ -1062,39 +1122,41 @@ module harq_desc
 
   always_ff @(posedge clk) begin
     if (fetch_to_tx) begin
-      tx_job.cb <= fetch_cb;
-      tx_job.discard <= 1'b1;
+      tx_job_inverted.cb <= ~fetch_cb;
+      tx_job_inverted.discard <= 1'b0;
     end else if (calc_start_tx) begin
-      tx_job.cb <= fetch_cb;
-      tx_job.base <= fetch_low.base;
-      tx_job.ncb <= fetch_low.ncb;
-      tx_job.fs <= fetch_fs;
-      tx_job.fe <= fetch_fe;
-      tx_job.qm <= fetch_qm;
-      tx_job.e <= fetch_e;
+      tx_job_inverted.cb <= ~fetch_cb;
+      tx_job_inverted.base <= ~fetch_low.base;
+      tx_job_inverted.ncb <= ~fetch_low.ncb;
+      tx_job_inverted.fs <= ~fetch_fs;
+      tx_job_inverted.fe <= ~fetch_fe;
+      tx_job_inverted.qm <= ~fetch_qm;
+      tx_job_inverted.e <= ~fetch_e;
     end else if (calc_job_tx)
-      tx_job.discard <= calc_bad;
+      tx_job_inverted.discard <= ~calc_bad;
 
     if (fetch_to_tx || (calc_job_tx && calc_bad)) begin
-      tx_job.base <= '0;
-      tx_job.ncb <= '0;
-      tx_job.fs <= '0;
-      tx_job.fe <= '0;
-      tx_job.qm <= '0;
-      tx_job.e <= '0;
+      tx_job_inverted.base <= '1;
+      tx_job_inverted.ncb <= '1;
+      tx_job_inverted.fs <= '1;
+      tx_job_inverted.fe <= '1;
+      tx_job_inverted.qm <= '1;
+      tx_job_inverted.e <= '1;
     end
 
     if (fetch_to_tx || (calc_rows_clear && !calc_rx))
-      tx_job.row_start <= '0;
+      tx_job_inverted.row_start <= '1;
     else if (calc_row_write && !calc_rx)
       for (int r = 0; r < MAX_ROWS; r++)
         if (calc_row == 4'(r))
-          tx_job.row_start[POS_W*r +: POS_W] <= calc_position;
+          tx_job_inverted.row_start[POS_W*r +: POS_W] <= ~calc_position;
   end
 
+  assign tx_job = ~tx_job_inverted;
   assign tx_out_busy = tx_job_valid;
 
   // ENCODER WRITE JOB
+  txw_job_t txw_job_inverted;
   logic txw_slot;
 
   always_ff @(posedge clk)
@@ -1110,16 +1172,19 @@ module harq_desc
 
   always_ff @(posedge clk)
     if (fetch_to_txw) begin
-      txw_job.cb <= fetch_cb;
-      txw_job.slot <= txw_slot;
-      txw_job.discard <= fetch_bad;
-      txw_job.base <= fetch_low.base;
-      txw_job.words <= fetch_tx_words;
+      txw_job_inverted.cb <= ~fetch_cb;
+      txw_job_inverted.slot <= ~txw_slot;
+      txw_job_inverted.discard <= ~fetch_bad;
+      txw_job_inverted.base <= ~fetch_low.base;
+      txw_job_inverted.words <= ~fetch_tx_words;
     end
 
+  assign txw_job = ~txw_job_inverted;
   assign txw_out_busy = txw_job_valid;
 
   // LINK JOB
+  link_job_t link_job_inverted;
+
   always_ff @(posedge clk)
     if (!rst_n)
       link_job_valid <= 1'b0;
@@ -1130,14 +1195,15 @@ module harq_desc
 
   always_ff @(posedge clk)
     if (fetch_to_link) begin
-      link_job.fill <= fetch_op == OP_FILL;
-      link_job.cb <= fetch_cb;
-      link_job.dir <= fetch_low.dir;
-      link_job.base <= fetch_low.base;
-      link_job.words <= fetch_low.dir ? RXWORDS_W'(fetch_tx_words) : fetch_rx_words;
-      link_job.deliver_len <= fetch_len;
+      link_job_inverted.fill <= ~(fetch_op == OP_FILL);
+      link_job_inverted.cb <= ~fetch_cb;
+      link_job_inverted.dir <= ~fetch_low.dir;
+      link_job_inverted.base <= ~fetch_low.base;
+      link_job_inverted.words <= ~(fetch_low.dir ? RXWORDS_W'(fetch_tx_words) : fetch_rx_words);
+      link_job_inverted.deliver_len <= ~fetch_len;
     end
 
+  assign link_job = ~link_job_inverted;
   assign link_out_busy = link_job_valid;
 
   // CLEAR
@@ -1372,6 +1438,7 @@ module harq_desc
       assert (!fill_end || !fill_write_pending);
       assert ($countones(done_source) == $countones(finish) + 32'(insert_drop));
       assert (6'(done_pending) + 6'(done_new) - 6'(done_pending != '0) < 6'd32);
+      assert ($onehot0(latest_match));
     end
 
   // A start from the registered eligibility is one that nothing blocks now, and the job that

@@ -80,7 +80,8 @@ module harq_desc_calc
   logic job_rx;
   logic [E_W-1:0] job_e;
   logic [QM_W-1:0] job_qm;
-  logic [1:0] job_odd;
+  logic job_by_three;                           // the odd part of Qm is 3
+  logic job_by_five;                            // the odd part of Qm is 5
   logic job_shape_ok;                           // Qm allowed, E a multiple of its power of two, E not 0
   logic [E_W-1:0] shifted_e;
   logic [POS_W-1:0] job_divisor;
@@ -97,7 +98,8 @@ module harq_desc_calc
       job_rx <= rx;
       job_e <= e;
       job_qm <= qm;
-      job_odd <= qm_odd;
+      job_by_three <= qm_odd == 2'd1;
+      job_by_five <= qm_odd == 2'd2;
       job_shape_ok <= qm_ok && (e & ((E_W'(1) << qm_shift) - E_W'(1))) == '0 && e != '0;
       shifted_e <= e >> qm_shift;
       job_divisor <= divisor;
@@ -177,21 +179,21 @@ module harq_desc_calc
 
   assign low_source = low_step == 2'd0 ? shifted_e : {{HALF{1'b0}}, product_low};
   assign high_source = high_step == 2'd0 ? shifted_e : {product_high, product_low_last};
-  assign low_shifted = HALF'(step_shift(low_step, job_odd == 2'd2, low_source));
-  assign high_shifted = HALF'(step_shift(high_step, job_odd == 2'd2, high_source) >> HALF);
+  assign low_shifted = HALF'(step_shift(low_step, job_by_five, low_source));
+  assign high_shifted = HALF'(step_shift(high_step, job_by_five, high_source) >> HALF);
   assign low_sum = (low_step == 2'd1 || low_step == 2'd2 ? {1'b0, product_low} : {1'b0, shifted_e[HALF-1:0]})
                  + {1'b0, low_shifted};
   // The last step for 3 also adds e << 17, which flips the top bit by the low bit of e.
   assign high_sum = ((high_step == 2'd1 || high_step == 2'd2 ? product_high : shifted_e[E_W-1:HALF])
                      + high_shifted + HALF'(product_carry))
-                  ^ {high_step == 2'd3 && job_odd == 2'd1 && shifted_e[0], {(HALF-1){1'b0}}};
+                  ^ {high_step == 2'd3 && job_by_three && shifted_e[0], {(HALF-1){1'b0}}};
 
   logic [E_W-1:0] row_length;
   logic multiple_ok;
 
-  assign row_length = job_odd == 2'd0 ? shifted_e : {product_high, product_low_last};
-  assign multiple_ok = job_odd == 2'd0 ? 1'b1
-                     : job_odd == 2'd1 ? quotient <= E_W'(18'h15555)
+  assign row_length = !job_by_three && !job_by_five ? shifted_e : {product_high, product_low_last};
+  assign multiple_ok = !job_by_three && !job_by_five ? 1'b1
+                     : job_by_three ? quotient <= E_W'(18'h15555)
                      : quotient <= E_W'(18'h0cccc);
 
   logic [4:0] first_shift;

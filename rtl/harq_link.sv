@@ -78,10 +78,16 @@ module harq_link
     else
       local_up <= up_count == 3'(UP_DELAY);
 
+  logic spill_link;
+
   // PORT REGISTERS
-  // Each link pin has its own register in the rows above the slices, and each net down to
-  // the band runs between that register and a second one in the band. Beats, credits and
-  // up levels pass the same two stages, so each arrives with the level it was sent under.
+  // Each link pin has its own register in the rows above the slices. Each fill net down to
+  // the band runs between that register and a second one in the band, so fill beats, spill
+  // credits and up levels pass the same two stages. Spill beats pass a third, a plain
+  // register between the band's beat register and the north rows, so that neither wire
+  // runs the whole way from the reorder buffer to the pins.
+  // The flops have an inverted output only, so the plain stages of the beats hold the
+  // complement of the stage before them and need no inverters.
   logic spill_credit_port;
   logic spill_peer_up_port;
   logic fill_valid_port;
@@ -91,9 +97,13 @@ module harq_link
   logic spill_peer_up_q;
   logic fill_valid_q;
   logic fill_peer_up_q;
+  logic [BEAT_W-1:0] fill_data_inverted;
   logic [BEAT_W-1:0] fill_data_q;
+  logic spill_beat_valid;
+  logic [BEAT_W-1:0] spill_beat_inverted;
   logic spill_valid_q;
   logic [BEAT_W-1:0] spill_data_q;
+  logic [BEAT_W-1:0] spill_data_inverted;
   logic fill_credit_q;
 
   always_ff @(posedge clk) begin
@@ -102,16 +112,23 @@ module harq_link
     fill_valid_port <= fill_valid;
     fill_peer_up_port <= fill_peer_up;
     fill_data_port <= fill_data;
-    fill_data_q <= fill_data_port;
-    spill_data <= spill_data_q;
+    fill_data_inverted <= ~fill_data_port;
+    spill_data_q <= ~spill_beat_inverted;
+    spill_data_inverted <= ~spill_data_q;
   end
 
+  assign fill_data_q = ~fill_data_inverted;
+  assign spill_data = ~spill_data_inverted;
+
+  // A beat still in the band when the link is seen down is dropped there, so that the last
+  // beat of a cut transfer leaves the pins no later than with two stages.
   always_ff @(posedge clk)
     if (!rst_n) begin
       spill_credit_q <= 1'b0;
       spill_peer_up_q <= 1'b0;
       fill_valid_q <= 1'b0;
       fill_peer_up_q <= 1'b0;
+      spill_valid_q <= 1'b0;
       spill_valid <= 1'b0;
       spill_up <= 1'b0;
       fill_credit <= 1'b0;
@@ -121,13 +138,13 @@ module harq_link
       spill_peer_up_q <= spill_peer_up_port;
       fill_valid_q <= fill_valid_port;
       fill_peer_up_q <= fill_peer_up_port;
+      spill_valid_q <= spill_beat_valid && spill_link;
       spill_valid <= spill_valid_q;
       spill_up <= local_up;
       fill_credit <= fill_credit_q;
       fill_up <= local_up;
     end
 
-  logic spill_link;
   logic fill_link;
   logic fill_link_was;
   logic fill_link_fall;
@@ -266,17 +283,24 @@ module harq_link
   // Word i lies in slice i[1:0], so each slice reads every fourth word with its own cursor.
   // A word's buffer entry is i mod SPILL_SLOTS, which only that slice writes, and which is
   // free again once the word before it in that entry has been sent.
+  // The slice's words left to read count down from its share of the transfer, so that the
+  // flag of further words compares a register with 1 rather than the next word with W.
   for (genvar s = 0; s < SLICES; s++) begin : g_spill_read
-    logic [RXWORDS_W-1:0] word_after;      // the slice's next word after this one
+    logic [CURSOR_W-1:0] read_left;
+    logic [ROW_W-1:0] row_next;
+    logic [ADDR_W-1:0] read_address;
+    logic [RXWORDS_W-1:0] start_sum;          // W is at most 792, so no carry out
+    logic [RXWORDS_W-1:0] rewind_sum;
 
+    assign start_sum = job.words + RXWORDS_W'(SLICES - 1 - s);
+    assign rewind_sum = spill_words + RXWORDS_W'(SLICES - 1 - s);
     assign read_word[s] = {read_cursor[s], 2'(s)};
     assign read_slot[s] = read_word[s][SPILL_SLOT_W-1:0];
-    assign word_after = read_word[s] + RXWORDS_W'(SLICES);
     assign sp_valid[s] = read_more[s] && !spill_draining && !spill_restart
                          && !slot_pending[read_slot[s]] && !slot_full[read_slot[s]];
     assign read_take[s] = sp_valid[s] && sp_ready[s];
-    assign sp_addr[s] = {read_row[s], read_cursor[s][BANK_W-1:0]};
-    assign sp_tag[s] = (TAG_W-1)'(read_slot[s]);
+    assign sp_addr[s] = read_address;
+    assign sp_tag[s] = (TAG_W-1)'({read_address[0], 2'(s)});
 
     always_ff @(posedge clk)
       if (!rst_n || spill_start || spill_rewind)
@@ -292,27 +316,56 @@ module harq_link
       else if (spill_rewind)
         read_more[s] <= RXWORDS_W'(s) < spill_words;
       else if (read_take[s])
-        read_more[s] <= word_after < spill_words;
+        read_more[s] <= read_left != CURSOR_W'(1);
 
     always_ff @(posedge clk)
       if (spill_start)
-        read_row[s] <= job.base;
+        read_left <= CURSOR_W'(start_sum >> 2);
       else if (spill_rewind)
+        read_left <= CURSOR_W'(rewind_sum >> 2);
+      else if (read_take[s])
+        read_left <= read_left - 1'b1;
+
+    // The address and tag for the slice port come from a copy of the row and the cursor's
+    // bank bits, so that the row and cursor registers, which the step reads, stay by the
+    // read logic while the copy stands on the way to the slice.
+    assign row_next = read_cursor[s][BANK_W-1:0] == '1 ? read_row[s] + 1'b1 : read_row[s];
+
+    always_ff @(posedge clk)
+      if (spill_start) begin
+        read_row[s] <= job.base;
+        read_address <= {job.base, BANK_W'(0)};
+      end else if (spill_rewind) begin
         read_row[s] <= spill_base;
-      else if (read_take[s] && read_cursor[s][BANK_W-1:0] == '1)
-        read_row[s] <= read_row[s] + 1'b1;
+        read_address <= {spill_base, BANK_W'(0)};
+      end else if (read_take[s]) begin
+        read_row[s] <= row_next;
+        read_address <= {row_next, read_cursor[s][BANK_W-1:0] + 1'b1};
+      end
   end
 
   // REORDER BUFFER
+  // Each entry is written whole, so it takes one clock gate. The test enables are tied low
+  // here and joined to scan_en at the floorplan, as for the clock gates that synthesis infers.
   for (genvar k = 0; k < SPILL_SLOTS; k++) begin : g_reorder
     localparam int SLICE = k % SLICES;
     logic response;
+    logic entry_clk;
+    logic [WORD_W-1:0] entry_held;
 
     assign response = sp_rsp_valid[SLICE] && sp_rsp_tag[SLICE][SPILL_SLOT_W-1:0] == SPILL_SLOT_W'(k);
 
-    always_ff @(posedge clk)
-      if (response)
-        reorder[k] <= sp_rsp_data[SLICE];
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(response),
+      .scan_en(1'b0),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry_held <= sp_rsp_data[SLICE];
+
+    assign reorder[k] = entry_held;
 
     always_ff @(posedge clk)
       if (!rst_n) begin
@@ -385,18 +438,18 @@ module harq_link
       spill_depth <= spill_credits;
 
   // The beat register in the band loads every cycle, and its contents count only with
-  // spill_valid.
+  // spill_beat_valid.
   always_ff @(posedge clk)
     if (!rst_n)
-      spill_valid_q <= 1'b0;
+      spill_beat_valid <= 1'b0;
     else
-      spill_valid_q <= spill_send_header || spill_send_data;
+      spill_beat_valid <= spill_send_header || spill_send_data;
 
   always_ff @(posedge clk)
     if (spill_send_header)
-      spill_data_q <= {(BEAT_W-48)'(0), spill_len, (16-RXWORDS_W)'(0), spill_words, 7'd0, spill_dir, spill_cb};
+      spill_beat_inverted <= ~{(BEAT_W-48)'(0), spill_len, (16-RXWORDS_W)'(0), spill_words, 7'd0, spill_dir, spill_cb};
     else
-      spill_data_q <= {high_present ? reorder_high[send_pair] : WORD_W'(0), reorder_low[send_pair]};
+      spill_beat_inverted <= ~{high_present ? reorder_high[send_pair] : WORD_W'(0), reorder_low[send_pair]};
 
   // ==========================================================================================
   // FILL
@@ -421,9 +474,20 @@ module harq_link
   assign incoming_end = fill_push && (incoming_left == 0 ? fill_data_q[31:16] == 16'd0 : incoming_left <= 16'd2);
 
   for (genvar k = 0; k < FILL_SLOTS; k++) begin : g_fill_entry
-    always_ff @(posedge clk)
-      if (fill_push && fill_write[FILL_PTR_W-2:0] == (FILL_PTR_W-1)'(k))
-        fill_buffer[k] <= fill_data_q;
+    logic entry_clk;
+    logic [BEAT_W-1:0] entry_held;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(fill_push && fill_write[FILL_PTR_W-2:0] == (FILL_PTR_W-1)'(k)),
+      .scan_en(1'b0),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry_held <= fill_data_q;
+
+    assign fill_buffer[k] = entry_held;
   end
 
   // FILL CREDITS

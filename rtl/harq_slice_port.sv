@@ -206,6 +206,14 @@ module harq_slice_port
   east_return_t [EAST_RETURN_STAGES:0] band_east_return;
   logic [EAST_RETURN_STAGES:0][RSP1_W-1:0] band_tr_rsp;
 
+  // The flops have an inverted output only, so past the first register each data stage
+  // holds the complement of the one before and needs no inverter. A chain's last stage
+  // then holds the complement when the chain has an even number of stages.
+  // The first data stage is written whole with each response, so it takes one clock gate,
+  // for synthesis infers none from the slice's pins. The test enables are tied low here and
+  // joined to scan_en at the floorplan, as for the clock gates that synthesis infers. The
+  // later stages load every cycle, since only a stage's valid bit tells whether its data
+  // counts.
   for (genvar i = 0; i < WEST_RETURN_STAGES; i++) begin : g_west_return
     always_ff @(posedge clk)
       if (!rst_n)
@@ -213,9 +221,25 @@ module harq_slice_port
       else
         band_west_return[i+1] <= band_west_return[i];
 
-    always_ff @(posedge clk)
-      if (band_west_return[i].rsp_valid)
-        band_dl_rsp[i+1] <= band_dl_rsp[i];
+    if (i == 0) begin : g_first
+      logic rsp_clk;
+      logic [RSP0_W-1:0] edge_rsp;
+
+      harq_clock_gate u_rsp_gate (
+        .clk,
+        .enable(band_west_return[0].rsp_valid),
+        .scan_en(1'b0),
+        .gated_clk(rsp_clk)
+      );
+
+      always_ff @(posedge rsp_clk)
+        edge_rsp <= band_dl_rsp[0];
+
+      assign band_dl_rsp[1] = edge_rsp;
+    end else begin : g_next
+      always_ff @(posedge clk)
+        band_dl_rsp[i+1] <= ~band_dl_rsp[i];
+    end
   end
 
   for (genvar i = 0; i < MIDDLE_RETURN_STAGES; i++) begin : g_middle_return
@@ -225,9 +249,25 @@ module harq_slice_port
       else
         band_middle_return[i+1] <= band_middle_return[i];
 
-    always_ff @(posedge clk)
-      if (band_middle_return[i].rsp_valid)
-        band_sp_rsp[i+1] <= band_sp_rsp[i];
+    if (i == 0) begin : g_first
+      logic rsp_clk;
+      logic [RSP0_W-1:0] edge_rsp;
+
+      harq_clock_gate u_rsp_gate (
+        .clk,
+        .enable(band_middle_return[0].rsp_valid),
+        .scan_en(1'b0),
+        .gated_clk(rsp_clk)
+      );
+
+      always_ff @(posedge rsp_clk)
+        edge_rsp <= band_sp_rsp[0];
+
+      assign band_sp_rsp[1] = edge_rsp;
+    end else begin : g_next
+      always_ff @(posedge clk)
+        band_sp_rsp[i+1] <= ~band_sp_rsp[i];
+    end
   end
 
   for (genvar i = 0; i < EAST_RETURN_STAGES; i++) begin : g_east_return
@@ -237,9 +277,25 @@ module harq_slice_port
       else
         band_east_return[i+1] <= band_east_return[i];
 
-    always_ff @(posedge clk)
-      if (band_east_return[i].rsp_valid)
-        band_tr_rsp[i+1] <= band_tr_rsp[i];
+    if (i == 0) begin : g_first
+      logic rsp_clk;
+      logic [RSP1_W-1:0] edge_rsp;
+
+      harq_clock_gate u_rsp_gate (
+        .clk,
+        .enable(band_east_return[0].rsp_valid),
+        .scan_en(1'b0),
+        .gated_clk(rsp_clk)
+      );
+
+      always_ff @(posedge rsp_clk)
+        edge_rsp <= band_tr_rsp[0];
+
+      assign band_tr_rsp[1] = edge_rsp;
+    end else begin : g_next
+      always_ff @(posedge clk)
+        band_tr_rsp[i+1] <= ~band_tr_rsp[i];
+    end
   end
 
   west_return_t west_end;
@@ -250,15 +306,19 @@ module harq_slice_port
   assign middle_end = band_middle_return[MIDDLE_RETURN_STAGES];
   assign east_end = band_east_return[EAST_RETURN_STAGES];
 
+  localparam bit WEST_RETURN_INVERTED = WEST_RETURN_STAGES % 2 == 0 && WEST_RETURN_STAGES != 0;
+  localparam bit MIDDLE_RETURN_INVERTED = MIDDLE_RETURN_STAGES % 2 == 0 && MIDDLE_RETURN_STAGES != 0;
+  localparam bit EAST_RETURN_INVERTED = EAST_RETURN_STAGES % 2 == 0 && EAST_RETURN_STAGES != 0;
+
   assign dl_rsp_valid = west_end.rsp_valid;
-  assign {dl_rsp_tag, dl_rsp_data} = band_dl_rsp[WEST_RETURN_STAGES];
+  assign {dl_rsp_tag, dl_rsp_data} = band_dl_rsp[WEST_RETURN_STAGES] ^ {RSP0_W{WEST_RETURN_INVERTED}};
   assign rep_cmb = west_end.done_cmb;
   assign sp_rsp_valid = middle_end.rsp_valid;
-  assign {sp_rsp_tag, sp_rsp_data} = band_sp_rsp[MIDDLE_RETURN_STAGES];
+  assign {sp_rsp_tag, sp_rsp_data} = band_sp_rsp[MIDDLE_RETURN_STAGES] ^ {RSP0_W{MIDDLE_RETURN_INVERTED}};
   assign fw_rep_wr = middle_end.done_wr;
   assign rep_clear = middle_end.done_clear;
   assign tr_rsp_valid = east_end.rsp_valid;
-  assign {tr_rsp_tag, tr_rsp_data} = band_tr_rsp[EAST_RETURN_STAGES];
+  assign {tr_rsp_tag, tr_rsp_data} = band_tr_rsp[EAST_RETURN_STAGES] ^ {RSP1_W{EAST_RETURN_INVERTED}};
   assign ew_rep_wr = east_end.done_wr;
 
   // ==========================================================================================
@@ -292,6 +352,7 @@ module harq_slice_port
   logic [EAST_STAGES-1:0][TR_REQ_W-1:0] band_tr;
   logic [EAST_STAGES-1:0][WR_REQ_W-1:0] band_ew;
 
+  // The wide data stages are written whole, so each takes one clock gate.
   for (genvar i = 0; i < WEST_STAGES - 1; i++) begin : g_west_request
     always_ff @(posedge clk)
       if (!rst_n)
@@ -299,13 +360,24 @@ module harq_slice_port
       else
         band_west[i+1] <= band_west[i];
 
-    always_ff @(posedge clk)
-      if (band_west[i].cmb_valid)
-        band_cmb[i+1] <= band_cmb[i];
+    logic cmb_clk;
+    logic [CMB_REQ_W-1:0] cmb_held;
+
+    harq_clock_gate u_cmb_gate (
+      .clk,
+      .enable(band_west[i].cmb_valid),
+      .scan_en(1'b0),
+      .gated_clk(cmb_clk)
+    );
+
+    always_ff @(posedge cmb_clk)
+      cmb_held <= (i == 0 && WEST_STAGES % 2 == 0) ? band_cmb[i] : ~band_cmb[i];
+
+    assign band_cmb[i+1] = cmb_held;
 
     always_ff @(posedge clk)
       if (band_west[i].dl_valid)
-        band_dl[i+1] <= band_dl[i];
+        band_dl[i+1] <= (i == 0 && WEST_STAGES % 2 == 0) ? band_dl[i] : ~band_dl[i];
   end
 
   for (genvar i = 0; i < MIDDLE_STAGES - 1; i++) begin : g_middle_request
@@ -317,11 +389,22 @@ module harq_slice_port
 
     always_ff @(posedge clk)
       if (band_middle[i].sp_valid)
-        band_sp[i+1] <= band_sp[i];
+        band_sp[i+1] <= (i == 0 && MIDDLE_STAGES % 2 == 0) ? band_sp[i] : ~band_sp[i];
 
-    always_ff @(posedge clk)
-      if (band_middle[i].middle_write_valid)
-        band_middle_write[i+1] <= band_middle_write[i];
+    logic middle_write_clk;
+    logic [WR_REQ_W-1:0] middle_write_held;
+
+    harq_clock_gate u_middle_write_gate (
+      .clk,
+      .enable(band_middle[i].middle_write_valid),
+      .scan_en(1'b0),
+      .gated_clk(middle_write_clk)
+    );
+
+    always_ff @(posedge middle_write_clk)
+      middle_write_held <= (i == 0 && MIDDLE_STAGES % 2 == 0) ? band_middle_write[i] : ~band_middle_write[i];
+
+    assign band_middle_write[i+1] = middle_write_held;
   end
 
   for (genvar i = 0; i < EAST_STAGES - 1; i++) begin : g_east_request
@@ -333,12 +416,41 @@ module harq_slice_port
 
     always_ff @(posedge clk)
       if (band_east[i].tr_valid)
-        band_tr[i+1] <= band_tr[i];
+        band_tr[i+1] <= (i == 0 && EAST_STAGES % 2 == 0) ? band_tr[i] : ~band_tr[i];
 
-    always_ff @(posedge clk)
-      if (band_east[i].ew_valid)
-        band_ew[i+1] <= band_ew[i];
+    logic ew_clk;
+    logic [WR_REQ_W-1:0] ew_held;
+
+    harq_clock_gate u_ew_gate (
+      .clk,
+      .enable(band_east[i].ew_valid),
+      .scan_en(1'b0),
+      .gated_clk(ew_clk)
+    );
+
+    always_ff @(posedge ew_clk)
+      ew_held <= (i == 0 && EAST_STAGES % 2 == 0) ? band_ew[i] : ~band_ew[i];
+
+    assign band_ew[i+1] = ew_held;
   end
+
+  // As in the return chains, each data stage holds the complement of the one before. The
+  // first stage is inverted or not so that the last one before the edge holds the request
+  // as it is, and the edge registers, which hold the complement, need no inverter. An
+  // inverted first stage takes the unit's output register straight from its inverted output.
+  logic [CMB_REQ_W-1:0] cmb_arrival;
+  logic [RD_REQ_W-1:0] dl_arrival;
+  logic [RD_REQ_W-1:0] sp_arrival;
+  logic [WR_REQ_W-1:0] middle_write_arrival;
+  logic [TR_REQ_W-1:0] tr_arrival;
+  logic [WR_REQ_W-1:0] ew_arrival;
+
+  assign cmb_arrival = band_cmb[WEST_STAGES-1];
+  assign dl_arrival = band_dl[WEST_STAGES-1];
+  assign sp_arrival = band_sp[MIDDLE_STAGES-1];
+  assign middle_write_arrival = band_middle_write[MIDDLE_STAGES-1];
+  assign tr_arrival = band_tr[EAST_STAGES-1];
+  assign ew_arrival = band_ew[EAST_STAGES-1];
 
   west_request_t west_arrival;
   middle_request_t middle_arrival;
@@ -489,10 +601,13 @@ module harq_slice_port
   assign slice_rst_n = edge_reset_n;
 
   // COMBINE AND RATE-MATCHER READ REGISTERS
+  // The registers at the slice's pins hold the complement, so that their inverted outputs
+  // drive the pins with no inverter. The wide ones are written whole and take one clock
+  // gate each.
   logic edge_cmb_valid;
-  logic [CMB_REQ_W-1:0] edge_cmb;
+  logic [CMB_REQ_W-1:0] edge_cmb_inverted;
   logic edge_tr_valid;
-  logic [TR_REQ_W-1:0] edge_tr;
+  logic [TR_REQ_W-1:0] edge_tr_inverted;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -503,18 +618,26 @@ module harq_slice_port
       edge_tr_valid <= east_arrival.tr_valid;
     end
 
-  always_ff @(posedge clk)
-    if (west_arrival.cmb_valid)
-      edge_cmb <= band_cmb[WEST_STAGES-1];
+  logic edge_cmb_clk;
+
+  harq_clock_gate u_edge_cmb_gate (
+    .clk,
+    .enable(west_arrival.cmb_valid),
+    .scan_en(1'b0),
+    .gated_clk(edge_cmb_clk)
+  );
+
+  always_ff @(posedge edge_cmb_clk)
+    edge_cmb_inverted <= ~cmb_arrival;
 
   always_ff @(posedge clk)
     if (east_arrival.tr_valid)
-      edge_tr <= band_tr[EAST_STAGES-1];
+      edge_tr_inverted <= ~tr_arrival;
 
   assign slice_cmb_valid = edge_cmb_valid;
-  assign {slice_cmb_addr, slice_cmb_slot, slice_cmb_data} = edge_cmb;
+  assign {slice_cmb_addr, slice_cmb_slot, slice_cmb_data} = ~edge_cmb_inverted;
   assign slice_tr_valid = edge_tr_valid;
-  assign {slice_tr_addr, slice_tr_tag} = edge_tr;
+  assign {slice_tr_addr, slice_tr_tag} = ~edge_tr_inverted;
 
   // SPILL QUEUE
   // A spill read waits here while delivery reads take the read port, and passes straight on
@@ -540,7 +663,7 @@ module harq_slice_port
 
   always_ff @(posedge clk)
     if (sp_push)
-      edge_sp_queue[edge_sp_tail] <= band_sp[MIDDLE_STAGES-1];
+      edge_sp_queue[edge_sp_tail] <= sp_arrival;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -561,8 +684,8 @@ module harq_slice_port
   // order the slice serves its queue in.
   logic [RD_REQ_W-1:0] sp_request;
   logic edge_rd_valid;
-  logic [ADDR_W-1:0] edge_rd_addr;
-  logic [TAG_W-1:0] edge_rd_tag;
+  logic [ADDR_W-1:0] edge_rd_addr_inverted;
+  logic [TAG_W-1:0] edge_rd_tag_inverted;
   logic [CREDIT_W-1:0] edge_dl_held;
   logic [CREDIT_W-1:0] edge_sp_held;
   logic edge_rd_turn_sp;
@@ -570,7 +693,7 @@ module harq_slice_port
   logic sp_credit_back;
   logic dl_credit_back;
 
-  assign sp_request = edge_sp_queued != 0 ? edge_sp_queue[edge_sp_head] : band_sp[MIDDLE_STAGES-1];
+  assign sp_request = edge_sp_queued != 0 ? edge_sp_queue[edge_sp_head] : sp_arrival;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -580,13 +703,13 @@ module harq_slice_port
 
   always_ff @(posedge clk)
     if (dl_arrive || sp_send) begin
-      edge_rd_addr <= dl_arrive ? band_dl[WEST_STAGES-1][RD_REQ_W-1 -: ADDR_W] : sp_request[RD_REQ_W-1 -: ADDR_W];
-      edge_rd_tag <= dl_arrive ? {1'b0, band_dl[WEST_STAGES-1][TAG_W-2:0]} : {1'b1, sp_request[TAG_W-2:0]};
+      edge_rd_addr_inverted <= ~(dl_arrive ? dl_arrival[RD_REQ_W-1 -: ADDR_W] : sp_request[RD_REQ_W-1 -: ADDR_W]);
+      edge_rd_tag_inverted <= ~(dl_arrive ? {1'b0, dl_arrival[TAG_W-2:0]} : {1'b1, sp_request[TAG_W-2:0]});
     end
 
   assign slice_rd_valid = edge_rd_valid;
-  assign slice_rd_addr = edge_rd_addr;
-  assign slice_rd_tag = edge_rd_tag;
+  assign slice_rd_addr = ~edge_rd_addr_inverted;
+  assign slice_rd_tag = ~edge_rd_tag_inverted;
 
   assign rd_credit = slice_rd_credit && edge_settled;
   assign sp_credit_back = rd_credit && edge_sp_held != 0 && (edge_rd_turn_sp || edge_dl_held == 0);
@@ -610,7 +733,7 @@ module harq_slice_port
   logic ew_arrive;
   logic middle_write_arrive;
   logic edge_wr_valid;
-  logic [WR_REQ_W-1:0] edge_wr;
+  logic [WR_REQ_W-1:0] edge_wr_inverted;
   logic edge_wr_clear;
   logic [CREDIT_W-1:0] edge_ew_held;
   logic [CREDIT_W-1:0] edge_middle_write_held;
@@ -628,14 +751,22 @@ module harq_slice_port
     else
       edge_wr_valid <= ew_arrive || middle_write_arrive;
 
-  always_ff @(posedge clk)
-    if (ew_arrive || middle_write_arrive)
-      edge_wr <= ew_arrive ? band_ew[EAST_STAGES-1] : band_middle_write[MIDDLE_STAGES-1];
+  logic edge_wr_clk;
 
-  assign edge_wr_clear = edge_wr[WR_REQ_W-1];
+  harq_clock_gate u_edge_wr_gate (
+    .clk,
+    .enable(ew_arrive || middle_write_arrive),
+    .scan_en(1'b0),
+    .gated_clk(edge_wr_clk)
+  );
+
+  always_ff @(posedge edge_wr_clk)
+    edge_wr_inverted <= ~(ew_arrive ? ew_arrival : middle_write_arrival);
+
+  assign edge_wr_clear = !edge_wr_inverted[WR_REQ_W-1];
   assign slice_wr_valid = edge_wr_valid;
   assign slice_wr_op = edge_wr_clear ? WR_CLEAR : WR_WRITE;
-  assign {slice_wr_slot, slice_wr_addr, slice_wr_data} = edge_wr[WR_REQ_W-2:0];
+  assign {slice_wr_slot, slice_wr_addr, slice_wr_data} = ~edge_wr_inverted[WR_REQ_W-2:0];
 
   assign wr_credit = slice_wr_credit && edge_settled;
   assign middle_write_credit_back = wr_credit && edge_middle_write_held != 0 && (edge_wr_turn_middle || edge_ew_held == 0);

@@ -64,8 +64,15 @@ module harq_tx_write
   logic head_first;
   logic [CB_W-1:0] head_cb;
 
+  // The late pop only selects between the two outcomes, which come from registers and the
+  // push.
+  logic ready_after_pop;
+  logic ready_after_hold;
+
+  assign ready_after_pop = skid_count + 2'(enc_tready) - 2'(1) < 2'(SKID);
+  assign ready_after_hold = skid_count + 2'(enc_tready) < 2'(SKID);
   assign skid_push = enc_tvalid && enc_tready;
-  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  assign skid_count_next = skid_pop ? skid_count + 2'(skid_push) - 2'(1) : skid_count + 2'(skid_push);
 
   // Each entry is written whole, so it takes one clock gate.
   // The test enable is tied low here and joined to scan_en at the floorplan, as for the
@@ -104,7 +111,7 @@ module harq_tx_write
       skid_count <= skid_count_next;
       skid_write_index <= skid_write_index ^ skid_push;
       skid_read_index <= skid_read_index ^ skid_pop;
-      enc_tready <= skid_count + 2'(enc_tready) - 2'(skid_pop) < 2'(SKID);
+      enc_tready <= skid_pop ? ready_after_pop : ready_after_hold;
     end
   end
 
@@ -123,9 +130,15 @@ module harq_tx_write
 
   assign txw_job_ready = !queued_valid;
 
+  // Whether the queued job has a single word is kept beside it, so that the end of a job's
+  // first beat is known from registers.
+  logic queued_single;
+
   always_ff @(posedge clk) begin
-    if (txw_job_valid && txw_job_ready)
+    if (txw_job_valid && txw_job_ready) begin
       queued <= txw_job;
+      queued_single <= txw_job.words == TXWORDS_W'(1);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -145,6 +158,7 @@ module harq_tx_write
   logic [ROW_W-1:0] job_base;
   logic [TXWORDS_W-1:0] job_words;
   logic [TXWORDS_W-1:0] word_index;
+  logic job_final;                              // word_index is the job's last word
   logic [SLICES-1:0][SLICE_COUNT_W-1:0] written;
 
   // DRAIN
@@ -196,7 +210,7 @@ module harq_tx_write
   assign sel_index = starting ? '0 : word_index;
   assign sel_written = starting ? '0 : written;
 
-  assign final_word = sel_index == sel_words - TXWORDS_W'(1);
+  assign final_word = starting ? queued_single : job_final;
   assign job_end = sel_discard ? head_last : (head_last || final_word);
   assign target = sel_index[1:0];
   assign writing = in_job && !sel_discard;
@@ -241,6 +255,7 @@ module harq_tx_write
       job_base <= sel_base;
       job_words <= sel_words;
       word_index <= sel_index + TXWORDS_W'(1);
+      job_final <= sel_index + TXWORDS_W'(2) == sel_words;
       written <= written_next;
     end
   end
@@ -256,10 +271,12 @@ module harq_tx_write
         ew_valid[s] <= 1'b0;
     end
 
+    // The flops have an inverted output only, so the data is held inverted and reaches
+    // the slice port's register without an inverter.
     logic write_clk;
     logic [ADDR_W-1:0] addr_held;
     logic [1:0] slot_held;
-    logic [WORD_W-1:0] data_held;
+    logic [WORD_W-1:0] data_inverted;
 
     harq_clock_gate u_gate (
       .clk,
@@ -268,15 +285,17 @@ module harq_tx_write
       .gated_clk(write_clk)
     );
 
+    // A starting job writes its word 0, at its base row, so the row sum needs the running
+    // job's registers alone and the start only selects.
     always_ff @(posedge write_clk) begin
-      addr_held <= {sel_base + ROW_W'(sel_index[TXWORDS_W-1:5]), sel_index[4:2]};
+      addr_held <= starting ? {queued.base, 3'd0} : {job_base + ROW_W'(word_index[TXWORDS_W-1:5]), word_index[4:2]};
       slot_held <= {1'b0, sel_slot};
-      data_held <= head_data;
+      data_inverted <= ~head_data;
     end
 
     assign ew_addr[s] = addr_held;
     assign ew_slot[s] = slot_held;
-    assign ew_data[s] = data_held;
+    assign ew_data[s] = ~data_inverted;
   end
 
   // LANDED WRITES

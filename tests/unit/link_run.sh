@@ -5,7 +5,7 @@ seeds=${*:-1 2 3 4}
 cd "$(dirname "$0")/../.."
 out=${UNIT_OUT:-build/link}
 mkdir -p $out
-common="rtl/harq_pkg.sv"
+common="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv"
 units="rtl/harq_slice_port.sv rtl/harq_link.sv"
 
 verilator --lint-only -Wall -Wno-UNUSEDPARAM $common rtl/harq_link.sv --top-module harq_link

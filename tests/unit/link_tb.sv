@@ -511,8 +511,18 @@ module link_tb;
 
   assign spill_peer_up = spill_peer;
 
+  // Our side sees the partner's up through two registers and drops a beat that is still in
+  // the band once it sees the link down, so a beat may still come in the three cycles after
+  // the partner went down.
+  int spill_down_cycles = 0;
+
   always @(posedge clk) begin
+    spill_down_cycles <= spill_peer ? 0 : spill_down_cycles + 1;
     if (!(spill_up && spill_peer)) begin
+      if (spill_valid && spill_down_cycles >= 4) begin
+        $error("spill beat %0d cycles after the partner went down", spill_down_cycles);
+        errors++;
+      end
       spill_granted = 0;
       spill_buffer.delete();
       spill_left = -1;
@@ -896,6 +906,26 @@ module link_tb;
       wait_cycles(40);
       check(spill_transfers == previous + 1, $sformatf("restarted spill: %0d transfers", spill_transfers - previous));
       check_spill(24, 1'b0, 130, 500, 16000);
+    end
+
+    // SPILL CUT WITH BEATS ON THE WAY
+    // The partner goes down as a beat reaches it, so that the next beats are still in our
+    // band registers.
+    begin
+      automatic int previous = spill_transfers;
+      fill_store(200, 400, 28);
+      send_job(1'b0, 28, 1'b0, 200, 400, 12800);
+      wait_cycles(30);
+      while (!spill_valid)
+        @(negedge clk);
+      spill_peer = 1'b0;
+      wait_cycles(10);
+      spill_peer = 1'b1;
+      wait_done(1'b0, 20000, ok, cut, got);
+      wait_cycles(40);
+      check(spill_transfers == previous + 1, $sformatf("spill cut with beats on the way: %0d transfers",
+                                                       spill_transfers - previous));
+      check_spill(28, 1'b0, 200, 400, 12800);
     end
 
     // SPILL WHILE THE PARTNER IS DOWN

@@ -5,7 +5,7 @@ seeds=${*:-1 2 3 4}
 cd "$(dirname "$0")/../.."
 out=${UNIT_OUT:-build/port}
 mkdir -p $out
-common="rtl/harq_pkg.sv"
+common="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv"
 
 # West, middle and east request stages, their return stages and the middle write phase
 for stages in "1 2 3 0 2 3 0" "1 1 2 1 1 2 0" "2 1 1 2 1 1 1" "3 2 1 3 2 0 1" "1 1 1 1 1 1 0"; do
