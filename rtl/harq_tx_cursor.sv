@@ -28,6 +28,7 @@ module harq_tx_cursor
   output logic [1:0] lead,                // half-words of the row issued ahead of the slowest row
   output logic [7:0] word,
   output logic [6:0] lo,
+  output logic [6:0] issued,              // row bits issued before this run, modulo 128
   output logic [7:0] len,
   output logic final_run
 );
@@ -36,6 +37,7 @@ module harq_tx_cursor
   logic low;                              // in the segment below the fillers
   logic [E_W-1:0] left;
   logic [5:0] issued_low;                 // row bits issued, modulo 64
+  logic issued_high;                      // and the next bit up
 
   logic [POS_W-8:0] segment_last_word;
   logic ends_in_word;                     // the segment ends in the current word
@@ -48,6 +50,7 @@ module harq_tx_cursor
   assign len = final_run ? left[7:0] : word_len;
   assign word = pos[14:7];
   assign lo = pos[6:0];
+  assign issued = {issued_high, issued_low};
   // Both lengths are summed ahead, and the final run empties the row.
   logic [7:0] issued_word_end;
   logic [7:0] issued_left_end;
@@ -72,16 +75,20 @@ module harq_tx_cursor
 
   // The next final-run flag compares the bits left with each candidate length at once,
   // so that the compare does not wait for the segment-end decode of the next position.
+  // A run is at most 128 bits, so the high part of the bits left falls by at most one, and
+  // that only when the low byte borrows; it is then decoded from registers.
   logic left_high_zero;
+  logic [7:0] left_low_after;
   logic within_ends;
   logic within_tail;
   logic within_word;
   logic step_final;
 
-  assign left_high_zero = left_after_word[E_W-1:8] == '0;
-  assign within_ends = left_after_word[7:0] <= ends_len;
-  assign within_tail = left_after_word[7:0] <= tail_len;
-  assign within_word = left_after_word[7:0] <= 8'd128;
+  assign left_low_after = left[7:0] - word_len;
+  assign left_high_zero = left[E_W-1:8] == '0 || (left[E_W-1:8] == (E_W-8)'(1) && left[7:0] < word_len);
+  assign within_ends = left_low_after <= ends_len;
+  assign within_tail = left_low_after <= tail_len;
+  assign within_word = left_low_after <= 8'd128;
   assign step_final = left_high_zero && (ends_in_word ? within_ends : step_ends ? within_tail : within_word);
 
   always_ff @(posedge clk) begin
@@ -124,17 +131,20 @@ module harq_tx_cursor
       active <= 1'b0;
       left <= '0;
       issued_low <= '0;
+      issued_high <= 1'b0;
       lead <= '0;
     end else if (load) begin
       active <= load_bits != '0;
       left <= load_bits;
       issued_low <= '0;
+      issued_high <= 1'b0;
       lead <= '0;
     end else begin
       if (grant) begin
         active <= !final_run;
         left <= final_run ? '0 : left_after_word;
         issued_low <= issued_end[5:0];
+        issued_high <= issued_high ^ issued_end[6];
       end
       lead <= lead + (grant ? issued_end[7:6] : 2'd0) - lead_drop;
     end

@@ -35,7 +35,7 @@ module harq_tx_match
   localparam int POOL_INDEX_W = $clog2(POOL_ENTRIES);
   localparam int TOKENS = 3;              // beats between the fire decision and the modulator
   localparam int BEATS_W = E_W - 7 + 1;
-  localparam int SPACE_W = 11;            // signed free space of a row store
+  localparam int SPACE_W = 9;             // free space of a row store, 0 to 384
   localparam int VIEW_W = 128 + (ROW_COUNT - 1) * 64;
   localparam int RUN_W = ADDR_W + 2 + ROW_INDEX_W + 7 + 8 + 1;
   localparam int META_W = ROW_INDEX_W + 7 + 8 + 1;
@@ -146,6 +146,7 @@ module harq_tx_match
   logic [ROW_COUNT-1:0][1:0] lead;
   logic [ROW_COUNT-1:0][7:0] cursor_word;
   logic [ROW_COUNT-1:0][6:0] cursor_lo;
+  logic [ROW_COUNT-1:0][6:0] cursor_issued;
   logic [ROW_COUNT-1:0][7:0] cursor_len;
   logic [ROW_COUNT-1:0] cursor_final;
   logic [ROW_COUNT-1:0] grant;
@@ -193,11 +194,21 @@ module harq_tx_match
           first_start = first_start | row_starts[2 * p + h];
     end
 
+    // The start is compared with the filler bounds by word and by bit in the first step, and
+    // the halves are joined in the second.
+    logic [1:0] word_above;               // the start's word above that of fs, of fe
+    logic [1:0] word_equal;
+    logic [1:0] bit_at;                   // the start's bit at or above that of fs, of fe
+
     always_ff @(posedge clk) begin
       pair_start <= first_start;
-      pair_fillers <= first_start >= setup_job.fs && first_start < setup_job.fe;
-      pair_low <= first_start < setup_job.fs;
+      word_above <= {first_start[POS_W-1:7] > setup_job.fe[POS_W-1:7], first_start[POS_W-1:7] > setup_job.fs[POS_W-1:7]};
+      word_equal <= {first_start[POS_W-1:7] == setup_job.fe[POS_W-1:7], first_start[POS_W-1:7] == setup_job.fs[POS_W-1:7]};
+      bit_at <= {first_start[6:0] >= setup_job.fe[6:0], first_start[6:0] >= setup_job.fs[6:0]};
     end
+
+    assign pair_low = !(word_above[0] || word_equal[0] && bit_at[0]);
+    assign pair_fillers = !pair_low && !(word_above[1] || word_equal[1] && bit_at[1]);
 
     assign start = pair_fillers ? setup_job.fe : pair_start;
     assign segment_last = pair_low ? fs_last : ncb_last;
@@ -241,35 +252,39 @@ module harq_tx_match
       .lead(lead[r]),
       .word(cursor_word[r]),
       .lo(cursor_lo[r]),
+      .issued(cursor_issued[r]),
       .len(cursor_len[r]),
       .final_run(cursor_final[r])
     );
   end
 
-  // With two rows or more active, one stays active after this cycle's run; a single row is
-  // always the one picked, so the job ends when it advances with its final run.
-  logic single_active;
-
-  always_comb begin
-    single_active = 1'b0;
-    for (int r = 0; r < ROW_COUNT; r++)
-      if (active == ROW_COUNT'(1) << r)
-        single_active = 1'b1;
-  end
-
+  // The job ends when every row still active issues its final run in this cycle, so that a
+  // single cursor at Qm 1 issues a read every cycle across jobs.
   logic advance;
+  logic [ROW_COUNT-1:0] pick;
 
-  assign fetch_busy = load_rest || (|active && !(single_active && advance && |(active & cursor_final)));
+  assign fetch_busy = load_rest || (|active && !(advance && (active & ~(pick & cursor_final)) == '0));
 
   // RUN ORDER
-  // The active row with the smallest lead goes next, the lowest row first, so that no row
-  // runs more than a half-word ahead of another; every run then finds room in its row store.
+  // The active rows with the smallest lead go next, the lowest even and the lowest odd row
+  // together, so that no row runs more than a half-word ahead of another; every run then finds
+  // room in its row store. Even and odd rows land on separate paths, so a pair lands at once.
+  localparam logic [ROW_COUNT-1:0] EVEN_ROWS = ROW_COUNT'({(ROW_COUNT + 1) / 2{2'b01}});
+
   logic [ROW_COUNT-1:0] at_zero;
   logic [ROW_COUNT-1:0] at_one;
   logic [ROW_COUNT-1:0] eligible;
-  logic [ROW_COUNT-1:0] pick;
+  logic [ROW_COUNT-1:0] even_eligible;
+  logic [ROW_COUNT-1:0] odd_eligible;
+  logic [ROW_COUNT-1:0] pick_even;
+  logic [ROW_COUNT-1:0] pick_odd;
   logic runs_full;
-  logic [RUN_W-1:0] run_in;
+  logic [RUN_W-1:0] even_run;
+  logic [RUN_W-1:0] odd_run;
+  logic even_final;
+  logic odd_final;
+  logic [6:0] even_issued;
+  logic [6:0] odd_issued;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_lead
     assign at_zero[r] = active[r] && lead[r] == 2'd0;
@@ -278,17 +293,53 @@ module harq_tx_match
 
   assign lead_drop = |at_zero ? 2'd0 : |at_one ? 2'd1 : |active ? 2'd2 : 2'd0;
   assign eligible = |at_zero ? at_zero : |at_one ? at_one : active;
+  assign even_eligible = eligible & EVEN_ROWS;
+  assign odd_eligible = eligible & ~EVEN_ROWS;
 
-  assign pick = eligible & ~(eligible - ROW_COUNT'(1));
+  always_comb begin
+    logic even_found;
+    logic odd_found;
+    even_found = 1'b0;
+    odd_found = 1'b0;
+    pick_even = '0;
+    pick_odd = '0;
+    for (int r = 0; r < ROW_COUNT; r += 2) begin
+      pick_even[r] = even_eligible[r] && !even_found;
+      even_found = even_found || even_eligible[r];
+      if (r + 1 < ROW_COUNT) begin
+        pick_odd[r + 1] = odd_eligible[r + 1] && !odd_found;
+        odd_found = odd_found || odd_eligible[r + 1];
+      end
+    end
+  end
+
+  assign pick = pick_even | pick_odd;
   assign advance = |active && !runs_full;
   assign grant = advance ? pick : '0;
 
+  // Row 0 is the lowest even row at a job's start, so the first run of a job is always the
+  // even one.
   always_comb begin
-    run_in = '0;
-    for (int r = 0; r < ROW_COUNT; r++)
-      if (pick[r])
-        run_in = {fetch_base + ROW_W'(cursor_word[r][7:5]), cursor_word[r][4:2], cursor_word[r][1:0],
-                  ROW_INDEX_W'(r), cursor_lo[r], cursor_len[r], first_run};
+    even_run = '0;
+    odd_run = '0;
+    even_final = 1'b0;
+    odd_final = 1'b0;
+    even_issued = '0;
+    odd_issued = '0;
+    for (int r = 0; r < ROW_COUNT; r++) begin
+      if (pick_even[r]) begin
+        even_run = {fetch_base + ROW_W'(cursor_word[r][7:5]), cursor_word[r][4:2], cursor_word[r][1:0],
+                    ROW_INDEX_W'(r), cursor_lo[r], cursor_len[r], first_run};
+        even_final = cursor_final[r];
+        even_issued = cursor_issued[r];
+      end
+      if (pick_odd[r]) begin
+        odd_run = {fetch_base + ROW_W'(cursor_word[r][7:5]), cursor_word[r][4:2], cursor_word[r][1:0],
+                   ROW_INDEX_W'(r), cursor_lo[r], cursor_len[r], 1'b0};
+        odd_final = cursor_final[r];
+        odd_issued = cursor_issued[r];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -301,44 +352,116 @@ module harq_tx_match
   end
 
   // RUN QUEUE
+  // An entry holds the even run, then the odd run, each with its valid and final-run flags
+  // and the row bits issued before it, and the job's padding and ring start.
+  localparam int ENTRY_W = 8 + 2 * (RUN_W + 9);
+
   logic run_valid;
-  logic [RUN_W-1:0] run;
-  logic [ADDR_W-1:0] run_addr;
-  logic [1:0] run_slice;
-  logic [META_W-1:0] run_meta;
+  logic [ENTRY_W-1:0] run;
+  logic run_ring_start;
+  logic [6:0] run_pad;
+  logic [6:0] run_even_issued;
+  logic [6:0] run_odd_issued;
+  logic run_even_valid;
+  logic run_odd_valid;
+  logic run_even_final;
+  logic run_odd_final;
+  logic [RUN_W-1:0] run_even;
+  logic [RUN_W-1:0] run_odd;
   logic issue;
 
   harq_tx_queue #(
-    .WIDTH(RUN_W),
+    .WIDTH(ENTRY_W),
     .DEPTH(2)
   ) u_runs (
     .clk,
     .rst_n,
     .push(advance),
-    .push_data(run_in),
+    .push_data({fetch_ring_start, fetch_pad, |pick_odd, odd_final, odd_issued, odd_run, |pick_even, even_final,
+                even_issued, even_run}),
     .pop(issue),
     .head_valid(run_valid),
     .head(run),
     .full(runs_full)
   );
 
-  assign {run_addr, run_slice, run_meta} = run;
+  assign {run_ring_start, run_pad, run_odd_valid, run_odd_final, run_odd_issued, run_odd, run_even_valid,
+          run_even_final, run_even_issued, run_even} = run;
 
   // READ ISSUE
-  logic pool_space;
+  // The even run issues first and the odd run behind it, in the same cycle where their slices
+  // differ and both are free. Each slice takes one request a cycle.
+  logic [ADDR_W-1:0] first_addr;
+  logic [1:0] first_slice;
+  logic [META_W-1:0] first_meta;
+  logic [ADDR_W-1:0] second_addr;
+  logic [1:0] second_slice;
+  logic [META_W-1:0] second_meta;
+  logic [1:0] pool_space;
   logic [POOL_INDEX_W-1:0] pool_tail;
+  logic [POOL_INDEX_W-1:0] pool_tail_next;
+  logic [SLICES-1:0] slice_free;
+  logic even_sent;                        // the head entry's even run is already issued
+  logic want_first;
+  logic want_second;
+  logic issue_first;
+  logic issue_second;
 
-  assign issue = run_valid && pool_space && (!tr_valid[run_slice] || tr_ready[run_slice]);
+  // A record in the pool holds the run's claim on its row store, which is its length, and on
+  // a final run the job's padding too, and the rotation that takes bit lo of its word to its
+  // ring position. A job's rows all start at the ring position where row 0 ended the job
+  // before, 0 or 64 modulo 128, and a run's position is that start plus the bits issued
+  // before it, so the rotation is known here, long before the run lands.
+  logic [META_W-1:0] even_meta;
+  logic [META_W-1:0] odd_meta;
+
+  function automatic logic [META_W-1:0] record_of(logic [META_W-1:0] run_meta, logic final_run,
+                                                 logic [6:0] issued, logic ring_start, logic [6:0] pad);
+    logic [ROW_INDEX_W-1:0] row;
+    logic [6:0] lo;
+    logic [7:0] len;
+    logic first;
+    {row, lo, len, first} = run_meta;
+    return {row, {issued[6] ^ ring_start, issued[5:0]} - lo, len + (final_run ? {1'b0, pad} : 8'd0), first};
+  endfunction
+
+  assign {first_addr, first_slice, even_meta} = run_even;
+  assign {second_addr, second_slice, odd_meta} = run_odd;
+  assign first_meta = record_of(even_meta, run_even_final, run_even_issued, run_ring_start, run_pad);
+  assign second_meta = record_of(odd_meta, run_odd_final, run_odd_issued, run_ring_start, run_pad);
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_free
+    assign slice_free[s] = !tr_valid[s] || tr_ready[s];
+  end
+
+  assign want_first = run_valid && run_even_valid && !even_sent;
+  assign want_second = run_valid && run_odd_valid;
+  assign issue_first = want_first && pool_space[0] && slice_free[first_slice];
+  assign issue_second = want_second && slice_free[second_slice]
+                        && (want_first ? pool_space[1] && slice_free[first_slice] && first_slice != second_slice
+                                       : pool_space[0]);
+  assign issue = run_valid && (!want_first || issue_first) && (!want_second || issue_second);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      even_sent <= 1'b0;
+    else if (issue)
+      even_sent <= 1'b0;
+    else if (issue_first)
+      even_sent <= 1'b1;
+  end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_issue
-    logic issue_here;
+    logic first_here;
+    logic second_here;
 
-    assign issue_here = issue && run_slice == 2'(s);
+    assign first_here = issue_first && first_slice == 2'(s);
+    assign second_here = issue_second && second_slice == 2'(s);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         tr_valid[s] <= 1'b0;
-      else if (issue_here)
+      else if (first_here || second_here)
         tr_valid[s] <= 1'b1;
       else if (tr_ready[s])
         tr_valid[s] <= 1'b0;
@@ -350,14 +473,14 @@ module harq_tx_match
 
     harq_clock_gate u_gate (
       .clk,
-      .enable(issue_here),
+      .enable(first_here || second_here),
       .scan_en(1'b0),
       .gated_clk(request_clk)
     );
 
     always_ff @(posedge request_clk) begin
-      addr_held <= run_addr;
-      tag_held <= TAG_W'(pool_tail);
+      addr_held <= first_here ? first_addr : second_addr;
+      tag_held <= TAG_W'(first_here || !issue_first ? pool_tail : pool_tail_next);
     end
 
     assign tr_addr[s] = addr_held;
@@ -365,15 +488,23 @@ module harq_tx_match
   end
 
   // POOL
-  logic extract;
-  logic head_valid;
-  logic head_filled;
-  logic [META_W-1:0] head_meta;
-  logic [WORD_W-1:0] head_data;
+  logic [1:0] extract_count;
+  logic [1:0] head_valid;
+  logic [1:0] head_filled;
+  logic [1:0][META_W-1:0] head_meta;
+  logic [3:0][META_W-1:0] pool_line;
+  logic head_odd;
+  logic [1:0][WORD_W-1:0] bank_data;
   logic [ROW_INDEX_W-1:0] head_row;
-  logic [6:0] head_lo;
-  logic [7:0] head_len;
+  logic [6:0] head_rotation;
+  logic [7:0] head_claim;
   logic head_first;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ROW_INDEX_W-1:0] next_row;       // its parity only, the row itself is decoded
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0] next_rotation;
+  logic [7:0] next_claim;
+  logic next_first;
 
   harq_tx_pool #(
     .ENTRIES(POOL_ENTRIES),
@@ -381,21 +512,25 @@ module harq_tx_match
   ) u_pool (
     .clk,
     .rst_n,
-    .allocate(issue),
-    .allocate_meta(run_meta),
+    .allocate({issue_first && issue_second, issue_first != issue_second}),
+    .allocate_meta({second_meta, issue_first ? first_meta : second_meta}),
     .space(pool_space),
     .tail(pool_tail),
+    .tail_next(pool_tail_next),
     .rsp_valid(tr_rsp_valid),
     .rsp_tag(tr_rsp_tag),
     .rsp_data(tr_rsp_data),
-    .release_head(extract),
+    .release_count(extract_count),
     .head_valid,
     .head_filled,
     .head_meta,
-    .head_data
+    .line(pool_line),
+    .head_odd,
+    .bank_data
   );
 
-  assign {head_row, head_lo, head_len, head_first} = head_meta;
+  assign {head_row, head_rotation, head_claim, head_first} = head_meta[0];
+  assign {next_row, next_rotation, next_claim, next_first} = head_meta[1];
 
   // SEND QUEUE
   typedef struct packed {
@@ -408,21 +543,22 @@ module harq_tx_match
     logic [6:0] tail_bits;                // bits in the last beat, 0 for a full one
   } send_t;
 
+  // The queue shifts towards entry 0 as a job leaves, so the oldest two jobs are registers
+  // that the beat control reads without a mux.
   send_t [3:0] send_store;
-  logic [1:0] send_head;
   logic [2:0] send_count;
   send_t head_job;
   send_t next_job;
   logic send_pop;
 
   assign send_full = send_count == 3'd4;
-  assign head_job = send_store[send_head];
-  assign next_job = send_store[send_head + 2'd1];
+  assign head_job = send_store[0];
+  assign next_job = send_store[1];
 
   send_t send_in;
-  logic [1:0] send_tail;
+  logic [2:0] send_tail;                  // the entry that a new job takes
 
-  assign send_tail = send_head + send_count[1:0];
+  assign send_tail = send_count - 3'(send_pop);
   assign send_in = '{
     cb: setup_job.cb,
     discard: setup_job.discard,
@@ -435,62 +571,61 @@ module harq_tx_match
 
   for (genvar k = 0; k < 4; k++) begin : g_send
     logic entry_clk;
+    logic write_here;
+    send_t held;
+
+    assign write_here = take_job && send_tail == 3'(k);
 
     harq_clock_gate u_gate (
       .clk,
-      .enable(take_job && send_tail == 2'(k)),
+      .enable(write_here || (send_pop && 3'(k) < send_count)),
       .scan_en(1'b0),
       .gated_clk(entry_clk)
     );
 
-    send_t held;
-
-    always_ff @(posedge entry_clk)
-      held <= send_in;
+    if (k == 3) begin : g_last
+      always_ff @(posedge entry_clk)
+        held <= send_in;
+    end else begin : g_shift
+      always_ff @(posedge entry_clk)
+        held <= write_here ? send_in : send_store[k + 1];
+    end
 
     assign send_store[k] = held;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      send_head <= '0;
+    if (!rst_n)
       send_count <= '0;
-    end else begin
-      send_head <= send_head + 2'(send_pop);
+    else
       send_count <= send_count + 3'(take_job) - 3'(send_pop);
-    end
   end
 
   // JOB PADDING
-  // A job's rows begin at a group boundary, so every row store skips the bits that take a
-  // job's last group up to its full size.
+  // A job's rows begin at a group boundary, so each row's final run also claims the bits that
+  // take the job's last group up to its full size, and the next job starts where row 0 ends.
   logic [6:0] pad_in;
-  logic pad_valid;
-  logic [6:0] pad_next;
-  logic [6:0] pad_current;
-  logic pad_full;
+  logic ring_step;                        // the job's padded row bits are an odd number of 64s
+  logic [6:0] fetch_pad;
+  logic fetch_ring_start;                 // the loaded job's ring start is 64 modulo 128
+  logic ring_after;                       // and that of the next job
 
   assign pad_in = setup_job.qm == 4'd1 ? 7'd0 - row_bits[6:0] : {1'b0, 6'd0 - row_bits[5:0]};
-
-  harq_tx_queue #(
-    .WIDTH(7),
-    .DEPTH(4)
-  ) u_pads (
-    .clk,
-    .rst_n,
-    .push(load_rows),
-    .push_data(pad_in),
-    .pop(extract && head_first),
-    .head_valid(pad_valid),
-    .head(pad_next),
-    .full(pad_full)
-  );
+  assign ring_step = setup_job.qm != 4'd1 && (row_bits[6] ^ (row_bits[5:0] != '0));
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      pad_current <= '0;
-    else if (extract && head_first)
-      pad_current <= pad_next;
+    if (load_rows)
+      fetch_pad <= pad_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_ring_start <= 1'b0;
+      ring_after <= 1'b0;
+    end else if (load_rows) begin
+      fetch_ring_start <= ring_after;
+      ring_after <= ring_after ^ ring_step;
+    end
   end
 
   // BEAT CONTROL
@@ -508,32 +643,27 @@ module harq_tx_match
   logic [ROW_COUNT-1:0][8:0] need_room;   // the most space a row may have for the next beat
   logic [$clog2(TOKENS+1)-1:0] tokens;
   logic fire;
-  logic last_beat;
+  logic last_beat;                        // one beat left, registered with the count
   logic group_end;
   logic shift;
   logic discard_done;
   logic accept;
-  /* verilator lint_off UNUSEDSIGNAL */
-  send_t candidate;                       // its first need comes from head_job and next_job
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic candidate_valid;
-  logic load_beat;
+  logic load_after;                       // the next job loads as this one's last beat fires
+  logic load_idle;                        // the oldest job loads with no beat firing
   logic [SPACE_W-1:0] space [ROW_COUNT];  // free bits of each row store from its frame
   logic [ROW_COUNT-1:0] enough;
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_enough
-    assign enough[r] = $signed(space[r]) <= $signed({2'b0, need_room[r]}) || !beat_rows[r];
+    assign enough[r] = space[r] <= need_room[r] || !beat_rows[r];
   end
 
   assign fire = loaded && tokens < ($clog2(TOKENS+1))'(TOKENS) && &enough;
-  assign last_beat = beats_left == BEATS_W'(1);
   assign group_end = beat_index == beat_group || last_beat;
   assign shift = fire && group_end;
   assign discard_done = !loaded && send_count != '0 && head_job.discard && tokens == '0;
   assign send_pop = (fire && last_beat) || discard_done;
-  assign candidate = (fire && last_beat) ? next_job : head_job;
-  assign candidate_valid = (fire && last_beat) ? send_count >= 3'd2 : (!loaded && send_count != '0);
-  assign load_beat = candidate_valid && !candidate.discard;
+  assign load_after = last_beat && send_count >= 3'd2 && !next_job.discard;
+  assign load_idle = !loaded && send_count != '0 && !head_job.discard;
 
   // The room of each row for the next beat is the store less its need: the group's bits up
   // to and including that beat, or all that is left of the row in the job's last group.
@@ -601,213 +731,292 @@ module harq_tx_match
   assign head_room = first_room_of(head_job.qm, head_job.bits_small, head_job.bits[7:0]);
   assign next_room = first_room_of(next_job.qm, next_job.bits_small, next_job.bits[7:0]);
 
+  // Each register's value with a beat and without one is worked out from registers, and the
+  // fire decision only chooses, since it comes last.
   always_ff @(posedge clk) begin
     if (!rst_n)
       loaded <= 1'b0;
-    else if (load_beat)
+    else if (fire)
+      loaded <= !last_beat || load_after;
+    else if (load_idle)
       loaded <= 1'b1;
-    else if (fire && last_beat)
-      loaded <= 1'b0;
+  end
+
+  function automatic logic [2:0] group_of(logic [QM_W-1:0] qm);
+    return qm == 4'd4 ? 3'd1 : qm == 4'd6 ? 3'd2 : qm == 4'd8 ? 3'd3 : qm == 4'd10 ? 3'd4 : 3'd0;
+  endfunction
+
+  function automatic logic [ROW_COUNT-1:0] rows_of(logic [QM_W-1:0] qm);
+    logic [ROW_COUNT-1:0] rows;
+    for (int r = 0; r < ROW_COUNT; r++)
+      rows[r] = QM_W'(r) < qm;
+    return rows;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (fire ? load_after : load_idle) begin
+      beat_cb <= fire ? next_job.cb : head_job.cb;
+      beat_first_combo <= first_combo(fire ? next_job.qm : head_job.qm);
+      beat_group <= group_of(fire ? next_job.qm : head_job.qm);
+      beat_word <= fire ? next_job.qm == 4'd1 : head_job.qm == 4'd1;
+      beat_rows <= rows_of(fire ? next_job.qm : head_job.qm);
+      beat_tail_bits <= fire ? next_job.tail_bits : head_job.tail_bits;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (load_beat) begin
-      beat_cb <= candidate.cb;
-      beat_first_combo <= first_combo(candidate.qm);
-      beat_group <= candidate.qm == 4'd4 ? 3'd1 : candidate.qm == 4'd6 ? 3'd2 : candidate.qm == 4'd8 ? 3'd3 :
-                    candidate.qm == 4'd10 ? 3'd4 : 3'd0;
-      beat_word <= candidate.qm == 4'd1;
-      for (int r = 0; r < ROW_COUNT; r++)
-        beat_rows[r] <= QM_W'(r) < candidate.qm;
-      beats_left <= candidate.beats;
+    if (fire) begin
+      beats_left <= load_after ? next_job.beats : beats_left - BEATS_W'(1);
+      last_beat <= load_after ? next_job.beats == BEATS_W'(1) : beats_left == BEATS_W'(2);
+      beat_first <= load_after;
+      beat_index <= load_after ? '0 : step_index;
+      group_left <= load_after ? next_job.bits : step_left;
+      need_room <= load_after ? next_room : step_room;
+    end else if (load_idle) begin
+      beats_left <= head_job.beats;
+      last_beat <= head_job.beats == BEATS_W'(1);
       beat_first <= 1'b1;
-      beat_tail_bits <= candidate.tail_bits;
       beat_index <= '0;
-      group_left <= candidate.bits;
-      need_room <= fire ? next_room : head_room;
-    end else if (fire) begin
-      beats_left <= beats_left - BEATS_W'(1);
-      beat_first <= 1'b0;
-      beat_index <= step_index;
-      group_left <= step_left;
-      need_room <= step_room;
+      group_left <= head_job.bits;
+      need_room <= head_room;
     end
   end
 
   // EXTRACTION
-  // A run and a beat both reach the row stores one cycle after the cycle that decides them,
-  // so the free space below counts every decided run and group shift, and a run decided in
-  // the cycle of a shift lands at positions counted after that shift. Each row keeps its
-  // free space rather than its fill, so the room check is a compare of registers.
+  // The oldest run lands alone, or with the run behind it when their rows are of opposite
+  // parity and neither starts a job. Runs and a beat all reach the row stores one cycle after
+  // the cycle that decides them, so the free space below counts every decided run and group
+  // shift, and a run decided in the cycle of a shift lands at positions counted after that
+  // shift. Each row keeps its free space rather than its fill, so the room check is a compare
+  // of registers, and its write position, so a run's ring position is a register too.
   logic [SPACE_W-1:0] group_bits;
-  logic [SPACE_W-1:0] job_space;           // row space at the start of the head run's job
-  logic [SPACE_W-1:0] job_claim;           // the head run and its job's padding
-  logic [SPACE_W-1:0] shifted_claim;       // the head run, less a group shifted out now
-  logic [ROW_COUNT-1:0][SPACE_W-1:0] row_less;
-  logic [SPACE_W-1:0] job_less;
+  logic [ROW_COUNT-1:0] head_here;        // the oldest run's row, one-hot
+  logic [ROW_COUNT-1:0] next_here;
+  logic [ROW_COUNT-1:0][7:0] row_claim;   // the claim of each row's run among the two
   logic [ROW_COUNT-1:0] row_kept;
   logic [ROW_COUNT-1:0] row_shifted;
-  logic job_kept;
-  logic job_shifted;
-  logic room_kept;                        // room for the run without a group shift
-  logic room_shifted;                     // and with one in this cycle
-  logic extract_kept;
-  logic extract_shifted;
-  logic [7:0] run_base;                   // the run's start from the frame, at most 255
-  logic [6:0] rotation;
+  logic pairable;
+  logic extract_head;
+  logic extract_next;
+  logic [7:0] position [ROW_COUNT];       // ring position of each row's next bit
 
-  // Rows that no job uses gain space with every group, so they stop at 384; row 0 gains at
-  // most one group above the full store, after a job's last beat.
-  function automatic logic [SPACE_W-1:0] ceiling(logic [SPACE_W-1:0] value);
-    return $signed(value) > 384 ? SPACE_W'(384) : value;
-  endfunction
-
-  function automatic logic covers(logic [SPACE_W-1:0] free, logic [SPACE_W-1:0] claim);
-    return $signed(free) >= $signed(claim);
+  // A row's free space is never negative, since a run lands only where it fits and a job's
+  // rows start from row 0's. A claim is below 256, so only the low byte of a free space
+  // below 256 is compared.
+  function automatic logic covers(logic [SPACE_W-1:0] free, logic [7:0] claim);
+    return free[8] || free[7:0] >= claim;
   endfunction
 
   assign group_bits = beat_word ? SPACE_W'(128) : SPACE_W'(64);
-  assign job_space = space[0] - SPACE_W'(pad_current);
-  assign job_claim = SPACE_W'(head_len) + SPACE_W'(pad_current);
-  assign shifted_claim = SPACE_W'(head_len) - group_bits;
-  assign job_less = space[0] - job_claim;
-  assign job_kept = covers(space[0], job_claim);
-  assign job_shifted = covers(space[0], job_claim - group_bits);
 
-  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_room
-    assign row_less[r] = space[r] - SPACE_W'(head_len);
-    assign row_kept[r] = covers(space[r], SPACE_W'(head_len));
-    assign row_shifted[r] = covers(space[r], shifted_claim);
+  // The two oldest rows are decoded as their records load, so that the decision starts from
+  // one-hot registers. Each of the three outcomes of this cycle's release is decoded ahead,
+  // and the release only chooses.
+  logic [2:0][ROW_COUNT-1:0] head_here_after;
+  logic [2:0][ROW_COUNT-1:0] next_here_after;
+  logic [2:0][ROW_COUNT-1:0][7:0] row_claim_after;
+
+  always_comb
+    for (int k = 0; k < 3; k++)
+      for (int r = 0; r < ROW_COUNT; r++) begin
+        head_here_after[k][r] = pool_line[k][META_W-1 -: ROW_INDEX_W] == ROW_INDEX_W'(r);
+        next_here_after[k][r] = pool_line[k + 1][META_W-1 -: ROW_INDEX_W] == ROW_INDEX_W'(r);
+        row_claim_after[k][r] = head_here_after[k][r] ? pool_line[k][8:1] : pool_line[k + 1][8:1];
+      end
+
+  always_ff @(posedge clk) begin
+    head_here <= head_here_after[extract_count];
+    next_here <= next_here_after[extract_count];
+    row_claim <= row_claim_after[extract_count];
   end
 
-  assign room_kept = head_first ? job_kept : row_kept[head_row];
-  assign room_shifted = head_first ? job_shifted : row_shifted[head_row];
-  assign extract_kept = head_valid && head_filled && room_kept;
-  assign extract_shifted = head_valid && head_filled && room_shifted;
-  assign extract = shift ? extract_shifted : extract_kept;
+  // With a group shift in the same cycle a run needs its claim less the group's bits, and
+  // a claim below the group's bits always fits. Both outcomes are worked out, and the shift
+  // chooses.
+  logic [ROW_COUNT-1:0] claim_small;
+  logic [ROW_COUNT-1:0][7:0] claim_less;  // the claim less the group's bits, where it is larger
+  logic head_kept;                        // the oldest run lands without a group shift
+  logic head_shifted;                     // and with one in this cycle
+  logic next_kept;
+  logic next_shifted;
 
-  // Bit lo of the word goes to the ring position of the run's start, modulo 128.
-  assign run_base = 8'd0 - (head_first ? job_space[7:0] : space[head_row][7:0]);
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_room
+    assign claim_small[r] = beat_word ? !row_claim[r][7] : row_claim[r][7:6] == 2'd0;
+    assign claim_less[r] = beat_word ? {1'b0, row_claim[r][6:0]} : {row_claim[r][7:6] - 2'd1, row_claim[r][5:0]};
+    assign row_kept[r] = covers(space[r], row_claim[r]);
+    assign row_shifted[r] = claim_small[r] || covers(space[r], claim_less[r]);
+  end
 
-  logic [1:0] frame;
+  assign pairable = head_valid[1] && head_filled[1] && head_row[0] != next_row[0] && !head_first && !next_first;
+  assign head_kept = head_valid[0] && head_filled[0] && |(head_here & row_kept);
+  assign head_shifted = head_valid[0] && head_filled[0] && |(head_here & row_shifted);
+  assign next_kept = head_kept && pairable && |(next_here & row_kept);
+  assign next_shifted = head_shifted && pairable && |(next_here & row_shifted);
+  assign extract_head = shift ? head_shifted : head_kept;
+  assign extract_next = shift ? next_shifted : next_kept;
+  assign extract_count = shift ? {next_shifted, head_shifted && !next_shifted} : {next_kept, head_kept && !next_kept};
 
-  assign rotation = {frame[0], 6'd0} + run_base[6:0] - head_lo;
-
-  // The four outcomes of shift and run are worked out ahead, and the fire decision chooses.
+  // A job's first run is row 0's, and every row of the job starts where row 0 stands then.
+  // The outcomes of shift and runs are worked out ahead, and the decisions choose.
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_space
+    logic job_start;                      // the row takes row 0's place
     logic [SPACE_W-1:0] with_run;
     logic [SPACE_W-1:0] shifted;
     logic [SPACE_W-1:0] shifted_run;
+    logic [8:0] claim_below;              // the claim less the group's bits, signed
+    logic over;                           // a shift would take the space past 384
+    logic takes_kept;                     // the row takes a run or the job's start
+    logic takes_shifted;
 
-    assign with_run = head_row == ROW_INDEX_W'(r) ? (head_first ? job_less : row_less[r])
-                                                  : (head_first ? job_space : space[r]);
-    assign shifted = ceiling(space[r] + group_bits);
-    assign shifted_run = ceiling(with_run + group_bits);
+    // Rows that no job uses gain space with every group, so they stop at 384. A row that
+    // takes a run or a job's start stays at or below 384 with the shift.
+    assign job_start = head_first && r != 0;
+    assign over = beat_word ? space[r] > SPACE_W'(256) : space[r] > SPACE_W'(320);
+    assign claim_below = beat_word ? {row_claim[r][7] ? 2'b00 : 2'b11, row_claim[r][6:0]}
+                                   : {row_claim[r][7:6] == 2'd0, row_claim[r][7:6] - 2'd1, row_claim[r][5:0]};
+    assign with_run = job_start ? space[0] : space[r] - SPACE_W'(row_claim[r]);
+    assign shifted = over ? SPACE_W'(384) : space[r] + group_bits;
+    assign shifted_run = job_start ? space[0] + group_bits : space[r] - claim_below;
+    assign takes_kept = (head_first || head_here[r]) && head_kept || next_here[r] && next_kept;
+    assign takes_shifted = (head_first || head_here[r]) && head_shifted || next_here[r] && next_shifted;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         space[r] <= SPACE_W'(STORE_W);
       else if (shift)
-        space[r] <= extract_shifted ? shifted_run : shifted;
-      else if (extract_kept)
+        space[r] <= takes_shifted ? shifted_run : shifted;
+      else if (takes_kept)
         space[r] <= with_run;
+    end
+
+    // The write position moves with the row's runs only, since a group shift moves the frame
+    // and the free space alike.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        position[r] <= '0;
+      else if (shift ? takes_shifted : takes_kept)
+        position[r] <= job_start ? position[0] : position[r] + row_claim[r];
     end
   end
 
   // LANDING
   // The rows are rings of 256 bits, and a beat group starts at a quarter of the ring, so
-  // a group end only moves the frame; a run's ring position is the frame before the shift
-  // of its cycle plus its fill, whatever that shift.
-  logic land_valid;
-  logic [7:0] land_pos;
-  logic [WORD_W-1:0] land_data;
-  logic [6:0] land_rotation;
-  logic [255:0] land_doubled;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [255:0] land_rotated;             // the high half is the rotated word
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [8:0] land_end;
-  logic [7:0] run_position;               // ring position of the run's first bit
-  logic [255:0] land_mask;
+  // a group end only moves the frame. Even rows land on path 0 and odd rows on path 1; the
+  // oldest run takes the path of its row and the run behind it the other.
+  logic [1:0] frame;
+  logic head_path;                        // path of the oldest run
+
+  assign head_path = head_row[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      land_valid <= 1'b0;
+    if (!rst_n)
       frame <= '0;
-    end else begin
-      land_valid <= extract;
-      if (shift)
-        frame <= frame + (beat_word ? 2'd2 : 2'd1);
-    end
+    else if (shift)
+      frame <= frame + (beat_word ? 2'd2 : 2'd1);
   end
 
-  assign run_position = {frame, 6'd0} + run_base;
+  logic [1:0][255:0] merged;
+  logic [ROW_COUNT-1:0][255:0] rings;
+  logic [1:0][PAIRS-1:0] land_rows;       // landing row of each path, one-hot among its rows
+  logic [1:0] land_valid;
 
-  // Landing registers load every cycle; land_valid says whether they hold a run.
-  always_ff @(posedge clk) begin
-    land_pos <= run_position;
-    land_end <= {1'b0, run_position} + {1'b0, head_len};
-    land_data <= head_data;
-    land_rotation <= rotation;
+  for (genvar p = 0; p < 2; p++) begin : g_path
+    logic from_head;                      // the path takes the oldest run
+    logic [PAIRS-1:0] select;             // the path's row, one-hot among its rows
+    logic [7:0] select_pos;
+    logic [7:0] land_pos;
+    logic [7:0] land_claim;
+    logic [8:0] land_end;
+    logic [WORD_W-1:0] land_data;
+    logic [6:0] land_rotation;
+    logic [255:0] land_doubled;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [255:0] land_rotated;           // the high half is the rotated word
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [255:0] land_mask;
+    logic [255:0] land_ring;
+
+    assign from_head = head_path == 1'(p);
+
+    always_comb begin
+      select_pos = '0;
+      for (int h = 0; h < PAIRS; h++) begin
+        select[h] = from_head ? head_here[2 * h + p] : next_here[2 * h + p];
+        select_pos = select_pos | (select[h] ? position[2 * h + p] : '0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        land_valid[p] <= 1'b0;
+      else
+        land_valid[p] <= from_head ? extract_head : extract_next;
+    end
+
+    // Landing registers load every cycle; land_valid says whether they hold a run. The
+    // oldest run's word is in the pool half of its entry's parity.
+    always_ff @(posedge clk) begin
+      land_pos <= select_pos;
+      land_claim <= from_head ? head_claim : next_claim;
+      land_rotation <= from_head ? head_rotation : next_rotation;
+      land_data <= bank_data[head_odd ^ from_head ^ 1'b1];
+      land_rows[p] <= select;
+    end
+
+    // A final run's claim takes in the padding after it. The word is written there too, as
+    // those bits never reach a beat, but no further than one word from the run's start.
+    assign land_end = {1'b0, land_pos} + (land_claim[7] ? 9'd128 : {1'b0, land_claim});
+
+    // The word is rotated in the landing cycle, from registers, to keep the pool's read mux
+    // and the rotator apart.
+    assign land_doubled = {land_data, land_data};
+    assign land_rotated = land_doubled << land_rotation;
+
+    // The run may wrap from position 255 to 0. The bounds are decoded by their high and low
+    // halves, so that each position's compare is two gates deep.
+    logic [15:0] from_high;               // position's high half above the start's
+    logic [15:0] at_high;
+    logic [15:0] from_low;                // position's low half at or above the start's
+    logic [15:0] below_high;
+    logic [15:0] end_high;
+    logic [15:0] below_low;
+    logic [255:0] from_start;
+    logic [255:0] below_end;
+
+    always_comb
+      for (int h = 0; h < 16; h++) begin
+        from_high[h] = 4'(h) > land_pos[7:4];
+        at_high[h] = 4'(h) == land_pos[7:4];
+        from_low[h] = 4'(h) >= land_pos[3:0];
+        below_high[h] = 4'(h) < land_end[7:4];
+        end_high[h] = 4'(h) == land_end[7:4];
+        below_low[h] = 4'(h) < land_end[3:0];
+      end
+
+    always_comb
+      for (int k = 0; k < 256; k++) begin
+        from_start[k] = from_high[k / 16] || (at_high[k / 16] && from_low[k % 16]);
+        below_end[k] = below_high[k / 16] || (end_high[k / 16] && below_low[k % 16]);
+        land_mask[k] = land_end[8] ? from_start[k] || below_end[k] : from_start[k] && below_end[k];
+      end
+
+    // The landing row's ring is read back and the run merged into it here, once for all rows
+    // of the path, so that a row's only write enable is its landing and its bits need no input
+    // mux of their own.
+    always_comb begin
+      land_ring = '0;
+      for (int h = 0; h < PAIRS; h++)
+        land_ring = land_ring | (land_rows[p][h] ? rings[2 * h + p] : '0);
+    end
+
+    always_comb
+      for (int k = 0; k < 256; k++)
+        merged[p][k] = land_mask[k] ? land_rotated[128 + k % 128] : land_ring[k];
   end
-
-  // The word is rotated in the landing cycle, from registers, to keep the pool's read mux
-  // and the rotator apart.
-  assign land_doubled = {land_data, land_data};
-  assign land_rotated = land_doubled << land_rotation;
-
-  // The run may wrap from position 255 to 0. The bounds are decoded by their high and low
-  // halves, so that each position's compare is two gates deep.
-  logic [15:0] from_high;                 // position's high half above the start's
-  logic [15:0] at_high;
-  logic [15:0] from_low;                  // position's low half at or above the start's
-  logic [15:0] below_high;
-  logic [15:0] end_high;
-  logic [15:0] below_low;
-  logic [255:0] from_start;
-  logic [255:0] below_end;
-
-  always_comb
-    for (int h = 0; h < 16; h++) begin
-      from_high[h] = 4'(h) > land_pos[7:4];
-      at_high[h] = 4'(h) == land_pos[7:4];
-      from_low[h] = 4'(h) >= land_pos[3:0];
-      below_high[h] = 4'(h) < land_end[7:4];
-      end_high[h] = 4'(h) == land_end[7:4];
-      below_low[h] = 4'(h) < land_end[3:0];
-    end
-
-  always_comb
-    for (int k = 0; k < 256; k++) begin
-      from_start[k] = from_high[k / 16] || (at_high[k / 16] && from_low[k % 16]);
-      below_end[k] = below_high[k / 16] || (end_high[k / 16] && below_low[k % 16]);
-      land_mask[k] = land_end[8] ? from_start[k] || below_end[k] : from_start[k] && below_end[k];
-    end
 
   // ROW STORES
-  // The landing row's ring is read back and the run merged into it here, once for all rows,
-  // so that a row's only write enable is its landing and its bits need no input mux of their own.
   logic [ROW_COUNT-1:0][3:0] place_frame; // one-hot, a copy for each row
   logic [VIEW_W-1:0] view;
-  logic [ROW_COUNT-1:0][255:0] rings;
-  logic [ROW_COUNT-1:0] land_rows;        // landing row, one-hot
-  logic [255:0] land_ring;
-  logic [255:0] land_merged;
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < ROW_COUNT; r++)
-      land_rows[r] <= head_row == ROW_INDEX_W'(r);
-  end
-
-  always_comb begin
-    land_ring = '0;
-    for (int r = 0; r < ROW_COUNT; r++)
-      land_ring = land_ring | (land_rows[r] ? rings[r] : '0);
-  end
-
-  always_comb
-    for (int k = 0; k < 256; k++)
-      land_merged[k] = land_mask[k] ? land_rotated[128 + k % 128] : land_ring[k];
 
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_row
     localparam int VIEW = r == 0 ? 128 : 64;
@@ -817,8 +1026,8 @@ module harq_tx_match
       .VIEW(VIEW)
     ) u_row (
       .clk,
-      .write(land_valid && land_rows[r]),
-      .data(land_merged),
+      .write(land_valid[r % 2] && land_rows[r % 2][r / 2]),
+      .data(merged[r % 2]),
       .ring(rings[r]),
       .frame(place_frame[r]),
       .bits(view[BASE +: VIEW])
@@ -856,6 +1065,9 @@ module harq_tx_match
     .rows(view),
     .beat(placed)
   );
+
+  // The last-beat flag follows the beat count.
+  assert property (@(posedge clk) disable iff (!rst_n) !loaded || last_beat == (beats_left == BEATS_W'(1)));
 
   // Bits past E in the last beat are 0.
   always_comb
@@ -944,13 +1156,15 @@ module harq_tx_match
   // Tokens bound the buffer; a push into a full buffer would lose a beat.
   assert property (@(posedge clk) disable iff (!rst_n) !(place_valid && out_count == 2'd2));
 
-  // The pad queue holds one entry a job in the send queue, so it never fills.
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_rows && pad_full));
-
   // No job loads before its rows' starts are worked out.
   assert property (@(posedge clk) disable iff (!rst_n) !(take_job && (|first_pair || |second_pair)));
 
-  // A job's first run finds its padding queued.
-  assert property (@(posedge clk) disable iff (!rst_n) !(extract && head_first && !pad_valid));
+  // No row's free space leaves 0 to 384, which its register holds without a sign.
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_space_check
+    assert property (@(posedge clk) disable iff (!rst_n) space[r] <= SPACE_W'(384));
+  end
+
+  // A job's first run is row 0's.
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_valid[0] && head_first && head_row != '0));
 
 endmodule

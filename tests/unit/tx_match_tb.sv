@@ -66,6 +66,7 @@ module tx_match_tb;
   int combine_due [SLICES][BANKS];        // combines waiting for a bank
   int combine_next [SLICES];
   int pool_peak;
+  int pairs;                              // cycles in which two runs land
   int latency_peak;
   int taken_at [SLICES][2**TAG_W];
 
@@ -82,6 +83,8 @@ module tx_match_tb;
     cycle <= cycle + 1;
     if (rst_n && int'(dut.u_pool.count) > pool_peak)
       pool_peak = int'(dut.u_pool.count);
+    if (rst_n && dut.extract_count == 2'd2)
+      pairs++;
     for (int s = 0; s < SLICES; s++)
       if (rst_n && tr_rsp_valid[s] && cycle - taken_at[s][tr_rsp_tag[s]] > latency_peak)
         latency_peak = cycle - taken_at[s][tr_rsp_tag[s]];
@@ -315,6 +318,7 @@ module tx_match_tb;
     done_count = 0;
     jobs_sent = 0;
     pool_peak = 0;
+    pairs = 0;
     latency_peak = 0;
     for (int s = 0; s < SLICES; s++)
       credits[s] = PORT_CREDITS;
@@ -328,9 +332,12 @@ module tx_match_tb;
     for (int n = 0; n < count; n++)
       add_job(index, n, 0, qm, e, 1'b0);
     run_until_done(200000);
-    $display("FIGURE %s qm %0d e %0d jobs %0d beats %0d cycles %0d bits_per_cycle %0.1f pool_peak %0d latency_peak %0d",
+    $display("FIGURE %s qm %0d e %0d jobs %0d beats %0d cycles %0d bits_per_cycle %0.1f pool_peak %0d latency_peak %0d pairs %0d",
              name, qm, e, count, beats_seen, last_beat_cycle - first_beat_cycle + 1,
-             real'(job_bits) / real'(last_beat_cycle - first_beat_cycle + 1), pool_peak, latency_peak);
+             real'(job_bits) / real'(last_beat_cycle - first_beat_cycle + 1), pool_peak, latency_peak, pairs);
+    // Rows of opposite parity land together, and rows that start inside a word need it.
+    if (name == "unaligned" && qm > 1 && pairs == 0)
+      $error("%s qm %0d: no two runs landed in one cycle", name, qm);
     if (name == "aligned" && last_beat_cycle - first_beat_cycle + 1 != beats_seen)
       $error("aligned qm %0d: %0d beats took %0d cycles", qm, beats_seen, last_beat_cycle - first_beat_cycle + 1);
   endtask

@@ -12,7 +12,7 @@ verilator --lint-only -Wall -Wno-UNUSEDPARAM $common $match --top-module harq_tx
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_write_tb \
   -Mdir $out/write_obj $common rtl/harq_tx_write.sv tests/unit/tx_write_tb.sv > $out/write_build.log
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_match_tb \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_match_tb \
   -Mdir $out/match_obj $common $match tests/unit/tx_match_tb.sv > $out/match_build.log
 
 seed=${1:-1}
