@@ -218,6 +218,9 @@ module harq_rx_dematch
     logic discard;
     logic [ROW_W-1:0] base;
     logic [POS_W-1:0] ncb;
+    logic [POS_W-7:0] ncb_high_less;        // Ncb div 64, less one
+    logic [POS_W-9:0] ncb_top_less;         // Ncb div 256, less one
+    logic [1:0] ncb_last_group;             // word of position Ncb - 1, modulo 4
     logic e_over;                           // E at or above 2^15
     logic [POS_W-1:0] e_low;
     logic [5:0] qm;                         // one-hot: Qm 1, 2, 4, 6, 8, 10
@@ -270,6 +273,9 @@ module harq_rx_dematch
     prepared.discard = rx_job.discard;
     prepared.base = rx_job.base;
     prepared.ncb = rx_job.ncb;
+    prepared.ncb_high_less = rx_job.ncb[POS_W-1:6] - 1'b1;
+    prepared.ncb_top_less = rx_job.ncb[POS_W-1:8] - 1'b1;
+    prepared.ncb_last_group = rx_job.ncb[6:5] - 2'(rx_job.ncb[4:0] == 5'd0);
     prepared.e_over = rx_job.e[E_W-1:POS_W] != '0;
     prepared.e_low = rx_job.e[POS_W-1:0];
     prepared.qm = {rx_job.qm == QM_W'(10), rx_job.qm == QM_W'(8), rx_job.qm == QM_W'(6),
@@ -321,12 +327,6 @@ module harq_rx_dematch
   // distance: Ncb - start is at most 64 when the upper bits are equal, or one apart with
   // the lower bits of the start at or above those of Ncb (above them for 256).
   always_ff @(posedge clk) begin
-    logic [POS_W-7:0] ncb_high_less;
-    logic [POS_W-9:0] ncb_top_less;
-    logic [1:0] ncb_last_group;
-    ncb_high_less = pending.ncb[POS_W-1:6] - 1'b1;
-    ncb_top_less = pending.ncb[POS_W-1:8] - 1'b1;
-    ncb_last_group = pending.ncb[6:5] - 2'(pending.ncb[4:0] == 5'd0);
     pending_ordered <= pending.e_over || pending.e_low > pending.ncb;
     for (int r = 0; r < ROWS_USED; r++) begin
       logic [COUNT_W7-1:0] tail;
@@ -340,9 +340,9 @@ module harq_rx_dematch
         end
       end
       near = pending.start[r][POS_W-1:6] == pending.ncb[POS_W-1:6]
-          || (pending.start[r][POS_W-1:6] == ncb_high_less && pending.start[r][5:0] >= pending.ncb[5:0]);
+          || (pending.start[r][POS_W-1:6] == pending.ncb_high_less && pending.start[r][5:0] >= pending.ncb[5:0]);
       reach = pending.start[r][POS_W-1:8] == pending.ncb[POS_W-1:8]
-           || (pending.start[r][POS_W-1:8] == ncb_top_less && pending.start[r][7:0] > pending.ncb[7:0]);
+           || (pending.start[r][POS_W-1:8] == pending.ncb_top_less && pending.start[r][7:0] > pending.ncb[7:0]);
       second_count = pending.double ? tail : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
       pending_remaining[r] <= pending.ncb - pending.start[r];
       pending_reach[r] <= reach;
@@ -351,7 +351,7 @@ module harq_rx_dematch
       pending_first_final[r] <= !pending.single && second_count == '0;
       pending_plan[r] <= plan_of(pending.start[r][4:0], first_count[r],
                                  pending.ncb[COUNT_W7-1:0] - pending.start[r][COUNT_W7-1:0], near,
-                                 ncb_last_group - pending.start[r][6:5], pending.ncb[4:0] == 5'd0);
+                                 pending.ncb_last_group - pending.start[r][6:5], pending.ncb[4:0] == 5'd0);
     end
   end
 
@@ -370,7 +370,7 @@ module harq_rx_dematch
   logic [3:0] phase_after;                  // row of the next beat's first LLR
   logic [MODES-1:0] mode_after;             // Qm and phase of the beat after the next one
   logic beats_two;                          // two beats after this one
-  logic [ROWS_USED-1:0][MODES-1:0] row_mode;  // a copy a row for the deinterleaving
+  logic [ROWS_USED-1:0][MODES-1:0] row_mode_n;  // a copy a row for the deinterleaving, inverted
   logic second;                             // second pass of a beat in which a row wraps
 
   // ==========================================================================================
@@ -389,6 +389,7 @@ module harq_rx_dematch
   logic ready_to_take;
   logic pass_go;                            // a pass of the head beat is made
   logic beat_go;                            // and the beat leaves the skid
+  logic row_write;                          // a pass of a job that is not discarded
   logic need_second;
   logic drop;
   logic end_beat;
@@ -419,11 +420,20 @@ module harq_rx_dematch
   end
 
   assign beat_go = pass_go && (job_discard || !need_second);
+  assign row_write = pass_go && !job_discard;
   assign head_take = beat_go || drop;
   assign head_first_packet = (state == IDLE) || (state == ALIGN && head_first);
   assign end_of_job = beat_go && end_beat;
-  assign load_job = pending_valid && !pending_fresh && !(pending_second && pending.single)
-                    && (!job_valid || end_of_job);
+
+  // The next job is loaded when the running one's last beat goes. Whether it would load is
+  // known from registers, so that the registers that a load writes select their value early
+  // and the late pass decision reaches only their clock gates.
+  logic load_ready;
+  logic load_select;
+
+  assign load_ready = pending_valid && !pending_fresh && !(pending_second && pending.single);
+  assign load_select = load_ready && (!job_valid || (end_beat && (job_discard || !need_second)));
+  assign load_job = load_select && (!job_valid || pass_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -477,30 +487,52 @@ module harq_rx_dematch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_job) begin
-      job_cb <= pending.cb;
-      job_slot <= pending.slot;
-      job_discard <= pending.discard;
-      job_base <= pending.base;
-      job_length <= pending.ncb;
-      job_ordered <= pending_ordered;
-      job_qm <= pending.qm;
-      job_deliver_len <= pending.deliver_len;
+  // Registers written whole at a load, and those that step with the beats, each have a
+  // clock gate. Their test enables are tied low here and joined to scan_en at the floorplan.
+  logic load_clk;
+  logic beat_clk;
+
+  harq_clock_gate u_load_gate (
+    .clk,
+    .enable(load_job),
+    .scan_en(1'b0),
+    .gated_clk(load_clk)
+  );
+
+  harq_clock_gate u_beat_gate (
+    .clk,
+    .enable(load_job || beat_go),
+    .scan_en(1'b0),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    job_cb <= pending.cb;
+    job_slot <= pending.slot;
+    job_discard <= pending.discard;
+    job_base <= pending.base;
+    job_length <= pending.ncb;
+    job_ordered <= pending_ordered;
+    job_qm <= pending.qm;
+    job_deliver_len <= pending.deliver_len;
+    final_count <= pending_final_count;
+  end
+
+  always_ff @(posedge beat_clk) begin
+    if (load_select) begin
       beats_left <= pending.beats_left;
       last_beat <= pending.single;
-      final_count <= pending_final_count;
       phase_after <= phase_step(pending.qm, '0);
       mode_after <= mode_of(pending.qm, phase_step(pending.qm, phase_step(pending.qm, '0)));
       beats_two <= pending.beats_left == BEAT_W'(2);
-      row_mode <= {ROWS_USED{mode_of(pending.qm, '0)}};
-    end else if (beat_go) begin
+      row_mode_n <= {ROWS_USED{~mode_of(pending.qm, '0)}};
+    end else begin
       beats_left <= beats_left - 1'b1;
       last_beat <= beats_left == BEAT_W'(1);
       phase_after <= phase_step(job_qm, phase_after);
       mode_after <= mode_of(job_qm, phase_step(job_qm, phase_step(job_qm, phase_after)));
       beats_two <= beats_left == BEAT_W'(3);
-      row_mode <= {ROWS_USED{mode_of(job_qm, phase_after)}};
+      row_mode_n <= {ROWS_USED{~mode_of(job_qm, phase_after)}};
     end
   end
 
@@ -536,10 +568,9 @@ module harq_rx_dematch
 
   // Lanes from the given one up, as a mask; none when it is 64 or more.
   function automatic logic [DM_LLRS-1:0] lanes_from(logic [COUNT_W7-1:0] first);
-    return ~((DM_LLRS'(1) << first) - DM_LLRS'(1));
+    return {DM_LLRS{1'b1}} << first;
   endfunction
   logic [ROWS_USED-1:0][COUNT_W7-1:0] step;       // count less the kept LLR of a final beat
-  logic [ROWS_USED-1:0][COUNT_W7:0] reach_now;    // step and count: a second pass follows
   logic [ROWS_USED-1:0][COUNT_W7:0] reach_after;  // step and the next beat's count
   logic [ROWS_USED-1:0] open_valid;         // the row has an open word at its cursor
 
@@ -549,6 +580,7 @@ module harq_rx_dematch
     for (int r = 0; r < ROWS_USED; r++) begin
       logic [CURSOR_W-1:0] sum;
       logic [7:0] low_sum;
+      logic [CURSOR_W-8:0] upper_next;      // the upper bits one on, ready before the carry
       logic [CURSOR_W-6:0] word_base;
 
       active[r] = plan[r].active;
@@ -576,7 +608,8 @@ module harq_rx_dematch
       // because the word stays open until the packet ends. The low seven bits are summed
       // first and only their carry reaches the word index.
       low_sum = 8'(cursor[r][6:0]) + 8'(step[r]);
-      sum = {cursor[r][CURSOR_W-1:7] + (CURSOR_W - 7)'(low_sum[7]), low_sum[6:0]};
+      upper_next = cursor[r][CURSOR_W-1:7] + 1'b1;
+      sum = {low_sum[7] ? upper_next : cursor[r][CURSOR_W-1:7], low_sum[6:0]};
       if (!active[r]) begin
         cursor_next[r] = cursor[r];
       end else if (split[r]) begin
@@ -604,24 +637,66 @@ module harq_rx_dematch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_job) begin
-      for (int r = 0; r < ROWS_USED; r++) begin
+  // The cursors' registers change with each pass and their counts with each beat. Both
+  // groups have a clock gate, and a load is told from a pass by the early load select.
+  logic pass_clk;
+  logic count_clk;
+
+  harq_clock_gate u_pass_gate (
+    .clk,
+    .enable(load_job || row_write),
+    .scan_en(1'b0),
+    .gated_clk(pass_clk)
+  );
+
+  harq_clock_gate u_count_gate (
+    .clk,
+    .enable(load_job || (beat_go && !job_discard)),
+    .scan_en(1'b0),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    for (int r = 0; r < ROWS_USED; r++) begin
+      if (load_select) begin
         logic [COUNT_W7-1:0] first_step;
         logic first_final;
         first_final = pending_first_final[r] && first_count[r] != '0;
         first_step = first_count[r] - COUNT_W7'(first_final);
-        cursor[r] <= CURSOR_W'(pending.start[r]);
-        shift[r] <= pending.start[r][4:0];
-        remaining[r] <= (CURSOR_W + 1)'(pending_remaining[r]);
-        in_reach[r] <= pending_reach[r];
         count[r] <= first_count[r];
         count_after[r] <= pending_second_count[r];
         final_beat[r] <= first_final;
         step[r] <= first_step;
-        reach_now[r] <= {first_count[r], 1'b0} - (COUNT_W7 + 1)'(first_final);
         reach_after[r] <= first_final ? (COUNT_W7 + 1)'(first_step)
                                       : (COUNT_W7 + 1)'(first_count[r]) + (COUNT_W7 + 1)'(pending_second_count[r]);
+      end else begin
+        logic [COUNT_W7-1:0] third_count;
+        logic third_final;
+        logic [COUNT_W7-1:0] third_step;
+        logic [COUNT_W7-1:0] after_less;
+        // A row of the job's Qm takes at least 6 LLRs of a full beat, so a zero third
+        // count comes only from the last beat's share.
+        third_count = beats_two ? final_count[r] : full_count(mode_after, r);
+        third_final = count_after[r] != '0 && third_count == '0;
+        after_less = count_after[r] - 1'b1;
+        third_step = third_final ? after_less : count_after[r];
+        count[r] <= count_after[r];
+        count_after[r] <= third_count;
+        final_beat[r] <= third_final;
+        step[r] <= third_step;
+        reach_after[r] <= third_final ? (COUNT_W7 + 1)'(after_less)
+                                      : (COUNT_W7 + 1)'(count_after[r]) + (COUNT_W7 + 1)'(third_count);
+      end
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    if (load_select) begin
+      for (int r = 0; r < ROWS_USED; r++) begin
+        cursor[r] <= CURSOR_W'(pending.start[r]);
+        shift[r] <= pending.start[r][4:0];
+        remaining[r] <= (CURSOR_W + 1)'(pending_remaining[r]);
+        in_reach[r] <= pending_reach[r];
         plan[r] <= pending_plan[r];
         cut[r] <= lanes_from(pending_plan[r].split ? pending_remaining[r][COUNT_W7-1:0] : first_count[r]);
       end
@@ -629,7 +704,7 @@ module harq_rx_dematch
       row_split_any <= {ROWS_USED{first_split}};
       row_second <= '0;
       second <= 1'b0;
-    end else if (pass_go && !job_discard) begin
+    end else begin
       logic next_split;
       next_split = 1'b0;
       for (int r = 0; r < ROWS_USED; r++) begin
@@ -644,6 +719,7 @@ module harq_rx_dematch
         logic [1:0] carried;                // words the cursor moves on
         logic [CURSOR_W:0] remaining_next;
         logic [7:0] low_left;
+        logic [CURSOR_W-7:0] upper_less;    // the upper bits one less, ready before the borrow
         logic [CURSOR_W-8:0] remaining_top;
         logic [8:0] wrap_sum;
         logic in_reach_next;
@@ -655,7 +731,9 @@ module harq_rx_dematch
         second_next = row_split_any[r] && !row_second[r];
         count_next = second_next ? count[r] : count_after[r];
         moved = active[r] ? step[r] : '0;
-        reach = !active[r] ? (COUNT_W7 + 1)'(count_next) : second_next ? reach_now[r] : reach_after[r];
+        // Before a second pass only the rows that split are active, and their plan is made
+        // below, so the reach and the plan's ends are worked out for the next beat only.
+        reach = !active[r] ? (COUNT_W7 + 1)'(count_after[r]) : reach_after[r];
 
         // The plan of a cursor that moves on or stays. The wrap comes within a beat only
         // when remaining is below 256 before the pass, so a flag kept from the pass before
@@ -680,6 +758,7 @@ module harq_rx_dematch
         split_end = COUNT_W7'(split_lane) + count[r];
         wrap_sum = {1'b0, job_length[7:0]} + 9'(remaining[r][COUNT_W7-1:0]);
         remaining_top = remaining[r][CURSOR_W:8];
+        upper_less = remaining[r][CURSOR_W:7] - 1'b1;
         if (!active[r]) begin
           remaining_next = remaining[r];
           in_reach_next = in_reach[r];
@@ -700,7 +779,7 @@ module harq_rx_dematch
           next.word_end = count_next[4:0] == 5'd0;
         end else begin
           low_left = {1'b1, remaining[r][6:0]} - 8'(step[r]);
-          remaining_next = {remaining[r][CURSOR_W:7] - (CURSOR_W - 6)'(!low_left[7]), low_left[6:0]};
+          remaining_next = {low_left[7] ? remaining[r][CURSOR_W:7] : upper_less, low_left[6:0]};
           in_reach_next = remaining_top == '0 || (remaining_top == (CURSOR_W - 7)'(1) && remaining[r][7:0] < 8'(step[r]));
         end
 
@@ -708,28 +787,9 @@ module harq_rx_dematch
         cursor[r] <= cursor_next[r];
         shift[r] <= cursor_next[r][4:0];
         remaining[r] <= remaining_next;
-        if (beat_go) begin
-          logic [COUNT_W7-1:0] third_count;
-          logic third_final;
-          logic [COUNT_W7-1:0] third_step;
-          logic [COUNT_W7-1:0] after_less;
-          // A row of the job's Qm takes at least 6 LLRs of a full beat, so a zero third
-          // count comes only from the last beat's share.
-          third_count = beats_two ? final_count[r] : full_count(mode_after, r);
-          third_final = count_after[r] != '0 && third_count == '0;
-          after_less = count_after[r] - 1'b1;
-          third_step = third_final ? after_less : count_after[r];
-          count[r] <= count_after[r];
-          count_after[r] <= third_count;
-          final_beat[r] <= third_final;
-          step[r] <= third_step;
-          reach_now[r] <= {count_after[r], 1'b0} - (COUNT_W7 + 1)'(third_final);
-          reach_after[r] <= third_final ? (COUNT_W7 + 1)'(after_less)
-                                        : (COUNT_W7 + 1)'(count_after[r]) + (COUNT_W7 + 1)'(third_count);
-        end
         next_split = next_split || next.split;
         plan[r] <= next;
-        cut[r] <= lanes_from(next.split ? next.distance : count_next);
+        cut[r] <= next.split ? lanes_from(next.distance) : lanes_from(count_next);
       end
       second <= need_second && !second;
       split_any <= next_split;
@@ -743,9 +803,6 @@ module harq_rx_dematch
   // ==========================================================================================
 
   logic [ROWS_USED-1:0][3:0][CMB_W-1:0] slot_data;
-  logic row_write;
-
-  assign row_write = pass_go && !job_discard;
 
   for (genvar r = 0; r < ROWS_USED; r++) begin : g_row
     localparam int LANES_R = row_lanes(r);
@@ -760,7 +817,7 @@ module harq_rx_dematch
       for (int j = 0; j < LANES_R; j++) begin
         row_data[j] = '0;
         for (int m = 0; m < MODES; m++) begin
-          if (row_mode[r][m] && source_lane(m, r, j) >= 0) begin
+          if (!row_mode_n[r][m] && source_lane(m, r, j) >= 0) begin
             row_data[j] = row_data[j] | addend[source_lane(m, r, j)];
           end
         end
@@ -799,12 +856,24 @@ module harq_rx_dematch
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (row_write && active[r] && !close_last[r]) begin
-        open_data <= (group_last[r] == 2'd0) ? slot_data[r][0]
-                   : (group_last[r] == 2'd1) ? group[1] : group[2];
-      end
+    // The open word is held inverted, so that the merge takes the flops' inverted outputs.
+    logic [LANES-1:0][ADDEND_W-1:0] open_data_n;
+
+    logic open_clk;
+
+    harq_clock_gate u_open_gate (
+      .clk,
+      .enable(row_write && active[r] && !close_last[r]),
+      .scan_en(1'b0),
+      .gated_clk(open_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      open_data_n <= ~((group_last[r] == 2'd0) ? slot_data[r][0]
+                     : (group_last[r] == 2'd1) ? group[1] : group[2]);
     end
+
+    assign open_data = ~open_data_n;
   end
 
   // ==========================================================================================
@@ -836,8 +905,6 @@ module harq_rx_dematch
     end
   end
 
-  logic [ROWS_USED-1:0] push_a;
-  logic [ROWS_USED-1:0] push_b;
   logic [ROWS_USED-1:0][ENTRY_W-1:0] entry_a;
   logic [ROWS_USED-1:0][ENTRY_W-1:0] entry_b;
   logic [ROWS_USED-1:0][SLICES-1:0] slice_a;  // one-hot
@@ -867,55 +934,82 @@ module harq_rx_dematch
     end
   end
 
+  // The words that queue q is offered, as push A and push B.
+  function automatic closed_t [1:0] route(int q, logic qm_one, logic qm_two, logic other,
+                                          closed_t [ROWS_USED-1:0][2:0] words);
+    closed_t x;
+    closed_t y;
+    x = words[q][0];
+    y = words[q][1];
+    if (q < 4 && qm_one) begin
+      y.valid = 1'b0;
+      case (q)
+        0: x = other ? words[0][2] : words[0][0];
+        1: begin
+          x = words[0][1];
+          x.valid = x.valid && !other;
+        end
+        2: x = other ? words[0][0] : words[0][2];
+        default: begin
+          x = words[0][1];
+          x.valid = x.valid && other;
+        end
+      endcase
+    end else if (q < 4 && qm_two) begin
+      case (q)
+        0: begin
+          x.valid = x.valid && !other;
+          y.valid = y.valid && other;
+        end
+        1: begin
+          x = other ? words[0][0] : words[0][1];
+          y.valid = 1'b0;
+        end
+        2: begin
+          x = words[1][0];
+          x.valid = x.valid && !other;
+          y = words[1][1];
+          y.valid = y.valid && other;
+        end
+        default: begin
+          x = other ? words[1][0] : words[1][1];
+          y.valid = 1'b0;
+        end
+      endcase
+    end
+    return {y, x};
+  endfunction
+
+  // Copies of the routing selects, one set a queue, steer the words, so that the push counts,
+  // which decide the pass, do not wait for the selects' fanout to every bit.
+  logic [3:0][1:0] route_qm;
+  logic [3:0] route_flip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_flip <= '0;
+    end else if (row_write) begin
+      route_flip <= ~route_flip;
+    end
+  end
+
+  always_ff @(posedge load_clk) begin
+    route_qm <= {4{pending.qm[1:0]}};
+  end
+
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
-      closed_t x;
-      closed_t y;
-      x = closed[q][0];
-      y = closed[q][1];
-      if (q < 4 && job_qm[0]) begin
-        y.valid = 1'b0;
-        case (q)
-          0: x = flip ? closed[0][2] : closed[0][0];
-          1: begin
-            x = closed[0][1];
-            x.valid = x.valid && !flip;
-          end
-          2: x = flip ? closed[0][0] : closed[0][2];
-          default: begin
-            x = closed[0][1];
-            x.valid = x.valid && flip;
-          end
-        endcase
-      end else if (q < 4 && job_qm[1]) begin
-        case (q)
-          0: begin
-            x.valid = x.valid && !flip;
-            y.valid = y.valid && flip;
-          end
-          1: begin
-            x = flip ? closed[0][0] : closed[0][1];
-            y.valid = 1'b0;
-          end
-          2: begin
-            x = closed[1][0];
-            x.valid = x.valid && !flip;
-            y = closed[1][1];
-            y.valid = y.valid && flip;
-          end
-          default: begin
-            x = flip ? closed[1][0] : closed[1][1];
-            y.valid = 1'b0;
-          end
-        endcase
-      end
-      pushes[q] = 2'(x.valid) + 2'(y.valid);
-      push_first[q] = x.valid;
-      push_second[q] = y.valid;
-      entry_a[q] = x.entry;
-      slice_a[q] = x.slice;
-      entry_b[q] = y.entry;
-      slice_b[q] = y.slice;
+      closed_t [1:0] offered;
+      closed_t [1:0] steered;
+      offered = route(q, job_qm[0], job_qm[1], flip, closed);
+      steered = route(q, route_qm[q % 4][0], route_qm[q % 4][1], route_flip[q % 4], closed);
+      pushes[q] = 2'(offered[0].valid) + 2'(offered[1].valid);
+      push_first[q] = offered[0].valid;
+      push_second[q] = offered[1].valid;
+      entry_a[q] = steered[0].entry;
+      slice_a[q] = steered[0].slice;
+      entry_b[q] = steered[1].entry;
+      slice_b[q] = steered[1].slice;
     end
   end
 
@@ -923,9 +1017,9 @@ module harq_rx_dematch
 
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
-      room[q] = pushes[q] <= free[q] + 2'(pop_sure[q]);
-      push_a[q] = row_write && push_first[q];
-      push_b[q] = row_write && push_second[q];
+      // A queue that is popped for sure is full, so it has room for one word. Both cases
+      // are formed from the pushes, and the late pop only picks one.
+      room[q] = pop_sure[q] ? !(push_first[q] && push_second[q]) : pushes[q] <= free[q];
     end
   end
 
@@ -940,11 +1034,10 @@ module harq_rx_dematch
   // last row holds that word and the next one, and its third word arrives in the cycle
   // that the first one leaves, which the pop makes room for.
   for (genvar q = 0; q < ROWS_USED; q++) begin : g_queue
-    harq_rx_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(ENTRY_W)) u_queue (
+    harq_rx_queue #(.WIDTH(ENTRY_W)) u_queue (
       .clk(clk),
       .rst_n(rst_n),
-      .push_a(push_a[q]),
-      .push_b(push_b[q]),
+      .go(row_write),
       .offer_a(push_first[q]),
       .offer_b(push_second[q]),
       .data_a(entry_a[q]),
@@ -982,13 +1075,22 @@ module harq_rx_dematch
   assign lag_ok = !job_ordered || second || drained;
   assign issue_hold = job_ordered && second;
 
+  // Copies of the flag steer the picked words, a quarter of the bits each, so that the
+  // pick does not wait for one select's fanout to every bit.
+  localparam int PARTS = 4;
+
+  logic [PARTS-1:0] order_hold_copy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_hold <= 1'b0;
+      order_hold_copy <= '0;
     end else if (row_write && job_ordered) begin
       order_hold <= 1'b1;
+      order_hold_copy <= '1;
     end else if (drained) begin
       order_hold <= 1'b0;
+      order_hold_copy <= '0;
     end
   end
 
@@ -1023,13 +1125,50 @@ module harq_rx_dematch
         counted[s][q] <= (push_first[q] && slice_a[q][s]) || (push_second[q] && slice_b[q][s]);
       end
     end
-    if (end_of_job && !job_discard) begin
-      deliver_job.cb <= job_cb;
-      deliver_job.slot <= job_slot;
-      deliver_job.base <= job_base;
-      deliver_job.deliver_len <= job_deliver_len;
+  end
+
+  // The delivery job is held inverted, so that it takes the job registers' inverted outputs
+  // and gives its own to the delivery engine without inverters.
+  logic [CB_W-1:0] handoff_cb_n;
+  logic [1:0] handoff_slot_n;
+  logic [ROW_W-1:0] handoff_base_n;
+  logic [LEN_W-1:0] handoff_len_n;
+  logic [SLICES-1:0][ISSUED_W-1:0] handoff_issued_n;
+  logic handoff_clk;
+  logic issued_clk;
+
+  harq_clock_gate u_handoff_gate (
+    .clk,
+    .enable(end_of_job && !job_discard),
+    .scan_en(1'b0),
+    .gated_clk(handoff_clk)
+  );
+
+  harq_clock_gate u_issued_gate (
+    .clk,
+    .enable(count_valid && count_end),
+    .scan_en(1'b0),
+    .gated_clk(issued_clk)
+  );
+
+  always_ff @(posedge handoff_clk) begin
+    handoff_cb_n <= ~job_cb;
+    handoff_slot_n <= ~job_slot;
+    handoff_base_n <= ~job_base;
+    handoff_len_n <= ~job_deliver_len;
+  end
+
+  always_ff @(posedge issued_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      handoff_issued_n[s] <= ~(job_issued[s] + ISSUED_W'(pass_issued[s]));
     end
   end
+
+  assign deliver_job.cb = ~handoff_cb_n;
+  assign deliver_job.slot = ~handoff_slot_n;
+  assign deliver_job.base = ~handoff_base_n;
+  assign deliver_job.deliver_len = ~handoff_len_n;
+  assign deliver_job.issued = ~handoff_issued_n;
 
   always_comb begin
     pass_issued = '0;
@@ -1063,13 +1202,6 @@ module harq_rx_dematch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (count_valid && count_end) begin
-      for (int s = 0; s < SLICES; s++) begin
-        deliver_job.issued[ISSUED_W*s +: ISSUED_W] <= job_issued[s] + ISSUED_W'(pass_issued[s]);
-      end
-    end
-  end
 
   // ==========================================================================================
   // SLICE ARBITERS
@@ -1083,6 +1215,18 @@ module harq_rx_dematch
   // before the stall, which only holds the output register.
   logic [SLICES-1:0][ROWS_USED-1:0] grant;
   logic [SLICES-1:0][ROWS_USED-1:0] pick;
+  logic [SLICES-1:0][ROWS_USED-1:0] pick_held;  // the pick while words of a repeating job are queued
+  logic [SLICES-1:0][ROWS_USED-1:0] pick_free;  // and otherwise
+
+  // The lowest set bit, each from an OR of the bits below it rather than a carry chain.
+  function automatic logic [ROWS_USED-1:0] lowest(logic [ROWS_USED-1:0] bits);
+    logic [ROWS_USED-1:0] below;
+    below[0] = 1'b0;
+    for (int q = 1; q < ROWS_USED; q++) begin
+      below[q] = below[q - 1] || bits[q - 1];
+    end
+    return bits & ~below;
+  endfunction
 
   always_comb begin
     pop_sure = '0;
@@ -1101,14 +1245,12 @@ module harq_rx_dematch
         urgent[q] = head_for[q][s] && full[q];
         holder[q] = holds[q][s];
       end
-      first_urgent = urgent & ~(urgent - 1'b1);
-      first_eligible = eligible & ~(eligible - 1'b1);
-      first_holder = holder & ~(holder - 1'b1);
-      if (order_hold) begin
-        pick[s] = first_holder & eligible;
-      end else begin
-        pick[s] = (|urgent) ? first_urgent : first_eligible;
-      end
+      first_urgent = lowest(urgent);
+      first_eligible = lowest(eligible);
+      first_holder = lowest(holder);
+      pick_held[s] = first_holder & eligible;
+      pick_free[s] = (|urgent) ? first_urgent : first_eligible;
+      pick[s] = order_hold ? pick_held[s] : pick_free[s];
       grant[s] = stall ? '0 : pick[s];
       if (!stall && !order_hold) begin
         pop_sure = pop_sure | first_urgent;
@@ -1131,17 +1273,36 @@ module harq_rx_dematch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (|grant[s]) begin
-        logic [ENTRY_W-1:0] picked;
-        picked = '0;
+  // The requests are held inverted, so that the pick takes the queue heads' inverted flop
+  // outputs and the ports get the true value without inverters.
+  for (genvar s = 0; s < SLICES; s++) begin : g_request
+    logic request_clk;
+    logic [ENTRY_W-1:0] picked_n;
+    logic [ENTRY_W-1:0] request_n;
+
+    harq_clock_gate u_gate (
+      .clk,
+      .enable(|grant[s]),
+      .scan_en(1'b0),
+      .gated_clk(request_clk)
+    );
+
+    always_comb begin
+      for (int b = 0; b < ENTRY_W; b++) begin
+        logic [ROWS_USED-1:0] part_pick;
+        part_pick = order_hold_copy[b * PARTS / ENTRY_W] ? pick_held[s] : pick_free[s];
+        picked_n[b] = 1'b0;
         for (int q = 0; q < ROWS_USED; q++) begin
-          picked = picked | (pick[s][q] ? head_entry[q] : '0);
+          picked_n[b] = picked_n[b] | (part_pick[q] && !head_entry[q][b]);
         end
-        {cmb_addr[s], cmb_slot[s], cmb_data[s]} <= picked;
       end
     end
+
+    always_ff @(posedge request_clk) begin
+      request_n <= picked_n;
+    end
+
+    assign {cmb_addr[s], cmb_slot[s], cmb_data[s]} = ~request_n;
   end
 
 endmodule

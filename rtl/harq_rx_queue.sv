@@ -1,17 +1,15 @@
-// Queue of closed combine words of one interleaver row, two pushes and one pop a cycle.
+// Two-entry queue of closed combine words of one interleaver row, two pushes and one pop a cycle.
 module harq_rx_queue
   import harq_pkg::*;
 #(
-  parameter int DEPTH = 2,
   parameter int WIDTH = 8
 ) (
   input  logic clk,
   input  logic rst_n,
 
   // push A goes in ahead of push B
-  input  logic push_a,
-  input  logic push_b,
-  input  logic offer_a,                     // push A if the cycle goes ahead
+  input  logic go,                          // the offered words are pushed
+  input  logic offer_a,
   input  logic offer_b,
   input  logic [WIDTH-1:0] data_a,
   input  logic [WIDTH-1:0] data_b,
@@ -27,15 +25,17 @@ module harq_rx_queue
   input  logic pop
 );
 
+  localparam int DEPTH = 2;
+
   // The head is always entry 0: a pop moves every entry down by one, and pushes fill the
   // first free entries after that move, so no read multiplexer stands before the arbiters.
-  logic [DEPTH-1:0][WIDTH-1:0] data;
+  logic [WIDTH-1:0] front_data;             // entry 0
   logic [DEPTH-1:0][SLICES-1:0] slice;
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] moved;                  // valid after the pop
   logic [DEPTH-1:0] first_free;
-  logic [DEPTH-1:0] take_a;
-  logic [DEPTH-1:0] take_b;
+  logic push_a;
+  logic push_b;
   logic [DEPTH-1:0] write_a;
   logic [DEPTH-1:0] write_b;
 
@@ -46,10 +46,6 @@ module harq_rx_queue
     for (int e = 0; e < DEPTH; e++) begin
       first_free[e] = !moved[e] && (e == 0 || moved[(e + DEPTH - 1) % DEPTH]);
     end
-    for (int e = 0; e < DEPTH; e++) begin
-      take_a[e] = push_a && first_free[e];
-      take_b[e] = push_b && (push_a ? (e > 0 && first_free[(e + DEPTH - 1) % DEPTH]) : first_free[e]);
-    end
     // An offered word is written into its free entry whether or not the push is made, since
     // no entry that is valid after the pop is touched. This keeps the late push decision
     // off the entries' enables.
@@ -59,39 +55,83 @@ module harq_rx_queue
     end
   end
 
+  assign push_a = go && offer_a;
+  assign push_b = go && offer_b;
+
   // OCCUPANCY
+  // The push decision comes last, so each register picks between its two next values.
+  logic [1:0] free_kept;
+  logic [1:0] free_pushed;
+
+  assign free_kept = free + 2'(pop);
+  assign free_pushed = free_kept - 2'(offer_a) - 2'(offer_b);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= 2'(DEPTH);
       full <= 1'b0;
       valid <= '0;
     end else begin
-      free <= free - 2'(push_a) - 2'(push_b) + 2'(pop);
-      full <= free - 2'(push_a) - 2'(push_b) + 2'(pop) == 2'd0;
-      valid <= moved | take_a | take_b;
+      free <= go ? free_pushed : free_kept;
+      full <= go ? free_pushed == 2'd0 : free_kept == 2'd0;
+      valid <= go ? moved | write_a | write_b : moved;
     end
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (write_a[e]) begin
-        data[e] <= data_a;
-        slice[e] <= slice_a;
-      end else if (write_b[e]) begin
-        data[e] <= data_b;
-        slice[e] <= slice_b;
-      end else if (pop && e + 1 < DEPTH) begin
-        data[e] <= data[(e + 1) % DEPTH];
-        slice[e] <= slice[(e + 1) % DEPTH];
-      end
+  // The kit's flops have only an inverted output, so the back entry is kept inverted: the
+  // head then takes it without an inverter, and the head's own inverted output feeds the
+  // arbiters' inverted pick.
+  logic [WIDTH-1:0] back_data_n;
+  logic [SLICES-1:0] back_slice_n;
+  logic head_clk;
+  logic back_clk;
+
+  // Each entry is written whole, so it has a clock gate of its own. Its test enable is tied
+  // low here and joined to scan_en at the floorplan, as for the gates that synthesis infers.
+  harq_clock_gate u_head_gate (
+    .clk,
+    .enable(write_a[0] || write_b[0] || pop),
+    .scan_en(1'b0),
+    .gated_clk(head_clk)
+  );
+
+  harq_clock_gate u_back_gate (
+    .clk,
+    .enable(write_a[1] || write_b[1]),
+    .scan_en(1'b0),
+    .gated_clk(back_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (write_a[0]) begin
+      front_data <= data_a;
+      slice[0] <= slice_a;
+    end else if (write_b[0]) begin
+      front_data <= data_b;
+      slice[0] <= slice_b;
+    end else begin
+      front_data <= ~back_data_n;
+      slice[0] <= ~back_slice_n;
     end
   end
+
+  always_ff @(posedge back_clk) begin
+    if (write_a[1]) begin
+      back_data_n <= ~data_a;
+      back_slice_n <= ~slice_a;
+    end else begin
+      back_data_n <= ~data_b;
+      back_slice_n <= ~slice_b;
+    end
+  end
+
+  assign slice[1] = ~back_slice_n;
 
   // HEAD
   always_comb begin
     head_for = valid[0] ? slice[0] : '0;
-    head_data = data[0];
+    head_data = front_data;
     holds = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (valid[e]) begin
@@ -107,8 +147,6 @@ module harq_rx_queue
     if (rst_n) begin
       assert (2'(push_a) + 2'(push_b) <= free + 2'(pop));
       assert (!pop || valid[0]);
-      assert (!push_a || offer_a);
-      assert (!push_b || offer_b);
       assert (!(offer_a && offer_b) || (slice_a & slice_b) == '0);
     end
   end

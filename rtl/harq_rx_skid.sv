@@ -14,7 +14,6 @@ module harq_rx_skid #(
   input  logic out_ready
 );
 
-  logic [WIDTH-1:0] spare_data;
   logic spare_valid;
   logic take;
   logic move;
@@ -40,13 +39,36 @@ module harq_rx_skid #(
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (move) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-    if (!move && take) begin
-      spare_data <= in_data;
-    end
+  // The output register is held inverted, so that its consumers take the flops' inverted
+  // outputs, and it takes the spare's inverted output in the same way.
+  logic [WIDTH-1:0] out_data_n;
+  logic [WIDTH-1:0] spare_data;
+
+  logic out_clk;
+  logic spare_clk;
+
+  harq_clock_gate u_out_gate (
+    .clk,
+    .enable(move),
+    .scan_en(1'b0),
+    .gated_clk(out_clk)
+  );
+
+  harq_clock_gate u_spare_gate (
+    .clk,
+    .enable(!move && take),
+    .scan_en(1'b0),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_n <= ~(spare_valid ? spare_data : in_data);
   end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
+  end
+
+  assign out_data = ~out_data_n;
 
 endmodule

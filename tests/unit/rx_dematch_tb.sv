@@ -219,7 +219,8 @@ module rx_dematch_tb;
                dut.free, dut.beats_left);
     if ($test$plusargs("queues") && rst_n)
       $display("Q %0d go %b free %h push %b/%b pop %b head %h cmb %b/%b", cycle, dut.pass_go,
-               dut.free, dut.push_a, dut.push_b, dut.pop, dut.head_for,
+               dut.free, dut.row_write ? dut.push_first : 10'b0,
+               dut.row_write ? dut.push_second : 10'b0, dut.pop, dut.head_for,
                cmb_valid, cmb_ready);
   end
 

@@ -7,7 +7,7 @@ mkdir -p $out
 python3 tests/unit/rx_vectors.py --out $out > $out/cases.txt
 cases=$(sed -n 1p $out/cases.txt)
 deliver_cases=$(sed -n 2p $out/cases.txt)
-rtl="rtl/harq_pkg.sv rtl/harq_rx_skid.sv rtl/harq_rx_rotate.sv rtl/harq_rx_queue.sv rtl/harq_rx_dematch.sv"
+rtl="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv rtl/harq_rx_skid.sv rtl/harq_rx_rotate.sv rtl/harq_rx_queue.sv rtl/harq_rx_dematch.sv"
 verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module rx_dematch_tb \
   -Mdir $out/dematch_obj -o rx_dematch_tb $rtl tests/unit/rx_dematch_tb.sv > $out/dematch_build.log 2>&1
 status=0
