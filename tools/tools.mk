@@ -17,3 +17,8 @@ PNR = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads 2 -no_init -no_splash -exit
 EQUIV = tools/equiv.sh
 UNIT_PATHS = $(PNR) tools/unit_paths.tcl
+
+# LAYOUT HOOKS
+# Settings of the router's own, which the top's clock tree, global route and detailed route
+# stages source after reading their database. Empty leaves them out.
+PNR_HOOKS ?= tools/pnr_hooks.tcl
