@@ -171,12 +171,13 @@ TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY) $(PNR_TOOL))
 TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY) $(PNR_TOOL))
 TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY) $(PNR_TOOL))
-TOP_LATE = flow/top/route_settings.tcl flow/common/constraints.tcl flow/common/report.tcl constraints/harq_top.sdc $(TOP_COMMON)
+TOP_LATE = flow/top/route_settings.tcl flow/common/constraints.tcl flow/common/report.tcl constraints/harq_top.sdc $(TOP_COMMON) \
+  $(PNR_HOOKS)
 TOP_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_PLACE_KEY) $(PNR_TOOL))
 TOP_GRT_KEY := $(call stage_key,flow/top/grt.tcl $(TOP_LATE),$(TOP_CTS_KEY) $(PNR_TOOL))
 TOP_ROUTE_KEY := $(call stage_key,flow/top/route.tcl $(TOP_LATE),$(TOP_GRT_KEY) $(PNR_TOOL))
 TOP_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_ROUTE_KEY) $(PNR_TOOL))
-TOP_ENV = FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE)
+TOP_ENV = FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE) FLOW_HOOKS=$(PNR_HOOKS)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-picture
 top-synth: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)

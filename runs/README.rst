@@ -332,3 +332,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (9,215 tracks over the reduced capacity, all free)
      - 0
      - 29,675
+   * - top-route-4
+     - top final, GDS
+     - -88.4
+     - -75.5
+     - +6.0 (fast)
+     - 0 (10,657 tracks over the reduced capacity, all free)
+     - 0
+     - 28,354

@@ -5,6 +5,7 @@ source flow/common/constraints.tcl
 source flow/common/report.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/place.odb
+source_hooks
 read_flow_constraints $design 0
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

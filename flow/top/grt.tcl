@@ -5,6 +5,7 @@ source flow/common/constraints.tcl
 source flow/common/report.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/cts.odb
+source_hooks
 read_flow_constraints $design 1
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,19 +19,12 @@ read_flow_constraints $design 1
 report_corner_figures grt-first
 
 # REPAIR ON GLOBAL ROUTES
-# Hold buffers and the routes that they move take setup slack, so a second round repairs setup
-# and hold together on the updated routes.
+# Hold is left to the repair on extracted wires in the route stage. The global routes price
+# the clock wires high and unevenly: the registers' mean clock arrival at the slow corner was
+# 672 ps here against 601 ps once extracted, and a hold repair on these figures added 20,045
+# hold cells (run top-route-3).
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
-estimate_parasitics -global_routing
-report_corner_figures grt-hold
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt

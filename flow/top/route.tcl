@@ -5,6 +5,7 @@ source flow/common/constraints.tcl
 source flow/common/report.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/grt.odb
+source_hooks
 read_flow_constraints $design 1
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,6 +55,13 @@ read_flow_constraints $design 1
 report_corner_figures route-first
 remove_fillers
 global_route -start_incremental
+# Long nets that the router kept on M2 and M3 in the crowded west can break the slew limit
+# once extracted (a BUFx3 driving 142 um at 354 ps against 320 ps in run top-route-4), so
+# design repair runs on the extracted wires first. It keeps a margin, because the nets that
+# it buffers are routed again after it.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $routed_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $hold_cells
 repair_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
 set_dont_use $hold_cells

@@ -2,6 +2,15 @@
 # The tree and its repairs see the slow and the fast corner at once, as sign-off judges both.
 set flow_corners {slow fast}
 
+# HOOKS
+# Settings that belong to one tool come from the file that FLOW_HOOKS names, if any. They are
+# kept in the database, so each stage sources them after reading it.
+proc source_hooks {} {
+  if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)]
+  }
+}
+
 # CLOCK TREE
 # The slices' views give their clock pin the insertion delay inside them, and the tree
 # builder balances those pins with the band's registers. The context macros are taken off the
@@ -34,6 +43,7 @@ set route_seed 1
 set route_calls 4
 set routed_setup_margin 5
 set routed_hold_margin 5
+set routed_slew_margin 10
 
 # FILL
 set fill_prefix FILL_
