@@ -421,8 +421,8 @@ module harq_bank
   end
 
   // CHECKS
-  a_tr_permit: assert property (@(posedge clk) disable iff (!rst_n) tr_permit |-> tr_count != '0 && !stage3_valid);
-  a_rd_permit: assert property (@(posedge clk) disable iff (!rst_n) rd_permit |-> rd_count != '0 && !stage3_valid);
-  a_clear_start: assert property (@(posedge clk) disable iff (!rst_n) clear_start |-> !clear_busy);
+  a_tr_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tr_permit |-> tr_count != '0 && !stage3_valid);
+  a_rd_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_permit |-> rd_count != '0 && !stage3_valid);
+  a_clear_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) clear_start |-> !clear_busy);
 
 endmodule

@@ -436,7 +436,7 @@ module harq_slice
   end
 
   // CHECKS
-  a_one_rd_response: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(bank_rd_done));
-  a_one_tr_response: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(bank_tr_done));
+  a_one_rd_response: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(bank_rd_done));
+  a_one_tr_response: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(bank_tr_done));
 
 endmodule

@@ -80,7 +80,7 @@ module harq_slice_fifo #(
   end
 
   // CHECKS
-  a_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_W'(DEPTH)));
-  a_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  a_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_W'(DEPTH)));
+  a_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
 
 endmodule

@@ -94,6 +94,6 @@ module harq_slice_steer
     steer_data <= head_data[STEER_W-1:0];
 
   // CHECKS
-  a_bank_exists: assert property (@(posedge clk) disable iff (!rst_n) queued != '0 && !head_broadcast |-> target != '0);
+  a_bank_exists: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queued != '0 && !head_broadcast |-> target != '0);
 
 endmodule

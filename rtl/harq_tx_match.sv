@@ -1067,7 +1067,7 @@ module harq_tx_match
   );
 
   // The last-beat flag follows the beat count.
-  assert property (@(posedge clk) disable iff (!rst_n) !loaded || last_beat == (beats_left == BEATS_W'(1)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !loaded || last_beat == (beats_left == BEATS_W'(1)));
 
   // Bits past E in the last beat are 0.
   always_comb
@@ -1154,17 +1154,17 @@ module harq_tx_match
   end
 
   // Tokens bound the buffer; a push into a full buffer would lose a beat.
-  assert property (@(posedge clk) disable iff (!rst_n) !(place_valid && out_count == 2'd2));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(place_valid && out_count == 2'd2));
 
   // No job loads before its rows' starts are worked out.
-  assert property (@(posedge clk) disable iff (!rst_n) !(take_job && (|first_pair || |second_pair)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take_job && (|first_pair || |second_pair)));
 
   // No row's free space leaves 0 to 384, which its register holds without a sign.
   for (genvar r = 0; r < ROW_COUNT; r++) begin : g_space_check
-    assert property (@(posedge clk) disable iff (!rst_n) space[r] <= SPACE_W'(384));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) space[r] <= SPACE_W'(384));
   end
 
   // A job's first run is row 0's.
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_valid[0] && head_first && head_row != '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_valid[0] && head_first && head_row != '0));
 
 endmodule

@@ -178,8 +178,8 @@ module harq_tx_pool
   end
 
   // The records of the filled oldest entries are current.
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_valid[0] && head_filled[0] && head_meta[0] != line[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_valid[1] && head_filled[1] && head_meta[1] != line[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_valid[0] && head_filled[0] && head_meta[0] != line[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_valid[1] && head_filled[1] && head_meta[1] != line[1]));
 
   // FILLED FLAGS
   always_ff @(posedge clk) begin

@@ -41,3 +41,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge", "u_apb.request"]
+reason = "the APB crossing's four-phase request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "asserted asynchronously and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through a synchronizer in each clock domain and in each clock gate's enable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_index", "u_apb.held_wdata", "u_apb.held_write"]
+reason = "the held access is loaded before the request rises and stays until the acknowledge is seen, and the core uses it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata"]
+to = ["u_apb.prdata_q"]
+reason = "the core's read data is loaded before the acknowledge rises and stays while it is high, and prdata_q takes it only on the synchronized acknowledge"
