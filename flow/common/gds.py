@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -20,7 +21,8 @@ technology = db.Technology()
 technology.load(args.technology)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+# The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 libraries = []
 for path in args.gds:
     library = db.Layout()
@@ -52,6 +54,14 @@ for name in allowed:
     print(f"gds: {name} has no layout and stays empty")
 if refused:
     print(f"gds: no layout for {len(refused)} cells: {' '.join(refused[:20])}", file=sys.stderr)
+    sys.exit(1)
+
+# MACROS DRAWN
+# A macro whose LEF the reader missed becomes an empty dummy cell, with only a warning, so
+# every placed macro that should have a layout must have shapes in the result.
+empty = sorted(name for name in placed if name not in allowed and layout.cell(name).bbox().empty())
+if empty:
+    print(f"gds: {len(empty)} placed cells came out empty: {' '.join(empty[:20])}", file=sys.stderr)
     sys.exit(1)
 
 # OUTPUT
