@@ -11,7 +11,7 @@ out=${TB_OUT:-$out}
 runs=${*:-workload retx txqm repeat qmall order link errors stalls core_reset apb_reset registers}
 mkdir -p $out
 
-if ! verilator --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps --top-module harq_tb \
+if ! tools/verilate.sh --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps --top-module harq_tb \
     -Mdir $out/obj -o Vharq_tb -f $rtl rtl/models/*.sv rtl/models/*.v -f tb/files.f > $out/build.log 2>&1; then
   grep -E '%Error' $out/build.log | head -20
   echo "build failed, see $out/build.log"

@@ -8,9 +8,9 @@ mkdir -p $out
 cells="rtl/models/DFFASRHQNx1_ASAP7_75t_R.sv rtl/models/DFFHQNx1_ASAP7_75t_R.sv"
 units="rtl/harq_pkg.sv rtl/harq_sync.sv rtl/harq_reset_sync.sv rtl/harq_apb.sv"
 
-verilator --lint-only -Wall -Wno-UNUSEDPARAM $cells $units --top-module harq_apb
+tools/verilate.sh --lint-only -Wall -Wno-UNUSEDPARAM $cells $units --top-module harq_apb
 
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module apb_tb \
+tools/verilate.sh --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module apb_tb \
   -Mdir $out/obj $cells $units tests/unit/apb_tb.sv > $out/build.log
 
 # The slow core clock makes the crossing's return to idle visible to the bench.

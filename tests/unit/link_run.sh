@@ -8,14 +8,14 @@ mkdir -p $out
 common="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv"
 units="rtl/harq_slice_port.sv rtl/harq_link.sv"
 
-verilator --lint-only -Wall -Wno-UNUSEDPARAM $common rtl/harq_link.sv --top-module harq_link
+tools/verilate.sh --lint-only -Wall -Wno-UNUSEDPARAM tests/unit/link_lint.vlt $common rtl/harq_link.sv --top-module harq_link
 for stages in "1 1 1" "2 3 1" "1 2 3"; do
   set -- $stages
-  verilator --lint-only -Wall -Wno-UNUSEDPARAM -GWEST_STAGES=$1 -GMIDDLE_STAGES=$2 -GEAST_STAGES=$3 \
+  tools/verilate.sh --lint-only -Wall -Wno-UNUSEDPARAM -GWEST_STAGES=$1 -GMIDDLE_STAGES=$2 -GEAST_STAGES=$3 \
     $common rtl/harq_slice_port.sv --top-module harq_slice_port
 done
 
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module link_tb \
+tools/verilate.sh --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module link_tb \
   -Mdir $out/obj $common $units tests/unit/link_tb.sv > $out/build.log
 
 for seed in $seeds; do

@@ -8,7 +8,7 @@ python3 tests/unit/rx_vectors.py --out $out > $out/cases.txt
 cases=$(sed -n 1p $out/cases.txt)
 deliver_cases=$(sed -n 2p $out/cases.txt)
 rtl="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv rtl/harq_rx_skid.sv rtl/harq_rx_rotate.sv rtl/harq_rx_queue.sv rtl/harq_rx_dematch.sv"
-verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module rx_dematch_tb \
+tools/verilate.sh --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module rx_dematch_tb \
   -Mdir $out/dematch_obj -o rx_dematch_tb $rtl tests/unit/rx_dematch_tb.sv > $out/dematch_build.log 2>&1
 status=0
 for c in $cases; do
@@ -17,7 +17,7 @@ for c in $cases; do
   grep -q "^PASS" $out/dematch_$c.log || status=1
 done
 rtl="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv rtl/harq_rx_deliver.sv"
-verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --assert --top-module rx_deliver_tb \
+tools/verilate.sh --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --assert --top-module rx_deliver_tb \
   -Mdir $out/deliver_obj -o rx_deliver_tb $rtl tests/unit/rx_deliver_tb.sv > $out/deliver_build.log 2>&1
 for c in $deliver_cases; do
   $out/deliver_obj/rx_deliver_tb +case=$out/$c > $out/deliver_$c.log 2>&1 || true

@@ -7,12 +7,12 @@ mkdir -p $out
 common="rtl/harq_pkg.sv rtl/harq_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_R.sv"
 match="rtl/harq_tx_pkg.sv rtl/harq_tx_queue.sv rtl/harq_tx_cursor.sv rtl/harq_tx_divide.sv rtl/harq_tx_pool.sv rtl/harq_tx_row.sv rtl/harq_tx_interleave.sv rtl/harq_tx_match.sv"
 
-verilator --lint-only -Wall -Wno-UNUSEDPARAM $common rtl/harq_tx_write.sv --top-module harq_tx_write
-verilator --lint-only -Wall -Wno-UNUSEDPARAM $common $match --top-module harq_tx_match
+tools/verilate.sh --lint-only -Wall -Wno-UNUSEDPARAM $common rtl/harq_tx_write.sv --top-module harq_tx_write
+tools/verilate.sh --lint-only -Wall -Wno-UNUSEDPARAM $common $match --top-module harq_tx_match
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_write_tb \
+tools/verilate.sh --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_write_tb \
   -Mdir $out/write_obj $common rtl/harq_tx_write.sv tests/unit/tx_write_tb.sv > $out/write_build.log
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_match_tb \
+tools/verilate.sh --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tx_match_tb \
   -Mdir $out/match_obj $common $match tests/unit/tx_match_tb.sv > $out/match_build.log
 
 seed=${1:-1}
