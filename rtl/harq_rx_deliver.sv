@@ -806,10 +806,17 @@ module harq_rx_deliver
 
   always_ff @(posedge out_clk) begin
     if (skid_valid)
-      {dec_tlast, dec_tuser, out_soft_n} <= skid_held;
+      {dec_tuser, out_soft_n} <= skid_held[$bits(skid_held)-2:0];
     else
-      {dec_tlast, dec_tuser, out_soft_n} <= beat_held;
+      {dec_tuser, out_soft_n} <= beat_held[$bits(beat_held)-2:0];
   end
+
+  // The last flag is reset with the valid, so that no control output is unknown after reset.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      dec_tlast <= 1'b0;
+    else if (out_free && (skid_valid || beat_valid))
+      dec_tlast <= skid_valid ? skid_held[$bits(skid_held)-1] : beat_held[$bits(beat_held)-1];
 
   always_comb begin
     for (int k = 0; k < DM_LLRS; k++) begin

@@ -1122,7 +1122,14 @@ module harq_tx_match
   );
 
   always_ff @(posedge mod_clk)
-    {mod_tlast, mod_tuser, mod_tdata} <= out_next;
+    {mod_tuser, mod_tdata} <= out_next[$bits(out_next)-2:0];
+
+  // The last flag is reset with the valid, so that no control output is unknown after reset.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      mod_tlast <= 1'b0;
+    else if (out_load && out_next_valid)
+      mod_tlast <= out_next[$bits(out_next)-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
