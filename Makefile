@@ -23,7 +23,10 @@ help:
 	@echo "make slice-equiv        equivalence of the slice's routed netlist with the RTL"
 	@echo "make top-scan-shift     shift through the top's 41 chains on its placed netlist, slices included"
 	@echo "make signoff            every level from RTL to GDS, then the whole sign-off and own checks"
-	@echo "make top-equiv          equivalence of the top's placed netlist with the RTL"
+	@echo "make top-equiv          equivalence of the top's routed netlist with the RTL"
+	@echo "make top-xcheck         the top's placed netlist in four states: no control output unknown after reset"
+	@echo "make slice-revb-final   revision B of the slice, from revision A's final logic, to GDS"
+	@echo "make top-revb-final     revision B of the top, from revision A's final logic, to GDS"
 	@echo "make flat-timing        both levels' routed netlists and SPEF timed as one design, both modes and corners"
 	@echo "make flat-timing-estimate  the same on the top's estimated wires of FLAT_TOP_STAGE (place by default)"
 
@@ -73,7 +76,8 @@ ci:
 # WHOLE SIGN-OFF
 # Every level is built to GDS, the slice first, and each gets a whole sign-off run of its own,
 # one after the other, with the project's own checks of the targets that the command does not
-# measure and the flat timing of both levels. A run's failures are the next work.
+# measure, the flat timing of both levels, the gate-level X checks and scan shifts, and then
+# revision B of both levels. A run's failures are the next work.
 SIGNOFF_JOBS ?= 4
 signoff: slice-final slice-abstract top-final
 	@status=0; \
@@ -83,6 +87,10 @@ signoff: slice-final slice-abstract top-final
 	  --lef $(SLICE)/harq_slice.lef || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_top.toml --out $(BUILD)/signoff/harq_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory slice-xcheck slice-scan-shift top-xcheck top-scan-shift || status=1; \
+	$(MAKE) --no-print-directory slice-revb-check-final top-revb-final || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/harq_slice_revb.toml --out $(BUILD)/signoff/harq_slice_revb || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/harq_top_revb.toml --out $(BUILD)/signoff/harq_top_revb || status=1; \
 	exit $$status
 
 # GATE-LEVEL SCAN SHIFT AND X CHECK

@@ -295,6 +295,45 @@ found equivalent. Figures name the commit of the run that made them.
        not read the RTL and failed. Found by CI on commit d2a2b9f.
      - The lane cut masks are written as a shifted mask (commit 8e62a50).
      - CI run ``ci-0d23bd8`` (step ``function_top``)
+   * - P11
+     - high
+     - Detailed route of the top in the widened outline. The tree builder's double spacing on
+       the upper half of the clock tree's levels (3,096 nets) put the trunks to the west end
+       on the same horizontal layers as the dematcher's buses, and the router's estimate rose
+       from no crowded area after placement to 74,618 violations after the tree.
+       Found by the top's route (run top-route-3).
+     - Double spacing on the root nets alone, a free site beside each clock gate at legal
+       placement, and the band's straps ending below the slices.
+     - run top-route-3 (0 violations)
+   * - P12
+     - medium
+     - Hold repair on the top's global routes. Their clock estimate put the registers' mean
+       arrival 70 ps later than extraction did, and unevenly, so the repair added 20,045 hold
+       cells, one of which drove 25 um of wire on the worst setup path.
+       Found by the top's route (run top-route-3).
+     - Hold is repaired once, on the extracted wires of the detailed route.
+     - run top-route-4 (final -136.2 to -88.4 ps, 17,000 fewer inserted cells)
+   * - P13
+     - high
+     - The top's GDS held each slice as an empty cell. The layout reader took the slice's
+       relative LEF path from the DEF's folder, missed it and made a dummy, with only a
+       warning. Found by sign-off's LVS on the route of run top-route-3.
+     - Absolute LEF paths, and the GDS step fails on a placed macro that comes out empty.
+     - run top-signoff-1, and the GDS step of every later top final stage
+   * - P14
+     - medium
+     - ``dec_tlast`` and ``mod_tlast`` stayed unknown after reset until the first beat of
+       their stream, because their registers had no reset. Found by the top's X check.
+     - Both are reset with their valids.
+     - ``make top-xcheck`` and its broken-reset case
+   * - P15
+     - low
+     - The top's gate-level simulation stopped at time 0 on the slices' response assertions,
+       which sampled an unknown reset as released. Found by sign-off's gate simulation
+       (run top-signoff-1).
+     - The RTL's concurrent assertions are held off while their reset is unknown as well as
+       low. No logic changed.
+     - sign-off's gatesim check on the next whole run
    * - M1
      - low
      - Slice mutant 17 holds bank 5's write room count at its reset value of 2. While

@@ -249,12 +249,14 @@ top-units: top-place
 # The placed netlist against the RTL with the slices as black boxes, compared at their pins.
 # Both clocks are named. The gated build's hints hold the stages and the gates' own hints.
 .PHONY: top-equiv
-top-equiv: top-place
+# The last netlist of the top's flow, the routed one, is proved against the RTL.
+TOP_EQUIV_STAGE ?= final
+top-equiv: top-$(TOP_EQUIV_STAGE)
 	@echo "equiv_netlist: harq_top"
-	@$(TOP_ENV) FLOW_LEVEL=top FLOW_STAGE=place FLOW_NETLIST=$(TOP)/place_equiv.v \
+	@$(TOP_ENV) FLOW_LEVEL=top FLOW_STAGE=$(TOP_EQUIV_STAGE) FLOW_NETLIST=$(TOP)/$(TOP_EQUIV_STAGE)_equiv.v \
 	  $(PNR) flow/common/equiv_netlist.tcl > $(TOP)/equiv_netlist.log 2>&1 || (tail -20 $(TOP)/equiv_netlist.log; exit 1)
 	@echo "equivalence: harq_top"
-	@$(call equiv_env,harq_top,top,place,$(TOP_RTL),fakeram_256x64,clk pclk,harq_slice,hints) \
+	@$(call equiv_env,harq_top,top,$(TOP_EQUIV_STAGE),$(TOP_RTL),fakeram_256x64,clk pclk,harq_slice,hints) \
 	  $(EQUIV) > $(TOP)/equiv.log 2>&1 || (tail -30 $(TOP)/equiv.log; exit 1)
 	@tail -2 $(TOP)/equiv.log
 
@@ -275,10 +277,13 @@ slice-check-final: slice-final
 	python3 scripts/check_floorplan.py --level slice --def $(SLICE)/final.def --settings flow/slice/settings.tcl
 
 # SLACK CHECK
-# The routed slice's corner figures, as its final stage prints them after extraction.
-.PHONY: slice-check-slack check-slack-case
+# Each routed level's corner figures, as its final stage prints them after extraction.
+.PHONY: slice-check-slack top-check-slack check-slack-case
 slice-check-slack: slice-final
 	python3 scripts/check_slack.py $(SLICE)/final.log --stage final
+
+top-check-slack: top-final
+	python3 scripts/check_slack.py $(TOP)/final.log --stage final
 
 # The check must catch a negative hold slack at the fast corner.
 check-slack-case:

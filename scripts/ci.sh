@@ -47,7 +47,8 @@ function_checks() {
 }
 
 # FLOW AT FULL SIZE
-# The slice first, to its routed database, then the top on the slice's routed abstract.
+# The slice first, to its routed database, then the top on the slice's routed abstract, then
+# revision B of the slice to its routed database and of the top to its placement.
 flow_checks() {
   step flow_slice make slice-place
   step floorplan_slice make slice-check-floorplan
@@ -64,15 +65,25 @@ flow_checks() {
   step flat_timing_case make flat-timing-case
   step equiv_slice make slice-equiv
   step flow_top make top-place
-  step equiv_top make top-equiv
   step scan_shift_top make top-scan-shift
   step scan_shift_case_top make top-scan-shift-case
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
   step grt_top make top-grt
+  step route_top make top-final
+  step slack_top make top-check-slack
+  step equiv_top make top-equiv
+  step xcheck_top make top-xcheck
+  step xcheck_case_top make top-xcheck-case
+  step lint_top sh tests/unit/top_lint.sh
+
+  # REVISION B
+  step floorplan_revb_case make check-floorplan-revb-case
+  step route_slice_revb make slice-revb-check-final
+  step floorplan_top_revb make top-revb-check-floorplan
 
   # UNIT BENCHES
-  for unit in slice desc rx tx link apb port; do
+  for unit in slice desc rx tx link apb port top_smoke; do
     step unit_$unit sh tests/unit/${unit}_run.sh
   done
 }
