@@ -170,7 +170,7 @@ TOP_SYNTH_KEY := $(call stage_key,$(TOP_RTL) $(SYNTH_SCRIPT) constraints/harq_to
 TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/band.tcl flow/top/pins.tcl \
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY) $(PNR_TOOL))
 TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY) $(PNR_TOOL))
-TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY) $(PNR_TOOL))
+TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/top/relays.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY) $(PNR_TOOL))
 TOP_LATE = flow/top/route_settings.tcl flow/common/constraints.tcl flow/common/report.tcl constraints/harq_top.sdc $(TOP_COMMON) \
   $(PNR_HOOKS)
 TOP_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_PLACE_KEY) $(PNR_TOOL))

@@ -100,6 +100,12 @@ if {$revision eq "A"} {
   stitch_scan_chains 1 $scan_apb_chain scan_in scan_out $apb_flops
 }
 
+# RELAYS
+if {$revision eq "A"} {
+  source flow/top/relays.tcl
+  hold_relays_between_ends $relay_strip_width $relay_fill
+}
+
 # PLACEMENT AND REPAIR
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -68,6 +68,10 @@ set m9_strap {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
 # that cells spread over the whole band and leave room for the repairs that placement makes.
 # A margin of 0.10 left a quarter less global-route overflow than 0.05, and better slack.
 set place_density_margin 0.10
+# Relay registers of the slice ports are held to strips this wide along the band, in boxes
+# that they fill to this share.
+set relay_strip_width 30.0
+set relay_fill 0.5
 # Clock gates keep a free site on each side once placement is legal. Their enable and test
 # enable pins lie within 0.15 um of the left edge and their output on the right edge, so two
 # gates side by side put pins of different nets 0.09 um apart on M1. Global placement leaves
