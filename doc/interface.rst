@@ -396,7 +396,7 @@ Resets
    * - event
      - outcome
    * - core reset (``rst_n`` low)
-     - every ready, valid, credit and up output is low as soon as ``rst_n`` is low, before
+     - every ready, valid, last, credit and up output is low as soon as ``rst_n`` is low, before
        any ``clk`` edge, until some cycles after it is released. All codeblocks become free
        and unopened, all descriptors are lost, errors and counters clear, configuration
        returns to its reset value. The descriptor port is ready again about 260 cycles

@@ -222,8 +222,10 @@ module harq_top
   // OUTPUTS BEFORE THE RESET GATE
   logic dm_tready_unit;
   logic dec_tvalid_unit;
+  logic dec_tlast_unit;
   logic enc_tready_unit;
   logic mod_tvalid_unit;
+  logic mod_tlast_unit;
   logic desc_ready_unit;
   logic spill_valid_unit;
   logic spill_up_unit;
@@ -320,7 +322,7 @@ module harq_top
     .dec_tdata(dec_tdata),
     .dec_tvalid(dec_tvalid_unit),
     .dec_tready(dec_tready),
-    .dec_tlast(dec_tlast),
+    .dec_tlast(dec_tlast_unit),
     .dec_tuser(dec_tuser),
     .deliver_done(deliver_done),
     .deliver_done_slot(deliver_done_slot)
@@ -370,7 +372,7 @@ module harq_top
     .mod_tdata(mod_tdata),
     .mod_tvalid(mod_tvalid_unit),
     .mod_tready(mod_tready),
-    .mod_tlast(mod_tlast),
+    .mod_tlast(mod_tlast_unit),
     .mod_tuser(mod_tuser),
     .tx_done(tx_done)
   );
@@ -661,8 +663,10 @@ module harq_top
 
   assign dm_tready = dm_tready_unit && gate_open[GATE_WEST];
   assign dec_tvalid = dec_tvalid_unit && gate_open[GATE_WEST];
+  assign dec_tlast = dec_tlast_unit && gate_open[GATE_WEST];
   assign enc_tready = enc_tready_unit && gate_open[GATE_EAST];
   assign mod_tvalid = mod_tvalid_unit && gate_open[GATE_EAST];
+  assign mod_tlast = mod_tlast_unit && gate_open[GATE_EAST];
   assign desc_ready = desc_ready_unit && gate_open[GATE_SOUTH];
   assign spill_valid = spill_valid_unit && gate_open[GATE_NORTH];
   assign spill_up = spill_up_unit && gate_open[GATE_NORTH];
