@@ -356,3 +356,19 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (10,657 tracks over the reduced capacity, all free)
      - 0
      - 28,354
+   * - top-signoff-1
+     - top sign-off, stopped
+     - -104.2
+     - -94.1
+     - -
+     - -
+     - -
+     - -
+   * - top-route-5
+     - top final, GDS
+     - -120.3
+     - -31.0
+     - +0.6 (fast)
+     - 0 (2,640 tracks over the reduced capacity, all free)
+     - 0
+     - 28,960
