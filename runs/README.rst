@@ -371,4 +371,4 @@ macros excluded. A dash means the stage does not measure the figure.
      - +0.6 (fast)
      - 0 (2,640 tracks over the reduced capacity, all free)
      - 0
-     - 28,960
+     - 28,819
