@@ -233,9 +233,11 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(SLI
 	@grep "^final \|^port registers" $(TOP)/final.log
 	@tail -1 $(TOP)/gds.log
 
-top-picture:
-	FLOW_DEF=$(TOP)/place.def FLOW_IMAGE=$(TOP)/place.png FLOW_LEFS=$(SLICE)/harq_slice.lef \
+# The README's picture is the routed top, scaled down.
+top-picture: top-final
+	FLOW_DEF=$(TOP)/final.def FLOW_IMAGE=$(TOP)/final.png FLOW_LEFS=$(SLICE)/harq_slice.lef \
 	  $(VIEW) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+	convert $(TOP)/final.png -resize 960x doc/layout.png
 
 # WORST PATHS BY UNIT
 # Each unit's failing ends at placement, their total negative slack and the worst path, for the
