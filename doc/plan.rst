@@ -558,8 +558,8 @@ Measured against these derivations:
      - 60 reads of one bank in 82 cycles (0.73 a cycle), 60 combines into one bank in
        125 cycles
    * - bench ``workload``
-     - b459648
-     - 64.000 combined LLRs and 124.735 sent bits a cycle, against the specification's 64
+     - 4a89c0a
+     - 64.000 combined LLRs and 128.000 sent bits a cycle, against the specification's 64
        and 128
    * - bench ``txqm``
      - b459648
@@ -919,6 +919,10 @@ Channels are ``(775.87 - 4 x 179.71) / 5 = 11.40`` um between the slices and at 
 edges, within the specification's 12 um. The slices' origins sit on the 0.144 um grid that
 the M3 and M5 tracks of both levels share, so the slice pins lie on the top's tracks. The
 slices stand at y = 71.28 um, which leaves the band 71.3 um. The outline is 2.81:1.
+Both outlines are now fixed. Revision B takes 19 rows (5.13 um) off each, which is 2.5%
+of the slice's height rounded up to whole rows. RTL freeze is not yet declared, because the
+top's size and its setup misses at the demapper inputs and the dematcher's clock gate
+enables still call for RTL changes (Known weaknesses).
 The first top outline, 700.06 x 269.46 um with 7.82 um channels and a 64.5 um band, had the
 same aspect. Its band had too few horizontal tracks for the buses that cross it, and the
 global route overflowed (run top-route-1). The channels were widened to nearly the 12 um
@@ -1058,9 +1062,12 @@ all with free tracks. Its hot spots are the macros' pin edges that face the two 
 
 The top routes signals on M2 to M7, with the same cuts on capacity as the slice and 5% on
 M7, which carries the nets across the slices. Its global route closes with free tracks on
-every edge once the context macros stand at the east end (run top-route-1). Its first
-detailed route stops with 1,363 violations in the west of the band and over clusters of
-clock gates (run top-route-2, Known weaknesses).
+every edge once the context macros stand at the east end (run top-route-1). The detailed
+route closes with no violation once the clock tree's double spacing is kept to its root
+nets, clock gates keep a free site on each side, and the band's straps end below the slices
+(run top-route-3). Hold is repaired once, on the extracted wires, because the global
+routes' clock estimate runs about 70 ps late (run top-route-4). The slice ports' relay
+registers are held to boxes at their share of the way along each chain (run top-route-5).
 
 Revision B
 ~~~~~~~~~~
@@ -1115,10 +1122,10 @@ macro to its coordinates in revision A's DEF and the north pins to their order. 
 ``[frozen]`` table holds revision B's ports, logic, pin order and, in the slice, pin shapes
 to revision A's final layout.
 
-The slice's revision B is signed off (run slice-revb-1). The top's revision B has only been
-placed, on revision A's placement, because revision A's top is not yet routed (run
-top-revb-place-1). Its setup slack there was -105.7 ps, against -135.4 ps for revision A's
-placement in the same build.
+The slice's revision B is signed off (run slice-revb-1). The top's revision B has been
+placed, on revision A's placement of commit 29e1c7d (run top-revb-place-1), with setup slack
+-105.7 ps against -135.4 ps for revision A's placement in the same build. It has not been
+routed.
 
 Power grid and IR drop
 ----------------------
@@ -1159,7 +1166,9 @@ beside the band's own cells.
      - straps 1.6 um wide every 10.8 um over the whole die. The M9 straps are the top's
        supply pins
 
-The drop of either level is not yet measured.
+Sign-off reads the slice's static drop as 0.71% on VDD and 0.82% on VSS (run
+slice-signoff-4), with ideal supplies at its M6 pins, and the top's own drop within its
+1.5% (run top-signoff-1), both estimates since they rest on the SRAMs' assumed 3.5 mW.
 
 Known weaknesses
 ----------------
@@ -1167,41 +1176,27 @@ Known weaknesses
 These come from the derivations above and from the runs named in them. Each stays until a
 run shows it fixed.
 
-- The top is far over its size. CI run ``ci-0d23bd8`` synthesizes 124,707 cells, against
-  the 105,000 that sign-off's size check passes, the specification's 70,000 and this plan's
+- The top is far over its size. Run top-route-5 synthesizes 119,610 cells, against the
+  105,000 that sign-off's size check passes, the specification's 70,000 and this plan's
   estimate of 35,000 instances. Sign-off fits about 110,000 a level. The count fell from
-  153,221 (run top-synth-3) through unit work on the link, the slice ports, the rate matcher
-  and the dematcher, and with ICGx2 for the inferred clock gates (run top-route-1). Explicit
-  clock gates on registers that are written whole took the rate matcher from 37,042 to
-  31,382 cells (commit 212f662), where synthesis had inferred one gate for about six flops;
-  the other units have not had that change.
-- The top does not meet timing or route. CI run ``ci-0d23bd8`` places it at -170.5 ps and
-  -60.4 ns, and the global route with its repairs reads -241.2 ps and -240.9 ns. Placements
-  of nearly the same RTL range from -78.7 to -174 ps, so a single placement moves a unit's
-  worst path by 50 to 100 ps. The worst paths are a slice's response register 533 um from
-  the decoder output register, the dematcher's plan and cut logic, the rate matcher's landing
-  rotation and the spill data across the slices. After the global route the late clock
-  arrivals of four neighbouring band registers that we sampled spread over 61 ps, where the
-  placement's estimate put them within 13 ps, because the routed clock wires are longer than
-  estimated (run top-route-1's database). The
-  detailed route stops with 1,363 violations in the west of the band and over clusters of
-  clock gates (run top-route-2).
-- The routed slice's hold slack at sign-off is +10.0 ps at the fast corner (run
-  slice-route-2). Flat timing at the top was 4 to 6 ps worse than a block alone on this
-  kit, so the margin is thin. Flat timing on the top's clock tree with estimated wires reads
-  the same hold inside the slices as the slice alone (Flat timing), but the routed top has not
-  been timed flat.
-- The sent rate is below the specification's 128 bits a cycle. The bench ``workload``
-  sends 124.735 and ``txqm`` 124.099 over all its TRANSMITs (commit b459648). Since the
-  dematcher loads a job a cycle later (commit 14a84fc) the workload's window starts a
-  cycle later and it reads 124.703. The rate
-  matcher's unit bench reaches 128.0 with aligned cursors at every Qm,
-  but 121.6 at Qm 10 with E 16,380 and 115.1 over mixed unaligned jobs (RTL of commit
-  bd76ed4), although its pool covers the round trip. The workload's TRANSMITs (Qm 8, E
-  19,968) also have rows that do not start on word boundaries and follow one another. The
-  open list of sign-off (commit 9cbf2b0) gives the cause as structural: the rate matcher
-  lands one read run a cycle, so a row boundary inside a word costs a whole cycle. No run
-  record measures that cost.
+  153,221 (run top-synth-3) through unit work, explicit clock gates on registers that are
+  written whole, and inverted storage where the flops have only an inverted output. The
+  dematcher (about 42,500 cells with units kept) and the rate matcher (about 35,000, after
+  its second landing path for the full sent rate) are the largest units.
+- The top does not meet timing. Run top-route-5 places it at -97.4 ps (TNS -1.2 ns) and its
+  extracted final reads -120.3 ps (TNS -31.0 ns). The worst paths run from the demapper
+  pins into the dematcher's input register and its skid copy about 80 um in, whose
+  ``dm_tvalid`` also drives both enables, against the input budget of 310 ps, and into the
+  dematcher's clock gate enables, which must beat the insertion delay of their own branch.
+  Runs of nearly the same RTL move a unit's worst placed path by 50 to 100 ps.
+- The routed slice's hold slack at sign-off is +8.1 ps at the fast corner (run
+  slice-signoff-4). Flat timing of both routed levels reads the same +9.6 ps inside the
+  slices as the slice alone, but -19.1 ps of hold on demapper input ports, whose budgets count
+  from the mean arrival over every register, the slices' included (run top-route-5).
+- The rate matcher lands two read runs a cycle, an even and an odd row, and the bench
+  ``workload`` sends 128.000 bits a cycle and ``txqm`` 126.247 over all its TRANSMITs (RTL
+  of commit 4a89c0a). Its unit bench reads 119.9 at Qm 10 with E 16,380 and a fixed
+  19-cycle round trip, where the 22-entry pool is full.
 - The rate dematcher still stalls at job ends. The unit bench's ``qm_all`` case loses 8
   cycles over 18 packets back to back, where every row closes its last words together
   (commit 0616091).
