@@ -1185,9 +1185,10 @@ run shows it fixed.
   its second landing path for the full sent rate) are the largest units.
 - The top does not meet timing. Run top-route-5 places it at -97.4 ps (TNS -1.2 ns) and its
   extracted final reads -120.3 ps (TNS -31.0 ns). The worst paths run from the demapper
-  pins into the dematcher's input register and its skid copy about 80 um in, whose
-  ``dm_tvalid`` also drives both enables, against the input budget of 310 ps, and into the
-  dematcher's clock gate enables, which must beat the insertion delay of their own branch.
+  pins into the dematcher's input register, where seven hold cells (222 ps) follow the input
+  budget of 310 ps, five of them serving the short path from the skid copy on another clock
+  gate's branch, and into the dematcher's clock gate enables, which must beat the insertion
+  delay of their own branch.
   Runs of nearly the same RTL move a unit's worst placed path by 50 to 100 ps.
 - The routed slice's hold slack at sign-off is +8.1 ps at the fast corner (run
   slice-signoff-4). Flat timing of both routed levels reads the same +9.6 ps inside the

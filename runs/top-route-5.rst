@@ -66,8 +66,12 @@ demapper pins into the dematcher's input registers:
    -104.5 u_rx_dematch.g_queue[8].u_queue.slice[2] -> u_rx_dematch.g_queue[2].u_queue.u_back_gate.u_gate
    -103.9 g_slice[0].u_port.cmb_credits[3] -> u_rx_dematch.u_pass_gate.u_gate
 
-Each demapper bit drives both the input register and its skid copy about 80 um from the
-pins, and ``dm_tvalid`` drives the enables of both, against an input budget of 310 ps. The
-next family is the dematcher's clock gate enables, which must now beat the insertion delay
-of the gate's own branch. Both are the next work: an input stage right at the pins, and
-enables computed a cycle earlier. The whole sign-off of this database is run top-signoff-2.
+On the worst of the demapper paths, 310 ps of input delay are followed by 136 ps of the
+skid's select logic and by seven hold cells (two at the pin and five in front of the
+register, 222 ps in all), and the capture register's clock arrives 80 ps before that of the
+register from which the input budget counts. The five hold cells in front of the register
+serve the short path from the skid copy as well, whose register sits on another clock gate's
+branch. The next family is the dematcher's clock gate enables, which must beat the insertion
+delay of their own branch. Both are the next work: hold repair that keeps off the port paths
+(for example a skid copy on the same gated branch as the output register), and gate enables
+computed a cycle earlier. The whole sign-off of this database is run top-signoff-2.
