@@ -38,6 +38,26 @@ swap_scan_flops scan_en $scan_keep_off
 # CLOCK GATE TEST ENABLES
 # Synthesis ties the test enable of each clock gate that it infers low. Every clock gate
 # takes scan_en instead, so that shift clocks the flops behind it.
+# Revision B's netlist, which is revision A's layout's, brings revision A's scan enable tree
+# of inverter pairs, which stands for scan_en.
+proc from_scan_enable {net scan_enable} {
+  set inverted 0
+  for {set level 0} {$level < 16} {incr level} {
+    if {$net eq $scan_enable} { return [expr {!$inverted}] }
+    set next ""
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set master [[[$pin getInst] getMaster] getName]
+      if {![regexp {^(INV|BUF)} $master]} continue
+      if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+      set next [[[$pin getInst] findITerm A] getNet]
+    }
+    if {$next eq "" || $next eq "NULL"} { return 0 }
+    set net $next
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set joined 0
@@ -45,7 +65,7 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set test_enable [$gate findITerm SE]
   set tie [$test_enable getNet]
-  if {$tie eq $scan_enable} continue
+  if {$tie eq $scan_enable || [from_scan_enable $tie $scan_enable]} continue
   set tied 0
   foreach pin [$tie getITerms] {
     if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} { set tied 1 }
