@@ -28,6 +28,13 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# The smoke bench sends COMBINEs that close words of one bank in every row at once, which
+# the top bench does not, and requires one demapper beat a cycle through them.
+[[extra_bench]]
+top = "top_smoke_tb"
+files = ["tests/unit/top_smoke_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/harq_top.sdc"]

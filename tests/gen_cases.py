@@ -332,6 +332,10 @@ def qmall():
                 else:
                     case.transmit(cb, rv, e, qm)
                 step += 1
+
+    # a row start past position 16,383 at Qm 10
+    codeblock = case.open(16, RX, base, 25344, 384, BG1, 0)
+    case.combine(16, 0, 20000, 10)
     return case
 
 
