@@ -1123,9 +1123,9 @@ macro to its coordinates in revision A's DEF and the north pins to their order. 
 to revision A's final layout.
 
 The slice's revision B is signed off (run slice-revb-1). The top's revision B has been
-placed, on revision A's placement of commit 29e1c7d (run top-revb-place-1), with setup slack
--105.7 ps against -135.4 ps for revision A's placement in the same build. It has not been
-routed.
+placed from revision A's final layout of run top-route-5 at -123.5 ps (TNS -2.9 ns), with
+every west, east and south pin at its coordinates and the north pins in order (run
+top-revb-place-2). It has not been routed.
 
 Power grid and IR drop
 ----------------------

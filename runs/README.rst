@@ -372,3 +372,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (2,640 tracks over the reduced capacity, all free)
      - 0
      - 28,819
+   * - top-revb-place-2
+     - revision B top placement
+     - -123.5
+     - -2.9
+     - -
+     - -
+     - -
+     - -
