@@ -17,18 +17,22 @@ change of commit da91ff6 through 31,513,122 states in 146 s, both with no error.
 TRANSMIT start rule of commit b459648 the message model passes at 32,054,130 states in
 236 s.
 
-Sign-off's mutation check, with the extended ``stalls`` run, passes at the top with four
-survivors (RTL of commit 29e1c7d) and catches 49 mutants in the slice, with 3 equivalent, 1
-set aside and one survivor (slice RTL of commit 17b5484, unchanged since), above its bars
-of 85% and 70%. The extended run catches the slice's former survivor 31, the one-entry test
-that picks a bank read queue's next head. The five survivors change behaviour that the top
-bench does not reach, and rows M1 to M5 give for each the change, what it breaks and the
-unit bench case that catches it. The check runs only the top bench, so it still counts them
-as survivors. We saw each new case fail on the mutant and pass on the RTL. For 101 the
-mutant was the check's own mutated netlist of the top with the top's smoke bench. For 4, 12
-and 17 it was the mutant's change written into a copy of its module outside the repository,
-in bank 7 alone for 12 and in bank 5 of the write steering alone for 17. No survivor was
-found equivalent. Figures name the commit of the run that made them.
+Sign-off's mutation check passes at the top with 26 of 30 mutants caught (RTL of commit
+a338ada, CI run of that commit) and catches 49 mutants in the slice, with 3 equivalent, 1 set
+aside and one survivor (slice RTL of commit 17b5484), above its bars of 85% and 70%. The
+top's check also runs the top's smoke bench as an extra bench, which catches the combine
+steering's room count mutant (M4), and the ``qmall`` run has a COMBINE at Qm 10 with E
+20,000, whose last row starts past position 16,383, for a mutant of the dematcher's cursor
+that the RTL of commit 4238bf4 drew. The top's survivors on commit a338ada are a slice
+port's read credit sharing (M2, caught by the port bench), a bank's read count (M3, caught
+by the slice bench), the link's clear of ``reading_partial`` in its idle state (M6) and the
+reset of the rate matcher's run queue count (M7). The slice's survivor is M1. The mutation
+check runs only the benches at the level's ports, so it still counts M1 to M3 as survivors.
+We saw each new case fail on the mutant and pass on the RTL. For M4 the mutant was the
+check's own mutated netlist of the top with the smoke bench. For M1 to M3 it was the
+mutant's change written into a copy of its module outside the repository, in bank 7 alone
+for M3 and in bank 5 of the write steering alone for M1. No survivor was found equivalent.
+Figures name the commit of the run that made them.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +387,20 @@ found equivalent. Figures name the commit of the run that made them.
        one's.
      - No design change and no new case.
      - unit bench ``desc_tb``, case ``run_bad_open_waits``
+   * - M6
+     - low
+     - Top mutant 11 of commit a338ada sticks ``read_state == READ_IDLE`` at 0 where it clears
+       ``reading_partial`` in the link. Every path into the idle state seems to clear the flag
+       first (a link drop or the transfer's end), which would make the term redundant, but
+       that has not been shown.
+     - No design change. No test yet; a proof that the flag is clear in the idle state, or
+       a case that reaches the idle state with it set, is open.
+     - none yet
+   * - M7
+     - low
+     - Top mutant 22 of commit a338ada removes the reset of the rate matcher's run queue
+       count. A core reset with runs in that queue would leave a stale count, which the
+       ``core_reset`` run does not reach, since its reset falls when the queue is empty.
+     - No design change. No test yet; a core reset while the rate matcher holds queued runs
+       is open.
+     - none yet
