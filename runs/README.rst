@@ -380,3 +380,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - ci-a338ada
+     - CI, top final
+     - -120.3
+     - -31.0
+     - +0.6 (fast)
+     - 0
+     - 0
+     - -
