@@ -336,8 +336,10 @@ Figures name the commit of the run that made them.
        which sampled an unknown reset as released. Found by sign-off's gate simulation
        (run top-signoff-1).
      - The RTL's concurrent assertions are held off while their reset is unknown as well as
-       low. No logic changed.
-     - sign-off's gatesim check on the next whole run
+       low. No logic changed. This did not help, since the check's two-state simulator
+       starts the reset at a random or all-ones value; a guard that waits for a reset to be
+       seen is open.
+     - sign-off's gatesim check, still failing in run top-signoff-2
    * - M1
      - low
      - Slice mutant 17 holds bank 5's write room count at its reset value of 2. While

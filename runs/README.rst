@@ -388,3 +388,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0
      - 0
      - -
+   * - top-signoff-2
+     - top sign-off without the function group, stopped
+     - -123.6
+     - -23.7
+     - -1.4 (fast)
+     - -
+     - -
+     - -
