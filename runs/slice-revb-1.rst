@@ -13,9 +13,9 @@ took 34 minutes on a shared machine and ended::
      goals, faults, record
 
 ``record`` had no rows for this configuration yet, so the run wrote its 29 figures to
-``runs/signoff.csv`` and compared none. ``lock`` had no ``../shared/lock`` beside the working
-tree it ran in. In a copy of the tree with the locked limits beside it, ``--only lock``
-passed for both revision B configurations.
+``runs/signoff.csv`` and compared none. ``lock`` was not applicable, since the
+working tree it ran in had no locked limits to compare with. In a copy of the tree that had
+them, ``--only lock`` passed for both revision B configurations.
 
 Revision A stays as it was
 --------------------------
