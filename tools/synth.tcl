@@ -30,10 +30,15 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # CLOCK GATES
 # A level that names a gate cell infers clock gates in place of hold multiplexers. Their test
 # enable is tied low here and joined to scan_en at the floorplan.
+# Registers that a level names in SYNTH_GATE_EXCEPT keep their multiplexers.
 set clock_gate $::env(SYNTH_CLOCK_GATE)
 if {$clock_gate ne ""} {
   unset_dont_use $clock_gate
-  set_clock_gating -cells $clock_gate
+  set except {}
+  if {$::env(SYNTH_GATE_EXCEPT) ne ""} {
+    set except [list -except $::env(SYNTH_GATE_EXCEPT)]
+  }
+  set_clock_gating -cells $clock_gate {*}$except
 }
 
 # SYNTHESIS
