@@ -421,8 +421,24 @@ module harq_bank
   end
 
   // CHECKS
-  a_tr_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tr_permit |-> tr_count != '0 && !stage3_valid);
-  a_rd_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_permit |-> rd_count != '0 && !stage3_valid);
-  a_clear_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) clear_start |-> !clear_busy);
+`ifndef SYNTHESIS
+  // A two-state simulation can start with the reset read as released and the state at
+  // random, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_tr_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) tr_permit |-> tr_count != '0 && !stage3_valid);
+  a_rd_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) rd_permit |-> rd_count != '0 && !stage3_valid);
+  a_clear_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) clear_start |-> !clear_busy);
+`endif
 
 endmodule

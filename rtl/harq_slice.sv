@@ -436,7 +436,23 @@ module harq_slice
   end
 
   // CHECKS
-  a_one_rd_response: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(bank_rd_done));
-  a_one_tr_response: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(bank_tr_done));
+`ifndef SYNTHESIS
+  // A two-state simulation can start with the reset read as released and the state at
+  // random, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_rd_response: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) $onehot0(bank_rd_done));
+  a_one_tr_response: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) $onehot0(bank_tr_done));
+`endif
 
 endmodule

@@ -80,7 +80,23 @@ module harq_slice_fifo #(
   end
 
   // CHECKS
-  a_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_W'(DEPTH)));
-  a_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
+`ifndef SYNTHESIS
+  // A two-state simulation can start with the reset read as released and the state at
+  // random, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && !pop && count == COUNT_W'(DEPTH)));
+  a_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && count == '0));
+`endif
 
 endmodule

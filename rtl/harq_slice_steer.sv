@@ -94,6 +94,22 @@ module harq_slice_steer
     steer_data <= head_data[STEER_W-1:0];
 
   // CHECKS
-  a_bank_exists: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queued != '0 && !head_broadcast |-> target != '0);
+`ifndef SYNTHESIS
+  // A two-state simulation can start with the reset read as released and the state at
+  // random, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_bank_exists: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) queued != '0 && !head_broadcast |-> target != '0);
+`endif
 
 endmodule
