@@ -39,7 +39,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(2)/synth.v SYNTH_REPORTS=$(B
   SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(3:%=$(KIT_LIB)/%.lib)" \
   SYNTH_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(SYNTH_CELL_LEFS)" \
   SYNTH_MACRO_LEFS="$(3:%=$(KIT_LEF)/%.lef)" SYNTH_BLACKBOXES="$(4)" SYNTH_RTL="$(5)" \
-  SYNTH_CLOCK_GATE=$(6) SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff
+  SYNTH_CLOCK_GATE=$(6) SYNTH_GATE_EXCEPT="$(7)" SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff
 
 # CLOCK GATES
 # The top infers clock gates in place of its registers' hold multiplexers, which saved about
@@ -49,6 +49,11 @@ synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(2)/synth.v SYNTH_REPORTS=$(B
 # 4,636 to 2,449 and the cells by 2,300 against ICGx1 (run top-route-1).
 SLICE_CLOCK_GATE =
 TOP_CLOCK_GATE = ICGx2_ASAP7_75t_R
+
+# The decoder's output register holds its beat while dec_tready is low. A gate in place of
+# that hold would put the port's input on a gate's enable, which must arrive well before the
+# registers' clock edge (-70.9 ps in run top-route-5).
+TOP_GATE_EXCEPT = u_rx_deliver.out_soft_n* u_rx_deliver.dec_tuser*
 
 # SLICE
 SLICE = $(BUILD)/slice
@@ -165,7 +170,7 @@ slice-equiv: slice-$(SLICE_EQUIV_STAGE)
 # The top is built on the slice's abstract: its LEF and one Liberty view a corner.
 TOP = $(BUILD)/top
 TOP_COMMON = flow/common/platform.tcl flow/top/settings.tcl
-TOP_SYNTH_ENV = $(call synth_env,harq_top,top,fakeram_256x64,harq_slice,$(TOP_RTL),$(TOP_CLOCK_GATE))
+TOP_SYNTH_ENV = $(call synth_env,harq_top,top,fakeram_256x64,harq_slice,$(TOP_RTL),$(TOP_CLOCK_GATE),$(TOP_GATE_EXCEPT))
 TOP_SYNTH_KEY := $(call stage_key,$(TOP_RTL) $(SYNTH_SCRIPT) constraints/harq_top.sdc $(TOP_COMMON),$(SYNTH) $(TOP_SYNTH_ENV))
 TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/band.tcl flow/top/pins.tcl \
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY) $(PNR_TOOL))

@@ -795,20 +795,25 @@ module harq_rx_deliver
   always_ff @(posedge skid_clk)
     skid_held <= beat_held;
 
+  // The output register's gate opens whenever a beat waits, and dec_tready only selects
+  // between a new beat and the held one. A gate's enable has to arrive well before the
+  // registers' clock edge, which a port's budget leaves no room for.
   logic out_clk;
 
   harq_clock_gate u_out_gate (
     .clk,
-    .enable(out_free && (skid_valid || beat_valid)),
+    .enable(skid_valid || beat_valid),
     .scan_en(1'b0),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_valid)
-      {dec_tuser, out_soft_n} <= skid_held[$bits(skid_held)-2:0];
-    else
-      {dec_tuser, out_soft_n} <= beat_held[$bits(beat_held)-2:0];
+    if (out_free) begin
+      if (skid_valid)
+        {dec_tuser, out_soft_n} <= skid_held[$bits(skid_held)-2:0];
+      else
+        {dec_tuser, out_soft_n} <= beat_held[$bits(beat_held)-2:0];
+    end
   end
 
   // The last flag is reset with the valid, so that no control output is unknown after reset.

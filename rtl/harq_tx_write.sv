@@ -76,7 +76,9 @@ module harq_tx_write
 
   // Each entry is written whole, so it takes one clock gate.
   // The test enable is tied low here and joined to scan_en at the floorplan, as for the
-  // clock gates that synthesis infers.
+  // clock gates that synthesis infers. While enc_tready is high the entry under the write
+  // index is free, so it takes the input on every such cycle and its gate waits on no input
+  // port. Data taken without a beat is never counted.
   for (genvar k = 0; k < SKID; k++) begin : g_skid
     logic entry_clk;
     logic [WORD_W-1:0] data_held;
@@ -85,7 +87,7 @@ module harq_tx_write
 
     harq_clock_gate u_gate (
       .clk,
-      .enable(skid_push && skid_write_index == 1'(k)),
+      .enable(enc_tready && skid_write_index == 1'(k)),
       .scan_en(1'b0),
       .gated_clk(entry_clk)
     );
