@@ -1171,7 +1171,8 @@ module harq_tx_match
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) space[r] <= SPACE_W'(384));
   end
 
-  // A job's first run is row 0's.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_valid[0] && head_first && head_row != '0));
+  // A job's first run is row 0's. The oldest record is current only once its word is in,
+  // since a record allocated into an empty pool reaches it a cycle late.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_valid[0] && head_filled[0] && head_first && head_row != '0));
 
 endmodule
