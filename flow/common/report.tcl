@@ -88,18 +88,28 @@ proc port_registers {} {
   return [dict keys $found]
 }
 
+# Registers of other clocks are counted apart, since their arrivals do not compare with this
+# clock's mean.
 proc report_port_skew {clock} {
   set clock_pins {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
   }
-  set registers [port_registers]
+  set own {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks $clock]] {
+    dict set own [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set registers {}
+  set other 0
+  foreach name [port_registers] {
+    if {![dict exists $clock_pins $name]} { error "port registers: no clock pin found on $name" }
+    if {[dict exists $own $name]} { lappend registers $name } else { incr other }
+  }
   foreach corner $::flow_corners {
     set mean [mean_clock_arrival $clock $corner]
     set lowest 1e9
     set highest -1e9
     foreach name $registers {
-      if {![dict exists $clock_pins $name]} { error "port registers: no clock pin found on $name" }
       with_output_to_variable text { report_arrival -scene $corner -digits 3 [dict get $clock_pins $name] }
       if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
         error "port registers: no rising arrival at $name"
@@ -108,8 +118,8 @@ proc report_port_skew {clock} {
       set lowest [expr {min($lowest, $arrival)}]
       set highest [expr {max($highest, $arrival)}]
     }
-    puts [format "port registers %s: %d, mean arrival %.1f ps, from %+.1f to %+.1f ps of it" \
-      $corner [llength $registers] $mean $lowest $highest]
+    puts [format "port registers %s: %d on %s (%d on other clocks), mean arrival %.1f ps, from %+.1f to %+.1f ps of it" \
+      $corner [llength $registers] $clock $other $mean $lowest $highest]
   }
 }
 

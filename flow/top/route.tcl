@@ -55,6 +55,74 @@ read_flow_constraints $design 1
 report_corner_figures route-first
 remove_fillers
 global_route -start_incremental
+
+# NORTH BRANCH DELAY
+# The link registers above the slices hang on one buffer, which the tree builder takes for a
+# sink. On extracted wires they came 92 ps ahead of the mean arrival at the slow corner (run
+# top-route-5), where the estimates of the tree stage had them within 6 ps, and the link's
+# port budgets count from that mean. Buffers ahead of the north buffer bring them back.
+proc mean_pin_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      error "north branch: no rising arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# The registers' clock pins behind the north buffer, through the tree's buffers and gates.
+# Buffer and net names carry the numbers that insert_buffer appended to them.
+proc north_sinks {buffer} {
+  set sinks {}
+  set nets [list [[$buffer findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach pin [$net getITerms] {
+        if {[$pin getIoType] ne "INPUT"} continue
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } else {
+          lappend sinks [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+set north_buffer ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^north_clock\d*$} [$inst getName]]} { set north_buffer $inst }
+}
+if {$north_buffer eq ""} { error "north branch: no north buffer" }
+set north_pins [north_sinks $north_buffer]
+set north_box [$north_buffer getBBox]
+set north_location [list [expr {[$north_box xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+  [expr {[$north_box yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+set north_gap [expr {[mean_clock_arrival clk slow] - [mean_pin_arrival $north_pins slow]}]
+set north_delays 0
+set north_step 0.0
+puts [format "route: north branch of %d registers %.1f ps ahead of the mean arrival" [llength $north_pins] $north_gap]
+while {$north_gap > max($north_delay_least, $north_step / 2) && $north_delays < $north_delay_most} {
+  insert_buffer -buffer_cell $north_delay_buffer -load_pins [get_pins [$north_buffer getName]/A] -location $north_location \
+    -buffer_name north_delay_$north_delays -net_name north_delay_$north_delays
+  incr north_delays
+  set north_before $north_gap
+  set north_gap [expr {[mean_clock_arrival clk slow] - [mean_pin_arrival $north_pins slow]}]
+  set north_step [expr {$north_before - $north_gap}]
+  puts [format "route: north branch %.1f ps ahead after %d delay buffers" $north_gap $north_delays]
+}
+
 # Long nets that the router kept on M2 and M3 in the crowded west can break the slew limit
 # once extracted (a BUFx3 driving 142 um at 354 ps against 320 ps in run top-route-4), so
 # design repair runs on the extracted wires first. It keeps a margin, because the nets that
