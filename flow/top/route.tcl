@@ -60,7 +60,8 @@ global_route -start_incremental
 # The link registers above the slices hang on one buffer, which the tree builder takes for a
 # sink. On extracted wires they came 92 ps ahead of the mean arrival at the slow corner (run
 # top-route-5), where the estimates of the tree stage had them within 6 ps, and the link's
-# port budgets count from that mean. Buffers ahead of the north buffer bring them back.
+# port budgets count from that mean. Buffers ahead of the north buffer bring them back, and
+# stop short of a buffer that would overshoot by more than half its delay.
 proc mean_pin_arrival {pins corner} {
   set sum 0.0
   foreach pin $pins {

@@ -27,7 +27,7 @@ set clock_pin clk
 set clock_spacing_levels root_only
 set context_clock_pin clk
 # The north branch's delay buffers, on routed wires, stop once the link registers are
-# within 10 ps or half a buffer's delay of the mean.
+# within 10 ps of the mean.
 set north_delay_buffer BUFx4_ASAP7_75t_L
 set north_delay_least 10
 set north_delay_most 8
