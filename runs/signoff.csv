@@ -1,21 +1,21 @@
 name,figure,value
 harq_slice,bench_combined_llrs_per_cycle,64
-harq_slice,bench_cycles,5939
-harq_slice,bench_retx_llrs_per_cycle,36.887
-harq_slice,bench_sent_bits_per_cycle,124.735
+harq_slice,bench_cycles,5823
+harq_slice,bench_retx_llrs_per_cycle,36.875
+harq_slice,bench_sent_bits_per_cycle,128
 harq_slice,bench_txqm_0_qm1_sent_bits_per_cycle,126.733
 harq_slice,bench_txqm_1_qm2_sent_bits_per_cycle,128
 harq_slice,bench_txqm_2_qm8_sent_bits_per_cycle,127.502
 harq_slice,bench_txqm_3_qm8_sent_bits_per_cycle,128
-harq_slice,bench_txqm_4_qm10_sent_bits_per_cycle,121.905
+harq_slice,bench_txqm_4_qm10_sent_bits_per_cycle,128
 harq_slice,bench_txqm_5_qm2_sent_bits_per_cycle,128
 harq_slice,bench_txqm_6_qm1_sent_bits_per_cycle,128
 harq_slice,bench_txqm_7_qm10_sent_bits_per_cycle,128
-harq_slice,bench_txqm_8_qm10_sent_bits_per_cycle,123.373
+harq_slice,bench_txqm_8_qm10_sent_bits_per_cycle,124.878
 harq_slice,bench_txqm_9_qm8_sent_bits_per_cycle,128
-harq_slice,bench_txqm_sent_bits_per_cycle,124.099
-harq_slice,bench_window_end_ns,3429.4
-harq_slice,bench_window_start_ns,611
+harq_slice,bench_txqm_sent_bits_per_cycle,126.247
+harq_slice,bench_window_end_ns,3355.6
+harq_slice,bench_window_start_ns,612.4
 harq_slice,cell_area_um2,10733
 harq_slice,core_area_um2,35626.5
 harq_slice,die_area_um2,35809.4
@@ -57,3 +57,20 @@ harq_slice_revb,setup_slack_ns,0.015763
 harq_slice_revb,synth_cells,39504
 harq_slice_revb,timed_endpoints,74934
 harq_slice_revb,wire_length_um,577536
+harq_top,bench_combined_llrs_per_cycle,64
+harq_top,bench_cycles,5823
+harq_top,bench_retx_llrs_per_cycle,36.875
+harq_top,bench_sent_bits_per_cycle,128
+harq_top,bench_txqm_0_qm1_sent_bits_per_cycle,126.733
+harq_top,bench_txqm_1_qm2_sent_bits_per_cycle,128
+harq_top,bench_txqm_2_qm8_sent_bits_per_cycle,127.502
+harq_top,bench_txqm_3_qm8_sent_bits_per_cycle,128
+harq_top,bench_txqm_4_qm10_sent_bits_per_cycle,128
+harq_top,bench_txqm_5_qm2_sent_bits_per_cycle,128
+harq_top,bench_txqm_6_qm1_sent_bits_per_cycle,128
+harq_top,bench_txqm_7_qm10_sent_bits_per_cycle,128
+harq_top,bench_txqm_8_qm10_sent_bits_per_cycle,124.878
+harq_top,bench_txqm_9_qm8_sent_bits_per_cycle,128
+harq_top,bench_txqm_sent_bits_per_cycle,126.247
+harq_top,bench_window_end_ns,3355.6
+harq_top,bench_window_start_ns,612.4
