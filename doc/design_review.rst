@@ -26,12 +26,24 @@ steering's room count mutant (M4), and the ``qmall`` run has a COMBINE at Qm 10 
 that the RTL of commit 4238bf4 drew. The top's survivors on commit a338ada are a slice
 port's read credit sharing (M2, caught by the port bench), a bank's read count (M3, caught
 by the slice bench), the link's clear of ``reading_partial`` in its idle state (M6) and the
-reset of the rate matcher's run queue count (M7). The slice's survivor is M1. The mutation
-check runs only the benches at the level's ports, so it still counts M1 to M3 as survivors.
-We saw each new case fail on the mutant and pass on the RTL. For M4 the mutant was the
-check's own mutated netlist of the top with the smoke bench. For M1 to M3 it was the
-mutant's change written into a copy of its module outside the repository, in bank 7 alone
-for M3 and in bank 5 of the write steering alone for M1. No survivor was found equivalent.
+reset of the rate matcher's run queue count (M7, caught by the smoke bench). The slice's
+survivor is M1. The mutation check runs only the benches at the level's ports, so it still
+counts M1 to M3 as survivors, and it has not been run again since M7's case was added. We saw
+each new case fail on the mutant and pass on the RTL. For M4 the mutant was the check's own
+mutated netlist of the top with the smoke bench. For M1 to M3 and M7 it was the mutant's
+change written into a copy of its module outside the repository, in bank 7 alone for M3 and
+in bank 5 of the write steering alone for M1. M7's case and M6's proof ran on the RTL of
+commit f455bcc, which is unchanged since a338ada.
+
+M6 is equivalent as long as the memory never sends a fill beat that the fill buffer has no
+place for. ``make link-proof`` proves by k-induction on the link alone, with its inputs free
+apart from that rule, that the fill reader's idle state never holds ``reading_partial``, so
+the idle term never changes it. The same target runs a bounded check on a copy of the link
+whose link-down no longer clears the flag, and that check must fail on the same property (it
+does at step 9). Without the assumption on the memory, a bounded check from reset reaches
+the idle state with the flag set in 16 cycles, after 9 beats have gone into the 8-beat
+buffer. The mutation check's proofs leave every input free, and M6 stays a survivor there.
+No other survivor was found equivalent.
 Figures name the commit of the run that made them.
 
 .. list-table::
@@ -392,17 +404,24 @@ Figures name the commit of the run that made them.
    * - M6
      - low
      - Top mutant 11 of commit a338ada sticks ``read_state == READ_IDLE`` at 0 where it clears
-       ``reading_partial`` in the link. Every path into the idle state seems to clear the flag
-       first (a link drop or the transfer's end), which would make the term redundant, but
-       that has not been shown.
-     - No design change. No test yet; a proof that the flag is clear in the idle state, or
-       a case that reaches the idle state with it set, is open.
-     - none yet
+       ``reading_partial`` in the link. Every path into the idle state clears the flag first
+       (a link-down or the end of the incoming transfer), so the term changes nothing while
+       the fill buffer never overflows. A ninth beat into the full buffer overwrites the
+       header at its head, and the reader can then reach the idle state with the flag set.
+     - No design change. A proof by k-induction on the link alone that the idle state never
+       holds the flag, for a memory that never sends a fill beat without a free place.
+     - ``make link-proof`` (proved at depth 4 in 12 s, and its broken copy of the link fails
+       at step 9)
    * - M7
      - low
      - Top mutant 22 of commit a338ada removes the reset of the rate matcher's run queue
-       count. A core reset with runs in that queue would leave a stale count, which the
-       ``core_reset`` run does not reach, since its reset falls when the queue is empty.
-     - No design change. No test yet; a core reset while the rate matcher holds queued runs
-       is open.
-     - none yet
+       count. A core reset with runs in that queue leaves a stale count, which the
+       ``core_reset`` run does not reach, since its reset falls when the queue is empty. In
+       the new case the count is 2 when ``rst_n`` falls, so the queue reads as full after the
+       reset, no run issues, and the TRANSMIT after the reset sends nothing.
+     - No design change. Case ``core reset with runs queued`` of the smoke bench: the
+       modulator takes 8 beats of a TRANSMIT at Qm 2 with E 8,192 and then stalls for 60
+       cycles, ``rst_n`` falls, and a TRANSMIT of the reopened codeblock at Qm 4 with E 4,096
+       must come out whole after the reset.
+     - unit bench ``top_smoke_tb`` (seeds 1 and 2: 32 modulator beats after the reset, none
+       with the change, which fails at the bench's limit of 2,000 cycles)

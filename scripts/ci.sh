@@ -42,6 +42,7 @@ step() {
 function_checks() {
   step reference make test-ref
   step cases make check-cases
+  step link_proof make link-proof
   step function_slice make signoff-function LEVEL=harq_slice
   step function_top make signoff-function LEVEL=harq_top
 }

@@ -1,4 +1,4 @@
-// Smoke bench of the top: reset outputs, ID, a COMBINE and its delivery, and COMBINEs whose rows meet in one bank.
+// Smoke bench of the top: reset outputs, ID, a COMBINE and its delivery, COMBINEs whose rows meet in one bank, and a core reset in a TRANSMIT.
 `timescale 1ns / 1ps
 
 module top_smoke_tb;
@@ -138,6 +138,17 @@ module top_smoke_tb;
   localparam int ALIGNED_QM [3] = '{2, 4, 8};
   localparam int ALIGNED_WARMUP = 16;       // beats before the rate is measured, past the job's start
 
+  localparam int TX_CB = 12;
+  localparam int TX_BASE = 100;
+  localparam int TX_ZC = 128;
+  localparam int TX_NCB = 66 * TX_ZC;       // BG1, fe 2560, no fillers
+  localparam int TX_BEATS = TX_NCB / WORD_W;
+  localparam int STALL_E = 8192;            // more than the pool and row stores hold
+  localparam int STALL_QM = 2;
+  localparam int STALL_TAKEN = 8;           // modulator beats taken before the stall
+  localparam int AFTER_E = 4096;
+  localparam int AFTER_QM = 4;
+
   logic signed [LLR_W-1:0] llr [E];
   logic signed [LLR_W-1:0] delivered [$];
   int packets = 0;
@@ -218,6 +229,63 @@ module top_smoke_tb;
       n++;
     end
     check(packets == 1 && delivered.size() == e, $sformatf("aligned delivery of %0d LLRs", delivered.size()));
+  endtask
+
+  // MODULATOR SINK
+  logic [WORD_W-1:0] mod_beats [$];
+  logic [USER_W-1:0] mod_users [$];
+  bit mod_lasts [$];
+  bit [TX_NCB-1:0] tx_bits;
+
+  always @(posedge clk)
+    if (mod_tvalid && mod_tready) begin
+      mod_beats.push_back(mod_tdata);
+      mod_users.push_back(mod_tuser);
+      mod_lasts.push_back(mod_tlast);
+    end
+
+  // RV 0 and no fillers, so selected bit k is position k.
+  function automatic bit sent_bit(int n, int e, int qm);
+    return tx_bits[((n % qm) * (e / qm) + n / qm) % TX_NCB];
+  endfunction
+
+  task automatic check_mod_beats(int count, int cb, int e, int qm, string what);
+    int beats = (e + WORD_W - 1) / WORD_W;
+    for (int b = 0; b < count && b < mod_beats.size(); b++) begin
+      logic [WORD_W-1:0] expected;
+      for (int j = 0; j < WORD_W; j++)
+        expected[j] = WORD_W * b + j < e ? sent_bit(WORD_W * b + j, e, qm) : 1'b0;
+      check(mod_users[b] == {8'(cb), b == 0}, $sformatf("%s: tuser %h on beat %0d", what, mod_users[b], b));
+      check(mod_lasts[b] == (b == beats - 1), $sformatf("%s: tlast on beat %0d", what, b));
+      if (mod_beats[b] != expected) begin
+        $error("%s: beat %0d is %h, expected %h", what, b, mod_beats[b], expected);
+        errors++;
+        break;
+      end
+    end
+  endtask
+
+  task automatic open_transmit(int cb);
+    int n;
+    send_descriptor({68'd0, 14'd0, 1'b0, 9'(TX_ZC), 15'(TX_NCB), 8'(TX_BASE), 1'b1, 8'(cb), OP_OPEN});
+    for (int w = 0; w < TX_NCB / 32; w++)
+      tx_bits[32 * w +: 32] = $urandom;
+    for (int b = 0; b < TX_BEATS; b++) begin
+      @(negedge clk);
+      enc_tvalid = 1'b1;
+      enc_tdata = tx_bits[WORD_W * b +: WORD_W];
+      enc_tuser = {8'(cb), b == 0};
+      enc_tlast = b == TX_BEATS - 1;
+      n = 0;
+      while (!enc_tready && n < 2000) begin
+        @(negedge clk);
+        n++;
+      end
+      check(enc_tready, $sformatf("encoder beat %0d not taken", b));
+    end
+    @(negedge clk);
+    enc_tvalid = 1'b0;
+    enc_tlast = 1'b0;
   endtask
 
   initial begin
@@ -310,6 +378,52 @@ module top_smoke_tb;
     check(!err && rdata == 0, $sformatf("ERROR %h", rdata));
     apb_read(12'h014, rdata, err);
     check(!err && rdata == 2 + 2 * $size(ALIGNED_QM), $sformatf("DONE_COUNT %0d", rdata));
+
+    // CORE RESET WITH RUNS QUEUED
+    // The modulator stalls in a TRANSMIT, so that the rate matcher's pool fills and runs wait
+    // in its run queue when rst_n falls. After the reset a new TRANSMIT must come out whole.
+    open_transmit(TX_CB);
+    mod_beats.delete();
+    mod_users.delete();
+    mod_lasts.delete();
+    send_descriptor({92'd0, 4'(STALL_QM), 18'(STALL_E), 2'd0, 8'(TX_CB), OP_TRANSMIT});
+    n = 0;
+    while (mod_beats.size() < STALL_TAKEN && n < 2000) begin
+      @(negedge clk);
+      n++;
+    end
+    mod_tready = 1'b0;
+    repeat (60) @(negedge clk);
+    check(mod_beats.size() == STALL_TAKEN && mod_tvalid, $sformatf("%0d modulator beats before the stall", mod_beats.size()));
+    check_mod_beats(STALL_TAKEN, TX_CB, STALL_E, STALL_QM, "before the reset");
+    #0.2;
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    mod_tready = 1'b1;
+    mod_beats.delete();
+    mod_users.delete();
+    mod_lasts.delete();
+    n = 0;
+    while (!desc_ready && n < 2000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(desc_ready, "desc_ready not up after the reset in a TRANSMIT");
+    open_transmit(TX_CB + 1);
+    send_descriptor({92'd0, 4'(AFTER_QM), 18'(AFTER_E), 2'd0, 8'(TX_CB + 1), OP_TRANSMIT});
+    n = 0;
+    while (mod_beats.size() < AFTER_E / WORD_W && n < 2000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(mod_beats.size() == AFTER_E / WORD_W, $sformatf("TRANSMIT after the reset: %0d modulator beats", mod_beats.size()));
+    check_mod_beats(AFTER_E / WORD_W, TX_CB + 1, AFTER_E, AFTER_QM, "after the reset");
+    apb_read(12'h008, rdata, err);
+    check(!err && rdata == 0, $sformatf("ERROR %h after the reset", rdata));
+    apb_read(12'h014, rdata, err);
+    check(!err && rdata == 2, $sformatf("DONE_COUNT %0d after the reset", rdata));
+    check(mod_beats.size() == AFTER_E / WORD_W, $sformatf("%0d modulator beats at the end", mod_beats.size()));
 
     if (errors == 0)
       $display("BENCH PASS");
