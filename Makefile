@@ -12,7 +12,7 @@ help:
 	@echo "make test-ref           unit tests of the reference model"
 	@echo "make cases              regenerate tests/cases from the reference model"
 	@echo "make bench              every bench run on the RTL"
-	@echo "make link-proof         k-induction on the link's fill reader, and its broken case"
+	@echo "make link-proof         k-induction on the link's fill side, and its broken cases"
 	@echo "make slice-place        the slice from synthesis to placement"
 	@echo "make slice-final        the slice through routing: final DEF, GDS, netlist and SPEF"
 	@echo "make slice-abstract     the slice's LEF and one Liberty view a corner for the top"
@@ -59,14 +59,18 @@ bench:
 	tb/run.sh
 
 # LINK PROOF
-# k-induction on the link alone. A copy of the link whose link-down no longer clears
-# reading_partial must then fail the same check, on that property.
+# k-induction on the link alone, against a memory that keeps fill_peer_up low for at least 4
+# cycles once it falls. A copy of the link whose link-down no longer clears reading_partial
+# must then fail the same check, on that property, and a memory that is down for only 3
+# cycles must overrun the fill buffer.
 link-proof:
 	@mkdir -p $(BUILD)/formal build/formal
 	sby -f -d $(BUILD)/formal/link_idle tests/formal/link_idle.sby prove
 	sed 's/if (fill_link_fall || incoming_end ||/if (incoming_end ||/' rtl/harq_link.sv > build/formal/harq_link_broken.sv
 	! sby -f -d $(BUILD)/formal/link_idle_broken tests/formal/link_idle.sby broken > /dev/null
 	grep -q "failed assertion .*idle_clear" $(BUILD)/formal/link_idle_broken/logfile.txt
+	! sby -f -d $(BUILD)/formal/link_fill_short tests/formal/link_idle.sby short > /dev/null
+	grep -q "failed assertion .*fill_room" $(BUILD)/formal/link_fill_short/logfile.txt
 
 # SIGN-OFF, FUNCTION GROUP
 # A run that ends in SIGNOFF FAIL exits 1; OPEN and PARTIAL, with every miss listed, exit 0.

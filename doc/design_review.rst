@@ -35,15 +35,15 @@ change written into a copy of its module outside the repository, in bank 7 alone
 in bank 5 of the write steering alone for M1. M7's case and M6's proof ran on the RTL of
 commit f455bcc, which is unchanged since a338ada.
 
-M6 is equivalent as long as the memory never sends a fill beat that the fill buffer has no
-place for. ``make link-proof`` proves by k-induction on the link alone, with its inputs free
-apart from that rule, that the fill reader's idle state never holds ``reading_partial``, so
-the idle term never changes it. The same target runs a bounded check on a copy of the link
-whose link-down no longer clears the flag, and that check must fail on the same property (it
-does at step 9). Without the assumption on the memory, a bounded check from reset reaches
-the idle state with the flag set in 16 cycles, after 9 beats have gone into the 8-beat
-buffer. The mutation check's proofs leave every input free, and M6 stays a survivor there.
-No other survivor was found equivalent.
+M6 is equivalent for a memory that keeps the fill link's rules, its minimum down time
+included (row P16). ``make link-proof`` proves by k-induction on the link alone, against a
+model of such a memory and with the link's other inputs free, that the fill reader's idle
+state never holds ``reading_partial``, so the idle term never changes it. The same target
+runs a bounded check on a copy of the link whose link-down no longer clears the flag, and
+that check must fail on the same property (it does at step 14). Without the memory's rules a
+bounded check from reset reaches the idle state with the flag set in 16 cycles, after 9
+beats have gone into the 8-beat buffer. The mutation check's proofs leave every input free,
+and M6 stays a survivor there. No other survivor was found equivalent.
 Figures name the commit of the run that made them.
 
 .. list-table::
@@ -354,6 +354,30 @@ Figures name the commit of the run that made them.
        starts the reset at a random or all-ones value; a guard that waits for a reset to be
        seen is open.
      - sign-off's gatesim check, still failing in run top-signoff-2
+   * - P16
+     - medium
+     - The memory drops ``fill_peer_up`` for one cycle as the fill link comes up. The
+       receiver sees the drop two register stages late, and the credit it granted before
+       then reaches the memory after it is up again. The receiver then grants its full depth
+       of 8, the memory holds 9 credits, and its ninth beat goes into the full fill buffer.
+       Found by a bounded model check of the link against a memory model.
+     - The memory holds ``fill_peer_up`` low for at least 4 cycles each time it falls
+       (*Burlap-HARQ interface*, Spill and fill links), so that every credit granted before
+       the receiver sees the fall reaches it while it is down. No design change.
+     - ``make link-proof`` (k-induction at depth 4 against a memory that keeps the rule,
+       which also carries M6's proof, and a bounded check of a memory that is down for 3
+       cycles, which must overrun the buffer and does at step 23, on the link of commit
+       05b2af3)
+   * - P17
+     - medium
+     - The spill link's mirror of P16: our spill beats pass three register stages, so beats
+       sent on credits from before ``spill_peer_up`` fell leave our pins up to 3 cycles
+       after it. A memory that is up again by then would take them on top of the depth it
+       grants afresh. Found by reasoning from P16; not model-checked.
+     - The memory holds ``spill_peer_up`` low for at least 4 cycles as well
+       (*Burlap-HARQ interface*, Spill and fill links). No design change.
+     - none; a model check of the spill side, as ``make link-proof`` does for the fill side,
+       is open
    * - M1
      - low
      - Slice mutant 17 holds bank 5's write room count at its reset value of 2. While
@@ -411,9 +435,9 @@ Figures name the commit of the run that made them.
        the fill buffer never overflows. A ninth beat into the full buffer overwrites the
        header at its head, and the reader can then reach the idle state with the flag set.
      - No design change. A proof by k-induction on the link alone that the idle state never
-       holds the flag, for a memory that never sends a fill beat without a free place.
-     - ``make link-proof`` (proved at depth 4 in 12 s, and its broken copy of the link fails
-       at step 9)
+       holds the flag, against a memory that keeps the fill link's rules (row P16).
+     - ``make link-proof`` (proved at depth 4 in about 10 s, and its broken copy of the link
+       fails at step 14)
    * - M7
      - low
      - Top mutant 22 of commit a338ada removes the reset of the rate matcher's run queue

@@ -292,6 +292,11 @@ the other side's on ``peer_up``.
 - ``up`` is 0 while the core is in reset and for at least 4 cycles after, then 1.
 - While either side is down, both hold zero credits. A sender drops any partial transfer and
   a receiver discards any partial transfer and credits that arrive.
+- The memory holds ``fill_peer_up`` low for at least 4 cycles each time it falls. The credits
+  that our receiver grants before it sees the fall through its two register stages reach the
+  memory up to 3 cycles after the fall, and a memory that counts them on top of the full depth
+  granted at link-up overruns the fill buffer. The same holds for ``spill_peer_up``, because
+  spill beats sent on earlier credits leave our pins up to 3 cycles after it falls.
 - When both are up, the receiver grants its full depth, one credit a cycle in consecutive
   cycles. Our fill receiver's depth is ``FILL_DEPTH`` (at most 8 beats). Our spill sender
   takes the length of that first run of credits as the memory's depth (at most 255), and

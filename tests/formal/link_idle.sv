@@ -25,13 +25,6 @@ module link_idle_check (
     if (!rst_n)
       reset_seen <= 1'b1;
 
-  // PARTNER
-  // The memory never sends a fill beat that the buffer has no place for, which the link's own
-  // assertion checks in simulation. Without this the free fill inputs overrun the buffer.
-  always_comb
-    if (reset_seen && rst_n)
-      partner_room: assume (!fill_push || fill_held < 4'd8);
-
   // PROPERTY
   always_comb
     if (reset_seen)

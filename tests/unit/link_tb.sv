@@ -872,7 +872,7 @@ module link_tb;
     run_fill(22, 1'b1, 120, 9, 0, 5);
     fill_depth = 4'd8;
     fill_peer = 1'b0;
-    wait_cycles(3);
+    wait_cycles(4);
     fill_peer = 1'b1;
 
     // A complete transfer held in the buffer survives a cut.
