@@ -350,10 +350,11 @@ Figures name the commit of the run that made them.
        which sampled an unknown reset as released. Found by sign-off's gate simulation
        (run top-signoff-1).
      - The RTL's concurrent assertions are held off while their reset is unknown as well as
-       low. No logic changed. This did not help, since the check's two-state simulator
-       starts the reset at a random or all-ones value; a guard that waits for a reset to be
-       seen is open.
-     - sign-off's gatesim check, still failing in run top-signoff-2
+       low. That did not help, since the check's two-state simulator starts the reset at a
+       random or all-ones value, so in simulation they now also wait until a reset has been
+       seen (commit ffde6d4). No logic changed.
+     - the top's gate-level run of ``workload`` from all ones on the routed netlist of run
+       top-route-5 (``BENCH PASS``), and sign-off's gatesim check in run top-signoff-3
    * - P16
      - medium
      - The memory drops ``fill_peer_up`` for one cycle as the fill link comes up. The
@@ -378,6 +379,49 @@ Figures name the commit of the run that made them.
        (*Burlap-HARQ interface*, Spill and fill links). No design change.
      - none; a model check of the spill side, as ``make link-proof`` does for the fill side,
        is open
+   * - P18
+     - high
+     - Input ports drove clock gate enables: ``dm_tvalid`` the dematcher's input spare,
+       ``dec_tready`` the decoder output register, ``enc_tvalid`` the encoder skid entries.
+       After the tree a gate's clock pin stands 150 to 270 ps ahead of its registers and its
+       enable has 62 ps of setup, so these missed by up to 120 ps after the port budget.
+       Found by the top's final timing (run top-route-5).
+     - The spare and the skid entries load whenever they are free, which registers alone
+       decide, and never count a beat that did not come. The decoder's output register is
+       clocked whenever a beat waits, and ``dec_tready`` selects between the new and the
+       held beat (commit 4c85a24).
+     - run top-route-7, whose failing paths hold no port-driven gate enable
+   * - P19
+     - medium
+     - On extracted wires the link registers above the slices came 92 ps ahead of the mean
+       clock arrival at the slow corner, although the tree stage's estimates had them within
+       6 ps. The link's port budgets count from that mean, and sign-off's clock check wants
+       port registers within 5% of the period of it. Found by the flow's port register
+       report (run top-route-5).
+     - The route stage measures the branch on the first extraction and puts delay buffers
+       ahead of its branch buffer until it is within half a buffer's delay (commit 514b949).
+     - run top-route-7 (three buffers, 79.7 to 8.4 ps; the core's port registers within
+       -21.9 and +27.5 ps of the mean)
+   * - P20
+     - low
+     - The rate matcher's check that a job's first run is row 0's read the oldest pool
+       record in the cycle after a record is allocated into an empty pool, when it still
+       holds the entry's earlier record. From an all-ones start it failed every gate-level
+       run of the slice's sign-off, while the logic reads that record only for a filled
+       entry. Found by sign-off's gatesim check (run slice-signoff-5).
+     - The check reads the record only once the entry is filled (commit ada8e32).
+     - run slice-signoff-6 (gatesim 24 of 24), and the RTL bench from all-ones and random
+       starts (12 runs each)
+   * - P21
+     - medium
+     - A relay register behind two buffers that the timed global placement had put on its
+       D pin was not taken for a relay, so slice 3's west return kept both of its band
+       stages beside the delivery engine, 675 um from the edge register (-109.3 ps placed).
+       Found by the top's placement (run top-route-6).
+     - None yet. Searching through any run of buffers held 690 more relays in boxes, and the
+       global route overflow rose from 4,117 to 33,919 tracks, so the search stays as it
+       was. Boxes only for hops over about 250 um are the next try.
+     - run top-route-6
    * - M1
      - low
      - Slice mutant 17 holds bank 5's write room count at its reset value of 2. While
