@@ -390,7 +390,8 @@ Figures name the commit of the run that made them.
        decide, and never count a beat that did not come. The decoder's output register is
        clocked whenever a beat waits, and ``dec_tready`` selects between the new and the
        held beat (commit 4c85a24).
-     - run top-route-7, whose failing paths hold no port-driven gate enable
+     - runs top-route-7 and top-signoff-3, whose worst paths hold no port-driven gate
+       enable
    * - P19
      - medium
      - On extracted wires the link registers above the slices came 92 ps ahead of the mean
