@@ -186,9 +186,7 @@ The context entry of a receive codeblock keeps the furthest position combined si
 codeblock is sent to the decoder as one packet: every non-filler position from 0 up to and
 including the furthest, in position order. Filler positions are not sent; the decoder
 inserts them from F. A first transmission at RV 0 with E at most Ncb - F therefore delivers
-exactly E LLRs, and a retransmission delivers every position combined so far. A packet
-of one beat (64 values or fewer) that follows straight on the end of another starts one
-cycle later than a longer one would.
+exactly E LLRs, and a retransmission delivers every position combined so far.
 
 A ``COMBINE`` that wraps past Ncb - 1 sets the furthest position to Ncb - 1. The furthest
 position is updated from the descriptor's E when the ``COMBINE`` starts, so a short packet

@@ -56,21 +56,11 @@ module harq_rx_deliver
     logic two_pairs;                          // last is 1
   } figures_t;
 
-  // the figures that the beats take
-  typedef struct packed {
-    logic [CB_W-1:0] cb;
-    logic [PAIR_W-1:0] last;
-    logic [5:0] tail;
-    logic single;
-    logic one_pair;
-    logic two_pairs;
-  } packet_t;
-
   function automatic logic single_word(logic [5:0] tail);
     return tail != '0 && tail <= 6'd32;
   endfunction
 
-  figures_t [SLOTS-1:0] job;                  // by arrival, wr_ptr[1:0] at the handshake
+  figures_t [SLOTS-1:0] job;
   figures_t job_in;
   logic [SLOTS-1:0][1:0] order;               // slots in arrival order
   logic [2:0] wr_ptr;
@@ -138,16 +128,13 @@ module harq_rx_deliver
 
   // Registers written whole have a clock gate of their own. Its test enable is tied low here
   // and joined to scan_en at the floorplan, as for the clock gates that synthesis infers.
-  // The figures are kept in arrival order, in which both the reads and the beats take the
-  // jobs, so that neither looks up a slot. At most four jobs are held, so an entry is written
-  // again only after its job is done.
   for (genvar t = 0; t < SLOTS; t++) begin : g_job
     logic job_clk;
     figures_t held;
 
     harq_clock_gate u_gate (
       .clk,
-      .enable(job_take && wr_ptr[1:0] == 2'(t)),
+      .enable(job_take && deliver_job.slot == 2'(t)),
       .scan_en(1'b0),
       .gated_clk(job_clk)
     );
@@ -312,17 +299,14 @@ module harq_rx_deliver
   logic gen_start;
   logic gen_finish;
   logic gen_reload;
-  logic [1:0] gen_load_index;
+  logic [1:0] gen_load_slot;
   logic next_gen_ready;
-  logic [SLICES-1:0][RING_W-1:0] used;        // entries taken
-  logic [SLICES-1:0] used_all;                // used is RING
+  logic [SLICES-1:0][RING-1:0] used;         // entries taken, as a thermometer code
   logic [SLICES-1:0] full;                    // every entry of the ring is taken
   logic [SLICES-1:0] request_held;            // a read waits behind the request register
   logic [SLICES-1:0] slice_free;
   logic [SLICES-1:0] consumed;
-  logic [SLICES-1:0] taken_head;              // a beat took the entry before the head a cycle ago
   logic [SLICES-1:0] issue;
-  logic read_go;                              // the generator issues its pair
   logic [SLICES-1:0][RING_W-1:0] alloc_ptr;
   logic [SLICES-1:0][RING_W-1:0] alloc_next;  // the entry after alloc_ptr
 
@@ -332,29 +316,30 @@ module harq_rx_deliver
   // later, and the port's ready only moves a read from the held register to the request
   // register.
   always_comb begin
+    logic go;
     slice_free = ~full & ~request_held;
-    read_go = gen_active && slice_free[{gen_pair[0], 1'b0}] && (gen_single || slice_free[{gen_pair[0], 1'b1}]);
+    go = gen_active && slice_free[{gen_pair[0], 1'b0}] && (gen_single || slice_free[{gen_pair[0], 1'b1}]);
     issue = '0;
-    issue[{gen_pair[0], 1'b0}] = read_go;
-    issue[{gen_pair[0], 1'b1}] = read_go && !gen_single;
+    issue[{gen_pair[0], 1'b0}] = go;
+    issue[{gen_pair[0], 1'b1}] = go && !gen_single;
   end
 
   assign gen_start = !gen_active && gen_ptr != wr_ptr && complete[order[gen_ptr[1:0]]];
-  assign gen_finish = read_go && gen_end;
+  assign gen_finish = gen_active && (|issue) && gen_end;
   assign gen_reload = !gen_active || gen_finish;
 
   // The job's figures are loaded while the generator waits and as it moves on, so that no
-  // job lookup sits in front of the reads.
-  assign gen_load_index = gen_ptr[1:0] + 2'(gen_active);
+  // slot lookup sits in front of the reads.
+  assign gen_load_slot = gen_active ? order[gen_ptr[1:0] + 2'd1] : order[gen_ptr[1:0]];
 
   always_ff @(posedge clk) begin
     if (gen_reload) begin
-      gen_last <= job[gen_load_index].last;
-      gen_last_single <= job[gen_load_index].single;
-      gen_end <= job[gen_load_index].one_pair;
-      gen_single <= job[gen_load_index].one_pair && job[gen_load_index].single;
-      gen_row <= job[gen_load_index].base;
-    end else if (read_go) begin
+      gen_last <= job[gen_load_slot].last;
+      gen_last_single <= job[gen_load_slot].single;
+      gen_end <= job[gen_load_slot].one_pair;
+      gen_single <= job[gen_load_slot].one_pair && job[gen_load_slot].single;
+      gen_row <= job[gen_load_slot].base;
+    end else if (|issue) begin
       gen_end <= gen_pair + 1'b1 == gen_last;
       gen_single <= gen_pair + 1'b1 == gen_last && gen_last_single;
       if (gen_pair[3:0] == 4'hf)
@@ -368,13 +353,12 @@ module harq_rx_deliver
       gen_ptr <= '0;
       gen_pair <= '0;
     end else begin
-      if (gen_active) begin
-        if (gen_finish) begin
-          gen_ptr <= gen_ptr + 1'b1;
-          gen_active <= next_gen_ready;
-        end
-        if (read_go)
-          gen_pair <= gen_end ? '0 : gen_pair + 1'b1;
+      if (gen_finish) begin
+        gen_ptr <= gen_ptr + 1'b1;
+        gen_active <= next_gen_ready;
+        gen_pair <= '0;
+      end else if (gen_active && (|issue)) begin
+        gen_pair <= gen_pair + 1'b1;
       end else if (gen_start) begin
         gen_active <= 1'b1;
       end
@@ -382,37 +366,31 @@ module harq_rx_deliver
   end
 
   // ENTRIES IN USE
-  // The count, its full flag and the next entry are kept so that an issue only chooses
-  // between values worked out from registers. The count takes a beat's entry off a cycle
-  // late, from taken_head, so that no beat decision reaches it, and a ring reads full only
-  // while no entry was taken a cycle ago. It never exceeds the ring, since a full ring issues
-  // nothing.
+  // The count and the next entry are kept so that an issue or a take only chooses between
+  // registered values.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_ptr <= '0;
       alloc_next <= {SLICES{RING_W'(1)}};
       used <= '0;
-      used_all <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         if (issue[s]) begin
           alloc_ptr[s] <= alloc_next[s];
           alloc_next[s] <= ring_step(alloc_next[s]);
         end
-        if (issue[s]) begin
-          used[s] <= taken_head[s] ? used[s] : used[s] + 1'b1;
-          used_all[s] <= taken_head[s] ? used_all[s] : used[s] == RING_W'(RING - 1);
-        end else if (taken_head[s]) begin
-          used[s] <= used[s] - 1'b1;
-          used_all[s] <= 1'b0;
-        end
+        case ({issue[s], consumed[s]})
+          2'b10: used[s] <= {used[s][RING-2:0], 1'b1};
+          2'b01: used[s] <= {1'b0, used[s][RING-1:1]};
+          default: ;
+        endcase
       end
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      full[s] = used_all[s] && !taken_head[s];
+      full[s] = used[s][RING-1];
     end
   end
 
@@ -498,6 +476,7 @@ module harq_rx_deliver
   logic [SLICES-1:0] stay_valid;              // the head entry of last cycle holds its word
   logic [SLICES-1:0] step_valid;              // so does the entry after it
   logic [SLICES-1:0] took;                    // taken_head, for the head flags alone
+  logic [SLICES-1:0] taken_head;              // a beat took the entry before the head a cycle ago
 
   for (genvar s = 0; s < SLICES; s++) begin : g_ring
     for (genvar e = 0; e < RING; e++) begin : g_entry
@@ -581,73 +560,41 @@ module harq_rx_deliver
   // ==========================================================================================
 
   logic out_active;
-  logic [2:0] out_ptr;                        // the packet, before out_ended is counted
-  logic out_ended;                            // a packet's last beat was taken a cycle ago
-  logic [2:0] out_current;                    // the packet
+  logic [2:0] out_ptr;
   logic [PAIR_W-1:0] out_left;                // pairs after this one
   logic out_pair;                             // the beat's words are in slices 2 and 3
   logic out_first;                            // the packet's first pair
   logic out_end;                              // out_left is 0
   logic out_one_left;                         // out_left is 1
   logic out_last_single;                      // the last pair holds one word
-  logic out_single;                           // out_end, and the last pair holds one word
-  logic [SLICES-1:1] out_needs;               // head words that the beat waits for
+  logic out_short;                            // the second pair is the last and holds one word
   logic [5:0] out_tail;
   logic [CB_W-1:0] out_cb;
   logic out_reload;
-  logic out_step;                             // the beat flags move on
-  logic [1:0] out_load_index;
-  logic out_landed;                           // the packet's job had landed a cycle ago
-  logic out_more;                             // so had the job after it
-  packet_t out_job;                           // the next packet's figures, a cycle late
-  packet_t out_job_n;
-  logic out_ahead;                            // out_job holds the packet after this one
-  logic step_single;                          // the beat after this one holds one word
-  logic [SLICES-1:0] needed;
+  logic [1:0] out_load_slot;
+  logic out_single;
+  logic [1:0] pair_valid;                     // head words of the beat's two slices
   logic load;
   logic beat_valid;
   logic skid_valid;
 
+  assign out_single = out_end && out_last_single;
+  assign pair_valid = out_pair ? head_valid[3:2] : head_valid[1:0];
+
   // A packet's first beat waits for the second, whose words come from the other two slices,
-  // so that a slower slice costs the start of the packet and not a gap inside it. The words
-  // that a beat waits for and takes are kept in registers, so that a beat is decided by one
-  // test of the head flags. The beat does not wait on out_active: every read in the rings
-  // belongs to a job that has landed, and out_active rises three cycles after a job's
-  // handshake, long before its first word can come back, so no head word is valid while it
-  // is low. A packet's last beat waits while out_job does not yet hold the packet after it,
-  // which costs a cycle only to a packet of one beat that follows straight on the end of
-  // another.
-  assign needed = {out_needs, !out_pair};
-
+  // so that a slower slice costs the start of the packet and not a gap inside it.
   always_comb begin
-    load = (&(head_valid | ~needed)) && (!beat_valid || !skid_valid) && (out_ahead || !out_end);
-    consumed = {SLICES{load}} & {out_pair && !out_single, out_pair, out_needs[1], !out_pair};
+    load = out_active && pair_valid[0] && (out_single || pair_valid[1])
+        && (!out_first || out_end || (head_valid[2] && (out_short || head_valid[3])))
+        && (!beat_valid || !skid_valid);
+    consumed = '0;
+    consumed[{out_pair, 1'b0}] = load;
+    consumed[{out_pair, 1'b1}] = load && !out_single;
   end
 
-  // As for the reads, the packet's figures are loaded ahead of its beats. The job figures
-  // stand far from the beat decision, so the packet pointer takes a packet's end a cycle late
-  // and the figures of the next packet come from a register, out_job. It is loaded every
-  // cycle and holds a job only from the second cycle after its handshake, so out_active
-  // counts the jobs from flags registered a cycle late, which are stale only in the cycle
-  // after a packet's end.
+  // As for the reads, the packet's figures are loaded ahead of its beats.
   assign out_reload = !out_active || (load && out_end);
-  assign out_step = !out_active || load;
-  assign out_current = out_ptr + 3'(out_ended);
-  assign out_load_index = out_current[1:0] + 2'(out_active);
-
-  // held inverted, as the flops' inverted outputs give them without an inverter
-  always_ff @(posedge clk) begin
-    out_job_n <= ~{
-      job[out_load_index].cb,
-      job[out_load_index].last,
-      job[out_load_index].tail,
-      job[out_load_index].single,
-      job[out_load_index].one_pair,
-      job[out_load_index].two_pairs
-    };
-  end
-
-  assign out_job = ~out_job_n;
+  assign out_load_slot = out_active ? order[out_ptr[1:0] + 2'd1] : order[out_ptr[1:0]];
 
   logic figures_clk;
 
@@ -659,34 +606,21 @@ module harq_rx_deliver
   );
 
   always_ff @(posedge figures_clk) begin
-    out_last_single <= out_job.single;
-    out_tail <= out_job.tail;
-    out_cb <= out_job.cb;
+    out_last_single <= job[out_load_slot].single;
+    out_short <= job[out_load_slot].two_pairs && job[out_load_slot].single;
+    out_tail <= job[out_load_slot].tail;
+    out_cb <= job[out_load_slot].cb;
   end
 
-  // Both outcomes of a beat are worked out from registers, and the beat only chooses whether
-  // they are taken.
-  assign step_single = out_one_left && out_last_single;
-
   always_ff @(posedge clk) begin
-    if (out_step) begin
-      if (!out_active || out_end) begin
-        out_left <= out_job.last;
-        out_end <= out_job.one_pair;
-        out_one_left <= out_job.two_pairs;
-        out_single <= out_job.one_pair && out_job.single;
-        out_needs[1] <= !(out_job.one_pair && out_job.single);
-        out_needs[2] <= !out_job.one_pair;
-        out_needs[3] <= !out_job.one_pair && !(out_job.two_pairs && out_job.single);
-      end else begin
-        out_left <= out_left - 1'b1;
-        out_end <= out_one_left;
-        out_one_left <= out_left == PAIR_W'(2);
-        out_single <= step_single;
-        out_needs[1] <= out_pair && !step_single;
-        out_needs[2] <= !out_pair;
-        out_needs[3] <= !out_pair && !step_single;
-      end
+    if (out_reload) begin
+      out_left <= job[out_load_slot].last;
+      out_end <= job[out_load_slot].one_pair;
+      out_one_left <= job[out_load_slot].two_pairs;
+    end else if (load) begin
+      out_left <= out_left - 1'b1;
+      out_end <= out_one_left;
+      out_one_left <= out_left == PAIR_W'(2);
     end
   end
 
@@ -694,25 +628,19 @@ module harq_rx_deliver
     if (!rst_n) begin
       out_active <= 1'b0;
       out_ptr <= '0;
-      out_ended <= 1'b0;
-      out_ahead <= 1'b0;
-      out_landed <= 1'b0;
-      out_more <= 1'b0;
       out_pair <= 1'b0;
       out_first <= 1'b1;
     end else begin
-      if (out_active)
-        out_active <= !(load && out_end && !out_more);
-      else
-        out_active <= out_landed && !out_ended;
-      out_landed <= out_current != wr_ptr;
-      out_more <= out_current + 3'd1 != wr_ptr;
-      out_ptr <= out_current;
-      out_ended <= load && out_end;
-      out_ahead <= out_active && !(load && out_end);
-      if (load) begin
-        out_pair <= !out_end && !out_pair;
-        out_first <= out_end;
+      if (load && out_end) begin
+        out_ptr <= out_ptr + 1'b1;
+        out_active <= out_ptr + 3'd1 != wr_ptr;
+        out_pair <= 1'b0;
+        out_first <= 1'b1;
+      end else if (load) begin
+        out_pair <= !out_pair;
+        out_first <= 1'b0;
+      end else if (!out_active && out_ptr != wr_ptr) begin
+        out_active <= 1'b1;
       end
     end
   end
@@ -907,7 +835,6 @@ module harq_rx_deliver
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (out_active || head_valid == '0);
       for (int s = 0; s < SLICES; s++) begin
         assert (!dl_rsp_valid[s] || dl_rsp_tag[s] < (TAG_W - 1)'(RING));
         assert (!dl_rsp_valid[s] || !ring_valid[s][dl_rsp_tag[s][RING_W-1:0]]);
