@@ -309,9 +309,7 @@ Figures name the commit of the run that made them.
      - Mutation check on the dematcher of commit ecaf2ce. Its loops over 64 lanes inside the
        loops over rows took the check's elaborator past its unroll limit, so the check could
        not read the RTL and failed. Found by CI on commit d2a2b9f.
-     - The lane cut masks are written as a shifted mask (commit 8e62a50). Since the accept
-       path change that followed run top-route-7, each row keeps only its first cut lane and
-       every lane compares against it, which has no nested loop either.
+     - The lane cut masks are written as a shifted mask (commit 8e62a50).
      - CI run ``ci-0d23bd8`` (step ``function_top``)
    * - P11
      - high

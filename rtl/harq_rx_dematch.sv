@@ -387,10 +387,6 @@ module harq_rx_dematch
   stream_t state;
   logic start_ok;
   logic ready_to_take;
-  logic start_go;                           // the head beat may be placed, room aside
-  logic take_ok;                            // order and delivery allow the beat to go
-  logic rows_fit;                           // every row queue has room, each pop taken as sure
-  logic slices_fit;                         // and the slices those pops wait on take a request
   logic pass_go;                            // a pass of the head beat is made
   logic beat_go;                            // and the beat leaves the skid
   logic row_write;                          // a pass of a job that is not discarded
@@ -404,7 +400,7 @@ module harq_rx_dematch
   assign end_beat = head_last || last_beat;
 
   always_comb begin
-    start_go = 1'b0;
+    pass_go = 1'b0;
     drop = 1'b0;
     if (head_valid) begin
       case (state)
@@ -414,23 +410,18 @@ module harq_rx_dematch
           end else if (job_valid && !start_ok) begin
             drop = 1'b1;
           end else if (start_ok) begin
-            start_go = 1'b1;
+            pass_go = ready_to_take;
           end
         end
-        RUN: start_go = 1'b1;
+        RUN: pass_go = ready_to_take;
         default: drop = 1'b1;
       endcase
     end
   end
 
-  assign pass_go = start_go && ready_to_take;
   assign beat_go = pass_go && (job_discard || !need_second);
   assign row_write = pass_go && !job_discard;
-
-  // The skid's ready is beat_go or drop, written so that the room checks, which come last,
-  // meet only its final gates.
-  assign head_take = drop || (start_go && job_discard)
-                  || (start_go && !need_second && take_ok && rows_fit && slices_fit);
+  assign head_take = beat_go || drop;
   assign head_first_packet = (state == IDLE) || (state == ALIGN && head_first);
   assign end_of_job = beat_go && end_beat;
 
@@ -572,14 +563,16 @@ module harq_rx_dematch
   // Each row's LLRs from its count on, or from the wrap in a splitting pass, are cut before
   // the rotation: lanes past the end of the last beat are ignored, and those past the wrap
   // are placed by the second pass. There the LLRs before index 0 fall in groups that the
-  // pass does not close, so they need no cut. Only the first lane cut is kept, and each lane
-  // compares it in the pass, so the mask is formed beside the deinterleaving and not at the
-  // end of the cursor arithmetic.
-  logic [ROWS_USED-1:0][COUNT_W7-1:0] cut_from;  // first lane of each row kept out of the pass
+  // pass does not close, so they need no cut.
+  logic [ROWS_USED-1:0][DM_LLRS-1:0] cut;   // lanes of each row kept out of the pass
+
+  // Lanes from the given one up, as a mask; none when it is 64 or more.
+  function automatic logic [DM_LLRS-1:0] lanes_from(logic [COUNT_W7-1:0] first);
+    return {DM_LLRS{1'b1}} << first;
+  endfunction
   logic [ROWS_USED-1:0][COUNT_W7-1:0] step;       // count less the kept LLR of a final beat
   logic [ROWS_USED-1:0][COUNT_W7:0] reach_after;  // step and the next beat's count
   logic [ROWS_USED-1:0] open_valid;         // the row has an open word at its cursor
-  logic [ROWS_USED-1:0] open_merge;         // a copy for the merge of the open word's lanes
 
   plan_t [ROWS_USED-1:0] plan;
 
@@ -705,7 +698,7 @@ module harq_rx_dematch
         remaining[r] <= (CURSOR_W + 1)'(pending_remaining[r]);
         in_reach[r] <= pending_reach[r];
         plan[r] <= pending_plan[r];
-        cut_from[r] <= pending_plan[r].split ? pending_remaining[r][COUNT_W7-1:0] : first_count[r];
+        cut[r] <= lanes_from(pending_plan[r].split ? pending_remaining[r][COUNT_W7-1:0] : first_count[r]);
       end
       split_any <= first_split;
       row_split_any <= {ROWS_USED{first_split}};
@@ -796,7 +789,7 @@ module harq_rx_dematch
         remaining[r] <= remaining_next;
         next_split = next_split || next.split;
         plan[r] <= next;
-        cut_from[r] <= next.split ? next.distance : count_next;
+        cut[r] <= next.split ? lanes_from(next.distance) : lanes_from(count_next);
       end
       second <= need_second && !second;
       split_any <= next_split;
@@ -828,7 +821,7 @@ module harq_rx_dematch
             row_data[j] = row_data[j] | addend[source_lane(m, r, j)];
           end
         end
-        if (cut_from[r] <= COUNT_W7'(j)) begin
+        if (cut[r][j]) begin
           row_data[j] = '0;
         end
       end
@@ -848,22 +841,18 @@ module harq_rx_dematch
         end
       end
       for (int m = 0; m < LANES; m++) begin
-        slot_data[r][0][ADDEND_W*m +: ADDEND_W] = group[0][m] | (open_merge[r] ? open_data[m] : '0);
+        slot_data[r][0][ADDEND_W*m +: ADDEND_W] = group[0][m] | (open_valid[r] ? open_data[m] : '0);
       end
       slot_data[r][1] = group[1];
       slot_data[r][2] = group[2];
       slot_data[r][3] = '0;
     end
 
-    // The merge of 160 lanes takes a copy of the flag, so that the close decisions do not
-    // wait for that fanout.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         open_valid[r] <= 1'b0;
-        open_merge[r] <= 1'b0;
       end else if (row_write) begin
         open_valid[r] <= active[r] ? !close_last[r] : open_valid[r] && !end_here[r];
-        open_merge[r] <= active[r] ? !close_last[r] : open_valid[r] && !end_here[r];
       end
     end
 
@@ -922,6 +911,7 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][SLICES-1:0] slice_b;
   logic [ROWS_USED-1:0][1:0] free;
   logic [ROWS_USED-1:0] full;
+  logic [ROWS_USED-1:0] room;
   logic [ROWS_USED-1:0][1:0] pushes;
   logic [ROWS_USED-1:0] push_first;
   logic [ROWS_USED-1:0] push_second;
@@ -1023,28 +1013,14 @@ module harq_rx_dematch
     end
   end
 
-  logic [ROWS_USED-1:0] pop_first;          // a full queue granted first if its slice takes one
-  logic [ROWS_USED-1:0] fit;                // the pushes fit without a pop
-  logic [SLICES-1:0] slice_stall;           // the slice's request register holds
-  logic [SLICES-1:0] waits_on;              // a queue whose pushes need a pop heads for the slice
+  logic [ROWS_USED-1:0] pop_sure;           // a full queue whose head leaves this cycle
 
-  // A queue whose head is granted for sure is full, so it has room for one word. The room
-  // of all queues is split so that the slices' ready and the order flags come in last: a
-  // queue needs its pop only when its pushes do not fit, and then its slice must take a
-  // request.
   always_comb begin
-    rows_fit = 1'b1;
-    waits_on = '0;
     for (int q = 0; q < ROWS_USED; q++) begin
-      fit[q] = pushes[q] <= free[q];
-      if (!fit[q] && ((push_first[q] && push_second[q]) || !pop_first[q] || order_hold || issue_hold)) begin
-        rows_fit = 1'b0;
-      end
-      if (!fit[q]) begin
-        waits_on = waits_on | head_for[q];
-      end
+      // A queue that is popped for sure is full, so it has room for one word. Both cases
+      // are formed from the pushes, and the late pop only picks one.
+      room[q] = pop_sure[q] ? !(push_first[q] && push_second[q]) : pushes[q] <= free[q];
     end
-    slices_fit = !(|(waits_on & slice_stall));
   end
 
   logic [ROWS_USED-1:0][SLICES-1:0] head_for;
@@ -1130,8 +1106,7 @@ module harq_rx_dematch
   logic [SLICES-1:0][3:0] pass_issued;
 
   assign deliver_ok = !(count_valid && count_end) && (!deliver_job_valid || deliver_job_ready);
-  assign take_ok = lag_ok && (!end_beat || deliver_ok);
-  assign ready_to_take = job_discard || (rows_fit && slices_fit && take_ok);
+  assign ready_to_take = job_discard || ((&room) && lag_ok && (!end_beat || deliver_ok));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1254,7 +1229,7 @@ module harq_rx_dematch
   endfunction
 
   always_comb begin
-    pop_first = '0;
+    pop_sure = '0;
     pop = '0;
     for (int s = 0; s < SLICES; s++) begin
       logic stall;
@@ -1264,8 +1239,7 @@ module harq_rx_dematch
       logic [ROWS_USED-1:0] first_urgent;
       logic [ROWS_USED-1:0] first_eligible;
       logic [ROWS_USED-1:0] first_holder;
-      slice_stall[s] = cmb_valid[s] && !cmb_ready[s];
-      stall = slice_stall[s] || issue_hold;
+      stall = (cmb_valid[s] && !cmb_ready[s]) || issue_hold;
       for (int q = 0; q < ROWS_USED; q++) begin
         eligible[q] = head_for[q][s];
         urgent[q] = head_for[q][s] && full[q];
@@ -1278,7 +1252,9 @@ module harq_rx_dematch
       pick_free[s] = (|urgent) ? first_urgent : first_eligible;
       pick[s] = order_hold ? pick_held[s] : pick_free[s];
       grant[s] = stall ? '0 : pick[s];
-      pop_first = pop_first | first_urgent;
+      if (!stall && !order_hold) begin
+        pop_sure = pop_sure | first_urgent;
+      end
       pop = pop | grant[s];
     end
   end

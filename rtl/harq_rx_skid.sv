@@ -54,12 +54,11 @@ module harq_rx_skid #(
     .gated_clk(out_clk)
   );
 
-  // The spare takes the input whenever it is free, so that its gate waits on no input port
-  // and on no ready. Data taken without a beat, or while the output register takes the same
-  // beat, is never marked valid.
+  // The spare takes the input whenever it is free and the output holds, so that its gate
+  // waits on no input port. Data taken without a beat is never marked valid.
   harq_clock_gate u_spare_gate (
     .clk,
-    .enable(in_ready),
+    .enable(!move && in_ready),
     .scan_en(1'b0),
     .gated_clk(spare_clk)
   );

@@ -214,9 +214,9 @@ module rx_dematch_tb;
   // TRACE
   always @(posedge clk) begin
     if ($test$plusargs("stalls") && rst_n && dut.head_valid && !dut.head_take)
-      $display("STALL %0d state %0d job %b qm %b second %b fit %b rows %b slices %b lag %b free %h beat left %0d",
-               cycle, dut.state, dut.job_valid, dut.job_qm, dut.second, dut.fit, dut.rows_fit,
-               dut.slices_fit, dut.lag_ok, dut.free, dut.beats_left);
+      $display("STALL %0d state %0d job %b qm %b second %b room %b lag %b free %h beat left %0d",
+               cycle, dut.state, dut.job_valid, dut.job_qm, dut.second, dut.room, dut.lag_ok,
+               dut.free, dut.beats_left);
     if ($test$plusargs("queues") && rst_n)
       $display("Q %0d go %b free %h push %b/%b pop %b head %h cmb %b/%b", cycle, dut.pass_go,
                dut.free, dut.row_write ? dut.push_first : 10'b0,
