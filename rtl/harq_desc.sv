@@ -6,7 +6,7 @@ module harq_desc
   input logic rst_n,
 
   /* verilator lint_off UNUSEDSIGNAL */
-  input logic [127:0] desc_data,              // bits 127:60 are unused by every op
+  input logic [127:0] desc_data,              // bits 127:68 are unused by every op
   /* verilator lint_on UNUSEDSIGNAL */
   input logic desc_valid,
   output logic desc_ready,
@@ -230,7 +230,7 @@ module harq_desc
   } insert_state_t;
 
   insert_state_t insert_state;
-  logic [59:0] desc;                            // the fields that some op reads
+  logic [67:0] desc;
   logic insert_stale;
   logic [1:0] insert_wait;
   logic insert_drop;                            // unknown op: rejected at once
@@ -254,7 +254,7 @@ module harq_desc
 
   always_ff @(posedge clk)
     if (desc_valid && desc_ready)
-      desc <= desc_data[59:0];
+      desc <= desc_data[67:0];
 
   // LIFTING SIZES
   // The lifting sizes are a 2^j with a in {2, 3, 5, 7, 9, 11, 13, 15}, up to 384.
