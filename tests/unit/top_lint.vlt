@@ -3,6 +3,9 @@
 // whenever the step fits, since the shifted remainder is below twice the divisor.
 lint_off -rule UNUSEDSIGNAL -file "*/harq_desc_calc.sv" -match "*partial_less*"
 
+// The descriptor register takes bits 67:0 of the port, and no op reads bits 67:60.
+lint_off -rule UNUSEDSIGNAL -file "*/harq_desc.sv" -match "*: desc"
+
 // The context entry's low half keeps its top byte spare, and the fetch register holds the
 // macro's whole word.
 lint_off -rule UNUSEDSIGNAL -file "*/harq_desc.sv" -match "*fetch_low*"
