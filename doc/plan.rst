@@ -919,10 +919,9 @@ Channels are ``(775.87 - 4 x 179.71) / 5 = 11.40`` um between the slices and at 
 edges, within the specification's 12 um. The slices' origins sit on the 0.144 um grid that
 the M3 and M5 tracks of both levels share, so the slice pins lie on the top's tracks. The
 slices stand at y = 71.28 um, which leaves the band 71.3 um. The outline is 2.81:1.
-Both outlines are now fixed. Revision B takes 19 rows (5.13 um) off each, which is 2.5%
-of the slice's height rounded up to whole rows. RTL freeze is not yet declared, because the
-top's size and its setup misses at the demapper inputs and the dematcher's clock gate
-enables still call for RTL changes (Known weaknesses).
+Revision B takes 19 rows (5.13 um) off each, which is 2.5% of the slice's height rounded
+up to whole rows.
+
 The first top outline, 700.06 x 269.46 um with 7.82 um channels and a 64.5 um band, had the
 same aspect. Its band had too few horizontal tracks for the buses that cross it, and the
 global route overflowed (run top-route-1). The channels were widened to nearly the 12 um
@@ -956,6 +955,37 @@ units read, are left to the placer. The 20 rows above the slices hold the link p
 registers, their clock gates and hold logic, and the buffers that repair puts between them
 and the pins. The placer's target density is the band's fill plus 0.10. With 0.05 it packed the band more
 tightly, and the global route overflowed more (run top-route-1).
+
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze is declared at the RTL of commit 06e695b, with these outlines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - die (um)
+     - core (um)
+     - revision B die (um)
+   * - slice
+     - 179.71 x 199.26
+     - 179.28 x 198.72
+     - 179.71 x 194.13
+   * - top
+     - 775.87 x 276.21 (2.81:1)
+     - 775.44 x 275.67
+     - 775.87 x 271.08
+
+The cores start 0.216 um and 0.27 um in from the die's corner. The slice's north strip of
+19 rows is kept free of macros for revision B. The slice of this RTL passes sign-off (run
+slice-signoff-6), and the routed top of run top-route-7 had its whole sign-off in run
+top-signoff-3, whose misses stand in ``signoff/pending``. After the freeze an RTL change
+names in its commit the report, review row or failing test that calls for it. The first
+changes waiting are the dematcher's accept path and the delivery engine's beat load, which
+the top's sign-off paths call for and which are kept on the branch ``timing-next`` until a
+route closes with them (run top-route-8).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1176,22 +1206,35 @@ Known weaknesses
 These come from the derivations above and from the runs named in them. Each stays until a
 run shows it fixed.
 
-- The top is far over its size. Run top-route-5 synthesizes 119,610 cells, against the
+- The top is far over its size. Run top-route-7 synthesizes 120,417 cells, against the
   105,000 that sign-off's size check passes, the specification's 70,000 and this plan's
-  estimate of 35,000 instances. Sign-off fits about 110,000 a level. The count fell from
-  153,221 (run top-synth-3) through unit work, explicit clock gates on registers that are
-  written whole, and inverted storage where the flops have only an inverted output. The
-  dematcher (about 42,500 cells with units kept) and the rate matcher (about 35,000, after
-  its second landing path for the full sent rate) are the largest units.
-- The top does not meet timing. Run top-route-5 places it at -97.4 ps (TNS -1.2 ns) and its
-  extracted final reads -120.3 ps (TNS -31.0 ns). The worst paths run from the demapper
-  pins into the dematcher's input register, where seven hold cells (222 ps) follow the input
-  budget of 310 ps, five of them serving the short path from the skid copy on another clock
-  gate's branch, and into the dematcher's clock gate enables, which must beat the insertion
-  delay of their own branch.
-  Runs of nearly the same RTL move a unit's worst placed path by 50 to 100 ps.
+  estimate of 35,000 instances. Sign-off fits about 110,000 a level, and its RTL check was
+  killed for memory in every top run so far. The count fell from 153,221 (run top-synth-3)
+  through unit work, explicit clock gates on registers that are written whole, and inverted
+  storage where the flops have only an inverted output. The dematcher (about 42,500 cells
+  with units kept) and the rate matcher (about 35,000, after its second landing path for the
+  full sent rate) are the largest units.
+- The top does not meet timing. Run top-route-7 places it at -109.3 ps (TNS -2.1 ns), and
+  sign-off reads -159.7 ps of setup on 1,969 endpoints and -5.3 ps of hold on 24 demapper
+  inputs (run top-signoff-3). The worst paths run from the slice ports' combine credits
+  through the dematcher's accept decision into its input skid's clock gates, and from the
+  demapper pins and to the spill pins through seven or eight hold cells (about 320 ps at
+  the slow corner) that the budgets' reference leaves them. The reworked accept path and
+  delivery load on the branch ``timing-next`` halve the loss after the clock tree (run
+  top-route-8), but their route did not close.
+- The band's west half, under the east end of slice 0 and the channel to slice 1, carries
+  every westbound bus from slices 1 to 3. The global route overflows there in every run,
+  and whether the detailed route closes after the repair on routed wires swings with the
+  placement (runs top-route-6 and top-route-8 did not close). A relay behind buffers that
+  the timed placement added is not held in its box, so slice 3's west return can keep a
+  675 um hop (review row P21).
+- Sign-off finds five pins over the slew limit (worst 386 ps) and 87 output ports driven
+  with no buffer, and the top's worst clock pin slew rose from 65 to 114 ps at the slow
+  corner with the tree of run top-route-7.
+- The memory's rule on ``spill_peer_up`` rests on reasoning from the fill side, which is
+  model-checked (review rows P16 and P17).
 - The routed slice's hold slack at sign-off is +8.1 ps at the fast corner (run
-  slice-signoff-4). Flat timing of both routed levels reads the same +9.6 ps inside the
+  slice-signoff-6). Flat timing of both routed levels reads the same +9.6 ps inside the
   slices as the slice alone, but -19.1 ps of hold on demapper input ports, whose budgets count
   from the mean arrival over every register, the slices' included (run top-route-5).
 - The rate matcher lands two read runs a cycle, an even and an odd row, and the bench
@@ -1219,6 +1262,12 @@ run shows it fixed.
 
 Runs have fixed these earlier entries:
 
+- No input port drives a clock gate's enable any more (commit 4c85a24, run top-route-7).
+- The link registers above the slices stand within 10 ps of the mean clock arrival on
+  extracted wires, where they were 92 ps early (run top-route-7).
+- The top's gate-level runs start from all ones and random values and pass (run
+  top-signoff-3), and the slice's from the top's fixed check as well (run slice-signoff-6).
+- The whole top lints clean with every warning on, each waiver with its reason.
 - The dematcher's aligned case now runs at the full rate, 1,584 beats in 1,584 cycles
   (commit 6f2fa20), with two-entry row queues whose room counts the same cycle's pop.
 - The delivery engine takes a word straight from its response and reissues the entry in
