@@ -421,6 +421,14 @@ Figures name the commit of the run that made them.
        global route overflow rose from 4,117 to 33,919 tracks, so the search stays as it
        was. Boxes only for hops over about 250 um are the next try.
      - run top-route-6
+   * - P22
+     - low
+     - The top's revision B sign-off configuration lacked the crossings, the unread inputs and
+       the smoke bench that revision A's had been given since, and its structure check failed
+       on 69 unread inputs. Found by the first sign-off of the top's revision B.
+     - Revision B's configuration is revision A's with only the layout files, the frozen
+       table and the slices' views changed.
+     - the next whole sign-off of the top's revision B
    * - M1
      - low
      - Slice mutant 17 holds bank 5's write room count at its reset value of 2. While

@@ -39,6 +39,13 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# The smoke bench sends COMBINEs that close words of one bank in every row at once, which
+# the top bench does not, and requires one demapper beat a cycle through them.
+[[extra_bench]]
+top = "top_smoke_tb"
+files = ["tests/unit/top_smoke_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/harq_top.sdc"]
@@ -52,3 +59,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge", "u_apb.request"]
+reason = "the APB crossing's four-phase request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "asserted asynchronously and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through a synchronizer in each clock domain and in each clock gate's enable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_index", "u_apb.held_wdata", "u_apb.held_write"]
+reason = "the held access is loaded before the request rises and stays until the acknowledge is seen, and the core uses it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata"]
+to = ["u_apb.prdata_q"]
+reason = "the core's read data is loaded before the acknowledge rises and stays while it is high, and prdata_q takes it only on the synchronized acknowledge"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "desc_data[64]", "desc_data[65]",
+  "desc_data[66]", "desc_data[67]", "desc_data[68]", "desc_data[69]", "desc_data[70]", "desc_data[71]",
+  "desc_data[72]", "desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]", "desc_data[77]",
+  "desc_data[78]", "desc_data[79]", "desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]",
+  "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]",
+  "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]",
+  "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]",
+  "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]",
+  "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]",
+  "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]",
+  "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]",
+  "desc_data[126]", "desc_data[127]"]
+reason = "no descriptor uses bits 60 to 127 of the descriptor port, which must be 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access is taken in its setup phase on apb_psel alone and answered in its access phase, so only an assertion of the RTL reads apb_penable"
