@@ -396,3 +396,59 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - slice-signoff-5
+     - sign-off, gatesim and record failed
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
+   * - slice-signoff-6
+     - sign-off, SIGNOFF PASS
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
+   * - top-route-6
+     - top detailed route, stopped
+     - -302.0 (global route)
+     - -215.7
+     - -
+     - 33,919 tracks
+     - 2,732
+     - -
+   * - top-route-7
+     - top final, GDS
+     - -162.2
+     - -117.2
+     - +1.3 (fast)
+     - 0 (4,117 tracks over the reduced capacity)
+     - 0
+     - -
+   * - top-route-8
+     - top detailed route, failed after repair
+     - -279.3 (first extraction)
+     - -101.4
+     - -
+     - 0 (7,878 tracks over the reduced capacity)
+     - 1,623
+     - -
+   * - top-revb-route-1
+     - top revision B final, GDS
+     - -169.6
+     - -181.0
+     - +1.2 (fast)
+     - 0 (5,588 tracks over the reduced capacity)
+     - 0
+     - -
+   * - ci-9b451e6
+     - CI, top final
+     - -162.2
+     - -117.2
+     - +1.3 (fast)
+     - 0
+     - 0
+     - -

@@ -84,3 +84,10 @@ against -214.8 ps and -147.6 ns, so keeping the buffers costs about 30 ns of TNS
 routes, and the rest of the loss against top-route-5 comes with the new netlist and its
 placement. The clock pin slew rose with the new tree at the rate matcher's landing registers
 (a BUFx4 leaf driving 12 of them), already at the tree stage in both runs.
+
+Flat timing of both routed levels (``make flat-timing`` on this database and the slice's)
+reads -184.2 ps of setup at the slow corner, on the top's own paths, and -6.6 ps (slow) and
+-11.8 ps (fast) of hold on demapper inputs into the dematcher's input skid, whose budgets
+count from the mean clock arrival over every register, the slices' included. Inside the
+slices hold is +9.6 ps at the fast corner and +18.5 ps at the slow one, and through their pins
++15.9 ps at the fast corner.
