@@ -427,7 +427,7 @@ macros excluded. A dash means the stage does not measure the figure.
      - +1.3 (fast)
      - 0 (4,117 tracks over the reduced capacity)
      - 0
-     - -
+     - 29,357
    * - top-route-8
      - top detailed route, failed after repair
      - -279.3 (first extraction)
@@ -451,4 +451,12 @@ macros excluded. A dash means the stage does not measure the figure.
      - +1.3 (fast)
      - 0
      - 0
+     - -
+   * - top-signoff-3
+     - top sign-off, stopped by the machine's shutdown
+     - -159.7
+     - -79.6
+     - -5.3 (fast)
+     - -
+     - -
      - -
