@@ -460,3 +460,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - top-route-9
+     - top final, GDS (branch ``port-paths``)
+     - -171.3
+     - -66.2
+     - -1.6 (fast)
+     - 0 (5,064 tracks over the reduced capacity)
+     - 0
+     - 29,410
