@@ -468,3 +468,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (5,064 tracks over the reduced capacity)
      - 0
      - 29,410
+   * - top-route-10
+     - top detailed route, failed (branch ``accept-path``)
+     - -398.8 (first extraction)
+     - -129.7
+     - -
+     - 0 (8,358 tracks over the reduced capacity)
+     - 2,769
+     - -
