@@ -1216,12 +1216,19 @@ run shows it fixed.
   full sent rate) are the largest units.
 - The top does not meet timing. Run top-route-7 places it at -109.3 ps (TNS -2.1 ns), and
   sign-off reads -159.7 ps of setup on 1,969 endpoints and -5.3 ps of hold on 24 demapper
-  inputs (run top-signoff-3). The worst paths run from the slice ports' combine credits
-  through the dematcher's accept decision into its input skid's clock gates, and from the
-  demapper pins and to the spill pins through seven or eight hold cells (about 320 ps at
-  the slow corner) that the budgets' reference leaves them. The reworked accept path and
-  delivery load on the branch ``timing-next`` halve the loss after the clock tree (run
-  top-route-8), but their route did not close.
+  inputs (runs top-signoff-3 and top-signoff-4). The worst paths run from the slice ports'
+  combine credits through the dematcher's accept decision into its input skid's clock gates,
+  and from the demapper pins and to the spill pins through hold cells. The spill pins' hold
+  cells are put in by the repair on global routes while the north branch is still early,
+  and taking them off after its delay buffers halves the setup TNS (run top-route-9, branch
+  ``port-paths``). The demapper pins' hold cells come from the port budgets themselves. They
+  count from a register at the mean clock arrival of about 630 ps, and the 5% derates move
+  that reference and the capture register by 26 ps (fast) to 45 ps (slow) each with no
+  reconvergence credit between them, so hold at the fast corner needs padding that costs
+  more than twice its delay at the slow one. A lower clock latency at the top, or capture registers at the pins on
+  a branch of their own, would shrink that. The reworked accept path and delivery load on the
+  branch ``accept-path`` gain 47 ps after the clock tree (run top-route-10), but their
+  route did not close.
 - The band's west half, under the east end of slice 0 and the channel to slice 1, carries
   every westbound bus from slices 1 to 3. The global route overflows there in every run,
   and whether the detailed route closes after the repair on routed wires swings with the
@@ -1229,8 +1236,12 @@ run shows it fixed.
   the timed placement added is not held in its box, so slice 3's west return can keep a
   675 um hop (review row P21).
 - Sign-off finds five pins over the slew limit (worst 386 ps) and 87 output ports driven
-  with no buffer, and the top's worst clock pin slew rose from 65 to 114 ps at the slow
-  corner with the tree of run top-route-7.
+  with no buffer (run top-signoff-4), and the top's worst clock pin slew rose from 65 to
+  114 ps at the slow corner with the tree of run top-route-7. The branch ``port-paths``
+  buffers every output that logic drives (run top-route-9), not yet seen by sign-off.
+- The top's whole sign-off has not finished. Its DRC deck runs in 437 windows, and at
+  three jobs it finished 73 of them in 108 minutes (run top-signoff-4), which puts the
+  whole deck near eleven hours.
 - The memory's rule on ``spill_peer_up`` rests on reasoning from the fill side, which is
   model-checked (review rows P16 and P17).
 - The routed slice's hold slack at sign-off is +8.1 ps at the fast corner (run

@@ -476,3 +476,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (8,358 tracks over the reduced capacity)
      - 2,769
      - -
+   * - slice-signoff-7
+     - sign-off, SIGNOFF PASS
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733

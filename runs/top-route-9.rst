@@ -68,10 +68,10 @@ The worst paths are unchanged in kind: the slice ports' combine credits through 
 dematcher's accept decision (-171.3 ps), and demapper inputs into the dematcher's input skid
 through hold cells. The second is a conflict of budgets and derates rather than a flow
 fault. The input budgets count from a register at the mean arrival of about 630 ps, and with
-5% derates early and late the reference and the capture register each move by about 30 ps,
-with no reconvergence credit between an input's reference pin and its capture. At the
-fast corner the capture register comes 63 ps after the reference's early arrival, so the
-path needs hold cells that cost three times as much at the slow corner.
+5% derates early and late the reference and the capture register each move by 26 ps (fast)
+to 45 ps (slow), with no reconvergence credit between an input's reference pin and its
+capture. At the fast corner the capture register comes 63 ps after the reference's early
+arrival, so the path needs hold cells that cost more than twice as much at the slow corner.
 
 Not checked: the figures are the flow's own, not sign-off's. Sign-off's slack and
 electrical checks were not run on this database.
