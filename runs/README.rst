@@ -484,3 +484,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0
      - 10,733
+   * - top-signoff-4
+     - top sign-off, stopped in DRC (131 of 437 windows)
+     - -159.7
+     - -79.6
+     - -5.3 (fast)
+     - -
+     - -
+     - -
