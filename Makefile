@@ -29,6 +29,7 @@ help:
 	@echo "make slice-revb-final   revision B of the slice, from revision A's final logic, to GDS"
 	@echo "make top-revb-final     revision B of the top, from revision A's final logic, to GDS"
 	@echo "make flat-timing        both levels' routed netlists and SPEF timed as one design, both modes and corners"
+	@echo "make flat-timing-revb   the same for revision B of both levels"
 	@echo "make flat-timing-estimate  the same on the top's estimated wires of FLAT_TOP_STAGE (place by default)"
 
 # MODELS
@@ -103,7 +104,7 @@ signoff: slice-final slice-abstract top-final
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_top.toml --out $(BUILD)/signoff/harq_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory slice-xcheck slice-scan-shift top-xcheck top-scan-shift || status=1; \
-	$(MAKE) --no-print-directory slice-revb-check-final top-revb-final || status=1; \
+	$(MAKE) --no-print-directory slice-revb-check-final top-revb-check-final flat-timing-revb || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_slice_revb.toml --out $(BUILD)/signoff/harq_slice_revb || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_top_revb.toml --out $(BUILD)/signoff/harq_top_revb || status=1; \
 	exit $$status

@@ -315,6 +315,7 @@ check-floorplan-case:
 # session of its own, since with several corners loaded the views and latencies mix. The slice
 # is also timed alone, so that hold inside it compares with the flat figure.
 FLAT = $(BUILD)/flat
+FLAT_SLICE = $(SLICE)
 FLAT_CORNERS = slow fast
 FLAT_MODES = func shift
 flat_logs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(1)_$(mode)_$(corner).log))
@@ -323,7 +324,7 @@ define flat_sessions
 	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  echo "flat timing: $(1) $$mode $$corner"; \
 	  log=$(FLAT)/$(1)_$${mode}_$$corner.log; \
-	  FLOW_SLICE=$(SLICE) FLOW_FLAT=$(FLAT) FLOW_CORNER=$$corner FLOW_MODE=$$mode $(2) \
+	  FLOW_SLICE=$(FLAT_SLICE) FLOW_FLAT=$(FLAT) FLOW_CORNER=$$corner FLOW_MODE=$$mode $(2) \
 	    $(PNR) flow/common/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep "ESTIMATE\|IDEAL\|parasitics:\|mean arrival\|worst slack" $$log; \
 	done; done
@@ -334,6 +335,15 @@ FLAT_TOP = FLOW_TOP_NETLIST=$(TOP)/final.v FLOW_TOP_SPEF=$(TOP)/final.spef
 .PHONY: flat-timing flat-timing-estimate flat-timing-case
 flat-timing: slice-final
 	$(call flat_sessions,flat,$(FLAT_TOP))
+	$(call flat_sessions,alone)
+	$(PYTHON) scripts/check_slack.py $(call flat_logs,flat) --stage flat_func --stage flat_shift
+
+# Revision B, both levels, in a folder of its own.
+.PHONY: flat-timing-revb
+flat-timing-revb: FLAT = $(BUILD)/flat_revb
+flat-timing-revb: FLAT_SLICE = $(SLICE_REVB)
+flat-timing-revb: top-revb-final
+	$(call flat_sessions,flat,FLOW_TOP_NETLIST=$(TOP_REVB)/final.v FLOW_TOP_SPEF=$(TOP_REVB)/final.spef)
 	$(call flat_sessions,alone)
 	$(PYTHON) scripts/check_slack.py $(call flat_logs,flat) --stage flat_func --stage flat_shift
 
@@ -529,7 +539,8 @@ $(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY): $(TOP_REVB)/stamps/route.$(TOP_R
 # and south pins and its macros held to revision A's places and its north pins to their order.
 # The placed checks compare with revision A's floorplan, where pins and macros are set, the
 # routed one with revision A's final layout.
-.PHONY: slice-revb-check-floorplan slice-revb-check-final top-revb-check-floorplan check-floorplan-revb-case
+.PHONY: slice-revb-check-floorplan slice-revb-check-final top-revb-check-floorplan top-revb-check-final \
+  check-floorplan-revb-case
 slice-revb-check-floorplan: slice-revb-place slice-floorplan
 	python3 scripts/check_floorplan.py --level slice --revision B --def $(SLICE_REVB)/place.def \
 	  --settings flow/slice/settings.tcl --reference $(SLICE)/floorplan.def
@@ -541,6 +552,10 @@ slice-revb-check-final: slice-revb-final
 top-revb-check-floorplan: top-revb-place top-floorplan
 	python3 scripts/check_floorplan.py --level top --revision B --def $(TOP_REVB)/place.def \
 	  --settings flow/top/settings.tcl --lef $(SLICE_REVB)/harq_slice.lef --reference $(TOP)/floorplan.def
+
+top-revb-check-final: top-revb-final
+	python3 scripts/check_floorplan.py --level top --revision B --def $(TOP_REVB)/final.def \
+	  --settings flow/top/settings.tcl --lef $(SLICE_REVB)/harq_slice.lef --reference $(TOP)/final.def
 
 # The check must catch a south pin of the slice moved by 0.288 um, and two north pins of the
 # top in each other's places.
