@@ -492,3 +492,19 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - top-rtl-1
+     - top RTL check alone, elaborator killed at 47.7 GB
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-revb-route-2
+     - top revision B final, GDS, rebuilt (same figures as top-revb-route-1)
+     - -169.6
+     - -181.0
+     - +1.2 (fast)
+     - 0 (5,588 tracks over the reduced capacity)
+     - 0
+     - -
