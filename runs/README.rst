@@ -508,3 +508,19 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (5,588 tracks over the reduced capacity)
      - 0
      - -
+   * - top-signoff-5
+     - top sign-off, SIGNOFF FAIL (DRC passes; audits timed out)
+     - -159.7
+     - -79.6
+     - -5.3 (fast)
+     - -
+     - 0 (outside stock rules)
+     - -
+   * - top-revb-partial-1
+     - top revision B, DRC and layout checks only (DRC passes)
+     - -
+     - -
+     - -
+     - -
+     - 0 (outside stock rules)
+     - -

@@ -74,3 +74,12 @@ harq_top,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_top,bench_txqm_sent_bits_per_cycle,126.247
 harq_top,bench_window_end_ns,3355.6
 harq_top,bench_window_start_ns,612.4
+harq_top,cell_area_um2,29357.4
+harq_top,core_area_um2,213766
+harq_top,die_area_um2,214304
+harq_top,hold_slack_ns,-0.005327
+harq_top,period_ns,0.6896
+harq_top,power_mw,398.811
+harq_top,setup_slack_ns,-0.159651
+harq_top,synth_cells,120411
+harq_top,wire_length_um,2.76186e+06

@@ -4,7 +4,8 @@ top-revb-route-1
 The top's revision B from revision A's final layout of run top-route-7 to its GDS
 (``make top-revb-final``, 6 threads, 12 minutes with the slice's revision B), on the RTL of
 commit 06e695b. The slices are revision B's, rebuilt from revision A's final slice in the
-same make. Its sign-off is run top-revb-signoff-1.
+same make. Its build folder went with the previous machine before its sign-off ran; run
+top-revb-route-2 rebuilt it.
 
 .. list-table::
    :header-rows: 1
