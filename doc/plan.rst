@@ -1239,9 +1239,10 @@ run shows it fixed.
   with no buffer (run top-signoff-4), and the top's worst clock pin slew rose from 65 to
   114 ps at the slow corner with the tree of run top-route-7. The branch ``port-paths``
   buffers every output that logic drives (run top-route-9), not yet seen by sign-off.
-- The top's whole sign-off has not finished. Its DRC deck runs in 437 windows, and at
-  three jobs it finished 73 of them in 108 minutes (run top-signoff-4), which puts the
-  whole deck near eleven hours.
+- The top's size is beyond what sign-off handles on this machine. Its first whole run to a
+  verdict (run top-signoff-5) passes the DRC deck in about an hour with ten jobs, but the
+  RTL check's elaborator needs more than the machine's 47 GB even alone (run top-rtl-1),
+  and the constraint audits reach their 180-minute time-out with a third of the ports done.
 - The memory's rule on ``spill_peer_up`` rests on reasoning from the fill side, which is
   model-checked (review rows P16 and P17).
 - The routed slice's hold slack at sign-off is +8.1 ps at the fast corner (run
