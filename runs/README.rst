@@ -524,3 +524,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0 (outside stock rules)
      - -
+   * - slice-revb-signoff-2
+     - slice revision B sign-off, every check but the record passes
+     - +14.4 (flow)
+     - 0.0
+     - +12.4 (fast, flow)
+     - -
+     - 0 (outside stock rules)
+     - -
