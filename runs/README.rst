@@ -532,3 +532,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0 (outside stock rules)
      - -
+   * - slice-revb-signoff-3
+     - slice revision B sign-off, pass
+     - +15.8
+     - 0.0
+     - +10.7 (fast)
+     - -
+     - 0 (outside stock rules)
+     - 10,565

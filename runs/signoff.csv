@@ -29,21 +29,21 @@ harq_slice,synth_cells,39504
 harq_slice,timed_endpoints,74934
 harq_slice,wire_length_um,583188
 harq_slice_revb,bench_combined_llrs_per_cycle,64
-harq_slice_revb,bench_cycles,5939
-harq_slice_revb,bench_retx_llrs_per_cycle,36.853
-harq_slice_revb,bench_sent_bits_per_cycle,124.703
+harq_slice_revb,bench_cycles,5823
+harq_slice_revb,bench_retx_llrs_per_cycle,36.875
+harq_slice_revb,bench_sent_bits_per_cycle,128
 harq_slice_revb,bench_txqm_0_qm1_sent_bits_per_cycle,126.733
 harq_slice_revb,bench_txqm_1_qm2_sent_bits_per_cycle,128
 harq_slice_revb,bench_txqm_2_qm8_sent_bits_per_cycle,127.502
 harq_slice_revb,bench_txqm_3_qm8_sent_bits_per_cycle,128
-harq_slice_revb,bench_txqm_4_qm10_sent_bits_per_cycle,121.905
+harq_slice_revb,bench_txqm_4_qm10_sent_bits_per_cycle,128
 harq_slice_revb,bench_txqm_5_qm2_sent_bits_per_cycle,128
 harq_slice_revb,bench_txqm_6_qm1_sent_bits_per_cycle,128
 harq_slice_revb,bench_txqm_7_qm10_sent_bits_per_cycle,128
-harq_slice_revb,bench_txqm_8_qm10_sent_bits_per_cycle,123.373
+harq_slice_revb,bench_txqm_8_qm10_sent_bits_per_cycle,124.878
 harq_slice_revb,bench_txqm_9_qm8_sent_bits_per_cycle,128
-harq_slice_revb,bench_txqm_sent_bits_per_cycle,124.099
-harq_slice_revb,bench_window_end_ns,3430.1
+harq_slice_revb,bench_txqm_sent_bits_per_cycle,126.247
+harq_slice_revb,bench_window_end_ns,3355.6
 harq_slice_revb,bench_window_start_ns,612.4
 harq_slice_revb,cell_area_um2,10565
 harq_slice_revb,core_area_um2,34706.8
@@ -52,7 +52,7 @@ harq_slice_revb,excepted_endpoints,16
 harq_slice_revb,exceptions,3
 harq_slice_revb,hold_slack_ns,0.010731
 harq_slice_revb,period_ns,0.6896
-harq_slice_revb,power_mw,74.6606
+harq_slice_revb,power_mw,74.8653
 harq_slice_revb,setup_slack_ns,0.015763
 harq_slice_revb,synth_cells,39504
 harq_slice_revb,timed_endpoints,74934
