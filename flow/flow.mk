@@ -465,7 +465,7 @@ $(SLICE_REVB)/stamps/abstract.$(SLICE_REVB_ABSTRACT_KEY): $(SLICE_REVB)/stamps/f
 # final layout. The logic of a placement lacks what the later repairs rebuild, so a revision B
 # built on it is for checking the stages alone.
 TOP_REVB = $(BUILD)/top_revb
-TOP_REVB_ENV = FLOW_REVISION=B FLOW_BUILD=$(TOP_REVB) FLOW_SLICE=$(SLICE_REVB)
+TOP_REVB_ENV = FLOW_REVISION=B FLOW_BUILD=$(TOP_REVB) FLOW_SLICE=$(SLICE_REVB) FLOW_HOOKS=$(PNR_HOOKS)
 TOP_REVB_FROZEN_SOURCE ?= final
 TOP_REVB_FROZEN_SOURCE_KEY = $(if $(filter final,$(TOP_REVB_FROZEN_SOURCE)),$(TOP_FINAL_KEY),$(TOP_PLACE_KEY))
 TOP_REVB_FROZEN_KEY := $(call stage_key,flow/common/frozen.tcl flow/common/report.tcl constraints/harq_top.sdc \
@@ -474,7 +474,7 @@ TOP_REVB_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macro
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_REVB_FROZEN_KEY) $(SLICE_REVB_ABSTRACT_KEY) $(PNR_TOOL) B)
 TOP_REVB_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_REVB_FLOORPLAN_KEY) $(PNR_TOOL))
 TOP_REVB_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/common/scan.tcl flow/common/revision.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_REVB_PDN_KEY) $(PNR_TOOL))
-TOP_REVB_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_REVB_PLACE_KEY) $(PNR_TOOL))
+TOP_REVB_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_REVB_PLACE_KEY) $(PNR_TOOL) hooks=$(PNR_HOOKS))
 TOP_REVB_GRT_KEY := $(call stage_key,flow/top/grt.tcl $(TOP_LATE),$(TOP_REVB_CTS_KEY) $(PNR_TOOL))
 TOP_REVB_ROUTE_KEY := $(call stage_key,flow/top/route.tcl $(TOP_LATE),$(TOP_REVB_GRT_KEY) $(PNR_TOOL))
 TOP_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_REVB_ROUTE_KEY) $(PNR_TOOL))
