@@ -1,6 +1,9 @@
 include = "signoff/harq_top.limits.toml"
 design = "design.json"
-patience = 3
+# The constraint audits need about seven hours here (run top-signoff-5) and time out at any
+# patience that fits a working session. At two they stop after 120 minutes, which leaves the
+# DRC deck, the longest of the other tools at about an hour, its time.
+patience = 2
 
 [files]
 synth = "build/top/synth.v"
