@@ -540,3 +540,19 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0 (outside stock rules)
      - 10,565
+   * - top-revb-route-3
+     - top revision B final, GDS, with the layout hook file
+     - -148.1
+     - -87.4
+     - +0.3 (fast)
+     - 0 (4,491 tracks over the reduced capacity)
+     - 0
+     - -
+   * - top-revb-se-1
+     - top revision B, sign-off's slack and electrical checks alone
+     - -144.4
+     - -76.8
+     - -36.2 (fast)
+     - -
+     - -
+     - -
