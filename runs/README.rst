@@ -556,3 +556,19 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - top-route-11
+     - top final, GDS, high placement effort (build A); builds B and C stopped at detailed route
+     - -170.0 (placed +3.1)
+     - -14.0
+     - +5.0 (fast)
+     - 0 (5,974 tracks over the reduced capacity)
+     - 0
+     - -
+   * - top-route-12
+     - top final, GDS, outputs buffered and the north buffer held (build E)
+     - -163.1
+     - -84.6
+     - -20.8 (fast)
+     - 0 (4,807 tracks over the reduced capacity)
+     - 0
+     - -
