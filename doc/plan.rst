@@ -984,8 +984,8 @@ slice-signoff-6), and the routed top of run top-route-7 had its whole sign-off i
 top-signoff-3, whose misses stand in ``signoff/pending``. After the freeze an RTL change
 names in its commit the report, review row or failing test that calls for it. The first
 changes waiting are the dematcher's accept path and the delivery engine's beat load, which
-the top's sign-off paths call for and which are kept on the branch ``timing-next`` until a
-route closes with them (run top-route-8).
+the top's sign-off paths call for. They were built in runs top-route-8 and top-route-10 and
+are not merged, because no detailed route has closed with them.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1220,15 +1220,17 @@ run shows it fixed.
   combine credits through the dematcher's accept decision into its input skid's clock gates,
   and from the demapper pins and to the spill pins through hold cells. The spill pins' hold
   cells are put in by the repair on global routes while the north branch is still early,
-  and taking them off after its delay buffers halves the setup TNS (run top-route-9, branch
-  ``port-paths``). The demapper pins' hold cells come from the port budgets themselves. They
+  and taking them off after its delay buffers halves the setup TNS (run top-route-9, not
+  merged). The demapper pins' hold cells come from the port budgets themselves. They
   count from a register at the mean clock arrival of about 630 ps, and the 5% derates move
   that reference and the capture register by 26 ps (fast) to 45 ps (slow) each with no
   reconvergence credit between them, so hold at the fast corner needs padding that costs
   more than twice its delay at the slow one. A lower clock latency at the top, or capture registers at the pins on
-  a branch of their own, would shrink that. The reworked accept path and delivery load on the
-  branch ``accept-path`` gain 47 ps after the clock tree (run top-route-10), but their
-  route did not close.
+  a branch of their own, would shrink that. The reworked accept path and delivery load gain
+  47 ps after the clock tree (run top-route-10), but their route did not close. A high
+  placement effort places the top at +3.1 ps (run top-route-11), within the placed bar, but
+  the first global route then reads 90 to 200 ps worse than the normal placement's and the
+  final layout ends at -170 ps.
 - The band's west half, under the east end of slice 0 and the channel to slice 1, carries
   every westbound bus from slices 1 to 3. The global route overflows there in every run,
   and whether the detailed route closes after the repair on routed wires swings with the
@@ -1237,12 +1239,19 @@ run shows it fixed.
   675 um hop (review row P21).
 - Sign-off finds five pins over the slew limit (worst 386 ps) and 87 output ports driven
   with no buffer (run top-signoff-4), and the top's worst clock pin slew rose from 65 to
-  114 ps at the slow corner with the tree of run top-route-7. The branch ``port-paths``
-  buffers every output that logic drives (run top-route-9), not yet seen by sign-off.
+  114 ps at the slow corner with the tree of run top-route-7. Buffering every output at the
+  clock tree stage (runs top-route-9 and top-route-12) lets the repairs copy the north
+  branch's clock buffer onto the band's leaves unless it is held, and brings new hold misses
+  of up to 21 ps on the slices' read responses. It is not yet seen by sign-off.
 - The top's size is beyond what sign-off handles on this machine. Its first whole run to a
   verdict (run top-signoff-5) passes the DRC deck in about an hour with ten jobs, but the
   RTL check's elaborator needs more than the machine's 47 GB even alone (run top-rtl-1),
   and the constraint audits reach their 180-minute time-out with a third of the ports done.
+- Revision B's top misses the IR drop share on VSS by 4.76% against 1.5% at the north
+  edge (run top-revb-signoff-1). Its die is 5.13 um lower while its M8 straps keep
+  revision A's offset, so the last VSS strap on M8 lies over the slices, 9 um below the edge.
+  It also misses hold by 36 ps on fill data inputs at the fast corner, whose capture
+  registers sit behind the north branch's delay buffers (run top-revb-se-1).
 - The memory's rule on ``spill_peer_up`` rests on reasoning from the fill side, which is
   model-checked (review rows P16 and P17).
 - The routed slice's hold slack at sign-off is +8.1 ps at the fast corner (run

@@ -572,3 +572,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (4,807 tracks over the reduced capacity)
      - 0
      - -
+   * - top-revb-signoff-1
+     - top revision B whole sign-off, FAIL (IR drop; the rest passes or is listed)
+     - -144.4
+     - -76.8
+     - -36.2 (fast)
+     - -
+     - 0 (outside stock rules)
+     - -

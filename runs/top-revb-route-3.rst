@@ -62,4 +62,28 @@ Sign-off's slack and electrical checks alone (run top-revb-se-1) read this layou
 differently from the flow at the fast corner: -36.2 ps of hold on fill data inputs, whose
 capture registers on the north branch arrive about 100 ps after the input budgets' reference
 register there, against +0.3 ps in the flow's own report. The cause is not yet found.
-Flat timing of this layout was not run.
+``make flat-timing-revb`` on this layout fails on hold as before, with better setup
+through the slices' pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - flat timing (functional mode)
+     - top-revb-route-2
+     - top-revb-route-3
+   * - setup, slow corner
+     - -169.6 ps
+     - -148.1 ps
+   * - setup through slice pins, slow corner (worst slice)
+     - -19.6 ps
+     - +36.7 ps
+   * - hold, slow / fast corner
+     - -2.8 / -15.6 ps
+     - -4.1 / -14.4 ps
+   * - hold inside the slices, fast corner
+     - +12.4 ps
+     - +12.4 ps
+   * - hold through the slices' pins, fast corner
+     - +9.0 ps
+     - +8.8 ps
