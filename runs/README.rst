@@ -565,7 +565,7 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0
      - -
    * - top-route-12
-     - top final, GDS, outputs buffered and the north buffer held (build E)
+     - top final, GDS, outputs buffered and the north buffer held (build E); sign-off slack -160.4, hold -14.4 (fast)
      - -163.1
      - -84.6
      - -20.8 (fast)

@@ -65,6 +65,44 @@ the fast corner runs from a slice's read response pin into its edge register in 
 (``g_slice[0].u_port.g_east_return[0].g_first.edge_rsp[4]``), which the reference met, and
 the final stage finds a pin over the slew limit behind a load buffer.
 
-Neither build gained enough to take. The output buffers and the held north buffer stay the
-next flow change for the port buffer miss, together with a repair of the new hold and slew
-misses. Sign-off's checks were not run on these layouts.
+Sign-off's slack and electrical checks alone were run on build E (``signoff run -j 8 --only
+slack,electrical signoff/harq_top.toml`` on the branch, 26 minutes, after revision B's whole
+run had ended):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 16 pins over; worst load_slew32443/A 0.4787 ns (at most 0.32)
+   OPEN  slack        37 of 42 items passed
+         fail setup/func/SS: -0.16035 ns, u_link.fill_read[0]$_SDFFE_PP0P_/QN to
+              g_slice[0].u_port.g_middle_request[0].middle_write_held[10]$_DFF_P_/D;
+              2087 of 81331 endpoints miss, by 79.06 ns in all
+         fail hold/func/FF: -0.014389 ns, g_slice[0].u_slice/rsp1_data[4] to
+              g_slice[0].u_port.g_east_return[0].g_first.edge_rsp[4]$_DFF_P_/D; 39 miss
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sign-off item
+     - top-signoff-5 (reference layout)
+     - build E
+   * - port buffers
+     - 87 ports fail
+     - pass
+   * - output setup
+     - -85.2 ps at 260 of 831 outputs
+     - pass
+   * - setup, slow corner
+     - -159.7 ps, 1,969 ends, 79.6 ns
+     - -160.4 ps, 2,087 ends, 79.1 ns
+   * - hold, fast corner
+     - -5.3 ps on demapper inputs
+     - -14.4 ps on slice 0's read responses (39 ends)
+   * - pins over the slew limit, slow corner
+     - 5 (worst 386 ps)
+     - 16 (worst 479 ps)
+
+The output buffers clear the port buffer and output setup misses. Build E is not taken
+because it adds hold misses on the slices' read responses and slew misses behind load
+buffers. These two stay the next flow change, with a repair of those misses.
