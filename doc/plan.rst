@@ -1242,7 +1242,9 @@ run shows it fixed.
   114 ps at the slow corner with the tree of run top-route-7. Buffering every output at the
   clock tree stage (runs top-route-9 and top-route-12) lets the repairs copy the north
   branch's clock buffer onto the band's leaves unless it is held, and brings new hold misses
-  of up to 21 ps on the slices' read responses. It is not yet seen by sign-off.
+  of up to 21 ps on the slices' read responses. Sign-off's checks on such a layout pass the
+  port buffer and output setup items, and find 14 ps of hold on slice 0's read responses and
+  16 pins over the slew limit (run top-route-12).
 - The top's size is beyond what sign-off handles on this machine. Its first whole run to a
   verdict (run top-signoff-5) passes the DRC deck in about an hour with ten jobs, but the
   RTL check's elaborator needs more than the machine's 47 GB even alone (run top-rtl-1),
