@@ -8,3 +8,14 @@ set_signoff_parts -noise_cures 0
 # bare input one, but 165 inputs had lost theirs by the end (run top-signoff-2), so the
 # repairs are told to keep every port's buffer.
 set_opt_config -keep_port_buffers 1
+
+# REPAIR EFFORT
+# At normal effort the placement's repair judged the top's miss out of reach and stopped at
+# -109.3 ps with 28,594 um2 of free rows (run top-route-7). High effort, a higher price of
+# period against area and the closing of the ends within reach placed it at +3.1 ps and cut
+# the final TNS from -117 to -14 ns (run top-route-11). Revision B keeps revision A's logic,
+# which this effort rebuilds, so it stays at normal effort.
+if {$revision eq "A"} {
+  set_effort high
+  set_opt_config -area_per_period 20 -close_reachable 1
+}
