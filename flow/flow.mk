@@ -175,16 +175,18 @@ TOP_SYNTH_KEY := $(call stage_key,$(TOP_RTL) $(SYNTH_SCRIPT) constraints/harq_to
 TOP_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/band.tcl flow/top/pins.tcl \
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_SYNTH_KEY) $(SLICE_ABSTRACT_KEY) $(PNR_TOOL))
 TOP_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_KEY) $(PNR_TOOL))
-TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/top/relays.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_PDN_KEY) $(PNR_TOOL))
+TOP_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/top/relays.tcl flow/common/scan.tcl constraints/harq_top.sdc $(TOP_COMMON) \
+  $(PNR_HOOKS),$(TOP_PDN_KEY) $(PNR_TOOL))
 TOP_LATE = flow/top/route_settings.tcl flow/common/constraints.tcl flow/common/report.tcl constraints/harq_top.sdc $(TOP_COMMON) \
   $(PNR_HOOKS)
 TOP_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_PLACE_KEY) $(PNR_TOOL))
 TOP_GRT_KEY := $(call stage_key,flow/top/grt.tcl $(TOP_LATE),$(TOP_CTS_KEY) $(PNR_TOOL))
 TOP_ROUTE_KEY := $(call stage_key,flow/top/route.tcl $(TOP_LATE),$(TOP_GRT_KEY) $(PNR_TOOL))
-TOP_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_ROUTE_KEY) $(PNR_TOOL))
+TOP_ECO_KEY := $(call stage_key,flow/top/eco.tcl $(TOP_LATE),$(TOP_ROUTE_KEY) $(PNR_TOOL))
+TOP_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_ECO_KEY) $(PNR_TOOL))
 TOP_ENV = FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE) FLOW_HOOKS=$(PNR_HOOKS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-picture
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-picture
 top-synth: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 top-pdn: $(TOP)/stamps/pdn.$(TOP_PDN_KEY)
@@ -192,6 +194,7 @@ top-place: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
 top-cts: $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 top-grt: $(TOP)/stamps/grt.$(TOP_GRT_KEY)
 top-route: $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+top-eco: $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 top-final: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY):
@@ -228,10 +231,16 @@ $(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/grt.$(TOP_GRT_KEY)
 	$(call stamp,route)
 	@grep "^route violations" $(TOP)/route.log
 
+# Creating $(TOP)/eco.stop ends the ECO's detailed route.
+$(TOP)/stamps/eco.$(TOP_ECO_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+	$(call run_step,eco,harq_top,$(TOP_ENV) $(PNR) flow/top/eco.tcl)
+	$(call stamp,eco)
+	@grep "^eco: [0-9]\|^eco violations" $(TOP)/eco.log
+
 # The slices come into the top's GDS from their own.
 TOP_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(SLICE)/harq_slice.lef
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY) $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
-	$(call run_step,final,harq_top,$(TOP_ENV) FLOW_LEVEL=top $(PNR) flow/common/final.tcl)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY) $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
+	$(call run_step,final,harq_top,$(TOP_ENV) FLOW_LEVEL=top FLOW_ROUTED=eco $(PNR) flow/common/final.tcl)
 	$(call run_step,gds,harq_top,$(GDS) --def $(TOP)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TOP_LEFS) --gds $(FLOW_GDS_FILES) $(SLICE)/final.gds --allow-empty 'fakeram_*' --out $(TOP)/final.gds)
 	$(call stamp,final)
@@ -473,13 +482,16 @@ TOP_REVB_FROZEN_KEY := $(call stage_key,flow/common/frozen.tcl flow/common/repor
 TOP_REVB_FLOORPLAN_KEY := $(call stage_key,flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/band.tcl flow/top/pins.tcl \
   flow/top/harq_top.pins flow/common/pins.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_REVB_FROZEN_KEY) $(SLICE_REVB_ABSTRACT_KEY) $(PNR_TOOL) B)
 TOP_REVB_PDN_KEY := $(call stage_key,flow/top/pdn.tcl $(TOP_COMMON),$(TOP_REVB_FLOORPLAN_KEY) $(PNR_TOOL))
-TOP_REVB_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/common/scan.tcl flow/common/revision.tcl constraints/harq_top.sdc $(TOP_COMMON),$(TOP_REVB_PDN_KEY) $(PNR_TOOL))
+TOP_REVB_PLACE_KEY := $(call stage_key,flow/top/place.tcl flow/top/band.tcl flow/common/scan.tcl flow/common/revision.tcl constraints/harq_top.sdc \
+  $(TOP_COMMON) $(PNR_HOOKS),$(TOP_REVB_PDN_KEY) $(PNR_TOOL))
 TOP_REVB_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_REVB_PLACE_KEY) $(PNR_TOOL) hooks=$(PNR_HOOKS))
 TOP_REVB_GRT_KEY := $(call stage_key,flow/top/grt.tcl $(TOP_LATE),$(TOP_REVB_CTS_KEY) $(PNR_TOOL))
 TOP_REVB_ROUTE_KEY := $(call stage_key,flow/top/route.tcl $(TOP_LATE),$(TOP_REVB_GRT_KEY) $(PNR_TOOL))
-TOP_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_REVB_ROUTE_KEY) $(PNR_TOOL))
+TOP_REVB_ECO_KEY := $(call stage_key,flow/top/eco.tcl $(TOP_LATE),$(TOP_REVB_ROUTE_KEY) $(PNR_TOOL))
+TOP_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_REVB_ECO_KEY) $(PNR_TOOL))
 
-.PHONY: top-revb-frozen top-revb-floorplan top-revb-pdn top-revb-place top-revb-cts top-revb-grt top-revb-route top-revb-final
+.PHONY: top-revb-frozen top-revb-floorplan top-revb-pdn top-revb-place top-revb-cts top-revb-grt top-revb-route \
+  top-revb-eco top-revb-final
 top-revb-frozen: $(TOP_REVB)/stamps/frozen.$(TOP_REVB_FROZEN_KEY)
 top-revb-floorplan: $(TOP_REVB)/stamps/floorplan.$(TOP_REVB_FLOORPLAN_KEY)
 top-revb-pdn: $(TOP_REVB)/stamps/pdn.$(TOP_REVB_PDN_KEY)
@@ -487,6 +499,7 @@ top-revb-place: $(TOP_REVB)/stamps/place.$(TOP_REVB_PLACE_KEY)
 top-revb-cts: $(TOP_REVB)/stamps/cts.$(TOP_REVB_CTS_KEY)
 top-revb-grt: $(TOP_REVB)/stamps/grt.$(TOP_REVB_GRT_KEY)
 top-revb-route: $(TOP_REVB)/stamps/route.$(TOP_REVB_ROUTE_KEY)
+top-revb-eco: $(TOP_REVB)/stamps/eco.$(TOP_REVB_ECO_KEY)
 top-revb-final: $(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY)
 
 $(TOP_REVB)/stamps/frozen.$(TOP_REVB_FROZEN_KEY): $(TOP)/stamps/$(TOP_REVB_FROZEN_SOURCE).$(TOP_REVB_FROZEN_SOURCE_KEY)
@@ -525,9 +538,15 @@ $(TOP_REVB)/stamps/route.$(TOP_REVB_ROUTE_KEY): $(TOP_REVB)/stamps/grt.$(TOP_REV
 	$(call stamp,route)
 	@grep "^route violations" $(TOP_REVB)/route.log
 
+# Creating $(TOP_REVB)/eco.stop ends the ECO's detailed route.
+$(TOP_REVB)/stamps/eco.$(TOP_REVB_ECO_KEY): $(TOP_REVB)/stamps/route.$(TOP_REVB_ROUTE_KEY)
+	$(call run_step,eco,harq_top B,$(TOP_REVB_ENV) $(PNR) flow/top/eco.tcl)
+	$(call stamp,eco)
+	@grep "^eco: [0-9]\|^eco violations" $(TOP_REVB)/eco.log
+
 TOP_REVB_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(SLICE_REVB)/harq_slice.lef
-$(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY): $(TOP_REVB)/stamps/route.$(TOP_REVB_ROUTE_KEY) $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY)
-	$(call run_step,final,harq_top B,$(TOP_REVB_ENV) FLOW_LEVEL=top $(PNR) flow/common/final.tcl)
+$(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY): $(TOP_REVB)/stamps/eco.$(TOP_REVB_ECO_KEY) $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY)
+	$(call run_step,final,harq_top B,$(TOP_REVB_ENV) FLOW_LEVEL=top FLOW_ROUTED=eco $(PNR) flow/common/final.tcl)
 	$(call run_step,gds,harq_top B,$(GDS) --def $(TOP_REVB)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TOP_REVB_LEFS) --gds $(FLOW_GDS_FILES) $(SLICE_REVB)/final.gds --allow-empty 'fakeram_*' --out $(TOP_REVB)/final.gds)
 	$(call stamp,final)

@@ -5,7 +5,9 @@ source flow/common/platform.tcl
 source flow/common/constraints.tcl
 source flow/common/report.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/route.odb
+# The top's last routed database is its ECO stage's.
+set routed [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "route"}]
+read_db $build/$routed.odb
 
 # PARASITICS
 # The kit has one set of extraction rules, so one SPEF serves every corner.

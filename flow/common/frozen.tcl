@@ -41,7 +41,11 @@ close $out
 # NETLIST
 # The frozen logic is the layout's: synthesis, the scan chains and the logic that repair
 # rebuilt. Buffers, the clock tree among them, are taken out, since revision B places and
-# repairs again.
+# repairs again. Buffers held from the repairs, such as the top's north clock buffer, would
+# stay, so they are released first.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 remove_buffers
 write_verilog -remove_cells [dict keys $physical] $::env(FLOW_NETLIST)
 puts "frozen: [llength [$block getInsts]] cells in the netlist with buffers removed, taps and fill included"

@@ -23,7 +23,9 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 puts "cts: $regions placement regions removed"
 
 # PORT BUFFERS
+# Sign-off wants a buffer between logic and every port, outputs included.
 buffer_bare_inputs $buffer_cell
+buffer_ports -outputs -buffer_cell $buffer_cell
 detailed_placement
 
 # CONTEXT MACROS OFF THE CLOCK NET
@@ -55,6 +57,9 @@ set north_count [llength $north_pins]
 set north_location [list [expr {$north_x / $north_count / $units}] [expr {$north_y / $north_count / $units}]]
 insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $north_pins] -location $north_location \
   -buffer_name north_clock -net_name north_clock
+# The repairs would otherwise copy the buffer onto the band's leaves for its fanout, and the
+# link registers would take their clock from 200 um away (runs top-route-11 and top-route-12).
+set_dont_touch [get_cells north_clock*]
 detailed_placement
 puts [format "cts: %d link registers above the slices on one buffer at (%.1f, %.1f) um" $north_count {*}$north_location]
 

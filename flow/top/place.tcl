@@ -4,6 +4,7 @@ source flow/common/scan.tcl
 source flow/top/band.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/pdn.odb
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} { source $::env(FLOW_HOOKS) }
 read_sdc constraints/$design.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -114,6 +114,9 @@ set north_gap [expr {[mean_clock_arrival clk slow] - [mean_pin_arrival $north_pi
 set north_delays 0
 set north_step 0.0
 puts [format "route: north branch of %d registers %.1f ps ahead of the mean arrival" [llength $north_pins] $north_gap]
+# The clock tree stage holds the north buffer from the repairs, which would also refuse the
+# delay buffers ahead of it, so it is released for them and held again.
+unset_dont_touch [get_cells [$north_buffer getName]]
 while {$north_gap > max($north_delay_least, $north_step / 2) && $north_delays < $north_delay_most} {
   insert_buffer -buffer_cell $north_delay_buffer -load_pins [get_pins [$north_buffer getName]/A] -location $north_location \
     -buffer_name north_delay_$north_delays -net_name north_delay_$north_delays
@@ -123,6 +126,7 @@ while {$north_gap > max($north_delay_least, $north_step / 2) && $north_delays < 
   set north_step [expr {$north_before - $north_gap}]
   puts [format "route: north branch %.1f ps ahead after %d delay buffers" $north_gap $north_delays]
 }
+set_dont_touch [get_cells [$north_buffer getName]]
 
 # Long nets that the router kept on M2 and M3 in the crowded west can break the slew limit
 # once extracted (a BUFx3 driving 142 um at 354 ps against 320 ps in run top-route-4), so
