@@ -15,6 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+# NORTH ROWS OF REVISION B
+# Revision B's die ends 19 rows lower. With revision A's M6 offset, the one VSS strap on M6 in
+# the rows above the slices lies under the north pins, where no M7 strap can reach it, and the
+# link registers there drew VSS along the rails from beyond the pins' span (4.76% drop in run
+# top-revb-signoff-1). Revision B's M6 pairs move up so that one lies over the lower half of
+# those rows, 0.6 um above the slices, and none under the pins.
+if {$revision eq "B"} {
+  dict set m6_strap offset [expr {[dict get $m6_strap offset] + 0.8}]
+}
 foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_boundary
