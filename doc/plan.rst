@@ -1099,6 +1099,15 @@ nets, clock gates keep a free site on each side, and the band's straps end below
 routes' clock estimate runs about 70 ps late (run top-route-4). The slice ports' relay
 registers are held to boxes at their share of the way along each chain (run top-route-5).
 
+The top's repairs run at high effort in revision A (run top-route-13), which places it at
++3.1 ps on estimated wires, within 5% of the period. The route stage buffers long nets for
+slew and routes the touched nets again, and a few of those buffers then drive wires longer
+than they were sized for. An ECO stage on the routed database (``flow/top/eco.tcl``) gives
+each buffer or inverter that takes over 120 ps on a failing path, or drives a pin over the
+slew limit, the strongest cell of its kind, and routes the changed nets again. It changes
+nothing else, because the repairs that we tried there (buffering, hold padding) lengthened
+more routes than they mended.
+
 Revision B
 ~~~~~~~~~~
 
@@ -1195,10 +1204,20 @@ beside the band's own cells.
      - M8, M9
      - straps 1.6 um wide every 10.8 um over the whole die. The M9 straps are the top's
        supply pins
+   * - top, revision B
+     - M6
+     - as in revision A, 0.8 um higher, so that a pair (VSS at 266.18 um) lies over the rows
+       above the slices, where the M7 straps end in the north pins' span, and none under the
+       pins
 
 Sign-off reads the slice's static drop as 0.71% on VDD and 0.82% on VSS (run
 slice-signoff-4), with ideal supplies at its M6 pins, and the top's own drop within its
 1.5% (run top-signoff-1), both estimates since they rest on the SRAMs' assumed 3.5 mW.
+With revision A's M6 offset, revision B's top read 4.76% on VSS at the north edge (run
+top-revb-signoff-1). Its one M6 VSS strap above the slices lay under the north pins, where
+the grid generator ends the M7 straps short of the pins, so the link registers' rows drew
+VSS along their rails from beyond the pins' span. With its M6 pairs moved up it reads 0.85%
+on VSS and 0.82% on VDD (run top-revb-grid-1).
 
 Known weaknesses
 ----------------
@@ -1214,46 +1233,46 @@ run shows it fixed.
   storage where the flops have only an inverted output. The dematcher (about 42,500 cells
   with units kept) and the rate matcher (about 35,000, after its second landing path for the
   full sent rate) are the largest units.
-- The top does not meet timing. Run top-route-7 places it at -109.3 ps (TNS -2.1 ns), and
-  sign-off reads -159.7 ps of setup on 1,969 endpoints and -5.3 ps of hold on 24 demapper
-  inputs (runs top-signoff-3 and top-signoff-4). The worst paths run from the slice ports'
-  combine credits through the dematcher's accept decision into its input skid's clock gates,
-  and from the demapper pins and to the spill pins through hold cells. The spill pins' hold
-  cells are put in by the repair on global routes while the north branch is still early,
-  and taking them off after its delay buffers halves the setup TNS (run top-route-9, not
-  merged). The demapper pins' hold cells come from the port budgets themselves. They
-  count from a register at the mean clock arrival of about 630 ps, and the 5% derates move
-  that reference and the capture register by 26 ps (fast) to 45 ps (slow) each with no
-  reconvergence credit between them, so hold at the fast corner needs padding that costs
-  more than twice its delay at the slow one. A lower clock latency at the top, or capture registers at the pins on
-  a branch of their own, would shrink that. The reworked accept path and delivery load gain
-  47 ps after the clock tree (run top-route-10), but their route did not close. A high
-  placement effort places the top at +3.1 ps (run top-route-11), within the placed bar, but
-  the first global route then reads 90 to 200 ps worse than the normal placement's and the
-  final layout ends at -170 ps.
+- The top does not meet timing. With high repair effort it places at +3.1 ps, within the
+  placed bar, and -52.5 ps after the clock tree, but the global route reads -355.8 ps and the
+  final stage -169.7 ps (TNS -14.6 ns, run top-route-14). Sign-off reads -163.9 ps of setup on
+  461 endpoints (9.7 ns in all) and -6.8 ps of hold on 28 demapper inputs (run top-route-14).
+  The worst paths are the slice ports' return wires from the slice edges down to the band,
+  where the route stage's slew buffers drive wires that the repairs lengthen, and the slice
+  ports' combine credits into the dematcher's clock gates. The demapper pins' hold misses come
+  from the port budgets themselves. They count from a register at the mean clock arrival of
+  about 630 ps, and the 5% derates move that reference and the capture register by 26 ps
+  (fast) to 45 ps (slow) each with no reconvergence credit between them, so hold at the fast
+  corner needs padding that costs more than twice its delay at the slow one. A lower clock
+  latency at the top, or capture registers at the pins on a branch of their own, would
+  shrink that. The reworked accept path and delivery load gain 47 ps after the clock tree
+  (run top-route-10), but their route did not close.
 - The band's west half, under the east end of slice 0 and the channel to slice 1, carries
   every westbound bus from slices 1 to 3. The global route overflows there in every run,
   and whether the detailed route closes after the repair on routed wires swings with the
   placement (runs top-route-6 and top-route-8 did not close). A relay behind buffers that
   the timed placement added is not held in its box, so slice 3's west return can keep a
   675 um hop (review row P21).
-- Sign-off finds five pins over the slew limit (worst 386 ps) and 87 output ports driven
-  with no buffer (run top-signoff-4), and the top's worst clock pin slew rose from 65 to
-  114 ps at the slow corner with the tree of run top-route-7. Buffering every output at the
-  clock tree stage (runs top-route-9 and top-route-12) lets the repairs copy the north
-  branch's clock buffer onto the band's leaves unless it is held, and brings new hold misses
-  of up to 21 ps on the slices' read responses. Sign-off's checks on such a layout pass the
-  port buffer and output setup items, and find 14 ps of hold on slice 0's read responses and
-  16 pins over the slew limit (run top-route-12).
+- Sign-off finds 19 pins over the slew limit at the slow corner (worst 607 ps, run
+  top-route-14). Most are inputs of the route stage's slew buffers on the return wires from
+  the slice edges, whose drivers the ECO stage has already made a ``BUFx12f`` or ``INVx13``,
+  so the wire needs a buffer part way along, in the band beside the slice. Buffering every
+  output at the clock tree stage passes sign-off's port buffer and output setup items, once
+  the north branch's clock buffer is held from the repairs' copies (runs top-route-12 and
+  top-route-14). The SLVT share of the top's cells rose from 14.1% to 27.6% with the high
+  repair effort, against the specification's 32%.
 - The top's size is beyond what sign-off handles on this machine. Its first whole run to a
   verdict (run top-signoff-5) passes the DRC deck in about an hour with ten jobs, but the
   RTL check's elaborator needs more than the machine's 47 GB even alone (run top-rtl-1),
   and the constraint audits reach their 180-minute time-out with a third of the ports done.
-- Revision B's top misses the IR drop share on VSS by 4.76% against 1.5% at the north
-  edge (run top-revb-signoff-1). Its die is 5.13 um lower while its M8 straps keep
-  revision A's offset, so the last VSS strap on M8 lies over the slices, 9 um below the edge.
-  It also misses hold by 36 ps on fill data inputs at the fast corner, whose capture
-  registers sit behind the north branch's delay buffers (run top-revb-se-1).
+- Revision B's top misses setup by 89.8 ps at the slow corner, from ``dec_tready`` into the
+  delivery engine, hold by 5.1 ps on fill data inputs at the fast corner, and has 7 pins over
+  the slew limit (run top-revb-route-4). Its repairs keep normal effort, since high effort
+  would rebuild revision A's logic.
+- The GDS writer stamps each file with the time of its writing, so a slice rebuilt from
+  the same database gets a GDS that its earlier sign-off run has not judged, and the top's
+  levels check then fails until the slice's whole run is repeated (run top-revb-route-4).
+  Writing the GDS without time stamps would end that, at the cost of rebuilding every level.
 - The memory's rule on ``spill_peer_up`` rests on reasoning from the fill side, which is
   model-checked (review rows P16 and P17).
 - The routed slice's hold slack at sign-off is +8.1 ps at the fast corner (run

@@ -580,3 +580,35 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0 (outside stock rules)
      - -
+   * - top-route-13
+     - top final, GDS, high repair effort with buffered outputs and the held north buffer; three ECO trials (best -169.7)
+     - -227.1 (placed +3.1)
+     - -19.1
+     - +1.0 (fast)
+     - 0 (6,442 tracks over the reduced capacity)
+     - 0
+     - 175,027
+   * - top-revb-grid-1
+     - top revision B, grid trials, sign-off's IR check alone (VSS 0.85% with the M6 pairs moved)
+     - -133.4
+     - -52.0
+     - +1.3 (fast)
+     - -
+     - 0
+     - -
+   * - top-route-14
+     - top final, GDS, with the ECO stage; sign-off without audits, RTL, bench: setup -163.9, hold -6.8 (fast)
+     - -169.7 (placed +3.1)
+     - -14.6
+     - +1.1 (fast)
+     - 0 (6,442 tracks over the reduced capacity)
+     - 0
+     - 175,036
+   * - top-revb-route-4
+     - top revision B final, GDS, with the ECO stage; sign-off without audits, RTL, bench: setup -89.8, hold -5.1 (fast)
+     - -85.6 (placed -119.0)
+     - -14.6
+     - +1.6 (fast)
+     - 0 (4,289 tracks over the reduced capacity)
+     - 0
+     - 170,355
