@@ -65,7 +65,9 @@ Sign-off
 .. code-block:: text
 
    PASS  lock, placement, structure, grid, design, crossings, equiv, frozen, gatesim, macros,
-         parasitics, corners, ir
+         lvs, power, parasitics, corners, ir, routing, drc
+   FAIL  levels       fail harq_slice: no run of its own has judged this GDS
+   ERROR goals        this run measured no figure bench_combined_llrs_per_cycle
    OPEN  size         fail cells: 1.2006e+05 cells (at most 1.05e+05)
    OPEN  electrical   7 of 13 items passed
          fail slew/func/SS: 7 pins over; worst g_slice[1].u_port.g_west_return[0].g_first.edge_rsp[55]/D
@@ -100,3 +102,9 @@ Sign-off
    * - IR drop
      - VSS 4.76%
      - VSS 0.85%, VDD 0.82%
+
+The ``goals`` error follows from leaving the bench out. ``levels`` fails because the slice's
+final stage ran again for the change of its script, and the GDS writer stamps the file with
+its time, so the slice's GDS, equal in every shape, is not the one that run
+slice-revb-signoff-3 judged. A whole run of the slice on it is needed (Known weaknesses in
+the plan).

@@ -103,3 +103,10 @@ Most of the slew pins are inputs of the route stage's slew buffers (``load_slew4
 return wires from the slice edges down to the band. Their drivers are already a ``BUFx12f``
 or an ``INVx13`` after the ECO, so the wire itself is too long for one stage, and a buffer
 part way along would have to stand in the band beside the slice.
+
+The first sign-off run was stopped at 09:20 by this session's own memory watch, before its
+DRC, routing, levels and goals checks ended. Those ran again in their own run (folder
+``build/signoff/top-partial-2``): DRC, routing and levels pass (levels after the slice's
+whole run on its rebuilt GDS, ``SIGNOFF PASS``, 28 checks passed), and goals reports an error
+because the bench was left out. Revision B's slice has not had a whole run on its rebuilt
+GDS, so revision B's levels check stays failed.
