@@ -38,55 +38,65 @@ step() {
 
 # FUNCTION
 # The reference model, the cases and sign-off's lock, design, bench, coverage and mutation
-# checks at both levels.
+# checks at both levels, then the unit benches.
 function_checks() {
   step reference make test-ref
   step cases make check-cases
   step link_proof make link-proof
   step function_slice make signoff-function LEVEL=harq_slice
   step function_top make signoff-function LEVEL=harq_top
+  step lint_top sh tests/unit/top_lint.sh
+  for unit in slice desc rx tx link apb port top_smoke; do
+    step unit_$unit sh tests/unit/${unit}_run.sh
+  done
 }
 
-# FLOW AT FULL SIZE
-# The slice first, to its routed database, then the top on the slice's routed abstract, then
-# revision B of the slice to its routed database and of the top to its placement.
-flow_checks() {
-  step flow_slice make slice-place
-  step floorplan_slice make slice-check-floorplan
-  step floorplan_check_case make check-floorplan-case
-  step early_slice make signoff-early LEVEL=harq_slice
+# GATE-LEVEL CHECKS
+# Scan shift and X checks simulate a level's placed netlist, so they run beside the level's
+# later stages.
+slice_gate_checks() {
   step scan_shift_slice make slice-scan-shift
   step scan_shift_case_slice make slice-scan-shift-case
   step xcheck_slice make slice-xcheck
   step xcheck_case_slice make slice-xcheck-case
+}
+
+top_gate_checks() {
+  step scan_shift_top make top-scan-shift
+  step scan_shift_case_top make top-scan-shift-case
+  step xcheck_top make top-xcheck
+  step xcheck_case_top make top-xcheck-case
+}
+
+# FLOW AT FULL SIZE
+# The slice to its routed database, then the top on the slice's routed abstract. A stage is
+# built once, before any step that reads it starts beside another. Revision B's layouts are
+# left to the whole sign-off run; only its floorplan check's cases run here.
+flow_checks() {
+  step flow_slice make slice-place
+  step floorplan_slice make slice-check-floorplan
+  step floorplan_check_case make check-floorplan-case
+  step floorplan_revb_case make check-floorplan-revb-case
+  step early_slice make signoff-early LEVEL=harq_slice
   step route_slice make slice-final
+  slice_gate_checks > "$log_dir/slice_gate.out" 2>&1 &
+  local slice_gate_pid=$!
   step slack_slice make slice-check-slack
   step slice_utilization make slice-check-final
   step slack_check_case make check-slack-case
   step flat_timing_case make flat-timing-case
   step equiv_slice make slice-equiv
   step flow_top make top-place
-  step scan_shift_top make top-scan-shift
-  step scan_shift_case_top make top-scan-shift-case
+  top_gate_checks > "$log_dir/top_gate.out" 2>&1 &
+  local top_gate_pid=$!
   step floorplan_top make top-check-floorplan
   step early_top make signoff-early LEVEL=harq_top
   step grt_top make top-grt
   step route_top make top-final
   step slack_top make top-check-slack
   step equiv_top make top-equiv
-  step xcheck_top make top-xcheck
-  step xcheck_case_top make top-xcheck-case
-  step lint_top sh tests/unit/top_lint.sh
-
-  # REVISION B
-  step floorplan_revb_case make check-floorplan-revb-case
-  step route_slice_revb make slice-revb-check-final
-  step floorplan_top_revb make top-revb-check-floorplan
-
-  # UNIT BENCHES
-  for unit in slice desc rx tx link apb port top_smoke; do
-    step unit_$unit sh tests/unit/${unit}_run.sh
-  done
+  wait $slice_gate_pid $top_gate_pid
+  cat "$log_dir/slice_gate.out" "$log_dir/top_gate.out"
 }
 
 function_checks > "$log_dir/function.out" 2>&1 &

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the bench in Verilator and run it; with no arguments all twelve runs, else the runs named.
+# Compile the bench with the simulator's two-state compiler and run it; with no arguments all twelve runs, else the runs named.
 # RTL_FILES names another file list for the design (default rtl/files.f), TB_OUT another build folder.
 set -e
 RTL_FILES=${RTL_FILES:-}
