@@ -68,7 +68,8 @@ SLICE_LATE = flow/slice/route_settings.tcl flow/common/constraints.tcl flow/comm
 SLICE_CTS_KEY := $(call stage_key,flow/slice/cts.tcl $(SLICE_LATE),$(SLICE_PLACE_KEY) $(PNR_TOOL))
 SLICE_GRT_KEY := $(call stage_key,flow/slice/grt.tcl $(SLICE_LATE),$(SLICE_CTS_KEY) $(PNR_TOOL))
 SLICE_ROUTE_KEY := $(call stage_key,flow/slice/route.tcl $(SLICE_LATE),$(SLICE_GRT_KEY) $(PNR_TOOL))
-SLICE_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(SLICE_LATE),$(SLICE_ROUTE_KEY) $(PNR_TOOL))
+SLICE_FINAL_KEY := $(call stage_key,flow/common/final.tcl $(SLICE_LATE),$(SLICE_ROUTE_KEY) $(PNR_TOOL))
+SLICE_GDS_KEY := $(call stage_key,flow/common/gds.py,$(SLICE_FINAL_KEY))
 # The abstract comes from the routed database, or from the placed one with SLICE_ABSTRACT_SOURCE=place.
 SLICE_ABSTRACT_SOURCE ?= final
 SLICE_ABSTRACT_SOURCE_KEY = $(if $(filter final,$(SLICE_ABSTRACT_SOURCE)),$(SLICE_FINAL_KEY),$(SLICE_PLACE_KEY))
@@ -82,7 +83,7 @@ slice-place: $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
 slice-cts: $(SLICE)/stamps/cts.$(SLICE_CTS_KEY)
 slice-grt: $(SLICE)/stamps/grt.$(SLICE_GRT_KEY)
 slice-route: $(SLICE)/stamps/route.$(SLICE_ROUTE_KEY)
-slice-final: $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
+slice-final: $(SLICE)/stamps/gds.$(SLICE_GDS_KEY)
 slice-abstract: $(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY)
 
 $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY):
@@ -127,10 +128,13 @@ FLOW_GDS_FILES = $(foreach flavor,R L SL,$(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28
 SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef
 $(SLICE)/stamps/final.$(SLICE_FINAL_KEY): $(SLICE)/stamps/route.$(SLICE_ROUTE_KEY)
 	$(call run_step,final,harq_slice,FLOW_BUILD=$(SLICE) FLOW_LEVEL=slice $(PNR) flow/common/final.tcl)
-	$(call run_step,gds,harq_slice,$(GDS) --def $(SLICE)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(SLICE_LEFS) --gds $(FLOW_GDS_FILES) --allow-empty 'fakeram_*' --out $(SLICE)/final.gds)
 	$(call stamp,final)
 	@grep "^final \|^port registers" $(SLICE)/final.log
+
+$(SLICE)/stamps/gds.$(SLICE_GDS_KEY): $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
+	$(call run_step,gds,harq_slice,$(GDS) --def $(SLICE)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(SLICE_LEFS) --gds $(FLOW_GDS_FILES) --allow-empty 'fakeram_*' --out $(SLICE)/final.gds)
+	$(call stamp,gds)
 	@tail -1 $(SLICE)/gds.log
 
 # One session a corner: with several corners loaded, every view takes the slow clock-to-output.
@@ -183,7 +187,8 @@ TOP_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_PLACE_KEY) $(
 TOP_GRT_KEY := $(call stage_key,flow/top/grt.tcl $(TOP_LATE),$(TOP_CTS_KEY) $(PNR_TOOL))
 TOP_ROUTE_KEY := $(call stage_key,flow/top/route.tcl $(TOP_LATE),$(TOP_GRT_KEY) $(PNR_TOOL))
 TOP_ECO_KEY := $(call stage_key,flow/top/eco.tcl $(TOP_LATE),$(TOP_ROUTE_KEY) $(PNR_TOOL))
-TOP_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_ECO_KEY) $(PNR_TOOL))
+TOP_FINAL_KEY := $(call stage_key,flow/common/final.tcl $(TOP_LATE),$(TOP_ECO_KEY) $(PNR_TOOL))
+TOP_GDS_KEY := $(call stage_key,flow/common/gds.py,$(TOP_FINAL_KEY) $(SLICE_GDS_KEY))
 TOP_ENV = FLOW_BUILD=$(TOP) FLOW_SLICE=$(SLICE) FLOW_HOOKS=$(PNR_HOOKS)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-picture
@@ -195,7 +200,7 @@ top-cts: $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 top-grt: $(TOP)/stamps/grt.$(TOP_GRT_KEY)
 top-route: $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 top-eco: $(TOP)/stamps/eco.$(TOP_ECO_KEY)
-top-final: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
+top-final: $(TOP)/stamps/gds.$(TOP_GDS_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY):
 	$(call run_step,synth,harq_top,$(TOP_SYNTH_ENV) SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH))
@@ -239,12 +244,15 @@ $(TOP)/stamps/eco.$(TOP_ECO_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 
 # The slices come into the top's GDS from their own.
 TOP_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(SLICE)/harq_slice.lef
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY) $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 	$(call run_step,final,harq_top,$(TOP_ENV) FLOW_LEVEL=top FLOW_ROUTED=eco $(PNR) flow/common/final.tcl)
-	$(call run_step,gds,harq_top,$(GDS) --def $(TOP)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TOP_LEFS) --gds $(FLOW_GDS_FILES) $(SLICE)/final.gds --allow-empty 'fakeram_*' --out $(TOP)/final.gds)
 	$(call stamp,final)
 	@grep "^final \|^port registers" $(TOP)/final.log
+
+$(TOP)/stamps/gds.$(TOP_GDS_KEY): $(TOP)/stamps/final.$(TOP_FINAL_KEY) $(SLICE)/stamps/gds.$(SLICE_GDS_KEY)
+	$(call run_step,gds,harq_top,$(GDS) --def $(TOP)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEFS) --gds $(FLOW_GDS_FILES) $(SLICE)/final.gds --allow-empty 'fakeram_*' --out $(TOP)/final.gds)
+	$(call stamp,gds)
 	@tail -1 $(TOP)/gds.log
 
 # The README's picture is the routed top, scaled down.
@@ -404,7 +412,8 @@ SLICE_REVB_PLACE_KEY := $(call stage_key,flow/slice/place.tcl flow/common/scan.t
 SLICE_REVB_CTS_KEY := $(call stage_key,flow/slice/cts.tcl $(SLICE_LATE),$(SLICE_REVB_PLACE_KEY) $(PNR_TOOL))
 SLICE_REVB_GRT_KEY := $(call stage_key,flow/slice/grt.tcl $(SLICE_LATE),$(SLICE_REVB_CTS_KEY) $(PNR_TOOL))
 SLICE_REVB_ROUTE_KEY := $(call stage_key,flow/slice/route.tcl $(SLICE_LATE),$(SLICE_REVB_GRT_KEY) $(PNR_TOOL))
-SLICE_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(SLICE_LATE),$(SLICE_REVB_ROUTE_KEY) $(PNR_TOOL))
+SLICE_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl $(SLICE_LATE),$(SLICE_REVB_ROUTE_KEY) $(PNR_TOOL))
+SLICE_REVB_GDS_KEY := $(call stage_key,flow/common/gds.py,$(SLICE_REVB_FINAL_KEY))
 SLICE_REVB_ABSTRACT_KEY := $(call stage_key,flow/common/abstract.tcl constraints/harq_slice.sdc $(SLICE_COMMON),$(SLICE_REVB_FINAL_KEY) $(PNR_TOOL))
 
 .PHONY: slice-revb-frozen slice-revb-floorplan slice-revb-pdn slice-revb-place slice-revb-cts slice-revb-grt \
@@ -416,7 +425,7 @@ slice-revb-place: $(SLICE_REVB)/stamps/place.$(SLICE_REVB_PLACE_KEY)
 slice-revb-cts: $(SLICE_REVB)/stamps/cts.$(SLICE_REVB_CTS_KEY)
 slice-revb-grt: $(SLICE_REVB)/stamps/grt.$(SLICE_REVB_GRT_KEY)
 slice-revb-route: $(SLICE_REVB)/stamps/route.$(SLICE_REVB_ROUTE_KEY)
-slice-revb-final: $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY)
+slice-revb-final: $(SLICE_REVB)/stamps/gds.$(SLICE_REVB_GDS_KEY)
 slice-revb-abstract: $(SLICE_REVB)/stamps/abstract.$(SLICE_REVB_ABSTRACT_KEY)
 
 $(SLICE_REVB)/stamps/frozen.$(SLICE_REVB_FROZEN_KEY): $(SLICE)/stamps/final.$(SLICE_FINAL_KEY)
@@ -456,10 +465,13 @@ $(SLICE_REVB)/stamps/route.$(SLICE_REVB_ROUTE_KEY): $(SLICE_REVB)/stamps/grt.$(S
 
 $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY): $(SLICE_REVB)/stamps/route.$(SLICE_REVB_ROUTE_KEY)
 	$(call run_step,final,harq_slice B,$(SLICE_REVB_ENV) FLOW_LEVEL=slice $(PNR) flow/common/final.tcl)
-	$(call run_step,gds,harq_slice B,$(GDS) --def $(SLICE_REVB)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(SLICE_LEFS) --gds $(FLOW_GDS_FILES) --allow-empty 'fakeram_*' --out $(SLICE_REVB)/final.gds)
 	$(call stamp,final)
 	@grep "^final \|^port registers" $(SLICE_REVB)/final.log
+
+$(SLICE_REVB)/stamps/gds.$(SLICE_REVB_GDS_KEY): $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY)
+	$(call run_step,gds,harq_slice B,$(GDS) --def $(SLICE_REVB)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(SLICE_LEFS) --gds $(FLOW_GDS_FILES) --allow-empty 'fakeram_*' --out $(SLICE_REVB)/final.gds)
+	$(call stamp,gds)
 	@tail -1 $(SLICE_REVB)/gds.log
 
 SLICE_REVB_ABSTRACT_ENV = $(SLICE_REVB_ENV) FLOW_LEVEL=slice FLOW_STAGE=final FLOW_SPEF=$(SLICE_REVB)/final.spef
@@ -488,7 +500,8 @@ TOP_REVB_CTS_KEY := $(call stage_key,flow/top/cts.tcl $(TOP_LATE),$(TOP_REVB_PLA
 TOP_REVB_GRT_KEY := $(call stage_key,flow/top/grt.tcl $(TOP_LATE),$(TOP_REVB_CTS_KEY) $(PNR_TOOL))
 TOP_REVB_ROUTE_KEY := $(call stage_key,flow/top/route.tcl $(TOP_LATE),$(TOP_REVB_GRT_KEY) $(PNR_TOOL))
 TOP_REVB_ECO_KEY := $(call stage_key,flow/top/eco.tcl $(TOP_LATE),$(TOP_REVB_ROUTE_KEY) $(PNR_TOOL))
-TOP_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl flow/common/gds.py $(TOP_LATE),$(TOP_REVB_ECO_KEY) $(PNR_TOOL))
+TOP_REVB_FINAL_KEY := $(call stage_key,flow/common/final.tcl $(TOP_LATE),$(TOP_REVB_ECO_KEY) $(PNR_TOOL))
+TOP_REVB_GDS_KEY := $(call stage_key,flow/common/gds.py,$(TOP_REVB_FINAL_KEY) $(SLICE_REVB_GDS_KEY))
 
 .PHONY: top-revb-frozen top-revb-floorplan top-revb-pdn top-revb-place top-revb-cts top-revb-grt top-revb-route \
   top-revb-eco top-revb-final
@@ -500,7 +513,7 @@ top-revb-cts: $(TOP_REVB)/stamps/cts.$(TOP_REVB_CTS_KEY)
 top-revb-grt: $(TOP_REVB)/stamps/grt.$(TOP_REVB_GRT_KEY)
 top-revb-route: $(TOP_REVB)/stamps/route.$(TOP_REVB_ROUTE_KEY)
 top-revb-eco: $(TOP_REVB)/stamps/eco.$(TOP_REVB_ECO_KEY)
-top-revb-final: $(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY)
+top-revb-final: $(TOP_REVB)/stamps/gds.$(TOP_REVB_GDS_KEY)
 
 $(TOP_REVB)/stamps/frozen.$(TOP_REVB_FROZEN_KEY): $(TOP)/stamps/$(TOP_REVB_FROZEN_SOURCE).$(TOP_REVB_FROZEN_SOURCE_KEY)
 	$(call run_step,frozen,harq_top B,$(TOP_ENV) FLOW_LEVEL=top FLOW_STAGE=$(TOP_REVB_FROZEN_SOURCE) \
@@ -545,12 +558,15 @@ $(TOP_REVB)/stamps/eco.$(TOP_REVB_ECO_KEY): $(TOP_REVB)/stamps/route.$(TOP_REVB_
 	@grep "^eco: [0-9]\|^eco violations" $(TOP_REVB)/eco.log
 
 TOP_REVB_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(SYNTH_CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(SLICE_REVB)/harq_slice.lef
-$(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY): $(TOP_REVB)/stamps/eco.$(TOP_REVB_ECO_KEY) $(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY)
+$(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY): $(TOP_REVB)/stamps/eco.$(TOP_REVB_ECO_KEY)
 	$(call run_step,final,harq_top B,$(TOP_REVB_ENV) FLOW_LEVEL=top FLOW_ROUTED=eco $(PNR) flow/common/final.tcl)
-	$(call run_step,gds,harq_top B,$(GDS) --def $(TOP_REVB)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TOP_REVB_LEFS) --gds $(FLOW_GDS_FILES) $(SLICE_REVB)/final.gds --allow-empty 'fakeram_*' --out $(TOP_REVB)/final.gds)
 	$(call stamp,final)
 	@grep "^final \|^port registers" $(TOP_REVB)/final.log
+
+$(TOP_REVB)/stamps/gds.$(TOP_REVB_GDS_KEY): $(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY) $(SLICE_REVB)/stamps/gds.$(SLICE_REVB_GDS_KEY)
+	$(call run_step,gds,harq_top B,$(GDS) --def $(TOP_REVB)/final.def --technology $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_REVB_LEFS) --gds $(FLOW_GDS_FILES) $(SLICE_REVB)/final.gds --allow-empty 'fakeram_*' --out $(TOP_REVB)/final.gds)
+	$(call stamp,gds)
 	@tail -1 $(TOP_REVB)/gds.log
 
 # REVISION B FLOORPLAN CHECKS

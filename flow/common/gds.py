@@ -65,5 +65,10 @@ if empty:
     sys.exit(1)
 
 # OUTPUT
-layout.write(args.out)
+# Without time stamps, a level built again from the same database gives the same GDS byte for
+# byte, so the top's levels check still matches the slice's sign-off run.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"gds: {top.name}, {len(placed)} cells, {len(allowed)} empty, written to {args.out}")
