@@ -3,6 +3,7 @@ PYTHON ?= python3
 BUILD ?= build
 
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: help model test-ref cases check-cases bench link-proof signoff-function signoff-early ci signoff
 
@@ -31,6 +32,8 @@ help:
 	@echo "make flat-timing        both levels' routed netlists and SPEF timed as one design, both modes and corners"
 	@echo "make flat-timing-revb   the same for revision B of both levels"
 	@echo "make flat-timing-estimate  the same on the top's estimated wires of FLAT_TOP_STAGE (place by default)"
+	@echo "make handoff            both levels of both revisions handed off from their final databases to HANDOFF"
+	@echo "make handoff-case       the manifest writer on a hand-off with a view missing, which it must refuse"
 
 # MODELS
 # Each model must finish within five minutes; a longer one is cut down, not waited for.

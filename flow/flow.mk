@@ -349,8 +349,9 @@ flat-timing: slice-final
 
 # Revision B, both levels, in a folder of its own.
 .PHONY: flat-timing-revb
+FLAT_SLICE_REVB = $(SLICE_REVB)
 flat-timing-revb: FLAT = $(BUILD)/flat_revb
-flat-timing-revb: FLAT_SLICE = $(SLICE_REVB)
+flat-timing-revb: FLAT_SLICE = $(FLAT_SLICE_REVB)
 flat-timing-revb: top-revb-final
 	$(call flat_sessions,flat,FLOW_TOP_NETLIST=$(TOP_REVB)/final.v FLOW_TOP_SPEF=$(TOP_REVB)/final.spef)
 	$(call flat_sessions,alone)
