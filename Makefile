@@ -96,7 +96,9 @@ ci:
 # Every level is built to GDS, the slice first, and each gets a whole sign-off run of its own,
 # one after the other, with the project's own checks of the targets that the command does not
 # measure, the flat timing of both levels, the gate-level X checks and scan shifts, and then
-# revision B of both levels. A run's failures are the next work.
+# revision B of both levels and the hand-off of both revisions. The hand-off's manifest holds
+# its slice views to the files that the top's sign-off and flat timing read. A run's failures
+# are the next work.
 SIGNOFF_JOBS ?= 4
 signoff: slice-final slice-abstract top-final
 	@status=0; \
@@ -108,6 +110,7 @@ signoff: slice-final slice-abstract top-final
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory slice-xcheck slice-scan-shift top-xcheck top-scan-shift || status=1; \
 	$(MAKE) --no-print-directory slice-revb-check-final top-revb-check-final flat-timing-revb || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_slice_revb.toml --out $(BUILD)/signoff/harq_slice_revb || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_top_revb.toml --out $(BUILD)/signoff/harq_top_revb || status=1; \
 	exit $$status
