@@ -105,3 +105,59 @@ Power
 The top carries power on M8 and M9 over the whole die. The specification's static IR-drop
 limit of 3% is shared as 1.5% within the slices and 1.5% at the top, with each SRAM assumed
 to draw 3.5 mW.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels and both revisions from their final
+databases, in folders ``A/harq_top``, ``A/harq_slice``, ``B/harq_top`` and ``B/harq_slice``.
+Revision B is revision A's frozen netlist laid out again 5.13 um lower. Chip integration
+needs the top's views. The slice's are the views that the top was built and
+signed off on, so the top's Liberty views are written on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - file
+     - corners or modes
+     - contents
+   * - ``LEVEL.gds``
+     - none
+     - final layout (the top's with its slices), in which the SRAMs are empty cells
+   * - ``LEVEL.lef``
+     - none
+     - abstract of the final layout, with the layers in use blocked over the die
+   * - ``LEVEL_CORNER.lib``
+     - slow, typical, fast
+     - timing view of the final layout, each corner written alone
+   * - ``LEVEL.v``
+     - none
+     - routed netlist, without fillers, decaps and taps
+   * - ``LEVEL_CORNER.spef``
+     - slow, typical, fast
+     - the final extraction
+   * - ``LEVEL_MODE.sdc``
+     - func, shift
+     - the constraints as sign-off reads them
+   * - ``LEVEL.pins``
+     - none
+     - pin order
+   * - ``signoff/*.toml``
+     - none
+     - sign-off configuration and the specification's limits
+
+Note the following about these views:
+
+- The SRAMs have a typical Liberty view only. The slow and fast timing views and every
+  slack figure at those corners are therefore estimates, with the SRAMs' arcs derated by
+  10%. The manifest marks them.
+- The kit's extraction rules have one corner, so the three SPEF files of a level are the
+  same extraction.
+- The timing views are written without the port driver, which would otherwise be counted
+  into every arc. They leave out exceptions given with ``-through`` or ``-to``, so the scan
+  outputs in functional mode and the paths between ``clk`` and ``pclk`` are timed more
+  tightly there than the constraints ask.
+- In the SDC the port budgets count from a named register of the layout, which sign-off's
+  helper picks as the one nearest the mean clock arrival at the slow and fast corners. The
+  port driver names no library, so that it is taken from the corner being timed.
