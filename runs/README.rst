@@ -612,3 +612,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (4,289 tracks over the reduced capacity)
      - 0
      - 170,355
+   * - handoff-1
+     - hand-off of both levels and revisions from the final databases of runs top-route-14 and top-revb-route-4; no layout change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
