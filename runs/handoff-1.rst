@@ -54,8 +54,8 @@ Each top's timing views differ by corner, as one session a corner should give. T
 ``dec_tvalid`` of revision A rises after 757.6 ps (slow), 573.0 ps (typical) and 467.0 ps
 (fast) at the smallest load.
 
-The functional SDC of each level, read back on its own final database and SPEF, gives the
-final stage's figures to the tenth of a picosecond:
+The functional SDC of each level, read back on its own final database and SPEF with the slow
+and fast corners loaded, gives the final stage's figures to the tenth of a picosecond:
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,39 @@ final stage's figures to the tenth of a picosecond:
      - +130.1 ps
      - +1.6 ps
 
+The shift-mode SDC files read back without an error. The flow times no shift mode, so their
+figures have nothing of the same extraction to compare with:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level, shift mode
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - revision A, slice
+     - +6971.2 ps
+     - +18.5 ps
+     - +7220.6 ps
+     - +9.6 ps
+   * - revision A, top
+     - +115.7 ps
+     - +9.5 ps
+     - +389.2 ps
+     - +1.1 ps
+   * - revision B, slice
+     - +6919.3 ps
+     - +28.9 ps
+     - +7186.9 ps
+     - +12.4 ps
+   * - revision B, top
+     - +132.9 ps
+     - +9.8 ps
+     - +392.7 ps
+     - +1.6 ps
+
 Every figure at the slow and fast corners is an estimate, because the SRAMs have a typical
 Liberty view only.
 
@@ -102,8 +135,8 @@ as one.
 Not run
 -------
 
-- The shift-mode SDC files were not read back.
-- No timing view was read by another tool, and the top's LEF only had its size checked
-  (775.872 x 276.21 um, and 271.08 um high in revision B).
+- No design was timed on the top's timing views or placed on its LEF. OpenSTA read the six
+  views (1,906 pins each) and OpenROAD read revision A's LEF without an error, and the LEF's
+  size was checked (775.872 x 276.21 um, and 271.08 um high in revision B).
 - ``make signoff`` was not run with the hand-off in it, and neither was a sign-off run that
   reads the hand-off's files.
