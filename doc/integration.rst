@@ -112,8 +112,8 @@ Views
 ``make handoff`` writes the views of both levels and both revisions from their final
 databases, in folders ``A/harq_top``, ``A/harq_slice``, ``B/harq_top`` and ``B/harq_slice``.
 Revision B is revision A's frozen netlist laid out again 5.13 um lower. Chip integration
-needs the top's views. The slice's are the views that the top was built and
-signed off on, so the top's Liberty views are written on them.
+needs the top's views. The slice's are the views that the top was built on and that its
+sign-off reads, so the top's Liberty views are written on them.
 
 .. list-table::
    :header-rows: 1
