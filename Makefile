@@ -3,6 +3,7 @@ PYTHON ?= python3
 BUILD ?= build
 
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: help model test-ref cases check-cases bench link-proof signoff-function signoff-early ci signoff
 
@@ -31,6 +32,8 @@ help:
 	@echo "make flat-timing        both levels' routed netlists and SPEF timed as one design, both modes and corners"
 	@echo "make flat-timing-revb   the same for revision B of both levels"
 	@echo "make flat-timing-estimate  the same on the top's estimated wires of FLAT_TOP_STAGE (place by default)"
+	@echo "make handoff            both levels of both revisions handed off from their final databases to HANDOFF"
+	@echo "make handoff-case       the manifest writer on a hand-off with a view missing, which it must refuse"
 
 # MODELS
 # Each model must finish within five minutes; a longer one is cut down, not waited for.
@@ -93,7 +96,9 @@ ci:
 # Every level is built to GDS, the slice first, and each gets a whole sign-off run of its own,
 # one after the other, with the project's own checks of the targets that the command does not
 # measure, the flat timing of both levels, the gate-level X checks and scan shifts, and then
-# revision B of both levels. A run's failures are the next work.
+# revision B of both levels and the hand-off of both revisions. The hand-off's manifest holds
+# its slice views to the files that the top's sign-off and flat timing read. A run's failures
+# are the next work.
 SIGNOFF_JOBS ?= 4
 signoff: slice-final slice-abstract top-final
 	@status=0; \
@@ -105,6 +110,7 @@ signoff: slice-final slice-abstract top-final
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory slice-xcheck slice-scan-shift top-xcheck top-scan-shift || status=1; \
 	$(MAKE) --no-print-directory slice-revb-check-final top-revb-check-final flat-timing-revb || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_slice_revb.toml --out $(BUILD)/signoff/harq_slice_revb || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/harq_top_revb.toml --out $(BUILD)/signoff/harq_top_revb || status=1; \
 	exit $$status
