@@ -34,13 +34,13 @@ endef
 
 # LEVEL RULES
 # Revision, level, design, the level's build, its final stamp, the slice views that the
-# level's sessions read (none at the slice), the flow's environment of the level and its
-# sign-off files.
+# level's sessions read (none at the slice), the flow's environment of the level, its
+# sign-off files and its GDS stamp.
 define handoff_level
 HANDOFF_$(1)_$(2) = $(HANDOFF)/$(1)/$(3)
 HANDOFF_FILES += $$(call handoff_files,$$(HANDOFF_$(1)_$(2)),$(3),$(8))
 
-$$(HANDOFF_$(1)_$(2))/$(3).gds: $(5)
+$$(HANDOFF_$(1)_$(2))/$(3).gds: $(9)
 	$$(call handoff_copy,$(4)/final.gds)
 
 $$(HANDOFF_$(1)_$(2))/$(3).v: $(5)
@@ -82,18 +82,20 @@ endef
 HANDOFF_SLICE_VIEWS_A = $(HANDOFF)/A/harq_slice/harq_slice.lef $(call handoff_lib,$(HANDOFF)/A/harq_slice,harq_slice)
 HANDOFF_SLICE_VIEWS_B = $(HANDOFF)/B/harq_slice/harq_slice.lef $(call handoff_lib,$(HANDOFF)/B/harq_slice,harq_slice)
 
-$(eval $(call handoff_level,A,slice,harq_slice,$(SLICE),$(SLICE)/stamps/final.$(SLICE_FINAL_KEY),,,harq_slice.toml harq_slice.limits.toml))
+$(eval $(call handoff_level,A,slice,harq_slice,$(SLICE),$(SLICE)/stamps/final.$(SLICE_FINAL_KEY),,,harq_slice.toml harq_slice.limits.toml,\
+  $(SLICE)/stamps/gds.$(SLICE_GDS_KEY)))
 $(eval $(call handoff_slice_views,A,$(SLICE_ABSTRACT_SOURCE),$(SLICE)/stamps/abstract.$(SLICE_ABSTRACT_KEY),$(SLICE)))
 $(eval $(call handoff_level,A,top,harq_top,$(TOP),$(TOP)/stamps/final.$(TOP_FINAL_KEY),$(HANDOFF_SLICE_VIEWS_A),\
-  FLOW_SLICE=$(HANDOFF)/A/harq_slice,harq_top.toml harq_top.limits.toml))
+  FLOW_SLICE=$(HANDOFF)/A/harq_slice,harq_top.toml harq_top.limits.toml,$(TOP)/stamps/gds.$(TOP_GDS_KEY)))
 $(eval $(call handoff_top_views,A,$(TOP),$(TOP)/stamps/final.$(TOP_FINAL_KEY),$(HANDOFF_SLICE_VIEWS_A),\
   FLOW_SLICE=$(HANDOFF)/A/harq_slice))
 
 $(eval $(call handoff_level,B,slice,harq_slice,$(SLICE_REVB),$(SLICE_REVB)/stamps/final.$(SLICE_REVB_FINAL_KEY),,\
-  FLOW_REVISION=B,harq_slice_revb.toml harq_slice.limits.toml))
+  FLOW_REVISION=B,harq_slice_revb.toml harq_slice.limits.toml,$(SLICE_REVB)/stamps/gds.$(SLICE_REVB_GDS_KEY)))
 $(eval $(call handoff_slice_views,B,final,$(SLICE_REVB)/stamps/abstract.$(SLICE_REVB_ABSTRACT_KEY),$(SLICE_REVB)))
 $(eval $(call handoff_level,B,top,harq_top,$(TOP_REVB),$(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY),$(HANDOFF_SLICE_VIEWS_B),\
-  FLOW_REVISION=B FLOW_SLICE=$(HANDOFF)/B/harq_slice,harq_top_revb.toml harq_top.limits.toml))
+  FLOW_REVISION=B FLOW_SLICE=$(HANDOFF)/B/harq_slice,harq_top_revb.toml harq_top.limits.toml,\
+  $(TOP_REVB)/stamps/gds.$(TOP_REVB_GDS_KEY)))
 $(eval $(call handoff_top_views,B,$(TOP_REVB),$(TOP_REVB)/stamps/final.$(TOP_REVB_FINAL_KEY),$(HANDOFF_SLICE_VIEWS_B),\
   FLOW_REVISION=B FLOW_SLICE=$(HANDOFF)/B/harq_slice))
 
@@ -105,10 +107,10 @@ HANDOFF_COMMIT = $(shell git rev-parse HEAD 2>/dev/null)
 HANDOFF_DIRTY = $(shell git status --porcelain --untracked-files=no 2>/dev/null | wc -l)
 handoff_manifest = $(PYTHON) scripts/handoff_manifest.py --handoff $(1) --build $(BUILD) --platform $(FLOW_PLATFORM_DIR) \
   --commit "$(HANDOFF_COMMIT)" --changed-files $(HANDOFF_DIRTY) \
-  --level A,slice,$(SLICE),final=$(SLICE_FINAL_KEY),abstract=$(SLICE_ABSTRACT_KEY) \
-  --level A,top,$(TOP),final=$(TOP_FINAL_KEY) \
-  --level B,slice,$(SLICE_REVB),final=$(SLICE_REVB_FINAL_KEY),abstract=$(SLICE_REVB_ABSTRACT_KEY) \
-  --level B,top,$(TOP_REVB),final=$(TOP_REVB_FINAL_KEY) \
+  --level A,slice,$(SLICE),final=$(SLICE_FINAL_KEY),gds=$(SLICE_GDS_KEY),abstract=$(SLICE_ABSTRACT_KEY) \
+  --level A,top,$(TOP),final=$(TOP_FINAL_KEY),gds=$(TOP_GDS_KEY) \
+  --level B,slice,$(SLICE_REVB),final=$(SLICE_REVB_FINAL_KEY),gds=$(SLICE_REVB_GDS_KEY),abstract=$(SLICE_REVB_ABSTRACT_KEY) \
+  --level B,top,$(TOP_REVB),final=$(TOP_REVB_FINAL_KEY),gds=$(TOP_REVB_GDS_KEY) \
   --top-signoff A,signoff/harq_top.toml --top-signoff B,signoff/harq_top_revb.toml \
   --flat-slice A,$(FLAT_SLICE) --flat-slice B,$(FLAT_SLICE_REVB)
 

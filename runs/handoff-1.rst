@@ -50,6 +50,10 @@ after the stamp of its final stage (at 15:59 to 16:01 UTC, against 08:01 to 09:1
 those GDS files were streamed again by a later run, not by the stage whose key the manifest
 gives them.
 
+The GDS has since been given a stage of its own, written without time stamps, and the hand-off
+copies it from that stage's stamp. The same target on the same databases then gave 56 files
+and no such warning.
+
 Each top's timing views differ by corner, as one session a corner should give. The clock to
 ``dec_tvalid`` of revision A rises after 757.6 ps (slow), 573.0 ps (typical) and 467.0 ps
 (fast) at the smallest load.

@@ -49,7 +49,7 @@ class Level:
         self.revision, self.level, self.build = fields[:3]
         self.design = DESIGNS[self.level]
         self.keys = dict(field.split("=", 1) for field in fields[3:])
-        if "final" not in self.keys or (self.level == "slice" and "abstract" not in self.keys):
+        if "final" not in self.keys or "gds" not in self.keys or (self.level == "slice" and "abstract" not in self.keys):
             raise HandoffError(f"--level {text} lacks a stage key")
 
     def stage(self, name):
@@ -114,7 +114,7 @@ def write(args):
         gds_inputs += [{"file": path} for path in cell_gds]
         if level.level == "top":
             gds_inputs.append({"file": f"{slice_folder}/harq_slice.gds", "note": "the slices' own GDS"})
-        add(f"{level.design}.gds", "layout", final, gds_inputs, os.path.join(level.build, "final.gds"))
+        add(f"{level.design}.gds", "layout", level.stage("gds"), gds_inputs, os.path.join(level.build, "final.gds"))
         add(f"{level.design}.v", "routed netlist", final, database, os.path.join(level.build, "final.v"))
         for corner in CORNERS:
             add(f"{level.design}_{corner}.spef", "parasitics", final,
