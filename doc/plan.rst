@@ -50,6 +50,33 @@ two and every unit that forms an address would need a division by NB at each cur
 and a modulo counter at each step, in a top already over its cell count (run record *Banks
 per slice*). The top is far over its estimate (see Known weaknesses).
 
+The top's budget is 83,000 synthesized cells (run top-size-1). Sign-off's constraint audits
+visit each of the top's 1,784 ports twice in each mode, and a visit's time grows about as
+the square of the cell count. With x the cells over 120,411 and t0 the seconds of a visit at
+that size, an audit takes 472 x + 3,568 t0 x² seconds. At the slowest pace seen (6.1 s, run
+top-signoff-4) that meets the 180-minute time-out at 83,500 cells. The RTL check's memory
+does not follow the count. It is set by three uses of constant functions inside procedural
+branches of the rate dematcher, which the check's elaborator builds as about 2,900 full
+32-bit dividers and multipliers, over 12 GB for that unit alone. With them folded, the whole
+top elaborates in 1.4 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - bound on the top
+     - synthesized cells
+   * - size check (105,000), less 5%
+     - 100,000
+   * - each audit within 180 minutes, slowest pace seen
+     - 83,500
+   * - each audit within 180 minutes, revision B's pace
+     - 125,500
+   * - RTL check within 23.5 GB, half the machine
+     - any, once the dematcher's divisions fold
+   * - budget
+     - 83,000
+
 Store
 -----
 

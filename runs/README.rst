@@ -612,3 +612,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (4,289 tracks over the reduced capacity)
      - 0
      - 170,355
+   * - top-size-1
+     - audit times read from sign-off's tables; units elaborated alone under a 12 GB cap, dematcher and top over it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
