@@ -620,3 +620,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - top-size-1
+     - audit times read from sign-off's tables; units elaborated alone under a 12 GB cap, dematcher and top over it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
