@@ -50,15 +50,17 @@ two and every unit that forms an address would need a division by NB at each cur
 and a modulo counter at each step, in a top already over its cell count (run record *Banks
 per slice*). The top is far over its estimate (see Known weaknesses).
 
-The top's budget is 83,000 synthesized cells (run top-size-1). Sign-off's constraint audits
+The top's budget is 100,000 synthesized cells (run top-size-1). Sign-off's constraint audits
 visit each of the top's 1,784 ports twice in each mode, and a visit's time grows about as
 the square of the cell count. With x the cells over 120,411 and t0 the seconds of a visit at
-that size, an audit takes 472 x + 3,568 t0 x² seconds. At the slowest pace seen (6.1 s, run
-top-signoff-4) that meets the 180-minute time-out at 83,500 cells. The RTL check's memory
-does not follow the count. It is set by three uses of constant functions inside procedural
-branches of the rate dematcher, which the check's elaborator builds as about 2,900 full
-32-bit dividers and multipliers, over 12 GB for that unit alone. With them folded, the whole
-top elaborates in 1.4 GB.
+that size, an audit takes 472 x + 3,568 t0 x² seconds. Revision B's top, the same netlist as
+revision A's, was measured at 2.5 to 2.8 s a visit, which meets the 180-minute time-out up to
+125,500 cells, so the size check's margin binds. The 6.1 s inferred from an older run that
+shared the machine (top-signoff-4) would allow only 83,500, so a whole top run must have the
+machine to itself. The RTL check's memory does not follow the count. It is set by three uses
+of constant functions inside procedural branches of the rate dematcher, which the check's
+elaborator builds as about 2,900 full 32-bit dividers and multipliers, over 12 GB for that
+unit alone. With them folded, the whole top elaborates in 1.4 GB.
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +70,14 @@ top elaborates in 1.4 GB.
      - synthesized cells
    * - size check (105,000), less 5%
      - 100,000
-   * - each audit within 180 minutes, slowest pace seen
-     - 83,500
-   * - each audit within 180 minutes, revision B's pace
+   * - each audit within 180 minutes, revision B's measured pace, machine to itself
      - 125,500
+   * - each audit within 180 minutes, pace inferred from a run beside other jobs
+     - 83,500
    * - RTL check within 23.5 GB, half the machine
      - any, once the dematcher's divisions fold
    * - budget
-     - 83,000
+     - 100,000
 
 Store
 -----

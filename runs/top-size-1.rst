@@ -332,6 +332,12 @@ so that the RTL check elaborates. This is below the 100,000 that we allow under 
 check's 105,000. At 83,000 cells and 1,784 ports each audit is expected to end in about 3
 hours at the slowest pace seen, and in about 80 minutes at revision B's.
 
+The plan (Levels) takes the size check's 100,000 as the budget instead. Revision B's audit ran
+on the same netlist as revision A's and is the only pace read directly from a table, while
+the slowest pace is inferred from line counts. At 100,000 cells an audit would take about 2
+hours at the measured pace and would pass the time-out at the inferred one. The first whole
+top run at the new size settles which pace holds.
+
 Not measured
 ------------
 
