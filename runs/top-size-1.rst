@@ -335,7 +335,7 @@ hours at the slowest pace seen, and in about 80 minutes at revision B's.
 The plan (Levels) takes the size check's 100,000 as the budget instead. Revision B's audit ran
 on the same netlist as revision A's and is the only pace read directly from a table, while
 the slowest pace is inferred from line counts. At 100,000 cells an audit would take about 2
-hours at the measured pace and would pass the time-out at the inferred one. The first whole
+hours at the measured pace and would run past the time-out at the inferred one. The first whole
 top run at the new size settles which pace holds.
 
 Not measured
