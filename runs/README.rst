@@ -628,3 +628,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - -
+   * - slice-signoff-9
+     - sign-off on the GDS streamed without time stamps, SIGNOFF PASS (29 passed, outline goal included)
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
