@@ -915,7 +915,7 @@ module harq_tx_match
       frame <= frame + (beat_word ? 2'd2 : 2'd1);
   end
 
-  logic [1:0][255:0] merged;
+  logic [1:0][255:0] merged_inverted;    // the rings take the complement once for all rows
   logic [ROW_COUNT-1:0][255:0] rings;
   logic [1:0][PAIRS-1:0] land_rows;       // landing row of each path, one-hot among its rows
   logic [1:0] land_valid;
@@ -1011,7 +1011,7 @@ module harq_tx_match
 
     always_comb
       for (int k = 0; k < 256; k++)
-        merged[p][k] = land_mask[k] ? land_rotated[128 + k % 128] : land_ring[k];
+        merged_inverted[p][k] = land_mask[k] ? !land_rotated[128 + k % 128] : !land_ring[k];
   end
 
   // ROW STORES
@@ -1027,7 +1027,7 @@ module harq_tx_match
     ) u_row (
       .clk,
       .write(land_valid[r % 2] && land_rows[r % 2][r / 2]),
-      .data(merged[r % 2]),
+      .data_inverted(merged_inverted[r % 2]),
       .ring(rings[r]),
       .frame(place_frame[r]),
       .bits(view[BASE +: VIEW])

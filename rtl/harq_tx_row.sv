@@ -6,7 +6,7 @@ module harq_tx_row #(
 
   // LANDING RUN
   input logic write,
-  input logic [255:0] data,               // the ring with the run merged in
+  input logic [255:0] data_inverted,      // the ring with the run merged in, inverted
   output logic [255:0] ring,
 
   // BEAT
@@ -26,8 +26,14 @@ module harq_tx_row #(
     .gated_clk(ring_clk)
   );
 
+  // The flops have an inverted output only, so the ring is held inverted and its readers take
+  // it with no inverter.
+  logic [255:0] ring_inverted;
+
   always_ff @(posedge ring_clk)
-    ring <= data;
+    ring_inverted <= data_inverted;
+
+  assign ring = ~ring_inverted;
 
   always_comb
     for (int i = 0; i < VIEW; i++)
