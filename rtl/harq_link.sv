@@ -553,9 +553,23 @@ module harq_link
   logic [1:0] high_slice;
 
   // BUFFER HEAD
-  // The slice writes take the head beat straight from the buffer, whose read pointer is a
-  // register, and register it at the slice ports.
-  assign head = fill_buffer[fill_read[FILL_PTR_W-2:0]];
+  // The slice writes take the head beat straight from the buffer and register it at the
+  // slice ports. The read pointer is also kept one-hot, so that the head is an AND-OR of the
+  // entries rather than a multiplexer on the binary pointer.
+  logic [FILL_SLOTS-1:0] read_slot_onehot;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      read_slot_onehot <= FILL_SLOTS'(1);
+    else if (fill_pop)
+      read_slot_onehot <= {read_slot_onehot[FILL_SLOTS-2:0], read_slot_onehot[FILL_SLOTS-1]};
+
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < FILL_SLOTS; k++)
+      head = head | (fill_buffer[k] & {BEAT_W{read_slot_onehot[k]}});
+  end
+
   assign head_present = fill_write != fill_read;
   assign header_match = head[CB_W-1:0] == fill_cb && head[8] == fill_dir && head[31:16] == 16'(fill_words);
   assign header_take = read_state == READ_HEADER && head_present && !cut_now;

@@ -9,6 +9,7 @@ module link_idle_check (
   input logic [3:0] fill_write,
   input logic [3:0] fill_read,
   input logic [3:0] fill_commit,
+  input logic [7:0] read_slot_onehot,
   input logic [3:0] fill_held,
   input logic fill_push,
   input logic [255:0] fill_data_q,
@@ -87,6 +88,7 @@ module link_idle_check (
   always_comb
     if (reset_seen) begin
       state_known: assert (read_state <= READ_LANDING);
+      read_onehot: assert (read_slot_onehot == 8'(1) << head_slot);
       held_bound: assert (fill_held <= 4'd8);
       incoming_last: assert (fill_held == 4'd0
                              || ((incoming_left == 16'd0) == ends(last_slot)
