@@ -34,6 +34,13 @@ module harq_tx_write
 );
 
   localparam int SKID = 2;
+
+  // The flops have an inverted output only. The first register of a slice port's east chain
+  // holds the complement of the write when the chain has an odd number of stages (slices 0, 2
+  // and 3 of the top), so there the data is held as it is and its inverted output feeds that
+  // register directly. Slice 1's chain of two stages starts with a register that holds the
+  // write as it is, so its data is held inverted.
+  localparam logic [SLICES-1:0] DATA_INVERTED = 4'b0010;
   localparam int SLICE_COUNT_W = TXWORDS_W;
 
   typedef enum logic [1:0] {
@@ -273,12 +280,10 @@ module harq_tx_write
         ew_valid[s] <= 1'b0;
     end
 
-    // The flops have an inverted output only, so the data is held inverted and reaches
-    // the slice port's register without an inverter.
     logic write_clk;
     logic [ADDR_W-1:0] addr_held;
     logic [1:0] slot_held;
-    logic [WORD_W-1:0] data_inverted;
+    logic [WORD_W-1:0] data_held;
 
     harq_clock_gate u_gate (
       .clk,
@@ -292,12 +297,12 @@ module harq_tx_write
     always_ff @(posedge write_clk) begin
       addr_held <= starting ? {queued.base, 3'd0} : {job_base + ROW_W'(word_index[TXWORDS_W-1:5]), word_index[4:2]};
       slot_held <= {1'b0, sel_slot};
-      data_inverted <= ~head_data;
+      data_held <= DATA_INVERTED[s] ? ~head_data : head_data;
     end
 
     assign ew_addr[s] = addr_held;
     assign ew_slot[s] = slot_held;
-    assign ew_data[s] = ~data_inverted;
+    assign ew_data[s] = DATA_INVERTED[s] ? ~data_held : data_held;
   end
 
   // LANDED WRITES
