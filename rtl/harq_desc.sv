@@ -1251,10 +1251,24 @@ module harq_desc
   logic spill_end;
   logic fill_end;
 
+  // Each engine's done pulses come in the order of its jobs, so a queue of table indices
+  // names the entry that each pulse ends. A queue holds the most jobs that its engine can
+  // hold from its job register on:
+  // - skips: the job register and the dematcher's pending and current job, and a place for
+  //   the cycle between a job's end and its pulse
+  // - encoder writes: the job register and the engine's queued, running and draining job
+  // - transmits: the job register, the rate matcher's setup register, its 4 send queue
+  //   entries and 3 jobs whose last beats are on their way to the modulator
+  // - spills and fills: the job register and the link's waiting and running transfer
+  localparam int SKIP_PLACES = 4;
+  localparam int TXW_PLACES = 4;
+  localparam int TX_PLACES = 9;
+  localparam int LINK_PLACES = 3;
+
   assign spill_end = link_done && !link_done_fill;
   assign fill_end = link_done && link_done_fill;
 
-  harq_desc_order #(.PLACES(ENTRIES)) u_skip_order (
+  harq_desc_order #(.PLACES(SKIP_PLACES), .INDEX_W(INDEX_W)) u_skip_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(fetch_to_rx || (calc_job_rx && calc_bad)),
@@ -1263,7 +1277,7 @@ module harq_desc
     .head(skip_head)
   );
 
-  harq_desc_order #(.PLACES(ENTRIES)) u_txw_order (
+  harq_desc_order #(.PLACES(TXW_PLACES), .INDEX_W(INDEX_W)) u_txw_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(fetch_to_txw),
@@ -1272,7 +1286,7 @@ module harq_desc
     .head(txw_head)
   );
 
-  harq_desc_order #(.PLACES(ENTRIES)) u_tx_order (
+  harq_desc_order #(.PLACES(TX_PLACES), .INDEX_W(INDEX_W)) u_tx_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(load_tx),
@@ -1281,7 +1295,7 @@ module harq_desc
     .head(tx_head)
   );
 
-  harq_desc_order #(.PLACES(ENTRIES)) u_spill_order (
+  harq_desc_order #(.PLACES(LINK_PLACES), .INDEX_W(INDEX_W)) u_spill_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(fetch_to_link && fetch_op == OP_SPILL),
@@ -1290,7 +1304,7 @@ module harq_desc
     .head(spill_head)
   );
 
-  harq_desc_order #(.PLACES(ENTRIES)) u_fill_order (
+  harq_desc_order #(.PLACES(LINK_PLACES), .INDEX_W(INDEX_W)) u_fill_order (
     .clk(clk),
     .rst_n(rst_n),
     .push(fetch_to_link && fetch_op == OP_FILL),

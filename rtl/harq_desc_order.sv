@@ -1,7 +1,8 @@
 // Table indices of the jobs handed to one engine, oldest first.
 module harq_desc_order #(
-  parameter int PLACES = 8,                     // one for each table entry
-  parameter int INDEX_W = $clog2(PLACES)
+  parameter int PLACES = 4,                     // the most jobs that the engine holds at once
+  parameter int INDEX_W = 4,                    // table index
+  localparam int POINTER_W = PLACES > 1 ? $clog2(PLACES) : 1
 ) (
   input logic clk,
   input logic rst_n,
@@ -12,8 +13,8 @@ module harq_desc_order #(
 );
 
   logic [PLACES-1:0][INDEX_W-1:0] index;
-  logic [INDEX_W-1:0] write_pointer;
-  logic [INDEX_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
   logic write_lap;                              // pointers' wrap counts, modulo 2
   logic read_lap;
   logic empty;
@@ -25,7 +26,7 @@ module harq_desc_order #(
 
   for (genvar k = 0; k < PLACES; k++) begin : g_entry
     always_ff @(posedge clk)
-      if (push && write_pointer == INDEX_W'(k))
+      if (push && write_pointer == POINTER_W'(k))
         index[k] <= push_index;
   end
 
