@@ -41,7 +41,7 @@ module harq_tx_write
   // register directly. Slice 1's chain of two stages starts with a register that holds the
   // write as it is, so its data is held inverted.
   localparam logic [SLICES-1:0] DATA_INVERTED = 4'b0010;
-  localparam int SLICE_COUNT_W = TXWORDS_W;
+  localparam int SLICE_COUNT_W = 6;      // words of one job in one slice, at most 198 / 4 rounded up
 
   typedef enum logic [1:0] {
     MODE_START,
