@@ -372,7 +372,7 @@ module harq_tx_match
 
   harq_tx_queue #(
     .WIDTH(ENTRY_W),
-    .DEPTH(1)
+    .DEPTH(2)
   ) u_runs (
     .clk,
     .rst_n,

@@ -1,7 +1,7 @@
 // First-word-fall-through queue whose head is a register.
 module harq_tx_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4                 // entries behind the head register, 1 or a power of two
+  parameter int DEPTH = 4                 // entries behind the head register, a power of two
 ) (
   input logic clk,
   input logic rst_n,
@@ -13,7 +13,7 @@ module harq_tx_queue #(
   output logic full
 );
 
-  localparam int INDEX_W = DEPTH > 1 ? $clog2(DEPTH) : 1;
+  localparam int INDEX_W = $clog2(DEPTH);
 
   logic [DEPTH-1:0][WIDTH-1:0] store;
   logic [INDEX_W-1:0] write_index;
@@ -66,9 +66,9 @@ module harq_tx_queue #(
       else if (pop && store_empty)
         head_valid <= 1'b0;
       if (push && !to_head)
-        write_index <= DEPTH > 1 ? write_index + INDEX_W'(1) : '0;
+        write_index <= write_index + INDEX_W'(1);
       if (from_store)
-        read_index <= DEPTH > 1 ? read_index + INDEX_W'(1) : '0;
+        read_index <= read_index + INDEX_W'(1);
       count <= count + (INDEX_W + 1)'(push && !to_head) - (INDEX_W + 1)'(from_store);
     end
   end
