@@ -323,13 +323,19 @@ the other side's on ``peer_up``.
   and the codeblock is marked invalid until the next ``OPEN`` or a complete ``FILL``. A
   ``FILL`` that starts while the link is down waits for it.
 
+Each link carries at least one beat in 8 cycles (0.125 beats a cycle) over a transfer of
+the largest codeblock, from the start of its ``SPILL`` or ``FILL`` to its end, beside the
+sustained demapper, decoder, encoder and modulator streams. A receive transfer of 792 words
+(397 beats) therefore ends within 3,176 cycles. The rate covers the receive codeblocks that
+fail to decode, about a tenth of what is combined (the plan, Sizes and depths, gives the
+derivation).
+
 ``FILL_DEPTH`` is at most 8. A fill beat goes to two slices, and a slice takes a fill write
-at most every other cycle, from 4 write credits that it shares with clears. With encoder
-writes at the full rate beside it, a ``FILL`` runs at up to 0.8 beats a cycle (the plan,
-Sizes and depths). When the memory sends a beat k cycles after it saw a credit on
-``fill_credit``, the buffer place of that beat is credited again k + 6 cycles after the
-first credit at the earliest. Eight credits therefore allow 8/(k + 6) beats a cycle, which
-keeps that rate while k is at most 4. Neither link has a stated rate.
+at most every other cycle, from 4 write credits that it shares with clears. When the memory
+sends a beat k cycles after it saw a credit on ``fill_credit``, the buffer place of that beat
+is credited again k + 6 cycles after the first credit at the earliest. ``FILL_DEPTH`` credits
+therefore allow ``FILL_DEPTH``/(k + 6) beats a cycle, so the stated rate holds at a depth of 8
+while k is at most 58.
 
 APB registers
 -------------

@@ -132,7 +132,9 @@ Descriptor unit (``harq_desc``)
        - cb, dir, base row, words W, delivery length (spill)
 
   The engines answer with a one-cycle done pulse (the delivery engine with its slot, and
-  the link engine with the fill's outcome and the header's delivery length). A receive
+  the link engine with the fill's outcome and the header's delivery length). Each engine's
+  pulses come in the order of its jobs, so a queue of table indices for each engine names
+  the entry that a pulse ends (Sizes and depths). A receive
   ``OPEN`` sends one clear command (first row, row count) to every slice and is finished
   when all four ``done_clear`` pulses have come back. ``RELEASE`` frees the context entry.
 
@@ -359,6 +361,31 @@ where it answered in 12 before the stages were set per channel (commit d391dfa).
 waits longer when it queues behind other reads at the same slice (one response of each kind
 a cycle) or behind a write-back, which always takes its bank.
 
+Link rate
+~~~~~~~~~
+
+Each link carries one beat in 8 cycles (0.125 beats a cycle) over a transfer of the largest
+codeblock, beside the sustained traffic of the four streams. The interface note states it
+(Spill and fill links). We derive it from what the memory subsystem must hold:
+
+- At 64 combined LLRs a cycle, one beat of soft values (64 x 4 bits) enters the store every
+  cycle. A codeblock needs its values kept only while it waits for a retransmission, that is
+  when its decoding failed. Link adaptation aims at a block error rate of 10% on a first
+  transmission (TS 38.214, section 5.2.2.1, CQI tables 1 and 2), so about 0.1 beats a
+  cycle must be spilled, and as much comes back by fill before those codeblocks are combined
+  again. We state a quarter more than that.
+- The largest transfer is a receive codeblock of 792 words, 397 beats, which then takes at
+  most 3,176 cycles (2.2 us). A retransmission comes a slot or more after the transmission
+  that it repeats, and the shortest NR slot, at 960 kHz subcarrier spacing, lasts 15.6 us,
+  so a spilled codeblock is back well before it is needed. A transmit codeblock's transfer
+  is at most 100 beats.
+- A spill at this rate takes 0.0625 reads a cycle at each slice on ``rd_``, beside the 0.5
+  of sustained delivery, and a fill 0.0625 writes a cycle at each slice on ``wr_``, beside
+  0.25 encoder writes. Both are far inside what the ports give (table of credits below).
+
+Transmit codeblocks that are spilled come on top of the receive share and are not counted
+in it.
+
 Buffers and queues
 ~~~~~~~~~~~~~~~~~~
 
@@ -423,15 +450,24 @@ Buffers and queues
      - Equal to the largest ``FILL_DEPTH``, so every granted credit has a place. A place
        is credited again k + 6 cycles after the memory saw the credit that it used, when
        the memory answers in k cycles (interface note, Spill and fill links). Eight
-       credits allow 8/(k + 6) beats a cycle, which covers the 0.8 beats a cycle that the
-       slice ports give a fill (below) while k is at most 4.
+       credits allow 8/(k + 6) beats a cycle, which keeps the link rate of 0.125 while k is
+       at most 58. The rate alone would need 0.125 (k + 6) places, 2 for k up to 10, but the
+       interface gives ``FILL_DEPTH`` the range 1 to 8 and the bench runs ``link`` and
+       ``registers`` grant up to 8 credits, so the buffer stays at 8. The link bench
+       fills 792 words at 0.332 beats a cycle (below).
      - yes
    * - spill reorder buffer
      - 8 words, 2 a slice
-     - An entry is held for the read's round trip on the middle channels, 10 to 12
-       cycles, so each slice gives about 0.17 words a cycle. A beat takes a word from two
-       slices, so the spill runs at about 0.33 beats a cycle (commit bbdec6c).
-     - no stated rate
+     - At the link rate each slice gives 0.0625 words a cycle. An entry is held from its
+       read's offer to the beat that sends it, the middle channel's round trip of 10 to 12
+       cycles and 2 more, longer when the read waits behind delivery reads. One word a
+       slice would give at most 4 words in 14 cycles, 0.14 beats a cycle, with no room for
+       those waits, and measured below the rate: the link bench's 792-word spill ran at
+       0.091 beats a cycle and the bench run ``link`` took 7,742 cycles for its case
+       against 5,322. Two words a slice give about 0.29 on the same round trip, and the link
+       bench spills 792 words at 0.160 beats a cycle on its slice model, which hands on a
+       read in 2 cycles of 3, answers 2 to 11 cycles later and stalls at random.
+     - yes without other traffic, see Known weaknesses
    * - descriptor table
      - 12
      - Up to 4 ``COMBINE`` (one a combine slot), 4 ``TRANSMIT`` (sending, reading, in the
@@ -447,6 +483,15 @@ Buffers and queues
      - One ``COMBINE`` delivering, one combining and one in the job register, and one
        spare so that a slow decoder does not stop the demapper at once.
      - yes
+   * - done-order queues of the descriptor unit
+     - 4 skips, 4 encoder writes, 9 ``TRANSMIT``, 3 spills, 3 fills
+     - Each queue holds the most jobs that its engine can hold from the job register on:
+       the dematcher's pending and current job and a place for the cycle before the skip
+       pulse, the encoder write engine's queued, running and draining job, the rate
+       matcher's setup register, 4 send queue entries and 3 jobs whose last beats are on
+       their way to the modulator, and the link's waiting and running transfer. They had
+       12 places each (commit fb8d254).
+     - yes, each queue asserts that it never overflows
 
 The credits of each slice input port equal its queue's 8 entries. The loop of a credit runs
 from the unit's take through the band stages, the slice's port register and input queue,
@@ -496,7 +541,7 @@ clears off and the slice handing on every cycle.
      - 2
      - 8, 6, 6, 8 and the merge queue
      - what delivery leaves
-     - 0.5 at one beat a cycle
+     - 0.0625 at the link rate
      - 0, 0, 0.40, 0.31
    * - ``wr_``
      - encoder writes
@@ -510,15 +555,15 @@ clears off and the slice handing on every cycle.
      - 4
      - 11, 9, 7, 9
      - 0.36 to 0.5
-     - 0.5 at one fill beat a cycle
+     - 0.0625 at the link rate
      - 0.40, 0.50, 0.50, 0.50 (fill writes)
 
-These shares leave the receive and transmit datapaths room at every slice, but not the
-link engine. A beat carries two words for two slices, so a full-rate fill needs half a write
-a cycle at each slice. Slice 0 gives it 0.40 beside full-rate encoder writes, so the fill
-runs at up to 0.8 beats a cycle. The spill runs at about 0.33 beats a cycle, which its
-reorder buffer sets. The specification states no link rate, so we keep these as limits
-(Known weaknesses). The 8 credits of ``cmb_`` at slice 3 and of ``tr_`` at slice 0 no
+These shares leave every unit room at every slice. A beat carries two words for two slices,
+so the link rate needs 0.0625 fill writes and spill reads a cycle at each slice. Slice 0
+gives a fill 0.40 writes a cycle beside full-rate encoder writes, so a fill could run at up
+to 0.8 beats a cycle. The port table's spill column is taken with delivery reads at the full
+port rate, more than the sustained 0.5, and slices 0 and 1 then give the spill nothing. The
+spill's own limit is its reorder buffer (above). The 8 credits of ``cmb_`` at slice 3 and of ``tr_`` at slice 0 no
 longer cover their loops of 10 cycles, so bursts to those slices run at 0.8 requests a cycle.
 
 Measured against these derivations:
@@ -557,6 +602,14 @@ Measured against these derivations:
      - 99611af
      - 60 reads of one bank in 82 cycles (0.73 a cycle), 60 combines into one bank in
        125 cycles
+   * - unit bench ``link_tb``, 792-word transfers with no other traffic
+     - 95613f4
+     - spill 0.160 and fill 0.332 beats a cycle, against the link rate of 0.125; with 1
+       reorder word a slice the spill ran at 0.091 and the bench failed
+   * - unit bench ``link_tb``, transfers with background traffic on every port
+     - 95613f4
+     - spills of 300 and 150 words at 0.097 and 0.113 beats a cycle, fills of 301 and 151
+       words at 0.279 and 0.286
    * - bench ``workload``
      - 4a89c0a
      - 64.000 combined LLRs and 128.000 sent bits a cycle, against the specification's 64
@@ -1298,9 +1351,12 @@ run shows it fixed.
   while they read their contexts, so the modulator can lose up to about 15 cycles in 79.
   This is derived and not yet measured, since no bench case runs such short packets back
   to back.
-- The fill runs at up to 0.8 beats a cycle beside full-rate encoder writes, and the spill
-  at about 0.33, which its reorder buffer of 2 words a slice sets (Sizes and depths). The
-  specification states no link rate.
+- The link rate of 0.125 beats a cycle is met by the link bench's 792-word transfers with no
+  other traffic (spill 0.160, fill 0.332), but with background traffic on every port its
+  spills run at 0.097 and 0.113 (Sizes and depths). That bench's slice model hands on a read
+  in 2 cycles of 3, answers 2 to 11 cycles later and stalls every port at random, which
+  lengthens a spill read's round trip well past the slice's. No bench measures the link
+  rate on the slice beside the sustained streams.
 
 Runs have fixed these earlier entries:
 

@@ -724,14 +724,31 @@ module link_tb;
     end
   end
 
+  // STATED RATE
+  // A transfer of the largest codeblock runs at one beat in 8 cycles or better, from its job
+  // to its done, when no other traffic shares the slice ports.
+  localparam real LINK_RATE = 0.125;
+  localparam int LARGEST_WORDS = 792;
+
+  task automatic check_rate(string kind, int cb, int words, longint cycles);
+    real rate = real'(1 + (words + 1) / 2) / real'(cycles);
+    $display("NOTE %s of %0d: %0d words in %0d cycles, %0.3f beats a cycle", kind, cb, words, cycles, rate);
+    if (words == LARGEST_WORDS && !background)
+      check(rate >= LINK_RATE, $sformatf("%s of %0d: %0.3f beats a cycle, below the stated %0.3f", kind, cb, rate,
+                                         LINK_RATE));
+  endtask
+
   task automatic run_spill(int cb, bit dir, int base, int words, int len);
     bit ok;
     bit cut;
     int got;
     int previous = spill_transfers;
+    longint start;
     fill_store(base, words, cb);
+    start = cycle;
     send_job(1'b0, cb, dir, base, words, len);
     wait_done(1'b0, 20000, ok, cut, got);
+    check_rate("spill", cb, words, cycle - start);
     wait_cycles(40);
     check(spill_transfers == previous + 1, $sformatf("spill of %0d: %0d transfers", cb, spill_transfers - previous));
     check_spill(cb, dir, base, words, len);
@@ -741,9 +758,12 @@ module link_tb;
     bit ok;
     bit cut;
     int got;
+    longint start;
     queue_transfer(cb, dir, words, len, salt);
+    start = cycle;
     send_job(1'b1, cb, dir, base, words, 0);
     wait_done(1'b1, 20000, ok, cut, got);
+    check_rate("fill", cb, words, cycle - start);
     check(ok && !cut && got == len, $sformatf("fill of %0d: ok %0d cut %0d length %0d", cb, ok, cut, got));
     check_fill(cb, base, words, salt);
   endtask
