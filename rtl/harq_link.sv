@@ -545,8 +545,7 @@ module harq_link
   logic high_done;
   logic beat_written;
   logic cut_now;
-  logic [SLICES-1:0][7:0] issued;
-  logic [SLICES-1:0][7:0] landed;
+  logic [SLICES-1:0][7:0] unlanded;         // writes taken by the slice and not yet landed
   logic all_landed;
   logic fill_finish;
   logic [1:0] low_slice;
@@ -594,21 +593,15 @@ module harq_link
 
     always_ff @(posedge clk)
       if (!rst_n || fill_start)
-        issued[s] <= '0;
-      else if (write_take[s])
-        issued[s] <= issued[s] + 1'b1;
-
-    always_ff @(posedge clk)
-      if (!rst_n || fill_start)
-        landed[s] <= '0;
+        unlanded[s] <= '0;
       else
-        landed[s] <= landed[s] + 8'(rep_wr[s][4*FILL_SLOT +: COUNT_W]);
+        unlanded[s] <= unlanded[s] + 8'(write_take[s]) - 8'(rep_wr[s][4*FILL_SLOT +: COUNT_W]);
   end
 
   assign low_done = low_sent || write_take[low_slice];
   assign high_done = high_sent || write_take[high_slice] || !write_high;
   assign beat_written = read_state == READ_DATA && head_present && !cut_now && low_done && high_done;
-  assign all_landed = issued == landed;
+  assign all_landed = unlanded == '0;
 
   assign fill_pop = header_take || beat_written || (read_state == READ_DISCARD && head_present);
   assign fill_finish = (header_take && !header_match) || (read_state == READ_LANDING && all_landed);

@@ -648,8 +648,8 @@ module link_tb;
       @(negedge clk);
       n++;
       if (n > limit) begin
-        $display("fill reader %0d held %0d outstanding %0d issued %p landed %p spill busy %0d next %0d",
-                 dut.read_state, dut.fill_held, dut.outstanding, dut.issued, dut.landed, dut.spill_busy, dut.spill_next);
+        $display("fill reader %0d held %0d outstanding %0d unlanded %p spill busy %0d next %0d",
+                 dut.read_state, dut.fill_held, dut.outstanding, dut.unlanded, dut.spill_busy, dut.spill_next);
         $error("no %s done after %0d cycles", fill ? "fill" : "spill", limit);
         errors++;
         break;
