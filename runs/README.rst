@@ -276,6 +276,22 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - 5,341
+   * - top-cut-tx-0
+     - synthesis, flat, 120,417 cells
+     - -176.9
+     - -98.4
+     - -
+     - -
+     - -
+     - 21,909
+   * - top-cut-tx-7
+     - synthesis, flat, 120,042 cells
+     - -183.8
+     - -238.0
+     - -
+     - -
+     - -
+     - 21,837
    * - ci-9cbf2b0
      - top placement, slice final
      - -389.4 (top), +24.5 (slice)
