@@ -134,9 +134,9 @@ Descriptor unit (``harq_desc``)
   The engines answer with a one-cycle done pulse (the delivery engine with its slot, and
   the link engine with the fill's outcome and the header's delivery length). Each engine's
   pulses come in the order of its jobs, so a queue of table indices for each engine names
-  the entry that a pulse ends (Sizes and depths). A receive
-  ``OPEN`` sends one clear command (first row, row count) to every slice and is finished
-  when all four ``done_clear`` pulses have come back. ``RELEASE`` frees the context entry.
+  the entry that a pulse ends (Sizes and depths). A receive ``OPEN`` sends one clear
+  command (first row, row count) to every slice and is finished when all four
+  ``done_clear`` pulses have come back. ``RELEASE`` frees the context entry.
 
 Rate dematcher (``harq_rx_dematch``)
   Takes an rx job and its demapper packet and turns it into combine requests, one per word
@@ -563,8 +563,9 @@ so the link rate needs 0.0625 fill writes and spill reads a cycle at each slice.
 gives a fill 0.40 writes a cycle beside full-rate encoder writes, so a fill could run at up
 to 0.8 beats a cycle. The port table's spill column is taken with delivery reads at the full
 port rate, more than the sustained 0.5, and slices 0 and 1 then give the spill nothing. The
-spill's own limit is its reorder buffer (above). The 8 credits of ``cmb_`` at slice 3 and of ``tr_`` at slice 0 no
-longer cover their loops of 10 cycles, so bursts to those slices run at 0.8 requests a cycle.
+spill's own limit is its reorder buffer (above). The 8 credits of ``cmb_`` at slice 3 and of
+``tr_`` at slice 0 no longer cover their loops of 10 cycles, so bursts to those slices run at
+0.8 requests a cycle.
 
 Measured against these derivations:
 

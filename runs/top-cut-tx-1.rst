@@ -18,6 +18,12 @@ them by unit. A unit's figure below is that sum, its registers included. The sli
 figure takes in the cells that feed their first registers, such as the link's fill write
 data.
 
+The first two commits cite run tx-cut-unit-1, unit builds of the rate matcher and the link
+alone with the unit count script of ``tools/``, a scratch constraint file with the top's
+clock and 200 ps of each port's cycle given to the outside, 2 threads. Their figures (rate
+matcher 35,341 to 34,379 cells, link 9,132 to 8,406) did not carry over to the top's flat
+synthesis, where the same two changes gave about 500 and 100 cells (below).
+
 The flat synthesis is timing driven and far from closing (the synthesis estimate's worst
 slack is -150 to -280 ps in these runs), so a change in one unit moves the cell count of
 others. With the rate matcher's RTL unchanged, its figure ranged from 34,483 to 34,782 over
