@@ -172,4 +172,12 @@ rate matcher's and the link's responses in both polarities across the slices (ea
 stages 3, 2, 1, 0 and middle return stages 2, 1, 1, 2), and the flat netlist carries about
 260 inverters for each of the two groups.
 
+Sign-off's function group (``make signoff-function LEVEL=harq_top``, RTL of commit a836216)
+ends SIGNOFF PARTIAL with design, bench, coverage and mutants passing (lines 99.0%, branches
+98.2%, 47 of 52 mutants caught). Of the 3 that survived, one is in the link: the term
+``read_state == READ_IDLE`` that clears ``reading_partial`` stuck at 0. The link proof passes
+with that term removed, so the fill reader is never idle with the flag set and the mutant
+behaves as the design does; no test can catch it. The other two are in a slice port and a
+bank.
+
 Not run: layout of any of these netlists, equivalence, and sign-off's size check.
