@@ -69,7 +69,6 @@ module harq_rx_deliver
   logic [2:0] wr_ptr_next;
   logic [2:0] done_ptr_next;
   logic job_take;
-  logic last_sent;
   logic last_taken;                           // the last beat went out a cycle ago
   logic [2:0] jobs_held;
   logic held_three;                           // jobs_held is 3
@@ -79,11 +78,8 @@ module harq_rx_deliver
   assign wr_ptr_next = wr_ptr + 3'(job_take);
   assign done_ptr_next = done_ptr + 3'(last_taken);
 
-  // The decoder's ready comes from the far end of the band, so the end of a packet is counted
-  // from a register, a cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_taken <= 1'b0;
       wr_ptr <= '0;
       done_ptr <= '0;
       jobs_held <= '0;
@@ -93,7 +89,6 @@ module harq_rx_deliver
       deliver_done <= 1'b0;
       deliver_done_slot <= '0;
     end else begin
-      last_taken <= last_sent;
       wr_ptr <= wr_ptr_next;
       done_ptr <= done_ptr_next;
       jobs_held <= jobs_held + 3'(job_take) - 3'(last_taken);
@@ -576,7 +571,7 @@ module harq_rx_deliver
   logic [1:0] pair_valid;                     // head words of the beat's two slices
   logic load;
   logic beat_valid;
-  logic skid_valid;
+  logic beat_move;                            // the beat goes to the output or skid register
 
   assign out_single = out_end && out_last_single;
   assign pair_valid = out_pair ? head_valid[3:2] : head_valid[1:0];
@@ -586,7 +581,7 @@ module harq_rx_deliver
   always_comb begin
     load = out_active && pair_valid[0] && (out_single || pair_valid[1])
         && (!out_first || out_end || (head_valid[2] && (out_short || head_valid[3])))
-        && (!beat_valid || !skid_valid);
+        && (!beat_valid || beat_move);
     consumed = '0;
     consumed[{out_pair, 1'b0}] = load;
     consumed[{out_pair, 1'b1}] = load && !out_single;
@@ -703,14 +698,12 @@ module harq_rx_deliver
   // OUTPUT REGISTERS
   // Each half of a beat is taken into a beat register beside its rings, and from there to the
   // decoder registers by the pins. The decoder's ready comes from the far end of the band, so
-  // the beats pass a skid register there and the beat control sees only whether the beat and
-  // skid registers are full. The ready enables only the output register's clock gate and the
-  // two valid flags. The lanes are held inverted, so that the flops' inverted outputs drive
-  // the port without an inverter. The two sign bits of each lane come from the flop of its top
-  // soft bit.
+  // it goes only into registers by the pins: the output register and the skid register behind
+  // it, and a copy of the ready from which the engine learns a cycle later that a beat left.
+  // The lanes are held inverted, so that the flops' inverted outputs drive the port without an
+  // inverter. The two sign bits of each lane come from the flop of its top soft bit.
   localparam int BEAT_W = 2 * WORD_W + 1 + USER_W;
 
-  logic beat_move;                            // the beat goes to the output or skid register
   logic [2*WORD_W-1:0] beat_soft_n;
   logic [BEAT_W-1:0] beat_held;               // lanes past the length cleared
   logic out_free;
@@ -762,22 +755,59 @@ module harq_rx_deliver
     end
   end
 
-  assign beat_move = beat_valid && !skid_valid;
-  assign out_free = !dec_tvalid || dec_tready;
+  // ENGINE SIDE
+  // The engine counts the beats that it moved to the output and skid registers, less those
+  // seen to leave. A beat seen to leave went a cycle earlier, so the two registers hold the
+  // count less that beat, and a beat moves on while they hold at most one.
+  logic ready_seen;                           // dec_tready, a cycle late
+  logic shown_valid;                          // dec_tvalid, a cycle late
+  logic shown_last;                           // dec_tvalid and dec_tlast, a cycle late
+  logic sent;                                 // a beat left the output register a cycle ago
+  logic [1:0] queued;
+  logic out_room;
+
+  assign sent = ready_seen && shown_valid;
+  assign last_taken = ready_seen && shown_last;
+  assign out_room = queued - 2'(sent) <= 2'd1;
+  assign beat_move = beat_valid && out_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      queued <= '0;
+    end else begin
+      beat_valid <= load || (beat_valid && !beat_move);
+      queued <= queued + 2'(beat_move) - 2'(sent);
+    end
+  end
+
+  // PORT SIDE
+  // Only these registers take dec_tready, so they are placed by the pins.
+  logic skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+      shown_valid <= 1'b0;
+      shown_last <= 1'b0;
+    end else begin
+      ready_seen <= dec_tready;
+      shown_valid <= dec_tvalid;
+      shown_last <= dec_tvalid && dec_tlast;
+    end
+  end
+
+  assign out_free = !dec_tvalid || dec_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       dec_tvalid <= 1'b0;
       skid_valid <= 1'b0;
+    end else if (out_free) begin
+      dec_tvalid <= skid_valid || beat_move;
+      skid_valid <= skid_valid && beat_move;
     end else begin
-      beat_valid <= load || (beat_valid && skid_valid);
-      if (out_free) begin
-        dec_tvalid <= skid_valid || beat_valid;
-        skid_valid <= 1'b0;
-      end else if (beat_move) begin
-        skid_valid <= 1'b1;
-      end
+      skid_valid <= skid_valid || beat_move;
     end
   end
 
@@ -802,7 +832,7 @@ module harq_rx_deliver
 
   harq_clock_gate u_out_gate (
     .clk,
-    .enable(skid_valid || beat_valid),
+    .enable(skid_valid || beat_move),
     .scan_en(1'b0),
     .gated_clk(out_clk)
   );
@@ -820,7 +850,7 @@ module harq_rx_deliver
   always_ff @(posedge clk)
     if (!rst_n)
       dec_tlast <= 1'b0;
-    else if (out_free && (skid_valid || beat_valid))
+    else if (out_free && (skid_valid || beat_move))
       dec_tlast <= skid_valid ? skid_held[$bits(skid_held)-1] : beat_held[$bits(beat_held)-1];
 
   always_comb begin
@@ -829,8 +859,6 @@ module harq_rx_deliver
                                       out_soft_n[SOFT_W*k +: SOFT_W]};
     end
   end
-
-  assign last_sent = dec_tvalid && dec_tready && dec_tlast;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -207,6 +207,18 @@ module rx_deliver_tb;
     end
   end
 
+  // A beat that waits for the decoder stays on the port unchanged.
+  logic held_valid = 1'b0;
+  logic [DM_LLRS*LLR_W+USER_W:0] held_beat;
+  always @(posedge clk) begin
+    if (rst_n && held_valid && (!dec_tvalid || {dec_tlast, dec_tuser, dec_tdata} != held_beat)) begin
+      if (failures < 10) $display("FAIL a waiting beat changed or was withdrawn at cycle %0d", cycle);
+      failures++;
+    end
+    held_valid <= rst_n && dec_tvalid && !dec_tready;
+    held_beat <= {dec_tlast, dec_tuser, dec_tdata};
+  end
+
   always @(posedge clk) begin
     if ($test$plusargs("idle") && rst_n && first_beat >= 0 && beat_next < beat_count && !(dec_tvalid && dec_tready))
       $display("IDLE %0d beat %0d gen %b ptr %0d/%0d/%0d out %b used %0d %0d %0d %0d complete %b", cycle, beat_next,
