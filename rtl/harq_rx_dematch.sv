@@ -1212,8 +1212,9 @@ module harq_rx_dematch
   // register frees, and that is known early enough to let its pop make room for a push.
   // While words of a repeating job are queued, a slice takes only the lowest queue that
   // holds a word for it, once that word is at its head. The data is picked by the choice
-  // before the stall, which only holds the output register.
+  // before the stall, which reaches only the request entries' clock gates.
   logic [SLICES-1:0][ROWS_USED-1:0] grant;
+  logic [SLICES-1:0] request_full;          // both request entries hold a word
   logic [SLICES-1:0][ROWS_USED-1:0] pick;
   logic [SLICES-1:0][ROWS_USED-1:0] pick_held;  // the pick while words of a repeating job are queued
   logic [SLICES-1:0][ROWS_USED-1:0] pick_free;  // and otherwise
@@ -1239,7 +1240,7 @@ module harq_rx_dematch
       logic [ROWS_USED-1:0] first_urgent;
       logic [ROWS_USED-1:0] first_eligible;
       logic [ROWS_USED-1:0] first_holder;
-      stall = (cmb_valid[s] && !cmb_ready[s]) || issue_hold;
+      stall = request_full[s] || issue_hold;
       for (int q = 0; q < ROWS_USED; q++) begin
         eligible[q] = head_for[q][s];
         urgent[q] = head_for[q][s] && full[q];
@@ -1259,33 +1260,40 @@ module harq_rx_dematch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmb_valid <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (|grant[s]) begin
-          cmb_valid[s] <= 1'b1;
-        end else if (cmb_ready[s]) begin
-          cmb_valid[s] <= 1'b0;
-        end
+  // REQUEST ENTRIES
+  // Each slice has two request entries, written in turn by the grants and sent in turn. The
+  // port's ready is seen only by the entries' count and read pointer, so that every grant, and
+  // with it every clock gate behind the arbiters, depends on registers alone. A grant needs
+  // a free entry even if the sent word leaves in the same cycle, and the second entry keeps
+  // a word waiting meanwhile, so a slice still takes one request a cycle. The requests are
+  // held inverted, so that the pick takes the queue heads' inverted flop outputs.
+  for (genvar s = 0; s < SLICES; s++) begin : g_request
+    logic granted;
+    logic taken;
+    logic write_ptr;
+    logic read_ptr;
+    logic [1:0] filled;                     // words in the entries
+    logic [ENTRY_W-1:0] picked_n;
+    logic [1:0][ENTRY_W-1:0] request_n;
+
+    assign granted = |grant[s];
+    assign taken = cmb_valid[s] && cmb_ready[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr <= 1'b0;
+        read_ptr <= 1'b0;
+        filled <= '0;
+        cmb_valid[s] <= 1'b0;
+        request_full[s] <= 1'b0;
+      end else begin
+        write_ptr <= write_ptr ^ granted;
+        read_ptr <= read_ptr ^ taken;
+        filled <= filled + 2'(granted) - 2'(taken);
+        cmb_valid[s] <= filled + 2'(granted) - 2'(taken) != 2'd0;
+        request_full[s] <= filled + 2'(granted) - 2'(taken) == 2'd2;
       end
     end
-  end
-
-  // The requests are held inverted, so that the pick takes the queue heads' inverted flop
-  // outputs and the ports get the true value without inverters.
-  for (genvar s = 0; s < SLICES; s++) begin : g_request
-    logic request_clk;
-    logic [ENTRY_W-1:0] picked_n;
-    logic [ENTRY_W-1:0] request_n;
-
-    harq_clock_gate u_gate (
-      .clk,
-      .enable(|grant[s]),
-      .scan_en(1'b0),
-      .gated_clk(request_clk)
-    );
 
     always_comb begin
       for (int b = 0; b < ENTRY_W; b++) begin
@@ -1298,11 +1306,30 @@ module harq_rx_dematch
       end
     end
 
-    always_ff @(posedge request_clk) begin
-      request_n <= picked_n;
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      logic entry_clk;
+
+      harq_clock_gate u_gate (
+        .clk,
+        .enable(granted && write_ptr == 1'(k)),
+        .scan_en(1'b0),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        request_n[k] <= picked_n;
+      end
     end
 
-    assign {cmb_addr[s], cmb_slot[s], cmb_data[s]} = ~request_n;
+    assign {cmb_addr[s], cmb_slot[s], cmb_data[s]} = ~(read_ptr ? request_n[1] : request_n[0]);
+
+    // CHECKS
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(granted && filled == 2'd2));
+        assert (cmb_valid[s] == (filled != 2'd0));
+      end
+    end
   end
 
 endmodule
