@@ -158,7 +158,10 @@ Rate dematcher (``harq_rx_dematch``)
   loaded two cycles after its handshake with the descriptor unit, three for a packet of one
   beat, since its plan is prepared a stage ahead. Closed
   words wait in a queue of two entries a row before a per-slice arbiter, which serves a full
-  queue first (Sizes and depths).
+  queue first. A granted word goes into one of two request entries of its slice, which are
+  written and sent in turn. The port's ``cmb_ready`` reaches only the entries' count, read
+  pointer and valid, so every grant, and every clock gate behind the arbiters, depends on
+  registers alone (Sizes and depths).
 
 Delivery engine (``harq_rx_deliver``)
   Holds up to four delivery jobs (one a slot). A job starts when each slice's write-back
@@ -169,6 +172,12 @@ Delivery engine (``harq_rx_deliver``)
   fillers. Reads carry a tag that names an entry of the slice's reorder ring, and a read
   is issued only with a free entry, since responses have no ready. When the last beat is
   sent it pulses done with the slot, and the slot's counts are cleared.
+
+  A beat is taken into a beat register beside the rings and moves on to the output register
+  by the decoder pins, or to a skid register beside it when the output register holds. Only
+  these two registers, their valid flags and a copy of ``dec_tready`` see the decoder's
+  ready. The engine counts the beats that it moved on, less those that the copy shows to
+  have left a cycle earlier, and moves a beat while the two registers hold at most one.
 
 Encoder write engine (``harq_tx_write``)
   Takes a tx write job and its encoder packet and writes beat j as word j, one word a cycle,
@@ -391,7 +400,20 @@ Buffers and queues
        waits inside a packet and one when a packet starts on the slices that ended the one
        before. The unit bench's ``deliver_rate`` case runs without an idle cycle with slice 3
        answering in 15 cycles and idles 4 cycles at packet starts at 16.
+       The beats take their words in order, so every ring keeps the pace of slice 3 and
+       needs its depth. On the bench (RTL of commit 9f6fc82, read with a scratch monitor on
+       the engine's read ports) the round trips were 9 to 12, 10 to 13, 12 to 15 and 14 to
+       17 cycles on slices 0 to 3 in the ``workload`` run, and up to 17 on slice 3 in
+       ``qmall``, so the longest hold is 20 cycles. With 9 entries ``deliver_rate`` idles 4
+       cycles at packet starts and ``retx`` falls from 36.875 to 36.830 LLRs a cycle, and
+       with 8, 8, 9 and 10 entries by slice ``deliver_rate`` idles 63 cycles.
      - yes, one cycle at packet starts
+   * - delivery output and skid registers
+     - 2 beats
+     - The engine learns from a register that a beat left, a cycle after it left. It moves
+       a beat on while the two registers hold at most one, so one beat leaves and one
+       arrives in each cycle that the decoder is ready (commit f23f544).
+     - yes
    * - dematcher row queues
      - 2 a row
      - The average load is 2 requests a beat over four slices. When all Qm rows close a
@@ -399,6 +421,13 @@ Buffers and queues
        served one a cycle. A queue's room counts the pop of its head in the same cycle, so
        two entries a row carry that case (commit 6f2fa20).
      - yes for the aligned case, but ``qm_all`` loses 8 cycles (below)
+   * - dematcher request entries
+     - 2 a slice
+     - A grant needs an entry that is free before the port's take of the same cycle is
+       known, so one entry would carry a word every other cycle. With two, the word sent
+       in a cycle and the word granted in it have an entry each, and the slice takes one
+       request a cycle (commit 9f6fc82).
+     - yes
    * - bank combine queue
      - 3
      - An entry comes back 4 cycles after steering takes it. A bank does one combine every
@@ -473,7 +502,7 @@ clears off and the slice handing on every cycle.
    * - ``cmb_``
      - rate dematcher
      - 8
-     - 5, 6, 8, 10
+     - 5, 6, 8, 10, and one cycle more to the dematcher's next grant
      - 1, 1, 1, 0.8
      - 0.5 average, 1 in bursts
      - 1.0, 1.0, 1.0, 0.80
@@ -513,6 +542,11 @@ clears off and the slice handing on every cycle.
      - 0.5 at one fill beat a cycle
      - 0.40, 0.50, 0.50, 0.50 (fill writes)
 
+The dematcher learns of a take from its request entries' count, a cycle after the take, so
+its side of the ``cmb_`` loop is a cycle longer (commit 9f6fc82). Its second request entry
+holds the next word meanwhile, so the port finds a word whenever it has a credit and the
+rates above stand. The bench's ``workload`` run still combines 64.000 LLRs a cycle.
+
 These shares leave the receive and transmit datapaths room at every slice, but not the
 link engine. A beat carries two words for two slices, so a full-rate fill needs half a write
 a cycle at each slice. Slice 0 gives it 0.40 beside full-rate encoder writes, so the fill
@@ -531,8 +565,8 @@ Measured against these derivations:
      - commit
      - result
    * - unit bench ``rx_dematch_tb``, case ``aligned``
-     - 6f2fa20
-     - 1,584 beats in 1,584 cycles
+     - 9f6fc82
+     - 1,584 beats in 1,584 cycles, as at commit 6f2fa20
    * - unit bench ``rx_dematch_tb``, case ``qm_all``
      - 0616091
      - 8 idle cycles over 18 packets back to back, at job ends where every row closes its
