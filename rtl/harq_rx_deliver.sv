@@ -644,7 +644,7 @@ module harq_rx_deliver
   // The ring entries of the next beat are kept one-hot in registers beside the rings, so that
   // the word multiplexers wait on no pointer decode and no choice of slice. Sources 0 to
   // RING - 1 of a half are slice 0 (low half) or slice 1 (high half), the others slice 2 or 3.
-  // Each half has two equal copies, one for each 64 bits of its word.
+  // The bench sees each half as two equal copies, one for each 64 bits of its word.
   logic [1:0][2*RING-1:0] source_next;
   logic [1:0][1:0][2*RING-1:0] source;
   logic [2*WORD_W-1:0] beat_n;                // the beat's soft values, inverted
@@ -664,7 +664,7 @@ module harq_rx_deliver
 
   for (genvar h = 0; h < 2; h++) begin : g_source
     logic source_clk;
-    logic [1:0][2*RING-1:0] held;
+    logic [2*RING-1:0] held;
 
     harq_clock_gate u_gate (
       .clk,
@@ -673,13 +673,10 @@ module harq_rx_deliver
       .gated_clk(source_clk)
     );
 
-    always_ff @(posedge source_clk) begin
-      for (int c = 0; c < 2; c++) begin
-        held[c] <= rst_n ? source_next[h] : (2 * RING)'(1);
-      end
-    end
+    always_ff @(posedge source_clk)
+      held <= rst_n ? source_next[h] : (2 * RING)'(1);
 
-    assign source[h] = held;
+    assign source[h] = {2{held}};
   end
 
   always_comb begin

@@ -370,7 +370,7 @@ module harq_rx_dematch
   logic [3:0] phase_after;                  // row of the next beat's first LLR
   logic [MODES-1:0] mode_after;             // Qm and phase of the beat after the next one
   logic beats_two;                          // two beats after this one
-  logic [ROWS_USED-1:0][MODES-1:0] row_mode_n;  // a copy a row for the deinterleaving, inverted
+  logic [MODES-1:0] mode_n;                 // Qm and phase of this beat, inverted
   logic second;                             // second pass of a beat in which a row wraps
 
   // ==========================================================================================
@@ -525,14 +525,14 @@ module harq_rx_dematch
       phase_after <= phase_step(pending.qm, '0);
       mode_after <= mode_of(pending.qm, phase_step(pending.qm, phase_step(pending.qm, '0)));
       beats_two <= pending.beats_left == BEAT_W'(2);
-      row_mode_n <= {ROWS_USED{~mode_of(pending.qm, '0)}};
+      mode_n <= ~mode_of(pending.qm, '0);
     end else begin
       beats_left <= beats_left - 1'b1;
       last_beat <= beats_left == BEAT_W'(1);
       phase_after <= phase_step(job_qm, phase_after);
       mode_after <= mode_of(job_qm, phase_step(job_qm, phase_step(job_qm, phase_after)));
       beats_two <= beats_left == BEAT_W'(3);
-      row_mode_n <= {ROWS_USED{~mode_of(job_qm, phase_after)}};
+      mode_n <= ~mode_of(job_qm, phase_after);
     end
   end
 
@@ -544,7 +544,6 @@ module harq_rx_dematch
   // places those up to L - 1 in a first pass, and the rest in a second pass with the cursor
   // at its position minus L, and the same rotation places them from index 0 on.
   logic [ROWS_USED-1:0][CURSOR_W-1:0] cursor;
-  logic [ROWS_USED-1:0][4:0] shift;         // a copy of the cursor's lane for the rotation
   logic [ROWS_USED-1:0][CURSOR_W:0] remaining;   // L - cursor, so the wrap needs no compare
   logic [ROWS_USED-1:0] in_reach;           // remaining is below 256
   logic [ROWS_USED-1:0][COUNT_W7-1:0] count;
@@ -625,8 +624,6 @@ module harq_rx_dematch
   // A second pass follows when any row splits. The flag is kept with the plans.
   logic split_any;
   logic first_split;
-  logic [ROWS_USED-1:0] row_split_any;      // copies a row, to keep the fanout local
-  logic [ROWS_USED-1:0] row_second;
 
   assign need_second = split_any;
 
@@ -694,15 +691,12 @@ module harq_rx_dematch
     if (load_select) begin
       for (int r = 0; r < ROWS_USED; r++) begin
         cursor[r] <= CURSOR_W'(pending.start[r]);
-        shift[r] <= pending.start[r][4:0];
         remaining[r] <= (CURSOR_W + 1)'(pending_remaining[r]);
         in_reach[r] <= pending_reach[r];
         plan[r] <= pending_plan[r];
         cut[r] <= lanes_from(pending_plan[r].split ? pending_remaining[r][COUNT_W7-1:0] : first_count[r]);
       end
       split_any <= first_split;
-      row_split_any <= {ROWS_USED{first_split}};
-      row_second <= '0;
       second <= 1'b0;
     end else begin
       logic next_split;
@@ -728,7 +722,7 @@ module harq_rx_dematch
         plan_t next;
 
         wrap = active[r] && !split[r] && exact[r] && !final_beat[r];
-        second_next = row_split_any[r] && !row_second[r];
+        second_next = split_any && !second;
         count_next = second_next ? count[r] : count_after[r];
         moved = active[r] ? step[r] : '0;
         // Before a second pass only the rows that split are active, and their plan is made
@@ -785,7 +779,6 @@ module harq_rx_dematch
 
         in_reach[r] <= in_reach_next;
         cursor[r] <= cursor_next[r];
-        shift[r] <= cursor_next[r][4:0];
         remaining[r] <= remaining_next;
         next_split = next_split || next.split;
         plan[r] <= next;
@@ -793,8 +786,6 @@ module harq_rx_dematch
       end
       second <= need_second && !second;
       split_any <= next_split;
-      row_second <= {ROWS_USED{need_second && !second}};
-      row_split_any <= {ROWS_USED{next_split}};
     end
   end
 
@@ -817,7 +808,7 @@ module harq_rx_dematch
       for (int j = 0; j < LANES_R; j++) begin
         row_data[j] = '0;
         for (int m = 0; m < MODES; m++) begin
-          if (!row_mode_n[r][m] && source_lane(m, r, j) >= 0) begin
+          if (!mode_n[m] && source_lane(m, r, j) >= 0) begin
             row_data[j] = row_data[j] | addend[source_lane(m, r, j)];
           end
         end
@@ -829,7 +820,7 @@ module harq_rx_dematch
 
     harq_rx_rotate #(.LANES_IN(LANES_R), .LANE_W(ADDEND_W)) u_rotate (
       .data_in(row_data),
-      .amount(shift[r]),
+      .amount(cursor[r][4:0]),
       .data_out(window)
     );
 
@@ -980,36 +971,17 @@ module harq_rx_dematch
     return {y, x};
   endfunction
 
-  // Copies of the routing selects, one set a queue, steer the words, so that the push counts,
-  // which decide the pass, do not wait for the selects' fanout to every bit.
-  logic [3:0][1:0] route_qm;
-  logic [3:0] route_flip;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      route_flip <= '0;
-    end else if (row_write) begin
-      route_flip <= ~route_flip;
-    end
-  end
-
-  always_ff @(posedge load_clk) begin
-    route_qm <= {4{pending.qm[1:0]}};
-  end
-
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
       closed_t [1:0] offered;
-      closed_t [1:0] steered;
       offered = route(q, job_qm[0], job_qm[1], flip, closed);
-      steered = route(q, route_qm[q % 4][0], route_qm[q % 4][1], route_flip[q % 4], closed);
       pushes[q] = 2'(offered[0].valid) + 2'(offered[1].valid);
       push_first[q] = offered[0].valid;
       push_second[q] = offered[1].valid;
-      entry_a[q] = steered[0].entry;
-      slice_a[q] = steered[0].slice;
-      entry_b[q] = steered[1].entry;
-      slice_b[q] = steered[1].slice;
+      entry_a[q] = offered[0].entry;
+      slice_a[q] = offered[0].slice;
+      entry_b[q] = offered[1].entry;
+      slice_b[q] = offered[1].slice;
     end
   end
 
@@ -1075,22 +1047,13 @@ module harq_rx_dematch
   assign lag_ok = !job_ordered || second || drained;
   assign issue_hold = job_ordered && second;
 
-  // Copies of the flag steer the picked words, a quarter of the bits each, so that the
-  // pick does not wait for one select's fanout to every bit.
-  localparam int PARTS = 4;
-
-  logic [PARTS-1:0] order_hold_copy;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_hold <= 1'b0;
-      order_hold_copy <= '0;
     end else if (row_write && job_ordered) begin
       order_hold <= 1'b1;
-      order_hold_copy <= '1;
     end else if (drained) begin
       order_hold <= 1'b0;
-      order_hold_copy <= '0;
     end
   end
 
@@ -1297,11 +1260,9 @@ module harq_rx_dematch
 
     always_comb begin
       for (int b = 0; b < ENTRY_W; b++) begin
-        logic [ROWS_USED-1:0] part_pick;
-        part_pick = order_hold_copy[b * PARTS / ENTRY_W] ? pick_held[s] : pick_free[s];
         picked_n[b] = 1'b0;
         for (int q = 0; q < ROWS_USED; q++) begin
-          picked_n[b] = picked_n[b] | (part_pick[q] && !head_entry[q][b]);
+          picked_n[b] = picked_n[b] | (pick[s][q] && !head_entry[q][b]);
         end
       end
     end
