@@ -210,8 +210,8 @@ module harq_rx_dematch
   // ==========================================================================================
 
   // The next job waits here. Its row distances, last-beat counts and first plans are worked
-  // out in the cycle after it arrives, so that loading it selects only registered values. The
-  // plan of a job of one beat needs its last-beat counts, so that job waits a cycle more.
+  // out from these registers while it waits, and it is loaded no earlier than the second
+  // cycle after it arrives.
   typedef struct packed {
     logic [CB_W-1:0] cb;
     logic [1:0] slot;
@@ -235,8 +235,7 @@ module harq_rx_dematch
   prepared_t pending;
   prepared_t prepared;
   logic pending_valid;
-  logic pending_fresh;                      // taken last cycle, distances not yet ready
-  logic pending_second;                     // taken two cycles ago
+  logic pending_fresh;                      // taken last cycle
   logic pending_ordered;
   logic [ROWS_USED-1:0][POS_W-1:0] pending_remaining;
   logic [ROWS_USED-1:0] pending_reach;      // within 256 of the wrap
@@ -251,11 +250,9 @@ module harq_rx_dematch
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_fresh <= 1'b0;
-      pending_second <= 1'b0;
       rx_job_ready <= 1'b0;
     end else begin
       pending_fresh <= rx_job_valid && rx_job_ready;
-      pending_second <= pending_fresh;
       pending_valid <= (pending_valid && !load_job) || (rx_job_valid && rx_job_ready);
       rx_job_ready <= !((pending_valid && !load_job) || (rx_job_valid && rx_job_ready));
     end
@@ -326,8 +323,8 @@ module harq_rx_dematch
   // The wrap is compared with the start, word by word of 64 and of 256, ahead of the
   // distance: Ncb - start is at most 64 when the upper bits are equal, or one apart with
   // the lower bits of the start at or above those of Ncb (above them for 256).
-  always_ff @(posedge clk) begin
-    pending_ordered <= pending.e_over || pending.e_low > pending.ncb;
+  always_comb begin
+    pending_ordered = pending.e_over || pending.e_low > pending.ncb;
     for (int r = 0; r < ROWS_USED; r++) begin
       logic [COUNT_W7-1:0] tail;
       logic [COUNT_W7-1:0] second_count;
@@ -344,14 +341,14 @@ module harq_rx_dematch
       reach = pending.start[r][POS_W-1:8] == pending.ncb[POS_W-1:8]
            || (pending.start[r][POS_W-1:8] == pending.ncb_top_less && pending.start[r][7:0] > pending.ncb[7:0]);
       second_count = pending.double ? tail : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
-      pending_remaining[r] <= pending.ncb - pending.start[r];
-      pending_reach[r] <= reach;
-      pending_final_count[r] <= tail;
-      pending_second_count[r] <= second_count;
-      pending_first_final[r] <= !pending.single && second_count == '0;
-      pending_plan[r] <= plan_of(pending.start[r][4:0], first_count[r],
-                                 pending.ncb[COUNT_W7-1:0] - pending.start[r][COUNT_W7-1:0], near,
-                                 pending.ncb_last_group - pending.start[r][6:5], pending.ncb[4:0] == 5'd0);
+      pending_remaining[r] = pending.ncb - pending.start[r];
+      pending_reach[r] = reach;
+      pending_final_count[r] = tail;
+      pending_second_count[r] = second_count;
+      pending_first_final[r] = !pending.single && second_count == '0;
+      pending_plan[r] = plan_of(pending.start[r][4:0], first_count[r],
+                                pending.ncb[COUNT_W7-1:0] - pending.start[r][COUNT_W7-1:0], near,
+                                pending.ncb_last_group - pending.start[r][6:5], pending.ncb[4:0] == 5'd0);
     end
   end
 
@@ -431,7 +428,7 @@ module harq_rx_dematch
   logic load_ready;
   logic load_select;
 
-  assign load_ready = pending_valid && !pending_fresh && !(pending_second && pending.single);
+  assign load_ready = pending_valid && !pending_fresh;
   assign load_select = load_ready && (!job_valid || (end_beat && (job_discard || !need_second)));
   assign load_job = load_select && (!job_valid || pass_go);
 
