@@ -209,9 +209,9 @@ module harq_rx_dematch
   // JOBS
   // ==========================================================================================
 
-  // The next job waits here. Its row distances, last-beat counts and first plans are worked
-  // out from these registers while it waits, and it is loaded no earlier than the second
-  // cycle after it arrives.
+  // The next job waits here. Its row distances and first plans are worked out from these
+  // registers while it waits, and it is loaded no earlier than the second cycle after it
+  // arrives.
   typedef struct packed {
     logic [CB_W-1:0] cb;
     logic [1:0] slot;
@@ -314,6 +314,21 @@ module harq_rx_dematch
     end
   end
 
+  // The last-beat counts are registered in the cycle after the job arrives, which the load
+  // waits for anyway, so that the division by Qm stands apart from the plans.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS_USED; r++) begin
+      logic [COUNT_W7-1:0] tail;
+      tail = '0;
+      for (int i = 0; i < 6; i++) begin
+        if (pending.qm[i] && r < qm_value(i)) begin
+          tail = tail | ((tail_remainder[i] >= 4'(qm_value(i) - r)) ? tail_quotient_up[i] : tail_quotient[i]);
+        end
+      end
+      pending_final_count[r] <= tail;
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < ROWS_USED; r++) begin
       first_count[r] = pending.single ? pending_final_count[r] : full_count(mode_of(pending.qm, '0), r);
@@ -326,24 +341,16 @@ module harq_rx_dematch
   always_comb begin
     pending_ordered = pending.e_over || pending.e_low > pending.ncb;
     for (int r = 0; r < ROWS_USED; r++) begin
-      logic [COUNT_W7-1:0] tail;
       logic [COUNT_W7-1:0] second_count;
       logic near;
       logic reach;
-      tail = '0;
-      for (int i = 0; i < 6; i++) begin
-        if (pending.qm[i] && r < qm_value(i)) begin
-          tail = tail | ((tail_remainder[i] >= 4'(qm_value(i) - r)) ? tail_quotient_up[i] : tail_quotient[i]);
-        end
-      end
       near = pending.start[r][POS_W-1:6] == pending.ncb[POS_W-1:6]
           || (pending.start[r][POS_W-1:6] == pending.ncb_high_less && pending.start[r][5:0] >= pending.ncb[5:0]);
       reach = pending.start[r][POS_W-1:8] == pending.ncb[POS_W-1:8]
            || (pending.start[r][POS_W-1:8] == pending.ncb_top_less && pending.start[r][7:0] > pending.ncb[7:0]);
-      second_count = pending.double ? tail : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
+      second_count = pending.double ? pending_final_count[r] : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
       pending_remaining[r] = pending.ncb - pending.start[r];
       pending_reach[r] = reach;
-      pending_final_count[r] = tail;
       pending_second_count[r] = second_count;
       pending_first_final[r] = !pending.single && second_count == '0;
       pending_plan[r] = plan_of(pending.start[r][4:0], first_count[r],
@@ -621,6 +628,8 @@ module harq_rx_dematch
   // A second pass follows when any row splits. The flag is kept with the plans.
   logic split_any;
   logic first_split;
+  logic [ROWS_USED-1:0] row_split_any;      // copies a row, to keep the fanout local
+  logic [ROWS_USED-1:0] row_second;
 
   assign need_second = split_any;
 
@@ -694,6 +703,8 @@ module harq_rx_dematch
         cut[r] <= lanes_from(pending_plan[r].split ? pending_remaining[r][COUNT_W7-1:0] : first_count[r]);
       end
       split_any <= first_split;
+      row_split_any <= {ROWS_USED{first_split}};
+      row_second <= '0;
       second <= 1'b0;
     end else begin
       logic next_split;
@@ -719,7 +730,7 @@ module harq_rx_dematch
         plan_t next;
 
         wrap = active[r] && !split[r] && exact[r] && !final_beat[r];
-        second_next = split_any && !second;
+        second_next = row_split_any[r] && !row_second[r];
         count_next = second_next ? count[r] : count_after[r];
         moved = active[r] ? step[r] : '0;
         // Before a second pass only the rows that split are active, and their plan is made
@@ -783,6 +794,8 @@ module harq_rx_dematch
       end
       second <= need_second && !second;
       split_any <= next_split;
+      row_second <= {ROWS_USED{need_second && !second}};
+      row_split_any <= {ROWS_USED{next_split}};
     end
   end
 
@@ -968,17 +981,36 @@ module harq_rx_dematch
     return {y, x};
   endfunction
 
+  // Copies of the routing selects, one set a queue, steer the words, so that the push counts,
+  // which decide the pass, do not wait for the selects' fanout to every bit.
+  logic [3:0][1:0] route_qm;
+  logic [3:0] route_flip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_flip <= '0;
+    end else if (row_write) begin
+      route_flip <= ~route_flip;
+    end
+  end
+
+  always_ff @(posedge load_clk) begin
+    route_qm <= {4{pending.qm[1:0]}};
+  end
+
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
       closed_t [1:0] offered;
+      closed_t [1:0] steered;
       offered = route(q, job_qm[0], job_qm[1], flip, closed);
+      steered = route(q, route_qm[q % 4][0], route_qm[q % 4][1], route_flip[q % 4], closed);
       pushes[q] = 2'(offered[0].valid) + 2'(offered[1].valid);
       push_first[q] = offered[0].valid;
       push_second[q] = offered[1].valid;
-      entry_a[q] = offered[0].entry;
-      slice_a[q] = offered[0].slice;
-      entry_b[q] = offered[1].entry;
-      slice_b[q] = offered[1].slice;
+      entry_a[q] = steered[0].entry;
+      slice_a[q] = steered[0].slice;
+      entry_b[q] = steered[1].entry;
+      slice_b[q] = steered[1].slice;
     end
   end
 
