@@ -155,8 +155,8 @@ Rate dematcher (``harq_rx_dematch``)
   engine. The stream checks of the interface note (Errors) are made here.
 
   The demapper stream is accepted at one beat a cycle while rx jobs are waiting. A job is
-  loaded two cycles after its handshake with the descriptor unit, three for a packet of one
-  beat, since its plan is prepared a stage ahead. Closed
+  loaded two cycles after its handshake with the descriptor unit, since its last-beat counts
+  are registered a cycle ahead and its plan is worked out from them. Closed
   words wait in a queue of two entries a row before a per-slice arbiter, which serves a full
   queue first. A granted word goes into one of two request entries of its slice, which are
   written and sent in turn. The port's ``cmb_ready`` reaches only the entries' count, read
