@@ -612,3 +612,35 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (4,289 tracks over the reduced capacity)
      - 0
      - 170,355
+   * - top-cut-rx-1
+     - synthesis
+     - -231.8
+     - -415.7
+     - -
+     - -
+     - -
+     - 22,298
+   * - top-cut-rx-2
+     - synthesis
+     - -221.0
+     - -409.2
+     - -
+     - -
+     - -
+     - 22,211
+   * - top-cut-rx-3
+     - synthesis
+     - -261.0
+     - -317.7
+     - -
+     - -
+     - -
+     - 22,055
+   * - top-cut-rx-4
+     - synthesis
+     - -342.7
+     - -278.0
+     - -
+     - -
+     - -
+     - 22,160
