@@ -612,6 +612,30 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (4,289 tracks over the reduced capacity)
      - 0
      - 170,355
+   * - handoff-1
+     - hand-off of both levels and revisions from the final databases of runs top-route-14 and top-revb-route-4; no layout change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-size-1
+     - audit times read from sign-off's tables; units elaborated alone under a 12 GB cap, dematcher and top over it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - slice-signoff-9
+     - sign-off on the GDS streamed without time stamps, SIGNOFF PASS (29 passed, outline goal included)
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
    * - top-cut-rx-1
      - synthesis
      - -231.8
