@@ -75,15 +75,33 @@ module harq_rx_dematch
     return 0;
   endfunction
 
-  // Demapper lane of a row's lane in one mode, or -1.
-  function automatic int source_lane(int mode, int row, int lane);
+  // CONSTANT TABLES
+  // The constant functions fill localparam tables and are never called inside a procedural
+  // branch. The RTL check's reader leaves a call's result undefined on the path not taken,
+  // and then builds a full 32-bit divider for every division by Qm.
+
+  // Demapper lane of each mode, row and lane, with a valid bit on top
+  localparam int LANE_INDEX_W = $clog2(DM_LLRS);
+  typedef logic [MODES-1:0][ROWS_USED-1:0][DM_LLRS-1:0][LANE_INDEX_W:0] source_table_t;
+
+  function automatic source_table_t source_table();
+    source_table_t source;
     int q;
     int k;
-    q = mode_qm(mode);
-    if (row >= q || lane >= row_lanes(row)) return -1;
-    k = (row - mode_phase(mode) + q) % q + q * lane;
-    return (k < DM_LLRS) ? k : -1;
+    source = '0;
+    for (int m = 0; m < MODES; m++) begin
+      q = mode_qm(m);
+      for (int r = 0; r < ROWS_USED && r < q; r++) begin
+        for (int lane = 0; lane < row_lanes(r); lane++) begin
+          k = (r - mode_phase(m) + q) % q + q * lane;
+          if (k < DM_LLRS) source[m][r][lane] = {1'b1, LANE_INDEX_W'(k)};
+        end
+      end
+    end
+    return source;
   endfunction
+
+  localparam source_table_t SOURCE_LANE = source_table();
 
   function automatic logic [ADDEND_W-1:0] saturate(logic [LLR_W-1:0] llr);
     if (!llr[LLR_W-1] && llr[LLR_W-2]) return 5'sd15;
@@ -91,30 +109,64 @@ module harq_rx_dematch
     return llr[ADDEND_W-1:0];
   endfunction
 
-  // LLRs of a row in a full beat of one mode.
-  function automatic logic [COUNT_W7-1:0] full_count(logic [MODES-1:0] mode, int row);
-    logic [COUNT_W7-1:0] count;
+  // LLRs of each mode's row in a full beat
+  typedef logic [MODES-1:0][ROWS_USED-1:0][COUNT_W7-1:0] share_table_t;
+
+  function automatic share_table_t full_share_table();
+    share_table_t share;
     int q;
     int offset;
-    count = '0;
+    share = '0;
     for (int m = 0; m < MODES; m++) begin
       q = mode_qm(m);
-      offset = (row + q - mode_phase(m)) % q;
-      if (mode[m] && row < q) count = count | COUNT_W7'((DM_LLRS - offset + q - 1) / q);
+      for (int r = 0; r < ROWS_USED && r < q; r++) begin
+        offset = (r + q - mode_phase(m)) % q;
+        share[m][r] = COUNT_W7'((DM_LLRS - offset + q - 1) / q);
+      end
+    end
+    return share;
+  endfunction
+
+  localparam share_table_t FULL_SHARE = full_share_table();
+
+  // Call it ahead of any branch and with a constant row, so that the table reads fold.
+  function automatic logic [COUNT_W7-1:0] full_count(logic [MODES-1:0] mode, int row);
+    logic [COUNT_W7-1:0] count;
+    count = '0;
+    for (int m = 0; m < MODES; m++) begin
+      if (mode[m]) count = count | FULL_SHARE[m][row];
     end
     return count;
   endfunction
 
-  function automatic int qm_value(int index);
-    case (index)
-      0: return 1;
-      1: return 2;
-      2: return 4;
-      3: return 6;
-      4: return 8;
-      default: return 10;
-    endcase
+  // Quotient and remainder of a last beat's n LLRs by each Qm
+  localparam int QM [6] = '{1, 2, 4, 6, 8, 10};  // by one-hot index
+  typedef logic [DM_LLRS:0][5:0][COUNT_W7-1:0] quotient_table_t;
+  typedef logic [DM_LLRS:0][5:0][3:0] remainder_table_t;
+
+  function automatic quotient_table_t tail_quotient_table(int extra);
+    quotient_table_t quotient;
+    for (int v = 0; v <= DM_LLRS; v++) begin
+      for (int i = 0; i < 6; i++) begin
+        quotient[v][i] = COUNT_W7'(v / QM[i] + extra);
+      end
+    end
+    return quotient;
   endfunction
+
+  function automatic remainder_table_t tail_remainder_table();
+    remainder_table_t remainder;
+    for (int v = 0; v <= DM_LLRS; v++) begin
+      for (int i = 0; i < 6; i++) begin
+        remainder[v][i] = 4'(v % QM[i]);
+      end
+    end
+    return remainder;
+  endfunction
+
+  localparam quotient_table_t TAIL_QUOTIENT = tail_quotient_table(0);
+  localparam quotient_table_t TAIL_QUOTIENT_UP = tail_quotient_table(1);
+  localparam remainder_table_t TAIL_REMAINDER = tail_remainder_table();
 
   function automatic logic [MODES-1:0] mode_of(logic [5:0] qm, logic [3:0] phase);
     logic [MODES-1:0] mode;
@@ -305,11 +357,9 @@ module harq_rx_dematch
     tail_remainder = '0;
     for (int v = 1; v <= DM_LLRS; v++) begin
       if (pending.last_count == COUNT_W7'(v)) begin
-        for (int i = 0; i < 6; i++) begin
-          tail_quotient[i] = COUNT_W7'(v / qm_value(i));
-          tail_quotient_up[i] = COUNT_W7'(v / qm_value(i) + 1);
-          tail_remainder[i] = 4'(v % qm_value(i));
-        end
+        tail_quotient = TAIL_QUOTIENT[v];
+        tail_quotient_up = TAIL_QUOTIENT_UP[v];
+        tail_remainder = TAIL_REMAINDER[v];
       end
     end
   end
@@ -321,8 +371,8 @@ module harq_rx_dematch
       logic [COUNT_W7-1:0] tail;
       tail = '0;
       for (int i = 0; i < 6; i++) begin
-        if (pending.qm[i] && r < qm_value(i)) begin
-          tail = tail | ((tail_remainder[i] >= 4'(qm_value(i) - r)) ? tail_quotient_up[i] : tail_quotient[i]);
+        if (pending.qm[i] && r < QM[i]) begin
+          tail = tail | ((tail_remainder[i] >= 4'(QM[i] - r)) ? tail_quotient_up[i] : tail_quotient[i]);
         end
       end
       pending_final_count[r] <= tail;
@@ -331,7 +381,9 @@ module harq_rx_dematch
 
   always_comb begin
     for (int r = 0; r < ROWS_USED; r++) begin
-      first_count[r] = pending.single ? pending_final_count[r] : full_count(mode_of(pending.qm, '0), r);
+      logic [COUNT_W7-1:0] full;
+      full = full_count(mode_of(pending.qm, '0), r);
+      first_count[r] = pending.single ? pending_final_count[r] : full;
     end
   end
 
@@ -342,13 +394,15 @@ module harq_rx_dematch
     pending_ordered = pending.e_over || pending.e_low > pending.ncb;
     for (int r = 0; r < ROWS_USED; r++) begin
       logic [COUNT_W7-1:0] second_count;
+      logic [COUNT_W7-1:0] full;
       logic near;
       logic reach;
       near = pending.start[r][POS_W-1:6] == pending.ncb[POS_W-1:6]
           || (pending.start[r][POS_W-1:6] == pending.ncb_high_less && pending.start[r][5:0] >= pending.ncb[5:0]);
       reach = pending.start[r][POS_W-1:8] == pending.ncb[POS_W-1:8]
            || (pending.start[r][POS_W-1:8] == pending.ncb_top_less && pending.start[r][7:0] > pending.ncb[7:0]);
-      second_count = pending.double ? pending_final_count[r] : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
+      full = full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
+      second_count = pending.double ? pending_final_count[r] : full;
       pending_remaining[r] = pending.ncb - pending.start[r];
       pending_reach[r] = reach;
       pending_second_count[r] = second_count;
@@ -661,6 +715,8 @@ module harq_rx_dematch
 
   always_ff @(posedge count_clk) begin
     for (int r = 0; r < ROWS_USED; r++) begin
+      logic [COUNT_W7-1:0] full_after;
+      full_after = full_count(mode_after, r);
       if (load_select) begin
         logic [COUNT_W7-1:0] first_step;
         logic first_final;
@@ -679,7 +735,7 @@ module harq_rx_dematch
         logic [COUNT_W7-1:0] after_less;
         // A row of the job's Qm takes at least 6 LLRs of a full beat, so a zero third
         // count comes only from the last beat's share.
-        third_count = beats_two ? final_count[r] : full_count(mode_after, r);
+        third_count = beats_two ? final_count[r] : full_after;
         third_final = count_after[r] != '0 && third_count == '0;
         after_less = count_after[r] - 1'b1;
         third_step = third_final ? after_less : count_after[r];
@@ -818,8 +874,8 @@ module harq_rx_dematch
       for (int j = 0; j < LANES_R; j++) begin
         row_data[j] = '0;
         for (int m = 0; m < MODES; m++) begin
-          if (!mode_n[m] && source_lane(m, r, j) >= 0) begin
-            row_data[j] = row_data[j] | addend[source_lane(m, r, j)];
+          if (!mode_n[m] && SOURCE_LANE[m][r][j][LANE_INDEX_W]) begin
+            row_data[j] = row_data[j] | addend[SOURCE_LANE[m][r][j][LANE_INDEX_W-1:0]];
           end
         end
         if (cut[r][j]) begin
