@@ -668,3 +668,27 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - 22,160
+   * - rx-fold-1
+     - RTL check's passes on the dematcher and the top, before the tables; both killed by the 12 GB cap
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rx-fold-2
+     - the same with the dematcher's constant tables, dematcher 0.47 GB and top 1.14 GB
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-cut-rx-5
+     - synthesis, netlist the same as top-cut-rx-4
+     - -342.7
+     - -278.0
+     - -
+     - -
+     - -
+     - 22,160

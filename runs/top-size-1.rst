@@ -353,3 +353,60 @@ Not measured
 - Whether other units hold the same construct on a smaller scale was not looked for. Each
   of them stays under 0.5 GB.
 - ``harq_slice_port`` ran on its default parameters, not on each slice's stage counts.
+
+Dematcher constants folded
+--------------------------
+
+The dematcher's divisions, remainders and products by Qm now come from localparam tables
+that its constant functions fill at elaboration (commit ``d3aad48``). ``SOURCE_LANE`` holds
+the demapper lane of each mode, row and lane with a valid bit, ``FULL_SHARE`` the LLRs of
+each mode's row in a full beat, and ``TAIL_QUOTIENT``, ``TAIL_QUOTIENT_UP`` and
+``TAIL_REMAINDER`` the quotient and remainder of a last beat's count by each Qm, whose
+values the table ``QM`` gives in place of ``qm_value``. ``full_count`` now only combines
+``FULL_SHARE`` entries, and its three calls were moved ahead of their branches so that its
+row stays a constant. After ``alumacc`` neither the dematcher nor the top holds a division,
+modulo or multiplication cell, and no arithmetic cell left is wider than 8 bits.
+
+We ran ``scripts/elaborate.sh`` on commit ``f3ba078`` (run rx-fold-1) and on ``d3aad48``
+(run rx-fold-2), each unit alone with one thread and the 12 GB cap, beside other jobs. The
+script needs bash, because ``sh`` on this machine does not take its arrays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - unit
+     - run
+     - wall time
+     - peak memory
+     - result
+   * - ``harq_rx_dematch``
+     - rx-fold-1
+     - 7 min 13 s
+     - over 12 GB
+     - killed by the cap in ``techmap`` (10.38 GB resident)
+   * -
+     - rx-fold-2
+     - 22 s
+     - 0.47 GB
+     - done, 136,016 gates
+   * - ``harq_top``, slice black-boxed
+     - rx-fold-1
+     - 6 min 50 s
+     - over 12 GB
+     - killed by the cap in ``techmap`` (10.36 GB resident)
+   * -
+     - rx-fold-2
+     - 51 s
+     - 1.14 GB
+     - done, 402,295 gates
+
+The flow's synthesis of the top with 4 threads (run top-cut-rx-5) gave 121,803 cells, 39,847
+of them registers, as run top-cut-rx-4, and its netlist is the same byte for byte.
+Synthesis already took the undefined values as don't-cares, so only the RTL check sees the
+change. The unit bench gave the same lines as before, with qm_all's 8-cycle stall still a
+listed miss. The bench passed all twelve runs (workload 64.000 and 128.000) and the top's
+smoke bench passed both seeds.
+
+The RTL check itself was not run, since sign-off was not run, and the top's equivalence
+check was not run because it needs a placed netlist.
