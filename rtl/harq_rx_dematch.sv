@@ -75,15 +75,33 @@ module harq_rx_dematch
     return 0;
   endfunction
 
-  // Demapper lane of a row's lane in one mode, or -1.
-  function automatic int source_lane(int mode, int row, int lane);
+  // CONSTANT TABLES
+  // The constant functions fill localparam tables and are never called inside a procedural
+  // branch. The RTL check's reader leaves a call's result undefined on the path not taken,
+  // and then builds a full 32-bit divider for every division by Qm.
+
+  // Demapper lane of each mode, row and lane, with a valid bit on top
+  localparam int LANE_INDEX_W = $clog2(DM_LLRS);
+  typedef logic [MODES-1:0][ROWS_USED-1:0][DM_LLRS-1:0][LANE_INDEX_W:0] source_table_t;
+
+  function automatic source_table_t source_table();
+    source_table_t source;
     int q;
     int k;
-    q = mode_qm(mode);
-    if (row >= q || lane >= row_lanes(row)) return -1;
-    k = (row - mode_phase(mode) + q) % q + q * lane;
-    return (k < DM_LLRS) ? k : -1;
+    source = '0;
+    for (int m = 0; m < MODES; m++) begin
+      q = mode_qm(m);
+      for (int r = 0; r < ROWS_USED && r < q; r++) begin
+        for (int lane = 0; lane < row_lanes(r); lane++) begin
+          k = (r - mode_phase(m) + q) % q + q * lane;
+          if (k < DM_LLRS) source[m][r][lane] = {1'b1, LANE_INDEX_W'(k)};
+        end
+      end
+    end
+    return source;
   endfunction
+
+  localparam source_table_t SOURCE_LANE = source_table();
 
   function automatic logic [ADDEND_W-1:0] saturate(logic [LLR_W-1:0] llr);
     if (!llr[LLR_W-1] && llr[LLR_W-2]) return 5'sd15;
@@ -91,30 +109,64 @@ module harq_rx_dematch
     return llr[ADDEND_W-1:0];
   endfunction
 
-  // LLRs of a row in a full beat of one mode.
-  function automatic logic [COUNT_W7-1:0] full_count(logic [MODES-1:0] mode, int row);
-    logic [COUNT_W7-1:0] count;
+  // LLRs of each mode's row in a full beat
+  typedef logic [MODES-1:0][ROWS_USED-1:0][COUNT_W7-1:0] share_table_t;
+
+  function automatic share_table_t full_share_table();
+    share_table_t share;
     int q;
     int offset;
-    count = '0;
+    share = '0;
     for (int m = 0; m < MODES; m++) begin
       q = mode_qm(m);
-      offset = (row + q - mode_phase(m)) % q;
-      if (mode[m] && row < q) count = count | COUNT_W7'((DM_LLRS - offset + q - 1) / q);
+      for (int r = 0; r < ROWS_USED && r < q; r++) begin
+        offset = (r + q - mode_phase(m)) % q;
+        share[m][r] = COUNT_W7'((DM_LLRS - offset + q - 1) / q);
+      end
+    end
+    return share;
+  endfunction
+
+  localparam share_table_t FULL_SHARE = full_share_table();
+
+  // Call it ahead of any branch and with a constant row, so that the table reads fold.
+  function automatic logic [COUNT_W7-1:0] full_count(logic [MODES-1:0] mode, int row);
+    logic [COUNT_W7-1:0] count;
+    count = '0;
+    for (int m = 0; m < MODES; m++) begin
+      if (mode[m]) count = count | FULL_SHARE[m][row];
     end
     return count;
   endfunction
 
-  function automatic int qm_value(int index);
-    case (index)
-      0: return 1;
-      1: return 2;
-      2: return 4;
-      3: return 6;
-      4: return 8;
-      default: return 10;
-    endcase
+  // Quotient and remainder of a last beat's n LLRs by each Qm
+  localparam int QM [6] = '{1, 2, 4, 6, 8, 10};  // by one-hot index
+  typedef logic [DM_LLRS:0][5:0][COUNT_W7-1:0] quotient_table_t;
+  typedef logic [DM_LLRS:0][5:0][3:0] remainder_table_t;
+
+  function automatic quotient_table_t tail_quotient_table(int extra);
+    quotient_table_t quotient;
+    for (int v = 0; v <= DM_LLRS; v++) begin
+      for (int i = 0; i < 6; i++) begin
+        quotient[v][i] = COUNT_W7'(v / QM[i] + extra);
+      end
+    end
+    return quotient;
   endfunction
+
+  function automatic remainder_table_t tail_remainder_table();
+    remainder_table_t remainder;
+    for (int v = 0; v <= DM_LLRS; v++) begin
+      for (int i = 0; i < 6; i++) begin
+        remainder[v][i] = 4'(v % QM[i]);
+      end
+    end
+    return remainder;
+  endfunction
+
+  localparam quotient_table_t TAIL_QUOTIENT = tail_quotient_table(0);
+  localparam quotient_table_t TAIL_QUOTIENT_UP = tail_quotient_table(1);
+  localparam remainder_table_t TAIL_REMAINDER = tail_remainder_table();
 
   function automatic logic [MODES-1:0] mode_of(logic [5:0] qm, logic [3:0] phase);
     logic [MODES-1:0] mode;
@@ -209,9 +261,9 @@ module harq_rx_dematch
   // JOBS
   // ==========================================================================================
 
-  // The next job waits here. Its row distances, last-beat counts and first plans are worked
-  // out in the cycle after it arrives, so that loading it selects only registered values. The
-  // plan of a job of one beat needs its last-beat counts, so that job waits a cycle more.
+  // The next job waits here. Its row distances and first plans are worked out from these
+  // registers while it waits, and it is loaded no earlier than the second cycle after it
+  // arrives.
   typedef struct packed {
     logic [CB_W-1:0] cb;
     logic [1:0] slot;
@@ -235,8 +287,7 @@ module harq_rx_dematch
   prepared_t pending;
   prepared_t prepared;
   logic pending_valid;
-  logic pending_fresh;                      // taken last cycle, distances not yet ready
-  logic pending_second;                     // taken two cycles ago
+  logic pending_fresh;                      // taken last cycle
   logic pending_ordered;
   logic [ROWS_USED-1:0][POS_W-1:0] pending_remaining;
   logic [ROWS_USED-1:0] pending_reach;      // within 256 of the wrap
@@ -251,11 +302,9 @@ module harq_rx_dematch
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_fresh <= 1'b0;
-      pending_second <= 1'b0;
       rx_job_ready <= 1'b0;
     end else begin
       pending_fresh <= rx_job_valid && rx_job_ready;
-      pending_second <= pending_fresh;
       pending_valid <= (pending_valid && !load_job) || (rx_job_valid && rx_job_ready);
       rx_job_ready <= !((pending_valid && !load_job) || (rx_job_valid && rx_job_ready));
     end
@@ -308,50 +357,59 @@ module harq_rx_dematch
     tail_remainder = '0;
     for (int v = 1; v <= DM_LLRS; v++) begin
       if (pending.last_count == COUNT_W7'(v)) begin
-        for (int i = 0; i < 6; i++) begin
-          tail_quotient[i] = COUNT_W7'(v / qm_value(i));
-          tail_quotient_up[i] = COUNT_W7'(v / qm_value(i) + 1);
-          tail_remainder[i] = 4'(v % qm_value(i));
+        tail_quotient = TAIL_QUOTIENT[v];
+        tail_quotient_up = TAIL_QUOTIENT_UP[v];
+        tail_remainder = TAIL_REMAINDER[v];
+      end
+    end
+  end
+
+  // The last-beat counts are registered in the cycle after the job arrives, which the load
+  // waits for anyway, so that the division by Qm stands apart from the plans.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS_USED; r++) begin
+      logic [COUNT_W7-1:0] tail;
+      tail = '0;
+      for (int i = 0; i < 6; i++) begin
+        if (pending.qm[i] && r < QM[i]) begin
+          tail = tail | ((tail_remainder[i] >= 4'(QM[i] - r)) ? tail_quotient_up[i] : tail_quotient[i]);
         end
       end
+      pending_final_count[r] <= tail;
     end
   end
 
   always_comb begin
     for (int r = 0; r < ROWS_USED; r++) begin
-      first_count[r] = pending.single ? pending_final_count[r] : full_count(mode_of(pending.qm, '0), r);
+      logic [COUNT_W7-1:0] full;
+      full = full_count(mode_of(pending.qm, '0), r);
+      first_count[r] = pending.single ? pending_final_count[r] : full;
     end
   end
 
   // The wrap is compared with the start, word by word of 64 and of 256, ahead of the
   // distance: Ncb - start is at most 64 when the upper bits are equal, or one apart with
   // the lower bits of the start at or above those of Ncb (above them for 256).
-  always_ff @(posedge clk) begin
-    pending_ordered <= pending.e_over || pending.e_low > pending.ncb;
+  always_comb begin
+    pending_ordered = pending.e_over || pending.e_low > pending.ncb;
     for (int r = 0; r < ROWS_USED; r++) begin
-      logic [COUNT_W7-1:0] tail;
       logic [COUNT_W7-1:0] second_count;
+      logic [COUNT_W7-1:0] full;
       logic near;
       logic reach;
-      tail = '0;
-      for (int i = 0; i < 6; i++) begin
-        if (pending.qm[i] && r < qm_value(i)) begin
-          tail = tail | ((tail_remainder[i] >= 4'(qm_value(i) - r)) ? tail_quotient_up[i] : tail_quotient[i]);
-        end
-      end
       near = pending.start[r][POS_W-1:6] == pending.ncb[POS_W-1:6]
           || (pending.start[r][POS_W-1:6] == pending.ncb_high_less && pending.start[r][5:0] >= pending.ncb[5:0]);
       reach = pending.start[r][POS_W-1:8] == pending.ncb[POS_W-1:8]
            || (pending.start[r][POS_W-1:8] == pending.ncb_top_less && pending.start[r][7:0] > pending.ncb[7:0]);
-      second_count = pending.double ? tail : full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
-      pending_remaining[r] <= pending.ncb - pending.start[r];
-      pending_reach[r] <= reach;
-      pending_final_count[r] <= tail;
-      pending_second_count[r] <= second_count;
-      pending_first_final[r] <= !pending.single && second_count == '0;
-      pending_plan[r] <= plan_of(pending.start[r][4:0], first_count[r],
-                                 pending.ncb[COUNT_W7-1:0] - pending.start[r][COUNT_W7-1:0], near,
-                                 pending.ncb_last_group - pending.start[r][6:5], pending.ncb[4:0] == 5'd0);
+      full = full_count(mode_of(pending.qm, phase_step(pending.qm, '0)), r);
+      second_count = pending.double ? pending_final_count[r] : full;
+      pending_remaining[r] = pending.ncb - pending.start[r];
+      pending_reach[r] = reach;
+      pending_second_count[r] = second_count;
+      pending_first_final[r] = !pending.single && second_count == '0;
+      pending_plan[r] = plan_of(pending.start[r][4:0], first_count[r],
+                                pending.ncb[COUNT_W7-1:0] - pending.start[r][COUNT_W7-1:0], near,
+                                pending.ncb_last_group - pending.start[r][6:5], pending.ncb[4:0] == 5'd0);
     end
   end
 
@@ -370,7 +428,7 @@ module harq_rx_dematch
   logic [3:0] phase_after;                  // row of the next beat's first LLR
   logic [MODES-1:0] mode_after;             // Qm and phase of the beat after the next one
   logic beats_two;                          // two beats after this one
-  logic [ROWS_USED-1:0][MODES-1:0] row_mode_n;  // a copy a row for the deinterleaving, inverted
+  logic [MODES-1:0] mode_n;                 // Qm and phase of this beat, inverted
   logic second;                             // second pass of a beat in which a row wraps
 
   // ==========================================================================================
@@ -431,7 +489,7 @@ module harq_rx_dematch
   logic load_ready;
   logic load_select;
 
-  assign load_ready = pending_valid && !pending_fresh && !(pending_second && pending.single);
+  assign load_ready = pending_valid && !pending_fresh;
   assign load_select = load_ready && (!job_valid || (end_beat && (job_discard || !need_second)));
   assign load_job = load_select && (!job_valid || pass_go);
 
@@ -525,14 +583,14 @@ module harq_rx_dematch
       phase_after <= phase_step(pending.qm, '0);
       mode_after <= mode_of(pending.qm, phase_step(pending.qm, phase_step(pending.qm, '0)));
       beats_two <= pending.beats_left == BEAT_W'(2);
-      row_mode_n <= {ROWS_USED{~mode_of(pending.qm, '0)}};
+      mode_n <= ~mode_of(pending.qm, '0);
     end else begin
       beats_left <= beats_left - 1'b1;
       last_beat <= beats_left == BEAT_W'(1);
       phase_after <= phase_step(job_qm, phase_after);
       mode_after <= mode_of(job_qm, phase_step(job_qm, phase_step(job_qm, phase_after)));
       beats_two <= beats_left == BEAT_W'(3);
-      row_mode_n <= {ROWS_USED{~mode_of(job_qm, phase_after)}};
+      mode_n <= ~mode_of(job_qm, phase_after);
     end
   end
 
@@ -544,7 +602,6 @@ module harq_rx_dematch
   // places those up to L - 1 in a first pass, and the rest in a second pass with the cursor
   // at its position minus L, and the same rotation places them from index 0 on.
   logic [ROWS_USED-1:0][CURSOR_W-1:0] cursor;
-  logic [ROWS_USED-1:0][4:0] shift;         // a copy of the cursor's lane for the rotation
   logic [ROWS_USED-1:0][CURSOR_W:0] remaining;   // L - cursor, so the wrap needs no compare
   logic [ROWS_USED-1:0] in_reach;           // remaining is below 256
   logic [ROWS_USED-1:0][COUNT_W7-1:0] count;
@@ -658,6 +715,8 @@ module harq_rx_dematch
 
   always_ff @(posedge count_clk) begin
     for (int r = 0; r < ROWS_USED; r++) begin
+      logic [COUNT_W7-1:0] full_after;
+      full_after = full_count(mode_after, r);
       if (load_select) begin
         logic [COUNT_W7-1:0] first_step;
         logic first_final;
@@ -676,7 +735,7 @@ module harq_rx_dematch
         logic [COUNT_W7-1:0] after_less;
         // A row of the job's Qm takes at least 6 LLRs of a full beat, so a zero third
         // count comes only from the last beat's share.
-        third_count = beats_two ? final_count[r] : full_count(mode_after, r);
+        third_count = beats_two ? final_count[r] : full_after;
         third_final = count_after[r] != '0 && third_count == '0;
         after_less = count_after[r] - 1'b1;
         third_step = third_final ? after_less : count_after[r];
@@ -694,7 +753,6 @@ module harq_rx_dematch
     if (load_select) begin
       for (int r = 0; r < ROWS_USED; r++) begin
         cursor[r] <= CURSOR_W'(pending.start[r]);
-        shift[r] <= pending.start[r][4:0];
         remaining[r] <= (CURSOR_W + 1)'(pending_remaining[r]);
         in_reach[r] <= pending_reach[r];
         plan[r] <= pending_plan[r];
@@ -785,7 +843,6 @@ module harq_rx_dematch
 
         in_reach[r] <= in_reach_next;
         cursor[r] <= cursor_next[r];
-        shift[r] <= cursor_next[r][4:0];
         remaining[r] <= remaining_next;
         next_split = next_split || next.split;
         plan[r] <= next;
@@ -817,8 +874,8 @@ module harq_rx_dematch
       for (int j = 0; j < LANES_R; j++) begin
         row_data[j] = '0;
         for (int m = 0; m < MODES; m++) begin
-          if (!row_mode_n[r][m] && source_lane(m, r, j) >= 0) begin
-            row_data[j] = row_data[j] | addend[source_lane(m, r, j)];
+          if (!mode_n[m] && SOURCE_LANE[m][r][j][LANE_INDEX_W]) begin
+            row_data[j] = row_data[j] | addend[SOURCE_LANE[m][r][j][LANE_INDEX_W-1:0]];
           end
         end
         if (cut[r][j]) begin
@@ -829,7 +886,7 @@ module harq_rx_dematch
 
     harq_rx_rotate #(.LANES_IN(LANES_R), .LANE_W(ADDEND_W)) u_rotate (
       .data_in(row_data),
-      .amount(shift[r]),
+      .amount(cursor[r][4:0]),
       .data_out(window)
     );
 
@@ -1075,22 +1132,13 @@ module harq_rx_dematch
   assign lag_ok = !job_ordered || second || drained;
   assign issue_hold = job_ordered && second;
 
-  // Copies of the flag steer the picked words, a quarter of the bits each, so that the
-  // pick does not wait for one select's fanout to every bit.
-  localparam int PARTS = 4;
-
-  logic [PARTS-1:0] order_hold_copy;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_hold <= 1'b0;
-      order_hold_copy <= '0;
     end else if (row_write && job_ordered) begin
       order_hold <= 1'b1;
-      order_hold_copy <= '1;
     end else if (drained) begin
       order_hold <= 1'b0;
-      order_hold_copy <= '0;
     end
   end
 
@@ -1212,8 +1260,9 @@ module harq_rx_dematch
   // register frees, and that is known early enough to let its pop make room for a push.
   // While words of a repeating job are queued, a slice takes only the lowest queue that
   // holds a word for it, once that word is at its head. The data is picked by the choice
-  // before the stall, which only holds the output register.
+  // before the stall, which reaches only the request entries' clock gates.
   logic [SLICES-1:0][ROWS_USED-1:0] grant;
+  logic [SLICES-1:0] request_full;          // both request entries hold a word
   logic [SLICES-1:0][ROWS_USED-1:0] pick;
   logic [SLICES-1:0][ROWS_USED-1:0] pick_held;  // the pick while words of a repeating job are queued
   logic [SLICES-1:0][ROWS_USED-1:0] pick_free;  // and otherwise
@@ -1239,7 +1288,7 @@ module harq_rx_dematch
       logic [ROWS_USED-1:0] first_urgent;
       logic [ROWS_USED-1:0] first_eligible;
       logic [ROWS_USED-1:0] first_holder;
-      stall = (cmb_valid[s] && !cmb_ready[s]) || issue_hold;
+      stall = request_full[s] || issue_hold;
       for (int q = 0; q < ROWS_USED; q++) begin
         eligible[q] = head_for[q][s];
         urgent[q] = head_for[q][s] && full[q];
@@ -1259,50 +1308,74 @@ module harq_rx_dematch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmb_valid <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (|grant[s]) begin
-          cmb_valid[s] <= 1'b1;
-        end else if (cmb_ready[s]) begin
-          cmb_valid[s] <= 1'b0;
-        end
+  // REQUEST ENTRIES
+  // Each slice has two request entries, written in turn by the grants and sent in turn. The
+  // port's ready is seen only by the entries' count and read pointer, so that every grant, and
+  // with it every clock gate behind the arbiters, depends on registers alone. A grant needs
+  // a free entry even if the sent word leaves in the same cycle, and the second entry keeps
+  // a word waiting meanwhile, so a slice still takes one request a cycle. The requests are
+  // held inverted, so that the pick takes the queue heads' inverted flop outputs.
+  for (genvar s = 0; s < SLICES; s++) begin : g_request
+    logic granted;
+    logic taken;
+    logic write_ptr;
+    logic read_ptr;
+    logic [1:0] filled;                     // words in the entries
+    logic [ENTRY_W-1:0] picked_n;
+    logic [1:0][ENTRY_W-1:0] request_n;
+
+    assign granted = |grant[s];
+    assign taken = cmb_valid[s] && cmb_ready[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr <= 1'b0;
+        read_ptr <= 1'b0;
+        filled <= '0;
+        cmb_valid[s] <= 1'b0;
+        request_full[s] <= 1'b0;
+      end else begin
+        write_ptr <= write_ptr ^ granted;
+        read_ptr <= read_ptr ^ taken;
+        filled <= filled + 2'(granted) - 2'(taken);
+        cmb_valid[s] <= filled + 2'(granted) - 2'(taken) != 2'd0;
+        request_full[s] <= filled + 2'(granted) - 2'(taken) == 2'd2;
       end
     end
-  end
-
-  // The requests are held inverted, so that the pick takes the queue heads' inverted flop
-  // outputs and the ports get the true value without inverters.
-  for (genvar s = 0; s < SLICES; s++) begin : g_request
-    logic request_clk;
-    logic [ENTRY_W-1:0] picked_n;
-    logic [ENTRY_W-1:0] request_n;
-
-    harq_clock_gate u_gate (
-      .clk,
-      .enable(|grant[s]),
-      .scan_en(1'b0),
-      .gated_clk(request_clk)
-    );
 
     always_comb begin
       for (int b = 0; b < ENTRY_W; b++) begin
-        logic [ROWS_USED-1:0] part_pick;
-        part_pick = order_hold_copy[b * PARTS / ENTRY_W] ? pick_held[s] : pick_free[s];
         picked_n[b] = 1'b0;
         for (int q = 0; q < ROWS_USED; q++) begin
-          picked_n[b] = picked_n[b] | (part_pick[q] && !head_entry[q][b]);
+          picked_n[b] = picked_n[b] | (pick[s][q] && !head_entry[q][b]);
         end
       end
     end
 
-    always_ff @(posedge request_clk) begin
-      request_n <= picked_n;
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      logic entry_clk;
+
+      harq_clock_gate u_gate (
+        .clk,
+        .enable(granted && write_ptr == 1'(k)),
+        .scan_en(1'b0),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        request_n[k] <= picked_n;
+      end
     end
 
-    assign {cmb_addr[s], cmb_slot[s], cmb_data[s]} = ~request_n;
+    assign {cmb_addr[s], cmb_slot[s], cmb_data[s]} = ~(read_ptr ? request_n[1] : request_n[0]);
+
+    // CHECKS
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(granted && filled == 2'd2));
+        assert (cmb_valid[s] == (filled != 2'd0));
+      end
+    end
   end
 
 endmodule

@@ -652,3 +652,59 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0
      - 10,733
+   * - top-cut-rx-1
+     - synthesis
+     - -231.8
+     - -415.7
+     - -
+     - -
+     - -
+     - 22,298
+   * - top-cut-rx-2
+     - synthesis
+     - -221.0
+     - -409.2
+     - -
+     - -
+     - -
+     - 22,211
+   * - top-cut-rx-3
+     - synthesis
+     - -261.0
+     - -317.7
+     - -
+     - -
+     - -
+     - 22,055
+   * - top-cut-rx-4
+     - synthesis
+     - -342.7
+     - -278.0
+     - -
+     - -
+     - -
+     - 22,160
+   * - rx-fold-1
+     - RTL check's passes on the dematcher and the top, before the tables; both killed by the 12 GB cap
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rx-fold-2
+     - the same with the dematcher's constant tables, dematcher 0.47 GB and top 1.14 GB
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-cut-rx-5
+     - synthesis, netlist the same as top-cut-rx-4
+     - -342.7
+     - -278.0
+     - -
+     - -
+     - -
+     - 22,160
