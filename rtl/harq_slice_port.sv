@@ -107,8 +107,8 @@ module harq_slice_port
 
   // PLACEMENT
   // The registers that meet the slice's pins stand under the slice: the request chains' last
-  // registers (edge_*), the credit split of the merged ports and the first register of each
-  // return chain. The other band_* registers are spread along the band, and the credit
+  // registers (edge_*), the credit split of the merged ports and the first register of the
+  // return chains. The other band_* registers are spread along the band, and the credit
   // counters, settled flags and write phases stand by their units. A return chain of no
   // stages leads the slice's own output registers straight to a unit close by.
 
@@ -214,6 +214,31 @@ module harq_slice_port
   // joined to scan_en at the floorplan, as for the clock gates that synthesis infers. The
   // later stages load every cycle, since only a stage's valid bit tells whether its data
   // counts.
+  // Delivery and spill responses share the slice's rsp0 pins, so their chains share the
+  // first data register. Its own chain's valid bit tells each chain when the data is its own.
+  if (WEST_RETURN_STAGES > 0 || MIDDLE_RETURN_STAGES > 0) begin : g_rsp0_edge
+    logic rsp0_clk;
+    logic [RSP0_W-1:0] edge_rsp0;
+
+    harq_clock_gate u_rsp0_gate (
+      .clk,
+      .enable(slice_rsp0_valid),
+      .scan_en(1'b0),
+      .gated_clk(rsp0_clk)
+    );
+
+    always_ff @(posedge rsp0_clk)
+      edge_rsp0 <= {slice_rsp0_tag[TAG_W-2:0], slice_rsp0_data};
+
+    if (WEST_RETURN_STAGES > 0) begin : g_west
+      assign band_dl_rsp[1] = edge_rsp0;
+    end
+
+    if (MIDDLE_RETURN_STAGES > 0) begin : g_middle
+      assign band_sp_rsp[1] = edge_rsp0;
+    end
+  end
+
   for (genvar i = 0; i < WEST_RETURN_STAGES; i++) begin : g_west_return
     always_ff @(posedge clk)
       if (!rst_n)
@@ -221,22 +246,7 @@ module harq_slice_port
       else
         band_west_return[i+1] <= band_west_return[i];
 
-    if (i == 0) begin : g_first
-      logic rsp_clk;
-      logic [RSP0_W-1:0] edge_rsp;
-
-      harq_clock_gate u_rsp_gate (
-        .clk,
-        .enable(band_west_return[0].rsp_valid),
-        .scan_en(1'b0),
-        .gated_clk(rsp_clk)
-      );
-
-      always_ff @(posedge rsp_clk)
-        edge_rsp <= band_dl_rsp[0];
-
-      assign band_dl_rsp[1] = edge_rsp;
-    end else begin : g_next
+    if (i > 0) begin : g_next
       always_ff @(posedge clk)
         band_dl_rsp[i+1] <= ~band_dl_rsp[i];
     end
@@ -249,22 +259,7 @@ module harq_slice_port
       else
         band_middle_return[i+1] <= band_middle_return[i];
 
-    if (i == 0) begin : g_first
-      logic rsp_clk;
-      logic [RSP0_W-1:0] edge_rsp;
-
-      harq_clock_gate u_rsp_gate (
-        .clk,
-        .enable(band_middle_return[0].rsp_valid),
-        .scan_en(1'b0),
-        .gated_clk(rsp_clk)
-      );
-
-      always_ff @(posedge rsp_clk)
-        edge_rsp <= band_sp_rsp[0];
-
-      assign band_sp_rsp[1] = edge_rsp;
-    end else begin : g_next
+    if (i > 0) begin : g_next
       always_ff @(posedge clk)
         band_sp_rsp[i+1] <= ~band_sp_rsp[i];
     end
@@ -352,6 +347,16 @@ module harq_slice_port
   logic [EAST_STAGES-1:0][TR_REQ_W-1:0] band_tr;
   logic [EAST_STAGES-1:0][WR_REQ_W-1:0] band_ew;
 
+  // WRITE CHAIN POLARITY
+  // The write merge is logic, which takes the requests as they are from the inverted outputs
+  // of flops that hold their complement. Each write chain's last stage therefore holds the
+  // complement, and with no stage the encoder write engine's own register, which holds its
+  // data inverted, serves as well.
+  localparam int EW_RELAYS = EAST_STAGES - 1;
+  localparam int MIDDLE_WRITE_RELAYS = MIDDLE_STAGES - 1;
+  localparam bit EW_ARRIVAL_INVERTED = EW_RELAYS != 0;
+  localparam bit MIDDLE_WRITE_ARRIVAL_INVERTED = MIDDLE_WRITE_RELAYS != 0;
+
   // The wide data stages are written whole, so each takes one clock gate.
   for (genvar i = 0; i < WEST_STAGES - 1; i++) begin : g_west_request
     always_ff @(posedge clk)
@@ -402,7 +407,7 @@ module harq_slice_port
     );
 
     always_ff @(posedge middle_write_clk)
-      middle_write_held <= (i == 0 && MIDDLE_STAGES % 2 == 0) ? band_middle_write[i] : ~band_middle_write[i];
+      middle_write_held <= (i == 0 && MIDDLE_WRITE_RELAYS % 2 == 0) ? band_middle_write[i] : ~band_middle_write[i];
 
     assign band_middle_write[i+1] = middle_write_held;
   end
@@ -429,15 +434,16 @@ module harq_slice_port
     );
 
     always_ff @(posedge ew_clk)
-      ew_held <= (i == 0 && EAST_STAGES % 2 == 0) ? band_ew[i] : ~band_ew[i];
+      ew_held <= (i == 0 && EW_RELAYS % 2 == 0) ? band_ew[i] : ~band_ew[i];
 
     assign band_ew[i+1] = ew_held;
   end
 
-  // As in the return chains, each data stage holds the complement of the one before. The
-  // first stage is inverted or not so that the last one before the edge holds the request
-  // as it is, and the edge registers, which hold the complement, need no inverter. An
-  // inverted first stage takes the unit's output register straight from its inverted output.
+  // As in the return chains, each data stage holds the complement of the one before. Outside
+  // the write chains, the first stage is inverted or not so that the last one before the edge
+  // holds the request as it is, and the edge registers, which hold the complement, need no
+  // inverter. An inverted first stage takes the unit's output register straight from its
+  // inverted output.
   logic [CMB_REQ_W-1:0] cmb_arrival;
   logic [RD_REQ_W-1:0] dl_arrival;
   logic [RD_REQ_W-1:0] sp_arrival;
@@ -760,8 +766,14 @@ module harq_slice_port
     .gated_clk(edge_wr_clk)
   );
 
+  logic [WR_REQ_W-1:0] ew_request;
+  logic [WR_REQ_W-1:0] middle_write_request;
+
+  assign ew_request = ew_arrival ^ {WR_REQ_W{EW_ARRIVAL_INVERTED}};
+  assign middle_write_request = middle_write_arrival ^ {WR_REQ_W{MIDDLE_WRITE_ARRIVAL_INVERTED}};
+
   always_ff @(posedge edge_wr_clk)
-    edge_wr_inverted <= ~(ew_arrive ? ew_arrival : middle_write_arrival);
+    edge_wr_inverted <= ~(ew_arrive ? ew_request : middle_write_request);
 
   assign edge_wr_clear = !edge_wr_inverted[WR_REQ_W-1];
   assign slice_wr_valid = edge_wr_valid;
