@@ -80,13 +80,23 @@ module harq_apb
   assign answer_core = started && request && acknowledge_seen && pclk_core_rst_n;
 
   // HELD ACCESS
-  // Not reset: the core reads these only while the request is high.
-  always_ff @(posedge pclk)
-    if (begin_core) begin
-      held_index <= index;
-      held_write <= apb_pwrite;
-      held_wdata <= apb_pwdata;
-    end
+  // Not reset: the core reads these only while the request is high. The wide registers of
+  // this unit take explicit clock gates, because synthesis infers none where the enable
+  // comes from an APB input or a synchronizer.
+  logic held_clk;
+
+  harq_clock_gate u_held_gate (
+    .clk(pclk),
+    .enable(begin_core),
+    .scan_en(1'b0),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_index <= index;
+    held_write <= apb_pwrite;
+    held_wdata <= apb_pwdata;
+  end
 
   // REQUEST
   // The request rises only after the acknowledge of the last access has fallen, and is reset
@@ -124,9 +134,17 @@ module harq_apb
       pslverr_q <= answer_reset || (answer_local && !(mapped && index == REG_ID && !apb_pwrite));
     end
 
-  always_ff @(posedge pclk)
-    if (answer_local || answer_reset || answer_core)
-      prdata_q <= (answer_core && !held_write) ? core_rdata : (answer_local && mapped && !apb_pwrite) ? ID_VALUE : '0;
+  logic prdata_clk;
+
+  harq_clock_gate u_prdata_gate (
+    .clk(pclk),
+    .enable(answer_local || answer_reset || answer_core),
+    .scan_en(1'b0),
+    .gated_clk(prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk)
+    prdata_q <= (answer_core && !held_write) ? core_rdata : (answer_local && mapped && !apb_pwrite) ? ID_VALUE : '0;
 
   // Ready and error fall with the reset itself, before the first pclk edge.
   assign apb_pready = pready_q && presetn;
@@ -212,11 +230,17 @@ module harq_apb
     else if (write_depth)
       fill_depth <= (held_wdata >= 32'd1 && held_wdata <= 32'(DEPTH_MAX)) ? held_wdata[3:0] : DEPTH_MAX;
 
-  always_ff @(posedge clk)
-    if (!rst_n)
-      scratch <= '0;
-    else if (write_scratch)
-      scratch <= held_wdata;
+  logic scratch_clk;
+
+  harq_clock_gate u_scratch_gate (
+    .clk,
+    .enable(!rst_n || write_scratch),
+    .scan_en(1'b0),
+    .gated_clk(scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk)
+    scratch <= rst_n ? held_wdata : '0;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -226,16 +250,24 @@ module harq_apb
 
   // READ DATA
   // Held until the next access, so the APB side can take it once the acknowledge arrives.
-  always_ff @(posedge clk)
-    if (perform)
-      case (held_index)
-        REG_STATUS: core_rdata <= 32'(status);
-        REG_ERROR: core_rdata <= 32'(error);
-        REG_ERROR_CB: core_rdata <= 32'(error_cb);
-        REG_FILL_DEPTH: core_rdata <= 32'(fill_depth);
-        REG_DONE_COUNT: core_rdata <= done_count;
-        REG_SCRATCH: core_rdata <= scratch;
-        default: core_rdata <= '0;
-      endcase
+  logic rdata_clk;
+
+  harq_clock_gate u_rdata_gate (
+    .clk,
+    .enable(perform),
+    .scan_en(1'b0),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk)
+    case (held_index)
+      REG_STATUS: core_rdata <= 32'(status);
+      REG_ERROR: core_rdata <= 32'(error);
+      REG_ERROR_CB: core_rdata <= 32'(error_cb);
+      REG_FILL_DEPTH: core_rdata <= 32'(fill_depth);
+      REG_DONE_COUNT: core_rdata <= done_count;
+      REG_SCRATCH: core_rdata <= scratch;
+      default: core_rdata <= '0;
+    endcase
 
 endmodule

@@ -5,8 +5,8 @@ seeds=${*:-1 2}
 cd "$(dirname "$0")/../.."
 out=${UNIT_OUT:-build/apb}
 mkdir -p $out
-cells="rtl/models/DFFASRHQNx1_ASAP7_75t_R.sv rtl/models/DFFHQNx1_ASAP7_75t_R.sv"
-units="rtl/harq_pkg.sv rtl/harq_sync.sv rtl/harq_reset_sync.sv rtl/harq_apb.sv"
+cells="rtl/models/DFFASRHQNx1_ASAP7_75t_R.sv rtl/models/DFFHQNx1_ASAP7_75t_R.sv rtl/models/ICGx1_ASAP7_75t_R.sv"
+units="rtl/harq_pkg.sv rtl/harq_sync.sv rtl/harq_reset_sync.sv rtl/harq_clock_gate.sv rtl/harq_apb.sv"
 
 tools/verilate.sh --lint-only -Wall -Wno-UNUSEDPARAM $cells $units --top-module harq_apb
 
