@@ -207,10 +207,11 @@ Slice port (``harq_slice_port``, one a slice)
   encoder writes from the east and, from the middle, clears ahead of fill writes. The two
   sides are taken only in cycles of opposite parity, chosen so that their requests reach
   the write merge in different cycles, so the merge is a plain multiplexer with no queue.
-  The port splits ``rsp0_`` by tag bit 5 after the slice edge and passes ``rsp1_`` and
-  ``done_`` on. Each slice input port has 8 credits, shared out among the units that feed
-  it, and the credits that the slice returns on a merged port are handed to its units in
-  turn (Sizes and depths).
+  The port takes ``rsp0_`` into one register at the slice edge, which starts both the
+  delivery and the spill return chains, and splits the valid by tag bit 5. It passes
+  ``rsp1_`` and ``done_`` on. Each slice input port has 8 credits, shared out among the
+  units that feed it, and the credits that the slice returns on a merged port are handed to
+  its units in turn (Sizes and depths).
 
   Each channel group (receive from the west, link and descriptor unit from the middle,
   transmit from the east) has its own register stages towards the slice and back, set per
@@ -456,8 +457,9 @@ out in fixed parts, so a request waiting at the merge always has a queue entry, 
 credits that the slice returns go to the units in turn. A write side takes at most one
 request in two cycles and may wait a cycle for its parity, and with both write sides busy
 each runs on the longer of the two loops and one cycle more. The last column is the unit
-bench ``port_tb`` at full rate (seed 1, RTL of commit d391dfa), with every source valid,
-clears off and the slice handing on every cycle.
+bench ``port_tb`` at full rate (seed 1, RTL of commit d391dfa, and the same again at commit
+09b729c with the middle stages of commit 5030f5b), with every source valid, clears off and
+the slice handing on every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -494,21 +496,21 @@ clears off and the slice handing on every cycle.
    * - ``rd_``
      - spill
      - 2
-     - 8, 6, 6, 8 and the merge queue
+     - 8, 7, 7, 8 and the merge queue
      - what delivery leaves
      - 0.5 at one beat a cycle
      - 0, 0, 0.40, 0.31
    * - ``wr_``
      - encoder writes
      - 4
-     - 11, 9, 7, 9
+     - 11, 9, 8, 9
      - 0.36 to 0.5
      - 0.25
      - 0.40, 0.50, 0.50, 0.50
    * - ``wr_``
      - clears and fill writes
      - 4
-     - 11, 9, 7, 9
+     - 11, 9, 8, 9
      - 0.36 to 0.5
      - 0.5 at one fill beat a cycle
      - 0.40, 0.50, 0.50, 0.50 (fill writes)
@@ -733,7 +735,9 @@ are grouped by channel in the order of its pin-order file. Taking the receive un
 the middle (350 um), ``harq_top`` gives each channel group a register about every 250 um
 towards the slice and back (commit d391dfa). Every request chain ends in a register at the
 slice edge. A return chain of no stages takes the slice's own output registers straight to
-a unit within about 70 um. Stages towards the slice and back:
+a unit within about 70 um. The middle requests of slices 1 and 2 have a second stage that
+the length does not ask for, because the fill's write valid came late from the link into the
+edge's credit count (commit 5030f5b). Stages towards the slice and back:
 
 .. list-table::
    :header-rows: 1
@@ -749,20 +753,92 @@ a unit within about 70 um. Stages towards the slice and back:
      - 3, 3
    * - 1
      - 1, 1
-     - 1, 1
+     - 2, 1
      - 2, 2
    * - 2
      - 2, 2
-     - 1, 1
+     - 2, 1
      - 1, 1
    * - 3
      - 3, 3
      - 2, 2
      - 1, 0
 
-A buffered net of 250 um fits easily in 520 ps. The registers at the slice's pins are held
-under the slice (Floorplan), and the placer puts the other stages along the band. In the
-placement of run top-route-1 no failing path ran through these stages.
+The registers at the slice's pins are held under the slice (Floorplan), and the other stages
+are held to boxes along their chains (Routing).
+
+We measured the stages against the routed top of run top-route-14 (the RTL of commit
+58157db, its final DEF and timing report). In its two slowest relay hops, 419 and 434 um on
+slice 0's east return, the buffered wire took 585 and 541 ps from the first register's
+output to the next one's data pin, about 1.3 ps a micron. At that rate 250 um takes about
+330 ps, and with a clock-to-Q of up to 133 ps, 41 ps of setup and 21 ps of uncertainty about
+160 ps of the period is left for clock skew, so one buffered stage drives 250 um at
+1.45 GHz. On the slower of those two paths the skew took 96 ps, since the launching register
+sits behind its clock gate. Without skew the same figures put the longest hop that can
+close at about 350 um.
+
+The table gives, for each chain, the longest straight distance between a slice pin and a
+register of the unit at the other end, the stages now and the stages that 250 um a hop
+needs. A return chain needs a stage once the distance passes 70 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - slice
+     - west request
+     - west return
+     - middle request
+     - middle return
+     - east request
+     - east return
+   * - 0
+     - 239 um: 1, 1
+     - 356 um: 0, 2
+     - 459 um: 2, 2
+     - 436 um: 2, 2
+     - 428 um: 3, 2
+     - 560 um: 3, 3
+   * - 1
+     - 178 um: 1, 1
+     - 258 um: 1, 2
+     - 279 um: 2, 2
+     - 230 um: 1, 1
+     - 234 um: 2, 1
+     - 369 um: 2, 2
+   * - 2
+     - 371 um: 2, 2
+     - 484 um: 2, 2
+     - 173 um: 2, 1
+     - 168 um: 1, 1
+     - 66 um: 1, 1
+     - 178 um: 1, 1
+   * - 3
+     - 566 um: 3, 3
+     - 646 um: 3, 3
+     - 370 um: 2, 2
+     - 313 um: 2, 2
+     - 196 um: 1, 1
+     - 228 um: 0, 1
+
+By length these stages could go:
+
+- slice 0's third east request stage (rate matcher reads and encoder writes, 428 um)
+- slice 1's second east request stage (234 um)
+- slice 2's second middle request stage (173 um), once the edge's credit count for fills and
+  clears no longer takes the late fill valid straight from the link
+
+Together they hold about 470 registers. No return stage could go. Slice 0's west return
+(the delivery engine's write-back counts run 356 um) and slice 3's east return (228 um) have
+no stage and run longer than 70 um, and slice 1's west return runs 258 um on one stage.
+These figures rest on the unit registers as the placer put them, not on the planned unit
+positions, which give the stages of the first table.
+
+The number of stages is not what fails in that layout. The relays of a chain are not spread
+evenly, and single hops of 400 to 600 um remain on slice 0's middle and east chains, on the
+west returns of slices 2 and 3, on slice 3's west request and on its middle return (524 um
+on slice 0's east return, 605 um on slice 3's west return). The routed top's worst path,
+-169.7 ps, is such a hop.
 
 Port budgets
 ~~~~~~~~~~~~
