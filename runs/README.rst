@@ -612,3 +612,19 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (4,289 tracks over the reduced capacity)
      - 0
      - 170,355
+   * - top-cut-port-1
+     - top synthesis, slice ports with a shared rsp0 register and write chains in one polarity
+     - -172.0
+     - -191.7
+     - -
+     - -
+     - -
+     - 21,884
+   * - top-cut-port-2
+     - top synthesis, and the APB registers' explicit clock gates
+     - -249.4
+     - -142.9
+     - -
+     - -
+     - -
+     - 21,762
