@@ -222,7 +222,9 @@ Slice port (``harq_slice_port``, one a slice)
 
 APB (``harq_apb``)
   The APB completer in the ``pclk`` domain, the four-phase crossing and the core registers
-  of the interface note.
+  of the interface note. The held access, the read data on both sides and the scratch
+  register have explicit clock gates, because synthesis infers none where the enable comes
+  from an APB input or a synchronizer (run top-cut-port-2).
 
 Slice (``harq_slice``)
   Port registers and input queues of 8 entries for each of ``cmb_``, ``rd_``, ``tr_`` and
@@ -828,11 +830,11 @@ By length these stages could go:
 - slice 2's second middle request stage (173 um), once the edge's credit count for fills and
   clears no longer takes the late fill valid straight from the link
 
-Together they hold about 470 registers. No return stage could go. Slice 0's west return
-(the delivery engine's write-back counts run 356 um) and slice 3's east return (228 um) have
-no stage and run longer than 70 um, and slice 1's west return runs 258 um on one stage.
-These figures rest on the unit registers as the placer put them, not on the planned unit
-positions, which give the stages of the first table.
+Together they hold 483 registers in the flow's synthesis (run top-cut-port-2). No return
+stage could go. Slice 0's west return (the delivery engine's write-back counts run 356 um)
+and slice 3's east return (228 um) have no stage and run longer than 70 um, and slice 1's
+west return runs 258 um on one stage. These figures rest on the unit registers as the placer
+put them, not on the planned unit positions, which give the stages of the first table.
 
 The number of stages is not what fails in that layout. The relays of a chain are not spread
 evenly, and single hops of 400 to 600 um remain on slice 0's middle and east chains, on the
