@@ -53,7 +53,7 @@ module harq_apb
   logic acknowledge_seen;
   logic pready_q;
   logic pslverr_q;
-  logic [31:0] prdata_q;
+  logic [31:0] prdata_n;                   // read data, inverted, as the flops have only an inverted output
   logic [2:0] held_index;
   logic held_write;
   logic [31:0] held_wdata;
@@ -144,12 +144,12 @@ module harq_apb
   );
 
   always_ff @(posedge prdata_clk)
-    prdata_q <= (answer_core && !held_write) ? core_rdata : (answer_local && mapped && !apb_pwrite) ? ID_VALUE : '0;
+    prdata_n <= ~((answer_core && !held_write) ? core_rdata : (answer_local && mapped && !apb_pwrite) ? ID_VALUE : '0);
 
   // Ready and error fall with the reset itself, before the first pclk edge.
   assign apb_pready = pready_q && presetn;
   assign apb_pslverr = pslverr_q && presetn;
-  assign apb_prdata = prdata_q;
+  assign apb_prdata = ~prdata_n;
 
   // Answers fall in the requester's access phase.
   always_ff @(posedge pclk)

@@ -87,8 +87,8 @@ reason = "the held access is loaded before the request rises and stays until the
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.core_rdata"]
-to = ["u_apb.prdata_q"]
-reason = "the core's read data is loaded before the acknowledge rises and stays while it is high, and prdata_q takes it only on the synchronized acknowledge"
+to = ["u_apb.prdata_n"]
+reason = "the core's read data is loaded before the acknowledge rises and stays while it is high, and prdata_n takes it only on the synchronized acknowledge"
 
 # UNREAD INPUTS
 [[allow]]
