@@ -628,3 +628,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - 21,762
+   * - top-cut-port-4
+     - top synthesis, and the APB read data register held inverted
+     - -182.5
+     - -241.3
+     - -
+     - -
+     - -
+     - 21,835

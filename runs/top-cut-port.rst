@@ -18,6 +18,8 @@ in the slice ports and the APB registers take cells out without changing what an
 - Synthesis infers no clock gate where the enable comes from an APB input or a synchronizer,
   so the held access, the read data on both sides and the scratch register, 132 bits, each
   had a multiplexer and an inverter. They now take explicit clock gates (commit 6395d88).
+- The APB read data register now holds its complement, so ``apb_prdata`` takes the flops'
+  inverted outputs without 32 inverters (commit 2e14179).
 
 How it was measured
 -------------------
@@ -31,25 +33,29 @@ slice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - figure
      - commit 58157db
      - top-cut-port-1
      - top-cut-port-2
-     - trial, not kept
+     - top-cut-port-3, not kept
+     - top-cut-port-4
    * - RTL commit
      - 58157db
      - 09b729c
      - 6395d88
-     - 6395d88 and a change
+     - 6395d88 and a trial
+     - 2e14179
    * - cells
      - 120,417
      - 120,657
      - 119,184
      - 120,568
+     - 120,489
    * - registers
      - 39,618
+     - 39,225
      - 39,225
      - 39,225
      - 39,225
@@ -57,43 +63,56 @@ slice.
      - 21,909.2
      - 21,884.0
      - 21,762.5
-     - -
+     - not read
+     - 21,834.8
+   * - WNS and TNS, synthesis's own timing
+     - -176.9 ps, -98.4 ns
+     - -172.0 ps, -191.7 ns
+     - -249.4 ps, -142.9 ns
+     - not read
+     - -182.5 ps, -241.3 ns
    * - estimated miss of the clock (synthesis's layout estimate)
      - 17 ps
      - 36 ps
      - 14 ps
      - 46 ps
+     - 49 ps
    * - cells counted to the four slice ports
      - 10,594
      - 9,669
      - 9,707
      - 9,660
-   * - cells counted to the APB registers
-     - 806
-     - 795
-     - 585
-     - 585
+     - 9,684
+   * - cells counted to the APB registers and the top's outputs
+     - 1,186
+     - 1,180
+     - 996
+     - 999
+     - 955
    * - cells counted to the rate dematcher
      - 41,448
      - 42,052
      - 41,342
      - 42,346
+     - 41,960
    * - cells counted to the rate matcher
      - 34,967
      - 35,532
      - 35,027
      - 35,469
+     - 35,750
 
-The trial gated each return chain's outputs with its settled bit at the unit's end, so that
-only the settled bits needed a reset. It took 47 cells from the ports and was not kept.
+Run top-cut-port-3 gated each return chain's outputs with its settled bit at the unit's end,
+so that only the settled bits needed a reset. It took 47 cells from the ports, and we did not
+keep it.
 
 The flat total moves by several hundred cells with changes elsewhere. Neither the rate
 dematcher nor the rate matcher changed between these builds, yet their counts moved by up
 to 1,000 and 560 cells with synthesis's estimated miss on the dematcher's clock gate enable
 path (``u_rx_dematch.second`` to ``u_pass_gate``). A cut of less than about 1,000 cells
-therefore shows only in the count by unit. Against commit 58157db the ports lose 887 cells,
-the APB registers 221 and the link 81, where the responses' inverters now feed both units
-from one register.
+therefore shows only in the count by unit. Against commit 58157db the ports lose 910 cells,
+the APB registers and the top's outputs 231 and the link 81, where the responses' inverters
+now feed both units from one register, about 1,200 cells in all (run top-cut-port-4).
 
 What is left
 ------------
