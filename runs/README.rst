@@ -708,3 +708,27 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - 22,160
+   * - top-cut-port-1
+     - top synthesis, slice ports with a shared rsp0 register and write chains in one polarity
+     - -172.0
+     - -191.7
+     - -
+     - -
+     - -
+     - 21,884
+   * - top-cut-port-2
+     - top synthesis, and the APB registers' explicit clock gates
+     - -249.4
+     - -142.9
+     - -
+     - -
+     - -
+     - 21,762
+   * - top-cut-port-4
+     - top synthesis, and the APB read data register held inverted
+     - -182.5
+     - -241.3
+     - -
+     - -
+     - -
+     - 21,835
