@@ -5,6 +5,36 @@ Burlap-HARQ is delivered as one hardened top, ``harq_top``, which holds four pla
 of the hardened slice ``harq_slice``. Chip integration sees only the top's ports, which
 *Burlap-HARQ interface* specifies. This note lists what the surrounding design must provide.
 
+Outline and revisions
+---------------------
+
+Both revisions ship. Revision B is revision A's frozen netlist laid out again in a die 19 rows
+(5.13 um) lower, because the north neighbour grew. The origin of every level is its die's
+south-west corner, and the slices stand unrotated (N) at the same places in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - revision A
+     - revision B
+   * - top die (um)
+     - 775.872 x 276.210
+     - 775.872 x 271.080
+   * - slice die (um)
+     - 179.712 x 199.260
+     - 179.712 x 194.130
+   * - slice origins at the top (um), y = 71.280
+     - x = 11.376, 202.464, 393.696, 584.784
+     - the same
+   * - west, east and south pins
+     - as in the pin-order files
+     - the same coordinates, no moves
+   * - north pins (spill and fill)
+     - on M7 along the north edge
+     - the same order, 5.13 um lower
+
 Clocks
 ------
 
@@ -16,6 +46,62 @@ Clocks
 - ``pclk`` is the APB clock, 10 ns, asynchronous to ``clk``. APB signals have 4 ns each way.
 - In scan shift both clocks run at 100 MHz with ``scan_en`` at 1.
 - Every port is characterised with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean clock arrival at the
+block's port registers. The block keeps the rest of the 689.6 ps cycle, less 21 ps of setup
+uncertainty, for its own wire and logic between the pin and the port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - interface
+     - direction
+     - budget (ps)
+     - left inside (ps)
+   * - demapper ``dm_``
+     - in
+     - 310
+     - 358.6
+   * - decoder ``dec_``
+     - out
+     - 275
+     - 393.6
+   * - encoder ``enc_``
+     - in
+     - 245
+     - 423.6
+   * - modulator ``mod_``
+     - out
+     - 310
+     - 358.6
+   * - descriptors ``desc_``
+     - in
+     - 245
+     - 423.6
+   * - spill and fill
+     - out and in
+     - 345
+     - 323.6
+   * - APB (on ``pclk``)
+     - both
+     - 4,000
+     - 5,979
+
+A ready or credit output keeps its interface's budget. Every input of the table ends in a
+register next to its pin, and every output comes from one.
+
+Scan
+----
+
+Scan runs with ``scan_en`` at 1 and both clocks at 100 MHz. There are 41 chains, each of one
+clock domain: ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 31 run through the slices, 8 a
+slice, chains 32 to 39 are the top's core chains and chain 40 is its APB chain. The kit's scan
+flop has an inverting output, so each chain inverts at every stage; a chain of an odd length
+delivers the complement of what was shifted in. Reset synchronizers are off the chains.
 
 Resets
 ------

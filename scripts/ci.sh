@@ -51,10 +51,11 @@ function_checks() {
   done
 }
 
-# GATE-LEVEL CHECKS
-# Scan shift and X checks simulate a level's placed netlist, so they run beside the level's
-# later stages.
+# CHECKS OF A PLACED LEVEL
+# The early sign-off, scan shift and X checks read a level's placed database or netlist, so
+# they run beside the level's later stages.
 slice_gate_checks() {
+  step early_slice make signoff-early LEVEL=harq_slice
   step scan_shift_slice make slice-scan-shift
   step scan_shift_case_slice make slice-scan-shift-case
   step xcheck_slice make slice-xcheck
@@ -62,6 +63,7 @@ slice_gate_checks() {
 }
 
 top_gate_checks() {
+  step early_top make signoff-early LEVEL=harq_top
   step scan_shift_top make top-scan-shift
   step scan_shift_case_top make top-scan-shift-case
   step xcheck_top make top-xcheck
@@ -77,10 +79,9 @@ flow_checks() {
   step floorplan_slice make slice-check-floorplan
   step floorplan_check_case make check-floorplan-case
   step floorplan_revb_case make check-floorplan-revb-case
-  step early_slice make signoff-early LEVEL=harq_slice
-  step route_slice make slice-final
   slice_gate_checks > "$log_dir/slice_gate.out" 2>&1 &
   local slice_gate_pid=$!
+  step route_slice make slice-final
   step slack_slice make slice-check-slack
   step slice_utilization make slice-check-final
   step slack_check_case make check-slack-case
@@ -90,7 +91,6 @@ flow_checks() {
   top_gate_checks > "$log_dir/top_gate.out" 2>&1 &
   local top_gate_pid=$!
   step floorplan_top make top-check-floorplan
-  step early_top make signoff-early LEVEL=harq_top
   step grt_top make top-grt
   step route_top make top-final
   step slack_top make top-check-slack
