@@ -732,3 +732,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - -
      - 21,835
+   * - ci-0c6a5d4
+     - CI, top final, the same layout as run top-route-14
+     - -169.7
+     - -14.6
+     - +1.1 (fast)
+     - 0
+     - 0
+     - 175,036
