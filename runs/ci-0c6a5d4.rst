@@ -9,6 +9,9 @@ and bench runs (load average 20 to 34 on 15 cores), and took 6,227 s. It ended w
 passed, 2 listed in signoff/pending, 0 failed``. The listed steps are ``slack_top`` and
 ``unit_rx``.
 
+From the clean clone the top's final stage read the figures of run top-route-14 again:
+-169.7 ps of setup at the slow corner, TNS -14.6 ns and +1.1 ps of hold at the fast one.
+
 The flow group sets the time. Its longest steps were:
 
 .. list-table::
