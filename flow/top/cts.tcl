@@ -63,12 +63,36 @@ set_dont_touch [get_cells north_clock*]
 detailed_placement
 puts [format "cts: %d link registers above the slices on one buffer at (%.1f, %.1f) um" $north_count {*}$north_location]
 
+# BAND BRANCH
+# The slices' views put about 310 ps of insertion delay behind their clock pins, and the tree
+# builder pads every register to that. With all sinks on one net it reached the slices' pins
+# through seven levels (226 ps at the slow corner) and padded the registers to 15 to 20 levels.
+# Every sink but the slices hangs on one buffer at the clock entry, so that the slices' pins
+# get a branch of their own and the registers need that much less padding.
+set clock_port [$block findBTerm $clock_pin]
+set entry [[lindex [$clock_port getBPins] 0] getBBox]
+set band_pins {}
+foreach pin [[$clock_port getNet] getITerms] {
+  if {![$pin isInputSignal] || [[[$pin getInst] getMaster] getName] eq $slice_master} continue
+  lappend band_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+set band_location [list [expr {([$entry xMin] + [$entry xMax]) / 2.0 / $units}] [expr {[$entry yMax] / double($units) + 2.0}]]
+unset_dont_touch [get_cells north_clock*]
+insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $band_pins] -location $band_location \
+  -buffer_name band_clock -net_name band_clock
+set_dont_touch [get_cells {north_clock* band_clock*}]
+detailed_placement
+foreach pin [[$clock_port getNet] getITerms] {
+  if {[[[$pin getInst] getMaster] getName] ne $slice_master} { set band_net [[[[$pin getInst] findITerm Y] getNet] getName] }
+}
+puts [format "cts: %d sinks behind the band buffer at (%.1f, %.1f) um" [llength $band_pins] {*}$band_location]
+
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr $clock_spacing_levels
 
 # CONTEXT MACROS ON THE REGISTER TREE
-# Each macro's clock pin joins the ungated core leaf net of the register nearest to it.
+# Each macro's clock pin joins the ungated leaf net of the band's register nearest to it.
 foreach pin $context_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -76,7 +100,7 @@ foreach pin $context_pins {
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    if {![regexp {^clknet_leaf_\d+_clk$} [[$clock getNet] getName]]} continue
+    if {![regexp "^clknet_leaf_\\d+_$band_net\$" [[$clock getNet] getName]]} continue
     set box [$inst getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$distance < $best_distance} {
