@@ -419,8 +419,11 @@ Figures name the commit of the run that made them.
        Found by the top's placement (run top-route-6).
      - None yet. Searching through any run of buffers held 690 more relays in boxes, and the
        global route overflow rose from 4,117 to 33,919 tracks, so the search stays as it
-       was. Boxes only for hops over about 250 um are the next try.
-     - run top-route-6
+       was. Searching only through repeaters that drive nothing else, with the scan inputs
+       left out of a chain's end, held 705 more and cut the hops over 250 um from 800 to
+       102, but the overflow rose from 8,831 to 44,311 tracks in the band's west half. Boxes
+       only for hops over about 250 um are the next try.
+     - runs top-route-6, top-clock-1
    * - P22
      - low
      - The top's revision B sign-off configuration lacked the crossings, the unread inputs and

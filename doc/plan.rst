@@ -626,7 +626,49 @@ slice-route-2). With the bound the routed slice has 1,970 clock buffers in 9 lev
 to 322.4 ps of latency by the tree builder's estimate and a worst clock pin slew of 40.3 ps
 at the slow corner after extraction. Sign-off's clock group passes on it: the port
 registers lie within 12.0 ps of their mean arrival against a window of 34.5 ps, and the
-skew is 47.9 ps at TT. The top's tree is not built yet.
+skew is 47.9 ps at TT.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The slice ports' edge registers exchange data with the slices' own port registers, so the
+top's registers are clocked with the registers inside the slices. The slice's view gives its
+tree behind the ``clk`` pin as 270 to 308 ps early and 342 to 379 ps late at the slow corner,
+and the tree builder balances the top's registers to the pin's arrival plus about 340 ps.
+We set the top's latency target from three needs, all at the slow corner and on the tree
+stage's estimate:
+
+- The slices force the sum of their pins' arrival and their own latency. ``clk`` enters at
+  x = 400 um on the south edge, and slice 0's pin (x = 97 um, y = 71 um) lies 375 um from it,
+  slice 3's 342 um. A buffered clock wire costs about 0.5 ps/um on the estimate, so a branch
+  of its own reaches the pins at about 190 ps, and the registers must follow at about
+  190 + 340 = 530 ps.
+- A tree over the band alone needs less. Its farthest registers stand at the die's ends,
+  about 400 um from the entry, behind a clock gate. A trunk of that length (about 200 ps),
+  the gate (about 55 ps) and the three levels of the gate's own tree (about 110 ps) come to
+  about 400 to 450 ps, so the band is padded up to the slices' figure.
+- The port budgets count from the mean arrival of the registers, and the hold of an input
+  port compares that reference at the early derate with its capture register at the late
+  one, with no reconvergence credit between them. Each picosecond of latency therefore
+  costs about 0.1 ps of hold on every input port. They need the latency no higher than the
+  slices force, and the port registers within sign-off's window of the mean.
+
+The target is therefore a mean register arrival of 530 ps at the slow corner (about 320 ps at
+the fast one), with gated and free branches and the port registers within 20 ps of the mean.
+With every sink on one net the tree builder reached the slices' pins through seven levels at
+220 to 226 ps and padded the registers to 15 to 20 levels, at a mean of 571 ps (350 ps at
+the fast corner). The clock tree stage therefore hangs every sink but the slices on one
+buffer at the clock entry, so that the slices' pins get a branch of three levels. On the
+same placement the pins then arrive at 174 to 187 ps, and the registers at 520 to 553 ps
+with a mean of 534 ps (314 to 353 and 324 ps at the fast corner) in 10 to 13 levels. Gated
+and free registers have the same mean within 1 ps, and the port registers lie within -10 to
++14 ps of it at the slow corner and -10 to +30 ps at the fast one, where the link registers
+above the slices run late (run top-clock-1, step 1). On another placement of the same
+netlist the tree builder's band tree reached its farthest registers no sooner than 564 ps,
+and it padded the slices' pins to 224 to 237 ps to match (step 2 of that run), so the band's
+tree, not the slices, can set the latency. ``report_clock_skew`` counts the slices' pins
+without their own latency, so its skew of about 420 ps between a pin and a register is the
+slices' latency, not a skew of the registers.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1243,16 +1285,24 @@ run shows it fixed.
   from the port budgets themselves. They count from a register at the mean clock arrival of
   about 630 ps, and the 5% derates move that reference and the capture register by 26 ps
   (fast) to 45 ps (slow) each with no reconvergence credit between them, so hold at the fast
-  corner needs padding that costs more than twice its delay at the slow one. A lower clock
-  latency at the top, or capture registers at the pins on a branch of their own, would
-  shrink that. The reworked accept path and delivery load gain 47 ps after the clock tree
+  corner needs padding that costs more than twice its delay at the slow one. The slices'
+  own branch lowers the latency by about 37 ps on the tree's estimate (Top clock tree), but
+  no routed run has it yet. Capture registers at the pins on a branch of their own would
+  shrink that further. The worst routed path's 95 ps between launch and capture is 6 ps of
+  skew and 89 ps of spread between late and early arrival on about 560 ps of unshared tree
+  (run top-clock-1). The reworked accept path and delivery load gain 47 ps after the clock tree
   (run top-route-10), but their route did not close.
 - The band's west half, under the east end of slice 0 and the channel to slice 1, carries
   every westbound bus from slices 1 to 3. The global route overflows there in every run,
   and whether the detailed route closes after the repair on routed wires swings with the
   placement (runs top-route-6 and top-route-8 did not close). A relay behind buffers that
   the timed placement added is not held in its box, so slice 3's west return can keep a
-  675 um hop (review row P21).
+  675 um hop (review row P21). Holding those relays too cuts the hops over 250 um from 800
+  to 102, but the global route then overflows by 44,311 tracks in that half (run
+  top-clock-1, step 2).
+- The return wires' repeaters stand in the band's top rows under the slices, where the
+  slice pins come down. One wire of the worst path spans 24 um between its pins there and
+  is routed over 479 um (run top-route-14).
 - Sign-off finds 19 pins over the slew limit at the slow corner (worst 607 ps, run
   top-route-14). Most are inputs of the route stage's slew buffers on the return wires from
   the slice edges, whose drivers the ECO stage has already made a ``BUFx12f`` or ``INVx13``,
