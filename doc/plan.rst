@@ -662,11 +662,11 @@ buffer at the clock entry, so that the slices' pins get a branch of three levels
 same placement the pins then arrive at 174 to 187 ps, and the registers at 520 to 553 ps
 with a mean of 534 ps (314 to 353 and 324 ps at the fast corner) in 10 to 13 levels. Gated
 and free registers have the same mean within 1 ps, and the port registers lie within -10 to
-+14 ps of it at the slow corner and -10 to +30 ps at the fast one, where the link registers
-above the slices run late (run top-clock-1, step 1). On another placement of the same
-netlist the tree builder's band tree reached its farthest registers no sooner than 564 ps,
-and it padded the slices' pins to 224 to 237 ps to match (step 2 of that run), so the band's
-tree, not the slices, can set the latency. ``report_clock_skew`` counts the slices' pins
++14 ps of it at the slow corner. At the fast corner they lie within -10 to +30 ps, which
+misses the target, because the link registers above the slices run late there (run
+top-clock-1, step 1). On another placement of the same netlist the tree builder padded the
+slices' pins to 224 to 237 ps and put the registers at a mean of 564 ps (step 2 of that run),
+so there its band tree, not the slices, set the latency, and the target was missed by 34 ps. ``report_clock_skew`` counts the slices' pins
 without their own latency, so its skew of about 420 ps between a pin and a register is the
 slices' latency, not a skew of the registers.
 
