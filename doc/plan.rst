@@ -666,7 +666,9 @@ and free registers have the same mean within 1 ps, and the port registers lie wi
 misses the target, because the link registers above the slices run late there (run
 top-clock-1, step 1). On another placement of the same netlist the tree builder padded the
 slices' pins to 224 to 237 ps and put the registers at a mean of 564 ps (step 2 of that run),
-so there its band tree, not the slices, set the latency, and the target was missed by 34 ps. ``report_clock_skew`` counts the slices' pins
+so there its band tree, not the slices, set the latency, and the target was missed by 34 ps.
+On a third placement the mean was 594 ps (step 3), and larger tree buffers helped on two of
+the three placements only. ``report_clock_skew`` counts the slices' pins
 without their own latency, so its skew of about 420 ps between a pin and a register is the
 slices' latency, not a skew of the registers.
 

@@ -222,8 +222,19 @@ committed. On step 2's placement the tree builder also padded the slices' pins t
 no sooner, so the latency target of 530 ps is met on one placement and missed by 34 ps on
 the other.
 
-Step 3 keeps the relay search of the flow and only leaves scan inputs out of a chain's end.
-Its figures follow below once its global route has run.
+Step 3 kept the flow's relay search and only left scan inputs out of a chain's end. That
+held 758 relays against 1,477, most likely because a chain whose last relay reaches its real
+loads through more than three buffers then has no end and is left free (not checked). It placed at -180.7 ps
+(TNS -0.76 ns), and its global route reads -295.1 ps, TNS -61.9 ns, with 6,669 tracks over.
+It is worse than step 1 and is not committed either. The scan inputs bias the chain ends
+still, and a fix needs the deeper search of step 2 for the loads but not for the relays.
+
+The tree stage's latency also moved with the placement: the registers' mean arrival was
+533.4 ps on step 1's placement, 564.0 ps on step 2's and 593.6 ps on step 3's, where the
+slices' pins were padded to 234 to 252 ps (early). A trial of the tree alone, without its
+repair, with ``BUFx16f`` and ``BUFx24`` added to the tree's cells gave 582.9, 559.5 and
+554.5 ps on the three placements, so it helps on two and loses 49 ps on the first, and the
+flow keeps its cells.
 
 What was not checked
 --------------------
@@ -233,4 +244,7 @@ What was not checked
   top-route-14 are not known for this flow.
 - Revision B was not run. Its placement keeps revision A's places and skips the relay step,
   and its clock tree stage runs the same script, so only the clock change reaches it.
-- Only one placement seed was run for each step.
+- Only one placement seed was run for each step. The latency target of 530 ps is met on
+  step 1's placement only; what sets the band tree's latency on the other two was not found.
+- The hold of the demapper inputs at the fast corner reads +2.4 ps at step 1's global route
+  against +6.7 ps before, on the global route's estimate, before the route stage's repair.
