@@ -740,3 +740,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0
      - 0
      - 175,036
+   * - slice-revb-signoff-4
+     - revision B sign-off on the GDS streamed without time stamps, SIGNOFF PASS (30 passed, outline goal included)
+     - +15.8
+     - 0.0
+     - +10.7
+     - -
+     - 0
+     - 10,565
