@@ -31,11 +31,11 @@ revision A's pins, logic and pin order.
      - +10.7 ps
      - +10.7 ps
    * - die area
-     - 34,887 um2
+     - 34,887 um2 (no goal)
      - 34,887 um2 (goal 35,810)
-   * - power, typical
-     - 74.9 mW
-     - 74.9 mW
+   * - power (bench activity)
+     - 74.87 mW
+     - 74.87 mW
 
 Mutant 17 survives as in revision A (review row M1). The DRC deck ran on 72 of the die's 360
 windows. The top's levels check of revision B now reads a slice GDS that is the same byte

@@ -36,7 +36,7 @@ carry, and the die of 35,809 um2 stands under its 35,810.
    * - die area
      - 35,809 um2 (no goal)
      - 35,809 um2 (goal 35,810)
-   * - power, typical
+   * - power (bench activity)
      - 74.5 mW
      - 74.5 mW
 
