@@ -46,6 +46,12 @@ Clocks
 - ``pclk`` is the APB clock, 10 ns, asynchronous to ``clk``. APB signals have 4 ns each way.
 - In scan shift both clocks run at 100 MHz with ``scan_en`` at 1.
 - Every port is characterised with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+- ``clk`` enters on the south edge near x = 400 um. Its tree gives the slices' clock pins a
+  branch of their own and balances every register of the top to the slices' registers
+  behind them. The port registers' mean clock arrival, from which the budgets count, is
+  573.5 ps at the slow corner and 348.0 ps at the fast one in revision A (run top-route-17)
+  and 549.6 ps and 328.2 ps in revision B (run top-revb-route-5). These figures rest on the
+  slices' timing views and are estimates.
 
 Port budgets
 ------------

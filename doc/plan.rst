@@ -1464,31 +1464,29 @@ Known weaknesses
 These come from the derivations above and from the runs named in them. Each stays until a
 run shows it fixed.
 
-- The top is far over its size. Run top-route-7 synthesizes 120,417 cells, against the
-  105,000 that sign-off's size check passes, the specification's 70,000 and this plan's
-  estimate of 35,000 instances. Sign-off fits about 110,000 a level, and its RTL check was
-  killed for memory in every top run so far. The count fell from 153,221 (run top-synth-3)
-  through unit work, explicit clock gates on registers that are written whole, and inverted
-  storage where the flops have only an inverted output. The dematcher (about 42,500 cells
-  with units kept) and the rate matcher (about 35,000, after its second landing path for the
-  full sent rate) are the largest units.
-- The top does not meet timing. With high repair effort it places at +3.1 ps, within the
-  placed bar, and -52.5 ps after the clock tree, but the global route reads -355.8 ps and the
-  final stage -169.7 ps (TNS -14.6 ns, run top-route-14). Sign-off reads -163.9 ps of setup on
-  461 endpoints (9.7 ns in all) and -6.8 ps of hold on 28 demapper inputs (run top-route-14).
-  The worst paths are the slice ports' return wires from the slice edges down to the band,
-  where the route stage's slew buffers drive wires that the repairs lengthen, and the slice
-  ports' combine credits into the dematcher's clock gates. The demapper pins' hold misses come
-  from the port budgets themselves. They count from a register at the mean clock arrival of
-  about 630 ps, and the 5% derates move that reference and the capture register by 26 ps
-  (fast) to 45 ps (slow) each with no reconvergence credit between them, so hold at the fast
-  corner needs padding that costs more than twice its delay at the slow one. The slices'
-  own branch lowers the latency by about 37 ps on the tree's estimate (Top clock tree), but
-  no routed run has it yet. Capture registers at the pins on a branch of their own would
-  shrink that further. The worst routed path's 95 ps between launch and capture is 6 ps of
-  skew and 89 ps of spread between late and early arrival on about 560 ps of unshared tree
-  (run top-clock-1). The reworked accept path and delivery load gain 47 ps after the clock tree
-  (run top-route-10), but their route did not close.
+- The top is over its size. Run top-route-17 synthesizes 120,887 cells, against this plan's
+  budget of 100,000 (Levels), the 105,000 that sign-off's size check passes and the
+  specification's 70,000. The arrays stand at their derivations, and the dematcher and rate
+  matcher spend most of their cells on per-row logic (a row of 7 lanes costs about 3,400
+  cells). The cuts of this plan's units saved about 2,500 cells by count of unit, and taking
+  the combine credits from registers cost about 2,600 in the dematcher's second request
+  entries (records top-cut-rx-1, top-cut-tx-1 and top-cut-port). Still open, with their
+  estimates: a fill buffer sized to the link rate (2 beats, about 2,350 cells, which needs
+  ``FILL_DEPTH`` restated), a registered combine credit return from the slice ports in place
+  of the second entries (about 2,600), register polarity per slice in the units that meet
+  the slice ports (about 1,030), and the three request stages that the wire length does
+  not need (483 registers, Band register stages).
+- The top does not meet timing. Run top-route-17 ends at -59.2 ps of setup (TNS -0.76 ns)
+  with +9.5 ps of hold at the fast corner, against -169.7 ps in run top-route-14. Its worst
+  paths are clock gate enables inside the dematcher, from its row queues' valid flags into
+  the gates of its input stage and of the other queues, which meet the gate's early clock.
+  The return wires now meet. The placement reads -299.2 ps, far under the placed bar,
+  because the relay search does not see the first relays behind slice 3's shared response
+  register (below), yet the tree stage reads -42.1 ps and the global route -69.0 ps. The
+  port registers spread from -32.7 to +39.9 ps about their mean arrival of 573.5 ps, twice
+  the spread of run top-route-14. The demapper pins' hold depends on the port budgets, which
+  count from a register at the mean clock arrival, and the 5% derates move that reference
+  and the capture register with no reconvergence credit between them.
 - The band's west half, under the east end of slice 0 and the channel to slice 1, carries
   every westbound bus from slices 1 to 3. The global route overflows there in every run,
   and whether the detailed route closes after the repair on routed wires swings with the
@@ -1516,10 +1514,11 @@ run shows it fixed.
   delivery engine, hold by 5.1 ps on fill data inputs at the fast corner, and has 7 pins over
   the slew limit (run top-revb-route-4). Its repairs keep normal effort, since high effort
   would rebuild revision A's logic.
-- The GDS writer stamps each file with the time of its writing, so a slice rebuilt from
-  the same database gets a GDS that its earlier sign-off run has not judged, and the top's
-  levels check then fails until the slice's whole run is repeated (run top-revb-route-4).
-  Writing the GDS without time stamps would end that, at the cost of rebuilding every level.
+- The relay search looks through one inverter or buffer. A register that feeds two chains,
+  such as a slice port's shared first response register, gets a buffer tree from the timed
+  placement, and the relays behind it are left free. Looking through four holds 1,560
+  relays instead of 1,202 and places at -204.0 ps, but loses at the global route (run
+  top-route-16).
 - The memory's rule on ``spill_peer_up`` rests on reasoning from the fill side, which is
   model-checked (review rows P16 and P17).
 - The routed slice's hold slack at sign-off is +8.1 ps at the fast corner (run
@@ -1554,6 +1553,13 @@ run shows it fixed.
 
 Runs have fixed these earlier entries:
 
+- The GDS is written without time stamps in a stage of its own (commit 0c6a5d4), so a level
+  streamed again from the same database gives the same file, and the slices' sign-off runs
+  stand for the top's levels check (runs slice-signoff-9 and slice-revb-signoff-4).
+- The slice ports' return wires meet at the final stage, with the slices on a clock branch
+  of their own (runs top-clock-1 and top-route-17).
+- ``dec_tready`` and the slice ports' combine credits reach only registers (commits f23f544
+  and 9f6fc82).
 - No input port drives a clock gate's enable any more (commit 4c85a24, run top-route-7).
 - The link registers above the slices stand within 10 ps of the mean clock arrival on
   extracted wires, where they were 92 ps early (run top-route-7).

@@ -748,3 +748,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0
      - 10,565
+   * - ci-4f53f03
+     - CI, top final, the same layout as run top-route-17
+     - -59.2
+     - -0.76
+     - +9.5 (fast)
+     - 0
+     - 0
+     - 174,878
