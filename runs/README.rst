@@ -756,3 +756,35 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0
      - 0
      - 174,878
+   * - top-route-15
+     - top to global route on the new RTL with the old clock tree, stopped at detailed route
+     - -107.4 (global route; placed -299.2)
+     - -3.1
+     - -34.1 (fast, global route)
+     - 0 (1,818 tracks over the reduced capacity)
+     - -
+     - 170,285 (placed)
+   * - top-route-16
+     - top to global route with the new tree and the deeper relay search (branch ``relaydepth``), not kept
+     - -129.2 (global route; placed -204.0)
+     - -6.4
+     - -1.5 (fast, global route)
+     - 0 (2,457 tracks over the reduced capacity)
+     - -
+     - 170,334 (placed)
+   * - top-route-17
+     - top final, GDS, new RTL and new clock tree
+     - -59.2 (placed -299.2, global route -69.0)
+     - -0.76
+     - +9.5 (fast)
+     - 0 (2,173 tracks over the reduced capacity)
+     - 0
+     - 174,878
+   * - top-revb-route-5
+     - top revision B final, GDS, frozen netlist of run top-route-17
+     - -106.3 (placed -343.6, global route -159.4)
+     - -31.1
+     - +2.2 (fast)
+     - 0 (2,868 tracks over the reduced capacity)
+     - 0
+     - 170,907
