@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, and a second
 review of the plan followed. Each finding below was shown with a failing case. Rows R1 to
-R10 come from the first review and S1 to S6 from the second. Rows P1 to P7 are faults and
+R10 come from the first review and S1 to S6 from the second, and T1 to T8 from a review of
+the plan's changes for the top's closure (link rate, credit and ready registers, shared
+response register, clock tree, cell budget). Rows P1 to P7 are faults and
 decisions that later work on the design found, reviewed in the same way. The table keeps the case, its
 severity, what changed in the specification (*Burlap-HARQ plan* and *Burlap-HARQ
 interface*), and the test or run that covers it.
@@ -422,8 +424,10 @@ Figures name the commit of the run that made them.
        was. Searching only through repeaters that drive nothing else, with the scan inputs
        left out of a chain's end, held 705 more and cut the hops over 250 um from 800 to
        102, but the overflow rose from 8,831 to 44,311 tracks in the band's west half. Boxes
-       only for hops over about 250 um are the next try.
-     - runs top-route-6, top-clock-1
+       only for hops over about 250 um are the next try. A search through up to four
+       inverters or buffers held 1,560 relays against 1,202 and lost at the global route
+       (-129.2 against -69.0 ps, run top-route-16).
+     - runs top-route-6, top-clock-1, top-route-16
    * - P22
      - low
      - The top's revision B sign-off configuration lacked the crossings, the unread inputs and
@@ -432,6 +436,72 @@ Figures name the commit of the run that made them.
      - Revision B's configuration is revision A's with only the layout files, the frozen
        table and the slices' views changed.
      - the next whole sign-off of the top's revision B
+   * - T1
+     - high
+     - The link rate counts one spilled beat for each beat combined, but a spill carries the
+       whole codeblock. BG1 with Zc 384 and F 448 spills 390 beats; at Qm 8 and E 9,216 the
+       combine takes 144 cycles, so a 10% block error rate needs 0.27 beats a cycle, 2.2
+       times the stated 0.125. Transmit codeblocks kept for retransmission add 0.35 to 0.5.
+     - None yet. The rate and the spill reorder buffer (2 words a slice) must be derived
+       again from the largest codeblock over the shortest combine, and the interface must
+       say whether transmit codeblocks are kept or encoded again.
+     - open (plan, Known weaknesses)
+   * - T2
+     - medium
+     - The interface states the link rate with no condition on the peer. At ``FILL_DEPTH``
+       1 and a memory that answers in 4 cycles the fill runs at 0.10 beats a cycle, and a
+       spill memory of depth 1 with a credit return of 3 cycles holds the spill under
+       0.125, while the block behaves as specified.
+     - None yet. The rate is to be stated under the peer's conditions (depth, answer time,
+       link up throughout) as an average from first to last beat.
+     - open (plan, Known weaknesses)
+   * - T3
+     - medium
+     - The top's latency target of 530 ps leaves out the fan-out to about 6,000 clock gates.
+       Only one of four placements met it (534, 564, 594 and 573.5 ps), and in run
+       top-route-17 the port registers spread from -32.7 to +39.9 ps about their mean,
+       beyond the 20 ps aimed at.
+     - None yet. The band's latency is to be derived with the gates' fan-out, and the slices'
+       pins padded to it or the band held to an insertion delay target, with a check of the
+       mean and spread at the clock tree stage.
+     - runs top-clock-1, top-route-17
+   * - T4
+     - high
+     - The open measures for the top's size (fill buffer, credit return, polarity, three
+       request stages) remove about 6,500 cells, which leaves about 114,400 against the
+       budget of 100,000 and the size check's 105,000.
+     - None yet. The top's size stays a listed miss. A partition for the receive units
+       (the dematcher alone is about 42,500 cells) is the measure large enough to close it,
+       and needs its own review.
+     - sign-off's size check, pending row ``harq_top:size``
+   * - T5
+     - low
+     - The read round trip table gave slices 1 and 2 a middle round trip of 10 cycles, where
+       their stages give 11, and the spill reorder derivation quoted 10 to 12.
+     - The table and the derivation now give 11 and 11 to 12.
+     - plan, Sizes and depths
+   * - T6
+     - low
+     - The shared first response register starts both return chains, yet slice 0's west
+       return is listed with no stage, so either its delivery round trip is 10, not 9, or
+       the register is not shared at slice 0. The bench's round trips predate the change.
+     - None yet. To be read from the RTL of commit cdd9916 and the tables set to it.
+     - open
+   * - T7
+     - low
+     - The plan put the clock entry at x = 371 um in one section and 400 um in another, the
+       RTL freeze section did not record the RTL changes after the freeze, and the budget's
+       formula read x as a difference.
+     - The clock entry is at 400 um (the pin's place in the layout), the freeze section lists
+       the later changes with what called for them, and x is a ratio.
+     - plan, Clocking, RTL freeze and Levels
+   * - T8
+     - low
+     - If synthesis puts a clock gate in place of the skid register's hold multiplexer,
+       ``dec_tready`` drives a gate's enable, which meets the gate's early clock.
+     - None yet. The output register is kept ungated (``TOP_GATE_EXCEPT``); the skid
+       register is to be checked in the netlist.
+     - open
    * - M1
      - low
      - Slice mutant 17 holds bank 5's write room count at its reset value of 2. While

@@ -52,10 +52,10 @@ per slice*). The top is far over its estimate (see Known weaknesses).
 
 The top's budget is 100,000 synthesized cells (run top-size-1). Sign-off's constraint audits
 visit each of the top's 1,784 ports twice in each mode, and a visit's time grows about as
-the square of the cell count. With x the cells over 120,411 and t0 the seconds of a visit at
+the square of the cell count. With x the ratio of the cells to 120,411 and t0 the seconds of a visit at
 that size, an audit takes 472 x + 3,568 t0 x² seconds. Revision B's top, the same netlist as
 revision A's, was measured at 2.5 to 2.8 s a visit, which meets the 180-minute time-out up to
-125,500 cells, so the size check's margin binds. The 6.1 s inferred from an older run that
+122,400 to 129,300 cells, so the size check's margin binds. The 6.1 s inferred from an older run that
 shared the machine (top-signoff-4) would allow only 83,500, so a whole top run must have the
 machine to itself. The RTL check's memory does not follow the count. It is set by three uses
 of constant functions inside procedural branches of the rate dematcher, which the check's
@@ -71,7 +71,7 @@ unit alone. With them folded, the whole top elaborates in 1.4 GB.
    * - size check (105,000), less 5%
      - 100,000
    * - each audit within 180 minutes, revision B's measured pace, machine to itself
-     - 125,500
+     - 122,400 to 129,300
    * - each audit within 180 minutes, pace inferred from a run beside other jobs
      - 83,500
    * - RTL check within 23.5 GB, half the machine
@@ -386,11 +386,11 @@ cycles:
      - 14
    * - 1
      - 10
-     - 10
+     - 11
      - 12
    * - 2
      - 12
-     - 10
+     - 11
      - 10
    * - 3
      - 14
@@ -520,7 +520,7 @@ Buffers and queues
    * - spill reorder buffer
      - 8 words, 2 a slice
      - At the link rate each slice gives 0.0625 words a cycle. An entry is held from its
-       read's offer to the beat that sends it, the middle channel's round trip of 10 to 12
+       read's offer to the beat that sends it, the middle channel's round trip of 11 to 12
        cycles and 2 more, longer when the read waits behind delivery reads. One word a
        slice would give at most 4 words in 14 cycles, 0.14 beats a cycle, with no room for
        those waits, and measured below the rate: the link bench's 792-word spill ran at
@@ -724,7 +724,7 @@ Clocks and resets
 - Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at
   100 MHz.
 - Both clocks enter on the south edge near the middle of the die (``clk`` at about
-  x = 371 um), beside the descriptor unit. The core tree fans out
+  x = 400 um), beside the descriptor unit. The core tree fans out
   along the band and up to each slice's ``clk`` pin, which sits near the middle of the
   slice's south edge (about 86 um from its west corner). Clock trees use M4 to M7 at the
   top and M4 to M6 in the slice, with M5's resistance for their estimate.
@@ -1222,9 +1222,14 @@ The cores start 0.216 um and 0.27 um in from the die's corner. The slice's north
 slice-signoff-6), and the routed top of run top-route-7 had its whole sign-off in run
 top-signoff-3, whose misses stand in ``signoff/pending``. After the freeze an RTL change
 names in its commit the report, review row or failing test that calls for it. The first
-changes waiting are the dematcher's accept path and the delivery engine's beat load, which
+changes waiting were the dematcher's accept path and the delivery engine's beat load, which
 the top's sign-off paths call for. They were built in runs top-route-8 and top-route-10 and
-are not merged, because no detailed route has closed with them.
+were not merged, because no detailed route closed with them. The closure of the top then
+changed the RTL in these steps, each named in its commit: ``dec_tready`` and the combine
+credits taken only into registers (commits f23f544 and 9f6fc82, sign-off's setup paths of
+runs top-route-14 and top-revb-route-4), the dematcher's constant tables (commit d3aad48,
+the RTL check's memory, run top-size-1), and the cuts for the top's cell budget (records
+top-cut-rx-1, top-cut-tx-1 and top-cut-port). The outline did not change.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1550,6 +1555,15 @@ run shows it fixed.
   in 2 cycles of 3, answers 2 to 11 cycles later and stalls every port at random, which
   lengthens a spill read's round trip well past the slice's. No bench measures the link
   rate on the slice beside the sustained streams.
+
+- The link rate of 0.125 beats a cycle counts one spilled beat for each combined beat, but a
+  spill carries the whole codeblock, so a 10% block error rate at high code rates needs
+  about 0.27 beats a cycle, and transmit codeblocks kept for retransmission add more. The
+  rate is also stated without the peer's conditions (review rows T1 and T2).
+- The top's clock latency target leaves out the fan-out to the clock gates, and run
+  top-route-17 reads a mean of 573.5 ps against it (review row T3).
+- Whether slice 0's delivery responses pass the shared first response register is not yet
+  set against the stage tables (review row T6).
 
 Runs have fixed these earlier entries:
 

@@ -120,3 +120,61 @@ The worst routed paths are the dematcher's clock gate enables: its row queues' v
 into the gates of its input stage and of the other queues. The return wires, the worst class
 of run top-route-14, now meet. The port registers spread twice as far about their mean as
 before; the cause was not looked into in this run.
+
+Sign-off
+--------
+
+Sign-off ran on this layout without the constraint audits, the DRC deck, the bench, coverage
+and mutation checks (run in CI, ``ci-4f53f03``) and the checks that passed unchanged on the
+same netlist in an earlier try of the same run, which the memory guard stopped when three
+jobs shared the machine (top-partial-3: structure, design, placement, grid, crossings and
+equivalence passed). The second try, top-partial-4, ran with 4 jobs in 47 minutes::
+
+   FAIL  rtl          7 of 8 items passed, 1512 s
+         fail pending/*: nothing fails under the pending row harq_top:rtl: remove the row
+   OPEN  electrical   7 of 13 items passed, 1794 s
+         fail slew/func/SS: 1 pins over; worst rebuffer123524/A 0.3483 ns (at most 0.32)
+   OPEN  slack        39 of 42 items passed, 1810 s
+         fail setup/func/SS: -0.061899 ns (at least 0), u_rx_dematch.u_input.out_data_n[329]$_DFF_P_/QN
+              to u_rx_dematch.u_pass_gate.u_gate/ENA; 42 of 80508 endpoints miss, by 0.6997 ns in all
+         fail hold/func/FF: -0.003868 ns (at least 0), u_rx_dematch.g_request[1].request_n[329]$_DFF_P_/QN
+              to u_rx_deliver.out_soft_n[253]$_DFFE_PP_/SI; 6 of 80506 endpoints miss
+   PASS  lvs, gatesim, macros, power, parasitics, corners, ir, routing
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail harq_slice: build/signoff/harq_slice/report.json says PASS, but changed since:
+              rtl/harq_desc_order.sv, rtl/harq_desc.sv, rtl/harq_slice_port.sv, ...
+
+The RTL check now elaborates and passes: its only failing item is the open row, which
+expected it to run out of memory. 232 of its 120,324 compare points rest on 20,000 random
+cycles rather than a proof. The slice's sign-off run reads the whole RTL for its bench, so
+the RTL changes of this round made it stale, and the levels check failed on that; a new
+whole run of the slice followed (run slice-signoff-10). The ``goals`` check had no bench
+figures, since the bench was left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - sign-off figure
+     - top-route-14
+     - top-route-17
+   * - setup, slow corner
+     - -163.9 ps, 461 endpoints, 9.7 ns
+     - -61.9 ps, 42 endpoints, 0.70 ns
+   * - hold, fast corner
+     - -6.8 ps, 28 demapper inputs
+     - -3.9 ps, 6 scan inputs of the decoder's output register
+   * - pins over the slew limit
+     - 19 (worst 607 ps)
+     - 1 (348 ps)
+   * - RTL check
+     - killed for memory (run top-rtl-1)
+     - passes
+   * - sign-off's cell count
+     - 120,060
+     - 120,260
+
+The six hold misses at the fast corner run from the dematcher's request registers into the
+scan inputs of the delivery engine's output register, so they are shift paths that the
+functional mode also times. The DRC deck and the constraint audits were not run on this
+layout.
