@@ -197,6 +197,12 @@ Power
 The top carries power on M8 and M9 over the whole die. The specification's static IR-drop
 limit of 3% is shared as 1.5% within the slices and 1.5% at the top, with each SRAM assumed
 to draw 3.5 mW.
+Sign-off's static analysis reads, with ideal supplies on the top's M9 pins, 1.21% at the
+top of revision A (run top-route-17) and 0.71% (VDD) and 0.82% (VSS) within the slice (run
+slice-signoff-4), so the two levels together stay under the 3%. Revision B's top read 0.82%
+and 0.85% on the layout of run top-revb-route-4. The SRAMs' power is the assumed figure, so
+every drop is an estimate. The chip's grid must reach the top's M9 straps over the whole
+die.
 
 Views
 -----
@@ -253,3 +259,11 @@ Note the following about these views:
 - In the SDC the port budgets count from a named register of the layout, which sign-off's
   helper picks as the one nearest the mean clock arrival at the slow and fast corners. The
   port driver names no library, so that it is taken from the corner being timed.
+
+Open items
+----------
+
+The design is not signed off. The top misses setup at the slow corner and, by a few
+picoseconds, hold on scan inputs at the fast one, is over its cell budget, and has not had
+its constraint audits or DRC deck on the present layout. ``signoff/pending`` lists each miss
+with its figure, and the README's status gives the runs.
