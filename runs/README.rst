@@ -765,7 +765,7 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 170,285 (placed)
    * - top-route-16
-     - top to global route with the new tree and the deeper relay search (branch ``relaydepth``), not kept
+     - top to global route with the new tree and the deeper relay search, not kept
      - -129.2 (global route; placed -204.0)
      - -6.4
      - -1.5 (fast, global route)

@@ -10,7 +10,7 @@ for detailed routing:
 - top-route-15: the new RTL with the flow of commit 0c6a5d4 (old clock tree). It was stopped
   at detailed routing to take the new tree.
 - top-route-16: the new RTL, the new tree, and a relay search that looks through up to four
-  inverters or buffers (branch ``relaydepth``, not merged).
+  inverters or buffers (not merged).
 - top-route-17: the new RTL and the new tree with the committed relay search.
 
 Synthesis gives 120,887 cells against 120,417 for run top-route-14, so the top stays over its
