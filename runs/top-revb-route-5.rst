@@ -104,6 +104,8 @@ machine. It reads::
    FAIL  rtl          7 of 8 items passed, 2137 s
          fail pending/*: nothing fails under the pending row harq_top_revb:rtl: remove the row
 
+The IR check passes with 1.25% of drop (1.21% in revision A, run top-route-17), and the
+levels check passes on the slice's revision B signed off in run slice-revb-signoff-4.
 Revision B now has no pin over the slew limit, and its RTL check passes as revision A's does,
 so both open rows go. Its setup miss is larger than revision A's (-110.1 against -61.9 ps)
 and its hold miss is on demapper inputs (-5.5 ps on 17).
