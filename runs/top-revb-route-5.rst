@@ -77,6 +77,18 @@ order, and every channel at most 11.52 um::
      - -
      - 0 of 1,370
      - 
+   * - top IR drop at sign-off
+     - 1.21%
+     - 1.25%
+     - 0.04 points
+   * - top LVS at sign-off
+     - passes (this layout)
+     - not run on this layout; passed on run top-revb-route-4's
+     - 
+   * - top DRC deck
+     - not run on this layout; passed on run top-route-14's
+     - not run on this layout; passed on run top-revb-route-4's
+     - 
 
 Revision B's top places at -343.6 ps, reads -101.2 ps after its clock tree and -159.4 ps at
 the global route (2,868 tracks over the reduced capacity). Its repairs run at normal effort,
