@@ -788,3 +788,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (2,868 tracks over the reduced capacity)
      - 0
      - 170,907
+   * - slice-signoff-10
+     - sign-off on the closure's RTL (bench), SIGNOFF PASS (29 passed)
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
