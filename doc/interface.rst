@@ -80,7 +80,9 @@ Streams
 -------
 
 All four streams are AXI4-Stream. ``tuser[0]`` is 1 on the first beat of a packet and
-``tuser[8:1]`` carries the codeblock number on every beat.
+``tuser[8:1]`` carries the codeblock number on every beat. A packet offered before its
+descriptor has been accepted waits for it: ``tready`` is low once the input register holds
+its first beat.
 
 - Demapper: LLR ``64b + k`` of a packet is ``dm_tdata[6k+5:6k]`` of beat ``b``. A packet
   carries the E LLRs of one ``COMBINE`` in transmission order, so it has ``ceil(E/64)``
@@ -170,10 +172,10 @@ saturated to -8 ... 7 (4 bits). A receive ``OPEN`` clears every position to 0.
 
 When one ``COMBINE`` reaches a position more than once (E above Ncb - F), the additions are
 made in this order: LLRs of one interleaver row in their order in the row, and across rows in
-the order in which the rate dematcher closes their 32-position words. A row's word closes in
-the beat that carries the row's last LLR in that word when the row's next LLR lies in another
-word (the next position, a filler jump or the wrap). The word that holds a row's final LLR
-closes with the packet's last beat. Words closed in the same beat go in row order, and an
+the order in which the rate dematcher closes their words of the receive store (indices
+``32i`` to ``32i+31``, see Spill and fill links). A row's word closes in the beat that carries
+the row's last LLR in that word when the row's next LLR lies in another word (the next index
+or the wrap). The word that holds a row's final LLR closes with the packet's last beat. Words closed in the same beat go in row order, and an
 LLR takes effect when its word closes. The reference model (``model/harq_ref.py``)
 implements exactly this order. With E at most Ncb - F no position repeats and the order has
 no effect.
@@ -267,9 +269,12 @@ Stream checks, for the demapper and the encoder alike:
   ``ERROR.dm_len`` or ``ERROR.enc_len``. When it is short, the descriptor ends with the data
   it has. When it is long, the extra beats are dropped up to and including ``tlast``.
 
-``ERROR_CB`` holds the codeblock of the most recent error (for a packet with the wrong
-codeblock, the packet's). A rejected ``COMBINE`` or transmit ``OPEN`` still takes a packet of
+``ERROR_CB`` holds the codeblock of the most recent error: for a packet with the wrong
+codeblock the packet's, for ``fill_hdr`` the ``FILL``'s, and of errors raised in one cycle
+that of any one of them. A rejected ``COMBINE`` or transmit ``OPEN`` still takes a packet of
 ``ceil(E/64)`` or ``ceil(Ncb/128)`` beats, checked against its codeblock like any other.
+A ``COMBINE`` with E = 0 or a transmit ``OPEN`` with Ncb = 0 still takes one packet, and
+whether that packet sets ``dm_len`` or ``enc_len`` is free.
 ``SPILL``, ``FILL`` and ``RELEASE`` of a codeblock that is not open, and unknown op codes, are
 rejected. An ``OPEN`` of an open codeblock replaces its context. A ``COMBINE`` or
 ``TRANSMIT`` of an invalid codeblock is dropped like a rejected one and sets only
@@ -297,8 +302,9 @@ the other side's on ``peer_up``.
   memory up to 3 cycles after the fall, and a memory that counts them on top of the full depth
   granted at link-up overruns the fill buffer. The same holds for ``spill_peer_up``, because
   spill beats sent on earlier credits leave our pins up to 3 cycles after it falls.
-- When both are up, the receiver grants its full depth, one credit a cycle in consecutive
-  cycles. Our fill receiver's depth is ``FILL_DEPTH`` (at most 8 beats). Our spill sender
+- When both are up, the receiver grants the free places of its buffer, one credit a cycle in
+  consecutive cycles: its full depth less the beats of a complete transfer that it kept.
+  Our fill receiver's depth is ``FILL_DEPTH`` (at most 8 beats). Our spill sender
   takes the length of that first run of credits as the memory's depth (at most 255), and
   sends nothing until the run has ended.
 - Every transfer starts with a header beat: ``[7:0]`` codeblock, ``[8]`` dir, ``[31:16]``
@@ -321,7 +327,9 @@ the other side's on ``peer_up``.
   it was. If the link goes down while the ``FILL`` runs and before its last data beat is
   taken, the ``FILL`` ends once the writes it issued have landed, ``ERROR.fill_cut`` is set
   and the codeblock is marked invalid until the next ``OPEN`` or a complete ``FILL``. A
-  ``FILL`` that starts while the link is down waits for it.
+  ``FILL`` that starts while the link is down waits for it. After a link-down the memory
+  sends again, from its header, every transfer that it had not sent whole, except one whose
+  ``FILL`` ended with ``fill_cut``.
 
 Each link carries at least one beat in 8 cycles (0.125 beats a cycle) over a transfer of
 the largest codeblock, from the start of its ``SPILL`` or ``FILL`` to its end, beside the
@@ -337,6 +345,12 @@ is credited again k + 6 cycles after the first credit at the earliest. ``FILL_DE
 therefore allow ``FILL_DEPTH``/(k + 6) beats a cycle, so the stated rate holds at a depth of 8
 while k is at most 58.
 
+Our spill sender puts a beat on ``spill_data`` 6 cycles after the credit for it was on
+``spill_credit`` at the earliest. When the memory returns the credit of a beat k cycles after
+it took the beat, a memory depth of D credits therefore allows D/(k + 6) beats a cycle, and
+the credits keep the stated rate while k is at most 8D - 6 (58 at a depth of 8, 10 at a
+depth of 2).
+
 APB registers
 -------------
 
@@ -344,7 +358,7 @@ APB accesses take at least two ``pclk`` cycles; ``apb_pready`` rises when the ac
 complete. Core registers are reached through a four-phase crossing and take a few core
 cycles more. An access to a core register while the core is in reset completes with
 ``apb_pslverr = 1`` (reads return 0), and so does an access to an unmapped address or a
-write to a read-only register.
+write to a read-only register. An address that is not a multiple of 4 is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -365,24 +379,27 @@ write to a read-only register.
      - RO
      - 0
      - ``[0]`` descriptor unit idle, ``[1]`` spill link up (both sides), ``[2]`` fill link up,
-       ``[3]`` demapper stream aligned, ``[4]`` encoder stream aligned
+       ``[3]`` demapper stream aligned, set when a demapper beat with ``tuser[0] = 1`` is
+       taken after a core reset and kept until the next core reset, ``[4]`` the same for the
+       encoder stream
    * - 0x008
      - ``ERROR``
      - RW1C
      - 0
      - ``[0]`` bad_desc, ``[1]`` dm_len, ``[2]`` dm_cb, ``[3]`` enc_len, ``[4]`` enc_cb,
-       ``[5]`` fill_hdr, ``[6]`` fill_cut, ``[7]`` invalid_cb
+       ``[5]`` fill_hdr, ``[6]`` fill_cut, ``[7]`` invalid_cb. An error raised in the core
+       cycle in which a write clears its bit stays set.
    * - 0x00C
      - ``ERROR_CB``
      - RO
      - 0
-     - ``[7:0]`` codeblock of the most recent error
+     - ``[7:0]`` codeblock of the most recent error (Errors)
    * - 0x010
      - ``FILL_DEPTH``
      - RW
      - 8
-     - ``[3:0]`` credits granted on the fill link, 1 to 8 (other values are stored as 8);
-       taken at the next link-up
+     - ``[3:0]`` credits granted on the fill link, 1 to 8; any other value of the written
+       word, bits above ``[3:0]`` included, is stored as 8. Taken at the next link-up
    * - 0x014
      - ``DONE_COUNT``
      - RO
@@ -410,7 +427,7 @@ Resets
      - every ready, valid, last, credit and up output is low as soon as ``rst_n`` is low, before
        any ``clk`` edge, until some cycles after it is released. All codeblocks become free
        and unopened, all descriptors are lost, errors and counters clear, configuration
-       returns to its reset value. The descriptor port is ready again about 260 cycles
+       returns to its reset value. The descriptor port is ready again at most 300 cycles
        after the release, when the context table is initialised. Both input streams then
        realign as under Errors. An APB access to a core register completes with
        ``apb_pslverr`` during the reset, and an access that was waiting when it came

@@ -138,9 +138,12 @@ Descriptor unit (``harq_desc``)
   selection now reads a registered eligibility, so an entry starts a cycle after nothing
   blocks it, and the bench measures 30 to 38 cycles. A
   ``COMBINE`` or ``TRANSMIT`` starts only when the one before it of its kind has left the
-  calculation, so a stream of one kind runs without idle beats while each packet is at
-  least about 30 beats long at Qm 10 (E of 1,920 for ``COMBINE``, 3,840 for
-  ``TRANSMIT``). When both kinds run, they share the calculation (see Known weaknesses).
+  calculation, so the calculation keeps a stream of one kind without idle beats while each
+  packet is at least about 30 beats long at Qm 10 (E of 1,920 for ``COMBINE``, 3,840 for
+  ``TRANSMIT``). That bound is the calculation's alone. At Qm 10 the rate matcher's own
+  rate is lower (119.9 to 121.6 bits a cycle in its unit bench, Known weaknesses), and
+  40-beat ``TRANSMIT`` packets alone at Qm 10 send 126.1 bits a cycle. When both kinds run,
+  they share the calculation (see Known weaknesses).
 
   Engine jobs:
 
@@ -329,6 +332,13 @@ Slice ports
      - clock, synchronous reset from the top, scan
 
 Every input is registered at the slice edge and every output comes from a register.
+
+The slice trusts its requester on three rules, which the descriptor unit and the engines
+keep:
+
+- A bank number at or above ``BANKS`` is never sent.
+- A clear command is sent only after the ``done_clear`` of the one before it.
+- A combine and a write or clear of the same word are never in flight together.
 
 Sizes and depths
 ----------------
