@@ -115,7 +115,7 @@ Resets
 - ``rst_n`` and ``presetn`` may be asserted asynchronously at any time. Each is released
   inside the block through its own synchronizer, so the release need not be timed.
 - Hold ``rst_n`` low for at least 4 ``clk`` cycles. The descriptor port stays not ready
-  for about 260 cycles after the release while the context table is initialised.
+  for up to 300 cycles after the release while the context table is initialised.
 - A core reset alone loses every codeblock. The scheduler must reopen or refill them.
 - An APB reset alone leaves the core running and its configuration unchanged.
 

@@ -299,7 +299,7 @@ the other side's on ``peer_up``.
   a receiver discards any partial transfer and credits that arrive.
 - The memory holds ``fill_peer_up`` low for at least 4 cycles each time it falls. The credits
   that our receiver grants before it sees the fall through its two register stages reach the
-  memory up to 3 cycles after the fall, and a memory that counts them on top of the full depth
+  memory up to 3 cycles after the fall, and a memory that counts them on top of the credits
   granted at link-up overruns the fill buffer. The same holds for ``spill_peer_up``, because
   spill beats sent on earlier credits leave our pins up to 3 cycles after it falls.
 - When both are up, the receiver grants the free places of its buffer, one credit a cycle in
@@ -316,8 +316,8 @@ the other side's on ``peer_up``.
   (index ``32i+m`` in bits ``[4m+3:4m]``, 0 past L), and a transmit word ``i`` holds positions
   ``128i`` to ``128i+127`` as bits.
 - ``SPILL`` sends the codeblock's header and words. It has finished when its last beat is
-  sent and every credit is back, that is when the sender holds the memory's full depth
-  again. If the link goes down before that, it starts again from its header once the link
+  sent and every credit is back, that is when the sender holds every credit of the
+  link-up run again. If the link goes down before that, it starts again from its header once the link
   is up. The memory subsystem can therefore see a complete transfer twice, and must keep
   the last complete one.
 - ``FILL`` takes one transfer from the fill link into the (open) codeblock's rows and sets its
