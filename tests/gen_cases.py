@@ -263,6 +263,16 @@ def retx():
     return case
 
 
+def slots():
+    case = Case("slots", "8 codeblocks (BG1 Zc 128 Ncb 8448 F 0, 9 rows each) and 24 COMBINEs over them in turn, "
+                "RV 0, E 2560 (40 beats), Qm 10")
+    for cb in range(8):
+        case.open(cb, RX, 9 * cb, 8448, 128, BG1, 0)
+    for k in range(24):
+        case.combine(k % 8, 0, 2560, 10)
+    return case
+
+
 def txqm():
     case = Case("txqm", "TRANSMITs at Qm 1, 2, 8 and 10; E/Qm of 4096 puts every row cursor on one bank, "
                 "2048 on one slice")
@@ -510,6 +520,7 @@ def after_reset():
 CASES = {
     "workload": workload,
     "retx": retx,
+    "slots": slots,
     "txqm": txqm,
     "repeat": repeat,
     "qmall": qmall,
