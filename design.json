@@ -80,6 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=retx",
+      "+test=slots",
       "+test=txqm",
       "+test=repeat",
       "+test=qmall",

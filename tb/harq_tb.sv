@@ -980,6 +980,29 @@ module harq_tb;
     $display("FIGURE retx_llrs_per_cycle %0.3f", llrs);
   endtask
 
+  // Case slots: the first COMBINE waits for its OPEN's clears, and the later ones are
+  // calculated meanwhile, so from the end of the first packet the demapper stream must take a
+  // beat every cycle.
+  localparam int SLOTS_FIRST = 1;
+  localparam int SLOTS_LAST = 23;
+
+  task automatic run_slots();
+    real llrs;
+    int idle;
+    run_start();
+    run_case("slots", 20000);
+    if (SLOTS_LAST >= u_dm.packets) begin
+      fail("slots: the window's packets were not all seen");
+      return;
+    end
+    for (int k = SLOTS_FIRST; k <= SLOTS_LAST; k++) begin
+      idle = int'(u_dm.packet_last[k] - u_dm.packet_last[k - 1]) - (kind_e(OP_COMBINE, k) + 63) / 64;
+      if (idle != 0) fail($sformatf("slots: demapper stream idle %0d cycles before the end of packet %0d", idle, k));
+    end
+    llrs = combine_rate(SLOTS_FIRST, SLOTS_LAST);
+    $display("FIGURE slots_llrs_per_cycle %0.3f", llrs);
+  endtask
+
   task automatic run_txqm();
     int transmits;
     run_start();
@@ -1647,6 +1670,7 @@ module harq_tb;
     case (test)
       "workload": run_workload();
       "retx": run_retx();
+      "slots": run_slots();
       "txqm": run_txqm();
       "repeat": run_repeat();
       "qmall": run_plain("qmall");
