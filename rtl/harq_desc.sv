@@ -591,7 +591,7 @@ module harq_desc
     for (int i = 0; i < ENTRIES; i++) begin
       ready[i] = eligible[i];
       case (entry_op[i])
-        OP_COMBINE: ready[i] = ready[i] && !rx_out_busy && !combine_busy && slot_busy != '1;
+        OP_COMBINE: ready[i] = ready[i] && !rx_out_busy && !combine_busy;
         OP_TRANSMIT: ready[i] = ready[i] && !tx_out_busy && !transmit_busy;
         OP_OPEN: ready[i] = ready[i] && (entry_payload[i][0] ? !txw_out_busy : !clear_busy);
         OP_SPILL,
@@ -982,6 +982,21 @@ module harq_desc
         free_slot = 2'(s);
   end
 
+  // A COMBINE starts without a free slot. Its job waits in the job register, unoffered, and
+  // takes a slot as the calculation ends or, if none is free then, as the next one frees.
+  logic rx_held;                                // a calculated job waits for a slot
+  logic bind_slot;
+
+  assign bind_slot = ((calc_job_rx && !calc_bad) || rx_held) && slot_busy != '1;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      rx_held <= 1'b0;
+    else if (calc_job_rx && !calc_bad && !bind_slot)
+      rx_held <= 1'b1;
+    else if (bind_slot)
+      rx_held <= 1'b0;
+
   // The delivery length is written back when the COMBINE starts, so a short packet still
   // extends it.
   logic calc_write_pending;
@@ -1027,7 +1042,7 @@ module harq_desc
   // RX JOB
   logic load_rx;
 
-  assign load_rx = fetch_to_rx || calc_job_rx;
+  assign load_rx = fetch_to_rx || (calc_job_rx && calc_bad) || bind_slot;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -1046,6 +1061,7 @@ module harq_desc
   assign calc_start_tx = calc_start && fetch_op != OP_COMBINE;
 
   logic [7:0] rx_cb;
+  logic [INDEX_W-1:0] rx_index;                 // table entry of the job, kept for its slot
   logic [1:0] rx_slot;
   logic rx_discard;
   logic [ROW_W-1:0] rx_base;
@@ -1067,20 +1083,24 @@ module harq_desc
       rx_len <= '0;
     end else if (calc_start_rx) begin
       rx_cb <= fetch_cb;
+      rx_index <= fetch_index;
       rx_e <= fetch_e;
       rx_base <= fetch_low.base;
       rx_length <= fetch_length;
       rx_qm <= fetch_qm;
     end else if (calc_job_rx) begin
       rx_discard <= calc_bad;
-      rx_slot <= calc_bad ? '0 : free_slot;
       rx_len <= calc_bad ? '0 : calc_len;
       if (calc_bad) begin
+        rx_slot <= '0;
         rx_base <= '0;
         rx_length <= '0;
         rx_qm <= '0;
       end
     end
+
+    if (bind_slot)
+      rx_slot <= free_slot;
 
     if (fetch_to_rx || (calc_rows_clear && calc_rx))
       rx_rows_inverted <= '1;
@@ -1104,7 +1124,7 @@ module harq_desc
     rx_job.deliver_len = rx_len;
   end
 
-  assign rx_out_busy = rx_job_valid;
+  assign rx_out_busy = rx_job_valid || rx_held;
 
   // TX JOB
   tx_job_t tx_job_inverted;
@@ -1321,15 +1341,15 @@ module harq_desc
       slot_busy <= '0;
     else
       for (int s = 0; s < SLOTS; s++)
-        if (calc_job_rx && !calc_bad && free_slot == 2'(s))
+        if (bind_slot && free_slot == 2'(s))
           slot_busy[s] <= 1'b1;
         else if (deliver_done && deliver_done_slot == 2'(s))
           slot_busy[s] <= 1'b0;
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
-      if (calc_job_rx && !calc_bad && free_slot == 2'(s))
-        slot_entry[s] <= calc_index;
+      if (bind_slot && free_slot == 2'(s))
+        slot_entry[s] <= rx_index;
 
   // FILL OUTCOME
   // A filled codeblock becomes open with the header's length, and a cut one invalid. The
@@ -1448,6 +1468,7 @@ module harq_desc
   always_ff @(posedge clk)
     if (rst_n) begin
       assert (!deliver_done || slot_busy[deliver_done_slot]);
+      assert (!rx_held || !rx_job_valid);
       assert (clear_done == '0 || clear_busy);
       assert (!fill_end || !fill_write_pending);
       assert ($countones(done_source) == $countones(finish) + 32'(insert_drop));
@@ -1462,7 +1483,7 @@ module harq_desc
       for (int i = 0; i < ENTRIES; i++)
         assert (!start[i] || (waiting[i] && (entry_depend[i] & entry_valid) == '0
                               && (entry_order[i] & waiting) == '0));
-      assert (!(calc_start_rx || ((calc_rows_clear || calc_row_write) && calc_rx)) || !rx_job_valid);
+      assert (!(calc_start_rx || ((calc_rows_clear || calc_row_write) && calc_rx)) || !rx_out_busy);
       assert (!(calc_start_tx || ((calc_rows_clear || calc_row_write) && !calc_rx)) || !tx_job_valid);
     end
 
