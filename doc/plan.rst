@@ -140,7 +140,9 @@ Descriptor unit (``harq_desc``)
   ``COMBINE`` or ``TRANSMIT`` starts only when the one before it of its kind has left the
   calculation, so a stream of one kind runs without idle beats while each packet is at
   least about 30 beats long at Qm 10 (E of 1,920 for ``COMBINE``, 3,840 for
-  ``TRANSMIT``). When both kinds run, they share the calculation (see Known weaknesses).
+  ``TRANSMIT``). A ``COMBINE`` does not wait for a free combine slot to start. Its job
+  waits in the job register, not offered, until a slot frees, and takes it then. When both
+  kinds run, they share the calculation (see Known weaknesses).
 
   Engine jobs:
 
@@ -541,8 +543,14 @@ Buffers and queues
      - yes
    * - combine slots
      - 4
-     - One ``COMBINE`` delivering, one combining and one in the job register, and one
-       spare so that a slow decoder does not stop the demapper at once.
+     - A ``COMBINE`` takes a slot when its job is offered to the dematcher and frees it at
+       its delivery's done pulse. In bench run ``slots``, with packets and deliveries of 40
+       beats, a slot is busy for 133 cycles from its packet's first beat to that pulse
+       (about P + D + 53 for packets of P beats and deliveries of D), and each job is
+       offered 2 cycles after its slot frees, 25 cycles ahead of its packet. Four slots
+       come round every 4P cycles, so with D = P they keep the stream going down to
+       packets of about 29 beats, under the calculation's limit of about 30 (Descriptor
+       unit). A delivery longer than its packet makes the decoder stream the limit first.
      - yes
    * - done-order queues of the descriptor unit
      - 4 skips, 4 encoder writes, 9 ``TRANSMIT``, 3 spills, 3 fills
