@@ -1,9 +1,9 @@
 #!/bin/sh
-# Run the top-level bench in poppy; with no arguments all twelve runs, else the runs named.
+# Run the top-level bench in poppy; with no arguments all thirteen runs, else the runs named.
 set -e
 cd "$(dirname "$0")/.."
 out=build/tb/poppy
-runs=${*:-workload retx txqm repeat qmall order link errors stalls core_reset apb_reset registers}
+runs=${*:-workload retx slots txqm repeat qmall order link errors stalls core_reset apb_reset registers}
 mkdir -p $out/cache
 
 failed=0
