@@ -1,5 +1,5 @@
 #!/bin/sh
-# Run the top-level bench in poppy; with no arguments all thirteen runs, else the runs named.
+# Run the top-level bench in poppy; with no arguments every run, else the runs named.
 set -e
 cd "$(dirname "$0")/.."
 out=build/tb/poppy
@@ -12,7 +12,8 @@ for run in $runs; do
   poppy sim -f rtl/files.f rtl/models/*.sv rtl/models/*.v -f tb/files.f --top harq_tb --timescale 1ns/1ps \
     --threads 1 --build-threads 2 --cache $out/cache +test=$run +period_ns=0.6896 > $out/$run.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v '^- ' $out/$run.log | tail -1)
+  # poppy prints its summary of repeated warnings after the bench's last line
+  last=$(grep -v -e '^- ' -e '^poppy: ' $out/$run.log | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $out/$run.log; then
     verdict=pass
   else
