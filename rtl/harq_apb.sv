@@ -64,20 +64,34 @@ module harq_apb
   logic answer_reset;
   logic begin_core;
   logic acknowledge;
+  logic pclk_core_rst_timed_n;              // core reset, asserted at a pclk edge too
 
   assign index = apb_paddr[4:2];
   assign mapped = apb_paddr[11:5] == '0 && apb_paddr[1:0] == 2'b00 && index != 3'd7;
   assign read_only = index == REG_ID || index == REG_STATUS || index == REG_ERROR_CB || index == REG_DONE_COUNT;
 
+  // CORE RESET COPY
+  // The synchronized core reset falls at any point of the pclk cycle. It clears only the
+  // request registers below. The answers and the gates of the registers that it does not
+  // clear take this copy, which falls at a pclk edge, so that a core reset gives either a
+  // whole answer or an error.
+  harq_sync u_core_reset_timed (
+    .clk(pclk),
+    .clear_n(1'b1),
+    .d(pclk_core_rst_n),
+    .q(pclk_core_rst_timed_n)
+  );
+
   // An access is taken in its setup phase, or in its access phase when the setup fell in the
   // last cycle of a reset, so an access that starts right after the reset is still served.
   // A core reset clears an open core access, which is then taken again and answered with
-  // an error.
+  // an error. The copy falls one or two pclk edges after that clear, and a core access
+  // opened in between is also answered with an error.
   assign new_access = apb_psel && !pready_q && !started;
   assign answer_local = new_access && (!mapped || (apb_pwrite && read_only) || index == REG_ID);
-  assign answer_reset = new_access && !answer_local && !pclk_core_rst_n;
-  assign begin_core = new_access && !answer_local && pclk_core_rst_n;
-  assign answer_core = started && request && acknowledge_seen && pclk_core_rst_n;
+  assign answer_reset = !pclk_core_rst_timed_n && (started || (new_access && !answer_local));
+  assign begin_core = new_access && !answer_local && pclk_core_rst_timed_n;
+  assign answer_core = started && request && acknowledge_seen && pclk_core_rst_timed_n;
 
   // HELD ACCESS
   // Not reset: the core reads these only while the request is high. The wide registers of
@@ -100,7 +114,9 @@ module harq_apb
 
   // REQUEST
   // The request rises only after the acknowledge of the last access has fallen, and is reset
-  // by both resets.
+  // by both resets. The core reset clears it at the first pclk edge, ahead of the copy,
+  // because a request raised in between could be performed by a core already out of a
+  // short reset and then answered with an error.
   always_ff @(posedge pclk)
     if (!presetn || !pclk_core_rst_n) begin
       started <= 1'b0;
@@ -108,10 +124,10 @@ module harq_apb
     end else begin
       if (begin_core)
         started <= 1'b1;
-      else if (answer_core)
+      else if (answer_core || answer_reset)
         started <= 1'b0;
 
-      if (answer_core)
+      if (answer_core || answer_reset)
         request <= 1'b0;
       else if (started && !acknowledge_seen)
         request <= 1'b1;
@@ -163,6 +179,20 @@ module harq_apb
   logic request_seen;
   logic armed;
   logic perform;
+  logic crossing_rst_n;                     // both resets, asserted at a clk edge too
+
+  // CROSSING RESET COPY
+  // Both synchronized resets fall at any point of the clk cycle. Both clear armed, and the
+  // core reset clears the core registers. The acknowledge and perform, which selects and
+  // gates the registers that a reset does not clear, take this copy of them, which falls at
+  // a clk edge, so an access that the core has taken is decided at an edge and lands whole
+  // or not at all.
+  harq_sync u_crossing_reset (
+    .clk(clk),
+    .clear_n(1'b1),
+    .d(rst_n && clk_apb_rst_n),
+    .q(crossing_rst_n)
+  );
 
   harq_sync u_request_sync (
     .clk(clk),
@@ -172,24 +202,25 @@ module harq_apb
   );
 
   // A request is taken only after the core side has seen it low since its own reset, so a
-  // request that an APB or core reset has already withdrawn is never performed.
+  // request that an APB or core reset has already withdrawn is never performed. The
+  // acknowledge falls with the copy, after armed, so that a raised acknowledge keeps the
+  // core from performing again while the APB side may still take the read data.
   always_ff @(posedge clk)
-    if (!rst_n || !clk_apb_rst_n) begin
+    if (!rst_n || !clk_apb_rst_n)
       armed <= 1'b0;
+    else if (!request_seen)
+      armed <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!crossing_rst_n)
       acknowledge <= 1'b0;
-    end else begin
-      if (!request_seen)
-        armed <= 1'b1;
+    else if (perform)
+      acknowledge <= 1'b1;
+    else if (!request_seen)
+      acknowledge <= 1'b0;
 
-      if (perform)
-        acknowledge <= 1'b1;
-      else if (!request_seen)
-        acknowledge <= 1'b0;
-    end
-
-  // The resets also block the access combinationally, because the registers above only
-  // take them at the next edge.
-  assign perform = armed && request_seen && !acknowledge && rst_n && clk_apb_rst_n;
+  // The copy is released up to two edges after armed, and the acknowledge can rise only then.
+  assign perform = armed && request_seen && !acknowledge && crossing_rst_n;
 
   // CORE REGISTERS
   logic [ERR_W-1:0] error;

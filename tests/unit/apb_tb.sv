@@ -82,25 +82,78 @@ module apb_tb;
   // MONITORS
   // ==========================================================================================
 
-  // A core access is performed only for the access the bench has open, and never once a
-  // reset has abandoned it.
+  // A core access is performed only for the access the bench has open. A reset decides at
+  // the first two clk edges after it falls whether the access open then reaches the core.
   bit access_open = 1'b0;
   bit abandoned = 1'b0;
+  bit reset_in_access = 1'b0;
+  bit open_at_reset = 1'b0;
+  int reset_edges = 0;
   int performed = 0;
 
-  always @(negedge presetn) begin
-    access_open = 1'b0;
+  always @(negedge presetn)
     abandoned = 1'b1;
+
+  always @(negedge presetn or negedge rst_n) begin
+    reset_in_access = 1'b1;
+    open_at_reset = access_open;
+    reset_edges = 0;
   end
 
-  always @(posedge clk)
+  // The acknowledge rises at the edge that performs, so a perform lasts one cycle.
+  bit performed_last = 1'b0;
+
+  always @(posedge clk) begin
     if (dut.perform) begin
       performed++;
-      if (!access_open || !presetn || !rst_n) begin
-        $error("core access performed with no access open: open %0d presetn %0d rst_n %0d", access_open, presetn, rst_n);
+      if (!(access_open && !reset_in_access) && !(open_at_reset && reset_edges < 2)) begin
+        $error("core access performed with no access open: open %0d, %0d clk edges after a reset", access_open,
+               reset_edges);
+        errors++;
+      end
+      if (performed_last) begin
+        $error("core access performed in two cycles running");
         errors++;
       end
     end
+    performed_last = dut.perform;
+    if (reset_edges < 100)
+      reset_edges++;
+  end
+
+  // ENABLES BETWEEN EDGES
+  // The selects and clock gate enables of registers that a reset does not clear change only
+  // at edges of their own clock, whenever the reset falls: each has at the end of a cycle the
+  // value that it took just after the cycle began. The APB inputs change at the falling pclk
+  // edge, so the APB side's enables are taken from there.
+  logic [4:0] core_enables;
+  logic [4:0] core_enables_start;
+  logic [4:0] apb_enables;
+  logic [4:0] apb_enables_start;
+
+  assign core_enables = {dut.perform, dut.write_error, dut.write_depth, dut.write_scratch, dut.u_rdata_gate.enable};
+  assign apb_enables = {dut.begin_core, dut.answer_reset, dut.answer_core, dut.u_held_gate.enable,
+                        dut.u_prdata_gate.enable};
+
+  always @(posedge clk) begin
+    if (core_enables !== core_enables_start) begin
+      $error("core enables %b at a clk edge, %b after the edge before", core_enables, core_enables_start);
+      errors++;
+    end
+    #0.01;
+    core_enables_start = core_enables;
+  end
+
+  always @(posedge pclk)
+    if (apb_enables !== apb_enables_start) begin
+      $error("APB enables %b at a pclk edge, %b after the falling edge before", apb_enables, apb_enables_start);
+      errors++;
+    end
+
+  always @(negedge pclk) begin
+    #0.01;
+    apb_enables_start = apb_enables;
+  end
 
   // Ready and error are low from the start of an APB reset.
   always @(negedge presetn) begin
@@ -139,6 +192,7 @@ module apb_tb;
     if (!(apb_psel && !apb_penable))
       @(negedge pclk);
     abandoned = !presetn;
+    reset_in_access = !presetn || !rst_n;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -418,6 +472,7 @@ module apb_tb;
           presetn = 1'b1;
         end
       join
+      repeat (3) @(posedge clk);
       performed = 0;
       wait_pclk(10);
       check(performed == 0, "core access after a short APB reset");
@@ -455,6 +510,70 @@ module apb_tb;
     core_reset(3);
     wait_pclk(6);
     check(performed == 0, "a reset replayed an access");
+    read_expect(12'h018, 32'h0);
+
+    // AN APB RESET AT THE EDGE THAT PERFORMS A WRITE
+    // presetn falls 1 ps before the clk edge that ends the cycle in which the core performs
+    // a write of FILL_DEPTH from 8 to 1. The core decides at that edge, and the write lands
+    // whole.
+    write_expect(12'h010, 32'd8);
+    fork
+      apb(1'b1, 12'h010, 32'd1, rdata, err, done);
+      begin
+        wait (dut.perform);
+        @(negedge clk);
+        #(clk_half - 0.001);
+        presetn = 1'b0;
+      end
+    join
+    check(fill_depth == 4'd1, $sformatf("FILL_DEPTH %0d after an APB reset at the edge of its write", fill_depth));
+    wait_pclk(2);
+    presetn = 1'b1;
+    wait_pclk(3);
+    read_expect(12'h010, 32'd1);
+
+    // A CORE RESET AT THE EDGE THAT COMPLETES A READ
+    // rst_n falls 1 ps before the pclk edge at which a core read completes. The APB side
+    // decides at that edge and answers with the whole data.
+    write_expect(12'h018, 32'h600D_0001);
+    fork
+      apb(1'b0, 12'h018, 32'h0, rdata, err, done);
+      begin
+        wait (dut.answer_core);
+        @(negedge pclk);
+        #4.999;
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    check(done && !err && rdata == 32'h600D_0001,
+          $sformatf("read at the edge of a core reset: %h err %0d done %0d", rdata, err, done));
+    wait_pclk(6);
+    read_expect(12'h018, 32'h0);
+
+    // A CORE ACCESS OPENED WHILE THE APB SIDE'S COPY OF A CORE RESET LAGS
+    // A short core reset clears a read just opened. The first stage of the pclk copy is
+    // forced to the value that a metastable sample can resolve to, so the copy falls one
+    // pclk edge late, after the read has been taken again. That read ends with an error.
+    write_expect(12'h018, 32'h600D_0002);
+    fork
+      apb(1'b0, 12'h018, 32'h0, rdata, err, done);
+      begin
+        wait (dut.started);
+        #1;
+        rst_n = 1'b0;
+        #3;
+        rst_n = 1'b1;
+        @(posedge pclk);
+        #0.01;
+        force dut.u_core_reset_timed.g_stage[0].g_plain.u_flop.state = 1'b1;
+        @(negedge pclk);
+        release dut.u_core_reset_timed.g_stage[0].g_plain.u_flop.state;
+      end
+    join
+    check(done && err && rdata == 0, $sformatf("read opened in a lagging core reset: %h err %0d done %0d", rdata, err, done));
+    wait_pclk(6);
     read_expect(12'h018, 32'h0);
 
     // BOTH RESETS
