@@ -721,6 +721,15 @@ Clocks and resets
   resets to 0, and an assertion in the top checks that it is 0 while its gate is closed.
 - The crossing's request and acknowledge registers are reset by both resets, each
   synchronized into the other domain. The held address and data are not reset.
+- A synchronized reset falls at any point of its clock's cycle, so it goes only to the
+  registers that it clears and to their clock gates. On the APB side the core reset clears
+  ``started`` and ``request`` at the first ``pclk`` edge, and on the core side both resets
+  clear ``armed``. The answers, ``begin_core``, the acknowledge and ``perform`` take a copy
+  of the resets through two more ``harq_sync`` stages, which falls at an edge of its own
+  clock, and these alone drive the selects and clock gates of the registers that a reset
+  does not clear. A write that the core has taken therefore lands whole or not at all under
+  an APB reset, and a core reset either leaves a read that the APB side has taken to
+  complete with its whole data or answers it with an error.
 - Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at
   100 MHz.
 - Both clocks enter on the south edge near the middle of the die (``clk`` at about
