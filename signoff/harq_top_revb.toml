@@ -72,12 +72,12 @@ reason = "the APB crossing's four-phase request and acknowledge, each through a 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-reason = "asserted asynchronously and released through a synchronizer in each clock domain"
+reason = "asserted asynchronously and released through a synchronizer in each clock domain. The asynchronous assertion goes only to registers that it clears (u_apb's started, request, pready_q and pslverr_q in the pclk domain, u_apb.armed in the clk domain) and to the gates that hold apb_pready and apb_pslverr low. The core side's acknowledge and perform, which select and gate the core registers and the read data, take u_apb.u_crossing_reset, a copy through two more stages that falls only at a clk edge."
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserted asynchronously and released through a synchronizer in each clock domain and in each clock gate's enable"
+reason = "asserted asynchronously and released through a synchronizer in each clock domain. In the clk domain the asynchronous assertion goes only to registers that it clears, u_apb.armed among them, and to their clock gates (u_apb's scratch, the delivery engine's heads and sources), and rst_n itself clears the output gate flops, which hold the handshake outputs low at once. In the pclk domain it clears only u_apb's started and request. The APB side's answers and its prdata and held clock gates take u_apb.u_core_reset_timed, and the core side's acknowledge and perform take u_apb.u_crossing_reset, copies through two more stages that fall only at an edge of their own clock."
 
 [[crossing]]
 scheme = "qualified"
