@@ -572,7 +572,8 @@ module apb_tb;
         release dut.u_core_reset_timed.g_stage[0].g_plain.u_flop.state;
       end
     join
-    check(done && err && rdata == 0, $sformatf("read opened in a lagging core reset: %h err %0d done %0d", rdata, err, done));
+    check(done && err && rdata == 0,
+          $sformatf("read opened in a lagging core reset: %h err %0d done %0d", rdata, err, done));
     wait_pclk(6);
     read_expect(12'h018, 32'h0);
 
