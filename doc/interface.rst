@@ -357,8 +357,9 @@ APB registers
 APB accesses take at least two ``pclk`` cycles; ``apb_pready`` rises when the access is
 complete. Core registers are reached through a four-phase crossing and take a few core
 cycles more. An access to a core register while the core is in reset completes with
-``apb_pslverr = 1`` (reads return 0), and so does an access to an unmapped address or a
-write to a read-only register. An address that is not a multiple of 4 is unmapped.
+``apb_pslverr = 1`` (reads return 0), and so may one that starts within 5 ``pclk`` cycles
+after ``rst_n`` rises. So does an access to an unmapped address or a write to a read-only
+register. An address that is not a multiple of 4 is unmapped.
 
 .. list-table::
    :header-rows: 1
