@@ -80,7 +80,6 @@
     "plusargs": [
       "+test=workload",
       "+test=retx",
-      "+test=slots",
       "+test=txqm",
       "+test=repeat",
       "+test=qmall",

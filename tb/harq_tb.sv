@@ -978,6 +978,9 @@ module harq_tb;
     end
     llrs = combine_rate(0, combines - 1);
     $display("FIGURE retx_llrs_per_cycle %0.3f", llrs);
+
+    reset_between_cases();
+    run_slots();
   endtask
 
   // Case slots: the first COMBINE waits for its OPEN's clears, and the later ones are
@@ -989,7 +992,6 @@ module harq_tb;
   task automatic run_slots();
     real llrs;
     int idle;
-    run_start();
     run_case("slots", 20000);
     if (SLOTS_LAST >= u_dm.packets) begin
       fail("slots: the window's packets were not all seen");
@@ -1670,7 +1672,6 @@ module harq_tb;
     case (test)
       "workload": run_workload();
       "retx": run_retx();
-      "slots": run_slots();
       "txqm": run_txqm();
       "repeat": run_repeat();
       "qmall": run_plain("qmall");

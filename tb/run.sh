@@ -1,5 +1,5 @@
 #!/bin/sh
-# Compile the bench with the simulator's two-state compiler and run it; with no arguments all thirteen runs, else the runs named.
+# Compile the bench with the simulator's two-state compiler and run it; with no arguments all twelve runs, else the runs named.
 # RTL_FILES names another file list for the design (default rtl/files.f), TB_OUT another build folder.
 set -e
 RTL_FILES=${RTL_FILES:-}
@@ -8,7 +8,7 @@ rtl=${RTL_FILES:-rtl/files.f}
 out=build/tb/verilator
 [ -n "$RTL_FILES" ] && out=build/tb/verilator-$(basename $(dirname $RTL_FILES))
 out=${TB_OUT:-$out}
-runs=${*:-workload retx slots txqm repeat qmall order link errors stalls core_reset apb_reset registers}
+runs=${*:-workload retx txqm repeat qmall order link errors stalls core_reset apb_reset registers}
 mkdir -p $out
 
 if ! tools/verilate.sh --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps --top-module harq_tb \

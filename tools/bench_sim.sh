@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/.."
 out=build/tb/poppy
-runs=${*:-workload retx slots txqm repeat qmall order link errors stalls core_reset apb_reset registers}
+runs=${*:-workload retx txqm repeat qmall order link errors stalls core_reset apb_reset registers}
 mkdir -p $out/cache
 
 failed=0
