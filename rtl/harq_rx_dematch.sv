@@ -969,6 +969,8 @@ module harq_rx_dematch
   logic [ROWS_USED-1:0][1:0] free;
   logic [ROWS_USED-1:0] full;
   logic [ROWS_USED-1:0] room;
+  logic [ROWS_USED-1:0] ahead;              // holds its second-pass words ahead of the pass
+  logic [ROWS_USED-1:0] push_go;            // the offered words are pushed
   logic [ROWS_USED-1:0][1:0] pushes;
   logic [ROWS_USED-1:0] push_first;
   logic [ROWS_USED-1:0] push_second;
@@ -1075,8 +1077,9 @@ module harq_rx_dematch
   always_comb begin
     for (int q = 0; q < ROWS_USED; q++) begin
       // A queue that is popped for sure is full, so it has room for one word. Both cases
-      // are formed from the pushes, and the late pop only picks one.
-      room[q] = pop_sure[q] ? !(push_first[q] && push_second[q]) : pushes[q] <= free[q];
+      // are formed from the pushes, and the late pop only picks one. A queue that took its
+      // words ahead of the pass is not pushed again.
+      room[q] = ahead[q] || (pop_sure[q] ? !(push_first[q] && push_second[q]) : pushes[q] <= free[q]);
     end
   end
 
@@ -1094,7 +1097,7 @@ module harq_rx_dematch
     harq_rx_queue #(.WIDTH(ENTRY_W)) u_queue (
       .clk(clk),
       .rst_n(rst_n),
-      .go(row_write),
+      .go(push_go[q]),
       .offer_a(push_first[q]),
       .offer_b(push_second[q]),
       .data_a(entry_a[q]),
@@ -1114,13 +1117,23 @@ module harq_rx_dematch
   // ORDER
   // ==========================================================================================
 
-  // When positions repeat, a beat is placed only once the queues have emptied, and its
-  // words leave after its last pass, lower rows first on each slice. A word of a lower row
-  // that waits behind another word of its row still holds back the higher rows.
+  // When positions repeat, a beat is placed only once the queues have emptied, and a slice
+  // takes the lowest queue that holds a word for it, once that word is at its head, so the
+  // words of one position leave in row order.
+  //
+  // Between the two passes of a wrapping beat a lower row's second pass may still close word
+  // 0, which a higher row can have closed in the first pass, so a queue is served then only
+  // once every queue below it holds its words of the beat. Each queue takes its second-pass
+  // words as soon as it has room, ahead of the pass: the queues up to the lowest one that
+  // still owes words are served and drain, so that one takes its words, and the pass follows
+  // once all have. A row can close two words before the wrap and word 0 after it, one more
+  // than its queue holds, so a pass that waits for room in every queue while none is served
+  // never comes.
   logic lag_ok;
   logic drained;
   logic order_hold;                         // words of a repeating job are queued
-  logic issue_hold;
+  logic between_passes;                     // of a wrapping beat of a repeating job
+  logic [ROWS_USED-1:0] served;             // every queue below holds its words of the beat
 
   always_comb begin
     drained = 1'b1;
@@ -1130,14 +1143,29 @@ module harq_rx_dematch
   end
 
   assign lag_ok = !job_ordered || second || drained;
-  assign issue_hold = job_ordered && second;
+  assign between_passes = job_valid && job_ordered && second;
+
+  always_comb begin
+    logic owing;
+    owing = 1'b0;
+    for (int q = 0; q < ROWS_USED; q++) begin
+      served[q] = !between_passes || !owing;
+      owing = owing || !ahead[q];
+      push_go[q] = !ahead[q] && (row_write || (between_passes && room[q]));
+    end
+  end
+
+  // Cleared whenever no job runs, so it needs no reset
+  always_ff @(posedge clk) begin
+    ahead <= (between_passes && !row_write) ? room : '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_hold <= 1'b0;
     end else if (row_write && job_ordered) begin
       order_hold <= 1'b1;
-    end else if (drained) begin
+    end else if (drained && !between_passes) begin
       order_hold <= 1'b0;
     end
   end
@@ -1259,8 +1287,8 @@ module harq_rx_dematch
   // The lowest full queue of a slice is therefore granted whenever the slice's output
   // register frees, and that is known early enough to let its pop make room for a push.
   // While words of a repeating job are queued, a slice takes only the lowest queue that
-  // holds a word for it, once that word is at its head. The data is picked by the choice
-  // before the stall, which reaches only the request entries' clock gates.
+  // holds a word for it, once that word is at its head and the queue is served. The data is
+  // picked by the choice before the stall, which reaches only the request entries' clock gates.
   logic [SLICES-1:0][ROWS_USED-1:0] grant;
   logic [SLICES-1:0] request_full;          // both request entries hold a word
   logic [SLICES-1:0][ROWS_USED-1:0] pick;
@@ -1288,7 +1316,7 @@ module harq_rx_dematch
       logic [ROWS_USED-1:0] first_urgent;
       logic [ROWS_USED-1:0] first_eligible;
       logic [ROWS_USED-1:0] first_holder;
-      stall = request_full[s] || issue_hold;
+      stall = request_full[s];
       for (int q = 0; q < ROWS_USED; q++) begin
         eligible[q] = head_for[q][s];
         urgent[q] = head_for[q][s] && full[q];
@@ -1297,7 +1325,7 @@ module harq_rx_dematch
       first_urgent = lowest(urgent);
       first_eligible = lowest(eligible);
       first_holder = lowest(holder);
-      pick_held[s] = first_holder & eligible;
+      pick_held[s] = first_holder & eligible & served;
       pick_free[s] = (|urgent) ? first_urgent : first_eligible;
       pick[s] = order_hold ? pick_held[s] : pick_free[s];
       grant[s] = stall ? '0 : pick[s];
