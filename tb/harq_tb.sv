@@ -1003,12 +1003,14 @@ module harq_tb;
     run_case(name, 20000);
   endtask
 
-  // The repeat case, then built COMBINEs whose rows wrap the circular buffer three times or
-  // more: rows on one word, so every combine meets the one before in its bank, and rows two
-  // words apart, so that a word's next combine follows two cycles behind.
+  // The repeat and short_word cases, then built COMBINEs whose rows wrap the circular buffer
+  // three times or more: rows on one word, so every combine meets the one before in its bank,
+  // and rows two words apart, so that a word's next combine follows two cycles behind.
   task automatic run_repeat();
     run_start();
     run_case("repeat", 20000);
+    reset_between_cases();
+    run_case("short_word", 20000);
     reset_between_cases();
     b_open(40, 1'b0, 0, 1280);
     b_open(41, 1'b0, 2, 1280);

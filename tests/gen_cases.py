@@ -302,6 +302,26 @@ def repeat():
         case.combine(cb, rv, e, qm, style="saturating")
     return case
 
+def short_word():
+    case = Case("short_word", "repeating COMBINEs on codeblocks whose last word holds a few values, where a row "
+                "closes two words before the wrap and word 0 after it: cb 78 (Ncb 399, F 46, RV 3, E 560, "
+                "Qm 8), then seven more at Qm 2 to 10 and a COMBINE without repeats")
+    case.open(78, RX, 14, 399, 10, BG1, 46)
+    case.combine(78, 3, 560, 8, style="saturating")
+    # In the last beat of cb 79, 82 and 83 two rows close two words before the wrap and word 0
+    # after it, and in that of cb 79 rows 1 to 3 close words 0 to 4 between them.
+    small = [(79, 15, 129, 8, BG2, 0, 3, 192, 6), (80, 16, 640, 22, BG1, 319, 1, 670, 10),
+             (81, 17, 589, 13, BG2, 11, 2, 1216, 4), (82, 18, 174, 12, BG2, 12, 2, 246, 6),
+             (83, 19, 615, 40, BG2, 166, 2, 1200, 4)]
+    for cb, base, ncb, zc, graph, fillers, rv, e, qm in small:
+        case.open(cb, RX, base, ncb, zc, graph, fillers)
+        case.combine(cb, rv, e, qm, style="saturating")
+    case.combine(79, 0, 400, 2, style="saturating")
+    case.combine(78, 0, 800, 10, style="saturating")
+    case.open(84, RX, 20, 3200, 64, BG2, 0)
+    case.combine(84, 0, 1504, 8)
+    return case
+
 
 def qmall():
     case = Case("qmall", "every Qm and RV, both base graphs, both directions")
@@ -512,6 +532,7 @@ CASES = {
     "retx": retx,
     "txqm": txqm,
     "repeat": repeat,
+    "short_word": short_word,
     "qmall": qmall,
     "order": order,
     "link": link,

@@ -263,6 +263,30 @@ def build(folder):
         case.combine(buf, len(llrs), qm, llrs=llrs, deliver_len=buf[1])
     cases.append(case)
 
+    # indices repeat on codeblocks whose last word holds 1 to 7 values; in most jobs a row's
+    # last LLRs run from the word before it across the short word and wrap, so that the row
+    # closes two words before the wrap and word 0 after it, and rows may lie a few indices apart
+    case = Case("short_word", 8)
+    for k in range(60):
+        rng = case.rng
+        qm = (2, 4, 6, 8, 10)[k % 5]
+        length = 32 * rng.randint(4, 11) + rng.randint(1, 7)
+        buf = case.new_buffer(length)
+        if rng.random() < 0.4:
+            per_row = length * rng.randint(1, 2) + rng.randint(1, 40)
+        else:
+            per_row = rng.randint(length // qm + 1, 5 * length // (2 * qm))
+        e = qm * per_row
+        start = None
+        row = rng.randrange(qm)
+        final = [n // qm for n in range(LLRS * ((e - 1) // LLRS), e) if n % qm == row]
+        short = length % LANES
+        if rng.random() < 0.8 and len(final) >= short + 2:
+            first = rng.randint(length - len(final) + 1, length - short - 1)
+            start = (first - row * per_row - final[0]) % length
+        case.combine(buf, e, qm, start=start, deliver_len=length)
+    cases.append(case)
+
     # rows that wrap inside a beat, without repeats
     case = Case("wrap", 6)
     for qm in QMS:
