@@ -517,10 +517,10 @@ module harq_rx_dematch
             state <= DROP;
           end else if (drop) begin
             state <= IDLE;
-          end else if (beat_go && !end_of_job) begin
+          end else if (end_of_job) begin
+            state <= head_last ? IDLE : DROP;
+          end else if (beat_go) begin
             state <= RUN;
-          end else if (end_of_job && !head_last) begin
-            state <= DROP;
           end
         end
         RUN: begin
