@@ -641,7 +641,8 @@ module harq_tb;
     end
   endtask
 
-  function automatic logic [127:0] open_descriptor(input int cb, input bit dir, input int base, input int ncb);
+  function automatic logic [127:0] open_descriptor(input int cb, input bit dir, input int base, input int ncb,
+                                                   input int zc = 64);
     logic [127:0] d;
     d = '0;
     d[3:0] = OP_OPEN;
@@ -649,7 +650,7 @@ module harq_tb;
     d[12] = dir;
     d[20:13] = 8'(base);
     d[35:21] = 15'(ncb);
-    d[44:36] = 9'd64;
+    d[44:36] = 9'(zc);
     d[45] = 1'b1;
     return d;
   endfunction
@@ -700,10 +701,10 @@ module harq_tb;
     return w;
   endfunction
 
-  task automatic b_open(input int cb, input bit dir, input int base, input int ncb);
+  task automatic b_open(input int cb, input bit dir, input int base, input int ncb, input int zc = 64);
     logic [127:0] data;
     int p;
-    u_desc.push(open_descriptor(cb, dir, base, ncb));
+    u_desc.push(open_descriptor(cb, dir, base, ncb, zc));
     expected_done++;
     cb_ncb[cb] = ncb;
     cb_dir[cb] = dir;
@@ -1638,6 +1639,22 @@ module harq_tb;
     reg_expect(REG_STATUS, 32'h0000_001f, "registers: STATUS with both streams aligned");
     reg_expect(REG_DONE_COUNT, expected_done, "registers: DONE_COUNT");
     check_end("registers");
+
+    // STATUS after first packets of one beat, on codeblocks of Zc 8
+    u_fill.depth_limit = FILL_DEPTH_MAX;
+    reset_between_cases();
+    reg_expect(REG_STATUS, 32'h0000_0007, "registers: STATUS after a core reset");
+    b_open(5, 1'b0, 0, 400, 8);
+    b_combine_rows(5, 64, 2);
+    wait_until_done(3000, "registers: one-beat demapper packet");
+    wait_idle("registers: one-beat demapper packet");
+    reg_expect(REG_STATUS, 32'h0000_000f, "registers: STATUS after a one-beat demapper packet");
+    b_open(6, 1'b1, 1, 128, 8);
+    b_transmit(6, 128);
+    wait_until_done(3000, "registers: one-beat encoder packet");
+    wait_idle("registers: one-beat encoder packet");
+    reg_expect(REG_STATUS, 32'h0000_001f, "registers: STATUS after a one-beat encoder packet");
+    check_end("registers: one-beat packets");
   endtask
 
   // RUN SELECTION
