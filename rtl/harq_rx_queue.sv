@@ -141,13 +141,13 @@ module harq_rx_queue
   end
 
   // CHECKS
-  // A pop frees its entry for a push in the same cycle. The two words offered together are
+  // A pop frees its entry for a push in the same cycle. The two words pushed together are
   // consecutive, so they go to different slices, which the issued counts rely on.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (2'(push_a) + 2'(push_b) <= free + 2'(pop));
       assert (!pop || valid[0]);
-      assert (!(offer_a && offer_b) || (slice_a & slice_b) == '0);
+      assert (!(push_a && push_b) || (slice_a & slice_b) == '0);
     end
   end
 
