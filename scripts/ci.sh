@@ -46,7 +46,7 @@ function_checks() {
   step function_slice make signoff-function LEVEL=harq_slice
   step function_top make signoff-function LEVEL=harq_top
   step lint_top sh tests/unit/top_lint.sh
-  for unit in slice desc rx tx link apb port top_smoke; do
+  for unit in slice desc rx rx_power tx link apb port top_smoke; do
     step unit_$unit sh tests/unit/${unit}_run.sh
   done
 }
