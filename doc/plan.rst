@@ -554,8 +554,8 @@ Buffers and queues
    * - combine slots
      - 4
      - A ``COMBINE`` takes a slot when its job is offered to the dematcher and frees it at
-       its delivery's done pulse. In the case ``slots`` of bench run ``retx``, with packets and deliveries of 40
-       beats, a slot is busy for 133 cycles from its packet's first beat to that pulse
+       its delivery's done pulse. In the case ``slots`` of bench run ``retx``, with packets
+       and deliveries of 40 beats, a slot is busy for 133 cycles from its packet's first beat to that pulse
        (about P + D + 53 for packets of P beats and deliveries of D), and each job is
        offered 2 cycles after its slot frees, 25 cycles ahead of its packet. Four slots
        come round every 4P cycles, so with D = P they keep the stream going down to
