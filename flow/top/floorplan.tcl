@@ -42,7 +42,7 @@ swap_scan_flops scan_en $scan_keep_off
 # of inverter pairs, which stands for scan_en.
 proc from_scan_enable {net scan_enable} {
   set inverted 0
-  for {set level 0} {$level < 16} {incr level} {
+  for {set level 0} {$level < 64} {incr level} {
     if {$net eq $scan_enable} { return [expr {!$inverted}] }
     set next ""
     foreach pin [$net getITerms] {
