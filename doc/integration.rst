@@ -49,8 +49,8 @@ Clocks
 - ``clk`` enters on the south edge near x = 400 um. Its tree gives the slices' clock pins a
   branch of their own and balances every register of the top to the slices' registers
   behind them. The port registers' mean clock arrival, from which the budgets count, is
-  573.5 ps at the slow corner and 348.0 ps at the fast one in revision A (run top-route-17)
-  and 549.6 ps and 328.2 ps in revision B (run top-revb-route-5). These figures rest on the
+  611.2 ps at the slow corner and 373.6 ps at the fast one in revision A (run top-route-18)
+  and 588.1 ps and 355.5 ps in revision B (run top-revb-route-6). These figures rest on the
   slices' timing views and are estimates.
 
 Port budgets

@@ -1496,7 +1496,7 @@ Known weaknesses
 These come from the derivations above and from the runs named in them. Each stays until a
 run shows it fixed.
 
-- The top is over its size. Run top-route-17 synthesizes 120,887 cells, against this plan's
+- The top is over its size. Run top-route-18 synthesizes 120,236 cells, against this plan's
   budget of 100,000 (Levels), the 105,000 that sign-off's size check passes and the
   specification's 70,000. The arrays stand at their derivations, and the dematcher and rate
   matcher spend most of their cells on per-row logic (a row of 7 lanes costs about 3,400
@@ -1508,15 +1508,16 @@ run shows it fixed.
   of the second entries (about 2,600), register polarity per slice in the units that meet
   the slice ports (about 1,030), and the three request stages that the wire length does
   not need (483 registers, Band register stages).
-- The top does not meet timing. Run top-route-17 ends at -59.2 ps of setup (TNS -0.76 ns)
-  with +9.5 ps of hold at the fast corner, against -169.7 ps in run top-route-14. Its worst
-  paths are clock gate enables inside the dematcher, from its row queues' valid flags into
-  the gates of its input stage and of the other queues, which meet the gate's early clock.
-  The return wires now meet. The placement reads -299.2 ps, far under the placed bar,
-  because the relay search does not see the first relays behind slice 3's shared response
-  register (below), yet the tree stage reads -42.1 ps and the global route -69.0 ps. The
-  port registers spread from -32.7 to +39.9 ps about their mean arrival of 573.5 ps, twice
-  the spread of run top-route-14. The demapper pins' hold depends on the port budgets, which
+- The top does not meet timing. Run top-route-18 ends at -75.6 ps of setup (TNS -2.04 ns)
+  with +5.3 ps of hold at the fast corner. Its worst paths are clock gate enables inside the
+  dematcher, from its pass plan and its row queues' flags into the gates of its input stage
+  and of the other queues, which meet the gate's early clock. The logic that decides each
+  pass lies on them. The return wires meet. The placement reads -244.3 ps, far under the
+  placed bar, because the relay search does not see the first relays behind slice 3's
+  shared response register (below), yet the tree stage reads -61.9 ps and the global route
+  -93.7 ps. The port registers spread from -13.8 to +28.9 ps about their mean arrival of
+  611.2 ps. The SLVT share is 31.5% of the cells, against the specification's 32%. The
+  demapper pins' hold depends on the port budgets, which
   count from a register at the mean clock arrival, and the 5% derates move that reference
   and the capture register with no reconvergence credit between them.
 - The band's west half, under the east end of slice 0 and the channel to slice 1, carries
@@ -1540,12 +1541,12 @@ run shows it fixed.
   repair effort, against the specification's 32%.
 - The top's size is beyond what sign-off handles on this machine. Its first whole run to a
   verdict (run top-signoff-5) passes the DRC deck in about an hour with ten jobs, but the
-  RTL check's elaborator needs more than the machine's 47 GB even alone (run top-rtl-1),
-  and the constraint audits reach their 180-minute time-out with a third of the ports done.
-- Revision B's top misses setup by 89.8 ps at the slow corner, from ``dec_tready`` into the
-  delivery engine, hold by 5.1 ps on fill data inputs at the fast corner, and has 7 pins over
-  the slew limit (run top-revb-route-4). Its repairs keep normal effort, since high effort
-  would rebuild revision A's logic.
+  constraint audits reach their 180-minute time-out with a third of the ports done. The RTL
+  check has passed since the dematcher's constant tables (run top-route-17).
+- Revision B's top misses setup by 120.0 ps at the slow corner (TNS -21.35 ns), from the
+  dematcher's row queues into the clock gates of its request entries, input and pass stages
+  (run top-revb-route-6). Its repairs keep normal effort, since high effort would rebuild
+  revision A's logic.
 - The relay search looks through one inverter or buffer. A register that feeds two chains,
   such as a slice port's shared first response register, gets a buffer tree from the timed
   placement, and the relays behind it are left free. Looking through four holds 1,560
@@ -1588,7 +1589,7 @@ run shows it fixed.
   about 0.27 beats a cycle, and transmit codeblocks kept for retransmission add more. The
   rate is also stated without the peer's conditions (review rows T1 and T2).
 - The top's clock latency target leaves out the fan-out to the clock gates, and run
-  top-route-17 reads a mean of 573.5 ps against it (review row T3).
+  top-route-18 reads a mean of 611.2 ps against it (review row T3).
 - Whether slice 0's delivery responses pass the shared first response register is not yet
   set against the stage tables (review row T6).
 

@@ -796,3 +796,27 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0
      - 10,733
+   * - slice-signoff-11
+     - sign-off on the RTL repairs (bench), SIGNOFF PASS (28 passed)
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
+   * - top-route-18
+     - top final, GDS, RTL repairs
+     - -75.6 (placed -244.3, global route -93.7)
+     - -2.04
+     - +5.3 (fast)
+     - 0 (2,020 tracks over the reduced capacity)
+     - 0
+     - 175,255
+   * - top-revb-route-6
+     - top revision B final, GDS, frozen netlist of run top-route-18
+     - -120.0 (placed -179.2, global route -168.1)
+     - -21.35
+     - +1.7 (fast)
+     - 0 (3,491 tracks over the reduced capacity)
+     - 0
+     - 170,762

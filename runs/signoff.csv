@@ -3,6 +3,7 @@ harq_slice,bench_combined_llrs_per_cycle,64
 harq_slice,bench_cycles,5823
 harq_slice,bench_retx_llrs_per_cycle,36.875
 harq_slice,bench_sent_bits_per_cycle,128
+harq_slice,bench_slots_llrs_per_cycle,64
 harq_slice,bench_txqm_0_qm1_sent_bits_per_cycle,126.733
 harq_slice,bench_txqm_1_qm2_sent_bits_per_cycle,128
 harq_slice,bench_txqm_2_qm8_sent_bits_per_cycle,127.502
@@ -14,20 +15,20 @@ harq_slice,bench_txqm_7_qm10_sent_bits_per_cycle,128
 harq_slice,bench_txqm_8_qm10_sent_bits_per_cycle,124.878
 harq_slice,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_slice,bench_txqm_sent_bits_per_cycle,126.247
-harq_slice,bench_window_end_ns,3355.6
+harq_slice,bench_window_end_ns,3360.4
 harq_slice,bench_window_start_ns,612.4
 harq_slice,cell_area_um2,10733
 harq_slice,core_area_um2,35626.5
 harq_slice,die_area_um2,35809.4
 harq_slice,excepted_endpoints,16
 harq_slice,exceptions,3
-harq_slice,hold_slack_ns,0.00999
+harq_slice,hold_slack_ns,0.008114
 harq_slice,period_ns,0.6896
-harq_slice,power_mw,74.3967
-harq_slice,setup_slack_ns,0.028919
+harq_slice,power_mw,74.459
+harq_slice,setup_slack_ns,0.022447
 harq_slice,synth_cells,39504
 harq_slice,timed_endpoints,74934
-harq_slice,wire_length_um,583188
+harq_slice,wire_length_um,582369
 harq_slice_revb,bench_combined_llrs_per_cycle,64
 harq_slice_revb,bench_cycles,5823
 harq_slice_revb,bench_retx_llrs_per_cycle,36.875
