@@ -33,6 +33,7 @@ harq_slice_revb,bench_combined_llrs_per_cycle,64
 harq_slice_revb,bench_cycles,5823
 harq_slice_revb,bench_retx_llrs_per_cycle,36.875
 harq_slice_revb,bench_sent_bits_per_cycle,128
+harq_slice_revb,bench_slots_llrs_per_cycle,64
 harq_slice_revb,bench_txqm_0_qm1_sent_bits_per_cycle,126.733
 harq_slice_revb,bench_txqm_1_qm2_sent_bits_per_cycle,128
 harq_slice_revb,bench_txqm_2_qm8_sent_bits_per_cycle,127.502
@@ -44,7 +45,7 @@ harq_slice_revb,bench_txqm_7_qm10_sent_bits_per_cycle,128
 harq_slice_revb,bench_txqm_8_qm10_sent_bits_per_cycle,124.878
 harq_slice_revb,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_slice_revb,bench_txqm_sent_bits_per_cycle,126.247
-harq_slice_revb,bench_window_end_ns,3355.6
+harq_slice_revb,bench_window_end_ns,3360.4
 harq_slice_revb,bench_window_start_ns,612.4
 harq_slice_revb,cell_area_um2,10565
 harq_slice_revb,core_area_um2,34706.8
@@ -53,7 +54,7 @@ harq_slice_revb,excepted_endpoints,16
 harq_slice_revb,exceptions,3
 harq_slice_revb,hold_slack_ns,0.010731
 harq_slice_revb,period_ns,0.6896
-harq_slice_revb,power_mw,74.8653
+harq_slice_revb,power_mw,74.8579
 harq_slice_revb,setup_slack_ns,0.015763
 harq_slice_revb,synth_cells,39504
 harq_slice_revb,timed_endpoints,74934
@@ -62,6 +63,7 @@ harq_top,bench_combined_llrs_per_cycle,64
 harq_top,bench_cycles,5823
 harq_top,bench_retx_llrs_per_cycle,36.875
 harq_top,bench_sent_bits_per_cycle,128
+harq_top,bench_slots_llrs_per_cycle,64
 harq_top,bench_txqm_0_qm1_sent_bits_per_cycle,126.733
 harq_top,bench_txqm_1_qm2_sent_bits_per_cycle,128
 harq_top,bench_txqm_2_qm8_sent_bits_per_cycle,127.502
@@ -73,17 +75,17 @@ harq_top,bench_txqm_7_qm10_sent_bits_per_cycle,128
 harq_top,bench_txqm_8_qm10_sent_bits_per_cycle,124.878
 harq_top,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_top,bench_txqm_sent_bits_per_cycle,126.247
-harq_top,bench_window_end_ns,3355.6
+harq_top,bench_window_end_ns,3360.4
 harq_top,bench_window_start_ns,612.4
-harq_top,cell_area_um2,29357.4
+harq_top,cell_area_um2,30469.7
 harq_top,core_area_um2,213766
 harq_top,die_area_um2,214304
-harq_top,hold_slack_ns,-0.005327
+harq_top,hold_slack_ns,-0.000227
 harq_top,period_ns,0.6896
-harq_top,power_mw,398.811
-harq_top,setup_slack_ns,-0.159651
-harq_top,synth_cells,120411
-harq_top,wire_length_um,2.76186e+06
+harq_top,power_mw,403.418
+harq_top,setup_slack_ns,-0.076297
+harq_top,synth_cells,120230
+harq_top,wire_length_um,2.44711e+06
 harq_top_revb,bench_combined_llrs_per_cycle,64
 harq_top_revb,bench_cycles,5823
 harq_top_revb,bench_retx_llrs_per_cycle,36.875

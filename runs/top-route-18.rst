@@ -97,3 +97,27 @@ the extra SLVT cells was not looked into.
    -63.1 mod_tready -> u_tx_match.u_mod_gate.u_gate
    -62.1 u_rx_dematch.g_queue[2].u_queue.slice[1]$_DFF_P_ -> u_rx_dematch.u_pass_gate.u_gate
    -51.9 dm_tdata[334] -> u_rx_dematch.u_input.out_data_n[278]$_DFF_P_
+
+Sign-off
+--------
+
+Sign-off ran on this layout (top-partial-5, 4 jobs, with ``--record``) without the
+constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``), which need hours
+more than a session at this size (run top-size-1), and without the mutants, which CI runs.
+The slice's whole run on the same RTL (run slice-signoff-11) came first, for the levels
+check.
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed
+         fail cells: 1.1967e+05 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst rebuffer50400/A 0.3515 ns (at most 0.32)
+   OPEN  slack        39 of 42 items passed
+         fail setup/func/SS: -0.076297 ns (at least 0), u_rx_dematch.g_queue[0].u_queue.valid[0]$_SDFF_PP0_/QN
+              to u_rx_dematch.u_input.u_spare_gate.u_gate/ENA; 176 of 80543 endpoints miss, by 2.157 ns in all
+         fail hold/func/FF: -0.000227 ns (at least 0), dm_tdata[360] to u_rx_dematch.u_input.out_data_n[300]$_DFF_P_/D;
+              1 of 80541 endpoints miss
+   PASS  lock, design, bench, coverage, gatesim, equiv, rtl, structure, crossings, placement,
+         macros, grid, routing, power, ir (1.21%), lvs, corners, parasitics
+   N/A   antenna      the kit has no antenna rules
