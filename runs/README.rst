@@ -820,3 +820,11 @@ macros excluded. A dash means the stage does not measure the figure.
      - 0 (3,491 tracks over the reduced capacity)
      - 0
      - 170,762
+   * - slice-revb-signoff-5
+     - sign-off of revision B on the RTL repairs (bench), SIGNOFF PASS (29 passed)
+     - +15.8
+     - 0.0
+     - +10.7
+     - -
+     - 0
+     - -
