@@ -1592,6 +1592,10 @@ run shows it fixed.
   top-route-18 reads a mean of 611.2 ps against it (review row T3).
 - Whether slice 0's delivery responses pass the shared first response register is not yet
   set against the stage tables (review row T6).
+- The simulator's four-state mode warns that ``harq_desc`` reads ``fetch_low`` and
+  ``fetch_op`` ahead of their declarations and that ``harq_tx_match`` writes ``row_fillers``,
+  ``row_low`` and ``row_ends`` from two ``always_ff`` processes, one for each half of a row
+  pair. Synthesis, lint and sign-off's checks accept both, and the bench passes.
 
 Runs have fixed these earlier entries:
 

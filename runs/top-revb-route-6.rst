@@ -70,3 +70,33 @@ revision A but missed by more, since revision B's repairs keep normal effort.
    -116.8 u_rx_dematch.g_queue[3].u_queue.valid[0]$_SDFF_PP0_ -> u_rx_dematch.u_input.u_spare_gate.u_gate
    -114.3 u_rx_dematch.g_queue[5].u_queue.slice[1]$_DFF_P_ -> u_rx_dematch.g_request[1].request_n[144]$_DFF_P_
    -89.5 u_rx_deliver.took[0]$_SDFF_PP0_ -> u_rx_deliver.g_head[2].u_gate.u_gate
+
+Sign-off
+--------
+
+Sign-off ran on this layout (top-revb-partial-5, 6 jobs, with ``--record``) without the
+constraint audits and the mutants, as for revision A (run top-route-18), after both slices'
+whole runs on the same RTL (runs slice-signoff-11 and slice-revb-signoff-5). A first try at
+4 jobs beside the landing checks (run ci-030f840) was stopped by our memory guard with 1 GB
+left, after its bench check.
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed
+         fail cells: 1.1967e+05 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst u_link.spill_data_inverted[233]$_DFF_P_/D 0.3364 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst u_link.spill_data_inverted[233]$_DFF_P_/D 0.3205 ns (at most 0.32)
+   OPEN  slack        38 of 42 items passed
+         fail setup/func/SS: -0.12627 ns (at least 0), u_rx_dematch.g_queue[4].u_queue.slice[1]$_DFF_P_/QN
+              to u_rx_dematch.g_request[1].g_entry[0].u_gate.u_gate/ENA; 721 of 80543 endpoints miss, by 14.13 ns in all
+         fail output_setup/func/SS: -0.029686 ns (at least 0), u_rx_deliver.out_soft_n[204]$_DFFE_PP_/QN to dec_tdata[306];
+              24 of 831 endpoints miss
+         fail hold/func/FF: -0.006429 ns (at least 0), dm_tdata[166] to u_rx_dematch.u_input.out_data_n[138]$_DFF_P_/D;
+              15 of 80541 endpoints miss
+   PASS  lock, design, bench, coverage, gatesim, equiv, rtl, structure, crossings, frozen,
+         placement, macros, grid, power, lvs, corners, parasitics
+
+The electrical check failed rather than stayed open, because revision B's row had been taken
+out after run top-revb-route-5, which had no pin over the limit. The row is back with this
+pin (``harq_top_revb:electrical``).
