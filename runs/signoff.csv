@@ -90,6 +90,7 @@ harq_top_revb,bench_combined_llrs_per_cycle,64
 harq_top_revb,bench_cycles,5823
 harq_top_revb,bench_retx_llrs_per_cycle,36.875
 harq_top_revb,bench_sent_bits_per_cycle,128
+harq_top_revb,bench_slots_llrs_per_cycle,64
 harq_top_revb,bench_txqm_0_qm1_sent_bits_per_cycle,126.733
 harq_top_revb,bench_txqm_1_qm2_sent_bits_per_cycle,128
 harq_top_revb,bench_txqm_2_qm8_sent_bits_per_cycle,127.502
@@ -101,14 +102,14 @@ harq_top_revb,bench_txqm_7_qm10_sent_bits_per_cycle,128
 harq_top_revb,bench_txqm_8_qm10_sent_bits_per_cycle,124.878
 harq_top_revb,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_top_revb,bench_txqm_sent_bits_per_cycle,126.247
-harq_top_revb,bench_window_end_ns,3355.6
+harq_top_revb,bench_window_end_ns,3360.4
 harq_top_revb,bench_window_start_ns,612.4
-harq_top_revb,cell_area_um2,29858.3
+harq_top_revb,cell_area_um2,29664.1
 harq_top_revb,core_area_um2,209788
 harq_top_revb,die_area_um2,210323
-harq_top_revb,hold_slack_ns,-0.036203
+harq_top_revb,hold_slack_ns,-0.006429
 harq_top_revb,period_ns,0.6896
-harq_top_revb,power_mw,400.832
-harq_top_revb,setup_slack_ns,-0.144423
-harq_top_revb,synth_cells,120411
-harq_top_revb,wire_length_um,2.62097e+06
+harq_top_revb,power_mw,400.212
+harq_top_revb,setup_slack_ns,-0.126266
+harq_top_revb,synth_cells,120230
+harq_top_revb,wire_length_um,2.51689e+06

@@ -95,7 +95,11 @@ left, after its bench check.
          fail hold/func/FF: -0.006429 ns (at least 0), dm_tdata[166] to u_rx_dematch.u_input.out_data_n[138]$_DFF_P_/D;
               15 of 80541 endpoints miss
    PASS  lock, design, bench, coverage, gatesim, equiv, rtl, structure, crossings, frozen,
-         placement, macros, grid, power, lvs, corners, parasitics
+         placement, macros, grid, power, ir (1.25%), lvs, corners, parasitics, routing
+   PASS  drc          3 of 3 items passed, 4564 s
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF FAIL harq_top_revb (not signed off): 22 passed; failed: electrical; open: size, slack; ...
 
 The electrical check failed rather than stayed open, because revision B's row had been taken
 out after run top-revb-route-5, which had no pin over the limit. The row is back with this

@@ -120,4 +120,8 @@ check.
               1 of 80541 endpoints miss
    PASS  lock, design, bench, coverage, gatesim, equiv, rtl, structure, crossings, placement,
          macros, grid, routing, power, ir (1.21%), lvs, corners, parasitics
+   PASS  drc          3 of 3 items passed, 5630 s
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
    N/A   antenna      the kit has no antenna rules
+   SIGNOFF PARTIAL harq_top (not signed off): 21 passed; open: size, slack, electrical; ...
