@@ -573,25 +573,48 @@ module harq_desc
 
   assign waiting = entry_valid & ~entry_started;
 
+  // Entry kinds as one-hot vectors, so that a start sets the busy flags without a select
+  logic [ENTRIES-1:0] entry_is_combine;
+  logic [ENTRIES-1:0] entry_is_transmit;
+  logic [ENTRIES-1:0] entry_is_open;
+
+  always_comb
+    for (int j = 0; j < ENTRIES; j++) begin
+      entry_is_combine[j] = entry_op[j] == OP_COMBINE;
+      entry_is_transmit[j] = entry_op[j] == OP_TRANSMIT;
+      entry_is_open[j] = entry_op[j] == OP_OPEN;
+    end
+
   // Eligibility is registered, so an entry may start a cycle after nothing blocks it. Blocking
   // entries only ever go away and a start keeps the fetch busy for several cycles, so the
   // delay never lets a blocked entry start. The engines' busy flags apply as they stand.
   logic [ENTRIES-1:0] eligible;
+  logic [ENTRIES-1:0] unblocked;
+  logic transmit_eligible;                      // some TRANSMIT is eligible
+
+  always_comb
+    for (int i = 0; i < ENTRIES; i++)
+      unblocked[i] = waiting[i]
+                  && (entry_depend[i] & entry_valid) == '0
+                  && (entry_order[i] & waiting) == '0;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
       eligible <= '0;
-    else
-      for (int i = 0; i < ENTRIES; i++)
-        eligible[i] <= waiting[i]
-                    && (entry_depend[i] & entry_valid) == '0
-                    && (entry_order[i] & waiting) == '0;
+      transmit_eligible <= 1'b0;
+    end else begin
+      eligible <= unblocked;
+      transmit_eligible <= (unblocked & entry_is_transmit) != '0;
+    end
 
   always_comb
     for (int i = 0; i < ENTRIES; i++) begin
       ready[i] = eligible[i];
       case (entry_op[i])
-        OP_COMBINE: ready[i] = ready[i] && !rx_out_busy && !combine_busy;
+        // A COMBINE starts without a free combine slot only while no TRANSMIT is eligible, so
+        // that a calculation whose job would wait for a slot never delays a TRANSMIT.
+        OP_COMBINE: ready[i] = ready[i] && !rx_out_busy && !combine_busy
+                               && (slot_busy != '1 || !transmit_eligible);
         OP_TRANSMIT: ready[i] = ready[i] && !tx_out_busy && !transmit_busy;
         OP_OPEN: ready[i] = ready[i] && (entry_payload[i][0] ? !txw_out_busy : !clear_busy);
         OP_SPILL,
@@ -628,18 +651,6 @@ module harq_desc
     if (fetch_state == FETCH_IDLE && pick_any)
       start[pick] = 1'b1;
   end
-
-  // Entry kinds as one-hot vectors, so that a start sets the busy flags without a select
-  logic [ENTRIES-1:0] entry_is_combine;
-  logic [ENTRIES-1:0] entry_is_transmit;
-  logic [ENTRIES-1:0] entry_is_open;
-
-  always_comb
-    for (int j = 0; j < ENTRIES; j++) begin
-      entry_is_combine[j] = entry_op[j] == OP_COMBINE;
-      entry_is_transmit[j] = entry_op[j] == OP_TRANSMIT;
-      entry_is_open[j] = entry_op[j] == OP_OPEN;
-    end
 
   // ==========================================================================================
   // FETCH AND EVALUATION
@@ -982,8 +993,9 @@ module harq_desc
         free_slot = 2'(s);
   end
 
-  // A COMBINE starts without a free slot. Its job waits in the job register, unoffered, and
-  // takes a slot as the calculation ends or, if none is free then, as the next one frees.
+  // A COMBINE that starts without a free slot (only while no TRANSMIT is eligible) waits in the
+  // job register, unoffered, and takes a slot as the calculation ends or, if none is free
+  // then, as the next one frees.
   logic rx_held;                                // a calculated job waits for a slot
   logic bind_slot;
 

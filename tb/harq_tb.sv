@@ -188,7 +188,9 @@ module harq_tb;
     .cycle(cycle),
     .desc_data(desc_data),
     .desc_valid(desc_valid),
-    .desc_ready(desc_ready)
+    .desc_ready(desc_ready),
+    .rx_out(u_dec.packets),
+    .tx_out(u_mod.packets)
   );
 
   harq_tb_source #(.DATA_W(384), .DEPTH(32768)) u_dm (
@@ -539,12 +541,26 @@ module harq_tb;
     expected_done = case_result[1];
   endtask
 
-  task automatic run_case(input string name, input int limit);
+  // With first above 0, the case's first descriptors (and the encoder packets) go in alone,
+  // and the rest once the descriptor unit is idle after them.
+  task automatic run_case(input string name, input int limit, input int first = 0);
     bit ok;
     int unsigned started;
     load_case(name, ok);
     if (!ok) return;
     started = cycle;
+    if (first > 0) begin
+      u_desc.stop = case_first_desc + first;
+      enable_streams();
+      for (int i = 0; i < limit && !(u_desc.next >= u_desc.stop && u_enc.next >= u_enc.count); i++)
+        @(posedge clk);
+      if (!(u_desc.next >= u_desc.stop && u_enc.next >= u_enc.count)) begin
+        report_progress({"case ", name, ": first descriptors timed out"});
+        return;
+      end
+      wait_idle({"case ", name, ": first descriptors"});
+      u_desc.stop = u_desc.DEPTH;
+    end
     enable_streams();
     wait_streams(limit, {"case ", name});
     check_end({"case ", name});
@@ -982,6 +998,9 @@ module harq_tb;
 
     reset_between_cases();
     run_slots();
+
+    reset_between_cases();
+    run_both_kinds();
   endtask
 
   // Case slots: the first COMBINE waits for its OPEN's clears, and the later ones are
@@ -1004,6 +1023,53 @@ module harq_tb;
     end
     llrs = combine_rate(SLOTS_FIRST, SLOTS_LAST);
     $display("FIGURE slots_llrs_per_cycle %0.3f", llrs);
+  endtask
+
+  // Case both_kinds: its 12 OPENs and their encoder packets go in first. Then 64-beat COMBINEs
+  // and 32-beat TRANSMITs at Qm 10, two TRANSMITs for each COMBINE, with up to 8 of each kind
+  // taken and not yet ended on their output stream. The demapper stream must take a beat every
+  // cycle from the end of packet 0 to the end of the last, and the modulator must send at
+  // least the plan's figure for both kinds at Qm 10 (Burlap-HARQ plan, Known weaknesses) over
+  // its packets that lie wholly between the first and last demapper beats.
+  localparam int BOTH_CAP = 8;
+  localparam real BOTH_SENT_MIN = 101.9;
+
+  task automatic run_both_kinds();
+    real llrs;
+    real bits;
+    int idle;
+    int combines;
+    int first;
+    int last;
+    u_desc.cap = BOTH_CAP;
+    run_case("both_kinds", 20000, 12);
+    combines = u_dm.packets;
+    if (combines < 2 || u_mod.packets == 0) begin
+      fail("both_kinds: the packets were not all seen");
+      return;
+    end
+    for (int k = 1; k < combines; k++) begin
+      idle = int'(u_dm.packet_last[k] - u_dm.packet_last[k - 1]) - (kind_e(OP_COMBINE, k) + 63) / 64;
+      if (idle != 0) fail($sformatf("both_kinds: demapper stream idle %0d cycles before the end of packet %0d", idle, k));
+    end
+    llrs = combine_rate(1, combines - 1);
+    first = -1;
+    last = -1;
+    for (int j = 0; j < u_mod.packets; j++)
+      if (u_mod.packet_first[j] >= u_dm.packet_first[0] && u_mod.packet_last[j] <= u_dm.packet_last[combines - 1]) begin
+        if (first < 0) first = j;
+        last = j;
+      end
+    if (first < 0 || last - first < 8) begin
+      fail("both_kinds: fewer than 9 modulator packets lie between the first and last demapper beats");
+      return;
+    end
+    bits = sent_rate(first, last);
+    $display("FIGURE both_kinds_llrs_per_cycle %0.3f", llrs);
+    $display("FIGURE both_kinds_sent_bits_per_cycle %0.3f", bits);
+    if (bits < BOTH_SENT_MIN)
+      fail($sformatf("both_kinds: %0.3f bits a cycle sent over modulator packets %0d to %0d, below %0.1f",
+                     bits, first, last, BOTH_SENT_MIN));
   endtask
 
   task automatic run_txqm();

@@ -273,6 +273,21 @@ def slots():
     return case
 
 
+def both_kinds():
+    case = Case("both_kinds", "8 receive and 4 transmit codeblocks (BG1 Zc 128 Ncb 8448 F 0), 24 COMBINEs at RV 0 "
+                "and 48 TRANSMITs at random RV, all E 4090 and Qm 10 (64 and 32 beats), two TRANSMITs "
+                "for each COMBINE; the bench keeps up to 8 of each kind waiting")
+    for k in range(8):
+        case.open(10 + k, RX, 9 * k, 8448, 128, BG1, 0)
+    for k in range(4):
+        case.open(100 + k, TX, 72 + 9 * k, 8448, 128, BG1, 0)
+    for k in range(24):
+        case.combine(10 + k % 8, 0, 4090, 10)
+        for t in (2 * k, 2 * k + 1):
+            case.transmit(100 + t % 4, case.rng.randrange(4), 4090, 10)
+    return case
+
+
 def txqm():
     case = Case("txqm", "TRANSMITs at Qm 1, 2, 8 and 10; E/Qm of 4096 puts every row cursor on one bank, "
                 "2048 on one slice")
@@ -541,6 +556,7 @@ CASES = {
     "workload": workload,
     "retx": retx,
     "slots": slots,
+    "both_kinds": both_kinds,
     "txqm": txqm,
     "repeat": repeat,
     "short_word": short_word,
