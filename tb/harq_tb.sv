@@ -1025,14 +1025,15 @@ module harq_tb;
     $display("FIGURE slots_llrs_per_cycle %0.3f", llrs);
   endtask
 
-  // Case both_kinds: its 12 OPENs and their encoder packets go in first. Then 64-beat COMBINEs
-  // and 32-beat TRANSMITs at Qm 10, two TRANSMITs for each COMBINE, with up to 8 of each kind
-  // taken and not yet ended on their output stream. The demapper stream must take a beat every
-  // cycle from the end of packet 0 to the end of the last, and the modulator must send at
-  // least the plan's figure for both kinds at Qm 10 (Burlap-HARQ plan, Known weaknesses) over
-  // its packets that lie wholly between the first and last demapper beats.
+  // Case both_kinds: its 12 OPENs and their encoder packets go in first. Then 64-beat
+  // COMBINEs and 32-beat TRANSMITs at Qm 10, two TRANSMITs for each COMBINE, with up to 8 of
+  // each kind (+both_cap=N: N) taken and not yet ended on their output stream. The demapper
+  // stream must take a beat every cycle from the end of packet 0 to the end of the last, and
+  // the modulator must send at least the plan's lowest figure for both kinds at Qm 10
+  // (Burlap-HARQ plan, Known weaknesses) over its packets that lie wholly between the first
+  // and last demapper beats.
   localparam int BOTH_CAP = 8;
-  localparam real BOTH_SENT_MIN = 101.9;
+  localparam real BOTH_SENT_MIN = 102.4;
 
   task automatic run_both_kinds();
     real llrs;
@@ -1041,7 +1042,8 @@ module harq_tb;
     int combines;
     int first;
     int last;
-    u_desc.cap = BOTH_CAP;
+    if (!$value$plusargs("both_cap=%d", u_desc.cap)) u_desc.cap = BOTH_CAP;
+    $display("both_kinds: at most %0d of each kind waiting", u_desc.cap);
     run_case("both_kinds", 20000, 12);
     combines = u_dm.packets;
     if (combines < 2 || u_mod.packets == 0) begin
