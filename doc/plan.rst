@@ -1574,9 +1574,10 @@ run shows it fixed.
 - One calculation unit serves both kinds of descriptor. At Qm 10 with E 4,096 on both
   streams, two ``TRANSMIT`` (64 modulator beats) need about 58 cycles for their own context
   reads and calculations. A ``COMBINE``'s 21 cycles of calculation fit beside them only
-  while they read their contexts, so the modulator can lose up to about 15 cycles in 79.
-  This is derived and not yet measured, since no bench case runs such short packets back
-  to back.
+  while they read their contexts, so the modulator loses about 15 to 16 cycles in 79
+  (102.5 to 104.2 bits a cycle while both streams run, two 32-beat TRANSMITs for each
+  64-beat COMBINE, 4 of each kind waiting; 102.5 to 103.4 with 8 waiting; bench case
+  ``both_kinds`` over eight draws of its RVs, run ``both-kinds-1``).
 - The link rate of 0.125 beats a cycle is met by the link bench's 792-word transfers with no
   other traffic (spill 0.160, fill 0.332), but with background traffic on every port its
   spills run at 0.097 and 0.113 (Sizes and depths). That bench's slice model hands on a read
