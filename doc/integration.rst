@@ -49,8 +49,8 @@ Clocks
 - ``clk`` enters on the south edge near x = 400 um. Its tree gives the slices' clock pins a
   branch of their own and balances every register of the top to the slices' registers
   behind them. The port registers' mean clock arrival, from which the budgets count, is
-  611.2 ps at the slow corner and 373.6 ps at the fast one in revision A (run top-route-18)
-  and 588.1 ps and 355.5 ps in revision B (run top-revb-route-6). These figures rest on the
+  529.3 ps at the slow corner and 316.4 ps at the fast one in revision A (run top-route-19)
+  and 623.7 ps and 380.2 ps in revision B (run top-revb-route-7). These figures rest on the
   slices' timing views and are estimates.
 
 Port budgets

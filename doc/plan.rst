@@ -1496,7 +1496,7 @@ Known weaknesses
 These come from the derivations above and from the runs named in them. Each stays until a
 run shows it fixed.
 
-- The top is over its size. Run top-route-18 synthesizes 120,236 cells, against this plan's
+- The top is over its size. Run top-route-19 synthesizes 119,762 cells, against this plan's
   budget of 100,000 (Levels), the 105,000 that sign-off's size check passes and the
   specification's 70,000. The arrays stand at their derivations, and the dematcher and rate
   matcher spend most of their cells on per-row logic (a row of 7 lanes costs about 3,400
@@ -1508,18 +1508,21 @@ run shows it fixed.
   of the second entries (about 2,600), register polarity per slice in the units that meet
   the slice ports (about 1,030), and the three request stages that the wire length does
   not need (483 registers, Band register stages).
-- The top does not meet timing. Run top-route-18 ends at -75.6 ps of setup (TNS -2.04 ns)
-  with +5.3 ps of hold at the fast corner. Its worst paths are clock gate enables inside the
-  dematcher, from its pass plan and its row queues' flags into the gates of its input stage
-  and of the other queues, which meet the gate's early clock. The logic that decides each
-  pass lies on them. The return wires meet. The placement reads -244.3 ps, far under the
-  placed bar, because the relay search does not see the first relays behind slice 3's
-  shared response register (below), yet the tree stage reads -61.9 ps and the global route
-  -93.7 ps. The port registers spread from -13.8 to +28.9 ps about their mean arrival of
-  611.2 ps. The SLVT share is 31.5% of the cells, against the specification's 32%. The
-  demapper pins' hold depends on the port budgets, which
-  count from a register at the mean clock arrival, and the 5% derates move that reference
-  and the capture register with no reconvergence credit between them.
+- The top does not meet timing. Run top-route-19 ends at -127.0 ps of setup (TNS -4.07 ns)
+  with +4.6 ps of hold at the fast corner. Its worst paths are clock gate enables inside the
+  dematcher, from its pass plan and its row queues' flags into the gates of its input and
+  pass stages and of the other queues, which meet the gate's early clock. The logic that
+  decides each pass lies on them. The return wires meet. The placement reads -220.9 ps, far
+  under the placed bar, because the relay search does not see the first relays behind slice
+  3's shared response register (below), yet the tree stage reads -107.7 ps and the global
+  route -158.2 ps, with 6,040 tracks over capacity. The port registers spread from -17.7 to
+  +32.4 ps about their mean arrival of 529.3 ps. The SLVT share is 29.3% of the cells,
+  against the specification's 32%. Input hold depends on the port budgets, which count
+  from a register at the mean clock arrival, and the 5% derates move that reference and the
+  capture register with no reconvergence credit between them. The fill link's port
+  registers hang on the tree's north branch about 91 ps after that reference at the fast
+  corner, and sign-off reads -20.8 ps of hold on 141 fill data inputs where the flow's final
+  stage read +4.6 ps, since sign-off's clock wires on that branch come out slower.
 - The band's west half, under the east end of slice 0 and the channel to slice 1, carries
   every westbound bus from slices 1 to 3. The global route overflows there in every run,
   and whether the detailed route closes after the repair on routed wires swings with the
@@ -1531,10 +1534,11 @@ run shows it fixed.
 - The return wires' repeaters stand in the band's top rows under the slices, where the
   slice pins come down. One wire of the worst path spans 24 um between its pins there and
   is routed over 479 um (run top-route-14).
-- Sign-off finds 19 pins over the slew limit at the slow corner (worst 607 ps, run
-  top-route-14). Most are inputs of the route stage's slew buffers on the return wires from
-  the slice edges, whose drivers the ECO stage has already made a ``BUFx12f`` or ``INVx13``,
-  so the wire needs a buffer part way along, in the band beside the slice. Buffering every
+- Sign-off finds 6 pins over the slew limit at the slow corner (worst 489 ps, run
+  top-route-19): two scan enables in the dematcher, which the flow's own limit report did
+  not list, three spill and fill beat registers in the rows above the slices, and one slew
+  buffer's output. Where the ECO stage has already made the driver a ``BUFx12f`` or
+  ``INVx13``, the wire needs a buffer part way along. Buffering every
   output at the clock tree stage passes sign-off's port buffer and output setup items, once
   the north branch's clock buffer is held from the repairs' copies (runs top-route-12 and
   top-route-14). The SLVT share of the top's cells rose from 14.1% to 27.6% with the high
@@ -1590,7 +1594,7 @@ run shows it fixed.
   about 0.27 beats a cycle, and transmit codeblocks kept for retransmission add more. The
   rate is also stated without the peer's conditions (review rows T1 and T2).
 - The top's clock latency target leaves out the fan-out to the clock gates, and run
-  top-route-18 reads a mean of 611.2 ps against it (review row T3).
+  top-route-19 reads a mean of 529.3 ps against it (review row T3).
 - Whether slice 0's delivery responses pass the shared first response register is not yet
   set against the stage tables (review row T6).
 - The simulator's four-state mode warns that ``harq_desc`` reads ``fetch_low`` and

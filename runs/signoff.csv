@@ -1,4 +1,6 @@
 name,figure,value
+harq_slice,bench_both_kinds_llrs_per_cycle,63.906
+harq_slice,bench_both_kinds_sent_bits_per_cycle,103.438
 harq_slice,bench_combined_llrs_per_cycle,64
 harq_slice,bench_cycles,5823
 harq_slice,bench_retx_llrs_per_cycle,36.875
@@ -24,11 +26,13 @@ harq_slice,excepted_endpoints,16
 harq_slice,exceptions,3
 harq_slice,hold_slack_ns,0.008114
 harq_slice,period_ns,0.6896
-harq_slice,power_mw,74.459
+harq_slice,power_mw,74.4582
 harq_slice,setup_slack_ns,0.022447
 harq_slice,synth_cells,39504
 harq_slice,timed_endpoints,74934
 harq_slice,wire_length_um,582369
+harq_slice_revb,bench_both_kinds_llrs_per_cycle,63.906
+harq_slice_revb,bench_both_kinds_sent_bits_per_cycle,103.438
 harq_slice_revb,bench_combined_llrs_per_cycle,64
 harq_slice_revb,bench_cycles,5823
 harq_slice_revb,bench_retx_llrs_per_cycle,36.875
@@ -54,11 +58,13 @@ harq_slice_revb,excepted_endpoints,16
 harq_slice_revb,exceptions,3
 harq_slice_revb,hold_slack_ns,0.010731
 harq_slice_revb,period_ns,0.6896
-harq_slice_revb,power_mw,74.8579
+harq_slice_revb,power_mw,74.8568
 harq_slice_revb,setup_slack_ns,0.015763
 harq_slice_revb,synth_cells,39504
 harq_slice_revb,timed_endpoints,74934
 harq_slice_revb,wire_length_um,577536
+harq_top,bench_both_kinds_llrs_per_cycle,63.906
+harq_top,bench_both_kinds_sent_bits_per_cycle,103.438
 harq_top,bench_combined_llrs_per_cycle,64
 harq_top,bench_cycles,5823
 harq_top,bench_retx_llrs_per_cycle,36.875
@@ -77,15 +83,15 @@ harq_top,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_top,bench_txqm_sent_bits_per_cycle,126.247
 harq_top,bench_window_end_ns,3360.4
 harq_top,bench_window_start_ns,612.4
-harq_top,cell_area_um2,30469.7
+harq_top,cell_area_um2,29947.5
 harq_top,core_area_um2,213766
 harq_top,die_area_um2,214304
-harq_top,hold_slack_ns,-0.000227
+harq_top,hold_slack_ns,-0.020776
 harq_top,period_ns,0.6896
-harq_top,power_mw,403.418
-harq_top,setup_slack_ns,-0.076297
-harq_top,synth_cells,120230
-harq_top,wire_length_um,2.44711e+06
+harq_top,power_mw,399.35
+harq_top,setup_slack_ns,-0.128332
+harq_top,synth_cells,119756
+harq_top,wire_length_um,2.4941e+06
 harq_top_revb,bench_combined_llrs_per_cycle,64
 harq_top_revb,bench_cycles,5823
 harq_top_revb,bench_retx_llrs_per_cycle,36.875
