@@ -198,9 +198,9 @@ The top carries power on M8 and M9 over the whole die. The specification's stati
 limit of 3% is shared as 1.5% within the slices and 1.5% at the top, with each SRAM assumed
 to draw 3.5 mW.
 Sign-off's static analysis reads, with ideal supplies on the top's M9 pins, 1.21% at the
-top of revision A (run top-route-18) and 0.71% (VDD) and 0.82% (VSS) within the slice (run
+top of revision A (run top-route-19) and 0.71% (VDD) and 0.82% (VSS) within the slice (run
 slice-signoff-4), so the two levels together stay under the 3%. Revision B's top reads 1.25%
-(run top-revb-route-6). The SRAMs' power is the assumed figure, so
+(run top-revb-route-7). The SRAMs' power is the assumed figure, so
 every drop is an estimate. The chip's grid must reach the top's M9 straps over the whole
 die.
 

@@ -1547,9 +1547,9 @@ run shows it fixed.
   verdict (run top-signoff-5) passes the DRC deck in about an hour with ten jobs, but the
   constraint audits reach their 180-minute time-out with a third of the ports done. The RTL
   check has passed since the dematcher's constant tables (run top-route-17).
-- Revision B's top misses setup by 120.0 ps at the slow corner (TNS -21.35 ns), from the
-  dematcher's row queues into the clock gates of its request entries, input and pass stages
-  (run top-revb-route-6). Its repairs keep normal effort, since high effort would rebuild
+- Revision B's top misses setup by 109.7 ps at the slow corner (TNS -24.16 ns), from the
+  dematcher's pass plan and row queues into the clock gates of its input stage, request
+  entries and pass stage (run top-revb-route-7). Its repairs keep normal effort, since high effort would rebuild
   revision A's logic.
 - The relay search looks through one inverter or buffer. A register that feeds two chains,
   such as a slice port's shared first response register, gets a buffer tree from the timed

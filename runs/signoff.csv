@@ -92,6 +92,8 @@ harq_top,power_mw,399.35
 harq_top,setup_slack_ns,-0.128332
 harq_top,synth_cells,119756
 harq_top,wire_length_um,2.4941e+06
+harq_top_revb,bench_both_kinds_llrs_per_cycle,63.906
+harq_top_revb,bench_both_kinds_sent_bits_per_cycle,103.438
 harq_top_revb,bench_combined_llrs_per_cycle,64
 harq_top_revb,bench_cycles,5823
 harq_top_revb,bench_retx_llrs_per_cycle,36.875
@@ -110,12 +112,12 @@ harq_top_revb,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_top_revb,bench_txqm_sent_bits_per_cycle,126.247
 harq_top_revb,bench_window_end_ns,3360.4
 harq_top_revb,bench_window_start_ns,612.4
-harq_top_revb,cell_area_um2,29664.1
+harq_top_revb,cell_area_um2,29962.1
 harq_top_revb,core_area_um2,209788
 harq_top_revb,die_area_um2,210323
-harq_top_revb,hold_slack_ns,-0.006429
+harq_top_revb,hold_slack_ns,-0.00787
 harq_top_revb,period_ns,0.6896
-harq_top_revb,power_mw,400.212
-harq_top_revb,setup_slack_ns,-0.126266
-harq_top_revb,synth_cells,120230
-harq_top_revb,wire_length_um,2.51689e+06
+harq_top_revb,power_mw,400.5
+harq_top_revb,setup_slack_ns,-0.108414
+harq_top_revb,synth_cells,119756
+harq_top_revb,wire_length_um,2.49929e+06
