@@ -52,6 +52,7 @@ module harq_desc
 
   localparam int ENTRIES = 12;                  // 4 COMBINE, 4 TRANSMIT, 2 OPEN, 2 held on a hazard
   localparam int INDEX_W = $clog2(ENTRIES);
+  localparam int BACKLOG = 3;                   // TRANSMIT jobs loaded that let a COMBINE start without a slot
 
   // Context entry, low word: {8'b0, rows, F, BG, Zc, Ncb, base, dir}
   // Context entry, high word: {46'b0, delivery length, state}
@@ -566,6 +567,7 @@ module harq_desc
   logic clear_busy;
   logic combine_busy;                           // a COMBINE in the fetch or calculation
   logic transmit_busy;
+  logic tx_backlog;                             // at least BACKLOG TRANSMIT jobs loaded, not ended
   logic [SLOTS-1:0] slot_busy;
 
   logic [ENTRIES-1:0] waiting;
@@ -611,10 +613,12 @@ module harq_desc
     for (int i = 0; i < ENTRIES; i++) begin
       ready[i] = eligible[i];
       case (entry_op[i])
-        // A COMBINE starts without a free combine slot only while no TRANSMIT is eligible, so
-        // that a calculation whose job would wait for a slot never delays a TRANSMIT.
+        // A COMBINE starts without a free combine slot only while no TRANSMIT is eligible, or
+        // while the TRANSMIT job register is full and at least BACKLOG TRANSMIT jobs are
+        // loaded and not yet ended, so that a calculation whose job would wait for a slot
+        // never delays a TRANSMIT that the modulator is short of.
         OP_COMBINE: ready[i] = ready[i] && !rx_out_busy && !combine_busy
-                               && (slot_busy != '1 || !transmit_eligible);
+                               && (slot_busy != '1 || !transmit_eligible || (tx_out_busy && tx_backlog));
         OP_TRANSMIT: ready[i] = ready[i] && !tx_out_busy && !transmit_busy;
         OP_OPEN: ready[i] = ready[i] && (entry_payload[i][0] ? !txw_out_busy : !clear_busy);
         OP_SPILL,
@@ -993,7 +997,7 @@ module harq_desc
         free_slot = 2'(s);
   end
 
-  // A COMBINE that starts without a free slot (only while no TRANSMIT is eligible) waits in the
+  // A COMBINE that starts without a free slot (see START SELECTION for when) waits in the
   // job register, unoffered, and takes a slot as the calculation ends or, if none is free
   // then, as the next one frees.
   logic rx_held;                                // a calculated job waits for a slot
@@ -1186,6 +1190,18 @@ module harq_desc
 
   assign tx_job = ~tx_job_inverted;
   assign tx_out_busy = tx_job_valid;
+
+  // TRANSMIT jobs loaded and not yet ended on the modulator stream, at most one a table entry
+  logic [3:0] tx_loaded;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      tx_loaded <= '0;
+      tx_backlog <= 1'b0;
+    end else begin
+      tx_loaded <= tx_loaded + 4'(load_tx) - 4'(tx_done);
+      tx_backlog <= tx_loaded + 4'(load_tx) - 4'(tx_done) >= 4'(BACKLOG);
+    end
 
   // ENCODER WRITE JOB
   txw_job_t txw_job_inverted;

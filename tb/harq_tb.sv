@@ -1001,6 +1001,9 @@ module harq_tb;
 
     reset_between_cases();
     run_both_kinds();
+
+    reset_between_cases();
+    run_short_combines();
   endtask
 
   // Case slots: the first COMBINE waits for its OPEN's clears, and the later ones are
@@ -1072,6 +1075,67 @@ module harq_tb;
     if (bits < BOTH_SENT_MIN)
       fail($sformatf("both_kinds: %0.3f bits a cycle sent over modulator packets %0d to %0d, below %0.1f",
                      bits, first, last, BOTH_SENT_MIN));
+  endtask
+
+  // Case short_combines: its 12 OPENs and their encoder packets go in first. Then 40-beat
+  // COMBINEs at Qm 10 beside 120-beat TRANSMITs at Qm 2, three COMBINEs for each TRANSMIT,
+  // with up to 6 of each kind (+short_cap=N: N) taken and not yet ended on their output
+  // stream. From the first beat of demapper packet 8 to the first beat of packet 64 the
+  // demapper stream must take a beat every cycle (64 LLRs a cycle, Burlap-HARQ plan,
+  // Descriptor unit and Buffers and queues), and the modulator must send 128 bits a cycle over
+  // its packets that lie wholly in that window.
+  localparam int SHORT_CAP = 6;
+  localparam int SHORT_FIRST = 8;
+  localparam int SHORT_LAST = 64;
+
+  task automatic run_short_combines();
+    real llrs;
+    real bits;
+    int idle;
+    longint total;
+    int first;
+    int last;
+    if (!$value$plusargs("short_cap=%d", u_desc.cap)) u_desc.cap = SHORT_CAP;
+    $display("short_combines: at most %0d of each kind waiting", u_desc.cap);
+    run_case("short_combines", 30000, 12);
+    if (SHORT_LAST >= u_dm.packets || u_mod.packets == 0) begin
+      fail("short_combines: the window's packets were not all seen");
+      return;
+    end
+    total = 0;
+    for (int k = SHORT_FIRST; k < SHORT_LAST; k++) begin
+      total += kind_e(OP_COMBINE, k);
+      if (k > SHORT_FIRST) begin
+        idle = int'(u_dm.packet_first[k] - u_dm.packet_first[k - 1]) - (kind_e(OP_COMBINE, k - 1) + 63) / 64;
+        if (idle != 0)
+          fail($sformatf("short_combines: demapper stream idle %0d cycles before packet %0d", idle, k));
+      end
+    end
+    idle = int'(u_dm.packet_first[SHORT_LAST] - u_dm.packet_first[SHORT_LAST - 1])
+         - (kind_e(OP_COMBINE, SHORT_LAST - 1) + 63) / 64;
+    if (idle != 0)
+      fail($sformatf("short_combines: demapper stream idle %0d cycles before packet %0d", idle, SHORT_LAST));
+    llrs = real'(total) / real'(u_dm.packet_first[SHORT_LAST] - u_dm.packet_first[SHORT_FIRST]);
+    first = -1;
+    last = -1;
+    for (int j = 0; j < u_mod.packets; j++)
+      if (u_mod.packet_first[j] >= u_dm.packet_first[SHORT_FIRST] && u_mod.packet_last[j] < u_dm.packet_first[SHORT_LAST]) begin
+        if (first < 0) first = j;
+        last = j;
+      end
+    if (first < 0 || last - first < 8) begin
+      fail("short_combines: fewer than 9 modulator packets lie in the demapper window");
+      return;
+    end
+    bits = sent_rate(first, last);
+    $display("FIGURE short_combines_llrs_per_cycle %0.3f", llrs);
+    $display("FIGURE short_combines_sent_bits_per_cycle %0.3f", bits);
+    if (llrs < 64.0)
+      fail($sformatf("short_combines: %0.3f LLRs a cycle taken from demapper packet %0d to %0d, below 64",
+                     llrs, SHORT_FIRST, SHORT_LAST));
+    if (bits < 128.0)
+      fail($sformatf("short_combines: %0.3f bits a cycle sent over modulator packets %0d to %0d, below 128",
+                     bits, first, last));
   endtask
 
   task automatic run_txqm();

@@ -288,6 +288,21 @@ def both_kinds():
     return case
 
 
+def short_combines(tx_qm=2):
+    case = Case("short_combines", "8 receive and 4 transmit codeblocks (BG1 Zc 128 Ncb 8448 F 0), 72 COMBINEs at "
+                "RV 0, E 2560 and Qm 10 (40 beats) and 24 TRANSMITs at random RV, E 15360 and Qm 2 (120 beats), "
+                "three COMBINEs for each TRANSMIT; the bench keeps up to 6 of each kind waiting")
+    for k in range(8):
+        case.open(10 + k, RX, 9 * k, 8448, 128, BG1, 0)
+    for k in range(4):
+        case.open(100 + k, TX, 72 + 9 * k, 8448, 128, BG1, 0)
+    for k in range(24):
+        for c in range(3 * k, 3 * k + 3):
+            case.combine(10 + c % 8, 0, 2560, 10)
+        case.transmit(100 + k % 4, case.rng.randrange(4), 15360, tx_qm)
+    return case
+
+
 def txqm():
     case = Case("txqm", "TRANSMITs at Qm 1, 2, 8 and 10; E/Qm of 4096 puts every row cursor on one bank, "
                 "2048 on one slice")
@@ -557,6 +572,7 @@ CASES = {
     "retx": retx,
     "slots": slots,
     "both_kinds": both_kinds,
+    "short_combines": short_combines,
     "txqm": txqm,
     "repeat": repeat,
     "short_word": short_word,
