@@ -249,7 +249,7 @@ Figures name the commit of the run that made them.
        between them can leave the modulator idle for up to about 15 cycles in 79.
      - Open. The plan states the bound for one kind (packets of at least about 30 beats at
        Qm 10) and lists the shared case as a weakness with its measured loss, about 15 to
-       16 cycles in 79 (run ``both-kinds-1``).
+       16 cycles in 79 (run ``short-combines-1``).
      - unit bench ``desc_tb`` measures the latency; bench case ``both_kinds`` (run
        ``retx``) runs 64-beat COMBINEs and 32-beat TRANSMITs back to back and fails below
        102.4 bits a cycle

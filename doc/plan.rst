@@ -142,10 +142,19 @@ Descriptor unit (``harq_desc``)
   packet is at least about 30 beats long at Qm 10 (E of 1,920 for ``COMBINE``, 3,840 for
   ``TRANSMIT``). That bound is the calculation's alone. At Qm 10 the rate matcher's own
   rate is lower (119.9 to 121.6 bits a cycle in its unit bench, Known weaknesses), and
-  40-beat ``TRANSMIT`` packets alone at Qm 10 send 126.1 bits a cycle. A ``COMBINE`` does
-  not wait for a free combine slot to start. Its job waits in the job register, not
-  offered, until a slot frees, and takes it then. When both kinds run, they share the
-  calculation (see Known weaknesses).
+  40-beat ``TRANSMIT`` packets alone at Qm 10 send 126.1 bits a cycle. A ``COMBINE``
+  starts without a free combine slot while no ``TRANSMIT`` is eligible to start, or while
+  the ``TRANSMIT`` job register is full and at least three ``TRANSMIT`` jobs are loaded and
+  not yet ended on the modulator stream; otherwise it waits for a slot. A job that started
+  without a slot waits in the job register, not offered, until a slot frees, and takes it
+  then. The rule keeps a calculation whose job would wait for a slot from delaying a
+  ``TRANSMIT`` that the modulator is short of. With a threshold of two jobs, 32-beat
+  ``TRANSMIT`` packets beside 64-beat ``COMBINE`` packets at Qm 10 send 90.1 bits a cycle
+  with 8 of each kind waiting (bench case ``both_kinds``); with four, 40-beat ``COMBINE``
+  packets beside 120-beat ``TRANSMIT`` packets leave the demapper stream idle (case
+  ``short_combines``), so three is the only threshold that meets both (run
+  ``short-combines-1``, Known weaknesses). When both kinds run, they share the calculation (see Known
+  weaknesses).
 
   Engine jobs:
 
@@ -1581,7 +1590,12 @@ run shows it fixed.
   while they read their contexts, so the modulator loses about 15 to 16 cycles in 79
   (102.5 to 104.2 bits a cycle while both streams run, two 32-beat TRANSMITs for each
   64-beat COMBINE, 4 of each kind waiting; 102.5 to 103.4 with 8 waiting; bench case
-  ``both_kinds`` over eight draws of its RVs, run ``both-kinds-1``).
+  ``both_kinds`` over eight draws of its RVs, run ``short-combines-1``).
+- A ``COMBINE`` starts without a free combine slot beside waiting ``TRANSMIT`` descriptors
+  by a count of loaded ``TRANSMIT`` jobs, not of their beats (Descriptor unit), and its
+  threshold of three is the only one that meets both bench cases ``both_kinds`` and
+  ``short_combines``. Other mixes, such as ``TRANSMIT`` packets of 40 to 100 beats beside
+  short ``COMBINE`` packets, are not measured.
 - The link rate of 0.125 beats a cycle is met by the link bench's 792-word transfers with no
   other traffic (spill 0.160, fill 0.332), but with background traffic on every port its
   spills run at 0.097 and 0.113 (Sizes and depths). That bench's slice model hands on a read
