@@ -1505,7 +1505,7 @@ Known weaknesses
 These come from the derivations above and from the runs named in them. Each stays until a
 run shows it fixed.
 
-- The top is over its size. Run top-route-19 synthesizes 119,762 cells, against this plan's
+- The top is over its size. Run top-route-20 synthesizes 119,986 cells, against this plan's
   budget of 100,000 (Levels), the 105,000 that sign-off's size check passes and the
   specification's 70,000. The arrays stand at their derivations, and the dematcher and rate
   matcher spend most of their cells on per-row logic (a row of 7 lanes costs about 3,400
@@ -1517,21 +1517,23 @@ run shows it fixed.
   of the second entries (about 2,600), register polarity per slice in the units that meet
   the slice ports (about 1,030), and the three request stages that the wire length does
   not need (483 registers, Band register stages).
-- The top does not meet timing. Run top-route-19 ends at -127.0 ps of setup (TNS -4.07 ns)
-  with +4.6 ps of hold at the fast corner. Its worst paths are clock gate enables inside the
-  dematcher, from its pass plan and its row queues' flags into the gates of its input and
-  pass stages and of the other queues, which meet the gate's early clock. The logic that
-  decides each pass lies on them. The return wires meet. The placement reads -220.9 ps, far
-  under the placed bar, because the relay search does not see the first relays behind slice
-  3's shared response register (below), yet the tree stage reads -107.7 ps and the global
-  route -158.2 ps, with 6,040 tracks over capacity. The port registers spread from -17.7 to
-  +32.4 ps about their mean arrival of 529.3 ps. The SLVT share is 29.3% of the cells,
-  against the specification's 32%. Input hold depends on the port budgets, which count
-  from a register at the mean clock arrival, and the 5% derates move that reference and the
-  capture register with no reconvergence credit between them. The fill link's port
-  registers hang on the tree's north branch about 91 ps after that reference at the fast
-  corner, and sign-off reads -20.8 ps of hold on 141 fill data inputs where the flow's final
-  stage read +4.6 ps, since sign-off's clock wires on that branch come out slower.
+- The top does not meet timing. Run top-route-20 ends at -101.5 ps of setup (TNS -9.23 ns)
+  with +0.2 ps of hold at the fast corner. Its worst paths are clock gate enables inside the
+  dematcher, from its row queues' flags and pass plan into the gates of its input and pass
+  stages, which meet the gate's early clock, and demapper inputs into the dematcher's input
+  register. The logic that decides each pass lies on the first. The return wires meet. The
+  placement reads -139.5 ps, under the placed bar, because the relay search does not see
+  the first relays behind slice 3's shared response register (below); the tree stage reads
+  -89.6 ps and the global route -134.5 ps, with 1,890 tracks over capacity. The port
+  registers spread from -33.4 to +49.6 ps about their mean arrival of 574.5 ps. The SLVT
+  share is 27.5% of the cells, against the specification's 32%. Input hold depends on the
+  port budgets, which count from a register at the mean clock arrival, and the 5% derates
+  move that reference and the capture register with no reconvergence credit between them.
+  The dematcher's input register sits behind its input stage's clock gate. The flow's final
+  stage puts its clock 63 ps before the reference at the slow corner and 69 ps after it at
+  the fast one, so the hold buffers on the demapper inputs (up to about 280 ps at the slow
+  corner) cost their setup, and sign-off, whose reference at the fast corner is 82 ps
+  before that register, still reads -13.1 ps of hold on 105 of them (run top-route-20).
 - The band's west half, under the east end of slice 0 and the channel to slice 1, carries
   every westbound bus from slices 1 to 3. The global route overflows there in every run,
   and whether the detailed route closes after the repair on routed wires swings with the
@@ -1543,10 +1545,9 @@ run shows it fixed.
 - The return wires' repeaters stand in the band's top rows under the slices, where the
   slice pins come down. One wire of the worst path spans 24 um between its pins there and
   is routed over 479 um (run top-route-14).
-- Sign-off finds 6 pins over the slew limit at the slow corner (worst 489 ps, run
-  top-route-19): two scan enables in the dematcher, which the flow's own limit report did
-  not list, three spill and fill beat registers in the rows above the slices, and one slew
-  buffer's output. Where the ECO stage has already made the driver a ``BUFx12f`` or
+- Sign-off finds 2 pins over the slew limit at every corner (worst 364 ps, run
+  top-route-20), spill beat registers in the rows above the slices, which the flow's own
+  limit report did not list. Where the ECO stage has already made the driver a ``BUFx12f`` or
   ``INVx13``, the wire needs a buffer part way along. Buffering every
   output at the clock tree stage passes sign-off's port buffer and output setup items, once
   the north branch's clock buffer is held from the repairs' copies (runs top-route-12 and
@@ -1608,7 +1609,7 @@ run shows it fixed.
   about 0.27 beats a cycle, and transmit codeblocks kept for retransmission add more. The
   rate is also stated without the peer's conditions (review rows T1 and T2).
 - The top's clock latency target leaves out the fan-out to the clock gates, and run
-  top-route-19 reads a mean of 529.3 ps against it (review row T3).
+  top-route-20 reads a mean of 574.5 ps against it (review row T3).
 - Whether slice 0's delivery responses pass the shared first response register is not yet
   set against the stage tables (review row T6).
 - The simulator's four-state mode warns that ``harq_desc`` reads ``fetch_low`` and
