@@ -49,8 +49,8 @@ Clocks
 - ``clk`` enters on the south edge near x = 400 um. Its tree gives the slices' clock pins a
   branch of their own and balances every register of the top to the slices' registers
   behind them. The port registers' mean clock arrival, from which the budgets count, is
-  529.3 ps at the slow corner and 316.4 ps at the fast one in revision A (run top-route-19)
-  and 623.7 ps and 380.2 ps in revision B (run top-revb-route-7). These figures rest on the
+  574.5 ps at the slow corner and 349.3 ps at the fast one in revision A (run top-route-20)
+  and 603.5 ps and 366.2 ps in revision B (run top-revb-route-8). These figures rest on the
   slices' timing views and are estimates.
 
 Port budgets
@@ -198,9 +198,9 @@ The top carries power on M8 and M9 over the whole die. The specification's stati
 limit of 3% is shared as 1.5% within the slices and 1.5% at the top, with each SRAM assumed
 to draw 3.5 mW.
 Sign-off's static analysis reads, with ideal supplies on the top's M9 pins, 1.21% at the
-top of revision A (run top-route-19) and 0.71% (VDD) and 0.82% (VSS) within the slice (run
+top of revision A (run top-route-20) and 0.71% (VDD) and 0.82% (VSS) within the slice (run
 slice-signoff-4), so the two levels together stay under the 3%. Revision B's top reads 1.25%
-(run top-revb-route-7). The SRAMs' power is the assumed figure, so
+(run top-revb-route-8). The SRAMs' power is the assumed figure, so
 every drop is an estimate. The chip's grid must reach the top's M9 straps over the whole
 die.
 

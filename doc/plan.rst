@@ -1557,10 +1557,11 @@ run shows it fixed.
   verdict (run top-signoff-5) passes the DRC deck in about an hour with ten jobs, but the
   constraint audits reach their 180-minute time-out with a third of the ports done. The RTL
   check has passed since the dematcher's constant tables (run top-route-17).
-- Revision B's top misses setup by 109.7 ps at the slow corner (TNS -24.16 ns), from the
-  dematcher's pass plan and row queues into the clock gates of its input stage, request
-  entries and pass stage (run top-revb-route-7). Its repairs keep normal effort, since high effort would rebuild
-  revision A's logic.
+- Revision B's top misses setup by 127.2 ps at the slow corner (TNS -30.32 ns), from the
+  dematcher's row queues into the clock gates of its input stage, request entries and other
+  queues, and from the delivery's output register to the decoder data outputs, whose clock
+  arrives 118 ps after the mean (run top-revb-route-8). Its repairs keep normal effort,
+  since high effort would rebuild revision A's logic.
 - The relay search looks through one inverter or buffer. A register that feeds two chains,
   such as a slice port's shared first response register, gets a buffer tree from the timed
   placement, and the relays behind it are left free. Looking through four holds 1,560

@@ -828,3 +828,67 @@ macros excluded. A dash means the stage does not measure the figure.
      - -
      - 0
      - -
+   * - top-route-19
+     - top final, GDS, descriptor unit's slot rule of 3c6be14
+     - -127.0 (placed -220.9, global route -158.2)
+     - -4.07
+     - +4.6 (fast)
+     - 0 (6,040 tracks over the reduced capacity)
+     - 0
+     - 174,733
+   * - top-revb-route-7
+     - top revision B final, GDS, frozen netlist of run top-route-19
+     - -109.7 (placed -204.0, global route -149.2)
+     - -24.16
+     - +4.7 (fast)
+     - 0 (5,825 tracks over the reduced capacity)
+     - 0
+     - 171,060
+   * - slice-signoff-12
+     - sign-off on the RTL of 2e03bcb (bench), SIGNOFF PASS (28 passed)
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
+   * - slice-revb-signoff-6
+     - sign-off of revision B on the RTL of 2e03bcb (bench), SIGNOFF PASS (29 passed)
+     - +15.8
+     - 0.0
+     - +10.7
+     - -
+     - 0
+     - -
+   * - slice-signoff-13
+     - sign-off on the RTL of 1eaa316 (bench), SIGNOFF PASS (28 passed)
+     - +22.4
+     - 0.0
+     - +8.1
+     - -
+     - 0
+     - 10,733
+   * - slice-revb-signoff-7
+     - sign-off of revision B on the RTL of 1eaa316 (bench), SIGNOFF PASS (29 passed)
+     - +15.8
+     - 0.0
+     - +10.7
+     - -
+     - 0
+     - -
+   * - top-route-20
+     - top final, GDS, descriptor unit's start rule of e533e81
+     - -101.5 (placed -139.5, global route -134.5)
+     - -9.23
+     - +0.2 (fast)
+     - 0 (1,890 tracks over the reduced capacity)
+     - 0
+     - 174,905
+   * - top-revb-route-8
+     - top revision B final, GDS, frozen netlist of run top-route-20
+     - -127.2 (placed -247.7, global route -194.9)
+     - -30.32
+     - +0.2 (fast)
+     - 0 (2,801 tracks over the reduced capacity)
+     - 0
+     - 170,538

@@ -104,6 +104,8 @@ harq_top_revb,bench_combined_llrs_per_cycle,64
 harq_top_revb,bench_cycles,5823
 harq_top_revb,bench_retx_llrs_per_cycle,36.875
 harq_top_revb,bench_sent_bits_per_cycle,128
+harq_top_revb,bench_short_combines_llrs_per_cycle,64
+harq_top_revb,bench_short_combines_sent_bits_per_cycle,128
 harq_top_revb,bench_slots_llrs_per_cycle,64
 harq_top_revb,bench_txqm_0_qm1_sent_bits_per_cycle,126.733
 harq_top_revb,bench_txqm_1_qm2_sent_bits_per_cycle,128
@@ -118,12 +120,12 @@ harq_top_revb,bench_txqm_9_qm8_sent_bits_per_cycle,128
 harq_top_revb,bench_txqm_sent_bits_per_cycle,126.247
 harq_top_revb,bench_window_end_ns,3360.4
 harq_top_revb,bench_window_start_ns,612.4
-harq_top_revb,cell_area_um2,29962.1
+harq_top_revb,cell_area_um2,29440.5
 harq_top_revb,core_area_um2,209788
 harq_top_revb,die_area_um2,210323
-harq_top_revb,hold_slack_ns,-0.00787
+harq_top_revb,hold_slack_ns,-0.004631
 harq_top_revb,period_ns,0.6896
-harq_top_revb,power_mw,400.5
-harq_top_revb,setup_slack_ns,-0.108414
-harq_top_revb,synth_cells,119756
-harq_top_revb,wire_length_um,2.49929e+06
+harq_top_revb,power_mw,398.918
+harq_top_revb,setup_slack_ns,-0.120848
+harq_top_revb,synth_cells,119980
+harq_top_revb,wire_length_um,2.54386e+06

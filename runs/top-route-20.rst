@@ -99,7 +99,7 @@ on these inputs, about 280 ps at the slow corner, which the setup window no long
 Sign-off
 --------
 
-Sign-off ran on this layout (top-partial-7, 6 jobs, with ``--record``, 77 minutes) without
+Sign-off ran on this layout (top-partial-7, 6 jobs, with ``--record``, 67 minutes) without
 the constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``), which need
 hours more than a session at this size (run top-size-1), and without the mutants, which CI
 runs. Both slices' whole runs on the same RTL came first (runs slice-signoff-13 and
